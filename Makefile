@@ -15,41 +15,84 @@ LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-.PHONY: flow synth floorplan power place reports ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
+# CONTENT STAMPS
+# A stage depends on stamps of its inputs, and a stamp is rewritten only when the file's content changes, so an edit that changes nothing redoes nothing.
+HASH := $(BUILD_DIR)/hash
+hashed = $(patsubst %,$(HASH)/%.md5,$(1))
+$(HASH)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+.PHONY: FORCE
+FORCE:
+
+.PHONY: flow synth floorplan power place cts route final gds reports routed-reports ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
 
 flow: place
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/1_synth.v
-$(BUILD_DIR)/1_synth.v: $(RTL) $(DESIGN_JSON) flow/synth.tcl flow/settings.tcl flow/abc_speed.script flow/scan_map.v
+$(BUILD_DIR)/1_synth.v: $(call hashed,$(RTL) $(DESIGN_JSON) flow/synth.tcl flow/settings.tcl flow/abc_speed.script flow/scan_map.v)
 	mkdir -p $(LOGS) $(REPORTS)
 	$(YOSYS) flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
 
 # FLOORPLAN, GRID AND PLACEMENT
 floorplan: $(BUILD_DIR)/2_floorplan.odb
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call hashed,flow/floorplan.tcl $(FLOW_COMMON))
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log > /dev/null
 
 power: $(BUILD_DIR)/3_power.odb
-$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb flow/power.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb $(call hashed,flow/power.tcl $(FLOW_COMMON))
 	$(OPENROAD) flow/power.tcl 2>&1 | tee $(LOGS)/3_power.log > /dev/null
 
 place: $(BUILD_DIR)/4_place.odb
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_power.odb flow/place.tcl flow/scan.tcl constraints/lect_func.sdc $(FLOW_COMMON)
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_power.odb $(call hashed,flow/place.tcl flow/scan.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log > /dev/null
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+cts: $(BUILD_DIR)/5_cts.odb
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
+
+route: $(BUILD_DIR)/6_2_route.odb
+$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
+
+final: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/finish.tcl $(FLOW_COMMON))
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log > /dev/null
+
+gds: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(call hashed,flow/stream_gds.py)
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/6_final.def --top lect_top \
+	    --technology $(PLATFORM_DIR)/sg13g2.lyt --layer-map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    $(foreach sram,$(SRAMS),--lef $(KIT)/sg13g2_sram/lef/$(sram).lef) \
+	    --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),--gds $(KIT)/sg13g2_sram/gds/$(sram).gds) \
+	    --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    --out $@ 2>&1 | tee $(LOGS)/6_gds.log
 
 # REPORTS
 reports: $(REPORTS)/slack_7p518.txt $(REPORTS)/slack_7p246.txt $(REPORTS)/placed.png
-$(REPORTS)/slack_%.txt: $(BUILD_DIR)/4_place.odb flow/report.tcl constraints/lect_func.sdc $(FLOW_COMMON)
+$(REPORTS)/slack_%.txt: $(BUILD_DIR)/4_place.odb $(call hashed,flow/report.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_report_$*.log > /dev/null
 
-$(REPORTS)/placed.png: $(BUILD_DIR)/4_place.odb flow/layout_image.tcl flow/layout_image.py
+routed-reports: $(REPORTS)/slack_routed_7p518.txt $(REPORTS)/slack_routed_7p246.txt $(REPORTS)/routed.png
+$(REPORTS)/slack_routed_%.txt: $(BUILD_DIR)/6_final.odb $(call hashed,flow/report.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+	REPORT_STAGE=routed CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/7_report_$*.log > /dev/null
+
+$(REPORTS)/routed.png: $(BUILD_DIR)/6_final.odb $(call hashed,flow/layout_image.py)
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/6_final.def $@ 2>&1 | tee $(LOGS)/7_image.log
+
+$(REPORTS)/placed.png: $(BUILD_DIR)/4_place.odb $(call hashed,flow/layout_image.tcl flow/layout_image.py)
 	DUMP_DB=$< $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/5_image.log > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/placed.def $@ 2>&1 | tee -a $(LOGS)/5_image.log
 
 # CHECKS
-$(BUILD_DIR)/%.json: $(BUILD_DIR)/%.odb flow/dump_layout.tcl flow/scan.tcl
+$(BUILD_DIR)/%.json: $(BUILD_DIR)/%.odb $(call hashed,flow/dump_layout.tcl flow/scan.tcl)
 	DUMP_DB=$< DUMP_JSON=$@ $(OPENROAD) flow/dump_layout.tcl 2>&1 | tee $(LOGS)/dump_$*.log > /dev/null
 
 check-floorplan: $(BUILD_DIR)/2_floorplan.json $(BUILD_DIR)/4_place.json

@@ -1,11 +1,25 @@
 source flow/load.tcl
-read_db $build_dir/4_place.odb
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "placed"}]
+set database [dict get {placed 4_place.odb tree 5_cts.odb routed 6_final.odb} $stage]
+read_db $build_dir/$database
 set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.518}]
 set tag [string map {. p} $core_period]
+if {$stage ne "placed"} { set tag ${stage}_$tag }
+
+# PARASITICS
+# After the tree the port budgets count from the registers' mean clock arrival. The routed database is extracted with the platform's rules.
+if {$stage ne "placed"} { set ::clock_tree_built 1 }
 read_sdc constraints/lect_func.sdc
+if {$stage ne "placed"} { set_propagated_clock [all_clocks] }
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
-estimate_parasitics -placement
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+if {$stage eq "routed"} {
+    source $platform_dir/setRC.tcl
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # CELLS AND OUTLINE
 # Logic cells leave out buffers, delay cells and tie cells.
@@ -17,9 +31,10 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}]; continue }
+    set name [$master getName]
+    if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} continue
     set cell_area [expr {$cell_area + $area}]
     dict incr counts all
-    set name [$master getName]
     if {[string match sg13g2_tie* $name]} {
         dict incr counts ties
     } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
@@ -31,7 +46,7 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set handle [open $report_dir/cells_placed.txt w]
+set handle [open $report_dir/cells_$stage.txt w]
 puts $handle "logic_cells [dict get $counts logic]"
 puts $handle "buffers [dict get $counts buffers]"
 puts $handle "tie_cells [dict get $counts ties]"
@@ -62,3 +77,22 @@ puts [read [open $report_dir/slack_$tag.txt]]
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format summary > $report_dir/worst_summary_$tag.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 > $report_dir/worst_paths_$tag.txt
+
+# ECO REACH
+# Each failing endpoint's worst path gives the cells that an ECO round may have to touch, against 6% of the standard cells.
+set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+set touched [dict create]
+foreach path $failing {
+    foreach pin [get_property $path pins] {
+        set instance [get_property $pin instance]
+        if {$instance ne ""} { dict set touched [get_full_name $instance] 1 }
+    }
+}
+set standard_cells [expr {[dict get $counts all]}]
+set handle [open $report_dir/eco_reach_$tag.txt w]
+puts $handle "failing_endpoints [llength $failing]"
+puts $handle "cells_on_failing_paths [dict size $touched]"
+puts $handle "standard_cells $standard_cells"
+puts $handle [format "cells_on_failing_paths_pct %.2f" [expr {100.0 * [dict size $touched] / $standard_cells}]]
+puts $handle [format "eco_cap_cells %d" [expr {int(0.06 * $standard_cells)}]]
+close $handle

@@ -73,3 +73,12 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_setup_margin 0.25              ;# toward the 7.246 ns period of the later revision
 set hold_margin 0.05
+
+# ROUTING
+set route_threads 14
+set adjust_metal2 0.65
+set adjust_metal3 0.5
+set adjust_upper 0.15
+set antenna_margin 20
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,45 @@
+source flow/load.tcl
+read_db $build_dir/5_cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc constraints/lect_func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_thread_count $route_threads
+
+# GLOBAL ROUTE
+# Metal2 carries most pin access, so it keeps the most room. Detailed routing then needs far fewer passes.
+set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_signal_layer}-${max_signal_layer}
+set_global_routing_layer_adjustment Metal2 $adjust_metal2
+set_global_routing_layer_adjustment Metal3 $adjust_metal3
+set_global_routing_layer_adjustment Metal4-Metal5 $adjust_upper
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
+stage_done global_route
+write_db $build_dir/6_1_groute.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+check_antennas
+stage_done repair_antennas
+
+# DECAP
+# Decap goes in before detailed routing, since placed afterwards it breaks Metal1 spacing to the routed pins. Gaps too narrow for it get plain fill after routing.
+filler_placement $decap_cells
+global_connect
+check_placement -verbose
+stage_done decap
+
+# DETAILED ROUTE
+detailed_route \
+    -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -droute_end_iter 64 \
+    -verbose 1
+stage_done detailed_route
+write_db $build_dir/6_2_route.odb
