@@ -29,7 +29,7 @@ $(HASH)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: flow synth floorplan power place cts route final gds reports routed-reports ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
+.PHONY: flow synth floorplan power power-feed place cts route final gds handoff reports routed-reports ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
 
 flow: place
 
@@ -74,6 +74,15 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(call hashed,flow/stream_gds
 	    --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),--gds $(KIT)/sg13g2_sram/gds/$(sram).gds) \
 	    --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	    --out $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# IR FEED POINTS
+power-feed: $(BUILD_DIR)/3_power.odb
+	FEED_DB=$< FEED_TOML=signoff/lect.feed.toml $(OPENROAD) flow/power_feed.tcl 2>&1 | tee $(LOGS)/3_power_feed.log
+
+# HAND-OFF VIEWS
+handoff: $(BUILD_DIR)/handoff/lect_top_slow.lib $(BUILD_DIR)/handoff/lect_top_fast.lib $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/handoff/lect_top_%.lib: $(BUILD_DIR)/6_final.odb $(call hashed,flow/handoff.tcl constraints/lect_func.sdc flow/settings.tcl)
+	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/8_handoff_$*.log > /dev/null
 
 # REPORTS
 reports: $(REPORTS)/slack_7p518.txt $(REPORTS)/slack_7p246.txt $(REPORTS)/placed.png

@@ -84,8 +84,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
-report_clock_skew -setup -digits 3 > $report_dir/cts_skew.txt
-report_clock_latency -digits 3 > $report_dir/cts_latency.txt
+report_clock_skew -setup -digits 3 -scenes slow > $report_dir/cts_skew.txt
+report_clock_latency -digits 3 -scenes slow > $report_dir/cts_latency.txt
 stage_done legalize_tree
 write_db $build_dir/5_1_tree.odb
 

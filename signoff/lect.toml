@@ -1,4 +1,4 @@
-include = "signoff/lect.limits.toml"
+include = ["signoff/lect.limits.toml", "signoff/lect.feed.toml"]
 design = "design.json"
 
 [files]
