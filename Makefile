@@ -29,7 +29,7 @@ $(HASH)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: flow synth floorplan power power-feed place cts route final gds handoff reports routed-reports ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
+.PHONY: flow synth floorplan power power-feed place cts route final gds handoff reports routed-reports check-clock check-clock-selftest ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
 
 flow: place
 
@@ -83,6 +83,23 @@ power-feed: $(BUILD_DIR)/3_power.odb
 handoff: $(BUILD_DIR)/handoff/lect_top_slow.lib $(BUILD_DIR)/handoff/lect_top_fast.lib $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/handoff/lect_top_%.lib: $(BUILD_DIR)/6_final.odb $(call hashed,flow/handoff.tcl constraints/lect_func.sdc flow/settings.tcl)
 	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/8_handoff_$*.log > /dev/null
+
+# CLOCK TREE TARGETS
+CLOCK_STAGE ?= 5_cts
+
+$(REPORTS)/clock_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/clock_report.tcl flow/settings.tcl constraints/lect_func.sdc)
+	CLOCK_DB=$< CLOCK_REPORT=$@ $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$*.log > /dev/null
+
+check-clock: $(REPORTS)/clock_$(CLOCK_STAGE).txt
+	$(PYTHON) flow/checks/check_clock.py $<
+
+check-clock-selftest: $(REPORTS)/clock_$(CLOCK_STAGE).txt
+	mkdir -p $(BUILD_DIR)/selftest/clock
+	$(PYTHON) flow/checks/check_clock.py $< --selftest $(BUILD_DIR)/selftest/clock
+	if CLOCK_DB=$(BUILD_DIR)/selftest/clock/none.odb CLOCK_REPORT=$(BUILD_DIR)/selftest/clock/none.txt \
+	    $(OPENROAD) flow/clock_report.tcl > $(BUILD_DIR)/selftest/clock/none.log 2>&1; then \
+	    echo "clock report ran without a database"; exit 1; fi
+	echo "clock report refuses a missing database: $$(grep -m1 '^Error' $(BUILD_DIR)/selftest/clock/none.log)"
 
 # REPORTS
 reports: $(REPORTS)/slack_7p518.txt $(REPORTS)/slack_7p246.txt $(REPORTS)/placed.png
