@@ -158,7 +158,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # FUNCTION
-.PHONY: ci docs-check model-test cases-check unit-tests bench bench-selftest function
+.PHONY: ci docs-check model-test cases-check unit-tests bench bench-selftest function xcheck xcheck-selftest
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -177,6 +177,12 @@ unit-tests:
 
 bench:
 	tb/run.sh all
+
+xcheck:
+	tests/xcheck/run.sh
+
+xcheck-selftest:
+	tests/xcheck/run.sh --selftest
 
 bench-selftest:
 	tb/run.sh selftest

@@ -640,6 +640,41 @@ IR drop is judged with the chip grid's TopMetal2 straps as the feed, taken as a 
 block, against 3% per rail. The chip grid's own drop adds to ours, so that limit is split between the
 chip level and the block.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` has one tree for the ungated registers and one below each plane's clock gate, and
+``link_clk`` has its own small tree in the east region. The gates hang near the root of ``core_clk``,
+and the tree builder delays the ungated branch so that both kinds of register see about the same
+arrival. Leaf clusters hold at most 8 sinks, because Liberty's fanout limit of 8 binds clock nets too.
+
+The tree builder would give the macros a tree of their own, which arrives apart from the registers
+that feed and read them. Their clock pins are therefore taken off before the tree is built and each
+is hung on the nearest register leaf with room left, in the same gated or ungated branch. The
+``B_CLK`` pin of the output FIFO goes on a ``link_clk`` leaf.
+
+We hold the tree to two targets of our own at the slow corner:
+
+* Insertion delay at most 3.0 ns. Paths between branches that share no buffer below the root, such
+  as plane to coincidence, lose the 5% derates on the unshared part, and at 3 ns that is already
+  0.3 ns, more than the ECO can buy back on one path.
+* Spread of the clock arrival among the registers of one port group (``tp_*`` or ``link_*``) at most
+  0.15 ns, which is 2% of the core period. The port budgets count from the mean arrival of all
+  registers, and the ``tp_*`` budget leaves about 2.4 ns inside the block, so the port registers must
+  also agree among themselves.
+
+The setup check of each clock gate's enable pays for the depth of the gated tree, since the enable is
+launched by an ungated register at the full insertion delay and captured at the gate, near the root.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to Metal5, and Metal1 carries only the rails and cell pins. Global routing
+reserves 65% of Metal2, 50% of Metal3 and 15% above, because Metal2 carries most pin access.
+Antenna diodes (``sg13g2_antennanp``) are inserted after global routing. Decap cells fill the gaps
+before detailed routing and plain fill cells the rest afterwards, since decap placed after routing
+breaks Metal1 spacing to the routed pins.
+
 Sizes and margins
 -----------------
 

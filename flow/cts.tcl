@@ -1,6 +1,7 @@
 source flow/load.tcl
 read_db $build_dir/4_place.odb
 set block [ord::get_db_block]
+set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5

@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/scan.tcl
 read_db $build_dir/3_power.odb
 set block [ord::get_db_block]
+set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 
 # PARASITIC ESTIMATES
@@ -102,17 +103,6 @@ stitch_scan_chains sg13g2_sdfrbpq_* $scan_chains $link_chain [dbu 30.0]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-# buffer_ports leaves out inputs under case analysis, so those get their buffer here.
-foreach bterm [$block getBTerms] {
-    set name [string map {\\ ""} [$bterm getName]]
-    if {[$bterm getIoType] ne "INPUT" || $name in {core_clk link_clk}} continue
-    set loads [lmap iterm [[$bterm getNet] getITerms] { [$iterm getInst] getName }]
-    set buffered [expr {[llength $loads] == 1 && [string match sg13g2_buf_* [[[$block findInst [lindex $loads 0]] getMaster] getName]]}]
-    if {!$buffered && [llength $loads]} {
-        set label [regsub -all {\W+} $name _]
-        insert_buffer -buffer_cell sg13g2_buf_1 -net [[$bterm getNet] getName] -buffer_name input_buffer_$label -net_name ${label}_buffered
-    }
-}
 repair_design
 stage_done repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes

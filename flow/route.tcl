@@ -2,6 +2,7 @@ source flow/load.tcl
 read_db $build_dir/5_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -signal -layer Metal3
