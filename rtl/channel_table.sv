@@ -280,8 +280,8 @@ module channel_table
     return (bank_write && (write_address == address)) ? (4'b0001 << write_index) : 4'b0000;
   endfunction
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
+  for (genvar b = 0; b < 2; b++) begin : g_visit_control
+    always_comb begin
       channel_entry_t [3:0] word;
       logic [2:0] in_flight;
       if (force_busy) begin
@@ -322,22 +322,22 @@ module channel_table
     end
   end
 
-  always_ff @(posedge clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      sent_valid <= '0;
-      sent_address <= '0;
-      sent_tick <= '0;
-      landed_valid <= '0;
-      landed_address <= '0;
-      landed_tick <= '0;
-      landed_touch <= '0;
-      queue_valid <= '0;
-      queue_address <= '0;
-      queue_tick <= '0;
-      queue_mask <= '0;
-      dirty <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
+  for (genvar b = 0; b < 2; b++) begin : g_visit_state
+    always_ff @(posedge clock or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        sent_valid[b] <= '0;
+        sent_address[b] <= '0;
+        sent_tick[b] <= '0;
+        landed_valid[b] <= '0;
+        landed_address[b] <= '0;
+        landed_tick[b] <= '0;
+        landed_touch[b] <= '0;
+        queue_valid[b] <= '0;
+        queue_address[b] <= '0;
+        queue_tick[b] <= '0;
+        queue_mask[b] <= '0;
+        dirty[b] <= '0;
+      end else begin
         logic hit_bank_write;
         logic [1:0] queue_next_valid;
         logic [1:0][5:0] queue_next_address;
@@ -496,8 +496,8 @@ module channel_table
   assign hit_bank_address[0] = hit_even_address;
   assign hit_bank_address[1] = hit_odd_address;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
+  for (genvar b = 0; b < 2; b++) begin : g_bank_control
+    always_comb begin
       bank_enable[b] = 1'b0;
       bank_write[b] = 1'b0;
       bank_address[b] = visit_next[b];

@@ -69,6 +69,12 @@ module coincidence
     return record;
   endfunction
 
+  // Survivor ticks are read through this helper, because Icarus cannot select a member of an
+  // unpacked array element
+  function automatic logic [TIME_BITS-1:0] corner_of(cluster_t record);
+    return record.corner_tick;
+  endfunction
+
   function automatic logic live(entry_t entry);
     return entry.valid & (~entry.decided | (entry.keep & ~entry.sent));
   endfunction
@@ -197,7 +203,9 @@ module coincidence
       planes_seen <= 2'd1;
       window_seen <= 8'd16;
     end else begin
-      horizon_seen <= horizon;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        horizon_seen[plane] <= horizon[plane];
+      end
       limit_seen <= count_limit;
       planes_seen <= planes_required;
       window_seen <= window;
@@ -316,7 +324,7 @@ module coincidence
       fresh = '0;
       fresh.valid = 1'b1;
       fresh.plane = insert_plane;
-      fresh.corner_tick = survivor[insert_plane].corner_tick;
+      fresh.corner_tick = corner_of(survivor[insert_plane]);
       fresh.payload = pack_payload(survivor[insert_plane]);
     end
   end
@@ -378,11 +386,11 @@ module coincidence
   logic                 run_below_test;
   logic                 run_below_head;
 
-  assign test_tick = insert_offered ? survivor[insert_plane].corner_tick : head.corner_tick;
+  assign test_tick = insert_offered ? corner_of(survivor[insert_plane]) : head.corner_tick;
 
   always_comb begin
     for (int candidate = 0; candidate < PLANES; candidate++) begin
-      survivor_clear[candidate] = clear_of(survivor[candidate].corner_tick, 2'(candidate));
+      survivor_clear[candidate] = clear_of(corner_of(survivor[candidate]), 2'(candidate));
     end
     head_clear = clear_of(head.corner_tick, head.plane);
     safe_now = ~insert_held & (insert_offered ? survivor_clear[insert_plane] : head_clear);

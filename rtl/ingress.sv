@@ -175,10 +175,21 @@ module ingress
   // its low 15 bits come out below the step.
   logic [PLANES-1:0]                span_ok;
   logic [TICK_BITS-1:0]             span [PLANES];
+  logic [TICK_BITS-1:0]             entry_tick [PLANES];
+
+  // Each head entry is copied whole before its member select, because Icarus cannot select a member
+  // of an unpacked array element
+  /* verilator lint_off UNUSEDSIGNAL */
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_entry_tick
+    plane_entry_t entry;
+    assign entry = plane_entry[plane];
+    assign entry_tick[plane] = entry.time_value[TICK_BITS-1:0];
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
-      span[plane] = new_time[TICK_BITS-1:0] - plane_entry[plane].time_value[TICK_BITS-1:0];
+      span[plane] = new_time[TICK_BITS-1:0] - entry_tick[plane];
       span_ok[plane] = fifo_empty[plane] | (~step_large & (span[plane] >= step));
     end
   end
