@@ -188,10 +188,10 @@ bench-selftest:
 	tb/run.sh selftest
 
 function:
-	signoff run signoff/lect.toml --only lock,design,bench,mutants
+	signoff run signoff/lect.toml --only lock,design,bench,coverage,mutants
 
 docs-check:
 	for file in doc/*.rst runs/*.rst; do $(PYTHON) -m docutils --halt=5 $$file /dev/null || exit 1; done
 
 # CONTINUOUS INTEGRATION
-ci: docs-check model-test cases-check unit-tests bench-selftest function ci-flow
+ci: docs-check model-test cases-check unit-tests bench-selftest xcheck xcheck-selftest function ci-flow

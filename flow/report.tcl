@@ -82,10 +82,11 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 # Each failing endpoint's worst path gives the cells that an ECO round may have to touch, against 6% of the standard cells.
 set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
 set touched [dict create]
-foreach path $failing {
-    foreach pin [get_property $path pins] {
-        set instance [get_property $pin instance]
-        if {$instance ne ""} { dict set touched [get_full_name $instance] 1 }
+foreach path_end $failing {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        dict set touched [get_full_name [$pin instance]] 1
     }
 }
 set standard_cells [expr {[dict get $counts all]}]
