@@ -32,3 +32,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports with the outputs tied low, and the chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo.read_clean_reg", "u_output_fifo.read_pointer[8]_reg", "u_output_fifo.read_pointer_gray[*]_reg", "u_output_fifo.record_count_gray[*]_reg", "u_output_fifo.write_clean_reg"]
+reason = "Gray-coded FIFO pointers and record count, and the drained flags, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_1_reg", "u_core_reset_sync.stage_2_reg"]
+modes = ["func"]
+reason = "the core reset pin asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset_sync.stage_1_reg", "u_link_reset_sync.stage_2_reg"]
+modes = ["func"]
+reason = "the link reset pin asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage_2_reg", "u_link_reset_sync.stage_2_reg"]
+modes = ["func"]
+reason = "each synchronized reset also clears the output FIFO's other side through a reset synchronizer in that domain"
