@@ -157,6 +157,24 @@ ci-flow: check-flow check-flow-selftest check-floorplan check-floorplan-selftest
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+# SIGN-OFF
+# Every own check runs and each miss is printed, then the sign-off command judges the level.
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest scan-sim scan-sim-selftest xcheck xcheck-selftest
+.PHONY: signoff scan-sim scan-sim-selftest
+signoff: gds routed-reports handoff
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CLOCK_STAGE=6_final || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	signoff run signoff/lect.toml 2>&1 | tee $(LOGS)/9_signoff.log || status=1; \
+	exit $$status
+
+scan-sim: $(BUILD_DIR)/6_final.odb
+	tests/scan/run.sh $(BUILD_DIR)/6_final.v
+
+scan-sim-selftest: $(BUILD_DIR)/6_final.odb
+	tests/scan/run.sh --selftest $(BUILD_DIR)/6_final.v
+
 # FUNCTION
 .PHONY: ci docs-check model-test cases-check unit-tests bench bench-selftest function xcheck xcheck-selftest
 

@@ -15,8 +15,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# The flow leaves both test inputs free, so that their nets get buffer trees and the shift paths get hold repair.
-if {![info exists ::test_inputs_free] || !$::test_inputs_free} {
+# The flow leaves both test inputs free, so that their nets get buffer trees and the shift paths get hold repair. Sign-off holds them constant in every mode, so the flow does not time them.
+if {[info exists ::test_inputs_free] && $::test_inputs_free} {
+    # Both test inputs are static in each mode that sign-off times.
+    set_false_path -from [get_ports {test_mode scan_en}]
+} else {
     # Functional use holds both test inputs low, which keeps the reset synchronizers in the path and every scan flop on its D input. Shift timing is held by the shift mode.
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
