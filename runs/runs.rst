@@ -16,7 +16,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 05  16664ee, 53c93cd         synthesis    --        --         --         --          --         --    125,517 (48)   2,132,823
 06  e09399b, 0f9f205         placement    -1.524    -545       -1.788     -0.273      not run    no    152,679        2,491,678
 08  8165c1c, 0f9f205         placement    +0.034    0          -0.230     -0.276      not run    no    157,213        2,557,689
-09  8165c1c, 577d396         clock tree   +0.003    0          -0.261     +0.049      242 (probe) no    157,213        2,557,689
+09  8165c1c, 577d396         clock tree   +0.003    0          -0.261     +0.049      242 probe  no    157,213        2,557,689
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
