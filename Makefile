@@ -153,14 +153,15 @@ early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/lect.toml --early $(BUILD_DIR)/4_place.odb 2>&1 | tee $(LOGS)/6_early.log
 
 ci-flow: check-flow check-flow-selftest check-floorplan check-floorplan-selftest early
+	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD_DIR)/4_place.v
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # SIGN-OFF
 # Every own check runs and each miss is printed, then the sign-off command judges the level.
-OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest scan-sim scan-sim-selftest xcheck xcheck-selftest
-.PHONY: signoff scan-sim scan-sim-selftest
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
+.PHONY: signoff scan-shift scan-shift-selftest
 signoff: gds routed-reports handoff
 	status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -169,11 +170,19 @@ signoff: gds routed-reports handoff
 	signoff run signoff/lect.toml 2>&1 | tee $(LOGS)/9_signoff.log || status=1; \
 	exit $$status
 
-scan-sim: $(BUILD_DIR)/6_final.odb
-	tests/scan/run.sh $(BUILD_DIR)/6_final.v
+# SCAN SHIFT
+# The final netlist is written with the database. The placed one, which already has the chains, serves CI.
+SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
+$(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 
-scan-sim-selftest: $(BUILD_DIR)/6_final.odb
-	tests/scan/run.sh --selftest $(BUILD_DIR)/6_final.v
+$(BUILD_DIR)/4_place.v: $(BUILD_DIR)/4_place.odb $(call hashed,tests/scan/write_netlist.tcl)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(OPENROAD) tests/scan/write_netlist.tcl 2>&1 | tee $(LOGS)/4_place_netlist.log > /dev/null
+
+scan-shift: $(SCAN_NETLIST)
+	SCAN_BUILD=$(BUILD_DIR)/scan tests/scan/run.sh $(SCAN_NETLIST)
+
+scan-shift-selftest: $(SCAN_NETLIST)
+	SCAN_BUILD=$(BUILD_DIR)/scan tests/scan/run.sh --selftest $(SCAN_NETLIST)
 
 # FUNCTION
 .PHONY: ci docs-check model-test cases-check unit-tests bench bench-selftest function xcheck xcheck-selftest
