@@ -1,5 +1,6 @@
 include = ["signoff/lect.limits.toml", "signoff/lect.feed.toml"]
 design = "design.json"
+patience = 4                       # 187,000 cells: proofs, gate simulation and the decks take hours
 
 [files]
 synth = "build/lect/1_synth.v"
