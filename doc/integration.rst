@@ -161,8 +161,10 @@ flops at their pins.
 Hand-off views
 --------------
 
-``make`` builds the hand-off views of each revision from a clean checkout and the installed tools.
-None is committed to the repository.
+``make handoff`` builds the hand-off views of the base revision from a clean checkout and the
+installed tools, under ``build/lect/`` (the GDS) and ``build/lect/handoff/`` (the rest). None is
+committed to the repository. The timing models are written one corner a session, because with both
+corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level.
 
 ============ ==================================================================================
 View         Content
