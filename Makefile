@@ -35,7 +35,13 @@ flow: place
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/1_synth.v
-$(BUILD_DIR)/1_synth.v: $(call hashed,$(RTL) $(DESIGN_JSON) flow/synth.tcl flow/settings.tcl flow/abc_speed.script flow/scan_map.v)
+# Synthesis reads only the top, the sources and the defines of design.json, so the bench's entries don't redo it.
+$(HASH)/design_synth.json: $(DESIGN_JSON) FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) -c 'import json, sys; d = json.load(open("$<")); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines")}))' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD_DIR)/1_synth.v: $(HASH)/design_synth.json $(call hashed,$(RTL) flow/synth.tcl flow/settings.tcl flow/abc_speed.script flow/scan_map.v)
 	mkdir -p $(LOGS) $(REPORTS)
 	$(YOSYS) flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
 
