@@ -15,13 +15,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# The flow leaves both test inputs free, so that their nets get buffer trees and the shift paths get hold repair. Sign-off holds them constant in every mode, so the flow does not time them.
+# Functional use holds test_mode low, which keeps the reset synchronizers in the path.
+set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free, so that its net gets a buffer tree and the shift paths get hold repair.
 if {[info exists ::test_inputs_free] && $::test_inputs_free} {
-    # Both test inputs are static in each mode that sign-off times.
-    set_false_path -from [get_ports {test_mode scan_en}]
+    # scan_en is static in each mode that sign-off times.
+    set_false_path -from [get_ports scan_en]
 } else {
-    # Functional use holds both test inputs low, which keeps the reset synchronizers in the path and every scan flop on its D input. Shift timing is held by the shift mode.
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    # Functional use holds scan_en low, which keeps every scan flop on its D input. Shift timing is held by the shift mode.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ENVIRONMENT
