@@ -287,8 +287,17 @@ def case_merges():
         for plane in range(3):
             emit(stream, merge_chains(plane, time, offset))
             time += 50
+
+    stream.note("every label returned by the merged clusters: 64 clusters open at once on each plane")
+    fill_start = time
+    for plane in range(3):
+        emit(stream, [(plane, 7 * index, time + index // 8, 500 + index) for index in range(64)])
+        time += 50
     stream.flush()
     case = Case("merges", "pipelined merges and corner moves", stream, cycles=True)
+    filled = [record for record in case.records() if record[1] >= fill_start]
+    require(len(filled) == 192 and not any(record[0] & (1 << 21) for record in filled),
+            "merges: the 64 open clusters of a plane do not all fit")
     return [case]
 
 
@@ -310,10 +319,10 @@ def merge_chains(plane, time, offset):
     return hits
 
 
-def filler_tracks(start, end):
-    # Tracks of 30 hits on v and x hold the link below one record in nine words
+def filler_tracks(start, end, planes):
+    # Tracks of 30 hits on the other planes hold the link below one record in nine words
     hits = []
-    for plane in (1, 2):
+    for plane in planes:
         for number, time in enumerate(range(start, end, 15)):
             wire = 16 * ((number + 8 * plane) % 31)
             for index in range(30):
@@ -321,47 +330,72 @@ def filler_tracks(start, end):
     return hits
 
 
+def label_sections(plane, base):
+    later = base + 200
+    name = "uvx"[plane]
+    if plane == 0:
+        opening = [("64 isolated hits on plane u, one label each",
+                    [(plane, 7 * index, base + index, 100 + index) for index in range(64)]),
+                   ("65th cluster forces out the wire-0 cluster", [(plane, 448, base + 64, 900)]),
+                   ("wire 1 within the gap of the closed wire-0 hit starts a new cluster",
+                    [(plane, 1, base + 65, 901)]),
+                   ("far cluster grows, the new wire-1 cluster takes wire 0",
+                    [(plane, 449, base + 66, 902), (plane, 450, base + 67, 903), (plane, 0, base + 68, 904)])]
+    else:
+        # The forced cluster spans two words of each bank, so its clear takes more than one visit
+        opening = [("13-wire track and 63 isolated hits on plane %s, one label each" % name,
+                    [(plane, wire, base, 50 + wire) for wire in range(13)]
+                    + [(plane, 16 + 7 * index, base + index, 100 + index) for index in range(1, 64)]),
+                   ("65th cluster forces out the track", [(plane, 500, base + 64, 900)]),
+                   ("wire 13 within the gap of the track's last hit starts a new cluster",
+                    [(plane, 13, base + 65, 901)]),
+                   ("far cluster grows", [(plane, 501, base + 66, 902), (plane, 502, base + 67, 903)])]
+    return opening + [("64 isolated hits, then one more once all 64 are due",
+                       [(plane, 7 * index, later + index, 200 + index) for index in range(64)]
+                       + [(plane, 3, later + 164, 300)])]
+
+
 def case_labels():
     stream = Stream()
     stream.write(REG_TICK_GAP, 100)
-    base = 32
-    later = base + 200
-    hits = filler_tracks(0, later + 180)
-    stream.note("tracks of 30 hits on planes v and x throughout")
+    bases = (32, 632, 1232)
+    length = 380
 
-    sections = [("64 isolated hits on plane u, one label each",
-                 [(0, 7 * index, base + index, 100 + index) for index in range(64)]),
-                ("65th cluster forces out the wire-0 cluster", [(0, 448, base + 64, 900)]),
-                ("wire 1 within the gap of the closed wire-0 hit starts a new cluster",
-                 [(0, 1, base + 65, 901)]),
-                ("far cluster grows, the new wire-1 cluster takes wire 0",
-                 [(0, 449, base + 66, 902), (0, 450, base + 67, 903), (0, 0, base + 68, 904)]),
-                ("64 isolated hits, then one more once all 64 are due",
-                 [(0, 7 * index, later + index, 200 + index) for index in range(64)]
-                 + [(0, 3, later + 164, 300)])]
-    # Plane u first within a tick, the tracks fill the rest
-    order = [(hit[2], 0, section, hit) for section, (_, group) in enumerate(sections) for hit in group]
-    order += [(hit[2], 1, 0, hit) for hit in hits]
+    # Each plane in turn, first within a tick, while tracks fill the other two
+    order = []
+    titles = []
+    for plane, base in enumerate(bases):
+        others = tuple(other for other in range(3) if other != plane)
+        order += [(hit[2], 1, 0, hit) for hit in filler_tracks(base - 32, base - 32 + length, others)]
+        for section, (title, group) in enumerate(label_sections(plane, base)):
+            titles.append(title)
+            order += [(hit[2], 0, len(titles) - 1, hit) for hit in group]
     noted = set()
     for _, track, section, hit in sorted(order):
         if not track and section not in noted:
-            stream.note(sections[section][0])
+            stream.note(titles[section])
             noted.add(section)
         stream.hit(*hit)
     stream.flush(120, step=256)
     case = Case("labels", "label pressure: forced close and reuse of due labels", stream, cycles=True)
 
-    records = {(record[1], record[2] >> 17): record for record in case.records(0)}
-    far = records.get((base + 64, 448))
-    require(far is not None and (far[0] >> 15) & 0x1F == 3 and not far[0] & (1 << 21),
-            "labels: the wire-448 cluster is not whole")
-    require(records[(base, 0)][0] & (1 << 21), "labels: the wire-0 cluster is not truncated")
-    require(records[(base + 65, 0)][0] >> 15 & 0x1F == 2, "labels: wire 1 did not start a new cluster")
-    truncated = sum(1 for record in case.records(0) if record[0] & (1 << 21))
-    require(truncated == 2 and len(case.records(0)) == 131, "labels: unexpected record count")
-    due = [record for record in case.records(0) if record[1] >= later]
-    require(len(due) == 65 and not any(record[0] & (1 << 21) for record in due),
-            "labels: the due-label part does not give 65 clean records")
+    for plane, base in enumerate(bases):
+        later = base + 200
+        name = "labels, plane %s" % "uvx"[plane]
+        mine = [record for record in case.records(plane) if base <= record[1] < base + length]
+        records = {(record[1], record[2] >> 17): record for record in mine}
+        far_wire, first_wire, new_wire, hits = (448, 0, 0, 2) if plane == 0 else (500, 0, 13, 1)
+        far = records.get((base + 64, far_wire))
+        require(far is not None and (far[0] >> 15) & 0x1F == 3 and not far[0] & (1 << 21),
+                "%s: the far cluster is not whole" % name)
+        require(records[(base, first_wire)][0] & (1 << 21), "%s: the first cluster is not truncated" % name)
+        require(records[(base + 65, new_wire)][0] >> 15 & 0x1F == hits,
+                "%s: the hit beside the closed cluster did not start a new one" % name)
+        truncated = sum(1 for record in mine if record[0] & (1 << 21))
+        require(truncated == 2 and len(mine) == 131, "%s: unexpected record count" % name)
+        due = [record for record in mine if record[1] >= later]
+        require(len(due) == 65 and not any(record[0] & (1 << 21) for record in due),
+                "%s: the due-label part does not give 65 clean records" % name)
     require(case.result.control_words == 0, "labels: readback inside the stream")
     require_domain(case)
     return [case]
@@ -448,7 +482,56 @@ def case_link():
         require(line in lines, "link: record missing from the joined run")
         lines.remove(line)
     post_case.exp_lines = lines
-    return [case, post_case]
+
+    # The FIFO and the four words issued to the link side hold 260 words. After a two-word reply and
+    # five-word records the core side is then inside a record.
+    drop = Stream()
+    drop.time = post.time
+    drop.note("records for a link reset while the link is held and the FIFO is full")
+    drop.write(REG_BURST_THRESHOLD, 0xFFFFFF)
+    drop.read(REG_ID)
+    time = post.time + 100
+    for index in range(90):
+        time += 20
+        drop.hit(index % 3, 40 + 5 * (index % 90), time, 500 + index)
+        drop.hit(index % 3, 41 + 5 * (index % 90), time, 600 + index)
+    drop.flush()
+    drop_case = Case("link_drop", "records cut by a link reset at a full FIFO, following link_post.in", drop)
+    drop_case.result = Model().run(stream.words + post.words + drop.words)
+    lines = drop_case.result.output_lines()
+    for line in whole.output_lines():
+        require(line in lines, "link: record missing from the run with the drop stream")
+        lines.remove(line)
+    require(sorted(line[0] for line in lines) == ["1"] * 90 + ["3"], "link_drop: one reply and 90 cluster records")
+    drop_case.exp_lines = lines
+
+    count = Stream()
+    count.note("count of dropped records, compared by the bench before and after the drop")
+    count.read(REG_DROPPED_RECORDS)
+    count_case = Case("link_count", "readback of DROPPED_RECORDS around the drop", count, expect=False)
+    return [case, post_case, drop_case, count_case]
+
+
+def case_stall():
+    stream = Stream()
+    stream.note("sixty clusters on plane v back up the held link, the oldest open roots wait in the label table")
+    stream.timestamp(1000)
+    time = 1000
+    for index in range(60):
+        time = 1000 + 20 * index
+        stream.hit(1, 100 + 10 * (index % 30), time, 300 + index)
+        stream.hit(1, 101 + 10 * (index % 30), time, 400 + index)
+
+    stream.note("time runs on in steps of 200 ticks, past 2^15 ticks beyond the waiting roots")
+    last = time
+    while time < last + 34000:
+        time += 200
+        stream.timestamp(time)
+    stream.flush(300)
+    case = Case("stall", "time running on while the link holds the records of plane v", stream)
+    require(len(case.records(1)) == 60 and not case.records(0) and not case.records(2),
+            "stall: expected sixty records of plane v")
+    return [case]
 
 
 def cut_shapes(stream, time, shapes):
@@ -608,6 +691,25 @@ def case_burst():
     stream.flush(12000)
     stream.read(REG_BURST_SUM)
     stream.read(REG_BIN_START)
+
+    # The end of the bin closed here has bits 39:18 all ones, and the next end carries into bit 40
+    stream.note("bins closed with survivors just below 2^40 and across it")
+    model = Model()
+    for word in stream.words:
+        model.step(word)
+    width = model.registers.bin_width
+    require(model.open_bin_width == width, "burst: the bin width is not settled before 2^40")
+    end = 1 << 40
+    end -= (end - model.bin_start) % width
+    require((end & ((1 << 18) - 1)) + width + model.registers.window >= 1 << 18, "burst: no carry at 2^40")
+    stream.timestamp(end - 3 * width)
+    for index, offset in enumerate((-2 * width - width // 2, -width - width // 2, -width // 2, width // 2,
+                                    width + width // 2)):
+        stream.hit(index % 3, 60 + 20 * index, end + offset, 200 + index)
+    stream.flush(3 * width)
+    stream.read(REG_BIN_START)
+    stream.read(REG_BURST_SUM)
+    stream.read(REG_STREAM_TIME_HIGH)
     case = Case("burst", "burst bins aligned to the first time word, survivors near bin ends", stream)
     require(len(case.result.candidates) == 2, "burst: expected two candidates")
     return [case]
@@ -819,11 +921,47 @@ def case_coincidence():
     stream.flush(3000)
     stream.read(REG_BURST_SUM)
     stream.read(REG_BIN_START)
+
+    # T + W sets bit 14 while the other plane's horizon lies below it with larger low bits and the
+    # idle third plane has jumped past bit 15. The timestamp jump closes the survivor on one plane
+    # at once, and its partner on the other only after five older roots.
+    pairs = [(plane, other) for plane in range(3) for other in range(3) if other != plane]
+    crossings = []
+    stream.write(REG_CHARGE_MIN, 100)
+    for number, (plane, other) in enumerate(pairs):
+        crossing = (2 * number + 1) << 14
+        corner = crossing - 14
+        crossings.append((plane, corner, other, corner + 2))
+        stream.note("%s at %d and its partner on %s behind five older roots that the cuts drop, then a jump"
+                    % ("uvx"[plane], corner, "uvx"[other]))
+        emit(stream, [(other, 400 + 10 * index, corner - 60 + 10 * index, 50 + index) for index in range(5)]
+             + [(plane, 100, corner, 230), (other, 200, corner + 2, 240)])
+        stream.timestamp(corner + 20000)
+    stream.write(REG_CHARGE_MIN, 0)
+
+    # The bench resets the core once half of the words are in, which falls inside this section
+    stream.note("u and v survivors wait while a long track on plane x stays open")
+    start = 400000
+    stream.timestamp(start - 100)
+    emit(stream, [(0, 100, start, 240), (1, 100, start + 5, 241)]
+         + [(2, 300 + index % 2, start - 20 + index, 30) for index in range(200)])
+    inside = [index for index, time in enumerate(stream.times) if start + 20 <= time <= start + 140]
+    waiting = (inside[0], inside[-1])
+    stream.note("timestamps to place the reset inside the wait")
+    time = start + 200
+    while len(stream.words) < sum(waiting):
+        time += 100
+        stream.timestamp(time)
+    stream.flush(3000)
+    stream.read(REG_BURST_SUM)
+    require(waiting[0] <= len(stream.words) // 2 <= waiting[1], "coincidence: the reset point misses the wait")
     case = Case("coincidence", "coincidence set rule and its decision point", stream)
 
     corners = {(index, record[1]) for index in range(3) for record in case.records(index)}
     require({(0, 1000), (1, 1006), (0, 2500), (1, 2508), (1, 3010), (2, 3600), (0, 3605),
-             (0, 7995), (1, 7998), (2, 8010)} == corners, "coincidence: kept set differs")
+             (0, 7995), (1, 7998), (2, 8010), (0, start), (1, start + 5)}
+            | {(plane, corner) for plane, corner, _, _ in crossings}
+            | {(other, corner) for _, _, other, corner in crossings} == corners, "coincidence: kept set differs")
     starts = [candidate[1] for candidate in case.result.candidates]
     require(starts == [2000, 7000], "coincidence: candidates in the wrong bins")
     return [case]
@@ -969,7 +1107,7 @@ def main():
     options = parser.parse_args()
 
     cases = []
-    for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_config,
+    for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change):
         cases += builder()
 

@@ -806,25 +806,76 @@ module lect_tb;
     drain();
     compare("link", expected, 0, 1'b1);
     compare("link_post", post_expected, 1, 1'b0);
+    link_reset_at_full_fifo();
   endtask
 
-  task automatic run_backpressure();
-    logic [63:0] words[$];
-    string expected[$];
+  // Value of the last readback reply for an address among the records of one phase
+  function automatic logic [32:0] reply_value(input logic [5:0] address, input int wanted_phase);
+    logic [63:0] value;
+    logic [32:0] found;
+    logic [31:0] header;
+    found = '0;
+    foreach (received_text[i]) begin
+      header = header_of(received_text[i]);
+      if (received_phase[i] == wanted_phase && header[31:28] == 4'h3 && header[5:0] == address) begin
+        void'(hex_value(received_text[i].substr(9, 16), 8, value));
+        found = {1'b1, value[31:0]};
+      end
+    end
+    return found;
+  endfunction
+
+  // The link resets while it is held and the FIFO is full, with the core side inside a record, which
+  // is dropped and counted. The records after the release are whole expected ones.
+  task automatic link_reset_at_full_fifo();
+    logic [63:0] drop_words[$];
+    logic [63:0] count_words[$];
+    string drop_expected[$];
     longint cycles;
-    longint held;
-    bit filled;
-    read_words(pressure_stream, words);
-    read_records(pressure_stream, expected, cycles);
-    if (selftest_bad)
-      corrupt(expected);
-    watchdog_cycles = 200000 + 12 * words.size();
+    logic [32:0] count_before;
+    logic [32:0] count_after;
+    read_words("link_drop", drop_words);
+    read_records("link_drop", drop_expected, cycles);
+    read_words("link_count", count_words);
+    watchdog_cycles += 20 * drop_words.size();
+
+    phase = 2;
+    start_words(count_words, 0);
+    drain();
+    count_before = reply_value(6'h14, 2);
+
+    phase = 3;
     ready_mode = READY_HELD_LOW;
     link_stalled = 1'b1;
-    strict_pace = 1'b1;
-    initial_reset(words, 0);
+    start_words(drop_words, 0);
+    wait_sent();
+    repeat (2000) @(posedge core_clk);
+    @(posedge link_clk);
+    #1;
+    $display("NOTE: link reset at %0t with the link held and the output full", $time);
+    link_reset_pulse();
+    ready_mode = READY_ALWAYS;
+    link_stalled = 1'b0;
+    drain();
 
-    // hold the link until the output has backed up to tp_ready
+    phase = 4;
+    start_words(count_words, 0);
+    drain();
+    count_after = reply_value(6'h14, 4);
+    $display("NOTE: DROPPED_RECORDS read %0d before and %0d after the reset at the full FIFO", count_before[31:0], count_after[31:0]);
+    if (!count_before[32] || !count_after[32])
+      fail("link_reset: no DROPPED_RECORDS reply around the reset at the full FIFO");
+    else if (count_after[31:0] != count_before[31:0] + 1)
+      fail($sformatf("link_reset: DROPPED_RECORDS went from %0d to %0d at the reset at the full FIFO, expected one more",
+                     count_before[31:0], count_after[31:0]));
+    compare("link_drop after a link reset at a full FIFO", drop_expected, 3, 1'b1);
+  endtask
+
+  // Holds the link until the output has backed up to tp_ready, then releases it at two ready
+  // cycles in three and checks that every ready cycle moves a word while data waits.
+  task automatic hold_link(input string name);
+    longint held;
+    bit filled;
     held = 0;
     filled = 1'b0;
     while (held < 20000) begin
@@ -839,9 +890,11 @@ module lect_tb;
     end
     $display("NOTE: link held for %0d cycles, output %s", held, filled ? "backed up to tp_ready" : "never backed up");
     if (!filled)
-      fail($sformatf("backpressure: %s did not fill the output with the link held", pressure_stream));
+      fail($sformatf("backpressure: %s did not fill the output with the link held", name));
 
     @(posedge link_clk);
+    pace_words = 0;
+    pace_ready_cycles = 0;
     pace_on = filled;
     ready_mode = READY_TWO_IN_THREE;
     link_stalled = 1'b0;
@@ -851,7 +904,36 @@ module lect_tb;
       if (pace_words != pace_ready_cycles)
         fail($sformatf("backpressure: %0d ready cycles moved only %0d words while data waited", pace_ready_cycles, pace_words));
     end
+  endtask
+
+  // The workload with the link held, then after a core reset a stream whose time runs on while
+  // the records of one plane wait, which the root-age limit must stop.
+  task automatic run_backpressure();
+    logic [63:0] words[$];
+    logic [63:0] stall_words[$];
+    string expected[$];
+    string stall_expected[$];
+    longint cycles;
+    read_words(pressure_stream, words);
+    read_records(pressure_stream, expected, cycles);
+    read_words("stall", stall_words);
+    read_records("stall", stall_expected, cycles);
+    if (selftest_bad)
+      corrupt(expected);
+    watchdog_cycles = 200000 + 12 * words.size() + 40 * stall_words.size();
+    ready_mode = READY_HELD_LOW;
+    link_stalled = 1'b1;
+    strict_pace = 1'b1;
+    initial_reset(words, 0);
+    hold_link(pressure_stream);
     compare({pressure_stream, " with backpressure"}, expected, 0, 1'b0);
+
+    core_reset_assert();
+    ready_mode = READY_HELD_LOW;
+    link_stalled = 1'b1;
+    core_reset_release(stall_words, 0, 1);
+    hold_link("stall");
+    compare("stall with backpressure", stall_expected, 1, 1'b0);
   endtask
 
   // MAIN
