@@ -278,9 +278,11 @@ domain. A reset of one domain alone does the following.
 
 ``link_rst_n``
   ``link_valid`` is low while the reset is asserted and ``link_ready`` is ignored. The output FIFO
-  is emptied. The record that the core side is writing at that moment is dropped and counted in
-  ``DROPPED_RECORDS``, and records already complete in the FIFO are lost without a count. After the
-  release the link sends only whole records that were started after the reset.
+  is emptied. The record that the core side is writing into the FIFO at that moment, with at least
+  one word in it, is dropped and counted in ``DROPPED_RECORDS``, and records already complete in the
+  FIFO are lost without a count. A record whose header is still waiting in the arbiter's output
+  register has not started, so it is written whole once the FIFO reopens. After the release the link
+  sends only whole records whose first word entered the FIFO after the reset.
 
 The link never sees a record without its header or with words missing. A transfer offered in the
 first cycle after a reset's synchronized release is handled normally.

@@ -857,8 +857,11 @@ against that cap. The floorplan keeps the room for the resized and added cells. 
 Revision and freeze
 -------------------
 
-The RTL is not frozen yet, and no revision has been signed off. The base revision at 133 MHz is the
-sign-off level ``lect``, and the outline joins its limits at RTL freeze. Once the base is frozen, its
+The RTL is frozen at commit ``8d6f278``. Its last changes recoded three constructs that Icarus
+Verilog could not elaborate, each proven equal to the code before. From here an RTL change needs a
+reason from a report, a review or a failing test. The frozen outline is 3,293.76 x 2,056.32 um
+(6,773,025 um2 of die), and it joins the limits of the base revision as a goal on ``die_area_um2``.
+No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.
 The rounds add no flops, touch at most 6% of the standard cells and are each recorded with their

@@ -34,3 +34,29 @@ Survivors, each of which needs a better test:
   the mutant on all three planes did catch locally.
 
 The mutant check stays pending with these figures; it runs in CI from this landing on.
+
+After the bench additions
+-------------------------
+
+The bench of commit ``6f92652`` adds a forced close on every plane, 64 clusters opened at once on
+each plane, coincidence insertions near the window edge for each pair of planes, a long link stall
+over the root-age limit and a link reset with the FIFO full part-way through a record.
+``signoff run signoff/lect.toml --only mutants -j 4`` (about 20 minutes)::
+
+    19 of 30 caught (bar 26), 13 of 20 in control logic (bar 14)
+    coverage 98.07% of lines (2,183 of 2,226), 96.03% of branches (775 of 807)
+
+Each remaining survivor was simulated on its own with patched copies of the RTL. They fall in two
+groups, and neither can be caught by a test written from the interface:
+
+* Equivalent at the ports: a ring entry's data without reset behind a valid flag that is reset, the
+  two read enables held during writes (write-through data that no flop takes), the link side seeing
+  the core reset end two cycles early (long before ``tp_ready`` returns), a rewrite of the same
+  newest tick, a flop cleared by the running plane clock during reset, an idle RAM address, and a
+  relabel one cycle late whose next lookup is always repeated.
+* Cycle timing only: a reach too large for two cycles, three plane clock gates held open, a coverage
+  limit 16 ticks lower, extra sweep visits, the closer waiting longer for a free slot, and at most one
+  word past the root-age limit. None changes a record, a count or a reply, and catching them would
+  mean pinning this revision's exact cycle counts.
+
+The mutant check stays pending with these figures.
