@@ -29,7 +29,7 @@ $(HASH)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: flow synth floorplan power power-feed place cts route final gds handoff reports routed-reports check-clock check-clock-selftest ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
+.PHONY: flow synth floorplan power power-feed place cts route route-repair final gds handoff reports routed-reports check-clock check-clock-selftest ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
 
 flow: place
 
@@ -67,8 +67,12 @@ route: $(BUILD_DIR)/6_2_route.odb
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
 
+route-repair: $(BUILD_DIR)/6_3_repair.odb
+$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/route_repair.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/6_route_repair.log > /dev/null
+
 final: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/finish.tcl $(FLOW_COMMON))
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_3_repair.odb $(call hashed,flow/finish.tcl $(FLOW_COMMON))
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log > /dev/null
 
 gds: $(BUILD_DIR)/6_final.gds

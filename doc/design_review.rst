@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, and the fixed plan was reviewed
 again. Each row is a failing case that the review showed, with its fix and the test or run that
 covers it. Testbench runs are named as selected with ``+test=NAME``. All twelve runs pass at
-commit ``e09399b``, and every unit test under tests/unit passes. The unit tests are run_plane.sh (the
+commit ``6f92652``, and every unit test under tests/unit passes. The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps and the DR-02 and
 DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
@@ -50,7 +50,7 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
        hit joins an unrelated cluster.
      - Entries over the closed root's wire span are cleared before its labels are reused, and the
        hit waits.
-     - labels run, run_plane.sh (LABELS + 1 hits)
+     - labels run (a forced close on every plane), run_plane.sh (LABELS + 1 hits)
      - passes
    * - DR-05
      - medium
@@ -82,7 +82,8 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
        words missing.
      - Records are published whole. A link reset drops and counts the record being written. After
        either reset the write side waits for the read side to finish its record.
-     - core_reset and link_reset runs, run_output.sh
+     - core_reset and link_reset runs (link reset with the FIFO full part-way through a record),
+       run_output.sh
      - passes
    * - DR-09
      - medium
@@ -127,10 +128,12 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
      - medium
      - ``scan_en`` registered on ``core_clk`` drives chain 7 on ``link_clk``, so part of the chain
        shifts and part captures.
-     - ``scan_en`` and ``test_mode`` reach their loads through buffers only. Neither the crossings
-       check in shift mode nor the scan shift simulation is written yet.
-     - crossings in shift mode and scan shift simulation
-     - not run
+     - ``scan_en`` and ``test_mode`` reach their loads through buffers only, and chain 7 holds only
+       ``link_clk`` flops. The scan shift simulation traces every scan enable back to ``scan_en``
+       through buffers and shifts all chains with ``link_clk`` a quarter period behind ``core_clk``.
+       ``signoff`` searches crossings in ``func`` only, since ``shift`` only shifts the chains.
+     - tests/scan/run.sh on the placed and the final netlist, signoff crossings
+     - passes on the placed netlist of run 10
    * - DR-15
      - medium
      - After a long stall or a timestamp jump the 15-bit newest tick of a root wraps in the closer's

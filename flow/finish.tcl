@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $build_dir/6_2_route.odb
+read_db $build_dir/6_3_repair.odb
 set block [ord::get_db_block]
 
 # FILL
