@@ -29,8 +29,11 @@ check_antennas
 stage_done repair_antennas
 
 # DECAP
-# Decap goes in before detailed routing, since placed afterwards it breaks Metal1 spacing to the routed pins. Gaps too narrow for it get plain fill after routing.
-filler_placement $decap_cells
+# Decap goes in before detailed routing, since placed afterwards it breaks Metal1 spacing to the routed pins. The filler placer must close every gap, so plain fill takes the gaps too narrow for decap and is taken out again until routing is done.
+filler_placement [concat $decap_cells $fill_cells]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
+}
 global_connect
 check_placement -verbose
 stage_done decap

@@ -72,7 +72,10 @@ foreach name [lsort -unique $touched_nets] {
 }
 puts "repair round: $rerouted routed nets taken up"
 global_route -end_incremental
-filler_placement $decap_cells
+filler_placement [concat $decap_cells $fill_cells]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
+}
 global_connect
 detailed_route \
     -output_drc $report_dir/route_repair_drc.rpt \
