@@ -36,6 +36,7 @@ if {[llength $chained] >= 4} {
 }
 puts "rebuffer chains: [llength $chained] buffers removed"
 
+repair_design
 set route_setup_margin 0.05
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin
