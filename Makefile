@@ -64,8 +64,11 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl cons
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
 
 route: $(BUILD_DIR)/6_2_route.odb
-$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
+
+$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/droute.tcl $(FLOW_COMMON))
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/6_droute.log > /dev/null
 
 route-repair: $(BUILD_DIR)/6_3_repair.odb
 $(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/route_repair.tcl constraints/lect_func.sdc $(FLOW_COMMON))

@@ -21,7 +21,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set views $build_dir/handoff
 file mkdir $views
 write_spef $views/lect_top_$corner.spef
-write_timing_model -corner $corner $views/lect_top_$corner.lib
+write_timing_model -scene $corner -library_name lect_top_$corner -cell_name lect_top $views/lect_top_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/lect_top.lef
     write_verilog $views/lect_top.v

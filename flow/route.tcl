@@ -17,7 +17,6 @@ set_global_routing_layer_adjustment Metal3 $adjust_metal3
 set_global_routing_layer_adjustment Metal4-Metal5 $adjust_upper
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 stage_done global_route
-write_db $build_dir/6_1_groute.odb
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -37,28 +36,4 @@ foreach inst [$block getInsts] {
 global_connect
 check_placement -verbose
 stage_done decap
-
-# DETAILED ROUTE
-detailed_route \
-    -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
-    -droute_end_iter 64 \
-    -verbose 1
-stage_done detailed_route
-
-# ANTENNAS AFTER ROUTING
-# Routed wires can break the rule where the global route predicted none, so those nets get diodes and are routed again.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-    detailed_route \
-        -output_drc $report_dir/route_drc.rpt \
-        -bottom_routing_layer $min_signal_layer \
-        -top_routing_layer $max_signal_layer \
-        -droute_end_iter 64 \
-        -verbose 1
-    incr antenna_rounds
-}
-stage_done antenna_rounds_$antenna_rounds
-write_db $build_dir/6_2_route.odb
+write_db $build_dir/6_1_groute.odb

@@ -12,6 +12,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+proc route_details {} {
+    detailed_route -output_drc $::report_dir/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 # REPAIR ROUND ON THE ROUTED DATABASE
 # Only new and resized cells may move, and every net whose pins changed is routed again.
 remove_fillers
@@ -78,21 +82,11 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
 }
 global_connect
-detailed_route \
-    -output_drc $report_dir/route_repair_drc.rpt \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
-    -droute_end_iter 64 \
-    -verbose 1
+route_details
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-    detailed_route \
-        -output_drc $report_dir/route_repair_drc.rpt \
-        -bottom_routing_layer $min_signal_layer \
-        -top_routing_layer $max_signal_layer \
-        -droute_end_iter 64 \
-        -verbose 1
+    route_details
     incr antenna_rounds
 }
 stage_done route_repair
