@@ -1,5 +1,7 @@
 source flow/load.tcl
-read_db $build_dir/6_3_repair.odb
+# The routed repair round can be left out, for a first pass that needs the layout early.
+set start_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$build_dir/6_3_repair.odb"}]
+read_db $start_db
 set block [ord::get_db_block]
 
 # FILL
