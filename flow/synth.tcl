@@ -59,7 +59,7 @@ yosys cd ..
 # TIES AND CLEAN-UP
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 setundef -zero
-splitnets -ports
+splitnets
 opt_clean -purge
 check -assert
 
