@@ -113,10 +113,11 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
      - high
      - A base repaired to zero slack at 7.518 ns leaves too many endpoints failing at 7.246 ns for
        the 6% ECO cap.
-     - The base repairs setup toward 7.246 ns, and the routed base is timed at 7.246 ns before freeze.
-       The routed base does not exist yet.
-     - STA of the routed base at 7.246 ns
-     - not run
+     - The base repairs setup with a 0.25 ns margin toward 7.246 ns, and ``flow/report.tcl`` counts
+       the failing endpoints at 7.246 ns and the cells on their paths. On run 10's tree database that
+       is 165 endpoints and 1,671 cells, 0.88% of the standard cells against the cap of 6%.
+     - STA of the routed base at 7.246 ns (``make routed-reports``)
+     - passes on the tree database, routed base not timed yet
    * - DR-13
      - high
      - The upright FIFO's Metal4 supply pins run parallel to the Metal5 straps and may meet none of

@@ -180,7 +180,8 @@ SDC          constraints per mode (``func`` and ``shift``), with the port budget
 Status
 ------
 
-The block is not signed off. Neither revision has been built to a routed database yet, and the views
-above do not exist yet. The final outline is set from the first synthesis with scan flops, so the LEF size, the
-pin positions and the IR figure will be given in runs/ once they exist. Until the sign-off run passes,
-these notes describe the intended block and not a verified one.
+The block is not signed off. The RTL is frozen, and the base revision has been placed, given its
+clock tree and globally routed (run 10 in runs/). The outline is fixed at 3,293.76 x 2,056.32 um.
+The pin positions are those of the floorplan script, and the routed views, the IR figure and the
+sign-off verdict will be recorded in runs/ once the detailed route is finished. Until the sign-off
+run passes, these notes describe the intended block and not a verified one.

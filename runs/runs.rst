@@ -3,8 +3,9 @@ Runs
 
 Every run of the flow that decided something. Synthesis through global placement and repair at
 7.518 ns, slow corner 1.08 V 125 C with 5% derate and 3% setup uncertainty; hold at the fast corner
-with ideal clocks up to run 08, and with the built tree and hold repair from run 09. Overflow and
-DRC count need global and detailed routing.
+with ideal clocks up to run 08, and with the built tree and hold repair from run 09. From run 09 the
+timing columns are the tree database's with placement parasitics, and the overflow is the global
+route's. The DRC column waits for a finished detailed route.
 
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (ns)   Overflow   DRC   Logic cells    Cell area um2
@@ -17,6 +18,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 06  e09399b, 0f9f205         placement    -1.524    -545       -1.788     -0.273      not run    no    152,679        2,491,678
 08  8165c1c, 0f9f205         placement    +0.034    0          -0.230     -0.276      not run    no    157,213        2,557,689
 09  8165c1c, 577d396         clock tree   +0.003    0          -0.261     +0.049      242 probe  no    157,213        2,557,689
+10  8d6f278, a9f69ec         global route -0.184    -1.0       -0.448     +0.050      0          --    157,231        2,557,499
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -25,4 +27,4 @@ the sizing of ``LABELS``. Hold of run 04 is the worst over both corners as repor
 give the fast corner.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
-``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``06_no_count_loss.rst``, ``07_mutants.rst`` (mutants, no flow), ``08_placement_met.rst``, ``09_first_tree.rst``.
+``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``06_no_count_loss.rst``, ``07_mutants.rst`` (mutants, no flow), ``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``.

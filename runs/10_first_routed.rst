@@ -1,0 +1,74 @@
+Run 10: first routed base
+=========================
+
+RTL of commit ``8d6f278``, the frozen RTL. Synthesis, floorplan and grid of that commit; placement
+and clock tree with the constraints of ``cf1235f`` (``scan_en`` free and on a false path, ``test_mode``
+held at 0); global routing, antenna repair and decap of ``route.tcl`` and detailed routing of
+``droute.tcl`` as committed in ``a9f69ec``; 8 threads up to the tree and 14 for routing.
+
+Placement and tree
+------------------
+
+::
+
+    logic_cells 157231   buffers 26064 after placement, 31613 after the tree   all cells 190607
+    die 3293.76 x 2056.32 um (6,773,025 um2), utilization 55.3% placed, 57.2% after the tree
+    STAGE global_placement took 19.8 min   repair_design 2.3   repair_timing 3.0
+    STAGE clock_tree_synthesis took 1.6 min   legalize_tree 2.7   repair_setup 15.4   repair_hold 1.3
+    scan chains 0 to 5: 3108 flops, chain 6: 3105, chain 7 (link_clk): 241
+
+At the slow corner on the tree database (``reports/clock_5_cts.txt``)::
+
+    PASS core_clk insertion delay 2.623 ns, limit 3.000 ns
+    PASS link_clk insertion delay 0.647 ns, limit 3.000 ns
+    PASS tp_ports register skew 0.039 ns, limit 0.150 ns, over 66 registers
+    PASS link_ports register skew 0.005 ns, limit 0.150 ns, over 138 registers
+
+``tests/scan/run.sh`` on the placed netlist: all 8 chains pass, 3,236 shift cycles with
+``link_clk`` a quarter period behind ``core_clk``.
+
+Timing after the tree, placement parasitics (``reports/slack_tree_*.txt``)::
+
+    7.518 ns  setup WNS -0.184  TNS -1.0   hold WNS +0.050 (fast), +0.109 (slow)
+    7.246 ns  setup WNS -0.448  TNS -6.5   165 failing endpoints, 1,671 cells on their paths (0.88%)
+
+The worst path at both periods runs through a chain of about 50 ``rebuffer`` cells in series that
+setup repair strung on the output arbiter's source select. The routed repair round
+(``flow/route_repair.tcl``) takes such chains out before it repairs again.
+
+Routing
+-------
+
+Global routing took 9.8 minutes with 14 overflow iterations and ended without overflow::
+
+    Metal2  62.21%   Metal3  66.87%   Metal4  27.78%   Metal5  32.86%   overflow 0
+    288 antenna violations before repair, none after 4 iterations (51 nets with jumpers)
+
+Its parasitic estimate put setup at -4.443 ns on plane 1's label table, where a ``sg13g2_mux2_1``
+drove 0.255 pF at 1.6 ns slew. The routed repair round therefore runs ``repair_design`` before
+``repair_timing``.
+
+Detailed routing started from this global route with 14 threads. Its first pass took about 25
+minutes and left 57,627 violations for the later passes::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 57627.
+    memory about 10.3 GB
+
+Not recorded here: the end of detailed routing, the routed repair round (left out of this first
+pass), fill, the GDS, the routed timing at 7.518 and 7.246 ns, the own checks on the final netlist
+and the full ``signoff run``. They follow the detailed route in this order, and their figures go in
+this record once they exist.
+
+Sign-off checks run on the tree database with a configuration pointed at it
+(``--only gatesim,equiv,rtl,structure,crossings,size``, not a sign-off)::
+
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    6 of 6 items passed
+    FAIL  size         1.5723e+05 cells (at most 96000), buffers and ties aside
+    ERROR gatesim      the synth netlist lacks the RTL's ports tp_data, link_data, scan_in, scan_out
+
+Synthesis split the port vectors into single bits, so the gate simulation could not bind the
+bench to either netlist. Synthesis keeps the vectors from commit ``54de3ff`` on, which takes effect
+at the next full rebuild. The ``rtl`` proof was still running when this was written.

@@ -11,32 +11,41 @@ and register readback leave through an asynchronous FIFO to the DAQ link.
 It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision targets 133 MHz
 (7.518 ns); a second revision is to reach 138 MHz (7.246 ns) by timing ECO on the routed base.
 
-![Placed layout](runs/placed.png)
+![Layout](runs/layout.png)
 
-The picture is the placed database of run 08 (commit `8165c1c`): macros in three plane bands, the
-ingress column on the west edge, and the output FIFO standing upright on the east edge.
+The picture is the clock-tree database of run 10 (RTL `8d6f278`): the three plane bands with their
+channel-table macros on the west and accumulator macros on the east, the label tables in the wide
+gap between them, the TopMetal1 supply straps, the `tp_*` pins mid-west and the output FIFO upright
+on the east edge.
 
 ## Status
 
-**Not signed off.** The design has been synthesized and placed at full size; clock tree, routing,
-GDS and the full sign-off run have not been done. Figures below come from run 08 (commit `8165c1c`,
-`runs/08_placement_met.rst`) unless another run is named; `runs/runs.rst` lists every run.
+**Not signed off.** The RTL is frozen at commit `8d6f278`. Run 10 has taken it through placement, the clock
+tree with hold repair and global routing without overflow. Its detailed routing, the GDS and the
+full `signoff run` in both modes are not recorded yet. Figures below come from run 10
+(RTL `8d6f278`, flow as its record says, `runs/10_first_routed.rst`) unless another run is named;
+`runs/runs.rst` lists every run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 7.518 ns | setup WNS +0.034 ns, TNS 0 after global placement and repair, slow corner | run 08, `8165c1c` |
-| Core clock, after ECO | 7.246 ns | setup WNS -0.230 ns, TNS -65 ns on the same placement | run 08, `8165c1c` |
-| Placement WNS goal for this stage | -0.376 ns or better | +0.034 ns (met) | run 08, `8165c1c` |
-| Hold, fast corner | 0 ns | -0.276 ns with ideal clocks, not repaired before the clock tree | run 08, `8165c1c` |
-| Size | about 32,000 cells; bar 96,000 logic cells | 157,213 logic cells, 21,994 flops | run 08, `8165c1c` |
-| Outline | 1.6:1, 52% starting utilization | 1.602:1, 52.03%; die 3,294 x 2,056 um | run 08, `8165c1c` |
+| Core clock, base | 7.518 ns | setup WNS -0.184 ns, TNS -1.0 ns after the tree, placement parasitics, slow corner | run 10 |
+| Core clock, after ECO | 7.246 ns | setup WNS -0.448 ns, TNS -6.5 ns on the tree database | run 10 |
+| ECO reach at 7.246 ns | 6% of standard cells (11,436) | 165 failing endpoints, 1,671 cells on their paths (0.88%), tree database | run 10 |
+| Hold | 0 ns at slow and fast | +0.050 ns fast, +0.109 ns slow, after repair with the built tree | run 10 |
+| Clock insertion delay (own target) | 3.0 ns | core_clk 2.623 ns, link_clk 0.647 ns, slow corner | run 10 |
+| Port-register clock spread (own target) | 0.15 ns | `tp_*` 0.039 ns over 66 registers, `link_*` 0.005 ns over 138 | run 10 |
+| Global routing | no overflow | 0 overflow, Metal2 62% and Metal3 67% used | run 10 |
+| Size | about 32,000 cells; bar 96,000 logic cells | 157,231 logic cells, 190,607 standard cells after the tree | run 10 |
+| Outline | 1.6:1, 52% starting utilization | 1.602:1, 52.03%; die 3,293.76 x 2,056.32 um (6,773,025 um2) | run 08 floorplan, unchanged |
 | Region density after placement | 65% or less | 44.2% to 52.4% over 11 regions | run 08, `8165c1c` |
-| Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `8165c1c` |
-| Testbench | all runs pass | 12 of 12 | `signoff run --only bench` and `tb/run.sh all`, `856d05d` |
-| Mutants | 85% of 30, 70% of 20 in control | 16 of 30, 13 of 20 | `signoff run --only mutants`, run 07 |
-| `signoff run --early` on the placed database | PARTIAL, nothing failing | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 pass | run 08, `8165c1c` |
-| IR drop | 3% per rail | not run | |
-| DRC, LVS, routing | clean | not run | |
+| Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
+| Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `6f92652` |
+| Coverage | 90% of lines and branches | 98.07% of lines, 96.03% of branches | `signoff run --only coverage`, `6f92652` |
+| Mutants | 26 of 30, 14 of 20 in control | 19 of 30, 13 of 20 | `signoff run --only mutants`, `6f92652` |
+| Scan shift (own check) | all 8 chains | all 8 pass on the placed netlist | run 10 |
+| Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
+| Crossings, structure, equivalence | pass | pass on the tree database | run 10, `--only` |
+| IR drop, DRC, LVS, routed timing, power | 3% per rail; clean | not run yet | |
 
 ## Closed and open
 
@@ -45,50 +54,68 @@ Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes
   (`doc/integration.rst`) and the design-review table (`doc/design_review.rst`).
 - Python reference model (`model/`) with its self-test, and the cases it writes (`tests/cases/`).
-- The whole RTL at full size (`rtl/`, `LABELS` = 64): three plane engines with label table, channel
-  table, accumulator and closer, cuts, coincidence, burst counter, ingress with plane FIFOs, output
-  arbiter and FIFO, the 14 macros behind wrappers, the three plane clock gates, synchronizers and
-  reset synchronizers.
-- Self-checking testbench (`tb/`) with twelve runs under 5 s together, and unit testbenches
-  (`tests/unit/`).
-- Constraints for the `func` and `shift` modes (`constraints/`) and the flow through global
-  placement with repair at the slow and fast corners (`flow/`, `Makefile`), with floorplan, power
-  grid and flow checks that are each seen to fail on a spoiled input.
+- The whole RTL at full size (`rtl/`, `LABELS` = 64), frozen at `8d6f278`.
+- Self-checking testbench (`tb/`) with twelve runs, unit testbenches (`tests/unit/`), and coverage of
+  98.07% of lines and 96.03% of branches (`signoff run --only coverage`).
+- Constraints for the `func` and `shift` modes (`constraints/`) and the flow from synthesis to GDS
+  (`flow/`, `Makefile`): floorplan, power grid, placement with scan stitching, clock tree with the
+  macros on the register leaves, repair at the slow and fast corners, global and detailed routing
+  with antenna repair, decap before and fill after detailed routing, GDS, hand-off views.
+- Own checks, each seen to fail on a bad input: floorplan and region density
+  (`make check-floorplan`), clock insertion delay and port-register spread (`make check-clock`),
+  scan shift through all 8 chains (`make scan-shift`), four-state Icarus simulation of the control
+  outputs after reset (`make xcheck`), flow logs and constraint coverage (`make check-flow`).
 
 Open (each stands in `signoff/pending` or below with its figure):
 
-- Mutants: 16 of 30 and 13 of 20 in control logic are caught, against 26 and 14 (run 07). They run in CI
-  from this landing on, and the survivors need better tests.
-- Size: 157,213 logic cells against the bar of 96,000 and the plan's 32,000 (see the specification,
+- The full `signoff run` in both modes has not been run. Run 10's detailed route, the GDS and the
+  routed figures follow in `runs/10_first_routed.rst`.
+- Gate simulation: both netlists of run 10 carry the port vectors split into single bits, so the
+  bench cannot bind to them (`signoff run --only gatesim` on the tree database). Synthesis keeps the
+  vectors from `54de3ff` on, which takes effect at the next full rebuild.
+- Timing: -0.184 ns at 7.518 ns on the tree database, through a chain of about 50 rebuffer cells
+  that setup repair strung on the output arbiter. The routed repair round (`make route-repair`),
+  which removes such chains and repairs again on the routed database, has not run on a layout yet.
+  At 7.246 ns the tree database fails by 0.448 ns at 165 endpoints.
+- Mutants: 19 of 30 and 13 of 20 in control logic against 26 and 14. Each survivor was simulated on
+  its own, and none changes a record, count or reply (`runs/07_mutants.rst`).
+- Size: 157,231 logic cells against the bar of 96,000 and the plan's 32,000 (see the specification,
   "Size as built"). The causes are 62-bit stream times in several datapaths, three flop label tables
   and enabled scan flops that map to three cells each.
-- Timing at 7.246 ns: -0.230 ns after placement (run 08), in the plane engine's merge decision
-  and the burst counter's candidate into coincidence. Hold is not repaired before a clock tree.
-- Scan chains are stitched by location in the flow, but the scan shift simulation, clock tree,
-  routing, GDS, the full `signoff run` in both modes, coverage and the RTL freeze are not done.
-- `LABELS` was not re-set from the first synthesis: the design is far above 32,000 cells at every
-  value from 48 to 128, so it stays at the planned 64 (counts in `runs/`).
+- The macro clock pins hang on register leaves up to 379 um from their drivers, because most leaves
+  are full. The macros' read paths are not among the worst, but the wire adds clock slew there.
+- CI takes about 90 minutes against the aim of 20.
+- `LABELS` stays at the planned 64: the design is far above 32,000 cells at every value from 48 to
+  128 (counts in `runs/`).
 
 ## Test command
 
     make ci
 
 It runs the document check, the model's self-test and case check, the unit testbenches, the
-testbench self-test, `signoff run signoff/lect.toml --only lock,design,bench,mutants`, and the flow
-through global placement with its checks and `signoff run --early` on the placed database (`make
-ci-flow`). `.ci/run` calls it on a clean checkout. It takes about 70 minutes at the current size,
-against an aim of 20: the flow through placement about 50 (global placement and timing repair about
-15 each), the mutants about 11, the unit testbenches about 6.
+testbench self-test, the four-state check and its self-test, `signoff run signoff/lect.toml --only
+lock,design,bench,coverage,mutants`, and the flow through global placement with its checks, the scan
+shift simulation on the placed netlist and `signoff run --early` on the placed database (`make
+ci-flow`). `.ci/run` calls it on a clean checkout. It takes about 90 minutes at the current size,
+against an aim of 20: the flow through placement about 50, the mutants about 20, the scan shift
+simulation and its self-test about 13.
 
-Other targets: `make synth floorplan power place reports` (one checkpoint database per stage under
-`build/lect/`), `make bench` (all twelve testbench runs), `python3 model/make_cases.py` (rewrites
-`tests/cases/`).
+`make signoff` builds the level from a clean checkout to GDS (clock tree, global and detailed
+routing, the routed repair round, fill, GDS, routed reports, hand-off views), runs every own check and
+then `signoff run signoff/lect.toml`. It takes several hours; `runs/` records each run.
+
+Other targets: `make synth floorplan power place cts route route-repair final gds` (one checkpoint
+database per stage under `build/lect/`), `make reports routed-reports handoff`, `make bench` (all
+twelve testbench runs), `python3 model/make_cases.py` (rewrites `tests/cases/`), `make power-feed`
+(rewrites the IR feed points in `signoff/lect.feed.toml` from the grid).
 
 ## Tools
 
 - `signoff` (the machine's sign-off command; only SIGNOFF PASS is signed off).
-- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Python 3.11 (standard library, with
-  docutils for the documents), and the IHP SG13G2 kit in `$PDK_ROOT`.
+- Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout's Python module, Verilator, Icarus Verilog,
+  Python 3.11 (standard library, with docutils for the documents), the IHP SG13G2 kit in
+  `$PDK_ROOT` and the platform files of the OpenROAD flow scripts for IHP SG13G2 in `$FLOW_HOME`
+  (layer map and extraction rules, read where they lie).
 
 ## Repository
 
@@ -98,9 +125,12 @@ Other targets: `make synth floorplan power place reports` (one checkpoint databa
 | `tb/` | top-level testbench and its run script |
 | `tests/cases/` | streams and expected results written by `model/make_cases.py` |
 | `tests/unit/` | unit testbenches and the unit area script |
+| `tests/scan/` | scan shift simulation of a netlist |
+| `tests/xcheck/` | four-state Icarus simulation of the control outputs |
+| `tests/equiv/` | module equivalence of an RTL change |
 | `model/` | reference model, case generator and model self-test |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the flow's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, IR feed points and the pending list |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and a record of each run that decided something |
