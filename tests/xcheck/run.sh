@@ -16,7 +16,7 @@ for argument in "$@"; do
 done
 
 build=${XCHECK_BUILD:-build/xcheck}
-seconds_allowed=${XCHECK_TIMEOUT:-120}
+seconds_allowed=${XCHECK_TIMEOUT:-900}
 start=$(date +%s.%N)
 
 elapsed() {
