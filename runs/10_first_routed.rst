@@ -69,6 +69,19 @@ Sign-off checks run on the tree database with a configuration pointed at it
     FAIL  size         1.5723e+05 cells (at most 96000), buffers and ties aside
     ERROR gatesim      the synth netlist lacks the RTL's ports tp_data, link_data, scan_in, scan_out
 
+    FAIL  rtl          4 of 6 items passed, 5092 s
+            fail registers: 15197 of 21539 registers' next states differ from the RTL
+            fail macros: 79 of 3374 macro inputs differ from the RTL
+            note: 545 registers of the RTL have no partner: u_plane_0.u_channel_table.clear_reference[6],
+                  u_plane_0.u_accumulator.stage_0_kind[0], u_arbiter.source[1], ...
+            note: 481 registers of the final netlist have no partner: _134352_, _152177_, ...
+
 Synthesis split the port vectors into single bits, so the gate simulation could not bind the
 bench to either netlist. Synthesis keeps the vectors from commit ``54de3ff`` on, which takes effect
-at the next full rebuild. The ``rtl`` proof was still running when this was written.
+at the next full rebuild. A synthesis of that commit through placement stitched all 8 chains with
+the same lengths.
+
+The ``rtl`` proof fails because 481 flops of the netlist lost their register names in synthesis
+(``_134352_`` drives the arbiter's source select), so 545 RTL registers have no partner and the
+registers they feed cannot be matched either. ``equiv`` passes, since both netlists carry the same
+names. Which synthesis step drops the names is not yet found; it is open for the next rebuild.

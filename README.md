@@ -73,6 +73,9 @@ Open (each stands in `signoff/pending` or below with its figure):
 - Gate simulation: both netlists of run 10 carry the port vectors split into single bits, so the
   bench cannot bind to them (`signoff run --only gatesim` on the tree database). Synthesis keeps the
   vectors from `54de3ff` on, which takes effect at the next full rebuild.
+- RTL proof: `signoff run --only rtl` on run 10's tree database fails, because 481 flops lost their
+  register names in synthesis and 545 RTL registers find no partner. `equiv` between the two
+  netlists passes. The step that drops the names is not yet found.
 - Timing: -0.184 ns at 7.518 ns on the tree database, through a chain of about 50 rebuffer cells
   that setup repair strung on the output arbiter. The routed repair round (`make route-repair`),
   which removes such chains and repairs again on the routed database, has not run on a layout yet.
