@@ -84,4 +84,9 @@ the same lengths.
 The ``rtl`` proof fails because 481 flops of the netlist lost their register names in synthesis
 (``_134352_`` drives the arbiter's source select), so 545 RTL registers have no partner and the
 registers they feed cannot be matched either. ``equiv`` passes, since both netlists carry the same
-names. Which synthesis step drops the names is not yet found; it is open for the next rebuild.
+names. The unnamed flops are the registers that reset to 1. Synthesis legalizes them as clear flops
+between two inverters, ABC then folds the inverters into the logic around them, and the flop keeps
+only a private output net (``_134352_`` drives ``_000002_``, the inverted ``u_arbiter.source[1]``).
+834 flops of the synthesized netlist are of that kind. Mapping those registers to the kit's scan flop
+with set and clear (``sg13g2_sdfbbp_1``) would keep their names and polarity; that change is for the
+next rebuild.

@@ -75,7 +75,8 @@ Open (each stands in `signoff/pending` or below with its figure):
   vectors from `54de3ff` on, which takes effect at the next full rebuild.
 - RTL proof: `signoff run --only rtl` on run 10's tree database fails, because 481 flops lost their
   register names in synthesis and 545 RTL registers find no partner. `equiv` between the two
-  netlists passes. The step that drops the names is not yet found.
+  netlists passes. They are the registers that reset to 1, which synthesis builds as clear flops
+  between inverters that ABC then folds away (`runs/10_first_routed.rst`).
 - Timing: -0.184 ns at 7.518 ns on the tree database, through a chain of about 50 rebuffer cells
   that setup repair strung on the output arbiter. The routed repair round (`make route-repair`),
   which removes such chains and repairs again on the routed database, has not run on a layout yet.
