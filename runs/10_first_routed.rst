@@ -87,6 +87,6 @@ registers they feed cannot be matched either. ``equiv`` passes, since both netli
 names. The unnamed flops are the registers that reset to 1. Synthesis legalizes them as clear flops
 between two inverters, ABC then folds the inverters into the logic around them, and the flop keeps
 only a private output net (``_134352_`` drives ``_000002_``, the inverted ``u_arbiter.source[1]``).
-834 flops of the synthesized netlist are of that kind. Mapping those registers to the kit's scan flop
+834 flops of the synthesized netlist have only a private output net, and not every one was traced. Mapping those registers to the kit's scan flop
 with set and clear (``sg13g2_sdfbbp_1``) would keep their names and polarity; that change is for the
 next rebuild.
