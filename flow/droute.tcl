@@ -6,7 +6,7 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_
 
 # DETAILED ROUTE
 proc route_details {} {
-    detailed_route -output_drc $::report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 }
 route_details
 stage_done detailed_route

@@ -75,7 +75,7 @@ set cts_setup_margin 0.25              ;# toward the 7.246 ns period of the late
 set hold_margin 0.05
 
 # ROUTING
-set route_threads 14
+set route_threads 13
 set adjust_metal2 0.65
 set adjust_metal3 0.5
 set adjust_upper 0.15
