@@ -163,10 +163,10 @@ check-flow-selftest: reports
 	echo "flow check rejects both spoiled runs"
 
 early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/lect.toml --early $(BUILD_DIR)/4_place.odb 2>&1 | tee $(LOGS)/6_early.log
+	signoff run signoff/lect.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff/early 2>&1 | tee $(LOGS)/6_early.log
 
 ci-flow: check-flow check-flow-selftest check-floorplan check-floorplan-selftest early
-	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD_DIR)/4_place.v
+	$(MAKE) --no-print-directory -j1 scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD_DIR)/4_place.v
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -228,10 +228,12 @@ bench-selftest:
 	tb/run.sh selftest
 
 function:
-	signoff run signoff/lect.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/lect.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 docs-check:
 	for file in doc/*.rst runs/*.rst; do $(PYTHON) -m docutils --halt=5 $$file /dev/null || exit 1; done
 
 # CONTINUOUS INTEGRATION
-ci: docs-check model-test cases-check unit-tests bench-selftest xcheck xcheck-selftest function ci-flow
+# The function checks and the flow share no files, so they run side by side, each logged as a whole.
+ci: docs-check model-test cases-check unit-tests bench-selftest xcheck xcheck-selftest
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse function ci-flow
