@@ -564,7 +564,9 @@ the logic behind it is in reset. ``tp_ready`` is a flop cleared by the core rese
 the channel tables are clear, and ``link_valid`` is a flop cleared by the link reset.
 
 The block has full mux-D scan. Every flop is ``sg13g2_sdfrbpq_1``, including the synchronizer flops,
-and flops without a reset get a tied-off clear. There are 8 chains. Chains 0 to 6 hold the
+except the registers that reset to 1. Those are ``sg13g2_sdfbbp_1`` with the reset on ``SET_B`` and
+``RESET_B`` tied high, so they keep their names and polarity in the netlist. Flops without a reset
+get a tied-off clear. There are 8 chains. Chains 0 to 6 hold the
 ``core_clk`` flops, gated ones included, and chain 7 holds the ``link_clk`` flops, so no chain crosses
 a domain. Chains are stitched by location after global placement, so the RTL ties ``scan_out`` low,
 and no chain ends on a synchronizer's first stage. In ``shift``, ``test_mode`` is 1 and routes each

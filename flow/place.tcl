@@ -97,7 +97,7 @@ share_tie_cells {*}$tie_low $tie_fanout [dbu $tie_span]
 share_tie_cells {*}$tie_high $tie_fanout [dbu $tie_span]
 
 # SCAN CHAINS
-stitch_scan_chains sg13g2_sdfrbpq_* $scan_chains $link_chain [dbu 30.0]
+stitch_scan_chains $scan_flops $scan_chains $link_chain [dbu 30.0]
 
 # REPAIR
 estimate_parasitics -placement

@@ -36,14 +36,14 @@ proc first_stage {inst clocks} {
     return 0
 }
 
-proc stitch_scan_chains {flop_pattern chains link_chain strip} {
+proc stitch_scan_chains {flop_masters chains link_chain strip} {
     set block [ord::get_db_block]
     set clocks {}
     set core_flops {}
     set link_flops {}
     set sources {}
     foreach inst [$block getInsts] {
-        if {![string match $flop_pattern [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] getName] ni $flop_masters} continue
         set net [[flop_pin $inst CLK] getNet]
         if {![dict exists $sources [$net getName]]} { dict set sources [$net getName] [clock_source $net] }
         set source [dict get $sources [$net getName]]

@@ -21,7 +21,7 @@ set slow_sram_libs [lmap master $sram_masters { string cat $kit/sg13g2_sram/lib/
 set fast_sram_libs [lmap master $sram_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]
 
 # SYNTHESIS
-set scan_flop sg13g2_sdfrbpq_1
+set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1}
 set synth_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_*}
 set abc_target 0.6                     ;# of the core period, in ABC's delay model without wires, clock-to-output or setup
 set tie_high {sg13g2_tiehi L_HI}

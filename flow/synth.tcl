@@ -24,9 +24,10 @@ opt -fast
 opt_clean -purge
 
 # FLOPS
-# Every flop becomes a scan flop with an asynchronous clear, so set flops are inverted around a clear and flops without reset get a tied clear.
-dfflegalize -cell {$_DFF_PN0_} 01
-yosys rename -wire -suffix _reg {t:$_DFF_PN0_}
+# Every flop becomes a scan flop with an asynchronous clear or set, and flops without reset get a tied one. A set register must stay a set flop, because a clear flop between two inverters loses its name and polarity once ABC folds the inverters into the logic.
+dfflegalize -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
+yosys rename -wire -suffix _reg {t:$_DFF_PN0_} {t:$_DFF_PN1_}
+select -assert-none {t:$_DFF_PN0_} {t:$_DFF_PN1_} %u {n:$*} %i
 techmap -map flow/scan_map.v
 opt_clean
 
@@ -47,7 +48,7 @@ opt_clean -purge
 
 # SCAN ENABLE
 yosys cd $top
-tee -q -o $build_dir/scan_flops.txt select -list t:$scan_flop
+tee -q -o $build_dir/scan_flops.txt select -list {*}[lmap flop $scan_flops { string cat t:$flop }]
 set handle [open $build_dir/scan_flops.txt]
 foreach line [split [read $handle] "\n"] {
     if {$line eq ""} continue

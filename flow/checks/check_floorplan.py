@@ -11,7 +11,7 @@ PLANES = {0: "u", 1: "v", 2: "x"}
 WEST_PINS = re.compile(r"^tp_(valid|ready|data\[\d+\])$")
 EAST_PINS = re.compile(r"^link_(clk|valid|ready|data\[\d+\])$")
 SOUTH_PINS = re.compile(r"^(core_clk|core_rst_n|link_rst_n|test_mode|scan_en|scan_in\[\d\]|scan_out\[\d\])$")
-SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_\d$")
+SCAN_FLOP = re.compile(r"^sg13g2_(sdfrbpq|sdfbbp)_\d$")
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl])")
 TARGETS = {"utilization": 0.52, "aspect_ratio": 1.6, "max_signal_layer": "Metal5", "region_density_limit": 0.65,
            "track_pitch_x": 0.48, "track_pitch_y": 0.42, "scan_chains": 8, "link_chain": 7}

@@ -31,7 +31,7 @@ opt -full
 techmap
 opt -fast
 opt_clean -purge
-dfflegalize -cell \$_DFF_PN0_ 01
+dfflegalize -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01
 techmap -map flow/scan_map.v
 abc -script +$script -liberty $lib -D 4510
 opt_clean -purge
