@@ -10,6 +10,7 @@ proc route_details {} {
 }
 route_details
 stage_done detailed_route
+write_db $build_dir/6_2_detail.odb
 
 # ANTENNAS AFTER ROUTING
 # Routed wires can break the rule where the global route predicted none, so those nets get diodes and are routed again.
@@ -18,6 +19,7 @@ while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
     route_details
     incr antenna_rounds
+    write_db $build_dir/6_2_antenna_$antenna_rounds.odb
 }
 stage_done antenna_rounds_$antenna_rounds
 write_db $build_dir/6_2_route.odb

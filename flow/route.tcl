@@ -23,7 +23,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $antenna_margin
+# Diodes go in with twice the margin used after detailed routing, because each later round reruns detailed routing over the whole block, and run 10 still had 32 nets over the limit once detailed routing had moved their wires.
+set groute_antenna_margin [expr {2 * $antenna_margin}]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin $groute_antenna_margin
 check_antennas
 stage_done repair_antennas
 

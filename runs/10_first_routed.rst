@@ -48,17 +48,21 @@ Its parasitic estimate put setup at -4.443 ns on plane 1's label table, where a 
 drove 0.255 pF at 1.6 ns slew. The routed repair round therefore runs ``repair_design`` before
 ``repair_timing``.
 
-Detailed routing started from this global route with 14 threads. Its first pass took about 25
-minutes and left 57,627 violations for the later passes::
+Detailed routing started from this global route. A first attempt with 14 threads was stopped by
+the end of a working session in its fourth pass (10,888 violations after the third). It was started
+again from the same global route with 13 threads and a violation report after every pass, and ended
+clean after seven passes in 145 minutes (about 10.3 GB)::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-    [INFO DRT-0199]   Number of violations = 57627.
-    memory about 10.3 GB
+    pass        0       1       2      3     4     5     6
+    violations  57,627  12,434  10,888  206   1     1     0
+    minutes     26      25      28     17    1.1   0     0.6
+    wire 12,987,484 um, 1,483,342 vias
 
-Not recorded here: the end of detailed routing, the routed repair round (left out of this first
-pass), fill, the GDS, the routed timing at 7.518 and 7.246 ns, the own checks on the final netlist
-and the full ``signoff run``. They follow the detailed route in this order, and their figures go in
-this record once they exist.
+``flow/drc_map.py`` on the report after the first pass shows the violations spread evenly over the
+core, not gathered at the macros or the label tables. Nine tenths are on Metal2 (5,522 spacing and
+3,077 shorts between signal shapes, 2,647 against the supply). The supply ones sit under the
+TopMetal1 straps, where the stacked vias from the rails block Metal2. Pass 3 cut the count from
+10,888 to 206 in 17 minutes, and the last three passes took under two minutes together.
 
 Sign-off checks run on the tree database with a configuration pointed at it
 (``--only gatesim,equiv,rtl,structure,crossings,size``, not a sign-off)::
