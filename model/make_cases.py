@@ -293,12 +293,51 @@ def case_merges():
     for plane in range(3):
         emit(stream, [(plane, 7 * index, time + index // 8, 500 + index) for index in range(64)])
         time += 50
+
+    stream.note("a hit joins one cluster beside an older entry of another open cluster, on every label")
+    stale_start = time + 400
+    for round_number, comb in enumerate((0, 16, 32, 48)):
+        start = stale_start + 400 * round_number
+        stream.timestamp(start)
+        for hit_time, kind, plane, wire, charge in stale_neighbours(start, comb):
+            if kind == "time":
+                stream.timestamp(hit_time)
+            else:
+                stream.hit(plane, wire, hit_time, charge)
     stream.flush()
     case = Case("merges", "pipelined merges and corner moves", stream, cycles=True)
-    filled = [record for record in case.records() if record[1] >= fill_start]
+    filled = [record for record in case.records() if fill_start <= record[1] < stale_start]
     require(len(filled) == 192 and not any(record[0] & (1 << 21) for record in filled),
             "merges: the 64 open clusters of a plane do not all fit")
+    stale = [record for record in case.records() if record[1] >= stale_start]
+    counts = sorted((record[0] >> 15) & 0x1F for record in stale)
+    require(counts == [2] * 288 + [4] * 288, "merges: the stale-neighbour clusters are not as laid out")
     return [case]
+
+
+def stale_neighbours(time, comb):
+    # A comb of single hits bridged into one cluster holds the lowest labels, and a hit on wire 0
+    # every 4 ticks keeps it open. Each unit then has cluster A on wires w to w+3 and cluster B on
+    # w-1. The hit on w at tA+9 joins B while the wire's own entry still holds A's first hit, one
+    # tick older than the gap. It is the plane's first word past tA+8, so the sweep cannot have
+    # cleared that entry. The hit on w+3 then joins A.
+    words = []
+    units = 24
+    for plane in range(3):
+        words += [(time, 1, plane, 2 * index, 50 + index) for index in range(comb)]
+        words += [(time, 2, plane, 2 * index + 1, 50 + index) for index in range(comb - 1)]
+        if comb:
+            words += [(tick, 3, plane, 0, 40) for tick in range(time + 4, time + 2 * units + 14, 4)]
+    for unit in range(units):
+        first = time + 2 + 2 * unit
+        wire = 100 + 12 * unit
+        for plane in range(3):
+            words += [(first, 3, plane, wire, 100 + unit), (first, 3, plane, wire + 1, 200 + unit),
+                      (first + 1, 3, plane, wire + 2, 300 + unit), (first + 9, 0, plane, wire - 1, 400 + unit),
+                      (first + 9, 0, plane, wire, 500 + unit), (first + 9, 0, plane, wire + 3, 600 + unit)]
+        words += [(first + 9, 4, 0, 0, 0)] * 2
+    return [(tick, "time" if order == 4 else "hit", plane, wire, charge)
+            for tick, order, plane, wire, charge in sorted(words, key=lambda word: word[:3])]
 
 
 def merge_chains(plane, time, offset):
@@ -448,7 +487,22 @@ def case_reset():
         post.read(address)
     post_case = Case("reset_post", "stream after the core reset: fresh ring and cleared state", post)
     require(post_case.result.candidates, "reset_post gives no candidate")
-    return [pre_case, post_case]
+
+    # The stream stops with every survivor still able to meet a later one, so none is decided and
+    # the core reset finds six entries in the coincidence ring.
+    hold = Stream()
+    hold.note("two planes required, two survivors on each plane left undecided")
+    hold.write(REG_COINCIDENCE, 0x1002)
+    hits = []
+    for plane in range(3):
+        hits += [(plane, 100 + 50 * plane, 5000, 300 + plane), (plane, 101 + 50 * plane, 5001, 310 + plane),
+                 (plane, 300 + 50 * plane, 5003, 320 + plane)]
+    emit(hold, hits)
+    hold.timestamp(5012)
+    hold_case = Case("ring_hold", "undecided survivors waiting for a core reset", hold)
+    require(not hold_case.exp_lines and hold_case.result.most_pending == [2, 2, 2],
+            "ring_hold: the survivors must wait undecided")
+    return [pre_case, post_case, hold_case]
 
 
 def case_link():

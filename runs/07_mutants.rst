@@ -60,3 +60,34 @@ groups, and neither can be caught by a test written from the interface:
   mean pinning this revision's exact cycle counts.
 
 The mutant check stays pending with these figures.
+
+Tests at the ports for two more survivors
+-----------------------------------------
+
+Two survivors above were caught by new tests at the ports. The mutant draw is unchanged, with the
+same place and change for every mutant. ``signoff run signoff/lect.toml --only mutants -j 2`` on the
+testbench and cases of the commit that adds them::
+
+    20 of 30 caught (bar 26), 14 of 20 in control logic (bar 14)
+
+* ``reset_synchronizer.sv:23`` (test mode inverted in the output FIFO's core-reset synchronizer) is
+  caught by a 0.7 ns core reset pulse placed between two link edges in the ``core_reset`` run. The
+  output FIFO must still see the reset through its own synchronizer, drain and reopen, after which
+  ``reset_post`` must match exactly. With the mutant, the link shows bad headers and ``tp_ready``
+  stays low.
+* ``label_table.sv:67`` (relabel condition inverted on label 57 of plane 1) is caught by a new
+  section of ``merges``. A hit joins one cluster while its wire still holds an entry of another open
+  cluster, one tick older than the gap, and a later hit must still join the older cluster. Four
+  rounds with combs of 0, 16, 32 and 48 labels take the older cluster through every label on all
+  three planes.
+
+A new ``ring_hold`` case leaves undecided survivors in the coincidence ring at a core reset. It
+fails on a copy of the RTL whose whole ring has no reset, but not on the drawn mutant, which takes
+the reset from one ring place's payload behind a valid flag that is still reset.
+
+The remaining survivors are the ones listed above. A hierarchical reference from the bench into the
+design, tried on a scratch copy, fails the ``design`` check (``bench/inside``), and the bench must
+also bind to the flat netlists in gate simulation, so assertions inside the design are not used. The
+read enables held during writes, the clock gate held open and the ``busy_hold`` flag stuck on are
+only visible inside the design, so the all-module bar of 26 stays out of reach with tests at the
+ports.

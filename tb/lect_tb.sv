@@ -60,10 +60,16 @@ module lect_tb;
   end
 
   // The 2.7 ns offset and the 10 ns period keep the link edges drifting against every core period.
+  localparam real LINK_PERIOD_NS = 10.0;
+  realtime link_edge_time = 0.0;
+
   initial begin
     #2.7;
-    forever #5.0 link_clk = ~link_clk;
+    forever #(LINK_PERIOD_NS / 2.0) link_clk = ~link_clk;
   end
+
+  always @(posedge link_clk)
+    link_edge_time = $realtime;
 
   // ERRORS
   int errors = 0;
@@ -725,13 +731,17 @@ module lect_tb;
   task automatic run_core_reset();
     logic [63:0] pre_words[$];
     logic [63:0] post_words[$];
+    logic [63:0] hold_words[$];
     string expected[$];
+    string hold_expected[$];
     longint cycles;
     longint half;
     bit inside_record;
     read_words("reset_pre", pre_words);
     read_words("reset_post", post_words);
     read_records("reset_post", expected, cycles);
+    read_words("ring_hold", hold_words);
+    read_records("ring_hold", hold_expected, cycles);
     if (selftest_bad)
       corrupt(expected);
     watchdog_cycles = 200000 + 8 * (pre_words.size() + post_words.size());
@@ -757,6 +767,47 @@ module lect_tb;
     core_reset_release(post_words, 0, 1);
     drain();
     compare("reset_post", expected, 1, 1'b0);
+
+    // The short reset finds undecided survivors in the coincidence ring, which it must discard.
+    core_reset_assert();
+    core_reset_release(hold_words, 0, 2);
+    drain();
+    compare("ring_hold", hold_expected, 2, 1'b0);
+    short_core_reset();
+    phase = 3;
+    start_words(post_words, 0);
+    drain();
+    compare("reset_post after a short core reset with undecided survivors", expected, 3, 1'b0);
+  endtask
+
+  // The pulse ends just before a core edge, so the synchronized core reset rises two core edges
+  // later, and it is placed so that no link edge falls while that reset is low. The output FIFO
+  // must still see the reset through its own synchronizer, drain and reopen (specification,
+  // "Output FIFO").
+  task automatic short_core_reset();
+    realtime next_core;
+    realtime since_link;
+    int tries;
+    tries = 0;
+    forever begin
+      @(posedge core_clk);
+      next_core = $realtime + period_ns;
+      since_link = next_core - link_edge_time;
+      while (since_link >= LINK_PERIOD_NS)
+        since_link -= LINK_PERIOD_NS;
+      if (since_link >= 1.3 && since_link + period_ns <= LINK_PERIOD_NS - 0.3)
+        break;
+      tries++;
+      if (tries > 2000) begin
+        fail("core_reset: no core edge found for a reset pulse between two link edges");
+        return;
+      end
+    end
+    #(period_ns - 1.0);
+    $display("NOTE: core reset pulse of 0.7 ns at %0t, %0.2f ns after a link edge", $time, since_link - 1.0);
+    core_rst_n = 1'b0;
+    #0.7;
+    core_rst_n = 1'b1;
   endtask
 
   task automatic run_link_reset();

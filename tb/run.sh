@@ -63,7 +63,7 @@ fi
 if [ $stale -eq 1 ]; then
   echo "building $binary"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    --timescale 1ns/1ps --top-module lect_tb --threads 1 -j 4 \
+    --timescale 1ns/1ps --top-module lect_tb --threads 1 -j "${TB_JOBS:-4}" \
     -Mdir "$build/obj" "${libraries[@]}" "${models[@]}" "${rtl[@]}" \
     "${bench[@]}" > "$build/verilator.log" 2>&1 || {
       tail -30 "$build/verilator.log"
