@@ -27,4 +27,4 @@ the sizing of ``LABELS``. Hold of run 04 is the worst over both corners as repor
 give the fast corner.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
-``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``06_no_count_loss.rst``, ``07_mutants.rst`` (mutants, no flow), ``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``.
+``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``06_no_count_loss.rst``, ``07_mutants.rst`` (mutants, no flow), ``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``, ``11_set_flops.rst``.
