@@ -64,6 +64,58 @@ core, not gathered at the macros or the label tables. Nine tenths are on Metal2 
 TopMetal1 straps, where the stacked vias from the rails block Metal2. Pass 3 cut the count from
 10,888 to 206 in 17 minutes, and the last three passes took under two minutes together.
 
+Antenna rounds
+--------------
+
+``check_antennas`` on the clean route found 32 nets over the limit, although the global route had
+left none. Each round puts diodes on the failing nets and routes again, and the router then repeats
+its pin access (about 11 minutes), its track assignment and two full passes over the whole block,
+whatever the number of nets::
+
+    round  nets  passes: violations                 minutes
+    1      32    1,764  129  71  0                  56
+    2      7     374  43  8  0                      46
+    3      1     45  5  2  0                        45
+    check_antennas after round 3: 0 net violations
+    STAGE antenna_rounds_3 took 157.1 min
+
+None of this was saved between rounds, so the first clean database was not kept. ``droute.tcl`` now
+writes ``6_2_detail.odb`` after the first clean route and a database after each round, and
+``route.tcl`` inserts the global-route diodes at twice the margin (40% in place of 20%), so that
+fewer nets need a round after detailed routing.
+
+Routed timing and own checks
+----------------------------
+
+Extracted with the platform's rules on the routed database before fill (``flow/report.tcl`` with
+``REPORT_STAGE=routed``, the same netlist and wires as ``6_final.odb``)::
+
+    7.518 ns  setup WNS +0.610  TNS 0   hold WNS -0.644 (slow)  -0.272 (fast)  TNS -176.140
+    7.246 ns  setup WNS +0.346  TNS 0   failing_endpoints 0   cells_on_failing_paths 0 of 191,133
+    core_clk insertion 1.710 to 1.921 ns, link_clk 0.419 to 0.420 ns (slow, extracted)
+    tp_ports_spread_ns 0.005 over 66 registers, link_ports_spread_ns 0.000 over 138
+    logic_cells 157950  buffers 31613  tie_cells 1570  all_cells 191133  utilization 57.3%
+
+Setup came out 0.79 ns better than the tree database's placement estimate, and the 7.246 ns target
+of the later revision is met without an ECO at this point. Hold is not. The worst hold paths run
+from registers into the channel-table SRAMs' data inputs::
+
+    u_plane_2.u_channel_table.clear_data[4]_reg/CLK   1.601  clock network delay
+    u_plane_2.u_channel_table.u_bank_odd.u_macro/A_DIN[4]   2.105  data arrival
+    u_macro/A_CLK  1.829 clock network delay, -0.133 reconvergence, 1.003 library hold time
+    -0.644  slack (VIOLATED)
+
+The SRAM's slow-corner Liberty asks 1.003 ns of hold on ``A_DIN``, and the macro clock pin, hung on
+a register leaf, arrives 0.23 ns after the launching flop's. The hold repair after the tree saw
+these paths met (+0.109 ns slow) with estimated wires. The routed repair round
+(``flow/route_repair.tcl``) repairs hold on the extracted routed database, and it was left out of
+this first pass.
+
+On the final netlist, ``tests/scan/run.sh`` traced all 8 chains (3,108 flops each on chains 0 to 5,
+3,105 on chain 6, 241 on link_clk) and shifted them (``PASS scan shift``). The GDS was streamed
+from the final DEF in under a minute (232 MB), and the full ``signoff run signoff/lect.toml``
+started on it at 10:32 had not ended when this record was written.
+
 Sign-off checks run on the tree database with a configuration pointed at it
 (``--only gatesim,equiv,rtl,structure,crossings,size``, not a sign-off)::
 

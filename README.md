@@ -13,39 +13,43 @@ It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision target
 
 ![Layout](runs/layout.png)
 
-The picture is the clock-tree database of run 10 (RTL `8d6f278`): the three plane bands with their
-channel-table macros on the west and accumulator macros on the east, the label tables in the wide
-gap between them, the TopMetal1 supply straps, the `tp_*` pins mid-west and the output FIFO upright
-on the east edge.
+The picture is the final database of run 10 (RTL `8d6f278`), routed and filled: the three plane
+bands with their channel-table macros on the west and accumulator macros on the east, the label
+tables in the wide gap between them, the TopMetal1 supply straps, the `tp_*` pins mid-west and the
+output FIFO upright on the east edge.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit `8d6f278`. Run 10 has taken it through placement, the clock
-tree with hold repair and global routing without overflow. Its detailed routing, the GDS and the
-full `signoff run` in both modes are not recorded yet. Figures below come from run 10
-(RTL `8d6f278`, flow as its record says, `runs/10_first_routed.rst`) unless another run is named;
-`runs/runs.rst` lists every run.
+**Not signed off.** The RTL is frozen at commit `8d6f278`. Run 10 has taken it to a clean detailed
+route (no router violation after seven passes and three antenna rounds), fill and the GDS. The full
+`signoff run` in both modes was started on it and had not ended at the commit that gives these
+figures. Run 11 rebuilds the same RTL with the register-reset fix of synthesis (set flops) and is in
+detailed routing. Figures below come from run 10 (RTL `8d6f278`, flow as its record says,
+`runs/10_first_routed.rst`) unless another run is named; `runs/runs.rst` lists every run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 7.518 ns | setup WNS -0.184 ns, TNS -1.0 ns after the tree, placement parasitics, slow corner | run 10 |
-| Core clock, after ECO | 7.246 ns | setup WNS -0.448 ns, TNS -6.5 ns on the tree database | run 10 |
-| ECO reach at 7.246 ns | 6% of standard cells (11,436) | 165 failing endpoints, 1,671 cells on their paths (0.88%), tree database | run 10 |
-| Hold | 0 ns at slow and fast | +0.050 ns fast, +0.109 ns slow, after repair with the built tree | run 10 |
-| Clock insertion delay (own target) | 3.0 ns | core_clk 2.623 ns, link_clk 0.647 ns, slow corner | run 10 |
-| Port-register clock spread (own target) | 0.15 ns | `tp_*` 0.039 ns over 66 registers, `link_*` 0.005 ns over 138 | run 10 |
+| Core clock, base | 7.518 ns | setup WNS +0.610 ns, TNS 0, slow corner, extracted parasitics of the routed database | run 10 |
+| Core clock, after ECO | 7.246 ns | setup WNS +0.346 ns, TNS 0, same database | run 10 |
+| ECO reach at 7.246 ns | 6% of standard cells (11,436) | 0 failing setup endpoints, 0 cells; the hold misses below are not counted in it | run 10 |
+| Hold | 0 ns at slow and fast | **fails**: -0.644 ns slow, -0.272 ns fast, TNS -176.1 ns, extracted routed database | run 10 |
+| Clock insertion delay (own target) | 3.0 ns | core_clk 1.921 ns, link_clk 0.420 ns, slow corner, extracted | run 10 |
+| Port-register clock spread (own target) | 0.15 ns | `tp_*` 0.005 ns over 66 registers, `link_*` 0.000 ns over 138, extracted | run 10 |
 | Global routing | no overflow | 0 overflow, Metal2 62% and Metal3 67% used | run 10 |
-| Size | about 32,000 cells; bar 96,000 logic cells | 157,231 logic cells, 190,607 standard cells after the tree | run 10 |
+| Detailed routing | no violation | 0 after 7 passes (145 min), 0 after each of 3 antenna rounds | run 10 |
+| Antennas | none | 0 nets after three rounds (`check_antennas`) | run 10 |
+| Size | about 32,000 cells; bar 96,000 logic cells | 157,231 logic cells, 190,607 standard cells after the tree; 156,644 in run 11 | run 10, run 11 |
 | Outline | 1.6:1, 52% starting utilization | 1.602:1, 52.03%; die 3,293.76 x 2,056.32 um (6,773,025 um2) | run 08 floorplan, unchanged |
 | Region density after placement | 65% or less | 44.2% to 52.4% over 11 regions | run 08, `8165c1c` |
 | Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
-| Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `6f92652` |
+| Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `195847f` |
 | Coverage | 90% of lines and branches | 98.07% of lines, 96.03% of branches | `signoff run --only coverage`, `6f92652` |
-| Mutants | 26 of 30, 14 of 20 in control | 19 of 30, 13 of 20 | `signoff run --only mutants`, `6f92652` |
-| Scan shift (own check) | all 8 chains | all 8 pass on the placed netlist | run 10 |
+| Mutants | 26 of 30, 14 of 20 in control | 20 of 30, 14 of 20 | `signoff run --only mutants`, `195847f` |
+| Scan shift (own check) | all 8 chains | all 8 pass on the final netlist | run 10 |
 | Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
+| RTL proof, gate simulation | pass | fail on run 10 (see below); pass on run 11's synthesized netlist | run 10 tree, run 11 synthesis, `--only` |
 | Crossings, structure, equivalence | pass | pass on the tree database | run 10, `--only` |
-| IR drop, DRC, LVS, routed timing, power | 3% per rail; clean | not run yet | |
+| IR drop, DRC, LVS, power, parasitic timing by the sign-off | 3% per rail; clean | the full `signoff run` on run 10 had not ended | |
 
 ## Closed and open
 
@@ -68,27 +72,36 @@ Closed:
 
 Open (each stands in `signoff/pending` or below with its figure):
 
-- The full `signoff run` in both modes has not been run. Run 10's detailed route, the GDS and the
-  routed figures follow in `runs/10_first_routed.rst`.
-- Gate simulation: both netlists of run 10 carry the port vectors split into single bits, so the
-  bench cannot bind to them (`signoff run --only gatesim` on the tree database). Synthesis keeps the
-  vectors from `54de3ff` on, which takes effect at the next full rebuild.
-- RTL proof: `signoff run --only rtl` on run 10's tree database fails, because 481 flops lost their
-  register names in synthesis and 545 RTL registers find no partner. `equiv` between the two
-  netlists passes. They are the registers that reset to 1, which synthesis builds as clear flops
-  between inverters that ABC then folds away (`runs/10_first_routed.rst`).
-- Timing: -0.184 ns at 7.518 ns on the tree database, through a chain of about 50 rebuffer cells
-  that setup repair strung on the output arbiter. The routed repair round (`make route-repair`),
-  which removes such chains and repairs again on the routed database, has not run on a layout yet.
-  At 7.246 ns the tree database fails by 0.448 ns at 165 endpoints.
-- Mutants: 19 of 30 and 13 of 20 in control logic against 26 and 14. Each survivor was simulated on
-  its own, and none changes a record, count or reply (`runs/07_mutants.rst`).
-- Size: 157,231 logic cells against the bar of 96,000 and the plan's 32,000 (see the specification,
-  "Size as built"). The causes are 62-bit stream times in several datapaths, three flop label tables
-  and enabled scan flops that map to three cells each.
+- The full `signoff run signoff/lect.toml` on run 10's GDS had not ended at this commit. Its
+  results, with a pending row for each miss, go in `runs/10_first_routed.rst` and
+  `runs/signoff.csv` once it ends.
+- Gate simulation and the RTL proof fail on run 10's netlists, which come from a synthesis that
+  split the port vectors and built the registers that reset to 1 as clear flops between inverters,
+  so 481 flops lost their names. Both faults are fixed in synthesis (`54de3ff`, `4f3abf6`), and on
+  run 11's synthesized netlist `rtl`, `equiv` and `gatesim` pass. Run 11 is the rebuild that carries
+  the fixes to a layout.
+- Hold fails on run 10's routed database, by up to 0.644 ns at the slow corner (TNS -176.1 ns) and
+  0.272 ns at the fast one, on register-to-SRAM data inputs of the channel tables. The SRAM's
+  Liberty asks 1.003 ns of hold on `A_DIN` at the slow corner, and the macro clock arrives 0.23 ns
+  after the launching flop's, on a wire that the tree database's estimate had met (+0.109 ns).
+  Setup is met at both periods after extraction (+0.610 and +0.346 ns). The routed repair round (`make route-repair`), which removes the long
+  rebuffer chains and repairs again on the routed database, has not run on a layout yet.
+- Each antenna round after detailed routing reruns the router over the whole block (about 45 to 60
+  minutes at this size), so run 10 spent three rounds on 32, 7 and 1 nets. Run 11 inserts the
+  global-route diodes at twice the margin to need fewer rounds.
+- Mutants: 20 of 30 and 14 of 20 in control logic against 26 and 14. The other survivors are
+  equivalent at the ports, change only cycle timing, or are visible only inside the design, where
+  the sign-off does not let the bench reach (`runs/07_mutants.rst`).
+- Size: 157,231 logic cells in run 10 and 156,644 in run 11 against the bar of 96,000 and the plan's
+  32,000 (see the specification, "Size as built"). The causes are 62-bit stream times in several
+  datapaths, three flop label tables and enabled scan flops that map to three cells each.
 - The macro clock pins hang on register leaves up to 379 um from their drivers, because most leaves
   are full. The macros' read paths are not among the worst, but the wire adds clock slew there.
-- CI takes about 90 minutes against the aim of 20.
+- CI took 68 minutes serially against the aim of 20; it now runs the function checks beside the
+  flow.
+- `flow/settings.tcl` is an input of every stage, so any change of a setting redoes the whole flow.
+  `flow/checks/check_floorplan.py` reads settings with a one-word pattern and would misread a list
+  such as `scan_flops`, which it does not use today.
 - `LABELS` stays at the planned 64: the design is far above 32,000 cells at every value from 48 to
   128 (counts in `runs/`).
 
