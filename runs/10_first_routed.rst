@@ -113,8 +113,19 @@ this first pass.
 
 On the final netlist, ``tests/scan/run.sh`` traced all 8 chains (3,108 flops each on chains 0 to 5,
 3,105 on chain 6, 241 on link_clk) and shifted them (``PASS scan shift``). The GDS was streamed
-from the final DEF in under a minute (232 MB), and the full ``signoff run signoff/lect.toml``
-started on it at 10:32 had not ended when this record was written.
+from the final DEF in under a minute (232 MB). The full ``signoff run signoff/lect.toml -j 10
+--record`` started on it at 10:32 had not ended when this record was written. Its first verdicts::
+
+    PASS  design 14 of 14, bench 16 of 16, structure 6 of 6, coverage 3 of 3, placement 3 of 3
+    PASS  equiv 6 of 6, grid 7 of 7, antenna 1 of 1
+    OPEN  size     1.5723e+05 cells (at most 96000)
+    OPEN  mutants  20 of 30 caught (2 others proved equivalent)
+    ERROR gatesim  the synth netlist lacks the RTL's ports tp_data, link_data, scan_in, scan_out
+    ERROR power, ir  the final netlist lacks the RTL's ports tp_data, link_data, scan_in, scan_out
+
+The three errors come from the split port vectors of this synthesis, which run 11 does not have.
+The run sits in a working copy outside the repository's usual place, so its ``lock`` check printed
+N/A. ``rtl``, ``routing``, ``drc``, ``lvs``, the timing group and ``record`` were still running.
 
 Sign-off checks run on the tree database with a configuration pointed at it
 (``--only gatesim,equiv,rtl,structure,crossings,size``, not a sign-off)::

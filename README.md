@@ -23,7 +23,9 @@ output FIFO upright on the east edge.
 **Not signed off.** The RTL is frozen at commit `8d6f278`. Run 10 has taken it to a clean detailed
 route (no router violation after seven passes and three antenna rounds), fill and the GDS. The full
 `signoff run` in both modes was started on it and had not ended at the commit that gives these
-figures. Run 11 rebuilds the same RTL with the register-reset fix of synthesis (set flops) and is in
+figures; its first verdicts are in the run record (design, bench, structure, coverage, placement,
+equiv, grid and antenna pass; gatesim, power and ir stop on the split port vectors of run 10's
+synthesis). Run 11 rebuilds the same RTL with the register-reset fix of synthesis (set flops) and is in
 detailed routing. Figures below come from run 10 (RTL `8d6f278`, flow as its record says,
 `runs/10_first_routed.rst`) unless another run is named; `runs/runs.rst` lists every run.
 
