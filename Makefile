@@ -71,7 +71,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/drout
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/6_droute.log > /dev/null
 
 route-repair: $(BUILD_DIR)/6_3_repair.odb
-$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/route_repair.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/route_repair.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/6_route_repair.log > /dev/null
 
 final: $(BUILD_DIR)/6_final.odb
@@ -94,13 +94,13 @@ power-feed: $(BUILD_DIR)/3_power.odb
 
 # HAND-OFF VIEWS
 handoff: $(BUILD_DIR)/handoff/lect_top_slow.lib $(BUILD_DIR)/handoff/lect_top_fast.lib $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/handoff/lect_top_%.lib: $(BUILD_DIR)/6_final.odb $(call hashed,flow/handoff.tcl constraints/lect_func.sdc flow/settings.tcl)
+$(BUILD_DIR)/handoff/lect_top_%.lib: $(BUILD_DIR)/6_final.odb $(call hashed,flow/handoff.tcl flow/parasitics.tcl constraints/lect_func.sdc flow/settings.tcl)
 	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/8_handoff_$*.log > /dev/null
 
 # CLOCK TREE TARGETS
 CLOCK_STAGE ?= 5_cts
 
-$(REPORTS)/clock_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/clock_report.tcl flow/settings.tcl constraints/lect_func.sdc)
+$(REPORTS)/clock_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/lect_func.sdc)
 	CLOCK_DB=$< CLOCK_REPORT=$@ $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$*.log > /dev/null
 
 check-clock: $(REPORTS)/clock_$(CLOCK_STAGE).txt
@@ -120,7 +120,7 @@ $(REPORTS)/slack_%.txt: $(BUILD_DIR)/4_place.odb $(call hashed,flow/report.tcl c
 	CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_report_$*.log > /dev/null
 
 routed-reports: $(REPORTS)/slack_routed_7p518.txt $(REPORTS)/slack_routed_7p246.txt $(REPORTS)/routed.png
-$(REPORTS)/slack_routed_%.txt: $(BUILD_DIR)/6_final.odb $(call hashed,flow/report.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(REPORTS)/slack_routed_%.txt: $(BUILD_DIR)/6_final.odb $(call hashed,flow/report.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	REPORT_STAGE=routed CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/7_report_$*.log > /dev/null
 
 $(REPORTS)/routed.png: $(BUILD_DIR)/6_final.odb $(call hashed,flow/layout_image.py)
@@ -198,7 +198,7 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	SCAN_BUILD=$(BUILD_DIR)/scan tests/scan/run.sh --selftest $(SCAN_NETLIST)
 
 # FUNCTION
-.PHONY: ci docs-check model-test cases-check unit-tests bench bench-selftest function xcheck xcheck-selftest
+.PHONY: ci docs-check model-test cases-check unit-tests bench bench-selftest parasitics-selftest function xcheck xcheck-selftest
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -227,6 +227,10 @@ xcheck-selftest:
 bench-selftest:
 	tb/run.sh selftest
 
+# The routed parasitics check of flow/parasitics.tcl must stop a netlist without parasitics.
+parasitics-selftest:
+	SELFTEST_DIR=build/selftest/parasitics $(OPENROAD) tests/parasitics/selftest.tcl
+
 function:
 	signoff run signoff/lect.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
@@ -235,5 +239,5 @@ docs-check:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow share no files, so they run side by side, each logged as a whole.
-ci: docs-check model-test cases-check unit-tests bench-selftest xcheck xcheck-selftest
+ci: docs-check model-test cases-check unit-tests bench-selftest parasitics-selftest xcheck xcheck-selftest
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse function ci-flow

@@ -25,9 +25,9 @@ set_propagated_clock [all_clocks]
 # A routed database is extracted as in the routed reports, and an unrouted one is estimated from placement.
 set clock_net [[$block findBTerm core_clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
-    set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
-    source $platform_dir/setRC.tcl
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    source flow/parasitics.tcl
+    set report_dir [file dirname $report]
+    load_routed_parasitics [file rootname $report].spef {}
     set parasitics extracted
 } else {
     set_wire_rc -signal -layer Metal3

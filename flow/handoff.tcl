@@ -13,14 +13,12 @@ read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
-# VIEWS
+source flow/parasitics.tcl
 set views $build_dir/handoff
 file mkdir $views
-write_spef $views/lect_top_$corner.spef
+load_routed_parasitics $views/lect_top_$corner.spef $corner
+
+# VIEWS
 write_timing_model -scene $corner -library_name lect_top_$corner -cell_name lect_top $views/lect_top_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/lect_top.lef

@@ -7,16 +7,15 @@ set tag [string map {. p} $core_period]
 if {$stage ne "placed"} { set tag ${stage}_$tag }
 
 # PARASITICS
-# After the tree the port budgets count from the registers' mean clock arrival. The routed database is extracted with the platform's rules.
+# After the tree the port budgets count from the registers' mean clock arrival. The routed database is extracted and read back as SPEF (flow/parasitics.tcl).
 if {$stage ne "placed"} { set ::clock_tree_built 1 }
 read_sdc constraints/lect_func.sdc
 if {$stage ne "placed"} { set_propagated_clock [all_clocks] }
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
-set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
 if {$stage eq "routed"} {
-    source $platform_dir/setRC.tcl
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    source flow/parasitics.tcl
+    load_routed_parasitics $build_dir/6_final.spef
 } else {
     estimate_parasitics -placement
 }

@@ -6,9 +6,8 @@ set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
-set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/parasitics.tcl
+load_routed_parasitics $build_dir/6_2_route.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -87,6 +87,16 @@ fewer nets need a round after detailed routing.
 Routed timing and own checks
 ----------------------------
 
+.. note::
+
+   **The routed timing figures in this section are void.** ``flow/report.tcl`` ran
+   ``extract_parasitics`` and timed without ``write_spef`` and ``read_spef``, and OpenROAD's
+   extraction annotates nothing in the timer by itself, so these figures were taken with pin
+   capacitance only: the 900 um net ``_116180_`` of the worst hold path read 7 fF. The same
+   holds for the clock insertion and spread figures below. The correction, and what the run really
+   shows, is under "Routed timing with parasitics" at the end of this record.
+
+
 Extracted with the platform's rules on the routed database before fill (``flow/report.tcl`` with
 ``REPORT_STAGE=routed``, the same netlist and wires as ``6_final.odb``)::
 
@@ -157,3 +167,33 @@ only a private output net (``_134352_`` drives ``_000002_``, the inverted ``u_ar
 834 flops of the synthesized netlist have only a private output net, and not every one was traced. Mapping those registers to the kit's scan flop
 with set and clear (``sg13g2_sdfbbp_1``) would keep their names and polarity; that change is for the
 next rebuild.
+
+Routed timing with parasitics
+-----------------------------
+
+Run 10's final database was timed again with the SPEF that the sign-off's ``parasitics`` step had
+written for it at the slow corner (its OpenRCX extraction with the kit's rules, read for both
+corners; an OpenSTA session of our own, not the sign-off's timing check, which had not ended)::
+
+    worst slack max -15.992   worst slack min -0.464   tns max -20628.238
+    u_plane_1.force_valid_reg -> u_plane_1.u_label_table.used_vector[50]_reg   -15.99 (slow)
+    core_rst_n -> u_core_reset_sync.stage_2_reg/RESET_B   -0.53 (slow, removal)
+    u_plane_1.u_channel_table.queue_mask[9]_reg -> u_bank_odd.u_macro/A_BM[31]   -0.44 (slow, hold)
+
+The worst path crosses plane 1's label table through unit-size cells that drive routed nets of
+0.35 to 0.60 pF: a ``sg13g2_mux2_1`` with 0.597 pF (slew 3.7 ns, 2.7 ns of delay), an
+``sg13g2_inv_1`` with 0.491 pF (4.4 ns), a ``sg13g2_nand4_1`` with 0.359 pF and an
+``sg13g2_o21ai_1`` with 0.351 pF on a single load 227 um away (5.1 and 6.7 ns). That last net has
+1,587 ohm and 0.311 pF in the SPEF (0.188 pF of it coupling), several times what its placement
+distance gives at the platform's layer values: in the label tables the routed wires detour and
+couple far more than the estimates assume, and repair before routing never saw these loads. The
+clock network delay on that path is 3.14 ns at launch and 3.32 ns at capture, above the own target
+of 3.0 ns. Hold at the SRAM data inputs, which the void report put at -0.644 ns, is met there once
+the wires count; the worst hold is now -0.46 ns on an SRAM bit-mask pin and the reset removal
+checks of the core reset synchronizer's fan-out.
+
+``flow/parasitics.tcl`` now extracts, writes the SPEF and reads it back for each corner in every
+routed report, the routed repair round, the clock check and the hand-off views, and stops the stage
+if any driver with a load is left without parasitics. It was seen to fail on run 10's database with
+the first version of the test, which also counted 572 drivers without a load (dummy clock loads and
+unread SRAM outputs); those are now counted apart.
