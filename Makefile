@@ -55,16 +55,16 @@ $(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb $(call hashed,flow/power.
 	$(OPENROAD) flow/power.tcl 2>&1 | tee $(LOGS)/3_power.log > /dev/null
 
 place: $(BUILD_DIR)/4_place.odb
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_power.odb $(call hashed,flow/place.tcl flow/scan.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_power.odb $(call hashed,flow/place.tcl flow/estimates.tcl flow/scan.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log > /dev/null
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 cts: $(BUILD_DIR)/5_cts.odb
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
 
 route: $(BUILD_DIR)/6_2_route.odb
-$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/droute.tcl $(FLOW_COMMON))
@@ -100,7 +100,7 @@ $(BUILD_DIR)/handoff/lect_top_%.lib: $(BUILD_DIR)/6_final.odb $(call hashed,flow
 # CLOCK TREE TARGETS
 CLOCK_STAGE ?= 5_cts
 
-$(REPORTS)/clock_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/clock_report.tcl flow/parasitics.tcl flow/settings.tcl constraints/lect_func.sdc)
+$(REPORTS)/clock_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/clock_report.tcl flow/estimates.tcl flow/parasitics.tcl flow/settings.tcl constraints/lect_func.sdc)
 	CLOCK_DB=$< CLOCK_REPORT=$@ $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$*.log > /dev/null
 
 check-clock: $(REPORTS)/clock_$(CLOCK_STAGE).txt
@@ -116,11 +116,11 @@ check-clock-selftest: $(REPORTS)/clock_$(CLOCK_STAGE).txt
 
 # REPORTS
 reports: $(REPORTS)/slack_7p518.txt $(REPORTS)/slack_7p246.txt $(REPORTS)/placed.png
-$(REPORTS)/slack_%.txt: $(BUILD_DIR)/4_place.odb $(call hashed,flow/report.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(REPORTS)/slack_%.txt: $(BUILD_DIR)/4_place.odb $(call hashed,flow/report.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_report_$*.log > /dev/null
 
 routed-reports: $(REPORTS)/slack_routed_7p518.txt $(REPORTS)/slack_routed_7p246.txt $(REPORTS)/routed.png
-$(REPORTS)/slack_routed_%.txt: $(BUILD_DIR)/6_final.odb $(call hashed,flow/report.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(REPORTS)/slack_routed_%.txt: $(BUILD_DIR)/6_final.odb $(call hashed,flow/report.tcl flow/estimates.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	REPORT_STAGE=routed CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/7_report_$*.log > /dev/null
 
 $(REPORTS)/routed.png: $(BUILD_DIR)/6_final.odb $(call hashed,flow/layout_image.py)

@@ -30,8 +30,7 @@ if {[$clock_net getWire] ne "NULL"} {
     load_routed_parasitics [file rootname $report].spef {}
     set parasitics extracted
 } else {
-    set_wire_rc -signal -layer Metal3
-    set_wire_rc -clock -layer Metal5
+    source flow/estimates.tcl
     estimate_parasitics -placement
     set parasitics placement
 }

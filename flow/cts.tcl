@@ -3,8 +3,7 @@ read_db $build_dir/4_place.odb
 set block [ord::get_db_block]
 set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+source flow/estimates.tcl
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_signal_layer}-${max_signal_layer}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 

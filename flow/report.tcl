@@ -11,12 +11,11 @@ if {$stage ne "placed"} { set tag ${stage}_$tag }
 if {$stage ne "placed"} { set ::clock_tree_built 1 }
 read_sdc constraints/lect_func.sdc
 if {$stage ne "placed"} { set_propagated_clock [all_clocks] }
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
 if {$stage eq "routed"} {
     source flow/parasitics.tcl
     load_routed_parasitics $build_dir/6_final.spef
 } else {
+    source flow/estimates.tcl
     estimate_parasitics -placement
 }
 

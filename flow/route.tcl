@@ -5,8 +5,7 @@ set ::clock_tree_built 1
 set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
+source flow/estimates.tcl
 set_thread_count $route_threads
 
 # GLOBAL ROUTE
@@ -21,6 +20,28 @@ stage_done global_route
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# REPAIR ON THE GLOBAL ROUTE
+# The routes' own lengths and layers show the detours that the placement estimate misses, so slew,
+# capacitance, setup and hold are repaired again before detailed routing, and the moved cells' nets are
+# routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+stage_done repair_design_global_route
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators -format end > $report_dir/global_route_drv.txt
+stage_done repair_timing_global_route
 
 # ANTENNAS
 # Diodes go in with twice the margin used after detailed routing, because each later round reruns detailed routing over the whole block, and run 10 still had 32 nets over the limit once detailed routing had moved their wires.
