@@ -31,12 +31,12 @@ detailed routing. Figures below come from run 10 (RTL `8d6f278`, flow as its rec
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 7.518 ns | setup WNS +0.610 ns, TNS 0, slow corner, extracted parasitics of the routed database | run 10 |
-| Core clock, after ECO | 7.246 ns | setup WNS +0.346 ns, TNS 0, same database | run 10 |
-| ECO reach at 7.246 ns | 6% of standard cells (11,436) | 0 failing setup endpoints, 0 cells; the hold misses below are not counted in it | run 10 |
-| Hold | 0 ns at slow and fast | **fails**: -0.644 ns slow, -0.272 ns fast, TNS -176.1 ns, extracted routed database | run 10 |
-| Clock insertion delay (own target) | 3.0 ns | core_clk 1.921 ns, link_clk 0.420 ns, slow corner, extracted | run 10 |
-| Port-register clock spread (own target) | 0.15 ns | `tp_*` 0.005 ns over 66 registers, `link_*` 0.000 ns over 138, extracted | run 10 |
+| Core clock, base | 7.518 ns | **fails**: setup WNS -15.99 ns, TNS -20,628 ns, slow corner, with the sign-off's SPEF of the routed database (the earlier +0.610 ns was timed without wire parasitics) | run 10 |
+| Core clock, after ECO | 7.246 ns | not measured with parasitics yet | |
+| ECO reach at 7.246 ns | 6% of standard cells (11,436) | not measured with parasitics yet | |
+| Hold | 0 ns at slow and fast | **fails**: -0.46 ns (SRAM bit mask, reset removal), with the sign-off's SPEF | run 10 |
+| Clock insertion delay (own target) | 3.0 ns | **fails** on the worst setup path: 3.14 ns at launch, 3.32 ns at capture, slow corner, sign-off's SPEF (the own check's 1.921 ns was taken without wire parasitics) | run 10 |
+| Port-register clock spread (own target) | 0.15 ns | not measured with parasitics yet (the earlier 0.005 ns was taken without wire parasitics) | |
 | Global routing | no overflow | 0 overflow, Metal2 62% and Metal3 67% used | run 10 |
 | Detailed routing | no violation | 0 after 7 passes (145 min), 0 after each of 3 antenna rounds | run 10 |
 | Antennas | none | 0 nets after three rounds (`check_antennas`) | run 10 |
@@ -82,12 +82,13 @@ Open (each stands in `signoff/pending` or below with its figure):
   so 481 flops lost their names. Both faults are fixed in synthesis (`54de3ff`, `4f3abf6`), and on
   run 11's synthesized netlist `rtl`, `equiv` and `gatesim` pass. Run 11 is the rebuild that carries
   the fixes to a layout.
-- Hold fails on run 10's routed database, by up to 0.644 ns at the slow corner (TNS -176.1 ns) and
-  0.272 ns at the fast one, on register-to-SRAM data inputs of the channel tables. The SRAM's
-  Liberty asks 1.003 ns of hold on `A_DIN` at the slow corner, and the macro clock arrives 0.23 ns
-  after the launching flop's, on a wire that the tree database's estimate had met (+0.109 ns).
-  Setup is met at both periods after extraction (+0.610 and +0.346 ns). The routed repair round (`make route-repair`), which removes the long
-  rebuffer chains and repairs again on the routed database, has not run on a layout yet.
+- Routed timing fails badly. The flow's routed reports ran `extract_parasitics` without reading the
+  SPEF back, so run 10's first figures (setup +0.610 ns, hold -0.644 ns) had no wire parasitics.
+  With the sign-off's SPEF, run 10 reads setup -15.99 ns on plane 1's label tables (unit-size cells
+  driving 0.35 to 0.60 pF) and hold -0.46 ns. Every repair before routing had estimated wires with
+  the tech LEF's layer values, half the extracted capacitance. `flow/parasitics.tcl` now reads the
+  SPEF back and checks the annotation; `flow/estimates.tcl` uses the platform's correlated values,
+  and the global route gets a repair round (run 12).
 - Each antenna round after detailed routing reruns the router over the whole block (about 45 to 60
   minutes at this size), so run 10 spent three rounds on 32, 7 and 1 nets. Run 11 inserts the
   global-route diodes at twice the margin to need fewer rounds.
