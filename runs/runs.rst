@@ -18,16 +18,18 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 06  e09399b, 0f9f205         placement    -1.524    -545       -1.788     -0.273      not run    no    152,679        2,491,678
 08  8165c1c, 0f9f205         placement    +0.034    0          -0.230     -0.276      not run    no    157,213        2,557,689
 09  8165c1c, 577d396         clock tree   +0.003    0          -0.261     +0.049      242 probe  no    157,213        2,557,689
-10  8d6f278, a9f69ec         routed       +0.610    0          +0.346     -0.272      0          0     157,231        2,557,499
+10  8d6f278, a9f69ec         routed       -15.992   -20,628    --         -0.464      0          0     157,231        2,557,499
 11  8d6f278, 4f3abf6         global route --        --         --         --          0          --    156,644        2,556,195
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
 synthesized netlist's, without the buffers that placement adds. Run 05 is synthesis at 48 labels for
 the sizing of ``LABELS``. Hold of run 04 is the worst over both corners as reported then; the others
-give the fast corner. Run 10's row is the extracted routed database (router violations 0 after
-the antenna rounds); its hold at the slow corner is -0.644 ns on SRAM data inputs, and its tree
-database read -0.184, -0.448 and +0.050 ns. Run 11's tree and global-route timing was not reported
+give the fast corner. Run 10's row is the routed database timed with the sign-off's SPEF for both
+corners (router violations 0 after the antenna rounds); hold there is the worst of both corners.
+The first routed figures of run 10 (+0.610, +0.346 and -0.272 ns) were timed without wire
+parasitics and are void (see its record). Its tree database read -0.184, -0.448 and +0.050 ns with
+the tech LEF's layer values, which give half the routed wire capacitance. Run 11's tree and global-route timing was not reported
 (``make reports`` not run); its global-route estimate is in its record.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
