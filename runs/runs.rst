@@ -30,7 +30,11 @@ corners (router violations 0 after the antenna rounds); hold there is the worst 
 The first routed figures of run 10 (+0.610, +0.346 and -0.272 ns) were timed without wire
 parasitics and are void (see its record). Its tree database read -0.184, -0.448 and +0.050 ns with
 the tech LEF's layer values, which give half the routed wire capacitance. Run 11's tree and global-route timing was not reported
-(``make reports`` not run); its global-route estimate is in its record.
+(``make reports`` not run); its global-route estimate is in its record, and its build folder was
+lost with the machine during its detailed route. Run 12 rebuilds from synthesis with the platform's
+correlated wire estimates.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
-``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``06_no_count_loss.rst``, ``07_mutants.rst`` (mutants, no flow), ``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``, ``11_set_flops.rst``.
+``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),
+``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``, ``11_set_flops.rst``,
+``12_wire_estimates.rst``. Run 06 has no record file.
