@@ -74,9 +74,12 @@ route-repair: $(BUILD_DIR)/6_3_repair.odb
 $(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/route_repair.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/6_route_repair.log > /dev/null
 
+# The base level is finished from the detailed route. FINISH_FROM=$(BUILD_DIR)/6_3_repair.odb finishes
+# from the routed repair round instead, which does not run to its end yet (see the README).
 final: $(BUILD_DIR)/6_final.odb
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_3_repair.odb $(call hashed,flow/finish.tcl $(FLOW_COMMON))
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log > /dev/null
+FINISH_FROM ?= $(BUILD_DIR)/6_2_route.odb
+$(BUILD_DIR)/6_final.odb: $(FINISH_FROM) $(call hashed,flow/finish.tcl $(FLOW_COMMON))
+	FINISH_DB=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log > /dev/null
 
 gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(call hashed,flow/stream_gds.py)

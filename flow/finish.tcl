@@ -1,6 +1,7 @@
 source flow/load.tcl
-# The routed repair round can be left out, for a first pass that needs the layout early.
-set start_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$build_dir/6_3_repair.odb"}]
+# FINISH_DB names the routed database to finish (the Makefile's FINISH_FROM): the detailed route for
+# the base level, or the routed repair round.
+set start_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$build_dir/6_2_route.odb"}]
 read_db $start_db
 set block [ord::get_db_block]
 
