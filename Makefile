@@ -64,14 +64,14 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl flow
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
 
 route: $(BUILD_DIR)/6_2_route.odb
-$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl flow/rebuffer_chains.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/droute.tcl $(FLOW_COMMON))
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/6_droute.log > /dev/null
 
 route-repair: $(BUILD_DIR)/6_3_repair.odb
-$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/route_repair.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/route_repair.tcl flow/rebuffer_chains.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/6_route_repair.log > /dev/null
 
 # The base level is finished from the detailed route. FINISH_FROM=$(BUILD_DIR)/6_3_repair.odb finishes

@@ -25,12 +25,16 @@ report_worst_slack -min -digits 3
 # The routes' own lengths and layers show the detours that the placement estimate misses, so slew,
 # capacitance, setup and hold are repaired again before detailed routing, and the moved cells' nets are
 # routed again.
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains 4
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 stage_done repair_design_global_route
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
+remove_rebuffer_chains 4
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
@@ -41,6 +45,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators -format end > $report_dir/global_route_drv.txt
+puts "rebuffer chains after the global-route repair: [llength [chained_rebuffers]] chained rebuffers"
 stage_done repair_timing_global_route
 
 # ANTENNAS

@@ -22,22 +22,13 @@ global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
-# Setup repair can string dozens of rebuffers on one side path and then fail on it. Chains of four or more are taken out before the round.
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} { lappend chained [$inst getName] }
-}
+source flow/rebuffer_chains.tcl
 set touched_nets {}
-if {[llength $chained] >= 4} {
-    foreach name $chained {
-        set inst [$block findInst $name]
-        lappend touched_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
-    }
-    remove_buffers {*}$chained
+foreach name [chained_rebuffers] {
+    set inst [$block findInst $name]
+    lappend touched_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
 }
-puts "rebuffer chains: [llength $chained] buffers removed"
+remove_rebuffer_chains 4
 
 repair_design
 set route_setup_margin 0.05
