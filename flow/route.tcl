@@ -8,6 +8,17 @@ set_propagated_clock [all_clocks]
 source flow/estimates.tcl
 set_thread_count $route_threads
 
+# REBUFFER CHAINS
+# They come out before the global route, because remove_buffers crashes in the router's net removal
+# once routes exist (signal 11 in GlobalRouter::removeNet on run 12).
+source flow/rebuffer_chains.tcl
+estimate_parasitics -placement
+remove_rebuffer_chains 4
+repair_design
+detailed_placement
+report_worst_slack -max -digits 3
+stage_done rebuffer_chains
+
 # GLOBAL ROUTE
 # Metal2 carries most pin access, so it keeps the most room. Detailed routing then needs far fewer passes.
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_signal_layer}-${max_signal_layer}
@@ -25,16 +36,16 @@ report_worst_slack -min -digits 3
 # The routes' own lengths and layers show the detours that the placement estimate misses, so slew,
 # capacitance, setup and hold are repaired again before detailed routing, and the moved cells' nets are
 # routed again.
-source flow/rebuffer_chains.tcl
-remove_rebuffer_chains 4
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 stage_done repair_design_global_route
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
-remove_rebuffer_chains 4
-repair_design
+
+# Buffering moves are left out here, because setup repair strung rebuffer chains in placement and after
+# the tree (110 of the 307 buffers it inserted after placement, 190 chained after the tree), and once
+# routes exist the chains can no longer be removed.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
