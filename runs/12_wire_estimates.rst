@@ -58,6 +58,64 @@ Flow changes for run 12
   stops when a net with a load has no parasitics; every routed report goes through it.
 * ``flow/droute.tcl`` can resume from its last saved database (``DROUTE_RESUME=1``).
 
+Placement
+---------
+
+Synthesis is unchanged from run 11 (156,644 logic cells, 21,994 flops, 2,556,194.9 um2). Placement
+with 8 threads::
+
+    STAGE global_placement took 7.9 min   repair_design 1.0   repair_timing 13.2
+    repair_timing final: WNS -1.718 ns, 4,218 violating endpoints (RSZ-0062)
+    logic_cells 156644   buffers 36920 (run 10: 26,064)   tie_cells 1773   all_cells 195337
+    utilization 57.3%
+
+With the correlated estimates, placement ended with 10,856 more buffers than run 10's, and setup
+after placement reads -1.7 ns where run 08's placement estimate read +0.034 ns. The placed report
+(``make reports``, slack_7p518.txt) read worse than the repair's last line::
+
+    setup_wns_ns -3.023   setup_tns_ns -2780.628
+    7.246 ns: failing_endpoints 4112   cells_on_failing_paths 17725 (9.07%)
+
+Its worst path is the arbiter's ``last_grant[1]`` loop through about 75 ``sg13g2_buf_1`` named
+``rebuffer*`` in series, each driving one 3 to 9 fF input (0.10 to 0.13 ns each), and the second
+worst, plane 1's ``decision_loser`` from the channel table's ``forward_index``, carries 13 of them.
+Setup repair strings such chains and then fails on them. Taking out every rebuffer whose only load
+is another rebuffer (110 cells) and running ``repair_design`` on the placed database in a scratch
+session put that loop at +4.95 ns and the worst slack at -1.790 ns. From commit ``5639e26``,
+``route.tcl`` takes the chains out before the global route (``flow/rebuffer_chains.tcl``).
+
+Clock tree
+----------
+
+::
+
+    STAGE clock_tree_synthesis took 0.9 min   legalize_tree 1.9   repair_setup 13.7   repair_hold 1.3
+    repair_setup final: WNS -2.918 ns, 5,393 violating endpoints; repair_hold final +0.011 ns
+    core_clk latency 2.788 to 4.083 ns (reports/cts_latency.txt), slow corner, estimated wires
+
+On the tree database the estimate reads -3.387 ns, with 190 chained rebuffers on the three worst
+paths. The tree is deeper than run 10's (2.30 to 2.62 ns): with the correlated clock-wire values
+(2.49 ohm/um), the path to a plane 2 accumulator register passes the clock gate and 15 buffers of
+0.14 to 0.24 ns, most of them ``sg13g2_buf_8`` with one or two loads placed every 200 um. The
+latency exceeds the own 3.0 ns target, and the spread of 1.3 ns goes straight into setup.
+
+Global route
+------------
+
+The first global route stage (commit ``d928bea``) removed the chains after the global route and
+crashed::
+
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*)
+     3# odb::dbNet::destroy(odb::dbNet*)
+     4# odb::dbNet::mergeNet(odb::dbNet*)
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+Its global route had no overflow (Metal2 63.2%, Metal3 67.8%, 4.2 min) and estimated -3.977 ns
+setup and -0.207 ns hold. From ``5639e26`` the chains come out before the global route, and setup
+repair on the global route runs without buffering moves. On the tree database the removal of 190
+chained rebuffers and ``repair_design`` gave -1.923 ns (placement estimate).
+
 Results
 -------
 
