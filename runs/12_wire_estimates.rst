@@ -116,7 +116,44 @@ setup and -0.207 ns hold. From ``5639e26`` the chains come out before the global
 repair on the global route runs without buffering moves. On the tree database the removal of 190
 chained rebuffers and ``repair_design`` gave -1.923 ns (placement estimate).
 
+The global route stage of commit ``ea1211f``, which is the one that ran, took 17.5 minutes::
+
+    STAGE rebuffer_chains 1.4 min   global_route 3.4   repair_design_global_route 1.2
+    STAGE repair_timing_global_route 10.5   repair_antennas 0.9   decap 0.1
+    Metal2 63.20%   Metal3 67.91%   Metal4 28.63%   Metal5 34.14%   overflow 0
+    setup (global-route estimate): -3.035 ns before repair, -2.530 ns after, TNS -3,578.7 ns after
+    hold: -0.256 ns before repair (channel-table SRAM A_DIN), +0.045 ns after
+    rebuffer chains after the repair: 0; antenna violations after the diodes: 0
+    slew: 26 SRAM BIST inputs over their 0.38 ns limit (0.46 to 0.60 ns), all tied low
+
+A first try of this stage repaired all 4,961 failing endpoints and had not ended its first pass after
+22 minutes; it was stopped, and the repair now takes the worst 5% in two passes. The global-route
+estimate reads about 1.1 ns worse than the placement estimate of the same database (-1.923 ns).
+
+The BIST inputs share a tie cell with up to ``tie_fanout`` other pins along the macro's lower edge,
+and the tie cell is too weak for that wire. They are static, but the slew limit is the macro's.
+
+Clock spread
+------------
+
+The latency of every leaf buffer of the tree database (2,795 leaves, slow corner, late arrival)
+was read in a scratch session. The tree itself is balanced, and the reported 1.3 ns of spread comes
+from a few sinks::
+
+    leaf arrival  min 3.230  p10 3.266  median 3.327  p90 3.395  max 4.082 ns
+    17 leaves over 3.55 ns: three at the west edge beside the tp_* pins (4.03 to 4.08 ns) and
+    eight near the die's centre (3.67 to 3.81 ns)
+    22 flops on upper tree levels, not on a leaf (earliest 2.787 ns), and 2 behind a
+    repair_design buffer (wire98121) on a plane FIFO's clock net
+
+The worst setup paths run between leaves of the main distribution, so the spread explains little of
+the setup miss. On the worst path the 5% derate on the 3.3 ns of insertion costs about 0.3 ns before
+reconvergence credit. A trial tree on the placed database with ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` every 400 um in place of 200 um gave 2.097 to 3.432 ns (0.65 ns less insertion)
+with the same spread.
+
 Results
 -------
 
-Not yet run to the end. Stages and figures are added here as they finish.
+Detailed routing started at 14:58 from the global route above. Stages and figures are added here as
+they finish.
