@@ -20,38 +20,37 @@ output FIFO upright on the east edge.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit `8d6f278`. Run 10 has taken it to a clean detailed
-route (no router violation after seven passes and three antenna rounds), fill and the GDS. The full
-`signoff run` in both modes was started on it and had not ended at the commit that gives these
-figures; its first verdicts are in the run record (design, bench, structure, coverage, placement,
-equiv, grid and antenna pass; gatesim, power and ir stop on the split port vectors of run 10's
-synthesis). Run 11 rebuilds the same RTL with the register-reset fix of synthesis (set flops) and is in
-detailed routing. Figures below come from run 10 (RTL `8d6f278`, flow as its record says,
-`runs/10_first_routed.rst`) unless another run is named; `runs/runs.rst` lists every run.
+**Not signed off.** The RTL is frozen at commit `8d6f278`. Run 12 rebuilds it with wire estimates
+that match extraction (the flow before it used the tech LEF's layer values, half the routed wire
+capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). With the correlated
+estimates the base misses 7.518 ns by about 1.7 ns after placement, 2.9 ns after the tree and 2.5 ns
+on the global route's own estimate, on the plane engines' root-table decision (`decision_loser`) and
+the coincidence stage. Run 12 was in detailed routing at the commit that gives these figures.
+Figures come from the run named in each row; `runs/runs.rst` lists every run, and
+`runs/12_wire_estimates.rst` and `runs/10_first_routed.rst` hold the records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 7.518 ns | **fails**: setup WNS -15.99 ns, TNS -20,628 ns, slow corner, with the sign-off's SPEF of the routed database (the earlier +0.610 ns was timed without wire parasitics) | run 10 |
-| Core clock, after ECO | 7.246 ns | not measured with parasitics yet | |
-| ECO reach at 7.246 ns | 6% of standard cells (11,436) | not measured with parasitics yet | |
-| Hold | 0 ns at slow and fast | **fails**: -0.46 ns (SRAM bit mask, reset removal), with the sign-off's SPEF | run 10 |
-| Clock insertion delay (own target) | 3.0 ns | **fails** on the worst setup path: 3.14 ns at launch, 3.32 ns at capture, slow corner, sign-off's SPEF (the own check's 1.921 ns was taken without wire parasitics) | run 10 |
-| Port-register clock spread (own target) | 0.15 ns | not measured with parasitics yet (the earlier 0.005 ns was taken without wire parasitics) | |
-| Global routing | no overflow | 0 overflow, Metal2 62% and Metal3 67% used | run 10 |
-| Detailed routing | no violation | 0 after 7 passes (145 min), 0 after each of 3 antenna rounds | run 10 |
-| Antennas | none | 0 nets after three rounds (`check_antennas`) | run 10 |
-| Size | about 32,000 cells; bar 96,000 logic cells | 157,231 logic cells, 190,607 standard cells after the tree; 156,644 in run 11 | run 10, run 11 |
-| Outline | 1.6:1, 52% starting utilization | 1.602:1, 52.03%; die 3,293.76 x 2,056.32 um (6,773,025 um2) | run 08 floorplan, unchanged |
+| Core clock, base | 7.518 ns | **fails**: setup WNS -2.530 ns, TNS -3,579 ns on the global route's estimate after its repair (placement -1.718 ns, tree -2.918 ns) | run 12, `ea1211f` |
+| Core clock, after ECO | 7.246 ns | not measured on run 12 (placed: 4,112 failing endpoints, 17,725 cells on their paths, 9.07% against the 6% cap) | run 12 placed |
+| Hold | 0 ns at slow and fast | +0.045 ns on the global route's estimate after its repair; run 10 read -0.46 ns with the sign-off's SPEF | run 12, run 10 |
+| Clock insertion delay (own target) | 3.0 ns | **fails**: 2.79 to 4.08 ns after the tree, slow corner, estimated wires | run 12 |
+| Port-register clock spread (own target) | 0.15 ns | not measured on run 12 | |
+| Global routing | no overflow | 0 overflow, Metal2 63% and Metal3 68% used | run 12 |
+| Detailed routing | no violation | run 12 in progress; run 10: 0 after 7 passes and 3 antenna rounds | run 10 |
+| Antennas | none | 0 after the global-route diodes (run 12); run 10: 0 nets after three rounds | run 12, run 10 |
+| Size | about 32,000 cells; bar 96,000 logic cells | 156,644 logic cells, 195,337 standard cells after placement | run 12 |
+| Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below | run 10, run 12 |
 | Region density after placement | 65% or less | 44.2% to 52.4% over 11 regions | run 08, `8165c1c` |
 | Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
 | Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `195847f` |
 | Coverage | 90% of lines and branches | 98.07% of lines, 96.03% of branches | `signoff run --only coverage`, `6f92652` |
 | Mutants | 26 of 30, 14 of 20 in control | 20 of 30, 14 of 20 | `signoff run --only mutants`, `195847f` |
-| Scan shift (own check) | all 8 chains | all 8 pass on the final netlist | run 10 |
+| Scan shift (own check) | all 8 chains | all 8 pass on run 10's final netlist | run 10 |
 | Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
-| RTL proof, gate simulation | pass | fail on run 10 (see below); pass on run 11's synthesized netlist | run 10 tree, run 11 synthesis, `--only` |
-| Crossings, structure, equivalence | pass | pass on the tree database | run 10, `--only` |
-| IR drop, DRC, LVS, power, parasitic timing by the sign-off | 3% per rail; clean | the full `signoff run` on run 10 had not ended | |
+| RTL proof, gate simulation, equivalence | pass | pass on run 11's synthesized netlist; run 12 repeats that synthesis with the same RTL and scripts (156,644 logic cells in both) | run 11 synthesis, `--only` |
+| Crossings, structure | pass | pass on run 10's tree database | run 10, `--only` |
+| IR drop, DRC, LVS, power, timing by the sign-off | 3% per rail; clean | no full `signoff run` has ended on a routed design | |
 
 ## Closed and open
 
@@ -74,29 +73,41 @@ Closed:
 
 Open (each stands in `signoff/pending` or below with its figure):
 
-- The full `signoff run signoff/lect.toml` on run 10's GDS had not ended at this commit. Its
-  results, with a pending row for each miss, go in `runs/10_first_routed.rst` and
-  `runs/signoff.csv` once it ends.
-- Gate simulation and the RTL proof fail on run 10's netlists, which come from a synthesis that
-  split the port vectors and built the registers that reset to 1 as clear flops between inverters,
-  so 481 flops lost their names. Both faults are fixed in synthesis (`54de3ff`, `4f3abf6`), and on
-  run 11's synthesized netlist `rtl`, `equiv` and `gatesim` pass. Run 11 is the rebuild that carries
-  the fixes to a layout.
-- Routed timing fails badly. The flow's routed reports ran `extract_parasitics` without reading the
-  SPEF back, so run 10's first figures (setup +0.610 ns, hold -0.644 ns) had no wire parasitics.
-  With the sign-off's SPEF, run 10 reads setup -15.99 ns on plane 1's label tables (unit-size cells
-  driving 0.35 to 0.60 pF) and hold -0.46 ns. Every repair before routing had estimated wires with
-  the tech LEF's layer values, half the extracted capacitance. `flow/parasitics.tcl` now reads the
-  SPEF back and checks the annotation; `flow/estimates.tcl` uses the platform's correlated values,
-  and the global route gets a repair round (run 12).
-- Each antenna round after detailed routing reruns the router over the whole block (about 45 to 60
-  minutes at this size), so run 10 spent three rounds on 32, 7 and 1 nets. Run 11 inserts the
-  global-route diodes at twice the margin to need fewer rounds.
+- No full `signoff run signoff/lect.toml` has ended on a routed design. Run 10's was stopped with
+  the machine before its long checks ended, and run 10's build was lost. Run 12 is the routed
+  design that the next full run judges.
+- Setup fails at 7.518 ns by about 2.5 ns on the global route's estimate (run 12). The worst paths
+  are the plane engines' root-table decision, from the channel table's `forward_index` to
+  `decision_loser` through about 40 cells, and the coincidence stage's probe and pending times. The
+  specification names the root-table lookup, winner choice and relabel as the block's first timing
+  risk. Setup repair strung chains of up to 75 `rebuffer` cells on such paths; the global-route
+  stage now removes them (`flow/rebuffer_chains.tcl`), and the placement and tree stages do so
+  from run 13 on.
+- Wire estimates: until run 11 every repair before routing used the tech LEF's layer values, half
+  the extracted capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF and
+  its hold -0.46 ns. `flow/estimates.tcl` now takes the platform's correlated values, and
+  `flow/parasitics.tcl` reads the extracted SPEF back and stops on a net that has none
+  (`runs/12_wire_estimates.rst`).
+- Clock insertion reaches 4.08 ns after run 12's tree against the own 3.0 ns target. The leaves
+  themselves arrive within 3.23 to 3.47 ns (tenth to ninetieth percentile 3.27 to 3.40); the
+  extremes are three leaves beside the `tp_*` pins and 22 flops that the tree builder left on upper
+  levels. A trial tree with buffers every 400 um cut 0.65 ns of insertion; run 13 uses it.
+- Outline: the floorplan derived the die from the synthesized area, so run 12's die came out one
+  site narrower (3,293.28 x 2,056.32 um) than the frozen 3,293.76 x 2,056.32 um after the set-flop
+  synthesis. From run 13 the floorplan takes the frozen outline as given.
+- The SRAMs' BIST inputs, tied low, read 0.46 to 0.60 ns of slew against their 0.38 ns limit on run
+  12's global route, because tie cells were grouped by the macro's origin rather than by pin. Run 13
+  groups them by pin position.
+- The routed repair round (`make route-repair`) stopped in its incremental global route (GRT-0703)
+  on run 10's detailed route, so the base is finished from the detailed route (`FINISH_FROM`), and
+  the ECO stage for 138 MHz is not written yet.
+- Each antenna round after detailed routing reruns the router over the whole block, so run 10 spent
+  three rounds on 32, 7 and 1 nets. The global-route diodes now go in at twice the margin.
 - Mutants: 20 of 30 and 14 of 20 in control logic against 26 and 14. The other survivors are
   equivalent at the ports, change only cycle timing, or are visible only inside the design, where
   the sign-off does not let the bench reach (`runs/07_mutants.rst`).
-- Size: 157,231 logic cells in run 10 and 156,644 in run 11 against the bar of 96,000 and the plan's
-  32,000 (see the specification, "Size as built"). The causes are 62-bit stream times in several
+- Size: 156,644 logic cells in runs 11 and 12 (157,231 in run 10) against the bar of 96,000 and the
+  plan's 32,000 (see the specification, "Size as built"). The causes are 62-bit stream times in several
   datapaths, three flop label tables and enabled scan flops that map to three cells each.
 - The macro clock pins hang on register leaves up to 379 um from their drivers, because most leaves
   are full. The macros' read paths are not among the worst, but the wire adds clock slew there.
@@ -122,7 +133,7 @@ folder under `build/signoff/`. `.ci/run` calls it on a clean checkout. The last 
 scan shift simulation and its self-test about 13, so the side-by-side run is expected near 55.
 
 `make signoff` builds the level from a clean checkout to GDS (clock tree, global and detailed
-routing, the routed repair round, fill, GDS, routed reports, hand-off views), runs every own check and
+routing, fill, GDS, routed reports, hand-off views), runs every own check and
 then `signoff run signoff/lect.toml`. It takes several hours; `runs/` records each run.
 
 Other targets: `make synth floorplan power place cts route route-repair final gds` (one checkpoint
