@@ -155,5 +155,22 @@ with the same spread.
 Results
 -------
 
-Detailed routing started at 14:58 from the global route above. Stages and figures are added here as
-they finish.
+Detailed routing
+----------------
+
+Detailed routing (13 threads) started from the global route above and was clean after 46.4 minutes,
+about a third of run 10's 145 on an older machine::
+
+    pass        0       1       2       3     4
+    violations  32,132  13,161  11,681  251   4, then 0
+    minutes     12.5    11.1    10.4    6.8   0.4
+    wire 13,358,930 um, 1,541,776 vias, peak 10.9 GB
+
+``check_antennas`` then found 24 nets over the limit (26 pins), although the global route had left
+none after its diodes at twice the margin. The first antenna round routed clean after three passes
+(631, 90 and 61 violations) and left one net, so a second round followed.
+
+Results
+-------
+
+Stages and figures are added here as they finish.

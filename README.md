@@ -13,7 +13,7 @@ It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision target
 
 ![Layout](runs/layout.png)
 
-The picture is the final database of run 10 (RTL `8d6f278`), routed and filled: the three plane
+The picture is the final database of run 12 (RTL `8d6f278`), routed and filled: the three plane
 bands with their channel-table macros on the west and accumulator macros on the east, the label
 tables in the wide gap between them, the TopMetal1 supply straps, the `tp_*` pins mid-west and the
 output FIFO upright on the east edge.
