@@ -170,7 +170,48 @@ about a third of run 10's 145 on an older machine::
 none after its diodes at twice the margin. The first antenna round routed clean after three passes
 (631, 90 and 61 violations) and left one net, so a second round followed.
 
+The second round took the last net to zero; both rounds together took 41.6 minutes. Fill, the final
+database and the GDS followed (``FINISH_FROM`` = ``6_2_route.odb``, 6.9 minutes for the finish).
+
+Routed timing and own checks
+----------------------------
+
+``make routed-reports`` extracts the final database with the kit's rules, reads the SPEF back for
+each corner (``flow/parasitics.tcl``) and times it::
+
+    7.518 ns  setup WNS -4.685  TNS -3,490.8   hold WNS +0.018 (slow)  -0.206 (fast)  TNS -8.2
+    7.246 ns  setup WNS -4.949  TNS -4,936.6   5,992 failing endpoints, 25,710 cells on their
+              paths (12.71% of 202,308, against the 6% cap of 12,138)
+    logic_cells 157258  buffers 43277  tie_cells 1773  all_cells 202308  utilization 59.5%
+
+The worst path, plane 1's channel table ``forward_odd`` to ``decision_loser_valid[0]``, launches at
+3.624 ns of clock latency and is captured at 2.733 ns, and one ``sg13g2_o21ai_1`` on it drives
+0.275 pF with a 4.05 ns slew (3.08 ns of delay)::
+
+     1    0.275    4.052    3.076   10.163 ^ _227124_/Y (sg13g2_o21ai_1)
+     1    0.024    0.851    1.445   11.608 v _227127_/Y (sg13g2_nand3_1)
+
+The global route's own estimate had this stage at -2.53 ns. A load of that size on a unit cell is a
+capacitance and slew miss that ``repair_design`` should have taken on the global route; why it was
+left is not known yet. The 0.9 ns between launch and capture clocks comes from the extracted tree,
+where the estimated one read a leaf spread of 0.24 ns.
+
+The own checks on the final database (``make check-clock CLOCK_STAGE=6_final`` and
+``make scan-shift``), with extracted parasitics::
+
+    FAIL core_clk insertion delay 4.083 ns, limit 3.000 ns, at u_plane_1.u_label_table.root[163]_reg/CLK
+         (earliest 2.874 ns)
+    PASS link_clk insertion delay 0.795 ns, limit 3.000 ns
+    FAIL tp_ports register skew 0.633 ns, limit 0.150 ns, over 66 registers
+    PASS link_ports register skew 0.030 ns, limit 0.150 ns, over 138 registers
+    PASS scan trace (seven chains of 3,105 to 3,108 flops on core_clk, one of 241 on link_clk)
+    PASS scan shift on 6_final.v (Verilator, 3 s)
+
+The first ``make routed-reports`` of the chain that followed the GDS picked the placed report's
+pattern rule (``CORE_PERIOD=routed_7.518``) and stopped; the same targets named one by one ran the
+routed rule.
+
 Results
 -------
 
-Stages and figures are added here as they finish.
+The full sign-off run is recorded below once it ends.

@@ -20,6 +20,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 09  8165c1c, 577d396         clock tree   +0.003    0          -0.261     +0.049      242 probe  no    157,213        2,557,689
 10  8d6f278, a9f69ec         routed       -15.992   -20,628    --         -0.464      0          0     157,231        2,557,499
 11  8d6f278, 4f3abf6         global route --        --         --         --          0          --    156,644        2,556,195
+12  8d6f278, ea1211f         routed       -4.685    -3,491     -4.949     -0.206      0          0     156,644        2,556,195
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -32,7 +33,8 @@ parasitics and are void (see its record). Its tree database read -0.184, -0.448 
 the tech LEF's layer values, which give half the routed wire capacitance. Run 11's tree and global-route timing was not reported
 (``make reports`` not run); its global-route estimate is in its record, and its build folder was
 lost with the machine during its detailed route. Run 12 rebuilds from synthesis with the platform's
-correlated wire estimates.
+correlated wire estimates. Run 12's row is the routed database timed with the flow's own
+extraction and SPEF for both corners (router violations 0 after two antenna rounds).
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),
