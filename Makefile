@@ -55,12 +55,12 @@ $(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb $(call hashed,flow/power.
 	$(OPENROAD) flow/power.tcl 2>&1 | tee $(LOGS)/3_power.log > /dev/null
 
 place: $(BUILD_DIR)/4_place.odb
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_power.odb $(call hashed,flow/place.tcl flow/estimates.tcl flow/scan.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_power.odb $(call hashed,flow/place.tcl flow/rebuffer_chains.tcl flow/estimates.tcl flow/scan.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log > /dev/null
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 cts: $(BUILD_DIR)/5_cts.odb
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl flow/rebuffer_chains.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
 
 route: $(BUILD_DIR)/6_2_route.odb

@@ -94,6 +94,13 @@ write_db $build_dir/5_1_tree.odb
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_passes $repair_passes
 stage_done repair_setup
+
+# REBUFFER CHAINS
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains 4
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_passes 2 -skip_buffering
+stage_done rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
 stage_done repair_hold
 detailed_placement

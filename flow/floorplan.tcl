@@ -42,6 +42,14 @@ set margin_x [expr {round(($aspect_ratio * ($core_height + 2.0 * $core_margin) -
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
+
+# After RTL freeze the outline stays as it was, whatever the synthesized area: the set flops of a later
+# synthesis made the derived die one site narrower.
+if {[llength $frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set core_width [expr {$die_width - 2.0 * $margin_x}]
+    set core_height [expr {$die_height - 2.0 * $margin_y}]
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

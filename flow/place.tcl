@@ -51,7 +51,9 @@ proc share_tie_cells {master port fanout span} {
         $net setDoNotTouch 0
         foreach iterm [$net getITerms] {
             if {$iterm eq $output} continue
-            lassign [[$iterm getInst] getLocation] x y
+            # A macro's pins spread along its edge, so they are placed by the pin, not by the instance.
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [[$iterm getInst] getLocation] x y }
             lappend points [list $x $y $iterm]
         }
         lappend ports {*}[$net getBTerms]
@@ -106,6 +108,13 @@ repair_design
 stage_done repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $repair_passes
 stage_done repair_timing
+
+# REBUFFER CHAINS
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains 4
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 2 -skip_buffering
+stage_done rebuffer_chains
 detailed_placement
 check_placement -verbose
 global_connect

@@ -32,6 +32,7 @@ set utilization 0.52
 set aspect_ratio 1.6
 set site CoreSite
 set core_margin 20.0
+set frozen_die {3293.76 2056.32}       ;# the outline at RTL freeze (run 10); empty derives it from the instance area
 set ingress_width 100.0                ;# west column for the input flops and configuration registers
 set east_width 480.0                   ;# cuts, coincidence, burst ring and output FIFO
 set band_spacing 10.0                  ;# hard blockage between macro backs of neighbouring bands
@@ -66,11 +67,11 @@ set scan_chains 8
 set link_chain 7
 
 # CLOCK TREE AND REPAIR
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 100
-set cts_buffer_distance 200
+set cts_buffer_distance 400
 set cts_setup_margin 0.25              ;# toward the 7.246 ns period of the later revision
 set hold_margin 0.05
 
