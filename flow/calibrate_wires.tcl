@@ -44,7 +44,7 @@ puts $out "net,span_um,fanout,estimate_pf,spef_pf"
 foreach net $sample {
     set name [$net getName]
     set box [$net getTermBBox]
-    puts $out [format "%s,%.2f,%d,%s,%s" $name [expr {[microns [$box dx]] + [microns [$box dy]]}] \
+    puts $out [format "%s,%.2f,%d,%s,%s" $name [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}] \
         [expr {[llength [$net getITerms]] - 1}] [dict get $estimate $name] [wire_cap $name]]
 }
 close $out
