@@ -211,7 +211,36 @@ The first ``make routed-reports`` of the chain that followed the GDS picked the 
 pattern rule (``CORE_PERIOD=routed_7.518``) and stopped; the same targets named one by one ran the
 routed rule.
 
-Results
--------
+Sign-off
+--------
 
-The full sign-off run is recorded below once it ends.
+The first ``signoff run signoff/lect.toml -j 10 --record``, started right after the GDS, was killed
+by the kernel's out-of-memory killer after 37 minutes (the command's own process held 15 GB and the
+DRC decks about 24 GB). Its verdicts up to then were those of the second run below, and its ``rtl``
+passed 7 of 7 in 2,119 s. The second run was started at 17:16 with ``-j 6``, with pending rows for
+the ``electrical`` and ``clocks`` misses that the first had shown, and with a 24 GB swap file added
+on the machine while it ran. Verdicts, in the order they ended::
+
+    PASS  lock 2/2, design 14/14, bench 16/16, structure 6/6, antenna 1/1, coverage 3/3,
+          crossings 6/6, equiv 6/6, gatesim 24/24, grid 7/7, parasitics 3/3, corners 12/12,
+          power 4/4, placement 3/3, lvs 13/13, exceptions 3/3, constrained 19/19, sdc 23/23,
+          macros 19/19
+    OPEN  size 1/2, electrical 7/19, slack 29/36, clocks 13/16
+    N/A   frozen (nothing frozen at this level), rebuilt (no view listed)
+
+The misses, from the first run's log, which the second repeats::
+
+    slack       setup/func/slow   -5.4299 ns, forward_odd_reg to decision_loser_valid[0]_reg,
+                                  5,772 of 45,235 endpoints, TNS -4,790 ns
+                setup/func/typ    -0.271 ns, 5 endpoints
+                hold/func/fast    -0.139 ns, ingress FIFO storage to a label-table root's SCD,
+                                  46 endpoints; hold/func/typ -0.056 ns, 10 endpoints
+                recovery/func/slow -0.793 ns, core_rst_n to u_core_reset_sync.stage_2_reg/RESET_B
+    electrical  slew/slow 139 pins (worst 4.553 ns, limit 2.507), capacitance/slow 99 drivers
+                (worst 452.4 fF, limit 300); fast: BIST_REN and BIST_WEN 0.505 ns (limit 0.38)
+    clocks      port_skew/func/slow core_clk 0.533 ns (limit 0.5), 8 of 80 port registers;
+                clock slew/typ 250.6 ps (limit 150) at u_plane_1.u_closer.stage_quad_newest[2]_reg
+    mutants     20 of 30 caught (bar 26); size 156,644 cells (bar 96,000)
+
+The sign-off's setup at the slow corner (-5.43 ns) is 0.74 ns worse than the flow's own extraction
+of the same database (-4.685 ns); the difference has not been looked into.

@@ -20,37 +20,37 @@ output FIFO upright on the east edge.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit `8d6f278`. Run 12 rebuilds it with wire estimates
-that match extraction (the flow before it used the tech LEF's layer values, half the routed wire
-capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). With the correlated
-estimates the base misses 7.518 ns by about 1.7 ns after placement, 2.9 ns after the tree and 2.5 ns
-on the global route's own estimate, on the plane engines' root-table decision (`decision_loser`) and
-the coincidence stage. Run 12 was in detailed routing at the commit that gives these figures.
-Figures come from the run named in each row; `runs/runs.rst` lists every run, and
-`runs/12_wire_estimates.rst` and `runs/10_first_routed.rst` hold the records.
+**Not signed off.** The RTL is frozen at commit `8d6f278`. Run 12 is the first routed design with
+wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
+routed wire capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). It is
+routed clean with a GDS, and the full `signoff run` was made on it. The base misses 7.518 ns by
+5.4 ns at the slow corner, on the plane engines' root-table decision (`decision_loser`), which the
+specification names as the block's first timing risk, and routed slew and capacitance misses add to
+it. Figures come from the run named in each row, at the commit that carries this README;
+`runs/runs.rst` lists every run, and `runs/12_wire_estimates.rst` holds run 12's record.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 7.518 ns | **fails**: setup WNS -2.530 ns, TNS -3,579 ns on the global route's estimate after its repair (placement -1.718 ns, tree -2.918 ns) | run 12, `ea1211f` |
-| Core clock, after ECO | 7.246 ns | not measured on run 12 (placed: 4,112 failing endpoints, 17,725 cells on their paths, 9.07% against the 6% cap) | run 12 placed |
-| Hold | 0 ns at slow and fast | +0.045 ns on the global route's estimate after its repair; run 10 read -0.46 ns with the sign-off's SPEF | run 12, run 10 |
-| Clock insertion delay (own target) | 3.0 ns | **fails**: 2.79 to 4.08 ns after the tree, slow corner, estimated wires | run 12 |
-| Port-register clock spread (own target) | 0.15 ns | not measured on run 12 | |
+| Core clock, base | 7.518 ns | **fails**: setup WNS -5.430 ns at the slow corner, 5,772 endpoints, TNS -4,790 ns (sign-off); -4.685 ns with the flow's own extraction | run 12, `ea1211f` |
+| Core clock, after ECO | 7.246 ns | **fails** on the routed base: WNS -4.949 ns, 5,992 failing endpoints with 25,710 cells on their paths (12.71%, against the 6% cap of 12,138) | run 12 |
+| Hold | 0 ns at slow and fast | **fails**: -0.139 ns at the fast corner (46 endpoints), -0.056 ns typical; recovery of the core reset -0.793 ns (sign-off) | run 12 |
+| Clock insertion delay (own target) | 3.0 ns | **fails**: 2.874 to 4.083 ns, slow corner, extracted (`make check-clock`) | run 12 |
+| Port-register clock spread (own target) | 0.15 ns | **fails** for `tp_*`: 0.633 ns over 66 registers; `link_*` 0.030 ns over 138; the sign-off's port skew reads 0.533 ns against its 0.5 ns | run 12 |
 | Global routing | no overflow | 0 overflow, Metal2 63% and Metal3 68% used | run 12 |
-| Detailed routing | no violation | run 12 in progress; run 10: 0 after 7 passes and 3 antenna rounds | run 10 |
-| Antennas | none | 0 after the global-route diodes (run 12); run 10: 0 nets after three rounds | run 12, run 10 |
-| Size | about 32,000 cells; bar 96,000 logic cells | 156,644 logic cells, 195,337 standard cells after placement | run 12 |
+| Detailed routing | no violation | 0 after 5 passes (46 min) and after each of 2 antenna rounds | run 12 |
+| Antennas | none | 0 nets after two rounds (24 nets, then 1, over the limit after the first route) | run 12 |
+| Size | about 32,000 cells; bar 96,000 logic cells | 156,644 logic cells, 202,308 standard cells routed | run 12 |
 | Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below | run 10, run 12 |
 | Region density after placement | 65% or less | 44.2% to 52.4% over 11 regions | run 08, `8165c1c` |
 | Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
 | Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `195847f` |
 | Coverage | 90% of lines and branches | 98.07% of lines, 96.03% of branches | `signoff run --only coverage`, `6f92652` |
-| Mutants | 26 of 30, 14 of 20 in control | 20 of 30, 14 of 20 | `signoff run --only mutants`, `195847f` |
-| Scan shift (own check) | all 8 chains | all 8 pass on run 10's final netlist | run 10 |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 20 of 30; the control-logic bar passes | sign-off on run 12's RTL |
+| Scan shift (own check) | all 8 chains | all 8 traced and shifted on the final netlist | run 12 |
 | Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
-| RTL proof, gate simulation, equivalence | pass | pass on run 11's synthesized netlist; run 12 repeats that synthesis with the same RTL and scripts (156,644 logic cells in both) | run 11 synthesis, `--only` |
-| Crossings, structure | pass | pass on run 10's tree database | run 10, `--only` |
-| IR drop, DRC, LVS, power, timing by the sign-off | 3% per rail; clean | no full `signoff run` has ended on a routed design | |
+| RTL proof, gate simulation, equivalence | pass | pass on run 12's netlists (`rtl` 7 of 7 in the first, out-of-memory run; `gatesim` 24 of 24, `equiv` 6 of 6) | run 12 |
+| Crossings, structure | pass | pass | run 12 |
+| Sign-off layout and decks | clean; IR drop 3% per rail | LVS, grid, antenna, placement, macros, power and parasitics pass; slew and capacitance fail (`electrical`, 139 and 99 pins); DRC, IR drop and routing had not ended at this commit | run 12 |
 
 ## Closed and open
 
@@ -73,36 +73,46 @@ Closed:
 
 Open (each stands in `signoff/pending` or below with its figure):
 
-- No full `signoff run signoff/lect.toml` has ended on a routed design. Run 10's was stopped with
-  the machine before its long checks ended, and run 10's build was lost. Run 12 is the routed
-  design that the next full run judges.
-- Setup fails at 7.518 ns by about 2.5 ns on the global route's estimate (run 12). The worst paths
-  are the plane engines' root-table decision, from the channel table's `forward_index` to
-  `decision_loser` through about 40 cells, and the coincidence stage's probe and pending times. The
-  specification names the root-table lookup, winner choice and relabel as the block's first timing
-  risk. Setup repair strung chains of up to 75 `rebuffer` cells on such paths; the global-route
-  stage now removes them (`flow/rebuffer_chains.tcl`), and the placement and tree stages do so
-  from run 13 on.
+- Setup fails at 7.518 ns by 5.43 ns at the slow corner in the sign-off (5,772 of 45,235 endpoints,
+  TNS -4,790 ns), by 0.27 ns at the typical corner, and hold by 0.139 ns at the fast corner (46
+  endpoints); the core reset's recovery to its synchronizer misses by 0.79 ns. The worst paths are
+  the plane engines' root-table decision, from the channel table's `forward_odd` and
+  `forward_index` to `decision_loser` through about 40 cells, which the specification names as the
+  block's first timing risk. Before routing the same paths missed by about 1.9 ns after placement
+  and 2.5 ns on the global route's estimate, so the miss is in the logic depth, and routing added a
+  unit-size cell driving 0.275 pF and 0.9 ns between the launch and capture clocks. Setup repair
+  also strung chains of up to 75 `rebuffer` cells on such paths; they are now removed after every
+  repair (`flow/rebuffer_chains.tcl`). A pipeline change of the decision is an RTL change, for which
+  this report is the reason; it is not made.
+- Routed slew and capacitance (`electrical`): 139 pins over the slew limit and 99 drivers over
+  300 fF at the slow corner, loads that the detailed route and extraction made and that no repair
+  saw. The routed repair round (`make route-repair`) is meant to take them. It stopped in its
+  incremental global route (GRT-0703) on run 10's detailed route; on run 12's database the
+  incremental global route itself starts and ends cleanly, and the round has not been run again. So
+  the base is finished from the detailed route (`FINISH_FROM`), and the ECO stage for 138 MHz is not
+  written yet.
 - Wire estimates: until run 11 every repair before routing used the tech LEF's layer values, half
   the extracted capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF and
   its hold -0.46 ns. `flow/estimates.tcl` now takes the platform's correlated values, and
   `flow/parasitics.tcl` reads the extracted SPEF back and stops on a net that has none
   (`runs/12_wire_estimates.rst`).
-- Clock insertion reaches 4.08 ns after run 12's tree against the own 3.0 ns target. The leaves
-  themselves arrive within 3.23 to 3.47 ns (tenth to ninetieth percentile 3.27 to 3.40); the
-  extremes are three leaves beside the `tp_*` pins and 22 flops that the tree builder left on upper
-  levels. A trial tree with buffers every 400 um cut 0.65 ns of insertion; run 13 uses it.
+- Clocks: insertion reaches 4.08 ns on run 12's routed tree against the own 3.0 ns target, the
+  `tp_*` port registers spread over 0.633 ns against the own 0.15 ns, and the sign-off's port skew
+  puts 8 of them more than 0.5 ns from the mean arrival (0.533 ns). On the estimated tree the leaves
+  arrived within 3.23 to 3.47 ns; the extremes were three leaves beside the `tp_*` pins and 22 flops
+  that the tree builder left on upper levels, one of which has a 250.6 ps clock slew at the typical
+  corner. A trial tree with buffers every 400 um cut 0.65 ns of insertion; run 13 uses it.
 - Outline: the floorplan derived the die from the synthesized area, so run 12's die came out one
   site narrower (3,293.28 x 2,056.32 um) than the frozen 3,293.76 x 2,056.32 um after the set-flop
   synthesis. From run 13 the floorplan takes the frozen outline as given.
-- The SRAMs' BIST inputs, tied low, read 0.46 to 0.60 ns of slew against their 0.38 ns limit on run
-  12's global route, because tie cells were grouped by the macro's origin rather than by pin. Run 13
+- The SRAMs' BIST inputs, tied low, read up to 0.50 ns of slew at the fast corner against their
+  0.38 ns limit, because tie cells were grouped by the macro's origin rather than by pin. Run 13
   groups them by pin position.
-- The routed repair round (`make route-repair`) stopped in its incremental global route (GRT-0703)
-  on run 10's detailed route, so the base is finished from the detailed route (`FINISH_FROM`), and
-  the ECO stage for 138 MHz is not written yet.
-- Each antenna round after detailed routing reruns the router over the whole block, so run 10 spent
-  three rounds on 32, 7 and 1 nets. The global-route diodes now go in at twice the margin.
+- Each antenna round after detailed routing reruns the router over the whole block (about 20
+  minutes a round on run 12's machine). With the global-route diodes at twice the margin, run 12
+  still needed two rounds, for 24 nets and then 1.
+- The first full sign-off run on run 12 (`-j 10`) was killed by the kernel's out-of-memory killer
+  after 37 minutes, while its DRC decks held about 24 GB; the recorded run used `-j 6`.
 - Mutants: 20 of 30 and 14 of 20 in control logic against 26 and 14. The other survivors are
   equivalent at the ports, change only cycle timing, or are visible only inside the design, where
   the sign-off does not let the bench reach (`runs/07_mutants.rst`).
