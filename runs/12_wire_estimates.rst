@@ -217,9 +217,11 @@ Sign-off
 The first ``signoff run signoff/lect.toml -j 10 --record``, started right after the GDS, was killed
 by the kernel's out-of-memory killer after 37 minutes (the command's own process held 15 GB and the
 DRC decks about 24 GB). Its verdicts up to then were those of the second run below, and its ``rtl``
-passed 7 of 7 in 2,119 s. The second run was started at 17:16 with ``-j 6``, with pending rows for
+passed 7 of 7 in 2,119 s and its ``mutants`` caught 20 of 30 (the control-logic bar passed). The second run was started at 17:16 with ``-j 6``, with pending rows for
 the ``electrical`` and ``clocks`` misses that the first had shown, and with a 24 GB swap file added
-on the machine while it ran. Verdicts, in the order they ended::
+on the machine while it ran. It had not ended when this record was last written (18:25): ``drc``
+was still in its extra decks, and ``rtl``, ``mutants``, ``routing``, ``ir``, ``goals`` and ``record``
+had given no verdict. Verdicts up to then, in the order they ended::
 
     PASS  lock 2/2, design 14/14, bench 16/16, structure 6/6, antenna 1/1, coverage 3/3,
           crossings 6/6, equiv 6/6, gatesim 24/24, grid 7/7, parasitics 3/3, corners 12/12,
@@ -244,3 +246,7 @@ The misses, from the first run's log, which the second repeats::
 
 The sign-off's setup at the slow corner (-5.43 ns) is 0.74 ns worse than the flow's own extraction
 of the same database (-4.685 ns); the difference has not been looked into.
+
+Not done on run 12: a sign-off run that ends (so ``runs/signoff.csv`` is not written), the routed
+repair round, the hand-off views (``make handoff``), and the wire calibration with the correlated
+estimates, which was stopped twice to leave memory to the sign-off.
