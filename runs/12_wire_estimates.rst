@@ -219,14 +219,14 @@ by the kernel's out-of-memory killer after 37 minutes (the command's own process
 DRC decks about 24 GB). Its verdicts up to then were those of the second run below, and its ``rtl``
 passed 7 of 7 in 2,119 s and its ``mutants`` caught 20 of 30 (the control-logic bar passed). The second run was started at 17:16 with ``-j 6``, with pending rows for
 the ``electrical`` and ``clocks`` misses that the first had shown, and with a 24 GB swap file added
-on the machine while it ran. It had not ended when this record was last written (18:25): ``drc``
-was still in its extra decks, and ``rtl``, ``mutants``, ``routing``, ``ir``, ``goals`` and ``record``
-had given no verdict. Verdicts up to then, in the order they ended::
+on the machine while it ran. It had not ended when this record was last written (18:40): ``drc``
+was still in its extra decks, and ``rtl``, ``mutants``, ``routing``, ``goals`` and ``record`` had
+given no verdict. Verdicts up to then, in the order they ended::
 
     PASS  lock 2/2, design 14/14, bench 16/16, structure 6/6, antenna 1/1, coverage 3/3,
           crossings 6/6, equiv 6/6, gatesim 24/24, grid 7/7, parasitics 3/3, corners 12/12,
           power 4/4, placement 3/3, lvs 13/13, exceptions 3/3, constrained 19/19, sdc 23/23,
-          macros 19/19
+          macros 19/19, ir 2/2 (after 4,860 s)
     OPEN  size 1/2, electrical 7/19, slack 29/36, clocks 13/16
     N/A   frozen (nothing frozen at this level), rebuilt (no view listed)
 

@@ -23,8 +23,8 @@ output FIFO upright on the east edge.
 **Not signed off.** The RTL is frozen at commit `8d6f278`. Run 12 is the first routed design with
 wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
 routed wire capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). It is
-routed clean with a GDS. The full `signoff run` on it had not ended at this commit (DRC, IR drop,
-routing, goals and the record were still running; see below), so nothing is recorded in
+routed clean with a GDS. The full `signoff run` on it had not ended at this commit (DRC, routing,
+goals and the record were still running; see below), so nothing is recorded in
 `runs/signoff.csv` yet. The base misses 7.518 ns by 5.4 ns at the slow corner, on the plane
 engines' root-table decision (`decision_loser`), which the specification names as the block's first
 timing risk, and routed slew and capacitance misses add to it. Figures come from the run named in each row, at the commit that carries this README;
@@ -51,7 +51,7 @@ timing risk, and routed slew and capacitance misses add to it. Figures come from
 | Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
 | RTL proof, gate simulation, equivalence | pass | pass on run 12's netlists (`rtl` 7 of 7 in the first, out-of-memory run; `gatesim` 24 of 24, `equiv` 6 of 6) | run 12 |
 | Crossings, structure | pass | pass | run 12 |
-| Sign-off layout and decks | clean; IR drop 3% per rail | LVS, grid, antenna, placement, macros, power and parasitics pass; slew and capacitance fail (`electrical`, 139 and 99 pins); DRC, IR drop and routing had given no verdict at this commit | run 12 |
+| Sign-off layout and decks | clean; IR drop 3% per rail | IR drop, LVS, grid, antenna, placement, macros, power and parasitics pass; slew and capacitance fail (`electrical`, 139 and 99 pins); DRC and routing had given no verdict at this commit | run 12 |
 
 ## Closed and open
 
@@ -112,7 +112,7 @@ Open (each stands in `signoff/pending` or below with its figure):
 - No full `signoff run signoff/lect.toml` has ended on a routed design. On run 12, the first run
   (`-j 10`) was killed by the kernel's out-of-memory killer after 37 minutes, while its DRC decks
   held about 24 GB, and the second (`-j 6`, with swap added) was still in its DRC decks when this
-  commit was made. Between them every check except `drc`, `ir`, `routing`, `goals` and `record` has
+  commit was made. Between them every check except `drc`, `routing`, `goals` and `record` has
   a verdict on run 12's database (`runs/12_wire_estimates.rst`).
 - Each antenna round after detailed routing reruns the router over the whole block (about 20
   minutes a round on run 12's machine). With the global-route diodes at twice the margin, run 12
