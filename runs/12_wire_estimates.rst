@@ -216,37 +216,66 @@ Sign-off
 
 The first ``signoff run signoff/lect.toml -j 10 --record``, started right after the GDS, was killed
 by the kernel's out-of-memory killer after 37 minutes (the command's own process held 15 GB and the
-DRC decks about 24 GB). Its verdicts up to then were those of the second run below, and its ``rtl``
-passed 7 of 7 in 2,119 s and its ``mutants`` caught 20 of 30 (the control-logic bar passed). The second run was started at 17:16 with ``-j 6``, with pending rows for
-the ``electrical`` and ``clocks`` misses that the first had shown, and with a 24 GB swap file added
-on the machine while it ran. It had not ended when this record was last written (18:40): ``drc``
-was still in its extra decks, and ``rtl``, ``mutants``, ``routing``, ``goals`` and ``record`` had
-given no verdict. Verdicts up to then, in the order they ended::
+DRC decks about 24 GB). A second run with ``-j 6`` and a 24 GB swap file was stopped at the end of
+its session while the DRC decks were still running. The third, again ``-j 6`` with swap and on the
+same database and commit ``f830a00``, ran to its end in 6,998 s (about 117 minutes, the extra DRC
+decks and the routing check on 4 threads a tile were the last to finish) and wrote
+``runs/signoff.csv``::
 
-    PASS  lock 2/2, design 14/14, bench 16/16, structure 6/6, antenna 1/1, coverage 3/3,
-          crossings 6/6, equiv 6/6, gatesim 24/24, grid 7/7, parasitics 3/3, corners 12/12,
-          power 4/4, placement 3/3, lvs 13/13, exceptions 3/3, constrained 19/19, sdc 23/23,
-          macros 19/19, ir 2/2 (after 4,860 s)
-    OPEN  size 1/2, electrical 7/19, slack 29/36, clocks 13/16
-    N/A   frozen (nothing frozen at this level), rebuilt (no view listed)
+    SIGNOFF OPEN lect (not signed off): 24 passed; open: mutants, size, slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
 
-The misses, from the first run's log, which the second repeats::
+    PASS  lock 2/2, design 14/14, bench 16/16, structure 6/6, placement 3/3, antenna 1/1,
+          coverage 3/3, equiv 6/6, gatesim 24/24, crossings 6/6, grid 7/7, parasitics 3/3,
+          corners 12/12, exceptions 3/3, constrained 19/19, sdc 23/23, macros 19/19, power 4/4,
+          lvs 13/13, ir 2/2 (4,980 s), routing 6/6 (6,082 s), rtl 7/7 (6,536 s), drc 3/3 (6,998 s),
+          goals 1/1
+    OPEN  size 1/2, electrical 7/19, slack 29/36, clocks 13/16, mutants 1/2
+    N/A   record (15 figures written, nothing to compare with yet)
+
+    figures: setup_slack_ns -5.4299  hold_slack_ns -0.13929  power_mw 221.9
+             wire_length_um 1.331e7  die_area_um2 6.772e6  core_area_um2 6.57e6
+             cell_area_um2 3.0595e6  synth_cells 156,650  timed_endpoints 105,480
+
+Every open check has its row in ``signoff/pending``. The misses::
 
     slack       setup/func/slow   -5.4299 ns, forward_odd_reg to decision_loser_valid[0]_reg,
                                   5,772 of 45,235 endpoints, TNS -4,790 ns
                 setup/func/typ    -0.271 ns, 5 endpoints
                 hold/func/fast    -0.139 ns, ingress FIFO storage to a label-table root's SCD,
-                                  46 endpoints; hold/func/typ -0.056 ns, 10 endpoints
+                                  46 endpoints; hold/func/typ -0.056 ns, 10 endpoints (shift the same)
                 recovery/func/slow -0.793 ns, core_rst_n to u_core_reset_sync.stage_2_reg/RESET_B
     electrical  slew/slow 139 pins (worst 4.553 ns, limit 2.507), capacitance/slow 99 drivers
-                (worst 452.4 fF, limit 300); fast: BIST_REN and BIST_WEN 0.505 ns (limit 0.38)
+                (worst 452.4 fF, limit 300); typical 7 and 53; fast: BIST_REN and BIST_WEN
+                0.505 ns (limit 0.38) and 20 drivers over 300 fF; the shift mode the same
     clocks      port_skew/func/slow core_clk 0.533 ns (limit 0.5), 8 of 80 port registers;
                 clock slew/typ 250.6 ps (limit 150) at u_plane_1.u_closer.stage_quad_newest[2]_reg
-    mutants     20 of 30 caught (bar 26); size 156,644 cells (bar 96,000)
+    mutants     20 of 30 caught (bar 26); the control-logic bar passes
+    size        156,644 logic cells (bar 96,000)
 
-The sign-off's setup at the slow corner (-5.43 ns) is 0.74 ns worse than the flow's own extraction
-of the same database (-4.685 ns); the difference has not been looked into.
+Two causes were found in the sign-off's reports after the run:
 
-Not done on run 12: a sign-off run that ends (so ``runs/signoff.csv`` is not written), the routed
-repair round, the hand-off views (``make handoff``), and the wire calibration with the correlated
-estimates, which was stopped twice to leave memory to the sign-off.
+* The recovery miss comes from our constraint, not from the layout. The reset pins carry a 50%
+  input budget taken from the mean clock arrival, and a ``set_max_delay 7.0 -ignore_clock_latency``
+  on top left the path 0.15 ns; the flow's own report shows the same path at -0.57 ns with
+  3.759 ns of budget plus 3.09 ns of clock arrival before the pin. The bound is removed for the
+  next run, so the release is timed as recovery against the budget.
+* The sign-off times the slow corner with the kit's extraction capacitance times 1.12 and the fast
+  corner with 0.88 ("max and min RC"), while the flow's own routed reports used the nominal SPEF.
+  That is the likeliest part of the 0.74 ns between the sign-off's -5.43 ns and the flow's
+  -4.685 ns on the same path, whose stages are dominated by wire; it has not been measured
+  separately. The flow now writes a SPEF for each corner with those factors.
+
+The worst path's 0.275 pF load on a unit ``o21ai_1`` is a detour. Its two cells stand 185 um apart,
+one on each side of the back-to-back channel-table macro rows of planes 1 and 2 (x 119 to 903 um,
+y 622 to 760 um). Signals use Metal2 to Metal5 and Metal5 runs east-west, so the route climbs to
+Metal5, runs east past the end of the rows to x = 980 um and comes back: about 1.4 mm of wire. In
+run 12's final database 760 of plane 1's named cells (flops) stand in the west column outside plane
+1's band, and none of planes 0 and 2 (run 13's placement: 402 in plane 0's band and 116 in plane
+2's). Every label-table flop of plane 1 stands in the west column, where planes 0 and 2 put 72% and
+61% of theirs in the gap between the macro columns.
+
+Not done on run 12: the routed repair round as part of its build (it was tried afterwards on a copy
+of the detailed route, see ``runs/14_fetch_stage.rst``), the hand-off views (``make handoff``), and
+the wire calibration with the correlated estimates, which was stopped twice to leave memory to the
+sign-off.

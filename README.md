@@ -23,18 +23,21 @@ output FIFO upright on the east edge.
 **Not signed off.** The RTL is frozen at commit `8d6f278`. Run 12 is the first routed design with
 wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
 routed wire capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). It is
-routed clean with a GDS. The full `signoff run` on it had not ended at this commit (DRC, routing,
-goals and the record were still running; see below), so nothing is recorded in
-`runs/signoff.csv` yet. The base misses 7.518 ns by 5.4 ns at the slow corner, on the plane
-engines' root-table decision (`decision_loser`), which the specification names as the block's first
-timing risk, and routed slew and capacitance misses add to it. Figures come from the run named in each row, at the commit that carries this README;
-`runs/runs.rst` lists every run, and `runs/12_wire_estimates.rst` holds run 12's record.
+routed clean with a GDS, and the full `signoff run signoff/lect.toml` ran to its end on it at commit
+`f830a00`: `SIGNOFF OPEN`, 24 checks pass (DRC, LVS, routing, IR drop, the RTL proof, equivalence and
+gate simulation among them), and five are open, each with its row in `signoff/pending`: `slack`,
+`electrical`, `clocks`, `mutants` and `size`. `runs/signoff.csv` holds that run's figures. The base
+misses 7.518 ns by 5.4 ns at the slow corner, on the plane engines' root-table decision
+(`decision_loser`), which the specification names as the block's first timing risk, and routed slew
+and capacitance misses add to it. Figures come from the run named in each row, at the commit that
+carries this README; `runs/runs.rst` lists every run, and `runs/12_wire_estimates.rst` holds run 12's
+record with the sign-off's output.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, base | 7.518 ns | **fails**: setup WNS -5.430 ns at the slow corner, 5,772 endpoints, TNS -4,790 ns (sign-off); -4.685 ns with the flow's own extraction | run 12, `ea1211f` |
 | Core clock, after ECO | 7.246 ns | **fails** on the routed base: WNS -4.949 ns, 5,992 failing endpoints with 25,710 cells on their paths (12.71%, against the 6% cap of 12,138) | run 12 |
-| Hold | 0 ns at slow and fast | **fails**: -0.139 ns at the fast corner (46 endpoints), -0.056 ns typical; recovery of the core reset -0.793 ns (sign-off) | run 12 |
+| Hold | 0 ns at slow and fast | **fails**: -0.139 ns at the fast corner (46 endpoints), -0.056 ns typical; recovery of the core reset -0.793 ns, caused by a bound in our constraints (sign-off) | run 12 |
 | Clock insertion delay (own target) | 3.0 ns | **fails**: 2.874 to 4.083 ns, slow corner, extracted (`make check-clock`) | run 12 |
 | Port-register clock spread (own target) | 0.15 ns | **fails** for `tp_*`: 0.633 ns over 66 registers; `link_*` 0.030 ns over 138; the sign-off's port skew reads 0.533 ns against its 0.5 ns | run 12 |
 | Global routing | no overflow | 0 overflow, Metal2 63% and Metal3 68% used | run 12 |
@@ -49,9 +52,9 @@ timing risk, and routed slew and capacitance misses add to it. Figures come from
 | Mutants | 26 of 30, 14 of 20 in control | **fails**: 20 of 30; the control-logic bar passes | sign-off on run 12's RTL |
 | Scan shift (own check) | all 8 chains | all 8 traced and shifted on the final netlist | run 12 |
 | Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
-| RTL proof, gate simulation, equivalence | pass | pass on run 12's netlists (`rtl` 7 of 7 in the first, out-of-memory run; `gatesim` 24 of 24, `equiv` 6 of 6) | run 12 |
-| Crossings, structure | pass | pass | run 12 |
-| Sign-off layout and decks | clean; IR drop 3% per rail | IR drop, LVS, grid, antenna, placement, macros, power and parasitics pass; slew and capacitance fail (`electrical`, 139 and 99 pins); DRC and routing had given no verdict at this commit | run 12 |
+| RTL proof, gate simulation, equivalence | pass | pass on run 12's netlists (`rtl` 7 of 7, `gatesim` 24 of 24, `equiv` 6 of 6) | run 12, sign-off at `f830a00` |
+| Crossings, structure | pass | pass | run 12, sign-off at `f830a00` |
+| Sign-off layout and decks | clean; IR drop 3% per rail | DRC, LVS, routing, IR drop, grid, antenna, placement, macros, power and parasitics pass; slew and capacitance fail (`electrical`, 139 and 99 pins) | run 12, sign-off at `f830a00` |
 
 ## Closed and open
 
@@ -109,11 +112,10 @@ Open (each stands in `signoff/pending` or below with its figure):
 - The SRAMs' BIST inputs, tied low, read up to 0.50 ns of slew at the fast corner against their
   0.38 ns limit, because tie cells were grouped by the macro's origin rather than by pin. Run 13
   groups them by pin position.
-- No full `signoff run signoff/lect.toml` has ended on a routed design. On run 12, the first run
-  (`-j 10`) was killed by the kernel's out-of-memory killer after 37 minutes, while its DRC decks
-  held about 24 GB, and the second (`-j 6`, with swap added) was still in its DRC decks when this
-  commit was made. Between them every check except `drc`, `routing`, `goals` and `record` has
-  a verdict on run 12's database (`runs/12_wire_estimates.rst`).
+- The full sign-off needs more memory than the machine has without swap: with `-j 10` its first run
+  on run 12 was killed by the kernel's out-of-memory killer while the DRC decks held about 24 GB. With
+  `-j 6` and a 24 GB swap file it ran to its end in 117 minutes. The swap file is not part of the
+  repository and must be set up on the machine.
 - Each antenna round after detailed routing reruns the router over the whole block (about 20
   minutes a round on run 12's machine). With the global-route diodes at twice the margin, run 12
   still needed two rounds, for 24 nets and then 1.
