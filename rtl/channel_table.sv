@@ -17,8 +17,8 @@ module channel_table
   input  logic [WIRE_BITS-1:0]      forward_wire,
   input  channel_entry_t            forward_entry,
 
-  // NEIGHBOURS OF THE HIT IN LOOKUP
-  input  logic [WIRE_BITS-1:0]      lookup_wire,
+  // NEIGHBOURS OF THE HIT IN FETCH
+  input  logic [WIRE_BITS-1:0]      fetch_wire,
   output logic [2:0]                neighbour_present,  // wire - 1, wire, wire + 1
   output channel_entry_t [2:0]      neighbour_entry,
 
@@ -143,7 +143,7 @@ module channel_table
   channel_entry_t [3:0] own_word;
   channel_entry_t other_low;
   channel_entry_t other_high;
-  logic [1:0] lookup_index;
+  logic [1:0] fetch_index;
 
   always_comb begin
     even_word = even_data;
@@ -154,24 +154,24 @@ module channel_table
     if (forward_odd) begin
       odd_word[forward_index] = forward_value;
     end
-    own_word = lookup_wire[2] ? odd_word : even_word;
-    other_low = lookup_wire[2] ? even_word[0] : odd_word[0];
-    other_high = lookup_wire[2] ? even_word[3] : odd_word[3];
-    lookup_index = lookup_wire[1:0];
+    own_word = fetch_wire[2] ? odd_word : even_word;
+    other_low = fetch_wire[2] ? even_word[0] : odd_word[0];
+    other_high = fetch_wire[2] ? even_word[3] : odd_word[3];
+    fetch_index = fetch_wire[1:0];
 
-    neighbour_present[0] = (lookup_wire != '0);
+    neighbour_present[0] = (fetch_wire != '0);
     neighbour_present[1] = 1'b1;
-    neighbour_present[2] = (lookup_wire != '1);
-    neighbour_entry[1] = own_word[lookup_index];
-    if (lookup_index == 2'd0) begin
+    neighbour_present[2] = (fetch_wire != '1);
+    neighbour_entry[1] = own_word[fetch_index];
+    if (fetch_index == 2'd0) begin
       neighbour_entry[0] = other_high;
     end else begin
-      neighbour_entry[0] = own_word[lookup_index - 2'd1];
+      neighbour_entry[0] = own_word[fetch_index - 2'd1];
     end
-    if (lookup_index == 2'd3) begin
+    if (fetch_index == 2'd3) begin
       neighbour_entry[2] = other_low;
     end else begin
-      neighbour_entry[2] = own_word[lookup_index + 2'd1];
+      neighbour_entry[2] = own_word[fetch_index + 2'd1];
     end
   end
 

@@ -35,6 +35,7 @@ module plane_engine
   localparam logic [1:0] OP_NEW = 2'd0;
   localparam logic [1:0] OP_JOIN = 2'd1;
   localparam logic [1:0] OP_MERGE = 2'd2;
+  localparam logic [LABEL_BITS-1:0] EMPTY = '1;   // label of an empty channel entry
 
   if ((LABELS < 48) || (LABELS > 128)) begin : g_labels_range
     $error("plane_engine: LABELS must lie between 48 and 128");
@@ -74,8 +75,8 @@ module plane_engine
 
   // UNIT SIGNALS
   logic [2:0][LABEL_BITS-1:0] lookup_label;
-  logic [2:0][LABEL_BITS-1:0] lookup_root;
-  logic [2:0] lookup_live;
+  logic [2:0][LABEL_BITS-1:0] table_root;
+  logic [2:0] table_live;
   logic allocate_valid;
   logic join_valid;
   logic [1:0] unroot_valid;
@@ -142,11 +143,21 @@ module plane_engine
   plane_entry_t issue_entry;
   logic [TIME_BITS-1:0] last_time;      // time of the last issued word
   logic issued;                         // the issue hit was read at the last edge
+  logic fetch_valid;
+  logic fetch_loaded;                   // neighbour entries registered
+  logic [WIRE_BITS-1:0] fetch_wire;
+  logic [TIME_BITS-1:0] fetch_time;
+  logic [CHARGE_BITS-1:0] fetch_charge;
+  logic [2:0] fetch_present;
+  channel_entry_t [2:0] fetch_entry;
+  logic promote;                        // the fetch hit enters lookup at this edge
   logic lookup_valid;
   logic lookup_stalled;
   logic [WIRE_BITS-1:0] lookup_wire;
   logic [TIME_BITS-1:0] lookup_time;
   logic [CHARGE_BITS-1:0] lookup_charge;
+  logic [2:0][LABEL_BITS-1:0] lookup_root;
+  logic [2:0] lookup_match;
   logic decided;                        // decision register loaded at the last edge
   logic decision_new;
   logic [LABEL_BITS-1:0] decision_label;
@@ -193,7 +204,7 @@ module plane_engine
   assign common_ok = issue_valid && tables_ready && !clearing && (flush_state == FLUSH_IDLE)
                   && !time_jump && root_age_ok;
   assign hit_issue = read_phase && common_ok && !issue_entry.is_time && !issued && coverage_ok
-                  && !lookup_stalled && (merge_wait == 2'd0) && (force_state == FORCE_IDLE);
+                  && !lookup_stalled && !merge_wait[1] && (force_state == FORCE_IDLE);
   assign time_apply = read_phase && common_ok && issue_entry.is_time && coverage_ok;
   assign applied = hit_issue || time_apply || ((flush_state == FLUSH_CLEAR) && !clearing);
 
@@ -312,9 +323,12 @@ module plane_engine
     end
   end
 
-  // A read is dropped when the lookup stage is still held or the decision at
-  // the same edge merges, and the hit is read again later
-  assign squash = lookup_valid || (decided && (decision_loser_valid != 2'b00));
+  // A read is dropped when the fetch stage is still held at the edge that
+  // lands its data, and the hit is read again later. The fetch hit waits
+  // while the lookup stage is held and through the extra cycles of a merge.
+  assign promote = !read_phase && fetch_valid && fetch_loaded && !lookup_valid
+                && !(decided && (decision_loser_valid != 2'b00)) && (merge_wait == 2'd0);
+  assign squash = fetch_valid && !promote;
   assign commit = issued && !squash;
   assign entry_ready = !issue_valid || commit || time_apply;
   assign hit_read = hit_issue;
@@ -335,8 +349,94 @@ module plane_engine
     end
   end
 
+  // FETCH STAGE
+  // The neighbour entries are registered at the read edge after the data
+  // lands. The hit decided at that edge writes its entry after this hit read
+  // the table, so that entry replaces the old one in the next cycle. Its
+  // wire and age tests are registered with the decision. The roots are read
+  // before the promoting edge. No merge, release or relabel lands at that
+  // edge, only the decided hit's own update, whose entry is replaced here.
+  // While the hit waits, an entry whose label has died is emptied, because a
+  // dead label is given out again only to a new cluster and the stored entry
+  // may since have been cleared.
+  logic [2:0] fold_wire;                // the decided hit's wire is neighbour j
+  logic fold_age_ok;                    // the decided hit's tick is within the gap
+  logic [2:0] fold;
+  channel_entry_t [2:0] fetch_current;
+  logic [2:0][LABEL_BITS-1:0] fetch_root;
+  logic [2:0] fetch_live;
+  logic [2:0] fetch_age_ok;
+  logic [2:0] fetch_match;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [ENTRY_TICK_BITS-1:0] entry_age;
+      fold[j] = decided && fold_wire[j];
+      if (fold[j]) begin
+        fetch_current[j] = {decision_label, decision_time[ENTRY_TICK_BITS-1:0]};
+      end else begin
+        fetch_current[j] = fetch_entry[j];
+      end
+      lookup_label[j] = fetch_entry[j].label;
+      fetch_root[j] = fold[j] ? decision_label : table_root[j];
+      fetch_live[j] = fold[j] || table_live[j];
+      entry_age = fetch_time[ENTRY_TICK_BITS-1:0] - fetch_entry[j].tick;
+      fetch_age_ok[j] = (entry_age <= {1'b0, tick_gap});
+      if (fold[j]) begin
+        fetch_match[j] = fold_age_ok;
+      end else begin
+        fetch_match[j] = fetch_present[j] && table_live[j] && fetch_age_ok[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      fetch_valid <= 1'b0;
+      fetch_loaded <= 1'b0;
+      fetch_wire <= '0;
+      fetch_time <= '0;
+      fetch_charge <= '0;
+      fetch_present <= '0;
+      fetch_entry <= '0;
+      fold_wire <= '0;
+      fold_age_ok <= 1'b0;
+    end else begin
+      if (commit) begin
+        fetch_valid <= 1'b1;
+        fetch_loaded <= 1'b0;
+        fetch_wire <= issue_entry.wire_index;
+        fetch_time <= issue_time;
+        fetch_charge <= issue_entry.charge;
+      end else if (promote) begin
+        fetch_valid <= 1'b0;
+        fetch_loaded <= 1'b0;
+      end else if (read_phase && fetch_valid) begin
+        fetch_loaded <= 1'b1;
+      end
+
+      if (read_phase && fetch_valid && !fetch_loaded) begin
+        fetch_present <= neighbour_present;
+        fetch_entry <= neighbour_entry;
+      end else if (fetch_loaded) begin
+        for (int j = 0; j < 3; j++) begin
+          fetch_entry[j].label <= fetch_live[j] ? fetch_current[j].label : EMPTY;
+          fetch_entry[j].tick <= fetch_current[j].tick;
+        end
+      end
+
+      // Loaded with the decision fields
+      if (read_phase) begin
+        for (int j = 0; j < 3; j++) begin
+          fold_wire[j] <= fetch_valid && neighbour_present[j]
+                       && (lookup_wire == fetch_wire + WIRE_BITS'(j) - WIRE_BITS'(1));
+        end
+        fold_age_ok <= ((fetch_time[ENTRY_TICK_BITS-1:0] - lookup_time[ENTRY_TICK_BITS-1:0]) <= {1'b0, tick_gap});
+      end
+    end
+  end
+
   // LOOKUP STAGE
-  logic [2:0] match;
   logic [LABEL_BITS-1:0] winner;
   logic [1:0] loser_valid;
   logic [1:0][LABEL_BITS-1:0] loser;
@@ -348,13 +448,6 @@ module plane_engine
   logic same_12;
 
   always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      logic [ENTRY_TICK_BITS-1:0] entry_age;
-      lookup_label[j] = neighbour_entry[j].label;
-      entry_age = lookup_time[ENTRY_TICK_BITS-1:0] - neighbour_entry[j].tick;
-      match[j] = neighbour_present[j] && lookup_live[j] && (entry_age <= {1'b0, tick_gap});
-    end
-
     // The first neighbour in wire order wins. The roots are compared in
     // pairs alongside, which keeps the loser choice off the winner multiplexer.
     same_01 = (lookup_root[0] == lookup_root[1]);
@@ -363,20 +456,20 @@ module plane_engine
     loser_valid = 2'b00;
     loser[0] = lookup_root[1];
     loser[1] = lookup_root[2];
-    if (match[0]) begin
+    if (lookup_match[0]) begin
       winner = lookup_root[0];
-      if (match[1] && !same_01) begin
+      if (lookup_match[1] && !same_01) begin
         loser_valid[0] = 1'b1;
         loser[0] = lookup_root[1];
-        loser_valid[1] = match[2] && !same_02 && !same_12;
+        loser_valid[1] = lookup_match[2] && !same_02 && !same_12;
         loser[1] = lookup_root[2];
-      end else if (match[2] && !same_02) begin
+      end else if (lookup_match[2] && !same_02) begin
         loser_valid[0] = 1'b1;
         loser[0] = lookup_root[2];
       end
-    end else if (match[1]) begin
+    end else if (lookup_match[1]) begin
       winner = lookup_root[1];
-      if (match[2] && !same_12) begin
+      if (lookup_match[2] && !same_12) begin
         loser_valid[0] = 1'b1;
         loser[0] = lookup_root[2];
       end
@@ -385,7 +478,7 @@ module plane_engine
     end
 
     // A held hit found no neighbour and waits for a free label
-    cluster_new = lookup_stalled || (match == 3'b000);
+    cluster_new = lookup_stalled || (lookup_match == 3'b000);
     if (lookup_stalled) begin
       loser_valid = 2'b00;
     end
@@ -400,13 +493,17 @@ module plane_engine
       lookup_wire <= '0;
       lookup_time <= '0;
       lookup_charge <= '0;
+      lookup_root <= '0;
+      lookup_match <= '0;
     end else begin
-      if (commit) begin
+      if (promote) begin
         lookup_valid <= 1'b1;
         lookup_stalled <= 1'b0;
-        lookup_wire <= issue_entry.wire_index;
-        lookup_time <= issue_time;
-        lookup_charge <= issue_entry.charge;
+        lookup_wire <= fetch_wire;
+        lookup_time <= fetch_time;
+        lookup_charge <= fetch_charge;
+        lookup_root <= fetch_root;
+        lookup_match <= fetch_match;
       end else if (decide) begin
         lookup_valid <= 1'b0;
         lookup_stalled <= 1'b0;
@@ -491,8 +588,9 @@ module plane_engine
         sequence_step <= sequence_step + 2'd1;
       end
 
+      // A second loser holds the fetch hit until its merge step has been read
       if (decide) begin
-        merge_wait <= (loser_valid[1] && !cluster_new) ? 2'd1 : 2'd0;
+        merge_wait <= (loser_valid[1] && !cluster_new) ? 2'd2 : 2'd0;
       end else if (read_phase && (merge_wait != 2'd0)) begin
         merge_wait <= merge_wait - 2'd1;
       end
@@ -642,7 +740,7 @@ module plane_engine
           end
         end
         FLUSH_DRAIN: begin
-          if (!lookup_valid && !decided && (sequence_count == 2'd0) && (used_vector == '0)
+          if (!fetch_valid && !lookup_valid && !decided && (sequence_count == 2'd0) && (used_vector == '0)
               && (force_state == FORCE_IDLE)) begin
             flush_state <= FLUSH_START;
           end
@@ -669,6 +767,8 @@ module plane_engine
       plane_time_now = decision_time;
     end else if (lookup_valid) begin
       plane_time_now = lookup_time;
+    end else if (fetch_valid) begin
+      plane_time_now = fetch_time;
     end else if (issue_valid) begin
       plane_time_now = issue_time;
     end else if (entry_valid) begin
@@ -693,8 +793,8 @@ module plane_engine
     .clock          (clock),
     .core_reset_n   (core_reset_n),
     .lookup_label   (lookup_label),
-    .lookup_root    (lookup_root),
-    .lookup_live    (lookup_live),
+    .lookup_root    (table_root),
+    .lookup_live    (table_live),
     .allocate_valid (allocate_valid),
     .allocate_label (decision_label),
     .allocate_tick  (decision_time[TICK_BITS-1:0]),
@@ -731,7 +831,7 @@ module plane_engine
     .forward_valid   (decided),
     .forward_wire    (decision_wire),
     .forward_entry   ({decision_label, decision_time[ENTRY_TICK_BITS-1:0]}),
-    .lookup_wire     (lookup_wire),
+    .fetch_wire      (fetch_wire),
     .neighbour_present (neighbour_present),
     .neighbour_entry (neighbour_entry),
     .hit_write       (decided),
@@ -867,12 +967,12 @@ module plane_engine
 
   // A pick, a release or a mark also changes what the scan publishes
   assign time_changed = decided || (plane_time_now != plane_time) || (tick_gap != quiet_gap)
-                     || commit || pick || release_valid || mark_valid;
+                     || commit || promote || pick || release_valid || mark_valid;
   logic structural_idle;
 
   assign quiet_clean = (quiet_passes == 2'd3) && !time_changed;
 
-  assign structural_idle = !issue_valid && !lookup_valid && !decided && (sequence_count == 2'd0)
+  assign structural_idle = !issue_valid && !fetch_valid && !lookup_valid && !decided && (sequence_count == 2'd0)
                         && !accumulator_busy && closer_empty && !cluster_valid
                         && (force_state == FORCE_IDLE) && (flush_state == FLUSH_IDLE)
                         && tables_ready && !clearing && !force_busy;
@@ -946,5 +1046,70 @@ module plane_engine
   end
 
   assign tables_ready = tables_cleared;
+
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  // A hit that enters lookup must see the channel table and the root table as
+  // they stand after that edge. A stored entry that the hit holds otherwise
+  // is allowed only where a sweep has emptied it or the hit has emptied a
+  // dead label, since neither can match.
+  logic checking;
+  logic promoted;
+  channel_entry_t [2:0] promoted_entry;
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      checking <= 1'b0;
+      promoted <= 1'b0;
+      promoted_entry <= '0;
+    end else begin
+      checking <= 1'b1;
+      promoted <= promote;
+      if (promote) begin
+        promoted_entry <= fetch_current;
+      end
+    end
+  end
+
+  logic [2:0] entry_stale;
+  logic [2:0] match_wrong;
+  logic [2:0] root_wrong;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [WIRE_BITS-1:0] wire_index;
+      logic present;
+      channel_entry_t stored;
+      logic stored_live;
+      logic held_live;
+      logic [ENTRY_TICK_BITS-1:0] held_age;
+      wire_index = lookup_wire + WIRE_BITS'(j) - WIRE_BITS'(1);
+      present = (j == 1) || ((j == 0) && (lookup_wire != '0)) || ((j == 2) && (lookup_wire != '1));
+      stored = u_channel_table.shadow[wire_index[2]][wire_index[8:3]][wire_index[1:0]];
+      stored_live = (32'(stored.label) < LABELS) && u_label_table.live[stored.label];
+      held_live = (32'(promoted_entry[j].label) < LABELS) && u_label_table.live[promoted_entry[j].label];
+      held_age = lookup_time[ENTRY_TICK_BITS-1:0] - promoted_entry[j].tick;
+      entry_stale[j] = present && (stored.label != EMPTY) && (stored != promoted_entry[j])
+                    && !((promoted_entry[j].label == EMPTY) && !stored_live);
+      match_wrong[j] = (lookup_match[j] != (present && held_live && (held_age <= {1'b0, tick_gap})));
+      root_wrong[j] = lookup_match[j] && (lookup_root[j] != u_label_table.root[promoted_entry[j].label]);
+    end
+  end
+
+  fetch_entry_current : assert property (
+    @(posedge clock) disable iff (!checking)
+    promoted |-> (entry_stale == 3'b000)
+  );
+
+  fetch_match_current : assert property (
+    @(posedge clock) disable iff (!checking)
+    promoted |-> (match_wrong == 3'b000)
+  );
+
+  fetch_root_current : assert property (
+    @(posedge clock) disable iff (!checking)
+    promoted |-> (root_wrong == 3'b000)
+  );
+`endif
 
 endmodule
