@@ -363,6 +363,7 @@ module plane_engine
   logic fold_age_ok;                    // the decided hit's tick is within the gap
   logic [2:0] fold;
   channel_entry_t [2:0] fetch_current;
+  channel_entry_t [2:0] fetch_kept;      // entries held for the next cycle
   logic [2:0][LABEL_BITS-1:0] fetch_root;
   logic [2:0] fetch_live;
   logic [2:0] fetch_age_ok;
@@ -387,6 +388,7 @@ module plane_engine
       end else begin
         fetch_match[j] = fetch_present[j] && table_live[j] && fetch_age_ok[j];
       end
+      fetch_kept[j] = {fetch_live[j] ? fetch_current[j].label : EMPTY, fetch_current[j].tick};
     end
   end
 
@@ -419,10 +421,7 @@ module plane_engine
         fetch_present <= neighbour_present;
         fetch_entry <= neighbour_entry;
       end else if (fetch_loaded) begin
-        for (int j = 0; j < 3; j++) begin
-          fetch_entry[j].label <= fetch_live[j] ? fetch_current[j].label : EMPTY;
-          fetch_entry[j].tick <= fetch_current[j].tick;
-        end
+        fetch_entry <= fetch_kept;
       end
 
       // Loaded with the decision fields
