@@ -199,6 +199,13 @@ module channel_table
     end
   end
 
+  // Each bank has its own copies of the clearing and force flags, which the
+  // one flag would otherwise carry to every address, data and mask
+  // multiplexer of both banks. A copy is fed back from itself, not from the
+  // original, so synthesis cannot merge the two.
+  logic [1:0] bank_clearing;
+  logic [1:0] bank_force_busy;
+
   // VISIT SCHEDULE
   // Each bank runs its own visits in slots that no hit uses: a write edge
   // whose hit writes the other bank, or a read edge whose hit needs only the
@@ -219,9 +226,9 @@ module channel_table
       if (read_phase) begin
         hit_uses[b] = hit_read && hit_needs[b];
       end else begin
-        hit_uses[b] = hit_write_now && (hit_write_wire[2] == 1'(b));
+        hit_uses[b] = hit_write && !bank_clearing[b] && (hit_write_wire[2] == 1'(b));
       end
-      bank_free[b] = !clearing && !hit_uses[b];
+      bank_free[b] = !bank_clearing[b] && !hit_uses[b];
     end
   end
 
@@ -284,7 +291,7 @@ module channel_table
     always_comb begin
       channel_entry_t [3:0] word;
       logic [2:0] in_flight;
-      if (force_busy) begin
+      if (bank_force_busy[b]) begin
         visit_want[b] = !force_bank_done[b];
         visit_next[b] = force_next[b];
       end else begin
@@ -296,7 +303,7 @@ module channel_table
       visit_write[b] = queue_valid[b][0] && bank_free[b];
       visit_read[b] = visit_want[b] && visit_dirty[b] && bank_free[b] && !queue_valid[b][0]
                    && (in_flight <= 3'd1);
-      visit_skip[b] = visit_want[b] && !visit_dirty[b] && !clearing;
+      visit_skip[b] = visit_want[b] && !visit_dirty[b] && !bank_clearing[b];
       visit_step[b] = visit_read[b] || visit_skip[b];
       bank_quiet[b] = (in_flight == 3'd0);
       hit_entry_bit[b] = (hit_write_now && (hit_write_wire[2] == 1'(b))) ? (4'b0001 << hit_write_wire[1:0]) : 4'b0000;
@@ -345,13 +352,13 @@ module channel_table
         logic [1:0][3:0] queue_next_mask;
         hit_bank_write = hit_write_now && (hit_write_wire[2] == 1'(b));
 
-        sent_valid[b] <= visit_read[b] && !clearing;
+        sent_valid[b] <= visit_read[b] && !bank_clearing[b];
         if (visit_read[b]) begin
           sent_address[b] <= visit_next[b];
           sent_tick[b] <= applied_time[ENTRY_TICK_BITS-1:0];
         end
 
-        landed_valid[b] <= sent_valid[b] && !clearing;
+        landed_valid[b] <= sent_valid[b] && !bank_clearing[b];
         landed_address[b] <= sent_address[b];
         landed_tick[b] <= sent_tick[b];
         landed_touch[b] <= touch(hit_bank_write, hit_write_wire[8:3], hit_write_wire[1:0], sent_address[b]);
@@ -383,7 +390,7 @@ module channel_table
             queue_next_mask[1] = landed_mask[b];
           end
         end
-        if (clearing) begin
+        if (bank_clearing[b]) begin
           queue_next_valid = '0;
         end
         queue_valid[b] <= queue_next_valid;
@@ -391,7 +398,7 @@ module channel_table
         queue_tick[b] <= queue_next_tick;
         queue_mask[b] <= queue_next_mask;
 
-        if (clearing) begin
+        if (bank_clearing[b]) begin
           dirty[b] <= '0;
         end else begin
           if (landed_valid[b] && landed_clean[b]) begin
@@ -442,9 +449,9 @@ module channel_table
         coverage_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
         pass_reference <= applied_time;
         pass_gap <= tick_gap;
-      end else if (!force_busy) begin
+      end else begin
         for (int b = 0; b < 2; b++) begin
-          if (visit_step[b]) begin
+          if (visit_step[b] && !bank_force_busy[b]) begin
             sweep_address[b] <= sweep_address[b] + 6'd1;
             if (sweep_address[b] == 6'd63) begin
               bank_done[b] <= 1'b1;
@@ -470,6 +477,27 @@ module channel_table
         end
         if ((force_bank_done == 2'b11) && (bank_quiet == 2'b11)) begin
           force_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Copies of the clearing and force flags, one per bank
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      bank_clearing <= '1;
+      bank_force_busy <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (clear_start && !bank_clearing[b]) begin
+          bank_clearing[b] <= 1'b1;
+        end else if (bank_clearing[b] && (clear_address == 6'd63)) begin
+          bank_clearing[b] <= 1'b0;
+        end
+        if (force_start && !bank_force_busy[b]) begin
+          bank_force_busy[b] <= 1'b1;
+        end else if (bank_force_busy[b] && (force_bank_done == 2'b11) && (bank_quiet == 2'b11)) begin
+          bank_force_busy[b] <= 1'b0;
         end
       end
     end
@@ -505,7 +533,7 @@ module channel_table
       for (int e = 0; e < 4; e++) begin
         bank_write_mask[b][16*e +: 16] = {16{queue_mask[b][0][e]}};
       end
-      if (clearing) begin
+      if (bank_clearing[b]) begin
         bank_enable[b] = 1'b1;
         bank_write[b] = 1'b1;
         bank_address[b] = clear_address;
@@ -591,6 +619,11 @@ module channel_table
       end
     end
   end
+
+  bank_flags_agree : assert property (
+    @(posedge clock) disable iff (!checking)
+    (bank_clearing == {2{clearing}}) && (bank_force_busy == {2{force_busy}})
+  );
 
   sweep_clears_live_even : assert property (
     @(posedge clock) disable iff (!checking)

@@ -60,15 +60,21 @@ module plane_engine
     .gated_clock (clock)
   );
 
-  // Reads fall on even edges and writes on odd edges
+  // Reads fall on even edges and writes on odd edges. The closer has its own
+  // copy of the phase, because its pick reaches every root table entry
+  // through the release port. The copy toggles on its own state, so
+  // synthesis cannot merge it with the original.
   logic read_phase;
+  logic closer_read_phase;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_phase <= 1'b1;
+      closer_read_phase <= 1'b1;
       seen_time <= '0;
     end else begin
       read_phase <= !read_phase;
+      closer_read_phase <= !closer_read_phase;
       seen_time <= stream_time;
     end
   end
@@ -875,7 +881,7 @@ module plane_engine
   ) u_closer (
     .clock               (clock),
     .core_reset_n        (core_reset_n),
-    .read_phase          (read_phase),
+    .read_phase          (closer_read_phase),
     .root_vector         (root_vector),
     .closing_vector      (closing_vector),
     .newest_vector       (newest_vector),
@@ -1094,6 +1100,11 @@ module plane_engine
       root_wrong[j] = lookup_match[j] && (lookup_root[j] != u_label_table.root[promoted_entry[j].label]);
     end
   end
+
+  phase_copy_agrees : assert property (
+    @(posedge clock) disable iff (!checking)
+    closer_read_phase == read_phase
+  );
 
   fetch_entry_current : assert property (
     @(posedge clock) disable iff (!checking)
