@@ -333,8 +333,8 @@ Signal                               Dir     Function
 ``scan_en``                          in      test enable of the clock gate
 ==================================== ======= ================================================================
 
-The plane time P is the time of the oldest word not yet applied (decided, in lookup, in the issue
-register or at the FIFO head), else ``stream_time``. The horizon is the least of the terms given
+The plane time P is the time of the oldest word not yet applied (decided, in lookup, in fetch, in the
+issue register or at the FIFO head), else ``stream_time``. The horizon is the least of the terms given
 under "Closer and horizon". It may lag but never lead. The engine contains ``label_table``,
 ``channel_table``, ``accumulator``, ``closer`` and its clock gate.
 
@@ -443,7 +443,7 @@ record count.
 Plane engine pipeline
 ---------------------
 
-A hit's work spans ten edges while a new hit enters every two cycles. Every hit read of a macro falls
+A hit's work spans twelve edges while a new hit enters every two cycles. Every hit read of a macro falls
 on an even edge and every hit write on an odd edge, so the single-port macros never see both for hits
 in one cycle, and the sweep and the closer use the slots that hits leave free. The table follows hit
 A and the next hit B, which enters two cycles later. P holds at a hit's time until its decision has
@@ -453,24 +453,27 @@ updated the root table, and from then on the root's newest tick covers it.
 Edge Parity Hit A                                                   Hit B
 ==== ====== ======================================================= ==============================================
 0    even   channel-table read of the banks it needs
-1    odd    channel data flops, lookup registers loaded
-2    even   lookup and winner choice registered                     channel-table read of the banks it needs
-3    odd    root table update, channel-table write                  channel data flops, lookup registers loaded
-4    even   accumulator read at the root                            lookup and winner choice registered
-5    odd    accumulator data flops                                  root table update, channel-table write
-6    even   combined record registered                              accumulator read at the root
-7    odd    corner moves added into the working record              accumulator data flops
-8    even                                                           combined record registered
-9    odd    accumulator write                                       corner moves added into the working record
-11   odd                                                            accumulator write
+1    odd    channel data flops
+2    even   neighbour entries registered (fetch stage)              channel-table read of the banks it needs
+3    odd    roots and join tests registered (lookup stage)          channel data flops
+4    even   winner choice registered (decision)                     neighbour entries registered (fetch stage)
+5    odd    root table update, channel-table write                  roots and join tests registered (lookup stage)
+6    even   accumulator read at the root                            winner choice registered (decision)
+7    odd    accumulator data flops                                  root table update, channel-table write
+8    even   combined record registered                              accumulator read at the root
+9    odd    corner moves added into the working record              accumulator data flops
+10   even                                                           combined record registered
+11   odd    accumulator write                                       corner moves added into the working record
+13   odd                                                            accumulator write
 ==== ====== ======================================================= ==============================================
 
 The address flops of each read are loaded on the odd edge before it. A merge adds two cycles for each
 loser, whose record is read at the next even edge, and the corner moves of the moments are multiplied
-in the cycle before the working record. The next hit then enters two cycles later than shown. A hit
-read at the edge where the previous hit's decision merges is dropped and read again.
+in the cycle before the working record. The next hit then enters two cycles later than shown. A merge
+holds the next hit in the fetch stage for its extra cycles, as does a lookup that waits for a free
+label, and a hit read while the fetch stage is held is dropped and read again.
 
-B reads both tables before A's writes have landed. The cases are:
+B reads both tables before the writes of A and of the hit before A (Z) have landed. The cases are:
 
 .. list-table::
    :header-rows: 1
@@ -479,15 +482,24 @@ B reads both tables before A's writes have landed. The cases are:
    * - Case
      - Detected by
      - Handling
-   * - A's channel entry, B's read at edge 2
-     - A's write word address against B's two read word addresses, compared and registered at edge 3
-     - A's 16-bit entry replaces the matching entry in B's data word in B's lookup cycle
-   * - A's record, B's read at edge 6
-     - A's target root against B's read root, registered at edge 7
-     - A's working record, or the record written at the last write edge, replaces B's data
-   * - A's root table update at edge 3
+   * - Z's channel entry, written at edge 3, B's read at edge 2
+     - Z's write word address against B's two read word addresses, compared and registered at edge 3
+     - Z's 16-bit entry replaces the matching entry in B's data word before B's entries are registered
+   * - A's channel entry, written at edge 5
+     - A's wire against B's three neighbour wires and A's tick against B's gap, registered with A's
+       decision at edge 4
+     - A's label and tick replace B's registered entry in B's lookup cycle, and in every later cycle
+       that B waits
+   * - A's root table update at edge 5
      - none
-     - B's lookup runs after edge 3 and sees the new roots, no forwarding needed
+     - B reads the roots before edge 5. No merge, relabel or release lands at an edge where a hit
+       enters lookup, so the update changes only A's own label, whose entry is replaced as above
+   * - a label that dies while B waits in the fetch stage
+     - the live flag of each registered entry, every cycle
+     - the entry is emptied, because the label can only come back for a new cluster
+   * - A's record, B's read at edge 8
+     - A's target root against B's read root, registered at edge 9
+     - A's working record, or the record written at the last write edge, replaces B's data
    * - sweep write-back after a hit write to the same word
      - hit write address against every visit read, landed or queued
      - the hit's entry is taken out of the write-back mask
@@ -495,7 +507,8 @@ B reads both tables before A's writes have landed. The cases are:
      - the same root compare as for a hit read
      - the record is forwarded as for B
 
-Only the previous hit can have a channel write pending, so one forwarding register is enough there.
+Only the two hits ahead of B can have a channel write pending, so one forwarding register and the
+replacement in the fetch stage are enough there.
 Timestamps pass through the same slots without reads or writes.
 
 Accumulator record
@@ -797,27 +810,42 @@ stage sizes the core from the instance area at 52% starting utilization and 1.6:
 Label-table loop
 ~~~~~~~~~~~~~~~~
 
-Lookup and winner choice take one cycle and the root table update the next, so the loop is cut by a
-register and still serves the next hit two cycles later. The estimate below uses slow-corner gate
-delays of 0.2 to 0.45 ns at light load and 64 labels.
+The neighbour entries, the lookup and the winner choice each take one cycle, and the root table
+update the next. The loop from one decision to the next hit's lookup is cut by the decision register
+and the root table, so it still serves the next hit two cycles later. The estimate below uses
+slow-corner gate delays of 0.2 to 0.45 ns at light load and 64 labels.
 
 =============================================================== ============
-Lookup and winner choice                                        Delay (ns)
+Cycle and step                                                  Delay (ns)
 =============================================================== ============
+*Fetch: data flops to neighbour entries*
 clock to Q of the channel data flop                             0.45
 wire from the far end of the 784 um macro, with repeaters       0.5
 channel forwarding, 2:1 mux with registered select              0.25
 entry select, 4:1 mux by wire position                          0.35
-fan-out of three labels to 64 entries of 23 bits                0.6
+flop setup                                                      0.31
+total                                                           1.86
+*Lookup: neighbour entries to roots and join tests*
+clock to Q                                                      0.45
+fan-out of three labels to 64 entries of 8 bits                 0.6
 64:1 label lookup, three levels of 4:1 mux                      1.05
+replacement by the decided hit's entry, 2:1 mux                 0.25
 join test (the 9-bit tick test runs alongside the lookup)       0.3
+flop setup                                                      0.31
+total                                                           2.96
+*Decision: roots to winner and losers*
+clock to Q                                                      0.45
 winner choice, first match in wire order, root pairs compared   1.1
 alongside
 flop setup                                                      0.31
-total                                                           4.91
-with the 5% derate on the path                                  5.16
-available at 7.246 ns less 3% uncertainty                       7.03
+total                                                           1.86
 =============================================================== ============
+
+With the 5% derate the lookup cycle needs 3.11 ns of the 7.03 ns that 7.246 ns leaves after the 3%
+uncertainty. Until the fetch stage was added the three cycles were one, 4.91 ns by this estimate,
+and the routed base missed 7.518 ns on it by 5.43 ns. Synthesized alone with the flow's settings and
+timed at the slow corner without wires, after buffering every net to a fan-out of 16, the old cycle
+took 4.62 ns through 35 cells and the longest of the three now takes 2.67 ns through 18 cells.
 
 The relabel broadcast sends the winner and loser to 64 entries (0.6 ns), compares each root with the
 loser in 7 bits (0.7 ns) and muxes the winner in (0.3 ns), about 2.7 ns with clock to Q, wire and
@@ -830,11 +858,13 @@ over two edges, and the closer paths +0.64 ns with the eight-label scan.
 Channel-table update
 ~~~~~~~~~~~~~~~~~~~~
 
-A hit's channel-table write lands at the odd edge after its lookup (edge 3 for hit A), while the next
-hit read the table at the even edge before it (edge 2). The update is still visible to that hit two
-cycles later because A's write address is compared with B's read addresses as soon as both are known,
-and the result is registered with B's data at edge 3. B's lookup cycle then holds only a 2:1 mux per
-entry, costed in the table above. Hit C reads at edge 4, after the write, and needs no forwarding.
+A hit's channel-table write lands at the odd edge after its decision (edge 5 for hit A), while the
+next hit read the table three edges earlier (edge 2). The update is still visible to that hit two
+cycles later because A's wire is compared with B's neighbour wires while A is in lookup, and the
+result is registered with A's decision at edge 4. A's entry then replaces B's in B's lookup cycle
+through one 2:1 mux, costed in the table above. The write of the hit before A lands at edge 3 with
+B's data and is forwarded into B's data word. In the same way A's write, which lands with the data of
+hit C at edge 5, is forwarded into C's data word.
 
 A hit at the full rate leaves each bank on average about three free slots in eight cycles. A dirty
 word needs a read slot and, if anything in it is stale, a write slot, while a clean word is stepped
