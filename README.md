@@ -83,8 +83,9 @@ Open (each stands in `signoff/pending` or below with its figure):
   and 2.5 ns on the global route's estimate, so the miss is in the logic depth, and routing added a
   unit-size cell driving 0.275 pF and 0.9 ns between the launch and capture clocks. Setup repair
   also strung chains of up to 75 `rebuffer` cells on such paths; they are now removed after every
-  repair (`flow/rebuffer_chains.tcl`). A pipeline change of the decision is an RTL change, for which
-  this report is the reason; it is not made.
+  repair (`flow/rebuffer_chains.tcl`). The RTL has since registered the neighbour entries in a fetch
+  stage ahead of the lookup, which splits this path over three cycles (specification, "Label-table
+  loop"). Run 12's figures predate that change, and no flow run has been made on it yet.
 - Routed slew and capacitance (`electrical`): 139 pins over the slew limit and 99 drivers over
   300 fF at the slow corner, loads that the detailed route and extraction made and that no repair
   saw. The routed repair round (`make route-repair`) is meant to take them. It stopped in its
