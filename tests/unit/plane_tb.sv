@@ -312,6 +312,28 @@ module plane_tb
     expect_cluster(4000, 406, 36, 93, 140, 5, 9, 7, 1'b0);
     drain("corner");
 
+    // Two losers in one decision: three open clusters beside wire 440, kept apart by a gap of 2,
+    // are joined by one hit once the gap is 8, and the next hits follow it at full rate. The gap
+    // changes before the sweep can clear the older entries, which the configuration write of the
+    // interface would not wait for either.
+    #1;
+    tick_gap = 8'd2;
+    send_hit(439, 4300, 10);
+    send_hit(441, 4300, 11);
+    send_hit(438, 4302, 12);
+    send_hit(442, 4302, 13);
+    send_hit(440, 4303, 14);
+    send_hit(437, 4304, 15);
+    send_hit(443, 4304, 16);
+    send_hit(436, 4305, 17);
+    tick_gap = 8'd8;
+    send_hit(440, 4305, 18);
+    send_hit(444, 4305, 19);
+    send_hit(435, 4306, 20);
+    send_time(4600);
+    expect_cluster(4300, 435, 165, 739, 606, 9, 6, 11, 1'b0);
+    drain("two losers");
+
     // Label pressure: one hit more than there are labels, with a wide gap, then a hit beside the first
     #1;
     tick_gap = 8'd255;
