@@ -845,7 +845,7 @@ With the 5% derate the lookup cycle needs 3.11 ns of the 7.03 ns that 7.246 ns l
 uncertainty. Until the fetch stage was added the three cycles were one, 4.91 ns by this estimate,
 and the routed base missed 7.518 ns on it by 5.43 ns. Synthesized alone with the flow's settings and
 timed at the slow corner without wires, after buffering every net to a fan-out of 16, the old cycle
-took 4.62 ns through 35 cells and the longest of the three now takes 2.67 ns through 18 cells.
+took 4.62 ns through 35 cells and the longest of the three now takes 2.64 ns through 18 cells.
 
 The relabel broadcast sends the winner and loser to 64 entries (0.6 ns), compares each root with the
 loser in 7 bits (0.7 ns) and muxes the winner in (0.3 ns), about 2.7 ns with clock to Q, wire and
