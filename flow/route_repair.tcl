@@ -5,7 +5,8 @@ set ::clock_tree_built 1
 set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
-set_thread_count $route_threads
+# ROUTE_THREADS lowers the count on a shared machine; the record names the count used
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $route_threads}]
 source flow/parasitics.tcl
 load_routed_parasitics $build_dir/6_2_route.spef
 report_worst_slack -max -digits 3
@@ -16,24 +17,28 @@ proc route_details {} {
 }
 
 # REPAIR ROUND ON THE ROUTED DATABASE
-# Only new and resized cells may move, and every net whose pins changed is routed again.
+# Only new and resized cells may move, and every net whose pins changed is routed again. Rebuffer
+# chains are not taken out here: remove_buffers after a global route crashed the router (run 12), and
+# the global route's own repair runs without buffering moves. Setup repair is bounded like the global
+# route's, since a full repair of thousands of endpoints does not end a pass in reasonable time.
 remove_fillers
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-
-source flow/rebuffer_chains.tcl
 set touched_nets {}
-foreach name [chained_rebuffers] {
-    set inst [$block findInst $name]
-    lappend touched_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
-}
-remove_rebuffer_chains 4
 
+report_check_types -max_slew -max_capacitance -violators -format end > $report_dir/route_repair_electrical_before.txt
 repair_design
+stage_done repair_design_routed
+report_worst_slack -max -digits 3
 set route_setup_margin 0.05
-repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 5 -max_passes 2
+stage_done repair_timing_routed
 repair_timing -hold -hold_margin $hold_margin
+stage_done repair_hold_routed
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -format end > $report_dir/route_repair_electrical_after.txt
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -67,12 +72,15 @@ foreach name [lsort -unique $touched_nets] {
 }
 puts "repair round: $rerouted routed nets taken up"
 global_route -end_incremental
+stage_done global_route_incremental
+write_db $build_dir/6_3_groute.odb
 filler_placement [concat $decap_cells $fill_cells]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
 }
 global_connect
 route_details
+stage_done detailed_route_incremental
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
