@@ -71,7 +71,10 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/drout
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/6_droute.log > /dev/null
 
 route-repair: $(BUILD_DIR)/6_3_repair.odb
-$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/route_repair.tcl flow/rebuffer_chains.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/6_2_route.spef: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/extract.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract.log > /dev/null
+
+$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.spef $(call hashed,flow/route_repair.tcl flow/estimates.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/6_route_repair.log > /dev/null
 
 # The base level is finished from the detailed route. FINISH_FROM=$(BUILD_DIR)/6_3_repair.odb finishes

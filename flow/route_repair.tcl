@@ -7,8 +7,10 @@ read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
 # ROUTE_THREADS lowers the count on a shared machine; the record names the count used
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $route_threads}]
+source flow/estimates.tcl
 source flow/parasitics.tcl
-load_routed_parasitics $build_dir/6_2_route.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_2_route.spef }
+check_parasitics_annotated
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
