@@ -46,6 +46,28 @@ opt_clean -purge
 flatten
 opt_clean -purge
 
+# CELL NAMES
+# Mapped cells keep their instance path (u_plane_1.u_label_table._12_), so that placement can keep each
+# plane's logic inside its band. Without it write_verilog names them _N_ and the hierarchy is lost.
+yosys cd $top
+tee -q -o $build_dir/flat_cells.txt select -list {c:$flatten*}
+yosys cd ..
+set handle [open $build_dir/flat_cells.txt]
+set flat_cells [split [string trim [read $handle]] "\n"]
+close $handle
+yosys cd $top
+set serial 0
+foreach line $flat_cells {
+    set name [string range $line [expr {[string length $top] + 1}] end]
+    set body [string range $name [string length "\$flatten\\"] end]
+    set cut [string first {.$} $body]
+    if {[string first "\$flatten\\" $name] != 0 || $cut <= 0} { error "unexpected flattened cell name $name" }
+    set path [lmap part [split [string range $body 0 [expr {$cut - 1}]] .] { string trimleft $part \\ }]
+    yosys tee -q rename $name "[join $path .]._[incr serial]_"
+}
+yosys cd ..
+puts "cell names: $serial mapped cells renamed with their instance path"
+
 # SCAN ENABLE
 yosys cd $top
 tee -q -o $build_dir/scan_flops.txt select -list {*}[lmap flop $scan_flops { string cat t:$flop }]
