@@ -23,59 +23,6 @@ foreach tie [list $tie_low $tie_high] {
 }
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 stage_done global_placement
-
-# BAND CROSSINGS
-# The macro rows of neighbouring bands stand back to back across the west and east columns, and a net
-# between two bands there detours around the end of the rows (run 12: 1.4 mm of wire for two cells
-# 185 um apart, 3 ns of slew on plane 1's decision path). Global placement spreads cells across those
-# rows where a band is full, so a plane's cells that it left in another band's part of a column are
-# moved back into their own band, within band_return of the row, and legalisation settles them. The
-# placer's own regions count every macro of the die against a region's free area and could not be used.
-proc band_of {y bounds} {
-    set nearest -1
-    set best 0
-    foreach {plane low high} $bounds {
-        set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
-        if {$nearest < 0 || $distance < $best} {
-            set nearest $plane
-            set best $distance
-        }
-    }
-    return $nearest
-}
-set band_return [dbu 40.0]
-set columns {}
-foreach {even_name odd_name master} {u_channel_table?u_bank_even u_channel_table?u_bank_odd RM_IHPSG13_1P_64x64_c2_bm_bist
-                                     u_accumulator?u_bank_low u_accumulator?u_bank_high RM_IHPSG13_1P_256x48_c2_bm_bist} {
-    set bounds {}
-    foreach plane {0 1 2} {
-        set north [[one_macro $master "*u_plane_${plane}?${even_name}?u_macro"] getBBox]
-        set south [[one_macro $master "*u_plane_${plane}?${odd_name}?u_macro"] getBBox]
-        lappend bounds $plane [$south yMax] [$north yMin]
-        set x0 [expr {[$north xMin] - [dbu $macro_halo]}]
-        set x1 [expr {[$north xMax] + [dbu $macro_halo]}]
-    }
-    lappend columns [list $x0 $x1 $bounds]
-}
-set moved 0
-set serial 0
-foreach inst [$block getInsts] {
-    if {![regexp {^u_plane_(\d)\.} [$inst getName] -> plane] || [[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    foreach column $columns {
-        lassign $column x0 x1 bounds
-        if {$x < $x0 || $x >= $x1} continue
-        set band [band_of $y $bounds]
-        if {$band == $plane} continue
-        set low [lindex $bounds [expr {3 * $plane + 1}]]
-        set high [lindex $bounds [expr {3 * $plane + 2}]]
-        set depth [expr {[dbu $macro_halo] + ([incr serial] * 7919) % $band_return}]
-        set new_y [expr {$band < $plane ? $high - $depth : $low + $depth}]
-        $inst setLocation $x $new_y
-        incr moved
-    }
-}
-puts "band crossings: $moved plane cells moved back into their own band"
 write_db $build_dir/4_1_global.odb
 
 # TIE CELLS
