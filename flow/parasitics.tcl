@@ -5,6 +5,13 @@
 # database is extracted with the kit's OpenRCX rules, written as SPEF and read back for each corner, and
 # the stage stops if any routed net is left without parasitics. An empty corner list reads the SPEF into
 # a session that defines no corners.
+
+# Sign-off times the slow corner with the kit's extraction capacitance times 1.12 and the fast corner
+# with 0.88 (its max and min RC). The same factors give each corner its own SPEF here, so that the
+# flow's routed slack and repairs see the loads that sign-off sees; run 12's nominal SPEF read the
+# worst setup path 0.74 ns better than sign-off.
+set corner_capacitance_factor {slow 1.12 fast 0.88}
+
 proc load_routed_parasitics {spef {corners {slow fast}}} {
     set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
     set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -13,12 +20,21 @@ proc load_routed_parasitics {spef {corners {slow fast}}} {
     extract_parasitics -ext_model_file $rules
     write_spef $spef
     if {[llength $corners]} {
-        foreach corner $corners { read_spef -corner $corner $spef }
+        set applied 1.0
+        foreach corner $corners {
+            set factor [dict get $::corner_capacitance_factor $corner]
+            adjust_rc -cc_factor [expr {$factor / $applied}] -gndc_factor [expr {$factor / $applied}]
+            set applied $factor
+            write_spef [corner_spef $spef $corner]
+            read_spef -corner $corner [corner_spef $spef $corner]
+        }
     } else {
         read_spef $spef
     }
     check_parasitics_annotated
 }
+
+proc corner_spef {spef corner} { return [file rootname $spef]_$corner.spef }
 
 # Every routed net with a load must carry parasitics. report_parasitic_annotation lists the drivers
 # without them; drivers whose net has no load (dummy clock loads, unread SRAM outputs) are counted

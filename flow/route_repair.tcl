@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $route_threads}]
 source flow/estimates.tcl
 source flow/parasitics.tcl
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_2_route.spef }
+foreach corner {slow fast} { read_spef -corner $corner [corner_spef $build_dir/6_2_route.spef $corner] }
 check_parasitics_annotated
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
