@@ -22,6 +22,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 11  8d6f278, 4f3abf6         global route --        --         --         --          0          --    156,644        2,556,195
 12  8d6f278, ea1211f         routed       -4.685    -3,491     -4.949     -0.206      0          0     156,644        2,556,195
 13  8d6f278, 82d6ebd         global route -2.885    -2,736     --         +0.047      0          --    156,644        2,556,195
+14  1787597, 84bec46         placement    -2.308    -816       --         --          --         --    159,269        2,610,298
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -37,9 +38,11 @@ lost with the machine during its detailed route. Run 12 rebuilds from synthesis 
 correlated wire estimates. Run 12's row is the routed database timed with the flow's own
 extraction and SPEF for both corners (router violations 0 after two antenna rounds). Run 13's row
 is the global route's own estimate after its repair (frozen outline, chain removal in every repair,
-tree buffers every 400 um).
+tree buffers every 400 um). Run 14's row is the repair's own last line after placement (the fetch
+stage in the RTL, the placed report not made); its later stages were running when it was written.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),
 ``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``, ``11_set_flops.rst``,
-``12_wire_estimates.rst``, ``13_frozen_outline.rst``. Run 06 has no record file.
+``12_wire_estimates.rst``, ``13_frozen_outline.rst``, ``14_fetch_stage.rst``. Run 06 has no record
+file.

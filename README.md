@@ -20,8 +20,14 @@ output FIFO upright on the east edge.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit `8d6f278`. Run 12 is the first routed design with
-wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
+**Not signed off.** The RTL was frozen at commit `8d6f278`. One change has been made since, for
+which the sign-off's setup report on run 12 is the reason: each plane engine registers a hit's
+neighbour entries in a fetch stage before the root lookup, and the channel table has a copy of its
+clearing and force flags for each bank (`rtl/plane_engine.sv`, `rtl/channel_table.sv`, merged at
+`e8d9110`). Run 14 rebuilds from that RTL and was still running at this commit
+(`runs/14_fetch_stage.rst`); every routed figure below is run 12's, from the frozen RTL.
+
+Run 12 is the first routed design with wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
 routed wire capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). It is
 routed clean with a GDS, and the full `signoff run signoff/lect.toml` ran to its end on it at commit
 `f830a00`: `SIGNOFF OPEN`, 24 checks pass (DRC, LVS, routing, IR drop, the RTL proof, equivalence and
@@ -63,7 +69,8 @@ Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), integration notes
   (`doc/integration.rst`) and the design-review table (`doc/design_review.rst`).
 - Python reference model (`model/`) with its self-test, and the cases it writes (`tests/cases/`).
-- The whole RTL at full size (`rtl/`, `LABELS` = 64), frozen at `8d6f278`.
+- The whole RTL at full size (`rtl/`, `LABELS` = 64), frozen at `8d6f278`, with the fetch stage
+  added after the freeze (merged at `e8d9110`).
 - Self-checking testbench (`tb/`) with twelve runs, unit testbenches (`tests/unit/`), and coverage of
   98.07% of lines and 96.03% of branches (`signoff run --only coverage`).
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow from synthesis to GDS
@@ -79,23 +86,38 @@ Open (each stands in `signoff/pending` or below with its figure):
 
 - Setup fails at 7.518 ns by 5.43 ns at the slow corner in the sign-off (5,772 of 45,235 endpoints,
   TNS -4,790 ns), by 0.27 ns at the typical corner, and hold by 0.139 ns at the fast corner (46
-  endpoints); the core reset's recovery to its synchronizer misses by 0.79 ns. The worst paths are
-  the plane engines' root-table decision, from the channel table's `forward_odd` and
-  `forward_index` to `decision_loser` through about 40 cells, which the specification names as the
-  block's first timing risk. Before routing the same paths missed by about 1.9 ns after placement
-  and 2.5 ns on the global route's estimate, so the miss is in the logic depth, and routing added a
-  unit-size cell driving 0.275 pF and 0.9 ns between the launch and capture clocks. Setup repair
-  also strung chains of up to 75 `rebuffer` cells on such paths; they are now removed after every
-  repair (`flow/rebuffer_chains.tcl`). The RTL has since registered the neighbour entries in a fetch
-  stage ahead of the lookup, which splits this path over three cycles (specification, "Label-table
-  loop"). Run 12's figures predate that change, and no flow run has been made on it yet.
+  endpoints). The worst paths are the plane engines' root-table decision, from the channel table's
+  `forward_odd` and `forward_index` to `decision_loser` through about 40 cells, which the
+  specification names as the block's first timing risk. Before routing the same paths missed by
+  about 1.9 ns after placement and 2.5 ns on the global route's estimate. The fetch stage added after
+  the freeze cuts that path from 35 to 20 gate levels at most per stage (plane engine alone, no
+  wires), and run 14's placement no longer has it among the worst: its worst is the coincidence
+  unit's `pending_time` at -2.31 ns. Routing added a unit-size cell driving 0.275 pF on run 12's
+  worst path, a 1.4 mm detour around the west macro rows (see the next item). Setup repair also
+  strung chains of up to 75 `rebuffer` cells on such paths; they are removed after every repair
+  (`flow/rebuffer_chains.tcl`).
+- Macro rows as walls: the channel-table macro rows of neighbouring bands stand back to back across
+  the west column, and with Metal5 running east-west no signal can cross them there. A net between
+  two bands in that column detours past the end of the rows. Global placement puts plane 1's cells
+  into plane 0's and plane 2's parts of the column (760 named cells in run 12's final database, none
+  for planes 0 and 2). The placer's own regions could not hold them there: it counted 1.02 mm2 of
+  fixed instances in each 0.40 mm2 region and set a target density of -0.21. Moving the cells back
+  into their band after global placement made timing worse (`runs/14_fetch_stage.rst`). The
+  floorplan is unchanged so far.
+- The core reset's recovery to its synchronizer misses by 0.79 ns in the sign-off. The cause is our
+  constraint: a `set_max_delay 7.0 -ignore_clock_latency` on the reset pins on top of their 50%
+  budget left the path 0.15 ns. The bound is removed from run 14 on.
 - Routed slew and capacitance (`electrical`): 139 pins over the slew limit and 99 drivers over
   300 fF at the slow corner, loads that the detailed route and extraction made and that no repair
-  saw. The routed repair round (`make route-repair`) is meant to take them. It stopped in its
-  incremental global route (GRT-0703) on run 10's detailed route; on run 12's database the
-  incremental global route itself starts and ends cleanly, and the round has not been run again. So
-  the base is finished from the detailed route (`FINISH_FROM`), and the ECO stage for 138 MHz is not
-  written yet.
+  saw. The routed repair round (`make route-repair`) is meant to take them. Tried on a copy of run
+  12's detailed route, it routed clean after its repair (33 minutes on 6 threads), once the
+  extraction ran in a session of its own (`flow/extract.tcl`; a database extracted in the routing
+  session stopped the router on non-orthogonal wires, DRT-1010). Its `repair_design` did not take
+  the worst slew pins, which are the detours above. The base is still finished from the detailed
+  route (`FINISH_FROM`), and the ECO stage for 138 MHz is not written yet.
+- The sign-off times the slow corner with the extracted capacitance times 1.12 and the fast corner
+  with 0.88; the flow's own routed reports used the nominal SPEF and read run 12's worst setup
+  0.74 ns better. `flow/parasitics.tcl` now writes a SPEF for each corner with those factors.
 - Wire estimates: until run 11 every repair before routing used the tech LEF's layer values, half
   the extracted capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF and
   its hold -0.46 ns. `flow/estimates.tcl` now takes the platform's correlated values, and
