@@ -152,6 +152,13 @@ check-floorplan-selftest: $(BUILD_DIR)/2_floorplan.json $(BUILD_DIR)/4_place.jso
 	        echo "floorplan check rejects $$(basename $$spoiled): $$(grep -m1 '^FAIL' $$spoiled.log)"; \
 	    fi; \
 	done
+	sed 's/^set frozen_die {\([0-9.]*\) /set frozen_die {1\1 /' flow/settings.tcl > $(BUILD_DIR)/selftest/layout/settings_outline.tcl
+	if $(PYTHON) flow/checks/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.json --placed $(BUILD_DIR)/4_place.json \
+	        --settings $(BUILD_DIR)/selftest/layout/settings_outline.tcl > $(BUILD_DIR)/selftest/layout/settings_outline.log; then \
+	    echo "floorplan check passed a die off the frozen outline"; exit 1; \
+	else \
+	    echo "floorplan check rejects settings_outline.tcl: $$(grep -m1 '^FAIL' $(BUILD_DIR)/selftest/layout/settings_outline.log)"; \
+	fi
 
 check-flow: reports
 	$(PYTHON) flow/checks/check_flow.py --logs $(LOGS) --reports $(REPORTS)

@@ -42,8 +42,11 @@ proc stitch_scan_chains {flop_masters chains link_chain strip} {
     set core_flops {}
     set link_flops {}
     set sources {}
+    # Timing-driven global placement keeps some of its resizing, so a scan flop can come to the chains
+    # in another drive strength (run 14: one sg13g2_sdfrbpq_2 was left off every chain).
+    set families [lmap master $flop_masters { regsub {_[0-9]+$} $master "" }]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $flop_masters} continue
+        if {[regsub {_[0-9]+$} [[$inst getMaster] getName] ""] ni $families} continue
         set net [[flop_pin $inst CLK] getNet]
         if {![dict exists $sources [$net getName]]} { dict set sources [$net getName] [clock_source $net] }
         set source [dict get $sources [$net getName]]

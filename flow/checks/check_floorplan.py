@@ -17,10 +17,19 @@ TARGETS = {"utilization": 0.52, "aspect_ratio": 1.6, "max_signal_layer": "Metal5
            "track_pitch_x": 0.48, "track_pitch_y": 0.42, "scan_chains": 8, "link_chain": 7}
 
 failures = []
+misses = []
 
 
 def fail(message):
     failures.append(message)
+
+
+def frozen_outline(path):
+    for line in open(path):
+        match = re.match(r"^set frozen_die \{([\d.]*) ?([\d.]*)\}", line)
+        if match:
+            return (float(match.group(1)), float(match.group(2))) if match.group(1) else None
+    raise ValueError(f"{path} sets no frozen_die")
 
 
 def read_settings(path):
@@ -75,7 +84,10 @@ def check_settings(settings):
         fail("macros have no halo")
 
 
-def check_outline(floorplan):
+# The outline is derived at the planned starting utilization until the RTL freeze, and frozen after it.
+# On the frozen outline the die must be exactly the frozen one, and a starting utilization off the plan
+# is reported as a miss of its own, since the outline no longer follows the synthesized area.
+def check_outline(floorplan, frozen):
     die = floorplan["die"]
     core = floorplan["core"]
     ratio = width(die) / height(die)
@@ -83,8 +95,16 @@ def check_outline(floorplan):
         fail(f"outline is {ratio:.3f}:1, the plan needs {TARGETS['aspect_ratio']}:1")
     used = sum(area(cell["box"]) for cell in floorplan["cells"]) + sum(area(macro["box"]) for macro in floorplan["macros"])
     utilization = used / area(core)
-    if abs(utilization - TARGETS["utilization"]) > 0.005:
-        fail(f"starting utilization is {100 * utilization:.1f}%, the plan needs {100 * TARGETS['utilization']:.0f}%")
+    off_plan = abs(utilization - TARGETS["utilization"]) > 0.005
+    message = f"starting utilization is {100 * utilization:.1f}%, the plan needs {100 * TARGETS['utilization']:.0f}%"
+    if frozen is None:
+        if off_plan:
+            fail(message)
+    else:
+        if abs(width(die) - frozen[0]) > 0.001 or abs(height(die) - frozen[1]) > 0.001:
+            fail(f"die is {width(die):.2f} x {height(die):.2f} um, the frozen outline is {frozen[0]:.2f} x {frozen[1]:.2f} um")
+        if off_plan:
+            misses.append(f"{message}, on the outline frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
     return ratio, utilization
 
 
@@ -350,7 +370,7 @@ def main():
         placed = json.load(open(arguments.placed))
         settings = read_settings(arguments.settings)
         check_settings(settings)
-        ratio, utilization = check_outline(floorplan)
+        ratio, utilization = check_outline(floorplan, frozen_outline(arguments.settings))
         bands, fifo = check_macros(placed, settings)
         check_pins(placed, fifo)
         lengths = check_scan(placed, settings)
@@ -364,8 +384,10 @@ def main():
     lines += [f"region {name}: {used:.0f} of {free:.0f} um2, {100 * density:.1f}%" for name, (used, free, density) in densities.items()]
     if arguments.report:
         with open(arguments.report, "w") as handle:
-            handle.write("\n".join(lines + [f"FAIL {message}" for message in failures]) + "\n")
+            handle.write("\n".join(lines + [f"MISS {message}" for message in misses] + [f"FAIL {message}" for message in failures]) + "\n")
     print("\n".join(lines))
+    for message in misses:
+        print(f"MISS {message}")
     for message in failures[:50]:
         print(f"FAIL {message}")
     if len(failures) > 50:
