@@ -45,6 +45,21 @@ Results so far
                 sizing-only repair -2.308 ns, 2,362 violating endpoints, at u_coincidence.pending_time[42]
     tree        core_clk latency 2.129 to 2.999 ns (run 12: 2.788 to 4.083 ns)
 
+The floorplan check (``flow/checks/check_floorplan.py`` on dumps of this placement) then failed::
+
+    MISS starting utilization is 52.8%, the plan needs 52%, on the outline frozen at 3293.76 x 2056.32 um
+    FAIL 1 scan flops are on no chain, first u_plane_2.u_accumulator.close_record[30]_reg
+
+Timing-driven global placement had kept an upsizing of that flop to ``sg13g2_sdfrbpq_2``, and the
+stitching took only the drive strengths named in ``scan_flops``. Its SCD pin was left open. Stitching
+now takes every drive strength of those cells (commit ``5bed293``), and run 14 was stopped in its
+tree stage and restarted from placement. The figures above are those of the first placement.
+
+The utilization is a consequence of the freeze. The outline was derived at 52% from run 10's
+synthesis and frozen, and the fetch stage added 54,124 um2 of cells at the floorplan (3,472,046
+against run 13's 3,417,922 um2). On the frozen outline the check now holds the die to that outline
+exactly and reports the utilization as a miss.
+
 The decision path is no longer among the worst after placement. The worst is now the coincidence
 unit's ``pending_time`` registers; coincidence paths from the ring head to ``probe_time`` were at
 -1.71 ns in run 12's placement. The ring head's path was left unchanged, since registering any part

@@ -50,7 +50,7 @@ record with the sign-off's output.
 | Detailed routing | no violation | 0 after 5 passes (46 min) and after each of 2 antenna rounds | run 12 |
 | Antennas | none | 0 nets after two rounds (24 nets, then 1, over the limit after the first route) | run 12 |
 | Size | about 32,000 cells; bar 96,000 logic cells | 156,644 logic cells, 202,308 standard cells routed | run 12 |
-| Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below | run 10, run 12 |
+| Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below; **misses** on the frozen outline after the fetch stage: 52.8% starting utilization | run 10, run 12, run 14 |
 | Region density after placement | 65% or less | 44.2% to 52.4% over 11 regions | run 08, `8165c1c` |
 | Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
 | Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `195847f` |
@@ -104,6 +104,9 @@ Open (each stands in `signoff/pending` or below with its figure):
   fixed instances in each 0.40 mm2 region and set a target density of -0.21. Moving the cells back
   into their band after global placement made timing worse (`runs/14_fetch_stage.rst`). The
   floorplan is unchanged so far.
+- Starting utilization: the fetch stage raised it to 52.8% on the frozen outline against the plan's
+  52% (run 14). The outline stays frozen; `make check-floorplan` holds the die to it exactly and
+  prints the utilization as a miss.
 - The core reset's recovery to its synchronizer misses by 0.79 ns in the sign-off. The cause is our
   constraint: a `set_max_delay 7.0 -ignore_clock_latency` on the reset pins on top of their 50%
   budget left the path 0.15 ns. The bound is removed from run 14 on.
