@@ -29,7 +29,11 @@ decision path went from 35 gate levels (4.62 ns with buffered fan-out) to at mos
 Flow:
 
 * The reset pins lose their ``set_max_delay 7.0 -ignore_clock_latency``, which on top of their 50%
-  budget left the release 0.15 ns (sign-off recovery -0.79 ns on run 12).
+  budget left the release 0.15 ns (sign-off recovery -0.79 ns on run 12). Run 14's stages were
+  built so. The CI's early sign-off on run 14's placement then failed ``constrained`` (``port_hold``:
+  an asynchronous input whose hold is cut needs a bound), so the bound came back without
+  ``-ignore_clock_latency`` (commit after ``2f72c90``): on run 14's placement the release then has
+  2.134 ns of slack and the early sign-off passes.
 * Synthesis keeps each mapped cell's instance path in its name (``u_plane_1.u_closer._90524_``).
 * The routed database is extracted in a session of its own (``flow/extract.tcl``), and each corner
   gets its own SPEF with the sign-off's capacitance factors (1.12 slow, 0.88 fast).

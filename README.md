@@ -108,8 +108,10 @@ Open (each stands in `signoff/pending` or below with its figure):
   52% (run 14). The outline stays frozen; `make check-floorplan` holds the die to it exactly and
   prints the utilization as a miss.
 - The core reset's recovery to its synchronizer misses by 0.79 ns in the sign-off. The cause is our
-  constraint: a `set_max_delay 7.0 -ignore_clock_latency` on the reset pins on top of their 50%
-  budget left the path 0.15 ns. The bound is removed from run 14 on.
+  constraint: the reset pins' `set_max_delay 7.0` ignored clock latency, while their 50% budget
+  starts at the mean clock arrival, which left the path 0.15 ns. The bound now counts latency
+  (about 2.1 ns of slack on run 14's placement). Run 14's stages were built without the bound, which
+  the sign-off's `constrained` check requires for an asynchronous input whose hold is cut.
 - Routed slew and capacitance (`electrical`): 139 pins over the slew limit and 99 drivers over
   300 fF at the slow corner, loads that the detailed route and extraction made and that no repair
   saw. The routed repair round (`make route-repair`) is meant to take them. Tried on a copy of run
