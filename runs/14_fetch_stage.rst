@@ -32,7 +32,7 @@ Flow:
   budget left the release 0.15 ns (sign-off recovery -0.79 ns on run 12). Run 14's stages were
   built so. The CI's early sign-off on run 14's placement then failed ``constrained`` (``port_hold``:
   an asynchronous input whose hold is cut needs a bound), so the bound came back without
-  ``-ignore_clock_latency`` (commit after ``2f72c90``): on run 14's placement the release then has
+  ``-ignore_clock_latency`` (commit ``9b75832``): on run 14's placement, with ideal clocks, the release has
   2.134 ns of slack and the early sign-off passes.
 * Synthesis keeps each mapped cell's instance path in its name (``u_plane_1.u_closer._90524_``).
 * The routed database is extracted in a session of its own (``flow/extract.tcl``), and each corner

@@ -110,7 +110,7 @@ Open (each stands in `signoff/pending` or below with its figure):
 - The core reset's recovery to its synchronizer misses by 0.79 ns in the sign-off. The cause is our
   constraint: the reset pins' `set_max_delay 7.0` ignored clock latency, while their 50% budget
   starts at the mean clock arrival, which left the path 0.15 ns. The bound now counts latency
-  (about 2.1 ns of slack on run 14's placement). Run 14's stages were built without the bound, which
+  (2.13 ns of slack on run 14's placement, with ideal clocks). Run 14's stages were built without the bound, which
   the sign-off's `constrained` check requires for an asynchronous input whose hold is cut.
 - Routed slew and capacitance (`electrical`): 139 pins over the slew limit and 99 drivers over
   300 fF at the slow corner, loads that the detailed route and extraction made and that no repair
