@@ -893,6 +893,13 @@ The RTL is frozen at commit ``8d6f278``. Its last changes recoded three construc
 Verilog could not elaborate, each proven equal to the code before. From here an RTL change needs a
 reason from a report, a review or a failing test. The frozen outline is 3,293.76 x 2,056.32 um
 (6,773,025 um2 of die), and it joins the limits of the base revision as a goal on ``die_area_um2``.
+
+One change has been made after the freeze. The sign-off of run 12 missed setup by 5.43 ns on the
+plane engines' root-table decision (``forward_odd`` to ``decision_loser_valid[0]``), so each plane
+engine now registers a hit's neighbour entries in a fetch stage (see the plane engine pipeline
+above), and the channel table keeps a copy of its clearing and force flags for each bank. The
+change added 2,625 logic cells and 519 flops and raised the starting utilization on the frozen
+outline from 52.0% to 52.8%.
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.
