@@ -55,9 +55,10 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$link_edge -max [expr {0.5 * $link_period}] [get_ports link_rst_n]
 set_input_delay {*}$link_edge -min 0.0 [get_ports link_rst_n]
 # Both resets assert asynchronously and are released through synchronizers in each domain that they clear, so the raw
-# pins keep only a bound. It counts clock latency, because the 50% budget starts at the mean clock arrival: with
-# -ignore_clock_latency the bound left the release 0.15 ns (sign-off recovery -0.79 ns on run 12).
-set_max_delay 7.0 -from [get_ports {core_rst_n link_rst_n}]
+# pins keep only a bound to the synchronizers' reset pins. It counts clock latency, because the 50% budget starts at the
+# mean clock arrival: with -ignore_clock_latency the bound left the release 0.15 ns (sign-off recovery -0.79 ns on run 12).
+# The test-mode bypass multiplexers, whose raw input case analysis blocks, are left out of the bound.
+set_max_delay 7.0 -from [get_ports {core_rst_n link_rst_n}] -to [all_registers -async_pins]
 # The synchronizers absorb any hold miss of the raw reset pins.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 

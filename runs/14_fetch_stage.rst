@@ -32,8 +32,9 @@ Flow:
   budget left the release 0.15 ns (sign-off recovery -0.79 ns on run 12). Run 14's stages were
   built so. The CI's early sign-off on run 14's placement then failed ``constrained`` (``port_hold``:
   an asynchronous input whose hold is cut needs a bound), so the bound came back without
-  ``-ignore_clock_latency`` (commit ``9b75832``): on run 14's placement, with ideal clocks, the release has
-  2.134 ns of slack and the early sign-off passes.
+  ``-ignore_clock_latency`` and only to the registers' asynchronous pins: on run 14's tree database
+  the releases have 1.815 ns (core) and 1.142 ns (link) of slack, and the early sign-off passes. Bound
+  from the pins to every endpoint, the test-mode bypass multiplexer's blocked input kept 0.100 ns.
 * Synthesis keeps each mapped cell's instance path in its name (``u_plane_1.u_closer._90524_``).
 * The routed database is extracted in a session of its own (``flow/extract.tcl``), and each corner
   gets its own SPEF with the sign-off's capacitance factors (1.12 slow, 0.88 fast).

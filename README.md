@@ -109,9 +109,10 @@ Open (each stands in `signoff/pending` or below with its figure):
   prints the utilization as a miss.
 - The core reset's recovery to its synchronizer misses by 0.79 ns in the sign-off. The cause is our
   constraint: the reset pins' `set_max_delay 7.0` ignored clock latency, while their 50% budget
-  starts at the mean clock arrival, which left the path 0.15 ns. The bound now counts latency
-  (2.13 ns of slack on run 14's placement, with ideal clocks). Run 14's stages were built without the bound, which
-  the sign-off's `constrained` check requires for an asynchronous input whose hold is cut.
+  starts at the mean clock arrival, which left the path 0.15 ns. The bound now counts latency and
+  ends at the synchronizers' reset pins (1.82 ns of slack on run 14's tree database). Run 14's
+  stages were built without any bound, which the sign-off's `constrained` check requires for an
+  asynchronous input whose hold is cut.
 - Routed slew and capacitance (`electrical`): 139 pins over the slew limit and 99 drivers over
   300 fF at the slow corner, loads that the detailed route and extraction made and that no repair
   saw. The routed repair round (`make route-repair`) is meant to take them. Tried on a copy of run
