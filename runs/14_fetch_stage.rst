@@ -70,6 +70,44 @@ unit's ``pending_time`` registers; coincidence paths from the ring head to ``pro
 -1.71 ns in run 12's placement. The ring head's path was left unchanged, since registering any part
 of it changes which ring entry the coincidence state machine judges in each cycle.
 
+Tree and global route
+---------------------
+
+After the restart from placement (same figures as above, chain 6 now 3,180 flops)::
+
+    tree          repair_setup final -2.688 ns; sizing-only repair after chain removal -2.697 ns,
+                  3,558 violating endpoints; repair_hold +0.050 ns (1,884 buffers)
+    global route  3.8 min, overflow 0, Metal2 63.63%, Metal3 66.30%, Metal4 27.64%, Metal5 32.62%
+                  -3.369 ns before repair, -3.355 ns after (TNS -1,883 ns), hold +0.051 ns
+    run 12 there  -3.035 ns before repair, -2.530 ns after (TNS -3,579 ns)
+
+Failing endpoints on the global route after its repair, by the unit of the start and end points
+(``find_timing_paths``, one path an endpoint, slow corner)::
+
+    u_cuts_0 -> u_coincidence           273   worst -3.355 ns
+    u_ingress -> u_burst              1,451   worst -0.815 ns
+    u_ingress -> u_ingress              339   worst -1.298 ns
+    u_burst -> u_burst                  300   worst -1.048 ns
+    u_arbiter -> u_coincidence          199   worst -0.914 ns
+    u_ingress -> u_coincidence           16   worst -1.928 ns
+    plane closers, each plane          50 to 100, worst -0.66 to -1.14 ns
+    u_plane_1 -> u_plane_1               24   worst -0.775 ns (the decision path)
+
+The fetch stage took the decision path from the worst paths to -0.78 ns, and the total negative
+slack on the global route is about half of run 12's. The worst slack is now the path from
+``u_cuts_0.passed_reg`` into the coincidence unit (``pending_time``, ``near_planes``): about 1.2 ns of
+buffered wire from the cuts unit and some 35 gates in the coincidence unit.
+
+The global route also left 47 slew misses, all on the BIST inputs of plane 1's odd channel-table
+macro (up to 1.11 ns against 0.38 ns at the fast corner). Their tie cells stand at x = 97 to 107 um,
+y = 680 to 688 um, west of the macro, while the pins lie on its north edge at x = 240 to 663 um. The
+likely cause is that plane 1's band of the west column, which holds its whole label table, had no
+free site near the pins when the tie cells were legalised; this has not been checked.
+
+Detailed routing was started and stopped after two minutes. With setup 3.4 ns from the target on
+the global route, a detailed route would not decide anything that the global route has not shown,
+and the causes above need changes before placement.
+
 Correlation with the sign-off
 -----------------------------
 
@@ -109,8 +147,8 @@ RTL. Placement then read -2.794 ns against run 13's -1.934 ns, and the tree stag
 45-cell path in plane 1's closer with 16 ns of data path. The move was taken out again
 (``a7d676a``).
 
-Not run yet
------------
+Not run
+-------
 
-The global and detailed route of run 14, its final database, the own checks and the sign-off; the
-routed repair round as a stage of the base.
+Run 14's detailed route, final database, own checks after placement and sign-off; the routed
+repair round as a stage of the base.

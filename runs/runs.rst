@@ -22,7 +22,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 11  8d6f278, 4f3abf6         global route --        --         --         --          0          --    156,644        2,556,195
 12  8d6f278, ea1211f         routed       -4.685    -3,491     -4.949     -0.206      0          0     156,644        2,556,195
 13  8d6f278, 82d6ebd         global route -2.885    -2,736     --         +0.047      0          --    156,644        2,556,195
-14  1787597, 84bec46         placement    -2.308    -816       --         --          --         --    159,269        2,610,298
+14  1787597, 5bed293         global route -3.355    -1,883     --         +0.051      0          --    159,269        2,610,298
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -38,8 +38,8 @@ lost with the machine during its detailed route. Run 12 rebuilds from synthesis 
 correlated wire estimates. Run 12's row is the routed database timed with the flow's own
 extraction and SPEF for both corners (router violations 0 after two antenna rounds). Run 13's row
 is the global route's own estimate after its repair (frozen outline, chain removal in every repair,
-tree buffers every 400 um). Run 14's row is the repair's own last line after placement (the fetch
-stage in the RTL, the placed report not made); its later stages were running when it was written.
+tree buffers every 400 um). Run 14's row is the global route's own estimate after its repair (the
+fetch stage in the RTL); its detailed route was stopped.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),
