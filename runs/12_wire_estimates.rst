@@ -38,9 +38,24 @@ Every class is off by the same factor, so the cause is the layer value, not deto
 comparison was made with an earlier form of ``flow/calibrate_wires.tcl`` (the same sample rule);
 the committed script and ``flow/calibrate_wires.py`` were started on run 10 again with both
 estimates, and those reruns were lost with run 10's build folder before they ended. The table is
-therefore not reproduced by a committed script yet; run 12's routed database is to be compared the
-same way with the new estimates (``CALIBRATE_ESTIMATES=platform``), where the ratio should come
-near 1.
+therefore not reproduced by a committed script.
+
+Run 12's final database was compared the same way with the committed script and the new estimates
+(``flow/calibrate_wires.tcl`` with the platform's values, against run 12's nominal SPEF of
+``make routed-reports``; summary by ``flow/calibrate_wires.py``)::
+
+    span um     nets   ratio SPEF/estimate   median   SPEF fF/um   estimate fF/um
+    0-20        3511   0.99                  0.97     0.173        0.174
+    20-50        998   1.00                  1.00     0.184        0.184
+    50-100       663   0.99                  0.98     0.191        0.193
+    100-200      441   1.00                  1.00     0.189        0.188
+    200-400      252   1.11                  1.02     0.206        0.185
+    400+         155   1.16                  1.10     0.214        0.185
+    all         6020   1.07
+
+Up to 200 um of span the estimate matches the extraction. Longer nets carry 11 to 16% more wire
+than their span gives, which fits routes that detour around the macro rows (see the sign-off
+section below).
 
 The consequence showed on run 10's routed timing with the sign-off's SPEF (setup -15.99 ns at
 7.518 ns, ``runs/10_first_routed.rst``): unit-size cells in plane 1's label table drove 0.35 to
@@ -276,6 +291,4 @@ run 12's final database 760 of plane 1's named cells (flops) stand in the west c
 61% of theirs in the gap between the macro columns.
 
 Not done on run 12: the routed repair round as part of its build (it was tried afterwards on a copy
-of the detailed route, see ``runs/14_fetch_stage.rst``), the hand-off views (``make handoff``), and
-the wire calibration with the correlated estimates, which was stopped twice to leave memory to the
-sign-off.
+of the detailed route, see ``runs/14_fetch_stage.rst``) and the hand-off views (``make handoff``).
