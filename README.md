@@ -127,8 +127,9 @@ Open (each stands in `signoff/pending` or below with its figure):
 - Wire estimates: until run 11 every repair before routing used the tech LEF's layer values, half
   the extracted capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF and
   its hold -0.46 ns. `flow/estimates.tcl` now takes the platform's correlated values, and
-  `flow/parasitics.tcl` reads the extracted SPEF back and stops on a net that has none
-  (`runs/12_wire_estimates.rst`).
+  `flow/parasitics.tcl` reads the extracted SPEF back and stops on a net that has none. On run 12
+  the estimate matches the extraction up to 200 um of span, and longer nets carry 11 to 16% more
+  (`flow/calibrate_wires.tcl`, `runs/12_wire_estimates.rst`).
 - Clocks: insertion reaches 4.08 ns on run 12's routed tree against the own 3.0 ns target, the
   `tp_*` port registers spread over 0.633 ns against the own 0.15 ns, and the sign-off's port skew
   puts 8 of them more than 0.5 ns from the mean arrival (0.533 ns). On the estimated tree the leaves
