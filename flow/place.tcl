@@ -77,19 +77,38 @@ proc share_tie_cells {master port fanout span} {
         [$cell findITerm $port] connect $net
         set x 0
         set y 0
+        set macro ""
         foreach load $group {
             $load connect $net
             if {[string match *dbBTerm* $load]} {
                 set box [$load getBBox]
                 set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
                 set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-            } else {
-                lassign [[$load getInst] getLocation] load_x load_y
-                set x [expr {$x + $load_x}]
-                set y [expr {$y + $load_y}]
+                continue
+            }
+            # The cell goes to its loads' pins, not to their instances' origins: a macro's origin lies
+            # at its far corner (run 14: BIST tie cells 400 um from their pins, 1.11 ns of slew).
+            lassign [$load getAvgXY] found load_x load_y
+            if {!$found} { lassign [[$load getInst] getLocation] load_x load_y }
+            if {[[[$load getInst] getMaster] isBlock]} { set macro [$load getInst] }
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        # A macro's pins lie on its edge, inside its halo, so the cell starts just outside the halo on that side.
+        if {$macro ne ""} {
+            set box [$macro getBBox]
+            set clear [dbu [expr {$::macro_halo + 1.0}]]
+            set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+            switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+                0 { set x [expr {[$box xMin] - $clear}] }
+                1 { set x [expr {[$box xMax] + $clear}] }
+                2 { set y [expr {[$box yMin] - $clear}] }
+                3 { set y [expr {[$box yMax] + $clear}] }
             }
         }
-        $cell setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $cell setLocation $x $y
         $cell setPlacementStatus PLACED
     }
     puts "$master: [llength $points] pins and [llength $ports] ports share [llength $groups] cells"
