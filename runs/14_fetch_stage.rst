@@ -134,7 +134,19 @@ to ``flow/extract.tcl``::
     detailed route  7,128, 1,029, 857, 8, then 0 violations in 33.0 min; 26 antenna nets after it
 
 The slew report after the repair still lists the worst pins (``_234570_/Y`` 4.02 ns,
-``_227124_/Y`` 4.00 ns), so ``repair_design`` did not take the detour nets.
+``_227124_/Y`` 4.00 ns), so ``repair_design`` did not take the detour nets. The repaired database was
+finished (fill, 6.5 min) and timed with the per-corner SPEFs (below), against run 12's final
+database timed the same way::
+
+                      run 12 final      after the repair round
+    setup WNS         -5.559 ns         -5.376 ns
+    setup TNS         -5,821 ns         -6,268 ns
+    hold WNS (fast)   -0.171 ns         +0.006 ns
+    cells             202,308           202,814
+
+The round mends hold and takes 0.18 ns off the worst path, but the total negative slack grows by
+8%. Its repairs ran on the nominal SPEF, before the per-corner factors existed, and 1,290 nets were
+routed again. Electrical checks were not rerun on the repaired database.
 
 Placer regions. A region per plane over its band of the west column, holding that plane's
 channel-table cells, was given to global placement. The placer counted 1,021,643 um2 of fixed
