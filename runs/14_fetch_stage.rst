@@ -135,7 +135,7 @@ to ``flow/extract.tcl``::
 
 The slew report after the repair still lists the worst pins (``_234570_/Y`` 4.02 ns,
 ``_227124_/Y`` 4.00 ns), so ``repair_design`` did not take the detour nets. The repaired database was
-finished (fill, 6.5 min) and timed with the per-corner SPEFs (below), against run 12's final
+finished (fill, 6.5 min) and timed with the per-corner SPEFs, against run 12's final
 database timed the same way::
 
                       run 12 final      after the repair round
