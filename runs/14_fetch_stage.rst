@@ -39,8 +39,8 @@ Flow:
 * The routed database is extracted in a session of its own (``flow/extract.tcl``), and each corner
   gets its own SPEF with the sign-off's capacitance factors (1.12 slow, 0.88 fast).
 
-Results so far
---------------
+Synthesis and placement
+-----------------------
 
 ::
 

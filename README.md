@@ -91,8 +91,10 @@ Open (each stands in `signoff/pending` or below with its figure):
   specification names as the block's first timing risk. Before routing the same paths missed by
   about 1.9 ns after placement and 2.5 ns on the global route's estimate. The fetch stage added after
   the freeze cuts that path from 35 to 20 gate levels at most per stage (plane engine alone, no
-  wires), and run 14's placement no longer has it among the worst: its worst is the coincidence
-  unit's `pending_time` at -2.31 ns. Routing added a unit-size cell driving 0.275 pF on run 12's
+  wires). On run 14's global route it stands at -0.78 ns, and the worst is now the path from
+  `u_cuts_0` into the coincidence unit at -3.355 ns (273 endpoints), with the ingress into the burst
+  counter the largest group (1,451 endpoints, worst -0.82 ns); the total negative slack is -1,883 ns
+  against run 12's -3,579 ns at the same point (`runs/14_fetch_stage.rst`). Routing added a unit-size cell driving 0.275 pF on run 12's
   worst path, a 1.4 mm detour around the west macro rows (see the next item). Setup repair also
   strung chains of up to 75 `rebuffer` cells on such paths; they are removed after every repair
   (`flow/rebuffer_chains.tcl`).
@@ -119,8 +121,10 @@ Open (each stands in `signoff/pending` or below with its figure):
   12's detailed route, it routed clean after its repair (33 minutes on 6 threads), once the
   extraction ran in a session of its own (`flow/extract.tcl`; a database extracted in the routing
   session stopped the router on non-orthogonal wires, DRT-1010). Its `repair_design` did not take
-  the worst slew pins, which are the detours above. The base is still finished from the detailed
-  route (`FINISH_FROM`), and the ECO stage for 138 MHz is not written yet.
+  the worst slew pins, which are the detours above. Timed with the per-corner SPEFs, it mended hold
+  (-0.171 to +0.006 ns) and the worst setup path (-5.559 to -5.376 ns), but the total negative slack
+  grew from -5,821 to -6,268 ns. The base is still finished from the detailed route (`FINISH_FROM`),
+  and the ECO stage for 138 MHz is not written yet.
 - The sign-off times the slow corner with the extracted capacitance times 1.12 and the fast corner
   with 0.88; the flow's own routed reports used the nominal SPEF and read run 12's worst setup
   0.74 ns better. `flow/parasitics.tcl` now writes a SPEF for each corner with those factors.
@@ -140,8 +144,10 @@ Open (each stands in `signoff/pending` or below with its figure):
   site narrower (3,293.28 x 2,056.32 um) than the frozen 3,293.76 x 2,056.32 um after the set-flop
   synthesis. From run 13 the floorplan takes the frozen outline as given.
 - The SRAMs' BIST inputs, tied low, read up to 0.50 ns of slew at the fast corner against their
-  0.38 ns limit, because tie cells were grouped by the macro's origin rather than by pin. Run 13
-  groups them by pin position.
+  0.38 ns limit on run 12, and 47 of them up to 1.11 ns on run 14's global route. Tie cells are
+  grouped by pin position from run 13 on, but each was still placed at its loads' instance origins,
+  which for a macro is its far corner. From commit `219724a` a tie cell starts at its loads' pins,
+  just outside a macro's halo; run 15 (placement to global route) checks it.
 - The full sign-off needs more memory than the machine has without swap: with `-j 10` its first run
   on run 12 was killed by the kernel's out-of-memory killer while the DRC decks held about 24 GB. With
   `-j 6` and a 24 GB swap file it ran to its end in 117 minutes. The swap file is not part of the
