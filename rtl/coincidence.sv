@@ -718,6 +718,9 @@ module coincidence
 
 `ifndef SYNTHESIS
   // CHECKS
+  // No survivor is decided while the registered N or W is a cycle behind
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    (window != window_seen || planes_required != planes_seen) |-> !decide_start && !decide_now && !force_start);
   // The probe entry is the one that wraps at the end of its turn
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     decide_end |-> undecided && fresh.plane == probe_plane && at_probe);
