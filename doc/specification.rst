@@ -59,8 +59,7 @@ readback replies into the output FIFO, which crosses to ``link_clk``.
   in an accumulator read slot that no hit uses, rebuilds its 62-bit corner tick, frees every label
   of the root and publishes the bound for the horizon.
 * ``cluster_cuts`` passes a closed cluster that is not oversized and whose charge, hit count, wire span
-  and tick span lie within the programmed windows. Its survivor register is a full register slice
-  toward coincidence.
+  and tick span lie within the programmed windows.
 * ``coincidence`` keeps up to 4 survivors per plane in a 12-place ring and keeps a survivor once
   enough planes have a survivor within the window, as the interface states. With N of 1 or less a
   survivor passes straight through to the arbiter.
@@ -196,11 +195,9 @@ Coincidence and burst counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Coincidence keeps its survivors in a ring of 12 places that rotates by one place every cycle without
-a load enable. All work is done on the entry that passes the wrap point. Each entry is therefore seen
-once every 12 cycles. The compares (T + W against each plane's horizon, the distance from T to the
-probe, and T against ``count_limit``, the least tick of the turn and ``pending_time``) are made at
-once for each of the three offered survivors and for the entry at the wrap point. The round-robin
-grant then selects only their 1-bit results, so it never steers a 62-bit operand. A plane may hold at most 4 places with a survivor that is
+a load enable. All work is done on the entry that passes the wrap point, through one shared compare
+path: T + W against each plane's horizon, and the distance from T to the probe. Each entry is
+therefore seen once every 12 cycles. A plane may hold at most 4 places with a survivor that is
 undecided, or kept and not yet sent.
 
 With N of 1 or less a survivor enters only when the arbiter can take it, is kept at once and leaves
@@ -215,20 +212,6 @@ least horizon may enter, and survivors of the other planes wait in their cuts. T
 the bins back can therefore always deliver. When a plane's four places stay full
 for a whole turn and none of its survivors can be decided, its survivor with the least T is decided on
 what is known, flagged and counted, so the ring never deadlocks.
-
-Each cuts unit hands its survivor over from a register, and ``cluster_ready`` is the inverse of
-``survivor_valid``, so the grant logic of coincidence reaches neither the closer nor any logic before
-the cuts' output register. A record that fails the cuts is dropped as it arrives. A record taken by
-the cuts can therefore leave one cycle later at the earliest, the same as before the slice. The slice
-accepts a new record only once its survivor has left, which costs nothing while the closer offers at
-most one record every two cycles and coincidence takes each survivor in the cycle after it arrives.
-The horizon of the cuts covers the survivor in that register.
-
-N, W, the bin width, the threshold and the stream time come from registers in the ingress column at
-the west edge. Coincidence and the burst counter use registered copies of them, so a configuration
-write reaches them one cycle after ingress applies it. Writes are applied only after every unit has
-been idle for the drain wait, and assertions hold that no survivor is decided and no bin closes
-while a copy is a cycle behind.
 
 A kept survivor's count goes to the burst counter only when T is below ``count_limit``. Until then
 the survivor stays in the ring. ``pending_time`` is the least T of a survivor that is undecided, or
@@ -366,9 +349,9 @@ Signal                               Dir     Function
 ``configuration``                    in      cut windows
 ``survivor_valid``,                  out     surviving clusters, ``cluster_t``
 ``survivor``, ``survivor_ready``
-``horizon_out``                      out     least of ``horizon_in`` and the corner tick of a held survivor
+``horizon_out``                      out     least of ``horizon_in`` and the corner tick of a held record
 ``oversized_event``                  out     pulse per oversized cluster
-``idle``                             out     no survivor held
+``idle``                             out     no record held
 ==================================== ======= ================================================================
 
 ``coincidence``
@@ -917,17 +900,6 @@ engine now registers a hit's neighbour entries in a fetch stage (see the plane e
 above), and the channel table keeps a copy of its clearing and force flags for each bank. The
 change added 2,625 logic cells and 519 flops and raised the starting utilization on the frozen
 outline from 52.0% to 52.8%.
-A second change followed the global route of run 14, which missed setup by 3.355 ns from
-``u_cuts_0`` into coincidence (273 endpoints), with about 1.2 ns of buffers on the wire between them,
-and by 0.815 ns on 1,451 endpoints from the configuration registers in ingress into the burst
-counter. The cuts output became a full register slice, coincidence compares each candidate on its
-own, and coincidence and the burst counter register their configuration inputs. Synthesized alone
-with the flow's ABC script and timed without wires after fanout buffering, the worst path from the
-cuts into coincidence went from 29 cells and 15.70 ns to 27 cells and 13.94 ns, and the paths from
-ingress into the burst counter now end in its input registers. Coincidence grew by 2,974 cells
-(13,477 to 16,451) with 3 fewer flops in the cuts, and the burst counter gained 113 flops. The
-effect on the starting utilization has not been measured on a full synthesis yet.
-
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.

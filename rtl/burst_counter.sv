@@ -37,32 +37,6 @@ module burst_counter
   localparam int AHEAD_TICK_BITS = AHEAD_SPAN_BITS + 1;
   localparam int LEAD_BITS = 8;             // counts are taken up to 2^8 ticks past the least horizon
 
-  // INPUT REGISTERS
-  // The configuration and the stream time come from the ingress column at the west edge, so they
-  // are registered here before they fan out. A configuration write reaches the counter a cycle
-  // late, which is safe because it is made only after every unit has been idle for the drain wait.
-  logic [7:0]           window_local;
-  logic [17:0]          width_local;
-  logic [23:0]          threshold_local;
-  logic [TIME_BITS-1:0] stream_time_local;
-  logic                 started_local;
-
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      window_local <= 8'd16;
-      width_local <= 18'd7812;
-      threshold_local <= 24'd256;
-      stream_time_local <= '0;
-      started_local <= 1'b0;
-    end else begin
-      window_local <= window;
-      width_local <= bin_width;
-      threshold_local <= burst_threshold;
-      stream_time_local <= stream_time;
-      started_local <= time_started;
-    end
-  end
-
   // PREFIX ARITHMETIC
   // The 62-bit sums and compares are written as prefix trees, because synthesis maps the plain
   // operators to ripple chains that miss the cycle.
@@ -173,12 +147,12 @@ module burst_counter
   logic [TIME_BITS-1:0]           next_reach;       // reach of the bin after the open one
   logic                           close_seen;
 
-  assign reach_settled = ~boundary_moved & ~boundary_moved_prior & (window_local == window_seen) & (window_seen == window_prior)
+  assign reach_settled = ~boundary_moved & ~boundary_moved_prior & (window == window_seen) & (window_seen == window_prior)
                          & (window_prior == window_oldest);
-  assign width_settled = (width_local == width_seen) & (width_seen == width_prior);
+  assign width_settled = (bin_width == width_seen) & (width_seen == width_prior);
   assign end_settled = ~end_moved & ~end_moved_prior & ~end_moved_oldest;
 
-  assign close_low = {1'b0, open_end[17:0]} + {1'b0, width_local};
+  assign close_low = {1'b0, open_end[17:0]} + {1'b0, bin_width};
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -202,7 +176,7 @@ module burst_counter
       window_prior <= '0;
       width_seen <= '0;
     end else begin
-      reach_low <= {1'b0, boundary[7:0]} + {1'b0, window_local};
+      reach_low <= {1'b0, boundary[7:0]} + {1'b0, window};
       reach_middle <= {1'b0, boundary[REACH_SPLIT-1:8]} + 1'b1;
       reach_middle_kept <= boundary[REACH_SPLIT-1:8];
       reach_top <= boundary[TIME_BITS-1:REACH_SPLIT];
@@ -225,7 +199,7 @@ module burst_counter
       end_middle_two <= {1'b0, open_end[END_SPLIT-1:18]} + (END_SPLIT - 17)'(2);
       end_middle_kept <= open_end[END_SPLIT-1:18];
       end_top <= open_end[TIME_BITS-1:END_SPLIT];
-      next_reach_low <= {2'b00, open_end[17:0]} + {2'b00, width_local} + {12'd0, window_local};
+      next_reach_low <= {2'b00, open_end[17:0]} + {2'b00, bin_width} + {12'd0, window};
       case (next_reach_low[19:18])
         2'd0: next_reach <= {end_top, end_middle_kept, next_reach_low[17:0]};
         2'd1: next_reach <= {end_middle[END_SPLIT-18] ? end_top + 1'b1 : end_top, end_middle[END_SPLIT-19:0],
@@ -236,10 +210,10 @@ module burst_counter
       end_high_next <= end_middle[END_SPLIT-18] ? {end_top + 1'b1, end_middle[END_SPLIT-19:0]}
                                                 : {end_top, end_middle[END_SPLIT-19:0]};
       close_end <= {close_low[18] ? end_high_next : open_end[TIME_BITS-1:18], close_low[17:0]};
-      window_seen <= window_local;
+      window_seen <= window;
       window_prior <= window_seen;
       window_oldest <= window_prior;
-      width_seen <= width_local;
+      width_seen <= bin_width;
       width_prior <= width_seen;
     end
   end
@@ -333,8 +307,8 @@ module burst_counter
     return difference[AHEAD_TICK_BITS-1];
   endfunction
 
-  assign new_end_tick = open_end[AHEAD_TICK_BITS-1:0] + width_local[AHEAD_TICK_BITS-1:0];
-  assign ahead_wide = (width_local[17:AHEAD_SPAN_BITS] != '0);
+  assign new_end_tick = open_end[AHEAD_TICK_BITS-1:0] + bin_width[AHEAD_TICK_BITS-1:0];
+  assign ahead_wide = (bin_width[17:AHEAD_SPAN_BITS] != '0);
   assign count_ahead = count_take & ~time_later(open_end, count_time);
   assign count_new_bin = close_go & count_below;
   assign ahead_push = count_ahead & ~count_new_bin;
@@ -496,7 +470,7 @@ module burst_counter
   // After 256 empty closes the ring holds only zeros and the sum is zero, so further empty bins
   // change nothing but the bin start. They are passed in steps of the bin width times a power of
   // two, doubled after each step that fits and halved after each that does not.
-  assign skip_ready = (empty_run == 9'(RING_BINS)) & (open_count == 16'd0) & ~count_valid & (open_width == width_local)
+  assign skip_ready = (empty_run == 9'(RING_BINS)) & (open_count == 16'd0) & ~count_valid & (open_width == bin_width)
                       & (ahead_valid == '0);
 
   assign boundary_ready = (state == STATE_CHECK) & all_passed & pending_passes & width_settled & ~sequence_busy
@@ -537,9 +511,9 @@ module burst_counter
       end
       case (state)
         STATE_IDLE: begin
-          if (started_local) begin
-            open_start <= stream_time_local;
-            open_width <= width_local;
+          if (time_started) begin
+            open_start <= stream_time;
+            open_width <= bin_width;
             state <= STATE_SET;
           end
         end
@@ -572,7 +546,7 @@ module burst_counter
             open_start <= open_end;
             open_end <= close_end;
             boundary <= close_end;
-            open_width <= width_local;
+            open_width <= bin_width;
             open_count <= 16'(ahead_matured) + 16'(count_new_bin & count_ahead);
             passed <= '0;
             checks_done <= '0;
@@ -598,7 +572,7 @@ module burst_counter
 
       // Step size
       if (!skip_ready) begin
-        step <= TIME_BITS'(width_local);
+        step <= TIME_BITS'(bin_width);
         step_doublings <= '0;
       end else if (jump_go) begin
         if (step[TIME_BITS-1:TIME_BITS-2] == 2'd0) begin
@@ -639,7 +613,7 @@ module burst_counter
       if (stage_write) begin
         oldest_count <= ring_read_data;
         sum_with_closing <= 25'(running_sum) + 25'(closing_count);
-        sum_over_threshold <= 26'(running_sum) + 26'(closing_count) - 26'(threshold_local);
+        sum_over_threshold <= 26'(running_sum) + 26'(closing_count) - 26'(burst_threshold);
         oldest_counts <= ring_full;
       end
     end
@@ -689,7 +663,7 @@ module burst_counter
       candidate_valid <= 1'b0;
       candidate_start <= '0;
       candidate_sum <= '0;
-    end else if (stage_update && running_sum < threshold_local && threshold_crossed) begin
+    end else if (stage_update && running_sum < burst_threshold && threshold_crossed) begin
       candidate_valid <= 1'b1;
       candidate_start <= closing_start;
       candidate_sum <= next_sum[23:0];
@@ -706,9 +680,6 @@ module burst_counter
 
 `ifndef SYNTHESIS
   // CHECKS
-  // No bin closes or jumps while a registered configuration copy is a cycle behind
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    (bin_width != width_local || window != window_local) |-> !close_go && !jump_go);
   // Every kept survivor counts in the open bin or waits for a later one, never in one that has closed
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     count_valid |-> state != STATE_IDLE && count_time >= open_start
@@ -718,9 +689,9 @@ module burst_counter
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !(count_valid && jump_go));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) jump_go |-> running_sum == 24'd0 && ring_full);
   assert property (@(posedge core_clk) disable iff (!core_reset_n) stage_update |-> !next_sum[24]);
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) stage_update |-> threshold_crossed == (next_sum[23:0] >= threshold_local));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) close_go |-> end_settled && close_end == open_end + TIME_BITS'(width_local));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) reach_settled |-> reach == boundary + TIME_BITS'(window_local));
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) stage_update |-> threshold_crossed == (next_sum[23:0] >= burst_threshold));
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) close_go |-> end_settled && close_end == open_end + TIME_BITS'(bin_width));
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) reach_settled |-> reach == boundary + TIME_BITS'(window));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) close_go |-> ahead_below_count == count_ones(ahead_below));
   for (genvar slot = 0; slot < AHEAD_SLOTS; slot++) begin : g_check
     assert property (@(posedge core_clk) disable iff (!core_reset_n)

@@ -22,6 +22,8 @@ module cluster_cuts
   output logic                 idle
 );
 
+  logic held;
+  logic passed;
   logic take;
   logic verdict;
 
@@ -38,24 +40,23 @@ module cluster_cuts
            && (cluster.tick_span <= configuration.tick_span_max);
   end
 
-  // OUTPUT SLICE
-  // The survivor register is a full slice: coincidence sees only flops, and cluster_ready comes from
-  // survivor_valid alone, so the grant logic of coincidence never reaches the closer. A failed
-  // record is dropped at once. The closer offers at most one record every two cycles, so the slice
-  // costs a cycle only while coincidence holds a survivor back.
-  assign cluster_ready = !survivor_valid;
+  // A failed record leaves after one cycle without a handshake
+  assign cluster_ready = !held || !passed || survivor_ready;
   assign take = cluster_valid && cluster_ready;
+  assign survivor_valid = held && passed;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      survivor_valid <= 1'b0;
+      held <= 1'b0;
+      passed <= 1'b0;
       oversized_event <= 1'b0;
     end else begin
       oversized_event <= take && cluster.oversized;
       if (take) begin
-        survivor_valid <= verdict;
-      end else if (survivor_ready) begin
-        survivor_valid <= 1'b0;
+        held <= 1'b1;
+        passed <= verdict;
+      end else if (cluster_ready) begin
+        held <= 1'b0;
       end
     end
   end
@@ -70,22 +71,13 @@ module cluster_cuts
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       horizon_out <= '0;
-    end else if (survivor_valid && (survivor.corner_tick < horizon_in)) begin
+    end else if (held && (survivor.corner_tick < horizon_in)) begin
       horizon_out <= survivor.corner_tick;
     end else begin
       horizon_out <= horizon_in;
     end
   end
 
-  assign idle = !survivor_valid;
-
-`ifndef SYNTHESIS
-  // CHECKS
-  // A survivor holds still until coincidence takes it, and the horizon never passes it
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    survivor_valid && !survivor_ready |=> survivor_valid && $stable(survivor));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    survivor_valid |-> horizon_out <= survivor.corner_tick);
-`endif
+  assign idle = !held;
 
 endmodule

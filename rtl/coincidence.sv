@@ -184,9 +184,7 @@ module coincidence
   logic [7:0]           window_seen;
   logic                 inputs_changed;
 
-  // N and W are used from their registered copies, because the configuration registers sit at the
-  // west edge. A write takes effect a cycle late, while every unit is idle after the drain wait.
-  assign planes_needed = (planes_seen == 2'd0) ? 2'd1 : planes_seen;
+  assign planes_needed = (planes_required == 2'd0) ? 2'd1 : planes_required;
   assign single = (planes_needed == 2'd1);
 
   always_comb begin
@@ -350,8 +348,8 @@ module coincidence
   // SHARED DATAPATH
   // T + W is compared against every other horizon for each offered survivor and for the head at
   // once, and the round-robin choice only selects among the results. The choice depends on the live
-  // counts and arrives too late to steer the 62-bit operands of the adder. A subtractor against the
-  // probe for each of them gives the window test, the order and the match of a forced decision.
+  // counts and arrives too late to steer the 62-bit operands of the adder. One subtractor against
+  // the probe gives the window test, the order and the match of a forced decision.
   logic [PLANES-1:0]    survivor_clear;       // every other horizon has passed T + W
   logic                 head_clear;
   logic                 safe_now;
@@ -368,8 +366,8 @@ module coincidence
     logic                 reach_over;
     logic [TIME_BITS-1:0] reach;
     logic                 clear;
-    reach_over = (&tick[TIME_BITS-1:8]) & (tick[7:0] > ~window_seen);
-    reach = time_add(tick, TIME_BITS'(window_seen));
+    reach_over = (&tick[TIME_BITS-1:8]) & (tick[7:0] > ~window);
+    reach = time_add(tick, TIME_BITS'(window));
     clear = 1'b1;
     for (int plane = 0; plane < PLANES; plane++) begin
       if (tick_plane != 2'(plane) && (reach_over || !time_later(horizon_seen[plane], reach))) begin
@@ -379,66 +377,38 @@ module coincidence
     return clear;
   endfunction
 
-  // The compares work on the entry that wraps if the offered survivor goes in. Each offered
-  // survivor and the head get their own compares, and the choice selects only the results, so the
-  // round-robin grant never steers a 62-bit operand. When the arbiter holds the survivor back, the
-  // wrapping entry is the old head: its safe flag then waits a turn, and the limit and run compares
-  // use the head's results.
-  localparam int CANDIDATES = PLANES + 1;       // the offered survivors, then the head
-  localparam int HEAD = PLANES;
-
+  // The compares work on the entry that wraps if the offered survivor goes in. When the arbiter
+  // holds it back, the wrapping entry is the old head: its safe flag then waits a turn, and the
+  // limit and run compares use copies made on the head.
   logic [TIME_BITS-1:0] test_tick;
-  logic [TIME_BITS-1:0] candidate_tick [CANDIDATES];
-  logic [1:0]           test_choice;
-  logic [CANDIDATES-1:0] below_probe_by;
-  logic [CANDIDATES-1:0] at_probe_by;
-  logic [CANDIDATES-1:0] near_by;             // within W of the probe, plane not yet checked
-  logic [CANDIDATES-1:0] below_limit_by;
-  logic [CANDIDATES-1:0] run_below_by;
-  logic [PLANES-1:0]    pending_below_by;     // used on insertion only
+  logic                 below_limit_test;
+  logic                 below_limit_head;
   logic                 run_below_test;
-  logic                 pending_below_test;
-  logic [TIME_BITS-1:0] run_least;            // least pending tick of the present turn
+  logic                 run_below_head;
+
+  assign test_tick = insert_offered ? corner_of(survivor[insert_plane]) : head.corner_tick;
 
   always_comb begin
     for (int candidate = 0; candidate < PLANES; candidate++) begin
-      candidate_tick[candidate] = corner_of(survivor[candidate]);
-    end
-    candidate_tick[HEAD] = head.corner_tick;
-    test_choice = insert_offered ? insert_plane : 2'(HEAD);
-    test_tick = candidate_tick[test_choice];
-  end
-
-  always_comb begin
-    for (int candidate = 0; candidate < PLANES; candidate++) begin
-      survivor_clear[candidate] = clear_of(candidate_tick[candidate], 2'(candidate));
+      survivor_clear[candidate] = clear_of(corner_of(survivor[candidate]), 2'(candidate));
     end
     head_clear = clear_of(head.corner_tick, head.plane);
     safe_now = ~insert_held & (insert_offered ? survivor_clear[insert_plane] : head_clear);
     undecided = fresh.valid & ~fresh.decided;
 
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      distance = time_difference(candidate_tick[candidate], probe_time);
-      below_probe_by[candidate] = distance[TIME_BITS];
-      at_probe_by[candidate] = (candidate_tick[candidate] == probe_time);
-      if (distance[TIME_BITS]) begin
-        near_by[candidate] = (&distance[TIME_BITS:8]) & ({1'b0, distance[7:0]} + {1'b0, window_seen} >= 9'd256);
-      end else begin
-        near_by[candidate] = (distance[TIME_BITS:8] == '0) & (distance[7:0] <= window_seen);
-      end
-      below_limit_by[candidate] = time_later(count_limit, candidate_tick[candidate]);
-      run_below_by[candidate] = time_later(run_least, candidate_tick[candidate]);
+    distance = time_difference(test_tick, probe_time);
+    below_probe = distance[TIME_BITS];
+    at_probe = (test_tick == probe_time);
+    if (distance[TIME_BITS]) begin
+      near = (&distance[TIME_BITS:8]) & ({1'b0, distance[7:0]} + {1'b0, window} >= 9'd256);
+    end else begin
+      near = (distance[TIME_BITS:8] == '0) & (distance[7:0] <= window);
     end
-    for (int candidate = 0; candidate < PLANES; candidate++) begin
-      pending_below_by[candidate] = time_later(pending_time, candidate_tick[candidate]);
-    end
+    near = near & fresh.valid & (fresh.plane != probe_plane);
 
-    below_probe = below_probe_by[test_choice];
-    at_probe = at_probe_by[test_choice];
-    near = near_by[test_choice] & fresh.valid & (fresh.plane != probe_plane);
-    below_limit = insert_held ? below_limit_by[HEAD] : below_limit_by[test_choice];
-    run_below_test = run_below_by[test_choice];
-    pending_below_test = pending_below_by[insert_plane];
+    below_limit_test = time_later(count_limit, test_tick);
+    below_limit_head = time_later(count_limit, head.corner_tick);
+    below_limit = insert_held ? below_limit_head : below_limit_test;
   end
 
   // PROBE
@@ -663,10 +633,13 @@ module coincidence
   // survivor lowers the published value at once, because a bin may close on it otherwise. A turn
   // that ends while a count is being handed over is not published, to keep that tick covered.
   logic [3:0]           turn_place;
+  logic [TIME_BITS-1:0] run_least;
   logic                 publish;
 
-  assign run_below = insert_held ? run_below_by[HEAD] : run_below_test;
-  assign pending_below = pending_below_test;
+  assign run_below_test = time_later(run_least, test_tick);
+  assign run_below_head = time_later(run_least, head.corner_tick);
+  assign run_below = insert_held ? run_below_head : run_below_test;
+  assign pending_below = time_later(pending_time, test_tick);
   assign publish = (turn_place == 4'(ENTRIES - 1)) & ~count_now & ~(count_valid & ~count_ready);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -718,9 +691,6 @@ module coincidence
 
 `ifndef SYNTHESIS
   // CHECKS
-  // No survivor is decided while the registered N or W is a cycle behind
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    (window != window_seen || planes_required != planes_seen) |-> !decide_start && !decide_now && !force_start);
   // The probe entry is the one that wraps at the end of its turn
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     decide_end |-> undecided && fresh.plane == probe_plane && at_probe);
