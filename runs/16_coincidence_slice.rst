@@ -19,9 +19,9 @@ Synthesized alone without wires, the coincidence unit's worst path went from 6.1
 sizing, the path from the cuts units did not change (4.84 and 4.94 ns), and the unit grew by 2,974
 cells (22%).
 
-The change was merged into the main line at the commit that follows this record and taken out
-again by the next one, so that this trial rebuilds from committed files. Run 16 ran synthesis,
-floorplan, grid and placement on it with the flow of run 15::
+The change was merged into the main line (``541d539``) after this record and taken out
+again (``c210b74``), so that this trial rebuilds from committed files. Run 16 ran synthesis,
+floorplan, grid and placement on it with the flow of run 15 (built from ``376a87e``)::
 
                             run 14/15         run 16
     logic cells             159,269           162,764
