@@ -24,7 +24,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 13  8d6f278, 82d6ebd         global route -2.885    -2,736     --         +0.047      0          --    156,644        2,556,195
 14  1787597, 5bed293         global route -3.355    -1,883     --         +0.051      0          --    159,269        2,610,298
 15  1787597, 219724a         tree         -2.690    -1,137     --         --          --         --    159,269        2,610,298
-16  376a87e, 376a87e         placement    -2.924    -553       --         --          --         --    162,764        not recorded
+16  376a87e, 376a87e         placement    -2.924    -553       --         --          --         --    162,764        2,646,325
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
