@@ -24,8 +24,9 @@ output FIFO upright on the east edge.
 which the sign-off's setup report on run 12 is the reason: each plane engine registers a hit's
 neighbour entries in a fetch stage before the root lookup, and the channel table has a copy of its
 clearing and force flags for each bank (`rtl/plane_engine.sv`, `rtl/channel_table.sv`, merged at
-`e8d9110`). Run 14 rebuilds from that RTL and was still running at this commit
-(`runs/14_fetch_stage.rst`); every routed figure below is run 12's, from the frozen RTL.
+`e8d9110`). Runs 14 and 15 rebuild from that RTL and were taken to the global route only, since
+setup there is still 3.4 ns from the target (`runs/14_fetch_stage.rst`, `runs/15_tie_cells.rst`);
+every routed and sign-off figure below is run 12's, from the frozen RTL.
 
 Run 12 is the first routed design with wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
 routed wire capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). It is
@@ -94,7 +95,10 @@ Open (each stands in `signoff/pending` or below with its figure):
   wires). On run 14's global route it stands at -0.78 ns, and the worst is now the path from
   `u_cuts_0` into the coincidence unit at -3.355 ns (273 endpoints), with the ingress into the burst
   counter the largest group (1,451 endpoints, worst -0.82 ns); the total negative slack is -1,883 ns
-  against run 12's -3,579 ns at the same point (`runs/14_fetch_stage.rst`). Routing added a unit-size cell driving 0.275 pF on run 12's
+  against run 12's -3,579 ns at the same point (`runs/14_fetch_stage.rst`). A register slice from
+  the cuts units into the coincidence unit, with its compares in parallel, was tried in run 16 and
+  taken out again: at placement it made the worst path 0.6 ns worse and the unit 22% larger
+  (`runs/16_coincidence_slice.rst`). Routing added a unit-size cell driving 0.275 pF on run 12's
   worst path, a 1.4 mm detour around the west macro rows (see the next item). Setup repair also
   strung chains of up to 75 `rebuffer` cells on such paths; they are removed after every repair
   (`flow/rebuffer_chains.tcl`).
