@@ -23,7 +23,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 12  8d6f278, ea1211f         routed       -4.685    -3,491     -4.949     -0.206      0          0     156,644        2,556,195
 13  8d6f278, 82d6ebd         global route -2.885    -2,736     --         +0.047      0          --    156,644        2,556,195
 14  1787597, 5bed293         global route -3.355    -1,883     --         +0.051      0          --    159,269        2,610,298
-15  1787597, 219724a         tree         -2.690    -1,137     --         --          --         --    159,269        2,610,298
+15  1787597, 219724a         global route -2.973    -1,829     --         +0.050      0          --    159,269        2,610,298
 16  376a87e, 376a87e         placement    -2.924    -553       --         --          --         --    162,764        2,646,325
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
@@ -41,9 +41,9 @@ correlated wire estimates. Run 12's row is the routed database timed with the fl
 extraction and SPEF for both corners (router violations 0 after two antenna rounds). Run 13's row
 is the global route's own estimate after its repair (frozen outline, chain removal in every repair,
 tree buffers every 400 um). Run 14's row is the global route's own estimate after its repair (the
-fetch stage in the RTL); its detailed route was stopped. Runs 15 and 16 give the repair's own last
-line at their stage: run 15 moves the tie cells to their pins, run 16 tries a register slice into
-the coincidence unit that was taken out again.
+fetch stage in the RTL); its detailed route was stopped. Run 15's row is its global route's estimate
+after repair (tie cells at their pins); run 16's is the placement repair's own last line (a register
+slice into the coincidence unit, taken out again).
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),

@@ -151,7 +151,8 @@ Open (each stands in `signoff/pending` or below with its figure):
   0.38 ns limit on run 12, and 47 of them up to 1.11 ns on run 14's global route. Tie cells are
   grouped by pin position from run 13 on, but each was still placed at its loads' instance origins,
   which for a macro is its far corner. From commit `219724a` a tie cell starts at its loads' pins,
-  just outside a macro's halo; run 15 (placement to global route) checks it.
+  just outside a macro's halo; on run 15's global route no pin is over its slew or capacitance
+  limit (`runs/15_tie_cells.rst`).
 - The full sign-off needs more memory than the machine has without swap: with `-j 10` its first run
   on run 12 was killed by the kernel's out-of-memory killer while the DRC decks held about 24 GB. With
   `-j 6` and a 24 GB swap file it ran to its end in 117 minutes. The swap file is not part of the
