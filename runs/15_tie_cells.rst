@@ -19,7 +19,8 @@ placement to the global route at commit ``219724a``.
     tree        sizing-only repair after chain removal -2.690 ns, 3,554 violating endpoints
     global route  2.7 min, overflow 0, Metal2 63.79%, Metal3 66.04%, Metal4 26.85%, Metal5 31.10%
                   -3.160 ns before repair, -2.973 ns after (TNS -1,829 ns), hold +0.050 ns
-                  slew and capacitance report after the repair: no pin over its limit
+                  report_check_types -max_slew -max_capacitance -violators after the repair:
+                  empty, no violator listed
                   (run 14: 47 BIST pins, up to 1.11 ns against 0.38 ns)
 
 The tie cells now stand beside their pins, and the global route's slew misses on the BIST inputs
