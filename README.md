@@ -25,7 +25,7 @@ which the sign-off's setup report on run 12 is the reason: each plane engine reg
 neighbour entries in a fetch stage before the root lookup, and the channel table has a copy of its
 clearing and force flags for each bank (`rtl/plane_engine.sv`, `rtl/channel_table.sv`, merged at
 `e8d9110`). Runs 14 and 15 rebuild from that RTL and were taken to the global route only, since
-setup there is still 3.4 ns from the target (`runs/14_fetch_stage.rst`, `runs/15_tie_cells.rst`);
+setup there is still about 3 ns from the target (`runs/14_fetch_stage.rst`, `runs/15_tie_cells.rst`);
 every routed and sign-off figure below is run 12's, from the frozen RTL.
 
 Run 12 is the first routed design with wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
@@ -43,6 +43,7 @@ record with the sign-off's output.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, base | 7.518 ns | **fails**: setup WNS -5.430 ns at the slow corner, 5,772 endpoints, TNS -4,790 ns (sign-off); -4.685 ns with the flow's own extraction | run 12, `ea1211f` |
+| Core clock, base, current RTL | 7.518 ns | **fails** on the global route's estimate: -2.973 ns after its repair, TNS -1,829 ns, 0 slew or capacitance violators | run 15, `219724a` |
 | Core clock, after ECO | 7.246 ns | **fails** on the routed base: WNS -4.949 ns, 5,992 failing endpoints with 25,710 cells on their paths (12.71%, against the 6% cap of 12,138) | run 12 |
 | Hold | 0 ns at slow and fast | **fails**: -0.139 ns at the fast corner (46 endpoints), -0.056 ns typical; recovery of the core reset -0.793 ns, caused by a bound in our constraints (sign-off) | run 12 |
 | Clock insertion delay (own target) | 3.0 ns | **fails**: 2.874 to 4.083 ns, slow corner, extracted (`make check-clock`) | run 12 |
@@ -52,7 +53,7 @@ record with the sign-off's output.
 | Antennas | none | 0 nets after two rounds (24 nets, then 1, over the limit after the first route) | run 12 |
 | Size | about 32,000 cells; bar 96,000 logic cells | 156,644 logic cells, 202,308 standard cells routed | run 12 |
 | Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below; **misses** on the frozen outline after the fetch stage: 52.8% starting utilization | run 10, run 12, run 14 |
-| Region density after placement | 65% or less | 44.2% to 52.4% over 11 regions | run 08, `8165c1c` |
+| Region density after placement | 65% or less | 48.1% to 56.6% over 11 regions | run 14, `5bed293` |
 | Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
 | Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `195847f` |
 | Coverage | 90% of lines and branches | 98.07% of lines, 96.03% of branches | `signoff run --only coverage`, `6f92652` |
