@@ -21,6 +21,9 @@ foreach tie [list $tie_low $tie_high] {
         if {$net ne "NULL"} { $net setDoNotTouch 1 }
     }
 }
+# The scan enable's net is kept from it too and gets a tree of its own after stitching. Placement's repair had
+# strung its 22,516 pins on chains of sg13g2_buf_1, each driving seven pins and the next buffer, 87 deep in run 15.
+[port_net scan_en] setDoNotTouch 1
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 stage_done global_placement
 write_db $build_dir/4_1_global.odb
@@ -118,6 +121,62 @@ share_tie_cells {*}$tie_high $tie_fanout [dbu $tie_span]
 
 # SCAN CHAINS
 stitch_scan_chains $scan_flops $scan_chains $link_chain [dbu 30.0]
+
+# SCAN ENABLE TREE
+# The loads are split by location into groups of one fanout, each behind a buffer at its pins' centre, and the
+# buffers' inputs are grouped again until the port drives one fanout. Only leaf groups are held to a span.
+# The levels above get the stronger buffer, and repair_design adds repeaters on long trunks.
+proc build_fanout_tree {port fanout leaf_span leaf_master trunk_master} {
+    set block [ord::get_db_block]
+    set root [port_net $port]
+    $root setDoNotTouch 0
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} { error "$port is driven by [[$iterm getInst] getName] before its tree" }
+        lappend loads $iterm
+    }
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $fanout} {
+        set points {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+            lappend points [list $x $y $iterm]
+        }
+        set span [expr {$level == 0 ? $leaf_span : 1 << 40}]
+        set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $trunk_master}]]
+        set next {}
+        set index 0
+        foreach group [tie_groups $points $fanout $span] {
+            set name ${port}_tree_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm X] connect $net
+            set x 0
+            set y 0
+            foreach load $group {
+                lassign [$load getAvgXY] found load_x load_y
+                if {!$found} { lassign [[$load getInst] getLocation] load_x load_y }
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+                $load disconnect
+                $load connect $net
+            }
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $root
+            lappend next [$buffer findITerm A]
+            incr index
+        }
+        puts "$port tree level $level: [llength $loads] loads behind $index [$master getName]"
+        incr buffers $index
+        set loads $next
+        incr level
+    }
+    puts "$port tree: $buffers buffers on $level levels"
+}
+build_fanout_tree scan_en $tie_fanout [dbu $tie_span] sg13g2_buf_2 sg13g2_buf_8
 
 # REPAIR
 estimate_parasitics -placement
