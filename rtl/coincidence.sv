@@ -1,4 +1,4 @@
-// Plane coincidence: a circulating survivor buffer served by one shared compare datapath.
+// Plane coincidence: a circulating survivor buffer with its compares made for every insertion candidate.
 module coincidence
   import lect_pkg::*;
 (
@@ -345,18 +345,18 @@ module coincidence
     end
   end
 
-  // SHARED DATAPATH
+  // CANDIDATE COMPARES
   // T + W is compared against every other horizon for each offered survivor and for the head at
   // once, and the round-robin choice only selects among the results. The choice depends on the live
-  // counts and arrives too late to steer the 62-bit operands of the adder. One subtractor against
-  // the probe gives the window test, the order and the match of a forced decision.
+  // counts and arrives too late to steer the 62-bit operands of the adder. The window test, the order
+  // against the probe and the limit compare are made the same way, so that the choice and the
+  // arbiter's ready only select one-bit results.
   logic [PLANES-1:0]    survivor_clear;       // every other horizon has passed T + W
   logic                 head_clear;
   logic                 safe_now;
   logic                 undecided;
   logic [TIME_BITS-1:0] probe_time;
   logic [1:0]           probe_plane;
-  logic [TIME_BITS:0]   distance;
   logic                 near;
   logic                 below_probe;
   logic                 at_probe;
@@ -377,37 +377,57 @@ module coincidence
     return clear;
   endfunction
 
+  // One difference from the probe gives the window test, the order and the match
+  function automatic logic [2:0] against_probe(input logic [TIME_BITS-1:0] tick, input logic [TIME_BITS-1:0] probe,
+                                               input logic [7:0] width);
+    logic [TIME_BITS:0] distance;
+    logic               close;
+    distance = time_difference(tick, probe);
+    if (distance[TIME_BITS]) begin
+      close = (&distance[TIME_BITS:8]) & ({1'b0, distance[7:0]} + {1'b0, width} >= 9'd256);
+    end else begin
+      close = (distance[TIME_BITS:8] == '0) & (distance[7:0] <= width);
+    end
+    return {close, distance[TIME_BITS], distance == '0};
+  endfunction
+
+  // Results are indexed by plane, with the head on top
+  function automatic logic chosen(input logic [PLANES:0] results, input logic take_survivor, input logic [1:0] plane);
+    return take_survivor ? results[plane] : results[PLANES];
+  endfunction
+
   // The compares work on the entry that wraps if the offered survivor goes in. When the arbiter
   // holds it back, the wrapping entry is the old head: its safe flag then waits a turn, and the
-  // limit and run compares use copies made on the head.
-  logic [TIME_BITS-1:0] test_tick;
-  logic                 below_limit_test;
-  logic                 below_limit_head;
-  logic                 run_below_test;
-  logic                 run_below_head;
-
-  assign test_tick = insert_offered ? corner_of(survivor[insert_plane]) : head.corner_tick;
+  // limit and run compares use the results of the head.
+  logic [PLANES:0] near_of;
+  logic [PLANES:0] below_probe_of;
+  logic [PLANES:0] at_probe_of;
+  logic [PLANES:0] below_limit_of;
+  logic            below_limit_test;
+  logic            below_limit_head;
+  logic            run_below_test;
+  logic            run_below_head;
 
   always_comb begin
     for (int candidate = 0; candidate < PLANES; candidate++) begin
       survivor_clear[candidate] = clear_of(corner_of(survivor[candidate]), 2'(candidate));
+      {near_of[candidate], below_probe_of[candidate], at_probe_of[candidate]}
+        = against_probe(corner_of(survivor[candidate]), probe_time, window);
+      below_limit_of[candidate] = time_later(count_limit, corner_of(survivor[candidate]));
     end
     head_clear = clear_of(head.corner_tick, head.plane);
+    {near_of[PLANES], below_probe_of[PLANES], at_probe_of[PLANES]} = against_probe(head.corner_tick, probe_time, window);
+    below_limit_of[PLANES] = time_later(count_limit, head.corner_tick);
+
     safe_now = ~insert_held & (insert_offered ? survivor_clear[insert_plane] : head_clear);
     undecided = fresh.valid & ~fresh.decided;
 
-    distance = time_difference(test_tick, probe_time);
-    below_probe = distance[TIME_BITS];
-    at_probe = (test_tick == probe_time);
-    if (distance[TIME_BITS]) begin
-      near = (&distance[TIME_BITS:8]) & ({1'b0, distance[7:0]} + {1'b0, window} >= 9'd256);
-    end else begin
-      near = (distance[TIME_BITS:8] == '0) & (distance[7:0] <= window);
-    end
-    near = near & fresh.valid & (fresh.plane != probe_plane);
+    near = chosen(near_of, insert_offered, insert_plane) & fresh.valid & (fresh.plane != probe_plane);
+    below_probe = chosen(below_probe_of, insert_offered, insert_plane);
+    at_probe = chosen(at_probe_of, insert_offered, insert_plane);
 
-    below_limit_test = time_later(count_limit, test_tick);
-    below_limit_head = time_later(count_limit, head.corner_tick);
+    below_limit_test = chosen(below_limit_of, insert_offered, insert_plane);
+    below_limit_head = below_limit_of[PLANES];
     below_limit = insert_held ? below_limit_head : below_limit_test;
   end
 
@@ -538,7 +558,7 @@ module coincidence
   logic forced_now;
   logic send_now;
   logic count_now;
-  logic pending_below;
+  logic insert_below_pending;
   logic run_below;
 
   assign kept_free = ~kept_valid | kept_ready;
@@ -636,10 +656,21 @@ module coincidence
   logic [TIME_BITS-1:0] run_least;
   logic                 publish;
 
-  assign run_below_test = time_later(run_least, test_tick);
-  assign run_below_head = time_later(run_least, head.corner_tick);
+  logic [PLANES:0]   run_below_of;
+  logic [PLANES-1:0] pending_below_of;      // only an inserted survivor lowers the published tick
+
+  always_comb begin
+    for (int candidate = 0; candidate < PLANES; candidate++) begin
+      run_below_of[candidate] = time_later(run_least, corner_of(survivor[candidate]));
+      pending_below_of[candidate] = time_later(pending_time, corner_of(survivor[candidate]));
+    end
+    run_below_of[PLANES] = time_later(run_least, head.corner_tick);
+  end
+
+  assign run_below_test = chosen(run_below_of, insert_offered, insert_plane);
+  assign run_below_head = run_below_of[PLANES];
   assign run_below = insert_held ? run_below_head : run_below_test;
-  assign pending_below = time_later(pending_time, test_tick);
+  assign insert_below_pending = pending_below_of[insert_plane];
   assign publish = (turn_place == 4'(ENTRIES - 1)) & ~count_now & ~(count_valid & ~count_ready);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -656,7 +687,7 @@ module coincidence
       end
       if (publish) begin
         pending_time <= (pending(updated) && run_below) ? fresh.corner_tick : run_least;
-      end else if (insert && pending_below) begin
+      end else if (insert && insert_below_pending) begin
         pending_time <= fresh.corner_tick;
       end
     end
@@ -696,7 +727,8 @@ module coincidence
     decide_end |-> undecided && fresh.plane == probe_plane && at_probe);
   // An undecided entry, a record not yet sent or a count not yet given is never overwritten
   assert property (@(posedge core_clk) disable iff (!core_reset_n) insert |-> !pending(head) && !live(head));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) !insert_held |-> test_tick == fresh.corner_tick);
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !insert_held |-> (insert_offered ? corner_of(survivor[insert_plane]) : head.corner_tick) == fresh.corner_tick);
   assert property (@(posedge core_clk) disable iff (!core_reset_n) insert_held |-> single);
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     room == {live_count[2] != 3'(SLOTS), live_count[1] != 3'(SLOTS), live_count[0] != 3'(SLOTS)});
