@@ -93,26 +93,8 @@ module coincidence
   /* verilator lint_on UNUSEDSIGNAL */
 
   // PREFIX ARITHMETIC
-  // The 62-bit sums and compares are written as prefix trees, because synthesis maps the plain
-  // operators to ripple chains that miss the cycle.
-  function automatic logic [TIME_BITS-1:0] time_add(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
-    logic [63:0] generate_bits;
-    logic [63:0] propagate_bits;
-    logic [63:0] half_sum;
-    generate_bits = {2'b00, a & b};
-    propagate_bits = {2'b00, a ^ b};
-    half_sum = propagate_bits;
-    for (int span = 1; span < 64; span = span * 2) begin
-      for (int i = 0; i < 64; i++) begin
-        if ((i & span) != 0) begin
-          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i & ~(2 * span - 1)) + span - 1]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[(i & ~(2 * span - 1)) + span - 1];
-        end
-      end
-    end
-    return half_sum[TIME_BITS-1:0] ^ {generate_bits[TIME_BITS-2:0], 1'b0};
-  endfunction
-
+  // The 62-bit differences and compares are written as prefix trees, because synthesis maps the
+  // plain operators to ripple chains that miss the cycle.
   function automatic logic time_later(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
     logic [63:0] greater;
     logic [63:0] equal;
@@ -362,15 +344,46 @@ module coincidence
   logic                 at_probe;
   logic                 below_limit;
 
+  // Upper bits of a one above those of b, without wrapping, tested bit by bit without a carry chain
+  function automatic logic high_next(input logic [TIME_BITS-9:0] a, input logic [TIME_BITS-9:0] b);
+    logic [TIME_BITS-8:0] left;
+    logic [TIME_BITS-8:0] right;
+    logic                 match;
+    left = {1'b0, a};
+    right = {1'b1, ~b};
+    match = (left[0] == right[0]);
+    for (int i = 1; i <= TIME_BITS - 8; i++) begin
+      match = match & ((left[i] ^ right[i]) == (left[i-1] | right[i-1]));
+    end
+    return match;
+  endfunction
+
+  // Horizon beyond T + W. W comes from the configuration registers at the far side of the block, so
+  // it is added to the low byte only and selects between two compares of the upper bits. A sum that
+  // would pass the top of the stream time is never beyond.
+  function automatic logic beyond(input logic [TIME_BITS-1:0] limit, input logic [TIME_BITS-1:0] tick,
+                                  input logic [7:0] width);
+    logic [8:0] reach_low;
+    logic       greater;
+    logic       equal;
+    logic       next;
+    logic       low_beyond;
+    reach_low = {1'b0, tick[7:0]} + {1'b0, width};
+    greater = time_later({8'd0, limit[TIME_BITS-1:8]}, {8'd0, tick[TIME_BITS-1:8]});
+    equal = (limit[TIME_BITS-1:8] == tick[TIME_BITS-1:8]);
+    next = high_next(limit[TIME_BITS-1:8], tick[TIME_BITS-1:8]);
+    low_beyond = (limit[7:0] > reach_low[7:0]);
+    if (reach_low[8]) begin
+      return (greater & ~next) | (next & low_beyond);
+    end
+    return greater | (equal & low_beyond);
+  endfunction
+
   function automatic logic clear_of(input logic [TIME_BITS-1:0] tick, input logic [1:0] tick_plane);
-    logic                 reach_over;
-    logic [TIME_BITS-1:0] reach;
-    logic                 clear;
-    reach_over = (&tick[TIME_BITS-1:8]) & (tick[7:0] > ~window);
-    reach = time_add(tick, TIME_BITS'(window));
+    logic clear;
     clear = 1'b1;
     for (int plane = 0; plane < PLANES; plane++) begin
-      if (tick_plane != 2'(plane) && (reach_over || !time_later(horizon_seen[plane], reach))) begin
+      if (tick_plane != 2'(plane) && !beyond(horizon_seen[plane], tick, window)) begin
         clear = 1'b0;
       end
     end
