@@ -139,6 +139,7 @@ module coincidence
   // enable on every storage flop, at the cost of visiting each entry once in twelve cycles.
   entry_t ring [ENTRIES];
   entry_t head;
+  entry_t entering;   // the chosen survivor as a new entry
   entry_t fresh;      // head after insertion
   entry_t updated;    // fresh after decision and hand-off
 
@@ -301,14 +302,12 @@ module coincidence
   assign survivor_ready = grant;
 
   always_comb begin
-    fresh = head;
-    if (insert) begin
-      fresh = '0;
-      fresh.valid = 1'b1;
-      fresh.plane = insert_plane;
-      fresh.corner_tick = corner_of(survivor[insert_plane]);
-      fresh.payload = pack_payload(survivor[insert_plane]);
-    end
+    entering = '0;
+    entering.valid = 1'b1;
+    entering.plane = insert_plane;
+    entering.corner_tick = corner_of(survivor[insert_plane]);
+    entering.payload = pack_payload(survivor[insert_plane]);
+    fresh = insert ? entering : head;
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -418,8 +417,6 @@ module coincidence
   logic [PLANES:0] below_limit_of;
   logic            below_limit_test;
   logic            below_limit_head;
-  logic            run_below_test;
-  logic            run_below_head;
 
   always_comb begin
     for (int candidate = 0; candidate < PLANES; candidate++) begin
@@ -566,35 +563,93 @@ module coincidence
   end
 
   // DECISION AND HAND-OFF
-  logic count_free;
-  logic decide_now;
-  logic forced_now;
-  logic send_now;
-  logic count_now;
-  logic insert_below_pending;
-  logic run_below;
+  // The wrapping entry is settled twice, as the old head and as the entering survivor, and the
+  // insertion only picks one outcome. With N of 1 the insertion waits on the arbiter's ready, which
+  // arrives late, so it must not steer the decision logic itself.
+  typedef struct packed {
+    entry_t            entry;
+    logic              decide;
+    logic              forced;
+    logic              send;
+    logic              count;
+    logic              take;          // pending and below the least of the run
+    logic              waits;
+    logic [PLANES-1:0] live_in;
+    logic [PLANES-1:0] undecided_in;
+    logic [PLANES-1:0] ready_in;
+  } outcome_t;
+
+  function automatic outcome_t settle(input entry_t start, input logic safe, input logic limit_below,
+                                      input logic run_below, input logic decide_ready, input logic keep_rule,
+                                      input logic force_rule, input logic safe_kept, input logic send_free,
+                                      input logic count_open);
+    outcome_t          result;
+    logic [PLANES-1:0] own_plane;
+    result.entry = start;
+    result.decide = start.valid & ~start.decided & decide_ready;
+    result.forced = force_rule & ~safe;
+    if (result.decide) begin
+      result.entry.decided = 1'b1;
+      result.entry.keep = keep_rule;
+      result.entry.forced = result.forced;
+    end
+    result.send = result.entry.valid & result.entry.keep & ~result.entry.sent & send_free;
+    result.count = result.entry.valid & result.entry.keep & ~result.entry.counted & limit_below & count_open;
+    if (result.send) begin
+      result.entry.sent = 1'b1;
+    end
+    if (result.count) begin
+      result.entry.counted = 1'b1;
+    end
+    result.entry.safe = (safe_kept & start.safe) | safe;
+    result.take = pending(result.entry) & run_below;
+    result.waits = waits(result.entry);
+    own_plane = PLANES'(1) << result.entry.plane;
+    result.live_in = {PLANES{live(result.entry)}} & own_plane;
+    result.undecided_in = {PLANES{result.entry.valid & ~result.entry.decided}} & own_plane;
+    result.ready_in = {PLANES{result.entry.safe}} & result.undecided_in;
+    return result;
+  endfunction
+
+  logic              count_free;
+  logic              decide_now;
+  logic              forced_now;
+  logic              send_now;
+  logic              count_now;
+  logic              insert_below_pending;
+  logic [PLANES:0]   run_below_of;
+  logic [PLANES-1:0] pending_below_of;    // only an inserted survivor lowers the published tick
+  logic              decide_ready;
+  logic              keep_rule;
+  logic              force_rule;
+  outcome_t          head_outcome;
+  outcome_t          entering_outcome;
+  outcome_t          outcome;
+  logic [PLANES-1:0] live_in;             // the wrapping entry's plane, by its state after settling
+  logic [PLANES-1:0] undecided_in;
+  logic [PLANES-1:0] ready_in;
 
   assign kept_free = ~kept_valid | kept_ready;
   assign count_free = ~count_valid | count_ready;
 
   always_comb begin
-    updated = fresh;
-    decide_now = undecided & (single | decide_end);
-    forced_now = decide_end & probe_forced & ~safe_now & ~single;
-    if (decide_now) begin
-      updated.decided = 1'b1;
-      updated.keep = single | (3'(partners) + 3'd1 >= 3'(planes_needed));
-      updated.forced = forced_now;
-    end
-    send_now = updated.valid & updated.keep & ~updated.sent & kept_free;
-    count_now = updated.valid & updated.keep & ~updated.counted & below_limit & count_free;
-    if (send_now) begin
-      updated.sent = 1'b1;
-    end
-    if (count_now) begin
-      updated.counted = 1'b1;
-    end
-    updated.safe = ((resafe_left == 4'd0) & fresh.safe) | safe_now;
+    decide_ready = single | decide_end;
+    keep_rule = single | (3'(partners) + 3'd1 >= 3'(planes_needed));
+    force_rule = decide_end & probe_forced & ~single;
+    head_outcome = settle(head, ~insert_offered & head_clear, below_limit_of[PLANES], run_below_of[PLANES],
+                          decide_ready, keep_rule, force_rule, resafe_left == 4'd0, kept_free, count_free);
+    entering_outcome = settle(entering, survivor_clear[insert_plane], below_limit_of[insert_plane],
+                              run_below_of[insert_plane], decide_ready, keep_rule, force_rule,
+                              resafe_left == 4'd0, kept_free, count_free);
+    outcome = insert ? entering_outcome : head_outcome;
+    updated = outcome.entry;
+    decide_now = outcome.decide;
+    forced_now = outcome.forced;
+    send_now = outcome.send;
+    count_now = outcome.count;
+    live_in = outcome.live_in;
+    undecided_in = outcome.undecided_in;
+    ready_in = outcome.ready_in;
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -630,7 +685,7 @@ module coincidence
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       live_next[plane] = live_count[plane]
-                         + 3'(live(updated) && updated.plane == 2'(plane))
+                         + 3'(live_in[plane])
                          - 3'(live(head) && head.plane == 2'(plane));
     end
   end
@@ -647,15 +702,15 @@ module coincidence
       end
     end else begin
       occupied <= occupied + 4'(updated.valid) - 4'(head.valid);
-      waiting_count <= waiting_count + 4'(waits(updated)) - 4'(waits(head));
+      waiting_count <= waiting_count + 4'(outcome.waits) - 4'(waits(head));
       for (int plane = 0; plane < PLANES; plane++) begin
         live_count[plane] <= live_next[plane];
         room[plane] <= (live_next[plane] != 3'(SLOTS));
         undecided_count[plane] <= undecided_count[plane]
-                                  + 3'(updated.valid && !updated.decided && updated.plane == 2'(plane))
+                                  + 3'(undecided_in[plane])
                                   - 3'(head.valid && !head.decided && head.plane == 2'(plane));
         ready_count[plane] <= ready_count[plane]
-                              + 3'(updated.valid && !updated.decided && updated.safe && updated.plane == 2'(plane))
+                              + 3'(ready_in[plane])
                               - 3'(head.valid && !head.decided && head.safe && head.plane == 2'(plane));
       end
     end
@@ -669,9 +724,6 @@ module coincidence
   logic [TIME_BITS-1:0] run_least;
   logic                 publish;
 
-  logic [PLANES:0]   run_below_of;
-  logic [PLANES-1:0] pending_below_of;      // only an inserted survivor lowers the published tick
-
   always_comb begin
     for (int candidate = 0; candidate < PLANES; candidate++) begin
       run_below_of[candidate] = time_later(run_least, corner_of(survivor[candidate]));
@@ -680,9 +732,6 @@ module coincidence
     run_below_of[PLANES] = time_later(run_least, head.corner_tick);
   end
 
-  assign run_below_test = chosen(run_below_of, insert_offered, insert_plane);
-  assign run_below_head = run_below_of[PLANES];
-  assign run_below = insert_held ? run_below_head : run_below_test;
   assign insert_below_pending = pending_below_of[insert_plane];
   assign publish = (turn_place == 4'(ENTRIES - 1)) & ~count_now & ~(count_valid & ~count_ready);
 
@@ -695,11 +744,11 @@ module coincidence
       turn_place <= (turn_place == 4'(ENTRIES - 1)) ? 4'd0 : turn_place + 4'd1;
       if (turn_place == 4'(ENTRIES - 1)) begin
         run_least <= '1;
-      end else if (pending(updated) && run_below) begin
+      end else if (outcome.take) begin
         run_least <= fresh.corner_tick;
       end
       if (publish) begin
-        pending_time <= (pending(updated) && run_below) ? fresh.corner_tick : run_least;
+        pending_time <= outcome.take ? fresh.corner_tick : run_least;
       end else if (insert && insert_below_pending) begin
         pending_time <= fresh.corner_tick;
       end
