@@ -92,9 +92,9 @@ module coincidence
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // PREFIX ARITHMETIC
-  // The 62-bit differences and compares are written as prefix trees, because synthesis maps the
-  // plain operators to ripple chains that miss the cycle.
+  // PREFIX COMPARE
+  // The 62-bit compare is written as a prefix tree, because synthesis maps the plain operator to a
+  // ripple chain that misses the cycle.
   function automatic logic time_later(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
     logic [63:0] greater;
     logic [63:0] equal;
@@ -107,30 +107,6 @@ module coincidence
       end
     end
     return greater[0];
-  endfunction
-
-  // Difference with the borrow on top, as {1'b0, a} - {1'b0, b} would give
-  function automatic logic [TIME_BITS:0] time_difference(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
-    logic [63:0] left;
-    logic [63:0] right;
-    logic [63:0] generate_bits;
-    logic [63:0] propagate_bits;
-    logic [63:0] total;
-    left = {1'b0, a, 1'b1};
-    right = {1'b0, ~b, 1'b1};
-    generate_bits = left & right;
-    propagate_bits = left ^ right;
-    total = propagate_bits;
-    for (int span = 1; span < 64; span = span * 2) begin
-      for (int i = 0; i < 64; i++) begin
-        if ((i & span) != 0) begin
-          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i & ~(2 * span - 1)) + span - 1]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[(i & ~(2 * span - 1)) + span - 1];
-        end
-      end
-    end
-    total = total ^ {generate_bits[62:0], 1'b0};
-    return {~total[63], total[TIME_BITS:1]};
   endfunction
 
   // RING
@@ -327,11 +303,9 @@ module coincidence
   end
 
   // CANDIDATE COMPARES
-  // T + W is compared against every other horizon for each offered survivor and for the head at
-  // once, and the round-robin choice only selects among the results. The choice depends on the live
-  // counts and arrives too late to steer the 62-bit operands of the adder. The window test, the order
-  // against the probe and the limit compare are made the same way, so that the choice and the
-  // arbiter's ready only select one-bit results.
+  // Every compare is made for each survivor and for the head at once, and the round-robin choice
+  // only selects among the one-bit results. The choice depends on the survivor valid bits, the live
+  // counts and the arbiter's ready, and arrives too late to steer 62-bit operands.
   logic [PLANES-1:0]    survivor_clear;       // every other horizon has passed T + W
   logic                 head_clear;
   logic                 safe_now;
@@ -343,7 +317,8 @@ module coincidence
   logic                 at_probe;
   logic                 below_limit;
 
-  // Upper bits of a one above those of b, without wrapping, tested bit by bit without a carry chain
+  // True when a is exactly one above b, tested bit by bit without a carry chain. The extra top bit
+  // keeps a b of all ones from matching an a of zero.
   function automatic logic high_next(input logic [TIME_BITS-9:0] a, input logic [TIME_BITS-9:0] b);
     logic [TIME_BITS-8:0] left;
     logic [TIME_BITS-8:0] right;
@@ -389,18 +364,32 @@ module coincidence
     return clear;
   endfunction
 
-  // One difference from the probe gives the window test, the order and the match
+  // Window test, order and match against the probe. The upper bits are only compared (equal, one
+  // above, one below, greater), and a low-byte difference decides within them, so that no compare
+  // waits on a 62-bit borrow chain.
   function automatic logic [2:0] against_probe(input logic [TIME_BITS-1:0] tick, input logic [TIME_BITS-1:0] probe,
                                                input logic [7:0] width);
-    logic [TIME_BITS:0] distance;
-    logic               close;
-    distance = time_difference(tick, probe);
-    if (distance[TIME_BITS]) begin
-      close = (&distance[TIME_BITS:8]) & ({1'b0, distance[7:0]} + {1'b0, width} >= 9'd256);
+    logic [8:0] low;
+    logic       same;
+    logic       above;
+    logic       below;
+    logic       low_within;
+    logic       low_reaching;
+    logic       close;
+    low = {1'b0, tick[7:0]} - {1'b0, probe[7:0]};
+    same = (tick[TIME_BITS-1:8] == probe[TIME_BITS-1:8]);
+    above = high_next(tick[TIME_BITS-1:8], probe[TIME_BITS-1:8]);
+    below = high_next(probe[TIME_BITS-1:8], tick[TIME_BITS-1:8]);
+    low_within = (low[7:0] <= width);
+    low_reaching = ({1'b0, low[7:0]} + {1'b0, width} >= 9'd256);
+    if (low[8]) begin
+      close = (same & low_reaching) | (above & low_within);
     end else begin
-      close = (distance[TIME_BITS:8] == '0) & (distance[7:0] <= width);
+      close = (same & low_within) | (below & low_reaching);
     end
-    return {close, distance[TIME_BITS], distance == '0};
+    return {close,
+            time_later({8'd0, probe[TIME_BITS-1:8]}, {8'd0, tick[TIME_BITS-1:8]}) | (same & low[8]),
+            same & (low == 9'd0)};
   endfunction
 
   // Results are indexed by plane, with the head on top
