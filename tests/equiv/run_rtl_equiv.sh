@@ -79,15 +79,22 @@ EOF
 fi
 
 # YOSYS
-# The macros stay black boxes, and their pins become ports of both designs so that equiv_make pairs
-# them. Asynchronous resets are turned into synchronous ones on both sides, because the induction
-# cannot model them.
+# The macros and the clock-gate cell stay black boxes, and their pins become ports of both designs so
+# that equiv_make pairs them. Asynchronous resets are turned into synchronous ones on both sides,
+# because the induction cannot model them.
+cat > "$build/clock_gate_cell.v" <<'EOF'
+(* blackbox *)
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+endmodule
+EOF
+
 prepare() {
   local name=$1
   shift
   for macro in "${macros[@]}"; do
     echo "read_verilog -lib -DFUNCTIONAL $sram/$macro.v"
   done
+  echo "read_verilog -lib $build/clock_gate_cell.v"
   echo "read_slang --top $module $*"
   echo "hierarchy -top $module"
   echo "proc"
@@ -96,6 +103,7 @@ prepare() {
   echo "memory_map"
   echo "opt_clean"
   echo "expose -evert t:RM_IHPSG13_*"
+  echo "expose -evert t:sg13g2_slgcp_1"
   echo "async2sync"
   echo "opt_clean"
   echo "rename $module $name"
