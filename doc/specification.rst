@@ -900,6 +900,16 @@ engine now registers a hit's neighbour entries in a fetch stage (see the plane e
 above), and the channel table keeps a copy of its clearing and force flags for each bank. The
 change added 2,625 logic cells and 519 flops and raised the starting utilization on the frozen
 outline from 52.0% to 52.8%.
+
+A second change leaves the function as it was. Run 15's setup report had its worst paths from the
+cuts units and the output arbiter into the coincidence unit, where the late insertion choice
+steered 62-bit operands. The coincidence unit now makes its probe, limit, run and pending-time
+compares for every survivor and for the head at once, settles the wrapping entry both as the old
+head and as the entering survivor, and lets the choice select one-bit results. The window and
+horizon tests compare the upper 54 bits and add W to the low byte only. The unit was proven
+equivalent to the frozen one at its ports (``tests/equiv/run_rtl_equiv.sh coincidence``, 3,197
+signals), and it grew by 2,465 cells when synthesized alone.
+
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.

@@ -25,6 +25,9 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 14  1787597, 5bed293         global route -3.355    -1,883     --         +0.051      0          --    159,269        2,610,298
 15  1787597, 219724a         global route -2.973    -1,829     --         +0.050      0          --    159,269        2,610,298
 16  376a87e, 376a87e         placement    -2.924    -553       --         --          --         --    162,764        2,646,325
+17  1787597, b6590de         global route -2.105    -3,670     --         +0.051      0          --    159,269        2,610,298
+18  1782bbf, b6590de         global route -1.462    -1,298     --         +0.049      0          --    162,577        2,634,418
+19  b8b6a84, b6590de         placement    -1.082    -303       --         --          --         --    161,730        2,632,594
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -43,10 +46,13 @@ is the global route's own estimate after its repair (frozen outline, chain remov
 tree buffers every 400 um). Run 14's row is the global route's own estimate after its repair (the
 fetch stage in the RTL); its detailed route was stopped. Run 15's row is its global route's estimate
 after repair (tie cells at their pins); run 16's is the placement repair's own last line (a register
-slice into the coincidence unit, taken out again).
+slice into the coincidence unit, taken out again). Runs 17 and 18 give the global route's estimate
+after its repair (the scan-enable tree; then the coincidence unit's candidate compares), and run
+19's the placement repair's last line (burst counter and ingress compares, not kept).
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),
 ``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``, ``11_set_flops.rst``,
 ``12_wire_estimates.rst``, ``13_frozen_outline.rst``, ``14_fetch_stage.rst``, ``15_tie_cells.rst``,
-``16_coincidence_slice.rst``. Run 06 has no record file.
+``16_coincidence_slice.rst``, ``17_scan_enable_tree.rst``, ``18_coincidence_compares.rst``,
+``19_burst_ingress_trial.rst``. Run 06 has no record file.

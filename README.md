@@ -20,13 +20,15 @@ output FIFO upright on the east edge.
 
 ## Status
 
-**Not signed off.** The RTL was frozen at commit `8d6f278`. One change has been made since, for
-which the sign-off's setup report on run 12 is the reason: each plane engine registers a hit's
-neighbour entries in a fetch stage before the root lookup, and the channel table has a copy of its
-clearing and force flags for each bank (`rtl/plane_engine.sv`, `rtl/channel_table.sv`, merged at
-`e8d9110`). Runs 14 and 15 rebuild from that RTL and were taken to the global route only, since
-setup there is still about 3 ns from the target (`runs/14_fetch_stage.rst`, `runs/15_tie_cells.rst`);
-every routed and sign-off figure below is run 12's, from the frozen RTL.
+**Not signed off.** The RTL was frozen at commit `8d6f278`. Two changes have been made since, each
+for a setup report. Each plane engine registers a hit's neighbour entries in a fetch stage before
+the root lookup, and the channel table has a copy of its clearing and force flags for each bank
+(run 12's sign-off, merged at `e8d9110`). The coincidence unit makes its compares for every
+insertion candidate at once and only selects the one-bit results, which leaves its function as it
+was and is proven equal to the frozen unit (run 15's report, merged at `1782bbf`). Runs 14 to 18
+rebuild from that RTL and were taken to the global route only, since setup there is still 1.46 ns
+from the target (`runs/18_coincidence_compares.rst`); every routed and sign-off figure below is run
+12's, from the frozen RTL.
 
 Run 12 is the first routed design with wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
 routed wire capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). It is
@@ -43,7 +45,7 @@ record with the sign-off's output.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, base | 7.518 ns | **fails**: setup WNS -5.430 ns at the slow corner, 5,772 endpoints, TNS -4,790 ns (sign-off); -4.685 ns with the flow's own extraction | run 12, `ea1211f` |
-| Core clock, base, current RTL | 7.518 ns | **fails** on the global route's estimate: -2.973 ns after its repair, TNS -1,829 ns, 0 slew or capacitance violators | run 15, `219724a` |
+| Core clock, base, current RTL | 7.518 ns | **fails** on the global route's estimate: -1.462 ns after its repair, TNS -1,298 ns, one pin over its slew limit | run 18, `1782bbf` |
 | Core clock, after ECO | 7.246 ns | **fails** on the routed base: WNS -4.949 ns, 5,992 failing endpoints with 25,710 cells on their paths (12.71%, against the 6% cap of 12,138) | run 12 |
 | Hold | 0 ns at slow and fast | **fails**: -0.139 ns at the fast corner (46 endpoints), -0.056 ns typical; recovery of the core reset -0.793 ns, caused by a bound in our constraints (sign-off) | run 12 |
 | Clock insertion delay (own target) | 3.0 ns | **fails**: 2.874 to 4.083 ns, slow corner, extracted (`make check-clock`) | run 12 |
@@ -52,13 +54,13 @@ record with the sign-off's output.
 | Detailed routing | no violation | 0 after 5 passes (46 min) and after each of 2 antenna rounds | run 12 |
 | Antennas | none | 0 nets after two rounds (24 nets, then 1, over the limit after the first route) | run 12 |
 | Size | about 32,000 cells; bar 96,000 logic cells | 156,644 logic cells, 202,308 standard cells routed | run 12 |
-| Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below; **misses** on the frozen outline after the fetch stage: 52.8% starting utilization | run 10, run 12, run 14 |
+| Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below; **misses** on the frozen outline after the two RTL changes: 53.2% starting utilization (52.8% after the fetch stage) | run 10, run 12, run 14, run 18 |
 | Region density after placement | 65% or less | 48.1% to 56.6% over 11 regions | run 14, `5bed293` |
 | Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
 | Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `195847f` |
 | Coverage | 90% of lines and branches | 98.07% of lines, 96.03% of branches | `signoff run --only coverage`, `6f92652` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 20 of 30; the control-logic bar passes | sign-off on run 12's RTL |
-| Scan shift (own check) | all 8 chains | all 8 traced and shifted on the final netlist | run 12 |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 18 of 30 and 13 of 20 in control on the current RTL (20 and 14 on the frozen RTL) | `signoff run --only mutants`, `1782bbf` |
+| Scan shift (own check) | all 8 chains | all 8 traced and shifted on the final netlist (run 12) and on the placed netlist with the scan-enable tree, every scan-enable pin within 6 cells of the port (run 17) | run 12, run 17 |
 | Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
 | RTL proof, gate simulation, equivalence | pass | pass on run 12's netlists (`rtl` 7 of 7, `gatesim` 24 of 24, `equiv` 6 of 6) | run 12, sign-off at `f830a00` |
 | Crossings, structure | pass | pass | run 12, sign-off at `f830a00` |
@@ -76,7 +78,7 @@ Closed:
 - Self-checking testbench (`tb/`) with twelve runs, unit testbenches (`tests/unit/`), and coverage of
   98.07% of lines and 96.03% of branches (`signoff run --only coverage`).
 - Constraints for the `func` and `shift` modes (`constraints/`) and the flow from synthesis to GDS
-  (`flow/`, `Makefile`): floorplan, power grid, placement with scan stitching, clock tree with the
+  (`flow/`, `Makefile`): floorplan, power grid, placement with scan stitching and a scan-enable tree, clock tree with the
   macros on the register leaves, repair at the slow and fast corners, global and detailed routing
   with antenna repair, decap before and fill after detailed routing, GDS, hand-off views.
 - Own checks, each seen to fail on a bad input: floorplan and region density
@@ -86,23 +88,26 @@ Closed:
 
 Open (each stands in `signoff/pending` or below with its figure):
 
-- Setup fails at 7.518 ns by 5.43 ns at the slow corner in the sign-off (5,772 of 45,235 endpoints,
-  TNS -4,790 ns), by 0.27 ns at the typical corner, and hold by 0.139 ns at the fast corner (46
-  endpoints). The worst paths are the plane engines' root-table decision, from the channel table's
-  `forward_odd` and `forward_index` to `decision_loser` through about 40 cells, which the
-  specification names as the block's first timing risk. Before routing the same paths missed by
-  about 1.9 ns after placement and 2.5 ns on the global route's estimate. The fetch stage added after
-  the freeze cuts that path from 35 to 20 gate levels at most per stage (plane engine alone, no
-  wires). On run 14's global route it stands at -0.78 ns, and the worst is now the path from
-  `u_cuts_0` into the coincidence unit at -3.355 ns (273 endpoints), with the ingress into the burst
-  counter the largest group (1,451 endpoints, worst -0.82 ns); the total negative slack is -1,883 ns
-  against run 12's -3,579 ns at the same point (`runs/14_fetch_stage.rst`). A register slice from
-  the cuts units into the coincidence unit, with its compares in parallel, was tried in run 16 and
-  taken out again: at placement it made the worst path 0.6 ns worse and the unit 22% larger
-  (`runs/16_coincidence_slice.rst`). Routing added a unit-size cell driving 0.275 pF on run 12's
-  worst path, a 1.4 mm detour around the west macro rows (see the next item). Setup repair also
-  strung chains of up to 75 `rebuffer` cells on such paths; they are removed after every repair
-  (`flow/rebuffer_chains.tcl`).
+- Setup fails at 7.518 ns by 5.43 ns at the slow corner in the sign-off of run 12 (5,772 of 45,235
+  endpoints, TNS -4,790 ns), by 0.27 ns at the typical corner, and hold by 0.139 ns at the fast corner
+  (46 endpoints). Run 12's worst paths were the plane engines' root-table decision, which the
+  specification names as the block's first timing risk; the fetch stage cut it from 35 to 20 gate
+  levels at most per stage. Runs 14 and 15 then had their worst paths from the cuts units into the
+  coincidence unit (-2.97 ns on run 15's global route), and the coincidence unit's candidate compares
+  took those to -0.84 ns in run 18. On run 18's global route (-1.462 ns, TNS -1,298 ns) the worst
+  groups are the ingress unit's own paths (320 endpoints, -1.46 ns), the burst counter's ahead store
+  (1,709 endpoints, -1.15 ns, all behind one decision that enables about 2,000 flops) and the count
+  hand-off from the coincidence unit into that store (264, -1.06 ns). A register slice in front of
+  the coincidence unit (run 16) and a burst-counter restructure (run 19) made placement worse and
+  are not kept. Routing added a unit-size cell driving 0.275 pF on run 12's worst path, a 1.4 mm
+  detour around the west macro rows (see the next item). Setup repair also strung chains of up to 75
+  `rebuffer` cells on such paths; they are removed after every repair (`flow/rebuffer_chains.tcl`).
+- Placement spread: the burst counter's ahead-store group had 18 failing endpoints at run 18's
+  placement and 1,709 on its global route, and run 17's placement, which differs from run 15's only
+  in the 4,057 buffers that global placement no longer keeps on the scan enable, doubled the total
+  negative slack while the worst path improved by 0.87 ns (`runs/17_scan_enable_tree.rst`). Single
+  runs move such groups by a few tenths of a nanosecond, so a change is judged by its group figures
+  and not by one total.
 - Macro rows as walls: the channel-table macro rows of neighbouring bands stand back to back across
   the west column, and with Metal5 running east-west no signal can cross them there. A net between
   two bands in that column detours past the end of the rows. Global placement puts plane 1's cells
@@ -112,7 +117,7 @@ Open (each stands in `signoff/pending` or below with its figure):
   into their band after global placement made timing worse (`runs/14_fetch_stage.rst`). The
   floorplan is unchanged so far.
 - Starting utilization: the fetch stage raised it to 52.8% on the frozen outline against the plan's
-  52% (run 14). The outline stays frozen; `make check-floorplan` holds the die to it exactly and
+  52% (run 14), and the coincidence unit's compares to 53.2% (run 18). The outline stays frozen; `make check-floorplan` holds the die to it exactly and
   prints the utilization as a miss.
 - The core reset's recovery to its synchronizer misses by 0.79 ns in the sign-off. The cause is our
   constraint: the reset pins' `set_max_delay 7.0` ignored clock latency, while their 50% budget
@@ -161,11 +166,15 @@ Open (each stands in `signoff/pending` or below with its figure):
 - Each antenna round after detailed routing reruns the router over the whole block (about 20
   minutes a round on run 12's machine). With the global-route diodes at twice the margin, run 12
   still needed two rounds, for 24 nets and then 1.
-- Mutants: 20 of 30 and 14 of 20 in control logic against 26 and 14. The other survivors are
-  equivalent at the ports, change only cycle timing, or are visible only inside the design, where
-  the sign-off does not let the bench reach (`runs/07_mutants.rst`).
-- Size: 156,644 logic cells in runs 11 and 12 (157,231 in run 10) against the bar of 96,000 and the
-  plan's 32,000 (see the specification, "Size as built"). The causes are 62-bit stream times in several
+- Mutants: 20 of 30 and 14 of 20 in control logic against 26 and 14 on the frozen RTL. The other
+  survivors are equivalent at the ports, change only cycle timing, or are visible only inside the
+  design, where the sign-off does not let the bench reach (`runs/07_mutants.rst`). The draw follows
+  the RTL's text, and on the current RTL it is 18 of 30 and 13 of 20: five new survivors sit in the
+  coincidence unit's new compares (the window test's upper-bit tests, a bit of the limit and
+  pending-time compares) and need stream times that differ in high bits, which the bench's runs do
+  not reach.
+- Size: 156,644 logic cells in runs 11 and 12 (157,231 in run 10, 162,577 in run 18 after the two
+  RTL changes) against the bar of 96,000 and the plan's 32,000 (see the specification, "Size as built"). The causes are 62-bit stream times in several
   datapaths, three flop label tables and enabled scan flops that map to three cells each.
 - The macro clock pins hang on register leaves up to 379 um from their drivers, because most leaves
   are full. The macros' read paths are not among the worst, but the wire adds clock slew there.
