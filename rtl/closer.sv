@@ -123,31 +123,45 @@ module closer
     end
   end
 
-  // Tree of pairs, the lower label wins a tie. The last pair is compared
-  // after the group register.
+  // Tree of pairs, the lower label wins a tie. Each upper slot of a quad is
+  // compared with each lower slot while the pairs are decided, so the pair
+  // choices only select one of four compare results. The select is written
+  // as gates because synthesis merges compares that feed a multiplexer back
+  // into one compare behind it. The last pair is compared after the group
+  // register.
   logic [3:0] pair_valid;
+  logic [3:0] pair_upper;
   logic [3:0][2:0] pair_index;
   logic [3:0][TICK_BITS-1:0] pair_newest;
+  logic [7:0] cross_older;              // slot 4q+2+u older than slot 4q+l, at bit 4q+2u+l
+  logic [1:0] cross_pick;
   logic [1:0] quad_valid;
+  logic [1:0] quad_upper;
   logic [1:0][2:0] quad_index;
   logic [1:0][TICK_BITS-1:0] quad_newest;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic take_upper;
-      take_upper = group_root[2 * p + 1]
-                && (!group_root[2 * p] || older(group_newest[2 * p + 1], group_newest[2 * p]));
+      pair_upper[p] = group_root[2 * p + 1]
+                   && (!group_root[2 * p] || older(group_newest[2 * p + 1], group_newest[2 * p]));
       pair_valid[p] = group_root[2 * p] || group_root[2 * p + 1];
-      pair_index[p] = take_upper ? 3'(2 * p + 1) : 3'(2 * p);
-      pair_newest[p] = take_upper ? group_newest[2 * p + 1] : group_newest[2 * p];
+      pair_index[p] = pair_upper[p] ? 3'(2 * p + 1) : 3'(2 * p);
+      pair_newest[p] = pair_upper[p] ? group_newest[2 * p + 1] : group_newest[2 * p];
     end
     for (int q = 0; q < 2; q++) begin
-      logic take_upper;
-      take_upper = pair_valid[2 * q + 1]
-                && (!pair_valid[2 * q] || older(pair_newest[2 * q + 1], pair_newest[2 * q]));
+      for (int u = 0; u < 2; u++) begin
+        for (int l = 0; l < 2; l++) begin
+          cross_older[4 * q + 2 * u + l] = older(group_newest[4 * q + 2 + u], group_newest[4 * q + l]);
+        end
+      end
+      cross_pick[q] = (cross_older[4 * q + 3] && pair_upper[2 * q + 1] && pair_upper[2 * q])
+                   || (cross_older[4 * q + 2] && pair_upper[2 * q + 1] && !pair_upper[2 * q])
+                   || (cross_older[4 * q + 1] && !pair_upper[2 * q + 1] && pair_upper[2 * q])
+                   || (cross_older[4 * q] && !pair_upper[2 * q + 1] && !pair_upper[2 * q]);
+      quad_upper[q] = pair_valid[2 * q + 1] && (!pair_valid[2 * q] || cross_pick[q]);
       quad_valid[q] = pair_valid[2 * q] || pair_valid[2 * q + 1];
-      quad_index[q] = take_upper ? pair_index[2 * q + 1] : pair_index[2 * q];
-      quad_newest[q] = take_upper ? pair_newest[2 * q + 1] : pair_newest[2 * q];
+      quad_index[q] = quad_upper[q] ? pair_index[2 * q + 1] : pair_index[2 * q];
+      quad_newest[q] = quad_upper[q] ? pair_newest[2 * q + 1] : pair_newest[2 * q];
     end
   end
 
