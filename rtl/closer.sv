@@ -256,9 +256,26 @@ module closer
     end
   end
 
+  // The carries of the upper time are written as a prefix tree, because an
+  // added constant is mapped as a longer carry chain
+  localparam int UPPER_BITS = TIME_BITS - TICK_BITS;
+
+  function automatic logic [UPPER_BITS-1:0] prefix_and(input logic [UPPER_BITS-1:0] bits);
+    logic [UPPER_BITS-1:0] prefix;
+    prefix = bits;
+    for (int span = 1; span < UPPER_BITS; span = span * 2) begin
+      for (int i = UPPER_BITS - 1; i >= span; i--) begin
+        if ((i / span) % 2 == 1) begin
+          prefix[i] = prefix[i] && prefix[(i / span) * span - 1];
+        end
+      end
+    end
+    return prefix;
+  endfunction
+
   // PUBLISH
   // The pass result is prepared one step before it is published. The bound
-  // and the corner of an arriving record share one subtractor, since no pass
+  // and the corner of an arriving record share one result, since no pass
   // publishes while a record is on its way.
   logic [TICK_BITS-1:0] due_age;
   logic due;
@@ -267,10 +284,25 @@ module closer
   logic prepare_due;
   logic prepare_bound;
   logic [TICK_BITS-1:0] prepare_tick;
-  logic [TICK_BITS-1:0] bound_age;
-  logic [TICK_BITS-1:0] record_age;
-  logic [TICK_BITS+1:0] corner_age;
-  logic [TICK_BITS+1:0] time_offset;
+  logic [1:0] bound_wrap;                         // top of the last issued tick minus the bound tick
+  logic [1:0] record_wrap;                        // same for the newest tick
+  logic [TICK_BITS-1:0] corner_difference;       // newest tick minus tick span
+  logic bound_up;
+  logic bound_down;
+  logic record_up;
+  logic record_down;
+  logic corner_borrow;
+  logic upper_up;
+  logic upper_down;
+  logic upper_down_two;
+  logic upper_same;
+  logic [TICK_BITS-1:0] low_tick;
+  logic [UPPER_BITS-1:0] upper_ones;              // upper time bits at and below each are one
+  logic [UPPER_BITS-1:0] upper_zeros;             // same for zero, from the second bit up
+  logic [TIME_BITS-1:TICK_BITS] upper_next;
+  logic [TIME_BITS-1:TICK_BITS] upper_previous;
+  logic [TIME_BITS-1:TICK_BITS] upper_second;
+  logic [TIME_BITS-1:TICK_BITS] upper_time;
   logic [TIME_BITS-1:0] offset_time;
 
   always_comb begin
@@ -292,12 +324,46 @@ module closer
     end
   end
 
+  // OFFSET TIME
+  // The bound is the last issued time moved back by the signed 15-bit age of
+  // its tick, and the corner a tick span further. The result keeps the low
+  // tick and moves the upper time by one or two at most. The moved upper
+  // times are formed from the last issued time in parallel, and the short
+  // tick differences only choose one. The choice is written as gates, so
+  // that synthesis cannot merge the three adders back into one.
   always_comb begin
-    bound_age = last_time[TICK_BITS-1:0] - prepare_tick;
-    record_age = last_time[TICK_BITS-1:0] - pass_oldest_newest;
-    corner_age = {{2{record_age[TICK_BITS-1]}}, record_age} + (TICK_BITS + 2)'(record.tick_span);
-    time_offset = flight ? corner_age : {{2{bound_age[TICK_BITS-1]}}, bound_age};
-    offset_time = last_time - {{(TIME_BITS - TICK_BITS - 2){time_offset[TICK_BITS+1]}}, time_offset};
+    bound_wrap = 2'(({1'b0, last_time[TICK_BITS-1:0]} - {1'b0, prepare_tick}) >> (TICK_BITS - 1));
+    record_wrap = 2'(({1'b0, last_time[TICK_BITS-1:0]} - {1'b0, pass_oldest_newest}) >> (TICK_BITS - 1));
+    corner_difference = pass_oldest_newest - TICK_BITS'(record.tick_span);
+    bound_up = (bound_wrap == 2'b01);
+    bound_down = (bound_wrap == 2'b10);
+    record_up = (record_wrap == 2'b01);
+    record_down = (record_wrap == 2'b10);
+    corner_borrow = (pass_oldest_newest[TICK_BITS-1:7] == '0) && (pass_oldest_newest[6:0] < record.tick_span);
+
+    upper_up = (flight && record_up && !corner_borrow) || (!flight && bound_up);
+    upper_down = (flight && record_down && !corner_borrow)
+              || (flight && !record_up && !record_down && corner_borrow)
+              || (!flight && bound_down);
+    upper_down_two = flight && record_down && corner_borrow;
+    upper_same = !upper_up && !upper_down && !upper_down_two;
+
+    upper_ones = prefix_and(last_time[TIME_BITS-1:TICK_BITS]);
+    upper_zeros = prefix_and(~{last_time[TIME_BITS-1:TICK_BITS+1], 1'b0});
+    upper_next[TICK_BITS] = !last_time[TICK_BITS];
+    upper_previous[TICK_BITS] = !last_time[TICK_BITS];
+    upper_second[TICK_BITS] = last_time[TICK_BITS];
+    for (int i = 1; i < UPPER_BITS; i++) begin
+      upper_next[TICK_BITS + i] = last_time[TICK_BITS + i] ^ upper_ones[i - 1];
+      upper_previous[TICK_BITS + i] = last_time[TICK_BITS + i] ^ (!last_time[TICK_BITS] && upper_zeros[i - 1]);
+      upper_second[TICK_BITS + i] = last_time[TICK_BITS + i] ^ upper_zeros[i - 1];
+    end
+    upper_time = ({UPPER_BITS{upper_up}} & upper_next)
+               | ({UPPER_BITS{upper_down}} & upper_previous)
+               | ({UPPER_BITS{upper_down_two}} & upper_second)
+               | ({UPPER_BITS{upper_same}} & last_time[TIME_BITS-1:TICK_BITS]);
+    low_tick = flight ? corner_difference : prepare_tick;
+    offset_time = {upper_time, low_tick};
   end
 
   // ROOT BOUND
