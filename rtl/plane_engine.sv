@@ -923,8 +923,6 @@ module plane_engine
   logic decided_before;
   logic [TIME_BITS-1:0] root_horizon;
   logic [TIME_BITS-1:0] decision_horizon;
-  logic [TIME_BITS-1:0] near_horizon;
-  logic [TIME_BITS-1:0] far_horizon;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -946,16 +944,45 @@ module plane_engine
     end
   end
 
+  // The least term is chosen from all six compares of the registered terms,
+  // so that the closer's record flag only enters the choice. A closer bound
+  // without a record is all ones and never less than another term, and
+  // whenever the corner is chosen the closer bound equals it.
+  logic corner_before_root;
+  logic corner_before_decision;
+  logic corner_before_plane;
+  logic root_before_decision;
+  logic root_before_plane;
+  logic decision_before_plane;
+  logic take_corner;
+  logic take_root;
+  logic take_decision;
+  logic take_plane;
+  logic [TIME_BITS-1:0] least_horizon;
+
   always_comb begin
-    near_horizon = (decision_horizon < plane_time) ? decision_horizon : plane_time;
-    far_horizon = (closer_bound < root_horizon) ? closer_bound : root_horizon;
+    corner_before_root = (cluster.corner_tick < root_horizon);
+    corner_before_decision = (cluster.corner_tick < decision_horizon);
+    corner_before_plane = (cluster.corner_tick < plane_time);
+    root_before_decision = (root_horizon < decision_horizon);
+    root_before_plane = (root_horizon < plane_time);
+    decision_before_plane = (decision_horizon < plane_time);
+
+    take_corner = cluster_valid && corner_before_root && corner_before_decision && corner_before_plane;
+    take_root = !take_corner && root_before_decision && root_before_plane;
+    take_decision = !take_corner && !take_root && decision_before_plane;
+    take_plane = !take_corner && !take_root && !take_decision;
+    least_horizon = ({TIME_BITS{take_corner}} & closer_bound)
+                  | ({TIME_BITS{take_root}} & root_horizon)
+                  | ({TIME_BITS{take_decision}} & decision_horizon)
+                  | ({TIME_BITS{take_plane}} & plane_time);
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       horizon <= '0;
     end else begin
-      horizon <= (far_horizon < near_horizon) ? far_horizon : near_horizon;
+      horizon <= least_horizon;
     end
   end
 
