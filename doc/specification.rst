@@ -910,6 +910,14 @@ horizon tests compare the upper 54 bits and add W to the low byte only. The unit
 equivalent to the frozen one at its ports (``tests/equiv/run_rtl_equiv.sh coincidence``, 3,197
 signals), and it grew by 2,465 cells when synthesized alone.
 
+A third change, for the same report, also leaves the function as it was. The closer compares each
+upper slot of a quad with each lower slot while the pairs are decided, and forms its bound and
+corner time from the last issued time moved by at most two in the upper bits. The plane engine
+chooses its horizon from all six compares of the registered terms. The ingress unit checks the
+queue span with three tick compares side by side and forms each FIFO push from the pop. Each unit
+was proven equivalent to the one before at its ports (closer 1,869 signals, plane engine 16,543,
+ingress 3,485).
+
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.

@@ -20,15 +20,16 @@ output FIFO upright on the east edge.
 
 ## Status
 
-**Not signed off.** The RTL was frozen at commit `8d6f278`. Two changes have been made since, each
-for a setup report. Each plane engine registers a hit's neighbour entries in a fetch stage before
-the root lookup, and the channel table has a copy of its clearing and force flags for each bank
-(run 12's sign-off, merged at `e8d9110`). The coincidence unit makes its compares for every
-insertion candidate at once and only selects the one-bit results, which leaves its function as it
-was and is proven equal to the frozen unit (run 15's report, merged at `1782bbf`). Runs 14 to 18
-rebuild from that RTL and were taken to the global route only, since setup there is still 1.46 ns
-from the target (`runs/18_coincidence_compares.rst`); every routed and sign-off figure below is run
-12's, from the frozen RTL.
+**Not signed off.** The RTL was frozen at commit `8d6f278`. Three changes have been made since,
+each for a setup report. Each plane engine registers a hit's neighbour entries in a fetch stage
+before the root lookup, and the channel table has a copy of its clearing and force flags for each
+bank (run 12's sign-off, merged at `e8d9110`). The coincidence unit, the closers, the plane horizon
+and the ingress unit make their compares for every candidate at once and only select the one-bit
+results (run 15's report, merged at `1782bbf` and `b0a202b`); these two leave the function as it was
+and each unit is proven equal to the one before. Runs 14 to 21 rebuild from the changed RTL and
+were taken to the global route at most, since setup there is still short of the target
+(`runs/21_ingress_closer.rst`); every routed and sign-off figure below is run 12's, from the frozen
+RTL, unless a row names a later run.
 
 Run 12 is the first routed design with wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
 routed wire capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). It is
