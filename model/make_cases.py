@@ -567,18 +567,31 @@ def case_link():
 
 
 def case_stall():
+    # Every waiting root has the same newest tick, so the oldest open one sets the age limit whatever
+    # number of records the held link has taken. The limit then lies two ticks below 2^48, and the
+    # first hit past it is the first one past 2^48, so the two differ first in bit 48.
     stream = Stream()
-    stream.note("sixty clusters on plane v back up the held link, the oldest open roots wait in the label table")
-    stream.timestamp(1000)
-    time = 1000
+    newest = (1 << 48) - 8192 - 2
+    stream.note("sixty clusters on plane v at one tick back up the held link, the open roots wait in the label table")
+    stream.timestamp(newest - 100)
     for index in range(60):
-        time = 1000 + 20 * index
-        stream.hit(1, 100 + 10 * (index % 30), time, 300 + index)
-        stream.hit(1, 101 + 10 * (index % 30), time, 400 + index)
+        stream.hit(1, 4 + 7 * index, newest, 300 + index)
+        stream.hit(1, 5 + 7 * index, newest, 400 + index)
 
-    stream.note("time runs on in steps of 200 ticks, past 2^15 ticks beyond the waiting roots")
+    # The age limit is checked again for a hit that waits in the issue stage, but a hit that follows
+    # its predecessor without a pause is checked only as it enters. Two tracks on wires of different
+    # banks leave the sweep enough slots, so the hits on plane v never wait for it.
+    stream.note("two tracks on plane v run time on at full rate, past 2^15 ticks beyond the waiting roots")
+    time = newest
+    step = 0
+    while time < newest + 34000:
+        time += 4
+        stream.hit(1, (449, 453)[step % 2], time, 10)
+        step += 1
+
+    stream.note("time runs on in steps of 200 ticks")
     last = time
-    while time < last + 34000:
+    while time < last + 2000:
         time += 200
         stream.timestamp(time)
     stream.flush(300)
