@@ -932,6 +932,94 @@ def case_channels():
     return [case]
 
 
+def crossing_pairs(stream, bit, offset):
+    # The corner lies at an odd multiple of 2^bit plus the offset. The timestamp jump closes the
+    # survivor on one plane at once, and its partner on the other only after five older roots, whose
+    # newest ticks hold that plane's horizon below the corner. The idle third plane has jumped past.
+    # A readback after each pair waits until every plane has settled, because a plane still busy
+    # with the last pair would hold its horizon below the corner as well.
+    pairs = [(plane, other) for plane in range(3) for other in range(3) if other != plane]
+    crossings = []
+    first = stream.time >> (bit + 1)
+    for number, (plane, other) in enumerate(pairs):
+        corner = ((2 * (first + number) + 1) << bit) + offset
+        crossings.append((plane, corner, other, corner + 2))
+        stream.note("%s at %d and its partner on %s behind five older roots that the cuts drop, then a jump"
+                    % ("uvx"[plane], corner, "uvx"[other]))
+        if corner - stream.time >= TICK_RANGE // 2:
+            stream.timestamp(corner - 200)
+        emit(stream, [(other, 400 + 10 * index, corner - 60 + 10 * index, 50 + index) for index in range(5)]
+             + [(plane, 100, corner, 230), (other, 200, corner + 2, 240)])
+        stream.timestamp(corner + 20000)
+        stream.read(REG_STREAM_TIME_LOW)
+    return crossings
+
+
+def farther_survivors(stream):
+    # With three planes required and no partner on the third, every survivor here is dropped. Four on
+    # each of two planes lie at a multiple of 2^25 and are decided one after the other once a jump
+    # has closed them. The third plane's survivor enters the ring during those decisions, after four
+    # older roots of its plane that the cuts drop. It lies in the last 256 ticks before the next
+    # multiple of 2^25, so its upper bits lie far above every probe's while its low byte is within W
+    # of the probe's low byte.
+    stream.write(REG_COINCIDENCE, 0x1003)
+    stream.write(REG_CHARGE_MIN, 100)
+    for number, third in enumerate(range(3)):
+        base = ((stream.time >> 25) + 2) << 25
+        late = base + (1 << 25) - 1
+        others = [plane for plane in range(3) if plane != third]
+        stream.note("four survivors on each of %s at %d, one on %s at %d"
+                    % (" and ".join("uvx"[plane] for plane in others), base, "uvx"[third], late))
+        stream.timestamp(base - 100)
+        emit(stream, [(plane, 100 + 50 * index, base + index, 260 + index) for plane in others for index in range(4)])
+        stream.timestamp(late - 20)
+        emit(stream, [(third, 400 + 10 * index, late - 16 + 2 * index, 40 + index) for index in range(4)]
+             + [(third, 300, late, 270)])
+        stream.timestamp(late + 40)
+    stream.write(REG_CHARGE_MIN, 0)
+    stream.write(REG_COINCIDENCE, 0x1402)
+
+
+def stale_partners(stream):
+    # Decided survivors stay in the ring until a new survivor takes their place, and every decision
+    # passes them. Three dropped survivors on u lie at 2^43, and a survivor on v lies 2^43 - 6 ticks
+    # later. Its upper bits lie one below the next multiple of 2^35 above theirs, while its low byte
+    # lies 6 above theirs modulo 256, so only the upper bits keep the two apart.
+    base = max(1 << 43, ((stream.time >> 43) + 1) << 43)
+    stream.note("three survivors on u at %d, decided without a partner" % base)
+    stream.timestamp(base - 100)
+    for index in range(3):
+        stream.hit(0, 100 + 50 * index, base + index, 290 + index)
+    stream.timestamp(base + 100)
+    stream.read(REG_STREAM_TIME_HIGH)
+    late = base + (1 << 43) - 6
+    stream.note("survivor on v at %d with no partner" % late)
+    stream.timestamp(late - 100)
+    stream.hit(1, 100, late, 295)
+    stream.timestamp(late + 100)
+    stream.read(REG_STREAM_TIME_HIGH)
+
+
+def undecided_past_bin_ends(stream, rounds):
+    # A survivor at the end of a 1,000-tick bin, the end having bit 6 set, and the stream stops W
+    # past it. The survivor's record holds its plane's horizon below the end plus W until it enters
+    # the ring, where it waits undecided, so the bin closes only if the least pending tick is taken
+    # exactly. The timestamps before the hit move the cycle at which the survivor enters the ring,
+    # two cycles each.
+    window = 20
+    for number in range(rounds):
+        end = (stream.time // 1000 + 3) * 1000
+        while not end & 64:
+            end += 1000
+        stream.note("survivor at the bin end %d" % end)
+        stream.timestamp(end - 50)
+        for index in range(number % 12):
+            stream.timestamp(end - 49 + index)
+        stream.hit(number % 3, 100 + number, end, 280)
+        stream.timestamp(end + window)
+        stream.read(REG_BIN_START)
+
+
 def case_coincidence():
     stream = Stream()
     stream.write(REG_TICK_GAP, 4)
@@ -989,26 +1077,32 @@ def case_coincidence():
     stream.read(REG_BURST_SUM)
     stream.read(REG_BIN_START)
 
-    # T + W sets bit 14 while the other plane's horizon lies below it with larger low bits and the
-    # idle third plane has jumped past bit 15. The timestamp jump closes the survivor on one plane
-    # at once, and its partner on the other only after five older roots.
-    pairs = [(plane, other) for plane in range(3) for other in range(3) if other != plane]
-    crossings = []
+    # T + W sets bit 14 while the other plane's horizon lies below it with larger low bits
     stream.write(REG_CHARGE_MIN, 100)
-    for number, (plane, other) in enumerate(pairs):
-        crossing = (2 * number + 1) << 14
-        corner = crossing - 14
-        crossings.append((plane, corner, other, corner + 2))
-        stream.note("%s at %d and its partner on %s behind five older roots that the cuts drop, then a jump"
-                    % ("uvx"[plane], corner, "uvx"[other]))
-        emit(stream, [(other, 400 + 10 * index, corner - 60 + 10 * index, 50 + index) for index in range(5)]
-             + [(plane, 100, corner, 230), (other, 200, corner + 2, 240)])
-        stream.timestamp(corner + 20000)
+    crossings = crossing_pairs(stream, 14, -14)
+
+    # The same with the corner just past an odd multiple of 2^22 and the other plane's horizon just
+    # below it, so the upper bits of the two differ first in bit 22
+    crossings += crossing_pairs(stream, 22, 20)
     stream.write(REG_CHARGE_MIN, 0)
+
+    # A kept survivor one tick below a multiple of 2^22 is counted once the count limit has passed
+    # it, which is first at a limit with bit 22 set
+    below = (13 << 22) - 1
+    stream.note("u at %d and v two ticks later, kept and counted" % below)
+    stream.timestamp(below - 100)
+    stream.hit(0, 120, below, 250)
+    stream.hit(1, 120, below + 2, 251)
+    stream.timestamp(below + 2000)
+    stream.read(REG_BURST_SUM)
+
+    farther_survivors(stream)
+    stale_partners(stream)
+    undecided_past_bin_ends(stream, 12)
 
     # The bench resets the core once half of the words are in, which falls inside this section
     stream.note("u and v survivors wait while a long track on plane x stays open")
-    start = 400000
+    start = (stream.time + 400000) // 100000 * 100000
     stream.timestamp(start - 100)
     emit(stream, [(0, 100, start, 240), (1, 100, start + 5, 241)]
          + [(2, 300 + index % 2, start - 20 + index, 30) for index in range(200)])
@@ -1026,7 +1120,8 @@ def case_coincidence():
 
     corners = {(index, record[1]) for index in range(3) for record in case.records(index)}
     require({(0, 1000), (1, 1006), (0, 2500), (1, 2508), (1, 3010), (2, 3600), (0, 3605),
-             (0, 7995), (1, 7998), (2, 8010), (0, start), (1, start + 5)}
+             (0, 7995), (1, 7998), (2, 8010), (0, below & 0xFFFFFFFF), (1, (below + 2) & 0xFFFFFFFF),
+             (0, start & 0xFFFFFFFF), (1, (start + 5) & 0xFFFFFFFF)}
             | {(plane, corner) for plane, corner, _, _ in crossings}
             | {(other, corner) for _, _, other, corner in crossings} == corners, "coincidence: kept set differs")
     starts = [candidate[1] for candidate in case.result.candidates]
