@@ -91,3 +91,60 @@ also bind to the flat netlists in gate simulation, so assertions inside the desi
 read enables held during writes, the clock gate held open and the ``busy_hold`` flag stuck on are
 only visible inside the design, so the all-module bar of 26 stays out of reach with tests at the
 ports.
+
+After the coincidence compares were merged
+------------------------------------------
+
+The merged window and horizon compares of the coincidence unit compare the upper bits of stream time
+and let a low-byte difference decide within them. The new draw put survivors on single bits of those
+compares and of the plane engine's root-age check. A bit of a prefix compare is only reached by two
+times whose first difference lies in that bit, and the cases kept times small, so the new stimulus
+places times just across 2^22, 2^43 and 2^48. ``signoff run signoff/lect.toml --only
+bench,coverage,mutants -j 4`` before (the RTL and cases of ``69e6631``) and after::
+
+    before: fail all: 60 % (at least 85), 18 of 30 caught (2 others proved equivalent, 1 set aside)
+    before: fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+    after:  fail all: 63.333 % (at least 85), 19 of 30 caught (2 others proved equivalent, 1 set aside)
+    after:  pass control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+========================================== ===================================================== ============
+Mutant                                     Stimulus                                              Caught by
+========================================== ===================================================== ============
+``coincidence.sv:106``, bit 22 of the      survivor just past an odd multiple of 2^22 while the  coincidence
+equal term in the survivor horizon test    other plane's horizon lies just below it, all six
+                                           plane pairs, with a readback between pairs
+``coincidence.sv:105``, bit 22 of the      kept pair at 13 * 2^22 - 1, counted through the       coincidence
+greater term of the head's count limit     head once the count limit has passed it
+``coincidence.sv:330``, one-above test of  three dropped survivors on u at 2^43 left in the       coincidence
+the head stuck true at time bit 43         ring, then a survivor on v 2^43 - 6 ticks later
+``plane_engine.sv:260``, bit 48 of the     sixty roots on v at one tick held by the link, the     backpressure
+entry age check of plane v                 age limit two ticks below 2^48, and two tracks that
+                                           issue hits back to back across it
+========================================== ===================================================== ============
+
+The age check of the plane engine is made again for a word that waits in the issue stage, so only a
+hit that follows its predecessor without a pause uses the entry check. The two tracks lie on wires
+of different banks to leave the sweep its slots, and sixty roots with one newest tick fix the limit
+whatever number of records the held link has taken. With the mutant the hits run 34,000 ticks past
+the waiting roots, whose corner ticks then come out 2^15 too late.
+
+The coincidence run also gains survivors 2^25 apart that enter the ring during decisions, and
+survivors at bin ends read back while they wait undecided. Its simulated time grows from 146 us to
+581 us, and the twelve runs take 7.0 s in the sign-off's bench check.
+
+Four new survivors are not reachable from the ports:
+
+* ``coincidence.sv:330`` stuck at 0 breaks the one-below test against an entering survivor. Such a
+  survivor comes from a plane whose horizon has already passed the probe's T + W, so it is never
+  within W below the probe. Only a forced decision, whose outcome the interface leaves open, could
+  show it.
+* ``coincidence.sv:740`` clears bit 6 of the held ``pending_time`` in every cycle but the one after a
+  publish, which only lowers it. A bin that it holds back closes in that cycle, at most a turn late.
+  A copy with the bit cleared at the publish itself fails the coincidence run.
+* ``burst_counter.sv:205`` raises the reach loaded at a close, for the two cycles before it is rebuilt
+  from the boundary, so the close after it waits at most two checks. The burst case closes bins
+  across 2^40 already.
+* ``plane_engine.sv:260``, bit 0 of the greater term, also holds a word whose time lies within a
+  tick of the age limit. The issue stage checks it again in the next cycle, so the word only waits.
+
+The other survivors are the ones listed above.
