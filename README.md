@@ -46,7 +46,7 @@ record with the sign-off's output.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, base | 7.518 ns | **fails**: setup WNS -5.430 ns at the slow corner, 5,772 endpoints, TNS -4,790 ns (sign-off); -4.685 ns with the flow's own extraction | run 12, `ea1211f` |
-| Core clock, base, current RTL | 7.518 ns | **fails** on the global route's estimate: -1.462 ns after its repair, TNS -1,298 ns, one pin over its slew limit | run 18, `1782bbf` |
+| Core clock, base, current RTL | 7.518 ns | **fails** on the global route's estimate: -1.069 ns after its repair, TNS -1,316 ns, 85% of it in the burst counter's ahead store; one pin over its slew limit | run 21, `b0a202b` |
 | Core clock, after ECO | 7.246 ns | **fails** on the routed base: WNS -4.949 ns, 5,992 failing endpoints with 25,710 cells on their paths (12.71%, against the 6% cap of 12,138) | run 12 |
 | Hold | 0 ns at slow and fast | **fails**: -0.139 ns at the fast corner (46 endpoints), -0.056 ns typical; recovery of the core reset -0.793 ns, caused by a bound in our constraints (sign-off) | run 12 |
 | Clock insertion delay (own target) | 3.0 ns | **fails**: 2.874 to 4.083 ns, slow corner, extracted (`make check-clock`) | run 12 |
@@ -95,12 +95,13 @@ Open (each stands in `signoff/pending` or below with its figure):
   specification names as the block's first timing risk; the fetch stage cut it from 35 to 20 gate
   levels at most per stage. Runs 14 and 15 then had their worst paths from the cuts units into the
   coincidence unit (-2.97 ns on run 15's global route), and the coincidence unit's candidate compares
-  took those to -0.84 ns in run 18. On run 18's global route (-1.462 ns, TNS -1,298 ns) the worst
-  groups are the ingress unit's own paths (320 endpoints, -1.46 ns), the burst counter's ahead store
-  (1,709 endpoints, -1.15 ns, all behind one decision that enables about 2,000 flops) and the count
-  hand-off from the coincidence unit into that store (264, -1.06 ns). A register slice in front of
-  the coincidence unit (run 16) and a burst-counter restructure (run 19) made placement worse and
-  are not kept. Routing added a unit-size cell driving 0.275 pF on run 12's worst path, a 1.4 mm
+  took those to -0.84 ns in run 18. The ingress, closer and horizon compares then took their groups
+  to -0.48 and -0.42 ns in run 21. On run 21's global route (-1.069 ns, TNS -1,316 ns) the burst
+  counter's ahead store holds 85% of the total: 2,026 endpoints from the count hand-off
+  (`u_coincidence.count_time`) and 85 from `open_end`, all behind one decision (`ahead_push`) that
+  enables about 2,000 flops (`runs/21_ingress_closer.rst`). A register slice in front of the
+  coincidence unit (run 16) and a burst-counter restructure (run 19) made placement worse and are
+  not kept. Routing added a unit-size cell driving 0.275 pF on run 12's worst path, a 1.4 mm
   detour around the west macro rows (see the next item). Setup repair also strung chains of up to 75
   `rebuffer` cells on such paths; they are removed after every repair (`flow/rebuffer_chains.tcl`).
 - Placement spread: the burst counter's ahead-store group had 18 failing endpoints at run 18's
