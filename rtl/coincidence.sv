@@ -1,4 +1,4 @@
-// Plane coincidence: a circulating survivor buffer served by one shared compare datapath.
+// Plane coincidence: a circulating survivor buffer with its compares made for every insertion candidate.
 module coincidence
   import lect_pkg::*;
 (
@@ -92,27 +92,9 @@ module coincidence
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // PREFIX ARITHMETIC
-  // The 62-bit sums and compares are written as prefix trees, because synthesis maps the plain
-  // operators to ripple chains that miss the cycle.
-  function automatic logic [TIME_BITS-1:0] time_add(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
-    logic [63:0] generate_bits;
-    logic [63:0] propagate_bits;
-    logic [63:0] half_sum;
-    generate_bits = {2'b00, a & b};
-    propagate_bits = {2'b00, a ^ b};
-    half_sum = propagate_bits;
-    for (int span = 1; span < 64; span = span * 2) begin
-      for (int i = 0; i < 64; i++) begin
-        if ((i & span) != 0) begin
-          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i & ~(2 * span - 1)) + span - 1]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[(i & ~(2 * span - 1)) + span - 1];
-        end
-      end
-    end
-    return half_sum[TIME_BITS-1:0] ^ {generate_bits[TIME_BITS-2:0], 1'b0};
-  endfunction
-
+  // PREFIX COMPARE
+  // The 62-bit compare is written as a prefix tree, because synthesis maps the plain operator to a
+  // ripple chain that misses the cycle.
   function automatic logic time_later(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
     logic [63:0] greater;
     logic [63:0] equal;
@@ -127,36 +109,13 @@ module coincidence
     return greater[0];
   endfunction
 
-  // Difference with the borrow on top, as {1'b0, a} - {1'b0, b} would give
-  function automatic logic [TIME_BITS:0] time_difference(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
-    logic [63:0] left;
-    logic [63:0] right;
-    logic [63:0] generate_bits;
-    logic [63:0] propagate_bits;
-    logic [63:0] total;
-    left = {1'b0, a, 1'b1};
-    right = {1'b0, ~b, 1'b1};
-    generate_bits = left & right;
-    propagate_bits = left ^ right;
-    total = propagate_bits;
-    for (int span = 1; span < 64; span = span * 2) begin
-      for (int i = 0; i < 64; i++) begin
-        if ((i & span) != 0) begin
-          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i & ~(2 * span - 1)) + span - 1]);
-          propagate_bits[i] = propagate_bits[i] & propagate_bits[(i & ~(2 * span - 1)) + span - 1];
-        end
-      end
-    end
-    total = total ^ {generate_bits[62:0], 1'b0};
-    return {~total[63], total[TIME_BITS:1]};
-  endfunction
-
   // RING
   // The entries shift by one place every cycle with no load enable, and all work is done on the
   // entry that wraps from the last place to the first. This avoids a read multiplexer and an
   // enable on every storage flop, at the cost of visiting each entry once in twelve cycles.
   entry_t ring [ENTRIES];
   entry_t head;
+  entry_t entering;   // the chosen survivor as a new entry
   entry_t fresh;      // head after insertion
   entry_t updated;    // fresh after decision and hand-off
 
@@ -319,14 +278,12 @@ module coincidence
   assign survivor_ready = grant;
 
   always_comb begin
-    fresh = head;
-    if (insert) begin
-      fresh = '0;
-      fresh.valid = 1'b1;
-      fresh.plane = insert_plane;
-      fresh.corner_tick = corner_of(survivor[insert_plane]);
-      fresh.payload = pack_payload(survivor[insert_plane]);
-    end
+    entering = '0;
+    entering.valid = 1'b1;
+    entering.plane = insert_plane;
+    entering.corner_tick = corner_of(survivor[insert_plane]);
+    entering.payload = pack_payload(survivor[insert_plane]);
+    fresh = insert ? entering : head;
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -345,69 +302,131 @@ module coincidence
     end
   end
 
-  // SHARED DATAPATH
-  // T + W is compared against every other horizon for each offered survivor and for the head at
-  // once, and the round-robin choice only selects among the results. The choice depends on the live
-  // counts and arrives too late to steer the 62-bit operands of the adder. One subtractor against
-  // the probe gives the window test, the order and the match of a forced decision.
+  // CANDIDATE COMPARES
+  // Every compare is made for each survivor and for the head at once, and the round-robin choice
+  // only selects among the one-bit results. The choice depends on the survivor valid bits, the live
+  // counts and the arbiter's ready, and arrives too late to steer 62-bit operands.
   logic [PLANES-1:0]    survivor_clear;       // every other horizon has passed T + W
   logic                 head_clear;
   logic                 safe_now;
   logic                 undecided;
   logic [TIME_BITS-1:0] probe_time;
   logic [1:0]           probe_plane;
-  logic [TIME_BITS:0]   distance;
   logic                 near;
   logic                 below_probe;
   logic                 at_probe;
   logic                 below_limit;
 
+  // True when a is exactly one above b, tested bit by bit without a carry chain. The extra top bit
+  // keeps a b of all ones from matching an a of zero.
+  function automatic logic high_next(input logic [TIME_BITS-9:0] a, input logic [TIME_BITS-9:0] b);
+    logic [TIME_BITS-8:0] left;
+    logic [TIME_BITS-8:0] right;
+    logic                 match;
+    left = {1'b0, a};
+    right = {1'b1, ~b};
+    match = (left[0] == right[0]);
+    for (int i = 1; i <= TIME_BITS - 8; i++) begin
+      match = match & ((left[i] ^ right[i]) == (left[i-1] | right[i-1]));
+    end
+    return match;
+  endfunction
+
+  // Horizon beyond T + W. W comes from the configuration registers at the far side of the block, so
+  // it is added to the low byte only and selects between two compares of the upper bits. A sum that
+  // would pass the top of the stream time is never beyond.
+  function automatic logic beyond(input logic [TIME_BITS-1:0] limit, input logic [TIME_BITS-1:0] tick,
+                                  input logic [7:0] width);
+    logic [8:0] reach_low;
+    logic       greater;
+    logic       equal;
+    logic       next;
+    logic       low_beyond;
+    reach_low = {1'b0, tick[7:0]} + {1'b0, width};
+    greater = time_later({8'd0, limit[TIME_BITS-1:8]}, {8'd0, tick[TIME_BITS-1:8]});
+    equal = (limit[TIME_BITS-1:8] == tick[TIME_BITS-1:8]);
+    next = high_next(limit[TIME_BITS-1:8], tick[TIME_BITS-1:8]);
+    low_beyond = (limit[7:0] > reach_low[7:0]);
+    if (reach_low[8]) begin
+      return (greater & ~next) | (next & low_beyond);
+    end
+    return greater | (equal & low_beyond);
+  endfunction
+
   function automatic logic clear_of(input logic [TIME_BITS-1:0] tick, input logic [1:0] tick_plane);
-    logic                 reach_over;
-    logic [TIME_BITS-1:0] reach;
-    logic                 clear;
-    reach_over = (&tick[TIME_BITS-1:8]) & (tick[7:0] > ~window);
-    reach = time_add(tick, TIME_BITS'(window));
+    logic clear;
     clear = 1'b1;
     for (int plane = 0; plane < PLANES; plane++) begin
-      if (tick_plane != 2'(plane) && (reach_over || !time_later(horizon_seen[plane], reach))) begin
+      if (tick_plane != 2'(plane) && !beyond(horizon_seen[plane], tick, window)) begin
         clear = 1'b0;
       end
     end
     return clear;
   endfunction
 
+  // Window test, order and match against the probe. The upper bits are only compared (equal, one
+  // above, one below, greater), and a low-byte difference decides within them, so that no compare
+  // waits on a 62-bit borrow chain.
+  function automatic logic [2:0] against_probe(input logic [TIME_BITS-1:0] tick, input logic [TIME_BITS-1:0] probe,
+                                               input logic [7:0] width);
+    logic [8:0] low;
+    logic       same;
+    logic       above;
+    logic       below;
+    logic       low_within;
+    logic       low_reaching;
+    logic       close;
+    low = {1'b0, tick[7:0]} - {1'b0, probe[7:0]};
+    same = (tick[TIME_BITS-1:8] == probe[TIME_BITS-1:8]);
+    above = high_next(tick[TIME_BITS-1:8], probe[TIME_BITS-1:8]);
+    below = high_next(probe[TIME_BITS-1:8], tick[TIME_BITS-1:8]);
+    low_within = (low[7:0] <= width);
+    low_reaching = ({1'b0, low[7:0]} + {1'b0, width} >= 9'd256);
+    if (low[8]) begin
+      close = (same & low_reaching) | (above & low_within);
+    end else begin
+      close = (same & low_within) | (below & low_reaching);
+    end
+    return {close,
+            time_later({8'd0, probe[TIME_BITS-1:8]}, {8'd0, tick[TIME_BITS-1:8]}) | (same & low[8]),
+            same & (low == 9'd0)};
+  endfunction
+
+  // Results are indexed by plane, with the head on top
+  function automatic logic chosen(input logic [PLANES:0] results, input logic take_survivor, input logic [1:0] plane);
+    return take_survivor ? results[plane] : results[PLANES];
+  endfunction
+
   // The compares work on the entry that wraps if the offered survivor goes in. When the arbiter
   // holds it back, the wrapping entry is the old head: its safe flag then waits a turn, and the
-  // limit and run compares use copies made on the head.
-  logic [TIME_BITS-1:0] test_tick;
-  logic                 below_limit_test;
-  logic                 below_limit_head;
-  logic                 run_below_test;
-  logic                 run_below_head;
-
-  assign test_tick = insert_offered ? corner_of(survivor[insert_plane]) : head.corner_tick;
+  // limit and run compares use the results of the head.
+  logic [PLANES:0] near_of;
+  logic [PLANES:0] below_probe_of;
+  logic [PLANES:0] at_probe_of;
+  logic [PLANES:0] below_limit_of;
+  logic            below_limit_test;
+  logic            below_limit_head;
 
   always_comb begin
     for (int candidate = 0; candidate < PLANES; candidate++) begin
       survivor_clear[candidate] = clear_of(corner_of(survivor[candidate]), 2'(candidate));
+      {near_of[candidate], below_probe_of[candidate], at_probe_of[candidate]}
+        = against_probe(corner_of(survivor[candidate]), probe_time, window);
+      below_limit_of[candidate] = time_later(count_limit, corner_of(survivor[candidate]));
     end
     head_clear = clear_of(head.corner_tick, head.plane);
+    {near_of[PLANES], below_probe_of[PLANES], at_probe_of[PLANES]} = against_probe(head.corner_tick, probe_time, window);
+    below_limit_of[PLANES] = time_later(count_limit, head.corner_tick);
+
     safe_now = ~insert_held & (insert_offered ? survivor_clear[insert_plane] : head_clear);
     undecided = fresh.valid & ~fresh.decided;
 
-    distance = time_difference(test_tick, probe_time);
-    below_probe = distance[TIME_BITS];
-    at_probe = (test_tick == probe_time);
-    if (distance[TIME_BITS]) begin
-      near = (&distance[TIME_BITS:8]) & ({1'b0, distance[7:0]} + {1'b0, window} >= 9'd256);
-    end else begin
-      near = (distance[TIME_BITS:8] == '0) & (distance[7:0] <= window);
-    end
-    near = near & fresh.valid & (fresh.plane != probe_plane);
+    near = chosen(near_of, insert_offered, insert_plane) & fresh.valid & (fresh.plane != probe_plane);
+    below_probe = chosen(below_probe_of, insert_offered, insert_plane);
+    at_probe = chosen(at_probe_of, insert_offered, insert_plane);
 
-    below_limit_test = time_later(count_limit, test_tick);
-    below_limit_head = time_later(count_limit, head.corner_tick);
+    below_limit_test = chosen(below_limit_of, insert_offered, insert_plane);
+    below_limit_head = below_limit_of[PLANES];
     below_limit = insert_held ? below_limit_head : below_limit_test;
   end
 
@@ -533,35 +552,93 @@ module coincidence
   end
 
   // DECISION AND HAND-OFF
-  logic count_free;
-  logic decide_now;
-  logic forced_now;
-  logic send_now;
-  logic count_now;
-  logic pending_below;
-  logic run_below;
+  // The wrapping entry is settled twice, as the old head and as the entering survivor, and the
+  // insertion only picks one outcome. With N of 1 the insertion waits on the arbiter's ready, which
+  // arrives late, so it must not steer the decision logic itself.
+  typedef struct packed {
+    entry_t            entry;
+    logic              decide;
+    logic              forced;
+    logic              send;
+    logic              count;
+    logic              take;          // pending and below the least of the run
+    logic              waits;
+    logic [PLANES-1:0] live_in;
+    logic [PLANES-1:0] undecided_in;
+    logic [PLANES-1:0] ready_in;
+  } outcome_t;
+
+  function automatic outcome_t settle(input entry_t start, input logic safe, input logic limit_below,
+                                      input logic run_below, input logic decide_ready, input logic keep_rule,
+                                      input logic force_rule, input logic safe_kept, input logic send_free,
+                                      input logic count_open);
+    outcome_t          result;
+    logic [PLANES-1:0] own_plane;
+    result.entry = start;
+    result.decide = start.valid & ~start.decided & decide_ready;
+    result.forced = force_rule & ~safe;
+    if (result.decide) begin
+      result.entry.decided = 1'b1;
+      result.entry.keep = keep_rule;
+      result.entry.forced = result.forced;
+    end
+    result.send = result.entry.valid & result.entry.keep & ~result.entry.sent & send_free;
+    result.count = result.entry.valid & result.entry.keep & ~result.entry.counted & limit_below & count_open;
+    if (result.send) begin
+      result.entry.sent = 1'b1;
+    end
+    if (result.count) begin
+      result.entry.counted = 1'b1;
+    end
+    result.entry.safe = (safe_kept & start.safe) | safe;
+    result.take = pending(result.entry) & run_below;
+    result.waits = waits(result.entry);
+    own_plane = PLANES'(1) << result.entry.plane;
+    result.live_in = {PLANES{live(result.entry)}} & own_plane;
+    result.undecided_in = {PLANES{result.entry.valid & ~result.entry.decided}} & own_plane;
+    result.ready_in = {PLANES{result.entry.safe}} & result.undecided_in;
+    return result;
+  endfunction
+
+  logic              count_free;
+  logic              decide_now;
+  logic              forced_now;
+  logic              send_now;
+  logic              count_now;
+  logic              insert_below_pending;
+  logic [PLANES:0]   run_below_of;
+  logic [PLANES-1:0] pending_below_of;    // only an inserted survivor lowers the published tick
+  logic              decide_ready;
+  logic              keep_rule;
+  logic              force_rule;
+  outcome_t          head_outcome;
+  outcome_t          entering_outcome;
+  outcome_t          outcome;
+  logic [PLANES-1:0] live_in;             // the wrapping entry's plane, by its state after settling
+  logic [PLANES-1:0] undecided_in;
+  logic [PLANES-1:0] ready_in;
 
   assign kept_free = ~kept_valid | kept_ready;
   assign count_free = ~count_valid | count_ready;
 
   always_comb begin
-    updated = fresh;
-    decide_now = undecided & (single | decide_end);
-    forced_now = decide_end & probe_forced & ~safe_now & ~single;
-    if (decide_now) begin
-      updated.decided = 1'b1;
-      updated.keep = single | (3'(partners) + 3'd1 >= 3'(planes_needed));
-      updated.forced = forced_now;
-    end
-    send_now = updated.valid & updated.keep & ~updated.sent & kept_free;
-    count_now = updated.valid & updated.keep & ~updated.counted & below_limit & count_free;
-    if (send_now) begin
-      updated.sent = 1'b1;
-    end
-    if (count_now) begin
-      updated.counted = 1'b1;
-    end
-    updated.safe = ((resafe_left == 4'd0) & fresh.safe) | safe_now;
+    decide_ready = single | decide_end;
+    keep_rule = single | (3'(partners) + 3'd1 >= 3'(planes_needed));
+    force_rule = decide_end & probe_forced & ~single;
+    head_outcome = settle(head, ~insert_offered & head_clear, below_limit_of[PLANES], run_below_of[PLANES],
+                          decide_ready, keep_rule, force_rule, resafe_left == 4'd0, kept_free, count_free);
+    entering_outcome = settle(entering, survivor_clear[insert_plane], below_limit_of[insert_plane],
+                              run_below_of[insert_plane], decide_ready, keep_rule, force_rule,
+                              resafe_left == 4'd0, kept_free, count_free);
+    outcome = insert ? entering_outcome : head_outcome;
+    updated = outcome.entry;
+    decide_now = outcome.decide;
+    forced_now = outcome.forced;
+    send_now = outcome.send;
+    count_now = outcome.count;
+    live_in = outcome.live_in;
+    undecided_in = outcome.undecided_in;
+    ready_in = outcome.ready_in;
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -597,7 +674,7 @@ module coincidence
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       live_next[plane] = live_count[plane]
-                         + 3'(live(updated) && updated.plane == 2'(plane))
+                         + 3'(live_in[plane])
                          - 3'(live(head) && head.plane == 2'(plane));
     end
   end
@@ -614,15 +691,15 @@ module coincidence
       end
     end else begin
       occupied <= occupied + 4'(updated.valid) - 4'(head.valid);
-      waiting_count <= waiting_count + 4'(waits(updated)) - 4'(waits(head));
+      waiting_count <= waiting_count + 4'(outcome.waits) - 4'(waits(head));
       for (int plane = 0; plane < PLANES; plane++) begin
         live_count[plane] <= live_next[plane];
         room[plane] <= (live_next[plane] != 3'(SLOTS));
         undecided_count[plane] <= undecided_count[plane]
-                                  + 3'(updated.valid && !updated.decided && updated.plane == 2'(plane))
+                                  + 3'(undecided_in[plane])
                                   - 3'(head.valid && !head.decided && head.plane == 2'(plane));
         ready_count[plane] <= ready_count[plane]
-                              + 3'(updated.valid && !updated.decided && updated.safe && updated.plane == 2'(plane))
+                              + 3'(ready_in[plane])
                               - 3'(head.valid && !head.decided && head.safe && head.plane == 2'(plane));
       end
     end
@@ -636,10 +713,15 @@ module coincidence
   logic [TIME_BITS-1:0] run_least;
   logic                 publish;
 
-  assign run_below_test = time_later(run_least, test_tick);
-  assign run_below_head = time_later(run_least, head.corner_tick);
-  assign run_below = insert_held ? run_below_head : run_below_test;
-  assign pending_below = time_later(pending_time, test_tick);
+  always_comb begin
+    for (int candidate = 0; candidate < PLANES; candidate++) begin
+      run_below_of[candidate] = time_later(run_least, corner_of(survivor[candidate]));
+      pending_below_of[candidate] = time_later(pending_time, corner_of(survivor[candidate]));
+    end
+    run_below_of[PLANES] = time_later(run_least, head.corner_tick);
+  end
+
+  assign insert_below_pending = pending_below_of[insert_plane];
   assign publish = (turn_place == 4'(ENTRIES - 1)) & ~count_now & ~(count_valid & ~count_ready);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -651,12 +733,12 @@ module coincidence
       turn_place <= (turn_place == 4'(ENTRIES - 1)) ? 4'd0 : turn_place + 4'd1;
       if (turn_place == 4'(ENTRIES - 1)) begin
         run_least <= '1;
-      end else if (pending(updated) && run_below) begin
+      end else if (outcome.take) begin
         run_least <= fresh.corner_tick;
       end
       if (publish) begin
-        pending_time <= (pending(updated) && run_below) ? fresh.corner_tick : run_least;
-      end else if (insert && pending_below) begin
+        pending_time <= outcome.take ? fresh.corner_tick : run_least;
+      end else if (insert && insert_below_pending) begin
         pending_time <= fresh.corner_tick;
       end
     end
@@ -696,7 +778,8 @@ module coincidence
     decide_end |-> undecided && fresh.plane == probe_plane && at_probe);
   // An undecided entry, a record not yet sent or a count not yet given is never overwritten
   assert property (@(posedge core_clk) disable iff (!core_reset_n) insert |-> !pending(head) && !live(head));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) !insert_held |-> test_tick == fresh.corner_tick);
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !insert_held |-> (insert_offered ? corner_of(survivor[insert_plane]) : head.corner_tick) == fresh.corner_tick);
   assert property (@(posedge core_clk) disable iff (!core_reset_n) insert_held |-> single);
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     room == {live_count[2] != 3'(SLOTS), live_count[1] != 3'(SLOTS), live_count[0] != 3'(SLOTS)});
