@@ -279,7 +279,6 @@ module burst_counter
   logic [AHEAD_TICK_BITS-1:0] ahead_tick [AHEAD_SLOTS];
   logic [AHEAD_COUNT_BITS-1:0] ahead_used;
   logic [AHEAD_SLOTS-1:0]     ahead_mature;
-  logic [AHEAD_COUNT_BITS-1:0] ahead_matured;
   logic [AHEAD_SLOTS-1:0]     ahead_free;
   logic                       ahead_wide;
   logic                       count_ahead;
@@ -307,11 +306,23 @@ module burst_counter
     return difference[AHEAD_TICK_BITS-1];
   endfunction
 
-  assign new_end_tick = open_end[AHEAD_TICK_BITS-1:0] + bin_width[AHEAD_TICK_BITS-1:0];
+  assign new_end_tick = AHEAD_TICK_BITS'(time_add(TIME_BITS'(open_end[AHEAD_TICK_BITS-1:0]), TIME_BITS'(bin_width[AHEAD_TICK_BITS-1:0])));
   assign ahead_wide = (bin_width[17:AHEAD_SPAN_BITS] != '0);
   assign count_ahead = count_take & ~time_later(open_end, count_time);
-  assign count_new_bin = close_go & count_below;
   assign ahead_push = count_ahead & ~count_new_bin;
+
+  // Count test of a close
+  // A close needs bin_width equal to width_seen, so this copy of the test takes the width from
+  // width_seen. bin_width comes from ingress at the far edge and then reaches ahead_push through
+  // the equality in close_go alone.
+  logic [AHEAD_TICK_BITS-1:0] close_end_tick;
+  logic                       close_wide;
+  logic                       close_below;
+
+  assign close_end_tick = AHEAD_TICK_BITS'(time_add(TIME_BITS'(open_end[AHEAD_TICK_BITS-1:0]), TIME_BITS'(width_seen[AHEAD_TICK_BITS-1:0])));
+  assign close_wide = (width_seen[17:AHEAD_SPAN_BITS] != '0);
+  assign close_below = close_wide | below_end(count_time[AHEAD_TICK_BITS-1:0], close_end_tick);
+  assign count_new_bin = close_go & close_below;
 
   // Whether a stored tick falls below the next end is registered, for a pushed tick from
   // count_time. A close never follows a change of the open end or the width by one cycle, so the
@@ -338,17 +349,25 @@ module burst_counter
     end
   end
 
+  // Lowest free slot
+  // The run of valid slots below each slot is a prefix tree, so that ABC starts from a balanced
+  // form rather than the 128-deep chain of a priority loop.
+  logic [AHEAD_SLOTS-1:0] valid_below;       // every slot up to this one is valid
+
+  always_comb begin
+    valid_below = ahead_valid;
+    for (int span = 1; span < AHEAD_SLOTS; span = span * 2) begin
+      for (int slot = AHEAD_SLOTS - 1; slot >= span; slot--) begin
+        valid_below[slot] = valid_below[slot] & valid_below[slot - span];
+      end
+    end
+  end
+
   always_comb begin
     ahead_below = ahead_valid & ahead_below_seen;
     ahead_below_count = below_count_seen + AHEAD_COUNT_BITS'(below_pushed);
     ahead_mature = close_go ? ahead_below : '0;
-    ahead_matured = close_go ? ahead_below_count : '0;
-    ahead_free = '0;
-    for (int slot = AHEAD_SLOTS - 1; slot >= 0; slot--) begin
-      if (!ahead_valid[slot]) begin
-        ahead_free = AHEAD_SLOTS'(1) << slot;
-      end
-    end
+    ahead_free = ~ahead_valid & {valid_below[AHEAD_SLOTS-2:0], 1'b1};
   end
 
   // The count of maturing ticks is taken from the previous cycle plus its push. Neither the open
@@ -363,6 +382,15 @@ module burst_counter
     end
   end
 
+  // The store count is formed from flops for each case, and close_go and ahead_push only select
+  logic [AHEAD_COUNT_BITS-1:0] used_plus;
+  logic [AHEAD_COUNT_BITS-1:0] used_closed;
+  logic [AHEAD_COUNT_BITS-1:0] used_closed_plus;
+
+  assign used_plus = ahead_used + 1'b1;
+  assign used_closed = ahead_used - below_count_seen - AHEAD_COUNT_BITS'(below_pushed);
+  assign used_closed_plus = used_closed + 1'b1;
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       ahead_valid <= '0;
@@ -372,7 +400,12 @@ module burst_counter
       end
     end else begin
       ahead_valid <= (ahead_valid & ~ahead_mature) | (ahead_push ? ahead_free : '0);
-      ahead_used <= ahead_used - ahead_matured + AHEAD_COUNT_BITS'(ahead_push);
+      case ({close_go, ahead_push})
+        2'b00: ahead_used <= ahead_used;
+        2'b01: ahead_used <= used_plus;
+        2'b10: ahead_used <= used_closed;
+        default: ahead_used <= used_closed_plus;
+      endcase
       for (int slot = 0; slot < AHEAD_SLOTS; slot++) begin
         if (ahead_push && ahead_free[slot]) begin
           ahead_tick[slot] <= count_time[AHEAD_TICK_BITS-1:0];
@@ -476,9 +509,24 @@ module burst_counter
   assign boundary_ready = (state == STATE_CHECK) & all_passed & pending_passes & width_settled & ~sequence_busy
                           & ~candidate_valid;
   assign probe_abort = (state == STATE_CHECK) & probing & ~skip_ready & ~step_at_width;
-  assign close_go = boundary_ready & ~probe_abort & ~skip_ready;
   assign jump_go = boundary_ready & probing & skip_ready;
   assign probe_failed = (state == STATE_CHECK) & probing & round_done & ~(all_passed & pending_passes) & ~step_at_width;
+
+  // Close decision
+  // A close needs bin_width equal to width_seen, so the rest of the decision takes the width from
+  // width_seen, and the compare with bin_width is the last gate.
+  logic width_current;
+  logic close_skip;
+  logic close_abort;
+  logic close_local;
+
+  assign width_current = (bin_width == width_seen);
+  assign close_skip = (empty_run == 9'(RING_BINS)) & (open_count == 16'd0) & ~count_valid & (open_width == width_seen)
+                      & (ahead_valid == '0);
+  assign close_abort = probing & ~close_skip & ~step_at_width;
+  assign close_local = (state == STATE_CHECK) & all_passed & pending_passes & (width_seen == width_prior) & ~sequence_busy
+                       & ~candidate_valid & ~close_abort & ~close_skip;
+  assign close_go = width_current & close_local;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -487,7 +535,6 @@ module burst_counter
       open_end <= '0;
       boundary <= '0;
       open_width <= '0;
-      open_count <= '0;
       passed <= '0;
       check_plane <= '0;
       checks_done <= '0;
@@ -506,9 +553,6 @@ module burst_counter
       end_moved_prior <= end_moved;
       end_moved_oldest <= end_moved_prior;
       check_plane <= (check_plane == 2'(PLANES - 1)) ? 2'd0 : check_plane + 2'd1;
-      if (count_take && !count_ahead && !close_go && open_count != 16'hFFFF) begin
-        open_count <= open_count + 16'd1;
-      end
       case (state)
         STATE_IDLE: begin
           if (time_started) begin
@@ -547,7 +591,6 @@ module burst_counter
             open_end <= close_end;
             boundary <= close_end;
             open_width <= bin_width;
-            open_count <= 16'(ahead_matured) + 16'(count_new_bin & count_ahead);
             passed <= '0;
             checks_done <= '0;
             probing <= 1'b0;
@@ -583,6 +626,24 @@ module burst_counter
         step <= step >> 1;
         step_doublings <= step_doublings - 6'd1;
       end
+    end
+  end
+
+  // Count of the open bin
+  // Both sums are formed from flops, so the late count tests only select
+  logic [15:0] count_plus;
+  logic [15:0] matured_plus;
+
+  assign count_plus = open_count + 16'd1;
+  assign matured_plus = 16'(ahead_below_count) + 16'd1;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      open_count <= '0;
+    end else if (close_go) begin
+      open_count <= (close_below && count_ahead) ? matured_plus : 16'(ahead_below_count);
+    end else if (count_take && !count_ahead && open_count != 16'hFFFF) begin
+      open_count <= count_plus;
     end
   end
 
