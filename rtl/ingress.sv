@@ -40,6 +40,50 @@ module ingress
 );
 
   localparam int QUIET_CYCLES = 8;
+  localparam int HIGH_BITS = TIME_BITS - TICK_BITS;
+
+  // PREFIX ARITHMETIC
+  // Synthesis maps the plain operators to ripple chains, and these sit between the skid buffer
+  // and the plane FIFOs.
+  function automatic logic time_later(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [63:0] greater;
+    logic [63:0] equal;
+    greater = {2'b00, a & ~b};
+    equal = {2'b11, ~(a ^ b)};
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 0; i < 64; i += 2 * span) begin
+        greater[i] = greater[i + span] | (equal[i + span] & greater[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return greater[0];
+  endfunction
+
+  function automatic logic tick_later(input logic [TICK_BITS-1:0] a, input logic [TICK_BITS-1:0] b);
+    return time_later(TIME_BITS'(a), TIME_BITS'(b));
+  endfunction
+
+  function automatic logic [HIGH_BITS-1:0] high_increment(input logic [HIGH_BITS-1:0] value);
+    logic [HIGH_BITS-1:0] ones_below;
+    ones_below = value;
+    for (int span = 1; span < HIGH_BITS; span = span * 2) begin
+      for (int i = HIGH_BITS - 1; i >= span; i--) begin
+        ones_below[i] = ones_below[i] & ones_below[i - span];
+      end
+    end
+    return value ^ {ones_below[HIGH_BITS-2:0], 1'b1};
+  endfunction
+
+  function automatic logic [HIGH_BITS-1:0] high_decrement(input logic [HIGH_BITS-1:0] value);
+    logic [HIGH_BITS-1:0] zeros_below;
+    zeros_below = ~value;
+    for (int span = 1; span < HIGH_BITS; span = span * 2) begin
+      for (int i = HIGH_BITS - 1; i >= span; i--) begin
+        zeros_below[i] = zeros_below[i] & zeros_below[i - span];
+      end
+    end
+    return value ^ {zeros_below[HIGH_BITS-2:0], 1'b1};
+  endfunction
 
   // PORT FLOPS
   // The pins feed these flops directly. port_taken remembers whether tp_ready was high at the edge.
@@ -70,7 +114,7 @@ module ingress
   logic        pop;
   logic        skid_push;
   logic        skid_pop;
-  logic [2:0]  ready_load;
+  logic [2:0]  ready_sum;
 
   assign head_valid = (skid_count != 2'd0) | port_valid;
   assign head_data = (skid_count != 2'd0) ? skid_data[0] : port_data;
@@ -100,21 +144,22 @@ module ingress
   // READY
   // A word offered while tp_ready is high lands in the port flops one edge later and in the skid
   // buffer one edge after that, so ready counts the word in the port flops and one more on the pins.
-  assign ready_load = 3'(skid_count) + 3'(port_valid) + 3'(tp_ready) - 3'(pop);
+  // The count is taken without the pop, and the pop selects the limit.
+  assign ready_sum = 3'(skid_count) + 3'(port_valid) + 3'(tp_ready);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       tp_ready <= 1'b0;
+    end else if (pop) begin
+      tp_ready <= tables_ready & ((ready_sum == 3'd1) | (ready_sum == 3'd2));
     end else begin
-      tp_ready <= tables_ready & (ready_load <= 3'd1);
+      tp_ready <= tables_ready & (ready_sum <= 3'd1);
     end
   end
 
   // DECODE
   logic [1:0]                       head_kind;
   logic [1:0]                       head_plane;
-  logic [TICK_BITS-1:0]             head_tick;
-  logic [TIME_BITS-1:0]             head_time_value;
   logic [5:0]                       head_address;
   logic [23:0]                      head_value;
   logic                             is_hit;
@@ -130,8 +175,6 @@ module ingress
 
   assign head_kind = head_data[63:62];
   assign head_plane = head_data[61:60];
-  assign head_tick = head_data[50:36];
-  assign head_time_value = head_data[61:0];
   assign head_address = head_data[61:56];
   assign head_value = head_data[23:0];
 
@@ -143,38 +186,20 @@ module ingress
   assign is_gap_write = is_register & is_write & (head_address == REG_TICK_GAP);
 
   // TIME OF THE WORD
-  logic [TIME_BITS-TICK_BITS-1:0]   stream_high;
-  logic [TIME_BITS-TICK_BITS-1:0]   stream_high_less;
-  logic [TICK_BITS:0]               hit_step;
-  logic [TIME_BITS:0]               timestamp_step;
-  logic                             timestamp_ahead;
+  logic [HIGH_BITS-1:0]             stream_high;
+  logic [HIGH_BITS-1:0]             stream_high_more;    // S bits 61:15 plus one
+  logic [HIGH_BITS-1:0]             stream_high_less;
   logic [TIME_BITS-1:0]             new_time;
-  logic [TICK_BITS-1:0]             step;                // S moves by this much, if step_large is 0
-  logic                             step_large;
 
   assign stream_high = stream_time[TIME_BITS-1:TICK_BITS];
-  assign hit_step = {1'b0, head_tick} - {1'b0, stream_time[TICK_BITS-1:0]};
-  assign timestamp_step = {1'b0, head_time_value} - {1'b0, stream_time};
-  assign timestamp_ahead = ~timestamp_step[TIME_BITS];
-
-  always_comb begin
-    if (is_timestamp) begin
-      new_time = head_time_value;
-      step = timestamp_step[TICK_BITS-1:0];
-      step_large = timestamp_step[TIME_BITS-1:TICK_BITS] != '0;
-    end else begin
-      new_time = {hit_step[TICK_BITS] ? stream_high + 1'b1 : stream_high, head_tick};
-      step = hit_step[TICK_BITS-1:0];
-      step_large = 1'b0;
-    end
-  end
+  assign stream_high_more = high_increment(stream_high);
 
   // QUEUE SPAN
   // The plane FIFOs keep 15-bit ticks, so S must stay less than 2^15 ahead of every queued entry.
   // The span from a FIFO head to the new S is its age plus the step, and it reaches 2^15 exactly when
-  // its low 15 bits come out below the step.
-  logic [PLANES-1:0]                span_ok;
-  logic [TICK_BITS-1:0]             span [PLANES];
+  // that sum carries out of 15 bits. The carry is taken from three compares of the word's tick, S and
+  // the head tick, which run side by side instead of one subtraction after another.
+  logic [PLANES-1:0]                entry_wraps;         // S bits 14:0 are below the head tick
   logic [TICK_BITS-1:0]             entry_tick [PLANES];
 
   // Each head entry is copied whole before its member select, because Icarus cannot select a member
@@ -189,31 +214,66 @@ module ingress
 
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
-      span[plane] = new_time[TICK_BITS-1:0] - entry_tick[plane];
-      span_ok[plane] = fifo_empty[plane] | (~step_large & (span[plane] >= step));
+      entry_wraps[plane] = tick_later(entry_tick[plane], stream_time[TICK_BITS-1:0]);
     end
   end
 
   // PUSH AND POP
+  // The carry is set when the word's tick is below S and S is below the head tick, and when just
+  // one of the two holds and the word's tick is at or above the head tick. Both compares are formed
+  // for the hit tick and for the timestamp bits, and the word's kind selects. A timestamp moves S by
+  // less than 2^15 only when its upper bits equal those of S, or those of S plus one where its low
+  // bits are below those of S.
+  logic                             hit_wraps;           // the hit's tick is below S bits 14:0
+  logic                             time_wraps;          // the timestamp's bits 14:0 are below those of S
+  logic                             tick_wraps;
+  logic [PLANES-1:0]                hit_reaches;         // the hit's tick is at or above the head tick
+  logic [PLANES-1:0]                time_reaches;        // the timestamp's bits 14:0 are at or above the head tick
+  logic                             timestamp_ahead;
+  logic                             step_large;          // a timestamp moves S by 2^15 or more
+  logic [PLANES-1:0]                span_carries;
+  logic [PLANES-1:0]                span_ok;
+  logic [PLANES-1:0]                push_planes;         // planes that take the word if it pops
+
+  assign hit_wraps = tick_later(stream_time[TICK_BITS-1:0], head_data[50:36]);
+  assign time_wraps = tick_later(stream_time[TICK_BITS-1:0], head_data[TICK_BITS-1:0]);
+  assign tick_wraps = is_timestamp ? time_wraps : hit_wraps;
+  assign timestamp_ahead = ~time_later(stream_time, head_data[61:0]);
+  assign step_large = is_timestamp & ~(tick_wraps ? (head_data[61:TICK_BITS] == stream_high_more)
+                                                  : (head_data[61:TICK_BITS] == stream_high));
+
   always_comb begin
-    push = '0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      hit_reaches[plane] = ~tick_later(entry_tick[plane], head_data[50:36]);
+      time_reaches[plane] = ~tick_later(entry_tick[plane], head_data[TICK_BITS-1:0]);
+      span_carries[plane] = (tick_wraps & entry_wraps[plane])
+                            | ((tick_wraps ^ entry_wraps[plane]) & (is_timestamp ? time_reaches[plane] : hit_reaches[plane]));
+      span_ok[plane] = fifo_empty[plane] | (~step_large & ~span_carries[plane]);
+    end
+  end
+
+  always_comb begin
     pop = 1'b0;
     if (is_hit) begin
       pop = ~fifo_full[head_plane] & (&span_ok);
-      push[head_plane] = pop;
     end else if (is_dropped) begin
       pop = 1'b1;
     end else if (is_timestamp) begin
-      if (timestamp_ahead) begin
-        pop = ~|fifo_full & (&span_ok);
-        push = {PLANES{pop}};
-      end else begin
-        pop = 1'b1;
-      end
+      pop = ~timestamp_ahead | (~|fifo_full & (&span_ok));
     end else if (is_register) begin
       pop = register_go;
     end
   end
+
+  // A push is the pop gated per plane, so that pop is the only late term
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      push_planes[plane] = (is_hit & (head_plane == 2'(plane))) | (is_timestamp & timestamp_ahead);
+    end
+  end
+
+  assign push = {PLANES{pop}} & push_planes;
+  assign new_time = is_timestamp ? head_data[61:0] : {tick_wraps ? stream_high_more : stream_high, head_data[50:36]};
 
   // STREAM TIME
   // The upper stream time minus one is kept in its own register for the FIFO heads. A hit moves it
@@ -226,8 +286,8 @@ module ingress
     end else if (|push) begin
       stream_time <= new_time;
       if (is_timestamp) begin
-        stream_high_less <= head_time_value[TIME_BITS-1:TICK_BITS] - 1'b1;
-      end else if (hit_step[TICK_BITS]) begin
+        stream_high_less <= high_decrement(head_data[TIME_BITS-1:TICK_BITS]);
+      end else if (tick_wraps) begin
         stream_high_less <= stream_high;
       end
       time_started <= 1'b1;
