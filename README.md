@@ -119,7 +119,14 @@ Open (each stands in `signoff/pending` or below with its figure):
   into their band after global placement made timing worse (`runs/14_fetch_stage.rst`). The
   floorplan is unchanged so far.
 - Starting utilization: the fetch stage raised it to 52.8% on the frozen outline against the plan's
-  52% (run 14), and the coincidence unit's compares to 53.2% (run 18). The outline stays frozen; `make check-floorplan` holds the die to it exactly and
+  52% (run 14), the coincidence unit's compares to 53.2% (run 18) and the closer, horizon and ingress
+  compares to 53.5% (run 21).
+- The frozen outline holds the die, but `flow/floorplan.tcl` still derives the core's side margin
+  from the synthesized area, so the core's width moves by a few sites between runs (3,255.36 um in
+  run 18, 3,253.44 um in run 21) and the macros, which stand relative to the core, move with it.
+- Clock-gate enables: each plane's clock gate sits about 1.7 ns earlier in the tree than the
+  registers, so its enable has that much less time. It was the tree's worst endpoint in run 21
+  (`u_plane_0.u_clock_gate.u_cell/GATE`, -0.665 ns before the global route). The outline stays frozen; `make check-floorplan` holds the die to it exactly and
   prints the utilization as a miss.
 - The core reset's recovery to its synchronizer misses by 0.79 ns in the sign-off. The cause is our
   constraint: the reset pins' `set_max_delay 7.0` ignored clock latency, while their 50% budget
