@@ -148,3 +148,13 @@ Four new survivors are not reachable from the ports:
   tick of the age limit. The issue stage checks it again in the next cycle, so the word only waits.
 
 The other survivors are the ones listed above.
+
+After the ingress, closer and horizon compares were merged (``b0a202b``, with the cases above),
+``make function`` gave::
+
+    fail all: 60 % (at least 85), 18 of 30 caught (2 others proved equivalent)
+    pass control: 15 of 20 caught (1 others proved equivalent)
+
+The draw moved again with the changed text. Among the survivors, ``ingress.sv:55`` (bit 8 of the
+greater term in ``time_wraps``) is new and has no stimulus yet. The all-module bar of 26 is still
+missed.

@@ -60,7 +60,7 @@ record with the sign-off's output.
 | Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
 | Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `195847f` |
 | Coverage | 90% of lines and branches | 98.07% of lines, 96.03% of branches | `signoff run --only coverage`, `6f92652` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 18 of 30 and 13 of 20 in control on the current RTL (20 and 14 on the frozen RTL) | `signoff run --only mutants`, `1782bbf` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 18 of 30 on the current RTL (20 on the frozen RTL); control passes with 15 of 20 | `make function`, `b0a202b` with the cases of `a8286d9` |
 | Scan shift (own check) | all 8 chains | all 8 traced and shifted on the final netlist (run 12) and on the placed netlist with the scan-enable tree, every scan-enable pin within 6 cells of the port (run 17) | run 12, run 17 |
 | Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
 | RTL proof, gate simulation, equivalence | pass | pass on run 12's netlists (`rtl` 7 of 7, `gatesim` 24 of 24, `equiv` 6 of 6) | run 12, sign-off at `f830a00` |
@@ -175,13 +175,12 @@ Open (each stands in `signoff/pending` or below with its figure):
 - Each antenna round after detailed routing reruns the router over the whole block (about 20
   minutes a round on run 12's machine). With the global-route diodes at twice the margin, run 12
   still needed two rounds, for 24 nets and then 1.
-- Mutants: 20 of 30 and 14 of 20 in control logic against 26 and 14 on the frozen RTL. The other
+- Mutants: 18 of 30 against 26 on the current RTL (20 of 30 on the frozen RTL); the control-logic
+  bar passes with 15 of 20. The draw follows the RTL's text, so the rewritten compares brought
+  survivors on single bits of 62-bit compares; bench cases with times across 2^22, 2^43 and 2^48
+  catch four of them, and four are not reachable from the ports (`runs/07_mutants.rst`). The other
   survivors are equivalent at the ports, change only cycle timing, or are visible only inside the
-  design, where the sign-off does not let the bench reach (`runs/07_mutants.rst`). The draw follows
-  the RTL's text, and on the current RTL it is 18 of 30 and 13 of 20: five new survivors sit in the
-  coincidence unit's new compares (the window test's upper-bit tests, a bit of the limit and
-  pending-time compares) and need stream times that differ in high bits, which the bench's runs do
-  not reach.
+  design, where the sign-off does not let the bench reach.
 - Size: 156,644 logic cells in runs 11 and 12 (157,231 in run 10, 162,577 in run 18 after the two
   RTL changes) against the bar of 96,000 and the plan's 32,000 (see the specification, "Size as built"). The causes are 62-bit stream times in several
   datapaths, three flop label tables and enabled scan flops that map to three cells each.
