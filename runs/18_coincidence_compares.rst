@@ -72,4 +72,41 @@ largest group is the burst counter's ahead store, where one decision (``ahead_pu
 2,000 flops. That group had 18 failing endpoints at run 18's placement and 1,709 on its global
 route.
 
-Not run: the detailed route and the later stages, since setup is still 1.46 ns from the target.
+Detailed route
+--------------
+
+Run 18's detailed route was then made as a measurement of the gap between the global route's
+estimate and the routed design, while runs 20 to 22 took the RTL further. The routing ended with 0
+violations after 5 passes (61.5 minutes, 13 threads on a shared machine) and one antenna round (27
+nets, then 0). Extracted with the kit's rules and the sign-off's capacitance factors for each corner
+(``make .../6_2_route.spef``), with no routed repair::
+
+    worst slack max -2.795 ns (global route after repair: -1.462 ns)
+    worst slack min -0.176 ns
+    tns max -4105 ns (global route: -1,378 ns)
+    216 pins over their slew or capacitance limit (global route: 1)
+
+The groups that lose most are those whose nets cross the west macro rows or run through the crowded
+east region::
+
+    group                                  global route: count  worst      routed: count  worst     TNS
+    u_cuts_0 -> u_coincidence                       173   -0.84               100   -2.80   -119.8
+    u_burst -> u_coincidence                         17   -0.24               179   -2.63   -298.4
+    u_plane_1 -> u_plane_1.u_label_table              6   -0.23               263   -2.34   -169.9
+    u_coincidence -> u_burst                        264   -1.06              2079   -1.75  -2474.6
+    u_plane_1 -> u_plane_1.u_channel_table           38   -0.50               145   -1.71   -120.8
+
+Three of the worst slew pins, read from the routed database:
+
+* ``u_plane_1.u_channel_table._89696_`` (``sg13g2_nor3_1``) at (710, 1448) um drives
+  ``forward_even_reg`` at (693, 1176) um, 3.85 ns of slew against 2.51 ns. The driver stands in plane
+  0's band (north) and the flop in plane 1's, with the back-to-back channel-table rows between them
+  (y 1,295 to 1,434 um over x 119 to 904 um).
+* ``u_plane_1.u_label_table._84263_`` (``sg13g2_nand4_1``) at (652, 537) um, in plane 2's band
+  (south), drives a buffer at (647, 971) um across the other row pair, 3.69 ns.
+* ``u_coincidence._18690_`` (``sg13g2_nand2_1``) at (2133, 650) um drives a gate 344 um away in the
+  east region, 3.21 ns, with 78 route guides.
+
+The global route's repair had seen none of these. The walls of macro rows and the spread of plane
+1's cells into the neighbouring bands (see the README) are again the largest single loss after
+routing, as in run 12. The routed repair round was not run on this database.
