@@ -49,7 +49,8 @@ tree buffers every 400 um). Run 14's row is the global route's own estimate afte
 fetch stage in the RTL); its detailed route was stopped. Run 15's row is its global route's estimate
 after repair (tie cells at their pins); run 16's is the placement repair's own last line (a register
 slice into the coincidence unit, taken out again). Runs 17 and 18 give the global route's estimate
-after its repair (the scan-enable tree; then the coincidence unit's candidate compares), and run
+after its repair (the scan-enable tree; then the coincidence unit's candidate compares); run 18's
+detailed route read -2.795 ns with the per-corner SPEFs (see its record), and run
 19's and run 20's the placement repair's last line (burst counter and ingress compares, not kept;
 closer and horizon compares, kept with the ingress change in run 21). Run 21's row is its global
 route's estimate after repair.

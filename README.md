@@ -47,6 +47,7 @@ record with the sign-off's output.
 |---|---|---|---|
 | Core clock, base | 7.518 ns | **fails**: setup WNS -5.430 ns at the slow corner, 5,772 endpoints, TNS -4,790 ns (sign-off); -4.685 ns with the flow's own extraction | run 12, `ea1211f` |
 | Core clock, base, current RTL | 7.518 ns | **fails** on the global route's estimate: -1.069 ns after its repair, TNS -1,316 ns, 85% of it in the burst counter's ahead store; one pin over its slew limit | run 21, `b0a202b` |
+| Core clock, base, routed after the coincidence change | 7.518 ns | **fails**: -2.795 ns, TNS -4,105 ns, hold -0.176 ns, with the sign-off's per-corner SPEFs, detailed route clean and no routed repair; 216 slew and capacitance misses, mostly on nets across the west macro rows | run 18, `1782bbf` |
 | Core clock, after ECO | 7.246 ns | **fails** on the routed base: WNS -4.949 ns, 5,992 failing endpoints with 25,710 cells on their paths (12.71%, against the 6% cap of 12,138) | run 12 |
 | Hold | 0 ns at slow and fast | **fails**: -0.139 ns at the fast corner (46 endpoints), -0.056 ns typical; recovery of the core reset -0.793 ns, caused by a bound in our constraints (sign-off) | run 12 |
 | Clock insertion delay (own target) | 3.0 ns | **fails**: 2.874 to 4.083 ns, slow corner, extracted (`make check-clock`) | run 12 |
