@@ -107,6 +107,7 @@ Three of the worst slew pins, read from the routed database:
 * ``u_coincidence._18690_`` (``sg13g2_nand2_1``) at (2133, 650) um drives a gate 344 um away in the
   east region, 3.21 ns, with 78 route guides.
 
-The global route's repair had seen none of these. The walls of macro rows and the spread of plane
+The layout picture of this detailed route (before fill) is ``runs/routed_18.png``, written by
+``flow/layout_image.py`` from the database's DEF. The global route's repair had seen none of these. The walls of macro rows and the spread of plane
 1's cells into the neighbouring bands (see the README) are again the largest single loss after
 routing, as in run 12. The routed repair round was not run on this database.
