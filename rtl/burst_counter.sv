@@ -313,9 +313,9 @@ module burst_counter
   assign count_new_bin = close_go & count_below;
   assign ahead_push = count_ahead & ~count_new_bin;
 
-  // Whether a stored tick falls below the next end is registered, for a pushed tick from
-  // count_time. A close never follows a change of the open end or the width by one cycle, so the
-  // flags are current whenever close_go uses them.
+  // Whether a stored tick falls below the next end is registered, for a free slot from count_time.
+  // A close never follows a change of the open end or the width by one cycle, so the flags are
+  // current whenever close_go uses them.
   logic [AHEAD_SLOTS-1:0] ahead_below_seen;
   logic [AHEAD_SLOTS-1:0] ahead_below;
   logic [AHEAD_COUNT_BITS-1:0] ahead_below_count;
@@ -329,7 +329,7 @@ module burst_counter
       ahead_below_seen <= '0;
     end else begin
       for (int slot = 0; slot < AHEAD_SLOTS; slot++) begin
-        if (ahead_push && ahead_free[slot]) begin
+        if (!ahead_valid[slot]) begin
           ahead_below_seen[slot] <= count_below;
         end else begin
           ahead_below_seen[slot] <= ahead_wide | below_end(ahead_tick[slot], new_end_tick);
@@ -363,6 +363,9 @@ module burst_counter
     end
   end
 
+  // Every free slot loads count_time, and the push only marks the lowest one valid. This keeps the
+  // late push decision off the 1,408 tick enables. A free slot's tick and flag are never read,
+  // because ahead_below masks them with ahead_valid.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       ahead_valid <= '0;
@@ -374,7 +377,7 @@ module burst_counter
       ahead_valid <= (ahead_valid & ~ahead_mature) | (ahead_push ? ahead_free : '0);
       ahead_used <= ahead_used - ahead_matured + AHEAD_COUNT_BITS'(ahead_push);
       for (int slot = 0; slot < AHEAD_SLOTS; slot++) begin
-        if (ahead_push && ahead_free[slot]) begin
+        if (!ahead_valid[slot]) begin
           ahead_tick[slot] <= count_time[AHEAD_TICK_BITS-1:0];
         end
       end
