@@ -918,6 +918,15 @@ queue span with three tick compares side by side and forms each FIFO push from t
 was proven equivalent to the one before at its ports (closer 1,869 signals, plane engine 16,543,
 ingress 3,485).
 
+A fourth change, for run 21's global-route report, alters only what a free slot of the burst
+counter's ahead store holds. Every free slot loads ``count_time`` and its below-end flag in each
+cycle, and the push only marks the lowest free slot valid, so the push decision no longer enables
+the 1,408 tick and 128 flag flops. A free slot's tick and flag are never read, since every use goes
+through ``ahead_below``, which masks them with ``ahead_valid``. The equivalence script pairs
+registers by name, so it proves the unit's outputs and every other register but leaves those 1,536
+free-slot bits unproven. That proof assumes the paired tick and flag bits equal, which holds for
+the valid slots that are read, and the testbench and the unit tests pass on the change.
+
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.

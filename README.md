@@ -58,12 +58,12 @@ record with the sign-off's output.
 | Size | about 32,000 cells; bar 96,000 logic cells | 156,644 logic cells, 202,308 standard cells routed | run 12 |
 | Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below; **misses** on the frozen outline after the two RTL changes: 53.2% starting utilization (52.8% after the fetch stage) | run 10, run 12, run 14, run 18 |
 | Region density after placement | 65% or less | 48.1% to 56.6% over 11 regions | run 14, `5bed293` |
-| Throughput (`bench_throughput_pct`) | 99 or more | 99.0 | testbench workload run, `6f92652` |
-| Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `195847f` |
-| Coverage | 90% of lines and branches | 98.07% of lines, 96.03% of branches | `signoff run --only coverage`, `6f92652` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 18 of 30 on the current RTL (20 on the frozen RTL); control passes with 15 of 20 | `make function`, `b0a202b` with the cases of `a8286d9` |
+| Throughput (`bench_throughput_pct`) | 99 or more | 99 | `make function`, `bc9af2b` |
+| Testbench | all runs pass | 12 of 12 | `signoff run --only bench` in `make function`, `bc9af2b` |
+| Coverage | 90% of lines and branches | 97.98% of lines, 96.14% of branches | `make function`, `bc9af2b` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 18 of 30 on the current RTL (20 on the frozen RTL); control passes with 15 of 20 | `make function`, `bc9af2b` |
 | Scan shift (own check) | all 8 chains | all 8 traced and shifted on the final netlist (run 12) and on the placed netlist with the scan-enable tree, every scan-enable pin within 6 cells of the port (run 17) | run 12, run 17 |
-| Four-state control outputs after reset (own check) | none unknown | none unknown | `tests/xcheck/run.sh`, `8d6f278` |
+| Four-state control outputs after reset (own check) | none unknown | none unknown | `make xcheck`, `bc9af2b` |
 | RTL proof, gate simulation, equivalence | pass | pass on run 12's netlists (`rtl` 7 of 7, `gatesim` 24 of 24, `equiv` 6 of 6) | run 12, sign-off at `f830a00` |
 | Crossings, structure | pass | pass | run 12, sign-off at `f830a00` |
 | Sign-off layout and decks | clean; IR drop 3% per rail | DRC, LVS, routing, IR drop, grid, antenna, placement, macros, power and parasitics pass; slew and capacitance fail (`electrical`, 139 and 99 pins) | run 12, sign-off at `f830a00` |
