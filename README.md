@@ -20,16 +20,18 @@ output FIFO upright on the east edge.
 
 ## Status
 
-**Not signed off.** The RTL was frozen at commit `8d6f278`. Three changes have been made since,
+**Not signed off.** The RTL was frozen at commit `8d6f278`. Four changes have been made since,
 each for a setup report. Each plane engine registers a hit's neighbour entries in a fetch stage
 before the root lookup, and the channel table has a copy of its clearing and force flags for each
 bank (run 12's sign-off, merged at `e8d9110`). The coincidence unit, the closers, the plane horizon
 and the ingress unit make their compares for every candidate at once and only select the one-bit
-results (run 15's report, merged at `1782bbf` and `b0a202b`); these two leave the function as it was
-and each unit is proven equal to the one before. Runs 14 to 21 rebuild from the changed RTL and
-were taken to the global route at most, since setup there is still short of the target
-(`runs/21_ingress_closer.rst`); every routed and sign-off figure below is run 12's, from the frozen
-RTL, unless a row names a later run.
+results (run 15's report, merged at `1782bbf` and `b0a202b`); these leave the function as it was and
+each unit is proven equal to the one before. The burst counter's ahead store loads every free slot
+in each cycle, so that the push decision only sets the valid flag (run 21's report, merged at
+`bc9af2b`); its proof leaves the free-slot registers open (see the specification, "Revision and
+freeze"). Runs 14 to 22 rebuild from the changed RTL and were taken to the global route, and run 18
+also to a detailed route, since setup is still short of the target (`runs/22_store_free_slots.rst`);
+every sign-off figure below is run 12's, from the frozen RTL, unless a row names a later run.
 
 Run 12 is the first routed design with wire estimates that match extraction (the flow before it used the tech LEF's layer values, half the
 routed wire capacitance, so run 10's routed setup read -15.99 ns with the sign-off's SPEF). It is
@@ -46,7 +48,7 @@ record with the sign-off's output.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, base | 7.518 ns | **fails**: setup WNS -5.430 ns at the slow corner, 5,772 endpoints, TNS -4,790 ns (sign-off); -4.685 ns with the flow's own extraction | run 12, `ea1211f` |
-| Core clock, base, current RTL | 7.518 ns | **fails** on the global route's estimate: -1.069 ns after its repair, TNS -1,316 ns, 85% of it in the burst counter's ahead store; one pin over its slew limit | run 21, `b0a202b` |
+| Core clock, base, current RTL | 7.518 ns | **fails** on the global route's estimate: -1.008 ns after its repair, TNS -250 ns, 1,158 endpoints; hold +0.035 ns; one pin over its slew limit | run 22, `bc9af2b` |
 | Core clock, base, routed after the coincidence change | 7.518 ns | **fails**: -2.795 ns, TNS -4,105 ns, hold -0.176 ns, with the sign-off's per-corner SPEFs, detailed route clean and no routed repair; 216 slew and capacitance misses, mostly on nets across the west macro rows | run 18, `1782bbf` |
 | Core clock, after ECO | 7.246 ns | **fails** on the routed base: WNS -4.949 ns, 5,992 failing endpoints with 25,710 cells on their paths (12.71%, against the 6% cap of 12,138) | run 12 |
 | Hold | 0 ns at slow and fast | **fails**: -0.139 ns at the fast corner (46 endpoints), -0.056 ns typical; recovery of the core reset -0.793 ns, caused by a bound in our constraints (sign-off) | run 12 |
@@ -56,7 +58,7 @@ record with the sign-off's output.
 | Detailed routing | no violation | 0 after 5 passes (46 min) and after each of 2 antenna rounds | run 12 |
 | Antennas | none | 0 nets after two rounds (24 nets, then 1, over the limit after the first route) | run 12 |
 | Size | about 32,000 cells; bar 96,000 logic cells | 156,644 logic cells, 202,308 standard cells routed | run 12 |
-| Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below; **misses** on the frozen outline after the two RTL changes: 53.2% starting utilization (52.8% after the fetch stage) | run 10, run 12, run 14, run 18 |
+| Outline | 1.6:1, 52% starting utilization | frozen at 3,293.76 x 2,056.32 um (6,773,025 um2, run 10); run 12's derived die is one site narrower (3,293.28 um), see below; **misses** on the frozen outline after the RTL changes: 53.5% starting utilization (52.8% after the fetch stage) | run 10, run 12, run 14, run 22 |
 | Region density after placement | 65% or less | 48.1% to 56.6% over 11 regions | run 14, `5bed293` |
 | Throughput (`bench_throughput_pct`) | 99 or more | 99 | `make function`, `bc9af2b` |
 | Testbench | all runs pass | 12 of 12 | `signoff run --only bench` in `make function`, `bc9af2b` |
@@ -97,12 +99,16 @@ Open (each stands in `signoff/pending` or below with its figure):
   levels at most per stage. Runs 14 and 15 then had their worst paths from the cuts units into the
   coincidence unit (-2.97 ns on run 15's global route), and the coincidence unit's candidate compares
   took those to -0.84 ns in run 18. The ingress, closer and horizon compares then took their groups
-  to -0.48 and -0.42 ns in run 21. On run 21's global route (-1.069 ns, TNS -1,316 ns) the burst
-  counter's ahead store holds 85% of the total: 2,026 endpoints from the count hand-off
-  (`u_coincidence.count_time`) and 85 from `open_end`, all behind one decision (`ahead_push`) that
-  enables about 2,000 flops (`runs/21_ingress_closer.rst`). A register slice in front of the
-  coincidence unit (run 16) and a burst-counter restructure (run 19) made placement worse and are
-  not kept. Routing added a unit-size cell driving 0.275 pF on run 12's worst path, a 1.4 mm
+  to -0.48 and -0.42 ns in run 21, where the burst counter's ahead store held 85% of the total
+  negative slack behind one decision (`ahead_push`) that enabled about 2,000 flops. With the
+  store's free-slot loads, run 22's global route reads -1.008 ns and TNS -250 ns; its worst groups
+  are the burst counter's count of maturing ticks (`below_count_seen`, 186 endpoints, -1.01 ns),
+  the ingress unit (273, -0.66 ns) and the coincidence unit's own paths (142, -0.78 ns), and the
+  tree's worst endpoint is plane 0's clock-gate enable (`runs/22_store_free_slots.rst`). Run 18's
+  detailed route lost 1.3 ns against its global route (-2.795 ns routed), mostly on nets across the
+  west macro rows and in the east region, so routing is expected to cost about as much on run 22. A
+  register slice in front of the coincidence unit (run 16) and a burst-counter restructure (run 19)
+  made placement worse and are not kept. Routing added a unit-size cell driving 0.275 pF on run 12's worst path, a 1.4 mm
   detour around the west macro rows (see the next item). Setup repair also strung chains of up to 75
   `rebuffer` cells on such paths; they are removed after every repair (`flow/rebuffer_chains.tcl`).
 - Placement spread: the burst counter's ahead-store group had 18 failing endpoints at run 18's
@@ -121,7 +127,7 @@ Open (each stands in `signoff/pending` or below with its figure):
   floorplan is unchanged so far.
 - Starting utilization: the fetch stage raised it to 52.8% on the frozen outline against the plan's
   52% (run 14), the coincidence unit's compares to 53.2% (run 18) and the closer, horizon and ingress
-  compares to 53.5% (run 21).
+  compares to 53.5% (runs 21 and 22).
 - The frozen outline holds the die, but `flow/floorplan.tcl` still derives the core's side margin
   from the synthesized area, so the core's width moves by a few sites between runs (3,255.36 um in
   run 18, 3,253.44 um in run 21) and the macros, which stand relative to the core, move with it.
@@ -182,8 +188,8 @@ Open (each stands in `signoff/pending` or below with its figure):
   catch four of them, and four are not reachable from the ports (`runs/07_mutants.rst`). The other
   survivors are equivalent at the ports, change only cycle timing, or are visible only inside the
   design, where the sign-off does not let the bench reach.
-- Size: 156,644 logic cells in runs 11 and 12 (157,231 in run 10, 162,577 in run 18 after the two
-  RTL changes) against the bar of 96,000 and the plan's 32,000 (see the specification, "Size as built"). The causes are 62-bit stream times in several
+- Size: 156,644 logic cells in runs 11 and 12 (157,231 in run 10, 163,936 in run 22 after the RTL
+  changes) against the bar of 96,000 and the plan's 32,000 (see the specification, "Size as built"). The causes are 62-bit stream times in several
   datapaths, three flop label tables and enabled scan flops that map to three cells each.
 - The macro clock pins hang on register leaves up to 379 um from their drivers, because most leaves
   are full. The macros' read paths are not among the worst, but the wire adds clock slew there.
