@@ -64,7 +64,7 @@ record with the sign-off's output.
 | Testbench | all runs pass | 12 of 12 | `signoff run --only bench` in `make function`, `bc9af2b` |
 | Coverage | 90% of lines and branches | 97.98% of lines, 96.14% of branches | `make function`, `bc9af2b` |
 | Mutants | 26 of 30, 14 of 20 in control | **fails**: 18 of 30 on the current RTL (20 on the frozen RTL); control passes with 15 of 20 | `make function`, `bc9af2b` |
-| Scan shift (own check) | all 8 chains | all 8 traced and shifted on the final netlist (run 12) and on the placed netlist with the scan-enable tree, every scan-enable pin within 6 cells of the port (run 17) | run 12, run 17 |
+| Scan shift (own check) | all 8 chains | all 8 traced and shifted on the final netlist (run 12) and on the placed netlists with the scan-enable tree, every scan-enable pin within 6 cells of the port (run 17; run 22 on the current RTL) | run 12, run 17, run 22 |
 | Four-state control outputs after reset (own check) | none unknown | none unknown | `make xcheck`, `bc9af2b` |
 | RTL proof, gate simulation, equivalence | pass | pass on run 12's netlists (`rtl` 7 of 7, `gatesim` 24 of 24, `equiv` 6 of 6) | run 12, sign-off at `f830a00` |
 | Crossings, structure | pass | pass | run 12, sign-off at `f830a00` |
