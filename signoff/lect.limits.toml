@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                      # twice the planned 32,000
+cells = 320000                     # twice the planned 160,000, corrected from the as-built count
 
 [limits]
 ir_drop_pct = 3.0
@@ -59,3 +59,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 99.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 6773100.0                    # frozen outline, 3,293.76 x 2,056.32 um
