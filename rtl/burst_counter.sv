@@ -31,11 +31,7 @@ module burst_counter
 );
 
   localparam int RING_BINS = 256;
-  localparam int AHEAD_SLOTS = 128;
-  localparam int AHEAD_COUNT_BITS = $clog2(AHEAD_SLOTS + 1);
-  localparam int AHEAD_SPAN_BITS = 10;
-  localparam int AHEAD_TICK_BITS = AHEAD_SPAN_BITS + 1;
-  localparam int LEAD_BITS = 8;             // counts are taken up to 2^8 ticks past the least horizon
+  localparam int LIMIT_SPAN_BITS = 10;       // counts are taken up to 2^10 ticks past the open end
 
   // PREFIX ARITHMETIC
   // The 62-bit sums and compares are written as prefix trees, because synthesis maps the plain
@@ -270,200 +266,59 @@ module burst_counter
   assign count_take = count_valid;
   assign step_at_width = (step_doublings == 6'd0);
 
-  // COUNTS AHEAD OF THE OPEN BIN
-  // A kept survivor may lie past the open bin for as long as the horizons lag, which with narrow
-  // bins spans many bins. Its tick is kept here, modulo 2^11, until a close brings it into the open
-  // bin. Every stored tick lies less than 2^10 past the open end, so the sign of an 11-bit difference
-  // tells whether it falls below a new end. A bin of 2^10 ticks or more takes every stored tick.
-  logic [AHEAD_SLOTS-1:0]     ahead_valid;
-  logic [AHEAD_TICK_BITS-1:0] ahead_tick [AHEAD_SLOTS];
-  logic [AHEAD_COUNT_BITS-1:0] ahead_used;
-  logic [AHEAD_SLOTS-1:0]     ahead_mature;
-  logic [AHEAD_COUNT_BITS-1:0] ahead_matured;
-  logic [AHEAD_SLOTS-1:0]     ahead_free;
-  logic                       ahead_wide;
-  logic                       count_ahead;
-  logic                       count_new_bin;
-  logic                       ahead_push;
-  logic [AHEAD_TICK_BITS-1:0] new_end_tick;
-  logic                       count_below;
+  // NEXT BIN
+  // A kept survivor may lie past the open bin while the horizons lag. The count limit keeps every
+  // such count less than 2^10 ticks past the open end, and a bin is at least 7,812 ticks wide, so
+  // all of them fall into the bin after the open one and a single counter holds them until it opens.
+  logic [15:0] next_count;
+  logic        count_ahead;
+  logic [15:0] next_with_count;     // next count plus a count arriving at the close, saturated
 
-  function automatic logic [AHEAD_COUNT_BITS-1:0] count_ones(input logic [AHEAD_SLOTS-1:0] bits);
-    logic [AHEAD_COUNT_BITS-1:0] partial [AHEAD_SLOTS];
-    for (int i = 0; i < AHEAD_SLOTS; i++) begin
-      partial[i] = AHEAD_COUNT_BITS'(bits[i]);
-    end
-    for (int span = 1; span < AHEAD_SLOTS; span = span * 2) begin
-      for (int i = 0; i < AHEAD_SLOTS; i += 2 * span) begin
-        partial[i] = partial[i] + partial[i + span];
-      end
-    end
-    return partial[0];
-  endfunction
-
-  function automatic logic below_end(input logic [AHEAD_TICK_BITS-1:0] tick, input logic [AHEAD_TICK_BITS-1:0] end_tick);
-    logic [AHEAD_TICK_BITS-1:0] difference;
-    difference = tick - end_tick;
-    return difference[AHEAD_TICK_BITS-1];
-  endfunction
-
-  assign new_end_tick = open_end[AHEAD_TICK_BITS-1:0] + bin_width[AHEAD_TICK_BITS-1:0];
-  assign ahead_wide = (bin_width[17:AHEAD_SPAN_BITS] != '0);
   assign count_ahead = count_take & ~time_later(open_end, count_time);
-  assign count_new_bin = close_go & count_below;
-  assign ahead_push = count_ahead & ~count_new_bin;
-
-  // Whether a stored tick falls below the next end is registered, for a free slot from count_time.
-  // A close never follows a change of the open end or the width by one cycle, so the flags are
-  // current whenever close_go uses them.
-  logic [AHEAD_SLOTS-1:0] ahead_below_seen;
-  logic [AHEAD_SLOTS-1:0] ahead_below;
-  logic [AHEAD_COUNT_BITS-1:0] ahead_below_count;
-  logic [AHEAD_COUNT_BITS-1:0] below_count_seen;   // previous cycle's count of stored ticks below the next end
-  logic                        below_pushed;       // previous cycle pushed a tick below the next end
-
-  assign count_below = ahead_wide | below_end(count_time[AHEAD_TICK_BITS-1:0], new_end_tick);
+  assign next_with_count = (count_ahead && next_count != 16'hFFFF) ? next_count + 16'd1 : next_count;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      ahead_below_seen <= '0;
+      next_count <= '0;
+    end else if (close_go) begin
+      next_count <= '0;
     end else begin
-      for (int slot = 0; slot < AHEAD_SLOTS; slot++) begin
-        if (!ahead_valid[slot]) begin
-          ahead_below_seen[slot] <= count_below;
-        end else begin
-          ahead_below_seen[slot] <= ahead_wide | below_end(ahead_tick[slot], new_end_tick);
-        end
-      end
+      next_count <= next_with_count;
     end
   end
 
-  always_comb begin
-    ahead_below = ahead_valid & ahead_below_seen;
-    ahead_below_count = below_count_seen + AHEAD_COUNT_BITS'(below_pushed);
-    ahead_mature = close_go ? ahead_below : '0;
-    ahead_matured = close_go ? ahead_below_count : '0;
-    ahead_free = '0;
-    for (int slot = AHEAD_SLOTS - 1; slot >= 0; slot--) begin
-      if (!ahead_valid[slot]) begin
-        ahead_free = AHEAD_SLOTS'(1) << slot;
-      end
-    end
-  end
+  // COUNT LIMIT
+  // Counts are handed over up to 2^10 ticks past the open end. The sum is registered in two steps
+  // and lags the open end, which only lowers it.
+  localparam int LIMIT_SPLIT = 36;          // carry split, bits 35:10 and 61:36
 
-  // The count of maturing ticks is taken from the previous cycle plus its push. Neither the open
-  // end nor the width moves in the two cycles before a close, so nothing else changes the flags.
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      below_count_seen <= '0;
-      below_pushed <= 1'b0;
-    end else begin
-      below_count_seen <= count_ones(ahead_below);
-      below_pushed <= ahead_push & count_below;
-    end
-  end
-
-  // Every free slot loads count_time, and the push only marks the lowest one valid. This keeps the
-  // late push decision off the 1,408 tick enables. A free slot's tick and flag are never read,
-  // because ahead_below masks them with ahead_valid.
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      ahead_valid <= '0;
-      ahead_used <= '0;
-      for (int slot = 0; slot < AHEAD_SLOTS; slot++) begin
-        ahead_tick[slot] <= '0;
-      end
-    end else begin
-      ahead_valid <= (ahead_valid & ~ahead_mature) | (ahead_push ? ahead_free : '0);
-      ahead_used <= ahead_used - ahead_matured + AHEAD_COUNT_BITS'(ahead_push);
-      for (int slot = 0; slot < AHEAD_SLOTS; slot++) begin
-        if (!ahead_valid[slot]) begin
-          ahead_tick[slot] <= count_time[AHEAD_TICK_BITS-1:0];
-        end
-      end
-    end
-  end
-
-  // LEAST HORIZON
-  // Counts far past the least horizon would fill the store while the plane that holds back the
-  // open bin still needs room, which deadlocks once coincidence holds only waiting counts. The
-  // limit therefore stays within 2^8 ticks of the least horizon. It is registered in four steps
-  // and lags the horizons, which only lowers it.
-  localparam int LEAD_SPLIT = 35;           // lead carry split, bits 34:8 and 61:35
-  localparam int LIMIT_SPLIT = 36;          // far limit carry split, bits 35:10 and 61:36
-
-  logic [TIME_BITS-1:0]           horizon_pair;       // least of planes 0 and 1
-  logic [TIME_BITS-1:0]           horizon_last;
-  logic [TIME_BITS-1:0]           horizon_least;
-  logic [LEAD_SPLIT-LEAD_BITS:0]  lead_middle;        // bits 34:8 plus one, with carry
-  logic [LEAD_SPLIT-LEAD_BITS-1:0] lead_middle_kept;
-  logic [TIME_BITS-LEAD_SPLIT-1:0] lead_top;
-  logic [LEAD_BITS-1:0]           lead_low;
-  logic [TIME_BITS-LEAD_BITS-1:0] lead_high;
-  logic [LEAD_BITS-1:0]           lead_low_seen;
-  logic [TIME_BITS-1:0]           lead_bound;         // least horizon plus 2^8
-  logic [LIMIT_SPLIT-AHEAD_SPAN_BITS:0] limit_middle; // open end bits 35:10 plus one, with carry
+  logic [LIMIT_SPLIT-LIMIT_SPAN_BITS:0] limit_middle; // open end bits 35:10 plus one, with carry
   logic [TIME_BITS-LIMIT_SPLIT-1:0] limit_top;
-  logic [AHEAD_SPAN_BITS-1:0]     limit_low;
+  logic [LIMIT_SPAN_BITS-1:0]     limit_low;
   logic [TIME_BITS-1:0]           limit_far;          // open end plus 2^10, two cycles late
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      horizon_pair <= '0;
-      horizon_last <= '0;
-      horizon_least <= '0;
-      lead_middle <= '0;
-      lead_middle_kept <= '0;
-      lead_top <= '0;
-      lead_low <= '0;
-      lead_high <= '0;
-      lead_low_seen <= '0;
       limit_middle <= '0;
       limit_top <= '0;
       limit_low <= '0;
       limit_far <= '0;
     end else begin
-      horizon_pair <= time_later(horizon[0], horizon[1]) ? horizon[1] : horizon[0];
-      horizon_last <= horizon[PLANES-1];
-      horizon_least <= time_later(horizon_pair, horizon_last) ? horizon_last : horizon_pair;
-
-      // Saturates at the top of the time range
-      lead_middle <= {1'b0, horizon_least[LEAD_SPLIT-1:LEAD_BITS]} + 1'b1;
-      lead_middle_kept <= horizon_least[LEAD_SPLIT-1:LEAD_BITS];
-      lead_top <= horizon_least[TIME_BITS-1:LEAD_SPLIT];
-      lead_low <= horizon_least[LEAD_BITS-1:0];
-      if (!lead_middle[LEAD_SPLIT-LEAD_BITS]) begin
-        lead_high <= {lead_top, lead_middle[LEAD_SPLIT-LEAD_BITS-1:0]};
-      end else if (&lead_top) begin
-        lead_high <= {lead_top, lead_middle_kept};
-      end else begin
-        lead_high <= {lead_top + 1'b1, lead_middle[LEAD_SPLIT-LEAD_BITS-1:0]};
-      end
-      lead_low_seen <= lead_low;
-
-      limit_middle <= {1'b0, open_end[LIMIT_SPLIT-1:AHEAD_SPAN_BITS]} + 1'b1;
+      limit_middle <= {1'b0, open_end[LIMIT_SPLIT-1:LIMIT_SPAN_BITS]} + 1'b1;
       limit_top <= open_end[TIME_BITS-1:LIMIT_SPLIT];
-      limit_low <= open_end[AHEAD_SPAN_BITS-1:0];
-      limit_far <= {limit_middle[LIMIT_SPLIT-AHEAD_SPAN_BITS] ? limit_top + 1'b1 : limit_top,
-                    limit_middle[LIMIT_SPLIT-AHEAD_SPAN_BITS-1:0], limit_low};
+      limit_low <= open_end[LIMIT_SPAN_BITS-1:0];
+      limit_far <= {limit_middle[LIMIT_SPLIT-LIMIT_SPAN_BITS] ? limit_top + 1'b1 : limit_top,
+                    limit_middle[LIMIT_SPLIT-LIMIT_SPAN_BITS-1:0], limit_low};
     end
   end
 
-  assign lead_bound = {lead_high, lead_low_seen};
-
-  // Coincidence sees the limit a cycle late and may have two counts on the way, so the store
-  // offers room only while four slots are free.
+  // While empty bins are skipped the limit stays at the open end, so no count can arrive in the
+  // bin that a jump passes over.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       count_limit <= '0;
-    end else if ((state == STATE_CHECK) && !probing && end_settled && (ahead_used <= AHEAD_COUNT_BITS'(AHEAD_SLOTS - 4))) begin
-      if (!time_later(limit_far, lead_bound)) begin
-        count_limit <= limit_far;
-      end else if (time_later(lead_bound, open_end)) begin
-        count_limit <= lead_bound;
-      end else begin
-        count_limit <= open_end;
-      end
+    end else if ((state == STATE_CHECK) && !probing && end_settled) begin
+      count_limit <= limit_far;
     end else begin
       count_limit <= open_end;
     end
@@ -472,9 +327,10 @@ module burst_counter
   // Skip over empty bins
   // After 256 empty closes the ring holds only zeros and the sum is zero, so further empty bins
   // change nothing but the bin start. They are passed in steps of the bin width times a power of
-  // two, doubled after each step that fits and halved after each that does not.
+  // two, doubled after each step that fits and halved after each that does not. A held next-bin
+  // count stops the skip, because a jump would pass over the bin that it belongs to.
   assign skip_ready = (empty_run == 9'(RING_BINS)) & (open_count == 16'd0) & ~count_valid & (open_width == bin_width)
-                      & (ahead_valid == '0);
+                      & (next_count == 16'd0);
 
   assign boundary_ready = (state == STATE_CHECK) & all_passed & pending_passes & width_settled & ~sequence_busy
                           & ~candidate_valid;
@@ -550,7 +406,7 @@ module burst_counter
             open_end <= close_end;
             boundary <= close_end;
             open_width <= bin_width;
-            open_count <= 16'(ahead_matured) + 16'(count_new_bin & count_ahead);
+            open_count <= next_with_count;
             passed <= '0;
             checks_done <= '0;
             probing <= 1'b0;
@@ -686,8 +542,7 @@ module burst_counter
   // Every kept survivor counts in the open bin or waits for a later one, never in one that has closed
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     count_valid |-> state != STATE_IDLE && count_time >= open_start
-                    && (count_time < open_end || count_time - open_end < TIME_BITS'(1 << AHEAD_SPAN_BITS)));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) ahead_push |-> ahead_free != '0);
+                    && (count_time < open_end || count_time - open_end < TIME_BITS'(1 << LIMIT_SPAN_BITS)));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !(count_ahead && jump_go));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !(count_valid && jump_go));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) jump_go |-> running_sum == 24'd0 && ring_full);
@@ -695,11 +550,8 @@ module burst_counter
   assert property (@(posedge core_clk) disable iff (!core_reset_n) stage_update |-> threshold_crossed == (next_sum[23:0] >= burst_threshold));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) close_go |-> end_settled && close_end == open_end + TIME_BITS'(bin_width));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) reach_settled |-> reach == boundary + TIME_BITS'(window));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) close_go |-> ahead_below_count == count_ones(ahead_below));
-  for (genvar slot = 0; slot < AHEAD_SLOTS; slot++) begin : g_check
-    assert property (@(posedge core_clk) disable iff (!core_reset_n)
-      close_go && ahead_valid[slot] |-> ahead_below_seen[slot] == (ahead_wide | below_end(ahead_tick[slot], new_end_tick)));
-  end
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) jump_go |-> next_count == 16'd0);
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) bin_width >= 18'd7812 && bin_width <= 18'd195312);
 `endif
 
 endmodule

@@ -393,7 +393,7 @@ module ingress
           configuration.window <= head_value[15:8];
         end
         REG_BIN_WIDTH: begin
-          if (head_value[17:0] != 18'd0) begin
+          if (head_value[17:0] >= 18'd7812 && head_value[17:0] <= 18'd195312) begin
             configuration.bin_width <= head_value[17:0];
           end
         end
