@@ -65,7 +65,7 @@ readback replies into the output FIFO, which crosses to ``link_clk``.
   survivor passes straight through to the arbiter.
 * ``burst_counter`` counts kept survivors in bins of stream time, in a ring of 256 bins held in one
   ``RM_IHPSG13_1P_256x16``, and emits a candidate when the running sum rises through the threshold.
-  Counts of survivors past the open bin wait in a store until their bin opens.
+  Counts for the bin after the open one are held in a single next-bin counter.
 * ``output_arbiter`` and ``output_fifo`` frame and carry the output records, the FIFO on one
   ``RM_IHPSG13_2P_256x32`` with port A on ``core_clk`` and port B on ``link_clk``.
 
@@ -225,26 +225,52 @@ closed bin and then updates the running sum, since the ring output goes straight
 count of closes since reset tells which ring addresses have been written, and unwritten bins read as
 zero.
 
-The horizons of the other planes can lag far behind a survivor, so its bin may not be open yet. The
-burst counter keeps a store of 128 pending counts for such survivors, each as its tick mod 2^11.
-Counts from the open end up to ``count_limit`` enter the store, and at each close the stored ticks
-below the new end are added to the new bin. ``count_limit`` is the open end plus 1,024 while at least
-four places of the store are free, else the open end, and never more than the least horizon plus 256
-(nor less than the open end). A stored tick therefore always lies less than 1,024 ticks past the open
-end, and the sign of an 11-bit difference places it. The cap keeps planes that run far ahead from
-filling the store while the lagging plane still has survivors to deliver. A bin of 1,024 ticks or more takes
-every stored tick at its close.
+The horizons of the other planes can lag behind a survivor, so its bin may not be open yet.
+``count_limit`` is the open end plus 1,024, or the open end while empty bins are skipped, and a count
+is handed over only below it. A count at or past the open end is added to the next-bin counter. At
+a close the next-bin count, with a count that arrives in the same cycle, becomes the count of the new
+open bin. Both counts saturate at 65,535. Survivors past the count limit stay in the coincidence
+ring and keep ``pending_time`` down.
 
-After 256 consecutive empty closes the ring is all zero. While the store is empty and no count is on
-its way, the counter then moves the bin start forward in steps of the bin width times a power of two,
-doubled after each step that the horizons and ``pending_time`` allow and halved after each that they
-do not. Bin starts stay aligned to the first bin and no divider is needed. Without this, a first
-timestamp far from zero or a long quiet period would make the ring step through every bin in between.
+A single next-bin counter is exact because ``BIN_WIDTH`` only takes 7,812 to 195,312 ticks, the
+requirements' 4 to 100 ms at 512 ns a tick, rounded down to whole ticks. Take the open bin as
+[S, E):
 
-Under long link backpressure survivors past the count limit wait in the ring and then in the cuts,
-so the backpressure reaches ``tp_ready`` and no count is lost. The store peaked at 95 of 128 places in
-the core_reset run and at 52 in the backpressure run. That a denser stream can never need more than
-the store and the ring hold is not proved; the block would then stall rather than lose counts.
+* No count arrives below S. The bin before it closed, or a jump reached S, only once every
+  horizon had reached S + W and ``pending_time`` had reached S. Every survivor below S had then
+  been counted, and none below S can be kept later. The first bin starts at the first time-setting
+  word, which no survivor precedes. A count that arrives in the cycle of a close is counted in the
+  closing bin.
+* Every count arrives below E + 1,024. ``count_limit`` is formed from an earlier open end, and the
+  open end only moves up.
+* A count in [E, E + 1,024) therefore belongs to the bin [E, E + B), where B is the width when the
+  open bin closes and is at least 7,812. At the narrowest width that bin reaches 6,788 ticks past
+  the last tick that a count can reach. No count can belong to the bin after it.
+* After a close the old limit is at most the new start plus 1,024, which lies inside the new open
+  bin. Late counts of the old limit are therefore counted in the new open bin, never held.
+* A ``BIN_WIDTH`` write while counts are held changes only the end of their bin, not its start, and
+  the new width is also above 1,024, so the held counts stay in their own bin.
+* The skip never passes a count. It needs a zero next-bin count and no count on its way, and while
+  it probes ``count_limit`` stays at the open end. A count that arrives during a probe ends the
+  skip, and the bin is closed in the normal way. A jump only reaches a boundary at or below
+  ``pending_time``, so every survivor that is not yet counted lies at or past the new start.
+
+The argument needs only widths above 1,024 ticks. Narrower bins would let counts reach two or more
+bins ahead, and the accepted range keeps well clear of that.
+
+After 256 consecutive empty closes the ring is all zero. While the next-bin count is zero and no
+count is on its way, the counter then moves the bin start forward in steps of the bin width times a
+power of two, doubled after each step that the horizons and ``pending_time`` allow and halved after
+each that they do not. Bin starts stay aligned to the first bin and no divider is needed. Without
+this, a first timestamp far from zero or a long quiet period would make the ring step through every
+bin in between, about 1.4e8 bins of 7,812 ticks up to 2^40. A survivor after such a quiet period
+lies far past the count limit, so it waits in coincidence and ``pending_time`` bounds the steps. In
+the unit test a stream quiet up to 2^40 with a kept survivor at 2^40 + 50 reaches the survivor's bin
+after 256 closes and 37 jumps, in 1,576 cycles, and in 1,176 cycles when the skip is already under
+way as the survivor arrives.
+
+Under long link backpressure survivors past the count limit wait in the coincidence ring and then
+in the cuts, so the backpressure reaches ``tp_ready`` and no count is lost.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -398,15 +424,16 @@ Signal                               Dir     Function
 ``candidate_sum``,
 ``candidate_ready``
 ``burst_sum``, ``bin_start``         out     for readback
-``count_limit``                      out     open end plus 1,024 while the pending store has room, else
-                                             the open end, capped at the least horizon plus 256
+``count_limit``                      out     open end plus 1,024, or the open end while empty bins are
+                                             skipped
 ``idle``                             out     no bin that may close remains open
 ==================================== ======= ================================================================
 
 A bin [start, end) closes when every horizon is at least end + W and ``pending_time`` is at least
-end. Its count, with the stored counts that fall into it, enters the ring of 256 bins in one
-``RM_IHPSG13_1P_256x16`` macro. After 256 consecutive empty closes the ring is all zero, so the
-counter may step over further empty bins quickly, as long as bin starts stay aligned to the first bin.
+end. Its count enters the ring of 256 bins in one ``RM_IHPSG13_1P_256x16`` macro, and the
+next-bin count becomes the count of the new open bin. After 256 consecutive empty closes the ring
+is all zero, so the counter may step over further empty bins quickly, as long as bin starts stay
+aligned to the first bin.
 
 ``output_arbiter``
 
@@ -926,6 +953,20 @@ through ``ahead_below``, which masks them with ``ahead_valid``. The equivalence 
 registers by name, so it proves the unit's outputs and every other register but leaves those 1,536
 free-slot bits unproven. That proof assumes the paired tick and flag bits equal, which holds for
 the valid slots that are read, and the testbench and the unit tests pass on the change.
+
+A fifth change answers run 22's global-route report, whose worst group was the popcount of the
+burst counter's 128 store flags (186 endpoints at -1.01 ns), together with review findings RV2-1 and
+RV2-2. One next-bin counter replaces the store of pending counts, and ``count_limit`` loses its cap
+at the least horizon plus 256, which only kept the store from filling. ``BIN_WIDTH`` now takes only
+7,812 to 195,312 ticks, checked in the register decode of ingress, and "Coincidence and burst
+counter" above shows why one counter is exact over that range. Synthesized alone with the flow's
+steps (``tests/unit/unit_area.sh burst_counter``), the unit went from 20,892 to 8,192 cells and from
+3,200 to 1,197 flops. It is not equivalent to the frozen unit, since narrower widths are refused and
+the count limit differs. ``tests/equiv/run_burst_compare.sh`` compares it bin by bin with the frozen
+unit on random survivors at widths from 7,812 to 195,312 ticks (571 bins with a count and 18
+candidates equal), and ``tests/unit/run_burst.sh`` checks every count against its own bin at 7,812
+ticks. The bench cases that write widths outside the range (workload, reset, burst, jump, channels
+and coincidence) fail on this change until they are moved into it.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
