@@ -965,7 +965,9 @@ steps (``tests/unit/unit_area.sh burst_counter``), the unit went from 20,892 to 
 the count limit differs. ``tests/equiv/run_burst_compare.sh`` compares it bin by bin with the frozen
 unit on random survivors at widths from 7,812 to 195,312 ticks (571 bins with a count and 18
 candidates equal), and ``tests/unit/run_burst.sh`` checks every count against its own bin at 7,812
-ticks. The bench cases that write widths outside the range (workload, reset, burst, jump, channels
+ticks. Against the frozen revision the port-level equivalence script leaves 79 of 1,726 paired
+signals of the burst counter unproven, all of them in ``count_limit``, ``open_count`` and the skip
+condition, and 18 of 3,553 in ingress, the bits of the ``BIN_WIDTH`` register. The bench cases that write widths outside the range (workload, reset, burst, jump, channels
 and coincidence) fail on this change until they are moved into it.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its

@@ -31,7 +31,7 @@ module burst_counter
 );
 
   localparam int RING_BINS = 256;
-  localparam int LIMIT_SPAN_BITS = 10;       // counts are taken up to 2^10 ticks past the open end
+  localparam int LIMIT_SPAN_BITS = 10;      // counts are taken up to 2^10 ticks past the open end
 
   // PREFIX ARITHMETIC
   // The 62-bit sums and compares are written as prefix trees, because synthesis maps the plain
@@ -272,7 +272,7 @@ module burst_counter
   // all of them fall into the bin after the open one and a single counter holds them until it opens.
   logic [15:0] next_count;
   logic        count_ahead;
-  logic [15:0] next_with_count;     // next count plus a count arriving at the close, saturated
+  logic [15:0] next_with_count;     // next count plus an arriving next-bin count, saturated
 
   assign count_ahead = count_take & ~time_later(open_end, count_time);
   assign next_with_count = (count_ahead && next_count != 16'hFFFF) ? next_count + 16'd1 : next_count;
