@@ -92,6 +92,16 @@ module coincidence_burst_tb;
     .idle            (burst_idle)
   );
 
+  // MUTANTS
+  // run_ingress.sh --selftest builds the bench on mutated RTL and runs it with +mutant, which
+  // switches off the units' own assertions, so that the bench's checks must catch the fault.
+  initial begin
+    if ($test$plusargs("mutant")) begin
+      $assertoff(0, u_burst);
+      $assertoff(0, u_coincidence);
+    end
+  end
+
   // SURVIVOR SOURCES
   // Each survivor carries the horizon its plane reports once the cuts have handed it over.
   typedef struct packed {
@@ -189,6 +199,15 @@ module coincidence_burst_tb;
     end
   end
 
+  // Next-bin counts that arrive in the cycle of a close
+  int close_cycle_counts = 0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_n && u_burst.close_go && count_valid && count_time >= u_burst.open_end) begin
+      close_cycle_counts++;
+    end
+  end
+
   // SLOW ARBITER
   // In pace mode kept_ready copies the arbiter, which takes a record at its fifth word. A cycle
   // without a record at the arbiter while records are still to come is a gap, once the first
@@ -223,6 +242,19 @@ module coincidence_burst_tb;
       $display("FAIL %s: got %0d (0x%0h), expected %0d (0x%0h)", name, actual, actual, expected, expected);
       errors++;
     end
+  endtask
+
+  // The bad-input run adds one to the expectation of every bin check, and each of them must fail
+  int bad = 0;
+  int bin_checks = 0;
+
+  initial begin
+    bad = $test$plusargs("bad_expectation") ? 1 : 0;
+  end
+
+  task automatic check_bin(string name, logic [63:0] actual, logic [63:0] expected);
+    bin_checks++;
+    check(name, actual, expected + 64'(bad));
   endtask
 
   task automatic wait_cycles(int count);
@@ -440,28 +472,45 @@ module coincidence_burst_tb;
     end
     check("N=2 burst: coincidence idle", 64'(coincidence_idle), 64'd1);
 
-    // Narrow bins while the horizons lag: 60 survivors one plane required, bins of 8 ticks and
-    // W 16, so every count waits for bins far past the open one. No count may be lost.
-    start(2'd1, 8'd16, 18'd8, 24'd30, '0);
-    set_horizons(62'd100, 62'd100, 62'd100);
+    // Narrowest bins while the horizons lag: 60 survivors one plane required and W 20, 30 in the
+    // last 90 ticks of bin [0, 7812) and 30 in the first 88 ticks of the next. The later 30 wait in
+    // the next-bin counter until the first bin closes, which needs every horizon at 7832.
+    start(2'd1, 8'd20, 18'd7812, 24'd30, '0);
+    set_horizons(62'd7700, 62'd7700, 62'd7700);
     for (int index = 0; index < 60; index++) begin
-      add_survivor(index % 3, 62'd200 + 62'(3 * index), 62'd100);
+      add_survivor(index % 3, 62'd7722 + 62'(3 * index), 62'd7700);
     end
     wait_cycles(200);
     $display("INFO narrow bins: 60 survivors accepted in %0d cycles", last_accept - first_accept + 1);
-    check("narrow bins: all accepted", 64'(accepted), 64'd60);
-    check("narrow bins: accepted at one a cycle", 64'(last_accept - first_accept + 1 <= 64), 64'd1);
-    check("narrow bins: all kept", 64'(kept_log.size()), 64'd60);
-    check("narrow bins: no candidate yet", 64'(candidates.size()), 64'd0);
-    set_horizons(62'd1000, 62'd1000, 62'd1000);
-    wait_cycles(600);
-    check("narrow bins: one candidate", 64'(candidates.size()), 64'd1);
+    check_bin("narrow bins: all accepted", 64'(accepted), 64'd60);
+    check_bin("narrow bins: accepted at one a cycle", 64'(last_accept - first_accept + 1 <= 64), 64'd1);
+    check_bin("narrow bins: all kept", 64'(kept_log.size()), 64'd60);
+    check_bin("narrow bins: no candidate yet", 64'(candidates.size()), 64'd0);
+    check_bin("narrow bins: open bin count", 64'(u_burst.open_count), 64'd30);
+    check_bin("narrow bins: next-bin count", 64'(u_burst.next_count), 64'd30);
+    set_horizons(62'd7831, 62'd7831, 62'd7831);
+    wait_cycles(60);
+    check_bin("narrow bins: open at end + W - 1", 64'(bin_start), 64'd0);
+    set_horizons(62'd7832, 62'd7832, 62'd7831);
+    wait_cycles(60);
+    check_bin("narrow bins: open while x is at end + W - 1", 64'(bin_start), 64'd0);
+    horizon_set[2] = 62'd7832;
+    wait_cycles(60);
+    check_bin("narrow bins: closed at end + W", 64'(bin_start), 64'd7812);
+    check_bin("narrow bins: one candidate", 64'(candidates.size()), 64'd1);
     if (candidates.size() != 0) begin
-      check("narrow bins: candidate bin start", 64'(candidates[0][55:24]), 64'd280);
-      check("narrow bins: candidate sum", 64'(candidates[0][23:0]), 64'd30);
+      check_bin("narrow bins: candidate bin start", 64'(candidates[0][55:24]), 64'd0);
+      check_bin("narrow bins: candidate sum", 64'(candidates[0][23:0]), 64'd30);
     end
-    check("narrow bins: burst sum", 64'(burst_sum), 64'd60);
-    check("narrow bins: burst counter idle", 64'(burst_idle), 64'd1);
+    check_bin("narrow bins: burst sum after the first close", 64'(burst_sum), 64'd30);
+    check_bin("narrow bins: held counts open the next bin", 64'(u_burst.open_count), 64'd30);
+    check_bin("narrow bins: next-bin count cleared", 64'(u_burst.next_count), 64'd0);
+    set_horizons(62'd15644, 62'd15644, 62'd15644);
+    wait_cycles(60);
+    check_bin("narrow bins: second bin closed", 64'(bin_start), 64'd15624);
+    check_bin("narrow bins: burst sum", 64'(burst_sum), 64'd60);
+    check_bin("narrow bins: no second candidate", 64'(candidates.size()), 64'd1);
+    check_bin("narrow bins: burst counter idle", 64'(burst_idle), 64'd1);
 
     // One plane required behind a slow arbiter, which takes a record every fifth cycle: with the
     // ring full of sent entries, the survivors follow one another with no idle cycle at the arbiter
@@ -482,29 +531,70 @@ module coincidence_burst_tb;
     check("slow arbiter: all kept", 64'(kept_log.size()), 64'd6);
     check("slow arbiter: no idle cycle while survivors wait", 64'(arbiter_gaps), 64'd0);
 
-    // Store and ring full: 200 survivors one a tick while the horizons stay at 100, more than the
-    // count store and the ring can hold. The rest must wait in their sources, and once the horizons
-    // move every count arrives.
-    start(2'd1, 8'd16, 18'd8, 24'd1000, '0);
-    set_horizons(62'd100, 62'd100, 62'd100);
-    for (int index = 0; index < 200; index++) begin
-      add_survivor(index % 3, 62'd200 + 62'(index), 62'd100);
+    // Next-bin counter with the horizons at 7700: 12 survivors in the last ticks of bin [0, 7812),
+    // 40 in the first 1,024 ticks of the next bin, held in the next-bin counter, and 60 past the
+    // count limit at 8836, which wait in the ring and in their sources. When the bin closes the
+    // held counts open the next bin and the waiting survivors follow into it.
+    start(2'd1, 8'd16, 18'd7812, 24'd1000, '0);
+    set_horizons(62'd7700, 62'd7700, 62'd7700);
+    for (int index = 0; index < 12; index++) begin
+      add_survivor(index % 3, 62'd7800 + 62'(index), 62'd7700);
     end
-    wait_cycles(800);
-    $display("INFO full store: %0d of 200 survivors accepted while the horizons lag", accepted);
-    check("full store: survivors wait", 64'(accepted < 200), 64'd1);
-    check("full store: every accepted survivor kept", 64'(kept_log.size()), 64'(accepted));
+    for (int index = 0; index < 40; index++) begin
+      add_survivor(index % 3, 62'd7812 + 62'(25 * index), 62'd7700);
+    end
+    for (int index = 0; index < 60; index++) begin
+      add_survivor(index % 3, 62'd8836 + 62'(index), 62'd7700);
+    end
+    wait_cycles(300);
+    $display("INFO next bin: %0d of 112 survivors accepted while the horizons lag", accepted);
+    check_bin("next bin: survivors past the count limit wait", 64'(accepted < 112), 64'd1);
+    check_bin("next bin: every accepted survivor kept", 64'(kept_log.size()), 64'(accepted));
+    check_bin("next bin: count limit", 64'(count_limit), 64'd8836);
+    check_bin("next bin: pending time", 64'(pending_time), 64'd8836);
+    check_bin("next bin: open bin count", 64'(u_burst.open_count), 64'd12);
+    check_bin("next bin: next-bin count", 64'(u_burst.next_count), 64'd40);
+    check_bin("next bin: first bin open", 64'(bin_start), 64'd0);
     foreach (sources[index]) begin
-      sources[index].horizon_after = 62'd1000;
+      sources[index].horizon_after = 62'd7828;
     end
-    set_horizons(62'd1000, 62'd1000, 62'd1000);
-    wait_cycles(1500);
-    check("full store: all accepted", 64'(accepted), 64'd200);
-    check("full store: all kept", 64'(kept_log.size()), 64'd200);
-    check("full store: burst sum", 64'(burst_sum), 64'd200);
-    check("full store: no candidate", 64'(candidates.size()), 64'd0);
-    check("full store: burst counter idle", 64'(burst_idle), 64'd1);
+    set_horizons(62'd7828, 62'd7828, 62'd7828);
+    wait_cycles(400);
+    check_bin("next bin: all accepted", 64'(accepted), 64'd112);
+    check_bin("next bin: all kept", 64'(kept_log.size()), 64'd112);
+    check_bin("next bin: first bin closed", 64'(bin_start), 64'd7812);
+    check_bin("next bin: burst sum after the first close", 64'(burst_sum), 64'd12);
+    check_bin("next bin: held and waiting counts in the open bin", 64'(u_burst.open_count), 64'd100);
+    check_bin("next bin: next-bin count after the close", 64'(u_burst.next_count), 64'd0);
+    check_bin("next bin: pending time empty", 64'(pending_time), 64'h3FFF_FFFF_FFFF_FFFF);
+    check_bin("next bin: count limit after the close", 64'(count_limit), 64'd16648);
+    set_horizons(62'd15640, 62'd15640, 62'd15640);
+    wait_cycles(60);
+    check_bin("next bin: second bin closed", 64'(bin_start), 64'd15624);
+    check_bin("next bin: burst sum after the second close", 64'(burst_sum), 64'd112);
 
+    // Counts in the close cycle: 90 survivors from 23452, one a cycle, each plane's horizon
+    // following its own survivors. Bin [15624, 23436) closes while their counts arrive, so one
+    // arrives in the close cycle and must open the new bin with the held ones.
+    close_cycle_counts = 0;
+    for (int index = 0; index < 90; index++) begin
+      add_survivor(index % 3, 62'd23452 + 62'(index), 62'd23452 + 62'(index));
+    end
+    wait_cycles(200);
+    $display("INFO next bin: %0d next-bin counts in a close cycle", close_cycle_counts);
+    check_bin("next bin: a count in the close cycle", 64'(close_cycle_counts != 0), 64'd1);
+    check_bin("next bin: all accepted after the close", 64'(accepted), 64'd202);
+    check_bin("next bin: empty bin closed", 64'(bin_start), 64'd23436);
+    check_bin("next bin: burst sum after the empty bin", 64'(burst_sum), 64'd112);
+    check_bin("next bin: every count in the new bin", 64'(u_burst.open_count), 64'd90);
+    set_horizons(62'd31264, 62'd31264, 62'd31264);
+    wait_cycles(60);
+    check_bin("next bin: fourth bin closed", 64'(bin_start), 64'd31248);
+    check_bin("next bin: burst sum", 64'(burst_sum), 64'd202);
+    check_bin("next bin: no candidate", 64'(candidates.size()), 64'd0);
+    check_bin("next bin: burst counter idle", 64'(burst_idle), 64'd1);
+
+    $display("INFO %0d bin checks", bin_checks);
     if (errors != 0) begin
       $fatal(1, "FAIL coincidence_burst_tb: %0d mismatches", errors);
     end

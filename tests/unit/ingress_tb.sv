@@ -188,6 +188,25 @@ module ingress_tb;
     check(name, 64'(reply[31:0]), 64'(expected));
   endtask
 
+  // The bad-input run adds one to the expectation of every bin width check, and each of them must fail
+  int bad = 0;
+  int width_checks = 0;
+
+  initial begin
+    bad = $test$plusargs("bad_expectation") ? 1 : 0;
+    if ($test$plusargs("mutant")) begin
+      $assertoff(0, u_ingress);
+    end
+  end
+
+  task automatic write_width(logic [31:0] value, int expected, string name);
+    source_queue.push_back(write_word(REG_BIN_WIDTH, value));
+    read_back(REG_BIN_WIDTH, 32'(expected + bad), name);
+    width_checks++;
+    check({name, " in use"}, 64'(configuration.bin_width), 64'(expected + bad));
+    width_checks++;
+  endtask
+
   // TESTS
   initial begin
     int rise_cycle;
@@ -307,10 +326,19 @@ module ingress_tb;
     check("gap write applied", 64'(configuration.tick_gap), 64'd4);
     check("sweep request dropped", 64'(sweep_request), 64'd0);
 
-    // Bin width of zero is ignored, other fields land in their bits
-    source_queue.push_back(write_word(REG_BIN_WIDTH, 32'd0));
+    // Bin widths outside 7,812 to 195,312 are ignored and the old value reads back
+    write_width(32'd10000, 10000, "BIN_WIDTH in range");
+    write_width(32'd0, 10000, "BIN_WIDTH after a write of zero");
+    write_width(32'd7811, 10000, "BIN_WIDTH after a write of 7,811");
+    write_width(32'd195313, 10000, "BIN_WIDTH after a write of 195,313");
+    write_width(32'h0003_FFFF, 10000, "BIN_WIDTH after a write of 262,143");
+    write_width(32'd7812, 7812, "BIN_WIDTH at the least width");
+    write_width(32'd195312, 195312, "BIN_WIDTH at the greatest width");
+    write_width(32'h0004_0000 + 32'd9000, 9000, "BIN_WIDTH with bit 18 set");
+    write_width(32'd5000, 9000, "BIN_WIDTH after a second write below the range");
+
+    // Other fields land in their bits
     source_queue.push_back(write_word(REG_HIT_WINDOW, 32'h0000_1402));
-    read_back(REG_BIN_WIDTH, 32'd7812, "BIN_WIDTH after a write of zero");
     read_back(REG_HIT_WINDOW, 32'h0000_1402, "HIT_WINDOW");
 
     // Counters take up to three pulses a cycle
@@ -449,7 +477,9 @@ module ingress_tb;
     wait_drained();
     check_entry(0, 0, 62'd42, 7, 3);
     read_back(REG_DROPPED_CHANNELS, 32'd0, "DROPPED_CHANNELS after reset");
+    write_width(32'd200000, 7812, "BIN_WIDTH after reset and a write above the range");
 
+    $display("INFO %0d bin width checks", width_checks);
     if (errors != 0) begin
       $fatal(1, "FAIL ingress_tb: %0d mismatches", errors);
     end
