@@ -225,6 +225,8 @@ unit-tests:
 	tests/unit/run_plane.sh 64
 	tests/unit/run_plane.sh 64 bad
 	tests/unit/run_ingress.sh
+	tests/unit/run_ingress.sh --selftest
+	tests/unit/run_burst.sh
 	tests/unit/run_output.sh
 	if tests/unit/run_output.sh --mutant 1; then echo "output test passed a broken FIFO"; exit 1; fi
 
