@@ -49,6 +49,11 @@ HORIZON_SPAN = 127
 SURVIVOR_BUFFER = 4
 RING_BINS = 256
 BIN_COUNT_MAX = 65535
+BIN_WIDTH_MIN = 7812
+BIN_WIDTH_MAX = 195312
+
+# SIZE
+LABELS = 48
 
 # OUTPUT RECORD TYPES
 TYPE_CLUSTER = 0x1
@@ -122,8 +127,10 @@ class Registers:
             self.planes_required = value & 0x3
             self.window = (value >> 8) & 0xFF
         elif address == REG_BIN_WIDTH:
-            if value & 0x3FFFF:
-                self.bin_width = value & 0x3FFFF
+            # A width outside 4 to 100 ms leaves the register as it was
+            width = value & 0x3FFFF
+            if BIN_WIDTH_MIN <= width <= BIN_WIDTH_MAX:
+                self.bin_width = width
         elif address == REG_BURST_THRESHOLD:
             self.burst_threshold = value & 0xFFFFFF
 
@@ -245,7 +252,7 @@ class Result:
 
 class Model:
 
-    def __init__(self, labels=64):
+    def __init__(self, labels=LABELS):
         self.label_count = labels
         self.registers = Registers()
         self.result = Result()
@@ -561,5 +568,5 @@ class Model:
             self.result.closed_bins += 1
 
 
-def run_stream(words, labels=64):
+def run_stream(words, labels=LABELS):
     return Model(labels).run(words)

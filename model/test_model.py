@@ -3,7 +3,7 @@ import random
 import sys
 import unittest
 
-from lect_model import (AmbiguousStream, Model, REG_BIN_START, REG_BIN_WIDTH, REG_BURST_SUM,
+from lect_model import (LABELS, AmbiguousStream, Model, REG_BIN_START, REG_BIN_WIDTH, REG_BURST_SUM,
                         REG_BURST_THRESHOLD, REG_CHARGE_MIN, REG_COINCIDENCE, REG_ID,
                         REG_OVERSIZED, REG_STREAM_TIME_HIGH, REG_STREAM_TIME_LOW, REG_TICK_GAP,
                         REG_TRUNCATED, hit_word, read_word, run_stream, time_word, write_word)
@@ -41,12 +41,27 @@ class HandStreams(unittest.TestCase):
             (0x14408000, 1010, 0x00B00014, 0, 0)))
 
     def test_burst_bins(self):
-        words = [write_word(REG_BIN_WIDTH, 100), write_word(REG_BURST_THRESHOLD, 2), time_word(0),
-                 hit_word(5, 10, 1), hit_word(50, 20, 1), hit_word(700, 150, 1), time_word(1000),
+        words = [write_word(REG_BIN_WIDTH, 8000), write_word(REG_BURST_THRESHOLD, 2), time_word(0),
+                 hit_word(5, 10, 1), hit_word(50, 20, 1), hit_word(700, 8150, 1), time_word(24100),
                  read_word(REG_BURST_SUM), read_word(REG_BIN_START)]
         result = run_stream(words)
         self.assertEqual(result.candidates, [(0x22000000, 0, 2)])
-        self.assertEqual(result.replies, [(0x31000017, 3), (0x31000018, 900)])
+        self.assertEqual(result.replies, [(0x31000017, 3), (0x31000018, 24000)])
+
+    def test_bin_width_range(self):
+        written = [(7811, 7812), (195313, 7812), (0x7FFFF, 7812), (0, 7812), (1, 7812),
+                   (195312, 195312), (7812, 7812), (0xFFFC0000 | 10000, 10000), (0x40000 | 7000, 10000)]
+        words = []
+        for value, _ in written:
+            words += [write_word(REG_BIN_WIDTH, value), read_word(REG_BIN_WIDTH)]
+        result = run_stream(words)
+        self.assertEqual([reply[1] for reply in result.replies], [width for _, width in written])
+
+    def test_ignored_width_keeps_bins(self):
+        words = [write_word(REG_BIN_WIDTH, 9000), write_word(REG_BIN_WIDTH, 5000), time_word(0),
+                 time_word(18100), read_word(REG_BIN_START)]
+        result = run_stream(words)
+        self.assertEqual(result.replies, [(0x31000018, 18000)])
 
     def test_label_pressure(self):
         words = [write_word(REG_TICK_GAP, 100), hit_word(0, 10, 1), hit_word(10, 11, 2),
@@ -59,6 +74,14 @@ class HandStreams(unittest.TestCase):
             (0x14008000, 12, 0x00280003, 0, 0),
             (0x14008000, 13, 0x00020004, 0, 0),
             (0x31000011, 2)))
+
+    def test_labels_of_this_revision(self):
+        words = [write_word(REG_TICK_GAP, 100)]
+        words += [hit_word(3 * index, 10 + index, 1) for index in range(LABELS + 1)]
+        words += [time_word(1000), read_word(REG_TRUNCATED)]
+        result = run_stream(words)
+        truncated = [record[1] for record in result.records[0] if record[0] & (1 << 21)]
+        self.assertEqual((LABELS, truncated, result.replies[0][1]), (48, [10], 1))
 
     def test_label_tie_is_refused(self):
         words = [write_word(REG_TICK_GAP, 100), hit_word(0, 10, 1), hit_word(10, 10, 2),
@@ -94,7 +117,7 @@ class HandStreams(unittest.TestCase):
             (0x14010810, 107, 0x0012000B, 5, 6)))
 
     def test_leading_writes_not_counted(self):
-        words = [write_word(REG_TICK_GAP, 4), write_word(REG_BIN_WIDTH, 64), hit_word(10, 100, 1),
+        words = [write_word(REG_TICK_GAP, 4), write_word(REG_BIN_WIDTH, 9000), hit_word(10, 100, 1),
                  hit_word(600, 100, 1), hit_word(1100, 100, 1)]
         result = run_stream(words)
         self.assertEqual((result.word_count, result.cycles, result.control_words), (3, 3, 0))
@@ -108,7 +131,7 @@ class HandStreams(unittest.TestCase):
         self.assertEqual(result.output_lines(), lines((0x14008000, 100, 0x00140005, 0, 0)))
 
 
-def labelled_reference(hits, gap, window, required, width, threshold, final_time):
+def labelled_reference(hits, gap, window, required, width, threshold, first_time, final_time):
     parent = list(range(len(hits)))
 
     def find(index):
@@ -147,7 +170,7 @@ def labelled_reference(hits, gap, window, required, width, threshold, final_time
 
     candidates = []
     ring = [0] * 256
-    start = hits[0][2]
+    start = first_time
     total = 0
     closed = 0
     while start + width + window <= final_time:
@@ -165,24 +188,31 @@ def labelled_reference(hits, gap, window, required, width, threshold, final_time
 class ReferenceComparison(unittest.TestCase):
 
     def test_random_stream_against_labelling(self):
+        # Six groups of hits, each group a few bins long and 300 bins after the last, so the
+        # running sum rises through the threshold once per group
         rng = random.Random(5)
         hits = []
+        words = [write_word(REG_COINCIDENCE, 0x1002), write_word(REG_BIN_WIDTH, 7812),
+                 write_word(REG_BURST_THRESHOLD, 150)]
         time = 100
-        for _ in range(3000):
-            time += rng.choice((0, 0, 1, 2, 3, 5, 9))
-            hits.append((rng.randrange(3), rng.randrange(10), time, rng.randint(1, 9000)))
-        words = [write_word(REG_COINCIDENCE, 0x1002), write_word(REG_BIN_WIDTH, 7),
-                 write_word(REG_BURST_THRESHOLD, 500)]
-        words += [hit_word(plane * 512 + wire, time, charge) for plane, wire, time, charge in hits]
-        final_time = time + 2000
+        for group in range(6):
+            start = 100 + group * 300 * 7812
+            words.append(time_word(start))
+            time = start
+            for _ in range(500):
+                time += rng.choice((0, 0, 1, 2, 3, 5, 9, 60))
+                hit = (rng.randrange(3), rng.randrange(10), time, rng.randint(1, 9000))
+                hits.append(hit)
+                words.append(hit_word(hit[0] * 512 + hit[1], hit[2], hit[3]))
+        final_time = time + 300 * 7812
         words.append(time_word(final_time))
         result = Model(labels=1000).run(words)
 
-        kept, candidates = labelled_reference(hits, 8, 16, 2, 7, 500, final_time)
+        kept, candidates = labelled_reference(hits, 8, 16, 2, 7812, 150, 100, final_time)
         found = sorted((plane, record[1], record[2] >> 17, record[2] & 0x1FFFF, (record[0] >> 15) & 0x1F)
                        for plane in range(3) for record in result.records[plane])
         self.assertGreater(len(kept), 1000)
-        self.assertGreater(len(candidates), 5)
+        self.assertEqual(len(candidates), 6)
         self.assertEqual(found, kept)
         self.assertEqual(result.candidates, candidates)
 
