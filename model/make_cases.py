@@ -1214,6 +1214,102 @@ def case_gap_change():
     return [case]
 
 
+def isolated_hits(stream, planes, count, per_tick, start):
+    # Single-hit clusters, each kept every eighth hit so that the link keeps up and dropped by the
+    # charge cut otherwise. Wires three apart never meet within the gap.
+    time = start
+    for index in range(count):
+        plane = planes[index % len(planes)]
+        slot = index // len(planes)
+        stream.hit(plane, 3 * (slot % 170), time + slot // per_tick, 200 if index % 8 == 7 else 50)
+    return time + (count // len(planes)) // per_tick
+
+
+def case_isolated():
+    # Each hit opens a cluster. The rule lets a plane open one every two cycles, while a closer that
+    # closes one due root per scan pass falls behind and the due roots fill the labels.
+    cases = []
+    for name, planes, count, per_tick, title in (
+            ("isolated_u", (0,), 500, 2, "isolated hits on plane u at one every two cycles"),
+            ("isolated_all", (0, 1, 2), 900, 1, "isolated hits on all planes at one word a cycle")):
+        stream = Stream()
+        stream.note("single hits below the charge minimum are dropped by the cuts")
+        stream.write(REG_CHARGE_MIN, 100)
+        stream.note(title)
+        end = isolated_hits(stream, planes, count, per_tick, 100)
+        stream.timestamp(end + 20)
+        case = Case(name, title, stream, cycles=True)
+        require(len(case.records()) == count // 8 and case.result.counters["TRUNCATED"] == 0,
+                "%s: expected %d clean records" % (name, count // 8))
+        require(case.result.cycles == max(len(stream.words) - 1, 2 * (count // len(planes) + 1)),
+                "%s: the stream is not at the rule's rate" % name)
+        require_domain(case)
+        cases.append(case)
+    return cases
+
+
+def case_open_bin():
+    # One plane required, so each survivor is kept at once and its count waits for its bin. The
+    # readback waits until every count that the stream time allows has landed.
+    stream = Stream()
+    stream.note("one plane required, window 16, gap 8, bins of 4 ms and a threshold of 14")
+    stream.write(REG_BURST_THRESHOLD, 14)
+    stream.note("fourteen single hits on plane u, one a tick from 1000")
+    for index in range(14):
+        stream.hit(0, 100 + 3 * index, 1000 + index, 150 + index)
+    stream.read(REG_BURST_SUM)
+    stream.read(REG_BIN_START)
+    stream.note("time past the end of the first bin plus the window")
+    stream.timestamp(1000 + BIN_WIDTH_MIN + 16)
+    stream.read(REG_BURST_SUM)
+    stream.read(REG_BIN_START)
+    stream.timestamp(1000 + 2 * BIN_WIDTH_MIN + 100)
+    stream.read(REG_BURST_SUM)
+    stream.read(REG_BIN_START)
+    case = Case("open_bin", "kept survivors counted in the open bin with one plane required", stream)
+    require(len(case.records()) == 14, "open_bin: expected fourteen records")
+    require([candidate[1:] for candidate in case.result.candidates] == [(1000, 14)],
+            "open_bin: expected one candidate at the first bin")
+    return [case]
+
+
+def case_far_survivor():
+    # A count in the ring, then quiet until 2^40. The empty bins between must be stepped over in
+    # bounded time, and the survivor just after the jump must still land in its own bin.
+    stream = Stream()
+    stream.write(REG_BURST_THRESHOLD, 1)
+    stream.timestamp(0)
+    stream.note("survivor on plane u at 1000")
+    stream.hit(0, 100, 1000, 300)
+    stream.timestamp(2000)
+    stream.read(REG_BURST_SUM)
+    far = 1 << 40
+    stream.note("quiet until %d, then a survivor on plane u at %d" % (far, far + 50))
+    stream.timestamp(far)
+    stream.hit(0, 120, far + 50, 310)
+    stream.read(REG_BIN_START)
+    stream.timestamp(far + 50 + 2 * BIN_WIDTH_MIN)
+    for address in (REG_BURST_SUM, REG_BIN_START, REG_STREAM_TIME_HIGH):
+        stream.read(address)
+
+    second = 1 << 41
+    stream.note("two planes required: quiet until %d, then survivors on u and v just after it" % second)
+    stream.write(REG_COINCIDENCE, 0x1002)
+    stream.timestamp(second)
+    stream.hit(0, 140, second + 30, 320)
+    stream.hit(1, 140, second + 35, 321)
+    stream.timestamp(second + 35 + 2 * BIN_WIDTH_MIN)
+    for address in (REG_BURST_SUM, REG_BIN_START, REG_STREAM_TIME_HIGH):
+        stream.read(address)
+    case = Case("far_survivor", "survivors just after jumps to 2^40 and 2^41 in 4 ms bins", stream)
+    starts = [candidate[1] for candidate in case.result.candidates]
+    bin_of = lambda time: (time // BIN_WIDTH_MIN * BIN_WIDTH_MIN) & 0xFFFFFFFF
+    require(starts == [0, bin_of(far + 50), bin_of(second + 30)],
+            "far_survivor: candidates at %s" % starts)
+    require(len(case.records()) == 4, "far_survivor: expected four records")
+    return [case]
+
+
 # OUTPUT
 
 def write_case(case, folder):
@@ -1306,7 +1402,8 @@ def main():
 
     cases = []
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
-                    case_burst, case_jump, case_channels, case_coincidence, case_gap_change):
+                    case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
+                    case_open_bin, case_far_survivor):
         cases += builder()
 
     for case in cases:
