@@ -41,6 +41,10 @@ module lect_tb;
   string case_folder = "tests/cases";
   string pressure_stream = "workload";
   bit    selftest_bad = 1'b0;
+  string selftest_case = "";         // further case whose expected records are corrupted
+  bit    selftest_throughput = 1'b0;  // allowed cycles of the measured further cases cut by 2%
+  bit    selftest_stall = 1'b0;       // core held in reset while the open_bin words are offered
+  bit    selftest_watchdog = 1'b0;    // link held low for good during far_survivor
   longint watchdog_cycles = 200000;
 
   localparam int DRAIN_IDLE_CYCLES = 2000;   // link cycles without a word before the output counts as complete
@@ -48,6 +52,7 @@ module lect_tb;
   localparam int LOW_DUTY_GAP = 6;           // idle cycles between words, one word in seven
   localparam int STALL_LIMIT = 50000;
   localparam int PACE_WORDS = 150;
+  localparam int REQUIRED_TENTHS = 990;     // isolated hits at the rule's rate, 99.0%
 
   // The interface asks for at least 64 cycles. The bench holds this revision to the 68 cycles it
   // shows in simulation, so a release that moves by one cycle is seen.
@@ -143,7 +148,8 @@ module lect_tb;
   longint core_cycle = 0;
   longint accepted = 0;
   longint first_accept = -1;
-  longint first_hit_accept = -1;   // first hit or timestamp
+  longint first_hit_accept = -1;   // first hit or timestamp, the first word after the leading writes
+  longint measure_start_words = 0;
   longint last_accept = -1;
   longint stall_run = 0;
   longint longest_stall = 0;
@@ -644,24 +650,38 @@ module lect_tb;
     core_reset_release(words, gap, 0);
   endtask
 
-  task automatic throughput(input longint allowed);
+  task automatic start_measure();
+    first_accept = -1;
+    first_hit_accept = -1;
+    last_accept = -1;
+    longest_stall = 0;
+    measure_start_words = accepted;
+  endtask
+
+  // The count runs from the first word after the leading configuration writes to the last word,
+  // as the interface's throughput rule states. With a required figure the run fails below it.
+  task automatic throughput(input longint allowed, input string figure, input bit required);
     longint counted;
     longint tenths;
-    if (first_accept < 0) begin
-      fail("throughput: no word was accepted");
+    if (first_hit_accept < 0) begin
+      fail($sformatf("throughput of %s: no hit or timestamp was accepted", figure));
       return;
     end
-    counted = last_accept - first_accept + 1;
+    counted = last_accept - first_hit_accept + 1;
     if (allowed <= 0) begin
-      fail("throughput: the expected file gives no cycles line");
+      fail($sformatf("throughput of %s: the expected file gives no cycles line", figure));
       return;
     end
     tenths = (1000 * allowed + counted / 2) / counted;
-    $display("NOTE: throughput: %0d words in %0d cycles, %0d allowed, first hit or timestamp taken in cycle %0d of them",
-             accepted, counted, allowed, first_hit_accept - first_accept + 1);
+    $display("NOTE: throughput: %0d words in %0d cycles after %0d leading cycles, %0d allowed",
+             accepted - measure_start_words, counted, first_hit_accept - first_accept, allowed);
     $display("NOTE: throughput: longest run of tp_ready low with a word offered %0d cycles", longest_stall);
-    $display("FIGURE throughput_pct %0d.%0d", tenths / 10, tenths % 10);
-    $display("FIGURE cycles %0d", counted);
+    $display("FIGURE %s %0d.%0d", figure, tenths / 10, tenths % 10);
+    if (figure == "throughput_pct")
+      $display("FIGURE cycles %0d", counted);
+    if (required && tenths < REQUIRED_TENTHS)
+      fail($sformatf("throughput of %s: %0d.%0d%% of the rule, below %0d.%0d%%", figure, tenths / 10, tenths % 10,
+                     REQUIRED_TENTHS / 10, REQUIRED_TENTHS % 10));
   endtask
 
   // A plain case at full rate with the link always ready.
@@ -674,11 +694,48 @@ module lect_tb;
     if (selftest_bad)
       corrupt(expected);
     watchdog_cycles = 200000 + 8 * words.size();
+    start_measure();
     initial_reset(words, 0);
     drain();
     if (measure)
-      throughput(cycles);
+      throughput(cycles, "throughput_pct", 1'b0);
     compare(name, expected, 0, 1'b0);
+  endtask
+
+  // A further case after a core reset, at full rate with the link always ready. With a figure
+  // name the throughput is measured and must reach 99% of the rule.
+  task automatic run_more(input string name, input int new_phase, input string figure);
+    logic [63:0] words[$];
+    string expected[$];
+    longint cycles;
+    read_words(name, words);
+    read_records(name, expected, cycles);
+    if (selftest_case == name)
+      corrupt(expected);
+    if (selftest_throughput && figure != "")
+      cycles = cycles * 98 / 100;
+    watchdog_cycles = core_cycle + 200000 + 8 * words.size();
+    core_reset_assert();
+    start_measure();
+    core_reset_release(words, 0, new_phase);
+
+    if (selftest_stall && name == "open_bin") begin
+      while (accepted - measure_start_words < 4)
+        @(posedge core_clk);
+      #(period_ns * 0.35);
+      $display("NOTE: selftest_stall: core reset held from %0t with words offered", $time);
+      core_rst_n = 1'b0;
+    end
+    if (selftest_watchdog && name == "far_survivor") begin
+      $display("NOTE: selftest_watchdog: link held low for good");
+      ready_mode = READY_HELD_LOW;
+      link_stalled = 1'b1;
+    end
+
+    drain();
+    if (figure != "")
+      throughput(cycles, figure, 1'b1);
+    compare(name, expected, new_phase, 1'b0);
   endtask
 
   // A plain case, then the same case again with a core reset halfway through it, then once more in
@@ -994,18 +1051,32 @@ module lect_tb;
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("stream=%s", pressure_stream));
     selftest_bad = $test$plusargs("selftest_bad");
+    void'($value$plusargs("selftest_case=%s", selftest_case));
+    selftest_throughput = $test$plusargs("selftest_throughput");
+    selftest_stall = $test$plusargs("selftest_stall");
+    selftest_watchdog = $test$plusargs("selftest_watchdog");
     $display("NOTE: test %s, core period %0.3f ns, cases from %s", test_name, period_ns, case_folder);
 
     case (test_name)
       "workload":     run_case("workload", 1'b1);
       "merges":       run_case_reset_inside("merges");
-      "labels":       run_case_reset_inside("labels");
-      "jump":         run_case_reset_inside("jump");
+      "labels": begin
+        run_case_reset_inside("labels");
+        run_more("isolated_u", 3, "isolated_u_throughput_pct");
+        run_more("isolated_all", 4, "isolated_all_throughput_pct");
+      end
+      "jump": begin
+        run_case_reset_inside("jump");
+        run_more("far_survivor", 3, "");
+      end
       "channels":     run_case_reset_inside("channels");
       "coincidence":  run_case_reset_inside("coincidence");
       "gap_change":   run_case_reset_inside("gap_change");
       "config":       run_twice("config");
-      "burst":        run_twice("burst");
+      "burst": begin
+        run_twice("burst");
+        run_more("open_bin", 2, "");
+      end
       "core_reset":   run_core_reset();
       "link_reset":   run_link_reset();
       "backpressure": run_backpressure();

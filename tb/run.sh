@@ -94,8 +94,8 @@ run_one() {
      && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     verdict=PASS
   fi
-  local figure=$(grep -h '^FIGURE throughput_pct' "$log" | awk '{print $3}')
-  printf '%-14s %-4s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "${figure:+throughput $figure%}"
+  local figures=$(grep -h '^FIGURE [a-z_]*throughput_pct' "$log" | awk '{printf "%s %s%%  ", $2, $3}')
+  printf '%-14s %-4s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$figures"
   [ $verdict = PASS ]
 }
 
@@ -110,16 +110,33 @@ case $1 in
     [ $failed -eq 0 ]
     ;;
   selftest)
-    # A corrupted expected record must make the bench fail.
-    if LOG_NAME=selftest run_one channels +selftest_bad; then
-      echo "selftest: the bench passed with a corrupted expected record" >&2
-      exit 1
-    fi
-    if ! grep -q 'BENCH FAIL' "$build/selftest.log"; then
-      echo "selftest: the run failed without BENCH FAIL" >&2
-      exit 1
-    fi
-    echo "selftest: the bench failed on the corrupted record, as it must"
+    # Each planted fault must fail its run with the error that its check prints.
+    planted=(
+      "channels|+selftest_bad|BENCH FAIL"
+      "labels|+selftest_case=isolated_u|^ERROR: isolated_u: "
+      "labels|+selftest_case=isolated_all|^ERROR: isolated_all: "
+      "labels|+selftest_throughput|^ERROR: throughput of isolated_u_throughput_pct: .* below 99.0%"
+      "burst|+selftest_case=open_bin|^ERROR: open_bin: "
+      "burst|+selftest_stall|^ERROR: tp_ready low for"
+      "jump|+selftest_case=far_survivor|^ERROR: far_survivor: "
+      "jump|+selftest_watchdog|^ERROR: watchdog after"
+    )
+    missed=0
+    for entry in "${planted[@]}"; do
+      IFS='|' read -r name plusarg pattern <<< "$entry"
+      label=selftest_${name}_${plusarg#+selftest_}
+      label=${label//=/_}
+      if LOG_NAME=$label run_one "$name" "$plusarg"; then
+        echo "selftest: $name passed with $plusarg" >&2
+        missed=$((missed + 1))
+      elif ! grep -q 'BENCH FAIL' "$build/$label.log" || ! grep -q -e "$pattern" "$build/$label.log"; then
+        echo "selftest: $name with $plusarg failed without '$pattern'" >&2
+        missed=$((missed + 1))
+      else
+        echo "selftest: $name with $plusarg fails: $(grep -m1 -e "$pattern" "$build/$label.log")"
+      fi
+    done
+    [ $missed -eq 0 ]
     ;;
   *)
     run_one "$@"
