@@ -167,8 +167,10 @@ Address Name                   Acc.  Bits                                       
 0x05    ``WIRE_SPAN_WINDOW``   RW    3:0 least, 11:8 greatest wire span         0, 15
 0x06    ``TICK_SPAN_WINDOW``   RW    6:0 least, 14:8 greatest tick span         0, 127
 0x07    ``COINCIDENCE``        RW    1:0 planes required N, 15:8 window W       1, 16
-0x08    ``BIN_WIDTH``          RW    17:0 bin width B in ticks, a write of 0    7,812
-                                     is ignored
+0x08    ``BIN_WIDTH``          RW    17:0 bin width B in ticks, 7,812 to        7,812
+                                     195,312. A write of any other value in
+                                     17:0 is ignored, and reads then return
+                                     the value held before it.
 0x09    ``BURST_THRESHOLD``    RW    23:0 candidate threshold                   256
 0x10    ``DROPPED_CHANNELS``   RO    15:0 hits with channel 1536 or more        0
 0x11    ``TRUNCATED``          RO    15:0 clusters closed for lack of a label   0

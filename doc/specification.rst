@@ -886,6 +886,88 @@ timed at 7.246 ns before freeze, with the failing endpoints and the cells on the
 against that cap. The floorplan keeps the room for the resized and added cells. Run 01 fails setup by
 5.60 ns at 7.518 ns, so the base is still far from that point.
 
+Testbench
+---------
+
+The top-level testbench (``tb/lect_tb.sv``) drives the ports with the streams in tests/cases/ and
+compares what the link delivers with the files that the reference model writes through
+``model/make_cases.py``. Cluster records are compared as a multiset, and candidates and readback
+replies in order. A link monitor checks the framing of every record. The cases are generated with
+``LABELS`` of 48, and every bin width that they write lies in 7,812 to 195,312 ticks.
+``make cases-check`` regenerates them and fails on any difference.
+
+The model gives the records, candidates and replies of a stream and the cycles that the throughput
+rule allows it. It closes a cluster early only where the interface requires it, when every label is
+held by a cluster that is still open. How long a hit waits for a due root's label is cycle timing,
+which the model leaves to the testbench's throughput figures.
+
+Each run is selected with ``+test=NAME``. Runs with more than one case reset the core between them.
+
+================ ============================== ===================================================
+Run              Cases                          Checks beyond the record comparison
+================ ============================== ===================================================
+``workload``     workload                       throughput of the sustained workload
+``merges``       merges                         again with a core reset inside the stream
+``labels``       labels, isolated_u,            forced closes at the 49th open cluster, and the
+                 isolated_all                   isolated hits at 99% of the rule or more
+``core_reset``   reset_pre, reset_post,         reset in mid-record and a short reset, ``tp_ready``
+                 ring_hold                      release
+``link_reset``   link, link_post, link_drop,    link resets in mid-record and at a full FIFO,
+                 link_count                     ``DROPPED_RECORDS``
+``backpressure`` workload, stall                link held until ``tp_ready`` falls, then two ready
+                                                cycles in three
+``config``       config                         at full rate and at one word in seven
+``burst``        burst, open_bin                burst at full rate and at one word in seven
+``jump``         jump, far_survivor             bounded by the watchdog
+``channels``     channels                       register access and ``BIN_WIDTH`` range
+``coincidence``  coincidence                    again with a core reset inside the stream
+``gap_change``   gap_change                     again with a core reset inside the stream
+================ ============================== ===================================================
+
+The cases for Revision 2 are these:
+
+* isolated_u and isolated_all hold single-hit clusters at the rule's rate, 500 hits two a tick on
+  plane ``u`` (one every two cycles) and 900 hits over the three planes at one word a cycle. A
+  closer that frees one label per scan pass falls behind, so the due roots fill the labels and the
+  plane then runs at the closer's rate. Every eighth hit passes the charge cut, which keeps the
+  link ahead. The run
+  prints ``FIGURE isolated_u_throughput_pct`` and ``FIGURE isolated_all_throughput_pct`` and fails
+  below 99.0%.
+* open_bin has fourteen single hits on ``u`` at ticks 1000 to 1013 with N = 1, W = 16 and G = 8.
+  Readbacks of ``BURST_SUM`` and ``BIN_START`` follow the hits and two later timestamps, so
+  ``tp_ready`` must come back while the counts wait for their bin.
+* far_survivor counts a survivor at 1000, stays quiet until a timestamp at 2^40 and then sends a
+  survivor at 2^40 + 50, and does the same with two planes required at 2^41 + 30 and 2^41 + 35. The
+  empty bins in between must be stepped over within the watchdog (200,000 cycles and 8 a word),
+  and each survivor must count in its own bin.
+* The bin-end cases of coincidence (survivors 5 and 2 ticks before the end of the first bin, and
+  twelve survivors at ends with bit 6 set that wait undecided) use bins of 7,812 ticks.
+* channels writes 0, 1, 7,811, 7,812, 195,312, 195,313, 262,143 and values with bits above 17 set
+  to ``BIN_WIDTH`` and reads each back, and burst writes 5,000 and shows that its bins keep their
+  width.
+* The survivors at odd multiples of 2^22, at 2^43 and the hits across 2^48 stay as they were.
+
+The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
+leading configuration writes to the last accepted word. ``tb/run.sh selftest`` plants one fault for
+each check and requires the run to fail with that check's error: a corrupted expected record of each
+new case, allowed cycles cut by 2% for the isolated hits, a core reset held while words are offered
+and a link held low for good.
+
+Results on the RTL at commit ``c8b9ada`` (``LABELS`` of 64, the store of pending counts) with the
+cases of this revision:
+
+================================ ==========================================================
+Figure or run                    Result
+================================ ==========================================================
+workload throughput              99.5%
+isolated_u throughput            19.4%, fails
+isolated_all throughput          32.6%, fails
+labels, gap_change               fail, because forced closes come at the 65th cluster
+burst, channels                  fail, because out-of-range widths are still taken
+open_bin, far_survivor           pass
+other runs                       pass
+================================ ==========================================================
+
 Revision and freeze
 -------------------
 
