@@ -583,8 +583,10 @@ def case_link():
 def case_stall():
     # Every waiting root has the same newest tick, so the oldest open one sets the age limit whatever
     # number of records the held link has taken. The limit then lies two ticks below 2^48, and the
-    # first hit past it is the first one past 2^48, so the two differ first in bit 48. The records of
-    # a first group fill most of the output FIFO, so that most roots of the second group wait.
+    # first hit past it is the first one past 2^48, so the two differ first in bit 48. The closer
+    # takes the older first group first, whose records fill most of the output FIFO, so that most
+    # roots of the second group wait. A configuration write between the groups would hold tp_ready
+    # low while it waits, which the bench would take for the backed-up link.
     stream = Stream()
     newest = (1 << 48) - 8192 - 2
     first_group = 45
@@ -594,7 +596,6 @@ def case_stall():
         stream.hit(1, 4 + 7 * index, newest - 30, 200 + index)
         stream.hit(1, 5 + 7 * index, newest - 30, 250 + index)
     stream.timestamp(newest - 15)
-    stream.write(REG_CHARGE_MIN, 0)
 
     # Two labels stay free for the tracks below
     second_group = LABELS - 2
