@@ -980,20 +980,23 @@ each check and requires the run to fail with that check's error: a corrupted exp
 new case, allowed cycles cut by 2% for the isolated hits, a core reset held while words are offered
 and a link held low for good.
 
-Results on the RTL at commit ``c8b9ada`` (``LABELS`` of 64, the store of pending counts) with the
-cases of this revision:
+Results with the cases of this revision on two earlier RTL revisions, both with ``LABELS`` of 64
+and without the handover, the first also with the store of pending counts:
 
-================================ ==========================================================
-Figure or run                    Result
-================================ ==========================================================
-workload throughput              99.5%
-isolated_u throughput            19.4%, fails
-isolated_all throughput          32.6%, fails
-labels, gap_change               fail, because forced closes come at the 65th cluster
-burst, channels                  fail, because out-of-range widths are still taken
-open_bin, far_survivor           pass
-other runs                       pass
-================================ ==========================================================
+================================ ================= =================
+Figure or run                    ``c8b9ada``       ``90b6033``
+================================ ================= =================
+workload throughput              99.5%             99.5%
+isolated_u throughput            19.4%, fails      19.4%, fails
+isolated_all throughput          32.6%, fails      32.6%, fails
+labels, gap_change               fail              fail
+burst, channels                  fail              pass
+open_bin, far_survivor           pass              pass
+other runs                       pass              pass
+================================ ================= =================
+
+The labels and gap_change runs fail there because the forced closes come at the 65th cluster, and
+burst and channels on ``c8b9ada`` because out-of-range widths are still taken.
 
 Revision and freeze
 -------------------
