@@ -996,7 +996,8 @@ other runs                       pass              pass
 ================================ ================= =================
 
 The labels and gap_change runs fail there because the forced closes come at the 65th cluster, and
-burst and channels on ``c8b9ada`` because out-of-range widths are still taken.
+the labels run also on the throughput of the isolated hits. Burst and channels fail on ``c8b9ada``
+because out-of-range widths are still taken.
 
 Revision and freeze
 -------------------
