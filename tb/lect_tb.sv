@@ -53,6 +53,7 @@ module lect_tb;
   localparam int STALL_LIMIT = 50000;
   localparam int PACE_WORDS = 150;
   localparam int REQUIRED_TENTHS = 990;     // isolated hits at the rule's rate, 99.0%
+  localparam int LEADING_WAIT_CYCLES = 32;  // a pause per leading write before a measured stream
 
   // The interface asks for at least 64 cycles. The bench holds this revision to the 68 cycles it
   // shows in simulation, so a release that moves by one cycle is seen.
@@ -695,11 +696,40 @@ module lect_tb;
       corrupt(expected);
     watchdog_cycles = 200000 + 8 * words.size();
     start_measure();
-    initial_reset(words, 0);
+    if (measure) begin
+      logic [63:0] leading[$];
+      logic [63:0] rest[$];
+      split_leading(words, leading, rest);
+      initial_reset(leading, 0);
+      send_after_leading(leading.size(), rest);
+    end else begin
+      initial_reset(words, 0);
+    end
     drain();
     if (measure)
       throughput(cycles, "throughput_pct", 1'b0);
     compare(name, expected, 0, 1'b0);
+  endtask
+
+  // The rule counts neither the leading configuration writes nor their wait at ingress, which
+  // would otherwise hold the first words of a stream at one word a cycle. A measured stream
+  // therefore follows its leading writes after a pause of 32 cycles for each.
+  task automatic split_leading(input logic [63:0] words[$], output logic [63:0] leading[$],
+                               output logic [63:0] rest[$]);
+    leading = {};
+    rest = {};
+    foreach (words[i]) begin
+      if (rest.size() == 0 && words[i][63:62] == 2'd2)
+        leading.push_back(words[i]);
+      else
+        rest.push_back(words[i]);
+    end
+  endtask
+
+  task automatic send_after_leading(input int count, input logic [63:0] rest[$]);
+    wait_sent();
+    repeat (LEADING_WAIT_CYCLES * count) @(posedge core_clk);
+    start_words(rest, 0);
   endtask
 
   // A further case after a core reset, at full rate with the link always ready. With a figure
@@ -717,7 +747,15 @@ module lect_tb;
     watchdog_cycles = core_cycle + 200000 + 8 * words.size();
     core_reset_assert();
     start_measure();
-    core_reset_release(words, 0, new_phase);
+    if (figure != "") begin
+      logic [63:0] leading[$];
+      logic [63:0] rest[$];
+      split_leading(words, leading, rest);
+      core_reset_release(leading, 0, new_phase);
+      send_after_leading(leading.size(), rest);
+    end else begin
+      core_reset_release(words, 0, new_phase);
+    end
 
     if (selftest_stall && name == "open_bin") begin
       while (accepted - measure_start_words < 4)
