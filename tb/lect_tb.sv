@@ -42,7 +42,7 @@ module lect_tb;
   string pressure_stream = "workload";
   bit    selftest_bad = 1'b0;
   string selftest_case = "";         // further case whose expected records are corrupted
-  bit    selftest_throughput = 1'b0;  // allowed cycles of the measured further cases cut by 2%
+  bit    selftest_throughput = 1'b0;  // allowed cycles of the measured further cases cut by 5%
   bit    selftest_stall = 1'b0;       // core held in reset while the open_bin words are offered
   bit    selftest_watchdog = 1'b0;    // link held low for good during far_survivor
   longint watchdog_cycles = 200000;
@@ -743,7 +743,7 @@ module lect_tb;
     if (selftest_case == name)
       corrupt(expected);
     if (selftest_throughput && figure != "")
-      cycles = cycles * 98 / 100;
+      cycles = cycles * 95 / 100;
     watchdog_cycles = core_cycle + 200000 + 8 * words.size();
     core_reset_assert();
     start_measure();

@@ -116,6 +116,7 @@ case $1 in
       "labels|+selftest_case=isolated_u|^ERROR: isolated_u: "
       "labels|+selftest_case=isolated_all|^ERROR: isolated_all: "
       "labels|+selftest_throughput|^ERROR: throughput of isolated_u_throughput_pct: .* below 99.0%"
+      "labels|+selftest_throughput|^ERROR: throughput of isolated_all_throughput_pct: .* below 99.0%"
       "burst|+selftest_case=open_bin|^ERROR: open_bin: "
       "burst|+selftest_stall|^ERROR: tp_ready low for"
       "jump|+selftest_case=far_survivor|^ERROR: far_survivor: "
