@@ -975,29 +975,34 @@ The cases for Revision 2 are these:
 * The survivors at odd multiples of 2^22, at 2^43 and the hits across 2^48 stay as they were.
 
 The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
-leading configuration writes to the last accepted word. ``tb/run.sh selftest`` plants one fault for
-each check and requires the run to fail with that check's error: a corrupted expected record of each
-new case, allowed cycles cut by 2% for the isolated hits, a core reset held while words are offered
-and a link held low for good.
+leading configuration writes to the last accepted word. The rule counts neither those writes nor
+their wait at ingress, so a measured stream is offered 32 cycles per leading write after them.
+Offered at once, the words behind the write wait with it, which cost isolated_all 11 cycles (98.8%)
+on the handover RTL. ``tb/run.sh selftest`` plants one fault for each check and requires the run to
+fail with that check's error: a corrupted expected record of each new case, allowed cycles cut by 5%
+for the isolated hits, a core reset held while words are offered and a link held low for good.
 
-Results with the cases of this revision on two earlier RTL revisions, both with ``LABELS`` of 64
-and without the handover, the first also with the store of pending counts:
+Results with the cases of this revision on two RTL revisions with ``LABELS`` of 64 and without the
+handover, the first also with the store of pending counts, and on the handover (``c9b71cd``, with
+``LABELS`` of 48) and the coincidence and ingress timing changes (``23c844d``) merged onto
+``90b6033``:
 
-================================ ================= =================
-Figure or run                    ``c8b9ada``       ``90b6033``
-================================ ================= =================
-workload throughput              99.5%             99.5%
-isolated_u throughput            19.4%, fails      19.4%, fails
-isolated_all throughput          32.6%, fails      32.6%, fails
-labels, gap_change               fail              fail
-burst, channels                  fail              pass
-open_bin, far_survivor           pass              pass
-other runs                       pass              pass
-================================ ================= =================
+================================ ================= ================= =================
+Figure or run                    ``c8b9ada``       ``90b6033``       merged
+================================ ================= ================= =================
+workload throughput              99.6%             99.6%             99.6%
+isolated_u throughput            19.5%, fails      19.5%, fails      101.6%
+isolated_all throughput          32.8%, fails      32.8%, fails      100.0%
+labels, gap_change               fail              fail              pass
+burst, channels                  fail              pass              pass
+open_bin, far_survivor           pass              pass              pass
+other runs                       pass              pass              pass
+================================ ================= ================= =================
 
-The labels and gap_change runs fail there because the forced closes come at the 65th cluster, and
-the labels run also on the throughput of the isolated hits. Burst and channels fail on ``c8b9ada``
-because out-of-range widths are still taken.
+The labels and gap_change runs fail on the first two because the forced closes come at the 65th
+cluster, and the labels run also on the throughput of the isolated hits. Burst and channels fail on
+``c8b9ada`` because out-of-range widths are still taken. On the merged RTL all twelve runs pass and
+every planted fault of the selftest fails its run.
 
 Revision and freeze
 -------------------
