@@ -189,3 +189,41 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
        from the headers.
      - run_output.sh (framing assertions), link_reset and core_reset runs
      - passes
+   * - RV2-1
+     - high
+     - Counts held until every horizon passes T + W. N = 1, W = 16, G = 8, isolated ``u`` hits at
+       ticks 1000 to 1013: the ring fills with held counts, survivor 1012 waits in the cuts, ``u``'s
+       horizon stays below 1017, and ``tp_ready`` stays low.
+     - Proposal withdrawn. Counts of the open bin are taken at once. One next-bin counter replaces
+       the 128-entry store, since counts reach at most 1,024 ticks past the open bin's end and bins
+       are 7,812 to 195,312 ticks. ``BIN_WIDTH`` writes outside that range are ignored.
+     - open_bin case (burst run), run_burst.sh (every count against its own bin at 7,812 ticks),
+       run_ingress.sh (next-bin and narrow-bin sections)
+     - passes
+   * - RV2-2
+     - medium
+     - Quiet until a timestamp at 2^40, then a kept survivor at 2^40 + 50: a skip that waits for an
+       empty store closes about 1.4e8 bins with coincidence stalled, and one that ignores the held
+       count jumps past it.
+     - Far counts stay in the coincidence ring, so the pending time bounds the skip, and the skip also
+       waits for an empty next-bin counter.
+     - far_survivor case (jump run), run_burst.sh (jump to 2^40 + 50, and its ``skip_held`` mutant)
+     - passes
+   * - RV2-3
+     - high
+     - A narrowed compare reads a survivor 2^20 + 3 ticks away as 3 ticks, misses a timestamp jump of
+       2^20 + 100 and shuts out a plane that keeps its old horizon across a jump.
+     - Proposal withdrawn. Survivors, horizons and the jump test keep their upper-bit terms.
+     - coincidence run (times across 2^22 and 2^43), stall case of the backpressure run (2^48)
+     - passes
+   * - RV2-4
+     - medium
+     - The closer closes one due root per scan pass while a plane may open a cluster every 2 cycles,
+       so a stream of isolated hits at the rule's rate fills the labels and then runs at the closer's
+       rate.
+     - The handover is built. A new-cluster hit with no free label takes the oldest due root's label,
+       and the closer reads that root's record in the hit's own read slot. ``LABELS`` is 48 by the
+       sizing rule.
+     - isolated_u and isolated_all cases (labels run, 99% of the rule or more), run_plane.sh
+       (sustained isolated hits)
+     - passes
