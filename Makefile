@@ -222,8 +222,9 @@ cases-check:
 	if $(PYTHON) model/make_cases.py --selftest-bad; then echo "case check passed a changed case"; exit 1; fi
 
 unit-tests:
+	tests/unit/run_plane.sh 48
+	tests/unit/run_plane.sh 48 bad
 	tests/unit/run_plane.sh 64
-	tests/unit/run_plane.sh 64 bad
 	tests/unit/run_ingress.sh
 	tests/unit/run_output.sh
 	if tests/unit/run_output.sh --mutant 1; then echo "output test passed a broken FIFO"; exit 1; fi

@@ -169,8 +169,8 @@ Closer and horizon
 The closer scans the root table 8 labels a cycle. A tree of pairs finds the oldest root of each group
 of eight (the lower label wins a tie), and a running compare keeps the oldest root of the pass. Ages
 are 15-bit differences, and the newest ticks of open roots lie within 16,384 of each other, so the
-sign of the difference orders them. A pass takes LABELS / 8 + 3 cycles, 11 at 64 labels, and samples
-P as it reads its first group.
+sign of the difference orders them. A pass takes LABELS / 8 + 3 cycles, 9 at the 48 labels of this
+revision (11 at 64), and samples P as it reads its first group.
 
 At the end of a pass the closer publishes the oldest root, whether it is due, and the root bound. A
 due oldest root is picked in the next read slot that no join or merge uses, and the pick restarts the

@@ -2,7 +2,7 @@
 module lect_top
   import lect_pkg::*;
 #(
-  parameter int LABELS = 64
+  parameter int LABELS = 48
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1106,6 +1106,9 @@ module plane_engine
   logic [2:0] entry_stale;
   logic [2:0] match_wrong;
   logic [2:0] root_wrong;
+  logic [127:0] live_all;                // live flags indexed by any 7-bit label
+
+  assign live_all = 128'(u_label_table.live);
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -1118,8 +1121,8 @@ module plane_engine
       wire_index = lookup_wire + WIRE_BITS'(j) - WIRE_BITS'(1);
       present = (j == 1) || ((j == 0) && (lookup_wire != '0)) || ((j == 2) && (lookup_wire != '1));
       stored = u_channel_table.shadow[wire_index[2]][wire_index[8:3]][wire_index[1:0]];
-      stored_live = (32'(stored.label) < LABELS) && u_label_table.live[stored.label];
-      held_live = (32'(promoted_entry[j].label) < LABELS) && u_label_table.live[promoted_entry[j].label];
+      stored_live = live_all[stored.label];
+      held_live = live_all[promoted_entry[j].label];
       held_age = lookup_time[ENTRY_TICK_BITS-1:0] - promoted_entry[j].tick;
       entry_stale[j] = present && (stored.label != EMPTY) && (stored != promoted_entry[j])
                     && !((promoted_entry[j].label == EMPTY) && !stored_live);
