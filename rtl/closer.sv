@@ -1,4 +1,4 @@
-// Closer of one plane: closes the oldest due root of each scan pass and bounds the open roots.
+// Closer of one plane: finds the due roots, closes them or hands their labels over, and bounds the open roots.
 module closer
   import lect_pkg::*;
 #(
@@ -24,14 +24,19 @@ module closer
   input  logic [TIME_BITS-1:0]                last_time,      // time of the last issued word
   input  logic [7:0]                          tick_gap,
 
-  // PICKS
+  // PICKS AND HANDOVERS
   input  logic                                slot_free,      // no hit read in the accumulator at this edge
+  input  logic                                handover,       // a new cluster takes the due label at this edge
   input  logic                                force_valid,
   input  logic [LABEL_BITS-1:0]               force_root,
   input  logic [TICK_BITS-1:0]                force_newest,
+  output logic [LABEL_BITS-1:0]               due_label,
+  output logic                                handover_ready,
   output logic                                pick,
   output logic                                pick_forced,
   output logic [LABEL_BITS-1:0]               pick_root,
+  output logic                                read_valid,     // record read in this read slot
+  output logic [LABEL_BITS-1:0]               read_root,
 
   // RECORD FROM THE ACCUMULATOR
   input  logic                                record_valid,
@@ -47,12 +52,13 @@ module closer
   input  logic                                cluster_ready,
 
   // STATUS
-  output logic [TIME_BITS-1:0]                root_bound,     // no open root has an older newest time
-  output logic [TIME_BITS-1:0]                closer_bound,   // corner tick of the record held
+  output logic [TIME_BITS-1:0]                root_bound,     // no open or unsent root has an older newest time
+  output logic [TIME_BITS-1:0]                closer_bound,   // corner tick of the record at the output
   output logic                                candidate_valid,
   output logic                                pass_start,
   output logic                                pass_end,
   output logic                                pass_due,
+  output logic                                pass_clean,     // no pick or handover during the pass
   output logic                                pass_oldest_valid,
   output logic [LABEL_BITS-1:0]               pass_oldest_label,
   output logic [TICK_BITS-1:0]                pass_oldest_newest,
@@ -77,23 +83,23 @@ module closer
   endfunction
 
   // PASS STEPS
-  // Steps 0 to GROUPS-1 read one group each, and the last step publishes. A
-  // pick restarts the pass, so that no pass result can name a root already
-  // picked or a label given out again.
+  // Steps 0 to GROUPS-1 read one group each, and the last step publishes.
+  // Picks and handovers no longer restart the pass. Its oldest root only
+  // bounds the open roots, and it names a force target only after a pass
+  // without either.
   logic [STEP_BITS-1:0] step;
   logic publish_step;
   logic publish;
-  logic flight;
 
   assign publish_step = (step == STEP_BITS'(PASS - 1));
-  assign publish = publish_step && !pick && !flight;
+  assign publish = publish_step;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       step <= '0;
       pass_start <= 1'b0;
     end else begin
-      step <= (pick || publish_step) ? '0 : step + 1'b1;
+      step <= publish_step ? '0 : step + 1'b1;
       pass_start <= (step == '0);
     end
   end
@@ -252,7 +258,7 @@ module closer
         start_tick <= plane_time[TICK_BITS-1:0];
         start_jump <= !block_difference[TIME_BITS-13] && (block_difference[TIME_BITS-14:1] != '0);
       end
-      allocated <= !(pick || publish_step) && (allocated || allocate_valid);
+      allocated <= !publish_step && (allocated || allocate_valid);
     end
   end
 
@@ -273,43 +279,329 @@ module closer
     return prefix;
   endfunction
 
+  // OLDEST ROOT
+  // A second search finds the oldest root of the whole table every cycle in
+  // two stages: the two oldest of each group of eight, then the oldest over
+  // the groups. Roots are closed oldest first, one per read slot, which keeps
+  // the records of a plane in the order of their newest ticks. The root
+  // picked or handed over at a read edge is still in the table state that
+  // the next two results are formed from (a handover's label is reallocated
+  // one edge later), so those two results skip it and take the second
+  // oldest of its group instead. Only a due root is closed, and a due root
+  // can neither gain a hit nor merge, so the result stays exact while it
+  // waits. Due is judged against the plane time of the cycle in which the
+  // table is read, which is never later than any word not yet in the table.
+  localparam int GROUP_SLOTS = 2 ** GROUP_BITS;
+
+  logic [GROUP_SLOTS-1:0] first_valid;
+  logic [GROUP_SLOTS-1:0][2:0] first_index;
+  logic [GROUP_SLOTS-1:0][TICK_BITS-1:0] first_newest;
+  logic [GROUP_SLOTS-1:0] second_valid;
+  logic [GROUP_SLOTS-1:0][2:0] second_index;
+  logic [GROUP_SLOTS-1:0][TICK_BITS-1:0] second_newest;
+  logic [TICK_BITS-1:0] reference_tick;
+  logic reference_jump;
+  logic consumed_valid;                 // a root was picked or handed over at the last read edge
+  logic [LABEL_BITS-1:0] consumed_label;
+  logic due_valid;                      // the oldest root, and it is due
+  logic [TICK_BITS-1:0] due_newest;
+
+  // Two oldest of each group
+  logic [GROUP_SLOTS-1:0] top_valid;
+  logic [GROUP_SLOTS-1:0][2:0] top_index;
+  logic [GROUP_SLOTS-1:0][TICK_BITS-1:0] top_newest;
+  logic [GROUP_SLOTS-1:0] next_valid;
+  logic [GROUP_SLOTS-1:0][2:0] next_index;
+  logic [GROUP_SLOTS-1:0][TICK_BITS-1:0] next_newest;
+
+  always_comb begin
+    for (int g = 0; g < GROUP_SLOTS; g++) begin
+      logic [3:0] pair_low_valid;
+      logic [3:0][2:0] pair_low_index;
+      logic [3:0][TICK_BITS-1:0] pair_low_newest;
+      logic [3:0] pair_high_valid;
+      logic [3:0][2:0] pair_high_index;
+      logic [3:0][TICK_BITS-1:0] pair_high_newest;
+      logic [1:0] quad_low_valid;
+      logic [1:0][2:0] quad_low_index;
+      logic [1:0][TICK_BITS-1:0] quad_low_newest;
+      logic [1:0] quad_high_valid;
+      logic [1:0][2:0] quad_high_index;
+      logic [1:0][TICK_BITS-1:0] quad_high_newest;
+      logic take_upper;
+      logic loser_valid;
+      logic [2:0] loser_index;
+      logic [TICK_BITS-1:0] loser_newest;
+      logic runner_valid;
+      logic [2:0] runner_index;
+      logic [TICK_BITS-1:0] runner_newest;
+
+      for (int p = 0; p < 4; p++) begin
+        take_upper = root_slots[GROUP * g + 2 * p + 1]
+                  && (!root_slots[GROUP * g + 2 * p]
+                      || older(newest_slots[GROUP * g + 2 * p + 1], newest_slots[GROUP * g + 2 * p]));
+        pair_low_valid[p] = root_slots[GROUP * g + 2 * p] || root_slots[GROUP * g + 2 * p + 1];
+        pair_high_valid[p] = root_slots[GROUP * g + 2 * p] && root_slots[GROUP * g + 2 * p + 1];
+        pair_low_index[p] = take_upper ? 3'(2 * p + 1) : 3'(2 * p);
+        pair_high_index[p] = take_upper ? 3'(2 * p) : 3'(2 * p + 1);
+        pair_low_newest[p] = take_upper ? newest_slots[GROUP * g + 2 * p + 1] : newest_slots[GROUP * g + 2 * p];
+        pair_high_newest[p] = take_upper ? newest_slots[GROUP * g + 2 * p] : newest_slots[GROUP * g + 2 * p + 1];
+      end
+
+      for (int q = 0; q < 2; q++) begin
+        take_upper = pair_low_valid[2 * q + 1]
+                  && (!pair_low_valid[2 * q] || older(pair_low_newest[2 * q + 1], pair_low_newest[2 * q]));
+        quad_low_valid[q] = pair_low_valid[2 * q] || pair_low_valid[2 * q + 1];
+        quad_low_index[q] = take_upper ? pair_low_index[2 * q + 1] : pair_low_index[2 * q];
+        quad_low_newest[q] = take_upper ? pair_low_newest[2 * q + 1] : pair_low_newest[2 * q];
+        // The second oldest is the losing pair's oldest or the winning pair's other
+        loser_valid = take_upper ? pair_low_valid[2 * q] : pair_low_valid[2 * q + 1];
+        loser_index = take_upper ? pair_low_index[2 * q] : pair_low_index[2 * q + 1];
+        loser_newest = take_upper ? pair_low_newest[2 * q] : pair_low_newest[2 * q + 1];
+        runner_valid = take_upper ? pair_high_valid[2 * q + 1] : pair_high_valid[2 * q];
+        runner_index = take_upper ? pair_high_index[2 * q + 1] : pair_high_index[2 * q];
+        runner_newest = take_upper ? pair_high_newest[2 * q + 1] : pair_high_newest[2 * q];
+        if (runner_valid && (!loser_valid || older(runner_newest, loser_newest))) begin
+          quad_high_valid[q] = 1'b1;
+          quad_high_index[q] = runner_index;
+          quad_high_newest[q] = runner_newest;
+        end else begin
+          quad_high_valid[q] = loser_valid;
+          quad_high_index[q] = loser_index;
+          quad_high_newest[q] = loser_newest;
+        end
+      end
+
+      take_upper = quad_low_valid[1] && (!quad_low_valid[0] || older(quad_low_newest[1], quad_low_newest[0]));
+      top_valid[g] = quad_low_valid[0] || quad_low_valid[1];
+      top_index[g] = take_upper ? quad_low_index[1] : quad_low_index[0];
+      top_newest[g] = take_upper ? quad_low_newest[1] : quad_low_newest[0];
+      loser_valid = take_upper ? quad_low_valid[0] : quad_low_valid[1];
+      loser_index = take_upper ? quad_low_index[0] : quad_low_index[1];
+      loser_newest = take_upper ? quad_low_newest[0] : quad_low_newest[1];
+      runner_valid = take_upper ? quad_high_valid[1] : quad_high_valid[0];
+      runner_index = take_upper ? quad_high_index[1] : quad_high_index[0];
+      runner_newest = take_upper ? quad_high_newest[1] : quad_high_newest[0];
+      if (runner_valid && (!loser_valid || older(runner_newest, loser_newest))) begin
+        next_valid[g] = 1'b1;
+        next_index[g] = runner_index;
+        next_newest[g] = runner_newest;
+      end else begin
+        next_valid[g] = loser_valid;
+        next_index[g] = loser_index;
+        next_newest[g] = loser_newest;
+      end
+    end
+  end
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      first_valid <= '0;
+      second_valid <= '0;
+      reference_tick <= '0;
+      reference_jump <= 1'b0;
+    end else begin
+      first_valid <= top_valid;
+      second_valid <= next_valid;
+      reference_tick <= plane_time[TICK_BITS-1:0];
+      reference_jump <= !block_difference[TIME_BITS-13] && (block_difference[TIME_BITS-14:1] != '0);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    first_index <= top_index;
+    first_newest <= top_newest;
+    second_index <= next_index;
+    second_newest <= next_newest;
+  end
+
+  // Oldest over the groups, as a tree of pairs with the lower group winning a tie
+  logic [2*GROUP_SLOTS-1:1] node_valid;
+  logic [2*GROUP_SLOTS-1:1][LABEL_BITS-1:0] node_label;
+  logic [2*GROUP_SLOTS-1:1][TICK_BITS-1:0] node_newest;
+  logic [TICK_BITS-1:0] oldest_age;
+  logic oldest_due;
+
+  always_comb begin
+    for (int g = 0; g < GROUP_SLOTS; g++) begin
+      logic skip;
+      skip = consumed_valid && (consumed_label == LABEL_BITS'({GROUP_BITS'(g), first_index[g]}));
+      if (skip) begin
+        node_valid[GROUP_SLOTS + g] = second_valid[g];
+        node_label[GROUP_SLOTS + g] = LABEL_BITS'({GROUP_BITS'(g), second_index[g]});
+        node_newest[GROUP_SLOTS + g] = second_newest[g];
+      end else begin
+        node_valid[GROUP_SLOTS + g] = first_valid[g];
+        node_label[GROUP_SLOTS + g] = LABEL_BITS'({GROUP_BITS'(g), first_index[g]});
+        node_newest[GROUP_SLOTS + g] = first_newest[g];
+      end
+    end
+    for (int k = GROUP_SLOTS - 1; k >= 1; k--) begin
+      if (node_valid[2 * k + 1] && (!node_valid[2 * k] || older(node_newest[2 * k + 1], node_newest[2 * k]))) begin
+        node_label[k] = node_label[2 * k + 1];
+        node_newest[k] = node_newest[2 * k + 1];
+      end else begin
+        node_label[k] = node_label[2 * k];
+        node_newest[k] = node_newest[2 * k];
+      end
+      node_valid[k] = node_valid[2 * k] || node_valid[2 * k + 1];
+    end
+    oldest_age = reference_tick - node_newest[1];
+    oldest_due = node_valid[1] && (reference_jump || ($signed(oldest_age) > $signed({7'b0, tick_gap})));
+  end
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      due_valid <= 1'b0;
+      due_label <= '0;
+      due_newest <= '0;
+      consumed_valid <= 1'b0;
+      consumed_label <= '0;
+    end else begin
+      due_valid <= oldest_due;
+      due_label <= node_label[1];
+      due_newest <= node_newest[1];
+      if (read_phase) begin
+        consumed_valid <= pick || handover;
+        consumed_label <= pick ? pick_root : due_label;
+      end
+    end
+  end
+
+  assign candidate_valid = due_valid;
+
+  // RECORDS ON THEIR WAY
+  // A record is committed by a pick or a handover and then passes the reserve
+  // (handover only, read at the next read edge), two flight places (read
+  // edge to arrival) and the output queue (three spares behind the head).
+  // The count of committed records is kept below the four places of the
+  // queue, so an arriving record always finds one. The count takes the head
+  // as full until it has gone, so that the ready of the cuts stays off this
+  // path. A hit may take a label every two cycles, and a handover's record
+  // reaches the head five edges after its decision and leaves at the next,
+  // so four places keep up with it.
+  localparam int SPARES = 3;
+
+  logic reserve_valid;
+  logic [LABEL_BITS-1:0] reserve_label;
+  logic [TICK_BITS-1:0] reserve_newest;
+  logic [1:0] flight_valid;
+  logic [1:0][TICK_BITS-1:0] flight_newest;
+  logic [1:0] flight_forced;
+  logic [SPARES-1:0] spare_valid;
+  accumulator_record_t [SPARES-1:0] spare_record;
+  logic [SPARES-1:0][TICK_BITS-1:0] spare_newest;
+  logic [SPARES-1:0] spare_forced;
+  logic [2:0] committed;
+  logic room;
+  logic [TICK_BITS-1:0] pick_newest;
+
+  assign committed = 3'(reserve_valid) + 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(cluster_valid)
+                   + 3'(spare_valid[0]) + 3'(spare_valid[1]) + 3'(spare_valid[2]);
+  assign room = (committed < 3'd4);
+
+  // PICKS AND HANDOVERS
+  // A handover is decided by the plane engine at a read edge and reads its
+  // record in the hit's own slot at the next read edge, where no pick may
+  // use the slot. A forced close waits for a free slot like a pick.
+  assign handover_ready = due_valid && room;
+  assign pick = read_phase && slot_free && !reserve_valid && !handover && room && (force_valid || due_valid);
+  assign pick_forced = force_valid;
+  assign pick_root = force_valid ? force_root : due_label;
+  assign pick_newest = force_valid ? force_newest : due_newest;
+  assign read_valid = reserve_valid || pick;
+  assign read_root = reserve_valid ? reserve_label : pick_root;
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      reserve_valid <= 1'b0;
+      reserve_label <= '0;
+      reserve_newest <= '0;
+      flight_valid <= '0;
+      flight_newest <= '0;
+      flight_forced <= '0;
+    end else begin
+      if (read_phase) begin
+        reserve_valid <= handover;
+        reserve_label <= due_label;
+        reserve_newest <= due_newest;
+        flight_valid[1] <= flight_valid[0];
+        flight_newest[1] <= flight_newest[0];
+        flight_forced[1] <= flight_forced[0];
+        flight_valid[0] <= read_valid;
+        flight_newest[0] <= reserve_valid ? reserve_newest : pick_newest;
+        flight_forced[0] <= !reserve_valid && pick && pick_forced;
+      end else if (record_valid) begin
+        flight_valid[1] <= 1'b0;
+      end
+    end
+  end
+
+  assign forced_record_valid = record_valid && flight_forced[1];
+
   // PUBLISH
-  // The pass result is prepared one step before it is published. The bound
-  // and the corner of an arriving record share one result, since no pass
-  // publishes while a record is on its way.
+  // The pass result is prepared one step before it is published. Records on
+  // their way to the output head are no longer seen by the scan, so their
+  // newest ticks enter the bound too.
   logic [TICK_BITS-1:0] due_age;
-  logic due;
+  logic due_oldest;
   logic started;
-  logic use_start;
+  logic [7:0] bound_valid;
+  logic [7:0][TICK_BITS-1:0] bound_tick;
+  logic [3:0] pair_bound_valid;
+  logic [3:0][TICK_BITS-1:0] pair_bound_tick;
+  logic [1:0] quad_bound_valid;
+  logic [1:0][TICK_BITS-1:0] quad_bound_tick;
+  logic least_valid;
+  logic [TICK_BITS-1:0] least_tick;
   logic prepare_due;
   logic prepare_bound;
   logic [TICK_BITS-1:0] prepare_tick;
-  logic [1:0] bound_wrap;                         // top of the last issued tick minus the bound tick
-  logic [1:0] record_wrap;                        // same for the newest tick
-  logic [TICK_BITS-1:0] corner_difference;       // newest tick minus tick span
-  logic bound_up;
-  logic bound_down;
-  logic record_up;
-  logic record_down;
-  logic corner_borrow;
-  logic upper_up;
-  logic upper_down;
-  logic upper_down_two;
-  logic upper_same;
-  logic [TICK_BITS-1:0] low_tick;
-  logic [UPPER_BITS-1:0] upper_ones;              // upper time bits at and below each are one
-  logic [UPPER_BITS-1:0] upper_zeros;             // same for zero, from the second bit up
-  logic [TIME_BITS-1:TICK_BITS] upper_next;
-  logic [TIME_BITS-1:TICK_BITS] upper_previous;
-  logic [TIME_BITS-1:TICK_BITS] upper_second;
-  logic [TIME_BITS-1:TICK_BITS] upper_time;
-  logic [TIME_BITS-1:0] offset_time;
 
   always_comb begin
     due_age = start_tick - running_newest;
-    due = running_valid && (start_jump || ($signed(due_age) > $signed({7'b0, tick_gap})));
+    due_oldest = running_valid && (start_jump || ($signed(due_age) > $signed({7'b0, tick_gap})));
     started = allocated || allocate_valid;
-    use_start = started && (!running_valid || older(start_tick, running_newest));
+
+    bound_valid[0] = running_valid || started;
+    bound_tick[0] = (started && (!running_valid || older(start_tick, running_newest))) ? start_tick : running_newest;
+    bound_valid[1] = reserve_valid;
+    bound_tick[1] = reserve_newest;
+    bound_valid[2] = flight_valid[0];
+    bound_tick[2] = flight_newest[0];
+    bound_valid[3] = flight_valid[1];
+    bound_tick[3] = flight_newest[1];
+    for (int s = 0; s < SPARES; s++) begin
+      bound_valid[4 + s] = spare_valid[s];
+      bound_tick[4 + s] = spare_newest[s];
+    end
+    bound_valid[7] = 1'b0;
+    bound_tick[7] = '0;
+
+    // Oldest of the eight, the lower place wins a tie
+    for (int p = 0; p < 4; p++) begin
+      if (bound_valid[2 * p + 1] && (!bound_valid[2 * p] || older(bound_tick[2 * p + 1], bound_tick[2 * p]))) begin
+        pair_bound_tick[p] = bound_tick[2 * p + 1];
+      end else begin
+        pair_bound_tick[p] = bound_tick[2 * p];
+      end
+      pair_bound_valid[p] = bound_valid[2 * p] || bound_valid[2 * p + 1];
+    end
+    for (int q = 0; q < 2; q++) begin
+      if (pair_bound_valid[2 * q + 1]
+          && (!pair_bound_valid[2 * q] || older(pair_bound_tick[2 * q + 1], pair_bound_tick[2 * q]))) begin
+        quad_bound_tick[q] = pair_bound_tick[2 * q + 1];
+      end else begin
+        quad_bound_tick[q] = pair_bound_tick[2 * q];
+      end
+      quad_bound_valid[q] = pair_bound_valid[2 * q] || pair_bound_valid[2 * q + 1];
+    end
+    least_valid = (quad_bound_valid != 2'b00);
+    if (quad_bound_valid[1] && (!quad_bound_valid[0] || older(quad_bound_tick[1], quad_bound_tick[0]))) begin
+      least_tick = quad_bound_tick[1];
+    end else begin
+      least_tick = quad_bound_tick[0];
+    end
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -318,36 +610,27 @@ module closer
       prepare_bound <= 1'b0;
       prepare_tick <= '0;
     end else if (step == STEP_BITS'(PASS - 2)) begin
-      prepare_due <= due;
-      prepare_bound <= running_valid || started;
-      prepare_tick <= use_start ? start_tick : running_newest;
+      prepare_due <= due_oldest;
+      prepare_bound <= least_valid;
+      prepare_tick <= least_tick;
     end
   end
 
   // OFFSET TIME
-  // The bound is the last issued time moved back by the signed 15-bit age of
-  // its tick, and the corner a tick span further. The result keeps the low
-  // tick and moves the upper time by one or two at most. The moved upper
-  // times are formed from the last issued time in parallel, and the short
-  // tick differences only choose one. The choice is written as gates, so
-  // that synthesis cannot merge the three adders back into one.
+  // A 15-bit tick is placed on the time line by the last issued time, which
+  // lies within 8,192 ticks after it. The result keeps the low tick and moves
+  // the upper time by one or two at most. The moved upper times are formed
+  // from the last issued time in parallel, and the short tick differences
+  // only choose one. The choice is written as gates, so that synthesis cannot
+  // merge the three adders back into one. The bound is placed at its tick
+  // and a record's corner a tick span below its newest tick.
+  logic [UPPER_BITS-1:0] upper_ones;              // upper time bits at and below each are one
+  logic [UPPER_BITS-1:0] upper_zeros;             // same for zero, from the second bit up
+  logic [TIME_BITS-1:TICK_BITS] upper_next;
+  logic [TIME_BITS-1:TICK_BITS] upper_previous;
+  logic [TIME_BITS-1:TICK_BITS] upper_second;
+
   always_comb begin
-    bound_wrap = 2'(({1'b0, last_time[TICK_BITS-1:0]} - {1'b0, prepare_tick}) >> (TICK_BITS - 1));
-    record_wrap = 2'(({1'b0, last_time[TICK_BITS-1:0]} - {1'b0, pass_oldest_newest}) >> (TICK_BITS - 1));
-    corner_difference = pass_oldest_newest - TICK_BITS'(record.tick_span);
-    bound_up = (bound_wrap == 2'b01);
-    bound_down = (bound_wrap == 2'b10);
-    record_up = (record_wrap == 2'b01);
-    record_down = (record_wrap == 2'b10);
-    corner_borrow = (pass_oldest_newest[TICK_BITS-1:7] == '0) && (pass_oldest_newest[6:0] < record.tick_span);
-
-    upper_up = (flight && record_up && !corner_borrow) || (!flight && bound_up);
-    upper_down = (flight && record_down && !corner_borrow)
-              || (flight && !record_up && !record_down && corner_borrow)
-              || (!flight && bound_down);
-    upper_down_two = flight && record_down && corner_borrow;
-    upper_same = !upper_up && !upper_down && !upper_down_two;
-
     upper_ones = prefix_and(last_time[TIME_BITS-1:TICK_BITS]);
     upper_zeros = prefix_and(~{last_time[TIME_BITS-1:TICK_BITS+1], 1'b0});
     upper_next[TICK_BITS] = !last_time[TICK_BITS];
@@ -358,19 +641,46 @@ module closer
       upper_previous[TICK_BITS + i] = last_time[TICK_BITS + i] ^ (!last_time[TICK_BITS] && upper_zeros[i - 1]);
       upper_second[TICK_BITS + i] = last_time[TICK_BITS + i] ^ upper_zeros[i - 1];
     end
-    upper_time = ({UPPER_BITS{upper_up}} & upper_next)
-               | ({UPPER_BITS{upper_down}} & upper_previous)
-               | ({UPPER_BITS{upper_down_two}} & upper_second)
-               | ({UPPER_BITS{upper_same}} & last_time[TIME_BITS-1:TICK_BITS]);
-    low_tick = flight ? corner_difference : prepare_tick;
-    offset_time = {upper_time, low_tick};
   end
 
+  function automatic logic [TIME_BITS-1:0] place(input logic [TICK_BITS-1:0] newest, input logic [6:0] span,
+                                                 input logic [TIME_BITS-1:0] last,
+                                                 input logic [TIME_BITS-1:TICK_BITS] next,
+                                                 input logic [TIME_BITS-1:TICK_BITS] previous,
+                                                 input logic [TIME_BITS-1:TICK_BITS] second);
+    logic [1:0] wrap;                   // top of the last issued tick minus the newest tick
+    logic borrow;
+    logic up;
+    logic down;
+    logic down_two;
+    logic same;
+    wrap = 2'(({1'b0, last[TICK_BITS-1:0]} - {1'b0, newest}) >> (TICK_BITS - 1));
+    borrow = (newest[TICK_BITS-1:7] == '0) && (newest[6:0] < span);
+    up = (wrap == 2'b01) && !borrow;
+    down = ((wrap == 2'b10) && !borrow) || (!(wrap == 2'b01) && !(wrap == 2'b10) && borrow);
+    down_two = (wrap == 2'b10) && borrow;
+    same = !up && !down && !down_two;
+    return {({UPPER_BITS{up}} & next) | ({UPPER_BITS{down}} & previous) | ({UPPER_BITS{down_two}} & second)
+            | ({UPPER_BITS{same}} & last[TIME_BITS-1:TICK_BITS]),
+            newest - TICK_BITS'(span)};
+  endfunction
+
+  logic [TIME_BITS-1:0] bound_time;
+  logic [TIME_BITS-1:0] corner_time;
+  // The newest tick of the record repeats the root's own, which is used instead
+  /* verilator lint_off UNUSEDSIGNAL */
+  accumulator_record_t source_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [TICK_BITS-1:0] source_newest;
+  logic source_forced;
+
+  assign bound_time = place(prepare_tick, 7'd0, last_time, upper_next, upper_previous, upper_second);
+  assign corner_time = place(source_newest, source_record.tick_span, last_time, upper_next, upper_previous, upper_second);
+
   // ROOT BOUND
-  // The bound is held while a picked record is on its way, since the pass may
-  // no longer see its root. With no bound, a new root takes the plane time,
-  // which is never later than its hit. A new root is never older than a root
-  // that a bound was taken from, so a held bound covers it too.
+  // With no bound, a new root takes the plane time, which is never later than
+  // its hit. A new root is never older than a root that a bound was taken
+  // from, so a published bound covers it too.
   logic bound_open;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -378,7 +688,7 @@ module closer
       root_bound <= NEVER;
       bound_open <= 1'b1;
     end else if (publish && prepare_bound) begin
-      root_bound <= offset_time;
+      root_bound <= bound_time;
       bound_open <= 1'b0;
     end else if (publish && !allocate_valid) begin
       root_bound <= NEVER;
@@ -389,85 +699,148 @@ module closer
     end
   end
 
-  // PASS RESULT AND CANDIDATE
-  // The result also keeps the picked root while its record is read
-  logic [TICK_BITS-1:0] pick_newest;
-
-  assign pick = read_phase && slot_free && !flight && !cluster_valid && (force_valid || candidate_valid);
-  assign pick_forced = force_valid;
-  assign pick_root = force_valid ? force_root : pass_oldest_label;
-  assign pick_newest = force_valid ? force_newest : pass_oldest_newest;
+  // PASS RESULT
+  logic pass_commit;                    // a pick or handover since the pass began
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       pass_end <= 1'b0;
       pass_due <= 1'b0;
+      pass_clean <= 1'b0;
+      pass_commit <= 1'b0;
       pass_oldest_valid <= 1'b0;
       pass_oldest_label <= '0;
       pass_oldest_newest <= '0;
-      candidate_valid <= 1'b0;
     end else begin
       pass_end <= publish;
-      if (pick) begin
-        pass_oldest_label <= pick_root;
-        pass_oldest_newest <= pick_newest;
-        candidate_valid <= 1'b0;
-      end else if (publish) begin
+      pass_commit <= (!publish && pass_commit) || pick || handover;
+      if (publish) begin
         pass_due <= prepare_due;
+        pass_clean <= !(pass_commit || pick || handover);
         pass_oldest_valid <= running_valid;
         pass_oldest_label <= running_label;
         pass_oldest_newest <= running_newest;
-        candidate_valid <= prepare_due;
       end
     end
   end
 
-  // RECORD IN FLIGHT
-  logic flight_forced;
+  // OUTPUT QUEUE
+  // Records arrive in the order of their reads. An empty head loads the
+  // first spare, else the arriving record, and the head is loaded only when
+  // it was empty, so the ready of the cuts selects no data.
+  logic arrive;
+  logic head_load;
+  logic shift;
+  logic [SPARES-1:0] kept_valid;         // spares after the shift
+  accumulator_record_t [SPARES-1:0] kept_record;
+  logic [SPARES-1:0][TICK_BITS-1:0] kept_newest;
+  logic [SPARES-1:0] kept_forced;
+  logic [SPARES-1:0] spare_join;         // the arriving record joins this spare
 
-  always_ff @(posedge clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      flight <= 1'b0;
-      flight_forced <= 1'b0;
-    end else if (pick) begin
-      flight <= 1'b1;
-      flight_forced <= pick_forced;
-    end else if (record_valid) begin
-      flight <= 1'b0;
+  always_comb begin
+    arrive = record_valid && flight_valid[1];
+    shift = !cluster_valid && spare_valid[0];
+    head_load = !cluster_valid && (spare_valid[0] || arrive);
+    source_record = spare_valid[0] ? spare_record[0] : record;
+    source_newest = spare_valid[0] ? spare_newest[0] : flight_newest[1];
+    source_forced = spare_valid[0] ? spare_forced[0] : flight_forced[1];
+    for (int s = 0; s < SPARES; s++) begin
+      if (shift) begin
+        kept_valid[s] = (s < SPARES - 1) ? spare_valid[(s + 1) % SPARES] : 1'b0;
+        kept_record[s] = spare_record[(s + 1) % SPARES];
+        kept_newest[s] = spare_newest[(s + 1) % SPARES];
+        kept_forced[s] = spare_forced[(s + 1) % SPARES];
+      end else begin
+        kept_valid[s] = spare_valid[s];
+        kept_record[s] = spare_record[s];
+        kept_newest[s] = spare_newest[s];
+        kept_forced[s] = spare_forced[s];
+      end
+      // An arrival that does not load the head joins the first free spare
+      spare_join[s] = arrive && (cluster_valid || spare_valid[0]) && !kept_valid[s]
+                   && ((s == 0) || kept_valid[(s + SPARES - 1) % SPARES]);
     end
   end
 
-  assign forced_record_valid = record_valid && flight_forced;
-
-  // OUTPUT RECORD
-  // The newest tick is extended from the last issued time, which the held
-  // bound keeps within 8,192 ticks of it. The corner lies a tick span below.
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       cluster_valid <= 1'b0;
-    end else if (record_valid && flight) begin
-      cluster_valid <= 1'b1;
-    end else if (cluster_ready) begin
-      cluster_valid <= 1'b0;
+      spare_valid <= '0;
+    end else begin
+      if (cluster_valid) begin
+        cluster_valid <= !cluster_ready;
+      end else begin
+        cluster_valid <= head_load;
+      end
+      spare_valid <= kept_valid | spare_join;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (record_valid && flight) begin
-      cluster.corner_tick <= offset_time;
-      cluster.corner_wire <= record.corner_wire;
-      cluster.charge_sum <= record.charge_sum;
-      cluster.wire_moment <= record.wire_moment;
-      cluster.tick_moment <= record.tick_moment;
-      cluster.wire_span <= record.wire_span;
-      cluster.tick_span <= record.tick_span;
-      cluster.hit_count <= record.hit_count;
-      cluster.oversized <= record.oversized;
-      cluster.truncated <= flight_forced;
+    if (head_load) begin
+      cluster.corner_tick <= corner_time;
+      cluster.corner_wire <= source_record.corner_wire;
+      cluster.charge_sum <= source_record.charge_sum;
+      cluster.wire_moment <= source_record.wire_moment;
+      cluster.tick_moment <= source_record.tick_moment;
+      cluster.wire_span <= source_record.wire_span;
+      cluster.tick_span <= source_record.tick_span;
+      cluster.hit_count <= source_record.hit_count;
+      cluster.oversized <= source_record.oversized;
+      cluster.truncated <= source_forced;
+    end
+    for (int s = 0; s < SPARES; s++) begin
+      if (kept_valid[s]) begin
+        spare_record[s] <= kept_record[s];
+        spare_newest[s] <= kept_newest[s];
+        spare_forced[s] <= kept_forced[s];
+      end else begin
+        spare_record[s] <= record;
+        spare_newest[s] <= flight_newest[1];
+        spare_forced[s] <= flight_forced[1];
+      end
     end
   end
 
   assign closer_bound = cluster_valid ? cluster.corner_tick : NEVER;
-  assign empty = !candidate_valid && !flight && !cluster_valid;
+  assign empty = !candidate_valid && !reserve_valid && (flight_valid == 2'b00) && !cluster_valid
+               && (spare_valid == '0);
+
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Every record arrives from the second flight place and finds a place
+  record_expected : assert property (
+    @(posedge clock) disable iff (!checking)
+    record_valid |-> flight_valid[1]
+  );
+
+  queue_room : assert property (
+    @(posedge clock) disable iff (!checking)
+    arrive |-> ((head_load && !spare_valid[0]) || (spare_join != '0))
+  );
+
+  // A handover reads in the slot of its own new cluster, which no hit read uses
+  handover_slot : assert property (
+    @(posedge clock) disable iff (!checking)
+    (read_phase && reserve_valid) |-> slot_free
+  );
+
+  // The due root offered at a read edge is still a root. The result of the
+  // cycle after a pick may name the picked root, but no read edge uses it.
+  due_is_root : assert property (
+    @(posedge clock) disable iff (!checking)
+    (read_phase && due_valid) |-> root_slots[due_label[GROUP_BITS+2:0]]
+  );
+`endif
 
 endmodule

@@ -132,6 +132,12 @@ module plane_engine
   logic pick;
   logic pick_forced;
   logic [LABEL_BITS-1:0] pick_root;
+  logic close_read;
+  logic [LABEL_BITS-1:0] close_root;
+  logic [LABEL_BITS-1:0] due_label;
+  logic handover_ready;
+  logic handover_open;                  // the force sequence leaves due labels to handovers
+  logic handover;
   logic forced_record_valid;
   logic [TIME_BITS-1:0] root_bound;
   logic [TIME_BITS-1:0] closer_bound;
@@ -139,6 +145,7 @@ module plane_engine
   logic pass_start;
   logic pass_end;
   logic pass_due;
+  logic pass_clean;
   logic pass_oldest_valid;
   logic [LABEL_BITS-1:0] pass_oldest_label;
   logic [TICK_BITS-1:0] pass_oldest_newest;
@@ -166,6 +173,7 @@ module plane_engine
   logic [2:0] lookup_match;
   logic decided;                        // decision register loaded at the last edge
   logic decision_new;
+  logic decision_handover;              // the new cluster takes a due root's label
   logic [LABEL_BITS-1:0] decision_label;
   logic [1:0] decision_loser_valid;
   logic [1:0][LABEL_BITS-1:0] decision_loser;
@@ -482,13 +490,16 @@ module plane_engine
       winner = lookup_root[2];
     end
 
-    // A held hit found no neighbour and waits for a free label
+    // A held hit found no neighbour and waits for a free label. With none
+    // free it takes the label of a due root, whose record the closer reads
+    // in this hit's own accumulator slot.
     cluster_new = lookup_stalled || (lookup_match == 3'b000);
     if (lookup_stalled) begin
       loser_valid = 2'b00;
     end
-    can_decide = !cluster_new || free_valid;
+    can_decide = !cluster_new || free_valid || (handover_ready && handover_open);
     decide = read_phase && lookup_valid && can_decide;
+    handover = decide && cluster_new && !free_valid;
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -523,6 +534,7 @@ module plane_engine
     if (!core_reset_n) begin
       decided <= 1'b0;
       decision_new <= 1'b0;
+      decision_handover <= 1'b0;
       decision_label <= '0;
       decision_loser_valid <= '0;
       decision_loser <= '0;
@@ -535,7 +547,8 @@ module plane_engine
       // only after a decision, which keeps the decision off their enables
       if (read_phase && lookup_valid) begin
         decision_new <= cluster_new;
-        decision_label <= cluster_new ? free_label : winner;
+        decision_handover <= !free_valid;
+        decision_label <= cluster_new ? (free_valid ? free_label : due_label) : winner;
         decision_loser_valid <= loser_valid;
         decision_loser <= loser;
         decision_time <= lookup_time;
@@ -627,6 +640,7 @@ module plane_engine
   logic force_clear_seen;
 
   assign force_valid = (force_state == FORCE_KILL);
+  assign handover_open = (force_state == FORCE_IDLE) || (force_state == FORCE_ARM) || (force_state == FORCE_WAIT);
   assign force_root = force_target;
   assign force_newest = force_target_newest;
   assign slot_free = !(op_valid && (op_kind != OP_NEW)) && (force_state != FORCE_FREE);
@@ -662,7 +676,7 @@ module plane_engine
           if (!lookup_stalled) begin
             force_state <= FORCE_IDLE;
           end else if (pass_end) begin
-            if (pass_due || candidate_valid || !pass_oldest_valid) begin
+            if (pass_due || candidate_valid || !pass_clean || !pass_oldest_valid) begin
               force_state <= FORCE_ARM;
             end else begin
               force_state <= FORCE_KILL;
@@ -708,12 +722,18 @@ module plane_engine
   end
 
   // Release port: a normal pick frees the root's labels, a forced pick only
-  // kills them until the clear is done
+  // kills them until the clear is done. A handover frees the other labels of
+  // the root at the edge that gives its own label to the new cluster, where
+  // the allocation takes precedence.
   always_comb begin
     if (force_state == FORCE_FREE) begin
       release_valid = 1'b1;
       release_free = 1'b1;
       release_root = force_target;
+    end else if (decided && decision_new && decision_handover) begin
+      release_valid = 1'b1;
+      release_free = 1'b1;
+      release_root = decision_label;
     end else begin
       release_valid = pick;
       release_free = !pick_forced;
@@ -869,8 +889,8 @@ module plane_engine
     .op_wire            (sequence_wire),
     .op_tick            (sequence_tick),
     .op_charge          (sequence_charge),
-    .close_valid        (pick),
-    .close_root         (pick_root),
+    .close_valid        (close_read),
+    .close_root         (close_root),
     .close_record_valid (close_record_valid),
     .close_record       (close_record),
     .busy               (accumulator_busy)
@@ -892,12 +912,17 @@ module plane_engine
     .last_time           (last_time),
     .tick_gap            (tick_gap),
     .slot_free           (slot_free),
+    .handover            (handover),
     .force_valid         (force_valid),
     .force_root          (force_root),
     .force_newest        (force_newest),
+    .due_label           (due_label),
+    .handover_ready      (handover_ready),
     .pick                (pick),
     .pick_forced         (pick_forced),
     .pick_root           (pick_root),
+    .read_valid          (close_read),
+    .read_root           (close_root),
     .record_valid        (close_record_valid),
     .record              (close_record),
     .forced_record_valid (forced_record_valid),
@@ -910,6 +935,7 @@ module plane_engine
     .pass_start          (pass_start),
     .pass_end            (pass_end),
     .pass_due            (pass_due),
+    .pass_clean          (pass_clean),
     .pass_oldest_valid   (pass_oldest_valid),
     .pass_oldest_label   (pass_oldest_label),
     .pass_oldest_newest  (pass_oldest_newest),
@@ -999,7 +1025,7 @@ module plane_engine
 
   // A pick, a release or a mark also changes what the scan publishes
   assign time_changed = decided || (plane_time_now != plane_time) || (tick_gap != quiet_gap)
-                     || commit || promote || pick || release_valid || mark_valid;
+                     || commit || promote || pick || handover || release_valid || mark_valid;
   logic structural_idle;
 
   assign quiet_clean = (quiet_passes == 2'd3) && !time_changed;

@@ -237,13 +237,30 @@ module plane_tb
     cycles++;
   end
 
-  // Coincidence stands still two cycles in three
+  // Coincidence stands still two cycles in three, except in the sustained run
+  bit free_flow = 1'b0;
+
   always @(negedge core_clk) begin
-    survivor_ready <= (cycles % 3 == 0);
+    survivor_ready <= free_flow || (cycles % 3 == 0);
   end
 
   always @(posedge u_plane_engine.clock) begin
     gated_edges++;
+  end
+
+  int handovers;
+  // Two clusters a tick stay open for G + 1 ticks, and the due roots on their way to the
+  // closer hold two labels more, so this gap keeps the labels full without a forced close
+  logic [7:0] sustain_gap = 8'((USABLE - 4) / 2);
+
+  initial begin
+    void'($value$plusargs("sustain_gap=%d", sustain_gap));
+  end
+
+  always @(posedge u_plane_engine.clock) begin
+    if (core_reset_n && u_plane_engine.handover) begin
+      handovers++;
+    end
   end
 
   initial begin
@@ -371,8 +388,46 @@ module plane_tb
       expect_single(7100 + i, 3 * i + 1, 500 + i, 1'b0);
     end
     drain("due labels");
+    $display("due labels: %0d handovers", handovers);
     if (truncations != 2) begin
       $display("FAIL due labels: %0d truncations, expected none more", truncations - 2);
+      errors++;
+    end
+
+    // Sustained isolated hits, two a tick at the full rate, three times as many as there are
+    // labels, with a gap that fills the labels. Every new cluster then takes a due root's
+    // label, and the hits must keep entering every two cycles. Coincidence takes every survivor
+    // at once here.
+    #1;
+    free_flow = 1'b1;
+    tick_gap = sustain_gap;
+    handovers = 0;
+    send_time(10_000);
+    send_hit(0, 10_000, 1);
+    start_cycle = cycles;
+    for (int i = 1; i < 3 * USABLE; i++) begin
+      send_hit((37 * i) % 512, 10_000 + i / 2, 1 + i);
+    end
+    $display("sustained: %0d hits after the first took %0d cycles, %0d handovers", 3 * USABLE - 1,
+             cycles - start_cycle, handovers);
+    if (cycles - start_cycle > 2 * (3 * USABLE - 1) + 1) begin
+      $display("FAIL sustained: %0d hits took %0d cycles", 3 * USABLE - 1, cycles - start_cycle);
+      errors++;
+    end
+    if (handovers == 0) begin
+      $display("FAIL sustained: no label was handed over");
+      errors++;
+    end
+    send_time(10_400);
+    for (int i = 0; i < 3 * USABLE; i++) begin
+      expect_single(10_000 + i / 2, (37 * i) % 512, 1 + i, 1'b0);
+    end
+    drain("sustained");
+    #1;
+    free_flow = 1'b0;
+    tick_gap = 8'd8;
+    if (truncations != 2) begin
+      $display("FAIL sustained: %0d truncations, expected none more", truncations - 2);
       errors++;
     end
 
