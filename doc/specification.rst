@@ -55,9 +55,9 @@ readback replies into the output FIFO, which crosses to ``link_clk``.
 * ``accumulator`` keeps a 96-bit record per root in two ``RM_IHPSG13_1P_256x48`` macros side by side,
   addressed by the root label. Addresses at and above ``LABELS`` are unused, since 256x48 is the
   smallest macro of that width in the kit.
-* ``closer`` scans the root table for the oldest root, closes it once it is due, reads its record
-  in an accumulator read slot that no hit uses, rebuilds its 62-bit corner tick, frees every label
-  of the root and publishes the bound for the horizon.
+* ``closer`` finds the oldest root every cycle and closes it once it is due, either in an
+  accumulator read slot that no hit uses or by handing its label to a new cluster. It rebuilds the
+  record's 62-bit corner tick, frees the root's other labels and publishes the bound for the horizon.
 * ``cluster_cuts`` passes a closed cluster that is not oversized and whose charge, hit count, wire span
   and tick span lie within the programmed windows.
 * ``coincidence`` keeps up to 4 survivors per plane in a 12-place ring and keeps a survivor once
@@ -88,9 +88,10 @@ and how old an open root can get. The rules are:
   reference. Once every label is free, the engine clears its channel table as after reset (64
   cycles, both banks) and only then applies the word. Since G is at most 255, every one of those roots
   is already due at the new time, so the jump changes no record.
-* The closer publishes a root bound, the newest time of the oldest open root, once per scan pass.
-  The engine issues no word whose time lies more than 8,192 ticks past that bound, so L - newest
-  stays within 8,192 ticks for every open root.
+* The closer publishes a root bound, the newest time of the oldest open root or record on its way to
+  the closer's head, once per scan pass. The engine issues no word whose time lies more than 8,192
+  ticks past that bound, so L - newest stays within 8,192 ticks for every open root and for every
+  record whose corner is still to be rebuilt.
 * A root is due when (P - newest) mod 32,768, read as a signed 15-bit number, exceeds G, with P taken
   at the start of the closer's scan pass. When bits 61:12 of P lie two or more above those of L,
   which happens once P runs more than 4,096 ticks past L and always from 8,192, every root is due
@@ -151,45 +152,101 @@ still carry them, so the number of open clusters that ``LABELS`` allows is lower
 merged.
 
 A new cluster takes the lowest free label, which a registered search finds in groups of eight labels
-and then over the groups. Label 127 is never given out. With no free label the hit waits in lookup
-until the closer has closed a due root and freed its labels. Only when a whole scan pass that began
-after the hit stopped finds no due root and no close under way does the engine force-close the oldest
-root and mark it truncated. That root's labels stop being live at once, but stay in use until the
-sweep has cleared its channel entries over its wire span (the word addresses from its corner wire to
-its end wire in both banks, or the whole table if it is oversized). The labels are then freed and the
-hit goes on.
+and then over the groups. Label 127 is never given out. With no free label it takes the label of the
+oldest due root, which the closer offers (see "Label handover" below). With neither, the hit waits in
+lookup. Only when a whole scan pass that began after the hit stopped finds no due root, and no pick
+or handover took place during that pass, does the engine force-close the oldest root and mark it
+truncated. That root's labels stop being live at once, but stay in use until the sweep has cleared its
+channel entries over its wire span (the word addresses from its corner wire to its end wire in both
+banks, or the whole table if it is oversized). The labels are then freed and the hit goes on. No
+handover is made from the forced pick until the freed labels are back.
 
-The plan had a new cluster take the label of a due root and read that root's record in the hit's own
-accumulator slot. This handover is not built. The hit waits for the closer instead, which costs one
-scan pass and a record read. The labels testbench run passes with this rule.
+Label handover
+~~~~~~~~~~~~~~
+
+A plane may open a cluster every two cycles, so once the labels are full the closer must close one
+root for every new cluster. A new cluster needs no accumulator read, so its read slot carries the
+record read of the root whose label it takes. The handover of hit A, decided at edge 4 of the pipeline
+table below, runs as follows:
+
+* Edge 4. A is in lookup with no matching neighbour and no free label, and the closer offers a due
+  oldest root R with room in its output queue. A's decision takes label R, and the closer marks R as
+  taken, so that neither a pick nor a second handover can use it.
+* Edge 5. The root table allocates R to A's new cluster (root, used and live set, newest = A's tick)
+  and, at the same edge, releases every other label whose root is R. The allocation takes precedence
+  for R itself. A's channel entry is written with label R.
+* Edge 6. A's accumulator slot is a new-cluster operation without a read. The closer reads R's old
+  record at address R in this slot, forwarded from the working or written record if its last write is
+  still pending, exactly as for a pick.
+* Edge 11. A's new record is written at address R, after the read.
+
+The record of R then takes the same way as a picked one: it reaches the closer's output queue at edge
+9, gets its corner tick from its newest tick as for any close, and leaves with the same fields and
+flags (truncated is clear). Only its timing differs: it is closed five edges after the decision instead
+of in a slot left free by the hits, and the cluster that took its label exists before R's record has
+left.
+
+R's old channel entries still carry label R, which is live again for A's cluster, and its released
+labels can be given out at the next free-label search. None of these entries can join a new cluster.
+R was due against a plane time P0 that is never later than A or any later hit, so R's newest time, and
+every entry tick of R, lies more than G before each of them. The coverage limit of the sweep keeps
+every entry's age below 512 when it is read, so the 9-bit age test sees the true age, which exceeds G,
+and the entry does not match. The sweep clears such entries by age, not by the live flag, which stays
+set for R. A forced close has no such margin, which is why it clears its wire span first and allows no
+handover until then. A ``TICK_GAP`` write waits for two full sweeps and for an idle plane, so no entry
+of a closed root survives to meet a larger gap.
+
+The release at edge 5 is the one root table update other than A's own allocation that lands at an odd
+edge, where the next hit B enters lookup. B read the roots and live flags of its entries before the
+edge. An entry of R's released labels may therefore still show as live with root R in B's lookup, but
+its age test fails as above, so B's match and root are unaffected.
 
 Closer and horizon
 ~~~~~~~~~~~~~~~~~~
 
-The closer scans the root table 8 labels a cycle. A tree of pairs finds the oldest root of each group
-of eight (the lower label wins a tie), and a running compare keeps the oldest root of the pass. Ages
-are 15-bit differences, and the newest ticks of open roots lie within 16,384 of each other, so the
-sign of the difference orders them. A pass takes LABELS / 8 + 3 cycles, 9 at the 48 labels of this
-revision (11 at 64), and samples P as it reads its first group.
+The closer has two searches over the root table. Ages are 15-bit differences, and the newest ticks
+of open roots lie within 16,384 of each other, so the sign of the difference orders them.
 
-At the end of a pass the closer publishes the oldest root, whether it is due, and the root bound. A
-due oldest root is picked in the next read slot that no join or merge uses, and the pick restarts the
-pass. The accumulator reads the record, forwarded if its last write is still pending, the closer frees
-every label whose root is the picked root, and the cluster record is held until the cuts take it. A
-root is due once its newest time lies more than G below P, so the oldest root is also the oldest due
-root. The closer therefore closes at most one root per pass, oldest first, and records leave each
-plane in the order of their newest ticks.
+The oldest-root search runs every cycle in two registered stages: the two oldest roots of each group
+of eight, then the oldest over the groups (the lower label wins a tie). Its result is marked due when
+its newest tick lies more than G below the plane time of the cycle in which the table was read, or
+when that plane time has jumped (see "Plane time and long gaps"). A root picked or handed over at a
+read edge is still in the table state of the next two results, so those results take the second
+oldest root of its group in its place. A root is due once its newest time lies more than G below P, so
+the oldest root is also the oldest due root. The closer closes it in the next read slot that no join
+or merge uses (a pick), or hands its label to a new cluster (a handover). A due root can neither gain
+a hit nor merge, so a result stays exact while it waits. Records therefore leave each plane in the
+order of their newest ticks, at up to one a read slot.
+
+A pick frees every label whose root is the picked root at the pick edge, and the accumulator reads
+the record in the same slot. Picks, handovers and forced closes all pass the same places: a reserve
+(handover only, until its read), two flight places from the read edge to the record's arrival, the
+head register that the cuts read, and three spares. A new pick or handover is allowed only while fewer
+than four records are committed in these places, counting the head as full until the cuts have taken
+it, so an arriving record always finds a place and the ready of the cuts reaches no data select. A
+handover's record reaches the head five edges after its decision and leaves at the next edge when the
+cuts take it, so four places sustain a close every two cycles.
+
+The scan pass reads 8 labels a cycle as before. A pass takes LABELS / 8 + 3 cycles, 9 at the 48
+labels of this revision (11 at 64), samples P as it reads its first group and is no longer restarted
+by a pick. It finds the oldest root of the pass, which bounds the open roots and names the force
+target, and whether that root is due, which the idle detection uses. A pass in which a pick or
+handover took place names no force target.
 
 The horizon is the least of:
 
 * P,
 * the newest time of a hit decided in the last two cycles minus 127, until its root reaches the bound,
 * the root bound minus 127, where a new root on a plane without a bound takes P as the bound,
-* the corner tick of the record held by the closer.
+* the corner tick of the record in the closer's head register.
 
-The root bound is held while a picked record is on its way, because the pass may no longer see its
-root. The horizon lags by up to a pass and a few registers, but never leads, since new roots are never
-older than existing ones.
+The root bound is the oldest of the pass's oldest root, P at the pass start if a root was started
+during the pass, and the newest ticks of the records in the reserve, the flight places and the
+spares, taken one step before the bound is published. A record that has left the table is no longer
+seen by the pass, and its corner lies at most 127 ticks below its newest tick, so these terms cover it
+until it reaches the head, where its own corner tick takes over, and then the cuts. The horizon lags
+by up to a pass and a few registers, but never leads, since new roots are never older than existing
+ones.
 
 Coincidence and burst counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,8 +549,14 @@ B reads both tables before the writes of A and of the hit before A (Z) have land
        that B waits
    * - A's root table update at edge 5
      - none
-     - B reads the roots before edge 5. No merge, relabel or release lands at an edge where a hit
-       enters lookup, so the update changes only A's own label, whose entry is replaced as above
+     - B reads the roots before edge 5. No merge, relabel or pick release lands at an edge where a
+       hit enters lookup, so the update changes only A's own label, whose entry is replaced as above.
+       A handover also releases the other labels of the due root there, whose entries fail B's age
+       test (see "Label handover")
+   * - A's handover, the due root's old record at A's address
+     - the closer's reserve, set with A's decision at edge 4
+     - the closer reads the old record in A's slot at edge 6, forwarded if its last write is
+       pending, and no pick uses that slot. A's new record is written at edge 11
    * - a label that dies while B waits in the fetch stage
      - the live flag of each registered entry, every cycle
      - the entry is emptied, because the label can only come back for a new cluster
@@ -553,11 +616,33 @@ The two clocks are asynchronous. Data crosses only in the output FIFO, as Gray-c
 pointers through two-flop synchronizers, and the resets cross through their own synchronizers.
 
 Three clock gates, one per plane engine, gate the engine's flops and its four macros. They are
-``sg13g2_slgcp_1`` cells in the ``clock_gate`` wrapper, with the test enable on ``scan_en``. A gate is
-enabled during reset, while a word waits at the FIFO head, while a sweep is requested, when the stream
-time changes, and until the engine is idle with every label free, its tables cleared and its last
-sweep pass no more than 128 ticks behind L. Synthesis inserts no other gating, and the integrated gate
-cells are on its don't-use list.
+``sg13g2_slgcp_1`` cells in the ``clock_gate`` wrapper, with the test enable on ``scan_en``. The
+engine is busy until it is idle with every label free, its tables cleared and its last sweep pass no
+more than 128 ticks behind L. Synthesis inserts no other gating, and the integrated gate cells are on
+its don't-use list.
+
+The gate's ``GATE`` pin is driven by a flop on the ungated ``core_clk`` and nothing else. The gate hangs
+near the root of the tree, about 1.7 ns ahead of the registers it drives, so an enable formed in logic
+behind a register at the leaves missed its setup at the gate (run 21's worst tree endpoint, -0.665 ns).
+Of the two fixes in the plan, registering the enable a cycle ahead or cloning the gate near its leaves,
+we register the enable. Clones would add gates to every plane and leave their enables behind the same
+logic, while the flop costs one register a plane. It sets during reset and is loaded every cycle with
+the OR of:
+
+* the busy flag and its next value, both known a cycle ahead from the engine's own registers, so the
+  clock runs through every cycle of work and one cycle beyond it,
+* a word at the FIFO head, a sweep request, a sweep report still high and a stream time that differs
+  from the one last seen, which come from outside.
+
+Work from outside therefore opens the gate one cycle later than before. No work is lost: the engine's
+``entry_ready`` is the AND of the enable flop and its own ready, so no word is taken at an edge that the
+gate holds back, and a sweep request, a stream time and a configuration value are levels that the
+engine samples once the clock runs. The plane unit test asserts at every ``core_clk`` edge that the
+gate is open whenever a word or operation is anywhere in the pipeline, a record or due root is in the
+closer, a clear or forced close runs, a label is open, a sweep report is high or the engine is busy,
+that it opens at the edge after a word, request or new stream time arrives, and that ``entry_ready``
+is low while it is closed. Its gate self-test holds the gate closed for three cycles with hits in the
+engine, and the assertion reports it.
 
 Each reset is asserted asynchronously and released by a two-flop ``reset_synchronizer`` in its own
 domain. The output FIFO also needs each reset in the other domain, so there are four synchronizers,
@@ -680,6 +765,7 @@ We hold the tree to two targets of our own at the slow corner:
 
 The setup check of each clock gate's enable pays for the depth of the gated tree, since the enable is
 launched by an ungated register at the full insertion delay and captured at the gate, near the root.
+The enable flop drives the ``GATE`` pin directly, so that path is a clock-to-Q and a wire.
 
 Routing
 ~~~~~~~

@@ -44,14 +44,29 @@ module plane_engine
   // CLOCK GATE
   logic clock;
   logic gate_enable;
+  logic gate_next;
   logic busy_hold;
+  logic busy_next;
   logic [TIME_BITS-1:0] seen_time;
 
-  // Work arriving from ingress wakes the engine, and its own busy flag keeps it
-  // running. The clock also runs during reset, so that every flop takes its
-  // reset value even where a simulation shows no falling reset edge.
-  assign gate_enable = !core_reset_n || entry_valid || sweep_request || sweep_done
-                    || (stream_time != seen_time) || busy_hold;
+  // The gate's enable comes straight from a flop on the ungated clock, since
+  // the gate's clock pin sits early in the tree. It is formed a cycle ahead
+  // from the engine's own busy flag and its next value, and it stays on a
+  // cycle longer than the work. Work arriving from ingress opens the gate one
+  // cycle late, and entry_ready stays low until it is open, so no word is
+  // taken while the clock stands. The flop sets during reset, so that every
+  // gated flop takes its reset value even where a simulation shows no falling
+  // reset edge.
+  assign gate_next = entry_valid || sweep_request || sweep_done || (stream_time != seen_time)
+                  || busy_hold || busy_next;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= gate_next;
+    end
+  end
 
   clock_gate u_clock_gate (
     .clock       (core_clk),
@@ -344,7 +359,7 @@ module plane_engine
                 && !(decided && (decision_loser_valid != 2'b00)) && (merge_wait == 2'd0);
   assign squash = fetch_valid && !promote;
   assign commit = issued && !squash;
-  assign entry_ready = !issue_valid || commit || time_apply;
+  assign entry_ready = gate_enable && (!issue_valid || commit || time_apply);
   assign hit_read = hit_issue;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -1096,12 +1111,14 @@ module plane_engine
       end
 
       idle <= structural_idle && quiet_clean && !candidate_valid && (settle_cycles >= 3'd4);
-      busy_hold <= !(structural_idle && quiet_clean && !candidate_valid && (settle_cycles >= 3'd4))
-                || (used_vector != '0)
-                || (stream_time != seen_time)
-                || (last_time > coverage_time + TIME_BITS'(128)) || !tables_cleared;
+      busy_hold <= busy_next;
     end
   end
+
+  assign busy_next = !(structural_idle && quiet_clean && !candidate_valid && (settle_cycles >= 3'd4))
+                  || (used_vector != '0)
+                  || (stream_time != seen_time)
+                  || (last_time > coverage_time + TIME_BITS'(128)) || !tables_cleared;
 
   assign tables_ready = tables_cleared;
 
@@ -1156,6 +1173,33 @@ module plane_engine
       root_wrong[j] = lookup_match[j] && (lookup_root[j] != u_label_table.root[promoted_entry[j].label]);
     end
   end
+
+  // Every cycle with work in the gated domain has the gated clock enabled.
+  // Work is a word or operation anywhere in the pipeline, a record or due
+  // root in the closer, a clear, a forced close, an open label, a sweep
+  // request or report, or the busy flag. A word, a sweep request or a new
+  // stream time from outside opens the gate at the next edge.
+  logic gated_work;
+
+  assign gated_work = issue_valid || fetch_valid || lookup_valid || decided || (sequence_count != 2'd0)
+                   || accumulator_busy || !closer_empty || cluster_valid || (force_state != FORCE_IDLE)
+                   || (flush_state != FLUSH_IDLE) || clearing || force_busy || !tables_cleared
+                   || (used_vector != '0) || sweep_done || busy_hold;
+
+  gate_covers_work : assert property (
+    @(posedge core_clk) disable iff (!checking)
+    gated_work |-> gate_enable
+  );
+
+  gate_opens_for_input : assert property (
+    @(posedge core_clk) disable iff (!checking)
+    (entry_valid || sweep_request || (stream_time != seen_time)) |=> gate_enable
+  );
+
+  no_entry_while_gated : assert property (
+    @(posedge core_clk) disable iff (!checking)
+    !gate_enable |-> !entry_ready
+  );
 
   phase_copy_agrees : assert property (
     @(posedge clock) disable iff (!checking)

@@ -298,6 +298,15 @@ module plane_tb
       send_hit(50 + i, 2000 + i, 10 + i);
     end
     $display("track: 15 hits after the first took %0d cycles", cycles - start_cycle);
+    // The gate self-test closes the clock gate for three cycles while the last hits are in the
+    // engine and no word waits, which the gate assertion of the engine must report
+    if ($test$plusargs("bad_gate")) begin
+      repeat (2) @(posedge core_clk);
+      #1;
+      force u_plane_engine.gate_enable = 1'b0;
+      repeat (3) @(posedge core_clk);
+      release u_plane_engine.gate_enable;
+    end
     if (cycles - start_cycle > 2 * 15 + 1) begin
       $display("FAIL track: 15 hits took %0d cycles", cycles - start_cycle);
       errors++;

@@ -35,5 +35,17 @@ if [ "${2:-}" = bad ]; then
   echo "bad-input run failed as it must"
   exit 0
 fi
+# With "badgate" as second argument the clock gate is held closed for three
+# cycles of work, and this script passes only if the gate assertion reports it.
+if [ "${2:-}" = badgate ]; then
+  "$out/plane_tb" +bad_gate > "$out/badgate.log" 2>&1 || true
+  if ! grep -q 'gate_covers_work' "$out/badgate.log"; then
+    echo "FAIL: the gate assertion missed a closed gate with work in the engine"
+    exit 1
+  fi
+  grep 'gate_covers_work' "$out/badgate.log" | head -1
+  echo "bad-gate run failed as it must"
+  exit 0
+fi
 "$out/plane_tb" | tee "$out/run.log"
 grep -v '^-' "$out/run.log" | tail -1 | grep -q '^PASS' || exit 1
