@@ -85,8 +85,9 @@ and how old an open root can get. The rules are:
 * The tick gap G is 8 bits, so G is at most 255.
 * When the word in the engine's issue register lies more than 256 ticks past L, the engine holds it.
   P then stays at the word's time, so every open root becomes due and is closed with L as the
-  reference. Once every label is free, the engine clears its channel table as after reset (64
-  cycles, both banks) and only then applies the word. Since G is at most 255, every one of those roots
+  reference. Once every label is free and every closed record on its way has reached the closer's
+  head with its corner tick, the engine clears its channel table as after reset (64 cycles, both
+  banks) and only then applies the word. Since G is at most 255, every one of those roots
   is already due at the new time, so the jump changes no record.
 * The closer publishes a root bound, the newest time of the oldest open root or record on its way to
   the closer's head, once per scan pass. The engine issues no word whose time lies more than 8,192

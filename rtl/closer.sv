@@ -62,6 +62,7 @@ module closer
   output logic                                pass_oldest_valid,
   output logic [LABEL_BITS-1:0]               pass_oldest_label,
   output logic [TICK_BITS-1:0]                pass_oldest_newest,
+  output logic                                settled,        // every record on its way has its corner tick
   output logic                                empty
 );
 
@@ -803,6 +804,7 @@ module closer
   end
 
   assign closer_bound = cluster_valid ? cluster.corner_tick : NEVER;
+  assign settled = !reserve_valid && (flight_valid == 2'b00) && (spare_valid == '0);
   assign empty = !candidate_valid && !reserve_valid && (flight_valid == 2'b00) && !cluster_valid
                && (spare_valid == '0);
 

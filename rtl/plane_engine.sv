@@ -165,6 +165,7 @@ module plane_engine
   logic [LABEL_BITS-1:0] pass_oldest_label;
   logic [TICK_BITS-1:0] pass_oldest_newest;
   logic closer_empty;
+  logic closer_settled;
 
   // ISSUE STAGE
   logic issue_valid;
@@ -780,8 +781,9 @@ module plane_engine
           end
         end
         FLUSH_DRAIN: begin
+          // Records still to get their corner tick need the old last issued time
           if (!fetch_valid && !lookup_valid && !decided && (sequence_count == 2'd0) && (used_vector == '0)
-              && (force_state == FORCE_IDLE)) begin
+              && (force_state == FORCE_IDLE) && closer_settled) begin
             flush_state <= FLUSH_START;
           end
         end
@@ -954,6 +956,7 @@ module plane_engine
     .pass_oldest_valid   (pass_oldest_valid),
     .pass_oldest_label   (pass_oldest_label),
     .pass_oldest_newest  (pass_oldest_newest),
+    .settled             (closer_settled),
     .empty               (closer_empty)
   );
 

@@ -239,9 +239,10 @@ module plane_tb
 
   // Coincidence stands still two cycles in three, except in the sustained run
   bit free_flow = 1'b0;
+  bit hold_flow = 1'b0;
 
   always @(negedge core_clk) begin
-    survivor_ready <= free_flow || (cycles % 3 == 0);
+    survivor_ready <= !hold_flow && (free_flow || (cycles % 3 == 0));
   end
 
   always @(posedge u_plane_engine.clock) begin
@@ -464,11 +465,30 @@ module plane_tb
     expect_cluster(100_000, 40, 89, 45, 90, 1, 2, 2, 1'b0);
     drain("jump 10000");
 
+    // Jump of 20,000 ticks while coincidence takes nothing, so that the four closed records wait
+    // in the closer's queue with every label free. The channel table is cleared, and the jump
+    // applied, only after they have their corner ticks.
+    #1;
+    hold_flow = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      send_hit(60 + 3 * i, 110_000 + i, 70 + i);
+    end
+    send_hit(61, 130_000, 80);
+    repeat (300) @(posedge core_clk);
+    #1;
+    hold_flow = 1'b0;
+    send_time(131_000);
+    for (int i = 0; i < 4; i++) begin
+      expect_single(110_000 + i, 60 + 3 * i, 70 + i, 1'b0);
+    end
+    expect_single(130_000, 61, 80, 1'b0);
+    drain("jump with coincidence held");
+
     // Oversized: 40 hits on one wire, dropped by the cuts and counted
     for (int i = 0; i < 40; i++) begin
-      send_hit(100, 120_000 + i, 1000);
+      send_hit(100, 140_000 + i, 1000);
     end
-    send_time(121_000);
+    send_time(141_000);
     drain("oversized");
     if (oversized != 1) begin
       $display("FAIL oversized: %0d oversized clusters, expected 1", oversized);
