@@ -404,43 +404,6 @@ module plane_tb
       errors++;
     end
 
-    // Sustained isolated hits, two a tick at the full rate, three times as many as there are
-    // labels, with a gap that fills the labels. Every new cluster then takes a due root's
-    // label, and the hits must keep entering every two cycles. Coincidence takes every survivor
-    // at once here.
-    #1;
-    free_flow = 1'b1;
-    tick_gap = sustain_gap;
-    handovers = 0;
-    send_time(10_000);
-    send_hit(0, 10_000, 1);
-    start_cycle = cycles;
-    for (int i = 1; i < 3 * USABLE; i++) begin
-      send_hit((37 * i) % 512, 10_000 + i / 2, 1 + i);
-    end
-    $display("sustained: %0d hits after the first took %0d cycles, %0d handovers", 3 * USABLE - 1,
-             cycles - start_cycle, handovers);
-    if (cycles - start_cycle > 2 * (3 * USABLE - 1) + 1) begin
-      $display("FAIL sustained: %0d hits took %0d cycles", 3 * USABLE - 1, cycles - start_cycle);
-      errors++;
-    end
-    if (handovers == 0) begin
-      $display("FAIL sustained: no label was handed over");
-      errors++;
-    end
-    send_time(10_400);
-    for (int i = 0; i < 3 * USABLE; i++) begin
-      expect_single(10_000 + i / 2, (37 * i) % 512, 1 + i, 1'b0);
-    end
-    drain("sustained");
-    #1;
-    free_flow = 1'b0;
-    tick_gap = 8'd8;
-    if (truncations != 2) begin
-      $display("FAIL sustained: %0d truncations, expected none more", truncations - 2);
-      errors++;
-    end
-
     // Jump of 300 ticks
     send_hit(20, 8000, 5);
     send_hit(21, 8001, 6);
@@ -492,6 +455,43 @@ module plane_tb
     drain("oversized");
     if (oversized != 1) begin
       $display("FAIL oversized: %0d oversized clusters, expected 1", oversized);
+      errors++;
+    end
+
+    // Sustained isolated hits, two a tick at the full rate, three times as many as there are
+    // labels, with a gap that fills the labels. Every new cluster then takes a due root's
+    // label, and the hits must keep entering every two cycles. Coincidence takes every survivor
+    // at once here.
+    #1;
+    free_flow = 1'b1;
+    tick_gap = sustain_gap;
+    handovers = 0;
+    send_time(150_000);
+    send_hit(0, 150_000, 1);
+    start_cycle = cycles;
+    for (int i = 1; i < 3 * USABLE; i++) begin
+      send_hit((37 * i) % 512, 150_000 + i / 2, 1 + i);
+    end
+    $display("sustained: %0d hits after the first took %0d cycles, %0d handovers", 3 * USABLE - 1,
+             cycles - start_cycle, handovers);
+    if (cycles - start_cycle > 2 * (3 * USABLE - 1) + 1) begin
+      $display("FAIL sustained: %0d hits took %0d cycles", 3 * USABLE - 1, cycles - start_cycle);
+      errors++;
+    end
+    if (handovers == 0) begin
+      $display("FAIL sustained: no label was handed over");
+      errors++;
+    end
+    send_time(150_400);
+    for (int i = 0; i < 3 * USABLE; i++) begin
+      expect_single(150_000 + i / 2, (37 * i) % 512, 1 + i, 1'b0);
+    end
+    drain("sustained");
+    #1;
+    free_flow = 1'b0;
+    tick_gap = 8'd8;
+    if (truncations != 2) begin
+      $display("FAIL sustained: %0d truncations, expected none more", truncations - 2);
       errors++;
     end
 
