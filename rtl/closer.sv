@@ -280,175 +280,106 @@ module closer
     return prefix;
   endfunction
 
-  // OLDEST ROOT
-  // A second search finds the oldest root of the whole table every cycle in
-  // two stages: the two oldest of each group of eight, then the oldest over
-  // the groups. Roots are closed oldest first, one per read slot, which keeps
-  // the records of a plane in the order of their newest ticks. The root
-  // picked or handed over at a read edge is still in the table state that
-  // the next two results are formed from (a handover's label is reallocated
-  // one edge later), so those two results skip it and take the second
-  // oldest of its group instead. Only a due root is closed, and a due root
-  // can neither gain a hit nor merge, so the result stays exact while it
-  // waits. Due is judged against the plane time of the cycle in which the
-  // table is read, which is never later than any word not yet in the table.
-  localparam int GROUP_SLOTS = 2 ** GROUP_BITS;
-
-  logic [GROUP_SLOTS-1:0] first_valid;
-  logic [GROUP_SLOTS-1:0][2:0] first_index;
-  logic [GROUP_SLOTS-1:0][TICK_BITS-1:0] first_newest;
-  logic [GROUP_SLOTS-1:0] second_valid;
-  logic [GROUP_SLOTS-1:0][2:0] second_index;
-  logic [GROUP_SLOTS-1:0][TICK_BITS-1:0] second_newest;
+  // DUE TICK
+  // Roots are closed in the order of their newest ticks. The closer keeps a
+  // due tick, below which no root remains, and offers the lowest label whose
+  // newest tick equals it, found by a registered search in groups of eight.
+  // The due tick steps on once it holds no root and lies more than G below
+  // the plane time, and at each pass end it moves up to the oldest root of
+  // the pass, or to the pass's plane time if the pass saw no root and none
+  // was started. A new root's newest tick is at least the plane time, so it
+  // never falls below the due tick. Roots at the due tick are due, so they
+  // can neither gain a hit nor merge. Due is judged against the plane time of
+  // the cycle before the table is read, which is never later than any word
+  // not yet in the table. After a jump the plane time is far ahead, so the
+  // tick moves only at pass ends, as the whole table is due.
+  logic started;
   logic [TICK_BITS-1:0] reference_tick;
   logic reference_jump;
+  logic [TICK_BITS-1:0] due_tick;
+  logic due_tick_valid;
   logic consumed_valid;                 // a root was picked or handed over at the last read edge
   logic [LABEL_BITS-1:0] consumed_label;
-  logic due_valid;                      // the oldest root, and it is due
+  logic consume;                        // a root is picked or handed over at this edge
+  logic [LABEL_BITS-1:0] consume_label;
+  logic [LABELS-1:0] at_tick;
+  logic tick_due;
+  logic tick_step;
+  logic [TICK_BITS-1:0] stepped_tick;
+  logic [TICK_BITS-1:0] floor_tick;
+  logic due_valid;                      // the offered root, and it is due
   logic [TICK_BITS-1:0] due_newest;
 
-  // Two oldest of each group
-  logic [GROUP_SLOTS-1:0] top_valid;
-  logic [GROUP_SLOTS-1:0][2:0] top_index;
-  logic [GROUP_SLOTS-1:0][TICK_BITS-1:0] top_newest;
-  logic [GROUP_SLOTS-1:0] next_valid;
-  logic [GROUP_SLOTS-1:0][2:0] next_index;
-  logic [GROUP_SLOTS-1:0][TICK_BITS-1:0] next_newest;
+  // A handover's label is reallocated one edge after it is taken, so the
+  // table read until then still shows the old root
+  assign consume = pick || handover;
+  assign consume_label = pick ? pick_root : due_label;
 
   always_comb begin
-    for (int g = 0; g < GROUP_SLOTS; g++) begin
-      logic [3:0] pair_low_valid;
-      logic [3:0][2:0] pair_low_index;
-      logic [3:0][TICK_BITS-1:0] pair_low_newest;
-      logic [3:0] pair_high_valid;
-      logic [3:0][2:0] pair_high_index;
-      logic [3:0][TICK_BITS-1:0] pair_high_newest;
-      logic [1:0] quad_low_valid;
-      logic [1:0][2:0] quad_low_index;
-      logic [1:0][TICK_BITS-1:0] quad_low_newest;
-      logic [1:0] quad_high_valid;
-      logic [1:0][2:0] quad_high_index;
-      logic [1:0][TICK_BITS-1:0] quad_high_newest;
-      logic take_upper;
-      logic loser_valid;
-      logic [2:0] loser_index;
-      logic [TICK_BITS-1:0] loser_newest;
-      logic runner_valid;
-      logic [2:0] runner_index;
-      logic [TICK_BITS-1:0] runner_newest;
-
-      for (int p = 0; p < 4; p++) begin
-        take_upper = root_slots[GROUP * g + 2 * p + 1]
-                  && (!root_slots[GROUP * g + 2 * p]
-                      || older(newest_slots[GROUP * g + 2 * p + 1], newest_slots[GROUP * g + 2 * p]));
-        pair_low_valid[p] = root_slots[GROUP * g + 2 * p] || root_slots[GROUP * g + 2 * p + 1];
-        pair_high_valid[p] = root_slots[GROUP * g + 2 * p] && root_slots[GROUP * g + 2 * p + 1];
-        pair_low_index[p] = take_upper ? 3'(2 * p + 1) : 3'(2 * p);
-        pair_high_index[p] = take_upper ? 3'(2 * p) : 3'(2 * p + 1);
-        pair_low_newest[p] = take_upper ? newest_slots[GROUP * g + 2 * p + 1] : newest_slots[GROUP * g + 2 * p];
-        pair_high_newest[p] = take_upper ? newest_slots[GROUP * g + 2 * p] : newest_slots[GROUP * g + 2 * p + 1];
-      end
-
-      for (int q = 0; q < 2; q++) begin
-        take_upper = pair_low_valid[2 * q + 1]
-                  && (!pair_low_valid[2 * q] || older(pair_low_newest[2 * q + 1], pair_low_newest[2 * q]));
-        quad_low_valid[q] = pair_low_valid[2 * q] || pair_low_valid[2 * q + 1];
-        quad_low_index[q] = take_upper ? pair_low_index[2 * q + 1] : pair_low_index[2 * q];
-        quad_low_newest[q] = take_upper ? pair_low_newest[2 * q + 1] : pair_low_newest[2 * q];
-        // The second oldest is the losing pair's oldest or the winning pair's other
-        loser_valid = take_upper ? pair_low_valid[2 * q] : pair_low_valid[2 * q + 1];
-        loser_index = take_upper ? pair_low_index[2 * q] : pair_low_index[2 * q + 1];
-        loser_newest = take_upper ? pair_low_newest[2 * q] : pair_low_newest[2 * q + 1];
-        runner_valid = take_upper ? pair_high_valid[2 * q + 1] : pair_high_valid[2 * q];
-        runner_index = take_upper ? pair_high_index[2 * q + 1] : pair_high_index[2 * q];
-        runner_newest = take_upper ? pair_high_newest[2 * q + 1] : pair_high_newest[2 * q];
-        if (runner_valid && (!loser_valid || older(runner_newest, loser_newest))) begin
-          quad_high_valid[q] = 1'b1;
-          quad_high_index[q] = runner_index;
-          quad_high_newest[q] = runner_newest;
-        end else begin
-          quad_high_valid[q] = loser_valid;
-          quad_high_index[q] = loser_index;
-          quad_high_newest[q] = loser_newest;
-        end
-      end
-
-      take_upper = quad_low_valid[1] && (!quad_low_valid[0] || older(quad_low_newest[1], quad_low_newest[0]));
-      top_valid[g] = quad_low_valid[0] || quad_low_valid[1];
-      top_index[g] = take_upper ? quad_low_index[1] : quad_low_index[0];
-      top_newest[g] = take_upper ? quad_low_newest[1] : quad_low_newest[0];
-      loser_valid = take_upper ? quad_low_valid[0] : quad_low_valid[1];
-      loser_index = take_upper ? quad_low_index[0] : quad_low_index[1];
-      loser_newest = take_upper ? quad_low_newest[0] : quad_low_newest[1];
-      runner_valid = take_upper ? quad_high_valid[1] : quad_high_valid[0];
-      runner_index = take_upper ? quad_high_index[1] : quad_high_index[0];
-      runner_newest = take_upper ? quad_high_newest[1] : quad_high_newest[0];
-      if (runner_valid && (!loser_valid || older(runner_newest, loser_newest))) begin
-        next_valid[g] = 1'b1;
-        next_index[g] = runner_index;
-        next_newest[g] = runner_newest;
-      end else begin
-        next_valid[g] = loser_valid;
-        next_index[g] = loser_index;
-        next_newest[g] = loser_newest;
-      end
+    for (int i = 0; i < LABELS; i++) begin
+      at_tick[i] = root_vector[i] && (newest_vector[i] == due_tick)
+                && !(consumed_valid && (consumed_label == LABEL_BITS'(i)))
+                && !(consume && (consume_label == LABEL_BITS'(i)));
+    end
+    tick_due = reference_jump || ($signed(reference_tick - due_tick) > $signed({7'b0, tick_gap}));
+    tick_step = due_tick_valid && (at_tick == '0) && !reference_jump && tick_due;
+    stepped_tick = tick_step ? due_tick + 1'b1 : due_tick;
+    if (running_valid && !(started && older(start_tick, running_newest))) begin
+      floor_tick = running_newest;
+    end else begin
+      floor_tick = start_tick;
     end
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      first_valid <= '0;
-      second_valid <= '0;
       reference_tick <= '0;
       reference_jump <= 1'b0;
+      due_tick <= '0;
+      due_tick_valid <= 1'b0;
     end else begin
-      first_valid <= top_valid;
-      second_valid <= next_valid;
       reference_tick <= plane_time[TICK_BITS-1:0];
       reference_jump <= !block_difference[TIME_BITS-13] && (block_difference[TIME_BITS-14:1] != '0);
+      // A pass that saw no root starts the tick afresh, which also covers a jump
+      if (publish && (!due_tick_valid || !(running_valid || started) || older(stepped_tick, floor_tick))) begin
+        due_tick <= floor_tick;
+        due_tick_valid <= 1'b1;
+      end else begin
+        due_tick <= stepped_tick;
+      end
     end
   end
 
-  always_ff @(posedge clock) begin
-    first_index <= top_index;
-    first_newest <= top_newest;
-    second_index <= next_index;
-    second_newest <= next_newest;
-  end
+  // Lowest label at the due tick
+  localparam int DUE_GROUPS = (LABELS + GROUP - 1) / GROUP;
 
-  // Oldest over the groups, as a tree of pairs with the lower group winning a tie
-  logic [2*GROUP_SLOTS-1:1] node_valid;
-  logic [2*GROUP_SLOTS-1:1][LABEL_BITS-1:0] node_label;
-  logic [2*GROUP_SLOTS-1:1][TICK_BITS-1:0] node_newest;
-  logic [TICK_BITS-1:0] oldest_age;
-  logic oldest_due;
+  logic [DUE_GROUPS*GROUP-1:0] due_open;
+  logic [DUE_GROUPS-1:0] due_group_open;
+  logic [DUE_GROUPS-1:0][2:0] due_group_first;
+  logic next_due_found;
+  logic [LABEL_BITS-1:0] next_due_label;
 
   always_comb begin
-    for (int g = 0; g < GROUP_SLOTS; g++) begin
-      logic skip;
-      skip = consumed_valid && (consumed_label == LABEL_BITS'({GROUP_BITS'(g), first_index[g]}));
-      if (skip) begin
-        node_valid[GROUP_SLOTS + g] = second_valid[g];
-        node_label[GROUP_SLOTS + g] = LABEL_BITS'({GROUP_BITS'(g), second_index[g]});
-        node_newest[GROUP_SLOTS + g] = second_newest[g];
-      end else begin
-        node_valid[GROUP_SLOTS + g] = first_valid[g];
-        node_label[GROUP_SLOTS + g] = LABEL_BITS'({GROUP_BITS'(g), first_index[g]});
-        node_newest[GROUP_SLOTS + g] = first_newest[g];
+    due_open = '0;
+    for (int i = 0; i < LABELS; i++) begin
+      due_open[i] = at_tick[i];
+    end
+    for (int g = 0; g < DUE_GROUPS; g++) begin
+      due_group_open[g] = (due_open[GROUP*g +: GROUP] != '0);
+      due_group_first[g] = '0;
+      for (int i = GROUP - 1; i >= 0; i--) begin
+        if (due_open[GROUP*g + i]) begin
+          due_group_first[g] = 3'(i);
+        end
       end
     end
-    for (int k = GROUP_SLOTS - 1; k >= 1; k--) begin
-      if (node_valid[2 * k + 1] && (!node_valid[2 * k] || older(node_newest[2 * k + 1], node_newest[2 * k]))) begin
-        node_label[k] = node_label[2 * k + 1];
-        node_newest[k] = node_newest[2 * k + 1];
-      end else begin
-        node_label[k] = node_label[2 * k];
-        node_newest[k] = node_newest[2 * k];
+    next_due_found = (due_group_open != '0);
+    next_due_label = '0;
+    for (int g = DUE_GROUPS - 1; g >= 0; g--) begin
+      if (due_group_open[g]) begin
+        next_due_label = LABEL_BITS'(GROUP*g) | LABEL_BITS'(due_group_first[g]);
       end
-      node_valid[k] = node_valid[2 * k] || node_valid[2 * k + 1];
     end
-    oldest_age = reference_tick - node_newest[1];
-    oldest_due = node_valid[1] && (reference_jump || ($signed(oldest_age) > $signed({7'b0, tick_gap})));
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -459,12 +390,12 @@ module closer
       consumed_valid <= 1'b0;
       consumed_label <= '0;
     end else begin
-      due_valid <= oldest_due;
-      due_label <= node_label[1];
-      due_newest <= node_newest[1];
+      due_valid <= due_tick_valid && next_due_found && tick_due;
+      due_label <= next_due_label;
+      due_newest <= due_tick;
       if (read_phase) begin
-        consumed_valid <= pick || handover;
-        consumed_label <= pick ? pick_root : due_label;
+        consumed_valid <= consume;
+        consumed_label <= consume_label;
       end
     end
   end
@@ -546,7 +477,6 @@ module closer
   // newest ticks enter the bound too.
   logic [TICK_BITS-1:0] due_age;
   logic due_oldest;
-  logic started;
   logic [7:0] bound_valid;
   logic [7:0][TICK_BITS-1:0] bound_tick;
   logic [3:0] pair_bound_valid;
@@ -837,11 +767,27 @@ module closer
     (read_phase && reserve_valid) |-> slot_free
   );
 
-  // The due root offered at a read edge is still a root. The result of the
-  // cycle after a pick may name the picked root, but no read edge uses it.
+  // The due root offered at a read edge is still a root at the due tick
   due_is_root : assert property (
     @(posedge clock) disable iff (!checking)
-    (read_phase && due_valid) |-> root_slots[due_label[GROUP_BITS+2:0]]
+    (read_phase && due_valid) |-> (root_slots[due_label[GROUP_BITS+2:0]]
+                                   && (newest_slots[due_label[GROUP_BITS+2:0]] == due_newest))
+  );
+
+  // No root lies below the due tick, but for a handed-over root until its
+  // label is reallocated
+  logic [LABELS-1:0] below_tick;
+
+  always_comb begin
+    for (int i = 0; i < LABELS; i++) begin
+      below_tick[i] = root_vector[i] && older(newest_vector[i], due_tick)
+                   && !(consumed_valid && (consumed_label == LABEL_BITS'(i)));
+    end
+  end
+
+  none_below_tick : assert property (
+    @(posedge clock) disable iff (!checking || !due_tick_valid)
+    below_tick == '0
   );
 `endif
 
