@@ -55,8 +55,8 @@ readback replies into the output FIFO, which crosses to ``link_clk``.
 * ``accumulator`` keeps a 96-bit record per root in two ``RM_IHPSG13_1P_256x48`` macros side by side,
   addressed by the root label. Addresses at and above ``LABELS`` are unused, since 256x48 is the
   smallest macro of that width in the kit.
-* ``closer`` finds the oldest root every cycle and closes it once it is due, either in an
-  accumulator read slot that no hit uses or by handing its label to a new cluster. It rebuilds the
+* ``closer`` closes due roots in the order of their newest ticks, each either in an accumulator
+  read slot that no hit uses or by handing its label to a new cluster. It rebuilds the
   record's 62-bit corner tick, frees the root's other labels and publishes the bound for the horizon.
 * ``cluster_cuts`` passes a closed cluster that is not oversized and whose charge, hit count, wire span
   and tick span lie within the programmed windows.
@@ -171,7 +171,7 @@ record read of the root whose label it takes. The handover of hit A, decided at 
 table below, runs as follows:
 
 * Edge 4. A is in lookup with no matching neighbour and no free label, and the closer offers a due
-  oldest root R with room in its output queue. A's decision takes label R, and the closer marks R as
+  root R at its due tick with room in its output queue. A's decision takes label R, and the closer marks R as
   taken, so that neither a pick nor a second handover can use it.
 * Edge 5. The root table allocates R to A's new cluster (root, used and live set, newest = A's tick)
   and, at the same edge, releases every other label whose root is R. The allocation takes precedence
@@ -205,19 +205,25 @@ its age test fails as above, so B's match and root are unaffected.
 Closer and horizon
 ~~~~~~~~~~~~~~~~~~
 
-The closer has two searches over the root table. Ages are 15-bit differences, and the newest ticks
-of open roots lie within 16,384 of each other, so the sign of the difference orders them.
+The closer closes roots in the order of their newest ticks, one a read slot, through a due tick D.
+No open root has a newest tick below D. Every cycle all roots are compared with D for equality, and a
+registered search offers the lowest label whose newest tick equals D. D steps on by one once it holds
+no root and lies more than G below the plane time of the cycle before the table was read. At the end
+of each scan pass D moves up to the pass's oldest root (or to P at the pass start if a root was started
+during the pass and is older), and a pass that saw no root and started none sets D to P at its start.
+A new root's newest tick is at least P, which lies above D whenever D steps, so no root falls below D.
+The offered root is due when D is, against the same plane time, or when that plane time has jumped
+(see "Plane time and long gaps"). After a jump D moves only at pass ends. Ages are 15-bit differences,
+and the newest ticks of open roots, D and P lie within 16,384 of each other outside a jump, so the sign
+of the difference orders them.
 
-The oldest-root search runs every cycle in two registered stages: the two oldest roots of each group
-of eight, then the oldest over the groups (the lower label wins a tie). Its result is marked due when
-its newest tick lies more than G below the plane time of the cycle in which the table was read, or
-when that plane time has jumped (see "Plane time and long gaps"). A root picked or handed over at a
-read edge is still in the table state of the next two results, so those results take the second
-oldest root of its group in its place. A root is due once its newest time lies more than G below P, so
-the oldest root is also the oldest due root. The closer closes it in the next read slot that no join
-or merge uses (a pick), or hands its label to a new cluster (a handover). A due root can neither gain
-a hit nor merge, so a result stays exact while it waits. Records therefore leave each plane in the
-order of their newest ticks, at up to one a read slot.
+The closer closes the offered due root in the next read slot that no join or merge uses (a pick), or
+hands its label to a new cluster (a handover). A due root can neither gain a hit nor merge, so the offer
+stays exact while it waits. The root taken at a read edge is left out of the search at that edge and,
+for a handover, whose label is reallocated one edge later, at the next edge too. With two clusters a
+tick at the full rate, D holds the two roots of a tick, which leave at two read slots, and steps on at
+the edge that takes the second, so one root closes every two cycles. Records leave each plane in the
+order of their newest ticks, and roots of equal newest tick in the order of their labels.
 
 A pick frees every label whose root is the picked root at the pick edge, and the accumulator reads
 the record in the same slot. Picks, handovers and forced closes all pass the same places: a reserve
@@ -228,10 +234,11 @@ it, so an arriving record always finds a place and the ready of the cuts reaches
 handover's record reaches the head five edges after its decision and leaves at the next edge when the
 cuts take it, so four places sustain a close every two cycles.
 
-The scan pass reads 8 labels a cycle as before. A pass takes LABELS / 8 + 3 cycles, 9 at the 48
-labels of this revision (11 at 64), samples P as it reads its first group and is no longer restarted
-by a pick. It finds the oldest root of the pass, which bounds the open roots and names the force
-target, and whether that root is due, which the idle detection uses. A pass in which a pick or
+The scan pass reads 8 labels a cycle: a tree of pairs finds the oldest root of each group of eight
+(the lower label wins a tie), and a running compare keeps the oldest root of the pass. A pass takes
+LABELS / 8 + 3 cycles, 9 at the 48 labels of this revision (11 at 64), samples P as it reads its
+first group and is not restarted by a pick. Its oldest root bounds the open roots, moves D up and names
+the force target, and whether that root is due feeds the idle detection. A pass in which a pick or
 handover took place names no force target.
 
 The horizon is the least of:

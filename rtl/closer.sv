@@ -477,12 +477,8 @@ module closer
   // newest ticks enter the bound too.
   logic [TICK_BITS-1:0] due_age;
   logic due_oldest;
-  logic [7:0] bound_valid;
-  logic [7:0][TICK_BITS-1:0] bound_tick;
-  logic [3:0] pair_bound_valid;
-  logic [3:0][TICK_BITS-1:0] pair_bound_tick;
-  logic [1:0] quad_bound_valid;
-  logic [1:0][TICK_BITS-1:0] quad_bound_tick;
+  logic way_valid;                      // a record is on its way to the head
+  logic [TICK_BITS-1:0] way_newest;     // newest tick of the oldest one
   logic least_valid;
   logic [TICK_BITS-1:0] least_tick;
   logic prepare_due;
@@ -494,44 +490,30 @@ module closer
     due_oldest = running_valid && (start_jump || ($signed(due_age) > $signed({7'b0, tick_gap})));
     started = allocated || allocate_valid;
 
-    bound_valid[0] = running_valid || started;
-    bound_tick[0] = (started && (!running_valid || older(start_tick, running_newest))) ? start_tick : running_newest;
-    bound_valid[1] = reserve_valid;
-    bound_tick[1] = reserve_newest;
-    bound_valid[2] = flight_valid[0];
-    bound_tick[2] = flight_newest[0];
-    bound_valid[3] = flight_valid[1];
-    bound_tick[3] = flight_newest[1];
-    for (int s = 0; s < SPARES; s++) begin
-      bound_valid[4 + s] = spare_valid[s];
-      bound_tick[4 + s] = spare_newest[s];
-    end
-    bound_valid[7] = 1'b0;
-    bound_tick[7] = '0;
-
-    // Oldest of the eight, the lower place wins a tie
-    for (int p = 0; p < 4; p++) begin
-      if (bound_valid[2 * p + 1] && (!bound_valid[2 * p] || older(bound_tick[2 * p + 1], bound_tick[2 * p]))) begin
-        pair_bound_tick[p] = bound_tick[2 * p + 1];
-      end else begin
-        pair_bound_tick[p] = bound_tick[2 * p];
-      end
-      pair_bound_valid[p] = bound_valid[2 * p] || bound_valid[2 * p + 1];
-    end
-    for (int q = 0; q < 2; q++) begin
-      if (pair_bound_valid[2 * q + 1]
-          && (!pair_bound_valid[2 * q] || older(pair_bound_tick[2 * q + 1], pair_bound_tick[2 * q]))) begin
-        quad_bound_tick[q] = pair_bound_tick[2 * q + 1];
-      end else begin
-        quad_bound_tick[q] = pair_bound_tick[2 * q];
-      end
-      quad_bound_valid[q] = pair_bound_valid[2 * q] || pair_bound_valid[2 * q + 1];
-    end
-    least_valid = (quad_bound_valid != 2'b00);
-    if (quad_bound_valid[1] && (!quad_bound_valid[0] || older(quad_bound_tick[1], quad_bound_tick[0]))) begin
-      least_tick = quad_bound_tick[1];
+    // Roots are closed in the order of their newest ticks, so the records on
+    // their way are in that order too, the spares first and the reserve last
+    way_valid = 1'b1;
+    if (spare_valid[0]) begin
+      way_newest = spare_newest[0];
+    end else if (flight_valid[1]) begin
+      way_newest = flight_newest[1];
+    end else if (flight_valid[0]) begin
+      way_newest = flight_newest[0];
+    end else if (reserve_valid) begin
+      way_newest = reserve_newest;
     end else begin
-      least_tick = quad_bound_tick[0];
+      way_valid = 1'b0;
+      way_newest = '0;
+    end
+
+    least_valid = way_valid || running_valid || started;
+    if (started && (!running_valid || older(start_tick, running_newest))) begin
+      least_tick = start_tick;
+    end else begin
+      least_tick = running_newest;
+    end
+    if (way_valid && (!(running_valid || started) || older(way_newest, least_tick))) begin
+      least_tick = way_newest;
     end
   end
 
@@ -772,6 +754,31 @@ module closer
     @(posedge clock) disable iff (!checking)
     (read_phase && due_valid) |-> (root_slots[due_label[GROUP_BITS+2:0]]
                                    && (newest_slots[due_label[GROUP_BITS+2:0]] == due_newest))
+  );
+
+  // Records are read in the order of their newest ticks, which the bound
+  // over the records on their way relies on
+  logic last_read_valid;
+  logic [TICK_BITS-1:0] last_read_newest;
+  logic [TICK_BITS-1:0] read_newest;
+
+  assign read_newest = reserve_valid ? reserve_newest : pick_newest;
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      last_read_valid <= 1'b0;
+      last_read_newest <= '0;
+    end else if (read_phase && read_valid) begin
+      last_read_valid <= 1'b1;
+      last_read_newest <= read_newest;
+    end else if (empty && (root_vector == '0)) begin
+      last_read_valid <= 1'b0;
+    end
+  end
+
+  read_order : assert property (
+    @(posedge clock) disable iff (!checking)
+    (read_phase && read_valid && last_read_valid) |-> !older(read_newest, last_read_newest)
   );
 
   // No root lies below the due tick, but for a handed-over root until its
