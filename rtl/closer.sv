@@ -303,6 +303,7 @@ module closer
   logic consume;                        // a root is picked or handed over at this edge
   logic [LABEL_BITS-1:0] consume_label;
   logic [LABELS-1:0] at_tick;
+  logic [LABELS-1:0] others_at_tick;
   logic tick_due;
   logic tick_step;
   logic [TICK_BITS-1:0] stepped_tick;
@@ -310,19 +311,28 @@ module closer
   logic due_valid;                      // the offered root, and it is due
   logic [TICK_BITS-1:0] due_newest;
 
-  // A handover's label is reallocated one edge after it is taken, so the
-  // table read until then still shows the old root
+  // The root taken at a read edge is left out of the search from the next
+  // edge on, which is in time for the next read edge. A handover's label is
+  // reallocated one edge after it is taken, so the table read until then
+  // still shows the old root. The tick steps on at the edge that takes the
+  // last root at it, which keeps the next tick's first root in time for the
+  // next read edge. The pick itself only enables that step, so that it stays
+  // off the search.
+  logic only_offered;                   // the offered root is the last one at the due tick
+
   assign consume = pick || handover;
   assign consume_label = pick ? pick_root : due_label;
 
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
       at_tick[i] = root_vector[i] && (newest_vector[i] == due_tick)
-                && !(consumed_valid && (consumed_label == LABEL_BITS'(i)))
-                && !(consume && (consume_label == LABEL_BITS'(i)));
+                && !(consumed_valid && (consumed_label == LABEL_BITS'(i)));
+      others_at_tick[i] = at_tick[i] && (due_label != LABEL_BITS'(i));
     end
+    only_offered = due_valid && (others_at_tick == '0) && (due_newest == due_tick);
     tick_due = reference_jump || ($signed(reference_tick - due_tick) > $signed({7'b0, tick_gap}));
-    tick_step = due_tick_valid && (at_tick == '0) && !reference_jump && tick_due;
+    tick_step = due_tick_valid && !reference_jump && tick_due
+             && ((at_tick == '0) || (only_offered && consume && !pick_forced));
     stepped_tick = tick_step ? due_tick + 1'b1 : due_tick;
     if (running_valid && !(started && older(start_tick, running_newest))) begin
       floor_tick = running_newest;
