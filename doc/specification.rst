@@ -219,10 +219,11 @@ of the difference orders them.
 
 The closer closes the offered due root in the next read slot that no join or merge uses (a pick), or
 hands its label to a new cluster (a handover). A due root can neither gain a hit nor merge, so the offer
-stays exact while it waits. The root taken at a read edge is left out of the search at that edge and,
-for a handover, whose label is reallocated one edge later, at the next edge too. With two clusters a
-tick at the full rate, D holds the two roots of a tick, which leave at two read slots, and steps on at
-the edge that takes the second, so one root closes every two cycles. Records leave each plane in the
+stays exact while it waits. The root taken at a read edge is left out of the search over the next two
+edges (a handover's label is reallocated one edge later), which is in time for the next read edge, so
+the pick and the handover stay off the search path. D steps on at the edge that takes the last root
+at it. With two clusters a tick at the full rate, D holds the two roots of a tick, which leave at two
+read slots, so one root closes every two cycles. Records leave each plane in the
 order of their newest ticks, and roots of equal newest tick in the order of their labels.
 
 A pick frees every label whose root is the picked root at the pick edge, and the accumulator reads
@@ -1021,6 +1022,34 @@ through ``ahead_below``, which masks them with ``ahead_valid``. The equivalence 
 registers by name, so it proves the unit's outputs and every other register but leaves those 1,536
 free-slot bits unproven. That proof assumes the paired tick and flag bits equal, which holds for
 the valid slots that are read, and the testbench and the unit tests pass on the change.
+
+A fifth change carries Revision 2 of the architecture into the plane engines. ``LABELS`` is 48,
+the label handover of review RV2-4 is built (see "Label handover"), the closer closes due roots in the
+order of their newest ticks through a due tick and an output queue of four places, and each plane's
+clock-gate enable comes from a flop a cycle ahead (run 21's worst tree endpoint). The handover and the
+gate change cycle timing, so no equivalence is claimed for them. The records are checked instead:
+
+==================================================== ==================================================
+Run                                                  Result
+==================================================== ==================================================
+``tests/unit/run_plane.sh 48`` and ``64``            pass; the sustained run takes 143 hits after the
+                                                     first in 287 cycles with 93 handovers (48), 191
+                                                     in 383 with 125 (64), the full rate
+``run_plane.sh 48 bad``, ``48 badgate``              fail as they must
+``tests/unit/run_plane_case.sh``, every case and     78 of 78 pass, with the closer, gate, fetch and
+plane, 48 labels on cases made by the model at 48,   forwarding assertions on
+64 labels on tests/cases
+``tb/run.sh all`` at ``LABELS`` 64                   12 of 12 pass
+``tb/run.sh all`` at 48 on tests/cases, which were   7 of 12 pass; merges, labels, backpressure, jump
+made for 64 labels                                   and gap_change differ from the 64-label
+                                                     expectations in truncated records, as they did
+                                                     before the handover
+``tests/xcheck/run.sh``                              pass
+==================================================== ==================================================
+
+With ``tests/unit/unit_area.sh`` a plane engine maps to 38,107 cells and 4,650 flops at 48 labels,
+against 33,779 and 4,217 at 48 labels without these changes and 36,993 and 4,617 at 64 labels before
+them. The closer grows from 4,541 to 8,712 cells. No placed timing of the change has been run.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
