@@ -222,8 +222,10 @@ cases-check:
 	if $(PYTHON) model/make_cases.py --selftest-bad; then echo "case check passed a changed case"; exit 1; fi
 
 unit-tests:
+	tests/unit/run_plane.sh 48
+	tests/unit/run_plane.sh 48 bad
+	tests/unit/run_plane.sh 48 badgate
 	tests/unit/run_plane.sh 64
-	tests/unit/run_plane.sh 64 bad
 	tests/unit/run_ingress.sh
 	tests/unit/run_ingress.sh --selftest
 	tests/unit/run_burst.sh

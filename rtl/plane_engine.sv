@@ -44,14 +44,29 @@ module plane_engine
   // CLOCK GATE
   logic clock;
   logic gate_enable;
+  logic gate_next;
   logic busy_hold;
+  logic busy_next;
   logic [TIME_BITS-1:0] seen_time;
 
-  // Work arriving from ingress wakes the engine, and its own busy flag keeps it
-  // running. The clock also runs during reset, so that every flop takes its
-  // reset value even where a simulation shows no falling reset edge.
-  assign gate_enable = !core_reset_n || entry_valid || sweep_request || sweep_done
-                    || (stream_time != seen_time) || busy_hold;
+  // The gate's enable comes straight from a flop on the ungated clock, since
+  // the gate's clock pin sits early in the tree. It is formed a cycle ahead
+  // from the engine's own busy flag and its next value, and it stays on a
+  // cycle longer than the work. Work arriving from ingress opens the gate one
+  // cycle late, and entry_ready stays low until it is open, so no word is
+  // taken while the clock stands. The flop sets during reset, so that every
+  // gated flop takes its reset value even where a simulation shows no falling
+  // reset edge.
+  assign gate_next = entry_valid || sweep_request || sweep_done || (stream_time != seen_time)
+                  || busy_hold || busy_next;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= gate_next;
+    end
+  end
 
   clock_gate u_clock_gate (
     .clock       (core_clk),
@@ -132,6 +147,12 @@ module plane_engine
   logic pick;
   logic pick_forced;
   logic [LABEL_BITS-1:0] pick_root;
+  logic close_read;
+  logic [LABEL_BITS-1:0] close_root;
+  logic [LABEL_BITS-1:0] due_label;
+  logic handover_ready;
+  logic handover_open;                  // the force sequence leaves due labels to handovers
+  logic handover;
   logic forced_record_valid;
   logic [TIME_BITS-1:0] root_bound;
   logic [TIME_BITS-1:0] closer_bound;
@@ -139,10 +160,12 @@ module plane_engine
   logic pass_start;
   logic pass_end;
   logic pass_due;
+  logic pass_clean;
   logic pass_oldest_valid;
   logic [LABEL_BITS-1:0] pass_oldest_label;
   logic [TICK_BITS-1:0] pass_oldest_newest;
   logic closer_empty;
+  logic closer_settled;
 
   // ISSUE STAGE
   logic issue_valid;
@@ -166,6 +189,7 @@ module plane_engine
   logic [2:0] lookup_match;
   logic decided;                        // decision register loaded at the last edge
   logic decision_new;
+  logic decision_handover;              // the new cluster takes a due root's label
   logic [LABEL_BITS-1:0] decision_label;
   logic [1:0] decision_loser_valid;
   logic [1:0][LABEL_BITS-1:0] decision_loser;
@@ -336,7 +360,7 @@ module plane_engine
                 && !(decided && (decision_loser_valid != 2'b00)) && (merge_wait == 2'd0);
   assign squash = fetch_valid && !promote;
   assign commit = issued && !squash;
-  assign entry_ready = !issue_valid || commit || time_apply;
+  assign entry_ready = gate_enable && (!issue_valid || commit || time_apply);
   assign hit_read = hit_issue;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -482,13 +506,16 @@ module plane_engine
       winner = lookup_root[2];
     end
 
-    // A held hit found no neighbour and waits for a free label
+    // A held hit found no neighbour and waits for a free label. With none
+    // free it takes the label of a due root, whose record the closer reads
+    // in this hit's own accumulator slot.
     cluster_new = lookup_stalled || (lookup_match == 3'b000);
     if (lookup_stalled) begin
       loser_valid = 2'b00;
     end
-    can_decide = !cluster_new || free_valid;
+    can_decide = !cluster_new || free_valid || (handover_ready && handover_open);
     decide = read_phase && lookup_valid && can_decide;
+    handover = decide && cluster_new && !free_valid;
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -523,6 +550,7 @@ module plane_engine
     if (!core_reset_n) begin
       decided <= 1'b0;
       decision_new <= 1'b0;
+      decision_handover <= 1'b0;
       decision_label <= '0;
       decision_loser_valid <= '0;
       decision_loser <= '0;
@@ -535,7 +563,8 @@ module plane_engine
       // only after a decision, which keeps the decision off their enables
       if (read_phase && lookup_valid) begin
         decision_new <= cluster_new;
-        decision_label <= cluster_new ? free_label : winner;
+        decision_handover <= !free_valid;
+        decision_label <= cluster_new ? (free_valid ? free_label : due_label) : winner;
         decision_loser_valid <= loser_valid;
         decision_loser <= loser;
         decision_time <= lookup_time;
@@ -627,6 +656,7 @@ module plane_engine
   logic force_clear_seen;
 
   assign force_valid = (force_state == FORCE_KILL);
+  assign handover_open = (force_state == FORCE_IDLE) || (force_state == FORCE_ARM) || (force_state == FORCE_WAIT);
   assign force_root = force_target;
   assign force_newest = force_target_newest;
   assign slot_free = !(op_valid && (op_kind != OP_NEW)) && (force_state != FORCE_FREE);
@@ -662,7 +692,7 @@ module plane_engine
           if (!lookup_stalled) begin
             force_state <= FORCE_IDLE;
           end else if (pass_end) begin
-            if (pass_due || candidate_valid || !pass_oldest_valid) begin
+            if (pass_due || candidate_valid || !pass_clean || !pass_oldest_valid) begin
               force_state <= FORCE_ARM;
             end else begin
               force_state <= FORCE_KILL;
@@ -708,12 +738,18 @@ module plane_engine
   end
 
   // Release port: a normal pick frees the root's labels, a forced pick only
-  // kills them until the clear is done
+  // kills them until the clear is done. A handover frees the other labels of
+  // the root at the edge that gives its own label to the new cluster, where
+  // the allocation takes precedence.
   always_comb begin
     if (force_state == FORCE_FREE) begin
       release_valid = 1'b1;
       release_free = 1'b1;
       release_root = force_target;
+    end else if (decided && decision_new && decision_handover) begin
+      release_valid = 1'b1;
+      release_free = 1'b1;
+      release_root = decision_label;
     end else begin
       release_valid = pick;
       release_free = !pick_forced;
@@ -745,8 +781,9 @@ module plane_engine
           end
         end
         FLUSH_DRAIN: begin
+          // Records still to get their corner tick need the old last issued time
           if (!fetch_valid && !lookup_valid && !decided && (sequence_count == 2'd0) && (used_vector == '0)
-              && (force_state == FORCE_IDLE)) begin
+              && (force_state == FORCE_IDLE) && closer_settled) begin
             flush_state <= FLUSH_START;
           end
         end
@@ -869,8 +906,8 @@ module plane_engine
     .op_wire            (sequence_wire),
     .op_tick            (sequence_tick),
     .op_charge          (sequence_charge),
-    .close_valid        (pick),
-    .close_root         (pick_root),
+    .close_valid        (close_read),
+    .close_root         (close_root),
     .close_record_valid (close_record_valid),
     .close_record       (close_record),
     .busy               (accumulator_busy)
@@ -892,12 +929,17 @@ module plane_engine
     .last_time           (last_time),
     .tick_gap            (tick_gap),
     .slot_free           (slot_free),
+    .handover            (handover),
     .force_valid         (force_valid),
     .force_root          (force_root),
     .force_newest        (force_newest),
+    .due_label           (due_label),
+    .handover_ready      (handover_ready),
     .pick                (pick),
     .pick_forced         (pick_forced),
     .pick_root           (pick_root),
+    .read_valid          (close_read),
+    .read_root           (close_root),
     .record_valid        (close_record_valid),
     .record              (close_record),
     .forced_record_valid (forced_record_valid),
@@ -910,9 +952,11 @@ module plane_engine
     .pass_start          (pass_start),
     .pass_end            (pass_end),
     .pass_due            (pass_due),
+    .pass_clean          (pass_clean),
     .pass_oldest_valid   (pass_oldest_valid),
     .pass_oldest_label   (pass_oldest_label),
     .pass_oldest_newest  (pass_oldest_newest),
+    .settled             (closer_settled),
     .empty               (closer_empty)
   );
 
@@ -999,7 +1043,7 @@ module plane_engine
 
   // A pick, a release or a mark also changes what the scan publishes
   assign time_changed = decided || (plane_time_now != plane_time) || (tick_gap != quiet_gap)
-                     || commit || promote || pick || release_valid || mark_valid;
+                     || commit || promote || pick || handover || release_valid || mark_valid;
   logic structural_idle;
 
   assign quiet_clean = (quiet_passes == 2'd3) && !time_changed;
@@ -1070,12 +1114,14 @@ module plane_engine
       end
 
       idle <= structural_idle && quiet_clean && !candidate_valid && (settle_cycles >= 3'd4);
-      busy_hold <= !(structural_idle && quiet_clean && !candidate_valid && (settle_cycles >= 3'd4))
-                || (used_vector != '0)
-                || (stream_time != seen_time)
-                || (last_time > coverage_time + TIME_BITS'(128)) || !tables_cleared;
+      busy_hold <= busy_next;
     end
   end
+
+  assign busy_next = !(structural_idle && quiet_clean && !candidate_valid && (settle_cycles >= 3'd4))
+                  || (used_vector != '0)
+                  || (stream_time != seen_time)
+                  || (last_time > coverage_time + TIME_BITS'(128)) || !tables_cleared;
 
   assign tables_ready = tables_cleared;
 
@@ -1106,6 +1152,9 @@ module plane_engine
   logic [2:0] entry_stale;
   logic [2:0] match_wrong;
   logic [2:0] root_wrong;
+  logic [127:0] live_all;                // live flags indexed by any 7-bit label
+
+  assign live_all = 128'(u_label_table.live);
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -1118,8 +1167,8 @@ module plane_engine
       wire_index = lookup_wire + WIRE_BITS'(j) - WIRE_BITS'(1);
       present = (j == 1) || ((j == 0) && (lookup_wire != '0)) || ((j == 2) && (lookup_wire != '1));
       stored = u_channel_table.shadow[wire_index[2]][wire_index[8:3]][wire_index[1:0]];
-      stored_live = (32'(stored.label) < LABELS) && u_label_table.live[stored.label];
-      held_live = (32'(promoted_entry[j].label) < LABELS) && u_label_table.live[promoted_entry[j].label];
+      stored_live = live_all[stored.label];
+      held_live = live_all[promoted_entry[j].label];
       held_age = lookup_time[ENTRY_TICK_BITS-1:0] - promoted_entry[j].tick;
       entry_stale[j] = present && (stored.label != EMPTY) && (stored != promoted_entry[j])
                     && !((promoted_entry[j].label == EMPTY) && !stored_live);
@@ -1127,6 +1176,33 @@ module plane_engine
       root_wrong[j] = lookup_match[j] && (lookup_root[j] != u_label_table.root[promoted_entry[j].label]);
     end
   end
+
+  // Every cycle with work in the gated domain has the gated clock enabled.
+  // Work is a word or operation anywhere in the pipeline, a record or due
+  // root in the closer, a clear, a forced close, an open label, a sweep
+  // request or report, or the busy flag. A word, a sweep request or a new
+  // stream time from outside opens the gate at the next edge.
+  logic gated_work;
+
+  assign gated_work = issue_valid || fetch_valid || lookup_valid || decided || (sequence_count != 2'd0)
+                   || accumulator_busy || !closer_empty || cluster_valid || (force_state != FORCE_IDLE)
+                   || (flush_state != FLUSH_IDLE) || clearing || force_busy || !tables_cleared
+                   || (used_vector != '0) || sweep_done || busy_hold;
+
+  gate_covers_work : assert property (
+    @(posedge core_clk) disable iff (!checking)
+    gated_work |-> gate_enable
+  );
+
+  gate_opens_for_input : assert property (
+    @(posedge core_clk) disable iff (!checking)
+    (entry_valid || sweep_request || (stream_time != seen_time)) |=> gate_enable
+  );
+
+  no_entry_while_gated : assert property (
+    @(posedge core_clk) disable iff (!checking)
+    !gate_enable |-> !entry_ready
+  );
 
   phase_copy_agrees : assert property (
     @(posedge clock) disable iff (!checking)
