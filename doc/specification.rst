@@ -264,16 +264,20 @@ Coincidence and burst counter
 Coincidence keeps its survivors in a ring of 12 places that rotates by one place every cycle without
 a load enable. All work is done on the entry that passes the wrap point, through one shared compare
 path: T + W against each plane's horizon, and the distance from T to the probe. Each entry is
-therefore seen once every 12 cycles. A plane may hold at most 4 places with a survivor that is
-undecided, or kept and not yet sent.
+therefore seen once every 12 cycles. The horizon test of the head is made one place earlier and
+registered, from the horizons and W at the unit's inputs, which are the values registered with the
+head. W is used one cycle after the configuration register, and a W write lands only while the
+block is idle. A plane may hold at most 4 places with a survivor that is undecided, or kept and not
+yet sent.
 
 With N of 1 or less a survivor enters only when the arbiter can take it, is kept at once and leaves
 for the arbiter in the same cycle. With N of 2 or more a survivor at T on one plane becomes the probe
-once every other plane's horizon exceeds T + W. During the next turn of the ring the planes of the
-entries within W of T are collected, and the survivor is decided when it wraps again. Survivors that
-were already decided, kept or not, still count as partners for survivors of other planes decided
-later, so a decided entry is overwritten only when it is no longer needed (not kept, or sent and
-counted) and no undecided survivor of another plane remains. An entry that still waits for its count
+once every other plane's horizon exceeds T + W. Only the head can become the probe, so a survivor
+that enters already clear is probed when it wraps again, one turn later. During the next turn of the
+ring the planes of the entries within W of T are collected, and the survivor is decided when it wraps
+again. Survivors that were already decided, kept or not, still count as partners for survivors of
+other planes decided later, so a decided entry is overwritten only when it is no longer needed (not
+kept, or sent and counted) and no undecided survivor of another plane remains. An entry that still waits for its count
 is never overwritten. Once seven entries wait for their counts, only the plane or planes with the
 least horizon may enter, and survivors of the other planes wait in their cuts. The plane that holds
 the bins back can therefore always deliver. When a plane's four places stay full
@@ -1184,6 +1188,58 @@ made for 64 labels                                   and gap_change differ from 
 With ``tests/unit/unit_area.sh`` a plane engine maps to 38,107 cells and 4,650 flops at 48 labels,
 against 33,779 and 4,217 at 48 labels without these changes and 36,993 and 4,617 at 64 labels before
 them. The closer grows from 4,541 to 8,712 cells. No placed timing of the change has been run.
+A seventh change is for run 22's global route, which misses 7.518 ns in the ingress unit (273
+endpoints, -0.66 ns), inside coincidence (142, -0.78 ns) and from the cuts of plane ``x`` into
+coincidence (41, -0.85 ns). Its paths ran through a select or a wide compare first and ended at the
+load enables of 62 or more flops, and the block must later reach 7.246 ns with no new flops.
+
+* Ingress. The skid count selected the 64-bit head before the span, wrap and timestamp compares, and
+  the pop then enabled the skid buffer, the stream time and the FIFO counts. The compares and the
+  upper stream time minus one are now formed for the skid word and the port word side by side, the
+  head select is kept in two registers of its own, and each plane FIFO forms its pushed and held
+  counts before the push chooses one.
+* Coincidence. The head's horizon test (T + W against each horizon) and its compare with the least
+  of the run are registered from the entry one place before the wrap, so W is used one cycle after
+  its register. A survivor becomes the probe only as the head, so one that enters already clear is
+  probed a turn later, and the cuts' survivor registers no longer reach the probe start. The
+  occupancy counts are formed before the settled entry chooses one.
+* Output arbiter. Its readies are formed from the active record alone, without the round-robin
+  grant, which started run 22's paths from the arbiter into coincidence and the cuts.
+
+================================== ========================================================================
+Step                               Proof
+================================== ========================================================================
+ingress and plane FIFO             equal at the ports (``tests/equiv/run_rtl_equiv.sh ingress``, 3,688
+                                   signals, ``plane_fifo`` 494)
+coincidence: W a cycle late        equal to the unit before with its W input through one register
+                                   (``EQUIV_GOLD_EDIT=tests/equiv/window_register.py``, 4,518 signals);
+                                   21 signals differ without that register
+coincidence: probe from the head   not cycle-equal; the testbench's 12 runs pass with equal records, and
+                                   on a copy of the RTL before, 64 of their 285 probes started at entry
+coincidence: other steps           equal at the ports, each against the step before (3,914 to 4,510
+                                   signals; 4,328 for the final unit against the one before it)
+output arbiter                     equal at the ports (96 signals)
+================================== ========================================================================
+
+Each unit was synthesized alone with the flow's mapping and timed at the slow corner at 7.246 ns
+without wires. The slack is that of the worst register-to-register path, and for the arbiter the
+latest arrival at a ready output.
+
+================================== ============ ============ ================ ================
+Unit                               Cells before Cells after  Slack before     Slack after
+================================== ============ ============ ================ ================
+ingress (with its plane FIFOs)     10,939       11,791       +1.14 ns         +1.87 ns
+coincidence                        15,970       17,290       +2.95 ns         +3.37 ns
+output arbiter, ready arrival      482          410          2.78 ns          1.11 ns
+================================== ============ ============ ================ ================
+
+Without wires these figures miss most of what run 22 lost, because both units spread over more
+than a millimetre. Each unit was therefore also placed alone on a 1.3 to 1.5 mm square at cell
+densities of 0.25, 0.3 and 0.35, with the flow's wire estimates and ``repair_design`` but no timing
+repair. Coincidence's worst slack went from -1.87 to -2.21 ns (always at the probe) to between
+-0.91 and -2.64 ns, the worst of them behind one unbuffered net with a 2.3 ns slew. Ingress went
+from between -0.90 and -1.19 ns to between -0.82 and -1.45 ns, which shows no gain within the spread
+of these placements. The gain on the block is known only from its next global route.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same

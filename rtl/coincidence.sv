@@ -140,6 +140,7 @@ module coincidence
   logic [TIME_BITS-1:0] horizon_seen [PLANES];
   logic [TIME_BITS-1:0] limit_seen;
   logic [1:0]           planes_seen;
+  logic [7:0]           window_used;       // W in use, a cycle behind the input
   logic [7:0]           window_seen;
   logic                 inputs_changed;
 
@@ -147,7 +148,7 @@ module coincidence
   assign single = (planes_needed == 2'd1);
 
   always_comb begin
-    inputs_changed = (count_limit != limit_seen) | (planes_required != planes_seen) | (window != window_seen);
+    inputs_changed = (count_limit != limit_seen) | (planes_required != planes_seen) | (window_used != window_seen);
     for (int plane = 0; plane < PLANES; plane++) begin
       inputs_changed = inputs_changed | (horizon[plane] != horizon_seen[plane]);
     end
@@ -160,6 +161,7 @@ module coincidence
       end
       limit_seen <= '0;
       planes_seen <= 2'd1;
+      window_used <= 8'd16;
       window_seen <= 8'd16;
     end else begin
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -167,17 +169,21 @@ module coincidence
       end
       limit_seen <= count_limit;
       planes_seen <= planes_required;
-      window_seen <= window;
+      window_used <= window;
+      window_seen <= window_used;
     end
   end
 
-  // Safe flags were set with the old W, so they are computed afresh for one turn after a change
+  // W is used from its registered copy, so that the compares with it can be made a cycle early from
+  // the input. A W write lands only while the block is idle, so the extra cycle can put a decision
+  // off by a turn but cannot change it. Safe flags were set with the old W, so they are computed
+  // afresh for one turn after a change.
   logic [3:0] resafe_left;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       resafe_left <= '0;
-    end else if (window != window_seen) begin
+    end else if (window_used != window_seen) begin
       resafe_left <= 4'(ENTRIES);
     end else if (resafe_left != 4'd0) begin
       resafe_left <= resafe_left - 4'd1;
@@ -307,8 +313,7 @@ module coincidence
   // only selects among the one-bit results. The choice depends on the survivor valid bits, the live
   // counts and the arbiter's ready, and arrives too late to steer 62-bit operands.
   logic [PLANES-1:0]    survivor_clear;       // every other horizon has passed T + W
-  logic                 head_clear;
-  logic                 safe_now;
+  logic                 head_clear;           // registered
   logic                 undecided;
   logic [TIME_BITS-1:0] probe_time;
   logic [1:0]           probe_plane;
@@ -332,37 +337,86 @@ module coincidence
     return match;
   endfunction
 
+  // Upper bits of a horizon against those of a tick: greater, equal, exactly one above
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [2:0] upper_relation(input logic [TIME_BITS-1:0] limit, input logic [TIME_BITS-1:0] tick);
+    return {time_later({8'd0, limit[TIME_BITS-1:8]}, {8'd0, tick[TIME_BITS-1:8]}),
+            limit[TIME_BITS-1:8] == tick[TIME_BITS-1:8],
+            high_next(limit[TIME_BITS-1:8], tick[TIME_BITS-1:8])};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Horizon beyond T + W. W comes from the configuration registers at the far side of the block, so
   // it is added to the low byte only and selects between two compares of the upper bits. A sum that
   // would pass the top of the stream time is never beyond.
-  function automatic logic beyond(input logic [TIME_BITS-1:0] limit, input logic [TIME_BITS-1:0] tick,
-                                  input logic [7:0] width);
+  function automatic logic beyond(input logic [2:0] relation, input logic [7:0] limit_low,
+                                  input logic [7:0] tick_low, input logic [7:0] width);
     logic [8:0] reach_low;
     logic       greater;
     logic       equal;
     logic       next;
     logic       low_beyond;
-    reach_low = {1'b0, tick[7:0]} + {1'b0, width};
-    greater = time_later({8'd0, limit[TIME_BITS-1:8]}, {8'd0, tick[TIME_BITS-1:8]});
-    equal = (limit[TIME_BITS-1:8] == tick[TIME_BITS-1:8]);
-    next = high_next(limit[TIME_BITS-1:8], tick[TIME_BITS-1:8]);
-    low_beyond = (limit[7:0] > reach_low[7:0]);
+    reach_low = {1'b0, tick_low} + {1'b0, width};
+    {greater, equal, next} = relation;
+    low_beyond = (limit_low > reach_low[7:0]);
     if (reach_low[8]) begin
       return (greater & ~next) | (next & low_beyond);
     end
     return greater | (equal & low_beyond);
   endfunction
 
-  function automatic logic clear_of(input logic [TIME_BITS-1:0] tick, input logic [1:0] tick_plane);
+  // Relations are packed three bits a plane
+  function automatic logic clear_of(input logic [3*PLANES-1:0] relations, input logic [7:0] tick_low,
+                                    input logic [1:0] tick_plane);
     logic clear;
     clear = 1'b1;
     for (int plane = 0; plane < PLANES; plane++) begin
-      if (tick_plane != 2'(plane) && !beyond(horizon_seen[plane], tick, window)) begin
+      if (tick_plane != 2'(plane) && !beyond(relations[3*plane +: 3], horizon_seen[plane][7:0], tick_low, window_used)) begin
         clear = 1'b0;
       end
     end
     return clear;
   endfunction
+
+  // HEAD CLEAR
+  // The entry one place before the wrap is the next head, and the horizons and W now at the inputs
+  // are the ones registered with it, so the head's horizon test is made a cycle early.
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t                next_head;         // only its plane and tick are read
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                  head_clear_next;
+  logic [3*PLANES-1:0]   survivor_relations [PLANES];
+  logic [TIME_BITS-1:0]  survivor_tick [PLANES];
+
+  assign next_head = ring[ENTRIES-2];
+
+  always_comb begin
+    head_clear_next = 1'b1;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (next_head.plane != 2'(plane)
+          && !beyond(upper_relation(horizon[plane], next_head.corner_tick), horizon[plane][7:0],
+                     next_head.corner_tick[7:0], window)) begin
+        head_clear_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      head_clear <= 1'b0;
+    end else begin
+      head_clear <= head_clear_next;
+    end
+  end
+
+  always_comb begin
+    for (int candidate = 0; candidate < PLANES; candidate++) begin
+      survivor_tick[candidate] = corner_of(survivor[candidate]);
+      for (int plane = 0; plane < PLANES; plane++) begin
+        survivor_relations[candidate][3*plane +: 3] = upper_relation(horizon_seen[plane], survivor_tick[candidate]);
+      end
+    end
+  end
 
   // Window test, order and match against the probe. The upper bits are only compared (equal, one
   // above, one below, greater), and a low-byte difference decides within them, so that no compare
@@ -409,16 +463,14 @@ module coincidence
 
   always_comb begin
     for (int candidate = 0; candidate < PLANES; candidate++) begin
-      survivor_clear[candidate] = clear_of(corner_of(survivor[candidate]), 2'(candidate));
+      survivor_clear[candidate] = clear_of(survivor_relations[candidate], survivor_tick[candidate][7:0], 2'(candidate));
       {near_of[candidate], below_probe_of[candidate], at_probe_of[candidate]}
-        = against_probe(corner_of(survivor[candidate]), probe_time, window);
+        = against_probe(corner_of(survivor[candidate]), probe_time, window_used);
       below_limit_of[candidate] = time_later(count_limit, corner_of(survivor[candidate]));
     end
-    head_clear = clear_of(head.corner_tick, head.plane);
-    {near_of[PLANES], below_probe_of[PLANES], at_probe_of[PLANES]} = against_probe(head.corner_tick, probe_time, window);
+    {near_of[PLANES], below_probe_of[PLANES], at_probe_of[PLANES]} = against_probe(head.corner_tick, probe_time, window_used);
     below_limit_of[PLANES] = time_later(count_limit, head.corner_tick);
 
-    safe_now = ~insert_held & (insert_offered ? survivor_clear[insert_plane] : head_clear);
     undecided = fresh.valid & ~fresh.decided;
 
     near = chosen(near_of, insert_offered, insert_plane) & fresh.valid & (fresh.plane != probe_plane);
@@ -434,7 +486,9 @@ module coincidence
   // With N of 2 or more a survivor is decided by one turn of the ring: it is copied to the probe
   // once every other horizon has passed T + W, and the planes of the entries within W are
   // collected until it wraps again. A forced decision first finds the plane's least undecided
-  // tick in one turn, then waits for that entry to wrap and decides it the same way.
+  // tick in one turn, then waits for that entry to wrap and decides it the same way. A survivor
+  // becomes the probe only as the head, never in the cycle it enters, so that the survivor's
+  // horizon compares from the cuts stay out of the probe start.
   typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_DECIDE,
@@ -465,7 +519,7 @@ module coincidence
         force_plane = 2'(plane);
       end
     end
-    decide_start = (phase == PHASE_IDLE) & undecided & ~single & safe_now;
+    decide_start = (phase == PHASE_IDLE) & ~single & ~insert_offered & head.valid & ~head.decided & head_clear;
     force_start = (phase == PHASE_IDLE) & ~decide_start & ~single & (force_request != '0);
     match_start = (phase == PHASE_MATCH) & undecided & (fresh.plane == probe_plane) & at_probe;
     decide_end = (phase == PHASE_DECIDE) & (round == 5'(ENTRIES));
@@ -493,8 +547,8 @@ module coincidence
           near_planes <= '0;
           if (decide_start) begin
             phase <= PHASE_DECIDE;
-            probe_time <= fresh.corner_tick;
-            probe_plane <= fresh.plane;
+            probe_time <= head.corner_tick;
+            probe_plane <= head.plane;
             probe_forced <= 1'b0;
           end else if (force_start) begin
             phase <= PHASE_LEAST;
@@ -667,15 +721,26 @@ module coincidence
     end
   end
 
-  // Occupancy counts follow the change of the wrapping entry. The room flags are registered with
-  // the live counts, to keep the count compare out of the insertion path.
+  // Occupancy counts follow the change of the wrapping entry. Each count without the head is formed
+  // early, and the settled entry, which arrives late, only chooses it or the value one above. The
+  // room flags are registered with the live counts, to keep the count compare out of the insertion
+  // path.
+  logic [3:0] occupied_left;
+  logic [3:0] waiting_left;
+  logic [2:0] live_left [PLANES];
+  logic [2:0] undecided_left [PLANES];
+  logic [2:0] ready_left [PLANES];
   logic [2:0] live_next [PLANES];
 
   always_comb begin
+    occupied_left = occupied - 4'(head.valid);
+    waiting_left = waiting_count - 4'(waits(head));
     for (int plane = 0; plane < PLANES; plane++) begin
-      live_next[plane] = live_count[plane]
-                         + 3'(live_in[plane])
-                         - 3'(live(head) && head.plane == 2'(plane));
+      live_left[plane] = live_count[plane] - 3'(live(head) && head.plane == 2'(plane));
+      undecided_left[plane] = undecided_count[plane] - 3'(head.valid && !head.decided && head.plane == 2'(plane));
+      ready_left[plane] = ready_count[plane]
+                          - 3'(head.valid && !head.decided && head.safe && head.plane == 2'(plane));
+      live_next[plane] = live_in[plane] ? live_left[plane] + 3'd1 : live_left[plane];
     end
   end
 
@@ -690,17 +755,13 @@ module coincidence
         ready_count[plane] <= '0;
       end
     end else begin
-      occupied <= occupied + 4'(updated.valid) - 4'(head.valid);
-      waiting_count <= waiting_count + 4'(outcome.waits) - 4'(waits(head));
+      occupied <= updated.valid ? occupied_left + 4'd1 : occupied_left;
+      waiting_count <= outcome.waits ? waiting_left + 4'd1 : waiting_left;
       for (int plane = 0; plane < PLANES; plane++) begin
         live_count[plane] <= live_next[plane];
         room[plane] <= (live_next[plane] != 3'(SLOTS));
-        undecided_count[plane] <= undecided_count[plane]
-                                  + 3'(undecided_in[plane])
-                                  - 3'(head.valid && !head.decided && head.plane == 2'(plane));
-        ready_count[plane] <= ready_count[plane]
-                              + 3'(ready_in[plane])
-                              - 3'(head.valid && !head.decided && head.safe && head.plane == 2'(plane));
+        undecided_count[plane] <= undecided_in[plane] ? undecided_left[plane] + 3'd1 : undecided_left[plane];
+        ready_count[plane] <= ready_in[plane] ? ready_left[plane] + 3'd1 : ready_left[plane];
       end
     end
   end
@@ -712,13 +773,46 @@ module coincidence
   logic [3:0]           turn_place;
   logic [TIME_BITS-1:0] run_least;
   logic                 publish;
+  logic                 head_run_below;          // registered
+  logic [PLANES:0]      next_below_fresh_of;     // head on top
+  logic                 next_below_fresh;
+  logic                 next_below_kept;
+  logic                 next_head_run_below;
+
 
   always_comb begin
     for (int candidate = 0; candidate < PLANES; candidate++) begin
       run_below_of[candidate] = time_later(run_least, corner_of(survivor[candidate]));
       pending_below_of[candidate] = time_later(pending_time, corner_of(survivor[candidate]));
     end
-    run_below_of[PLANES] = time_later(run_least, head.corner_tick);
+    run_below_of[PLANES] = head_run_below;
+  end
+
+  // The head's run compare is made a cycle early from the entry before the wrap, against each value
+  // that the least of the run can take at the edge: all ones, the wrapping tick or its present value.
+
+  always_comb begin
+    for (int candidate = 0; candidate < PLANES; candidate++) begin
+      next_below_fresh_of[candidate] = time_later(corner_of(survivor[candidate]), next_head.corner_tick);
+    end
+    next_below_fresh_of[PLANES] = time_later(head.corner_tick, next_head.corner_tick);
+    next_below_fresh = chosen(next_below_fresh_of, insert, insert_plane);
+    next_below_kept = time_later(run_least, next_head.corner_tick);
+    if (turn_place == 4'(ENTRIES - 1)) begin
+      next_head_run_below = (next_head.corner_tick != '1);
+    end else if (outcome.take) begin
+      next_head_run_below = next_below_fresh;
+    end else begin
+      next_head_run_below = next_below_kept;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      head_run_below <= 1'b1;
+    end else begin
+      head_run_below <= next_head_run_below;
+    end
   end
 
   assign insert_below_pending = pending_below_of[insert_plane];
@@ -751,7 +845,7 @@ module coincidence
   logic       busy;
 
   assign busy = inputs_changed | insert | (phase != PHASE_IDLE) | kept_valid | count_valid
-                | (undecided & (single | safe_now))
+                | (undecided & (single | (~insert_offered & head_clear)))
                 | (fresh.valid & fresh.keep & ~fresh.sent)
                 | (fresh.valid & fresh.keep & ~fresh.counted & below_limit);
 

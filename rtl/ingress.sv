@@ -109,23 +109,31 @@ module ingress
   // SKID BUFFER
   logic [63:0] skid_data [2];
   logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        skid_filled;       // the skid count is not zero, for the decode and the compares
+  logic        skid_empty;        // the skid count is zero, for the 64-bit head
   logic        head_valid;
-  logic [63:0] head_data;
+  logic [61:0] head_data;
   logic        pop;
   logic        skid_push;
   logic        skid_pop;
   logic [2:0]  ready_sum;
 
-  assign head_valid = (skid_count != 2'd0) | port_valid;
-  assign head_data = (skid_count != 2'd0) ? skid_data[0] : port_data;
-  assign skid_pop = pop & (skid_count != 2'd0);
+  // The head select is kept in two registers of its own, so that the decode and the compares do
+  // not wait for the buffer tree of the 64-bit head multiplexer.
+  assign head_valid = skid_filled | port_valid;
+  assign head_data = skid_empty ? port_data[61:0] : skid_data[0][61:0];
+  assign skid_pop = pop & skid_filled;
   assign skid_push = port_valid & ~(pop & (skid_count == 2'd0));
+  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       skid_data[0] <= '0;
       skid_data[1] <= '0;
       skid_count <= '0;
+      skid_filled <= 1'b0;
+      skid_empty <= 1'b1;
     end else begin
       if (skid_pop) begin
         skid_data[0] <= skid_data[1];
@@ -137,7 +145,9 @@ module ingress
           skid_data[1] <= port_data;
         end
       end
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      skid_count <= skid_count_next;
+      skid_filled <= (skid_count_next != 2'd0);
+      skid_empty <= (skid_count_next == 2'd0);
     end
   end
 
@@ -173,8 +183,8 @@ module ingress
   logic [PLANES-1:0]                push;
   logic                             register_go;
 
-  assign head_kind = head_data[63:62];
-  assign head_plane = head_data[61:60];
+  assign head_kind = skid_filled ? skid_data[0][63:62] : port_data[63:62];
+  assign head_plane = skid_filled ? skid_data[0][61:60] : port_data[61:60];
   assign head_address = head_data[61:56];
   assign head_value = head_data[23:0];
 
@@ -235,17 +245,60 @@ module ingress
   logic [PLANES-1:0]                span_ok;
   logic [PLANES-1:0]                push_planes;         // planes that take the word if it pops
 
-  assign hit_wraps = tick_later(stream_time[TICK_BITS-1:0], head_data[50:36]);
-  assign time_wraps = tick_later(stream_time[TICK_BITS-1:0], head_data[TICK_BITS-1:0]);
+  // CANDIDATE COMPARES
+  // The head is the skid buffer's first word or the word in the port flops. Every compare and the
+  // decrement are made for both, and the skid count selects the results, so that its select does not
+  // steer 64-bit operands ahead of them.
+  typedef struct packed {
+    logic                 hit_wraps;        // the hit's tick is below S bits 14:0
+    logic                 time_wraps;       // the timestamp's bits 14:0 are below those of S
+    logic                 timestamp_ahead;  // the timestamp is not below S
+    logic                 upper_equal;      // the word's bits 61:15 equal those of S
+    logic                 upper_next;       // the word's bits 61:15 are one above those of S
+    logic [PLANES-1:0]    hit_reaches;
+    logic [PLANES-1:0]    time_reaches;
+    logic [HIGH_BITS-1:0] upper_less;       // the word's bits 61:15 minus one
+  } compares_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic compares_t compares_of(input logic [63:0] word);
+    compares_t         result;
+    logic [PLANES-1:0] hit_reaches_word;
+    logic [PLANES-1:0] time_reaches_word;
+    result.hit_wraps = tick_later(stream_time[TICK_BITS-1:0], word[50:36]);
+    result.time_wraps = tick_later(stream_time[TICK_BITS-1:0], word[TICK_BITS-1:0]);
+    result.timestamp_ahead = ~time_later(stream_time, word[61:0]);
+    result.upper_equal = (word[61:TICK_BITS] == stream_high);
+    result.upper_next = (word[61:TICK_BITS] == stream_high_more);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      hit_reaches_word[plane] = ~tick_later(entry_tick[plane], word[50:36]);
+      time_reaches_word[plane] = ~tick_later(entry_tick[plane], word[TICK_BITS-1:0]);
+    end
+    result.hit_reaches = hit_reaches_word;
+    result.time_reaches = time_reaches_word;
+    result.upper_less = high_decrement(word[TIME_BITS-1:TICK_BITS]);
+    return result;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  compares_t                        port_compares;
+  compares_t                        skid_compares;
+  compares_t                        head_compares;
+
+  assign port_compares = compares_of(port_data);
+  assign skid_compares = compares_of(skid_data[0]);
+  assign head_compares = skid_filled ? skid_compares : port_compares;
+
+  assign hit_wraps = head_compares.hit_wraps;
+  assign time_wraps = head_compares.time_wraps;
   assign tick_wraps = is_timestamp ? time_wraps : hit_wraps;
-  assign timestamp_ahead = ~time_later(stream_time, head_data[61:0]);
-  assign step_large = is_timestamp & ~(tick_wraps ? (head_data[61:TICK_BITS] == stream_high_more)
-                                                  : (head_data[61:TICK_BITS] == stream_high));
+  assign timestamp_ahead = head_compares.timestamp_ahead;
+  assign step_large = is_timestamp & ~(tick_wraps ? head_compares.upper_next : head_compares.upper_equal);
+  assign hit_reaches = head_compares.hit_reaches;
+  assign time_reaches = head_compares.time_reaches;
 
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
-      hit_reaches[plane] = ~tick_later(entry_tick[plane], head_data[50:36]);
-      time_reaches[plane] = ~tick_later(entry_tick[plane], head_data[TICK_BITS-1:0]);
       span_carries[plane] = (tick_wraps & entry_wraps[plane])
                             | ((tick_wraps ^ entry_wraps[plane]) & (is_timestamp ? time_reaches[plane] : hit_reaches[plane]));
       span_ok[plane] = fifo_empty[plane] | (~step_large & ~span_carries[plane]);
@@ -286,7 +339,7 @@ module ingress
     end else if (|push) begin
       stream_time <= new_time;
       if (is_timestamp) begin
-        stream_high_less <= high_decrement(head_data[TIME_BITS-1:TICK_BITS]);
+        stream_high_less <= head_compares.upper_less;
       end else if (tick_wraps) begin
         stream_high_less <= stream_high;
       end

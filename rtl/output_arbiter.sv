@@ -56,8 +56,6 @@ module output_arbiter
   logic [31:0] selected_word;
   logic       output_free;
   logic       load;
-  logic       pop;
-  logic       abandon;
 
   assign source_valid = {reply_valid, candidate_valid, kept_valid};
   assign any_valid = |source_valid;
@@ -120,12 +118,16 @@ module output_arbiter
   // A drop arrives only while write_ready is low, so it never meets a FIFO write.
   assign output_free = !write_valid || write_ready;
   assign load = output_free && selected_valid && !drop_record;
-  assign pop = load && selected_last;
-  assign abandon = drop_record && active;
 
-  assign kept_ready = (pop || abandon) && (selected == SOURCE_CLUSTER);
-  assign candidate_ready = (pop || abandon) && (selected == SOURCE_CANDIDATE);
-  assign reply_ready = (pop || abandon) && (selected == SOURCE_REPLY);
+  // Every record has two words or more, so a source is only taken as the active record at its last
+  // word or when it is dropped. The readies are formed from the record state alone, to keep the
+  // round-robin grant off the paths back into coincidence, the burst counter and ingress.
+  assign kept_ready = active && (source == SOURCE_CLUSTER)
+                      && (drop_record || (word_index == 3'd4 && output_free && kept_valid));
+  assign candidate_ready = active && (source == SOURCE_CANDIDATE)
+                           && (drop_record || (word_index == 3'd2 && output_free && candidate_valid));
+  assign reply_ready = active && (source == SOURCE_REPLY)
+                       && (drop_record || (word_index == 3'd1 && output_free && reply_valid));
 
   // RECORD SEQUENCING
   always_ff @(posedge core_clk or negedge core_reset_n) begin

@@ -32,6 +32,8 @@ module plane_fifo
   logic [3:0]            write_pointer;     // bit 3 tells a full store from an empty one
   logic [3:0]            read_pointer;
   logic [3:0]            count;             // entries in the output register and the store
+  logic [3:0]            count_pushed;
+  logic [3:0]            count_held;
   logic                  stored;
   logic                  pop;
   logic                  refill;
@@ -50,6 +52,10 @@ module plane_fifo
   assign open_output = ~stored & (~entry_valid | pop);
   assign bypass = push & open_output;
   assign store_push = push & ~bypass;
+
+  // The push arrives late, so both counts are formed before it selects one
+  assign count_pushed = pop ? count : count + 4'd1;
+  assign count_held = pop ? count - 4'd1 : count;
 
   // STORAGE
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -75,7 +81,7 @@ module plane_fifo
       if (refill) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + 4'(push) - 4'(pop);
+      count <= push ? count_pushed : count_held;
     end
   end
 

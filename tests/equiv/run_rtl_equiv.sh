@@ -60,6 +60,15 @@ for file in "${rtl[@]}"; do
   gate+=("$build/gate/$(basename "$file")")
 done
 
+# EQUIV_GOLD_EDIT names a script that rewrites the old module in place, for a change that equals the
+# old design with an input delayed
+if [ -n "${EQUIV_GOLD_EDIT:-}" ]; then
+  [ -f "$EQUIV_GOLD_EDIT" ] || fail "$EQUIV_GOLD_EDIT not found"
+  edited=$(grep -l -E "^module $module\b" "${gold[@]}" | head -1)
+  python3 "$EQUIV_GOLD_EDIT" "$edited" || fail "gold edit $EQUIV_GOLD_EDIT failed"
+  echo "equiv: gold $module edited by $EQUIV_GOLD_EDIT"
+fi
+
 # A deliberately broken gate, a flipped reset value, must be found unequal
 if [ $selftest -eq 1 ]; then
   target=$(grep -l -E "^module $module\b" "${gate[@]}" | head -1)
