@@ -14,20 +14,29 @@ PYTHON_EXE ?= python3
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings/common.tcl flow/load.tcl
+# Each stage reads the common settings, its own and those of earlier stages that its script sources.
+SETTINGS_SYNTH := flow/settings/common.tcl flow/settings/synth.tcl
+SETTINGS_FLOORPLAN := flow/settings/synth.tcl flow/settings/floorplan.tcl
+SETTINGS_POWER := flow/settings/power.tcl
+SETTINGS_PLACE := flow/settings/synth.tcl flow/settings/floorplan.tcl flow/settings/power.tcl flow/settings/place.tcl
+SETTINGS_CTS := flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl
+SETTINGS_GROUTE := flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
+SETTINGS_DROUTE := flow/settings/floorplan.tcl flow/settings/route.tcl
+SETTINGS_REPAIR := flow/settings/cts.tcl flow/settings/route.tcl
+SETTINGS_FINISH := flow/settings/power.tcl flow/settings/route.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # CONTENT STAMPS
 # A stage depends on stamps of its inputs, and a stamp is rewritten only when the file's content changes, so an edit that changes nothing redoes nothing.
+# A stamp is checked only when its file is newer. Forced checks made every stamp look remade in a dry run, so make -n listed the whole flow after any edit.
 HASH := $(BUILD_DIR)/hash
 hashed = $(patsubst %,$(HASH)/%.md5,$(1))
-$(HASH)/%.md5: % FORCE
+$(HASH)/%.md5: %
 	@mkdir -p $(dir $@)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
-.PHONY: FORCE
-FORCE:
 
 .PHONY: flow synth floorplan power power-feed place cts route route-repair final gds handoff reports routed-reports check-clock check-clock-selftest ci-flow check-flow check-flow-selftest check-floorplan check-floorplan-selftest early clean-flow
 
@@ -36,52 +45,52 @@ flow: place
 # SYNTHESIS
 synth: $(BUILD_DIR)/1_synth.v
 # Synthesis reads only the top, the sources and the defines of design.json, so the bench's entries don't redo it.
-$(HASH)/design_synth.json: $(DESIGN_JSON) FORCE
+$(HASH)/design_synth.json: $(DESIGN_JSON)
 	@mkdir -p $(dir $@)
 	@$(PYTHON) -c 'import json, sys; d = json.load(open("$<")); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines")}))' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(BUILD_DIR)/1_synth.v: $(HASH)/design_synth.json $(call hashed,$(RTL) flow/synth.tcl flow/settings.tcl flow/abc_speed.script flow/scan_map.v)
+$(BUILD_DIR)/1_synth.v: $(HASH)/design_synth.json $(call hashed,$(RTL) flow/synth.tcl $(SETTINGS_SYNTH) flow/abc_speed.script flow/scan_map.v)
 	mkdir -p $(LOGS) $(REPORTS)
 	$(YOSYS) flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
 
 # FLOORPLAN, GRID AND PLACEMENT
 floorplan: $(BUILD_DIR)/2_floorplan.odb
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call hashed,flow/floorplan.tcl $(FLOW_COMMON))
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(call hashed,flow/floorplan.tcl $(SETTINGS_FLOORPLAN) $(FLOW_COMMON))
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log > /dev/null
 
 power: $(BUILD_DIR)/3_power.odb
-$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb $(call hashed,flow/power.tcl $(FLOW_COMMON))
+$(BUILD_DIR)/3_power.odb: $(BUILD_DIR)/2_floorplan.odb $(call hashed,flow/power.tcl $(SETTINGS_POWER) $(FLOW_COMMON))
 	$(OPENROAD) flow/power.tcl 2>&1 | tee $(LOGS)/3_power.log > /dev/null
 
 place: $(BUILD_DIR)/4_place.odb
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_power.odb $(call hashed,flow/place.tcl flow/rebuffer_chains.tcl flow/estimates.tcl flow/scan.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_power.odb $(call hashed,flow/place.tcl flow/rebuffer_chains.tcl flow/estimates.tcl flow/scan.tcl constraints/lect_func.sdc $(SETTINGS_PLACE) $(FLOW_COMMON))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log > /dev/null
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 cts: $(BUILD_DIR)/5_cts.odb
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl flow/rebuffer_chains.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl flow/rebuffer_chains.tcl flow/estimates.tcl constraints/lect_func.sdc $(SETTINGS_CTS) $(FLOW_COMMON))
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
 
 route: $(BUILD_DIR)/6_2_route.odb
-$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl flow/rebuffer_chains.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl flow/rebuffer_chains.tcl flow/estimates.tcl constraints/lect_func.sdc $(SETTINGS_GROUTE) $(FLOW_COMMON))
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
 
-$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/droute.tcl $(FLOW_COMMON))
+$(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/droute.tcl $(SETTINGS_DROUTE) $(FLOW_COMMON))
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/6_droute.log > /dev/null
 
 route-repair: $(BUILD_DIR)/6_3_repair.odb
 $(BUILD_DIR)/6_2_route.spef: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/extract.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract.log > /dev/null
 
-$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.spef $(call hashed,flow/route_repair.tcl flow/estimates.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.spef $(call hashed,flow/route_repair.tcl flow/estimates.tcl flow/parasitics.tcl constraints/lect_func.sdc $(SETTINGS_REPAIR) $(FLOW_COMMON))
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/6_route_repair.log > /dev/null
 
 # The base level is finished from the detailed route. FINISH_FROM=$(BUILD_DIR)/6_3_repair.odb finishes
 # from the routed repair round instead, which does not run to its end yet (see the README).
 final: $(BUILD_DIR)/6_final.odb
 FINISH_FROM ?= $(BUILD_DIR)/6_2_route.odb
-$(BUILD_DIR)/6_final.odb: $(FINISH_FROM) $(call hashed,flow/finish.tcl $(FLOW_COMMON))
+$(BUILD_DIR)/6_final.odb: $(FINISH_FROM) $(call hashed,flow/finish.tcl $(SETTINGS_FINISH) $(FLOW_COMMON))
 	FINISH_DB=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log > /dev/null
 
 gds: $(BUILD_DIR)/6_final.gds
@@ -100,13 +109,13 @@ power-feed: $(BUILD_DIR)/3_power.odb
 
 # HAND-OFF VIEWS
 handoff: $(BUILD_DIR)/handoff/lect_top_slow.lib $(BUILD_DIR)/handoff/lect_top_fast.lib $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/handoff/lect_top_%.lib: $(BUILD_DIR)/6_final.odb $(call hashed,flow/handoff.tcl flow/parasitics.tcl constraints/lect_func.sdc flow/settings.tcl)
+$(BUILD_DIR)/handoff/lect_top_%.lib: $(BUILD_DIR)/6_final.odb $(call hashed,flow/handoff.tcl flow/parasitics.tcl constraints/lect_func.sdc flow/settings/common.tcl)
 	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/8_handoff_$*.log > /dev/null
 
 # CLOCK TREE TARGETS
 CLOCK_STAGE ?= 5_cts
 
-$(REPORTS)/clock_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/clock_report.tcl flow/estimates.tcl flow/parasitics.tcl flow/settings.tcl constraints/lect_func.sdc)
+$(REPORTS)/clock_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/clock_report.tcl flow/estimates.tcl flow/parasitics.tcl flow/settings/common.tcl constraints/lect_func.sdc)
 	CLOCK_DB=$< CLOCK_REPORT=$@ $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$*.log > /dev/null
 
 check-clock: $(REPORTS)/clock_$(CLOCK_STAGE).txt
@@ -152,9 +161,9 @@ check-floorplan-selftest: $(BUILD_DIR)/2_floorplan.json $(BUILD_DIR)/4_place.jso
 	        echo "floorplan check rejects $$(basename $$spoiled): $$(grep -m1 '^FAIL' $$spoiled.log)"; \
 	    fi; \
 	done
-	sed 's/^set frozen_die {\([0-9.]*\) /set frozen_die {1\1 /' flow/settings.tcl > $(BUILD_DIR)/selftest/layout/settings_outline.tcl
+	sed 's/^set frozen_die {\([0-9.]*\) /set frozen_die {1\1 /' flow/settings/floorplan.tcl > $(BUILD_DIR)/selftest/layout/settings_outline.tcl
 	if $(PYTHON) flow/checks/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.json --placed $(BUILD_DIR)/4_place.json \
-	        --settings $(BUILD_DIR)/selftest/layout/settings_outline.tcl > $(BUILD_DIR)/selftest/layout/settings_outline.log; then \
+	        --settings $(filter-out flow/settings/floorplan.tcl,$(wildcard flow/settings/*.tcl)) $(BUILD_DIR)/selftest/layout/settings_outline.tcl > $(BUILD_DIR)/selftest/layout/settings_outline.log; then \
 	    echo "floorplan check passed a die off the frozen outline"; exit 1; \
 	else \
 	    echo "floorplan check rejects settings_outline.tcl: $$(grep -m1 '^FAIL' $(BUILD_DIR)/selftest/layout/settings_outline.log)"; \

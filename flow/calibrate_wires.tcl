@@ -2,7 +2,7 @@
 # CALIBRATE_DB: routed database; CALIBRATE_SPEF: its SPEF; CALIBRATE_CSV: output, one net a line.
 # CALIBRATE_ESTIMATES=lef estimates with the tech LEF's Metal3 values (the flow before run 12),
 # anything else with flow/estimates.tcl. flow/calibrate_wires.py summarizes the CSV.
-source flow/settings.tcl
+source flow/settings/common.tcl
 set_thread_count 2
 foreach name {CALIBRATE_DB CALIBRATE_SPEF CALIBRATE_CSV} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }

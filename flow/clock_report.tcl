@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/settings/common.tcl
 set_thread_count $threads
 set started [clock milliseconds]
 

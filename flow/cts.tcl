@@ -1,4 +1,7 @@
 source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
 read_db $build_dir/4_place.odb
 set block [ord::get_db_block]
 set ::test_inputs_free 1

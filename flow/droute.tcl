@@ -1,4 +1,6 @@
 source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/route.tcl
 # DROUTE_RESUME=1 starts from the last database that an earlier, cut-off run of this stage saved
 # (6_2_antenna_N.odb, else 6_2_detail.odb) instead of routing again from the global route. It is only
 # for a run of the same global route: the stage's make rule still names 6_1_groute.odb as its input.

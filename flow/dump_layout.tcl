@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/settings/common.tcl
 source flow/scan.tcl
 set source_db $::env(DUMP_DB)
 set target $::env(DUMP_JSON)

@@ -1,4 +1,6 @@
 source flow/load.tcl
+source flow/settings/power.tcl
+source flow/settings/route.tcl
 # FINISH_DB names the routed database to finish (the Makefile's FINISH_FROM): the detailed route for
 # the base level, or the routed repair round.
 set start_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$build_dir/6_2_route.odb"}]

@@ -1,4 +1,6 @@
 source flow/load.tcl
+source flow/settings/synth.tcl
+source flow/settings/floorplan.tcl
 package require json
 
 read_lef $tech_lef

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/settings/common.tcl
 set corner $::env(HANDOFF_CORNER)
 set_thread_count $threads
 

@@ -1,4 +1,8 @@
 source flow/load.tcl
+source flow/settings/synth.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/power.tcl
+source flow/settings/place.tcl
 source flow/scan.tcl
 read_db $build_dir/3_power.odb
 set block [ord::get_db_block]

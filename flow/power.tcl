@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/settings/power.tcl
 read_db $build_dir/2_floorplan.odb
 set block [ord::get_db_block]
 

@@ -1,4 +1,5 @@
-source flow/settings.tcl
+source flow/settings/common.tcl
+source flow/settings/power.tcl
 read_db $::env(FEED_DB)
 set block [ord::get_db_block]
 

@@ -1,4 +1,8 @@
 source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
 read_db $build_dir/5_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1

@@ -1,4 +1,6 @@
 source flow/load.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
 read_db $build_dir/6_2_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1

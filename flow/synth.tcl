@@ -1,4 +1,5 @@
-source flow/settings.tcl
+source flow/settings/common.tcl
+source flow/settings/synth.tcl
 package require json
 yosys -import
 file mkdir $build_dir $report_dir

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import json
 import re
 import sys
@@ -24,20 +25,22 @@ def fail(message):
     failures.append(message)
 
 
-def frozen_outline(path):
-    for line in open(path):
-        match = re.match(r"^set frozen_die \{([\d.]*) ?([\d.]*)\}", line)
-        if match:
-            return (float(match.group(1)), float(match.group(2))) if match.group(1) else None
-    raise ValueError(f"{path} sets no frozen_die")
+def frozen_outline(paths):
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^set frozen_die \{([\d.]*) ?([\d.]*)\}", line)
+            if match:
+                return (float(match.group(1)), float(match.group(2))) if match.group(1) else None
+    raise ValueError(f"{' '.join(paths)} set no frozen_die")
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"^set (\w+) (\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"^set (\w+) (\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -362,7 +365,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="dump of the floorplan database")
     parser.add_argument("--placed", required=True, help="dump of the placed database")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=sorted(glob.glob("flow/settings/*.tcl")))
     parser.add_argument("--report", help="write the figures here")
     arguments = parser.parse_args()
     try:

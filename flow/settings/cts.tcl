@@ -1,0 +1,8 @@
+# CLOCK TREE AND REPAIR
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_buffer_distance 400
+set cts_setup_margin 0.25              ;# toward the 7.246 ns period of the later revision
+set hold_margin 0.05

@@ -1,0 +1,8 @@
+# ROUTING
+set route_threads 13
+set adjust_metal2 0.65
+set adjust_metal3 0.5
+set adjust_upper 0.15
+set antenna_margin 20
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

@@ -195,8 +195,7 @@ Open (each stands in `signoff/pending` or below with its figure):
   are full. The macros' read paths are not among the worst, but the wire adds clock slew there.
 - CI took 68 minutes serially against the aim of 20; it now runs the function checks beside the
   flow.
-- `flow/settings.tcl` is an input of every stage, so any change of a setting redoes the whole flow.
-  `flow/checks/check_floorplan.py` reads settings with a one-word pattern and would misread a list
+- `flow/checks/check_floorplan.py` reads settings with a one-word pattern and would misread a list
   such as `scan_flops`, which it does not use today.
 - `LABELS` stays at the planned 64: the design is far above 32,000 cells at every value from 48 to
   128 (counts in `runs/`).
