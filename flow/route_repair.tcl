@@ -7,8 +7,7 @@ set ::clock_tree_built 1
 set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
-# ROUTE_THREADS lowers the count on a shared machine; the record names the count used
-set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $route_threads}]
+set_thread_count $route_threads
 source flow/estimates.tcl
 source flow/parasitics.tcl
 foreach corner {slow fast} { read_spef -corner $corner [corner_spef $build_dir/6_2_route.spef $corner] }

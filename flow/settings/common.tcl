@@ -2,7 +2,7 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/lect"}]
 set report_dir $build_dir/reports
 set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] ;# FLOW_THREADS lowers it on a shared machine
 
 # LIBRARIES
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,5 +1,5 @@
 # ROUTING
-set route_threads 13
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 13}] ;# ROUTE_THREADS likewise
 set adjust_metal2 0.65
 set adjust_metal3 0.5
 set adjust_upper 0.15
