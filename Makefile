@@ -136,6 +136,17 @@ $(REPORTS)/placed.png: $(BUILD_DIR)/4_place.odb $(call hashed,flow/layout_image.
 	DUMP_DB=$< $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/5_image.log > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/placed.def $@ 2>&1 | tee -a $(LOGS)/5_image.log
 
+# UNIT AND CONGESTION PICTURES
+# make $(REPORTS)/units_4_place.png or $(REPORTS)/congestion_6_1_groute.png, for any stage's database.
+$(REPORTS)/map_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/layout_map.tcl)
+	MAP_DB=$< MAP_TEXT=$@ $(OPENROAD) flow/layout_map.tcl 2>&1 | tee $(LOGS)/map_$*.log > /dev/null
+
+$(REPORTS)/units_%.png: $(REPORTS)/map_%.txt $(call hashed,flow/layout_map.py)
+	$(PYTHON_EXE) flow/layout_map.py $< --units $@
+
+$(REPORTS)/congestion_%.png: $(REPORTS)/map_%.txt $(call hashed,flow/layout_map.py)
+	$(PYTHON_EXE) flow/layout_map.py $< --congestion $@
+
 # CHECKS
 $(BUILD_DIR)/%.json: $(BUILD_DIR)/%.odb $(call hashed,flow/dump_layout.tcl flow/scan.tcl)
 	DUMP_DB=$< DUMP_JSON=$@ $(OPENROAD) flow/dump_layout.tcl 2>&1 | tee $(LOGS)/dump_$*.log > /dev/null
