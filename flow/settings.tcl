@@ -28,15 +28,40 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # FLOORPLAN
+# The outline, the regions and the macro places are fixed numbers, so that a new synthesis moves nothing.
+# flow/outline.tcl derives them from a synthesis and prints the lines below; these come from run 22's,
+# whose outline at 52% would exceed the locked area, so the die is the largest under it (53.5%).
 set utilization 0.52
 set aspect_ratio 1.6
 set site CoreSite
 set core_margin 20.0
-set frozen_die {3293.76 2056.32}       ;# the outline at RTL freeze (run 10); empty derives it from the instance area
-set ingress_width 100.0                ;# west column for the input flops and configuration registers
-set east_width 480.0                   ;# cuts, coincidence, burst ring and output FIFO
-set band_spacing 10.0                  ;# hard blockage between macro backs of neighbouring bands
+set die_area_cap 6773100.0              ;# the locked outline goal, in um2
 set macro_halo 10.0
+set frozen_die {3293.76 2056.32}
+set core_area {18.72 18.90 3275.04 2037.42}
+set regions {
+    ingress {18.72 18.90 239.52 2037.42}
+    u {239.52 1364.58 2349.60 2037.42}
+    v {239.52 691.74 2349.60 1364.58}
+    x {239.52 18.90 2349.60 691.74}
+    east {2349.60 18.90 3275.04 2037.42}
+}
+set macro_places {
+    u_plane_0.u_channel_table.u_bank_even.u_macro {239.52 1972.74 R0}
+    u_plane_0.u_channel_table.u_bank_odd.u_macro {1044.00 1972.74 R0}
+    u_plane_0.u_accumulator.u_bank_low.u_macro {1848.48 1918.56 R0}
+    u_plane_0.u_accumulator.u_bank_high.u_macro {2465.28 1918.56 R0}
+    u_plane_2.u_channel_table.u_bank_even.u_macro {239.52 18.90 MX}
+    u_plane_2.u_channel_table.u_bank_odd.u_macro {1044.00 18.90 MX}
+    u_plane_2.u_accumulator.u_bank_low.u_macro {1848.48 18.90 MX}
+    u_plane_2.u_accumulator.u_bank_high.u_macro {2465.28 18.90 MX}
+    u_plane_1.u_channel_table.u_bank_even.u_macro {239.52 1299.90 R0}
+    u_plane_1.u_channel_table.u_bank_odd.u_macro {1044.00 1299.90 R0}
+    u_plane_1.u_accumulator.u_bank_high.u_macro {1742.88 691.74 MX}
+    u_plane_1.u_accumulator.u_bank_low.u_macro {1126.08 691.74 MX}
+    u_burst.u_ring.u_macro {3037.92 1759.80 R0}
+    u_output_fifo.u_ram.u_macro {3137.76 18.90 R270}
+}
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42

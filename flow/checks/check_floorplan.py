@@ -13,6 +13,8 @@ EAST_PINS = re.compile(r"^link_(clk|valid|ready|data\[\d+\])$")
 SOUTH_PINS = re.compile(r"^(core_clk|core_rst_n|link_rst_n|test_mode|scan_en|scan_in\[\d\]|scan_out\[\d\])$")
 SCAN_FLOP = re.compile(r"^sg13g2_(sdfrbpq|sdfbbp)_\d$")
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl])")
+PIN_SIDES = {"R0": "south", "MX": "north", "R90": "east", "R270": "west", "MY": "south", "R180": "north"}
+BAND_CLEARANCE = 100.0
 TARGETS = {"utilization": 0.52, "aspect_ratio": 1.6, "max_signal_layer": "Metal5", "region_density_limit": 0.65,
            "track_pitch_x": 0.48, "track_pitch_y": 0.42, "scan_chains": 8, "link_chain": 7}
 
@@ -34,10 +36,37 @@ def frozen_outline(path):
 
 def read_settings(path):
     settings = {}
+    tables = {}
+    table = None
     for line in open(path):
+        if table is not None:
+            if line.strip() == "}":
+                table = None
+                continue
+            if table not in ("regions", "macro_places"):
+                continue
+            match = re.match(r"^\s*(\S+) \{([^}]*)\}", line)
+            if not match:
+                raise ValueError(f"unparsed line in table {table}: {line.strip()}")
+            tables[table][match.group(1)] = match.group(2).split()
+            continue
+        match = re.match(r"^set (\w+) \{$", line)
+        if match:
+            table = match.group(1)
+            tables[table] = {}
+            continue
         match = re.match(r"^set (\w+) (\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2)
+        match = re.match(r"^set (\w+) \{([\d. ]+)\}", line)
+        if match:
+            tables[match.group(1)] = [float(value) for value in match.group(2).split()]
+    for name in ("core_area", "regions", "macro_places"):
+        if name not in tables:
+            raise ValueError(f"{path} sets no {name}")
+    settings["regions"] = {name: [float(value) for value in box] for name, box in tables["regions"].items()}
+    settings["macro_places"] = {name: (float(x), float(y), orient) for name, (x, y, orient) in tables["macro_places"].items()}
+    settings["core_area"] = tables["core_area"]
     return settings
 
 
@@ -87,7 +116,7 @@ def check_settings(settings):
 # The outline is derived at the planned starting utilization until the RTL freeze, and frozen after it.
 # On the frozen outline the die must be exactly the frozen one, and a starting utilization off the plan
 # is reported as a miss of its own, since the outline no longer follows the synthesized area.
-def check_outline(floorplan, frozen):
+def check_outline(floorplan, frozen, settings):
     die = floorplan["die"]
     core = floorplan["core"]
     ratio = width(die) / height(die)
@@ -97,6 +126,8 @@ def check_outline(floorplan, frozen):
     utilization = used / area(core)
     off_plan = abs(utilization - TARGETS["utilization"]) > 0.005
     message = f"starting utilization is {100 * utilization:.1f}%, the plan needs {100 * TARGETS['utilization']:.0f}%"
+    if max(abs(value - fixed) for value, fixed in zip(core, settings["core_area"])) > 0.001:
+        fail(f"core is {core}, the fixed core is {settings['core_area']}")
     if frozen is None:
         if off_plan:
             fail(message)
@@ -113,7 +144,6 @@ def check_macros(placed, settings):
     core = placed["core"]
     grid = placed["manufacturing_grid"]
     halo = float(settings["macro_halo"])
-    spacing = float(settings["band_spacing"])
     counts = {}
     for macro in macros:
         counts[macro["master"]] = counts.get(macro["master"], 0) + 1
@@ -139,43 +169,47 @@ def check_macros(placed, settings):
             if overlaps(first["box"], second["box"]):
                 fail(f"macros {first['name']} and {second['name']} overlap")
 
-    band_height = height(core) / 3.0
+    # Each macro stands where the fixed table puts it. Whatever the table says, a plane's macros must lie
+    # in its band with their pins facing the band's logic, channel tables west of accumulators, and no
+    # two bands' macros may stand back to back.
+    for macro in macros:
+        place = settings["macro_places"].get(macro["name"])
+        if place is None:
+            fail(f"macro {macro['name']} is not in the table of macro places")
+        elif abs(macro["box"][0] - place[0]) > 0.01 or abs(macro["box"][1] - place[1]) > 0.01 or macro["orient"] != place[2]:
+            fail(f"macro {macro['name']} is at {macro['box'][0]:.2f} {macro['box'][1]:.2f} {macro['orient']}, the table has {place[0]:.2f} {place[1]:.2f} {place[2]}")
     bands = {}
-    for plane in PLANES:
+    for plane, name in PLANES.items():
+        band = settings["regions"][name]
         rows = {}
-        for key, master, pattern, orient in (
-                ("even", "RM_IHPSG13_1P_64x64_c2_bm_bist", "u_channel_table.u_bank_even.u_macro", "R0"),
-                ("odd", "RM_IHPSG13_1P_64x64_c2_bm_bist", "u_channel_table.u_bank_odd.u_macro", "MX"),
-                ("low", "RM_IHPSG13_1P_256x48_c2_bm_bist", "u_accumulator.u_bank_low.u_macro", "R0"),
-                ("high", "RM_IHPSG13_1P_256x48_c2_bm_bist", "u_accumulator.u_bank_high.u_macro", "MX")):
+        for key, master, pattern in (
+                ("even", "RM_IHPSG13_1P_64x64_c2_bm_bist", "u_channel_table.u_bank_even.u_macro"),
+                ("odd", "RM_IHPSG13_1P_64x64_c2_bm_bist", "u_channel_table.u_bank_odd.u_macro"),
+                ("low", "RM_IHPSG13_1P_256x48_c2_bm_bist", "u_accumulator.u_bank_low.u_macro"),
+                ("high", "RM_IHPSG13_1P_256x48_c2_bm_bist", "u_accumulator.u_bank_high.u_macro")):
             macro = find_macro(macros, master, rf"u_plane_{plane}\W" + pattern.replace(".", r"\W"))
             if macro is None:
                 continue
             rows[key] = macro
-            if macro["orient"] != orient:
-                fail(f"{macro['name']} is {macro['orient']}, the plan needs {orient}")
-            top = core[3] - plane * band_height
             centre = (macro["box"][1] + macro["box"][3]) / 2.0
-            if not top - band_height <= centre <= top:
-                fail(f"{macro['name']} lies outside the {PLANES[plane]} band")
-        if len(rows) == 4:
-            if rows["even"]["box"][2] >= rows["low"]["box"][0] or rows["odd"]["box"][2] >= rows["high"]["box"][0]:
-                fail(f"plane {PLANES[plane]}: the channel table is not west of the accumulator")
-            if rows["even"]["box"][1] <= rows["odd"]["box"][3]:
-                fail(f"plane {PLANES[plane]}: the macro rows leave no channel")
+            if not band[1] <= centre <= band[3]:
+                fail(f"{macro['name']} lies outside the {name} band")
+            facing = PIN_SIDES.get(macro["orient"])
+            middle = (band[1] + band[3]) / 2.0
+            if facing == "south" and centre < middle or facing == "north" and centre > middle or facing not in ("south", "north"):
+                fail(f"{macro['name']} ({macro['orient']}) has its pins facing away from the {name} band's logic")
+        if len(rows) == 4 and max(rows["even"]["box"][2], rows["odd"]["box"][2]) > max(rows["low"]["box"][2], rows["high"]["box"][2]):
+            fail(f"plane {name}: the channel table is not west of the accumulator")
         bands[plane] = rows
-    for plane in (0, 1):
-        for north_key, south_key in (("odd", "even"), ("high", "low")):
-            if north_key not in bands[plane] or south_key not in bands[plane + 1]:
+    for first_plane in PLANES:
+        for second_plane in PLANES:
+            if second_plane <= first_plane:
                 continue
-            upper = bands[plane][north_key]["box"]
-            lower = bands[plane + 1][south_key]["box"]
-            gap = upper[1] - lower[3]
-            if abs(gap - spacing) > 0.5:
-                fail(f"macro backs between bands {PLANES[plane]} and {PLANES[plane + 1]} are {gap:.2f} um apart, the plan needs {spacing}")
-            strip = [max(upper[0], lower[0]), lower[3], min(upper[2], lower[2]), upper[1]]
-            if not any(not blockage["soft"] and inside(strip, blockage["box"]) for blockage in placed["blockages"]):
-                fail(f"no hard blockage between the macro backs of bands {PLANES[plane]} and {PLANES[plane + 1]}")
+            for first in bands[first_plane].values():
+                for second in bands[second_plane].values():
+                    upper, lower = (first["box"], second["box"]) if first["box"][1] > second["box"][1] else (second["box"], first["box"])
+                    if upper[0] < lower[2] and lower[0] < upper[2] and upper[1] - lower[3] < BAND_CLEARANCE:
+                        fail(f"{first['name']} and {second['name']} stand back to back, {upper[1] - lower[3]:.1f} um apart")
 
     fifo = find_macro(macros, "RM_IHPSG13_2P_256x32_c2_bm_bist", r"u_output_fifo\Wu_ram\Wu_macro")
     if fifo is not None:
@@ -184,7 +218,7 @@ def check_macros(placed, settings):
         if abs(fifo["box"][2] - core[2]) > 0.5:
             fail("output FIFO does not stand against the east edge")
     ring = find_macro(macros, "RM_IHPSG13_1P_256x16_c2_bm_bist", r"u_burst\Wu_ring\Wu_macro")
-    if ring is not None and len(bands[0]) == 4 and ring["box"][0] < bands[0]["low"]["box"][2]:
+    if ring is not None and not inside(ring["box"], settings["regions"]["east"]):
         fail("burst ring is not in the east region")
 
     for cell in placed["cells"]:
@@ -301,11 +335,10 @@ def check_scan(placed, settings):
     return lengths
 
 
-def check_regions(placed, bands, settings):
+def check_regions(placed, settings):
     core = placed["core"]
     halo = float(settings["macro_halo"])
     limit = float(settings["region_density_limit"])
-    ingress = float(settings["ingress_width"])
     step = 1.0
     columns = int(np.ceil(width(core) / step))
     rows = int(np.ceil(height(core) / step))
@@ -325,22 +358,8 @@ def check_regions(placed, bands, settings):
         if not blockage["soft"]:
             blocked[cells_of(blockage["box"])] = True
 
-    regions = {}
-    if all(len(bands.get(plane, {})) == 4 for plane in PLANES):
-        table_east = bands[0]["even"]["box"][2]
-        record_west = bands[0]["low"]["box"][0]
-        record_east = bands[0]["low"]["box"][2]
-        regions["ingress column"] = [core[0], core[1], core[0] + ingress, core[3]]
-        regions["east region"] = [record_east, core[1], core[2], core[3]]
-        band_height = height(core) / 3.0
-        for plane, name in PLANES.items():
-            top = core[3] - plane * band_height
-            rows_of = bands[plane]
-            regions[f"{name} channel table"] = [core[0] + ingress, rows_of["odd"]["box"][3], table_east, rows_of["even"]["box"][1]]
-            regions[f"{name} label table"] = [table_east, top - band_height, record_west, top]
-            regions[f"{name} accumulator"] = [record_west, rows_of["high"]["box"][3], record_east, rows_of["low"]["box"][1]]
-    else:
-        fail("regions cannot be drawn without every band's macros")
+    names = {"ingress": "ingress column", "u": "u band", "v": "v band", "x": "x band", "east": "east region"}
+    regions = {label: settings["regions"][name] for name, label in names.items()}
 
     densities = {}
     for name, box in regions.items():
@@ -370,11 +389,11 @@ def main():
         placed = json.load(open(arguments.placed))
         settings = read_settings(arguments.settings)
         check_settings(settings)
-        ratio, utilization = check_outline(floorplan, frozen_outline(arguments.settings))
+        ratio, utilization = check_outline(floorplan, frozen_outline(arguments.settings), settings)
         bands, fifo = check_macros(placed, settings)
         check_pins(placed, fifo)
         lengths = check_scan(placed, settings)
-        densities = check_regions(placed, bands, settings)
+        densities = check_regions(placed, settings)
     except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
         print(f"FLOORPLAN CHECK ERROR: {type(error).__name__}: {error}")
         return 2

@@ -20,6 +20,17 @@ fifo["orient"] = "R90"
 write("fifo_pins_east", spoiled)
 
 spoiled = copy.deepcopy(layout)
+record = next(macro for macro in spoiled["macros"] if "u_plane_1" in macro["name"] and "u_bank_high" in macro["name"])
+record["orient"] = "R0"
+write("accumulator_pins_south", spoiled)
+
+spoiled = copy.deepcopy(layout)
+table = next(macro for macro in spoiled["macros"] if "u_plane_1" in macro["name"] and "u_bank_even" in macro["name"])
+box = table["box"]
+table["box"] = [box[0], box[1] + 60.0, box[2], box[3] + 60.0]
+write("channel_table_moved", spoiled)
+
+spoiled = copy.deepcopy(layout)
 pin = next(pin for pin in spoiled["pins"] if pin["name"].startswith("tp_data"))
 die = spoiled["die"]
 pin["box"] = [die[2] - 0.3, pin["box"][1], die[2], pin["box"][3]]
