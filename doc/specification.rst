@@ -592,7 +592,7 @@ pins.
 Floorplan
 ---------
 
-The core holds three plane bands, an ingress column on the west and an east region. Data flows west
+The core holds three plane bands, an ingress block on the west and an east region. Data flows west
 to east within each band. The die, the core, the regions and every macro place are fixed numbers in
 the FLOORPLAN section of flow/settings.tcl, so a new synthesis moves nothing until they are derived
 again. ``flow/outline.tcl`` derives and prints them from a synthesis (see "Outline and regions"). The
@@ -600,41 +600,43 @@ figure is drawn to the numbers from run 22's synthesis, in um from the die's low
 
 ::
 
-     x (um)  19    240          1024 1044        1828 1848        2445 2465       3062    3275
-     y (um)   +-----+---------------+---------------+-----------------+-----------------+-------+
-      2037    |     | u 64x64 R0    | u 64x64 R0    | u 256x48 R0     | u 256x48 R0     |       |
-              |     |                      plane u logic                               | ring  |
-              |     |                                                     east region  |       |
-      1364    |     | v 64x64 R0    | v 64x64 R0    |                                          |
-              | in- |                      plane v logic                cuts u, v, x   link_*  |
-       811    |gress|                 | v 256x48 MX     | v 256x48 MX   coincidence            |
-       692    |     |                                                   burst counter +--------+
-              |     |                      plane x logic                output path   | FIFO   |
-        19    |     | x 64x64 MX    | x 64x64 MX    | x 256x48 MX     | x 256x48 MX   | R270   |
-              +-----+---------------+---------------+-----------------+---------------+--------+
-               west: tp_*   south: core_clk at x 1838, other core pins under the ingress column
+     x (um) 19         803 823        1608   1801        2397 2418        3014  3275
+     y (um)  +------------+--------------+------+-----------+-----------------+-----+
+      2037   | u 64x64 R0 | u 64x64 R0   |      | u 256x48 R0 | u 256x48 R0   |     |
+             |                   plane u logic                               | ring|
+      1442   +-------+   | v 64x64 R0   | v 64x64 R0 |        east region         |
+             | in-   |                   plane v logic          cuts u, v, x      |
+             | gress |                                          coincidence link_*|
+             | block |          | v 256x48 MX | v 256x48 MX |   burst counter     |
+       614   +-------+                                          output path +-----+
+             |                   plane x logic                              |FIFO |
+        19   | x 64x64 MX | x 64x64 MX   | pins | x 256x48 MX | x 256x48 MX   |R270 |
+             +------------+--------------+------+-------------+---------------+-----+
+              west: tp_* (mid-west)    south: core_clk, resets, test and scan pins
 
-* Each band is a third of the core height, ``u`` at the north, ``v`` in the middle and ``x`` at the
-  south. Every macro's pins face its own band's logic, so each DOUT bus faces its data flops.
+* Planes ``u`` and ``x`` hold the north and south bands, 595 um tall, from the west edge to the east
+  region. Plane ``v`` holds the middle band, 829 um tall, east of the ingress block. The heights give
+  the three bands the same free area outside the macros and halos.
 * Plane ``u``'s four macros stand along the north edge in R0 with their pins facing south, and plane
   ``x``'s along the south edge mirrored (MX) with their pins facing north. The channel tables are
-  west of the accumulators.
+  west of the accumulators, and the gap between them holds the south pins.
 * Plane ``v``'s channel tables stand at the top of its band in R0, facing south, and its
-  accumulators at the bottom, mirrored and facing north, ending at the east region.
-* No two bands' macros stand back to back. The boundary between ``u`` and ``v`` is open east of
-  ``v``'s channel tables, and the boundary between ``v`` and ``x`` is open west of ``v``'s
-  accumulators, so nets between bands cross there and through the ingress column and the east
-  region. A net can cross a macro only on Metal5, which runs east-west.
-* The ingress column holds the input register, the skid buffer, the configuration registers and
-  the three plane FIFOs, each at the west end of its band.
+  accumulators at the bottom, mirrored and facing north, ending at the east region. So every macro's
+  pins face its own band's logic, and each DOUT bus faces its data flops.
+* No two bands' macros stand back to back. The boundary between ``u`` and ``v`` is open over the
+  ingress block and east of ``v``'s channel tables, and the boundary between ``v`` and ``x`` is open
+  west of ``v``'s accumulators, so nets between bands cross there and in the east region. A net can
+  cross a macro only on Metal5, which runs east-west.
+* The ingress block, mid-west beside the ``tp_*`` pins, holds the input register, the skid buffer,
+  the configuration registers and the three plane FIFOs. It touches the west end of every band.
 * The east region holds the three cuts beside the east ends of their bands, coincidence between
   them, the burst counter with its ring macro against the east edge below plane ``u``'s
-  accumulators (pins facing south), and the output path with the two-port FIFO macro upright in
-  the south-east corner (R270, pins facing west). The link pins sit on the east edge above it.
+  accumulators (pins facing south), and the output path with the two-port FIFO macro upright in the
+  south-east corner (R270, pins facing west). The link pins sit on the east edge above it.
 * Pins are placed by query on their edge. ``tp_*`` sit mid-west. ``core_clk`` sits on the south edge
-  in the gap between plane ``x``'s channel tables and accumulators, near the core centre. The core
-  resets, ``test_mode``, ``scan_en`` and scan chains 0 to 6 sit below the ingress column, and
-  ``link_rst_n`` and chain 7 between plane ``x``'s accumulators and the FIFO.
+  in the gap between plane ``x``'s channel tables and accumulators, near the core centre, between
+  the core resets, ``test_mode``, ``scan_en`` and scan chains 0 to 6. ``link_rst_n`` and chain 7 sit
+  between plane ``x``'s accumulators and the FIFO.
 * Every macro has a 10 um halo. After global placement each region's cell area must stay at or
   below 65% of its free area.
 
@@ -650,24 +652,26 @@ replace the table. It works as follows:
 * The core is sized at 52% starting utilization and the die at 1.6:1, with margins of about 20 um
   rounded to whole sites (0.48 um) and rows (3.78 um). A die over the locked area of 6,773,100 um2 is
   shrunk until it fits.
-* The ingress column and the east region get widths in proportion to their cell area, so that each
-  region has the core's average cell density outside the macros and halos. The ingress column is
-  sized at 90% of that density, because its port paths gain the most repair buffers (run 22: 18%
-  more cell area after placement, against 10 to 13% for the other units). The east region's width
-  also covers its two macros and the parts of the ``u`` and ``x`` rows that reach into it.
-* The bands share the rest in thirds of the core height, and the macros are placed by the rules
-  above, each on the site grid and at least two halos from its neighbours.
+* Every region gets the core's average cell density outside the macros and halos. The east region
+  gets a width in proportion to its cell area, which also covers its two macros and the parts of the
+  ``u`` and ``x`` rows that reach into it.
+* The ingress block is sized at 90% of that density, because its port paths gain the most repair
+  buffers (run 22: 18% more cell area after placement, against 10 to 13% for the other units). It is
+  as tall as plane ``v``'s band, and that height is chosen so that the three bands have equal free
+  area.
+* The macros are placed by the rules above, each on the site grid and at least two halos from its
+  neighbours.
 
-============== ======================================== =================================
-Figure         Run 22's synthesis                       Note
-============== ======================================== =================================
-instances      3,515,094 um2                            cells 2,662,666, macros 852,428
-die            3,293.76 x 2,056.32 um                   52% would exceed the locked area
-core           x 18.72 to 3,275.04, y 18.90 to 2,037.42 utilization 53.5%
-ingress column x 18.72 to 239.52                        194,268 um2 of cells at synthesis
-bands          x 239.52 to 2,349.60                     edges at y 691.74 and 1,364.58
-east region    x 2,349.60 to 3,275.04                   734,544 um2 of cells at synthesis
-============== ======================================== =================================
+============= ======================================== =================================
+Figure        Run 22's synthesis                       Note
+============= ======================================== =================================
+instances     3,515,094 um2                            cells 2,662,666, macros 852,428
+die           3,293.76 x 2,056.32 um                   52% would exceed the locked area
+core          x 18.72 to 3,275.04, y 18.90 to 2,037.42 utilization 53.5%
+ingress block x 18.72 to 557.28, y 613.62 to 1,442.28  194,268 um2 of cells at synthesis
+plane bands   x 18.72 (v: 557.28) to 2,357.28          edges at y 613.62 and 1,442.28
+east region   x 2,357.28 to 3,275.04                   734,544 um2 of cells at synthesis
+============= ======================================== =================================
 
 Power
 ~~~~~

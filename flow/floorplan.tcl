@@ -107,18 +107,17 @@ set pin_step 8.4
 set fifo_top [lindex [box_of u_output_fifo.u_ram.u_macro] 3]
 pin_row $link_pins $pin_layer_horizontal east [snap [expr {$fifo_top + 2.0 * $macro_halo + 20.0}] 0.42] $pin_step
 
-# The south edge is lined with plane x's macros. The core's reset, test and scan pins sit below the
-# ingress column, core_clk in the gap between plane x's channel tables and accumulators, near the core
-# centre, and the link domain's pins in the gap between those accumulators and the output FIFO.
+# The south edge is lined with plane x's macros. The core's clock, reset, test and scan pins sit in the
+# gap between its channel tables and accumulators, near the core centre, and the link domain's pins in
+# the gap between its accumulators and the output FIFO.
 set core_south_pins [concat core_rst_n test_mode scan_en [lrange [bus scan_in 8] 0 6] [lrange [bus scan_out 8] 0 6]]
 set pin_step 9.6
-set ingress_east [lindex [dict get $regions ingress] 2]
-set start [snap [expr {($core_x0 + $ingress_east) / 2.0 - [llength $core_south_pins] * $pin_step / 2.0}] 0.48]
-pin_row $core_south_pins $pin_layer_vertical south $start $pin_step
-
 set table_east [lindex [box_of u_plane_2.u_channel_table.u_bank_odd.u_macro] 2]
 set record_west [lindex [box_of u_plane_2.u_accumulator.u_bank_low.u_macro] 0]
-pin_row core_clk $pin_layer_vertical south [snap [expr {($table_east + $record_west) / 2.0}] 0.48] 0
+set middle [snap [expr {($table_east + $record_west) / 2.0}] 0.48]
+pin_row core_clk $pin_layer_vertical south $middle 0
+pin_row [lrange $core_south_pins 0 7] $pin_layer_vertical south [expr {$middle - 8 * $pin_step}] $pin_step
+pin_row [lrange $core_south_pins 8 end] $pin_layer_vertical south [expr {$middle + $pin_step}] $pin_step
 
 set record_east [lindex [box_of u_plane_2.u_accumulator.u_bank_high.u_macro] 2]
 set fifo_west [lindex [box_of u_output_fifo.u_ram.u_macro] 0]

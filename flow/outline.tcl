@@ -76,8 +76,10 @@ set x1 [expr {$margin_x + $core_width}]
 set y1 [expr {$margin_y + $core_height}]
 
 # REGIONS
-# Every region gets the same cell density: the ingress column and the east region take widths in
-# proportion to their cells, and the bands share the rest of the core in thirds of its height.
+# Every region gets the same cell density outside the macros and their halos. The east region takes a
+# width in proportion to its cells. The ingress block sits mid-west beside plane v's band, and plane u's
+# and x's bands run over it to the west edge, so v's band is the taller one and all three hold the same
+# free area.
 foreach {name master} {table RM_IHPSG13_1P_64x64_c2_bm_bist record RM_IHPSG13_1P_256x48_c2_bm_bist ring RM_IHPSG13_1P_256x16_c2_bm_bist fifo RM_IHPSG13_2P_256x32_c2_bm_bist} {
     lassign [size [[ord::get_db] findMaster $master]] ${name}_width ${name}_height
 }
@@ -89,11 +91,12 @@ dict for {name master} $macro_master {
     set halo_area [expr {$halo_area + ($width + $gap) * ($height + $gap) - $width * $height}]
 }
 set density [expr {$cell_area / ($core_width * $core_height - $macro_area - $halo_area)}]
-# Ingress is sized at 90% of that density, since its port paths gain the most repair buffers
-# (run 22: 18% more cell area after placement, against 10 to 13% for the other units).
-set ingress_width [expr {$ingress_area / (0.9 * $density) / $core_height}]
-set row_x [site_x [expr {$x0 + $ingress_width}]]
-set row_end [expr {$row_x + 2.0 * $table_width + 2.0 * $record_width + 3.0 * $gap + $halo}]
+
+# Plane u's and x's rows run from the west edge. The gap between their channel tables and accumulators
+# takes the south pins.
+set south_pins 18
+set pin_gap [site_up [expr {$south_pins * 9.6 + $gap}]]
+set row_end [expr {$x0 + 2.0 * $table_width + 2.0 * $record_width + 2.0 * $gap + $pin_gap + $halo}]
 set east_macros [expr {($ring_width + $gap) * ($ring_height + $gap) + ($fifo_width + $gap) * ($fifo_height + $gap)}]
 set east_x $x1
 for {set pass 0} {$pass < 20} {incr pass} {
@@ -101,9 +104,23 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set east_x [expr {$x1 - ($east_area / $density + $east_macros + $strips) / $core_height}]
 }
 set east_x [site_x $east_x]
-set band_height [expr {$core_height / 3.0}]
-set north_edge [site_y [expr {$y1 - $band_height}]]
-set south_edge [site_y [expr {$y0 + $band_height}]]
+
+# Ingress is sized at 90% of that density, since its port paths gain the most repair buffers
+# (run 22: 18% more cell area after placement, against 10 to 13% for the other units).
+set ingress_free [expr {$ingress_area / (0.9 * $density)}]
+set band_width [expr {$east_x - $x0}]
+set outer_macros [expr {2.0 * ($table_width + $gap) * ($table_height + $gap) + ($band_width - 2.0 * $table_width - 3.0 * $gap - $pin_gap) * ($record_height + $gap)}]
+set middle_macros [expr {2.0 * ($table_width + $gap) * ($table_height + $gap) + 2.0 * ($record_width + $gap) * ($record_height + $gap)}]
+set middle_height [expr {$core_height / 3.0}]
+for {set pass 0} {$pass < 50} {incr pass} {
+    set outer_free [expr {$band_width * ($core_height - $middle_height) / 2.0 - $outer_macros}]
+    set middle_free [expr {$band_width * $middle_height - $ingress_free - $middle_macros}]
+    set middle_height [expr {$middle_height + ($outer_free - $middle_free) / (1.5 * $band_width)}]
+}
+set ingress_width [expr {$ingress_free / $middle_height}]
+set ingress_east [site_x [expr {$x0 + $ingress_width}]]
+set north_edge [site_y [expr {$y0 + ($core_height + $middle_height) / 2.0}]]
+set south_edge [site_y [expr {$y0 + ($core_height - $middle_height) / 2.0}]]
 
 # MACROS
 # Plane u's four macros stand along the north edge with their pins facing south, and plane x's along
@@ -112,23 +129,25 @@ set south_edge [site_y [expr {$y0 + $band_height}]]
 # at the east region. So no two bands' macros stand back to back.
 set places {}
 proc place_row {plane orient y_of x} {
-    global places table_width record_width gap
+    global places table_width record_width gap pin_gap
     foreach bank {u_channel_table.u_bank_even u_channel_table.u_bank_odd u_accumulator.u_bank_low u_accumulator.u_bank_high} width [list $table_width $table_width $record_width $record_width] {
         lappend places u_plane_$plane.$bank.u_macro [site_x $x] [site_y [dict get $y_of [lindex [split $bank .] 0]]] $orient
-        set x [site_up [expr {[site_x $x] + $width + $gap}]]
+        set x [site_up [expr {[site_x $x] + $width + ($bank eq "u_channel_table.u_bank_odd" ? $pin_gap : $gap)}]]
     }
 }
-place_row 0 R0 [dict create u_channel_table [expr {$y1 - $table_height}] u_accumulator [expr {$y1 - $record_height}]] $row_x
-place_row 2 MX [dict create u_channel_table $y0 u_accumulator $y0] $row_x
+place_row 0 R0 [dict create u_channel_table [expr {$y1 - $table_height}] u_accumulator [expr {$y1 - $record_height}]] $x0
+place_row 2 MX [dict create u_channel_table $y0 u_accumulator $y0] $x0
 set table_y [expr {$north_edge - $table_height}]
-lappend places u_plane_1.u_channel_table.u_bank_even.u_macro $row_x [site_y $table_y] R0
-lappend places u_plane_1.u_channel_table.u_bank_odd.u_macro [site_up [expr {$row_x + $table_width + $gap}]] [site_y $table_y] R0
+set table_x [site_up [expr {$ingress_east + $halo}]]
+lappend places u_plane_1.u_channel_table.u_bank_even.u_macro $table_x [site_y $table_y] R0
+lappend places u_plane_1.u_channel_table.u_bank_odd.u_macro [site_up [expr {$table_x + $table_width + $gap}]] [site_y $table_y] R0
 set high_x [site_x [expr {$east_x - $halo - $record_width}]]
 lappend places u_plane_1.u_accumulator.u_bank_high.u_macro $high_x $south_edge MX
 lappend places u_plane_1.u_accumulator.u_bank_low.u_macro [site_x [expr {$high_x - $gap - $record_width}]] $south_edge MX
 
-# The burst ring stands at the east edge below plane u's accumulators with its pins facing south, and
-# the output FIFO upright in the south-east corner with its pins facing west.
+# The burst ring stands against the east edge just below plane u's accumulators with its pins facing
+# south, and the output FIFO upright in the south-east corner with its pins facing west. Beside the
+# accumulators, the ring would leave a channel too narrow for a TopMetal1 strap (PDN-0179).
 lappend places u_burst.u_ring.u_macro [site_x [expr {$x1 - $ring_width}]] [site_y [expr {$y1 - $record_height - 2.0 * $gap - $ring_height}]] R0
 lappend places u_output_fifo.u_ram.u_macro [site_x [expr {$x1 - $fifo_height}]] [site_y $y0] R270
 
@@ -157,10 +176,10 @@ puts [format "# utilization %.2f%%, cell density outside the halos %.1f%%" [expr
 puts [format "set frozen_die {%.2f %.2f}" $die_width $die_height]
 puts [format "set core_area {%.2f %.2f %.2f %.2f}" $x0 $y0 $x1 $y1]
 puts "set regions {"
-puts [format "    ingress {%.2f %.2f %.2f %.2f}" $x0 $y0 $row_x $y1]
-puts [format "    u {%.2f %.2f %.2f %.2f}" $row_x $north_edge $east_x $y1]
-puts [format "    v {%.2f %.2f %.2f %.2f}" $row_x $south_edge $east_x $north_edge]
-puts [format "    x {%.2f %.2f %.2f %.2f}" $row_x $y0 $east_x $south_edge]
+puts [format "    ingress {%.2f %.2f %.2f %.2f}" $x0 $south_edge $ingress_east $north_edge]
+puts [format "    u {%.2f %.2f %.2f %.2f}" $x0 $north_edge $east_x $y1]
+puts [format "    v {%.2f %.2f %.2f %.2f}" $ingress_east $south_edge $east_x $north_edge]
+puts [format "    x {%.2f %.2f %.2f %.2f}" $x0 $y0 $east_x $south_edge]
 puts [format "    east {%.2f %.2f %.2f %.2f}" $east_x $y0 $x1 $y1]
 puts "}"
 puts "set macro_places {"

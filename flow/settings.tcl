@@ -40,25 +40,25 @@ set macro_halo 10.0
 set frozen_die {3293.76 2056.32}
 set core_area {18.72 18.90 3275.04 2037.42}
 set regions {
-    ingress {18.72 18.90 239.52 2037.42}
-    u {239.52 1364.58 2349.60 2037.42}
-    v {239.52 691.74 2349.60 1364.58}
-    x {239.52 18.90 2349.60 691.74}
-    east {2349.60 18.90 3275.04 2037.42}
+    ingress {18.72 613.62 557.28 1442.28}
+    u {18.72 1442.28 2357.28 2037.42}
+    v {557.28 613.62 2357.28 1442.28}
+    x {18.72 18.90 2357.28 613.62}
+    east {2357.28 18.90 3275.04 2037.42}
 }
 set macro_places {
-    u_plane_0.u_channel_table.u_bank_even.u_macro {239.52 1972.74 R0}
-    u_plane_0.u_channel_table.u_bank_odd.u_macro {1044.00 1972.74 R0}
-    u_plane_0.u_accumulator.u_bank_low.u_macro {1848.48 1918.56 R0}
-    u_plane_0.u_accumulator.u_bank_high.u_macro {2465.28 1918.56 R0}
-    u_plane_2.u_channel_table.u_bank_even.u_macro {239.52 18.90 MX}
-    u_plane_2.u_channel_table.u_bank_odd.u_macro {1044.00 18.90 MX}
-    u_plane_2.u_accumulator.u_bank_low.u_macro {1848.48 18.90 MX}
-    u_plane_2.u_accumulator.u_bank_high.u_macro {2465.28 18.90 MX}
-    u_plane_1.u_channel_table.u_bank_even.u_macro {239.52 1299.90 R0}
-    u_plane_1.u_channel_table.u_bank_odd.u_macro {1044.00 1299.90 R0}
-    u_plane_1.u_accumulator.u_bank_high.u_macro {1742.88 691.74 MX}
-    u_plane_1.u_accumulator.u_bank_low.u_macro {1126.08 691.74 MX}
+    u_plane_0.u_channel_table.u_bank_even.u_macro {18.72 1972.74 R0}
+    u_plane_0.u_channel_table.u_bank_odd.u_macro {823.20 1972.74 R0}
+    u_plane_0.u_accumulator.u_bank_low.u_macro {1800.96 1918.56 R0}
+    u_plane_0.u_accumulator.u_bank_high.u_macro {2417.76 1918.56 R0}
+    u_plane_2.u_channel_table.u_bank_even.u_macro {18.72 18.90 MX}
+    u_plane_2.u_channel_table.u_bank_odd.u_macro {823.20 18.90 MX}
+    u_plane_2.u_accumulator.u_bank_low.u_macro {1800.96 18.90 MX}
+    u_plane_2.u_accumulator.u_bank_high.u_macro {2417.76 18.90 MX}
+    u_plane_1.u_channel_table.u_bank_even.u_macro {567.36 1377.60 R0}
+    u_plane_1.u_channel_table.u_bank_odd.u_macro {1371.84 1377.60 R0}
+    u_plane_1.u_accumulator.u_bank_high.u_macro {1750.56 613.62 MX}
+    u_plane_1.u_accumulator.u_bank_low.u_macro {1133.76 613.62 MX}
     u_burst.u_ring.u_macro {3037.92 1759.80 R0}
     u_output_fifo.u_ram.u_macro {3137.76 18.90 R270}
 }
