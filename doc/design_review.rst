@@ -56,10 +56,11 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
      - medium
      - With every label held by due roots not yet read, a normal cluster is force-closed and marked
        truncated.
-     - The in-slot handover is not built. A new-cluster hit with no free label waits for the closer to
-       close a due root and free its labels, and force-closes the oldest root only when a whole scan
-       pass finds none due. The labels run passes with 65 clean records.
-     - labels run
+     - The handover is built (see RV2-4). A new-cluster hit with no free label takes a due root's
+       label, and the closer reads that root's record in the hit's own read slot. The oldest root is
+       force-closed only when no root is due.
+     - labels run, isolated_u and isolated_all cases, run_plane.sh 48 (sustained isolated hits,
+       LABELS + 1 hits)
      - passes
    * - DR-06
      - high

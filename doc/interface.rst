@@ -101,7 +101,7 @@ leaves the block.
 Label pressure
 ~~~~~~~~~~~~~~
 
-Each plane has ``LABELS`` labels (64 in this revision). A hit that finds no neighbour starts a new
+Each plane has ``LABELS`` labels (48 in this revision). A hit that finds no neighbour starts a new
 cluster and takes a label. A merged cluster keeps every label of its parts until it closes, because
 its channel entries still carry them, so a cluster holds one label for each hit in it that started a
 cluster. The labels of a cluster are free again once it has closed.

@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../.."
 name=${1:?usage: run_plane_case.sh CASE PLANE [LABELS]}
 plane=${2:?usage: run_plane_case.sh CASE PLANE [LABELS]}
-labels=${3:-64}
+labels=${3:-48}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 out=${PLANE_BUILD:-build/plane_unit}/case_$labels
 for file in "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
