@@ -722,26 +722,26 @@ The core holds three plane bands, an ingress block on the west and an east regio
 to east within each band. The die, the core, the regions and every macro place are fixed numbers in
 the settings file flow/settings/floorplan.tcl, so a new synthesis moves nothing until they are derived
 again. ``flow/outline.tcl`` derives and prints them from a synthesis (see "Outline and regions"). The
-figure is drawn to the numbers from run 22's synthesis, in um from the die's lower-left corner.
+figure is drawn to the numbers from run 23's synthesis, in um from the die's lower-left corner.
 
 ::
 
-     x (um) 19         803 823        1608   1801        2397 2418        3014  3275
+     x (um) 20         804 824        1609   1802        2399 2419        3015  3238
      y (um)  +------------+--------------+------+-----------+-----------------+-----+
-      2037   | u 64x64 R0 | u 64x64 R0   |      | u 256x48 R0 | u 256x48 R0   |     |
+      2015   | u 64x64 R0 | u 64x64 R0   |      | u 256x48 R0 | u 256x48 R0   |     |
              |                   plane u logic                               | ring|
-      1442   +-------+   | v 64x64 R0   | v 64x64 R0 |        east region         |
+      1424   +-------+   | v 64x64 R0   | v 64x64 R0 |        east region         |
              | in-   |                   plane v logic          cuts u, v, x      |
              | gress |                                          coincidence link_*|
              | block |          | v 256x48 MX | v 256x48 MX |   burst counter     |
-       614   +-------+                                          output path +-----+
+       609   +-------+                                          output path +-----+
              |                   plane x logic                              |FIFO |
         19   | x 64x64 MX | x 64x64 MX   | pins | x 256x48 MX | x 256x48 MX   |R270 |
              +------------+--------------+------+-------------+---------------+-----+
               west: tp_* (mid-west)    south: core_clk, resets, test and scan pins
 
-* Planes ``u`` and ``x`` hold the north and south bands, 595 um tall, from the west edge to the east
-  region. Plane ``v`` holds the middle band, 829 um tall, east of the ingress block. The heights give
+* Planes ``u`` and ``x`` hold the north and south bands, 591 um tall, from the west edge to the east
+  region. Plane ``v`` holds the middle band, 814 um tall, east of the ingress block. The heights give
   the three bands the same free area outside the macros and halos.
 * Plane ``u``'s four macros stand along the north edge in R0 with their pins facing south, and plane
   ``x``'s along the south edge mirrored (MX) with their pins facing north. The channel tables are
@@ -789,14 +789,14 @@ replace the table. It works as follows:
   neighbours.
 
 ============= ======================================== =================================
-Figure        Run 22's synthesis                       Note
+Figure        Run 23's synthesis                       Note
 ============= ======================================== =================================
-instances     3,515,094 um2                            cells 2,662,666, macros 852,428
-die           3,293.76 x 2,056.32 um                   52% would exceed the locked area
-core          x 18.72 to 3,275.04, y 18.90 to 2,037.42 utilization 53.5%
-ingress block x 18.72 to 557.28, y 613.62 to 1,442.28  194,268 um2 of cells at synthesis
-plane bands   x 18.72 (v: 557.28) to 2,357.28          edges at y 613.62 and 1,442.28
-east region   x 2,357.28 to 3,275.04                   734,544 um2 of cells at synthesis
+instances     3,340,709 um2                            cells 2,488,281, macros 852,428
+die           3,257.28 x 2,033.64 um                   6,624,093 um2, under the cap
+core          x 19.68 to 3,237.60, y 18.90 to 2,014.74 utilization 52.02%
+ingress block x 19.68 to 612.96, y 609.42 to 1,423.80  202,130 um2 of cells at synthesis
+plane bands   x 19.68 (v: 612.96) to 2,526.72          edges at y 609.42 and 1,423.80
+east region   x 2,526.72 to 3,237.60                   525,681 um2 of cells at synthesis
 ============= ======================================== =================================
 
 Power
@@ -1278,6 +1278,16 @@ repair. Coincidence's worst slack went from -1.87 to -2.21 ns (always at the pro
 -0.91 and -2.64 ns, the worst of them behind one unbuffered net with a 2.3 ns slew. Ingress went
 from between -0.90 and -1.19 ns to between -0.82 and -1.45 ns, which shows no gain within the spread
 of these placements. The gain on the block is known only from its next global route.
+
+The RTL is frozen a second time at commit ``ab4a545``, after the fifth to seventh changes. On that
+commit all twelve testbench runs pass (workload 99.6% of the rule's rate, isolated hits 101.6% on
+one plane and 100.0% on all three), as do the unit tests, the four-state check and the model and
+case checks. Its synthesis (run 23) has 155,497 logic cells and 20,621 flops, against 163,936 logic
+cells in run 22, and the outline was derived once more from it at 52.02% and 1.6:1: a die of
+3,257.28 x 2,033.64 um (6,624,093 um2), under the locked 6,773,100 um2. The die, the core, the
+regions and every macro place are fixed numbers from then on, and this is the outline that the
+ECO keeps. As after the first freeze, an RTL change needs a reason from a report, a review or a
+failing test.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
