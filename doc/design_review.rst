@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, and the fixed plan was reviewed
 again. Each row is a failing case that the review showed, with its fix and the test or run that
 covers it. Testbench runs are named as selected with ``+test=NAME``. All twelve runs pass at
-commit ``6f92652``, and every unit test under tests/unit passes. The unit tests are run_plane.sh (the
+commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps and the DR-02 and
 DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
@@ -228,3 +228,131 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
      - isolated_u and isolated_all cases (labels run, 99% of the rule or more), run_plane.sh
        (sustained isolated hits)
      - passes
+
+Closure findings
+----------------
+
+The routed base of runs 12 to 22 was read against the sign-off, and each finding below is a failing
+case with its fix and the test or run that shows it. Rows CL-01 to CL-05 changed the RTL before the
+second freeze. The others change the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 32 32 14 7
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - CL-01
+     - high
+     - A sustained stream of isolated hits at the rule's rate fills the labels at any ``LABELS`` and
+       then runs at the closer's rate of one root per scan pass (review RV2-4).
+     - The label handover of DR-05 is built (see RV2-4).
+     - isolated_u 101.6% and isolated_all 100.0% (labels run, fails under 99%), run_plane.sh 48
+       (143 hits in 287 cycles with 93 handovers)
+     - passes
+   * - CL-02
+     - medium
+     - ``LABELS`` stayed at 64 because the label-pressure cases were written for 64, while run 05's
+       sizing rule sets 48.
+     - ``LABELS`` is 48. The cases were generated again by the model at 48, and the label-pressure
+       cases (every label held, forced closes, LABELS + 1 hits) use the parameter. The workload reads
+       99.6% and the isolated cases above 99%, so 64 is not needed.
+     - labels run, run_plane.sh 48, run_plane_case.sh (78 of 78)
+     - passes
+   * - CL-03
+     - high
+     - The burst counter's store of 128 pending counts took 20,892 cells and 3,200 flops, its
+       popcount was run 22's worst group (186 endpoints at -1.01 ns), and its deadlock freedom was
+       shown only on the test streams.
+     - One next-bin counter replaces the store. ``BIN_WIDTH`` writes outside 7,812 to 195,312 ticks
+       are ignored (RV2-1, RV2-2). The unit maps to 8,192 cells and 1,197 flops.
+     - open_bin and far_survivor cases, run_burst.sh and its mutants, run_ingress.sh --selftest
+     - passes
+   * - CL-04
+     - high
+     - Run 22's global route missed 7.518 ns in ingress (273 endpoints, -0.66 ns), inside
+       coincidence (142, -0.78 ns) and from plane ``x``'s cuts into coincidence (41, -0.85 ns).
+     - Compares formed for both words before the select, registered head select, coincidence's
+       horizon test registered before the wrap, probe only from the head, arbiter readies without
+       the grant (the specification's seventh change).
+     - tests/equiv proofs (ingress 3,688 signals, W a cycle late 4,518), testbench 12 of 12; run 23
+       for the block
+     - see run 23
+   * - CL-05
+     - medium
+     - Each plane's clock gate sits about 1.7 ns earlier in the tree than its registers, so its
+       enable path was run 21's worst tree endpoint (-0.665 ns).
+     - The enable is registered a cycle ahead in a flop beside the gate (no clone).
+     - run_plane.sh 48 with the ``gate_covers_work`` assertion, which fails on ``48 badgate``
+     - passes
+   * - CL-06
+     - high
+     - Channel-table and accumulator rows of neighbouring bands stood back to back, so no signal
+       crossed them north to south. Run 18 lost 1.3 ns from global to detailed route on nets across
+       them, and 760 of plane 1's cells sat in the neighbouring bands.
+     - Plane ``u``'s macros along the north edge, ``x``'s along the south, ``v``'s tables atop and
+       accumulators at the foot of its band, ingress mid-west and an east region sized from its
+       cells. No two bands' macros stand back to back.
+     - run 23 unit and congestion pictures, make check-floorplan
+     - see run 23
+   * - CL-07
+     - medium
+     - The core margin followed the synthesized area, so the core and the macros moved by a few sites
+       between runs, and the outline was at 53.5% against 52%.
+     - The outline was derived once more from run 23's synthesis at 52.02% and 1.6:1 (6,624,093 um2),
+       and the die, the core, the regions and every macro place are fixed numbers.
+     - make check-floorplan (holds the die and the macros to the table)
+     - passes
+   * - CL-08
+     - high
+     - Routed insertion reached 4.08 ns against the own 3.0 ns, ``tp_*`` port registers spread over
+       0.633 ns, and one flop left on an upper level had a 250.6 ps clock slew.
+     - A designed trunk from ``core_clk`` to the core centre, then the tree with every flop at a
+       leaf.
+     - make check-clock
+     - open
+   * - CL-09
+     - high
+     - Run 12 had 139 slew and 99 capacitance misses after routing, and its routed repair round made
+       the total negative slack worse.
+     - Long nets are buffered before routing, and a scripted repair stage works on the routed
+       database with incremental global and detailed routing, antenna repair and fill.
+     - make route-repair
+     - open
+   * - CL-10
+     - medium
+     - The base left no measured margin for the 7.246 ns revision.
+     - Setup is repaired toward 7.246 ns where this adds no violation at 7.518 ns, and every routed
+       base is timed at 7.246 ns with its failing endpoints and the cells on their paths counted
+       against 6% of the standard cells.
+     - routed reports at 7.246 ns
+     - open
+   * - CL-11
+     - high
+     - Hold missed by 0.139 ns at the fast corner (46 endpoints), and the core reset's recovery by
+       0.79 ns, in run 12's sign-off.
+     - Hold margin in every repair, and the reset bound counts clock latency.
+     - next full sign-off
+     - open
+   * - CL-12
+     - medium
+     - 18 of 30 mutants caught against 26.
+     - Each survivor gets a better test, traced to a port or checked against the interface's timing.
+     - signoff mutants
+     - open
+   * - CL-13
+     - low
+     - One settings file fed every stage, so one changed setting redid the whole flow.
+     - Settings are split by stage in flow/settings/, each sourced by the stages that read it.
+     - make -n after a changed flow/settings/cts.tcl lists the tree and later stages only
+     - passes
+   * - CL-14
+     - medium
+     - The full sign-off needed a swap file made by hand.
+     - The job count is chosen to fit 48 GiB.
+     - make signoff on a fresh machine
+     - open
