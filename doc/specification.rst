@@ -1289,6 +1289,14 @@ regions and every macro place are fixed numbers from then on, and this is the ou
 ECO keeps. As after the first freeze, an RTL change needs a reason from a report, a review or a
 failing test.
 
+One change has been made after the second freeze, for run 23's placement, whose only failing
+endpoints (42 at 7.518 ns, worst -0.70 ns) were the closers' due ticks. The path ran from the label
+taken at the last read edge through the search of every label at the due tick, the step, the
+increment and the compare with the floor, about 40 gates. The closer now compares both the due tick
+and the next tick with the floor before the step is known, so the step only selects. It is equal at
+the ports and in every register (``tests/equiv/run_rtl_equiv.sh closer``, 3,399 signals), and the
+twelve testbench runs and ``tests/unit/run_plane.sh 48`` pass on it.
+
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.

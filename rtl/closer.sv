@@ -306,8 +306,10 @@ module closer
   logic [LABELS-1:0] others_at_tick;
   logic tick_due;
   logic tick_step;
-  logic [TICK_BITS-1:0] stepped_tick;
+  logic [TICK_BITS-1:0] next_tick;
   logic [TICK_BITS-1:0] floor_tick;
+  logic next_below_floor;               // due_tick + 1 lies below the floor
+  logic due_below_floor;                // due_tick lies below the floor
   logic due_valid;                      // the offered root, and it is due
   logic [TICK_BITS-1:0] due_newest;
 
@@ -333,12 +335,17 @@ module closer
     tick_due = reference_jump || ($signed(reference_tick - due_tick) > $signed({7'b0, tick_gap}));
     tick_step = due_tick_valid && !reference_jump && tick_due
              && ((at_tick == '0) || (only_offered && consume && !pick_forced));
-    stepped_tick = tick_step ? due_tick + 1'b1 : due_tick;
+    next_tick = due_tick + 1'b1;
     if (running_valid && !(started && older(start_tick, running_newest))) begin
       floor_tick = running_newest;
     end else begin
       floor_tick = start_tick;
     end
+
+    // Both ticks are compared with the floor before the step is known, since
+    // the step waits for the search over every label.
+    next_below_floor = older(next_tick, floor_tick);
+    due_below_floor = older(due_tick, floor_tick);
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -351,11 +358,12 @@ module closer
       reference_tick <= plane_time[TICK_BITS-1:0];
       reference_jump <= !block_difference[TIME_BITS-13] && (block_difference[TIME_BITS-14:1] != '0);
       // A pass that saw no root starts the tick afresh, which also covers a jump
-      if (publish && (!due_tick_valid || !(running_valid || started) || older(stepped_tick, floor_tick))) begin
+      if (publish && (!due_tick_valid || !(running_valid || started)
+                      || (tick_step ? next_below_floor : due_below_floor))) begin
         due_tick <= floor_tick;
         due_tick_valid <= 1'b1;
-      end else begin
-        due_tick <= stepped_tick;
+      end else if (tick_step) begin
+        due_tick <= next_tick;
       end
     end
   end
