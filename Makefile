@@ -94,14 +94,125 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(call hashed,flow/stream_gds
 	    --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	    --out $@ 2>&1 | tee $(LOGS)/6_gds.log
 
+# ECO TO 138 MHZ
+# The rounds work on a copy of the routed base, so that the base still rebuilds from its frozen RTL and
+# scripts. Round N reads eco_(N-1) with its per-corner SPEFs and writes eco_N; eco/round_N.tcl holds
+# the round's own settings. ECO_BASE_SPEF names a prefix of existing SPEFs of the base (PREFIX_slow.spef
+# and PREFIX_fast.spef, such as the sign-off's), else the base is extracted here.
+ECO_DIR ?= build/lect_eco
+ECO_BASE ?= $(BUILD_DIR)/6_final.odb
+ECO_BASE_SPEF ?=
+ECO_ROUNDS := $(sort $(patsubst eco/round_%.tcl,%,$(wildcard eco/round_*.tcl)))
+ECO_LAST := $(lastword $(ECO_ROUNDS))
+ECO_FLOW := flow/eco_settings.tcl flow/eco_common.tcl flow/parasitics.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON)
+export ECO_DIR
+
+.PHONY: eco eco-cells eco-macros eco-selftest eco-macros-database-selftest
+
+eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/eco_$(ECO_LAST)_timing.json
+	$(MAKE) --no-print-directory eco-cells eco-macros
+
+$(ECO_DIR)/eco_0.odb: $(ECO_BASE)
+	mkdir -p $(ECO_DIR)/logs
+	cp $< $@
+
+ifneq ($(ECO_BASE_SPEF),)
+$(ECO_DIR)/eco_0_slow.spef $(ECO_DIR)/eco_0_fast.spef: $(ECO_DIR)/eco_0.odb
+	cp $(ECO_BASE_SPEF)_$(if $(findstring slow,$@),slow,fast).spef $@
+endif
+
+# Extraction runs in a session of its own, as for the base, and also times the stage at 7.246 ns.
+$(ECO_DIR)/eco_%_slow.spef $(ECO_DIR)/eco_%_fast.spef: $(ECO_DIR)/eco_%.odb $(call hashed,flow/eco_extract.tcl $(ECO_FLOW))
+	ECO_STAGE=$* $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_$*_extract.log > /dev/null
+
+$(ECO_DIR)/eco_%_timing.json: $(ECO_DIR)/eco_%_slow.spef $(ECO_DIR)/eco_%_fast.spef $(call hashed,flow/eco_extract.tcl $(ECO_FLOW))
+	ECO_STAGE=$* $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_$*_timing.log > /dev/null
+
+define eco_round
+$(ECO_DIR)/eco_$(1).odb: $(ECO_DIR)/eco_$(2)_slow.spef $(ECO_DIR)/eco_$(2)_fast.spef $(call hashed,eco/round_$(1).tcl flow/eco_round.tcl $(ECO_FLOW))
+	ECO_ROUND=$(1) $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_$(1).log > /dev/null
+endef
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_$(ECO_LAST).odb
+	cp $< $@
+	cp $(ECO_DIR)/eco_$(ECO_LAST).def $(ECO_DIR)/6_final.def
+	cp $(ECO_DIR)/eco_$(ECO_LAST).v $(ECO_DIR)/6_final.v
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(call hashed,flow/stream_gds.py)
+	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_DIR)/6_final.def --top lect_top \
+	    --technology $(PLATFORM_DIR)/sg13g2.lyt --layer-map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    $(foreach sram,$(SRAMS),--lef $(KIT)/sg13g2_sram/lef/$(sram).lef) \
+	    --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),--gds $(KIT)/sg13g2_sram/gds/$(sram).gds) \
+	    --allow-empty 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    --out $@ 2>&1 | tee $(ECO_DIR)/logs/eco_gds.log
+
+# ECO CHECKS
+# Cells touched per round and in all against the cap, with the round table for runs/; macro places,
+# orientations and Metal5 straps of every round against the base.
+ECO_TABLE ?= runs/eco_rounds.rst
+ECO_BASE_NAME ?=
+eco-cells: $(ECO_DIR)/eco_0_timing.json $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/eco_$(round)_timing.json)
+	$(PYTHON) flow/checks/check_eco_cells.py $(ECO_DIR) --table $(ECO_TABLE) --base-name "$(ECO_BASE_NAME)"
+
+eco-macros: $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/eco_$(round).odb)
+	for round in $(ECO_ROUNDS); do \
+	    $(PYTHON) flow/checks/check_eco_macros.py $(ECO_DIR)/eco_0_layout.json $(ECO_DIR)/eco_$${round}_layout.json || exit 1; \
+	done
+
+eco-selftest: $(ECO_DIR)/eco_0_timing.json $(ECO_DIR)/eco_1.odb
+	rm -rf $(ECO_DIR)/selftest && $(PYTHON) flow/checks/spoil_eco.py $(ECO_DIR) $(ECO_DIR)/selftest
+	for spoiled in cells_over_cap cells_flop_added; do \
+	    if $(PYTHON) flow/checks/check_eco_cells.py $(ECO_DIR)/selftest/$$spoiled > $(ECO_DIR)/selftest/$$spoiled.log; then \
+	        echo "cell count check passed $$spoiled"; exit 1; fi; \
+	    echo "cell count check rejects $$spoiled: $$(grep -m1 '^FAIL' $(ECO_DIR)/selftest/$$spoiled.log)"; \
+	done
+	for spoiled in layout_macro_moved layout_macro_turned layout_strap_missing; do \
+	    if $(PYTHON) flow/checks/check_eco_macros.py $(ECO_DIR)/eco_0_layout.json $(ECO_DIR)/selftest/$$spoiled.json > $(ECO_DIR)/selftest/$$spoiled.log; then \
+	        echo "macro check passed $$spoiled"; exit 1; fi; \
+	    echo "macro check rejects $$spoiled: $$(grep -m1 '^FAIL' $(ECO_DIR)/selftest/$$spoiled.log)"; \
+	done
+
+# The same check on a copy of the base database with one SRAM moved by 1 um, written by OpenROAD.
+ECO_SPOIL_MACRO ?= u_plane_1.u_channel_table.u_bank_even.u_macro
+eco-macros-database-selftest: $(ECO_DIR)/eco_0.odb
+	mkdir -p $(ECO_DIR)/selftest
+	ECO_LAYOUT_DB=$< ECO_LAYOUT_JSON=$(ECO_DIR)/selftest/layout_database_moved.json ECO_SPOIL_MACRO=$(ECO_SPOIL_MACRO) \
+	    $(OPENROAD) flow/eco_layout.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_layout_selftest.log > /dev/null
+	if $(PYTHON) flow/checks/check_eco_macros.py $(ECO_DIR)/eco_0_layout.json $(ECO_DIR)/selftest/layout_database_moved.json > $(ECO_DIR)/selftest/layout_database_moved.log; then \
+	    echo "macro check passed a database with $(ECO_SPOIL_MACRO) moved"; exit 1; fi
+	echo "macro check rejects the moved database: $$(grep -m1 '^FAIL' $(ECO_DIR)/selftest/layout_database_moved.log)"
+
 # IR FEED POINTS
 power-feed: $(BUILD_DIR)/3_power.odb
 	FEED_DB=$< FEED_TOML=signoff/lect.feed.toml $(OPENROAD) flow/power_feed.tcl 2>&1 | tee $(LOGS)/3_power_feed.log
 
 # HAND-OFF VIEWS
-handoff: $(BUILD_DIR)/handoff/lect_top_slow.lib $(BUILD_DIR)/handoff/lect_top_fast.lib $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/handoff/lect_top_%.lib: $(BUILD_DIR)/6_final.odb $(call hashed,flow/handoff.tcl flow/parasitics.tcl constraints/lect_func.sdc flow/settings.tcl)
-	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/8_handoff_$*.log > /dev/null
+# Both revisions, each from its own final database and at its own core period. The corners run one
+# after the other, one session each, and a last session writes the shift mode's constraints.
+.PHONY: handoff-lect handoff-lect_eco
+handoff: handoff-lect handoff-lect_eco
+handoff-lect: $(BUILD_DIR)/handoff/lect_top_shift.sdc $(BUILD_DIR)/6_final.gds
+handoff-lect_eco: $(ECO_DIR)/handoff/lect_top_shift.sdc $(ECO_DIR)/6_final.gds
+
+HANDOFF_FLOW := flow/handoff.tcl flow/parasitics.tcl constraints/lect_func.sdc constraints/lect_shift.sdc flow/settings.tcl
+define handoff_views
+$(1)/handoff/lect_top_slow.lib: $(1)/6_final.odb $(call hashed,$(HANDOFF_FLOW))
+	mkdir -p $(1)/handoff $(1)/logs
+	HANDOFF_DB=$(1)/6_final.odb HANDOFF_DIR=$(1)/handoff HANDOFF_CORNER=slow CORE_PERIOD=$(2) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/logs/8_handoff_slow.log > /dev/null
+
+$(1)/handoff/lect_top_typical.lib: $(1)/handoff/lect_top_slow.lib
+	HANDOFF_DB=$(1)/6_final.odb HANDOFF_DIR=$(1)/handoff HANDOFF_CORNER=typical CORE_PERIOD=$(2) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/logs/8_handoff_typical.log > /dev/null
+
+$(1)/handoff/lect_top_fast.lib: $(1)/handoff/lect_top_typical.lib
+	HANDOFF_DB=$(1)/6_final.odb HANDOFF_DIR=$(1)/handoff HANDOFF_CORNER=fast CORE_PERIOD=$(2) $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/logs/8_handoff_fast.log > /dev/null
+
+$(1)/handoff/lect_top_shift.sdc: $(1)/handoff/lect_top_fast.lib
+	HANDOFF_DB=$(1)/6_final.odb HANDOFF_DIR=$(1)/handoff HANDOFF_CORNER=slow HANDOFF_MODE=shift $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(1)/logs/8_handoff_shift.log > /dev/null
+endef
+$(eval $(call handoff_views,$(BUILD_DIR),7.518))
+$(eval $(call handoff_views,$(ECO_DIR),7.246))
 
 # CLOCK TREE TARGETS
 CLOCK_STAGE ?= 5_cts

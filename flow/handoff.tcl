@@ -1,27 +1,43 @@
 source flow/settings.tcl
+source flow/parasitics.tcl
 set corner $::env(HANDOFF_CORNER)
-set_thread_count $threads
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$build_dir/6_final.odb"}]
+set views [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
+set report_dir [file join [file dirname $views] reports]
+file mkdir $views $report_dir
+set_thread_count 4
 
 # ONE CORNER A SESSION
 # With several corners loaded, a timing model of the fast corner takes the slow corner's clock-to-output, which hides hold misses at the chip level.
+set typical_cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set typical_sram_libs [lmap master $sram_masters { string cat $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib }]
+dict set corner_capacitance_factor typical 1.0
 define_corners $corner
 read_liberty -corner $corner [set ${corner}_cell_lib]
 foreach lib [set ${corner}_sram_libs] { read_liberty -corner $corner $lib }
-read_db $build_dir/6_final.odb
+read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/lect_func.sdc
+read_sdc constraints/lect_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-source flow/parasitics.tcl
-set views $build_dir/handoff
-file mkdir $views
-load_routed_parasitics $views/lect_top_$corner.spef $corner
+# The functional sessions extract and write the SPEF of their corner; the shift session reads the slow one.
+if {$mode eq "func"} {
+    load_routed_parasitics $views/lect_top.spef $corner
+} else {
+    read_spef -corner $corner [corner_spef $views/lect_top.spef $corner]
+    check_parasitics_annotated
+}
 
 # VIEWS
-write_timing_model -scene $corner -library_name lect_top_$corner -cell_name lect_top $views/lect_top_$corner.lib
-if {$corner eq "slow"} {
+if {$mode eq "func"} {
+    write_timing_model -scene $corner -library_name lect_top_$corner -cell_name lect_top $views/lect_top_$corner.lib
+}
+if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/lect_top.lef
-    write_verilog $views/lect_top.v
-    write_sdc -no_timestamp $views/lect_top.sdc
+    write_verilog -remove_cells [concat $fill_cells $decap_cells] $views/lect_top.v
+}
+if {$corner eq "slow"} {
+    write_sdc -no_timestamp $views/lect_top_$mode.sdc
 }

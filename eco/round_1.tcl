@@ -1,0 +1,9 @@
+# ROUND 1
+# Slew and capacitance first, then the worst 5% of the setup TNS in two passes, then hold. A full
+# setup repair of the thousands of failing endpoints of a base that is not closed does not end a
+# pass in reasonable time, and would spend the cap on paths that the base must close itself.
+set round_repair_design 1
+set round_setup_margin 0.0
+set round_repair_tns 5
+set round_max_passes 2
+set round_hold 1
