@@ -9,16 +9,27 @@ chip only the two clocks, the two resets, the test controls and power. The port 
 specified in the interface document. These notes give what the chip team needs to place, connect,
 time and test the block.
 
-The block is delivered in two revisions. The base closes at 133 MHz and ships on the pilot run. The
-second reaches 138 MHz by timing ECO on the routed base, with the same outline, pins and power grid.
-Neither revision is signed off yet.
+The block is delivered in two revisions. Neither is signed off yet.
+
+=========== ============ ============ ===================== ==========================
+Revision    ``core_clk`` Sign-off     Database              Use
+=========== ============ ============ ===================== ==========================
+base        7.518 ns     ``lect``     ``build/lect/``       pilot run
+ECO         7.246 ns     ``lect_eco`` ``build/lect_eco/``   after the hit finder's rate
+=========== ============ ============ ===================== ==========================
+
+The ECO revision is made from the routed base by timing ECO rounds, so it has the same outline, pins,
+SRAM places, power grid and logic function, and only the cells in between differ. A chip can take
+either revision without any change to its floorplan, wiring or power grid over the block. Only the
+``core_clk`` period and the budgets that follow from it differ.
 
 Ports and budgets
 -----------------
 
 The budget is the share of the clock period that the chip side takes, as input delay before our
 input flops or as output delay after our output pins. The block keeps the rest. Delays are at the slow
-corner, and each port is timed with an ``sg13g2_buf_4`` driver and a 10 fF load.
+corner, and each port is timed with an ``sg13g2_buf_4`` driver and a 10 fF load. Budgets count from
+the mean clock arrival at the block's registers, which the hand-off SDC writes as a reference pin.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +148,21 @@ the grid uses Metal5 and TopMetal1, so chip wiring over the block must stay on T
 We judge IR drop with the chip grid's TopMetal2 straps as the feed, taken as a 150 um pitch over the
 block, and the block's drop from that feed to its cells must stay within 3% per rail. The chip grid's
 drop up to those straps adds to ours, so the 3% per rail is split between the chip level and the
-block. The chip team should take the block's measured figure from runs/ once it exists and budget
-the rest of the 3% to its own grid. A TopMetal2 pitch wider than 150 um over the block, or a weaker
+block.
+
+The last sign-off run that measured the drop (run 12, base revision, 222 mW on the testbench
+workload) gives the block's share:
+
+====== =============== ================= ===========================
+Rail   Limit           Inside the block  Left to the chip grid
+====== =============== ================= ===========================
+VDD    3% (36 mV)      0.22% (2.68 mV)   2.78% (33.3 mV)
+VSS    3% (36 mV)      0.11% (1.27 mV)   2.89% (34.7 mV)
+====== =============== ================= ===========================
+
+The figure is static, with ideal supplies at the feed points, and has not been measured on the
+current RTL or on the ECO revision. The ECO revision has the same grid and cells of about the same
+power at a 4% higher clock. A TopMetal2 pitch wider than 150 um over the block, or a weaker
 chip grid, invalidates our figure.
 
 Scan and test
@@ -161,27 +185,35 @@ flops at their pins.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views of the base revision from a clean checkout and the
-installed tools, under ``build/lect/`` (the GDS) and ``build/lect/handoff/`` (the rest). None is
-committed to the repository. The timing models are written one corner a session, because with both
-corners loaded the fast model takes the slow clock-to-output and hides hold misses at the chip level.
+``make handoff`` builds the views of both revisions from a clean checkout and the installed tools,
+under ``build/lect/`` and ``build/lect_eco/`` (the GDS) and their ``handoff/`` folders (the rest).
+None is committed to the repository. Each timing model is written in an OpenROAD session of its own
+with one corner loaded, because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses at the chip level. The SPEFs carry the sign-off's capacitance
+factors (1.12 at the slow corner, 1.0 typical, 0.88 fast).
 
-============ ==================================================================================
-View         Content
-============ ==================================================================================
-GDS          routed layout with the SRAM macros merged in
-LEF          abstract with the signal pins, the TopMetal1 supply pins and obstructions
-Liberty      timing model of the ports at the slow and fast corners, from the routed database
-netlist      Verilog of the routed design with scan, macros and clock gates as instances
-SPEF         parasitics extracted from the routed database
-SDC          constraints per mode (``func`` and ``shift``), with the port budgets above
-============ ==================================================================================
+====================================== ================================================================
+View                                   Content
+====================================== ================================================================
+``6_final.gds``                        routed layout with the SRAM macros merged in
+``lect_top.lef``                       abstract: signal pins, TopMetal1 supply pins, obstructions
+``lect_top_{slow,typical,fast}.lib``   timing model of the ports at 1.08 V 125 C, 1.2 V 25 C, 1.32 V -40 C
+``lect_top.v``                         netlist with scan, macros and clock gates as instances, no fill
+``lect_top_{slow,typical,fast}.spef``  parasitics extracted from the routed database, one per corner
+``lect_top_{func,shift}.sdc``          constraints of each mode at the slow corner, with the budgets above
+====================================== ================================================================
+
+The abstract is written with ``write_abstract_lef -bloat_occupied_layers``, so every layer that the
+block uses (Metal1 to Metal5 and TopMetal1) is one obstruction over the whole block apart from the
+pins. The chip may route over the block on TopMetal2 only. The signal pins are on Metal2 (south
+edge) and Metal3 (east and west edges). The Liberty models are for the ``func`` mode, whose
+``scan_en`` and ``test_mode`` are held at 0.
 
 Status
 ------
 
-The block is not signed off. The RTL is frozen, and the base revision has been placed, given its
-clock tree and globally routed (run 10 in runs/). The outline is fixed at 3,293.76 x 2,056.32 um.
-The pin positions are those of the floorplan script, and the routed views, the IR figure and the
-sign-off verdict will be recorded in runs/ once the detailed route is finished. Until the sign-off
-run passes, these notes describe the intended block and not a verified one.
+The block is not signed off. The RTL is frozen, apart from the changes that the specification lists
+after the freeze. The outline is fixed at 3,293.76 x 2,056.32 um. The latest detailed route (run 18)
+misses 7.518 ns by 2.8 ns at the slow corner, so the base still needs closure work before the ECO
+rounds can reach 138 MHz. The ECO rounds were tried on a copy of run 18's routed database (see
+runs/). Until the sign-off runs pass, these notes describe the intended block and not a verified one.

@@ -933,3 +933,85 @@ database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the 
 The rounds add no flops, touch at most 6% of the standard cells and are each recorded with their
 figures in runs/. The delays in this document come from Liberty and LEF data and are estimates until
 placement and routing give real figures. The cell and flop counts come from run 01.
+
+
+ECO to 138 MHz
+--------------
+
+The 138 MHz revision is made from the routed base database by timing ECO rounds. The RTL, the SRAM
+places, the pins, the outline and the power grid stay as in the base, and no flop is added. The
+rounds may resize, add or move at most 6% of the base's standard cells. Everything that the rounds
+write goes to ``build/lect_eco/``. ``make eco`` copies the base's ``6_final.odb`` there as
+``eco_0.odb`` and works on the copy, so ``make`` still rebuilds the base from its own scripts.
+
+The constraints are the functional ones with ``CORE_PERIOD`` at 7.246 ns. The setup uncertainty
+follows the period (0.218 ns), and the port budgets are shares of the period, so they scale with it
+(``tp_*`` 4.710 ns outside, core reset and test inputs 3.623 ns). The link side keeps its 10 ns.
+
+Rounds
+~~~~~~
+
+Each round is one OpenROAD session (``flow/eco_round.tcl``) with its own settings in
+``eco/round_N.tcl`` and its own checkpoint ``eco_N.odb``. Round N reads ``eco_(N-1).odb`` and the
+slow and fast SPEFs of that database, one per corner, so that repair sees the loads that sign-off
+sees. The base's SPEFs are extracted by the flow with the sign-off's capacitance factors, or taken
+from a sign-off run (``ECO_BASE_SPEF``). A round then runs:
+
+* removal of fill and decap, and the start of an incremental global route;
+* ``repair_design``, ``repair_timing -setup`` and ``repair_timing -hold`` at the slow and fast corners
+  together, with the round's margin, share of the TNS and number of passes;
+* a stop if the flop count has changed;
+* ``detailed_placement`` with every unchanged cell ``LOCKED``, so that only new and resized cells
+  move;
+* ``dbWire_destroy`` on every net of a new, resized, moved or rewired cell, the end of the
+  incremental global route, decap, and a detailed route of those nets;
+* up to three rounds of antenna repair and detailed route, then fill and the power grid check;
+* the database, DEF and netlist, and a count of the cells touched.
+
+Extraction runs in a session of its own (``flow/eco_extract.tcl``), because a database extracted in
+the routing session stops the next detailed route (DRT-1010). It writes the SPEFs of the next round
+and times the database at 7.246 ns.
+
+A timing ECO changes no function, so ``eco/`` holds only the rounds' settings. A functional change
+would come as a patch in ``eco/`` that make applies to a copy of the RTL and the testbench. That
+copy would be synthesized again, and the sign-off's ``files.synth`` would then name the new netlist.
+
+Cells touched
+~~~~~~~~~~~~~
+
+The base's standard cells are its instances other than macros, fill and decap (tie cells and antenna
+diodes count). For each round we count the cells resized (new master), added, moved (same master,
+new place or orientation) and removed, each against the base's standard cells. Rewired cells keep
+their master and place and only have a new connection, from a pin swap or from a removed buffer on
+one of their nets. Their nets are routed again, but they are not counted. The shares of all rounds
+are added, so a cell touched in two rounds counts twice. ``make eco-cells``
+(``flow/checks/check_eco_cells.py``) prints the counts, writes the table ``runs/eco_rounds.rst``
+and fails above 6% in all or on a changed flop count.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+Up to 6% of the cells may move, so the sign-off's ``[frozen]`` placement item cannot be used. The
+``lect_eco`` configuration keeps ports, logic, pins, outline and the clock tree, and holds the
+TopMetal1 grid and its vias to Metal5 through its layers item. Metal5 also carries signals, so its
+straps can't be held that way. ``make eco-macros`` (``flow/checks/check_eco_macros.py``) compares
+every round with the base instead: each SRAM's master, place and orientation, the die, and every
+Metal5 shape of ``VDD`` and ``VSS``. ``make eco-selftest`` shows both own checks failing on spoiled
+copies of their inputs, and ``make eco-macros-database-selftest`` shows the macro check failing on a
+copy of the base database with one SRAM moved by 1 um.
+
+Equivalence
+~~~~~~~~~~~
+
+The ECO netlist is proved against the frozen design by the sign-off's ``equiv`` and ``rtl`` checks
+at the ``lect_eco`` level. Both run in every full run and the configuration does not exclude them.
+``equiv`` compares the final netlist with the base's synthesized netlist (``files.synth`` is
+``build/lect/1_synth.v``), register by register, and fails on any undecided point. ``rtl`` compares it
+with the frozen RTL of ``design.json``. The scan ports and chains that the RTL lacks are compared with
+``scan_en`` held at 0, as at the base level (``[[inserted]]``). Repair keeps register names, and its
+moves (sizing, buffers, pin swaps and cloned gates) are those that the ``[frozen]`` logic item
+allows, so we expect both proofs to need no new setting. Neither has run on an ECO database yet.
+The ``frozen`` check also counts the cells
+added, removed, resized and moved against the base, and the configuration's goal
+``eco_touched_pct`` holds their sum to 6% of the synthesized logic cells. That count is below the
+routed base's standard cells, so the goal reads high against our own count.

@@ -2,15 +2,21 @@ include = ["signoff/lect_eco.limits.toml", "signoff/lect.feed.toml"]
 design = "design.json"
 patience = 4                       # 187,000 cells: proofs, gate simulation and the decks take hours
 
+# A trial on another base sets these with -D.
+[vars]
+base = "build/lect/6_final.odb"
+synth = "build/lect/1_synth.v"
+eco = "build/lect_eco"
+
 # The timing ECO leaves the logic as synthesized, so the final netlist is proved against the base's
 # synthesized netlist (equiv) and the frozen RTL (rtl).
 [files]
-synth = "build/lect/1_synth.v"
-odb = "build/lect_eco/6_final.odb"
-gds = "build/lect_eco/6_final.gds"
+synth = "$synth"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 [frozen]
-start = "build/lect/6_final.odb"
+start = "$base"
 keep = ["ports", "logic", "pins", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "the 138 MHz revision is a timing ECO on the routed base: sizing, buffers and moves only, with the base's netlist function, pins, outline, clock tree and TopMetal1 grid"
