@@ -122,11 +122,15 @@ $(ECO_DIR)/eco_0_slow.spef $(ECO_DIR)/eco_0_fast.spef: $(ECO_DIR)/eco_0.odb
 endif
 
 # Extraction runs in a session of its own, as for the base, and also times the stage at 7.246 ns.
-$(ECO_DIR)/eco_%_slow.spef $(ECO_DIR)/eco_%_fast.spef: $(ECO_DIR)/eco_%.odb $(call hashed,flow/eco_extract.tcl $(ECO_FLOW))
+# Given SPEFs of the base are only read and timed.
+.PRECIOUS: $(ECO_DIR)/eco_%_slow.spef $(ECO_DIR)/eco_%_fast.spef $(ECO_DIR)/eco_%_timing.json
+$(ECO_DIR)/eco_%_slow.spef $(ECO_DIR)/eco_%_fast.spef $(ECO_DIR)/eco_%_timing.json: $(ECO_DIR)/eco_%.odb $(call hashed,flow/eco_extract.tcl $(ECO_FLOW))
 	ECO_STAGE=$* $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_$*_extract.log > /dev/null
 
-$(ECO_DIR)/eco_%_timing.json: $(ECO_DIR)/eco_%_slow.spef $(ECO_DIR)/eco_%_fast.spef $(call hashed,flow/eco_extract.tcl $(ECO_FLOW))
-	ECO_STAGE=$* $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_$*_timing.log > /dev/null
+ifneq ($(ECO_BASE_SPEF),)
+$(ECO_DIR)/eco_0_timing.json: $(ECO_DIR)/eco_0_slow.spef $(ECO_DIR)/eco_0_fast.spef $(call hashed,flow/eco_extract.tcl $(ECO_FLOW))
+	ECO_STAGE=0 $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_0_timing.log > /dev/null
+endif
 
 define eco_round
 $(ECO_DIR)/eco_$(1).odb: $(ECO_DIR)/eco_$(2)_slow.spef $(ECO_DIR)/eco_$(2)_fast.spef $(call hashed,eco/round_$(1).tcl flow/eco_round.tcl $(ECO_FLOW))
