@@ -55,9 +55,9 @@ readback replies into the output FIFO, which crosses to ``link_clk``.
 * ``accumulator`` keeps a 96-bit record per root in two ``RM_IHPSG13_1P_256x48`` macros side by side,
   addressed by the root label. Addresses at and above ``LABELS`` are unused, since 256x48 is the
   smallest macro of that width in the kit.
-* ``closer`` scans the root table for the oldest root, closes it once it is due, reads its record
-  in an accumulator read slot that no hit uses, rebuilds its 62-bit corner tick, frees every label
-  of the root and publishes the bound for the horizon.
+* ``closer`` closes due roots in the order of their newest ticks, each either in an accumulator
+  read slot that no hit uses or by handing its label to a new cluster. It rebuilds the
+  record's 62-bit corner tick, frees the root's other labels and publishes the bound for the horizon.
 * ``cluster_cuts`` passes a closed cluster that is not oversized and whose charge, hit count, wire span
   and tick span lie within the programmed windows.
 * ``coincidence`` keeps up to 4 survivors per plane in a 12-place ring and keeps a survivor once
@@ -65,7 +65,7 @@ readback replies into the output FIFO, which crosses to ``link_clk``.
   survivor passes straight through to the arbiter.
 * ``burst_counter`` counts kept survivors in bins of stream time, in a ring of 256 bins held in one
   ``RM_IHPSG13_1P_256x16``, and emits a candidate when the running sum rises through the threshold.
-  Counts of survivors past the open bin wait in a store until their bin opens.
+  Counts for the bin after the open one are held in a single next-bin counter.
 * ``output_arbiter`` and ``output_fifo`` frame and carry the output records, the FIFO on one
   ``RM_IHPSG13_2P_256x32`` with port A on ``core_clk`` and port B on ``link_clk``.
 
@@ -85,12 +85,14 @@ and how old an open root can get. The rules are:
 * The tick gap G is 8 bits, so G is at most 255.
 * When the word in the engine's issue register lies more than 256 ticks past L, the engine holds it.
   P then stays at the word's time, so every open root becomes due and is closed with L as the
-  reference. Once every label is free, the engine clears its channel table as after reset (64
-  cycles, both banks) and only then applies the word. Since G is at most 255, every one of those roots
+  reference. Once every label is free and every closed record on its way has reached the closer's
+  head with its corner tick, the engine clears its channel table as after reset (64 cycles, both
+  banks) and only then applies the word. Since G is at most 255, every one of those roots
   is already due at the new time, so the jump changes no record.
-* The closer publishes a root bound, the newest time of the oldest open root, once per scan pass.
-  The engine issues no word whose time lies more than 8,192 ticks past that bound, so L - newest
-  stays within 8,192 ticks for every open root.
+* The closer publishes a root bound, the newest time of the oldest open root or record on its way to
+  the closer's head, once per scan pass. The engine issues no word whose time lies more than 8,192
+  ticks past that bound, so L - newest stays within 8,192 ticks for every open root and for every
+  record whose corner is still to be rebuilt.
 * A root is due when (P - newest) mod 32,768, read as a signed 15-bit number, exceeds G, with P taken
   at the start of the closer's scan pass. When bits 61:12 of P lie two or more above those of L,
   which happens once P runs more than 4,096 ticks past L and always from 8,192, every root is due
@@ -151,45 +153,110 @@ still carry them, so the number of open clusters that ``LABELS`` allows is lower
 merged.
 
 A new cluster takes the lowest free label, which a registered search finds in groups of eight labels
-and then over the groups. Label 127 is never given out. With no free label the hit waits in lookup
-until the closer has closed a due root and freed its labels. Only when a whole scan pass that began
-after the hit stopped finds no due root and no close under way does the engine force-close the oldest
-root and mark it truncated. That root's labels stop being live at once, but stay in use until the
-sweep has cleared its channel entries over its wire span (the word addresses from its corner wire to
-its end wire in both banks, or the whole table if it is oversized). The labels are then freed and the
-hit goes on.
+and then over the groups. Label 127 is never given out. With no free label it takes the label of the
+oldest due root, which the closer offers (see "Label handover" below). With neither, the hit waits in
+lookup. Only when a whole scan pass that began after the hit stopped finds no due root, and no pick
+or handover took place during that pass, does the engine force-close the oldest root and mark it
+truncated. That root's labels stop being live at once, but stay in use until the sweep has cleared its
+channel entries over its wire span (the word addresses from its corner wire to its end wire in both
+banks, or the whole table if it is oversized). The labels are then freed and the hit goes on. No
+handover is made from the forced pick until the freed labels are back.
 
-The plan had a new cluster take the label of a due root and read that root's record in the hit's own
-accumulator slot. This handover is not built. The hit waits for the closer instead, which costs one
-scan pass and a record read. The labels testbench run passes with this rule.
+Label handover
+~~~~~~~~~~~~~~
+
+A plane may open a cluster every two cycles, so once the labels are full the closer must close one
+root for every new cluster. A new cluster needs no accumulator read, so its read slot carries the
+record read of the root whose label it takes. The handover of hit A, decided at edge 4 of the pipeline
+table below, runs as follows:
+
+* Edge 4. A is in lookup with no matching neighbour and no free label, and the closer offers a due
+  root R at its due tick with room in its output queue. A's decision takes label R, and the closer marks R as
+  taken, so that neither a pick nor a second handover can use it.
+* Edge 5. The root table allocates R to A's new cluster (root, used and live set, newest = A's tick)
+  and, at the same edge, releases every other label whose root is R. The allocation takes precedence
+  for R itself. A's channel entry is written with label R.
+* Edge 6. A's accumulator slot is a new-cluster operation without a read. The closer reads R's old
+  record at address R in this slot, forwarded from the working or written record if its last write is
+  still pending, exactly as for a pick.
+* Edge 11. A's new record is written at address R, after the read.
+
+The record of R then takes the same way as a picked one: it reaches the closer's output queue at edge
+9, gets its corner tick from its newest tick as for any close, and leaves with the same fields and
+flags (truncated is clear). Only its timing differs: it is closed five edges after the decision instead
+of in a slot left free by the hits, and the cluster that took its label exists before R's record has
+left.
+
+R's old channel entries still carry label R, which is live again for A's cluster, and its released
+labels can be given out at the next free-label search. None of these entries can join a new cluster.
+R was due against a plane time P0 that is never later than A or any later hit, so R's newest time, and
+every entry tick of R, lies more than G before each of them. The coverage limit of the sweep keeps
+every entry's age below 512 when it is read, so the 9-bit age test sees the true age, which exceeds G,
+and the entry does not match. The sweep clears such entries by age, not by the live flag, which stays
+set for R. A forced close has no such margin, which is why it clears its wire span first and allows no
+handover until then. A ``TICK_GAP`` write waits for two full sweeps and for an idle plane, so no entry
+of a closed root survives to meet a larger gap.
+
+The release at edge 5 is the one root table update other than A's own allocation that lands at an odd
+edge, where the next hit B enters lookup. B read the roots and live flags of its entries before the
+edge. An entry of R's released labels may therefore still show as live with root R in B's lookup, but
+its age test fails as above, so B's match and root are unaffected.
 
 Closer and horizon
 ~~~~~~~~~~~~~~~~~~
 
-The closer scans the root table 8 labels a cycle. A tree of pairs finds the oldest root of each group
-of eight (the lower label wins a tie), and a running compare keeps the oldest root of the pass. Ages
-are 15-bit differences, and the newest ticks of open roots lie within 16,384 of each other, so the
-sign of the difference orders them. A pass takes LABELS / 8 + 3 cycles, 11 at 64 labels, and samples
-P as it reads its first group.
+The closer closes roots in the order of their newest ticks, one a read slot, through a due tick D.
+No open root has a newest tick below D. Every cycle all roots are compared with D for equality, and a
+registered search offers the lowest label whose newest tick equals D. D steps on by one once it holds
+no root and lies more than G below the plane time of the cycle before the table was read. At the end
+of each scan pass D moves up to the pass's oldest root (or to P at the pass start if a root was started
+during the pass and is older), and a pass that saw no root and started none sets D to P at its start.
+A new root's newest tick is at least P, which lies above D whenever D steps, so no root falls below D.
+The offered root is due when D is, against the same plane time, or when that plane time has jumped
+(see "Plane time and long gaps"). After a jump D moves only at pass ends. Ages are 15-bit differences,
+and the newest ticks of open roots, D and P lie within 16,384 of each other outside a jump, so the sign
+of the difference orders them.
 
-At the end of a pass the closer publishes the oldest root, whether it is due, and the root bound. A
-due oldest root is picked in the next read slot that no join or merge uses, and the pick restarts the
-pass. The accumulator reads the record, forwarded if its last write is still pending, the closer frees
-every label whose root is the picked root, and the cluster record is held until the cuts take it. A
-root is due once its newest time lies more than G below P, so the oldest root is also the oldest due
-root. The closer therefore closes at most one root per pass, oldest first, and records leave each
-plane in the order of their newest ticks.
+The closer closes the offered due root in the next read slot that no join or merge uses (a pick), or
+hands its label to a new cluster (a handover). A due root can neither gain a hit nor merge, so the offer
+stays exact while it waits. The root taken at a read edge is left out of the search over the next two
+edges (a handover's label is reallocated one edge later), which is in time for the next read edge, so
+the pick and the handover stay off the search path. D steps on at the edge that takes the last root
+at it. With two clusters a tick at the full rate, D holds the two roots of a tick, which leave at two
+read slots, so one root closes every two cycles. Records leave each plane in the
+order of their newest ticks, and roots of equal newest tick in the order of their labels.
+
+A pick frees every label whose root is the picked root at the pick edge, and the accumulator reads
+the record in the same slot. Picks, handovers and forced closes all pass the same places: a reserve
+(handover only, until its read), two flight places from the read edge to the record's arrival, the
+head register that the cuts read, and three spares. A new pick or handover is allowed only while fewer
+than four records are committed in these places, counting the head as full until the cuts have taken
+it, so an arriving record always finds a place and the ready of the cuts reaches no data select. A
+handover's record reaches the head five edges after its decision and leaves at the next edge when the
+cuts take it, so four places sustain a close every two cycles.
+
+The scan pass reads 8 labels a cycle: a tree of pairs finds the oldest root of each group of eight
+(the lower label wins a tie), and a running compare keeps the oldest root of the pass. A pass takes
+LABELS / 8 + 3 cycles, 9 at the 48 labels of this revision (11 at 64), samples P as it reads its
+first group and is not restarted by a pick. Its oldest root bounds the open roots, moves D up and names
+the force target, and whether that root is due feeds the idle detection. A pass in which a pick or
+handover took place names no force target.
 
 The horizon is the least of:
 
 * P,
 * the newest time of a hit decided in the last two cycles minus 127, until its root reaches the bound,
 * the root bound minus 127, where a new root on a plane without a bound takes P as the bound,
-* the corner tick of the record held by the closer.
+* the corner tick of the record in the closer's head register.
 
-The root bound is held while a picked record is on its way, because the pass may no longer see its
-root. The horizon lags by up to a pass and a few registers, but never leads, since new roots are never
-older than existing ones.
+The root bound is the oldest of the pass's oldest root, P at the pass start if a root was started
+during the pass, and the newest tick of the first record in the spares, the flight places or the
+reserve, taken one step before the bound is published. Records are read in the order of their newest
+ticks, so the first one is the oldest. A record that has left the table is no longer
+seen by the pass, and its corner lies at most 127 ticks below its newest tick, so these terms cover it
+until it reaches the head, where its own corner tick takes over, and then the cuts. The horizon lags
+by up to a pass and a few registers, but never leads, since new roots are never older than existing
+ones.
 
 Coincidence and burst counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,16 +264,20 @@ Coincidence and burst counter
 Coincidence keeps its survivors in a ring of 12 places that rotates by one place every cycle without
 a load enable. All work is done on the entry that passes the wrap point, through one shared compare
 path: T + W against each plane's horizon, and the distance from T to the probe. Each entry is
-therefore seen once every 12 cycles. A plane may hold at most 4 places with a survivor that is
-undecided, or kept and not yet sent.
+therefore seen once every 12 cycles. The horizon test of the head is made one place earlier and
+registered, from the horizons and W at the unit's inputs, which are the values registered with the
+head. W is used one cycle after the configuration register, and a W write lands only while the
+block is idle. A plane may hold at most 4 places with a survivor that is undecided, or kept and not
+yet sent.
 
 With N of 1 or less a survivor enters only when the arbiter can take it, is kept at once and leaves
 for the arbiter in the same cycle. With N of 2 or more a survivor at T on one plane becomes the probe
-once every other plane's horizon exceeds T + W. During the next turn of the ring the planes of the
-entries within W of T are collected, and the survivor is decided when it wraps again. Survivors that
-were already decided, kept or not, still count as partners for survivors of other planes decided
-later, so a decided entry is overwritten only when it is no longer needed (not kept, or sent and
-counted) and no undecided survivor of another plane remains. An entry that still waits for its count
+once every other plane's horizon exceeds T + W. Only the head can become the probe, so a survivor
+that enters already clear is probed when it wraps again, one turn later. During the next turn of the
+ring the planes of the entries within W of T are collected, and the survivor is decided when it wraps
+again. Survivors that were already decided, kept or not, still count as partners for survivors of
+other planes decided later, so a decided entry is overwritten only when it is no longer needed (not
+kept, or sent and counted) and no undecided survivor of another plane remains. An entry that still waits for its count
 is never overwritten. Once seven entries wait for their counts, only the plane or planes with the
 least horizon may enter, and survivors of the other planes wait in their cuts. The plane that holds
 the bins back can therefore always deliver. When a plane's four places stay full
@@ -225,26 +296,52 @@ closed bin and then updates the running sum, since the ring output goes straight
 count of closes since reset tells which ring addresses have been written, and unwritten bins read as
 zero.
 
-The horizons of the other planes can lag far behind a survivor, so its bin may not be open yet. The
-burst counter keeps a store of 128 pending counts for such survivors, each as its tick mod 2^11.
-Counts from the open end up to ``count_limit`` enter the store, and at each close the stored ticks
-below the new end are added to the new bin. ``count_limit`` is the open end plus 1,024 while at least
-four places of the store are free, else the open end, and never more than the least horizon plus 256
-(nor less than the open end). A stored tick therefore always lies less than 1,024 ticks past the open
-end, and the sign of an 11-bit difference places it. The cap keeps planes that run far ahead from
-filling the store while the lagging plane still has survivors to deliver. A bin of 1,024 ticks or more takes
-every stored tick at its close.
+The horizons of the other planes can lag behind a survivor, so its bin may not be open yet.
+``count_limit`` is the open end plus 1,024, or the open end while empty bins are skipped, and a count
+is handed over only below it. A count at or past the open end is added to the next-bin counter. At
+a close the next-bin count, with a count that arrives in the same cycle, becomes the count of the new
+open bin. Both counts saturate at 65,535. Survivors past the count limit stay in the coincidence
+ring and keep ``pending_time`` down.
 
-After 256 consecutive empty closes the ring is all zero. While the store is empty and no count is on
-its way, the counter then moves the bin start forward in steps of the bin width times a power of two,
-doubled after each step that the horizons and ``pending_time`` allow and halved after each that they
-do not. Bin starts stay aligned to the first bin and no divider is needed. Without this, a first
-timestamp far from zero or a long quiet period would make the ring step through every bin in between.
+A single next-bin counter is exact because ``BIN_WIDTH`` only takes 7,812 to 195,312 ticks, the
+requirements' 4 to 100 ms at 512 ns a tick, rounded down to whole ticks. Take the open bin as
+[S, E):
 
-Under long link backpressure survivors past the count limit wait in the ring and then in the cuts,
-so the backpressure reaches ``tp_ready`` and no count is lost. The store peaked at 95 of 128 places in
-the core_reset run and at 52 in the backpressure run. That a denser stream can never need more than
-the store and the ring hold is not proved; the block would then stall rather than lose counts.
+* No count arrives below S. The bin before it closed, or a jump reached S, only once every
+  horizon had reached S + W and ``pending_time`` had reached S. Every survivor below S had then
+  been counted, and none below S can be kept later. The first bin starts at the first time-setting
+  word, which no survivor precedes. A count that arrives in the cycle of a close is counted in the
+  closing bin.
+* Every count arrives below E + 1,024. ``count_limit`` is formed from an earlier open end, and the
+  open end only moves up.
+* A count in [E, E + 1,024) therefore belongs to the bin [E, E + B), where B is the width when the
+  open bin closes and is at least 7,812. At the narrowest width that bin reaches 6,788 ticks past
+  the last tick that a count can reach. No count can belong to the bin after it.
+* After a close the old limit is at most the new start plus 1,024, which lies inside the new open
+  bin. Late counts of the old limit are therefore counted in the new open bin, never held.
+* A ``BIN_WIDTH`` write while counts are held changes only the end of their bin, not its start, and
+  the new width is also above 1,024, so the held counts stay in their own bin.
+* The skip never passes a count. It needs a zero next-bin count and no count on its way, and while
+  it probes ``count_limit`` stays at the open end. A count that arrives during a probe ends the
+  skip, and the bin is closed in the normal way. A jump only reaches a boundary at or below
+  ``pending_time``, so every survivor that is not yet counted lies at or past the new start.
+
+The argument needs only widths above 1,024 ticks. Narrower bins would let counts reach two or more
+bins ahead, and the accepted range keeps well clear of that.
+
+After 256 consecutive empty closes the ring is all zero. While the next-bin count is zero and no
+count is on its way, the counter then moves the bin start forward in steps of the bin width times a
+power of two, doubled after each step that the horizons and ``pending_time`` allow and halved after
+each that they do not. Bin starts stay aligned to the first bin and no divider is needed. Without
+this, a first timestamp far from zero or a long quiet period would make the ring step through every
+bin in between, about 1.4e8 bins of 7,812 ticks up to 2^40. A survivor after such a quiet period
+lies far past the count limit, so it waits in coincidence and ``pending_time`` bounds the steps. In
+the unit test a stream quiet up to 2^40 with a kept survivor at 2^40 + 50 reaches the survivor's bin
+after 256 closes and 37 jumps, in 1,576 cycles, and in 1,176 cycles when the skip is already under
+way as the survivor arrives.
+
+Under long link backpressure survivors past the count limit wait in the coincidence ring and then
+in the cuts, so the backpressure reaches ``tp_ready`` and no count is lost.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -398,15 +495,16 @@ Signal                               Dir     Function
 ``candidate_sum``,
 ``candidate_ready``
 ``burst_sum``, ``bin_start``         out     for readback
-``count_limit``                      out     open end plus 1,024 while the pending store has room, else
-                                             the open end, capped at the least horizon plus 256
+``count_limit``                      out     open end plus 1,024, or the open end while empty bins are
+                                             skipped
 ``idle``                             out     no bin that may close remains open
 ==================================== ======= ================================================================
 
 A bin [start, end) closes when every horizon is at least end + W and ``pending_time`` is at least
-end. Its count, with the stored counts that fall into it, enters the ring of 256 bins in one
-``RM_IHPSG13_1P_256x16`` macro. After 256 consecutive empty closes the ring is all zero, so the
-counter may step over further empty bins quickly, as long as bin starts stay aligned to the first bin.
+end. Its count enters the ring of 256 bins in one ``RM_IHPSG13_1P_256x16`` macro, and the
+next-bin count becomes the count of the new open bin. After 256 consecutive empty closes the ring
+is all zero, so the counter may step over further empty bins quickly, as long as bin starts stay
+aligned to the first bin.
 
 ``output_arbiter``
 
@@ -492,8 +590,14 @@ B reads both tables before the writes of A and of the hit before A (Z) have land
        that B waits
    * - A's root table update at edge 5
      - none
-     - B reads the roots before edge 5. No merge, relabel or release lands at an edge where a hit
-       enters lookup, so the update changes only A's own label, whose entry is replaced as above
+     - B reads the roots before edge 5. No merge, relabel or pick release lands at an edge where a
+       hit enters lookup, so the update changes only A's own label, whose entry is replaced as above.
+       A handover also releases the other labels of the due root there, whose entries fail B's age
+       test (see "Label handover")
+   * - A's handover, the due root's old record at A's address
+     - the closer's reserve, set with A's decision at edge 4
+     - the closer reads the old record in A's slot at edge 6, forwarded if its last write is
+       pending, and no pick uses that slot. A's new record is written at edge 11
    * - a label that dies while B waits in the fetch stage
      - the live flag of each registered entry, every cycle
      - the entry is emptied, because the label can only come back for a new cluster
@@ -553,11 +657,33 @@ The two clocks are asynchronous. Data crosses only in the output FIFO, as Gray-c
 pointers through two-flop synchronizers, and the resets cross through their own synchronizers.
 
 Three clock gates, one per plane engine, gate the engine's flops and its four macros. They are
-``sg13g2_slgcp_1`` cells in the ``clock_gate`` wrapper, with the test enable on ``scan_en``. A gate is
-enabled during reset, while a word waits at the FIFO head, while a sweep is requested, when the stream
-time changes, and until the engine is idle with every label free, its tables cleared and its last
-sweep pass no more than 128 ticks behind L. Synthesis inserts no other gating, and the integrated gate
-cells are on its don't-use list.
+``sg13g2_slgcp_1`` cells in the ``clock_gate`` wrapper, with the test enable on ``scan_en``. The
+engine is busy until it is idle with every label free, its tables cleared and its last sweep pass no
+more than 128 ticks behind L. Synthesis inserts no other gating, and the integrated gate cells are on
+its don't-use list.
+
+The gate's ``GATE`` pin is driven by a flop on the ungated ``core_clk`` and nothing else. The gate hangs
+near the root of the tree, about 1.7 ns ahead of the registers it drives, so an enable formed in logic
+behind a register at the leaves missed its setup at the gate (run 21's worst tree endpoint, -0.665 ns).
+Of the two fixes in the plan, registering the enable a cycle ahead or cloning the gate near its leaves,
+we register the enable. Clones would add gates to every plane and leave their enables behind the same
+logic, while the flop costs one register a plane. It sets during reset and is loaded every cycle with
+the OR of:
+
+* the busy flag and its next value, both known a cycle ahead from the engine's own registers, so the
+  clock runs through every cycle of work and one cycle beyond it,
+* a word at the FIFO head, a sweep request, a sweep report still high and a stream time that differs
+  from the one last seen, which come from outside.
+
+Work from outside therefore opens the gate one cycle later than before. No work is lost: the engine's
+``entry_ready`` is the AND of the enable flop and its own ready, so no word is taken at an edge that the
+gate holds back, and a sweep request, a stream time and a configuration value are levels that the
+engine samples once the clock runs. The plane unit test asserts at every ``core_clk`` edge that the
+gate is open whenever a word or operation is anywhere in the pipeline, a record or due root is in the
+closer, a clear or forced close runs, a label is open, a sweep report is high or the engine is busy,
+that it opens at the edge after a word, request or new stream time arrives, and that ``entry_ready``
+is low while it is closed. Its gate self-test holds the gate closed for three cycles with hits in the
+engine, and the assertion reports it.
 
 Each reset is asserted asynchronously and released by a two-flop ``reset_synchronizer`` in its own
 domain. The output FIFO also needs each reset in the other domain, so there are four synchronizers,
@@ -592,48 +718,86 @@ pins.
 Floorplan
 ---------
 
-The core is split into three plane bands, an ingress column on the west and an east region. Data flows
-west to east within each band. The outline follows synthesis (see "Size as built"), so the figure
-gives positions from the core's west edge (x = 0) and its east edge (X). At the first full-size
-synthesis the core is about 3,300 x 2,050 um.
+The core holds three plane bands, an ingress block on the west and an east region. Data flows west
+to east within each band. The die, the core, the regions and every macro place are fixed numbers in
+the settings file flow/settings/floorplan.tcl, so a new synthesis moves nothing until they are derived
+again. ``flow/outline.tcl`` derives and prints them from a synthesis (see "Outline and regions"). The
+figure is drawn to the numbers from run 22's synthesis, in um from the die's lower-left corner.
 
 ::
 
-        0    100              885                       X-1077        X-480          X  x (um)
-        +------+----------------+-------------------------+-------------+--------------+
-        |      | 64x64 R0       |                         | 256x48 R0   |              |
-        |      |   u channel    |        label u          | u channel   |  cuts,       |
-        |      | 64x64 MX       |                         | 256x48 MX   |  coincidence |
-        | in-  |=== backs ======|=========================|=== backs ===|  burst ring  |
-        | gress| 64x64 R0       |                         | 256x48 R0   |  256x16      |
-        |      |   v channel    |        label v          | v channel   |              |
-        |      | 64x64 MX       |                         | 256x48 MX   |  output FIFO |
-        |      |=== backs ======|=========================|=== backs ===|  2P 256x32   |
-        |      | 64x64 R0       |                         | 256x48 R0   |  R270, pins  |
-        |      |   x channel    |        label x          | x channel   |  facing west |
-        |      | 64x64 MX       |                         | 256x48 MX   |              |
-        +------+----------------+-------------------------+-------------+--------------+
-          west: tp_*                                         east: link_*, link_clk
-          south: core_clk, resets, test_mode, scan_en, scan_in, scan_out
+     x (um) 19         803 823        1608   1801        2397 2418        3014  3275
+     y (um)  +------------+--------------+------+-----------+-----------------+-----+
+      2037   | u 64x64 R0 | u 64x64 R0   |      | u 256x48 R0 | u 256x48 R0   |     |
+             |                   plane u logic                               | ring|
+      1442   +-------+   | v 64x64 R0   | v 64x64 R0 |        east region         |
+             | in-   |                   plane v logic          cuts u, v, x      |
+             | gress |                                          coincidence link_*|
+             | block |          | v 256x48 MX | v 256x48 MX |   burst counter     |
+       614   +-------+                                          output path +-----+
+             |                   plane x logic                              |FIFO |
+        19   | x 64x64 MX | x 64x64 MX   | pins | x 256x48 MX | x 256x48 MX   |R270 |
+             +------------+--------------+------+-------------+---------------+-----+
+              west: tp_* (mid-west)    south: core_clk, resets, test and scan pins
 
-* Each band is a third of the core height, ``u`` at the north, ``v`` in the middle and ``x`` at the
-  south.
-* In each band the north macro row stands in R0 with its pins facing south, and the south row is
-  mirrored (MX) with its pins facing north. The band's logic lies in the channel between them, so
-  every DOUT bus faces its data flops.
-* The channel-table pair starts 100 um from the west edge and the accumulator pair ends at the east
-  region, 480 um from the east edge. The label table, the closer and the rest of the engine fill the
-  full-height gap between the two pairs, which the larger outline has made about 1,340 um wide.
-* Neighbouring bands put macro backs together with a 10 um hard blockage for the Metal5 straps, so no
-  logic lies between them.
-* The 100 um ingress column holds the input register, the skid buffer and the configuration registers.
-  Each plane FIFO sits at the west end of its band.
-* The east region, 480 um wide, holds the cuts, coincidence, the burst counter with its macro, and the
-  output FIFO macro upright against the east edge (R270) with its pins facing west.
-* Pins are placed by query on their edge. ``tp_*`` sit mid-west, ``link_*`` and ``link_clk`` on the
-  east edge clear of the FIFO macro, and ``core_clk``, the resets and the scan and test pins on the
-  south edge in the gaps between macros.
-* After global placement each region's cell area must stay at or below 65% of the region.
+* Planes ``u`` and ``x`` hold the north and south bands, 595 um tall, from the west edge to the east
+  region. Plane ``v`` holds the middle band, 829 um tall, east of the ingress block. The heights give
+  the three bands the same free area outside the macros and halos.
+* Plane ``u``'s four macros stand along the north edge in R0 with their pins facing south, and plane
+  ``x``'s along the south edge mirrored (MX) with their pins facing north. The channel tables are
+  west of the accumulators, and the gap between them holds the south pins.
+* Plane ``v``'s channel tables stand at the top of its band in R0, facing south, and its
+  accumulators at the bottom, mirrored and facing north, ending at the east region. So every macro's
+  pins face its own band's logic, and each DOUT bus faces its data flops.
+* No two bands' macros stand back to back. The boundary between ``u`` and ``v`` is open over the
+  ingress block and east of ``v``'s channel tables, and the boundary between ``v`` and ``x`` is open
+  west of ``v``'s accumulators, so nets between bands cross there and in the east region. A net can
+  cross a macro only on Metal5, which runs east-west.
+* The ingress block, mid-west beside the ``tp_*`` pins, holds the input register, the skid buffer,
+  the configuration registers and the three plane FIFOs. It touches the west end of every band.
+* The east region holds the three cuts beside the east ends of their bands, coincidence between
+  them, the burst counter with its ring macro against the east edge below plane ``u``'s
+  accumulators (pins facing south), and the output path with the two-port FIFO macro upright in the
+  south-east corner (R270, pins facing west). The link pins sit on the east edge above it.
+* Pins are placed by query on their edge. ``tp_*`` sit mid-west. ``core_clk`` sits on the south edge
+  in the gap between plane ``x``'s channel tables and accumulators, near the core centre, between
+  the core resets, ``test_mode``, ``scan_en`` and scan chains 0 to 6. ``link_rst_n`` and chain 7 sit
+  between plane ``x``'s accumulators and the FIFO.
+* Every macro has a 10 um halo. After global placement each region's cell area must stay at or
+  below 65% of its free area.
+
+Outline and regions
+~~~~~~~~~~~~~~~~~~~
+
+``flow/outline.tcl`` reads a synthesized netlist and prints the FLOORPLAN table. It is run once per
+synthesis that changes the outline (``BUILD_DIR=... openroad -exit flow/outline.tcl``), and its lines
+replace the table. It works as follows:
+
+* The instance area counts every cell and macro of the netlist, plus the tie cells that the floorplan
+  stage adds (one per port and one per 8 loads).
+* The core is sized at 52% starting utilization and the die at 1.6:1, with margins of about 20 um
+  rounded to whole sites (0.48 um) and rows (3.78 um). A die over the locked area of 6,773,100 um2 is
+  shrunk until it fits.
+* Every region gets the core's average cell density outside the macros and halos. The east region
+  gets a width in proportion to its cell area, which also covers its two macros and the parts of the
+  ``u`` and ``x`` rows that reach into it.
+* The ingress block is sized at 90% of that density, because its port paths gain the most repair
+  buffers (run 22: 18% more cell area after placement, against 10 to 13% for the other units). It is
+  as tall as plane ``v``'s band, and that height is chosen so that the three bands have equal free
+  area.
+* The macros are placed by the rules above, each on the site grid and at least two halos from its
+  neighbours.
+
+============= ======================================== =================================
+Figure        Run 22's synthesis                       Note
+============= ======================================== =================================
+instances     3,515,094 um2                            cells 2,662,666, macros 852,428
+die           3,293.76 x 2,056.32 um                   52% would exceed the locked area
+core          x 18.72 to 3,275.04, y 18.90 to 2,037.42 utilization 53.5%
+ingress block x 18.72 to 557.28, y 613.62 to 1,442.28  194,268 um2 of cells at synthesis
+plane bands   x 18.72 (v: 557.28) to 2,357.28          edges at y 613.62 and 1,442.28
+east region   x 2,357.28 to 3,275.04                   734,544 um2 of cells at synthesis
+============= ======================================== =================================
 
 Power
 ~~~~~
@@ -680,6 +844,7 @@ We hold the tree to two targets of our own at the slow corner:
 
 The setup check of each clock gate's enable pays for the depth of the gated tree, since the enable is
 launched by an ungated register at the full insertion delay and captured at the gate, near the root.
+The enable flop drives the ``GATE`` pin directly, so that path is a clock-to-Q and a wire.
 
 Routing
 ~~~~~~~
@@ -886,6 +1051,97 @@ timed at 7.246 ns before freeze, with the failing endpoints and the cells on the
 against that cap. The floorplan keeps the room for the resized and added cells. Run 01 fails setup by
 5.60 ns at 7.518 ns, so the base is still far from that point.
 
+Testbench
+---------
+
+The top-level testbench (``tb/lect_tb.sv``) drives the ports with the streams in tests/cases/ and
+compares what the link delivers with the files that the reference model writes through
+``model/make_cases.py``. Cluster records are compared as a multiset, and candidates and readback
+replies in order. A link monitor checks the framing of every record. The cases are generated with
+``LABELS`` of 48, and every bin width that they write lies in 7,812 to 195,312 ticks.
+``make cases-check`` regenerates them and fails on any difference.
+
+The model gives the records, candidates and replies of a stream and the cycles that the throughput
+rule allows it. It closes a cluster early only where the interface requires it, when every label is
+held by a cluster that is still open. How long a hit waits for a due root's label is cycle timing,
+which the model leaves to the testbench's throughput figures.
+
+Each run is selected with ``+test=NAME``. Runs with more than one case reset the core between them.
+
+================ ============================== ===================================================
+Run              Cases                          Checks beyond the record comparison
+================ ============================== ===================================================
+``workload``     workload                       throughput of the sustained workload
+``merges``       merges                         again with a core reset inside the stream
+``labels``       labels, isolated_u,            forced closes at the 49th open cluster, and the
+                 isolated_all                   isolated hits at 99% of the rule or more
+``core_reset``   reset_pre, reset_post,         reset in mid-record and a short reset, ``tp_ready``
+                 ring_hold                      release
+``link_reset``   link, link_post, link_drop,    link resets in mid-record and at a full FIFO,
+                 link_count                     ``DROPPED_RECORDS``
+``backpressure`` workload, stall                link held until ``tp_ready`` falls, then two ready
+                                                cycles in three
+``config``       config                         at full rate and at one word in seven
+``burst``        burst, open_bin                burst at full rate and at one word in seven
+``jump``         jump, far_survivor             bounded by the watchdog
+``channels``     channels                       register access and ``BIN_WIDTH`` range
+``coincidence``  coincidence                    again with a core reset inside the stream
+``gap_change``   gap_change                     again with a core reset inside the stream
+================ ============================== ===================================================
+
+The cases for Revision 2 are these:
+
+* isolated_u and isolated_all hold single-hit clusters at the rule's rate, 500 hits two a tick on
+  plane ``u`` (one every two cycles) and 900 hits over the three planes at one word a cycle. A
+  closer that frees one label per scan pass falls behind, so the due roots fill the labels and the
+  plane then runs at the closer's rate. Every eighth hit passes the charge cut, which keeps the
+  link ahead. The run
+  prints ``FIGURE isolated_u_throughput_pct`` and ``FIGURE isolated_all_throughput_pct`` and fails
+  below 99.0%.
+* open_bin has fourteen single hits on ``u`` at ticks 1000 to 1013 with N = 1, W = 16 and G = 8.
+  Readbacks of ``BURST_SUM`` and ``BIN_START`` follow the hits and two later timestamps, so
+  ``tp_ready`` must come back while the counts wait for their bin.
+* far_survivor counts a survivor at 1000, stays quiet until a timestamp at 2^40 and then sends a
+  survivor at 2^40 + 50, and does the same with two planes required at 2^41 + 30 and 2^41 + 35. The
+  empty bins in between must be stepped over within the watchdog (200,000 cycles and 8 a word),
+  and each survivor must count in its own bin.
+* The bin-end cases of coincidence (survivors 5 and 2 ticks before the end of the first bin, and
+  twelve survivors at ends with bit 6 set that wait undecided) use bins of 7,812 ticks.
+* channels writes 0, 1, 7,811, 7,812, 195,312, 195,313, 262,143 and values with bits above 17 set
+  to ``BIN_WIDTH`` and reads each back, and burst writes 5,000 and shows that its bins keep their
+  width.
+* The survivors at odd multiples of 2^22, at 2^43 and the hits across 2^48 stay as they were.
+
+The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
+leading configuration writes to the last accepted word. The rule counts neither those writes nor
+their wait at ingress, so a measured stream is offered 32 cycles per leading write after them.
+Offered at once, the words behind the write wait with it, which cost isolated_all 11 cycles (98.8%)
+on the handover RTL. ``tb/run.sh selftest`` plants one fault for each check and requires the run to
+fail with that check's error: a corrupted expected record of each new case, allowed cycles cut by 5%
+for the isolated hits, a core reset held while words are offered and a link held low for good.
+
+Results with the cases of this revision on two RTL revisions with ``LABELS`` of 64 and without the
+handover, the first also with the store of pending counts, and on the handover (``c9b71cd``, with
+``LABELS`` of 48) and the coincidence and ingress timing changes (``23c844d``) merged onto
+``90b6033``:
+
+================================ ================= ================= =================
+Figure or run                    ``c8b9ada``       ``90b6033``       merged
+================================ ================= ================= =================
+workload throughput              99.6%             99.6%             99.6%
+isolated_u throughput            19.5%, fails      19.5%, fails      101.6%
+isolated_all throughput          32.8%, fails      32.8%, fails      100.0%
+labels, gap_change               fail              fail              pass
+burst, channels                  fail              pass              pass
+open_bin, far_survivor           pass              pass              pass
+other runs                       pass              pass              pass
+================================ ================= ================= =================
+
+The labels and gap_change runs fail on the first two because the forced closes come at the 65th
+cluster, and the labels run also on the throughput of the isolated hits. Burst and channels fail on
+``c8b9ada`` because out-of-range widths are still taken. On the merged RTL all twelve runs pass and
+every planted fault of the selftest fails its run.
+
 Revision and freeze
 -------------------
 
@@ -926,6 +1182,102 @@ through ``ahead_below``, which masks them with ``ahead_valid``. The equivalence 
 registers by name, so it proves the unit's outputs and every other register but leaves those 1,536
 free-slot bits unproven. That proof assumes the paired tick and flag bits equal, which holds for
 the valid slots that are read, and the testbench and the unit tests pass on the change.
+
+A fifth change answers run 22's global-route report, whose worst group was the popcount of the
+burst counter's 128 store flags (186 endpoints at -1.01 ns), together with review findings RV2-1 and
+RV2-2. One next-bin counter replaces the store of pending counts, and ``count_limit`` loses its cap
+at the least horizon plus 256, which only kept the store from filling. ``BIN_WIDTH`` now takes only
+7,812 to 195,312 ticks, checked in the register decode of ingress, and "Coincidence and burst
+counter" above shows why one counter is exact over that range. Synthesized alone with the flow's
+steps (``tests/unit/unit_area.sh burst_counter``), the unit went from 20,892 to 8,192 cells and from
+3,200 to 1,197 flops. It is not equivalent to the frozen unit, since narrower widths are refused and
+the count limit differs. ``tests/equiv/run_burst_compare.sh`` compares it bin by bin with the frozen
+unit on random survivors at widths from 7,812 to 195,312 ticks (571 bins with a count and 18
+candidates equal), and ``tests/unit/run_burst.sh`` checks every count against its own bin at 7,812
+ticks. Against the frozen revision the port-level equivalence script leaves 79 of 1,726 paired
+signals of the burst counter unproven, all of them in ``count_limit``, ``open_count`` and the skip
+condition, and 18 of 3,553 in ingress, the bits of the ``BIN_WIDTH`` register. The bench cases that write widths outside the range (workload, reset, burst, jump, channels
+and coincidence) fail on this change until they are moved into it.
+
+A sixth change carries Revision 2 of the architecture into the plane engines. ``LABELS`` is 48,
+the label handover of review RV2-4 is built (see "Label handover"), the closer closes due roots in the
+order of their newest ticks through a due tick and an output queue of four places, and each plane's
+clock-gate enable comes from a flop a cycle ahead (run 21's worst tree endpoint). The handover and the
+gate change cycle timing, so no equivalence is claimed for them. The records are checked instead:
+
+==================================================== ==================================================
+Run                                                  Result
+==================================================== ==================================================
+``tests/unit/run_plane.sh 48`` and ``64``            pass; the sustained run takes 143 hits after the
+                                                     first in 287 cycles with 93 handovers (48), 191
+                                                     in 383 with 125 (64), the full rate
+``run_plane.sh 48 bad``, ``48 badgate``              fail as they must
+``tests/unit/run_plane_case.sh``, every case and     78 of 78 pass, with the closer, gate, fetch and
+plane, 48 labels on cases made by the model at 48,   forwarding assertions on
+64 labels on tests/cases
+``tb/run.sh all`` at ``LABELS`` 64                   12 of 12 pass
+``tb/run.sh all`` at 48 on tests/cases, which were   7 of 12 pass; merges, labels, backpressure, jump
+made for 64 labels                                   and gap_change differ from the 64-label
+                                                     expectations in truncated records, as they did
+                                                     before the handover
+``tests/xcheck/run.sh``                              pass
+==================================================== ==================================================
+
+With ``tests/unit/unit_area.sh`` a plane engine maps to 38,107 cells and 4,650 flops at 48 labels,
+against 33,779 and 4,217 at 48 labels without these changes and 36,993 and 4,617 at 64 labels before
+them. The closer grows from 4,541 to 8,712 cells. No placed timing of the change has been run.
+A seventh change is for run 22's global route, which misses 7.518 ns in the ingress unit (273
+endpoints, -0.66 ns), inside coincidence (142, -0.78 ns) and from the cuts of plane ``x`` into
+coincidence (41, -0.85 ns). Its paths ran through a select or a wide compare first and ended at the
+load enables of 62 or more flops, and the block must later reach 7.246 ns with no new flops.
+
+* Ingress. The skid count selected the 64-bit head before the span, wrap and timestamp compares, and
+  the pop then enabled the skid buffer, the stream time and the FIFO counts. The compares and the
+  upper stream time minus one are now formed for the skid word and the port word side by side, the
+  head select is kept in two registers of its own, and each plane FIFO forms its pushed and held
+  counts before the push chooses one.
+* Coincidence. The head's horizon test (T + W against each horizon) and its compare with the least
+  of the run are registered from the entry one place before the wrap, so W is used one cycle after
+  its register. A survivor becomes the probe only as the head, so one that enters already clear is
+  probed a turn later, and the cuts' survivor registers no longer reach the probe start. The
+  occupancy counts are formed before the settled entry chooses one.
+* Output arbiter. Its readies are formed from the active record alone, without the round-robin
+  grant, which started run 22's paths from the arbiter into coincidence and the cuts.
+
+================================== ========================================================================
+Step                               Proof
+================================== ========================================================================
+ingress and plane FIFO             equal at the ports (``tests/equiv/run_rtl_equiv.sh ingress``, 3,688
+                                   signals, ``plane_fifo`` 494)
+coincidence: W a cycle late        equal to the unit before with its W input through one register
+                                   (``EQUIV_GOLD_EDIT=tests/equiv/window_register.py``, 4,518 signals);
+                                   21 signals differ without that register
+coincidence: probe from the head   not cycle-equal; the testbench's 12 runs pass with equal records, and
+                                   on a copy of the RTL before, 64 of their 285 probes started at entry
+coincidence: other steps           equal at the ports, each against the step before (3,914 to 4,510
+                                   signals; 4,328 for the final unit against the one before it)
+output arbiter                     equal at the ports (96 signals)
+================================== ========================================================================
+
+Each unit was synthesized alone with the flow's mapping and timed at the slow corner at 7.246 ns
+without wires. The slack is that of the worst register-to-register path, and for the arbiter the
+latest arrival at a ready output.
+
+================================== ============ ============ ================ ================
+Unit                               Cells before Cells after  Slack before     Slack after
+================================== ============ ============ ================ ================
+ingress (with its plane FIFOs)     10,939       11,791       +1.14 ns         +1.87 ns
+coincidence                        15,970       17,290       +2.95 ns         +3.37 ns
+output arbiter, ready arrival      482          410          2.78 ns          1.11 ns
+================================== ============ ============ ================ ================
+
+Without wires these figures miss most of what run 22 lost, because both units spread over more
+than a millimetre. Each unit was therefore also placed alone on a 1.3 to 1.5 mm square at cell
+densities of 0.25, 0.3 and 0.35, with the flow's wire estimates and ``repair_design`` but no timing
+repair. Coincidence's worst slack went from -1.87 to -2.21 ns (always at the probe) to between
+-0.91 and -2.64 ns, the worst of them behind one unbuffered net with a 2.3 ns slew. Ingress went
+from between -0.90 and -1.19 ns to between -0.82 and -1.45 ns, which shows no gain within the spread
+of these placements. The gain on the block is known only from its next global route.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same

@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/eco_settings.tcl
 set stage $::env(ECO_STAGE)
-set_thread_count $eco_threads
+set_thread_count $threads
 
 read_db $eco_dir/eco_$stage.odb
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-source flow/settings.tcl
+source flow/settings/common.tcl
 source flow/eco_settings.tcl
 source flow/eco_common.tcl
 read_db $::env(ECO_LAYOUT_DB)

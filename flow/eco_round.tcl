@@ -3,7 +3,7 @@ source flow/eco_settings.tcl
 set round $::env(ECO_ROUND)
 set previous [expr {$round - 1}]
 source eco/round_$round.tcl
-set_thread_count $eco_threads
+set_thread_count $threads
 
 read_db $eco_dir/eco_$previous.odb
 set block [ord::get_db_block]
@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
 }
 global_connect
-set_thread_count $eco_route_threads
+set_thread_count $route_threads
 set drc_report $report_dir/eco_${round}_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 stage_done detailed_route
@@ -101,7 +101,7 @@ while {[check_antennas] && $antenna_rounds < $eco_antenna_rounds} {
 }
 set antenna_left [check_antennas]
 stage_done antenna_rounds_$antenna_rounds
-set_thread_count $eco_threads
+set_thread_count $threads
 
 # FILL AND VIEWS
 filler_placement $fill_cells

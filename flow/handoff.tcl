@@ -1,4 +1,5 @@
-source flow/settings.tcl
+source flow/settings/common.tcl
+source flow/settings/route.tcl
 source flow/parasitics.tcl
 set corner $::env(HANDOFF_CORNER)
 set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
@@ -6,7 +7,7 @@ set database [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$bui
 set views [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "$build_dir/handoff"}]
 set report_dir [file join [file dirname $views] reports]
 file mkdir $views $report_dir
-set_thread_count 4
+set_thread_count $threads
 
 # ONE CORNER A SESSION
 # With several corners loaded, a timing model of the fast corner takes the slow corner's clock-to-output, which hides hold misses at the chip level.
@@ -18,7 +19,22 @@ read_liberty -corner $corner [set ${corner}_cell_lib]
 foreach lib [set ${corner}_sram_libs] { read_liberty -corner $corner $lib }
 read_db $database
 set ::clock_tree_built 1
+
+# CLOCK PORTS WITHOUT A DRIVER
+# write_timing_model counts a clock port's driving cell into every arc of the model, and the chip's own
+# tree drives these pins, so the constraints are read here with the data ports' drivers only.
+set clock_ports {core_clk link_clk}
+rename set_driving_cell set_driving_cell_of_all
+proc set_driving_cell {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+        if {[get_full_name $port] ni $::clock_ports} { lappend ports $port }
+    }
+    set_driving_cell_of_all {*}[lrange $args 0 end-1] $ports
+}
 read_sdc constraints/lect_$mode.sdc
+rename set_driving_cell {}
+rename set_driving_cell_of_all set_driving_cell
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -237,13 +237,31 @@ module plane_tb
     cycles++;
   end
 
-  // Coincidence stands still two cycles in three
+  // Coincidence stands still two cycles in three, except in the sustained run
+  bit free_flow = 1'b0;
+  bit hold_flow = 1'b0;
+
   always @(negedge core_clk) begin
-    survivor_ready <= (cycles % 3 == 0);
+    survivor_ready <= !hold_flow && (free_flow || (cycles % 3 == 0));
   end
 
   always @(posedge u_plane_engine.clock) begin
     gated_edges++;
+  end
+
+  int handovers;
+  // Two clusters a tick stay open for G + 1 ticks, and the due roots on their way to the
+  // closer hold two labels more, so this gap keeps the labels full without a forced close
+  logic [7:0] sustain_gap = 8'((USABLE - 4) / 2);
+
+  initial begin
+    void'($value$plusargs("sustain_gap=%d", sustain_gap));
+  end
+
+  always @(posedge u_plane_engine.clock) begin
+    if (core_reset_n && u_plane_engine.handover) begin
+      handovers++;
+    end
   end
 
   initial begin
@@ -281,6 +299,15 @@ module plane_tb
       send_hit(50 + i, 2000 + i, 10 + i);
     end
     $display("track: 15 hits after the first took %0d cycles", cycles - start_cycle);
+    // The gate self-test closes the clock gate for three cycles while the last hits are in the
+    // engine and no word waits, which the gate assertion of the engine must report
+    if ($test$plusargs("bad_gate")) begin
+      repeat (2) @(posedge core_clk);
+      #1;
+      force u_plane_engine.gate_enable = 1'b0;
+      repeat (3) @(posedge core_clk);
+      release u_plane_engine.gate_enable;
+    end
     if (cycles - start_cycle > 2 * 15 + 1) begin
       $display("FAIL track: 15 hits took %0d cycles", cycles - start_cycle);
       errors++;
@@ -371,6 +398,7 @@ module plane_tb
       expect_single(7100 + i, 3 * i + 1, 500 + i, 1'b0);
     end
     drain("due labels");
+    $display("due labels: %0d handovers", handovers);
     if (truncations != 2) begin
       $display("FAIL due labels: %0d truncations, expected none more", truncations - 2);
       errors++;
@@ -400,14 +428,70 @@ module plane_tb
     expect_cluster(100_000, 40, 89, 45, 90, 1, 2, 2, 1'b0);
     drain("jump 10000");
 
+    // Jump of 20,000 ticks while coincidence takes nothing, so that the four closed records wait
+    // in the closer's queue with every label free. The channel table is cleared, and the jump
+    // applied, only after they have their corner ticks.
+    #1;
+    hold_flow = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      send_hit(60 + 3 * i, 110_000 + i, 70 + i);
+    end
+    send_hit(61, 130_000, 80);
+    repeat (300) @(posedge core_clk);
+    #1;
+    hold_flow = 1'b0;
+    send_time(131_000);
+    for (int i = 0; i < 4; i++) begin
+      expect_single(110_000 + i, 60 + 3 * i, 70 + i, 1'b0);
+    end
+    expect_single(130_000, 61, 80, 1'b0);
+    drain("jump with coincidence held");
+
     // Oversized: 40 hits on one wire, dropped by the cuts and counted
     for (int i = 0; i < 40; i++) begin
-      send_hit(100, 120_000 + i, 1000);
+      send_hit(100, 140_000 + i, 1000);
     end
-    send_time(121_000);
+    send_time(141_000);
     drain("oversized");
     if (oversized != 1) begin
       $display("FAIL oversized: %0d oversized clusters, expected 1", oversized);
+      errors++;
+    end
+
+    // Sustained isolated hits, two a tick at the full rate, three times as many as there are
+    // labels, with a gap that fills the labels. Every new cluster then takes a due root's
+    // label, and the hits must keep entering every two cycles. Coincidence takes every survivor
+    // at once here.
+    #1;
+    free_flow = 1'b1;
+    tick_gap = sustain_gap;
+    handovers = 0;
+    send_time(150_000);
+    send_hit(0, 150_000, 1);
+    start_cycle = cycles;
+    for (int i = 1; i < 3 * USABLE; i++) begin
+      send_hit((37 * i) % 512, 150_000 + i / 2, 1 + i);
+    end
+    $display("sustained: %0d hits after the first took %0d cycles, %0d handovers", 3 * USABLE - 1,
+             cycles - start_cycle, handovers);
+    if (cycles - start_cycle > 2 * (3 * USABLE - 1) + 1) begin
+      $display("FAIL sustained: %0d hits took %0d cycles", 3 * USABLE - 1, cycles - start_cycle);
+      errors++;
+    end
+    if (handovers == 0) begin
+      $display("FAIL sustained: no label was handed over");
+      errors++;
+    end
+    send_time(150_400);
+    for (int i = 0; i < 3 * USABLE; i++) begin
+      expect_single(150_000 + i / 2, (37 * i) % 512, 1 + i, 1'b0);
+    end
+    drain("sustained");
+    #1;
+    free_flow = 1'b0;
+    tick_gap = 8'd8;
+    if (truncations != 2) begin
+      $display("FAIL sustained: %0d truncations, expected none more", truncations - 2);
       errors++;
     end
 
