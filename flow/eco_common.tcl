@@ -76,7 +76,7 @@ proc electrical_count {} {
     set handle [open $file]
     set count 0
     foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line]} { incr count }
+        if {[regexp {^\S+\s.*\(VIOLATED\)$} $line]} { incr count }
     }
     close $handle
     return $count

@@ -74,7 +74,7 @@ def figure(values, key):
 
 if args.table:
     header = ["Round", "Resized", "Added", "Moved", "Removed", "Share (%)", "Rewired",
-              "WNS before", "WNS after", "TNS before", "TNS after", "Hold before", "Hold after"]
+              "WNS before", "WNS after", "TNS before", "TNS after", "Hold before", "Hold after", "Router DRC"]
     lines = []
     for number, changes, touched, after in rows:
         before = changes["before"]
@@ -82,8 +82,9 @@ if args.table:
                      + [f"{100.0 * touched / base_cells:.3f}", f"{changes['rewired']:,}",
                         figure(before, "setup_wns_ns"), figure(after, "setup_wns_ns"),
                         figure(before, "setup_tns_ns"), figure(after, "setup_tns_ns"),
-                        figure(before, "hold_wns_ns"), figure(after, "hold_wns_ns")])
-    lines.append(["all"] + [f"{total[key]:,}" for key in TOUCHED] + [f"{share:.3f}"] + [""] * 7)
+                        figure(before, "hold_wns_ns"), figure(after, "hold_wns_ns"),
+                        figure(changes, "router_violations")])
+    lines.append(["all"] + [f"{total[key]:,}" for key in TOUCHED] + [f"{share:.3f}"] + [""] * 8)
     widths = [max(len(row[column]) for row in [header] + lines) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     with open(args.table, "w") as handle:
@@ -93,7 +94,8 @@ if args.table:
                      f"{' (' + args.base_name + ')' if args.base_name else ''}, fill and decap aside. The share counts"
                      " resized, added, moved and removed cells; rewired cells keep their master and place and only"
                      " changed a connection (a pin swap or a removed buffer on one of their nets). Timing is at"
-                     f" 7.246 ns, in ns, worst of the slow and fast corners, with the per-corner SPEFs. The cap is {args.cap}%.\n\n")
+                     f" 7.246 ns, in ns, worst of the slow and fast corners, with the per-corner SPEFs. Router DRC is the"
+                     f" detailed router's violation count after the round's last pass. The cap is {args.cap}%.\n\n")
         handle.write(rule + "\n")
         handle.write(" ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip() + "\n")
         handle.write(rule + "\n")
