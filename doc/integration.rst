@@ -209,6 +209,12 @@ pins. The chip may route over the block on TopMetal2 only. The signal pins are o
 edge) and Metal3 (east and west edges). The Liberty models are for the ``func`` mode, whose
 ``scan_en`` and ``test_mode`` are held at 0.
 
+The hand-off sessions read the constraints with no driving cell on ``core_clk`` and ``link_clk``,
+because ``write_timing_model`` would add that driver's delay to every arc of the model, and at the
+chip level the chip's own clock tree drives these pins. The data ports keep their ``sg13g2_buf_4``
+drivers, so the models' setup and hold values match the budgets above. The hand-off SDCs are written
+from the same sessions and also leave the clock ports without a driver.
+
 Status
 ------
 
