@@ -279,9 +279,9 @@ second freeze. The others change the flow.
      - Compares formed for both words before the select, registered head select, coincidence's
        horizon test registered before the wrap, probe only from the head, arbiter readies without
        the grant (the specification's seventh change).
-     - tests/equiv proofs (ingress 3,688 signals, W a cycle late 4,518), testbench 12 of 12; run 23
-       for the block
-     - see run 23
+     - tests/equiv proofs (ingress 3,688 signals, W a cycle late 4,518), testbench 12 of 12; run 23's
+       placement, where no endpoint of ingress, coincidence or the cuts fails at 7.518 ns
+     - passes at placement
    * - CL-05
      - medium
      - Each plane's clock gate sits about 1.7 ns earlier in the tree than its registers, so its
@@ -297,8 +297,10 @@ second freeze. The others change the flow.
      - Plane ``u``'s macros along the north edge, ``x``'s along the south, ``v``'s tables atop and
        accumulators at the foot of its band, ingress mid-west and an east region sized from its
        cells. No two bands' macros stand back to back.
-     - run 23 unit and congestion pictures, make check-floorplan
-     - see run 23
+     - run 23 unit and congestion pictures (runs/23_units.png, runs/23_congestion.png), make
+       check-floorplan; run 23's global route has no overflow, but its worst group (plane ``v``'s
+       channel table, -1.865 ns) is not yet read
+     - open
    * - CL-07
      - medium
      - The core margin followed the synthesized area, so the core and the macros moved by a few sites
@@ -312,7 +314,9 @@ second freeze. The others change the flow.
      - Routed insertion reached 4.08 ns against the own 3.0 ns, ``tp_*`` port registers spread over
        0.633 ns, and one flop left on an upper level had a 250.6 ps clock slew.
      - A designed trunk from ``core_clk`` to the core centre, then the tree with every flop at a
-       leaf.
+       leaf. Two tries on run 23's placement reached 3.23 and 3.31 ns before repair against the stock
+       tree's 2.76 ns, because the trunk must pass round plane ``v``'s accumulator row, so the stock
+       tree stays until a trunk beats it.
      - make check-clock
      - open
    * - CL-09

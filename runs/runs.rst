@@ -31,6 +31,8 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 20  ce38bbb, b6590de         placement    -2.001    -425       --         --          --         --    164,894        2,659,342
 21  b0ee32b, b6590de         global route -1.069    -1,316     --         +0.050      0          --    164,569        2,654,835
 22  f337ab6, b6590de         global route -1.008    -250       --         +0.035      0          --    163,936        2,653,339
+23  ab4a545, 63bbc25         global route -1.865    -147       --         -0.143      0          --    155,497        2,478,997
+24  e717542, e717542         placement    -1.184    -21        --         --          not run    --    155,497        --
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -54,12 +56,15 @@ after its repair (the scan-enable tree; then the coincidence unit's candidate co
 detailed route read -2.795 ns with the per-corner SPEFs (see its record), and run
 19's and run 20's the placement repair's last line (burst counter and ingress compares, not kept;
 closer and horizon compares, kept with the ingress change in run 21). Runs 21 and 22 give their global
-route's estimate after repair (run 22 with the ahead store's free-slot loads).
+route's estimate after repair (run 22 with the ahead store's free-slot loads). Run 23 is the second
+freeze on the outline derived from its synthesis, at its global route's estimate after repair (hold
+at the fast corner after the global route's repair); run 24 adds the closer change and gives the
+placement repair's last line.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),
 ``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``, ``11_set_flops.rst``,
 ``12_wire_estimates.rst``, ``13_frozen_outline.rst``, ``14_fetch_stage.rst``, ``15_tie_cells.rst``,
 ``16_coincidence_slice.rst``, ``17_scan_enable_tree.rst``, ``18_coincidence_compares.rst``,
-``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``. Run 06 has no
+``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``, ``23_second_freeze.rst`` (runs 23 and 24). Run 06 has no
 record file.
