@@ -15,24 +15,28 @@ set_propagated_clock [all_clocks]
 source flow/estimates.tcl
 source flow/parasitics.tcl
 source flow/eco_common.tcl
-foreach corner {slow fast} { read_spef -corner $corner $eco_dir/eco_${previous}_$corner.spef }
-check_parasitics_annotated
-set before_timing [timing_figures]
-write_frozen_layout $eco_dir/eco_${previous}_layout.json
-puts "eco round $round before: $before_timing"
-stage_done read_round_$round
-
-# REPAIR
-# Only sizing, buffering and moves: no move of repair_timing adds a register, and the round fails
-# below if the flop count changes.
 set before [cell_snapshot]
 set flops_before [flop_count]
+write_frozen_layout $eco_dir/eco_${previous}_layout.json
+
+# Fill goes and the incremental global route starts before the SPEFs are read. Edits made after
+# parasitics are loaded leave the estimator with invalid nets, and repair_design then stopped with
+# EST-0104 in a trial on a global-route copy.
 remove_fillers
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_signal_layer}-${max_signal_layer}
 set_global_routing_layer_adjustment Metal2 $adjust_metal2
 set_global_routing_layer_adjustment Metal3 $adjust_metal3
 set_global_routing_layer_adjustment Metal4-Metal5 $adjust_upper
 global_route -start_incremental
+foreach corner {slow fast} { read_spef -corner $corner $eco_dir/eco_${previous}_$corner.spef }
+check_parasitics_annotated
+set before_timing [timing_figures]
+puts "eco round $round before: $before_timing"
+stage_done read_round_$round
+
+# REPAIR
+# Only sizing, buffering and moves: no move of repair_timing adds a register, and the round fails
+# below if the flop count changes.
 if {$round_repair_design} {
     repair_design
     stage_done repair_design
