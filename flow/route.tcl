@@ -35,6 +35,8 @@ stage_done global_route
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format summary > $report_dir/global_route_summary.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 > $report_dir/global_route_paths.txt
 
 # REPAIR ON THE GLOBAL ROUTE
 # The routes' own lengths and layers show the detours that the placement estimate misses, so slew,
@@ -62,6 +64,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators -format end > $report_dir/global_route_drv.txt
+report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format summary > $report_dir/global_route_repaired_summary.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 3 > $report_dir/global_route_repaired_paths.txt
 puts "rebuffer chains after the global-route repair: [llength [chained_rebuffers]] chained rebuffers"
 stage_done repair_timing_global_route
 
