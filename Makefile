@@ -254,12 +254,32 @@ routed-reports: $(REPORTS)/slack_routed_7p518.txt $(REPORTS)/slack_routed_7p246.
 $(REPORTS)/slack_routed_%.txt: $(BUILD_DIR)/6_final.odb $(call hashed,flow/report.tcl flow/estimates.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	REPORT_STAGE=routed CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/7_report_$*.log > /dev/null
 
+$(REPORTS)/slack_tree_%.txt: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/report.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+	REPORT_STAGE=tree CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_report_tree_$*.log > /dev/null
+
+# The global route is timed with its own routes' parasitics, for a margin count before detailed routing.
+$(REPORTS)/slack_groute_%.txt: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/report.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+	REPORT_STAGE=groute CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/6_report_groute_$*.log > /dev/null
+
 $(REPORTS)/routed.png: $(BUILD_DIR)/6_final.odb $(call hashed,flow/layout_image.py)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/6_final.def $@ 2>&1 | tee $(LOGS)/7_image.log
 
 $(REPORTS)/placed.png: $(BUILD_DIR)/4_place.odb $(call hashed,flow/layout_image.tcl flow/layout_image.py)
 	DUMP_DB=$< $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/5_image.log > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/placed.def $@ 2>&1 | tee -a $(LOGS)/5_image.log
+
+# ECO MARGIN
+# The base timed at 7.246 ns, with its failing endpoints and the standard cells on their worst paths held
+# to 6% of the standard cells. ECO_MARGIN_STAGE=groute (or tree, placed) counts an earlier stage.
+ECO_MARGIN_STAGE ?= routed
+ECO_MARGIN_TAG := $(if $(filter placed,$(ECO_MARGIN_STAGE)),7p246,$(ECO_MARGIN_STAGE)_7p246)
+.PHONY: eco-margin eco-margin-selftest
+eco-margin: $(REPORTS)/slack_$(ECO_MARGIN_TAG).txt
+	$(PYTHON) flow/checks/check_eco_margin.py $(REPORTS)/eco_reach_$(ECO_MARGIN_TAG).txt
+
+eco-margin-selftest: $(REPORTS)/slack_$(ECO_MARGIN_TAG).txt
+	rm -rf $(BUILD_DIR)/selftest/eco_margin
+	$(PYTHON) flow/checks/check_eco_margin.py $(REPORTS)/eco_reach_$(ECO_MARGIN_TAG).txt --selftest $(BUILD_DIR)/selftest/eco_margin
 
 # UNIT AND CONGESTION PICTURES
 # make $(REPORTS)/units_4_place.png or $(REPORTS)/congestion_6_1_groute.png, for any stage's database.
@@ -322,7 +342,7 @@ clean-flow:
 
 # SIGN-OFF
 # Every own check runs and each miss is printed, then the sign-off command judges the level.
-OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest eco-margin eco-margin-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
 .PHONY: signoff scan-shift scan-shift-selftest
 signoff: gds routed-reports handoff
 	status=0; \

@@ -851,6 +851,7 @@ Routing
 
 Signals route on Metal2 to Metal5, and Metal1 carries only the rails and cell pins. Global routing
 reserves 65% of Metal2, 50% of Metal3 and 15% above, because Metal2 carries most pin access.
+
 Antenna diodes (``sg13g2_antennanp``) are inserted after global routing. Decap cells fill the gaps
 before detailed routing and plain fill cells the rest afterwards, since decap placed after routing
 breaks Metal1 spacing to the routed pins.
@@ -1050,6 +1051,14 @@ the 148,909 of run 01. The base flow therefore repairs setup toward 7.246 ns, an
 timed at 7.246 ns before freeze, with the failing endpoints and the cells on their paths counted
 against that cap. The floorplan keeps the room for the resized and added cells. Run 01 fails setup by
 5.60 ns at 7.518 ns, so the base is still far from that point.
+
+The count takes the worst path of every endpoint that fails at 7.246 ns at the slow corner and
+collects the distinct standard cells on those paths (macros are left out, since no round can size or
+move them). ``make eco-margin`` fails when they exceed 6% of the base's standard cells, or when the
+report is missing, unparsable or timed at another period. It reads the routed base by default, and
+``ECO_MARGIN_STAGE=groute`` counts the global route with its own routes' parasitics. The count
+measures reach and does not predict a round. One resized cell can mend many paths, and one path can
+need several changes.
 
 Testbench
 ---------

@@ -1,6 +1,6 @@
 source flow/load.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "placed"}]
-set database [dict get {placed 4_place.odb tree 5_cts.odb routed 6_final.odb} $stage]
+set database [dict get {placed 4_place.odb tree 5_cts.odb groute 6_1_groute.odb routed 6_final.odb} $stage]
 read_db $build_dir/$database
 set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.518}]
 set tag [string map {. p} $core_period]
@@ -14,6 +14,10 @@ if {$stage ne "placed"} { set_propagated_clock [all_clocks] }
 if {$stage eq "routed"} {
     source flow/parasitics.tcl
     load_routed_parasitics $build_dir/6_final.spef
+} elseif {$stage eq "groute"} {
+    source flow/estimates.tcl
+    if {![grt::have_routes]} { error "$database holds no global routes" }
+    estimate_parasitics -global_routing
 } else {
     source flow/estimates.tcl
     estimate_parasitics -placement
@@ -78,20 +82,28 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 
 # ECO REACH
 # Each failing endpoint's worst path gives the cells that an ECO round may have to touch, against 6% of the standard cells.
+# Macros on a path are not counted, since the ECO can neither size nor move them.
 set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
 set touched [dict create]
 foreach path_end $failing {
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[$pin is_top_level_port]} continue
-        dict set touched [get_full_name [$pin instance]] 1
+        set instance [$pin instance]
+        if {[get_property $instance ref_name] in $sram_masters} continue
+        dict set touched [get_full_name $instance] 1
     }
 }
 set standard_cells [expr {[dict get $counts all]}]
 set handle [open $report_dir/eco_reach_$tag.txt w]
+puts $handle "stage $stage"
+puts $handle "period_ns $core_period"
+puts $handle "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $handle "failing_endpoints [llength $failing]"
 puts $handle "cells_on_failing_paths [dict size $touched]"
 puts $handle "standard_cells $standard_cells"
 puts $handle [format "cells_on_failing_paths_pct %.2f" [expr {100.0 * [dict size $touched] / $standard_cells}]]
 puts $handle [format "eco_cap_cells %d" [expr {int(0.06 * $standard_cells)}]]
 close $handle
+puts [format "failing_endpoints %d cells_on_failing_paths %d (%.2f%% of %d)" [llength $failing] [dict size $touched] \
+    [expr {100.0 * [dict size $touched] / $standard_cells}] $standard_cells]
