@@ -852,6 +852,27 @@ Routing
 Signals route on Metal2 to Metal5, and Metal1 carries only the rails and cell pins. Global routing
 reserves 65% of Metal2, 50% of Metal3 and 15% above, because Metal2 carries most pin access.
 
+Before the global route, slew and capacitance are repaired against 70% of Liberty's limits and every
+net longer than 1,500 um is buffered (``repair_design -slew_margin 30 -cap_margin 30
+-max_wire_length 1500``). The global route's own repair sees only its estimate, and run 12's
+detailed route still had 139 slew and 99 capacitance misses, so the margin is taken here.
+
+The weakest driver that the flow leaves in use, ``sg13g2_nor4_1``, reaches Liberty's 2.507 ns slew
+limit at the slow corner at 96 fF (about 25 kohm when rising). Routed nets of run 12 carried up to
+0.21 fF per um of span in the nominal extraction, and sign-off scales the slow corner's capacitance
+by 1.12, which gives 0.235 fF/um against the flow's estimate of 0.173 fF/um. Four unit loads at
+2.8 fF leave 85 fF of wire for that driver, which is 362 um. The wire's own resistance (2.07 ohm/um,
+0.75 kohm over that length) adds about 3% to the driver's, so a flat limit fit for every driver
+would be 350 um.
+
+A flat limit treats every driver as the weakest. It lies far below the resizer's least-delay length
+for its buffers (1,483 um), and on run 25's tree database it inserted 8,308 buffers and took setup
+from -1.653 to -2.585 ns. The margins act on each net's own driver and load instead. The estimate's
+0.173 fF/um is 26% below the sign-off's 0.235 fF/um, so a net held to 70% of the limits in the
+estimate stays within them at that routed load. The length limit sits just above the least-delay
+length, so it buffers only nets where a buffer also saves delay. Detours round the macro rows are
+longer than any span class and are left to the repair on the global route.
+
 Antenna diodes (``sg13g2_antennanp``) are inserted after global routing. Decap cells fill the gaps
 before detailed routing and plain fill cells the rest afterwards, since decap placed after routing
 breaks Metal1 spacing to the routed pins.

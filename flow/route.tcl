@@ -19,9 +19,22 @@ source flow/rebuffer_chains.tcl
 estimate_parasitics -placement
 remove_rebuffer_chains 4
 repair_design
-detailed_placement
-report_worst_slack -max -digits 3
 stage_done rebuffer_chains
+
+# LONG NETS
+# The global route's repair sees only its own estimate, and run 12's detailed route still had 139 slew
+# and 99 capacitance misses. Slew and capacitance are therefore repaired here with a margin that covers
+# the sign-off's routed load over the placement estimate, and nets past the resizer's least-delay length
+# are buffered. A flat limit fit for the weakest driver (350 um) cost 0.93 ns of setup on run 25's tree.
+set cells_before_long_nets [llength [$block getInsts]]
+repair_design -max_wire_length $max_wire_length -slew_margin $long_net_margin -cap_margin $long_net_margin
+puts "long nets: [expr {[llength [$block getInsts]] - $cells_before_long_nets}] cells added"
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+puts "long nets: slew violators [sta::max_slew_violation_count], capacitance violators [sta::max_capacitance_violation_count]"
+stage_done long_nets
 
 # GLOBAL ROUTE
 # Metal2 carries most pin access, so it keeps the most room. Detailed routing then needs far fewer passes.

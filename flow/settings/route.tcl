@@ -1,4 +1,6 @@
 # ROUTING
+set max_wire_length 1500               ;# um, over the resizer's least-delay length for its buffers (1,483 um)
+set long_net_margin 30                 ;# percent of the slew and capacitance limits, before the global route
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 13}] ;# ROUTE_THREADS likewise
 set adjust_metal2 0.65
 set adjust_metal3 0.5
