@@ -323,9 +323,11 @@ second freeze. The others change the flow.
      - high
      - Run 12 had 139 slew and 99 capacitance misses after routing, and its routed repair round made
        the total negative slack worse.
-     - Long nets are buffered before routing, and a scripted repair stage works on the routed
-       database with incremental global and detailed routing, antenna repair and fill.
-     - make route-repair
+     - Before the global route, slew and capacitance are repaired with a 30% margin and nets over
+       1,500 um are buffered. On run 25 this took 95 of the global route's capacitance misses to 70,
+       and the rest are detours round plane ``v``'s macro rows. A scripted repair stage works on the
+       routed database with incremental global and detailed routing, antenna repair and fill.
+     - make route-repair; runs/25_long_nets.rst (no detailed route yet)
      - open
    * - CL-10
      - medium
@@ -333,7 +335,8 @@ second freeze. The others change the flow.
      - Setup is repaired toward 7.246 ns where this adds no violation at 7.518 ns, and every routed
        base is timed at 7.246 ns with its failing endpoints and the cells on their paths counted
        against 6% of the standard cells.
-     - routed reports at 7.246 ns
+     - make eco-margin (routed base), with ECO_MARGIN_STAGE=groute for the global route; run 25's
+       global route counts 7,686 cells on 1,391 failing paths, 3.99%
      - open
    * - CL-11
      - high
