@@ -33,6 +33,8 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 22  f337ab6, b6590de         global route -1.008    -250       --         +0.035      0          --    163,936        2,653,339
 23  ab4a545, 63bbc25         global route -1.865    -147       --         -0.143      0          --    155,497        2,478,997
 24  e717542, e717542         placement    -1.184    -21        --         --          not run    --    155,497        --
+25  e717542, d67be3e         global route -2.612    -307       -2.874     -0.073      0          --    155,497        2,478,997
+26  e717542, tree            placement    -7.293    -8,880     --         --          not run    --    155,497        2,478,997
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -66,5 +68,6 @@ Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_modu
 ``08_placement_met.rst``, ``09_first_tree.rst``, ``10_first_routed.rst``, ``11_set_flops.rst``,
 ``12_wire_estimates.rst``, ``13_frozen_outline.rst``, ``14_fetch_stage.rst``, ``15_tie_cells.rst``,
 ``16_coincidence_slice.rst``, ``17_scan_enable_tree.rst``, ``18_coincidence_compares.rst``,
-``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``, ``23_second_freeze.rst`` (runs 23 and 24). Run 06 has no
+``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``, ``23_second_freeze.rst`` (runs 23 and 24),
+``25_global_route.rst`` (runs 25 to 27) and ``25_long_nets.rst`` (trials on run 25's databases). Run 06 has no
 record file.
