@@ -298,8 +298,10 @@ second freeze. The others change the flow.
        accumulators at the foot of its band, ingress mid-west and an east region sized from its
        cells. No two bands' macros stand back to back.
      - run 23 unit and congestion pictures (runs/23_units.png, runs/23_congestion.png), make
-       check-floorplan; run 23's global route has no overflow, but its worst group (plane ``v``'s
-       channel table, -1.865 ns) is not yet read
+       check-floorplan; runs 23 and 25 route globally without overflow, but plane ``v``'s logic
+       still splits round coincidence, and its channel table is run 25's largest failing group
+       (142 of the worst 200 endpoints, about -1.6 ns). Fences for the planes in global placement
+       (run 26) were tried twice and are not kept
      - open
    * - CL-07
      - medium
