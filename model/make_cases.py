@@ -1232,6 +1232,8 @@ def case_isolated():
     cases = []
     for name, planes, count, per_tick, title in (
             ("isolated_u", (0,), 500, 2, "isolated hits on plane u at one every two cycles"),
+            ("isolated_v", (1,), 500, 2, "isolated hits on plane v at one every two cycles"),
+            ("isolated_x", (2,), 500, 2, "isolated hits on plane x at one every two cycles"),
             ("isolated_all", (0, 1, 2), 900, 1, "isolated hits on all planes at one word a cycle")):
         stream = Stream()
         stream.note("single hits below the charge minimum are dropped by the cuts")
@@ -1247,6 +1249,81 @@ def case_isolated():
         require_domain(case)
         cases.append(case)
     return cases
+
+
+def case_time_steps():
+    # While time holds, every sweep pass starts at the held tick. Two steps of 250 ticks, one word
+    # apart, then take the planes 500 ticks past it before a pass that started later can end. The
+    # stream stays inside the rule's domain, so the rate must hold.
+    stream = Stream()
+    hold = 100
+    wires = 20
+    stream.note("30 hits on each of %d wires of plane u, all at tick %d" % (wires, hold))
+    for _ in range(30):
+        for index in range(wires):
+            stream.hit(0, 3 * index, hold, 100 + index)
+    stream.note("two steps of 250 ticks")
+    stream.timestamp(hold + 250)
+    stream.timestamp(hold + 500)
+    stream.note("10 hits on each of the same wires at tick %d" % (hold + 500))
+    for _ in range(10):
+        for index in range(wires):
+            stream.hit(0, 3 * index, hold + 500, 200 + index)
+    stream.timestamp(hold + 520)
+    case = Case("time_steps", "two steps of 250 ticks after a long hold at one tick", stream, cycles=True)
+    require(len(case.records()) == 2 * wires and case.result.counters["TRUNCATED"] == 0,
+            "time_steps: expected %d clean records" % (2 * wires))
+    require(domain(case)["largest_step"] == 250, "time_steps: the steps are not 250 ticks")
+    require_domain(case)
+    return [case]
+
+
+def case_forced_sweep():
+    # A forced close on every plane, then plane time runs on by more than 512 ticks, so the 9-bit
+    # ticks of the cleared entries alias. Hits beside those entries at exactly 512 ticks later must
+    # start clusters of their own, and the readback at the end must come. Each forced cluster is a
+    # track over wires 0 to 12, so its clear spans two words of each bank.
+    stream = Stream()
+    stream.write(REG_TICK_GAP, 100)
+    stream.write(REG_CHARGE_MIN, 150)
+    base = 40
+    hits = []
+    old_entries = {plane: [] for plane in range(3)}
+    for plane in range(3):
+        group = [(plane, wire, base, 20 + wire) for wire in range(13)]
+        group += [(plane, 16 + 7 * index, base + index, 200 if index % 8 == 0 else 50) for index in range(1, LABELS)]
+        group += [(plane, 500, base + LABELS, 900)]
+        hits += group
+        old_entries[plane] = [(wire, time) for _, wire, time, _ in group]
+
+    later = []
+    for plane in range(3):
+        for wire, time in dict.fromkeys(old_entries[plane][::6] + old_entries[plane][-1:]):
+            later.append((plane, wire + 1, time + 512, 160 + plane))
+
+    stream.note("%d clusters on each plane, the next new cluster forces out the oldest" % LABELS)
+    emit(stream, hits)
+    stream.note("time on in steps of 256")
+    stream.timestamp(base + LABELS + 256)
+    stream.note("hits beside old entries, 512 ticks after them")
+    emit(stream, later)
+    stream.flush(600, step=256)
+    stream.read(REG_TRUNCATED)
+    stream.read(REG_STREAM_TIME_LOW)
+    case = Case("forced_sweep", "forced close on each plane, then time on by more than 512 ticks", stream)
+
+    require(case.result.counters["TRUNCATED"] == 3, "forced_sweep: expected one forced close a plane")
+    for plane in range(3):
+        late = [record for record in case.records(plane) if record[1] >= base + 512]
+        require(len(late) == len([hit for hit in later if hit[0] == plane])
+                and all((record[0] >> 15) & 0x1F == 1 for record in late),
+                "forced_sweep, plane %s: a hit beside an old entry joined something" % "uvx"[plane])
+        truncated = [record for record in case.records(plane) if record[0] & (1 << 21)]
+        require(len(truncated) == 1 and (truncated[0][0] >> 15) & 0x1F == 13,
+                "forced_sweep, plane %s: expected the track as the one truncated record" % "uvx"[plane])
+    steps = [later_time - earlier for earlier, later_time in zip(stream.times, stream.times[1:])]
+    require(max(steps) <= 256, "forced_sweep: a step of %d ticks" % max(steps))
+    return [case]
 
 
 def case_open_bin():
@@ -1404,7 +1481,7 @@ def main():
     cases = []
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
-                    case_open_bin, case_far_survivor):
+                    case_time_steps, case_forced_sweep, case_open_bin, case_far_survivor):
         cases += builder()
 
     for case in cases:

@@ -1102,12 +1102,18 @@ module lect_tb;
         run_case_reset_inside("labels");
         run_more("isolated_u", 3, "isolated_u_throughput_pct");
         run_more("isolated_all", 4, "isolated_all_throughput_pct");
+        run_more("isolated_v", 5, "isolated_v_throughput_pct");
+        run_more("isolated_x", 6, "isolated_x_throughput_pct");
       end
       "jump": begin
         run_case_reset_inside("jump");
         run_more("far_survivor", 3, "");
       end
-      "channels":     run_case_reset_inside("channels");
+      "channels": begin
+        run_case_reset_inside("channels");
+        run_more("forced_sweep", 3, "");
+        run_more("time_steps", 4, "time_steps_throughput_pct");
+      end
       "coincidence":  run_case_reset_inside("coincidence");
       "gap_change":   run_case_reset_inside("gap_change");
       "config":       run_twice("config");

@@ -117,17 +117,33 @@ case $1 in
       "labels|+selftest_case=isolated_all|^ERROR: isolated_all: "
       "labels|+selftest_throughput|^ERROR: throughput of isolated_u_throughput_pct: .* below 99.0%"
       "labels|+selftest_throughput|^ERROR: throughput of isolated_all_throughput_pct: .* below 99.0%"
+      "labels|+selftest_throughput|^ERROR: throughput of isolated_v_throughput_pct: .* below 99.0%"
+      "labels|+selftest_throughput|^ERROR: throughput of isolated_x_throughput_pct: .* below 99.0%"
+      "labels|+selftest_case=isolated_v|^ERROR: isolated_v: "
+      "labels|+selftest_case=isolated_x|^ERROR: isolated_x: "
+      "channels|+selftest_case=forced_sweep|^ERROR: forced_sweep: "
+      "channels|+selftest_case=time_steps|^ERROR: time_steps: "
+      "channels|+selftest_throughput|^ERROR: throughput of time_steps_throughput_pct: .* below 99.0%"
       "burst|+selftest_case=open_bin|^ERROR: open_bin: "
       "burst|+selftest_stall|^ERROR: tp_ready low for"
       "jump|+selftest_case=far_survivor|^ERROR: far_survivor: "
       "jump|+selftest_watchdog|^ERROR: watchdog after"
     )
     missed=0
+    declare -A outcome
     for entry in "${planted[@]}"; do
       IFS='|' read -r name plusarg pattern <<< "$entry"
       label=selftest_${name}_${plusarg#+selftest_}
       label=${label//=/_}
-      if LOG_NAME=$label run_one "$name" "$plusarg"; then
+      # one simulation for each run and plusarg, however many patterns it must show
+      if [ -z "${outcome[$label]:-}" ]; then
+        if LOG_NAME=$label run_one "$name" "$plusarg"; then
+          outcome[$label]=passed
+        else
+          outcome[$label]=failed
+        fi
+      fi
+      if [ "${outcome[$label]}" = passed ]; then
         echo "selftest: $name passed with $plusarg" >&2
         missed=$((missed + 1))
       elif ! grep -q 'BENCH FAIL' "$build/$label.log" || ! grep -q -e "$pattern" "$build/$label.log"; then
