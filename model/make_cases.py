@@ -1228,24 +1228,32 @@ def isolated_hits(stream, planes, count, per_tick, start):
 
 def case_isolated():
     # Each hit opens a cluster. The rule lets a plane open one every two cycles, while a closer that
-    # closes one due root per scan pass falls behind and the due roots fill the labels.
+    # closes one due root per scan pass falls behind and the due roots fill the labels. On planes v
+    # and x the gap of 22 keeps up to 46 of the 48 labels held by open clusters, so most new
+    # clusters must take a due root's label. At a gap of 23 all 48 are held (labels_full).
     cases = []
-    for name, planes, count, per_tick, title in (
-            ("isolated_u", (0,), 500, 2, "isolated hits on plane u at one every two cycles"),
-            ("isolated_v", (1,), 500, 2, "isolated hits on plane v at one every two cycles"),
-            ("isolated_x", (2,), 500, 2, "isolated hits on plane x at one every two cycles"),
-            ("isolated_all", (0, 1, 2), 900, 1, "isolated hits on all planes at one word a cycle")):
+    for name, planes, count, per_tick, gap, title in (
+            ("isolated_u", (0,), 500, 2, 8, "isolated hits on plane u at one every two cycles"),
+            ("isolated_v", (1,), 500, 2, 22, "isolated hits on plane v at one every two cycles, gap 22"),
+            ("isolated_x", (2,), 500, 2, 22, "isolated hits on plane x at one every two cycles, gap 22"),
+            ("isolated_all", (0, 1, 2), 900, 1, 8, "isolated hits on all planes at one word a cycle"),
+            ("labels_full", (1,), 500, 2, 23, "isolated hits on plane v at one every two cycles, gap 23")):
         stream = Stream()
         stream.note("single hits below the charge minimum are dropped by the cuts")
         stream.write(REG_CHARGE_MIN, 100)
+        if gap != 8:
+            stream.write(REG_TICK_GAP, gap)
         stream.note(title)
         end = isolated_hits(stream, planes, count, per_tick, 100)
-        stream.timestamp(end + 20)
+        stream.timestamp(end + max(20, gap + 12))
         case = Case(name, title, stream, cycles=True)
         require(len(case.records()) == count // 8 and case.result.counters["TRUNCATED"] == 0,
                 "%s: expected %d clean records" % (name, count // 8))
-        require(case.result.cycles == max(len(stream.words) - 1, 2 * (count // len(planes) + 1)),
+        words = len(stream.words) - case.result.leading_writes
+        require(case.result.cycles == max(words, 2 * (count // len(planes) + 1)),
                 "%s: the stream is not at the rule's rate" % name)
+        open_most = per_tick * (gap + 1)
+        require(open_most <= LABELS, "%s: %d open clusters at once" % (name, open_most))
         require_domain(case)
         cases.append(case)
     return cases

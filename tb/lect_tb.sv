@@ -54,6 +54,7 @@ module lect_tb;
   localparam int PACE_WORDS = 150;
   localparam int REQUIRED_TENTHS = 990;     // isolated hits at the rule's rate, 99.0%
   localparam int LEADING_WAIT_CYCLES = 32;  // a pause per leading write before a measured stream
+  localparam int GAP_WAIT_CYCLES = 160;     // more for a leading TICK_GAP write, two sweep passes
 
   // The interface asks for at least 64 cycles. The bench holds this revision to the 68 cycles it
   // shows in simulation, so a release that moves by one cycle is seen.
@@ -685,8 +686,10 @@ module lect_tb;
                      REQUIRED_TENTHS / 10, REQUIRED_TENTHS % 10));
   endtask
 
-  // A plain case at full rate with the link always ready.
-  task automatic run_case(input string name, input bit measure);
+  // A plain case at full rate with the link always ready. With a figure name the throughput is
+  // measured, and with required set the run fails below 99% of the rule.
+  task automatic run_case(input string name, input string figure, input bit required);
+    bit measure;
     logic [63:0] words[$];
     string expected[$];
     longint cycles;
@@ -694,6 +697,7 @@ module lect_tb;
     read_records(name, expected, cycles);
     if (selftest_bad)
       corrupt(expected);
+    measure = figure != "";
     watchdog_cycles = 200000 + 8 * words.size();
     start_measure();
     if (measure) begin
@@ -701,19 +705,20 @@ module lect_tb;
       logic [63:0] rest[$];
       split_leading(words, leading, rest);
       initial_reset(leading, 0);
-      send_after_leading(leading.size(), rest);
+      send_after_leading(leading, rest);
     end else begin
       initial_reset(words, 0);
     end
     drain();
     if (measure)
-      throughput(cycles, "throughput_pct", 1'b0);
+      throughput(cycles, figure, required);
     compare(name, expected, 0, 1'b0);
   endtask
 
   // The rule counts neither the leading configuration writes nor their wait at ingress, which
   // would otherwise hold the first words of a stream at one word a cycle. A measured stream
-  // therefore follows its leading writes after a pause of 32 cycles for each.
+  // therefore follows its leading writes after a pause of 32 cycles for each. A TICK_GAP write
+  // waits for a sweep pass with the old gap, about 65 cycles, so it adds room for two.
   task automatic split_leading(input logic [63:0] words[$], output logic [63:0] leading[$],
                                output logic [63:0] rest[$]);
     leading = {};
@@ -726,9 +731,13 @@ module lect_tb;
     end
   endtask
 
-  task automatic send_after_leading(input int count, input logic [63:0] rest[$]);
+  task automatic send_after_leading(input logic [63:0] leading[$], input logic [63:0] rest[$]);
+    int pause;
+    pause = 0;
+    foreach (leading[i])
+      pause += leading[i][61:56] == 6'h01 ? LEADING_WAIT_CYCLES + GAP_WAIT_CYCLES : LEADING_WAIT_CYCLES;
     wait_sent();
-    repeat (LEADING_WAIT_CYCLES * count) @(posedge core_clk);
+    repeat (pause) @(posedge core_clk);
     start_words(rest, 0);
   endtask
 
@@ -752,7 +761,7 @@ module lect_tb;
       logic [63:0] rest[$];
       split_leading(words, leading, rest);
       core_reset_release(leading, 0, new_phase);
-      send_after_leading(leading.size(), rest);
+      send_after_leading(leading, rest);
     end else begin
       core_reset_release(words, 0, new_phase);
     end
@@ -1096,7 +1105,8 @@ module lect_tb;
     $display("NOTE: test %s, core period %0.3f ns, cases from %s", test_name, period_ns, case_folder);
 
     case (test_name)
-      "workload":     run_case("workload", 1'b1);
+      "workload":     run_case("workload", "throughput_pct", 1'b0);
+      "labels_full":  run_case("labels_full", "labels_full_throughput_pct", 1'b1);
       "merges":       run_case_reset_inside("merges");
       "labels": begin
         run_case_reset_inside("labels");

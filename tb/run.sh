@@ -3,6 +3,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change)
+# Runs that fail on this RTL and stay in, each with its row in the run records
+misses=(labels_full)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
 cases=${TB_CASES:-}
@@ -103,10 +105,10 @@ case $1 in
   all)
     failed=0
     total_start=$(date +%s.%N)
-    for name in "${tests[@]}"; do
+    for name in "${tests[@]}" "${misses[@]}"; do
       run_one "$name" || failed=$((failed + 1))
     done
-    printf 'total %.1f s, %d of %d runs failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" $failed ${#tests[@]}
+    printf 'total %.1f s, %d of %d runs failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" $failed $((${#tests[@]} + ${#misses[@]}))
     [ $failed -eq 0 ]
     ;;
   selftest)
