@@ -226,8 +226,8 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
        and the closer reads that root's record in the hit's own read slot. ``LABELS`` is 48 by the
        sizing rule.
      - isolated_u and isolated_all cases (labels run, 99% of the rule or more), run_plane.sh
-       (sustained isolated hits)
-     - passes
+       (sustained isolated hits); labels_full fails (53.6% with all 48 labels held, CL-15)
+     - open
 
 Closure findings
 ----------------
@@ -252,8 +252,8 @@ second freeze. The others change the flow.
        then runs at the closer's rate of one root per scan pass (review RV2-4).
      - The label handover of DR-05 is built (see RV2-4).
      - isolated_u 101.6% and isolated_all 100.0% (labels run, fails under 99%), run_plane.sh 48
-       (143 hits in 287 cycles with 93 handovers)
-     - passes
+       (143 hits in 287 cycles with 93 handovers); labels_full fails (CL-15)
+     - open
    * - CL-02
      - medium
      - ``LABELS`` stayed at 64 because the label-pressure cases were written for 64, while run 05's
@@ -351,7 +351,20 @@ second freeze. The others change the flow.
      - medium
      - 18 of 30 mutants caught against 26.
      - Each survivor gets a better test, traced to a port or checked against the interface's timing.
-     - signoff mutants
+       The forced_sweep, time_steps, isolated_v and isolated_x cases catch 20, 22, 94 and 103. The
+       nine survivors left change only cycle timing, power or a forced coincidence decision, or are
+       equivalent at the ports (runs/28_mutants.rst).
+     - signoff mutants: 21 of 30 (bar 26), control 18 of 20 (bar 14)
+     - open
+   * - CL-15
+     - high
+     - Isolated hits at the full rate that hold 47 or 48 of the 48 labels in open clusters read 70.3%
+       and 53.6% of the throughput rule. With 46 held they read 101.6%. No cluster is truncated and
+       the records match the model, so the loss is rate only: the handover of CL-01 keeps the rate
+       while two labels stay free.
+     - None yet. The case stays in the testbench as ``labels_full``, a failing run kept out of the
+       sign-off's twelve runs, because a failing bench run there would void the mutant check.
+     - tb/run.sh labels_full (fails, 53.6%)
      - open
    * - CL-13
      - low
