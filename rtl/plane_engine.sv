@@ -1046,7 +1046,11 @@ module plane_engine
                      || commit || promote || pick || handover || release_valid || mark_valid;
   logic structural_idle;
 
-  assign quiet_clean = (quiet_passes == 2'd3) && !time_changed;
+  // Every event of time_changed but commit also clears structural_idle or
+  // sets candidate_valid in the same cycle, so the idle test leaves them out.
+  // Through the closer's room test they made the plane's slowest path.
+  assign quiet_clean = (quiet_passes == 2'd3) && !decided && (plane_time_now == plane_time)
+                    && (tick_gap == quiet_gap) && !commit;
 
   assign structural_idle = !issue_valid && !fetch_valid && !lookup_valid && !decided && (sequence_count == 2'd0)
                         && !accumulator_busy && closer_empty && !cluster_valid
