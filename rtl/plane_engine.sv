@@ -1034,7 +1034,7 @@ module plane_engine
   logic tables_cleared;
   logic [1:0] sweep_passes;
   logic quiet_pass;
-  logic quiet_clean;
+  logic quiet_steady;
   logic [1:0] quiet_passes;
   logic [2:0] settle_cycles;
   logic [7:0] quiet_gap;
@@ -1049,7 +1049,7 @@ module plane_engine
   // Every event of time_changed but commit also clears structural_idle or
   // sets candidate_valid in the same cycle, so the idle test leaves them out.
   // Through the closer's room test they made the plane's slowest path.
-  assign quiet_clean = (quiet_passes == 2'd3) && !decided && (plane_time_now == plane_time)
+  assign quiet_steady = (quiet_passes == 2'd3) && !decided && (plane_time_now == plane_time)
                     && (tick_gap == quiet_gap) && !commit;
 
   assign structural_idle = !issue_valid && !fetch_valid && !lookup_valid && !decided && (sequence_count == 2'd0)
@@ -1111,18 +1111,18 @@ module plane_engine
           quiet_passes <= quiet_passes + 2'd1;
         end
       end
-      if (!(structural_idle && quiet_clean && !candidate_valid)) begin
+      if (!(structural_idle && quiet_steady && !candidate_valid)) begin
         settle_cycles <= '0;
       end else if (settle_cycles != 3'd7) begin
         settle_cycles <= settle_cycles + 3'd1;
       end
 
-      idle <= structural_idle && quiet_clean && !candidate_valid && (settle_cycles >= 3'd4);
+      idle <= structural_idle && quiet_steady && !candidate_valid && (settle_cycles >= 3'd4);
       busy_hold <= busy_next;
     end
   end
 
-  assign busy_next = !(structural_idle && quiet_clean && !candidate_valid && (settle_cycles >= 3'd4))
+  assign busy_next = !(structural_idle && quiet_steady && !candidate_valid && (settle_cycles >= 3'd4))
                   || (used_vector != '0)
                   || (stream_time != seen_time)
                   || (last_time > coverage_time + TIME_BITS'(128)) || !tables_cleared;
