@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 source flow/estimates.tcl
+set_max_transition $repair_slew [current_design]
 set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_signal_layer}-${max_signal_layer}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 

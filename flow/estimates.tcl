@@ -8,8 +8,3 @@
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
 source $platform_dir/setRC.tcl
 
-# REPAIR SLEW
-# Run 25's global route failed on plane v's channel table through single-drive gates on 50 to 90 fF of wire
-# (0.8 to 1.2 ns slews, 0.8 to 1.0 ns a stage), which the library's slew limit lets pass. Repairs before routing
-# hold data slews to a tenth of the period. The SDC and the sign-off keep the library's limits.
-set_max_transition 0.75 [current_design]

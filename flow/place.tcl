@@ -30,6 +30,14 @@ foreach tie [list $tie_low $tie_high] {
 [port_net scan_en] setDoNotTouch 1
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 stage_done global_placement
+
+# REPAIR SLEW
+# Run 25's global route failed on plane v's channel table through single-drive gates on 50 to 90 fF of wire
+# (0.8 to 1.2 ns slews, 0.8 to 1.0 ns a stage), which the library's slew limit lets pass. Repairs before routing
+# hold data slews to a tenth of the period, from here on and in the tree and global-route stages. Set before
+# global placement, the limit kept the placer's own repair busy for over half an hour on the unspread cells.
+# The SDC and the sign-off keep the library's limits.
+set_max_transition $repair_slew [current_design]
 write_db $build_dir/4_1_global.odb
 
 # TIE CELLS
