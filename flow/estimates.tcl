@@ -7,3 +7,4 @@
 # repair before routing saw half the load (runs/12_wire_estimates.rst).
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
 source $platform_dir/setRC.tcl
+
