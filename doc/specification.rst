@@ -1327,6 +1327,17 @@ and the next tick with the floor before the step is known, so the step only sele
 the ports and in every register (``tests/equiv/run_rtl_equiv.sh closer``, 3,399 signals), and the
 twelve testbench runs and ``tests/unit/run_plane.sh 48`` pass on it.
 
+A second change was made for run 25's placement and tree reports, whose worst endpoint was plane
+``v``'s clock-gate enable flop (-1.243 ns at placement, -1.653 ns after the tree). The path ran from
+the closer's count of committed records through its ``room`` test, ``pick``, the plane's
+``time_changed``, the quiet term of the idle test and ``busy_next``, 35 gates in all. Every event of
+``time_changed`` except ``commit`` also clears ``structural_idle`` or sets ``candidate_valid`` in the
+same cycle, so the quiet term of the idle test now leaves them out, while the scan's stability
+counters still see them all. Every register of the plane engine is proven equal
+(``tests/equiv/run_rtl_equiv.sh plane_engine``, 18,209 signals), and the twelve testbench runs and
+``tests/unit/run_plane.sh 48`` pass on it. Run 27's placement reads -0.638 ns against run 25's
+-1.184 ns, and the enable flop has left the worst paths.
+
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.
