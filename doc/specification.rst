@@ -1335,7 +1335,8 @@ the closer's count of committed records through its ``room`` test, ``pick``, the
 same cycle, so the quiet term of the idle test now leaves them out, while the scan's stability
 counters still see them all. Every register of the plane engine is proven equal
 (``tests/equiv/run_rtl_equiv.sh plane_engine``, 18,209 signals), and the twelve testbench runs and
-``tests/unit/run_plane.sh 48`` pass on it. Run 27's placement reads -0.638 ns against run 25's
+``tests/unit/run_plane.sh 48`` pass on it. Run 27's placement, which also holds the repairs' data slews to
+0.75 ns, reads -0.638 ns against run 25's
 -1.184 ns, and the enable flop has left the worst paths.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
