@@ -27,6 +27,10 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_
 set_global_routing_layer_adjustment Metal2 $adjust_metal2
 set_global_routing_layer_adjustment Metal3 $adjust_metal3
 set_global_routing_layer_adjustment Metal4-Metal5 $adjust_upper
+
+# The router is rebuilt by a full global route first, because usage loaded from the database's guides is
+# never released when repair reroutes a net, and the incremental route then stopped with GRT-0183.
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/eco_${round}_start_congestion.rpt
 global_route -start_incremental
 foreach corner {slow fast} { read_spef -corner $corner $eco_dir/eco_${previous}_$corner.spef }
 check_parasitics_annotated
