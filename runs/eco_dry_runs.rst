@@ -84,6 +84,25 @@ Resized Added Moved Removed Rewired Touched of 192,459 cells  Flops
 The fix is shown on a global-route copy only. On a base routed in detail the router is set up again
 at ``-start_incremental``, so the full route there costs its time and its effect is not yet seen.
 
-Not run: the round on a detailed route, the extraction at 7.246 ns, the fill, the detailed route after
-the round and the antenna rounds, the own checks of cells touched and frozen macros, and the hand-off
-views.
+Equivalence
+~~~~~~~~~~~
+
+The netlist of the repaired copy was compared with run 25's synthesized netlist (``equiv``) and with
+the frozen RTL (``rtl``) by the sign-off's own checks, where ``RUN25`` holds the copies of run 25's
+files and ``DRY/B`` the repaired copy::
+
+    signoff run signoff/lect_eco.toml --only equiv,rtl -D synth=RUN25/1_synth.v \
+        -D eco=DRY/B -D base=RUN25/6_1_groute.odb --out SCRATCH/signoff
+
+``equiv`` passed 6 of 6 items in 76 s and ``rtl`` 7 of 7 items in 1,160 s, both with ``scan_en`` held
+at 0 and the scan outputs not compared. In ``rtl``, 144 of 65,626 compare points (bits of the label
+tables' root entries) rest on 20,000 random cycles rather than a proof.
+
+Not run
+~~~~~~~
+
+The round on a detailed route, the extraction at 7.246 ns, the fill, the detailed route after the
+round and the antenna rounds, the own checks of cells touched and frozen macros, and the hand-off
+views. ``make -n handoff`` lists, for each revision, one OpenROAD session for each of the slow,
+typical and fast corners and one for the shift mode's constraints, and the GDS stream, but neither
+revision has a final database yet.
