@@ -1177,8 +1177,9 @@ Revision and freeze
 
 The RTL is frozen at commit ``8d6f278``. Its last changes recoded three constructs that Icarus
 Verilog could not elaborate, each proven equal to the code before. From here an RTL change needs a
-reason from a report, a review or a failing test. The frozen outline is 3,293.76 x 2,056.32 um
-(6,773,025 um2 of die), and it joins the limits of the base revision as a goal on ``die_area_um2``.
+reason from a report, a review or a failing test. The outline frozen with it was 3,293.76 x 2,056.32 um
+(6,773,025 um2 of die), and that area joined the limits of the base revision as the goal on
+``die_area_um2``. The second freeze below derived a smaller outline under the same goal.
 
 One change has been made after the freeze. The sign-off of run 12 missed setup by 5.43 ns on the
 plane engines' root-table decision (``forward_odd`` to ``decision_loser_valid[0]``), so each plane
