@@ -1,10 +1,12 @@
-Runs 25 to 27: the global route of the second freeze, unit fences and the idle test
+Runs 25 to 28: the global route of the second freeze, unit fences and the idle test
 ===================================================================================
 
 Run 25 rebuilds the current base (RTL ``e717542``, flow ``d67be3e``) on a fresh machine through the
 global route, with 8 threads, and writes the global route's worst paths before and after its repair.
 Run 26 tries fences for the plane engines in global placement on run 25's power database. Run 27
-builds the change to the plane's idle test and a slew limit for the repairs before routing.
+builds the change to the plane's idle test and a slew limit for the repairs before routing, and run
+28 takes run 27's tree through the global-route stage of the current main, which adds the long-net
+step (``25_long_nets.rst``).
 
 Run 25
 ------
@@ -72,18 +74,54 @@ from working-tree changes to the placement script that are not kept.
 Neither try is kept. Fences of this kind cannot be combined with the placer's timing repair here,
 and without it the placement misses by far more than the free placement does.
 
-Run 27: the idle test and a slew limit for the repairs
-------------------------------------------------------
+Runs 27 and 28: the idle test and a slew limit for the repairs
+--------------------------------------------------------------
 
-Two changes from run 25's reports, on the idle-cone branch:
+Two changes from run 25's reports:
 
 - Every event of ``time_changed`` except ``commit`` (pick, handover, promote, the release and the
   mark) also clears ``structural_idle`` or sets ``candidate_valid`` in the same cycle, so the quiet
-  term of the idle test leaves them out. This takes the closer's ``room`` test off the path to the
-  gate enable, the busy flag and the settle counter. The equivalence check
+  term of the idle test leaves them out (``e4c4950``). This takes the closer's ``room`` test off the
+  path to the gate enable, the busy flag and the settle counter. The equivalence check
   (``tests/equiv/run_rtl_equiv.sh plane_engine main``) proved all 18,209 paired signals equal, the
-  testbench passes 12 of 12 runs and ``tests/unit/run_plane.sh 48`` passes with its gate assertions.
-- The repairs before routing hold data slews to 0.75 ns (a tenth of the period) in
-  ``flow/estimates.tcl``. The SDC and the sign-off keep the library's limits.
+  testbench passes its 12 runs and ``tests/unit/run_plane.sh 48`` passes with its gate assertions.
+- The repairs before routing hold data slews to 0.75 ns, a tenth of the period, from the end of
+  global placement on (``repair_slew`` in flow/settings/place.tcl). Set before global placement, the
+  placer's own repair had not ended after 35 minutes, and that try was stopped. The SDC and the
+  sign-off keep the library's limits.
 
-Its figures follow below once its placement and tree have finished.
+Run 27 (flow ``c9abfad``, before the long-net step was merged; 6 threads to the tree, 8 for the global route) and
+run 28 (run 27's tree database through the global-route stage of ``6c0156c``, 6 threads) read:
+
+============================== ============ ============ ============
+Figure                         Run 25       Run 27       Run 28
+============================== ============ ============ ============
+placement setup, 7.518 ns      -1.184 ns    -0.638 ns    as run 27
+failing endpoints, placement   54           94           as run 27
+tree setup after repair        -1.653 ns    -0.814 ns    as run 27
+hold buffers after the tree    1,543        1,721        as run 27
+long-net step                  no           no           yes
+global route before repair     -12.671 ns   -5.241 ns    -3.307 ns
+global route after repair      -2.612 ns    -1.070 ns    -1.437 ns
+TNS after repair               -307 ns      -91.8 ns     -69.5 ns
+failing endpoints              747          428          420
+hold after repair              -0.073 ns    -0.100 ns    -0.025 ns
+overflow                       0            0            0
+Metal2 / Metal3 used           62.9 / 69.1  63.2 / 69.8  63.4 / 70.1
+============================== ============ ============ ============
+
+The idle-test change took the gate enable out of the worst paths, and the slew limit took most of
+the single-drive stages off the long nets: the global route's estimate before repair rose from
+-12.7 ns to -5.2 ns. The long-net step of run 28 raised it again to -3.3 ns and improved TNS and
+hold, but its repair ended 0.37 ns worse than run 27's. One pair of runs cannot tell whether that
+difference comes from the step.
+
+The worst group of both runs is now the closers' due ticks (plane ``x``'s, from ``cluster_valid``),
+the path that the closer change of ``e717542`` shortened: the count of committed records, the
+``room`` test and the pick still come before the compare. Run 28's 200 worst endpoints below zero
+are in plane ``v``'s channel table (49), plane ``x``'s closer (40), plane ``v``'s accumulator (27),
+plane ``u``'s closer (22), plane ``v``'s closer (21) and plane ``x``'s label table (19).
+
+Neither run was routed in detail: setup is still 1.1 to 1.4 ns short at the global route, and the
+session had no time left for the detailed route and the sign-off. Not run: the 7.246 ns count on
+runs 27 and 28, the routed repair stage, the detailed route and any sign-off check.

@@ -35,6 +35,8 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 24  e717542, e717542         placement    -1.184    -21        --         --          not run    --    155,497        --
 25  e717542, d67be3e         global route -2.612    -307       -2.874     -0.073      0          --    155,497        2,478,997
 26  e717542, tree            placement    -7.293    -8,880     --         --          not run    --    155,497        2,478,997
+27  e4c4950, c9abfad         global route -1.070    -92        --         -0.100      0          --    155,314        2,478,256
+28  e4c4950, 6c0156c         global route -1.437    -69        --         -0.025      0          --    155,314        2,478,256
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -69,5 +71,6 @@ Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_modu
 ``12_wire_estimates.rst``, ``13_frozen_outline.rst``, ``14_fetch_stage.rst``, ``15_tie_cells.rst``,
 ``16_coincidence_slice.rst``, ``17_scan_enable_tree.rst``, ``18_coincidence_compares.rst``,
 ``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``, ``23_second_freeze.rst`` (runs 23 and 24),
-``25_global_route.rst`` (runs 25 to 27) and ``25_long_nets.rst`` (trials on run 25's databases). Run 06 has no
+``25_global_route.rst`` (runs 25 to 28), ``25_long_nets.rst`` (trials on run 25's databases) and
+``28_mutants.rst`` (mutants, no flow). Run 06 has no
 record file.
