@@ -353,7 +353,7 @@ second freeze. The others change the flow.
      - Each survivor gets a better test, traced to a port or checked against the interface's timing.
        The forced_sweep, time_steps, isolated_v and isolated_x cases catch 20, 22, 94 and 103. The
        nine survivors left change only cycle timing, power or a forced coincidence decision, or are
-       equivalent at the ports (runs/28_mutants.rst).
+       equivalent at the ports (runs/29_mutants.rst).
      - signoff mutants: 21 of 30 (bar 26), control 18 of 20 (bar 14)
      - open
    * - CL-15

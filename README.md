@@ -23,31 +23,32 @@ counter and output path in the east region.
 
 **Not signed off.** The RTL was frozen a second time at commit `ab4a545` (LABELS 48, the label
 handover, one next-bin burst counter with the `BIN_WIDTH` range, the ingress and coincidence timing
-changes and the clock-gate enable flop), and one change has been made since for run 23's placement
-report: the closer compares both candidate due ticks with the floor before the step is known
-(`e717542`, proven equal). The outline was derived from run 23's synthesis and is now fixed: die
-3,257.28 x 2,033.64 um (6,624,093 um2) at 52.02% and 1.6:1. Neither run 23 nor run 24 has been
-routed in detail, since setup at the global route is still 1.9 ns short; the last routed base and
-the last full sign-off are run 18 and run 12 on the RTL before the freeze. Figures below are from
-the run named in each row; this README is at the commit that carries it, and its newest figures
-come from runs 23 (`63bbc25`) and 24 (`e717542`).
+changes and the clock-gate enable flop). Two changes have been made since, each for a placement
+report and each proven equal in every register: the closer compares both candidate due ticks with
+the floor before the step (`e717542`), and the plane's idle test leaves out the events that already
+mark the plane busy (`e4c4950`). The outline is fixed: die 3,257.28 x 2,033.64 um (6,624,093 um2)
+at 52.02% and 1.6:1. No run of the new floorplan has been routed in detail, since setup at the
+global route is still short; the last routed base and the last full sign-off are runs 18 and 12 on
+the RTL before the freeze. The figures below name their run; this README is at the commit that
+carries it, and its newest figures come from runs 25 (`d67be3e`), 27 (`c9abfad`), 28 (`6c0156c`) and the mutant run 29 (`1048268`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base | 7.518 ns | **fails** on the global route's estimate: -1.865 ns after its repair, TNS -147 ns, 612 endpoints, worst in plane `v`'s channel table; no overflow | run 23, `63bbc25` |
-| Core clock, base, placement | 7.518 ns | **fails**: -0.675 ns, 42 endpoints, all closer due ticks (run 23); -1.184 ns, 52 endpoints, worst on plane `v`'s clock-gate enable flop after the closer change (run 24) | runs 23, 24 |
+| Core clock, base, global route | 7.518 ns | **fails** on the global route's estimate: -1.070 ns after its repair, TNS -92 ns, 428 endpoints, worst on the closers' due ticks (run 27); -1.437 ns, TNS -69 ns, 420 endpoints with the long-net step (run 28); no overflow | runs 27 (`c9abfad`), 28 (`6c0156c`) |
+| Core clock, base, after the tree | 7.518 ns | **fails**: -0.814 ns, 546 endpoints, closers' due ticks (run 27); -1.653 ns, 301 endpoints, plane `v`'s clock-gate enable before the idle-test change (run 25) | runs 27, 25 |
+| Core clock, base, placement | 7.518 ns | **fails**: -0.638 ns, 94 endpoints, plane `x`'s closer (run 27); -1.184 ns (run 25) | runs 27, 25 |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -5.430 ns at the slow corner (RTL before the freeze) | run 12, `ea1211f` |
-| Core clock, after ECO | 7.246 ns | not reached; ECO stage written (`make eco`), tried on run 18's route only: 0.431% of cells touched, -3.060 to -2.765 ns | run 18 |
-| Failing cells at 7.246 ns | 6% of standard cells | not counted on runs 23 and 24; 12.71% on run 12's routed base | run 12 |
-| Hold | 0 ns, slow and fast | **fails**: -0.143 ns at run 23's global route; -0.139 ns fast in run 12's sign-off | runs 23, 12 |
-| Clock insertion (own target) | 3.0 ns | 2.76 ns latest register on the placement estimate with the stock tree; a designed trunk read 3.23 ns and is not used; 4.08 ns routed in run 12 | runs 23, 12 |
+| Core clock, after ECO | 7.246 ns | not reached; round 1 on run 25's global route (estimate, no detailed route): -2.977 to -2.423 ns, 0.251% of the standard cells touched, flops unchanged | run 25 |
+| Failing cells at 7.246 ns | 6% of standard cells | 3.99% at run 25's global route (1,391 endpoints, 7,686 cells); not counted on a routed base of the new floorplan | run 25 |
+| Hold | 0 ns, slow and fast | **fails**: -0.073 ns at run 25's global route, -0.471 ns at the fast corner when its database is read back (34 endpoints); -0.139 ns fast in run 12's sign-off | runs 25, 12 |
+| Clock insertion (own target) | 3.0 ns | 3.16 ns at a plane `u` closer flop on run 25's global route; 4.08 ns routed in run 12 | runs 25, 12 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 51.99%, 6,624,093 um2 (`make check-floorplan`) | run 24 |
 | Region density after placement | 65% or less | 49.4% to 55.0% over 5 regions | run 24 |
-| Global routing | no overflow | 0 overflow, Metal2 63% and Metal3 70% used | run 23 |
-| Size | 320,000 cells (lock) | 155,497 logic cells, 194,297 standard cells after the global route | run 23 |
-| Throughput | 99% of the rule | workload 99.6%, isolated hits 101.6% (one plane) and 100.0% (all three) | `tb/run.sh all`, `ab4a545` |
-| Testbench | all runs pass | 12 of 12 | `tb/run.sh all`, `e717542` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 18 of 30 before the freeze; not yet drawn on the frozen RTL | `make function`, `bc9af2b` |
+| Global routing | no overflow | 0 overflow, Metal2 62.9% and Metal3 69.1% used | run 25 |
+| Size | 320,000 cells (lock) | 155,314 logic cells, about 195,000 standard cells after the global route | runs 27, 28 |
+| Throughput | 99% of the rule | workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three; **fails** with all 48 labels held in open clusters: 53.6% (`labels_full`) | `tb/run.sh`, `e4c4950` |
+| Testbench | all runs pass | 12 of 12 sign-off runs; `labels_full` fails and is listed (CL-15) | `tb/run.sh all`, `e4c4950` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 21 of 30; control 18 of 20 passes | run 29, `1048268` |
 | Sign-off | SIGNOFF PASS | not run since run 12 (`SIGNOFF OPEN`, 24 checks pass, 5 open) | run 12, `f830a00` |
 
 ## Closed and open
@@ -55,29 +56,33 @@ come from runs 23 (`63bbc25`) and 24 (`e717542`).
 Closed:
 
 - Specification, interface, integration notes and the design-review table (`doc/`), with the
-  closure findings CL-01 to CL-14.
+  closure findings CL-01 to CL-15.
 - Python reference model and its cases at 48 labels, the RTL at full size with the second freeze,
-  the testbench with twelve runs including the isolated-hit, open-bin and far-survivor cases, unit
-  testbenches with their mutants, and proofs of each timing change (`tests/equiv/`).
+  the testbench with twelve sign-off runs, unit testbenches with their mutants, and proofs of each
+  timing change (`tests/equiv/`).
 - The flow from synthesis to GDS with settings split by stage (`flow/settings/`), the derived and
-  fixed outline (`flow/outline.tcl`), unit and congestion pictures (`flow/layout_map.tcl`), the ECO
-  stage and hand-off views of both revisions (`make eco`, `make handoff`).
+  fixed outline (`flow/outline.tcl`), unit and congestion pictures (`flow/layout_map.tcl`), long-net
+  buffering before the global route, a repair slew limit of 0.75 ns before routing, the ECO stage
+  and hand-off views of both revisions (`make eco`, `make handoff`).
 - Own checks, each seen to fail on a bad input: floorplan and region density, clock insertion and
   port-register spread, scan shift through all 8 chains, four-state check, flow logs, ECO cells
-  touched and frozen macros.
+  touched, frozen macros and the 7.246 ns margin count (`make eco-margin`).
 
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
-- Setup at the global route (run 23: -1.865 ns on plane `v`'s channel table); its path report is
-  not yet read, and run 24's global route (closer change) had not finished.
+- Setup at the global route (runs 27 and 28: -1.070 and -1.437 ns, worst on the closers' due ticks, then plane `v`'s channel table and accumulator). Plane `v`'s logic still splits round coincidence (CL-06);
+  unit fences in global placement were tried twice and are not kept (run 26).
 - Hold at the fast corner, the core reset's recovery and the routed slew and capacitance misses are
-  shown only by run 12's sign-off; the routed repair stage and long-net buffering are not yet run on
-  the new floorplan.
+  shown only by run 12's sign-off; the routed repair stage has not run on the new floorplan.
 - The designed clock trunk is later than the stock tree on this floorplan (CL-08).
-- Mutants (18 of 30 before the freeze) and the size row await the next sign-off.
-- The full sign-off needed a 24 GB swap file with `-j 6` on run 12 (117 minutes); the job count for
-  48 GiB without swap is not yet set (CL-14). `make signoff` has not run from a clean checkout.
-- The ECO to 138 MHz waits for a routed base that signs off.
+- Throughput with all labels held (CL-15), mutants (21 of 30) and the size row await fixes or the
+  next sign-off.
+- The full sign-off needed a 24 GB swap file with `-j 6` on run 12 (117 minutes); `make signoff`
+  now uses two jobs, which has not been tried on a full run (CL-14). `make signoff` has not run from
+  a clean checkout.
+- The ECO to 138 MHz waits for a routed base; its round runs on a global-route copy (GRT-0183 fixed
+  by routing the block once before the incremental session).
+
 
 The status before the second freeze, with every earlier finding, is kept in `runs/history.md`.
 
