@@ -287,7 +287,11 @@ second freeze. The others change the flow.
      - Each plane's clock gate sits about 1.7 ns earlier in the tree than its registers, so its
        enable path was run 21's worst tree endpoint (-0.665 ns).
      - The enable is registered a cycle ahead in a flop beside the gate (no clone).
-     - run_plane.sh 48 with the ``gate_covers_work`` assertion, which fails on ``48 badgate``
+     - run_plane.sh 48 with the ``gate_covers_work`` assertion, which fails on ``48 badgate``. The
+       enable's own input later became run 25's worst path (-1.243 ns at placement, -1.653 ns after
+       the tree) through the closer's ``room`` test and the idle test. The idle test's quiet term
+       now leaves out the events that already mark the plane busy (``e4c4950``, proven equal), and
+       the enable left the worst paths of runs 27 and 28
      - passes
    * - CL-06
      - high
@@ -329,7 +333,9 @@ second freeze. The others change the flow.
        1,500 um are buffered. On run 25 this took 95 of the global route's capacitance misses to 70,
        and the rest are detours round plane ``v``'s macro rows. A scripted repair stage works on the
        routed database with incremental global and detailed routing, antenna repair and fill.
-     - make route-repair; runs/25_long_nets.rst (no detailed route yet)
+     - make route-repair; runs/25_long_nets.rst; run 28's global route with the step (no detailed
+       route yet). Repairs before routing also hold data slews to 0.75 ns since run 27, which took
+       the single-drive gates off run 25's long nets
      - open
    * - CL-10
      - medium
@@ -375,6 +381,7 @@ second freeze. The others change the flow.
    * - CL-14
      - medium
      - The full sign-off needed a swap file made by hand.
-     - The job count is chosen to fit 48 GiB.
-     - make signoff on a fresh machine
+     - ``make signoff`` runs two sign-off jobs (``SIGNOFF_JOBS``), since each holds the whole layout
+       and run 12 needed swap at six.
+     - make signoff on a fresh machine (not yet run)
      - open
