@@ -43,8 +43,12 @@ proc unit_of {name} {
     return $first
 }
 set pending {}
+# Decap and fill belong to no unit and would cover the picture once placed.
+proc is_filler {inst} {
+    return [regexp {^sg13g2_(decap|fill)_} [[$inst getMaster] getName]]
+}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [is_filler $inst]} continue
     set unit [unit_of [$inst getName]]
     if {$unit eq ""} { lappend pending $inst; continue }
     dict set units $inst $unit
@@ -67,7 +71,7 @@ for {set pass 0} {$pass < 8 && [llength $pending]} {incr pass} {
     set pending $left
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [is_filler $inst]} continue
     set unit [expr {[dict exists $units $inst] ? [dict get $units $inst] : "other"}]
     puts $out "cell $unit [box [$inst getBBox]]"
 }

@@ -122,6 +122,11 @@ the path that the closer change of ``e717542`` shortened: the count of committed
 are in plane ``v``'s channel table (49), plane ``x``'s closer (40), plane ``v``'s accumulator (27),
 plane ``u``'s closer (22), plane ``v``'s closer (21) and plane ``x``'s label table (19).
 
+The unit picture of run 28 (``28_units.png``) shows the same split of plane ``v``'s logic as run 25,
+and its congestion picture (``28_congestion.png``) the same Metal5 load between plane ``v``'s macro
+rows. Since this record the unit pictures leave out decap and fill, which the global-route database
+holds; ``25_units.png`` was drawn again that way from run 25's database.
+
 Neither run was routed in detail: setup is still 1.1 to 1.4 ns short at the global route, and the
 session had no time left for the detailed route and the sign-off. Not run: the 7.246 ns count on
 runs 27 and 28, the routed repair stage, the detailed route and any sign-off check.

@@ -11,13 +11,14 @@ and register readback leave through an asynchronous FIFO to the DAQ link.
 It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision targets 133 MHz
 (7.518 ns); a second revision is to reach 138 MHz (7.246 ns) by timing ECO on the routed base.
 
-![Layout](runs/layout.png)
+![Units at the global route](runs/28_units.png)
 
-The picture is the final database of run 12 (RTL `8d6f278`, before the second freeze), routed and
-filled. The current floorplan is shown by unit in `runs/23_units.png` (run 23's placement): plane
-`u`'s macros along the north edge, plane `x`'s along the south, plane `v`'s channel tables atop and
-accumulators at the foot of the middle band, ingress mid-west and the cuts, coincidence, burst
-counter and output path in the east region.
+The picture is run 28's global-route database (RTL `e4c4950`, flow `6c0156c`), coloured by unit:
+plane `u`'s macros along the north edge, plane `x`'s along the south, plane `v`'s channel tables atop
+and accumulators at the foot of the middle band, ingress mid-west and the cuts, coincidence, burst
+counter and output path in the east region. Plane `v`'s logic still splits round coincidence
+(CL-06). The last routed and filled layout is run 12's (`runs/layout.png`, RTL before the second
+freeze).
 
 ## Status
 
