@@ -128,5 +128,8 @@ rows. Since this record the unit pictures leave out decap and fill, which the gl
 holds; ``25_units.png`` was drawn again that way from run 25's database.
 
 Neither run was routed in detail: setup is still 1.1 to 1.4 ns short at the global route, and the
-session had no time left for the detailed route and the sign-off. Not run: the 7.246 ns count on
-runs 27 and 28, the routed repair stage, the detailed route and any sign-off check.
+session had no time left for the detailed route and the sign-off. Run 28's global-route database,
+read back and timed at 7.246 ns (``REPORT_STAGE=groute``), counts 1,207 failing endpoints and 7,307
+cells on their paths, 3.72% of 196,370 standard cells (WNS -1.701 ns, hold -0.024 ns at the fast
+corner). Not run: the 7.246 ns count on run 27, the routed repair stage, the detailed route and any
+sign-off check.
