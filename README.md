@@ -41,7 +41,7 @@ carries it, and its newest figures come from runs 25 (`d67be3e`), 27 (`c9abfad`)
 | Core clock, base, sign-off | 7.518 ns | **fails**: -5.430 ns at the slow corner (RTL before the freeze) | run 12, `ea1211f` |
 | Core clock, after ECO | 7.246 ns | not reached; round 1 on run 25's global route (estimate, no detailed route): -2.977 to -2.423 ns, 0.251% of the standard cells touched, flops unchanged | run 25 |
 | Failing cells at 7.246 ns | 6% of standard cells | 3.72% at run 28's global route (1,207 endpoints, 7,307 of 196,370 cells, WNS -1.701 ns); 3.99% at run 25's; not counted on a routed base of the new floorplan | runs 28, 25 |
-| Hold | 0 ns, slow and fast | **fails**: -0.073 ns at run 25's global route, -0.471 ns at the fast corner when its database is read back (34 endpoints); -0.139 ns fast in run 12's sign-off | runs 25, 12 |
+| Hold | 0 ns, slow and fast | **fails**: -0.025 ns at run 28's global route (-0.024 ns at the fast corner read back); run 25's database read back -0.471 ns (34 endpoints); -0.139 ns fast in run 12's sign-off | runs 28, 25, 12 |
 | Clock insertion (own target) | 3.0 ns | 3.16 ns at a plane `u` closer flop on run 25's global route; 4.08 ns routed in run 12 | runs 25, 12 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 51.99%, 6,624,093 um2 (`make check-floorplan`) | run 24 |
 | Region density after placement | 65% or less | 49.4% to 55.0% over 5 regions | run 24 |
