@@ -1340,6 +1340,17 @@ counters still see them all. Every register of the plane engine is proven equal
 0.75 ns, reads -0.638 ns against run 25's
 -1.184 ns, and the enable flop has left the worst paths.
 
+A third change answers runs 27 and 28, whose worst group after the global route's repair was the
+closers' due ticks again (plane ``x``, -1.07 and -1.44 ns). Their paths started at the places of the
+records on their way (``cluster_valid`` and the spares), added the seven valid bits, compared the
+count with four for the ``room`` test and only then reached ``pick``, the handover and the due tick's
+step. The room test is now a register, loaded from the same count over the places' next state, so a
+pick starts from one flop. Each closer gains one flop. The closer is proven equal at its ports and
+in every paired register (``tests/equiv/run_rtl_equiv.sh closer``, 3,413 signals, and
+``plane_engine``, 18,207), an assertion (``room_count``) compares the register with the count of the
+present places in every simulation, and the twelve testbench runs and ``tests/unit/run_plane.sh 48``
+pass on it.
+
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.
