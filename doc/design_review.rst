@@ -234,7 +234,7 @@ Closure findings
 
 The routed base of runs 12 to 22 was read against the sign-off, and each finding below is a failing
 case with its fix and the test or run that shows it. Rows CL-01 to CL-05 changed the RTL before the
-second freeze. The others change the flow.
+second freeze, and CL-16 after it. The others change the flow.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +371,18 @@ second freeze. The others change the flow.
      - None yet. The case stays in the testbench as ``labels_full``, a failing run kept out of the
        sign-off's twelve runs, because a failing bench run there would void the mutant check.
      - tb/run.sh labels_full (fails, 53.6%)
+     - open
+   * - CL-16
+     - high
+     - After the idle-test change the closers' due ticks were still the global route's worst group
+       (plane ``x`` -1.437 ns in run 28, plane ``u`` -1.01 ns). Each path began at a place of the
+       records on their way and spent about 2 ns adding seven valid bits for the ``room`` test
+       before the pick, the handover and the due tick's step.
+     - The room test is a register loaded from the count of the places' next state (``8717586``),
+       one flop per closer.
+     - tests/equiv/run_rtl_equiv.sh closer (3,413 signals) and plane_engine (18,207), the
+       ``room_count`` assertion in run_plane.sh 48 (fails when the register's limit is spoiled to
+       five), testbench 12 of 12; run 30's global route
      - open
    * - CL-13
      - low
