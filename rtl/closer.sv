@@ -442,13 +442,30 @@ module closer
   accumulator_record_t [SPARES-1:0] spare_record;
   logic [SPARES-1:0][TICK_BITS-1:0] spare_newest;
   logic [SPARES-1:0] spare_forced;
-  logic [2:0] committed;
-  logic room;
+  logic room;                           // fewer than four records committed
   logic [TICK_BITS-1:0] pick_newest;
+  logic reserve_next;                   // the places' valid bits at the next edge
+  logic [1:0] flight_next;
+  logic cluster_next;
+  logic [SPARES-1:0] spare_next;
+  logic [2:0] committed_next;
 
-  assign committed = 3'(reserve_valid) + 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(cluster_valid)
-                   + 3'(spare_valid[0]) + 3'(spare_valid[1]) + 3'(spare_valid[2]);
-  assign room = (committed < 3'd4);
+  // The room test is a register, judged from the places' next state, so that
+  // the count of committed records stays off the paths through the pick and
+  // the handover to the due tick. It equals the test of the places' present
+  // state at every edge (the assertion room_count below).
+  always_comb begin
+    committed_next = 3'(reserve_next) + 3'(flight_next[0]) + 3'(flight_next[1]) + 3'(cluster_next)
+                   + 3'(spare_next[0]) + 3'(spare_next[1]) + 3'(spare_next[2]);
+  end
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= (committed_next < 3'd4);
+    end
+  end
 
   // PICKS AND HANDOVERS
   // A handover is decided by the plane engine at a read edge and reads its
@@ -462,6 +479,16 @@ module closer
   assign read_valid = reserve_valid || pick;
   assign read_root = reserve_valid ? reserve_label : pick_root;
 
+  always_comb begin
+    if (read_phase) begin
+      reserve_next = handover;
+      flight_next = {flight_valid[0], read_valid};
+    end else begin
+      reserve_next = reserve_valid;
+      flight_next = {flight_valid[1] && !record_valid, flight_valid[0]};
+    end
+  end
+
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       reserve_valid <= 1'b0;
@@ -471,18 +498,15 @@ module closer
       flight_newest <= '0;
       flight_forced <= '0;
     end else begin
+      reserve_valid <= reserve_next;
+      flight_valid <= flight_next;
       if (read_phase) begin
-        reserve_valid <= handover;
         reserve_label <= due_label;
         reserve_newest <= due_newest;
-        flight_valid[1] <= flight_valid[0];
         flight_newest[1] <= flight_newest[0];
         flight_forced[1] <= flight_forced[0];
-        flight_valid[0] <= read_valid;
         flight_newest[0] <= reserve_valid ? reserve_newest : pick_newest;
         flight_forced[0] <= !reserve_valid && pick && pick_forced;
-      end else if (record_valid) begin
-        flight_valid[1] <= 1'b0;
       end
     end
   end
@@ -691,6 +715,8 @@ module closer
       spare_join[s] = arrive && (cluster_valid || spare_valid[0]) && !kept_valid[s]
                    && ((s == 0) || kept_valid[(s + SPARES - 1) % SPARES]);
     end
+    cluster_next = cluster_valid ? !cluster_ready : head_load;
+    spare_next = kept_valid | spare_join;
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -698,12 +724,8 @@ module closer
       cluster_valid <= 1'b0;
       spare_valid <= '0;
     end else begin
-      if (cluster_valid) begin
-        cluster_valid <= !cluster_ready;
-      end else begin
-        cluster_valid <= head_load;
-      end
-      spare_valid <= kept_valid | spare_join;
+      cluster_valid <= cluster_next;
+      spare_valid <= spare_next;
     end
   end
 
@@ -749,6 +771,13 @@ module closer
       checking <= 1'b1;
     end
   end
+
+  // The registered room test equals the count of the places' present state
+  room_count : assert property (
+    @(posedge clock) disable iff (!checking)
+    room == ((3'(reserve_valid) + 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(cluster_valid)
+              + 3'(spare_valid[0]) + 3'(spare_valid[1]) + 3'(spare_valid[2])) < 3'd4)
+  );
 
   // Every record arrives from the second flight place and finds a place
   record_expected : assert property (
