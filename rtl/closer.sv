@@ -16,6 +16,7 @@ module closer
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LABELS-1:0][TICK_BITS-1:0]    newest_vector,
   input  logic                                allocate_valid, // a new root is written at this edge
+  input  logic                                join_valid,     // a join or merge is written at this edge
   output logic                                mark_valid,
   output logic [LABEL_BITS-1:0]               mark_label,
 
@@ -23,6 +24,7 @@ module closer
   input  logic [TIME_BITS-1:0]                plane_time,
   input  logic [TIME_BITS-1:0]                last_time,      // time of the last issued word
   input  logic [7:0]                          tick_gap,
+  input  logic [TICK_BITS-1:0]                lookup_tick,    // tick of the hit in lookup after this edge
 
   // PICKS AND HANDOVERS
   input  logic                                slot_free,      // no hit read in the accumulator at this edge
@@ -311,6 +313,8 @@ module closer
   logic next_below_floor;               // due_tick + 1 lies below the floor
   logic due_below_floor;                // due_tick lies below the floor
   logic due_valid;                      // the offered root, and it is due
+  logic offer_valid;                    // a root at the due tick is offered
+  logic offer_due;                      // the offered root is due against the hit in lookup
   logic [TICK_BITS-1:0] due_newest;
 
   // The root taken at a read edge is left out of the search from the next
@@ -331,7 +335,7 @@ module closer
                 && !(consumed_valid && (consumed_label == LABEL_BITS'(i)));
       others_at_tick[i] = at_tick[i] && (due_label != LABEL_BITS'(i));
     end
-    only_offered = due_valid && (others_at_tick == '0) && (due_newest == due_tick);
+    only_offered = offer_valid && (others_at_tick == '0) && (due_newest == due_tick);
     tick_due = reference_jump || ($signed(reference_tick - due_tick) > $signed({7'b0, tick_gap}));
     tick_step = due_tick_valid && !reference_jump && tick_due
              && ((at_tick == '0) || (only_offered && consume && !pick_forced));
@@ -400,15 +404,26 @@ module closer
     end
   end
 
+  // The plane time passes the hit in lookup only once its predecessor is
+  // decided, and then takes three edges to reach due_valid, so a root made due
+  // by that hit would reach its handover two read slots late. A handover may
+  // therefore also take the offered root when it is due against the hit in
+  // lookup itself and the table that the offer was read from had no join or
+  // merge still to land. No earlier hit can then still add to that root, and
+  // no later word is older than the hit in lookup.
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       due_valid <= 1'b0;
+      offer_valid <= 1'b0;
+      offer_due <= 1'b0;
       due_label <= '0;
       due_newest <= '0;
       consumed_valid <= 1'b0;
       consumed_label <= '0;
     end else begin
       due_valid <= due_tick_valid && next_due_found && tick_due;
+      offer_valid <= due_tick_valid && next_due_found;
+      offer_due <= !join_valid && ($signed(lookup_tick - due_tick) > $signed({7'b0, tick_gap}));
       due_label <= next_due_label;
       due_newest <= due_tick;
       if (read_phase) begin
@@ -471,7 +486,7 @@ module closer
   // A handover is decided by the plane engine at a read edge and reads its
   // record in the hit's own slot at the next read edge, where no pick may
   // use the slot. A forced close waits for a free slot like a pick.
-  assign handover_ready = due_valid && room;
+  assign handover_ready = (due_valid || (offer_valid && offer_due)) && room;
   assign pick = read_phase && slot_free && !reserve_valid && !handover && room && (force_valid || due_valid);
   assign pick_forced = force_valid;
   assign pick_root = force_valid ? force_root : due_label;
@@ -796,10 +811,11 @@ module closer
     (read_phase && reserve_valid) |-> slot_free
   );
 
-  // The due root offered at a read edge is still a root at the due tick
+  // The due root offered at a read edge, and every root handed over, is
+  // still a root at the due tick
   due_is_root : assert property (
     @(posedge clock) disable iff (!checking)
-    (read_phase && due_valid) |-> (root_slots[due_label[GROUP_BITS+2:0]]
+    (read_phase && (due_valid || handover)) |-> (root_slots[due_label[GROUP_BITS+2:0]]
                                    && (newest_slots[due_label[GROUP_BITS+2:0]] == due_newest))
   );
 

@@ -153,6 +153,7 @@ module plane_engine
   logic handover_ready;
   logic handover_open;                  // the force sequence leaves due labels to handovers
   logic handover;
+  logic [TICK_BITS-1:0] lookup_tick;    // tick of the hit in lookup after this edge
   logic forced_record_valid;
   logic [TIME_BITS-1:0] root_bound;
   logic [TIME_BITS-1:0] closer_bound;
@@ -517,6 +518,9 @@ module plane_engine
     decide = read_phase && lookup_valid && can_decide;
     handover = decide && cluster_new && !free_valid;
   end
+
+  // Only a held hit stays in lookup, and only an empty lookup stage promotes
+  assign lookup_tick = lookup_valid ? lookup_time[TICK_BITS-1:0] : fetch_time[TICK_BITS-1:0];
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -923,11 +927,13 @@ module plane_engine
     .closing_vector      (closing_vector),
     .newest_vector       (newest_vector),
     .allocate_valid      (allocate_valid),
+    .join_valid          (join_valid),
     .mark_valid          (mark_valid),
     .mark_label          (mark_label),
     .plane_time          (plane_time),
     .last_time           (last_time),
     .tick_gap            (tick_gap),
+    .lookup_tick         (lookup_tick),
     .slot_free           (slot_free),
     .handover            (handover),
     .force_valid         (force_valid),
