@@ -250,9 +250,9 @@ module plane_tb
   end
 
   int handovers;
-  // Two clusters a tick stay open for G + 1 ticks, and the due roots on their way to the
-  // closer hold two labels more, so this gap keeps the labels full without a forced close
-  logic [7:0] sustain_gap = 8'((USABLE - 4) / 2);
+  // Two clusters a tick stay open for G + 1 ticks, so this gap holds every label, and each new
+  // cluster must take the label of a root that only its own tick makes due
+  logic [7:0] sustain_gap = 8'((USABLE - 2) / 2);
 
   initial begin
     void'($value$plusargs("sustain_gap=%d", sustain_gap));
@@ -487,6 +487,23 @@ module plane_tb
       expect_single(150_000 + i / 2, (37 * i) % 512, 1 + i, 1'b0);
     end
     drain("sustained");
+
+    // Every label held, then a hit joins the root with the lowest label at the due tick and the
+    // next hit starts a cluster. The join is still on its way to the root table when that hit
+    // looks for a label, so it must take the other root at that tick.
+    send_time(160_000);
+    for (int i = 0; i < USABLE; i++) begin
+      send_hit(200 + 3 * i, 160_000 + i / 2, 10 + i);
+    end
+    send_hit(200, 160_000 + sustain_gap, 90);
+    send_hit(100, 160_000 + sustain_gap + 1, 91);
+    send_time(160_400);
+    expect_cluster(160_000, 200, 100, 0, 90 * sustain_gap, 0, sustain_gap, 2, 1'b0);
+    for (int i = 1; i < USABLE; i++) begin
+      expect_single(160_000 + i / 2, 200 + 3 * i, 10 + i, 1'b0);
+    end
+    expect_single(160_000 + sustain_gap + 1, 100, 91, 1'b0);
+    drain("join at the due tick");
     #1;
     free_flow = 1'b0;
     tick_gap = 8'd8;
