@@ -313,8 +313,8 @@ module closer
   logic next_below_floor;               // due_tick + 1 lies below the floor
   logic due_below_floor;                // due_tick lies below the floor
   logic due_valid;                      // the offered root, and it is due
-  logic offer_valid;                    // a root at the due tick is offered
-  logic offer_due;                      // the offered root is due against the hit in lookup
+  logic lookup_due;                     // the due tick lies more than G below the hit in lookup
+  logic handover_offer;                 // the offered root, due against the plane time or the hit in lookup
   logic [TICK_BITS-1:0] due_newest;
 
   // The root taken at a read edge is left out of the search from the next
@@ -335,8 +335,9 @@ module closer
                 && !(consumed_valid && (consumed_label == LABEL_BITS'(i)));
       others_at_tick[i] = at_tick[i] && (due_label != LABEL_BITS'(i));
     end
-    only_offered = offer_valid && (others_at_tick == '0) && (due_newest == due_tick);
+    only_offered = handover_offer && (others_at_tick == '0) && (due_newest == due_tick);
     tick_due = reference_jump || ($signed(reference_tick - due_tick) > $signed({7'b0, tick_gap}));
+    lookup_due = !join_valid && ($signed(lookup_tick - due_tick) > $signed({7'b0, tick_gap}));
     tick_step = due_tick_valid && !reference_jump && tick_due
              && ((at_tick == '0) || (only_offered && consume && !pick_forced));
     next_tick = due_tick + 1'b1;
@@ -414,16 +415,14 @@ module closer
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       due_valid <= 1'b0;
-      offer_valid <= 1'b0;
-      offer_due <= 1'b0;
+      handover_offer <= 1'b0;
       due_label <= '0;
       due_newest <= '0;
       consumed_valid <= 1'b0;
       consumed_label <= '0;
     end else begin
       due_valid <= due_tick_valid && next_due_found && tick_due;
-      offer_valid <= due_tick_valid && next_due_found;
-      offer_due <= !join_valid && ($signed(lookup_tick - due_tick) > $signed({7'b0, tick_gap}));
+      handover_offer <= due_tick_valid && next_due_found && (tick_due || lookup_due);
       due_label <= next_due_label;
       due_newest <= due_tick;
       if (read_phase) begin
@@ -486,7 +485,7 @@ module closer
   // A handover is decided by the plane engine at a read edge and reads its
   // record in the hit's own slot at the next read edge, where no pick may
   // use the slot. A forced close waits for a free slot like a pick.
-  assign handover_ready = (due_valid || (offer_valid && offer_due)) && room;
+  assign handover_ready = handover_offer && room;
   assign pick = read_phase && slot_free && !reserve_valid && !handover && room && (force_valid || due_valid);
   assign pick_forced = force_valid;
   assign pick_root = force_valid ? force_root : due_label;
