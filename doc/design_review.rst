@@ -226,8 +226,9 @@ at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions
        and the closer reads that root's record in the hit's own read slot. ``LABELS`` is 48 by the
        sizing rule.
      - isolated_u and isolated_all cases (labels run, 99% of the rule or more), run_plane.sh
-       (sustained isolated hits); labels_full fails (53.6% with all 48 labels held, CL-15)
-     - open
+       (sustained isolated hits with every label held); labels_full 101.6% with all 48 labels held
+       (CL-15)
+     - passes
 
 Closure findings
 ----------------
@@ -252,8 +253,8 @@ second freeze. The others change the flow.
        then runs at the closer's rate of one root per scan pass (review RV2-4).
      - The label handover of DR-05 is built (see RV2-4).
      - isolated_u 101.6% and isolated_all 100.0% (labels run, fails under 99%), run_plane.sh 48
-       (143 hits in 287 cycles with 93 handovers); labels_full fails (CL-15)
-     - open
+       (143 hits in 287 cycles with 93 handovers); labels_full 101.6% (CL-15)
+     - passes
    * - CL-02
      - medium
      - ``LABELS`` stayed at 64 because the label-pressure cases were written for 64, while run 05's
@@ -368,10 +369,15 @@ second freeze. The others change the flow.
        and 53.6% of the throughput rule. With 46 held they read 101.6%. No cluster is truncated and
        the records match the model, so the loss is rate only: the handover of CL-01 keeps the rate
        while two labels stay free.
-     - None yet. The case stays in the testbench as ``labels_full``, a failing run kept out of the
-       sign-off's twelve runs, because a failing bench run there would void the mutant check.
-     - tb/run.sh labels_full (fails, 53.6%)
-     - open
+     - Each new cluster there must take the root that its own tick makes due. The plane time passes
+       that tick only once the previous hit is decided and reaches the closer's offer three edges
+       later, so the hit waited two read slots at every tick. A handover now also takes the offered
+       root when it is due against the tick of the hit in lookup and no join is still on its way to
+       the root table (specification, "Label handover"). Two clusters a tick at a gap of 23 hold
+       exactly 48 labels, so this is not a capacity limit.
+     - tb/run.sh labels_full (101.6%), run_plane.sh 48 and 64 (sustained run with every label held,
+       a join at the due tick just before a new cluster)
+     - passes
    * - CL-13
      - low
      - One settings file fed every stage, so one changed setting redid the whole flow.

@@ -181,6 +181,15 @@ table below, runs as follows:
   still pending, exactly as for a pick.
 * Edge 11. A's new record is written at address R, after the read.
 
+R may be handed over when it is due against the plane time, as for a pick, or when its newest tick
+lies more than G below A's own tick and no join or merge was still on its way to the root table when
+the offer was read. The second test matters once every label is held. With two clusters a tick and a
+gap G of ``LABELS`` / 2 - 1, the root that A takes is made due by A's own tick. The plane time reaches
+A's tick only once A's predecessor is decided, and the offer three edges later, so against the plane
+time alone A would wait two read slots at every tick. No earlier hit can still add to R, since every
+join has reached the table that the offer was read from, and A and every later word lie more than G
+after R's newest tick.
+
 The record of R then takes the same way as a picked one: it reaches the closer's output queue at edge
 9, gets its corner tick from its newest tick as for any close, and leaves with the same fields and
 flags (truncated is clear). Only its timing differs: it is closed five edges after the decision instead
@@ -213,7 +222,8 @@ of each scan pass D moves up to the pass's oldest root (or to P at the pass star
 during the pass and is older), and a pass that saw no root and started none sets D to P at its start.
 A new root's newest tick is at least P, which lies above D whenever D steps, so no root falls below D.
 The offered root is due when D is, against the same plane time, or when that plane time has jumped
-(see "Plane time and long gaps"). After a jump D moves only at pass ends. Ages are 15-bit differences,
+(see "Plane time and long gaps"). A handover may also take it against the tick of its own hit (see
+"Label handover"). After a jump D moves only at pass ends. Ages are 15-bit differences,
 and the newest ticks of open roots, D and P lie within 16,384 of each other outside a jump, so the sign
 of the difference orders them.
 
@@ -1339,6 +1349,38 @@ counters still see them all. Every register of the plane engine is proven equal
 ``tests/unit/run_plane.sh 48`` pass on it. Run 27's placement, which also holds the repairs' data slews to
 0.75 ns, reads -0.638 ns against run 25's
 -1.184 ns, and the enable flop has left the worst paths.
+
+A further change answers the ``labels_full`` run (review row CL-15). Isolated hits on plane ``v`` at
+one every two cycles with a gap of 23 hold all 48 labels, and each new cluster must take the root that
+its own tick makes due. The handover waited until that root was due against the plane time, which
+reaches the offer three edges after the previous hit is decided, so every tick lost two read slots and
+the run read 53.6% of the rule. The closer now also offers a root for a handover when it is due against
+the tick of the hit in lookup and no join is still on its way to the root table (see "Label
+handover"). The offer is one flop, so ``handover_ready`` is still a flop and ``room``. Cycle timing
+changes, so no equivalence is claimed, and the records are checked instead:
+
+==================================================== ==================================================
+Run                                                  Result
+==================================================== ==================================================
+``tb/run.sh all``                                    13 of 13 pass; ``labels_full`` 101.6% (53.6%
+                                                     before), the other figures as before
+``tests/unit/run_plane.sh 48`` and ``64``            pass; the sustained run now holds every label
+                                                     (gap 23 at 48, 31 at 64) and takes 143 hits after
+                                                     the first in 287 cycles (48), 191 in 383 (64); the
+                                                     48-label run took 477 cycles before the change
+The join at the due tick in ``run_plane.sh``         passes; a closer that ignores the pending join
+                                                     fails it by ``due_is_root``, and without that
+                                                     assertion by a record at corner tick 159,977
+                                                     instead of 160,000
+``tests/unit/run_plane_case.sh``, every case with    72 of 72 pass
+expected records, on every plane
+``tb/run.sh selftest``                               every planted fault fails its run
+``tests/unit/lint_plane.sh 48`` and ``64``           clean
+==================================================== ==================================================
+
+With ``tests/unit/unit_area.sh`` a plane engine maps to 38,058 cells and 4,652 flops at 48 labels,
+against 37,917 and 4,651 before, and the closer to 8,726 cells against 8,546. No placed timing of the
+change has been run.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
