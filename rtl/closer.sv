@@ -314,6 +314,7 @@ module closer
   logic due_below_floor;                // due_tick lies below the floor
   logic due_valid;                      // the offered root, and it is due
   logic lookup_due;                     // the due tick lies more than G below the hit in lookup
+  logic step_due;                       // the due tick is due against the plane time or a handover's hit
   logic handover_offer;                 // the offered root, due against the plane time or the hit in lookup
   logic [TICK_BITS-1:0] due_newest;
 
@@ -323,7 +324,10 @@ module closer
   // still shows the old root. The tick steps on at the edge that takes the
   // last root at it, which keeps the next tick's first root in time for the
   // next read edge. The pick itself only enables that step, so that it stays
-  // off the search.
+  // off the search. With one cluster a tick the step at a handover must not
+  // wait for the plane time either, so it may take the due tick as due
+  // against the handover's own hit. The stale tick of an empty lookup stage
+  // can lie across a time jump, so it never enables a step.
   logic only_offered;                   // the offered root is the last one at the due tick
 
   assign consume = pick || handover;
@@ -338,7 +342,8 @@ module closer
     only_offered = handover_offer && (others_at_tick == '0) && (due_newest == due_tick);
     tick_due = reference_jump || ($signed(reference_tick - due_tick) > $signed({7'b0, tick_gap}));
     lookup_due = !join_valid && ($signed(lookup_tick - due_tick) > $signed({7'b0, tick_gap}));
-    tick_step = due_tick_valid && !reference_jump && tick_due
+    step_due = tick_due || (lookup_due && handover);
+    tick_step = due_tick_valid && !reference_jump && step_due
              && ((at_tick == '0) || (only_offered && consume && !pick_forced));
     next_tick = due_tick + 1'b1;
     if (running_valid && !(started && older(start_tick, running_newest))) begin
