@@ -504,6 +504,36 @@ module plane_tb
     end
     expect_single(160_000 + sustain_gap + 1, 100, 91, 1'b0);
     drain("join at the due tick");
+
+    // The sustained run again with one cluster a tick, so that the due tick holds a single root
+    #1;
+    tick_gap = 8'(USABLE - 1);
+    handovers = 0;
+    send_time(170_000);
+    send_hit(0, 170_000, 1);
+    start_cycle = cycles;
+    for (int i = 1; i < 3 * USABLE; i++) begin
+      send_hit((37 * i) % 512, 170_000 + i, 1 + i);
+    end
+    $display("one a tick: %0d hits after the first took %0d cycles, %0d handovers", 3 * USABLE - 1,
+             cycles - start_cycle, handovers);
+    if (cycles - start_cycle > 2 * (3 * USABLE - 1) + 1) begin
+      $display("FAIL one a tick: %0d hits took %0d cycles", 3 * USABLE - 1, cycles - start_cycle);
+      errors++;
+    end
+    if (handovers == 0) begin
+      $display("FAIL one a tick: no label was handed over");
+      errors++;
+    end
+    send_time(170_600);
+    for (int i = 0; i < 3 * USABLE; i++) begin
+      expect_single(170_000 + i, (37 * i) % 512, 1 + i, 1'b0);
+    end
+    drain("one a tick");
+    if (truncations != 2) begin
+      $display("FAIL one a tick: %0d truncations, expected none more", truncations - 2);
+      errors++;
+    end
     #1;
     free_flow = 1'b0;
     tick_gap = 8'd8;
