@@ -373,10 +373,11 @@ second freeze. The others change the flow.
        that tick only once the previous hit is decided and reaches the closer's offer three edges
        later, so the hit waited two read slots at every tick. A handover now also takes the offered
        root when it is due against the tick of the hit in lookup and no join is still on its way to
-       the root table (specification, "Label handover"). Two clusters a tick at a gap of 23 hold
-       exactly 48 labels, so this is not a capacity limit.
-     - tb/run.sh labels_full (101.6%), run_plane.sh 48 and 64 (sustained run with every label held,
-       a join at the due tick just before a new cluster)
+       the root table, and the due tick may step at a handover on the same test (specification,
+       "Label handover"). Two clusters a tick at a gap of 23 hold exactly 48 labels, so this is not
+       a capacity limit.
+     - tb/run.sh labels_full (101.6%), run_plane.sh 48 and 64 (every label held at two clusters and
+       at one cluster a tick, a join at the due tick just before a new cluster)
      - passes
    * - CL-13
      - low

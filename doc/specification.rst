@@ -232,8 +232,10 @@ hands its label to a new cluster (a handover). A due root can neither gain a hit
 stays exact while it waits. The root taken at a read edge is left out of the search over the next two
 edges (a handover's label is reallocated one edge later), which is in time for the next read edge, so
 the pick and the handover stay off the search path. D steps on at the edge that takes the last root
-at it. With two clusters a tick at the full rate, D holds the two roots of a tick, which leave at two
-read slots, so one root closes every two cycles. Records leave each plane in the
+at it. At a handover that step may also take D as due against the tick of the handover's own hit, so
+that with one cluster a tick the next tick's root is offered in time. With two clusters a tick at the
+full rate, D holds the two roots of a tick, which leave at two read slots, so one root closes every two
+cycles. Records leave each plane in the
 order of their newest ticks, and roots of equal newest tick in the order of their labels.
 
 A pick frees every label whose root is the picked root at the pick edge, and the accumulator reads
@@ -1356,8 +1358,10 @@ its own tick makes due. The handover waited until that root was due against the 
 reaches the offer three edges after the previous hit is decided, so every tick lost two read slots and
 the run read 53.6% of the rule. The closer now also offers a root for a handover when it is due against
 the tick of the hit in lookup and no join is still on its way to the root table (see "Label
-handover"). The offer is one flop, so ``handover_ready`` is still a flop and ``room``. Cycle timing
-changes, so no equivalence is claimed, and the records are checked instead:
+handover"). With one cluster a tick the due tick holds a single root, so the due tick may also step at
+a handover when it is due against the handover's hit (see "Closer and horizon"). The offer is one
+flop, so ``handover_ready`` is still a flop and ``room``. Cycle timing changes, so no equivalence is
+claimed, and the records are checked instead:
 
 ==================================================== ==================================================
 Run                                                  Result
@@ -1368,6 +1372,9 @@ Run                                                  Result
                                                      (gap 23 at 48, 31 at 64) and takes 143 hits after
                                                      the first in 287 cycles (48), 191 in 383 (64); the
                                                      48-label run took 477 cycles before the change
+The sustained run at one cluster a tick in           passes, 287 cycles at 48 labels and gap 47, 383
+``run_plane.sh``                                     at 64 and gap 63; 661 cycles before the change
+                                                     and 379 with the handover change alone
 The join at the due tick in ``run_plane.sh``         passes; a closer that ignores the pending join
                                                      fails it by ``due_is_root``, and without that
                                                      assertion by a record at corner tick 159,977
@@ -1378,9 +1385,10 @@ expected records, on every plane
 ``tests/unit/lint_plane.sh 48`` and ``64``           clean
 ==================================================== ==================================================
 
-With ``tests/unit/unit_area.sh`` a plane engine maps to 38,058 cells and 4,652 flops at 48 labels,
-against 37,917 and 4,651 before, and the closer to 8,726 cells against 8,546. No placed timing of the
-change has been run.
+With ``tests/unit/unit_area.sh`` a plane engine maps to 38,079 cells and 4,652 flops at 48 labels,
+against 37,917 and 4,651 before, and the closer to 8,539 cells and 778 flops against 8,546 and 777. The
+new compare of the lookup tick with the due tick feeds the due tick's step beside the search over every
+label. No placed timing of the change has been run.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
