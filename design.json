@@ -71,7 +71,7 @@
       "+test=jump",
       "+test=channels",
       "+test=coincidence",
-      "+test=gap_change"
+      "+test=gap_change", "+test=labels_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, and the fixed plan was reviewed
 again. Each row is a failing case that the review showed, with its fix and the test or run that
-covers it. Testbench runs are named as selected with ``+test=NAME``. All twelve runs pass at
-commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. The unit tests are run_plane.sh (the
+covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time pass at
+commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. Since the
+handover change after it the bench has a thirteenth run, ``labels_full``, and all thirteen pass. The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps and the DR-02 and
 DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
