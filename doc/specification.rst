@@ -1401,6 +1401,17 @@ against 37,917 and 4,651 before, and the closer to 8,539 cells and 778 flops aga
 new compare of the lookup tick with the due tick feeds the due tick's step beside the search over every
 label. No placed timing of the change has been run.
 
+A fifth change is for run 30's placement, which built the third change. Its only failing endpoints
+(38 at 7.518 ns, worst -0.43 ns) were the closers' due ticks, now from the due tick itself: each bit
+drives the compare of every label's newest tick and the tick's own arithmetic, about sixty loads, and
+the buffer tree for them took 1.1 ns ahead of the search. The compare now reads four copies of the due
+tick, each for a quarter of the labels, which the flow keeps apart in synthesis (``kept_registers`` in
+the synthesis settings). Each closer gains 60 flops. The copies load exactly what the due tick loads,
+and ``tests/equiv/prove_due_copies.sh`` proves by induction that each equals it in every state (it
+fails with one copy spoiled). With the copies replaced by the due tick the closer is the one before
+the change. The ``due_copies`` assertion checks the same in every simulation, and the testbench runs
+and ``tests/unit/run_plane.sh 48`` pass on it.
+
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.

@@ -16,7 +16,13 @@ hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
 # The hierarchy is kept until ABC has mapped each module on its own. ABC relaxes every path of one run to that run's slowest path, and a single flat run turned the wide adders and comparators of every unit into slow carry chains.
-synth -top $top -run :fine
+synth -top $top -run :coarse
+
+# REGISTER COPIES
+# The closer compares each quarter of its labels with its own copy of the due tick. Equal registers
+# are merged by opt_merge unless their cells carry keep, and the RTL's attribute stays on the wire.
+foreach name $kept_registers { setattr -set keep 1 "c:\$driver\$$name*" }
+synth -top $top -run coarse:fine
 opt -fast -full
 memory_map
 opt -full

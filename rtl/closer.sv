@@ -300,6 +300,12 @@ module closer
   logic reference_jump;
   logic [TICK_BITS-1:0] due_tick;
   logic due_tick_valid;
+  // The compare with every label's newest tick reads its own copies of the
+  // due tick, a quarter of the labels each, so that no buffer tree of about
+  // sixty loads sits at the head of the search. The copies must stay apart.
+  localparam int DUE_COPIES = 4;
+  localparam int COPY_LABELS = (LABELS + DUE_COPIES - 1) / DUE_COPIES;
+  (* keep *) logic [DUE_COPIES-1:0][TICK_BITS-1:0] due_copy;
   logic consumed_valid;                 // a root was picked or handed over at the last read edge
   logic [LABEL_BITS-1:0] consumed_label;
   logic consume;                        // a root is picked or handed over at this edge
@@ -335,7 +341,7 @@ module closer
 
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
-      at_tick[i] = root_vector[i] && (newest_vector[i] == due_tick)
+      at_tick[i] = root_vector[i] && (newest_vector[i] == due_copy[i / COPY_LABELS])
                 && !(consumed_valid && (consumed_label == LABEL_BITS'(i)));
       others_at_tick[i] = at_tick[i] && (due_label != LABEL_BITS'(i));
     end
@@ -363,6 +369,7 @@ module closer
       reference_tick <= '0;
       reference_jump <= 1'b0;
       due_tick <= '0;
+      due_copy <= '0;
       due_tick_valid <= 1'b0;
     end else begin
       reference_tick <= plane_time[TICK_BITS-1:0];
@@ -371,9 +378,11 @@ module closer
       if (publish && (!due_tick_valid || !(running_valid || started)
                       || (tick_step ? next_below_floor : due_below_floor))) begin
         due_tick <= floor_tick;
+        due_copy <= {DUE_COPIES{floor_tick}};
         due_tick_valid <= 1'b1;
       end else if (tick_step) begin
         due_tick <= next_tick;
+        due_copy <= {DUE_COPIES{next_tick}};
       end
     end
   end
@@ -790,6 +799,12 @@ module closer
       checking <= 1'b1;
     end
   end
+
+  // Every copy of the due tick equals the due tick
+  due_copies : assert property (
+    @(posedge clock) disable iff (!checking)
+    due_copy == {DUE_COPIES{due_tick}}
+  );
 
   // The registered room test equals the count of the places' present state
   room_count : assert property (

@@ -24,7 +24,9 @@ read_liberty -lib $sram/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -lib $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_slang -DSYNTHESIS $present --top $module $param --keep-hierarchy
 hierarchy -top $module
-synth -top $module -run :fine
+synth -top $module -run :coarse
+setattr -set keep 1 c:\$driver\$due_tick* c:\$driver\$due_copy*
+synth -top $module -run coarse:fine
 opt -fast -full
 memory_map
 opt -full
