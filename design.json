@@ -71,7 +71,7 @@
       "+test=jump",
       "+test=channels",
       "+test=coincidence",
-      "+test=gap_change", "+test=labels_full"
+      "+test=gap_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1106,7 +1106,6 @@ module lect_tb;
 
     case (test_name)
       "workload":     run_case("workload", "throughput_pct", 1'b0);
-      "labels_full":  run_case("labels_full", "labels_full_throughput_pct", 1'b1);
       "merges":       run_case_reset_inside("merges");
       "labels": begin
         run_case_reset_inside("labels");
@@ -1114,6 +1113,7 @@ module lect_tb;
         run_more("isolated_all", 4, "isolated_all_throughput_pct");
         run_more("isolated_v", 5, "isolated_v_throughput_pct");
         run_more("isolated_x", 6, "isolated_x_throughput_pct");
+        run_more("labels_full", 7, "labels_full_throughput_pct");
       end
       "jump": begin
         run_case_reset_inside("jump");

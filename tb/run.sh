@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change labels_full)
+tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change)
 # Runs that fail on this RTL and stay in, each with its row in the run records
 misses=()
 period_ns=${PERIOD_NS:-7.518}
@@ -123,6 +123,8 @@ case $1 in
       "labels|+selftest_throughput|^ERROR: throughput of isolated_x_throughput_pct: .* below 99.0%"
       "labels|+selftest_case=isolated_v|^ERROR: isolated_v: "
       "labels|+selftest_case=isolated_x|^ERROR: isolated_x: "
+      "labels|+selftest_case=labels_full|^ERROR: labels_full: "
+      "labels|+selftest_throughput|^ERROR: throughput of labels_full_throughput_pct: .* below 99.0%"
       "channels|+selftest_case=forced_sweep|^ERROR: forced_sweep: "
       "channels|+selftest_case=time_steps|^ERROR: time_steps: "
       "channels|+selftest_throughput|^ERROR: throughput of time_steps_throughput_pct: .* below 99.0%"
