@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, and the fixed
 again. Each row is a failing case that the review showed, with its fix and the test or run that
 covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time pass at
 commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. Since the
-handover change after it the bench has a thirteenth run, ``labels_full``, and all thirteen pass. The unit tests are run_plane.sh (the
+handover change after it the labels run also streams ``labels_full``, and all twelve runs pass. The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps and the DR-02 and
 DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
@@ -377,7 +377,7 @@ second freeze, and CL-16 after it. The others change the flow.
        the root table, and the due tick may step at a handover on the same test (specification,
        "Label handover"). Two clusters a tick at a gap of 23 hold exactly 48 labels, so this is not
        a capacity limit.
-     - tb/run.sh labels_full (101.6%), run_plane.sh 48 and 64 (every label held at two clusters and
+     - labels run (labels_full 101.6%), run_plane.sh 48 and 64 (every label held at two clusters and
        at one cluster a tick, a join at the due tick just before a new cluster)
      - passes
    * - CL-16

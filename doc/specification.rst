@@ -1399,7 +1399,9 @@ expected records, on every plane
 With ``tests/unit/unit_area.sh`` a plane engine maps to 38,079 cells and 4,652 flops at 48 labels,
 against 37,917 and 4,651 before, and the closer to 8,539 cells and 778 flops against 8,546 and 777. The
 new compare of the lookup tick with the due tick feeds the due tick's step beside the search over every
-label. No placed timing of the change has been run.
+label. Since the sign-off's bench takes at most twelve runs, ``labels_full`` was then moved into the
+labels run as its last stream, where it reads the same 101.6%. Run 31 is the first placement of this
+change.
 
 A fifth change is for run 30's placement, which built the third change. Its only failing endpoints
 (38 at 7.518 ns, worst -0.43 ns) were the closers' due ticks, now from the due tick itself: each bit
