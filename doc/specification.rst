@@ -1408,7 +1408,9 @@ A fifth change is for run 30's placement, which built the third change. Its only
 drives the compare of every label's newest tick and the tick's own arithmetic, about sixty loads, and
 the buffer tree for them took 1.1 ns ahead of the search. The compare now reads four copies of the due
 tick, each for a quarter of the labels, which the flow keeps apart in synthesis (``kept_registers`` in
-the synthesis settings). Each closer gains 60 flops. The copies load exactly what the due tick loads,
+the synthesis settings). Each closer gains 60 flops. The due tick and its copies load one shared next
+value at every edge. Run 31's placement, where each copy had its own load enable, missed by 0.90 ns
+from the pick through the step to the copies' enables, 75 loads. The copies load exactly what the due tick loads,
 and ``tests/equiv/prove_due_copies.sh`` proves by induction that each equals it in every state (it
 fails with one copy spoiled). With the copies replaced by the due tick the closer is the one before
 the change. The ``due_copies`` assertion checks the same in every simulation, and the testbench runs

@@ -316,6 +316,8 @@ module closer
   logic tick_step;
   logic [TICK_BITS-1:0] next_tick;
   logic [TICK_BITS-1:0] floor_tick;
+  logic due_restart;                    // the due tick starts afresh at the floor
+  logic [TICK_BITS-1:0] due_next;
   logic next_below_floor;               // due_tick + 1 lies below the floor
   logic due_below_floor;                // due_tick lies below the floor
   logic due_valid;                      // the offered root, and it is due
@@ -362,6 +364,19 @@ module closer
     // the step waits for the search over every label.
     next_below_floor = older(next_tick, floor_tick);
     due_below_floor = older(due_tick, floor_tick);
+
+    // A pass that saw no root starts the tick afresh, which also covers a jump.
+    // The copies load the same value at every edge, so that the step selects
+    // one shared value instead of enabling each copy.
+    due_restart = publish && (!due_tick_valid || !(running_valid || started)
+                              || (tick_step ? next_below_floor : due_below_floor));
+    if (due_restart) begin
+      due_next = floor_tick;
+    end else if (tick_step) begin
+      due_next = next_tick;
+    end else begin
+      due_next = due_tick;
+    end
   end
 
   always_ff @(posedge clock or negedge core_reset_n) begin
@@ -374,15 +389,10 @@ module closer
     end else begin
       reference_tick <= plane_time[TICK_BITS-1:0];
       reference_jump <= !block_difference[TIME_BITS-13] && (block_difference[TIME_BITS-14:1] != '0);
-      // A pass that saw no root starts the tick afresh, which also covers a jump
-      if (publish && (!due_tick_valid || !(running_valid || started)
-                      || (tick_step ? next_below_floor : due_below_floor))) begin
-        due_tick <= floor_tick;
-        due_copy <= {DUE_COPIES{floor_tick}};
+      due_tick <= due_next;
+      due_copy <= {DUE_COPIES{due_next}};
+      if (due_restart) begin
         due_tick_valid <= 1'b1;
-      end else if (tick_step) begin
-        due_tick <= next_tick;
-        due_copy <= {DUE_COPIES{next_tick}};
       end
     end
   end

@@ -7,13 +7,13 @@ mkdir -p "$build"
 command -v yosys > /dev/null || { echo "due copies: yosys not found"; echo "PROOF FAIL due_copies"; exit 1; }
 source_file=rtl/closer.sv
 if [ "${1:-}" = --selftest ]; then
-  # Copy 2 keeps its old value at a publish that restarts the due tick
+  # Copy 3 keeps its own value
   source_file=$build/closer_spoiled.sv
   python3 - rtl/closer.sv "$source_file" <<'SPOIL'
 import sys
 text = open(sys.argv[1]).read()
-old = "        due_copy <= {DUE_COPIES{floor_tick}};\n"
-new = "        due_copy <= {due_copy[3], due_copy[2], floor_tick, floor_tick};\n"
+old = "      due_copy <= {DUE_COPIES{due_next}};\n"
+new = "      due_copy <= {due_copy[3], due_next, due_next, due_next};\n"
 if text.count(old) != 1:
     sys.exit("spoil point not found")
 open(sys.argv[2], "w").write(text.replace(old, new))
