@@ -37,6 +37,8 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 26  e717542, tree            placement    -7.293    -8,880     --         --          not run    --    155,497        2,478,997
 27  e4c4950, c9abfad         global route -1.070    -92        --         -0.100      0          --    155,314        2,478,256
 28  e4c4950, 6c0156c         global route -1.437    -69        --         -0.025      0          --    155,314        2,478,256
+30  8717586, 8717586         placement    -0.428    -10        --         --          not run    --    156,072        2,482,253
+31  8e68c8f, 8e68c8f         placement    -0.896    -145       --         --          not run    --    156,198        2,496,955
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -63,7 +65,8 @@ closer and horizon compares, kept with the ingress change in run 21). Runs 21 an
 route's estimate after repair (run 22 with the ahead store's free-slot loads). Run 23 is the second
 freeze on the outline derived from its synthesis, at its global route's estimate after repair (hold
 at the fast corner after the global route's repair); run 24 adds the closer change and gives the
-placement repair's last line.
+placement repair's last line. Runs 30 and 31 give the placed database timed by ``flow/report.tcl``;
+both were stopped in their clock tree step.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),
@@ -71,6 +74,6 @@ Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_modu
 ``12_wire_estimates.rst``, ``13_frozen_outline.rst``, ``14_fetch_stage.rst``, ``15_tie_cells.rst``,
 ``16_coincidence_slice.rst``, ``17_scan_enable_tree.rst``, ``18_coincidence_compares.rst``,
 ``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``, ``23_second_freeze.rst`` (runs 23 and 24),
-``25_global_route.rst`` (runs 25 to 28), ``25_long_nets.rst`` (trials on run 25's databases) and
-``29_mutants.rst`` (mutants, no flow). Run 06 has no
+``25_global_route.rst`` (runs 25 to 28), ``25_long_nets.rst`` (trials on run 25's databases),
+``29_mutants.rst`` (mutants, no flow) and ``30_closer.rst`` (runs 30 to 32 and run 28's detailed route). Run 06 has no
 record file.

@@ -1,0 +1,96 @@
+Runs 30 to 32: the closer's room test, the handover and the due tick's copies
+============================================================================
+
+Runs 27 and 28 left the closers' due ticks as the worst group at the global route (plane ``x``
+-1.437 ns in run 28). Each path started at a place of the records on their way and spent about 2 ns
+on the count of seven valid bits for the ``room`` test, before the pick, the handover and the due
+tick's step::
+
+    2.938 ^ u_plane_2.u_closer.cluster_valid_reg/Q (sg13g2_sdfrbpq_2)
+    3.192 ^ u_plane_2.u_closer._51399_/Y (sg13g2_xnor2_1)
+    ...
+    4.957 v u_plane_2.u_closer._56784_/X (sg13g2_and3_2)      room
+    ...
+   10.812 v u_plane_2.u_closer.due_tick[0]_reg/D             -1.437 ns
+
+Runs 30 to 32 each build one RTL step from synthesis with 6 or 7 threads. Each was started from a
+worktree at its commit with the flow of the main line. Run 28's global route was routed in detail
+at the same time (below).
+
+Run 30: the room test as a register
+-----------------------------------
+
+The room test is loaded from the count of the places' next state (``8717586``, review row CL-16).
+The closer is proven equal at its ports and in all 3,413 paired signals, and the plane engine in
+18,207. The ``room_count`` assertion compares the register with the present count in every
+simulation and fails when the register's limit is spoiled to five. Synthesis gave 156,072 logic
+cells and 20,624 flops (run 27: 155,314). The placement read -0.428 ns at 7.518 ns (TNS -10.3 ns, 38
+endpoints, run 27 -0.638 ns), and every failing endpoint was again a due tick, now from the due tick
+itself::
+
+    0.445 ^ u_plane_2.u_closer.due_tick[11]_reg/Q (sg13g2_sdfrbpq_2)
+    0.723 ^ rebuffer85873/X (sg13g2_buf_2)
+    0.913 ^ place74062/X (sg13g2_buf_16)       8 loads, 0.169 pF
+    1.315 ^ place74058/X (sg13g2_buf_4)
+    1.560 ^ place74056/X (sg13g2_buf_2)
+    ...                                        search over 48 labels, step
+    7.359 ^ u_plane_2.u_closer.due_tick[11]_reg/D      -0.428 ns
+
+Each due tick bit feeds the compare with every label's newest tick and the tick's own arithmetic,
+about sixty loads, and the buffer tree took 1.1 ns before the search began. The run was stopped in
+its clock tree step once the next step was ready.
+
+Run 31: the handover change and four copies of the due tick
+-----------------------------------------------------------
+
+Two steps went in together. The label handover may take a root that is due against the tick of the
+hit in lookup, and the due tick may step at such a handover (review row CL-15), which brings
+``labels_full`` from 53.6% to 101.6% of the rule. The search compares each quarter of the labels with
+its own copy of the due tick (``8e68c8f``). Yosys merged the copies back into one register until
+their cells were given ``keep`` (``kept_registers`` in the synthesis settings), and the unit area
+script then counts 838 flops in the closer against 778. The copies are proven equal to the due tick
+by induction (``tests/equiv/prove_due_copies.sh``, which fails on a spoiled copy).
+
+Synthesis gave 156,198 logic cells and 20,807 flops. The placement missed by more, -0.896 ns (TNS
+-145 ns, 233 endpoints), now from the pick to the copies::
+
+    0.366 v u_plane_2.sequence_count[1]_reg/Q          op_valid, slot_free
+    ...                                                pick, consume, step
+    4.540 ^ place60704/X (sg13g2_buf_2)
+    4.739 ^ place60703/X (sg13g2_buf_4)                8 loads
+    ...
+    7.818 v u_plane_2.u_closer.due_copy[38]_reg/D      -0.896 ns
+
+Each copy had its own load enable, so the step drove 75 enable multiplexers where it had driven 15.
+The run was stopped in its clock tree step.
+
+Run 32: one shared next value
+-----------------------------
+
+The due tick and its copies now load one next value at every edge, formed once (``36c534f``). The
+closer is proven equal to that of run 31 in all 3,486 paired signals, and the copies are proven by
+induction again. The unit area script counts 8,758 cells for the closer against 8,969 with the
+enables.
+
+Function checks
+---------------
+
+The sign-off's function checks ran on ``8e68c8f`` (``signoff run signoff/lect.toml --only
+lock,design,bench,coverage,mutants -j 2``), with ``labels_full`` still a thirteenth bench run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  design       13 of 14 items passed, 4 s
+            fail bench/runs: 13 runs (at most 12)
+    PASS  bench        17 of 17 items passed, 320 s
+    PASS  coverage     3 of 3 items passed, 327 s
+    OPEN  mutants      1 of 2 items passed, 1988 s
+            fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent, 1 set aside)
+
+The design check takes at most twelve bench runs, so ``labels_full`` moved into the labels run as
+its last stream (``99514c7``), where it reads the same 101.6%, and the bench's self-test plants a
+wrong record and a short cycle count in it, both of which fail. The check has not been run again on
+that commit. The new RTL gives a new draw of mutants: the survivors are 2, 27 and 28 in coincidence,
+5 in the burst counter, 7 in the output arbiter, 13 in an accumulator bank, 19 at a clock-gate
+enable, 25 in the plane engine's entry age test and 29 in a channel table's hit entry. In the
+control draw 96 (an accumulator stage flag never reset) and 106 (``slot_free`` with every operation
+counted) survive, 18 of 20. None of the new survivors has been traced yet.
