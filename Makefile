@@ -370,7 +370,7 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	SCAN_BUILD=$(BUILD_DIR)/scan tests/scan/run.sh --selftest $(SCAN_NETLIST)
 
 # FUNCTION
-.PHONY: ci docs-check model-test cases-check unit-tests bench bench-selftest parasitics-selftest function xcheck xcheck-selftest
+.PHONY: ci proofs docs-check model-test cases-check unit-tests bench bench-selftest parasitics-selftest function xcheck xcheck-selftest
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -413,7 +413,12 @@ function:
 docs-check:
 	for file in doc/*.rst runs/*.rst; do $(PYTHON) -m docutils --halt=5 $$file /dev/null || exit 1; done
 
+# The due tick's copies in the closer, proven by induction, and the proof's self-test on a spoiled copy.
+proofs:
+	EQUIV_BUILD=build/equiv tests/equiv/prove_due_copies.sh
+	EQUIV_BUILD=build/equiv tests/equiv/prove_due_copies.sh --selftest
+
 # CONTINUOUS INTEGRATION
 # The function checks and the flow share no files, so they run side by side, each logged as a whole.
-ci: docs-check model-test cases-check unit-tests bench-selftest parasitics-selftest xcheck xcheck-selftest
+ci: docs-check model-test cases-check unit-tests bench-selftest parasitics-selftest xcheck xcheck-selftest proofs
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse function ci-flow

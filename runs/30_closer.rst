@@ -1,5 +1,5 @@
 Runs 30 to 32: the closer's room test, the handover and the due tick's copies
-============================================================================
+=============================================================================
 
 Runs 27 and 28 left the closers' due ticks as the worst group at the global route (plane ``x``
 -1.437 ns in run 28). Each path started at a place of the records on their way and spent about 2 ns

@@ -47,9 +47,9 @@ carries it, and its newest figures come from runs 25 (`d67be3e`), 27 (`c9abfad`)
 | Region density after placement | 65% or less | 49.4% to 55.0% over 5 regions | run 24 |
 | Global routing | no overflow | 0 overflow, Metal2 62.9% and Metal3 69.1% used | run 25 |
 | Size | 320,000 cells (lock) | 155,314 logic cells, about 195,000 standard cells after the global route | runs 27, 28 |
-| Throughput | 99% of the rule | workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three; **fails** with all 48 labels held in open clusters: 53.6% (`labels_full`) | `tb/run.sh`, `e4c4950` |
-| Testbench | all runs pass | 12 of 12 sign-off runs; `labels_full` fails and is listed (CL-15) | `tb/run.sh all`, `e4c4950` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 21 of 30; control 18 of 20 passes | run 29, `1048268` |
+| Throughput | 99% of the rule | workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`, 53.6% before the handover change) | `tb/run.sh all`, `36c534f` |
+| Testbench | all runs pass | 12 of 12 sign-off runs, `labels_full` inside the labels run; self-test: every planted fault fails | `tb/run.sh all`, `tb/run.sh selftest`, `36c534f` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 21 of 30 on the new draw; control 18 of 20 passes | function run of `8e68c8f` (`runs/30_closer.rst`) |
 | Sign-off | SIGNOFF PASS | not run since run 12 (`SIGNOFF OPEN`, 24 checks pass, 5 open) | run 12, `f830a00` |
 
 ## Closed and open
