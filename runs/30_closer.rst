@@ -94,3 +94,45 @@ that commit. The new RTL gives a new draw of mutants: the survivors are 2, 27 an
 enable, 25 in the plane engine's entry age test and 29 in a channel table's hit entry. In the
 control draw 96 (an accumulator stage flag never reset) and 106 (``slot_free`` with every operation
 counted) survive, 18 of 20. None of the new survivors has been traced yet.
+
+Run 28's detailed route
+-----------------------
+
+Run 28's global route (RTL ``e4c4950``, flow ``6c0156c``, -1.437 ns after its repair) was routed in
+detail with 8 threads, although its setup was far from the 0.1 ns that detailed routing should wait
+for. It is the first detailed route of the second freeze's floorplan, and it was needed to measure
+the loss from global to detailed route, the routed hold and the cells within reach of the ECO. The
+router's passes went::
+
+    pass        0       1       2       3     4    5    6    7
+    violations  34,856  14,175  12,621  279   4    1    1    0
+
+The first pass took about an hour after pin access, passes 1 to 3 about 42 minutes each, on a machine
+that also ran runs 30 to 32, and the router held up to 11.3 GB. The route holds 13.39 m of wire.
+The first antenna round found 27 nets and 30 pins, put in diodes and routed again (696, then 88,
+then 0 violations), and left one net, so a second round followed.
+
+The database after the first antenna round (``6_2_antenna_1.odb``, before fill) was extracted and
+timed by ``flow/report.tcl`` with ``REPORT_STAGE=routed``::
+
+    period_ns 7.518   setup_wns_ns -2.132   setup_tns_ns -547.434   hold_wns_fast_ns -0.110
+    failing endpoints 842, 4,406 cells on their paths
+    period_ns 7.246   setup_wns_ns -2.396   setup_tns_ns -884.969
+    failing endpoints 1,768, 8,604 cells on their paths (4.38% of 196,416)
+
+``flow/checks/check_eco_margin.py`` passes the 7.246 ns count against 6% (11,784 cells). Setup lost
+0.70 ns from the global route's estimate. The worst paths are no longer the closers' but plane
+``u``'s horizon (from ``plane_time[25]``, -2.13 ns) and plane ``v``'s channel table (``bank_data`` to
+``dirty``, about -1.7 ns). The horizon path ends in a buffer driving 0.514 pF, whose routed net has a
+1.07 ns slew and 0.55 ns of wire delay at the flop, and it loses 0.38 ns to clock skew (launch at
+3.246 ns, capture at 2.862 ns), with the launch above the own 3.0 ns insertion target::
+
+     3.798 ^ u_plane_0.plane_time[25]_reg/Q (sg13g2_sdfrbpq_2)
+     6.007 v u_plane_0._96780_/Y (sg13g2_nand3_1)       0.601 ns slew
+     6.459 v wire88864/X (sg13g2_buf_2)
+     ...
+    11.359 v place57820/X (sg13g2_buf_8)                0.514 pF
+    11.913 v u_plane_0.horizon[23]_reg/D                -2.132 ns
+
+Hold misses at the fast corner by 0.110 ns (TNS -0.95 ns). Fill, the finish stage, the GDS and the
+full sign-off of this database were still running when this record was written.

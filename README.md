@@ -11,38 +11,43 @@ and register readback leave through an asynchronous FIFO to the DAQ link.
 It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision targets 133 MHz
 (7.518 ns); a second revision is to reach 138 MHz (7.246 ns) by timing ECO on the routed base.
 
-![Units at the global route](runs/28_units.png)
+![Units on the detailed route](runs/28_routed_units.png)
 
-The picture is run 28's global-route database (RTL `e4c4950`, flow `6c0156c`), coloured by unit:
-plane `u`'s macros along the north edge, plane `x`'s along the south, plane `v`'s channel tables atop
-and accumulators at the foot of the middle band, ingress mid-west and the cuts, coincidence, burst
-counter and output path in the east region. Plane `v`'s logic still splits round coincidence
-(CL-06). The last routed and filled layout is run 12's (`runs/layout.png`, RTL before the second
-freeze).
+The picture is run 28's detailed route after its first antenna round (RTL `e4c4950`, flow `6c0156c`),
+drawn by `flow/layout_map.tcl` and coloured by unit: plane `u`'s macros along the north edge, plane
+`x`'s along the south, plane `v`'s channel tables atop and accumulators at the foot of the middle
+band, ingress mid-west and the cuts, coincidence, burst counter and output path in the east region.
+Plane `v`'s logic still splits round coincidence (CL-06).
 
 ## Status
 
 **Not signed off.** The RTL was frozen a second time at commit `ab4a545` (LABELS 48, the label
 handover, one next-bin burst counter with the `BIN_WIDTH` range, the ingress and coincidence timing
-changes and the clock-gate enable flop). Two changes have been made since, each for a placement
-report and each proven equal in every register: the closer compares both candidate due ticks with
-the floor before the step (`e717542`), and the plane's idle test leaves out the events that already
-mark the plane busy (`e4c4950`). The outline is fixed: die 3,257.28 x 2,033.64 um (6,624,093 um2)
-at 52.02% and 1.6:1. No run of the new floorplan has been routed in detail, since setup at the
-global route is still short; the last routed base and the last full sign-off are runs 18 and 12 on
-the RTL before the freeze. The figures below name their run; this README is at the commit that
-carries it, and its newest figures come from runs 25 (`d67be3e`), 27 (`c9abfad`), 28 (`6c0156c`) and the mutant run 29 (`1048268`).
+changes and the clock-gate enable flop). Five changes have been made since, each for a report or a
+failing test: the closer compares both candidate due ticks with the floor before the step
+(`e717542`), the plane's idle test leaves out the events that already mark the plane busy
+(`e4c4950`), the closer's room test is a register (`8717586`), a handover may take a root due
+against the hit in lookup (`250c79e`, which brings `labels_full` from 53.6% to 101.6%), and the
+closer's search reads four kept copies of the due tick (`8e68c8f`, `36c534f`). All but the handover
+change are proven equal. The outline is fixed: die 3,257.28 x 2,033.64 um (6,624,093 um2) at 52.02%
+and 1.6:1. Run 28 (RTL `e4c4950`) is the first detailed route of this floorplan, clean after seven
+passes and one antenna round, and it misses 7.518 ns by 2.132 ns. The handover change made the
+closers' due-tick step slower again (runs 31 to 33), so the current RTL has not reached a better
+global route than run 27's. The last full sign-off is run 12's on the RTL before the freeze. The
+figures below name their run; this README is at the commit that carries it, and its newest figures
+come from runs 27 (`c9abfad`), 28 (`6c0156c`, routed) and 32 (`36c534f`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, base, global route | 7.518 ns | **fails** on the global route's estimate: -1.070 ns after its repair, TNS -92 ns, 428 endpoints, worst on the closers' due ticks (run 27); -1.437 ns, TNS -69 ns, 420 endpoints with the long-net step (run 28); no overflow | runs 27 (`c9abfad`), 28 (`6c0156c`) |
 | Core clock, base, after the tree | 7.518 ns | **fails**: -0.814 ns, 546 endpoints, closers' due ticks (run 27); -1.653 ns, 301 endpoints, plane `v`'s clock-gate enable before the idle-test change (run 25) | runs 27, 25 |
 | Core clock, base, placement | 7.518 ns | **fails**: -0.638 ns, 94 endpoints, plane `x`'s closer (run 27); -1.184 ns (run 25) | runs 27, 25 |
+| Core clock, base, routed | 7.518 ns | **fails**: -2.132 ns, TNS -547 ns, 842 endpoints, worst plane `u`'s horizon and plane `v`'s channel table (flow extraction, after the first antenna round) | run 28, `6c0156c` |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -5.430 ns at the slow corner (RTL before the freeze) | run 12, `ea1211f` |
 | Core clock, after ECO | 7.246 ns | not reached; round 1 on run 25's global route (estimate, no detailed route): -2.977 to -2.423 ns, 0.251% of the standard cells touched, flops unchanged | run 25 |
-| Failing cells at 7.246 ns | 6% of standard cells | 3.72% at run 28's global route (1,207 endpoints, 7,307 of 196,370 cells, WNS -1.701 ns); 3.99% at run 25's; not counted on a routed base of the new floorplan | runs 28, 25 |
-| Hold | 0 ns, slow and fast | **fails**: -0.025 ns at run 28's global route (-0.024 ns at the fast corner read back); run 25's database read back -0.471 ns (34 endpoints); -0.139 ns fast in run 12's sign-off | runs 28, 25, 12 |
-| Clock insertion (own target) | 3.0 ns | 3.16 ns at a plane `u` closer flop on run 25's global route; 4.08 ns routed in run 12 | runs 25, 12 |
+| Failing cells at 7.246 ns | 6% of standard cells | 4.38% on run 28's detailed route (1,768 endpoints, 8,604 of 196,416 cells, WNS -2.396 ns; `check_eco_margin.py` passes); 3.72% at its global route | run 28 |
+| Hold | 0 ns, slow and fast | **fails**: -0.110 ns at the fast corner on run 28's detailed route (TNS -0.95 ns), +0.027 ns slow; -0.139 ns fast in run 12's sign-off | runs 28, 12 |
+| Clock insertion (own target) | 3.0 ns | 3.246 ns at plane `u`'s `plane_time[25]` on run 28's detailed route; 4.08 ns routed in run 12 | runs 28, 12 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 51.99%, 6,624,093 um2 (`make check-floorplan`) | run 24 |
 | Region density after placement | 65% or less | 49.4% to 55.0% over 5 regions | run 24 |
 | Global routing | no overflow | 0 overflow, Metal2 62.9% and Metal3 69.1% used | run 25 |
