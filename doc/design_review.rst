@@ -390,7 +390,11 @@ second freeze, and CL-16 after it. The others change the flow.
        one flop per closer.
      - tests/equiv/run_rtl_equiv.sh closer (3,413 signals) and plane_engine (18,207), the
        ``room_count`` assertion in run_plane.sh 48 (fails when the register's limit is spoiled to
-       five), testbench 12 of 12; run 30's global route
+       five), testbench 12 of 12. Run 30's placement read -0.428 ns against run 27's -0.638 ns, with
+       the due tick's own buffer tree at the head of the worst path, so four kept copies of the due
+       tick followed (``8e68c8f``, ``36c534f``, proven by induction). The handover change of CL-15
+       then cost about 0.45 ns on the step (runs 31 to 33, runs/30_closer.rst), and run 32 reads
+       -0.709 ns at placement
      - open
    * - CL-13
      - low

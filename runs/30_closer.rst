@@ -72,6 +72,38 @@ closer is proven equal to that of run 31 in all 3,486 paired signals, and the co
 induction again. The unit area script counts 8,758 cells for the closer against 8,969 with the
 enables.
 
+Synthesis gave 156,154 logic cells and 20,807 flops. The placement read -0.709 ns (TNS -117 ns, 242
+endpoints), still on the due tick's copies, now from the plane engine's ``force_state`` and
+``lookup_valid`` through the handover decision and the step. After the tree the repair ended at
+-1.019 ns (574 endpoints, plane ``v``'s copies), with hold at +0.050 ns and 1,749 hold buffers, against
+run 27's -0.814 ns. Its global route is given below.
+
+Run 33: the handover change without the copies
+----------------------------------------------
+
+To tell the two steps of run 31 apart, run 33 built the RTL of ``250c79e`` (the room register and the
+handover change, no copies) through placement with the flow of ``b04edc5``. Synthesis
+gave 155,456 logic cells and 20,627 flops. The placement read -0.885 ns (TNS -23 ns, 49 endpoints)::
+
+    u_plane_0.lookup_valid_reg/Q   u_plane_0.u_closer.due_tick[3]_reg/D   -0.88
+
+================================= ============ ============ ============
+Placement at 7.518 ns             Run 30       Run 33       Run 32
+================================= ============ ============ ============
+room register                     yes          yes          yes
+handover change                   no           yes          yes
+copies of the due tick            no           no           yes
+worst slack                       -0.428 ns    -0.885 ns    -0.709 ns
+failing endpoints                 38           49           242
+================================= ============ ============ ============
+
+The handover change costs about 0.45 ns on the due tick's step. Its handover now also enables the
+step (``step_due``), so the path runs from the lookup stage through the plane engine's decision to
+the step, where the pick alone did before. The copies take about 0.18 ns back but spread the miss
+over five registers a closer. The main line keeps both changes. The step at a handover must be
+taken off that path, for example by judging the lookup hit against the due tick and the next tick
+one edge ahead, before the next build.
+
 Function checks
 ---------------
 

@@ -39,6 +39,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 28  e4c4950, 6c0156c         global route -1.437    -69        --         -0.025      0          --    155,314        2,478,256
 30  8717586, 8717586         placement    -0.428    -10        --         --          not run    --    156,072        2,482,253
 31  8e68c8f, 8e68c8f         placement    -0.896    -145       --         --          not run    --    156,198        2,496,955
+33  250c79e, b04edc5         placement    -0.885    -23        --         --          not run    --    155,456        2,481,232
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
