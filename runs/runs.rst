@@ -37,6 +37,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 26  e717542, tree            placement    -7.293    -8,880     --         --          not run    --    155,497        2,478,997
 27  e4c4950, c9abfad         global route -1.070    -92        --         -0.100      0          --    155,314        2,478,256
 28  e4c4950, 6c0156c         global route -1.437    -69        --         -0.025      0          --    155,314        2,478,256
+28  e4c4950, 6c0156c         routed       -2.132    -547       -2.396     -0.110      0          0 drt 155,314        2,478,256
 30  8717586, 8717586         placement    -0.428    -10        --         --          not run    --    156,072        2,482,253
 31  8e68c8f, 8e68c8f         placement    -0.896    -145       --         --          not run    --    156,198        2,496,955
 33  250c79e, b04edc5         placement    -0.885    -23        --         --          not run    --    155,456        2,481,232
@@ -66,8 +67,10 @@ closer and horizon compares, kept with the ingress change in run 21). Runs 21 an
 route's estimate after repair (run 22 with the ahead store's free-slot loads). Run 23 is the second
 freeze on the outline derived from its synthesis, at its global route's estimate after repair (hold
 at the fast corner after the global route's repair); run 24 adds the closer change and gives the
-placement repair's last line. Runs 30 and 31 give the placed database timed by ``flow/report.tcl``;
-both were stopped in their clock tree step.
+placement repair's last line. Run 28's second row is its detailed route after the first antenna
+round, timed by ``flow/report.tcl`` with its own extraction (0 router violations; the sign-off's DRC
+has not read it). Runs 30, 31 and 33 give the placed database timed by ``flow/report.tcl``;
+runs 30 and 31 were stopped in their clock tree step, and run 33 was built to placement only.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),

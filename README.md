@@ -62,10 +62,11 @@ come from runs 27 (`c9abfad`), 28 (`6c0156c`, routed) and 32 (`36c534f`).
 Closed:
 
 - Specification, interface, integration notes and the design-review table (`doc/`), with the
-  closure findings CL-01 to CL-15.
+  closure findings CL-01 to CL-16.
 - Python reference model and its cases at 48 labels, the RTL at full size with the second freeze,
-  the testbench with twelve sign-off runs, unit testbenches with their mutants, and proofs of each
-  timing change (`tests/equiv/`).
+  the testbench with twelve sign-off runs (throughput with all 48 labels held at 101.6% since the
+  handover change), unit testbenches with their mutants, and proofs of each timing change
+  (`tests/equiv/`, `make proofs`).
 - The flow from synthesis to GDS with settings split by stage (`flow/settings/`), the derived and
   fixed outline (`flow/outline.tcl`), unit and congestion pictures (`flow/layout_map.tcl`), long-net
   buffering before the global route, a repair slew limit of 0.75 ns before routing, the ECO stage
@@ -76,19 +77,23 @@ Closed:
 
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
-- Setup at the global route (runs 27 and 28: -1.070 and -1.437 ns, worst on the closers' due ticks, then plane `v`'s channel table and accumulator). Plane `v`'s logic still splits round coincidence (CL-06);
-  unit fences in global placement were tried twice and are not kept (run 26).
-- Hold at the fast corner, the core reset's recovery and the routed slew and capacitance misses are
-  shown only by run 12's sign-off; the routed repair stage has not run on the new floorplan.
-- The designed clock trunk is later than the stock tree on this floorplan (CL-08).
-- Throughput with all labels held (CL-15), mutants (21 of 30) and the size row await fixes or the
-  next sign-off.
-- The full sign-off needed a 24 GB swap file with `-j 6` on run 12 (117 minutes); `make signoff`
-  now uses two jobs, which has not been tried on a full run (CL-14). `make signoff` has not run from
-  a clean checkout.
-- The ECO to 138 MHz waits for a routed base; its round runs on a global-route copy (GRT-0183 fixed
-  by routing the block once before the incremental session).
-
+- Setup. Run 28's detailed route misses by 2.132 ns, worst on plane `u`'s horizon (a 0.514 pF net and
+  0.38 ns of clock skew) and plane `v`'s channel table, 0.70 ns more than its global route. On the
+  current RTL the handover change slowed the closers' due-tick step by about 0.45 ns (runs 30 to 33),
+  and run 32's global route reads -1.732 ns after its setup repair. Plane `v`'s logic still splits
+  round coincidence (CL-06).
+- Hold at the fast corner (-0.110 ns on run 28's detailed route); the core reset's recovery and the
+  routed slew and capacitance limits are judged only by run 12's sign-off. The routed repair stage
+  has not run on the new floorplan.
+- Clock insertion above the own 3.0 ns (3.246 ns on run 28), and the designed trunk is later than the
+  stock tree on this floorplan (CL-08).
+- Mutants (21 of 30 on the current RTL's draw) and the size row await better tests or the next
+  sign-off.
+- Run 28's full sign-off (`signoff run signoff/lect.toml -j 3`) was started after its finish and had
+  not ended at this commit; `make signoff` with its two jobs has not run on a full layout, nor from a
+  clean checkout (CL-14).
+- The ECO to 138 MHz has a routed base now (run 28), but its round has only run on a global-route
+  copy (`runs/eco_dry_runs.rst`).
 
 The status before the second freeze, with every earlier finding, is kept in `runs/history.md`.
 
@@ -97,7 +102,8 @@ The status before the second freeze, with every earlier finding, is kept in `run
     make ci
 
 It runs the document check, the model's self-test and case check, the unit testbenches, the
-testbench self-test, the four-state check and its self-test, `signoff run signoff/lect.toml --only
+testbench self-test, the four-state check and its self-test, the proof of the closer's due-tick
+copies and its self-test (`make proofs`), `signoff run signoff/lect.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with its checks, the scan
 shift simulation on the placed netlist and `signoff run --early` on the placed database (`make
 ci-flow`). The function checks and the flow run side by side (`make -j2`), each writing its own
