@@ -76,7 +76,14 @@ Synthesis gave 156,154 logic cells and 20,807 flops. The placement read -0.709 n
 endpoints), still on the due tick's copies, now from the plane engine's ``force_state`` and
 ``lookup_valid`` through the handover decision and the step. After the tree the repair ended at
 -1.019 ns (574 endpoints, plane ``v``'s copies), with hold at +0.050 ns and 1,749 hold buffers, against
-run 27's -0.814 ns. Its global route is given below.
+run 27's -0.814 ns. The global route (no overflow, 17.78 m of wire) read -5.309 ns before its repair
+and -1.732 ns after the setup repair (456 endpoints), and the stage's last report, after hold repair,
+was -1.994 ns with hold at -0.221 ns. Of the 200 worst endpoints after the repair, 69 are plane
+``v``'s closer from ``lookup_valid``, 54 plane ``x``'s from ``lookup_match[1]``, 33 plane ``u``'s from
+``fetch_time[1]`` (the hit in lookup, through the handover's tests) and 32 inside plane ``v``'s
+accumulator (``stage_1_from_written`` to ``stage_2_tick_charge``, -1.99 ns). Run 28 read -1.437 ns at
+the same point. The stage's antenna and decap steps and its 7.246 ns count were still running when
+this record was written.
 
 Run 33: the handover change without the copies
 ----------------------------------------------

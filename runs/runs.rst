@@ -40,6 +40,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 28  e4c4950, 6c0156c         routed       -2.132    -547       -2.396     -0.110      0          0 drt 155,314        2,478,256
 30  8717586, 8717586         placement    -0.428    -10        --         --          not run    --    156,072        2,482,253
 31  8e68c8f, 8e68c8f         placement    -0.896    -145       --         --          not run    --    156,198        2,496,955
+32  36c534f, 36c534f         global route -1.994    -325       --         -0.221      0          --    156,154        2,494,425
 33  250c79e, b04edc5         placement    -0.885    -23        --         --          not run    --    155,456        2,481,232
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
@@ -69,7 +70,8 @@ freeze on the outline derived from its synthesis, at its global route's estimate
 at the fast corner after the global route's repair); run 24 adds the closer change and gives the
 placement repair's last line. Run 28's second row is its detailed route after the first antenna
 round, timed by ``flow/report.tcl`` with its own extraction (0 router violations; the sign-off's DRC
-has not read it). Runs 30, 31 and 33 give the placed database timed by ``flow/report.tcl``;
+has not read it). Run 32's row is its global-route stage's last report, after hold repair (-1.732 ns after the
+setup repair alone). Runs 30, 31 and 33 give the placed database timed by ``flow/report.tcl``;
 runs 30 and 31 were stopped in their clock tree step, and run 33 was built to placement only.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,

@@ -39,9 +39,9 @@ come from runs 27 (`c9abfad`), 28 (`6c0156c`, routed) and 32 (`36c534f`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base, global route | 7.518 ns | **fails** on the global route's estimate: -1.070 ns after its repair, TNS -92 ns, 428 endpoints, worst on the closers' due ticks (run 27); -1.437 ns, TNS -69 ns, 420 endpoints with the long-net step (run 28); no overflow | runs 27 (`c9abfad`), 28 (`6c0156c`) |
-| Core clock, base, after the tree | 7.518 ns | **fails**: -0.814 ns, 546 endpoints, closers' due ticks (run 27); -1.653 ns, 301 endpoints, plane `v`'s clock-gate enable before the idle-test change (run 25) | runs 27, 25 |
-| Core clock, base, placement | 7.518 ns | **fails**: -0.638 ns, 94 endpoints, plane `x`'s closer (run 27); -1.184 ns (run 25) | runs 27, 25 |
+| Core clock, base, global route | 7.518 ns | **fails** on the global route's estimate: -1.994 ns on the current RTL after the stage's repairs, -1.732 ns after its setup repair (456 endpoints), worst plane `v`'s accumulator and the closers through the handover's tests (run 32); -1.070 ns (run 27) and -1.437 ns (run 28) before the handover change; no overflow | runs 32 (`36c534f`), 27 (`c9abfad`), 28 (`6c0156c`) |
+| Core clock, base, after the tree | 7.518 ns | **fails**: -1.019 ns, 574 endpoints, plane `v`'s due-tick copies (run 32); -0.814 ns before the handover change (run 27) | runs 32, 27 |
+| Core clock, base, placement | 7.518 ns | **fails**: -0.709 ns, 242 endpoints, closers' due ticks through the handover decision (run 32); -0.428 ns with the room register alone (run 30), -0.638 ns (run 27) | runs 32, 30, 27 |
 | Core clock, base, routed | 7.518 ns | **fails**: -2.132 ns, TNS -547 ns, 842 endpoints, worst plane `u`'s horizon and plane `v`'s channel table (flow extraction, after the first antenna round) | run 28, `6c0156c` |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -5.430 ns at the slow corner (RTL before the freeze) | run 12, `ea1211f` |
 | Core clock, after ECO | 7.246 ns | not reached; round 1 on run 25's global route (estimate, no detailed route): -2.977 to -2.423 ns, 0.251% of the standard cells touched, flops unchanged | run 25 |
@@ -50,8 +50,8 @@ come from runs 27 (`c9abfad`), 28 (`6c0156c`, routed) and 32 (`36c534f`).
 | Clock insertion (own target) | 3.0 ns | 3.246 ns at plane `u`'s `plane_time[25]` on run 28's detailed route; 4.08 ns routed in run 12 | runs 28, 12 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 51.99%, 6,624,093 um2 (`make check-floorplan`) | run 24 |
 | Region density after placement | 65% or less | 49.4% to 55.0% over 5 regions | run 24 |
-| Global routing | no overflow | 0 overflow, Metal2 62.9% and Metal3 69.1% used | run 25 |
-| Size | 320,000 cells (lock) | 155,314 logic cells, about 195,000 standard cells after the global route | runs 27, 28 |
+| Global routing | no overflow | 0 overflow (runs 28 and 32); run 28 routed in detail with 0 router violations | runs 28, 32 |
+| Size | 320,000 cells (lock) | 156,154 logic cells (run 32), 196,416 standard cells on run 28's detailed route | runs 32, 28 |
 | Throughput | 99% of the rule | workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`, 53.6% before the handover change) | `tb/run.sh all`, `36c534f` |
 | Testbench | all runs pass | 12 of 12 sign-off runs, `labels_full` inside the labels run; self-test: every planted fault fails | `tb/run.sh all`, `tb/run.sh selftest`, `36c534f` |
 | Mutants | 26 of 30, 14 of 20 in control | **fails**: 21 of 30 on the new draw; control 18 of 20 passes | function run of `8e68c8f` (`runs/30_closer.rst`) |
