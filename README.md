@@ -48,8 +48,8 @@ come from runs 27 (`c9abfad`), 28 (`6c0156c`, routed) and 32 (`36c534f`).
 | Failing cells at 7.246 ns | 6% of standard cells | 4.38% on run 28's detailed route (1,768 endpoints, 8,604 of 196,416 cells, WNS -2.396 ns; `check_eco_margin.py` passes); 3.72% at its global route | run 28 |
 | Hold | 0 ns, slow and fast | **fails**: -0.110 ns at the fast corner on run 28's detailed route (TNS -0.95 ns), +0.027 ns slow; -0.139 ns fast in run 12's sign-off | runs 28, 12 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns at plane `u`'s `plane_time[25]` on run 28's detailed route; 4.08 ns routed in run 12 | runs 28, 12 |
-| Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 51.99%, 6,624,093 um2 (`make check-floorplan`) | run 24 |
-| Region density after placement | 65% or less | 49.4% to 55.0% over 5 regions | run 24 |
+| Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 52.26% starting utilization on the current RTL, 6,624,093 um2 (`check_floorplan.py` passes) | run 32 |
+| Region density after placement | 65% or less | 51.3% to 56.7% over 5 regions | run 32 |
 | Global routing | no overflow | 0 overflow (runs 28 and 32); run 28 routed in detail with 0 router violations | runs 28, 32 |
 | Size | 320,000 cells (lock) | 156,154 logic cells (run 32), 196,416 standard cells on run 28's detailed route | runs 32, 28 |
 | Throughput | 99% of the rule | workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`, 53.6% before the handover change) | `tb/run.sh all`, `36c534f` |
