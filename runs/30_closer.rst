@@ -149,7 +149,8 @@ router's passes went::
 The first pass took about an hour after pin access, passes 1 to 3 about 42 minutes each, on a machine
 that also ran runs 30 to 32, and the router held up to 11.3 GB. The route holds 13.39 m of wire.
 The first antenna round found 27 nets and 30 pins, put in diodes and routed again (696, then 88,
-then 0 violations), and left one net, so a second round followed.
+then 0 violations), and left one net, so a second round followed, after which ``check_antennas``
+found no net and no pin over the rule. The stage took 4 hours 56 minutes in all.
 
 The database after the first antenna round (``6_2_antenna_1.odb``, before fill) was extracted and
 timed by ``flow/report.tcl`` with ``REPORT_STAGE=routed``::
