@@ -31,7 +31,7 @@ against the hit in lookup (`250c79e`, which brings `labels_full` from 53.6% to 1
 closer's search reads four kept copies of the due tick (`8e68c8f`, `36c534f`). All but the handover
 change are proven equal. The outline is fixed: die 3,257.28 x 2,033.64 um (6,624,093 um2) at 52.02%
 and 1.6:1. Run 28 (RTL `e4c4950`) is the first detailed route of this floorplan, clean after seven
-passes and one antenna round, and it misses 7.518 ns by 2.132 ns. The handover change made the
+passes and two antenna rounds, and it misses 7.518 ns by 2.132 ns. The handover change made the
 closers' due-tick step slower again (runs 31 to 33), so the current RTL has not reached a better
 global route than run 27's. The last full sign-off is run 12's on the RTL before the freeze. The
 figures below name their run; this README is at the commit that carries it, and its newest figures
