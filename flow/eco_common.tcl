@@ -69,6 +69,16 @@ proc timing_figures {} {
         electrical_violations [electrical_count]]
 }
 
+# Nets on the worst path to every endpoint with less setup slack than the given margin.
+proc near_failing_nets {margin} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-9}] -group_path_count 1000000 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] { dict set pins [get_full_name $pin] $pin }
+    }
+    if {![dict size $pins]} { return {} }
+    return [lsearch -all -inline -not -exact [get_nets -of_objects [dict values $pins]] NULL]
+}
+
 # Pins over their slew, capacitance or fanout limit, one line each in the end format.
 proc electrical_count {} {
     set file $::report_dir/electrical_[pid].txt

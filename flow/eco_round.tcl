@@ -41,8 +41,14 @@ stage_done read_round_$round
 # REPAIR
 # Only sizing, buffering and moves: no move of repair_timing adds a register, and the round fails
 # below if the flop count changes.
+# Nets on paths within round_design_slack of failing are kept from repair_design, which splits a
+# net over Liberty's fanout limit of 8 with buffers in series and left those to setup repair.
 if {$round_repair_design} {
+    set kept [near_failing_nets $round_design_slack]
+    if {[llength $kept]} { set_dont_touch $kept }
+    puts "eco round $round: [llength $kept] nets on paths within $round_design_slack ns of failing kept from repair_design"
     repair_design
+    if {[llength $kept]} { unset_dont_touch $kept }
     stage_done repair_design
 }
 repair_timing -setup -setup_margin $round_setup_margin -repair_tns $round_repair_tns -max_passes $round_max_passes
