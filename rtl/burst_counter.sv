@@ -71,8 +71,10 @@ module burst_counter
   // OPEN BIN AND BOUNDARY
   // The boundary is the end of the open bin, or while empty bins are skipped the start plus the
   // skip step. It closes once every horizon has been seen at or above it plus W, one plane a
-  // cycle, and pending_time is at or above it. A horizon is final for the bin once it has passed,
-  // because no later survivor of that plane can lie below it.
+  // cycle, and pending_time is at or above it. Each check replaces its plane's pass, because a
+  // queued hit lifts the horizon to its own tick until its cluster opens and pulls the horizon back.
+  // A pass kept from that moment would hold idle low while the survivors below the end wait for
+  // words behind a register word.
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_SET,          // end and boundary from the start and the width
@@ -395,8 +397,8 @@ module burst_counter
           state <= STATE_CHECK;
         end
         default: begin
-          if (horizon_passes) begin
-            passed[check_plane] <= 1'b1;
+          if (reach_settled) begin
+            passed[check_plane] <= horizon_passes;
           end
           if (!round_done && reach_settled) begin
             checks_done <= checks_done + 2'd1;
