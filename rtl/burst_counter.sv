@@ -397,9 +397,7 @@ module burst_counter
           state <= STATE_CHECK;
         end
         default: begin
-          if (reach_settled) begin
-            passed[check_plane] <= horizon_passes;
-          end
+          passed[check_plane] <= horizon_passes;
           if (!round_done && reach_settled) begin
             checks_done <= checks_done + 2'd1;
           end
