@@ -527,6 +527,31 @@ module burst_tb;
     set_horizons(front, front, front);
     drain("held count with an empty ring", 20000);
 
+    // A horizon that falls back: every plane passes the open end plus W while a survivor below the
+    // end is still pending, then plane v drops below the end again. The counter must report idle
+    // with the bin open, and close it once the survivor is counted and v's horizon has returned.
+    start(64'd0, 8'd16, 18'(NARROWEST), 24'd1000);
+    take_percent = 0;
+    survivor_time = NARROWEST - 64'd20;
+    times.delete();
+    times.push_back(survivor_time);
+    add_survivors(times);
+    front = NARROWEST + 64'd200;
+    set_horizons(front, front, front);
+    wait_cycles(40);
+    if (u_burst.passed != 3'b111 || idle) begin
+      fail($sformatf("falling horizon: passes %b and idle %b with every horizon past the end", u_burst.passed, idle));
+    end
+    set_horizons(front, NARROWEST - 64'd100, front);
+    horizon[1] = TIME_BITS'(NARROWEST - 64'd100);
+    wait_cycles(40);
+    if (!idle || u_burst.open_start != '0) begin
+      fail($sformatf("falling horizon: idle %b and open start %0d with plane v below the end", idle, u_burst.open_start));
+    end
+    take_percent = 100;
+    set_horizons(front, front, front);
+    drain("falling horizon", 20000);
+
     if (errors != 0) begin
       $display("FAIL burst_tb: %0d mismatches (mutant %s)", errors, mutant);
     end else begin
