@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, and the fixed
 again. Each row is a failing case that the review showed, with its fix and the test or run that
 covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time pass at
 commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. Since the
-handover change after it the labels run also streams ``labels_full``, and all twelve runs pass. The unit tests are run_plane.sh (the
+handover change after it the labels run also streams ``labels_full``, and all twelve runs pass. Since the fix of
+CL-18 the further run ``bin_hold`` passes as well. The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps and the DR-02 and
 DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
@@ -236,7 +237,7 @@ Closure findings
 
 The routed base of runs 12 to 22 was read against the sign-off, and each finding below is a failing
 case with its fix and the test or run that shows it. Rows CL-01 to CL-05 changed the RTL before the
-second freeze, and CL-16 and CL-17 after it. CL-18 is a failing run that waits for an RTL change. The others change the flow.
+second freeze, and CL-16 to CL-18 after it. The others change the flow.
 
 .. list-table::
    :header-rows: 1
@@ -444,14 +445,19 @@ second freeze, and CL-16 and CL-17 after it. CL-18 is a failing run that waits f
      - high
      - The ``bin_hold`` bench run holds a full survivor buffer below the end of the open bin. While
        the holding plane's hit was still queued, that plane's horizon stood past the bin end plus
-       W for a pass, and the burst counter keeps such a pass until the bin closes. The pending
-       survivors then keep the burst counter from reporting idle, they wait for a horizon that only
-       the words behind the ``FORCED`` readback can move, and the block stops with 59 of 61 words
+       W for a pass, and the burst counter kept such a pass until the bin closed. The pending
+       survivors then kept the burst counter from reporting idle. They waited for a horizon that only
+       the words behind the ``FORCED`` readback could move, and the block stopped with 59 of 61 words
        taken. By the interface's horizon the bin need not close yet, so the readback must be answered.
-     - None yet. The fix belongs in the burst counter's pass or in ingress's idle test, and it is an
-       RTL change after the second freeze.
-     - ``tb/run.sh bin_hold``, a listed miss outside the sign-off's twelve runs (``39_mutants.rst``)
-     - open
+     - Each horizon check of the burst counter now replaces its plane's pass instead of only setting
+       it (``9873e9e``). Plane ``v``'s pass falls within three cycles of its horizon's drop to
+       140,544, the counter reports idle and the readback is answered with the bin open, as the
+       model has it. No gate or flop is added in front of ``passed`` or ``idle``
+       (specification, "Revision and freeze").
+     - ``tb/run.sh bin_hold``, run by ``tb/run.sh all`` beside the sign-off's twelve runs and
+       outside ``design.json``, which holds the twelve that the sign-off allows. The falling
+       horizon section of run_burst.sh, which fails on the burst counter before the fix
+     - passes
    * - CL-13
      - low
      - One settings file fed every stage, so one changed setting redid the whole flow.

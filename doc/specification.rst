@@ -311,6 +311,10 @@ kept and not yet counted. It is published once a turn, and an arriving survivor 
 it at once.
 
 A bin [start, end) closes when every horizon is at least end + W and ``pending_time`` is at least end.
+The horizons are checked one plane a cycle, and each check replaces that plane's pass. A horizon can
+fall back: while a hit waits in its plane's queue the plane time stands at the hit's tick, and once the
+hit opens its cluster the horizon drops to that tick minus 127. A pass kept until the close would then
+hold ``idle`` low while survivors below the end wait for the words behind a register word.
 The first bin starts at the stream time set by the first hit or timestamp after reset, and a new bin
 width takes effect at the next bin start. A close reads the oldest bin from the ring, writes the
 closed bin and then updates the running sum, since the ring output goes straight to flops. A 9-bit
@@ -1168,8 +1172,8 @@ The cases for Revision 2 are these:
   that plane's horizon at the multiple, so the two oldest are decided by force, each with a known
   partner on the third plane. A ``FORCED`` readback follows the word that fills the buffer.
 * bin_hold is the first full_buffer section with the end of the open bin 72 ticks above the
-  multiple. It deadlocks this RTL and is run by ``tb/run.sh all`` as a listed miss, outside the
-  twelve sign-off runs.
+  multiple. The readback must be answered with that bin open. ``tb/run.sh all`` runs it after the
+  twelve sign-off runs, outside ``design.json``.
 
 The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
 leading configuration writes to the last accepted word. The rule counts neither those writes nor
@@ -1558,6 +1562,60 @@ records, on every plane
 With ``tests/unit/unit_area.sh`` the closer maps to 9,610 cells and 857 flops against 8,758 and 838,
 and the plane engine to 39,197 cells and 4,731 flops against 38,057 and 4,712, about 3,400 cells more
 over the three planes. Most of the growth is the 15-bit differences behind the two ages.
+
+A ninth change answers the ``bin_hold`` run (review row CL-18), which stopped at its first ``FORCED``
+readback with 59 of 61 words taken. The burst counter set a plane's pass once that plane's horizon
+reached the boundary plus W and kept it until the bin closed. Plane ``v``'s hit at 140,671 held its
+plane time, and so its horizon, at 140,671 while it was queued, past the reach of 140,648 (the bin end
+140,616 plus W). Once the hit opened its cluster the horizon fell to 140,544, but the pass stayed. With
+all three planes passed, ``idle`` stayed low while the partner at 140,532 and the held survivors kept
+``pending_time`` below the end, and only the words behind the readback could move plane ``v``'s
+horizon. Each check now writes its plane's pass (``9873e9e``, ``c8af561``), so a pass falls within
+three cycles of its horizon's drop, the counter reports idle and the readback is answered with the bin open.
+A bin can therefore close later than before, while a horizon that has passed falls back, but never
+earlier. A check against a reach that is still settling after a W write now clears the pass, where
+the unit before kept the passes made against the old W. No flop is added.
+
+================================================ ===================================================
+Run                                              Result
+================================================ ===================================================
+``tb/run.sh all``                                13 of 13 pass, ``bin_hold`` included (it fails on
+                                                 the unit before); workload 99.6%, the other
+                                                 figures as before
+The same runs built with ``--assert``            13 of 13 pass
+``tests/unit/run_burst.sh``                      passes with a new section in which plane ``v``'s
+                                                 horizon falls back below the end while a survivor
+                                                 waits; on the unit before it fails there alone
+                                                 (``idle`` stays low)
+``tests/equiv/run_burst_compare.sh 45708c5``     equal bins and candidates (571 bins with a count,
+                                                 18 candidates); its horizons only rise, so it does
+                                                 not reach the change
+``make unit-tests``, ``bench-selftest``,         pass; every planted fault fails its run
+``xcheck``, ``proofs``, ``model-test``,
+``cases-check``
+Sign-off function checks                         bench 16 of 16 items; coverage 98.87% of lines
+                                                 (2,629 of 2,659, before 2,630 of 2,660) and
+                                                 97.58% of branches (887 of 909, before 889 of
+                                                 911, the two removed ones covered); mutants 22
+                                                 of 30 (bar 26) and control 18 of 20, the draw
+                                                 and the survivors of run 39
+================================================ ===================================================
+
+The unit was synthesized alone with ``tests/unit/unit_area.sh burst_counter`` and its logic levels
+counted in the mapped netlist:
+
+=========================================== ================= =================
+Burst counter alone                         Before            After
+=========================================== ================= =================
+Cells (flops)                               8,192 (1,197)     8,058 (1,197)
+Levels into ``passed``                      22                20
+Levels into ``idle``                        5                 5
+Deepest path of the unit                    26                26
+=========================================== ================= =================
+
+ABC moves unchanged endpoints of the unit by up to two levels between these runs, so the table shows
+no loss rather than a gain. No placement of the change has been run, and the routed base of run 28
+and ECO round 1 were built from the RTL before it.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same

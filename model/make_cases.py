@@ -1454,10 +1454,10 @@ def case_full_buffer():
 
 
 def case_bin_hold():
-    # The same with the end of the open bin 72 ticks above the multiple. The holder's horizon stood
-    # above the bin end plus W while its hit was on its way, and the burst counter keeps that pass,
-    # so it waits for the held survivors below the end. The interface's horizon has dropped to the
-    # multiple, which leaves the bin open, and the readback must be answered.
+    # The same with the end of the open bin 72 ticks above the multiple. The holder's horizon in the
+    # block stands above the bin end plus W while its hit is on its way and drops to the multiple once
+    # the hit opens its cluster. The interface's horizon is the multiple, which leaves the bin open,
+    # and the readback must be answered.
     case = Case("bin_hold", "a full survivor buffer below the end of the open bin", full_buffer_stream(True))
     require(case.result.counters["FORCED"] == 2, "bin_hold: expected two forced decisions")
     return [case]

@@ -105,6 +105,10 @@ because a failing run there would void the mutant check.
 The ``full_buffer`` sections keep every bin end at least 400 ticks away. The fix needs an RTL change
 in the burst counter or in ingress's idle test and has not been made.
 
+Note added later: the fix was made in the burst counter (``9873e9e``), whose horizon checks now
+replace each plane's pass, and ``bin_hold`` passes since (design review row CL-18). The figures below
+are those of this run.
+
 Runs
 ----
 
