@@ -458,6 +458,16 @@ second freeze, and CL-16 to CL-18 after it. The others change the flow.
        outside ``design.json``, which holds the twelve that the sign-off allows. The falling
        horizon section of run_burst.sh, which fails on the burst counter before the fix
      - passes
+   * - CL-19
+     - medium
+     - While a hit is queued, the burst counter sees that plane's horizon at the hit's own tick, above
+       the interface's horizon, until the hit's cluster opens a few cycles later. If the three passes
+       and the pending survivors' test all fall inside that window, a bin can close before the
+       interface allows it, and a later ``BURST_SUM`` or ``BIN_START`` readback would read one bin
+       ahead of the model. Found by reasoning while fixing CL-18. No run shows it.
+     - None yet. The check would have to take the queued hit's tick as the horizon.
+     - None. No bench run or unit test aims at the window.
+     - open
    * - CL-13
      - low
      - One settings file fed every stage, so one changed setting redid the whole flow.

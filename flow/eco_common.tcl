@@ -72,7 +72,7 @@ proc timing_figures {} {
 # Nets on the worst path to every endpoint with less setup slack than the given margin.
 proc near_failing_nets {margin} {
     set pins {}
-    foreach end [find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-9}] -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
         foreach pin [[$end path] pins] { dict set pins [get_full_name $pin] $pin }
     }
     if {![dict size $pins]} { return {} }
