@@ -384,6 +384,7 @@ unit-tests:
 	tests/unit/run_plane.sh 48
 	tests/unit/run_plane.sh 48 bad
 	tests/unit/run_plane.sh 48 badgate
+	tests/unit/run_plane.sh 48 spoil corner_without_record
 	tests/unit/run_plane.sh 64
 	tests/unit/run_ingress.sh
 	tests/unit/run_ingress.sh --selftest

@@ -121,6 +121,26 @@ module plane_case_tb
     end
   end
 
+  // The plane's own horizon never leads. It stays at or below the stream time, and no record leaves
+  // the engine with a corner tick below a horizon shown up to that edge.
+  logic [TIME_BITS-1:0] horizon_peak = '0;
+  logic [TIME_BITS-1:0] horizon_reach;
+
+  assign horizon_reach = (plane_horizon > horizon_peak) ? plane_horizon : horizon_peak;
+
+  always @(posedge core_clk) begin
+    if (core_reset_n && (plane_horizon > stream_time)) begin
+      $display("FAIL plane horizon %0h passes stream time %0h", plane_horizon, stream_time);
+      errors++;
+    end
+    if (core_reset_n && cluster_valid && cluster_ready && (cluster.corner_tick < horizon_reach)) begin
+      $display("FAIL record with corner tick %0h leaves after plane horizon %0h", cluster.corner_tick,
+               horizon_reach);
+      errors++;
+    end
+    horizon_peak <= core_reset_n ? horizon_reach : '0;
+  end
+
   // DEBUG TRACE
   always @(posedge core_clk) begin
     if ($test$plusargs("debug") && u_plane_engine.decided) begin

@@ -141,6 +141,28 @@ module plane_tb
     end
   end
 
+  // The plane's own horizon never leads. It stays at or below the stream time, and no record leaves
+  // the engine with a corner tick below a horizon shown up to that edge.
+  logic [TIME_BITS-1:0] horizon_peak = '0;
+  logic [TIME_BITS-1:0] horizon_reach;
+
+  assign horizon_reach = (plane_horizon > horizon_peak) ? plane_horizon : horizon_peak;
+
+  always @(posedge core_clk) begin
+    if (core_reset_n && (plane_horizon > stream_time)) begin
+      $display("FAIL plane horizon %0d passes stream time %0d", plane_horizon, stream_time);
+      errors++;
+    end
+    if (core_reset_n && cluster_valid && cluster_ready && (cluster.corner_tick < horizon_reach)) begin
+      $display("FAIL record with corner tick %0d leaves after plane horizon %0d", cluster.corner_tick,
+               horizon_reach);
+      errors++;
+    end
+    if (core_reset_n) begin
+      horizon_peak <= horizon_reach;
+    end
+  end
+
   // STIMULUS
   task automatic send_entry(input bit is_time, input logic [TIME_BITS-1:0] time_value,
                             input int wire_number, input int charge);
@@ -539,6 +561,35 @@ module plane_tb
     tick_gap = 8'd8;
     if (truncations != 2) begin
       $display("FAIL sustained: %0d truncations, expected none more", truncations - 2);
+      errors++;
+    end
+
+    // The cuts hold the first of two isolated clusters and the engine's head the second, with no
+    // root open and no hit decided. After a scan pass the horizon is the head's corner tick, the
+    // least of its terms, and once the head has gone it is the plane time again.
+    #1;
+    hold_flow = 1'b1;
+    send_hit(20, 180_000, 30);
+    send_hit(300, 180_010, 31);
+    send_time(180_100);
+    start_cycle = cycles;
+    while (!(cluster_valid && (cluster.corner_tick == 180_010)) && (cycles - start_cycle < 200)) begin
+      @(posedge core_clk);
+    end
+    repeat (40) @(posedge core_clk);
+    if (!cluster_valid || (plane_horizon != 180_010)) begin
+      $display("FAIL corner alone: plane horizon %0d with the head at 180010 (head %0d)", plane_horizon,
+               cluster_valid);
+      errors++;
+    end
+    #1;
+    hold_flow = 1'b0;
+    expect_single(180_000, 20, 30, 1'b0);
+    expect_single(180_010, 300, 31, 1'b0);
+    drain("corner alone");
+    if (plane_horizon != 180_100) begin
+      $display("FAIL corner alone: plane horizon %0d after the head left, not the plane time 180100",
+               plane_horizon);
       errors++;
     end
 
