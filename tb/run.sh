@@ -64,7 +64,7 @@ else
 fi
 if [ $stale -eq 1 ]; then
   echo "building $binary"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --timescale 1ns/1ps --top-module lect_tb --threads 1 -j "${TB_JOBS:-4}" \
     -Mdir "$build/obj" "${libraries[@]}" "${models[@]}" "${rtl[@]}" \
     "${bench[@]}" > "$build/verilator.log" 2>&1 || {
