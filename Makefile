@@ -370,7 +370,7 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	SCAN_BUILD=$(BUILD_DIR)/scan tests/scan/run.sh --selftest $(SCAN_NETLIST)
 
 # FUNCTION
-.PHONY: ci proofs docs-check model-test cases-check unit-tests bench bench-selftest parasitics-selftest function xcheck xcheck-selftest
+.PHONY: ci proofs proof-horizon docs-check model-test cases-check unit-tests bench bench-selftest parasitics-selftest function xcheck xcheck-selftest
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -418,6 +418,13 @@ docs-check:
 proofs:
 	EQUIV_BUILD=build/equiv tests/equiv/prove_due_copies.sh
 	EQUIV_BUILD=build/equiv tests/equiv/prove_due_copies.sh --selftest
+
+# The horizon choice of one plane engine, bounded from the channel-table clear, and the same run on a
+# copy that never chooses the root term, which must fail. The bounded run takes tens of minutes on
+# one thread, so this stays outside CI.
+proof-horizon:
+	FORMAL_BUILD=build/formal tests/formal/prove_horizon.sh
+	FORMAL_BUILD=build/formal tests/formal/prove_horizon.sh --selftest
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow share no files, so they run side by side, each logged as a whole.
