@@ -128,4 +128,19 @@ module horizon_formal
     end
   end
 
+  // REACH
+  // A bounded run means something only as deep as a record reaches the head
+  logic head_before;
+
+  always_ff @(posedge core_clk) begin
+    head_before <= core_reset_n && cluster_valid;
+  end
+
+  always_comb begin
+    if (core_reset_n) begin
+      head_first_cycle : cover (cluster_valid && !head_before);
+      corner_chosen : cover (u_engine.take_corner);
+    end
+  end
+
 endmodule

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bounded check that the plane horizon loads the least of its four terms (usage: prove_horizon.sh [--selftest | --induction | --spoil NAME]).
+# Bounded check that the plane horizon loads the least of its four terms (usage: prove_horizon.sh [--selftest | --induction | --cover | --spoil NAME]).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -9,14 +9,15 @@ selftest=0
 while [ $# -gt 0 ]; do
   case $1 in
     --induction) mode=prove ;;
+    --cover) mode=cover ;;
     --selftest) selftest=1; spoil=root_left_out ;;
     --spoil) spoil=${2:?--spoil needs a name}; shift ;;
-    *) echo "usage: tests/formal/prove_horizon.sh [--selftest | --induction | --spoil corner_without_record|corner_present_time|root_left_out]" >&2
+    *) echo "usage: tests/formal/prove_horizon.sh [--selftest | --induction | --cover | --spoil corner_without_record|corner_present_time|root_left_out]" >&2
        exit 2 ;;
   esac
   shift
 done
-depth=${HORIZON_DEPTH:-24}
+depth=${HORIZON_DEPTH:-25}
 gap=${HORIZON_GAP:-8}
 time_span=${HORIZON_TIME_SPAN:-61}
 seconds_allowed=${HORIZON_TIMEOUT:-2400}
@@ -163,6 +164,31 @@ if "'x" in ''.join(re.findall(r"connect \\DATA \S+", kept)):
     sys.exit(1)
 open(sys.argv[1], 'w').write(kept)
 CHECK
+
+# REACH
+# The first cycle at which a record reaches the head, and at which its corner is chosen
+if [ $mode = cover ]; then
+  cat > "$build/reach.sby" <<EOF
+[options]
+mode cover
+depth $depth
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil start.il
+hierarchy -top horizon_formal
+
+[files]
+$build/start.il
+EOF
+  run_sby reach || true
+  grep -q 'reached cover statement' "$build/reach.out" || fail "no cover statement reached in $depth cycles"
+  sed -n 's/.*reached cover statement horizon_formal\.\([a-z_]*\) .* step \([0-9]*\)$/horizon: \1 reached at step \2/p' \
+    "$build/reach.out"
+  exit 0
+fi
 
 # BOUNDED RUN
 # The assumptions hold for an idle input at every step, so the run skips their own check
