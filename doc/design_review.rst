@@ -6,8 +6,8 @@ again. Each row is a failing case that the review showed, with its fix and the t
 covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time pass at
 commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. Since the
 handover change after it the labels run also streams ``labels_full``, and all twelve runs pass. The unit tests are run_plane.sh (the
-plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps and the DR-02 and
-DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
+plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held record
+whose corner is the least horizon term and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
 at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions).
 
@@ -432,13 +432,32 @@ second freeze, and CL-16 and CL-17 after it. CL-18 is a failing run that waits f
        the choice alone (6 levels). The head's corner takes part from its second cycle at the head,
        when the root term still covers the record.
      - tests/equiv/run_rtl_equiv.sh plane_engine with corner_first_edge.py (18,321 signals), the
-       ``horizon_exact`` assertion in run_plane.sh and run_plane_case.sh, testbench 12 of 12. That
-       the root term covers the head's record in its first cycle is argued from the closer's bound
-       and checked in simulation only, not proven. The testbench's own build leaves assertions out,
-       and in run_plane.sh the corner is never chosen, so two spoiled versions (the corner without a
-       record, the plane compare from the present time) still pass run_plane.sh 48; the first fails
-       6 of the 12 runs when they are built with assertions. Run 35's global route has no horizon
-       path among its failing groups
+       ``horizon_exact`` assertion in run_plane.sh, run_plane_case.sh and the testbench, which now
+       asks for assertions (12 of 12). In run_plane.sh 48 and 64 the cuts hold one record and the
+       head the next with no root open, and the horizon must be the head's corner tick. Both unit
+       benches require that the horizon never passes the stream time or the corner of a record still
+       to leave (78 case replays pass). A plane engine that chooses the corner without a record fails
+       run_plane.sh 48 (in ``make unit-tests``) and 6 of the 12 runs. ``make proof-horizon`` checks
+       ``horizon_exact`` on one plane engine from the state after the channel-table clear, with
+       G = 8 and no sweep, the rules of the plane FIFO and of ingress assumed and the accumulator's
+       record cut free. It finds no failure in the first 25 cycles (yices, 12 minutes on one thread), and a
+       copy that never chooses the root term fails at cycle 9. A record first reaches the head at
+       cycle 15 and its corner is first chosen at cycle 24, so the bound holds only the first few
+       heads. Still open:
+
+       * The first cycle at the head is not proven. Induction fails at depths 4 and 12 from states
+         that reset cannot reach (at depth 12 a root bound above the plane time). Two helper
+         invariants, that neither the root bound nor the head's corner lies above the plane time,
+         are not inductive at depth 12 either.
+       * The bounded run does not reach the copy that chooses the corner without a record. None of
+         its first 24 cycles fails, and the 25th was undecided after 40 minutes.
+       * A copy that compares the corner with the plane time of the edge before passes run_plane.sh
+         48, the 12 runs and the bounded run of 25 cycles. We find no input that tells it apart, because the two differ only when
+         the head's corner equals the plane time and no root is open. A record closes only after
+         the plane time has passed its newest tick or, when forced, while other roots at that tick
+         stay open.
+
+       Run 35's global route has no horizon path among its failing groups
      - open
    * - CL-18
      - high

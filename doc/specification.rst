@@ -277,7 +277,11 @@ head register's first cycle and takes part in the choice from its second. In tha
 root bound in use was published before the record reached the head and was prepared while it was on
 its way, so the root term still covers it and the corner is not below the least of the other terms.
 The choice is therefore the least of all four terms in every cycle. This rests on the closer's bound
-and is not proven, so the ``horizon_exact`` assertion checks it in every simulation with assertions.
+and is not proven. The ``horizon_exact`` assertion checks it in every simulation, and the plane unit
+test holds a record at the head with no root open, so that its corner is the least term. A bounded
+formal run (``make proof-horizon``) checks the assertion on one plane engine for a fixed number of
+cycles from the state after the channel-table clear. Its harness and its limits are described in the
+design review (row CL-17).
 
 Coincidence and burst counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -101,7 +101,8 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
   to 1.98 ns against 0.60 ns in its own report (CL-09).
 - Clock insertion above the own 3.0 ns (3.246 ns on run 28), and the designed trunk is later than the
   stock tree on this floorplan (CL-08). The macro clock buffers of run 34 have no routed figure yet.
-- The horizon's first-edge corner is argued and simulated, not proven (CL-17).
+- The horizon's first-edge corner is simulated and checked by a bounded formal run for 25 cycles
+  after the channel-table clear (`make proof-horizon`, outside CI), not proven (CL-17).
 - Mutants: 22 of 30 against 26. Of the eight survivors, four leave every port trace of the twelve
   runs unchanged, three change only the cycle at which words are taken or sent, which the interface
   does not state, and one acts only where the interface leaves the outcome to timing
