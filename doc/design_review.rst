@@ -440,22 +440,27 @@ second freeze, and CL-16 and CL-17 after it. CL-18 is a failing run that waits f
        run_plane.sh 48 (in ``make unit-tests``) and 6 of the 12 runs. ``make proof-horizon`` checks
        ``horizon_exact`` on one plane engine from the state after the channel-table clear, with
        G = 8 and no sweep, the rules of the plane FIFO and of ingress assumed and the accumulator's
-       record cut free. It finds no failure in the first 25 cycles (yices, 12 minutes on one thread), and a
-       copy that never chooses the root term fails at cycle 9. A record first reaches the head at
+       record cut free. It finds no failure in the first 25 cycles (yices, 12 minutes on one
+       thread), and a copy that never chooses the root term fails at cycle 9. A record first reaches the head at
        cycle 15 and its corner is first chosen at cycle 24, so the bound holds only the first few
-       heads. Still open:
+       heads. The copy that chooses the corner without a record fails at cycle 24 (15 minutes with
+       ``HORIZON_DEPTH=27``). An earlier run of the same copy was still undecided at that cycle
+       after 40 minutes, so the self-test uses the copy without the root term. Still open:
 
        * The first cycle at the head is not proven. Induction fails at depths 4 and 12 from states
          that reset cannot reach (at depth 12 a root bound above the plane time). Two helper
          invariants, that neither the root bound nor the head's corner lies above the plane time,
          are not inductive at depth 12 either.
-       * The bounded run does not reach the copy that chooses the corner without a record. None of
-         its first 24 cycles fails, and the 25th was undecided after 40 minutes.
        * A copy that compares the corner with the plane time of the edge before passes run_plane.sh
-         48, the 12 runs and the bounded run of 25 cycles. We find no input that tells it apart, because the two differ only when
-         the head's corner equals the plane time and no root is open. A record closes only after
-         the plane time has passed its newest tick or, when forced, while other roots at that tick
-         stay open.
+         48, the 12 runs and the bounded run of 25 cycles. We find no input that tells it apart,
+         because the two differ only when the head's corner equals the plane time and no root is
+         open. A record closes only after the plane time has passed its newest tick or, when
+         forced, while other roots at that tick stay open.
+       * The bounded run assumes that a word reaching an empty plane FIFO is not older than the
+         stream time before it. Without that rule it found the head's first cycle failing at cycle
+         21 (on a spoiled copy, in a cycle where the spoil plays no part), with the plane time
+         falling from 16,512 to 1 and a root bound of 16,385 above it. Ingress and the plane FIFO
+         are not checked for that rule here.
 
        Run 35's global route has no horizon path among its failing groups
      - open
