@@ -281,6 +281,14 @@ eco-margin-selftest: $(REPORTS)/slack_$(ECO_MARGIN_TAG).txt
 	rm -rf $(BUILD_DIR)/selftest/eco_margin
 	$(PYTHON) flow/checks/check_eco_margin.py $(REPORTS)/eco_reach_$(ECO_MARGIN_TAG).txt --selftest $(BUILD_DIR)/selftest/eco_margin
 
+# CLOCK DELAY TRIAL
+# Failing capture registers clocked through delay cells on the global route's database, timed and
+# then hold-repaired in memory; only $(REPORTS)/capture_trial.txt is written.
+.PHONY: capture-trial
+capture-trial: $(BUILD_DIR)/6_1_groute.odb
+	$(OPENROAD) flow/capture_trial.tcl 2>&1 | tee $(LOGS)/6_capture_trial.log > /dev/null
+	cat $(REPORTS)/capture_trial.txt | grep -v '^  '
+
 # UNIT AND CONGESTION PICTURES
 # make $(REPORTS)/units_4_place.png or $(REPORTS)/congestion_6_1_groute.png, for any stage's database.
 $(REPORTS)/map_%.txt: $(BUILD_DIR)/%.odb $(call hashed,flow/layout_map.tcl)

@@ -48,6 +48,9 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 36  ce9bdbd, 0b4306a         placement    -0.056    -0.09      --         --          not run    --    165,609        2,580,860
 37  ce9bdbd, ccc4166         global route -1.364    -18.8      -1.623     +0.037      0          --    165,609        2,584,324
 38  ce9bdbd, 4bf16a8         global route -0.605    -13.3      -0.869     -0.126      0          --    165,609        2,584,324
+40  ce9bdbd, 78637d1         global route -0.605    -13.3      --         -0.126      0          --    165,609        2,584,324
+40  ce9bdbd, 78637d1         routed       -2.086    -419       --         -0.093      0          0 drt 165,609        2,584,324
+41  ce9bdbd, trial           global route -0.320    -7.6       --         -0.126      0          --    165,609        2,584,324
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -78,7 +81,7 @@ placement repair's last line. Run 28's second row is its detailed route after th
 round, timed by ``flow/report.tcl`` with its own extraction (0 router violations; the sign-off's DRC
 has not read it). Run 32's row is its global-route stage's last report, after hold repair (-1.732 ns after the
 setup repair alone). Runs 30, 31 and 33 give the placed database timed by ``flow/report.tcl``;
-runs 30 and 31 were stopped in their clock tree step, and run 33 was built to placement only. Run 34 is run 32's placement with the macro clock buffers and the tree's hold margin, and runs 34 and 35 give the global-route stage's report after its repair, as run 32 does. Run 36 is run 35's RTL with ABC sizing without wire-load models, built to placement and not kept. Run 28's third row is its routed repair stage, finished and timed with its own extraction (``34_macro_clocks.rst``). Runs 37 and 38 are run 35's placement with a delay cell in front of each clock-gate enable register's clock, by two rules; run 38's is kept (``37_enable_clock.rst``). ECO round 1 on run 28's routed repair is in ``eco_rounds.rst``.
+runs 30 and 31 were stopped in their clock tree step, and run 33 was built to placement only. Run 34 is run 32's placement with the macro clock buffers and the tree's hold margin, and runs 34 and 35 give the global-route stage's report after its repair, as run 32 does. Run 36 is run 35's RTL with ABC sizing without wire-load models, built to placement and not kept. Run 28's third row is its routed repair stage, finished and timed with its own extraction (``34_macro_clocks.rst``). Runs 37 and 38 are run 35's placement with a delay cell in front of each clock-gate enable register's clock, by two rules; run 38's is kept (``37_enable_clock.rst``). ECO round 1 on run 28's routed repair is in ``eco_rounds.rst``. Run 40 is a clean build of the current RTL, routed in detail and timed with the flow's extraction (0 router violations after two antenna rounds). Run 41's row is the clock delay trial on run 40's global route (``make capture-trial``, no database written); run 41 itself, with the step inside the global-route stage, crashed (``40_routed.rst``).
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),
@@ -87,5 +90,5 @@ Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_modu
 ``16_coincidence_slice.rst``, ``17_scan_enable_tree.rst``, ``18_coincidence_compares.rst``,
 ``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``, ``23_second_freeze.rst`` (runs 23 and 24),
 ``25_global_route.rst`` (runs 25 to 28), ``25_long_nets.rst`` (trials on run 25's databases),
-``29_mutants.rst`` (mutants, no flow), ``30_closer.rst`` (runs 30 to 32 and run 28's detailed route), ``34_macro_clocks.rst`` (runs 34 to 36 and run 28's routed repair), ``37_enable_clock.rst`` (runs 37 and 38, ECO round 1 on run 28) and ``39_mutants.rst`` (mutants, no flow). Run 06 has no
+``29_mutants.rst`` (mutants, no flow), ``30_closer.rst`` (runs 30 to 32 and run 28's detailed route), ``34_macro_clocks.rst`` (runs 34 to 36 and run 28's routed repair), ``37_enable_clock.rst`` (runs 37 and 38, ECO round 1 on run 28) ``39_mutants.rst`` (mutants, no flow) and ``40_routed.rst`` (runs 40 and 41). Run 06 has no
 record file.

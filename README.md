@@ -23,48 +23,52 @@ Plane `v`'s logic still splits round coincidence (CL-06).
 
 **Not signed off.** The RTL was frozen a second time at commit `ab4a545` (LABELS 48, the label
 handover, one next-bin burst counter with the `BIN_WIDTH` range, the ingress and coincidence timing
-changes and the clock-gate enable flop). Eight changes have been made since, each for a report or a
+changes and the clock-gate enable flop). Nine changes have been made since, each for a report or a
 failing test: the closer compares both candidate due ticks with the floor before the step
 (`e717542`), the plane's idle test leaves out the events that already mark the plane busy
 (`e4c4950`), the closer's room test is a register (`8717586`), a handover may take a root due
 against the hit in lookup (`250c79e`, which brings `labels_full` from 53.6% to 101.6%), the closer's
 search reads four kept copies of the due tick (`8e68c8f`, `36c534f`), the accumulator's stage 1
 selects its source last (`7fc5112`), the horizon compares are registered one edge ahead (`99e45f8`),
-and the closer registers the ages for its due-tick step (`147dfbe`). All but the handover change and
-the horizon's first-edge corner are proven equal. The outline is fixed: die 3,257.28 x 2,033.64 um
-(6,624,093 um2), now at 53.66% starting utilization against the planned 52%. Since run 34 each macro
-clock pin has its own buffer above the register leaves, which took hold delay off plane `v`'s
-channel-table paths, and since run 38 each clock-gate enable register is clocked through a delay
-cell, which took 0.6 ns of skew off plane `u`'s enable path. Run 38 (the current RTL at `ce9bdbd`,
-flow `4bf16a8`) is the best global route so far, -0.605 ns after its repair with TNS -13 ns, but it
-is not routed in detail. Run 28 (RTL `e4c4950`) is the only detailed route of this floorplan and
-misses 7.518 ns by 1.091 ns after the routed repair stage in the flow's report (2.132 ns before
-it). Its full sign-off, the first of a routed database since run 12, had not ended when these
-figures were taken: setup misses by 0.906 ns at the slow corner, hold and recovery pass at every
-corner, DRC, LVS, routing, gate-level simulation and power pass, electrical and clock slew are
-open, and IR could not run on feed points left from the earlier outline; written again, they pass
-IR on the same database (0.14% static drop on VDD). The bench run `bin_hold` shows a
-deadlock of the RTL (CL-18). The figures below name their run; this README is at the commit that
-carries it, and its newest figures come from runs 37 and 38 (`ce9bdbd`, flow `4bf16a8`), the
-function run 39 (`ce9bdbd` with the cases of `188470b`) and run 28 with its ECO round 1 (`115fb1a`).
+the closer registers the ages for its due-tick step (`147dfbe`), and each horizon check of the burst
+counter replaces its plane's pass (`9873e9e`, `c8af561`), which ends the `bin_hold` deadlock (CL-18).
+All but the handover change, the pass change and the horizon's first-edge corner are proven equal.
+The outline is fixed: die 3,257.28 x 2,033.64 um (6,624,093 um2), now at 53.66% starting
+utilization against the planned 52%. Since run 34 each macro clock pin has its own buffer above the
+register leaves, and since run 38 each clock-gate enable register is clocked through a delay cell.
+
+Run 40 is a clean build of RTL `ce9bdbd` (before the pass change) with flow `78637d1`, and the first
+detailed route of the second freeze's RTL. Its global route repeats run 38 exactly (-0.605 ns), its
+detailed route ends with 0 router violations, and it misses 7.518 ns by 2.086 ns on the flow's
+extraction. That is a loss of 1.48 ns from the global route, mostly one weak `a22oi_1` driving 0.1
+pF in plane `u`'s idle logic. The routed repair stage took it to -1.249 ns with hold at +0.050 ns
+on its own estimate (`runs/40_routed.rst`). Run 28 (RTL `e4c4950`) remains the only routed database
+that had a full sign-off: setup missed by 0.906 ns at the slow corner, hold and recovery passed at
+every corner, DRC, LVS, routing, gate-level simulation and power passed, electrical and clock slew
+were open, and IR passed on regenerated feed points (0.14% static drop on VDD). The build folders of
+runs 28, 35 and 38 no longer exist, so the ECO has no routed base until a new one is built. The
+figures below name their run; this README is at the commit that carries it, and its newest figures
+come from run 40 (`ce9bdbd`, flow `78637d1`), the clock delay trial on run 40's global route
+(`make capture-trial`), the function checks at the commit that merges the pass change, and run 28
+with its ECO round 1 (`115fb1a`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base, global route | 7.518 ns | **fails** on the global route's estimate: -0.605 ns after the stage's repair, TNS -13 ns, worst plane `u`'s `decision_time` to `root_before_decision`, the clock-gate enable at -0.317 ns (run 38); -1.003 ns without the enable register's clock delay, 0.83 ns of skew on the enable (run 35); no overflow | runs 38 (`4bf16a8`), 35 (`ce9bdbd`) |
+| Core clock, base, global route | 7.518 ns | **fails** on the global route's estimate: -0.605 ns after the stage's repair, TNS -13 ns (runs 38 and 40 alike), -0.320 ns and TNS -7.6 ns with 77 failing capture registers clocked through delay cells (`make capture-trial` on run 40), worst plane `u`'s `decision_time` to `root_before_decision`, the clock-gate enable at -0.317 ns (run 38); -1.003 ns without the enable register's clock delay, 0.83 ns of skew on the enable (run 35); no overflow | runs 40 (`78637d1`), 38 (`4bf16a8`), 35 (`ce9bdbd`) |
 | Core clock, base, after the tree | 7.518 ns | **fails**: -0.075 ns, TNS -0.36 ns (run 35); -1.019 ns before the three RTL changes (run 32) | runs 35, 32 |
 | Core clock, base, placement | 7.518 ns | **fails**: -0.021 ns, TNS -0.05 ns (run 35); -0.056 ns with ABC sizing without wire loads (run 36, not kept); -0.709 ns before the three RTL changes (run 32) | runs 35, 36, 32 |
-| Core clock, base, routed | 7.518 ns | **fails**: -1.091 ns, TNS -166 ns, 410 endpoints after the routed repair stage, worst plane `u`'s closer due tick and plane `v`'s channel table (-2.132 ns before the stage); flow extraction, RTL before the three changes | run 28, `87c69b6` |
+| Core clock, base, routed | 7.518 ns | **fails**: run 40 on the current RTL -2.086 ns on the flow's extraction (TNS -419 ns, 835 endpoints), -1.249 ns after the routed repair stage's sizing on its own estimate; run 28 -1.091 ns, TNS -166 ns, 410 endpoints after the routed repair stage, worst plane `u`'s closer due tick and plane `v`'s channel table (-2.132 ns before the stage); flow extraction, RTL before the three changes | runs 40 (`78637d1`), 28 (`87c69b6`) |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -0.906 ns at the slow corner, 261 of 42,487 endpoints, TNS -116 ns, worst plane `v`'s channel table (RTL `e4c4950`); hold and recovery pass at every corner | run 28, `115fb1a` |
 | Core clock, after ECO | 7.246 ns | **fails**: round 1 on run 28's routed repair took -1.355 to -2.055 ns (TNS -382 to -367 ns, 1,301 to 1,024 endpoints), worst plane `v`'s channel table after the reroute, 0.171% of the standard cells touched, flops, macros and straps unchanged, 0 router violations | run 28 round 1, `115fb1a` |
 | Failing cells at 7.246 ns | 6% of standard cells | 3.59% on run 28's repaired detailed route (1,301 endpoints, 7,055 of 196,690 cells, WNS -1.355 ns), 4.38% before its repair; 2.54% at run 38's global route (756 endpoints, 5,243 of 206,510 cells, WNS -0.869 ns) | runs 28, 38 |
-| Hold | 0 ns, slow and fast | +0.046 ns at the fast corner and +0.086 ns slow on run 28's repaired detailed route (-0.110 ns before the stage); -0.126 ns fast at run 38's global route, before its routed repair; -0.139 ns fast in run 12's sign-off | runs 28, 35, 12 |
+| Hold | 0 ns, slow and fast | +0.050 ns fast after run 40's routed repair stage (-0.093 ns before it); +0.046 ns at the fast corner and +0.086 ns slow on run 28's repaired detailed route (-0.110 ns before the stage); -0.126 ns fast at run 38's global route, before its routed repair; -0.139 ns fast in run 12's sign-off | runs 40, 28, 35, 12 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns at plane `u`'s `plane_time[25]` on run 28's detailed route; 4.08 ns routed in run 12 | runs 28, 12 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 53.66% starting utilization on the current RTL, a listed miss of `check_floorplan.py` (52.26% before the three RTL changes), which passes otherwise | runs 35, 32 |
 | Region density after placement | 65% or less | 51.9% to 57.5% over 5 regions | run 35 |
-| Global routing | no overflow | 0 overflow (runs 28, 32, 34, 35); run 28 routed in detail with 0 router violations | runs 28, 35 |
+| Global routing | no overflow | 0 overflow (runs 28, 32, 34, 35, 38, 40); runs 28 and 40 routed in detail with 0 router violations | runs 40, 28 |
 | Size | 320,000 cells (lock) | passes in run 28's sign-off (155,314 cells counted); 165,609 logic cells on the current RTL (run 35) | runs 28, 35 |
 | Throughput | 99% of the rule | workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`) | `tb/run.sh all`, `ce9bdbd` |
-| Testbench | all runs pass | 12 of 12 sign-off runs; the further run `bin_hold` fails (deadlock, CL-18, a listed miss); self-test: every planted fault fails | `tb/run.sh all` with the cases of `188470b` |
+| Testbench | all runs pass | 12 of 12 sign-off runs and the further run `bin_hold` since the pass change (CL-18); self-test: every planted fault fails | `tb/run.sh all`, `c8af561` |
 | Mutants | 26 of 30, 14 of 20 in control | **fails**: 22 of 30 (27 caught by `full_buffer`), the other eight leave the values the interface defines unchanged in every run; control 18 of 20 passes | run 39, `188470b` |
 | Sign-off | SIGNOFF PASS | run 28's full sign-off had not ended when these figures were taken: 21 checks pass (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks are open; ir could not run on the old feed points and passes on the new ones in a run of its own; size failed only on its old pending row; rtl and mutants had not reported; the last finished one is run 12's (`SIGNOFF OPEN`) | run 28, `115fb1a` |
 
@@ -88,34 +92,36 @@ Closed:
 
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
-- Setup. Run 38's global route (the current RTL) misses by 0.605 ns on plane `u`'s
-  `decision_time` to `root_before_decision`, then the clock-gate enable and the idle counters at
-  -0.32 ns and better (TNS -13 ns); the idle and enable logic is about 23 levels deep (CL-05). It is
-  not routed in detail, and the global-to-detailed loss was 0.70 ns on run 28. Run 35's detailed
-  route, without the enable register's clock delay, was running at the end of the session. Run 28's repaired detailed route misses by 1.091 ns on older RTL. Plane `v`'s logic still splits
-  round coincidence (CL-06).
-- Hold is met on run 28's repaired detailed route (+0.046 ns fast) but not yet signed off; the core
-  reset's recovery and the routed slew and capacitance limits are judged only by run 12's sign-off.
-  The routed repair stage now starts with a full global route and is part of the base flow; on run
-  28 it took setup from -2.132 to -1.091 ns, but plane `v`'s accumulator macro inputs kept slews up
-  to 1.98 ns against 0.60 ns in its own report (CL-09).
+- Setup. Run 40's detailed route (RTL `ce9bdbd`) misses by 2.086 ns on the flow's extraction and
+  by 1.249 ns after the routed repair stage's sizing, against -0.605 ns on its global route. The
+  worst paths run from ingress's plane FIFO and plane `u`'s `issue_valid` into plane `u`'s idle and
+  enable logic through one `a22oi_1` driving 0.1 pF (1.27 ns), with a 0.68 ns hold delay cell on
+  the way; then plane `u`'s `decision_time` to `root_before_decision`, plane `u`'s horizon into
+  the cuts, and plane `v`'s channel table (CL-05, CL-06, CL-17). Clocking failing capture registers
+  later through delay cells gains 0.29 ns on the global route in a trial that writes no database.
+  Inside the global-route stage the step crashed the router (run 41), so it is not in the flow.
+- Hold is met after run 40's routed repair (+0.050 ns fast, own estimate) and on run 28's (+0.046
+  ns), and passed at every corner in run 28's sign-off. Plane `v`'s accumulator macro inputs keep
+  slews up to 1.63 ns against 0.60 ns after the routed repair on run 40 (CL-09).
 - Clock insertion above the own 3.0 ns (3.246 ns on run 28), and the designed trunk is later than the
-  stock tree on this floorplan (CL-08). The macro clock buffers of run 34 have no routed figure yet.
+  stock tree on this floorplan (CL-08).
 - The horizon's first-edge corner is simulated and checked by a bounded formal run for 25 cycles
   after the channel-table clear (`make proof-horizon`, outside CI), not proven (CL-17).
+- A queued hit's horizon lead may let a bin close before the interface allows it; found by
+  reasoning, with no test (CL-19).
 - Mutants: 22 of 30 against 26. Of the eight survivors, four leave every port trace of the twelve
   runs unchanged, three change only the cycle at which words are taken or sent, which the interface
   does not state, and one acts only where the interface leaves the outcome to timing
   (`runs/39_mutants.rst`).
-- The `bin_hold` run deadlocks the RTL at a `FORCED` readback with a full survivor buffer below the
-  open bin's end (CL-18). It needs an RTL change in the burst counter or ingress's idle test.
 - No finished full sign-off since run 12. Run 28's, at three jobs, had run about four hours without
   ending; `make signoff` with its two jobs has not run on a full layout, nor from a clean checkout
   (CL-14).
-- ECO to 138 MHz: round 1 on run 28's routed repair made the worst slack at 7.246 ns 0.70 ns worse.
-  Its `repair_design` split a 16-load net on plane `v`'s channel-table path with three `buf_1` in
-  series (1.1 ns), which setup repair then missed (`runs/37_enable_clock.rst`). Run 28 is on RTL
-  older than the current freeze.
+- ECO to 138 MHz: round 1 on run 28's routed repair made the worst slack at 7.246 ns 0.70 ns worse,
+  because its `repair_design` split a 16-load net on plane `v`'s channel-table path with three
+  `buf_1` in series (1.1 ns). The round now keeps nets on paths within 1.2 ns of failing from
+  `repair_design` (tried on run 40's placement with the fanout limit lowered to 4, where none of the
+  1,279 such nets was buffered), but it has not run on a routed base since, and no routed database
+  of the current RTL has finished the base flow.
 
 The status before the second freeze, with every earlier finding, is kept in `runs/history.md`.
 
