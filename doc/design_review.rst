@@ -301,7 +301,10 @@ second freeze, and CL-16 to CL-18 after it. The others change the flow.
        margin and 1 ns of setup slack at its output. On run 35's placement (run 38) the skew falls
        to 0.235 ns and the path to -0.317 ns, the stage to -0.605 ns; a rule aiming at the gated
        registers' mean arrival (run 37) gained only 0.04 ns. The idle and enable logic behind the
-       path is still about 23 levels deep (``37_enable_clock.rst``)
+       path is still about 23 levels deep (``37_enable_clock.rst``). On run 40's detailed route the
+       idle and enable logic holds the worst paths again (-2.09 ns into ``busy_hold``, -1.80 ns into
+       the enable), through one ``a22oi_1`` driving 0.1 pF with a 1.3 ns slew and a 0.68 ns hold
+       delay cell on ingress's FIFO output (``40_routed.rst``)
      - open
    * - CL-06
      - high
