@@ -36,6 +36,9 @@ output. The next groups are plane ``u``'s ``decision_time`` to ``root_before_dec
 plane ``u``'s horizon into ``u_cuts_0`` (-1.46 ns), and plane ``v``'s channel table from
 ``bank_data[73]`` (-1.40 ns, run 28's worst group as well).
 
+The picture (``40_routed_units.png``, by ``flow/layout_map.tcl``) shows the same unit arrangement as
+run 28, with plane ``v``'s logic on both sides of coincidence.
+
 The routed repair stage, started from that database, took setup to -1.249 ns and hold to +0.050 ns
 on its own estimate, before its incremental detailed route (worst endpoint then
 ``u_plane_0.root_before_decision_reg``). Run 28's stage ended at -1.091 ns. It leaves 39 slew and
@@ -93,5 +96,7 @@ What was not run
 ----------------
 
 - The sign-off on run 40. Finish, GDS and the routed reports were not run in this session.
-- The routed repair stage's incremental detailed route had not ended when this record was written.
+- The routed repair stage rerouted 1,056 nets in detail in 36 minutes with 0 router violations and
+  left 15 antenna nets. Its antenna rounds had not ended when this record was written, so its
+  database was never extracted or timed.
 - A detailed route with the clock delay step.

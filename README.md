@@ -11,9 +11,9 @@ and register readback leave through an asynchronous FIFO to the DAQ link.
 It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision targets 133 MHz
 (7.518 ns); a second revision is to reach 138 MHz (7.246 ns) by timing ECO on the routed base.
 
-![Units on the detailed route](runs/28_routed_units.png)
+![Units on the detailed route](runs/40_routed_units.png)
 
-The picture is run 28's detailed route after its first antenna round (RTL `e4c4950`, flow `6c0156c`),
+The picture is run 40's detailed route after its antenna rounds (RTL `ce9bdbd`, flow `78637d1`),
 drawn by `flow/layout_map.tcl` and coloured by unit: plane `u`'s macros along the north edge, plane
 `x`'s along the south, plane `v`'s channel tables atop and accumulators at the foot of the middle
 band, ingress mid-west and the cuts, coincidence, burst counter and output path in the east region.
