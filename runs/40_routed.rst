@@ -33,7 +33,7 @@ net::
 
 The path also carries a hold delay cell of 0.68 ns that the tree stage put on the FIFO output
 (present in ``5_cts.odb``), where that stage's hold repair still saw more than its 0.75 ns setup
-guard. The ``a22oi_1`` is the same cell in the global route's database, which timed the path at
+guard. The ``a22oi_1`` is the same cell in the global route's database, which timed the endpoint at
 -0.28 ns, so the detailed route's wire on that net is what the global route did not see. The next groups are plane ``u``'s ``decision_time`` to ``root_before_decision`` (-1.78 ns),
 plane ``u``'s horizon into ``u_cuts_0`` (-1.46 ns), and plane ``v``'s channel table from
 ``bank_data[73]`` (-1.40 ns, run 28's worst group as well).
