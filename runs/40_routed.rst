@@ -101,4 +101,5 @@ What was not run
 - The routed repair stage rerouted 1,056 nets in detail in 36 minutes with 0 router violations and
   left 15 antenna nets. Its antenna rounds had not ended when this record was written, so its
   database was never extracted or timed.
-- A detailed route with the clock delay step.
+- A detailed route with the clock delay step. Run 41's stage script is not kept: it was
+  ``flow/route.tcl`` with the step of ``flow/capture_trial.tcl`` inserted after the setup repair.
