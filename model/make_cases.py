@@ -1463,6 +1463,61 @@ def case_bin_hold():
     return [case]
 
 
+def queued_hit_section(stream, plane, offset, pads, start):
+    # A pair of survivors counts in the open bin, then the plane's only open cluster is a hit at the
+    # bin end plus W plus the offset. The interface's horizon for that plane is then the hit's tick
+    # minus 127, so the bin may close only at an offset of 127. The block's horizon stands at the
+    # tick itself while the hit is on its way. Timestamps at the same time in front of the hit shift
+    # its arrival against the burst counter's checks.
+    reach = start + BIN_WIDTH_MIN + 16
+    stream.note("bin at %d, hit on %s at the end plus W plus %d, %d timestamps in front"
+                % (start, "uvx"[plane], offset, pads))
+    stream.timestamp(start + 1000)
+    stream.hit(0, 10, start + 1000, 300)
+    stream.hit(1, 10, start + 1000, 300)
+    time = start + 1000
+    while time + 240 < reach - 100:
+        time += 240
+        stream.timestamp(time)
+    stream.timestamp(reach - 100)
+    stream.read(REG_BURST_SUM)
+    for _ in range(pads):
+        stream.timestamp(reach - 100)
+    stream.hit(plane, 200, reach + offset, 300)
+    stream.read(REG_BIN_START)
+    stream.read(REG_BURST_SUM)
+    stream.timestamp(reach + offset + 100)
+    stream.timestamp(reach + offset + 200)
+    stream.read(REG_BIN_START)
+    return start + BIN_WIDTH_MIN
+
+
+def case_queued_hit():
+    stream = Stream()
+    stream.timestamp(0)
+    start = 0
+    for plane in range(3):
+        for offset in (-1, 127):
+            start = queued_hit_section(stream, plane, offset, 0, start)
+        for offset in (0, 1, 64, 126):
+            for pads in range(3):
+                start = queued_hit_section(stream, plane, offset, pads, start)
+
+    # A width written behind the hit belongs to the bin after the open one. A bin closed before the
+    # write would hand it to the bin after that, and every later start would differ.
+    reach = start + BIN_WIDTH_MIN + 16
+    stream.note("bin at %d, hit on x at the end plus W, then a new width" % start)
+    stream.timestamp(reach - 100)
+    stream.read(REG_BIN_START)
+    stream.hit(2, 200, reach, 300)
+    stream.write(REG_BIN_WIDTH, 9000)
+    stream.read(REG_BIN_START)
+    stream.flush(BIN_WIDTH_MIN + 9000 + 400, step=240)
+    stream.read(REG_BIN_START)
+    case = Case("queued_hit", "a queued hit just above the end of the open bin plus W", stream)
+    return [case]
+
+
 # OUTPUT
 
 def write_case(case, folder):
@@ -1557,7 +1612,7 @@ def main():
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
                     case_time_steps, case_forced_sweep, case_open_bin, case_far_survivor, case_full_buffer,
-                    case_bin_hold):
+                    case_bin_hold, case_queued_hit):
         cases += builder()
 
     for case in cases:
