@@ -1091,6 +1091,130 @@ module lect_tb;
     compare("stall with backpressure", stall_expected, 1, 1'b0);
   endtask
 
+`ifdef RTL_PROBES
+  // QUEUED HIT WINDOW
+  // A hit on its way to its plane engine holds that plane's horizon at its own tick. The interface's
+  // horizon for that plane was at most the stream time before the hit, and is at most the tick
+  // minus 127 after it, so a horizon above both leads the interface. The probe counts the cycles
+  // of such a lead, the burst counter's checks whose reach lies above both bounds and at or below
+  // the tick, the passes taken in them and the closes that rest on one. It reads signals inside the
+  // RTL, so it is built only by tb/run.sh and never on a netlist.
+  //
+  // The hit queues are rings of plain arrays, because Verilator 5.046 loses a push_back to one
+  // queue of an array of queues. A decided hit stays queued for three cycles, until the horizon
+  // that the burst counter sees has fallen.
+  localparam int PROBE_SLOTS = 64;
+  localparam int DECISION_REACH_CYCLES = 3;
+
+  longint queued_time [3][PROBE_SLOTS];
+  longint queued_bound [3][PROBE_SLOTS];  // the larger of the stream time before the hit and its tick minus 127
+  longint decided_cycle [3][PROBE_SLOTS];
+  int     queue_head [3] = '{0, 0, 0};
+  int     queue_decided [3] = '{0, 0, 0};   // first entry not yet decided
+  int     queue_tail [3] = '{0, 0, 0};
+  longint lead_cycles = 0;
+  int     lead_run [3] = '{0, 0, 0};
+  int     longest_lead = 0;
+  longint window_checks = 0;
+  longint window_passes = 0;
+  longint window_closes = 0;
+  longint probe_misses = 0;
+  bit [2:0] leading_pass = '0;
+  longint leading_time [3];
+  bit [2:0] decided_seen = '0;
+
+  always @(posedge core_clk) begin
+    int       plane;
+    longint   reach;
+    bit       in_window;
+    bit [2:0] decided_now;
+    longint   decision_time [3];
+    if (!dut.core_reset_n) begin
+      queue_head = '{0, 0, 0};
+      queue_decided = '{0, 0, 0};
+      queue_tail = '{0, 0, 0};
+      leading_pass = '0;
+      decided_seen = '0;
+    end else begin
+      for (int index = 0; index < 3; index++) begin
+        if (dut.u_ingress.is_hit && dut.u_ingress.push[index]) begin
+          if (queue_tail[index] - queue_head[index] == PROBE_SLOTS) begin
+            probe_misses++;
+          end else begin
+            queued_time[index][queue_tail[index] % PROBE_SLOTS] = longint'(dut.u_ingress.new_time);
+            queued_bound[index][queue_tail[index] % PROBE_SLOTS] =
+              longint'(dut.u_ingress.stream_time) > longint'(dut.u_ingress.new_time) - 127
+              ? longint'(dut.u_ingress.stream_time) : longint'(dut.u_ingress.new_time) - 127;
+            queue_tail[index]++;
+          end
+        end
+      end
+
+      // Two decisions are never in adjacent cycles of a plane's clock, so each rise is one hit
+      decided_now = {dut.u_plane_2.decided, dut.u_plane_1.decided, dut.u_plane_0.decided};
+      decision_time[0] = longint'(dut.u_plane_0.decision_time);
+      decision_time[1] = longint'(dut.u_plane_1.decision_time);
+      decision_time[2] = longint'(dut.u_plane_2.decision_time);
+      for (int index = 0; index < 3; index++) begin
+        if (decided_now[index] && !decided_seen[index]) begin
+          if (queue_decided[index] < queue_tail[index]
+              && queued_time[index][queue_decided[index] % PROBE_SLOTS] == decision_time[index]) begin
+            decided_cycle[index][queue_decided[index] % PROBE_SLOTS] = core_cycle;
+            queue_decided[index]++;
+          end else begin
+            probe_misses++;
+            if (probe_misses <= 5)
+              $display("NOTE: probe: plane %0d decided a hit at %0d with none such queued", index, decision_time[index]);
+          end
+        end
+        while (queue_head[index] < queue_decided[index]
+               && core_cycle - decided_cycle[index][queue_head[index] % PROBE_SLOTS] >= DECISION_REACH_CYCLES)
+          queue_head[index]++;
+      end
+      decided_seen = decided_now;
+
+      // Horizon above both bounds of a hit on its way
+      for (int index = 0; index < 3; index++) begin
+        if (queue_head[index] < queue_tail[index]
+            && longint'(dut.horizon[index]) > queued_bound[index][queue_head[index] % PROBE_SLOTS]) begin
+          lead_cycles++;
+          lead_run[index]++;
+          if (lead_run[index] > longest_lead)
+            longest_lead = lead_run[index];
+        end else begin
+          lead_run[index] = 0;
+        end
+      end
+
+      // Close on earlier passes
+      if (dut.u_burst.close_go && leading_pass != '0) begin
+        plane = leading_pass[0] ? 0 : leading_pass[1] ? 1 : 2;
+        window_closes++;
+        if (window_closes <= 40)
+          $display("NOTE: probe: cycle %0d, the bin at %0d closes on a pass of plane %0d, whose hit at %0d is still on its way (reach %0d)",
+                   core_cycle, dut.u_burst.open_start, plane, leading_time[plane], longint'(dut.u_burst.reach));
+      end
+
+      plane = int'(dut.u_burst.check_plane);
+      reach = longint'(dut.u_burst.reach);
+      if (dut.u_burst.state != 2'd3 || dut.u_burst.close_go) begin
+        leading_pass = '0;
+      end else if (plane < 3) begin
+        in_window = dut.u_burst.reach_settled && queue_head[plane] < queue_tail[plane]
+                    && queued_time[plane][queue_head[plane] % PROBE_SLOTS] >= reach
+                    && queued_bound[plane][queue_head[plane] % PROBE_SLOTS] < reach;
+        if (in_window)
+          window_checks++;
+        leading_pass[plane] = in_window && dut.u_burst.horizon_passes;
+        if (leading_pass[plane]) begin
+          window_passes++;
+          leading_time[plane] = queued_time[plane][queue_head[plane] % PROBE_SLOTS];
+        end
+      end
+    end
+  end
+`endif
+
   // MAIN
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -1130,6 +1254,7 @@ module lect_tb;
       end
       "gap_change":   run_case_reset_inside("gap_change");
       "bin_hold":     run_case("bin_hold", "", 1'b0);
+      "queued_hit":   run_case("queued_hit", "", 1'b0);
       "config":       run_twice("config");
       "burst": begin
         run_twice("burst");
@@ -1141,6 +1266,19 @@ module lect_tb;
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
 
+`ifdef RTL_PROBES
+    $display("NOTE: queued hits: %0d cycles with a horizon that leads the interface's, longest run %0d cycles",
+             lead_cycles, longest_lead);
+    $display("NOTE: queued hits: %0d checks whose reach a queued hit could pass ahead of the interface, %0d passes taken in them, %0d closes on such a pass",
+             window_checks, window_passes, window_closes);
+    if (probe_misses > 0)
+      fail($sformatf("probe: %0d decisions matched no queued hit", probe_misses));
+    if (test_name == "queued_hit" && window_checks == 0)
+      fail("queued_hit: no burst counter check fell inside a queued hit's lead");
+`else
+    if (test_name == "queued_hit")
+      fail("queued_hit: the run needs the RTL probes of tb/run.sh");
+`endif
     $display("NOTE: %0d core cycles, %0d link words, %0d ready cycles without a word inside records",
              core_cycle, link_transfers, link_bubbles);
     if (errors + link_errors > 0) begin

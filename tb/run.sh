@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold)
 # Runs that fail on this RTL and stay in, each with its row in the run records
-misses=()
+misses=(queued_hit)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
 cases=${TB_CASES:-}
@@ -64,7 +64,7 @@ else
 fi
 if [ $stale -eq 1 ]; then
   echo "building $binary"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES \
     --timescale 1ns/1ps --top-module lect_tb --threads 1 -j "${TB_JOBS:-4}" \
     -Mdir "$build/obj" "${libraries[@]}" "${models[@]}" "${rtl[@]}" \
     "${bench[@]}" > "$build/verilator.log" 2>&1 || {
