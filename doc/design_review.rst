@@ -6,7 +6,7 @@ again. Each row is a failing case that the review showed, with its fix and the t
 covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time pass at
 commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. Since the
 handover change after it the labels run also streams ``labels_full``, and all twelve runs pass. Since the fix of
-CL-18 the further run ``bin_hold`` passes as well. The unit tests are run_plane.sh (the
+CL-18 the further run ``bin_hold`` passes as well. The further run ``queued_hit`` fails (CL-19). The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held record
 whose corner is the least horizon term and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
@@ -487,13 +487,30 @@ second freeze, and CL-16 to CL-18 after it. The others change the flow.
      - passes
    * - CL-19
      - medium
-     - While a hit is queued, the burst counter sees that plane's horizon at the hit's own tick, above
-       the interface's horizon, until the hit's cluster opens a few cycles later. If the three passes
-       and the pending survivors' test all fall inside that window, a bin can close before the
-       interface allows it, and a later ``BURST_SUM`` or ``BIN_START`` readback would read one bin
-       ahead of the model. Found by reasoning while fixing CL-18. No run shows it.
-     - None yet. The check would have to take the queued hit's tick as the horizon.
-     - None. No bench run or unit test aims at the window.
+     - While a hit is the oldest word not yet applied on its plane, that plane's horizon is the
+       hit's tick t (the plane time term). The burst counter sees it fall to t - 127 three cycles
+       after the hit's decision. The lead lasts six cycles in a trace of an idle plane, at most seven
+       in the bench's steady streams, and as long as the hit waits in the issue stage (up to 79
+       cycles in the bench runs). Once the hit is in, the interface's horizon for that plane is at
+       most t - 127. A bin therefore closes early when
+
+       * the hit's plane holds no open or due root and no record in its closer or cuts,
+       * the bin end plus W lies above both t - 127 and the stream time before the hit, and at or
+         below t,
+       * the other planes' horizons are at or above it and no pending survivor lies below the end.
+
+       A lead of three cycles or more covers every phase of the check round, so each such hit closes
+       the bin. A ``BURST_SUM`` or ``BIN_START`` readback while the hit's cluster is still open then
+       reads one bin ahead of the model, and a ``BIN_WIDTH`` write there goes to the bin after the next
+       one, which moves every later bin start. The fix of CL-18 does not close the window, because a
+       close needs only the last check of each plane to pass, and the lead outlasts a check round.
+     - None in the RTL. A trial copy of the plane engine whose plane term is t - 127 while the
+       oldest word is a hit passes ``queued_hit`` and the other 13 runs, and its horizon never leads
+       the interface's. It adds a 62-bit register and a subtractor to each plane engine.
+     - ``tb/run.sh queued_hit``, a listed miss of ``tb/run.sh all`` outside ``design.json``. It fails
+       with 74 of 171 replies wrong. Each of its 37 sections with the bin end plus W from t - 126 to
+       t closes the bin early (37 passes taken inside a lead, 37 closes on them). The six
+       sections with the bin end plus W at t + 1 and at t - 127 match the model.
      - open
    * - CL-13
      - low

@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold)
-# Runs that fail on this RTL and stay in, each with its row in the run records
+# Runs that fail on this RTL and stay in, each with its row in the design review
 misses=(queued_hit)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
