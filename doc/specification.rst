@@ -1178,6 +1178,14 @@ The cases for Revision 2 are these:
 * bin_hold is the first full_buffer section with the end of the open bin 72 ticks above the
   multiple. The readback must be answered with that bin open. ``tb/run.sh all`` runs it after the
   twelve sign-off runs, outside ``design.json``.
+* queued_hit sends one hit to a plane with no open cluster at the end of the open bin plus W plus
+  0, 1, 64 or 126 ticks, on each plane and behind 0 to 2 timestamps at the stream time, with N = 1,
+  W = 16 and G = 8. ``BIN_START`` and ``BURST_SUM`` are read back while the hit's cluster is open,
+  and the bin must still be open. Sections with the hit 1 tick below the end plus W and 127 above it
+  hold the edges, and a last section writes ``BIN_WIDTH`` behind such a hit. ``tb/run.sh all`` lists
+  it as a miss (review row CL-19). A probe that ``tb/run.sh`` builds into the bench counts the
+  burst counter's passes taken while such a hit is on its way, and the run fails when no check of
+  the burst counter falls inside that window.
 
 The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
 leading configuration writes to the last accepted word. The rule counts neither those writes nor
