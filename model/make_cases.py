@@ -1496,11 +1496,14 @@ def case_queued_hit():
     stream = Stream()
     stream.timestamp(0)
     start = 0
+    sections = []
     for plane in range(3):
         for offset in (-1, 127):
+            sections.append((start, offset))
             start = queued_hit_section(stream, plane, offset, 0, start)
         for offset in (0, 1, 64, 126):
             for pads in range(3):
+                sections.append((start, offset))
                 start = queued_hit_section(stream, plane, offset, pads, start)
 
     # A width written behind the hit belongs to the bin after the open one. A bin closed before the
@@ -1515,6 +1518,12 @@ def case_queued_hit():
     stream.flush(BIN_WIDTH_MIN + 9000 + 400, step=240)
     stream.read(REG_BIN_START)
     case = Case("queued_hit", "a queued hit just above the end of the open bin plus W", stream)
+    starts = [reply[1] for reply in case.result.replies if reply[0] & 0x3F == REG_BIN_START]
+    for index, (section_start, offset) in enumerate(sections):
+        wanted = section_start + BIN_WIDTH_MIN if offset == 127 else section_start
+        require(starts[2 * index] == wanted, "queued_hit: the bin at %d reads %d behind a hit at offset %d"
+                % (section_start, starts[2 * index], offset))
+    require(starts[-1] == start + BIN_WIDTH_MIN + 9000, "queued_hit: the new width is not taken by the next bin")
     return [case]
 
 
