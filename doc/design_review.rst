@@ -494,9 +494,10 @@ second freeze, and CL-16 to CL-18 after it. The others change the flow.
        cycles in the bench runs). Once the hit is in, the interface's horizon for that plane is at
        most t - 127. A bin therefore closes early when
 
-       * the hit's plane holds no open or due root and no record in its closer or cuts,
-       * the bin end plus W lies above both t - 127 and the stream time before the hit, and at or
-         below t,
+       * the hit's plane holds no open or due root, and no record in its closer or cuts with a
+         corner below the bin end plus W,
+       * the bin end plus W lies above t - 127 and at or below t, and the words before the hit did
+         not close the bin,
        * the other planes' horizons are at or above it and no pending survivor lies below the end.
 
        A lead of three cycles or more covers every phase of the check round, so each such hit closes
