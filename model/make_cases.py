@@ -1286,6 +1286,26 @@ def case_time_steps():
     return [case]
 
 
+def case_one_bank():
+    # Isolated hits on plane u at one every two cycles, each on a wire whose own entry and both
+    # neighbours lie in one word of the even bank. Every hit then reads and writes that bank, and its
+    # sweep finds no free slot while the hits keep the rule's rate.
+    stream = Stream()
+    stream.write(REG_CHARGE_MIN, 100)
+    count = 2000
+    stream.note("%d hits on plane u, wire 1 of every even-bank word in turn, 20 hits every 19 ticks" % count)
+    for index in range(count):
+        wire = 8 * ((3 * index) % 64) + 1
+        stream.hit(0, wire, 1 + index * 19 // 20, 200 if index % 8 == 7 else 50)
+    stream.timestamp(stream.time + 12)
+    case = Case("one_bank", "isolated hits on plane u, all in the even channel-table bank", stream, cycles=True)
+    require(len(case.records()) == count // 8 and case.result.counters["TRUNCATED"] == 0,
+            "one_bank: expected %d clean records" % (count // 8))
+    require(case.result.cycles == 2 * (count + 1), "one_bank: the stream is not at the rule's rate")
+    require_domain(case)
+    return [case]
+
+
 def case_forced_sweep():
     # A forced close on every plane, then plane time runs on by more than 512 ticks, so the 9-bit
     # ticks of the cleared entries alias. Hits beside those entries at exactly 512 ticks later must
@@ -1393,6 +1413,62 @@ def case_far_survivor():
     require(starts == [0, bin_of(far + 50), bin_of(second + 30)],
             "far_survivor: candidates at %s" % starts)
     require(len(case.records()) == 4, "far_survivor: expected four records")
+    return [case]
+
+
+def carry_pair_stream(delay):
+    # One timestamp lets the bin that ends just below 2^40 and the next one close together, so the
+    # second takes its reach from the first close, across the 2^40 carry. Forty clusters on plane v
+    # become due at that step, and v's horizon rises last, while their records leave. A hit on
+    # plane u then lowers u's horizon below the second end plus W. It follows words of a dropped
+    # channel, which set how long after the step it is taken.
+    width = BIN_WIDTH_MIN
+    window = 16
+    start = (1 << 40) - 1000 - 2 * width
+    first_end = start + 2 * width
+    second_end = first_end + width
+    require(first_end >> 18 == (1 << 22) - 1 and (1 << 18) <= (first_end & ((1 << 18) - 1)) + width + window < 1 << 19,
+            "carry_pair: the second end does not carry into bit 40 with one bin width")
+    stream = Stream()
+    stream.note("bins of 4 ms from %d, window 16, gap 8" % start)
+    stream.timestamp(start)
+    stream.hit(1, 40, start + 100, 300)
+    stream.timestamp(first_end - 100)
+    stream.hit(2, 50, first_end - 50, 300)
+    stream.timestamp(first_end - 40)
+    stream.read(REG_BIN_START)
+    stream.note("forty single hits on plane v, five a tick")
+    for index in range(40):
+        stream.hit(1, 3 * index, first_end - 40 + index // 8, 300)
+    stream.note("both bins close at the next word, then %d words of channel 1600" % delay)
+    step = second_end + window + 10
+    stream.timestamp(step)
+    for _ in range(delay):
+        stream.channel_hit(1600, 0, 10)
+    stream.hit(0, 60, step + 1, 300)
+    stream.read(REG_BIN_START)
+    stream.flush(12000)
+    stream.read(REG_BIN_START)
+    return stream, first_end, second_end
+
+
+def case_carry_pair():
+    # The hit on plane u comes 225 words after the step. On the RTL both bins have then closed, and a
+    # reach two cycles late at the second close leaves it open.
+    stream, first_end, second_end = carry_pair_stream(225)
+    case = Case("carry_pair", "two bins closed by one step across 2^40, then a hit on plane u", stream)
+    replies = [reply[1] for reply in case.result.replies]
+    require(replies[1] == second_end & 0xFFFFFFFF, "carry_pair: the step does not close both bins")
+    return [case]
+
+
+def case_carry_pair_early():
+    # The same with the hit right after the step, taken before plane v's horizon rises
+    stream, first_end, second_end = carry_pair_stream(0)
+    case = Case("carry_pair_early", "two bins closed by one step across 2^40, the hit on plane u at once",
+                stream)
+    replies = [reply[1] for reply in case.result.replies]
+    require(replies[1] == second_end & 0xFFFFFFFF, "carry_pair_early: the step does not close both bins")
     return [case]
 
 
@@ -1556,7 +1632,7 @@ def main():
     cases = []
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
-                    case_time_steps, case_forced_sweep, case_open_bin, case_far_survivor, case_full_buffer,
+                    case_time_steps, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor, case_carry_pair, case_carry_pair_early, case_full_buffer,
                     case_bin_hold):
         cases += builder()
 

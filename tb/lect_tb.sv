@@ -1130,10 +1130,13 @@ module lect_tb;
       end
       "gap_change":   run_case_reset_inside("gap_change");
       "bin_hold":     run_case("bin_hold", "", 1'b0);
+      "one_bank":     run_case("one_bank", "one_bank_throughput_pct", 1'b1);
+      "carry_pair_early": run_case("carry_pair_early", "", 1'b0);
       "config":       run_twice("config");
       "burst": begin
         run_twice("burst");
         run_more("open_bin", 2, "");
+        run_more("carry_pair", 3, "");
       end
       "core_reset":   run_core_reset();
       "link_reset":   run_link_reset();

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold)
 # Runs that fail on this RTL and stay in, each with its row in the run records
-misses=()
+misses=(one_bank carry_pair_early)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
 cases=${TB_CASES:-}
@@ -130,6 +130,7 @@ case $1 in
       "channels|+selftest_throughput|^ERROR: throughput of time_steps_throughput_pct: .* below 99.0%"
       "burst|+selftest_case=open_bin|^ERROR: open_bin: "
       "burst|+selftest_stall|^ERROR: tp_ready low for"
+      "burst|+selftest_case=carry_pair|^ERROR: carry_pair: "
       "coincidence|+selftest_case=full_buffer|^ERROR: full_buffer: "
       "jump|+selftest_case=far_survivor|^ERROR: far_survivor: "
       "jump|+selftest_watchdog|^ERROR: watchdog after"
