@@ -1259,10 +1259,7 @@ def case_isolated():
     return cases
 
 
-def case_time_steps():
-    # While time holds, every sweep pass starts at the held tick. Two steps of 250 ticks, one word
-    # apart, then take the planes 500 ticks past it before a pass that started later can end. The
-    # stream stays inside the rule's domain, so the rate must hold.
+def steps_after_hold(name, step, title):
     stream = Stream()
     hold = 100
     wires = 20
@@ -1270,20 +1267,33 @@ def case_time_steps():
     for _ in range(30):
         for index in range(wires):
             stream.hit(0, 3 * index, hold, 100 + index)
-    stream.note("two steps of 250 ticks")
-    stream.timestamp(hold + 250)
-    stream.timestamp(hold + 500)
-    stream.note("10 hits on each of the same wires at tick %d" % (hold + 500))
+    stream.note("two steps of %d ticks" % step)
+    stream.timestamp(hold + step)
+    stream.timestamp(hold + 2 * step)
+    stream.note("10 hits on each of the same wires at tick %d" % (hold + 2 * step))
     for _ in range(10):
         for index in range(wires):
-            stream.hit(0, 3 * index, hold + 500, 200 + index)
-    stream.timestamp(hold + 520)
-    case = Case("time_steps", "two steps of 250 ticks after a long hold at one tick", stream, cycles=True)
+            stream.hit(0, 3 * index, hold + 2 * step, 200 + index)
+    stream.timestamp(hold + 2 * step + 20)
+    case = Case(name, title, stream, cycles=True)
     require(len(case.records()) == 2 * wires and case.result.counters["TRUNCATED"] == 0,
-            "time_steps: expected %d clean records" % (2 * wires))
-    require(domain(case)["largest_step"] == 250, "time_steps: the steps are not 250 ticks")
+            "%s: expected %d clean records" % (name, 2 * wires))
+    require(domain(case)["largest_step"] == step, "%s: the steps are not %d ticks" % (name, step))
     require_domain(case)
-    return [case]
+    return case
+
+
+def case_time_steps():
+    # While time holds, every sweep pass starts at the held tick. Two steps of 250 ticks, one word
+    # apart, then take the planes 500 ticks past it before a pass that started later can end. The
+    # stream stays inside the rule's domain, so the rate must hold.
+    return [steps_after_hold("time_steps", 250, "two steps of 250 ticks after a long hold at one tick")]
+
+
+def case_double_step():
+    # The same with the largest steps that the rule allows. The second lands 512 ticks past the held
+    # tick, beyond the coverage limit of 503, and waits for a pass that starts after the first.
+    return [steps_after_hold("double_step", 256, "two steps of 256 ticks after a long hold at one tick")]
 
 
 def case_one_bank():
@@ -1632,7 +1642,7 @@ def main():
     cases = []
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
-                    case_time_steps, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor, case_carry_pair, case_carry_pair_early, case_full_buffer,
+                    case_time_steps, case_double_step, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor, case_carry_pair, case_carry_pair_early, case_full_buffer,
                     case_bin_hold):
         cases += builder()
 

@@ -1131,6 +1131,7 @@ module lect_tb;
       "gap_change":   run_case_reset_inside("gap_change");
       "bin_hold":     run_case("bin_hold", "", 1'b0);
       "one_bank":     run_case("one_bank", "one_bank_throughput_pct", 1'b1);
+      "double_step":  run_case("double_step", "double_step_throughput_pct", 1'b1);
       "carry_pair_early": run_case("carry_pair_early", "", 1'b0);
       "config":       run_twice("config");
       "burst": begin
