@@ -1141,7 +1141,7 @@ Run              Cases                          Checks beyond the record compari
 ``backpressure`` workload, stall                link held until ``tp_ready`` falls, then two ready
                                                 cycles in three
 ``config``       config                         at full rate and at one word in seven
-``burst``        burst, open_bin                burst at full rate and at one word in seven
+``burst``        burst, open_bin, carry_pair    burst at full rate and at one word in seven
 ``jump``         jump, far_survivor             bounded by the watchdog
 ``channels``     channels                       register access and ``BIN_WIDTH`` range
 ``coincidence``  coincidence, full_buffer       again with a core reset inside the stream, then
@@ -1178,6 +1178,14 @@ The cases for Revision 2 are these:
 * bin_hold is the first full_buffer section with the end of the open bin 72 ticks above the
   multiple. The readback must be answered with that bin open. ``tb/run.sh all`` runs it after the
   twelve sign-off runs, outside ``design.json``.
+* carry_pair lets one timestamp close two 4 ms bins, the first ending at 2^40 - 1,000, so the second
+  takes its reach across the 2^40 carry. Forty clusters on plane ``v`` hold its horizon while their
+  records leave, and a hit on plane ``u`` 225 words later lowers ``u``'s horizon below the second end
+  plus W. A ``BIN_START`` readback must show both bins closed.
+* carry_pair_early is the same stream with the hit at once, one_bank has 2,000 isolated hits on
+  plane ``u`` that all read and write the even channel-table bank, and double_step is time_steps with
+  two steps of 256 ticks. All three fail on the RTL and are run by ``tb/run.sh all`` after the
+  sign-off runs, outside ``design.json``.
 
 The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
 leading configuration writes to the last accepted word. The rule counts neither those writes nor
