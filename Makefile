@@ -74,7 +74,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(call hashed,flow/cts.tcl flow
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log > /dev/null
 
 route: $(BUILD_DIR)/6_2_route.odb
-$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl flow/rebuffer_chains.tcl flow/estimates.tcl constraints/lect_func.sdc $(SETTINGS_GROUTE) $(FLOW_COMMON))
+$(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/route.tcl flow/rebuffer_chains.tcl flow/estimates.tcl flow/route_estimates.tcl constraints/lect_func.sdc $(SETTINGS_GROUTE) $(FLOW_COMMON))
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log > /dev/null
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/droute.tcl $(SETTINGS_DROUTE) $(FLOW_COMMON))
@@ -84,7 +84,7 @@ route-repair: $(BUILD_DIR)/6_3_repair.odb
 $(BUILD_DIR)/6_2_route.spef: $(BUILD_DIR)/6_2_route.odb $(call hashed,flow/extract.tcl flow/parasitics.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract.log > /dev/null
 
-$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.spef $(call hashed,flow/route_repair.tcl flow/estimates.tcl flow/parasitics.tcl constraints/lect_func.sdc $(SETTINGS_REPAIR) $(FLOW_COMMON))
+$(BUILD_DIR)/6_3_repair.odb: $(BUILD_DIR)/6_2_route.spef $(call hashed,flow/route_repair.tcl flow/estimates.tcl flow/route_estimates.tcl flow/parasitics.tcl constraints/lect_func.sdc $(SETTINGS_REPAIR) $(FLOW_COMMON))
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/6_route_repair.log > /dev/null
 
 # The base level is finished from the routed repair round. FINISH_FROM=$(BUILD_DIR)/6_2_route.odb finishes
@@ -114,7 +114,7 @@ ECO_BASE ?= $(BUILD_DIR)/6_final.odb
 ECO_BASE_SPEF ?=
 ECO_ROUNDS := $(sort $(patsubst eco/round_%.tcl,%,$(wildcard eco/round_*.tcl)))
 ECO_LAST := $(lastword $(ECO_ROUNDS))
-ECO_FLOW := flow/eco_settings.tcl flow/eco_common.tcl flow/parasitics.tcl flow/estimates.tcl constraints/lect_func.sdc $(SETTINGS_ECO) $(FLOW_COMMON)
+ECO_FLOW := flow/eco_settings.tcl flow/eco_common.tcl flow/parasitics.tcl flow/estimates.tcl flow/route_estimates.tcl constraints/lect_func.sdc $(SETTINGS_ECO) $(FLOW_COMMON)
 export ECO_DIR
 
 .PHONY: eco eco-cells eco-macros eco-selftest eco-macros-database-selftest
@@ -258,7 +258,7 @@ $(REPORTS)/slack_tree_%.txt: $(BUILD_DIR)/5_cts.odb $(call hashed,flow/report.tc
 	REPORT_STAGE=tree CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/5_report_tree_$*.log > /dev/null
 
 # The global route is timed with its own routes' parasitics, for a margin count before detailed routing.
-$(REPORTS)/slack_groute_%.txt: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/report.tcl flow/estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
+$(REPORTS)/slack_groute_%.txt: $(BUILD_DIR)/6_1_groute.odb $(call hashed,flow/report.tcl flow/estimates.tcl flow/route_estimates.tcl constraints/lect_func.sdc $(FLOW_COMMON))
 	REPORT_STAGE=groute CORE_PERIOD=$(subst p,.,$*) $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/6_report_groute_$*.log > /dev/null
 
 $(REPORTS)/routed.png: $(BUILD_DIR)/6_final.odb $(call hashed,flow/layout_image.py)

@@ -10,6 +10,7 @@ set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
 source flow/estimates.tcl
+source flow/route_estimates.tcl
 if {![grt::have_routes]} { error "6_1_groute.odb holds no global routes" }
 set report [open $report_dir/capture_trial.txt w]
 estimate_parasitics -global_routing

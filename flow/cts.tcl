@@ -194,8 +194,9 @@ repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_passes
 stage_done rebuffer_chains
 
 # Hold repair here keeps its delay cells off paths with less than the margin of setup slack, because
-# the tree's estimates run about 0.7 ns ahead of the global route's. What it leaves is repaired after
-# the global route.
+# the tree's estimates run ahead of the routed timing: about 0.7 ns ahead of the global route's (run 12),
+# and 2.0 ns ahead of run 40's detailed route, whose worst path carried a 0.68 ns delay cell put here
+# under the old margin of 0.75 ns. What it leaves is repaired after the global route.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_hold_setup_margin
 stage_done repair_hold
 detailed_placement

@@ -13,6 +13,7 @@ set ::env(CORE_PERIOD) $eco_period
 read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
 source flow/estimates.tcl
+source flow/route_estimates.tcl
 source flow/parasitics.tcl
 source flow/eco_common.tcl
 set before [cell_snapshot]

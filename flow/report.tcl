@@ -16,6 +16,7 @@ if {$stage eq "routed"} {
     load_routed_parasitics $build_dir/6_final.spef
 } elseif {$stage eq "groute"} {
     source flow/estimates.tcl
+    source flow/route_estimates.tcl
     if {![grt::have_routes]} { error "$database holds no global routes" }
     estimate_parasitics -global_routing
 } else {

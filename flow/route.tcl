@@ -10,6 +10,7 @@ set ::test_inputs_free 1
 read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
 source flow/estimates.tcl
+source flow/route_estimates.tcl
 set_max_transition $repair_slew [current_design]
 set_thread_count $route_threads
 

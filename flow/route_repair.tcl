@@ -10,6 +10,7 @@ read_sdc constraints/lect_func.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
 source flow/estimates.tcl
+source flow/route_estimates.tcl
 source flow/parasitics.tcl
 
 proc route_details {} {
