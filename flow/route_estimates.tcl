@@ -5,8 +5,8 @@
 # of extracted wire capacitance against each layer's guide length gave 0.201 fF per guide um on Metal5
 # against 0.057 from the estimate (Metal2 to Metal4 within 0.012 fF), and nets with more than 300 um of
 # Metal5 guides held 1.88 times their estimated capacitance. Scaled in timing, the same global route
-# put run 40's 100 worst routed endpoints 0.54 ns better than routed at a factor of 2.0 and 0.25 ns
-# worse at 2.7, where every endpoint lay about 0.25 ns worse. The factor below sits between, so that
-# the repairs on the global route see the worst routed paths at about their routed slack.
+# put run 40's 100 worst routed endpoints a median 0.54 ns better than routed at a factor of 2.0, 0.03
+# ns worse at 2.5 and 0.25 ns worse at 2.7. At 2.5 the median endpoint reads 0.13 ns worse than routed,
+# and 5 of the 824 routed failing endpoints pass, against 203 at 2.0.
 set metal5_capacitance_factor 2.5
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {8.57431E-05 * $metal5_capacitance_factor}]
