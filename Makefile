@@ -198,6 +198,19 @@ eco-macros-database-selftest: $(ECO_DIR)/eco_0.odb
 	    echo "macro check passed a database with $(ECO_SPOIL_MACRO) moved"; exit 1; fi
 	echo "macro check rejects the moved database: $$(grep -m1 '^FAIL' $(ECO_DIR)/selftest/layout_database_moved.log)"
 
+# GLOBAL-ROUTE ESTIMATE AGAINST THE DETAILED ROUTE
+# Times the global route at each Metal5 factor and the extracted detailed route of the same build, and
+# compares them endpoint by endpoint (flow/route_estimates.tcl holds the factor that the flow uses).
+ESTIMATE_FACTORS ?= 1.0 2.0 2.5 2.7
+.PHONY: estimate-check
+estimate-check: $(BUILD_DIR)/6_2_route.spef $(BUILD_DIR)/6_1_groute.odb
+	ESTIMATE_CHECK=routed $(OPENROAD) flow/route_estimate_check.tcl 2>&1 | tee $(LOGS)/estimate_check_routed.log > /dev/null
+	for factor in $(ESTIMATE_FACTORS); do \
+	    ESTIMATE_CHECK=groute ESTIMATE_FACTOR=$$factor $(OPENROAD) flow/route_estimate_check.tcl 2>&1 \
+	        | tee $(LOGS)/estimate_check_groute_$$factor.log > /dev/null || exit 1; \
+	done
+	$(PYTHON) flow/route_estimate_check.py $(REPORTS)/estimate_check | tee $(REPORTS)/estimate_check.txt
+
 # IR FEED POINTS
 power-feed: $(BUILD_DIR)/3_power.odb
 	FEED_DB=$< FEED_TOML=signoff/lect.feed.toml $(OPENROAD) flow/power_feed.tcl 2>&1 | tee $(LOGS)/3_power_feed.log

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Compare global-route estimates at several Metal5 factors with the extracted detailed route."""
+import argparse
+import re
+import statistics
+import sys
+from pathlib import Path
+
+import numpy as np
+
+LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+ENDPOINT = re.compile(r"^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)")
+
+
+def endpoints(path):
+    slacks = {}
+    for line in path.read_text().splitlines():
+        match = ENDPOINT.match(line)
+        if match:
+            slacks[match.group(1)] = float(match.group(4))
+    if not slacks:
+        sys.exit(f"FAIL no endpoints read from {path}")
+    return slacks
+
+
+def nets(path):
+    rows = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2 + len(LAYERS):
+            sys.exit(f"FAIL unparsed line in {path}: {line}")
+        rows[fields[0]] = (float(fields[1]), [float(value) for value in fields[2:]])
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", type=Path, help="reports/estimate_check of one build")
+    parser.add_argument("--worst", type=int, default=100, help="worst routed endpoints to compare")
+    args = parser.parse_args()
+
+    routed = endpoints(args.folder / "setup_routed.txt")
+    routed_nets = nets(args.folder / "nets_routed.txt")
+    factors = sorted(path.stem.removeprefix("setup_groute_") for path in args.folder.glob("setup_groute_*.txt"))
+    if not factors:
+        sys.exit("FAIL no global-route timing in the folder")
+    failing = [name for name, slack in routed.items() if slack < 0]
+    worst = sorted(routed, key=routed.get)[: args.worst]
+    print(f"routed: WNS {min(routed.values()):.3f} ns, {len(failing)} failing endpoints, "
+          f"TNS {sum(routed[name] for name in failing):.1f} ns")
+
+    # Capacitance fit against the guides, which are the same at every factor
+    estimate_nets = nets(args.folder / f"nets_groute_{factors[0]}.txt")
+    names = [name for name in routed_nets if name in estimate_nets]
+    guides = np.array([estimate_nets[name][1] for name in names])
+    for label, capacitance in (("routed", [routed_nets[name][0] for name in names]),
+                               (f"estimate at {factors[0]}", [estimate_nets[name][0] for name in names])):
+        fit = np.linalg.lstsq(guides, np.array(capacitance), rcond=None)[0]
+        print(f"fit over {len(names)} nets, {label}: fF per guide um " +
+              " ".join(f"{layer} {value * 1000:.3f}" for layer, value in zip(LAYERS, fit)))
+
+    print("factor  WNS      failing  TNS       median offset  worst offset  routed failing seen passing")
+    for factor in factors:
+        estimate = endpoints(args.folder / f"setup_groute_{factor}.txt")
+        # An endpoint left out of a list has more than 0.3 ns of slack there.
+        offsets = [estimate.get(name, 0.3) - routed[name] for name in routed]
+        worst_offsets = [estimate.get(name, 0.3) - routed[name] for name in worst]
+        estimate_failing = [slack for slack in estimate.values() if slack < 0]
+        missed = sum(1 for name in failing if estimate.get(name, 0.3) >= 0)
+        print(f"{factor:6}  {min(estimate.values()):7.3f}  {len(estimate_failing):7d}  {sum(estimate_failing):8.1f}  "
+              f"{statistics.median(offsets):13.3f}  {statistics.median(worst_offsets):12.3f}  {missed:d}")
+
+
+if __name__ == "__main__":
+    main()
