@@ -59,6 +59,12 @@ def main():
         print(f"fit over {len(names)} nets, {label}: fF per guide um " +
               " ".join(f"{layer} {value * 1000:.3f}" for layer, value in zip(LAYERS, fit)))
 
+    estimate_capacitance = {name: estimate_nets[name][0] for name in names}
+    for label, chosen in (("under 100 um of guides", [n for n in names if sum(estimate_nets[n][1]) < 100]),
+                          ("over 300 um of Metal5 guides", [n for n in names if estimate_nets[n][1][4] > 300])):
+        ratio = sum(routed_nets[n][0] for n in chosen) / sum(estimate_capacitance[n] for n in chosen)
+        print(f"nets with {label}: {len(chosen)}, routed over estimate at {factors[0]} {ratio:.2f}")
+
     print("factor  WNS      failing  TNS       median offset  worst offset  routed failing seen passing")
     for factor in factors:
         estimate = endpoints(args.folder / f"setup_groute_{factor}.txt")
