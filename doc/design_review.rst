@@ -321,7 +321,13 @@ second freeze, and CL-16 to CL-18 after it. The others change the flow.
        (run 26) were tried twice and are not kept. In run 32, 3,899 of plane ``v``'s 4,404
        accumulator cells and 52 of its 96 data flops lie south of its macro row, whose pins face
        north, and the global route's worst path crossed the row three times (the accumulator's
-       select now comes last, the specification's sixth change after the second freeze)
+       select now comes last, the specification's sixth change after the second freeze). In run
+       42's global route, 5,764 of plane ``v``'s cells lie in plane ``u``'s band: 4,262 of its label
+       table between x = 1,750 and 2,500 um, and 1,179 of its channel table north of its own macro
+       row. The stage's worst path after repair (-3.52 ns, ingress ``configuration[122]`` to plane
+       ``v``'s ``coverage_gap[5]``) leaves a channel-table gate north of the row and loops 1.8 mm round
+       the row's west end to a gate 280 um away, where the global route's repair put twelve
+       ``buf_2`` in series (``42_metal5_estimate.rst``)
      - open
    * - CL-07
      - medium
@@ -525,4 +531,20 @@ second freeze, and CL-16 to CL-18 after it. The others change the flow.
      - ``make signoff`` runs two sign-off jobs (``SIGNOFF_JOBS``), since each holds the whole layout
        and run 12 needed swap at six.
      - make signoff on a fresh machine (not yet run)
+     - open
+   * - CL-23
+     - high
+     - The global route's wire estimate took Metal5 at the platform's 0.0857 fF/um, half of the other
+       layers, and the long nets that the repairs buffer run mostly on Metal5. Run 40's 100 worst
+       routed endpoints read a median 1.47 ns better on its global route than after extraction, and
+       748 of its 824 routed failing endpoints passed there, so the repairs before detailed routing
+       did not act on them.
+     - The global route's estimate, its reports, the routed repair and the ECO rounds take Metal5
+       at 2.5 times the platform's value (``flow/route_estimates.tcl``), set from timing run 40's
+       global route against its extraction. The tree stage's hold repair keeps its delay cells off
+       paths with less than 1.5 ns of setup slack.
+     - ``make estimate-check`` on run 40 (``42_metal5_estimate.rst``): at 2.5 the worst routed
+       endpoints read a median 0.03 ns worse on the global route, 5 routed failing endpoints pass.
+       Run 42 is the first build with the estimate; its detailed route checks the factor on a
+       second layout
      - open
