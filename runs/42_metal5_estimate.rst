@@ -53,6 +53,39 @@ tree stage had put on ingress's FIFO output under the old margin.
 Run 42
 ------
 
+Synthesis gives 165,646 logic cells (run 40: 165,609). Synthesis to the global route took 108
+minutes at eight threads, against about 62 for run 40: the tree stage's setup repair took 16
+minutes (run 40: 6.5), and the global-route stage's repairs 32 (run 40: 15), since they now see more
+failing endpoints. The tree stage's hold repair put in 1,132 delay cells under the 1.5 ns guard
+(run 40: 1,099 under 0.75 ns), and the global-route stage 937 (run 40: 38).
+
+With the new estimate, the global route read -14.78 ns before its repair, on plane ``v``'s channel
+table: ``landed_tick[5]_reg`` drives 0.40 pF with a 2.5 ns slew, and three more gates on the path
+each drive over 0.3 pF. Its ``repair_design`` took 381 slew and 57 capacitance misses with 820
+buffers in 410 nets, and its setup and hold repair left::
+
+    setup_wns_ns -3.515     setup_tns_ns -560.474    failing_endpoints 1224
+    hold_wns_ns -0.264      hold_wns_slow_ns -0.200
+    cells_on_failing_paths 6854 of 206754 standard cells (3.32%)
+
+The route has no overflow (Metal2 64%, Metal3 70%, Metal4 26%, Metal5 40%). The worst endpoints::
+
+    u_ingress.configuration[122]_reg/Q  u_plane_1.u_channel_table.coverage_gap[5]_reg/D   -3.51
+    u_ingress.configuration[122]_reg/Q  u_plane_1.u_channel_table.coverage_gap[4]_reg/D   -2.21
+    u_ingress.g_plane[0].u_fifo.entry_valid_reg/Q  u_plane_0.idle_reg/D                   -2.16
+    u_plane_1.u_channel_table.bank_data[18]_reg/Q  u_plane_1.u_channel_table.dirty[24]_reg/D  -2.06
+
+The worst path runs from a channel-table gate at (1,081, 1,444) um, north of plane ``v``'s channel-table
+row (y = 1,359 to 1,424 um), to a gate at (1,013, 1,232) um south of it. Its route loops 1.8 mm round
+the row's west end at x = 400 um, and the repair buffered the loop with twelve ``buf_2`` in series
+(``wire85128`` to ``wire85139``, 2.7 ns). In this placement 5,764 of plane ``v``'s cells lie in plane
+``u``'s band, 1,179 of them channel-table cells north of the row and 4,262 label-table cells between
+x = 1,750 and 2,500 um. The estimate shows the detours that run 40's global route hid; the cure is
+in the floorplan (CL-06), not in the repair.
+
+At -3.5 ns the global route is far from met, and we routed it in detail anyway, to check the factor on a
+second layout and to have a routed database of the current RTL.
+
 RESULTS
 
 What was not run
