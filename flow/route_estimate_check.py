@@ -6,7 +6,6 @@ import statistics
 import sys
 from pathlib import Path
 
-import numpy as np
 
 LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 ENDPOINT = re.compile(r"^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)")
@@ -33,6 +32,23 @@ def nets(path):
     return rows
 
 
+def least_squares(rows, values):
+    """Solves the normal equations by Gaussian elimination with partial pivoting."""
+    size = len(rows[0])
+    matrix = [[sum(row[i] * row[j] for row in rows) for j in range(size)] +
+              [sum(row[i] * value for row, value in zip(rows, values))] for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda r: abs(matrix[r][column]))
+        if abs(matrix[pivot][column]) < 1e-12:
+            sys.exit("FAIL the guide lengths do not determine every layer")
+        matrix[column], matrix[pivot] = matrix[pivot], matrix[column]
+        for row in range(size):
+            if row != column:
+                factor = matrix[row][column] / matrix[column][column]
+                matrix[row] = [a - factor * b for a, b in zip(matrix[row], matrix[column])]
+    return [matrix[i][size] / matrix[i][i] for i in range(size)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="reports/estimate_check of one build")
@@ -52,10 +68,10 @@ def main():
     # Capacitance fit against the guides, which are the same at every factor
     estimate_nets = nets(args.folder / f"nets_groute_{factors[0]}.txt")
     names = [name for name in routed_nets if name in estimate_nets]
-    guides = np.array([estimate_nets[name][1] for name in names])
+    guides = [estimate_nets[name][1] for name in names]
     for label, capacitance in (("routed", [routed_nets[name][0] for name in names]),
                                (f"estimate at {factors[0]}", [estimate_nets[name][0] for name in names])):
-        fit = np.linalg.lstsq(guides, np.array(capacitance), rcond=None)[0]
+        fit = least_squares(guides, capacitance)
         print(f"fit over {len(names)} nets, {label}: fF per guide um " +
               " ".join(f"{layer} {value * 1000:.3f}" for layer, value in zip(LAYERS, fit)))
 
