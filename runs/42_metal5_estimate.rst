@@ -88,6 +88,27 @@ second layout and to have a routed database of the current RTL.
 
 RESULTS
 
+ECO round 1 on run 40's detailed route
+---------------------------------------
+
+Round 1 (``eco/round_1.tcl``, flow ``23cd096``, which took Metal5 at 3.4 times the platform's value
+for the round's own estimates) ran on a copy of run 40's detailed route with its per-corner SPEFs,
+the first routed base since the round keeps nets within 1.2 ns of failing from ``repair_design``.
+Figures are at 7.246 ns, worst of both corners, on the round's own timing before its reroute::
+
+    eco round 1 before: setup_wns_ns -2.350 setup_tns_ns -724.557 setup_failing 1518 hold_wns_ns -0.093
+    eco round 1: 51214 nets on paths within 1.2 ns of failing kept from repair_design
+    repair_design: 25 buffers in 44 nets (21 slew, 18 fanout, 5 capacitance misses)
+    repair_timing -setup: 546 resized, 147 pin swaps, WNS -1.542 ns, 604 endpoints left
+    repair_timing -hold: 317 hold buffers, hold +0.050 ns
+    worst slack max -1.513, min +0.050 (after the hold repair)
+
+None of the kept nets was buffered, and the worst slack improved by 0.84 ns where round 1 on run 28
+had lost 0.70 ns. The round touched 888 cells (546 resized, 342 added), 0.43% of run 40's 206,510
+standard cells. Its incremental detailed route of 3,202 nets had 7,210 violations after its first
+pass and was stopped in the second, at three threads beside run 42's detailed route, so the round
+has no routed or extracted result.
+
 What was not run
 ----------------
 
