@@ -971,10 +971,18 @@ module plane_engine
   // until its root reaches the root term, which takes it from the edge at
   // which the hit entered lookup.
   logic decided_before;
+  logic hit_waiting;                    // the oldest word not yet applied is a hit
   logic [TIME_BITS-1:0] root_horizon;
   logic [TIME_BITS-1:0] decision_horizon;
   logic [TIME_BITS-1:0] root_horizon_next;
   logic [TIME_BITS-1:0] decision_horizon_next;
+
+  // A hit on its way would hold the plane term at its own tick, while its
+  // cluster will hold the interface's horizon 127 below it. The decision term
+  // therefore stays on while such a hit waits. The decision register then
+  // holds this hit or an earlier one, so the term may lag but never leads.
+  assign hit_waiting = lookup_valid || fetch_valid
+                    || (issue_valid ? !issue_entry.is_time : (entry_valid && !entry.is_time));
 
   always_comb begin
     if (root_bound == NEVER) begin
@@ -982,7 +990,7 @@ module plane_engine
     end else begin
       root_horizon_next = (root_bound > TIME_BITS'(127)) ? root_bound - TIME_BITS'(127) : '0;
     end
-    if (!decided && !decided_before) begin
+    if (!decided && !decided_before && !hit_waiting) begin
       decision_horizon_next = NEVER;
     end else begin
       decision_horizon_next = (decision_time > TIME_BITS'(127)) ? decision_time - TIME_BITS'(127) : '0;

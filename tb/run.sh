@@ -2,9 +2,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold)
+tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold queued_hit)
 # Runs that fail on this RTL and stay in, each with its row in the design review or the run records
-misses=(queued_hit one_bank double_step carry_pair_early)
+misses=(one_bank double_step carry_pair_early)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
 cases=${TB_CASES:-}
