@@ -1093,12 +1093,12 @@ module lect_tb;
 
 `ifdef RTL_PROBES
   // QUEUED HIT WINDOW
-  // A hit on its way to its plane engine holds that plane's horizon at its own tick. The interface's
-  // horizon for that plane was at most the stream time before the hit, and is at most the tick
-  // minus 127 after it, so a horizon above both leads the interface. The probe counts the cycles
-  // of such a lead, the burst counter's checks whose reach lies above both bounds and at or below
-  // the tick, the passes taken in them and the closes that rest on one. It reads signals inside the
-  // RTL, so it is built only by tb/run.sh and never on a netlist.
+  // While a hit is on its way to its plane engine, the interface's horizon for that plane was at
+  // most the stream time before the hit, and is at most the tick minus 127 after it, so a horizon
+  // above both leads the interface. The probe counts the cycles of such a lead, and any of them
+  // fails the run. It also counts the burst counter's checks whose reach lies above both bounds and
+  // at or below the tick, the passes taken in them and the closes that rest on one. It reads signals
+  // inside the RTL, so it is built only by tb/run.sh and never on a netlist.
   //
   // The hit queues are rings of plain arrays, because Verilator 5.046 loses a push_back to one
   // queue of an array of queues. A decided hit stays queued for three cycles, until the horizon
@@ -1277,6 +1277,8 @@ module lect_tb;
              window_checks, window_passes, window_closes);
     if (probe_misses > 0)
       fail($sformatf("probe: %0d decisions matched no queued hit", probe_misses));
+    if (lead_cycles > 0)
+      fail($sformatf("probe: %0d cycles with a horizon above both bounds of a queued hit", lead_cycles));
     if (test_name == "queued_hit" && window_checks == 0)
       fail("queued_hit: no burst counter check fell inside a queued hit's lead");
 `else
