@@ -1463,9 +1463,9 @@ def carry_pair_stream(delay):
 
 
 def case_carry_pair():
-    # The hit on plane u comes 225 words after the step. On the RTL both bins have then closed, and a
+    # The hit on plane u comes 231 words after the step. On the RTL both bins have then closed, and a
     # reach two cycles late at the second close leaves it open.
-    stream, first_end, second_end = carry_pair_stream(225)
+    stream, first_end, second_end = carry_pair_stream(231)
     case = Case("carry_pair", "two bins closed by one step across 2^40, then a hit on plane u", stream)
     replies = [reply[1] for reply in case.result.replies]
     require(replies[1] == second_end & 0xFFFFFFFF, "carry_pair: the step does not close both bins")
