@@ -6,7 +6,7 @@ again. Each row is a failing case that the review showed, with its fix and the t
 covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time pass at
 commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. Since the
 handover change after it the labels run also streams ``labels_full``, and all twelve runs pass. Since the fix of
-CL-18 the further run ``bin_hold`` passes as well. The further run ``queued_hit`` fails (CL-19). The unit tests are run_plane.sh (the
+CL-18 the further run ``bin_hold`` passes as well, and since the fix of CL-19 the further run ``queued_hit``. The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held record
 whose corner is the least horizon term and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
@@ -505,13 +505,49 @@ second freeze, and CL-16 to CL-18 after it. The others change the flow.
        reads one bin ahead of the model, and a ``BIN_WIDTH`` write there goes to the bin after the next
        one, which moves every later bin start. The fix of CL-18 does not close the window, because a
        close needs only the last check of each plane to pass, and the lead outlasts a check round.
-     - None in the RTL. A trial copy of the plane engine whose plane term is t - 127 while the
-       oldest word is a hit passes ``queued_hit`` and the other 13 runs, and its horizon never leads
-       the interface's. It adds a 62-bit register and a subtractor to each plane engine.
-     - ``tb/run.sh queued_hit``, a listed miss of ``tb/run.sh all`` outside ``design.json``. It fails
-       with 74 of 171 replies wrong. Each of its 37 sections with the bin end plus W from t - 126 to
-       t closes the bin early (37 passes taken inside a lead, 37 closes on them). The six
-       sections with the bin end plus W at t + 1 and at t - 127 match the model.
+     - The decision term (the decision register's time minus 127) now stays on while the oldest
+       word not yet applied on the plane is a hit, in the FIFO's output register, the issue stage,
+       fetch or lookup (``hit_waiting``, ``3178228``). The decision register then holds that hit or
+       an earlier hit of the plane, so the term is at most t - 127. It lags t - 127 by the ticks
+       between the two hits until the hit is decided, which is large only after a quiet plane or a
+       jump. The flag is a few gates from the stages' valid bits beside the term's 62-bit
+       subtraction, and it only chooses between the term and NEVER. No flop is added, and the
+       ``horizon`` register is still loaded through the choice alone. In the plane engine's own
+       synthesis ``horizon`` stays at 6 levels and the deepest compare register at 29
+       (specification, "Revision and freeze"). The invariant kept is that a plane's horizon is
+       never above the interface's horizon for that plane at the stream point of the words taken
+       so far. For a hit on its way this means at or below the larger of the stream time before
+       the hit and the hit's tick minus 127.
+     - ``tb/run.sh queued_hit`` passes and has left the listed misses (171 replies as the model, 975
+       checks inside a queued hit's window, no pass taken in them). Its probe now fails every run
+       in which a horizon leads a queued hit for a cycle. The 14 runs of ``tb/run.sh all`` that
+       pass read 0 lead cycles, and on the RTL before the change ``workload`` fails the probe with
+       26 such cycles and ``queued_hit`` with 3,189
+     - passes
+   * - CL-20
+     - medium
+     - ``carry_pair_early``: one timestamp at the third bin's end plus W plus 10 makes two 4 ms bins
+       closable at once across 2^40, and a hit on plane ``u`` one tick later follows at once. The
+       model closes both bins at the timestamp, where every plane's horizon is the timestamp.
+       Planes ``u`` and ``x`` reach it at once, but plane ``v``'s horizon rises only while its
+       closer sends forty records. By then the hit has lowered ``u``'s horizon to its tick minus
+       127, below the second bin's reach, so no cycle shows all three horizons at or above that
+       reach. The RTL closes the first bin only, and ``BIN_START`` reads 0xFFFFFC18 against
+       0x00001A9C. A ``BIN_WIDTH`` write there would take effect one bin early and move every later
+       bin start. The lead of CL-19 plays no part: after its fix the run reads 0 lead cycles and
+       fails the same way. Each plane's horizon is right for the point of the stream that the plane
+       has reached, but the burst counter compares horizons of different points, and a horizon
+       falls when its plane takes a hit.
+     - None. A correct close needs every plane's horizon at one common stream point, either by
+       holding a plane's hit until the other planes have passed the word before it, or by keeping
+       for each plane the horizon of every point that the slowest plane has not yet reached. Both
+       change ingress or the burst counter's check round, which the mutant test ``carry_pair``
+       rests on to the cycle. The fix of CL-19 lowers ``u``'s horizon from the hit's arrival at its
+       FIFO rather than from its decision, so ``carry_pair`` now needs 230 dropped words to pass
+       (224 before) and uses 231.
+     - ``tb/run.sh carry_pair_early``, a listed miss of ``tb/run.sh all`` outside ``design.json``.
+       The same stream with 0, 50, 100, 150, 200 and 220 to 229 dropped words fails, and with 230
+       to 250, 260, 300, 350 and 400 it passes
      - open
    * - CL-13
      - low

@@ -257,7 +257,8 @@ handover took place names no force target.
 The horizon is the least of:
 
 * P,
-* the newest time of a hit decided in the last two cycles minus 127, until its root reaches the bound,
+* the time of the hit in the decision register minus 127, while the oldest word not yet applied is
+  a hit and for two cycles after a decision, until the decided hit's root reaches the bound,
 * the root bound minus 127, where a new root on a plane without a bound takes P as the bound,
 * the corner tick of the record in the closer's head register, from the second cycle that the record
   spends there.
@@ -270,6 +271,15 @@ seen by the pass, and its corner lies at most 127 ticks below its newest tick, s
 until it reaches the head, where its own corner tick takes over, and then the cuts. The horizon lags
 by up to a pass and a few registers, but never leads, since new roots are never older than existing
 ones.
+
+A hit on its way to the decision register holds P at its own tick t, while the interface's horizon
+falls to t - 127 or below as soon as the hit is in the stream. The decision term therefore stays on
+while the oldest word not yet applied is a hit (in the plane FIFO's output register, the issue stage,
+fetch or lookup). The decision register then holds that hit or an earlier hit of the plane, so the
+term is at most t - 127. It lags t - 127 by the ticks between the two hits, which after a quiet plane
+or a jump can be large, for the few cycles until the hit is decided. The flag is formed from the
+stages' valid bits in a few gates, beside the term's 62-bit subtraction, and only chooses between
+the term and NEVER (all ones). The ``horizon`` register is still loaded through the choice alone.
 
 Every compare between the terms is made one edge early, from the next values of their registers, so
 the ``horizon`` register is loaded through the one-hot choice alone. The corner is compared in the
@@ -316,8 +326,8 @@ it at once.
 
 A bin [start, end) closes when every horizon is at least end + W and ``pending_time`` is at least end.
 The horizons are checked one plane a cycle, and each check replaces that plane's pass. A horizon can
-fall back: while a hit waits in its plane's queue the plane time stands at the hit's tick, and once the
-hit opens its cluster the horizon drops to that tick minus 127. A pass kept until the close would then
+fall back: when a hit reaches its plane's queue, the decision term pulls that plane's horizon down to
+at most the hit's tick minus 127. A pass kept until the close would then
 hold ``idle`` low while survivors below the end wait for the words behind a register word.
 The first bin starts at the stream time set by the first hit or timestamp after reset, and a new bin
 width takes effect at the next bin start. A close reads the oldest bin from the ring, writes the
@@ -1182,13 +1192,15 @@ The cases for Revision 2 are these:
   0, 1, 64 or 126 ticks, on each plane and behind 0 to 2 timestamps at the stream time, with N = 1,
   W = 16 and G = 8. ``BIN_START`` and ``BURST_SUM`` are read back while the hit's cluster is open,
   and the bin must still be open. Sections with the hit 1 tick below the end plus W and 127 above it
-  hold the edges, and a last section writes ``BIN_WIDTH`` behind such a hit. ``tb/run.sh all`` lists
-  it as a miss (review row CL-19). A probe that ``tb/run.sh`` builds into the bench counts the
-  burst counter's passes taken while such a hit is on its way, and the run fails when no check of
-  the burst counter falls inside that window.
+  hold the edges, and a last section writes ``BIN_WIDTH`` behind such a hit. ``tb/run.sh all`` runs
+  it after the twelve sign-off runs, outside ``design.json`` (review row CL-19). A probe that
+  ``tb/run.sh`` builds into the bench counts the burst counter's passes taken while such a hit is on
+  its way, and the run fails when no check of the burst counter falls inside that window. In every
+  run the probe also counts the cycles in which a plane's horizon lies above both the stream time
+  before a queued hit and its tick minus 127, and any such cycle fails the run.
 * carry_pair lets one timestamp close two 4 ms bins, the first ending at 2^40 - 1,000, so the second
   takes its reach across the 2^40 carry. Forty clusters on plane ``v`` hold its horizon while their
-  records leave, and a hit on plane ``u`` 225 words later lowers ``u``'s horizon below the second end
+  records leave, and a hit on plane ``u`` 231 words later lowers ``u``'s horizon below the second end
   plus W. A ``BIN_START`` readback must show both bins closed.
 * carry_pair_early is the same stream with the hit at once, one_bank has 2,000 isolated hits on
   plane ``u`` that all read and write the even channel-table bank, and double_step is time_steps with
@@ -1636,6 +1648,61 @@ Deepest path of the unit                    26                26
 ABC moves unchanged endpoints of the unit by up to two levels between these runs, so the table shows
 no loss rather than a gain. No placement of the change has been run, and the routed base of run 28
 and ECO round 1 were built from the RTL before it.
+
+A tenth change answers the ``queued_hit`` run (review row CL-19), in which 37 bins closed early and
+74 of 171 replies differed from the model. While a hit was the oldest word not yet applied on its
+plane, the plane term held the horizon at the hit's tick t, and the horizon fell to t - 127 only
+when the decision term took over, three cycles after the decision. The burst counter passed all
+three planes inside that lead. The decision term now stays on while the oldest word not yet applied
+is a hit (``3178228``, see "Closer and horizon"), so the horizon is at most the decision register's
+time minus 127, which is never above t - 127. No flop is added, and the flag only chooses
+between the term and NEVER.
+
+================================================ ===================================================
+Run                                              Result
+================================================ ===================================================
+``tb/run.sh all``                                14 of 14 pass, ``queued_hit`` included (171 replies
+                                                 as the model, 74 wrong before); workload 99.6%,
+                                                 the other figures as before; ``one_bank``,
+                                                 ``double_step`` and ``carry_pair_early`` fail as
+                                                 listed misses
+Queued hit probe of ``tb/run.sh``                0 lead cycles in every run, against 26 in
+                                                 ``workload`` and 3,189 in ``queued_hit`` before;
+                                                 975 checks inside a queued hit's window, no pass
+                                                 taken in them; a lead cycle now fails the run
+``carry_pair`` in the burst run                  passes with 231 dropped words. The RTL fails at
+                                                 every count tried up to 229 (review row CL-20)
+                                                 and passes at every count tried from 230 to 400.
+                                                 Mutant 5 (a scratch copy) fails at every
+                                                 count from 225 to 232 and passes from 233 to 240
+``make unit-tests``, ``model-test``,             pass; every planted fault fails its run
+``cases-check``, ``bench-selftest``,
+``xcheck``, ``proofs``
+Sign-off function checks                         bench 16 of 16 items; coverage 98.87% of lines
+                                                 (2,629 of 2,659) and 97.58% of branches (887 of
+                                                 909), as before; mutants 23 of 30 (bar 26) and
+                                                 control 18 of 20, the draw and the survivors of
+                                                 run 43, with mutant 5 still caught by
+                                                 ``carry_pair`` in the burst run
+================================================ ===================================================
+
+The plane engine was synthesized alone with the steps of ``tests/unit/unit_area.sh`` at 48 labels and
+its logic levels counted in the mapped netlist:
+
+=========================================== ================= =================
+Plane engine alone                          Before            After
+=========================================== ================= =================
+Cells (flops)                               41,388 (4,735)    41,576 (4,735)
+Levels into ``horizon``                     6                 6
+Levels into the compare registers           26 to 29          27 to 29
+Levels into ``decision_horizon``            15                14
+Deepest path of the unit                    35                35
+=========================================== ================= =================
+
+Of the compare registers, ``corner_least`` goes from 28 to 29 levels and ``root_before_plane``, which
+does not read the decision term, from 26 to 29, so ABC moves these endpoints by up to three levels
+between runs and the table shows no loss at the deepest compare rather than a gain. No placement of
+the change has been run.
 
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
