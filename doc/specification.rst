@@ -1678,6 +1678,9 @@ Queued hit probe of ``tb/run.sh``                0 lead cycles in every run, aga
 ``make unit-tests``, ``model-test``,             pass; every planted fault fails its run
 ``cases-check``, ``bench-selftest``,
 ``xcheck``, ``proofs``
+``tests/unit/run_plane_case.sh``, every case     93 of 93 pass
+with expected records, on every plane
+``tests/unit/lint_plane.sh`` 48 and 64           clean
 Sign-off function checks                         bench 16 of 16 items; coverage 98.87% of lines
                                                  (2,629 of 2,659) and 97.58% of branches (887 of
                                                  909), as before; mutants 23 of 30 (bar 26) and
