@@ -1681,6 +1681,10 @@ Queued hit probe of ``tb/run.sh``                0 lead cycles in every run, aga
 ``tests/unit/run_plane_case.sh``, every case     93 of 93 pass
 with expected records, on every plane
 ``tests/unit/lint_plane.sh`` 48 and 64           clean
+``make proof-horizon``                           ``horizon_exact`` holds for 25 cycles after the
+                                                 channel-table clear (12 minutes), and the copy
+                                                 without the root term fails at cycle 9. It checks
+                                                 the choice of the least term, not the new bound
 Sign-off function checks                         bench 16 of 16 items; coverage 98.87% of lines
                                                  (2,629 of 2,659) and 97.58% of branches (887 of
                                                  909), as before; mutants 23 of 30 (bar 26) and
