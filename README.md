@@ -23,7 +23,7 @@ Plane `v`'s logic still splits round coincidence (CL-06).
 
 **Not signed off.** The RTL was frozen a second time at commit `ab4a545` (LABELS 48, the label
 handover, one next-bin burst counter with the `BIN_WIDTH` range, the ingress and coincidence timing
-changes and the clock-gate enable flop). Nine changes have been made since, each for a report or a
+changes and the clock-gate enable flop). Ten changes have been made since, each for a report or a
 failing test: the closer compares both candidate due ticks with the floor before the step
 (`e717542`), the plane's idle test leaves out the events that already mark the plane busy
 (`e4c4950`), the closer's room test is a register (`8717586`), a handover may take a root due
@@ -31,11 +31,21 @@ against the hit in lookup (`250c79e`, which brings `labels_full` from 53.6% to 1
 search reads four kept copies of the due tick (`8e68c8f`, `36c534f`), the accumulator's stage 1
 selects its source last (`7fc5112`), the horizon compares are registered one edge ahead (`99e45f8`),
 the closer registers the ages for its due-tick step (`147dfbe`), and each horizon check of the burst
-counter replaces its plane's pass (`9873e9e`, `c8af561`), which ends the `bin_hold` deadlock (CL-18).
-All but the handover change, the pass change and the horizon's first-edge corner are proven equal.
+counter replaces its plane's pass (`9873e9e`, `c8af561`), which ends the `bin_hold` deadlock (CL-18),
+and a hit waiting on its plane keeps the plane's decision term on, so that the plane's horizon never
+leads the interface's (`3178228`), which stops bins closing early behind a queued hit (CL-19).
+All but the handover change, the pass change, the waiting-hit change and the horizon's first-edge
+corner are proven equal.
 The outline is fixed: die 3,257.28 x 2,033.64 um (6,624,093 um2), now at 53.66% starting
 utilization against the planned 52%. Since run 34 each macro clock pin has its own buffer above the
 register leaves, and since run 38 each clock-gate enable register is clocked through a delay cell.
+
+Three bench runs outside `design.json` fail on the current RTL and stay in as listed misses of
+`tb/run.sh all`: `carry_pair_early`, in which one timestamp makes two bins closable across the 2^40
+carry and the block closes only the first, because the burst counter compares horizons taken at
+different points of the stream (CL-20); `one_bank`, isolated hits that all use the even
+channel-table bank, at 87.7% of the throughput rule (CL-21); and `double_step`, two steps of 256
+ticks, at 93.2% (CL-22).
 
 Run 40 is a clean build of RTL `ce9bdbd` (before the pass change) with flow `78637d1`, and the first
 detailed route of the second freeze's RTL. Its global route repeats run 38 exactly (-0.605 ns), its
@@ -77,7 +87,7 @@ with its ECO round 1 (`115fb1a`).
 Closed:
 
 - Specification, interface, integration notes and the design-review table (`doc/`), with the
-  closure findings CL-01 to CL-17.
+  closure findings CL-01 to CL-23.
 - Python reference model and its cases at 48 labels, the RTL at full size with the second freeze,
   the testbench with twelve sign-off runs (throughput with all 48 labels held at 101.6% since the
   handover change), unit testbenches with their mutants, and proofs of each timing change
@@ -107,12 +117,15 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
   stock tree on this floorplan (CL-08).
 - The horizon's first-edge corner is simulated and checked by a bounded formal run for 25 cycles
   after the channel-table clear (`make proof-horizon`, outside CI), not proven (CL-17).
-- A queued hit's horizon lead may let a bin close before the interface allows it; found by
-  reasoning, with no test (CL-19).
-- Mutants: 22 of 30 against 26. Of the eight survivors, four leave every port trace of the twelve
-  runs unchanged, three change only the cycle at which words are taken or sent, which the interface
-  does not state, and one acts only where the interface leaves the outcome to timing
-  (`runs/39_mutants.rst`).
+- Function: `carry_pair_early` (CL-20), `one_bank` at 87.7% of the throughput rule (CL-21) and
+  `double_step` at 93.2% (CL-22) fail on the current RTL and stay listed in `tb/run.sh`. The
+  CL-19 fix keeps a waiting hit's plane on the previous hit's decision term, which lags the hit
+  after a quiet plane or a jump (about 70 cycles on a hit that starts a jump); no run aims at that
+  lag. The bench's lead probe runs only in `tb/run.sh` builds, not in the sign-off's bench. After
+  the fix, `carry_pair` failed at 225 dropped words by the CL-20 miss and now runs at 231.
+- Mutants: 23 of 30 against 26 (`carry_pair` catches mutant 5, at one narrow delay). Survivors 25
+  and 29 were traced without finding a port value they change; 2, 7, 13, 19 and 28 as before
+  (`runs/39_mutants.rst`, `runs/43_mutants.rst`).
 - No finished full sign-off since run 12. Run 28's, at three jobs, had run about four hours without
   ending; `make signoff` with its two jobs has not run on a full layout, nor from a clean checkout
   (CL-14).
@@ -120,8 +133,10 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
   because its `repair_design` split a 16-load net on plane `v`'s channel-table path with three
   `buf_1` in series (1.1 ns). The round now keeps nets on paths within 1.2 ns of failing from
   `repair_design` (tried on run 40's placement with the fanout limit lowered to 4, where none of the
-  1,279 such nets was buffered), but it has not run on a routed base since, and no routed database
-  of the current RTL has finished the base flow.
+  1,279 such nets was buffered). On run 40's detailed route it took 7.246 ns from -2.350 to -1.513
+  ns on its own timing, 888 cells touched, no kept net buffered; its incremental detailed route was
+  stopped unfinished (`runs/42_metal5_estimate.rst`). No routed database of the current RTL has
+  finished the base flow.
 
 The status before the second freeze, with every earlier finding, is kept in `runs/history.md`.
 
