@@ -91,7 +91,37 @@ crowded where those parts meet across the two macro rows, the only layer that cr
 At -3.5 ns the global route is far from met, and we routed it in detail anyway, to check the factor on a
 second layout and to have a routed database of the current RTL.
 
-RESULTS
+The detailed route (ten threads, beside other jobs) reached 0 router violations in about 92
+minutes, with 13,609,128 um of wire and 1,618,650 vias, and left 30 antenna nets for its antenna
+rounds. Its database before those rounds (``6_2_detail.odb``), extracted by ``flow/extract.tcl``,
+reads -3.610 ns (681 failing endpoints, TNS -356.5 ns) and hold -0.276 ns (59 endpoints), against
+-3.515 ns, TNS -560 ns and -0.264 ns on the global route. The worst endpoints are the same as on
+the global route (``coverage_gap[5]`` -3.61 ns, ``coverage_gap[4]`` -2.25 ns, plane ``u``'s
+``stable_cycles`` and ``quiet_passes`` -2.17 ns, plane ``v``'s ``dirty[24]`` -2.16 ns).
+
+``make estimate-check`` on this layout (``BUILD_DIR`` pointing at the detailed route before its
+antenna rounds)::
+
+    routed: WNS -3.610 ns, 681 failing endpoints, TNS -356.5 ns
+    fit over 2319 nets, routed: fF per guide um Metal1 -0.157 Metal2 0.116 Metal3 0.140 Metal4 0.147 Metal5 0.202
+    fit over 2319 nets, estimate at 1.0: fF per guide um Metal1 -0.075 Metal2 0.124 Metal3 0.123 Metal4 0.151 Metal5 0.060
+    nets with under 100 um of guides: 1452, routed over estimate at 1.0 0.66
+    nets with over 300 um of Metal5 guides: 68, routed over estimate at 1.0 1.81
+    factor  WNS      failing  TNS       median offset  worst offset  routed failing seen passing
+    1.0      -2.300      532    -230.0          0.120         0.860  245
+    2.0      -3.120      793    -388.9         -0.030         0.395  114
+    2.5      -3.510     1217    -560.6         -0.260         0.140  31
+    2.7      -3.670     1393    -665.1         -0.320         0.025  15
+
+At 2.5 the global route read the worst routed endpoint within 0.10 ns and the 100 worst a median
+0.14 ns better than routed, so the loss from the global to the detailed route falls from run 40's
+1.48 ns to about 0.1 ns. The median endpoint reads 0.26 ns worse, which makes the global-route stage
+repair more endpoints than it needs to. The factor stays at 2.5, since the worst endpoints decide
+whether a global route is worth routing in detail.
+
+Against run 40, run 42 has fewer failing endpoints (681 against 824) and less TNS (-356 against
+-419 ns) after routing, and a worse WNS, all of it on the two ``coverage_gap`` endpoints behind the
+loop round plane ``v``'s channel-table row.
 
 ECO round 1 on run 40's detailed route
 ---------------------------------------
