@@ -47,39 +47,42 @@ different points of the stream (CL-20); `one_bank`, isolated hits that all use t
 channel-table bank, at 87.7% of the throughput rule (CL-21); and `double_step`, two steps of 256
 ticks, at 93.2% (CL-22).
 
-Run 40 is a clean build of RTL `ce9bdbd` (before the pass change) with flow `78637d1`, and the first
-detailed route of the second freeze's RTL. Its global route repeats run 38 exactly (-0.605 ns), its
-detailed route ends with 0 router violations, and it misses 7.518 ns by 2.086 ns on the flow's
-extraction. That is a loss of 1.48 ns from the global route, mostly one weak `a22oi_1` driving 0.1
-pF in plane `u`'s idle logic. The routed repair stage took it to -1.249 ns with hold at +0.050 ns
-on its own estimate (`runs/40_routed.rst`). Run 28 (RTL `e4c4950`) remains the only routed database
-that had a full sign-off: setup missed by 0.906 ns at the slow corner, hold and recovery passed at
-every corner, DRC, LVS, routing, gate-level simulation and power passed, electrical and clock slew
-were open, and IR passed on regenerated feed points (0.14% static drop on VDD). The build folders of
-runs 28, 35 and 38 no longer exist, so the ECO has no routed base until a new one is built. The
-figures below name their run; this README is at the commit that carries it, and its newest figures
-come from run 40 (`ce9bdbd`, flow `78637d1`), the clock delay trial on run 40's global route
-(`make capture-trial`), the function checks at the commit that merges the pass change, and run 28
-with its ECO round 1 (`115fb1a`).
+Run 42 is a clean build of RTL `c16ce2c` (with the pass change, before the waiting-hit change)
+with flow `0c88083`. Its global route takes Metal5 at 2.5 times the platform's capacitance, fitted
+on run 40, where the old estimate had read the 100 worst routed endpoints 1.47 ns better than the
+extraction (CL-23, `make estimate-check`). Run 42's global route reads -3.515 ns after the stage's
+repair and its detailed route -3.610 ns on the flow's extraction before its antenna rounds (TNS -356
+ns, 681 endpoints, 0 router violations), so the global route now predicts the routed slack within
+about 0.1 ns. The worst path is plane `v`'s channel-table logic split across its own macro row: it
+loops 1.8 mm round the row's end, and 5,764 of plane `v`'s cells lie in plane `u`'s band (CL-06,
+`runs/42_metal5_estimate.rst`). Run 40 (RTL `ce9bdbd`) missed by 2.086 ns after its detailed route
+and by 1.249 ns after its routed repair stage's sizing on its own estimate (`runs/40_routed.rst`).
+Run 28 (RTL `e4c4950`) remains the only routed database that had a full sign-off: setup missed by
+0.906 ns at the slow corner, hold and recovery passed at every corner, DRC, LVS, routing, gate-level
+simulation and power passed, electrical and clock slew were open, and IR passed on regenerated feed
+points (0.14% static drop on VDD). This README is at the commit that carries it; its figures name
+their run, and the newest come from run 42 (`c16ce2c`, flow `0c88083`), run 40 (`ce9bdbd`, flow
+`78637d1`) with ECO round 1 on its detailed route, the function checks at the commit that merges the
+waiting-hit change (`bebd47e`), and run 28 with its ECO round 1 (`115fb1a`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base, global route | 7.518 ns | **fails** on the global route's estimate: -0.605 ns after the stage's repair, TNS -13 ns (runs 38 and 40 alike), -0.320 ns and TNS -7.6 ns with 77 failing capture registers clocked through delay cells (`make capture-trial` on run 40), worst plane `u`'s `decision_time` to `root_before_decision`, the clock-gate enable at -0.317 ns (run 38); -1.003 ns without the enable register's clock delay, 0.83 ns of skew on the enable (run 35); no overflow | runs 40 (`78637d1`), 38 (`4bf16a8`), 35 (`ce9bdbd`) |
+| Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints (run 42); with the platform's Metal5 value -0.605 ns after the stage's repair, TNS -13 ns (runs 38 and 40 alike), -0.320 ns and TNS -7.6 ns with 77 failing capture registers clocked through delay cells (`make capture-trial` on run 40), worst plane `u`'s `decision_time` to `root_before_decision`, the clock-gate enable at -0.317 ns (run 38); -1.003 ns without the enable register's clock delay, 0.83 ns of skew on the enable (run 35); no overflow | runs 42 (`0c88083`), 40 (`78637d1`), 38 (`4bf16a8`), 35 (`ce9bdbd`) |
 | Core clock, base, after the tree | 7.518 ns | **fails**: -0.075 ns, TNS -0.36 ns (run 35); -1.019 ns before the three RTL changes (run 32) | runs 35, 32 |
 | Core clock, base, placement | 7.518 ns | **fails**: -0.021 ns, TNS -0.05 ns (run 35); -0.056 ns with ABC sizing without wire loads (run 36, not kept); -0.709 ns before the three RTL changes (run 32) | runs 35, 36, 32 |
-| Core clock, base, routed | 7.518 ns | **fails**: run 40 on the current RTL -2.086 ns on the flow's extraction (TNS -419 ns, 835 endpoints), -1.249 ns after the routed repair stage's sizing on its own estimate; run 28 -1.091 ns, TNS -166 ns, 410 endpoints after the routed repair stage, worst plane `u`'s closer due tick and plane `v`'s channel table (-2.132 ns before the stage); flow extraction, RTL before the three changes | runs 40 (`78637d1`), 28 (`87c69b6`) |
+| Core clock, base, routed | 7.518 ns | **fails**: run 42 -3.610 ns on the flow's extraction before its antenna rounds (TNS -356 ns, 681 endpoints), worst plane `v`'s channel table across its macro row; run 40 -2.086 ns on the flow's extraction (TNS -419 ns, 835 endpoints), -1.249 ns after the routed repair stage's sizing on its own estimate; run 28 -1.091 ns, TNS -166 ns, 410 endpoints after the routed repair stage, worst plane `u`'s closer due tick and plane `v`'s channel table (-2.132 ns before the stage); flow extraction, RTL before the three changes | runs 42 (`0c88083`), 40 (`78637d1`), 28 (`87c69b6`) |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -0.906 ns at the slow corner, 261 of 42,487 endpoints, TNS -116 ns, worst plane `v`'s channel table (RTL `e4c4950`); hold and recovery pass at every corner | run 28, `115fb1a` |
 | Core clock, after ECO | 7.246 ns | **fails**: round 1 on run 28's routed repair took -1.355 to -2.055 ns (TNS -382 to -367 ns, 1,301 to 1,024 endpoints), worst plane `v`'s channel table after the reroute, 0.171% of the standard cells touched, flops, macros and straps unchanged, 0 router violations | run 28 round 1, `115fb1a` |
 | Failing cells at 7.246 ns | 6% of standard cells | 3.59% on run 28's repaired detailed route (1,301 endpoints, 7,055 of 196,690 cells, WNS -1.355 ns), 4.38% before its repair; 2.54% at run 38's global route (756 endpoints, 5,243 of 206,510 cells, WNS -0.869 ns) | runs 28, 38 |
-| Hold | 0 ns, slow and fast | +0.050 ns fast after run 40's routed repair stage (-0.093 ns before it); +0.046 ns at the fast corner and +0.086 ns slow on run 28's repaired detailed route (-0.110 ns before the stage); -0.126 ns fast at run 38's global route, before its routed repair; -0.139 ns fast in run 12's sign-off | runs 40, 28, 35, 12 |
+| Hold | 0 ns, slow and fast | -0.276 ns fast on run 42's detailed route before any routed repair (59 endpoints); +0.050 ns fast after run 40's routed repair stage (-0.093 ns before it); +0.046 ns at the fast corner and +0.086 ns slow on run 28's repaired detailed route (-0.110 ns before the stage); -0.126 ns fast at run 38's global route, before its routed repair; -0.139 ns fast in run 12's sign-off | runs 42, 40, 28, 35, 12 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns at plane `u`'s `plane_time[25]` on run 28's detailed route; 4.08 ns routed in run 12 | runs 28, 12 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 53.66% starting utilization on the current RTL, a listed miss of `check_floorplan.py` (52.26% before the three RTL changes), which passes otherwise | runs 35, 32 |
 | Region density after placement | 65% or less | 51.9% to 57.5% over 5 regions | run 35 |
-| Global routing | no overflow | 0 overflow (runs 28, 32, 34, 35, 38, 40); runs 28 and 40 routed in detail with 0 router violations | runs 40, 28 |
+| Global routing | no overflow | 0 overflow (runs 28, 32, 34, 35, 38, 40, 42); runs 28, 40 and 42 routed in detail with 0 router violations | runs 42, 40, 28 |
 | Size | 320,000 cells (lock) | passes in run 28's sign-off (155,314 cells counted); 165,609 logic cells on the current RTL (run 35) | runs 28, 35 |
-| Throughput | 99% of the rule | workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`) | `tb/run.sh all`, `ce9bdbd` |
-| Testbench | all runs pass | 12 of 12 sign-off runs and the further run `bin_hold` since the pass change (CL-18); self-test: every planted fault fails | `tb/run.sh all`, `c8af561` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 22 of 30 (27 caught by `full_buffer`), the other eight leave the values the interface defines unchanged in every run; control 18 of 20 passes | run 39, `188470b` |
+| Throughput | 99% of the rule | **fails** in two listed-miss runs: `one_bank` 87.7%, `double_step` 93.2%; workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`), `time_steps` 101.0% | `tb/run.sh all`, `bebd47e` |
+| Testbench | all runs pass | **fails**: 12 of 12 sign-off runs and the further runs `bin_hold` (CL-18) and `queued_hit` (CL-19) pass; `carry_pair_early`, `one_bank` and `double_step` fail as listed misses (CL-20 to CL-22); self-test: every planted fault fails | `tb/run.sh all`, `bebd47e` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 (5 caught by `carry_pair`, 27 by `full_buffer`); control 18 of 20 passes; coverage 98.87% of lines, 97.58% of branches | runs 43, 39; `bebd47e` |
 | Sign-off | SIGNOFF PASS | run 28's full sign-off had not ended when these figures were taken: 21 checks pass (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks are open; ir could not run on the old feed points and passes on the new ones in a run of its own; size failed only on its old pending row; rtl and mutants had not reported; the last finished one is run 12's (`SIGNOFF OPEN`) | run 28, `115fb1a` |
 
 ## Closed and open
@@ -102,14 +105,14 @@ Closed:
 
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
-- Setup. Run 40's detailed route (RTL `ce9bdbd`) misses by 2.086 ns on the flow's extraction and
-  by 1.249 ns after the routed repair stage's sizing, against -0.605 ns on its global route. The
-  worst paths run from ingress's plane FIFO and plane `u`'s `issue_valid` into plane `u`'s idle and
-  enable logic through one `a22oi_1` driving 0.1 pF (1.27 ns), with a 0.68 ns hold delay cell on
-  the way; then plane `u`'s `decision_time` to `root_before_decision`, plane `u`'s horizon into
-  the cuts, and plane `v`'s channel table (CL-05, CL-06, CL-17). Clocking failing capture registers
-  later through delay cells gains 0.29 ns on the global route in a trial that writes no database.
-  Inside the global-route stage the step crashed the router (run 41), so it is not in the flow.
+- Setup. Run 42's detailed route misses by 3.610 ns on the flow's extraction, and its global route
+  predicted -3.515 ns with the Metal5 estimate. The worst paths are plane `v`'s channel-table logic
+  split across its own macro row (`coverage_gap`, `dirty`), plane `u`'s idle and enable logic from
+  ingress's plane FIFO (`stable_cycles`, `quiet_passes`, `idle`, -2.17 ns), and plane `u`'s
+  `decision_time` to `root_before_decision` (CL-05, CL-06, CL-17). Plane `v` lies in three parts
+  across its two macro rows, and the floorplan has no channel for the nets between them (CL-06).
+  Clocking failing capture registers later through delay cells gained 0.29 ns on run 40's global
+  route in a trial that writes no database; inside the global-route stage it crashed the router.
 - Hold is met after run 40's routed repair (+0.050 ns fast, own estimate) and on run 28's (+0.046
   ns), and passed at every corner in run 28's sign-off. Plane `v`'s accumulator macro inputs keep
   slews up to 1.63 ns against 0.60 ns after the routed repair on run 40 (CL-09).
