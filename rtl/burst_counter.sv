@@ -389,12 +389,19 @@ module burst_counter
           state <= STATE_CHECK;
         end
         STATE_PROBE: begin
-          boundary <= probe_end;
-          boundary_moved <= 1'b1;
-          passed <= '0;
-          checks_done <= '0;
-          probing <= 1'b1;
-          state <= STATE_CHECK;
+          // A count taken here resets the step under this probe, which would
+          // leave a probe beyond the open end that never aborts, so the bin is
+          // set again instead.
+          if (!skip_ready) begin
+            state <= STATE_SET;
+          end else begin
+            boundary <= probe_end;
+            boundary_moved <= 1'b1;
+            passed <= '0;
+            checks_done <= '0;
+            probing <= 1'b1;
+            state <= STATE_CHECK;
+          end
         end
         default: begin
           passed[check_plane] <= horizon_passes;

@@ -241,11 +241,17 @@ module channel_table
 
   // Words that may hold a live entry, set by every hit write
   logic [1:0][63:0] dirty;
+  logic [1:0][63:0] visited;            // read by a visit since the pass started
 
   // Pass and forced-range pointers
   logic [1:0][5:0] sweep_address;
   logic [1:0]      bank_done;
   logic [TIME_BITS-1:0] pass_reference;
+  logic            pass_end;
+  logic            pass_restart;
+  logic            pass_start;
+  logic            pass_useless;        // started at the reference that coverage already has
+  logic            time_moved;
   logic [1:0][5:0] force_next;
   logic [1:0]      force_bank_done;
   logic [5:0]      force_end;
@@ -271,6 +277,10 @@ module channel_table
   logic [1:0]      visit_skip;
   logic [1:0]      visit_read;
   logic [1:0]      visit_write;
+  logic [1:0]      visit_merge;
+  logic [1:0]      visit_pop;
+  logic [1:0]      hit_visit;
+  logic [1:0]      group_clean;
   logic [1:0]      visit_step;
   logic [1:0]      bank_quiet;
   logic [1:0][3:0] hit_entry_bit;
@@ -298,11 +308,25 @@ module channel_table
         visit_want[b] = !bank_done[b];
         visit_next[b] = sweep_address[b];
       end
-      visit_dirty[b] = dirty[b][visit_next[b]];
+      visit_dirty[b] = dirty[b][visit_next[b]] && (bank_force_busy[b] || !visited[b][visit_next[b]]);
       in_flight = 3'(sent_valid[b]) + 3'(landed_valid[b]) + 3'(queue_valid[b][0]) + 3'(queue_valid[b][1]);
       visit_write[b] = queue_valid[b][0] && bank_free[b];
       visit_read[b] = visit_want[b] && visit_dirty[b] && bank_free[b] && !queue_valid[b][0]
                    && (in_flight <= 3'd1);
+
+      // A hit that reads its own word in a pass also serves as that word's
+      // visit, and its write carries the write-back. A bank that the hits
+      // keep busy in every slot is swept this way alone.
+      hit_visit[b] = read_phase && hit_read && (hit_own_odd == 1'(b)) && visit_want[b] && !bank_force_busy[b]
+                  && !bank_clearing[b] && dirty[b][hit_own_address] && !visited[b][hit_own_address]
+                  && (in_flight <= 3'd1);
+      visit_merge[b] = hit_write_now && (hit_write_wire[2] == 1'(b)) && queue_valid[b][0]
+                    && (queue_address[b][0] == hit_write_wire[8:3]);
+      visit_pop[b] = visit_write[b] || visit_merge[b];
+
+      // Rest of the pointer's group of eight words needs no read
+      group_clean[b] = ((dirty[b][{visit_next[b][5:3], 3'd0} +: 8] & ~visited[b][{visit_next[b][5:3], 3'd0} +: 8]
+                       & ~((8'd1 << visit_next[b][2:0]) - 8'd1)) == 8'd0);
       visit_skip[b] = visit_want[b] && !visit_dirty[b] && !bank_clearing[b];
       visit_step[b] = visit_read[b] || visit_skip[b];
       bank_quiet[b] = (in_flight == 3'd0);
@@ -344,6 +368,7 @@ module channel_table
         queue_tick[b] <= '0;
         queue_mask[b] <= '0;
         dirty[b] <= '0;
+        visited[b] <= '0;
       end else begin
         logic hit_bank_write;
         logic [1:0] queue_next_valid;
@@ -352,9 +377,9 @@ module channel_table
         logic [1:0][3:0] queue_next_mask;
         hit_bank_write = hit_write_now && (hit_write_wire[2] == 1'(b));
 
-        sent_valid[b] <= visit_read[b] && !bank_clearing[b];
-        if (visit_read[b]) begin
-          sent_address[b] <= visit_next[b];
+        sent_valid[b] <= (visit_read[b] || hit_visit[b]) && !bank_clearing[b];
+        if (visit_read[b] || hit_visit[b]) begin
+          sent_address[b] <= hit_visit[b] ? hit_own_address : visit_next[b];
           sent_tick[b] <= applied_time[ENTRY_TICK_BITS-1:0];
         end
 
@@ -370,7 +395,7 @@ module channel_table
           queue_next_tick[q] = queue_tick[b][q];
           queue_next_mask[q] = queue_mask[b][q] & ~touch(hit_bank_write, hit_write_wire[8:3], hit_write_wire[1:0], queue_address[b][q]);
         end
-        if (visit_write[b]) begin
+        if (visit_pop[b]) begin
           queue_next_valid[0] = queue_next_valid[1];
           queue_next_address[0] = queue_next_address[1];
           queue_next_tick[0] = queue_next_tick[1];
@@ -398,6 +423,12 @@ module channel_table
         queue_tick[b] <= queue_next_tick;
         queue_mask[b] <= queue_next_mask;
 
+        if (bank_clearing[b] || pass_start) begin
+          visited[b] <= '0;
+        end else if (hit_visit[b]) begin
+          visited[b][hit_own_address] <= 1'b1;
+        end
+
         if (bank_clearing[b]) begin
           dirty[b] <= '0;
         end else begin
@@ -417,6 +448,13 @@ module channel_table
   // its start, which no entry is newer than. An entry that a pass leaves is
   // at most the pass's greatest gap older than that reference.
   logic [7:0] pass_gap;
+  // A pass that started while time held cannot raise the coverage, so it
+  // starts again once time moves. Without this a step after a hold waits for
+  // the rest of that pass and then a whole pass.
+  assign pass_end = !clearing && (bank_done == 2'b11) && (bank_quiet == 2'b11);
+  assign pass_restart = !clearing && !pass_end && pass_useless && time_moved;
+  assign pass_start = pass_end || pass_restart;
+
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sweep_address <= '0;
@@ -426,6 +464,8 @@ module channel_table
       coverage_gap <= '0;
       pass_gap <= '0;
       pass_done <= 1'b0;
+      pass_useless <= 1'b1;
+      time_moved <= 1'b0;
       force_busy <= 1'b0;
       force_next <= '0;
       force_bank_done <= '0;
@@ -433,28 +473,44 @@ module channel_table
     end else begin
       pass_done <= 1'b0;
       pass_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
+      time_moved <= (applied_time != pass_reference);
       if (clearing) begin
         sweep_address <= '0;
         bank_done <= '0;
         pass_reference <= clear_reference;
         pass_gap <= tick_gap;
+        pass_useless <= 1'b1;
         if (clear_address == 6'd63) begin
           coverage_time <= clear_reference;
           coverage_gap <= '0;
         end
-      end else if ((bank_done == 2'b11) && (bank_quiet == 2'b11)) begin
+      end else if (pass_end) begin
         bank_done <= '0;
         pass_done <= 1'b1;
         coverage_time <= pass_reference;
         coverage_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
         pass_reference <= applied_time;
         pass_gap <= tick_gap;
+        pass_useless <= (applied_time == pass_reference);
+      end else if (pass_restart) begin
+        sweep_address <= '0;
+        bank_done <= '0;
+        pass_reference <= applied_time;
+        pass_gap <= tick_gap;
+        pass_useless <= 1'b0;
       end else begin
         for (int b = 0; b < 2; b++) begin
           if (visit_step[b] && !bank_force_busy[b]) begin
-            sweep_address[b] <= sweep_address[b] + 6'd1;
-            if (sweep_address[b] == 6'd63) begin
-              bank_done[b] <= 1'b1;
+            if (visit_skip[b] && group_clean[b]) begin
+              sweep_address[b] <= {sweep_address[b][5:3] + 3'd1, 3'd0};
+              if (sweep_address[b][5:3] == 3'd7) begin
+                bank_done[b] <= 1'b1;
+              end
+            end else begin
+              sweep_address[b] <= sweep_address[b] + 6'd1;
+              if (sweep_address[b] == 6'd63) begin
+                bank_done[b] <= 1'b1;
+              end
             end
           end
         end
@@ -548,6 +604,12 @@ module channel_table
           bank_address[b] = hit_write_wire[8:3];
           bank_write_data[b] = hit_data;
           bank_write_mask[b] = hit_mask;
+          for (int e = 0; e < 4; e++) begin
+            if (visit_merge[b] && queue_mask[b][0][e] && (hit_write_wire[1:0] != 2'(e))) begin
+              bank_write_data[b][16*e +: 16] = {EMPTY, queue_tick[b][0] ^ 9'h100};
+              bank_write_mask[b][16*e +: 16] = '1;
+            end
+          end
         end
       end else if (visit_write[b]) begin
         bank_enable[b] = 1'b1;
@@ -599,7 +661,7 @@ module channel_table
     for (int b = 0; b < 2; b++) begin
       clears_live[b] = 1'b0;
       for (int e = 0; e < 4; e++) begin
-        if (visit_write[b] && queue_mask[b][0][e]
+        if ((visit_write[b] || (visit_merge[b] && (hit_write_wire[1:0] != 2'(e)))) && queue_mask[b][0][e]
             && live_wide[shadow[b][queue_address[b][0]][e].label]
             && ((applied_time[ENTRY_TICK_BITS-1:0] - shadow[b][queue_address[b][0]][e].tick) <= {1'b0, tick_gap})) begin
           clears_live[b] = 1'b1;
