@@ -281,6 +281,8 @@ module channel_table
   logic [1:0]      visit_pop;
   logic [1:0]      hit_visit;
   logic [1:0]      group_clean;
+  logic [1:0][5:0] group_next;
+  logic [1:0]      group_last;
   logic [1:0]      visit_step;
   logic [1:0]      bank_quiet;
   logic [1:0][3:0] hit_entry_bit;
@@ -327,6 +329,8 @@ module channel_table
       // Rest of the pointer's group of eight words needs no read
       group_clean[b] = ((dirty[b][{visit_next[b][5:3], 3'd0} +: 8] & ~visited[b][{visit_next[b][5:3], 3'd0} +: 8]
                        & ~((8'd1 << visit_next[b][2:0]) - 8'd1)) == 8'd0);
+      group_next[b] = {visit_next[b][5:3] + 3'd1, 3'd0};
+      group_last[b] = (visit_next[b][5:3] == 3'd7);
       visit_skip[b] = visit_want[b] && !visit_dirty[b] && !bank_clearing[b];
       visit_step[b] = visit_read[b] || visit_skip[b];
       bank_quiet[b] = (in_flight == 3'd0);
@@ -450,7 +454,9 @@ module channel_table
   logic [7:0] pass_gap;
   // A pass that started while time held cannot raise the coverage, so it
   // starts again once time moves. Without this a step after a hold waits for
-  // the rest of that pass and then a whole pass.
+  // the rest of that pass and then a whole pass. A pass after a clear is
+  // never started again, because its reference is the plane time and lies
+  // ahead of the last issued word until the held word is applied.
   assign pass_end = !clearing && (bank_done == 2'b11) && (bank_quiet == 2'b11);
   assign pass_restart = !clearing && !pass_end && pass_useless && time_moved;
   assign pass_start = pass_end || pass_restart;
@@ -464,7 +470,7 @@ module channel_table
       coverage_gap <= '0;
       pass_gap <= '0;
       pass_done <= 1'b0;
-      pass_useless <= 1'b1;
+      pass_useless <= 1'b0;
       time_moved <= 1'b0;
       force_busy <= 1'b0;
       force_next <= '0;
@@ -479,7 +485,7 @@ module channel_table
         bank_done <= '0;
         pass_reference <= clear_reference;
         pass_gap <= tick_gap;
-        pass_useless <= 1'b1;
+        pass_useless <= 1'b0;
         if (clear_address == 6'd63) begin
           coverage_time <= clear_reference;
           coverage_gap <= '0;
@@ -502,8 +508,8 @@ module channel_table
         for (int b = 0; b < 2; b++) begin
           if (visit_step[b] && !bank_force_busy[b]) begin
             if (visit_skip[b] && group_clean[b]) begin
-              sweep_address[b] <= {sweep_address[b][5:3] + 3'd1, 3'd0};
-              if (sweep_address[b][5:3] == 3'd7) begin
+              sweep_address[b] <= group_next[b];
+              if (group_last[b]) begin
                 bank_done[b] <= 1'b1;
               end
             end else begin

@@ -2,9 +2,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold)
+tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold one_bank double_step)
 # Runs that fail on this RTL and stay in, each with its row in the design review or the run records
-misses=(queued_hit one_bank double_step carry_pair_early)
+misses=(queued_hit carry_pair_early)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
 cases=${TB_CASES:-}
@@ -128,6 +128,10 @@ case $1 in
       "channels|+selftest_case=forced_sweep|^ERROR: forced_sweep: "
       "channels|+selftest_case=time_steps|^ERROR: time_steps: "
       "channels|+selftest_throughput|^ERROR: throughput of time_steps_throughput_pct: .* below 99.0%"
+      "one_bank|+selftest_throughput|^ERROR: throughput of one_bank_throughput_pct: .* below 99.0%"
+      "one_bank|+selftest_case=one_bank|^ERROR: one_bank: "
+      "double_step|+selftest_throughput|^ERROR: throughput of double_step_throughput_pct: .* below 99.0%"
+      "double_step|+selftest_case=double_step|^ERROR: double_step: "
       "burst|+selftest_case=open_bin|^ERROR: open_bin: "
       "burst|+selftest_stall|^ERROR: tp_ready low for"
       "burst|+selftest_case=carry_pair|^ERROR: carry_pair: "

@@ -364,23 +364,27 @@ module plane_tb
     // Two losers in one decision: three open clusters beside wire 440, kept apart by a gap of 2,
     // are joined by one hit once the gap is 8, and the next hits follow it at full rate. The gap
     // changes before the sweep can clear the older entries, which the configuration write of the
-    // interface would not wait for either.
+    // interface would not wait for either. No hit reads the words of wires 436 to 443 while the
+    // entries at 4300 are more than 2 ticks old under the gap of 2, since a hit's own read also
+    // sweeps its word, and the gap changes once the hit at 4303 has been decided.
     #1;
     tick_gap = 8'd2;
     send_hit(439, 4300, 10);
     send_hit(441, 4300, 11);
     send_hit(438, 4302, 12);
     send_hit(442, 4302, 13);
+    send_hit(437, 4302, 15);
+    send_hit(443, 4302, 16);
     send_hit(440, 4303, 14);
-    send_hit(437, 4304, 15);
-    send_hit(443, 4304, 16);
-    send_hit(436, 4305, 17);
+    repeat (8) @(posedge core_clk);
+    #1;
     tick_gap = 8'd8;
     send_hit(440, 4305, 18);
+    send_hit(436, 4305, 17);
     send_hit(444, 4305, 19);
     send_hit(435, 4306, 20);
     send_time(4600);
-    expect_cluster(4300, 435, 165, 739, 606, 9, 6, 11, 1'b0);
+    expect_cluster(4300, 435, 165, 739, 544, 9, 6, 11, 1'b0);
     drain("two losers");
 
     // Label pressure: one hit more than there are labels, with a wide gap, then a hit beside the first
