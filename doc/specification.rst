@@ -126,6 +126,13 @@ bank, and every edge without hit work. The sweep works as follows:
   empty in a later free slot of its bank. A hit write to a queued word takes its own entry out of the
   write mask, so the write-back never clears a new entry and the word needs no second visit.
 * The dirty bit is cleared when a visit leaves the word with only empty entries.
+* A hit that reads its own word, while that word is dirty and not yet visited in the bank's pass,
+  is also the word's visit. Its data is checked as above, and the write-back goes out with the
+  hit's own write to the same word three cycles later, with the hit's entry taken from the hit.
+  Each bank keeps a visited bit per word for the pass, and the pass steps over visited words. A
+  bank that hits read and write in every slot is swept by these visits alone.
+* When no word from the pointer to the end of its group of eight is dirty and not yet visited, the
+  pass steps over the group in one cycle.
 
 A pass ends when both banks have stepped over every word and their write-backs have landed. It keeps
 its reference R, the value of L at its start, and the largest G seen during the pass. Every entry that
@@ -133,6 +140,12 @@ the pass leaves is at most that gap older than R, and later entries are newer. T
 therefore R + 511 minus the largest gap of the last completed pass. The engine issues no hit and
 applies no timestamp whose time exceeds the coverage limit, so no entry's age reaches 512 when it is
 read.
+
+A pass that began with L equal to the reference of the pass before it cannot raise the coverage.
+Such a pass starts again from the present L as soon as L moves, so a step after a held time waits
+for one pass instead of the rest of that pass and another. The pass that follows a clear is never
+started again, because its reference is the plane time, which lies ahead of L until the held word
+is applied.
 
 A ``TICK_GAP`` write waits at ingress for ``sweep_done`` from every engine, which is set after two
 passes have completed since ``sweep_request`` rose. One of those passes began after the request, so
@@ -1082,10 +1095,13 @@ through one 2:1 mux, costed in the table above. The write of the hit before A la
 B's data and is forwarded into B's data word. In the same way A's write, which lands with the data of
 hit C at edge 5, is forwarded into C's data word.
 
-A hit at the full rate leaves each bank on average about three free slots in eight cycles. A dirty
-word needs a read slot and, if anything in it is stale, a write slot, while a clean word is stepped
-over in one cycle. With every word dirty and stale a pass would take about 340 cycles, and in practice
-far fewer, because only the words near recent hits are dirty. The coverage limit lets L run up to
+A hit at the full rate that spreads over both banks leaves each bank on average about three free
+slots in eight cycles. A dirty word needs a read slot and, if anything in it is stale, a write slot,
+while clean groups are stepped over a cycle each. With every word dirty and stale a pass would take
+about 340 cycles, and in practice far fewer, because only the words near recent hits are dirty. Hits
+that all read and write one bank leave it no free slot, and its pass then rests on the hits' own
+visits. A hit serves as a visit only while at most one earlier visit of its bank is on its way. In
+the ``one_bank`` case 955 of the 2,000 hits serve as visits, and plane ``u`` completes 17 passes. The coverage limit lets L run up to
 511 - G ticks past the reference of the last completed pass, which is at most two passes old, so in
 that worst case at G = 8 the engine stalls only when time advances by more than about 0.7 ticks a
 cycle. The interface's throughput rule does not count this stall. The testbench workload, at 0.75
@@ -1190,10 +1206,13 @@ The cases for Revision 2 are these:
   takes its reach across the 2^40 carry. Forty clusters on plane ``v`` hold its horizon while their
   records leave, and a hit on plane ``u`` 225 words later lowers ``u``'s horizon below the second end
   plus W. A ``BIN_START`` readback must show both bins closed.
-* carry_pair_early is the same stream with the hit at once, one_bank has 2,000 isolated hits on
-  plane ``u`` that all read and write the even channel-table bank, and double_step is time_steps with
-  two steps of 256 ticks. All three fail on the RTL and are run by ``tb/run.sh all`` after the
-  sign-off runs, outside ``design.json``.
+* carry_pair_early is the same stream with the hit at once. It fails on the RTL and is run by
+  ``tb/run.sh all`` after the sign-off runs, outside ``design.json``.
+* one_bank has 2,000 isolated hits on plane ``u`` at the rule's rate that all read and write the
+  even channel-table bank (wire 1 of every even-bank word in turn, 0.96 ticks a word), and
+  double_step is time_steps with two steps of 256 ticks, the second landing 512 ticks past the held
+  tick. Both must reach 99% of the rule. ``tb/run.sh all`` runs them after the sign-off runs,
+  outside ``design.json``.
 
 The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
 leading configuration writes to the last accepted word. The rule counts neither those writes nor

@@ -698,6 +698,8 @@ module lect_tb;
     if (selftest_bad)
       corrupt(expected);
     measure = figure != "";
+    if (selftest_throughput && measure)
+      cycles = cycles * 95 / 100;
     watchdog_cycles = 200000 + 8 * words.size();
     start_measure();
     if (measure) begin
