@@ -6,7 +6,8 @@ again. Each row is a failing case that the review showed, with its fix and the t
 covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time pass at
 commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. Since the
 handover change after it the labels run also streams ``labels_full``, and all twelve runs pass. Since the fix of
-CL-18 the further run ``bin_hold`` passes as well. The further run ``queued_hit`` fails (CL-19). The unit tests are run_plane.sh (the
+CL-18 the further run ``bin_hold`` passes as well, and since CL-21 and CL-22 the further runs
+``one_bank`` and ``double_step``. The further run ``queued_hit`` fails (CL-19). The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held record
 whose corner is the least horizon term and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
@@ -237,7 +238,7 @@ Closure findings
 
 The routed base of runs 12 to 22 was read against the sign-off, and each finding below is a failing
 case with its fix and the test or run that shows it. Rows CL-01 to CL-05 changed the RTL before the
-second freeze, and CL-16 to CL-18 after it. The others change the flow.
+second freeze, and CL-16 to CL-18, CL-21 and CL-22 after it. The others change the flow.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +514,44 @@ second freeze, and CL-16 to CL-18 after it. The others change the flow.
        t closes the bin early (37 passes taken inside a lead, 37 closes on them). The six
        sections with the bin end plus W at t + 1 and at t - 127 match the model.
      - open
+   * - CL-21
+     - medium
+     - ``one_bank``: 2,000 isolated hits on plane ``u`` at the rule's rate, each on wire 1 of an
+       even-bank word in turn (0.96 ticks a word). Every hit reads and writes the even bank, so that
+       bank's sweep never gets a free slot. The coverage limit then stops the hits until the pass
+       has run in the stalled slots, ``tp_ready`` stays low for up to 211 cycles, and the stream
+       takes 4,562 cycles against 4,002 allowed (87.7% of the rule). The sizing of the sweep
+       assumed that hits spread over both banks.
+     - A hit that reads its own word while that word is dirty and not yet visited in the pass is
+       also the word's visit. Its data is checked as a sweep read, and the write-back goes out with
+       the hit's own write to the word. A visited bit per word and bank lets the pass step over
+       such words (128 flops a plane). In the case 955 of the 2,000 hits serve as visits
+       (specification, "Channel table and sweep").
+     - ``tb/run.sh one_bank``, run by ``tb/run.sh all`` beside the sign-off's twelve runs and
+       outside ``design.json``; 100.4%, and 89.0% with the hit visits taken out of ``b601bd3``. The selftest
+       cuts its allowed cycles by 5% and corrupts one record, and the run fails on each
+     - passes
+   * - CL-22
+     - medium
+     - ``double_step``: 600 hits held at tick 100 on plane ``u``, two timestamps of 256 ticks each,
+       then hits at 612. Every pass during the hold starts at 100, so the coverage limit is 603. The
+       second step waits for the rest of the pass under way and a whole pass after it, 135 cycles,
+       and the stream reaches 93.2% of the rule. ``time_steps`` (two steps of 250) passes only
+       because its steps sum to 500.
+     - A pass that began at the reference of the pass before it starts again from the last issued
+       time once that time moves, and a group of eight words with no dirty word left to visit is
+       stepped over in one cycle. On ``b601bd3`` the run reads 96.2% with the restart alone and
+       98.4% with the group step alone. The pass after a clear is not started again, since its reference lies ahead of
+       the last issued time until the held word is applied.
+
+       These changes made the coincidence run fail at a ``BURST_SUM`` readback (0 instead of 2). A
+       count that reaches the burst counter in its probe step resets the skip step under a probe of
+       two widths, and the probe then neither aborts nor fails, so the counter reported idle with
+       the bin open. The probe step now sets the bin again when a count arrives. We have no stream
+       that reaches this on the RTL before the change.
+     - ``tb/run.sh double_step`` as for CL-21; 99.1%, one tenth of a point above the bar. The
+       coincidence run passes again
+     - passes
    * - CL-13
      - low
      - One settings file fed every stage, so one changed setting redid the whole flow.

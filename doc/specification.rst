@@ -1656,6 +1656,76 @@ ABC moves unchanged endpoints of the unit by up to two levels between these runs
 no loss rather than a gain. No placement of the change has been run, and the routed base of run 28
 and ECO round 1 were built from the RTL before it.
 
+A tenth change answers the ``one_bank`` and ``double_step`` runs (review rows CL-21 and CL-22). In
+the channel table a hit that reads its own dirty word, not yet visited in the pass, is also that
+word's sweep visit, and the write-back goes out with the hit's own write. A visited bit per word and
+bank lets the pass step over those words, a group of eight words with nothing left to visit is passed
+in one cycle, and a pass that began at the reference of the pass before it starts again once the
+last issued time moves (see "Channel table and sweep"). The coincidence run then showed a fault of
+the burst counter, which now sets the bin again when a count arrives in its probe step (review row
+CL-22). Cycle timing changes, so no equivalence is claimed, and the records are checked instead:
+
+==================================================== ==================================================
+Run                                                  Result
+==================================================== ==================================================
+``tb/run.sh all``                                    15 of 17 pass, ``queued_hit`` and
+                                                     ``carry_pair_early`` fail as listed misses;
+                                                     ``one_bank`` 100.4% (87.7% before),
+                                                     ``double_step`` 99.1% (93.2%), workload 99.6%,
+                                                     time_steps 101.0%, the other figures as before
+The same on ``b601bd3`` with one part taken out      ``one_bank`` 89.0% without the hit visits;
+                                                     ``double_step`` 96.2% without the group step and
+                                                     98.4% without the restart
+``tb/run.sh selftest``                               24 planted faults, each fails its run, among
+                                                     them a 5% cut of the allowed cycles and a
+                                                     corrupted record of each new run
+``make unit-tests``                                  pass; ``run_plane.sh 48`` takes 143 hits after the
+                                                     first in 287 cycles, the track in 31
+``make xcheck``, ``xcheck-selftest``, ``proofs``,    pass; every planted fault of the self-tests
+``model-test``, ``cases-check``, ``docs-check``      fails as it must
+Sign-off function checks                             bench 16 of 16 items; coverage 98.887% of lines
+                                                     (2,666 of 2,696) and 97.616% of branches (901 of
+                                                     923); mutants 23 of 30 (bar 26) and control 18
+                                                     of 20 on a new draw, survivors 2, 7, 13, 19, 24,
+                                                     29 and 30, and 98 and 109
+==================================================== ==================================================
+
+The two-loser section of ``run_plane.sh`` changed the gap from 2 to 8 directly at the engine, after
+hits that read the words of its clusters with entries more than 2 ticks old. Those reads now sweep
+the words and empty the entries, so the section failed. Its hits at 4304 now come at 4302, the hit at
+4305 on wire 436 follows the gap change, and the gap changes eight cycles after the hit at 4303 is
+sent. On
+both the RTL before and after the change the decision at 4305 still has two losers, and the section
+passes.
+
+Each unit was synthesized alone with the steps of ``tests/unit/unit_area.sh`` (the channel table
+with ``LABELS`` of 48), and its logic levels were counted in the mapped netlist from any register,
+macro output or input:
+
+=========================================== ================= =================
+Channel table alone                         Before            After
+=========================================== ================= =================
+Cells (flops)                               5,628 (690)       7,353 (820)
+Deepest path from the macro data flops      23                23
+Deepest path of the unit                    23                24
+Levels into the sweep pointer               16                21
+Levels into the macro data and mask inputs  6                 13
+Levels into the macro enable                12                16
+=========================================== ================= =================
+
+=========================================== ================= =================
+Burst counter alone                         Before            After
+=========================================== ================= =================
+Cells (flops)                               8,058 (1,197)     8,185 (1,197)
+Deepest path of the unit                    26                26
+Levels into the boundary                    24                24
+=========================================== ================= =================
+
+Over the three planes and the burst counter the change adds 390 flops and about 5,300 cells. The data and mask inputs of
+the channel-table macros now pass the write-back merge, a compare of the queued word address with
+the hit's word. No placement or timing run of the change has been made, and the gate-level bench has
+not been run with it.
+
 No revision has been signed off yet. The base revision at 133 MHz is the sign-off level ``lect``. Once the base is frozen, its
 RTL, SRAM placement, pins, outline and power grid stay as they are, so that make rebuilds the same
 database. The 138 MHz revision ``lect_eco`` is made by timing ECO rounds on the routed base database.
