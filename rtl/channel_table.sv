@@ -452,6 +452,7 @@ module channel_table
   // its start, which no entry is newer than. An entry that a pass leaves is
   // at most the pass's greatest gap older than that reference.
   logic [7:0] pass_gap;
+
   // A pass that started while time held cannot raise the coverage, so it
   // starts again once time moves. Without this a step after a hold waits for
   // the rest of that pass and then a whole pass. A pass after a clear is
