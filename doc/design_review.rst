@@ -528,7 +528,7 @@ second freeze, and CL-16 to CL-18, CL-21 and CL-22 after it. The others change t
        such words (128 flops a plane). In the case 955 of the 2,000 hits serve as visits
        (specification, "Channel table and sweep").
      - ``tb/run.sh one_bank``, run by ``tb/run.sh all`` beside the sign-off's twelve runs and
-       outside ``design.json``; 100.4%, and 89.0% with the hit visits taken out of ``b601bd3``. The selftest
+       outside ``design.json``; 100.4%, and 89.0% with the hit visits taken out. The selftest
        cuts its allowed cycles by 5% and corrupts one record, and the run fails on each
      - passes
    * - CL-22
@@ -540,8 +540,8 @@ second freeze, and CL-16 to CL-18, CL-21 and CL-22 after it. The others change t
        because its steps sum to 500.
      - A pass that began at the reference of the pass before it starts again from the last issued
        time once that time moves, and a group of eight words with no dirty word left to visit is
-       stepped over in one cycle. On ``b601bd3`` the run reads 96.2% with the restart alone and
-       98.4% with the group step alone. The pass after a clear is not started again, since its reference lies ahead of
+       stepped over in one cycle. The run reads 96.2% with the restart alone and 98.4% with the
+       group step alone. The pass after a clear is not started again, since its reference lies ahead of
        the last issued time until the held word is applied.
 
        These changes made the coincidence run fail at a ``BURST_SUM`` readback (0 instead of 2). A
