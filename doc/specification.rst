@@ -1673,7 +1673,7 @@ Run                                                  Result
                                                      ``one_bank`` 100.4% (87.7% before),
                                                      ``double_step`` 99.1% (93.2%), workload 99.6%,
                                                      time_steps 101.0%, the other figures as before
-The same on ``b601bd3`` with one part taken out      ``one_bank`` 89.0% without the hit visits;
+The same with one part of the change taken out       ``one_bank`` 89.0% without the hit visits;
                                                      ``double_step`` 96.2% without the group step and
                                                      98.4% without the restart
 ``tb/run.sh selftest``                               24 planted faults, each fails its run, among
