@@ -1681,6 +1681,8 @@ The same with one part of the change taken out       ``one_bank`` 89.0% without 
                                                      corrupted record of each new run
 ``make unit-tests``                                  pass; ``run_plane.sh 48`` takes 143 hits after the
                                                      first in 287 cycles, the track in 31
+``tests/unit/run_plane_case.sh``, every case with    93 of 93 pass
+expected records, on every plane
 ``make xcheck``, ``xcheck-selftest``, ``proofs``,    pass; every planted fault of the self-tests
 ``model-test``, ``cases-check``, ``docs-check``      fails as it must
 Sign-off function checks                             bench 16 of 16 items; coverage 98.887% of lines
