@@ -126,6 +126,13 @@ bank, and every edge without hit work. The sweep works as follows:
   empty in a later free slot of its bank. A hit write to a queued word takes its own entry out of the
   write mask, so the write-back never clears a new entry and the word needs no second visit.
 * The dirty bit is cleared when a visit leaves the word with only empty entries.
+* A hit that reads its own word, while that word is dirty and not yet visited in the bank's pass,
+  is also the word's visit. Its data is checked as above, and the write-back goes out with the
+  hit's own write to the same word three cycles later, with the hit's entry taken from the hit.
+  Each bank keeps a visited bit per word for the pass, and the pass steps over visited words. A
+  bank that hits read and write in every slot is swept by these visits alone.
+* When no word from the pointer to the end of its group of eight is dirty and not yet visited, the
+  pass steps over the group in one cycle.
 
 A pass ends when both banks have stepped over every word and their write-backs have landed. It keeps
 its reference R, the value of L at its start, and the largest G seen during the pass. Every entry that
@@ -133,6 +140,12 @@ the pass leaves is at most that gap older than R, and later entries are newer. T
 therefore R + 511 minus the largest gap of the last completed pass. The engine issues no hit and
 applies no timestamp whose time exceeds the coverage limit, so no entry's age reaches 512 when it is
 read.
+
+A pass that began with L equal to the reference of the pass before it cannot raise the coverage.
+Such a pass starts again from the present L as soon as L moves, so a step after a held time waits
+for one pass instead of the rest of that pass and another. The pass that follows a clear is never
+started again, because its reference is the plane time, which lies ahead of L until the held word
+is applied.
 
 A ``TICK_GAP`` write waits at ingress for ``sweep_done`` from every engine, which is set after two
 passes have completed since ``sweep_request`` rose. One of those passes began after the request, so
@@ -1092,10 +1105,13 @@ through one 2:1 mux, costed in the table above. The write of the hit before A la
 B's data and is forwarded into B's data word. In the same way A's write, which lands with the data of
 hit C at edge 5, is forwarded into C's data word.
 
-A hit at the full rate leaves each bank on average about three free slots in eight cycles. A dirty
-word needs a read slot and, if anything in it is stale, a write slot, while a clean word is stepped
-over in one cycle. With every word dirty and stale a pass would take about 340 cycles, and in practice
-far fewer, because only the words near recent hits are dirty. The coverage limit lets L run up to
+A hit at the full rate that spreads over both banks leaves each bank on average about three free
+slots in eight cycles. A dirty word needs a read slot and, if anything in it is stale, a write slot,
+while clean groups are stepped over a cycle each. With every word dirty and stale a pass would take
+about 340 cycles, and in practice far fewer, because only the words near recent hits are dirty. Hits
+that all read and write one bank leave it no free slot, and its pass then rests on the hits' own
+visits. A hit serves as a visit only while at most one earlier visit of its bank is on its way. In
+the ``one_bank`` case 955 of the 2,000 hits serve as visits, and plane ``u`` completes 17 passes. The coverage limit lets L run up to
 511 - G ticks past the reference of the last completed pass, which is at most two passes old, so in
 that worst case at G = 8 the engine stalls only when time advances by more than about 0.7 ticks a
 cycle. The interface's throughput rule does not count this stall. The testbench workload, at 0.75
@@ -1202,10 +1218,13 @@ The cases for Revision 2 are these:
   takes its reach across the 2^40 carry. Forty clusters on plane ``v`` hold its horizon while their
   records leave, and a hit on plane ``u`` 231 words later lowers ``u``'s horizon below the second end
   plus W. A ``BIN_START`` readback must show both bins closed.
-* carry_pair_early is the same stream with the hit at once, one_bank has 2,000 isolated hits on
-  plane ``u`` that all read and write the even channel-table bank, and double_step is time_steps with
-  two steps of 256 ticks. All three fail on the RTL and are run by ``tb/run.sh all`` after the
-  sign-off runs, outside ``design.json``.
+* carry_pair_early is the same stream with the hit at once. It fails on the RTL and is run by
+  ``tb/run.sh all`` after the sign-off runs, outside ``design.json``.
+* one_bank has 2,000 isolated hits on plane ``u`` at the rule's rate that all read and write the
+  even channel-table bank (wire 1 of every even-bank word in turn, 0.96 ticks a word), and
+  double_step is time_steps with two steps of 256 ticks, the second landing 512 ticks past the held
+  tick. Both must reach 99% of the rule. ``tb/run.sh all`` runs them after the sign-off runs,
+  outside ``design.json``.
 
 The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
 leading configuration writes to the last accepted word. The rule counts neither those writes nor
@@ -1718,6 +1737,78 @@ The rounds add no flops, touch at most 6% of the standard cells and are each rec
 figures in runs/. The delays in this document come from Liberty and LEF data and are estimates until
 placement and routing give real figures. The cell and flop counts come from run 01.
 
+An eleventh change answers the ``one_bank`` and ``double_step`` runs (review rows CL-21 and CL-22). In
+the channel table a hit that reads its own dirty word, not yet visited in the pass, is also that
+word's sweep visit, and the write-back goes out with the hit's own write. A visited bit per word and
+bank lets the pass step over those words, a group of eight words with nothing left to visit is passed
+in one cycle, and a pass that began at the reference of the pass before it starts again once the
+last issued time moves (see "Channel table and sweep"). The coincidence run then showed a fault of
+the burst counter, which now sets the bin again when a count arrives in its probe step (review row
+CL-22). Cycle timing changes, so no equivalence is claimed, and the records are checked instead. The
+table gives the runs on ``8bd0154``, before the tenth change was merged with it:
+
+==================================================== ==================================================
+Run                                                  Result
+==================================================== ==================================================
+``tb/run.sh all``                                    15 of 17 pass, ``queued_hit`` and
+                                                     ``carry_pair_early`` fail as listed misses;
+                                                     ``one_bank`` 100.4% (87.7% before),
+                                                     ``double_step`` 99.1% (93.2%), workload 99.6%,
+                                                     time_steps 101.0%, the other figures as before
+The same with one part of the change taken out       ``one_bank`` 89.0% without the hit visits;
+                                                     ``double_step`` 96.2% without the group step and
+                                                     98.4% without the restart
+``tb/run.sh selftest``                               24 planted faults, each fails its run, among
+                                                     them a 5% cut of the allowed cycles and a
+                                                     corrupted record of each new run
+``make unit-tests``                                  pass; ``run_plane.sh 48`` takes 143 hits after the
+                                                     first in 287 cycles, the track in 31
+``tests/unit/run_plane_case.sh``, every case with    93 of 93 pass
+expected records, on every plane
+``make xcheck``, ``xcheck-selftest``, ``proofs``,    pass; every planted fault of the self-tests
+``model-test``, ``cases-check``, ``docs-check``      fails as it must
+Sign-off function checks                             bench 16 of 16 items; coverage 98.887% of lines
+                                                     (2,666 of 2,696) and 97.616% of branches (901 of
+                                                     923); mutants 23 of 30 (bar 26) and control 18
+                                                     of 20 on a new draw, survivors 2, 7, 13, 19, 24,
+                                                     29 and 30, and 98 and 109
+==================================================== ==================================================
+
+The two-loser section of ``run_plane.sh`` changed the gap from 2 to 8 directly at the engine, after
+hits that read the words of its clusters with entries more than 2 ticks old. Those reads now sweep
+the words and empty the entries, so the section failed. Its hits at 4304 now come at 4302, the hit at
+4305 on wire 436 follows the gap change, and the gap changes eight cycles after the hit at 4303 is
+sent. On
+both the RTL before and after the change the decision at 4305 still has two losers, and the section
+passes.
+
+Each unit was synthesized alone with the steps of ``tests/unit/unit_area.sh`` (the channel table
+with ``LABELS`` of 48), and its logic levels were counted in the mapped netlist from any register,
+macro output or input:
+
+=========================================== ================= =================
+Channel table alone                         Before            After
+=========================================== ================= =================
+Cells (flops)                               5,628 (690)       7,353 (820)
+Deepest path from the macro data flops      23                23
+Deepest path of the unit                    23                24
+Levels into the sweep pointer               16                21
+Levels into the macro data and mask inputs  6                 13
+Levels into the macro enable                12                16
+=========================================== ================= =================
+
+=========================================== ================= =================
+Burst counter alone                         Before            After
+=========================================== ================= =================
+Cells (flops)                               8,058 (1,197)     8,185 (1,197)
+Deepest path of the unit                    26                26
+Levels into the boundary                    24                24
+=========================================== ================= =================
+
+Over the three planes and the burst counter the change adds 390 flops and about 5,300 cells. The data and mask inputs of
+the channel-table macros now pass the write-back merge, a compare of the queued word address with
+the hit's word. No placement or timing run of the change has been made, and the gate-level bench has
+not been run with it.
 
 ECO to 138 MHz
 --------------
