@@ -23,7 +23,7 @@ Plane `v`'s logic still splits round coincidence (CL-06).
 
 **Not signed off.** The RTL was frozen a second time at commit `ab4a545` (LABELS 48, the label
 handover, one next-bin burst counter with the `BIN_WIDTH` range, the ingress and coincidence timing
-changes and the clock-gate enable flop). Ten changes have been made since, each for a report or a
+changes and the clock-gate enable flop). Eleven changes have been made since, each for a report or a
 failing test: the closer compares both candidate due ticks with the floor before the step
 (`e717542`), the plane's idle test leaves out the events that already mark the plane busy
 (`e4c4950`), the closer's room test is a register (`8717586`), a handover may take a root due
@@ -33,19 +33,23 @@ selects its source last (`7fc5112`), the horizon compares are registered one edg
 the closer registers the ages for its due-tick step (`147dfbe`), and each horizon check of the burst
 counter replaces its plane's pass (`9873e9e`, `c8af561`), which ends the `bin_hold` deadlock (CL-18),
 and a hit waiting on its plane keeps the plane's decision term on, so that the plane's horizon never
-leads the interface's (`3178228`), which stops bins closing early behind a queued hit (CL-19).
-All but the handover change, the pass change, the waiting-hit change and the horizon's first-edge
-corner are proven equal.
+leads the interface's (`3178228`), which stops bins closing early behind a queued hit (CL-19), and
+in the channel table a hit that reads its own dirty word serves as that word's sweep visit, clean
+groups of eight words pass in one step, and a pass begun while time held starts again when time
+moves, with the burst counter's probe step setting the bin again on a count (`b601bd3`, `e99e465`),
+which brings `one_bank` from 87.7% to 100.4% and `double_step` from 93.2% to 99.1% of the
+throughput rule (CL-21, CL-22). The last change adds 390 flops and about 5,300 cells, and deepens
+the channel-table macros' data and enable inputs (6 to 13 and 12 to 16 logic levels in the unit
+alone); no layout has been built from it or from the waiting-hit change. All but the handover
+change, the pass change, the last two changes and the horizon's first-edge corner are proven equal.
 The outline is fixed: die 3,257.28 x 2,033.64 um (6,624,093 um2), now at 53.66% starting
 utilization against the planned 52%. Since run 34 each macro clock pin has its own buffer above the
 register leaves, and since run 38 each clock-gate enable register is clocked through a delay cell.
 
-Three bench runs outside `design.json` fail on the current RTL and stay in as listed misses of
-`tb/run.sh all`: `carry_pair_early`, in which one timestamp makes two bins closable across the 2^40
-carry and the block closes only the first, because the burst counter compares horizons taken at
-different points of the stream (CL-20); `one_bank`, isolated hits that all use the even
-channel-table bank, at 87.7% of the throughput rule (CL-21); and `double_step`, two steps of 256
-ticks, at 93.2% (CL-22).
+One bench run outside `design.json` fails on the current RTL and stays in as a listed miss of
+`tb/run.sh all`: in `carry_pair_early` one timestamp makes two bins closable across the 2^40 carry
+and the block closes only the first, because the burst counter compares horizons taken at different
+points of the stream (CL-20).
 
 Run 42 is a clean build of RTL `c16ce2c` (with the pass change, before the waiting-hit change)
 with flow `0c88083`. Its global route takes Metal5 at 2.5 times the platform's capacitance, fitted
@@ -80,8 +84,8 @@ waiting-hit change (`bebd47e`), and run 28 with its ECO round 1 (`115fb1a`).
 | Region density after placement | 65% or less | 51.9% to 57.5% over 5 regions | run 35 |
 | Global routing | no overflow | 0 overflow (runs 28, 32, 34, 35, 38, 40, 42); runs 28, 40 and 42 routed in detail with 0 router violations | runs 42, 40, 28 |
 | Size | 320,000 cells (lock) | passes in run 28's sign-off (155,314 cells counted); 165,609 logic cells on the current RTL (run 35) | runs 28, 35 |
-| Throughput | 99% of the rule | **fails** in two listed-miss runs: `one_bank` 87.7%, `double_step` 93.2%; workload 99.6%, isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`), `time_steps` 101.0% | `tb/run.sh all`, `bebd47e` |
-| Testbench | all runs pass | **fails**: 12 of 12 sign-off runs and the further runs `bin_hold` (CL-18) and `queued_hit` (CL-19) pass; `carry_pair_early`, `one_bank` and `double_step` fail as listed misses (CL-20 to CL-22); self-test: every planted fault fails | `tb/run.sh all`, `bebd47e` |
+| Throughput | 99% of the rule | workload 99.6%, `one_bank` 100.4% (87.7% before the eleventh change), `double_step` 99.1% (93.2%), isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`), `time_steps` 101.0% | `tb/run.sh all`, `770ea3e` |
+| Testbench | all runs pass | **fails**: 12 of 12 sign-off runs and the further runs `bin_hold`, `queued_hit`, `one_bank` and `double_step` pass; `carry_pair_early` fails as a listed miss (CL-20); self-test: every planted fault fails | `tb/run.sh all`, `770ea3e` |
 | Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 (5 caught by `carry_pair`, 27 by `full_buffer`); control 18 of 20 passes; coverage 98.87% of lines, 97.58% of branches | runs 43, 39; `bebd47e` |
 | Sign-off | SIGNOFF PASS | run 28's full sign-off had not ended when these figures were taken: 21 checks pass (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks are open; ir could not run on the old feed points and passes on the new ones in a run of its own; size failed only on its old pending row; rtl and mutants had not reported; the last finished one is run 12's (`SIGNOFF OPEN`) | run 28, `115fb1a` |
 
@@ -120,9 +124,9 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
   stock tree on this floorplan (CL-08).
 - The horizon's first-edge corner is simulated and checked by a bounded formal run for 25 cycles
   after the channel-table clear (`make proof-horizon`, outside CI), not proven (CL-17).
-- Function: `carry_pair_early` (CL-20), `one_bank` at 87.7% of the throughput rule (CL-21) and
-  `double_step` at 93.2% (CL-22) fail on the current RTL and stay listed in `tb/run.sh`. The
-  CL-19 fix keeps a waiting hit's plane on the previous hit's decision term, which lags the hit
+- Function: `carry_pair_early` (CL-20) fails on the current RTL and stays listed in `tb/run.sh`.
+  `double_step` passes the throughput rule by 0.1 point (99.1%), and the burst counter's probe-step
+  fix (CL-22) has no unit test of its own. The CL-19 fix keeps a waiting hit's plane on the previous hit's decision term, which lags the hit
   after a quiet plane or a jump (about 70 cycles on a hit that starts a jump); no run aims at that
   lag. The bench's lead probe runs only in `tb/run.sh` builds, not in the sign-off's bench. After
   the fix, `carry_pair` failed at 225 dropped words by the CL-20 miss and now runs at 231.
