@@ -83,7 +83,8 @@ the row's west end at x = 400 um, and the repair buffered the loop with twelve `
 x = 1,750 and 2,500 um. The estimate shows the detours that run 40's global route hid; the cure is
 in the floorplan (CL-06), not in the repair.
 
-``42_units.png`` and ``42_congestion.png`` (``flow/layout_map.tcl`` on the global route's database)
+``42_units.png`` and ``42_congestion.png`` (``flow/layout_map.tcl`` on the global route's database,
+and ``42_routed_units.png`` on the detailed route)
 show plane ``v`` in three parts: north-east of its channel-table row in plane ``u``'s band, in its
 own band round coincidence, and south of its accumulator row in plane ``x``'s band. Metal5 is
 crowded where those parts meet across the two macro rows, the only layer that crosses them.

@@ -11,13 +11,14 @@ and register readback leave through an asynchronous FIFO to the DAQ link.
 It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision targets 133 MHz
 (7.518 ns); a second revision is to reach 138 MHz (7.246 ns) by timing ECO on the routed base.
 
-![Units on the detailed route](runs/40_routed_units.png)
+![Units on the detailed route](runs/42_routed_units.png)
 
-The picture is run 40's detailed route after its antenna rounds (RTL `ce9bdbd`, flow `78637d1`),
+The picture is run 42's detailed route before its antenna rounds (RTL `c16ce2c`, flow `0c88083`),
 drawn by `flow/layout_map.tcl` and coloured by unit: plane `u`'s macros along the north edge, plane
 `x`'s along the south, plane `v`'s channel tables atop and accumulators at the foot of the middle
 band, ingress mid-west and the cuts, coincidence, burst counter and output path in the east region.
-Plane `v`'s logic still splits round coincidence (CL-06).
+Plane `v`'s logic lies in three parts: north-east of its channel-table row in plane `u`'s band,
+round coincidence in its own band, and south of its accumulator row (CL-06).
 
 ## Status
 
