@@ -94,7 +94,9 @@ second layout and to have a routed database of the current RTL.
 
 The detailed route (ten threads, beside other jobs) reached 0 router violations in about 92
 minutes, with 13,609,128 um of wire and 1,618,650 vias, and left 30 antenna nets for its antenna
-rounds. Its database before those rounds (``6_2_detail.odb``), extracted by ``flow/extract.tcl``,
+rounds. One round took them to none, and the routed database (``6_2_route.odb``, 13,609,530 um,
+1,618,817 vias) reads -3.611 ns and -0.278 ns hold on the flow's extraction. The database before
+that round (``6_2_detail.odb``), extracted by ``flow/extract.tcl``,
 reads -3.610 ns (681 failing endpoints, TNS -356.5 ns) and hold -0.276 ns (59 endpoints), against
 -3.515 ns, TNS -560 ns and -0.264 ns on the global route. The worst endpoints are the same as on
 the global route (``coverage_gap[5]`` -3.61 ns, ``coverage_gap[4]`` -2.25 ns, plane ``u``'s
