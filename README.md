@@ -68,7 +68,7 @@ simulation and power passed, electrical and clock slew were open, and IR passed 
 points (0.14% static drop on VDD). This README is at the commit that carries it; its figures name
 their run, and the newest come from run 42 (`c16ce2c`, flow `0c88083`), run 40 (`ce9bdbd`, flow
 `78637d1`) with ECO round 1 on its detailed route, the function checks at the commit that merges the
-waiting-hit change (`bebd47e`), and run 28 with its ECO round 1 (`115fb1a`).
+channel-table change (`770ea3e`), and run 28 with its ECO round 1 (`115fb1a`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -87,7 +87,7 @@ waiting-hit change (`bebd47e`), and run 28 with its ECO round 1 (`115fb1a`).
 | Size | 320,000 cells (lock) | passes in run 28's sign-off (155,314 cells counted); 165,609 logic cells on the current RTL (run 35) | runs 28, 35 |
 | Throughput | 99% of the rule | workload 99.6%, `one_bank` 100.4% (87.7% before the eleventh change), `double_step` 99.1% (93.2%), isolated hits 101.6% on each plane and 100.0% on all three, 101.6% with all 48 labels held in open clusters (`labels_full`), `time_steps` 101.0% | `tb/run.sh all`, `770ea3e` |
 | Testbench | all runs pass | **fails**: 12 of 12 sign-off runs and the further runs `bin_hold`, `queued_hit`, `one_bank` and `double_step` pass; `carry_pair_early` fails as a listed miss (CL-20); self-test: every planted fault fails | `tb/run.sh all`, `770ea3e` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 (5 caught by `carry_pair`, 27 by `full_buffer`); control 18 of 20 passes; coverage 98.87% of lines, 97.58% of branches | runs 43, 39; `bebd47e` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 (5 caught by `carry_pair`, 27 by `full_buffer`); control 18 of 20 passes; coverage 98.81% of lines, 97.51% of branches | runs 43, 39; `770ea3e` |
 | Sign-off | SIGNOFF PASS | run 28's full sign-off had not ended when these figures were taken: 21 checks pass (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks are open; ir could not run on the old feed points and passes on the new ones in a run of its own; size failed only on its old pending row; rtl and mutants had not reported; the last finished one is run 12's (`SIGNOFF OPEN`) | run 28, `115fb1a` |
 
 ## Closed and open
