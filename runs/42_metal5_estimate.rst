@@ -122,6 +122,12 @@ At 2.5 the global route read the worst routed endpoint within 0.10 ns and the 10
 repair more endpoints than it needs to. The factor stays at 2.5, since the worst endpoints decide
 whether a global route is worth routing in detail.
 
+The routed repair stage (``flow/route_repair.tcl``) then read the per-corner SPEFs of the routed
+database (789 failing endpoints, TNS -356.9 ns at its start), put 23 buffers into 20 nets for 17
+fanout and 3 capacitance misses, resized 308 cells and swapped pins on 140 over the worst 5% of
+the failing endpoints, and inserted 210 hold buffers. On its own timing before its incremental
+route it reads -2.535 ns and hold +0.050 ns (run 40's stage: -1.249 ns).
+
 Against run 40, run 42 has fewer failing endpoints (681 against 824) and less TNS (-356 against
 -419 ns) after routing, and a worse WNS, all of it on the two ``coverage_gap`` endpoints behind the
 loop round plane ``v``'s channel-table row.
@@ -141,8 +147,8 @@ Figures are at 7.246 ns, worst of both corners, on the round's own timing before
     repair_timing -hold: 317 hold buffers, hold +0.050 ns
     worst slack max -1.513, min +0.050 (after the hold repair)
 
-None of the kept nets was buffered, and the worst slack improved by 0.84 ns where round 1 on run 28
-had lost 0.70 ns. The round touched 888 cells (546 resized, 342 added), 0.43% of run 40's 206,510
+The kept nets were held from ``repair_design`` by ``dont_touch``; whether any of them changed was not
+checked on this run. The worst slack improved by 0.84 ns, where round 1 on run 28 had lost 0.70 ns. The round touched 888 cells (546 resized, 342 added), 0.43% of run 40's 206,510
 standard cells. Its incremental detailed route of 3,202 nets had 7,210 violations after its first
 pass and was stopped in the second, at three threads beside run 42's detailed route, so the round
 has no routed or extracted result.
@@ -150,4 +156,10 @@ has no routed or extracted result.
 What was not run
 ----------------
 
-NOT RUN
+- The routed repair stage's incremental detailed route and antenna rounds had not ended when this
+  record was written, so its database was not extracted or timed after routing.
+- Finish, GDS, the routed reports and the sign-off on run 42. Run 42 holds neither the waiting-hit
+  change nor the channel-table change, which came after its synthesis.
+- ``make estimate-check`` ran on run 42's detailed route before its antenna round, through a folder
+  whose ``6_2_route.odb`` named that database; the figures after the round differ by 0.001 ns in WNS.
+- The tree stage's 1.5 ns hold guard was not compared with the old 0.75 ns on the same placement.
