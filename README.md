@@ -58,7 +58,8 @@ on run 40, where the old estimate had read the 100 worst routed endpoints 1.47 n
 extraction (CL-23, `make estimate-check`). Run 42's global route reads -3.515 ns after the stage's
 repair and its detailed route -3.611 ns on the flow's extraction after one antenna round (-3.610 ns,
 TNS -356 ns, 681 endpoints before it; 0 router violations), so the global route now predicts the routed slack within
-about 0.1 ns. The worst path is plane `v`'s channel-table logic split across its own macro row: it
+about 0.1 ns. The routed repair stage's sizing takes it to -2.535 ns on its own timing, before an
+incremental route that had not ended at this commit. The worst path is plane `v`'s channel-table logic split across its own macro row: it
 loops 1.8 mm round the row's end, and 5,764 of plane `v`'s cells lie in plane `u`'s band (CL-06,
 `runs/42_metal5_estimate.rst`). Run 40 (RTL `ce9bdbd`) missed by 2.086 ns after its detailed route
 and by 1.249 ns after its routed repair stage's sizing on its own estimate (`runs/40_routed.rst`).
@@ -75,7 +76,7 @@ channel-table change (`770ea3e`), and run 28 with its ECO round 1 (`115fb1a`).
 | Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints (run 42); with the platform's Metal5 value -0.605 ns after the stage's repair, TNS -13 ns (runs 38 and 40 alike), -0.320 ns and TNS -7.6 ns with 77 failing capture registers clocked through delay cells (`make capture-trial` on run 40), worst plane `u`'s `decision_time` to `root_before_decision`, the clock-gate enable at -0.317 ns (run 38); -1.003 ns without the enable register's clock delay, 0.83 ns of skew on the enable (run 35); no overflow | runs 42 (`0c88083`), 40 (`78637d1`), 38 (`4bf16a8`), 35 (`ce9bdbd`) |
 | Core clock, base, after the tree | 7.518 ns | **fails**: -0.075 ns, TNS -0.36 ns (run 35); -1.019 ns before the three RTL changes (run 32) | runs 35, 32 |
 | Core clock, base, placement | 7.518 ns | **fails**: -0.021 ns, TNS -0.05 ns (run 35); -0.056 ns with ABC sizing without wire loads (run 36, not kept); -0.709 ns before the three RTL changes (run 32) | runs 35, 36, 32 |
-| Core clock, base, routed | 7.518 ns | **fails**: run 42 -3.611 ns on the flow's extraction after its antenna round (-3.610 ns, TNS -356 ns, 681 endpoints before it), worst plane `v`'s channel table across its macro row; run 40 -2.086 ns on the flow's extraction (TNS -419 ns, 835 endpoints), -1.249 ns after the routed repair stage's sizing on its own estimate; run 28 -1.091 ns, TNS -166 ns, 410 endpoints after the routed repair stage, worst plane `u`'s closer due tick and plane `v`'s channel table (-2.132 ns before the stage); flow extraction, RTL before the three changes | runs 42 (`0c88083`), 40 (`78637d1`), 28 (`87c69b6`) |
+| Core clock, base, routed | 7.518 ns | **fails**: run 42 -3.611 ns on the flow's extraction after its antenna round (-3.610 ns, TNS -356 ns, 681 endpoints before it), -2.535 ns after the routed repair stage's sizing on its own timing (hold +0.050 ns), its reroute unfinished, worst plane `v`'s channel table across its macro row; run 40 -2.086 ns on the flow's extraction (TNS -419 ns, 835 endpoints), -1.249 ns after the routed repair stage's sizing on its own estimate; run 28 -1.091 ns, TNS -166 ns, 410 endpoints after the routed repair stage, worst plane `u`'s closer due tick and plane `v`'s channel table (-2.132 ns before the stage); flow extraction, RTL before the three changes | runs 42 (`0c88083`), 40 (`78637d1`), 28 (`87c69b6`) |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -0.906 ns at the slow corner, 261 of 42,487 endpoints, TNS -116 ns, worst plane `v`'s channel table (RTL `e4c4950`); hold and recovery pass at every corner | run 28, `115fb1a` |
 | Core clock, after ECO | 7.246 ns | **fails**: round 1 on run 28's routed repair took -1.355 to -2.055 ns (TNS -382 to -367 ns, 1,301 to 1,024 endpoints), worst plane `v`'s channel table after the reroute, 0.171% of the standard cells touched, flops, macros and straps unchanged, 0 router violations | run 28 round 1, `115fb1a` |
 | Failing cells at 7.246 ns | 6% of standard cells | 3.59% on run 28's repaired detailed route (1,301 endpoints, 7,055 of 196,690 cells, WNS -1.355 ns), 4.38% before its repair; 2.54% at run 38's global route (756 endpoints, 5,243 of 206,510 cells, WNS -0.869 ns) | runs 28, 38 |
