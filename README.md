@@ -25,27 +25,34 @@ round coincidence in its own band, and south of its accumulator row (CL-06).
 **Not signed off.** The RTL was frozen a second time at commit `ab4a545` (LABELS 48, the label
 handover, one next-bin burst counter with the `BIN_WIDTH` range, the ingress and coincidence timing
 changes and the clock-gate enable flop). Eleven changes have been made since, each for a report or a
-failing test: the closer compares both candidate due ticks with the floor before the step
-(`e717542`), the plane's idle test leaves out the events that already mark the plane busy
-(`e4c4950`), the closer's room test is a register (`8717586`), a handover may take a root due
-against the hit in lookup (`250c79e`, which brings `labels_full` from 53.6% to 101.6%), the closer's
-search reads four kept copies of the due tick (`8e68c8f`, `36c534f`), the accumulator's stage 1
-selects its source last (`7fc5112`), the horizon compares are registered one edge ahead (`99e45f8`),
-the closer registers the ages for its due-tick step (`147dfbe`), and each horizon check of the burst
-counter replaces its plane's pass (`9873e9e`, `c8af561`), which ends the `bin_hold` deadlock (CL-18),
-and a hit waiting on its plane keeps the plane's decision term on, so that the plane's horizon never
-leads the interface's (`3178228`), which stops bins closing early behind a queued hit (CL-19), and
-in the channel table a hit that reads its own dirty word serves as that word's sweep visit, clean
-groups of eight words pass in one step, and a pass begun while time held starts again when time
-moves, with the burst counter's probe step setting the bin again on a count (`b601bd3`, `e99e465`),
-which brings `one_bank` from 87.7% to 100.4% and `double_step` from 93.2% to 99.1% of the
-throughput rule (CL-21, CL-22). The last change adds 390 flops and about 5,300 cells, and deepens
-the channel-table macros' data and enable inputs (6 to 13 and 12 to 16 logic levels in the unit
-alone); no layout has been built from it or from the waiting-hit change. All but the handover
-change, the pass change, the last two changes and the horizon's first-edge corner are proven equal.
-The outline is fixed: die 3,257.28 x 2,033.64 um (6,624,093 um2), now at 53.66% starting
-utilization against the planned 52%. Since run 34 each macro clock pin has its own buffer above the
-register leaves, and since run 38 each clock-gate enable register is clocked through a delay cell.
+failing test:
+
+- the closer compares both candidate due ticks with the floor before the step (`e717542`);
+- the plane's idle test leaves out the events that already mark the plane busy (`e4c4950`);
+- the closer's room test is a register (`8717586`);
+- a handover may take a root due against the hit in lookup (`250c79e`, which brings `labels_full`
+  from 53.6% to 101.6%);
+- the closer's search reads four kept copies of the due tick (`8e68c8f`, `36c534f`);
+- the accumulator's stage 1 selects its source last (`7fc5112`);
+- the horizon compares are registered one edge ahead (`99e45f8`);
+- the closer registers the ages for its due-tick step (`147dfbe`);
+- each horizon check of the burst counter replaces its plane's pass (`9873e9e`, `c8af561`), which
+  ends the `bin_hold` deadlock (CL-18);
+- a hit waiting on its plane keeps the plane's decision term on, so that the plane's horizon never
+  leads the interface's (`3178228`), which stops bins closing early behind a queued hit (CL-19);
+- in the channel table a hit that reads its own dirty word serves as that word's sweep visit, clean
+  groups of eight words pass in one step and a pass begun while time held starts again when time
+  moves, and the burst counter's probe step sets the bin again on a count (`b601bd3`, `e99e465`).
+  This brings `one_bank` from 87.7% to 100.4% and `double_step` from 93.2% to 99.1% of the
+  throughput rule (CL-21, CL-22). It adds 390 flops and about 5,300 cells, and deepens the
+  channel-table macros' data and enable inputs (6 to 13 and 12 to 16 logic levels in the unit
+  alone).
+
+No layout has been built from the last two changes. All but the handover change, the pass change,
+the last two changes and the horizon's first-edge corner are proven equal. The outline is fixed: die
+3,257.28 x 2,033.64 um (6,624,093 um2), now at 53.66% starting utilization against the planned 52%.
+Since run 34 each macro clock pin has its own buffer above the register leaves, and since run 38
+each clock-gate enable register is clocked through a delay cell.
 
 One bench run outside `design.json` fails on the current RTL and stays in as a listed miss of
 `tb/run.sh all`: in `carry_pair_early` one timestamp makes two bins closable across the 2^40 carry
@@ -56,11 +63,11 @@ Run 42 is a clean build of RTL `c16ce2c` (with the pass change, before the waiti
 with flow `0c88083`. Its global route takes Metal5 at 2.5 times the platform's capacitance, fitted
 on run 40, where the old estimate had read the 100 worst routed endpoints 1.47 ns better than the
 extraction (CL-23, `make estimate-check`). Run 42's global route reads -3.515 ns after the stage's
-repair and its detailed route -3.611 ns on the flow's extraction after one antenna round (-3.610 ns,
-TNS -356 ns, 681 endpoints before it; 0 router violations), so the global route now predicts the routed slack within
-about 0.1 ns. The routed repair stage's sizing takes it to -2.535 ns on its own timing, before an
-incremental route that had not ended at this commit. The worst path is plane `v`'s channel-table logic split across its own macro row: it
-loops 1.8 mm round the row's end, and 5,764 of plane `v`'s cells lie in plane `u`'s band (CL-06,
+repair and its detailed route -3.611 ns on the flow's extraction after one antenna round (-3.610
+ns, TNS -356 ns, 681 endpoints before it; 0 router violations), so the global route now predicts the
+routed slack within about 0.1 ns. The routed repair stage's sizing takes it to -2.535 ns on its own
+timing, before an incremental route that had not ended at this commit. The worst path is plane
+`v`'s channel-table logic split across its own macro row: it loops 1.8 mm round the row's end, and 5,764 of plane `v`'s cells lie in plane `u`'s band (CL-06,
 `runs/42_metal5_estimate.rst`). Run 40 (RTL `ce9bdbd`) missed by 2.086 ns after its detailed route
 and by 1.249 ns after its routed repair stage's sizing on its own estimate (`runs/40_routed.rst`).
 Run 28 (RTL `e4c4950`) remains the only routed database that had a full sign-off: setup missed by
