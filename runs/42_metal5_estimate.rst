@@ -126,7 +126,10 @@ The routed repair stage (``flow/route_repair.tcl``) then read the per-corner SPE
 database (789 failing endpoints, TNS -356.9 ns at its start), put 23 buffers into 20 nets for 17
 fanout and 3 capacitance misses, resized 308 cells and swapped pins on 140 over the worst 5% of
 the failing endpoints, and inserted 210 hold buffers. On its own timing before its incremental
-route it reads -2.535 ns and hold +0.050 ns (run 40's stage: -1.249 ns).
+route it reads -2.535 ns and hold +0.050 ns (run 40's stage: -1.249 ns). Its incremental detailed
+route took 31 minutes to 0 violations, one antenna round took 7 nets to none, and the stage's
+database (``6_3_repair.odb``), extracted by ``flow/extract.tcl`` in a session of its own, reads
+-2.462 ns and hold +0.035 ns.
 
 Against run 40, run 42 has fewer failing endpoints (681 against 824) and less TNS (-356 against
 -419 ns) after routing, and a worse WNS, all of it on the two ``coverage_gap`` endpoints behind the
@@ -156,8 +159,8 @@ has no routed or extracted result.
 What was not run
 ----------------
 
-- The routed repair stage's incremental detailed route and antenna rounds had not ended when this
-  record was written, so its database was not extracted or timed after routing.
+- The routed repair stage's database was timed only for its worst setup and hold slack (no TNS,
+  endpoint count or 7.246 ns count).
 - Finish, GDS, the routed reports and the sign-off on run 42. Run 42 holds neither the waiting-hit
   change nor the channel-table change, which came after its synthesis.
 - ``make estimate-check`` ran on run 42's detailed route before its antenna round, through a folder

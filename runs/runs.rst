@@ -53,6 +53,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 41  ce9bdbd, trial           global route -0.320    -7.6       --         -0.126      0          --    165,609        2,584,324
 42  c16ce2c, 0c88083         global route -3.515    -560       --         -0.264      0          --    165,646        2,586,214
 42  c16ce2c, 0c88083         routed       -3.611    -356       --         -0.278      0          0 drt 165,646        2,586,214
+42  c16ce2c, 0c88083         route repair -2.462    --         --         +0.035      0          0 drt 165,646        2,586,214
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -83,7 +84,7 @@ placement repair's last line. Run 28's second row is its detailed route after th
 round, timed by ``flow/report.tcl`` with its own extraction (0 router violations; the sign-off's DRC
 has not read it). Run 32's row is its global-route stage's last report, after hold repair (-1.732 ns after the
 setup repair alone). Runs 30, 31 and 33 give the placed database timed by ``flow/report.tcl``;
-runs 30 and 31 were stopped in their clock tree step, and run 33 was built to placement only. Run 34 is run 32's placement with the macro clock buffers and the tree's hold margin, and runs 34 and 35 give the global-route stage's report after its repair, as run 32 does. Run 36 is run 35's RTL with ABC sizing without wire-load models, built to placement and not kept. Run 28's third row is its routed repair stage, finished and timed with its own extraction (``34_macro_clocks.rst``). Runs 37 and 38 are run 35's placement with a delay cell in front of each clock-gate enable register's clock, by two rules; run 38's is kept (``37_enable_clock.rst``). ECO round 1 on run 28's routed repair is in ``eco_rounds.rst``. Run 40 is a clean build of the current RTL, routed in detail and timed with the flow's extraction (0 router violations after two antenna rounds). Run 41's row is the clock delay trial on run 40's global route (``make capture-trial``, no database written); run 41 itself, with the step inside the global-route stage, crashed (``40_routed.rst``). Run 42 is a clean build of the RTL with the burst counter's pass change, whose global route is timed with Metal5 at 2.5 times the platform's capacitance (``42_metal5_estimate.rst``); its row is not comparable with the global-route rows before it, which took the platform's value. Run 42's second row is its detailed route after one antenna round on the flow's extraction; its TNS is that of the database before the antenna round (``make estimate-check``).
+runs 30 and 31 were stopped in their clock tree step, and run 33 was built to placement only. Run 34 is run 32's placement with the macro clock buffers and the tree's hold margin, and runs 34 and 35 give the global-route stage's report after its repair, as run 32 does. Run 36 is run 35's RTL with ABC sizing without wire-load models, built to placement and not kept. Run 28's third row is its routed repair stage, finished and timed with its own extraction (``34_macro_clocks.rst``). Runs 37 and 38 are run 35's placement with a delay cell in front of each clock-gate enable register's clock, by two rules; run 38's is kept (``37_enable_clock.rst``). ECO round 1 on run 28's routed repair is in ``eco_rounds.rst``. Run 40 is a clean build of the current RTL, routed in detail and timed with the flow's extraction (0 router violations after two antenna rounds). Run 41's row is the clock delay trial on run 40's global route (``make capture-trial``, no database written); run 41 itself, with the step inside the global-route stage, crashed (``40_routed.rst``). Run 42 is a clean build of the RTL with the burst counter's pass change, whose global route is timed with Metal5 at 2.5 times the platform's capacitance (``42_metal5_estimate.rst``); its row is not comparable with the global-route rows before it, which took the platform's value. Run 42's second row is its detailed route after one antenna round on the flow's extraction; its TNS is that of the database before the antenna round (``make estimate-check``). Its third row is the routed repair stage's database on the flow's extraction, whose TNS was not taken.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),

@@ -65,8 +65,9 @@ on run 40, where the old estimate had read the 100 worst routed endpoints 1.47 n
 extraction (CL-23, `make estimate-check`). Run 42's global route reads -3.515 ns after the stage's
 repair and its detailed route -3.611 ns on the flow's extraction after one antenna round (-3.610
 ns, TNS -356 ns, 681 endpoints before it; 0 router violations), so the global route now predicts the
-routed slack within about 0.1 ns. The routed repair stage's sizing takes it to -2.535 ns on its own
-timing, before an incremental route that had not ended at this commit. The worst path is plane
+routed slack within about 0.1 ns. The routed repair stage took it to -2.462 ns and hold to +0.035 ns on the flow's extraction
+(0 router violations, 0 antenna nets after one antenna round; -2.535 ns on the stage's own timing
+before its reroute). The worst path is plane
 `v`'s channel-table logic split across its own macro row: it loops 1.8 mm round the row's end, and 5,764 of plane `v`'s cells lie in plane `u`'s band (CL-06,
 `runs/42_metal5_estimate.rst`). Run 40 (RTL `ce9bdbd`) missed by 2.086 ns after its detailed route
 and by 1.249 ns after its routed repair stage's sizing on its own estimate (`runs/40_routed.rst`).
@@ -83,11 +84,11 @@ channel-table change (`770ea3e`), and run 28 with its ECO round 1 (`115fb1a`).
 | Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints (run 42); with the platform's Metal5 value -0.605 ns after the stage's repair, TNS -13 ns (runs 38 and 40 alike), -0.320 ns and TNS -7.6 ns with 77 failing capture registers clocked through delay cells (`make capture-trial` on run 40), worst plane `u`'s `decision_time` to `root_before_decision`, the clock-gate enable at -0.317 ns (run 38); -1.003 ns without the enable register's clock delay, 0.83 ns of skew on the enable (run 35); no overflow | runs 42 (`0c88083`), 40 (`78637d1`), 38 (`4bf16a8`), 35 (`ce9bdbd`) |
 | Core clock, base, after the tree | 7.518 ns | **fails**: -0.075 ns, TNS -0.36 ns (run 35); -1.019 ns before the three RTL changes (run 32) | runs 35, 32 |
 | Core clock, base, placement | 7.518 ns | **fails**: -0.021 ns, TNS -0.05 ns (run 35); -0.056 ns with ABC sizing without wire loads (run 36, not kept); -0.709 ns before the three RTL changes (run 32) | runs 35, 36, 32 |
-| Core clock, base, routed | 7.518 ns | **fails**: run 42 -3.611 ns on the flow's extraction after its antenna round (-3.610 ns, TNS -356 ns, 681 endpoints before it), -2.535 ns after the routed repair stage's sizing on its own timing (hold +0.050 ns), its reroute unfinished, worst plane `v`'s channel table across its macro row; run 40 -2.086 ns on the flow's extraction (TNS -419 ns, 835 endpoints), -1.249 ns after the routed repair stage's sizing on its own estimate; run 28 -1.091 ns, TNS -166 ns, 410 endpoints after the routed repair stage, worst plane `u`'s closer due tick and plane `v`'s channel table (-2.132 ns before the stage); flow extraction, RTL before the three changes | runs 42 (`0c88083`), 40 (`78637d1`), 28 (`87c69b6`) |
+| Core clock, base, routed | 7.518 ns | **fails**: run 42 -3.611 ns on the flow's extraction after its antenna round (-3.610 ns, TNS -356 ns, 681 endpoints before it), -2.462 ns after the routed repair stage (flow extraction, hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 40 -2.086 ns on the flow's extraction (TNS -419 ns, 835 endpoints), -1.249 ns after the routed repair stage's sizing on its own estimate; run 28 -1.091 ns, TNS -166 ns, 410 endpoints after the routed repair stage, worst plane `u`'s closer due tick and plane `v`'s channel table (-2.132 ns before the stage); flow extraction, RTL before the three changes | runs 42 (`0c88083`), 40 (`78637d1`), 28 (`87c69b6`) |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -0.906 ns at the slow corner, 261 of 42,487 endpoints, TNS -116 ns, worst plane `v`'s channel table (RTL `e4c4950`); hold and recovery pass at every corner | run 28, `115fb1a` |
 | Core clock, after ECO | 7.246 ns | **fails**: round 1 on run 28's routed repair took -1.355 to -2.055 ns (TNS -382 to -367 ns, 1,301 to 1,024 endpoints), worst plane `v`'s channel table after the reroute, 0.171% of the standard cells touched, flops, macros and straps unchanged, 0 router violations | run 28 round 1, `115fb1a` |
 | Failing cells at 7.246 ns | 6% of standard cells | 3.59% on run 28's repaired detailed route (1,301 endpoints, 7,055 of 196,690 cells, WNS -1.355 ns), 4.38% before its repair; 2.54% at run 38's global route (756 endpoints, 5,243 of 206,510 cells, WNS -0.869 ns) | runs 28, 38 |
-| Hold | 0 ns, slow and fast | -0.278 ns fast on run 42's detailed route before any routed repair (-0.276 ns, 59 endpoints before its antenna round); +0.050 ns fast after run 40's routed repair stage (-0.093 ns before it); +0.046 ns at the fast corner and +0.086 ns slow on run 28's repaired detailed route (-0.110 ns before the stage); -0.126 ns fast at run 38's global route, before its routed repair; -0.139 ns fast in run 12's sign-off | runs 42, 40, 28, 35, 12 |
+| Hold | 0 ns, slow and fast | +0.035 ns after run 42's routed repair stage (flow extraction); -0.278 ns fast on run 42's detailed route before it (-0.276 ns, 59 endpoints before its antenna round); +0.050 ns fast after run 40's routed repair stage (-0.093 ns before it); +0.046 ns at the fast corner and +0.086 ns slow on run 28's repaired detailed route (-0.110 ns before the stage); -0.126 ns fast at run 38's global route, before its routed repair; -0.139 ns fast in run 12's sign-off | runs 42, 40, 28, 35, 12 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns at plane `u`'s `plane_time[25]` on run 28's detailed route; 4.08 ns routed in run 12 | runs 28, 12 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 53.66% starting utilization on the current RTL, a listed miss of `check_floorplan.py` (52.26% before the three RTL changes), which passes otherwise | runs 35, 32 |
 | Region density after placement | 65% or less | 51.9% to 57.5% over 5 regions | run 35 |
@@ -119,7 +120,7 @@ Closed:
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
 - Setup. Run 42's detailed route misses by 3.611 ns on the flow's extraction, and its global route
-  predicted -3.515 ns with the Metal5 estimate. The worst paths are plane `v`'s channel-table logic
+  predicted -3.515 ns with the Metal5 estimate; after the routed repair stage it misses by 2.462 ns. The worst paths are plane `v`'s channel-table logic
   split across its own macro row (`coverage_gap`, `dirty`), plane `u`'s idle and enable logic from
   ingress's plane FIFO (`stable_cycles`, `quiet_passes`, `idle`, -2.17 ns), and plane `u`'s
   `decision_time` to `root_before_decision` (CL-05, CL-06, CL-17). Plane `v` lies in three parts
