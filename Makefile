@@ -362,18 +362,19 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 # SIGN-OFF
-# Every own check runs and each miss is printed, then the sign-off command judges the level.
+# Every own check runs and each miss is printed, then the sign-off command judges the base and the ECO level.
 # Every sign-off job holds the whole layout. Run 12 needed a 24 GB swap file at six jobs, so two are used
 # to stay inside 48 GiB; no full run has tried two yet.
 SIGNOFF_JOBS ?= 2
-OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest eco-margin eco-margin-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-clock check-clock-selftest eco-margin eco-margin-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest eco-cells eco-macros eco-selftest
 .PHONY: signoff scan-shift scan-shift-selftest
 signoff: gds routed-reports handoff
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CLOCK_STAGE=6_final || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/lect.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/9_signoff.log || status=1; \
+	signoff run signoff/lect.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/9_signoff.log || { echo "SIGN-OFF FAILED: lect"; status=1; }; \
+	signoff run signoff/lect_eco.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(ECO_DIR)/logs/9_signoff.log || { echo "SIGN-OFF FAILED: lect_eco"; status=1; }; \
 	exit $$status
 
 # SCAN SHIFT

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 320000                     # twice the planned 160,000, corrected from the as-built count
+cells = 32000                      # the requirements: about 32,000 cells
 
 [limits]
 ir_drop_pct = 3.0
