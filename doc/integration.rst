@@ -123,7 +123,8 @@ Clocks and resets
 -----------------
 
 ``core_clk`` and ``link_clk`` are asynchronous to each other, and the block makes no assumption on
-their phase. Inside, data crosses only in the output FIFO through Gray-coded counts and two-flop
+their phase. ``link_clk`` runs at 10 ns, and other periods are not specified. It may start after
+``core_clk`` while ``link_rst_n`` is held low. Inside, data crosses only in the output FIFO through Gray-coded counts and two-flop
 synchronizers. The block generates no clock of its own apart from three gated copies of
 ``core_clk``, one per plane engine, made by ``sg13g2_slgcp_1`` cells.
 

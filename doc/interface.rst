@@ -27,6 +27,9 @@ Port            Dir   Width Clock     Function
 ``scan_out``    out   8               chain outputs
 =============== ===== ===== ========= ==================================================
 
+``link_clk`` runs at 10 ns; other periods are not specified. It may start after ``core_clk`` while
+``link_rst_n`` is held low.
+
 Both streams are valid/ready. A word is transferred at a rising edge where valid and ready are
 both high. A source holds valid and the word until the transfer. ``tp_ready`` and ``link_valid``
 and ``link_data`` come from flops. In functional use ``test_mode`` and ``scan_en`` are 0.
@@ -62,6 +65,7 @@ order and each word acts on S as follows.
 * A hit with channel 1536 to 2047 is dropped and counted in ``DROPPED_CHANNELS``. It does not move S.
 
 So hits must arrive in time order, and a gap of 32,768 ticks or more between hits needs a timestamp.
+S must stay below 2^62 - 32,768.
 The plane of a hit is channel / 512 (0 is ``u``, 1 is ``v``, 2 is ``x``) and its wire is
 channel mod 512.
 
@@ -199,6 +203,8 @@ stream time S that the words before it set:
   those clusters,
 * every bin whose end plus W is at most every H_q has been closed,
 * for a write of ``TICK_GAP``, each plane's channel table has been swept once with the old gap.
+  After the write, no later hit is a neighbour of a hit that lay more than the old G below S at
+  the write.
 
 H_q is plane q's horizon at that point: the least of S and, for every cluster of q still open at S,
 its newest hit time minus 127. Everything decided before the write uses the old values, everything
@@ -281,9 +287,9 @@ domain. A reset of one domain alone does the following.
 
 ``link_rst_n``
   ``link_valid`` is low while the reset is asserted and ``link_ready`` is ignored. The output FIFO
-  is emptied. The record that the core side is writing into the FIFO at that moment, with at least
-  one word in it, is dropped and counted in ``DROPPED_RECORDS``, and records already complete in the
-  FIFO are lost without a count. A record whose header is still waiting in the arbiter's output
+  is emptied, and records already complete in it are lost without a count. A link reset adds 0 or 1
+  to ``DROPPED_RECORDS``, 1 only when it cuts a record that had begun to enter the FIFO; which one
+  depends on timing. A record whose header is still waiting in the arbiter's output
   register has not started, so it is written whole once the FIFO reopens. After the release the link
   sends only whole records whose first word entered the FIFO after the reset.
 
