@@ -413,6 +413,7 @@ unit-tests:
 	tests/unit/run_burst.sh
 	tests/unit/run_output.sh
 	if tests/unit/run_output.sh --mutant 1; then echo "output test passed a broken FIFO"; exit 1; fi
+	tests/unit/run_coincidence.sh
 
 bench:
 	tb/run.sh all
