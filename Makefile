@@ -414,6 +414,8 @@ unit-tests:
 	tests/unit/run_output.sh
 	if tests/unit/run_output.sh --mutant 1; then echo "output test passed a broken FIFO"; exit 1; fi
 	tests/unit/run_coincidence.sh
+	tests/unit/run_output_reset.sh framing
+	tests/unit/run_output_reset.sh macro
 
 bench:
 	tb/run.sh all
