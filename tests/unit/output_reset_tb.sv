@@ -49,6 +49,13 @@ module output_reset_tb;
   logic        link_valid;
   logic [31:0] link_data;
   logic        link_ready = 1'b1;
+  logic        link_slow = 1'b0;            // ready one link cycle in three
+  int          link_cycle = 0;
+
+  always @(posedge link_clk) begin
+    link_cycle <= link_cycle + 1;
+    link_ready <= !link_slow || ((link_cycle + 1) % 3 == 0);
+  end
 
   output_arbiter u_arbiter (.*);
 
@@ -248,10 +255,12 @@ module output_reset_tb;
   endtask
 
   // TRIAL
-  // Records go out one at a time, then a cluster record is offered and the core reset asserts
-  // phase_ps before the link edge that follows offset link edges after its header reached the
-  // arbiter's output register. Stray words that repeat whole records written before the reset
-  // are told apart from words that form no such record.
+  // Four records go out, then a cluster record is offered and the core reset asserts phase_ps
+  // before the link edge that follows offset link edges after its header reached the arbiter's
+  // output register. With an idle link the four records are spaced so that the link has sent them
+  // all, and with a busy link they follow each other and the link takes a word in three. Stray
+  // words that repeat whole records written before the reset are told apart from words that form
+  // no such record.
   int trials = 0;
   int trials_writing = 0;
   int old_record_trials [2] = '{0, 0};
@@ -278,7 +287,7 @@ module output_reset_tb;
     return 1'b0;
   endfunction
 
-  task automatic trial(int skew, int offset, int phase_ps);
+  task automatic trial(logic busy, int skew, int offset, int phase_ps);
     int      words_left;
     int      side;
     logic    held;
@@ -287,9 +296,12 @@ module output_reset_tb;
     string   kind;
     skew_ps = skew;
     side = (skew == 0) ? 0 : 1;
+    link_slow = busy;
     for (int record = 0; record < 4; record++) begin
       offer(record % 3);
-      link_cycles(12);
+      if (!busy) begin
+        link_cycles(12);
+      end
     end
 
     expected.push_back(record_of(0, record_sequence));
@@ -323,7 +335,6 @@ module output_reset_tb;
     strays.delete();
     after_reset = 1'b1;
     allowed_words = words_left;
-    watch_pins = 1'b1;
     core_rst_n = 1'b0;
     cluster_offered = 1'b0;
 
@@ -344,7 +355,7 @@ module output_reset_tb;
     core_rst_n = 1'b1;
     @(posedge core_reset_n);
     link_cycles(WATCH_CYCLES);
-    watch_pins = 1'b0;
+    link_slow = 1'b0;
 
     if (allowed_words != 0) begin
       fail(FRAMING, $sformatf("record in progress at the core reset cut short by %0d words", allowed_words));
@@ -362,8 +373,8 @@ module output_reset_tb;
       kind = strays_are_records(complete) ? " (whole records written before the reset)"
                                           : " (no whole record written before the reset)";
     end
-    $display("%0t INFO trial skew %0d ps, reset %0d ps before link edge %0d: %0d stray words%s, %0d allowed",
-             $time, skew, phase_ps, offset + 1, strays.size(), kind, words_left);
+    $display("%0t INFO trial %s link, skew %0d ps, reset %0d ps before link edge %0d: %0d stray words%s, %0d allowed",
+             $time, busy ? "busy" : "idle", skew, phase_ps, offset + 1, strays.size(), kind, words_left);
     after_reset = 1'b0;
     received_words = 0;
     expected.delete();
@@ -383,13 +394,17 @@ module output_reset_tb;
     link_rst_n = 1'b1;
     #(5 * CORE_PERIOD + 700);
     core_rst_n = 1'b1;
+    watch_pins = 1'b1;
     link_cycles(20);
 
     for (int skew = 1000; skew >= 0; skew -= 1000) begin
       for (int phase = 300; phase <= 500; phase += 200) begin
         for (int offset = 0; offset < 6; offset++) begin
-          trial(skew, offset, phase);
+          trial(1'b0, skew, offset, phase);
         end
+      end
+      for (int offset = 0; offset < 6; offset++) begin
+        trial(1'b1, skew, offset, 300);
       end
     end
 
