@@ -125,39 +125,51 @@ module coincidence_full_tb;
     errors++;
   endtask
 
-  // TEST
-  logic [TIME_BITS-1:0] u_ticks [8] = '{62'd136312, 62'd136576, 62'd137951, 62'd138104, 62'd138341, 62'd138452,
-                                        62'd138707, 62'd138950};
-  logic [TIME_BITS-1:0] v_ticks [7] = '{62'd136303, 62'd136529, 62'd137379, 62'd137805, 62'd138261, 62'd138618,
-                                        62'd138891};
-
-  initial begin
+  // SCENARIO
+  // u and v survivors enter until neither has been taken for STALL_CYCLES, then the x survivor at
+  // x's horizon is offered and must enter within TAKE_CYCLES. The x horizon and the count limit
+  // then move past every survivor, and everything must drain.
+  task automatic scenario(string name, logic [7:0] width, logic [TIME_BITS-1:0] u_ticks [$],
+                          logic [TIME_BITS-1:0] v_ticks [$]);
     int waited;
     int kept_of [PLANES];
+    int errors_before;
+    logic [TIME_BITS-1:0] all_ticks [$];
+    int with_partner;
+    int kept_with_partner;
+    int forced_kept;
 
-    // Survivors of u and v between 136000 and 139000, with the ticks of the hang
+    errors_before = errors;
+    core_reset_n = 1'b0;
+    sources.delete();
+    window = width;
+    count_limit = HELD_LIMIT;
+    horizon_held[0] = LATE_HORIZON;
+    horizon_held[1] = LATE_HORIZON;
+    horizon_held[2] = X_HORIZON;
     foreach (u_ticks[index]) begin
       sources.push_back({2'd0, u_ticks[index]});
     end
     foreach (v_ticks[index]) begin
       sources.push_back({2'd1, v_ticks[index]});
     end
-    horizon_held[0] = LATE_HORIZON;
-    horizon_held[1] = LATE_HORIZON;
-    horizon_held[2] = X_HORIZON;
-
     repeat (4) @(posedge core_clk);
+    kept_log.delete();
+    count_log.delete();
+    forced_pulses = 0;
+    foreach (taken[plane]) begin
+      taken[plane] = 0;
+    end
     core_reset_n = 1'b1;
+    last_take = cycle;
     repeat (4) @(posedge core_clk);
 
     // FILL
-    // u and v enter until neither has been taken for STALL_CYCLES
     while ((left_of(0) > 0 || left_of(1) > 0) && cycle - last_take < STALL_CYCLES) begin
       @(posedge core_clk);
     end
-    $display("INFO fill ends at cycle %0d: taken u %0d v %0d, left u %0d v %0d, kept %0d, counted %0d, forced %0d",
-             cycle, taken[0], taken[1], left_of(0), left_of(1), kept_log.size(), count_log.size(),
-             forced_pulses);
+    $display("INFO %s: W %0d, u %0d and v %0d survivors, %0d u and %0d v taken, %0d kept, %0d forced",
+             name, width, u_ticks.size(), v_ticks.size(), taken[0], taken[1], kept_log.size(), forced_pulses);
 
     // X SURVIVOR AT ITS OWN HORIZON
     sources.push_back({2'd2, X_HORIZON});
@@ -168,29 +180,27 @@ module coincidence_full_tb;
       waited++;
     end
     if (taken[2] == 0) begin
-      fail($sformatf("x survivor at %0d with x horizon %0d and count limit %0d not taken within %0d cycles",
-                     X_HORIZON, X_HORIZON, HELD_LIMIT, TAKE_CYCLES));
+      fail($sformatf("%s: x survivor at %0d with x horizon %0d and count limit %0d not taken within %0d cycles",
+                     name, X_HORIZON, X_HORIZON, HELD_LIMIT, TAKE_CYCLES));
     end else begin
-      $display("INFO x survivor taken after %0d cycles", waited);
+      $display("INFO %s: x survivor taken after %0d cycles", name, waited);
     end
 
     // RELEASE
-    // The x horizon and the count limit move past every survivor, so everything must drain
     horizon_held[2] = LATE_HORIZON;
     count_limit = '1;
     repeat (30) @(posedge core_clk);
     waited = 0;
-    while (!(idle && sources.size() == 0)
-           && waited < DRAIN_CYCLES) begin
+    while (!(idle && sources.size() == 0) && waited < DRAIN_CYCLES) begin
       @(posedge core_clk);
       waited++;
     end
     if (waited >= DRAIN_CYCLES) begin
-      fail($sformatf("not idle %0d cycles after the release: left u %0d v %0d x %0d, idle %0d",
-                     DRAIN_CYCLES, left_of(0), left_of(1), left_of(2), idle));
+      fail($sformatf("%s: not idle %0d cycles after the release, left u %0d v %0d x %0d", name, DRAIN_CYCLES,
+                     left_of(0), left_of(1), left_of(2)));
     end
 
-    // Every kept survivor is counted once, and with the right tick
+    // Every kept survivor is counted once, and with its own tick
     foreach (kept_log[index]) begin
       automatic int found = -1;
       foreach (count_log[slot]) begin
@@ -199,14 +209,56 @@ module coincidence_full_tb;
         end
       end
       if (found < 0) begin
-        fail($sformatf("kept survivor %0d of plane %0d never counted", kept_log[index].corner_tick,
+        fail($sformatf("%s: kept survivor %0d of plane %0d never counted", name, kept_log[index].corner_tick,
                        kept_log[index].plane));
       end else begin
         count_log.delete(found);
       end
     end
     foreach (count_log[slot]) begin
-      fail($sformatf("count at %0d without a kept survivor", count_log[slot]));
+      fail($sformatf("%s: count at %0d without a kept survivor", name, count_log[slot]));
+    end
+
+    // Coincidence rule with N of 2. An unforced kept survivor has a partner, and every survivor with
+    // a partner that was not kept must have been dropped by a forced decision.
+    all_ticks = {u_ticks, v_ticks};
+    with_partner = 0;
+    kept_with_partner = 0;
+    forced_kept = 0;
+    foreach (all_ticks[index]) begin
+      automatic int plane = (index < u_ticks.size()) ? 0 : 1;
+      automatic logic partner = 1'b0;
+      automatic int copies = 0;
+      foreach (all_ticks[other]) begin
+        automatic int other_plane = (other < u_ticks.size()) ? 0 : 1;
+        if (other_plane != plane && all_ticks[other] + 62'(width) >= all_ticks[index]
+            && all_ticks[index] + 62'(width) >= all_ticks[other]) begin
+          partner = 1'b1;
+        end
+      end
+      foreach (kept_log[entry]) begin
+        if (kept_log[entry].plane == 2'(plane) && kept_log[entry].corner_tick == all_ticks[index]) begin
+          copies++;
+          if (!partner && !kept_log[entry].forced) begin
+            fail($sformatf("%s: survivor %0d of plane %0d kept without a partner", name, all_ticks[index], plane));
+          end
+        end
+      end
+      if (copies > 1) begin
+        fail($sformatf("%s: survivor %0d of plane %0d kept %0d times", name, all_ticks[index], plane, copies));
+      end
+      with_partner += int'(partner);
+      kept_with_partner += int'(partner && copies > 0);
+      if (partner && copies == 0) begin
+        $display("INFO %s: survivor %0d of plane %0d dropped with a partner", name, all_ticks[index], plane);
+      end
+    end
+    foreach (kept_log[entry]) begin
+      forced_kept += int'(kept_log[entry].forced);
+    end
+    if (with_partner - kept_with_partner > forced_pulses - forced_kept) begin
+      fail($sformatf("%s: %0d survivors with a partner dropped, but only %0d forced decisions dropped one", name,
+                     with_partner - kept_with_partner, forced_pulses - forced_kept));
     end
 
     foreach (kept_of[plane]) begin
@@ -215,8 +267,39 @@ module coincidence_full_tb;
     foreach (kept_log[index]) begin
       kept_of[kept_log[index].plane]++;
     end
-    $display("INFO taken u %0d v %0d x %0d, kept u %0d v %0d x %0d, forced %0d", taken[0], taken[1], taken[2],
-             kept_of[0], kept_of[1], kept_of[2], forced_pulses);
+    $display("INFO %s: %s, taken u %0d v %0d x %0d, kept u %0d v %0d x %0d, forced %0d", name,
+             errors == errors_before ? "passed" : "FAILED", taken[0], taken[1], taken[2], kept_of[0], kept_of[1],
+             kept_of[2], forced_pulses);
+  endtask
+
+  // TESTS
+  localparam int DRAWN = 8;
+
+  initial begin
+    logic [TIME_BITS-1:0] u_ticks [$];
+    logic [TIME_BITS-1:0] v_ticks [$];
+    logic [7:0]           widths [3] = '{8'd158, 8'd255, 8'd100};
+
+    // The ring's contents at the hang, and two later survivors of each plane
+    u_ticks = '{62'd136312, 62'd136576, 62'd137951, 62'd138104, 62'd138341, 62'd138452, 62'd138707, 62'd138950};
+    v_ticks = '{62'd136303, 62'd136529, 62'd137379, 62'd137805, 62'd138261, 62'd138618, 62'd138891};
+    scenario("hang", 8'd158, u_ticks, v_ticks);
+
+    // Drawn ticks between 136000 and 139000, from a fixed seed
+    void'($urandom(7));
+    for (int draw = 0; draw < DRAWN; draw++) begin
+      u_ticks.delete();
+      v_ticks.delete();
+      repeat ($urandom_range(5, 10)) begin
+        u_ticks.push_back(62'($urandom_range(136000, 139000)));
+      end
+      repeat ($urandom_range(5, 10)) begin
+        v_ticks.push_back(62'($urandom_range(136000, 139000)));
+      end
+      u_ticks.sort();
+      v_ticks.sort();
+      scenario($sformatf("draw %0d", draw), widths[draw % 3], u_ticks, v_ticks);
+    end
 
     if (errors == 0) begin
       $display("PASS coincidence_full_tb");
@@ -227,7 +310,7 @@ module coincidence_full_tb;
   end
 
   initial begin
-    #(40_000_000);
+    #(400_000_000);
     $fatal(1, "FAIL coincidence_full_tb: time-out");
   end
 
