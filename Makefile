@@ -413,9 +413,11 @@ unit-tests:
 	tests/unit/run_burst.sh
 	tests/unit/run_output.sh
 	if tests/unit/run_output.sh --mutant 1; then echo "output test passed a broken FIFO"; exit 1; fi
-	tests/unit/run_coincidence.sh
-	tests/unit/run_output_reset.sh framing
-	tests/unit/run_output_reset.sh macro
+	status=0; \
+	tests/unit/run_coincidence.sh || status=1; \
+	tests/unit/run_output_reset.sh framing || status=1; \
+	tests/unit/run_output_reset.sh macro || status=1; \
+	exit $$status
 
 bench:
 	tb/run.sh all
