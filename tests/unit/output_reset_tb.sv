@@ -260,9 +260,12 @@ module output_reset_tb;
   // no such record.
   int trials = 0;
   int trials_writing = 0;
-  int old_record_trials [2] = '{0, 0};
-  int unframed_trials [2] = '{0, 0};
-  int stray_total [2] = '{0, 0};
+  // Skews swept: none, 1 ns, and 1 ns plus a link period, which stands for a first synchronizer
+  // stage that captures the reset late and resolves to the old value
+  int skews [3] = '{1000, 11000, 0};
+  int old_record_trials [3] = '{0, 0, 0};
+  int unframed_trials [3] = '{0, 0, 0};
+  int stray_total [3] = '{0, 0, 0};
 
   function automatic logic strays_are_records(record_t complete [$]);
     int position;
@@ -284,15 +287,15 @@ module output_reset_tb;
     return 1'b0;
   endfunction
 
-  task automatic trial(logic busy, int skew, int offset, int phase_ps);
+  task automatic trial(logic busy, int side, int offset, int phase_ps);
     int      words_left;
-    int      side;
     logic    held;
     record_t on_link;
     record_t complete [$];
     string   kind;
+    int      skew;
+    skew = skews[side];
     skew_ps = skew;
-    side = (skew == 0) ? 0 : 1;
     link_slow = busy;
     for (int record = 0; record < 4; record++) begin
       offer(record % 3);
@@ -394,14 +397,14 @@ module output_reset_tb;
     watch_pins = 1'b1;
     link_cycles(20);
 
-    for (int skew = 1000; skew >= 0; skew -= 1000) begin
+    foreach (skews[side]) begin
       for (int phase = 300; phase <= 500; phase += 200) begin
         for (int offset = 0; offset < 6; offset++) begin
-          trial(1'b0, skew, offset, phase);
+          trial(1'b0, side, offset, phase);
         end
       end
       for (int offset = 0; offset < 6; offset++) begin
-        trial(1'b1, skew, offset, 300);
+        trial(1'b1, side, offset, 300);
       end
     end
 
@@ -417,11 +420,10 @@ module output_reset_tb;
       fail(BENCH, "no reset met a macro write");
     end
 
-    $display("INFO %0d trials; stray words at 1000 ps skew %0d, at 0 ps %0d", trials, stray_total[1], stray_total[0]);
-    $display("INFO trials with strays of no whole record: %0d at 1000 ps skew, %0d at 0 ps", unframed_trials[1],
-             unframed_trials[0]);
-    $display("INFO trials with strays of whole records written before the reset: %0d at 1000 ps skew, %0d at 0 ps",
-             old_record_trials[1], old_record_trials[0]);
+    foreach (skews[side]) begin
+      $display("INFO skew %0d ps: %0d stray words, %0d trials with strays of no whole record, %0d with whole records written before the reset",
+               skews[side], stray_total[side], unframed_trials[side], old_record_trials[side]);
+    end
     $display("INFO macro pins moved between core_clk edges: A_MEN %0d, A_WEN %0d, A_ADDR %0d, A_DIN %0d; %0d resets met a write",
              pin_moves[0], pin_moves[1], pin_moves[2], pin_moves[3], trials_writing);
 
