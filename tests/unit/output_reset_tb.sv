@@ -63,7 +63,8 @@ module output_reset_tb;
 
   // RESET PATH SKEW
   // The core reset reaches the link side's core_active synchronizer skew_ps later than the record
-  // count synchronizer, as the crossing's max delay allows on silicon.
+  // count synchronizer. Both paths are bounded only by the crossing's max delay, so either may
+  // arrive first.
   int   skew_ps = 0;
   logic core_reset_late;
 
@@ -178,7 +179,6 @@ module output_reset_tb;
   logic    after_reset = 1'b0;
   int      allowed_words = 0;
   logic [31:0] strays [$];
-  int      records_received = 0;
 
   always @(posedge link_clk) begin
     if (link_valid && link_ready) begin
@@ -204,7 +204,6 @@ module output_reset_tb;
         received_words++;
         if (received_words >= current.length) begin
           received_words = 0;
-          records_received++;
         end
       end
     end
