@@ -209,13 +209,20 @@ class FullBuffer(unittest.TestCase):
         self.assertEqual(sorted(record[1] for record in result.records[0]), [1002, 1003, 1004, 1005])
         self.assertEqual(result.replies, [(0x31000013, 2), (0x31000013, 2)])
 
-    def test_hit_after_full_buffer_is_refused(self):
-        with self.assertRaises(AmbiguousStream):
-            run_stream(held_survivors(999, time_word(1014)))
+    def test_forced_at_the_filling_word(self):
+        # A timestamp in place of the readback gives the same decisions
+        result = run_stream(held_survivors(999, time_word(1014)))
+        forced = sorted(record[1] for record in result.records[0] if record[0] & (1 << 20))
+        self.assertEqual(forced, [1000, 1001])
+        self.assertEqual(len(result.records[0]), 6)
+        self.assertEqual(result.replies, [(0x31000013, 2)])
 
-    def test_partner_closed_by_the_same_word_is_refused(self):
-        with self.assertRaises(AmbiguousStream):
-            run_stream(held_survivors(1004, read_word(REG_FORCED)))
+    def test_partner_closed_by_the_same_word_counts(self):
+        # The x survivor at 1004 closes with the six and is within W of both forced survivors
+        result = run_stream(held_survivors(1004, read_word(REG_FORCED)))
+        forced = sorted(record[1] for record in result.records[0] if record[0] & (1 << 20))
+        self.assertEqual(forced, [1000, 1001])
+        self.assertEqual(result.replies, [(0x31000013, 2), (0x31000013, 2)])
 
 
 class ReferenceComparison(unittest.TestCase):
