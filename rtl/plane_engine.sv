@@ -979,8 +979,9 @@ module plane_engine
 
   // A hit on its way would hold the plane term at its own tick, while its
   // cluster will hold the interface's horizon 127 below it. The decision term
-  // therefore stays on while such a hit waits. The decision register then
-  // holds this hit or an earlier one, so the term may lag but never leads.
+  // therefore stays on while such a hit waits. It is taken from the plane
+  // time of the edge before, which is the oldest word not yet applied or the
+  // hit just decided, so it follows the waiting hit and never leads it.
   assign hit_waiting = lookup_valid || fetch_valid
                     || (issue_valid ? !issue_entry.is_time : (entry_valid && !entry.is_time));
 
@@ -993,7 +994,7 @@ module plane_engine
     if (!decided && !decided_before && !hit_waiting) begin
       decision_horizon_next = NEVER;
     end else begin
-      decision_horizon_next = (decision_time > TIME_BITS'(127)) ? decision_time - TIME_BITS'(127) : '0;
+      decision_horizon_next = (plane_time > TIME_BITS'(127)) ? plane_time - TIME_BITS'(127) : '0;
     end
   end
 
