@@ -130,10 +130,14 @@ tick T is kept when at least N planes, p included, hold a survivor with a corner
 burst bins. Survivors that are not kept are dropped without a count.
 
 With N of 1 or less every survivor is kept as soon as it leaves the cuts. Otherwise the decision
-waits until no survivor within W can still arrive from another plane. If a plane's
-survivor buffer (4 entries) fills first, its oldest survivor is decided on the survivors known at
-that moment, counted in ``FORCED`` and flagged in its record. A configuration write or readback request that
-follows the word that filled a buffer is taken after those forced decisions.
+waits until no survivor within W can still arrive from another plane. Each plane has a survivor
+buffer of 4 undecided survivors. When a word leaves more undecided survivors on a plane than its
+buffer holds, survivors of that plane are decided by force until it holds 4, each counted in
+``FORCED`` and flagged in its record. Decisions that a word allows come before the check of a full
+buffer. A forced decision counts the survivors of that word and every earlier word, and takes the
+survivor with the least corner tick among the 4 that reached the buffer first. Clusters of one plane reach coincidence in the order of their
+newest hit times, and among equal newest times in any order. A configuration write or readback
+request that follows the word that filled a buffer is taken after those forced decisions.
 
 Burst counter
 ~~~~~~~~~~~~~

@@ -270,8 +270,9 @@ handover took place names no force target.
 The horizon is the least of:
 
 * P,
-* the time of the hit in the decision register minus 127, while the oldest word not yet applied is
-  a hit and for two cycles after a decision, until the decided hit's root reaches the bound,
+* the plane time of the cycle before minus 127 (the decision term), while the oldest word not yet
+  applied is a hit and for two cycles after a decision, until the decided hit's root reaches the
+  bound,
 * the root bound minus 127, where a new root on a plane without a bound takes P as the bound,
 * the corner tick of the record in the closer's head register, from the second cycle that the record
   spends there.
@@ -288,11 +289,14 @@ ones.
 A hit on its way to the decision register holds P at its own tick t, while the interface's horizon
 falls to t - 127 or below as soon as the hit is in the stream. The decision term therefore stays on
 while the oldest word not yet applied is a hit (in the plane FIFO's output register, the issue stage,
-fetch or lookup). The decision register then holds that hit or an earlier hit of the plane, so the
-term is at most t - 127. It lags t - 127 by the ticks between the two hits, which after a quiet plane
-or a jump can be large, for the few cycles until the hit is decided. The flag is formed from the
-stages' valid bits in a few gates, beside the term's 62-bit subtraction, and only chooses between
-the term and NEVER (all ones). The ``horizon`` register is still loaded through the choice alone.
+fetch or lookup). The plane time of the cycle before is then the time of that hit or of an earlier
+word, so the term is at most t - 127 and follows the hit one cycle late. In the cycle of a decision
+and the one after it, the plane time of the cycle before is the decided hit's own time. The term
+must not be taken from the decision register, because that register holds the previous hit until
+the waiting one reaches lookup, and the horizon would then stay 127 below the previous hit while the
+stream has moved on. The flag is formed from the stages' valid bits in a few gates, beside the
+term's 62-bit subtraction, and only chooses between the term and NEVER (all ones). The ``horizon``
+register is still loaded through the choice alone.
 
 Every compare between the terms is made one edge early, from the next values of their registers, so
 the ``horizon`` register is loaded through the one-hot choice alone. The corner is compared in the
@@ -315,22 +319,61 @@ path: T + W against each plane's horizon, and the distance from T to the probe. 
 therefore seen once every 12 cycles. The horizon test of the head is made one place earlier and
 registered, from the horizons and W at the unit's inputs, which are the values registered with the
 head. W is used one cycle after the configuration register, and a W write lands only while the
-block is idle. A plane may hold at most 4 places with a survivor that is undecided, or kept and not
-yet sent.
+block is idle. A plane may hold at most 4 places with an entry that is undecided, or kept and not
+yet sent or counted. We call these entries held.
 
 With N of 1 or less a survivor enters only when the arbiter can take it, is kept at once and leaves
 for the arbiter in the same cycle. With N of 2 or more a survivor at T on one plane becomes the probe
 once every other plane's horizon exceeds T + W. Only the head can become the probe, so a survivor
 that enters already clear is probed when it wraps again, one turn later. During the next turn of the
 ring the planes of the entries within W of T are collected, and the survivor is decided when it wraps
-again. Survivors that were already decided, kept or not, still count as partners for survivors of
-other planes decided later, so a decided entry is overwritten only when it is no longer needed (not
-kept, or sent and counted) and no undecided survivor of another plane remains. An entry that still waits for its count
-is never overwritten. Once seven entries wait for their counts, only the plane or planes with the
-least horizon may enter, and survivors of the other planes wait in their cuts. The plane that holds
-the bins back can therefore always deliver. When a plane's four places stay full
-for a whole turn and none of its survivors can be decided, its survivor with the least T is decided on
-what is known, flagged and counted, so the ring never deadlocks.
+again.
+
+Survivors that were already decided, kept or not, still count as partners for survivors of other
+planes decided later. During a probe's turn every entry of another plane within W of T records the
+probe's plane in its partner flags, and a probe starts its own turn with its flags as the planes
+already found. A decided entry is therefore needed only by survivors that enter after its turn:
+
+* A survivor decided with every other horizon past T + W is released at its decision, because no
+  survivor within W of it can still arrive.
+* A survivor decided by force is released by a marking turn, which is a probe's turn that decides
+  nothing. It starts once the entry is clear, or once some plane with room has waited 12 cycles
+  for a place. Only in that second case can a survivor that arrives later within W miss it as a
+  partner.
+
+A survivor may overwrite the entry at the wrap point when that entry is stale (not kept, or sent and
+counted) and released. With N of 1 or less every stale entry is released.
+
+A plane is forced when four of its survivors are undecided, none of them is clear and a fifth has
+waited in its cuts for a whole turn. The survivor with the least T among the four is then decided
+on the survivors in the ring, flagged and counted.
+
+The ring cannot deadlock while ingress holds the stream. Since no plane holds more than four
+places, a plane with room always finds a place that is empty or stale within a turn, and a stale
+entry that is not yet released gets its marking turn. A survivor in the cuts of plane p therefore
+waits only for p's own held entries, and each of them leaves without further input:
+
+* Undecided entries are decided once the other horizons pass T + W, or by force when there are four.
+* A kept entry that is not yet sent waits only for the arbiter.
+* A kept entry that waits for its count has T at or above ``count_limit``, which is the open end
+  plus 1,024 whenever the burst counter checks a boundary outside a skip of empty bins. The
+  survivor behind it closed later, so its corner lies above T - 127 and so above the open end plus
+  W. The stream time has passed T, so every open cluster of every plane has a newest tick above
+  T - 255, and every plane's horizon reaches the open end plus W once its records have entered.
+  The bin then closes and the count leaves.
+
+The plane with the least horizon can therefore always deliver, so the bins and the waiting counts
+move on. This argument is written for the RTL and is not model-checked. It leans on the burst
+counter reaching a boundary check with the far limit between skips.
+
+A plane whose four places hold kept entries that wait for the link or for their counts takes no
+survivor until one leaves, and is not forced while fewer than four are undecided. Under link
+backpressure, or after forced decisions whose counts wait, a buffer that the stream fills is then
+decided later than the interface states. Forced decisions are also taken at the block's own timing,
+after a turn with a fifth survivor waiting, not at the word that filled the buffer, so later words
+may have raised horizons or delivered partners by then. Partner flags keep the window in use when
+they were set, so after a W write a survivor decided later may count a partner outside the new
+window, and an entry released before a write that widens the window is not seen at all.
 
 A kept survivor's count goes to the burst counter only when T is below ``count_limit``. Until then
 the survivor stays in the ring. ``pending_time`` is the least T of a survivor that is undecided, or

@@ -35,8 +35,7 @@ module coincidence
   localparam int ENTRIES = PLANES * SLOTS;      // ring length
   localparam int PAYLOAD_BITS = $bits(cluster_t) - TIME_BITS - 1;
   localparam int FORCE_DELAY = ENTRIES + 1;     // stall cycles before a forced decision
-  localparam int STARVE_ANY = ENTRIES;          // wait before any stale entry is overwritten
-  localparam int WAIT_PLACES = 7;               // waiting counts before only the least horizon enters
+  localparam int STARVE_MARK = ENTRIES;         // wait for a place before a forced entry is given up
 
   typedef logic [PAYLOAD_BITS-1:0] payload_t;
 
@@ -51,6 +50,8 @@ module coincidence
     logic                 sent;       // handed to the arbiter
     logic                 counted;    // handed to the burst counter
     logic                 safe;       // every other horizon has passed T + W
+    logic [PLANES-1:0]    partners;   // planes of decided survivors seen within W
+    logic                 released;   // no survivor can need it as a partner any more
   } entry_t;
 
   // Each helper reads only some fields of its argument
@@ -75,16 +76,13 @@ module coincidence
     return record.corner_tick;
   endfunction
 
-  function automatic logic live(entry_t entry);
-    return entry.valid & (~entry.decided | (entry.keep & ~entry.sent));
-  endfunction
-
   function automatic logic stale(entry_t entry);
     return entry.valid & entry.decided & (~entry.keep | (entry.sent & entry.counted));
   endfunction
 
-  function automatic logic waits(entry_t entry);
-    return entry.valid & entry.decided & entry.keep & ~entry.counted;
+  // Undecided, or kept and not yet sent or counted
+  function automatic logic held(entry_t entry);
+    return entry.valid & ~stale(entry);
   endfunction
 
   function automatic logic pending(entry_t entry);
@@ -191,22 +189,18 @@ module coincidence
   end
 
   // OCCUPANCY
-  logic [3:0]       occupied;
-  logic [2:0]       live_count [PLANES];        // undecided, or kept and not yet sent
+  // Each plane holds at most SLOTS places with entries that are undecided, or kept and not yet
+  // sent or counted, so no plane can take the places that another needs to deliver.
+  logic [2:0]       held_count [PLANES];
   logic [2:0]       undecided_count [PLANES];
   logic [2:0]       ready_count [PLANES];       // undecided and already safe
-  logic [3:0]       waiting_count;              // kept and not yet counted
-  logic [PLANES-1:0] room;                      // live count below SLOTS, registered with it
-  logic             ring_full;
-
-  assign ring_full = (occupied == 4'(ENTRIES));
+  logic [PLANES-1:0] room;                      // held count below SLOTS, registered with it
 
   // INSERTION
-  // A survivor takes the wrapping place when it is empty, or overwrites a stale entry that no
-  // undecided or later survivor can still need as a partner. Once every place is taken it may also
-  // overwrite any stale entry with N of 1, and after a long wait with any N. With N of 1 a survivor
-  // enters only when the arbiter can take it at once, because a kept entry that misses the arbiter
-  // waits a whole turn and leaves the output idle.
+  // A survivor takes the wrapping place when it is empty or holds a released entry. With N of 1
+  // every stale entry is released. With N of 1 a survivor enters only when the arbiter can take it
+  // at once, because a kept entry that misses the arbiter waits a whole turn and leaves the output
+  // idle.
   logic [1:0]        turn;
   logic              kept_free;
   logic [PLANES-1:0] eligible;
@@ -215,40 +209,6 @@ module coincidence
   logic              place_open;
   logic              insert;
   logic [3:0]        starve;
-  logic              head_released;
-
-  always_comb begin
-    head_released = head.safe;
-    for (int plane = 0; plane < PLANES; plane++) begin
-      if (head.plane != 2'(plane) && undecided_count[plane] != 3'd0) begin
-        head_released = 1'b0;
-      end
-    end
-  end
-
-  // ADMISSION
-  // An entry that waits for its count is never overwritten, so a ring full of such entries stalls
-  // every plane. Only the plane with the least horizon can hold back the bins that free them, so
-  // once WAIT_PLACES entries wait, the other planes' survivors stay in their cuts. The flag is
-  // registered from the previous cycle's horizons and count, which at worst admits one more.
-  logic [PLANES-1:0] admit;
-
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      admit <= '1;
-    end else begin
-      for (int plane = 0; plane < PLANES; plane++) begin
-        admit[plane] <= 1'b1;
-        if (waiting_count >= 4'(WAIT_PLACES)) begin
-          for (int other = 0; other < PLANES; other++) begin
-            if (other != plane && time_later(horizon_seen[plane], horizon_seen[other])) begin
-              admit[plane] <= 1'b0;
-            end
-          end
-        end
-      end
-    end
-  end
 
   // The round-robin choice is made among the offered survivors, and the arbiter check of N of 1
   // gates only its result, because kept_ready arrives late in the cycle.
@@ -258,11 +218,10 @@ module coincidence
 
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
-      offered[plane] = survivor_valid[plane] & admit[plane] & room[plane];
+      offered[plane] = survivor_valid[plane] & room[plane];
       eligible[plane] = offered[plane] & (~single | kept_free);
     end
-    place_open = ~head.valid
-                 | (stale(head) & (head_released | (ring_full & (single | (starve == 4'(STARVE_ANY))))));
+    place_open = ~head.valid | (stale(head) & (single | head.released));
     grant = '0;
     insert_plane = '0;
     for (int offset = PLANES - 1; offset >= 0; offset--) begin
@@ -302,7 +261,7 @@ module coincidence
       end
       if (insert || eligible == '0) begin
         starve <= '0;
-      end else if (starve != 4'(STARVE_ANY)) begin
+      end else if (starve != 4'(STARVE_MARK)) begin
         starve <= starve + 4'd1;
       end
     end
@@ -489,6 +448,13 @@ module coincidence
   // tick in one turn, then waits for that entry to wrap and decides it the same way. A survivor
   // becomes the probe only as the head, never in the cycle it enters, so that the survivor's
   // horizon compares from the cuts stay out of the probe start.
+  //
+  // Every entry within W of a probe records the probe's plane as a partner, so a decided survivor
+  // is no longer needed by the entries that were in the ring during its turn. A survivor decided
+  // with every other horizon past T + W is released at once, because no survivor within W can
+  // arrive after it. A survivor decided by force is released by a marking turn of its own, taken
+  // once it is clear, or after a plane has waited STARVE_MARK cycles for a place. Only in that
+  // last case can a survivor that arrives later miss it as a partner.
   typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_DECIDE,
@@ -499,6 +465,7 @@ module coincidence
   phase_t            phase;
   logic [4:0]        round;
   logic              probe_forced;
+  logic              probe_mark;      // a marking turn, which decides nothing
   logic [PLANES-1:0] near_planes;
   logic [PLANES-1:0] force_request;
   logic [1:0]        force_plane;
@@ -506,23 +473,30 @@ module coincidence
   logic              decide_start;
   logic              force_start;
   logic              match_start;
+  logic              mark_start;
   logic              decide_end;
+  logic              mark_end;
+  logic              mark_near;
   logic [1:0]        partners;
 
   always_comb begin
     force_request = '0;
     force_plane = '0;
     for (int plane = PLANES - 1; plane >= 0; plane--) begin
-      if (stall[plane] == 4'(FORCE_DELAY) && !room[plane]
-          && undecided_count[plane] != 3'd0 && ready_count[plane] == 3'd0) begin
+      if (stall[plane] == 4'(FORCE_DELAY) && undecided_count[plane] == 3'(SLOTS) && ready_count[plane] == 3'd0) begin
         force_request[plane] = 1'b1;
         force_plane = 2'(plane);
       end
     end
     decide_start = (phase == PHASE_IDLE) & ~single & ~insert_offered & head.valid & ~head.decided & head_clear;
     force_start = (phase == PHASE_IDLE) & ~decide_start & ~single & (force_request != '0);
+    mark_start = (phase == PHASE_IDLE) & ~decide_start & ~force_start & ~single & ~insert_offered
+                 & head.valid & head.decided & ~head.released
+                 & ((head.safe & (resafe_left == 4'd0)) | head_clear | (starve == 4'(STARVE_MARK)));
     match_start = (phase == PHASE_MATCH) & undecided & (fresh.plane == probe_plane) & at_probe;
     decide_end = (phase == PHASE_DECIDE) & (round == 5'(ENTRIES));
+    mark_end = decide_end & probe_mark;
+    mark_near = (phase == PHASE_DECIDE) & near;
     partners = '0;
     for (int plane = 0; plane < PLANES; plane++) begin
       if (plane != int'(probe_plane) && near_planes[plane]) begin
@@ -538,6 +512,7 @@ module coincidence
       probe_time <= '0;
       probe_plane <= '0;
       probe_forced <= 1'b0;
+      probe_mark <= 1'b0;
       near_planes <= '0;
     end else begin
       round <= round + 5'd1;
@@ -550,11 +525,20 @@ module coincidence
             probe_time <= head.corner_tick;
             probe_plane <= head.plane;
             probe_forced <= 1'b0;
+            probe_mark <= 1'b0;
+            near_planes <= head.partners;
           end else if (force_start) begin
             phase <= PHASE_LEAST;
             probe_time <= '1;
             probe_plane <= force_plane;
             probe_forced <= 1'b1;
+            probe_mark <= 1'b0;
+          end else if (mark_start) begin
+            phase <= PHASE_DECIDE;
+            probe_time <= head.corner_tick;
+            probe_plane <= head.plane;
+            probe_forced <= 1'b0;
+            probe_mark <= 1'b1;
           end
         end
         PHASE_DECIDE: begin
@@ -577,6 +561,7 @@ module coincidence
           if (match_start) begin
             phase <= PHASE_DECIDE;
             round <= 5'd1;
+            near_planes <= fresh.partners;
           end else if (round == 5'(2 * ENTRIES)) begin
             phase <= PHASE_IDLE;
           end
@@ -616,8 +601,7 @@ module coincidence
     logic              send;
     logic              count;
     logic              take;          // pending and below the least of the run
-    logic              waits;
-    logic [PLANES-1:0] live_in;
+    logic [PLANES-1:0] held_in;
     logic [PLANES-1:0] undecided_in;
     logic [PLANES-1:0] ready_in;
   } outcome_t;
@@ -635,6 +619,7 @@ module coincidence
       result.entry.decided = 1'b1;
       result.entry.keep = keep_rule;
       result.entry.forced = result.forced;
+      result.entry.released = ~result.forced;
     end
     result.send = result.entry.valid & result.entry.keep & ~result.entry.sent & send_free;
     result.count = result.entry.valid & result.entry.keep & ~result.entry.counted & limit_below & count_open;
@@ -646,9 +631,8 @@ module coincidence
     end
     result.entry.safe = (safe_kept & start.safe) | safe;
     result.take = pending(result.entry) & run_below;
-    result.waits = waits(result.entry);
     own_plane = PLANES'(1) << result.entry.plane;
-    result.live_in = {PLANES{live(result.entry)}} & own_plane;
+    result.held_in = {PLANES{held(result.entry)}} & own_plane;
     result.undecided_in = {PLANES{result.entry.valid & ~result.entry.decided}} & own_plane;
     result.ready_in = {PLANES{result.entry.safe}} & result.undecided_in;
     return result;
@@ -668,7 +652,7 @@ module coincidence
   outcome_t          head_outcome;
   outcome_t          entering_outcome;
   outcome_t          outcome;
-  logic [PLANES-1:0] live_in;             // the wrapping entry's plane, by its state after settling
+  logic [PLANES-1:0] held_in;             // the wrapping entry's plane, by its state after settling
   logic [PLANES-1:0] undecided_in;
   logic [PLANES-1:0] ready_in;
 
@@ -676,7 +660,7 @@ module coincidence
   assign count_free = ~count_valid | count_ready;
 
   always_comb begin
-    decide_ready = single | decide_end;
+    decide_ready = single | (decide_end & ~probe_mark);
     keep_rule = single | (3'(partners) + 3'd1 >= 3'(planes_needed));
     force_rule = decide_end & probe_forced & ~single;
     head_outcome = settle(head, ~insert_offered & head_clear, below_limit_of[PLANES], run_below_of[PLANES],
@@ -686,11 +670,17 @@ module coincidence
                               resafe_left == 4'd0, kept_free, count_free);
     outcome = insert ? entering_outcome : head_outcome;
     updated = outcome.entry;
+    if (mark_near) begin
+      updated.partners = updated.partners | (PLANES'(1) << probe_plane);
+    end
+    if (mark_end) begin
+      updated.released = 1'b1;
+    end
     decide_now = outcome.decide;
     forced_now = outcome.forced;
     send_now = outcome.send;
     count_now = outcome.count;
-    live_in = outcome.live_in;
+    held_in = outcome.held_in;
     undecided_in = outcome.undecided_in;
     ready_in = outcome.ready_in;
   end
@@ -723,43 +713,35 @@ module coincidence
 
   // Occupancy counts follow the change of the wrapping entry. Each count without the head is formed
   // early, and the settled entry, which arrives late, only chooses it or the value one above. The
-  // room flags are registered with the live counts, to keep the count compare out of the insertion
+  // room flags are registered with the held counts, to keep the count compare out of the insertion
   // path.
-  logic [3:0] occupied_left;
-  logic [3:0] waiting_left;
-  logic [2:0] live_left [PLANES];
+  logic [2:0] held_left [PLANES];
   logic [2:0] undecided_left [PLANES];
   logic [2:0] ready_left [PLANES];
-  logic [2:0] live_next [PLANES];
+  logic [2:0] held_next [PLANES];
 
   always_comb begin
-    occupied_left = occupied - 4'(head.valid);
-    waiting_left = waiting_count - 4'(waits(head));
     for (int plane = 0; plane < PLANES; plane++) begin
-      live_left[plane] = live_count[plane] - 3'(live(head) && head.plane == 2'(plane));
+      held_left[plane] = held_count[plane] - 3'(held(head) && head.plane == 2'(plane));
       undecided_left[plane] = undecided_count[plane] - 3'(head.valid && !head.decided && head.plane == 2'(plane));
       ready_left[plane] = ready_count[plane]
                           - 3'(head.valid && !head.decided && head.safe && head.plane == 2'(plane));
-      live_next[plane] = live_in[plane] ? live_left[plane] + 3'd1 : live_left[plane];
+      held_next[plane] = held_in[plane] ? held_left[plane] + 3'd1 : held_left[plane];
     end
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      occupied <= '0;
-      waiting_count <= '0;
       room <= '1;
       for (int plane = 0; plane < PLANES; plane++) begin
-        live_count[plane] <= '0;
+        held_count[plane] <= '0;
         undecided_count[plane] <= '0;
         ready_count[plane] <= '0;
       end
     end else begin
-      occupied <= updated.valid ? occupied_left + 4'd1 : occupied_left;
-      waiting_count <= outcome.waits ? waiting_left + 4'd1 : waiting_left;
       for (int plane = 0; plane < PLANES; plane++) begin
-        live_count[plane] <= live_next[plane];
-        room[plane] <= (live_next[plane] != 3'(SLOTS));
+        held_count[plane] <= held_next[plane];
+        room[plane] <= (held_next[plane] != 3'(SLOTS));
         undecided_count[plane] <= undecided_in[plane] ? undecided_left[plane] + 3'd1 : undecided_left[plane];
         ready_count[plane] <= ready_in[plane] ? ready_left[plane] + 3'd1 : ready_left[plane];
       end
@@ -844,7 +826,7 @@ module coincidence
   logic [3:0] quiet;
   logic       busy;
 
-  assign busy = inputs_changed | insert | (phase != PHASE_IDLE) | kept_valid | count_valid
+  assign busy = inputs_changed | insert | (phase != PHASE_IDLE) | mark_start | kept_valid | count_valid
                 | (undecided & (single | (~insert_offered & head_clear)))
                 | (fresh.valid & fresh.keep & ~fresh.sent)
                 | (fresh.valid & fresh.keep & ~fresh.counted & below_limit);
@@ -869,14 +851,16 @@ module coincidence
   // CHECKS
   // The probe entry is the one that wraps at the end of its turn
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    decide_end |-> undecided && fresh.plane == probe_plane && at_probe);
-  // An undecided entry, a record not yet sent or a count not yet given is never overwritten
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) insert |-> !pending(head) && !live(head));
+    decide_end |-> (undecided || probe_mark) && fresh.plane == probe_plane && at_probe);
+  // An undecided entry, a record not yet sent or a count not yet given is never overwritten, nor
+  // with N of 2 or more a survivor that may still be needed as a partner
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) insert |-> !pending(head) && !held(head));
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) insert && !single |-> !head.valid || head.released);
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     !insert_held |-> (insert_offered ? corner_of(survivor[insert_plane]) : head.corner_tick) == fresh.corner_tick);
   assert property (@(posedge core_clk) disable iff (!core_reset_n) insert_held |-> single);
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    room == {live_count[2] != 3'(SLOTS), live_count[1] != 3'(SLOTS), live_count[0] != 3'(SLOTS)});
+    room == {held_count[2] != 3'(SLOTS), held_count[1] != 3'(SLOTS), held_count[0] != 3'(SLOTS)});
 `endif
 
 endmodule
