@@ -346,14 +346,17 @@ counted) and released. With N of 1 or less every stale entry is released.
 
 A plane is forced when four of its survivors are undecided, none of them is clear and a fifth has
 waited in its cuts for a whole turn. The survivor with the least T among the four is then decided
-on the survivors in the ring, flagged and counted.
+on the survivors in the ring, flagged and counted. No plane is forced while a survivor of any plane
+waits behind kept entries of its own plane, because its corner then holds that plane's horizon below
+the stream's and the force would follow the link's pacing.
 
 The ring cannot deadlock while ingress holds the stream. Since no plane holds more than four
 places, a plane with room always finds a place that is empty or stale within a turn, and a stale
 entry that is not yet released gets its marking turn. A survivor in the cuts of plane p therefore
 waits only for p's own held entries, and each of them leaves without further input:
 
-* Undecided entries are decided once the other horizons pass T + W, or by force when there are four.
+* Undecided entries are decided once the other horizons pass T + W, or by force when there are four
+  and no survivor waits behind kept entries. Such a wait ends by the next two points alone.
 * A kept entry that is not yet sent waits only for the arbiter.
 * A kept entry that waits for its count has T at or above ``count_limit``, which is the open end
   plus 1,024 whenever the burst counter checks a boundary outside a skip of empty bins. The

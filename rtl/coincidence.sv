@@ -469,6 +469,7 @@ module coincidence
   logic [PLANES-1:0] near_planes;
   logic [PLANES-1:0] force_request;
   logic [1:0]        force_plane;
+  logic              output_blocked;   // a survivor waits behind kept entries of its own plane
   logic [3:0]        stall [PLANES];
   logic              decide_start;
   logic              force_start;
@@ -479,11 +480,21 @@ module coincidence
   logic              mark_near;
   logic [1:0]        partners;
 
+  // No plane is forced while a survivor waits behind kept entries for the link or for its count.
+  // Its corner holds its plane's horizon below the stream's, so a force then would depend on the
+  // output's pacing.
   always_comb begin
+    output_blocked = 1'b0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (survivor_valid[plane] && !room[plane] && undecided_count[plane] != 3'(SLOTS)) begin
+        output_blocked = 1'b1;
+      end
+    end
     force_request = '0;
     force_plane = '0;
     for (int plane = PLANES - 1; plane >= 0; plane--) begin
-      if (stall[plane] == 4'(FORCE_DELAY) && undecided_count[plane] == 3'(SLOTS) && ready_count[plane] == 3'd0) begin
+      if (stall[plane] == 4'(FORCE_DELAY) && undecided_count[plane] == 3'(SLOTS) && ready_count[plane] == 3'd0
+          && !output_blocked) begin
         force_request[plane] = 1'b1;
         force_plane = 2'(plane);
       end
