@@ -369,14 +369,40 @@ The plane with the least horizon can therefore always deliver, so the bins and t
 move on. This argument is written for the RTL and is not model-checked. It leans on the burst
 counter reaching a boundary check with the far limit between skips.
 
-A plane whose four places hold kept entries that wait for the link or for their counts takes no
-survivor until one leaves, and is not forced while fewer than four are undecided. Under link
-backpressure, or after forced decisions whose counts wait, a buffer that the stream fills is then
-decided later than the interface states. Forced decisions are also taken at the block's own timing,
-after a turn with a fifth survivor waiting, not at the word that filled the buffer, so later words
-may have raised horizons or delivered partners by then. Partner flags keep the window in use when
-they were set, so after a W write a survivor decided later may count a partner outside the new
-window, and an entry released before a write that widens the window is not seen at all.
+Forced decisions are not taken by stream point, and this is the main limit of the unit. The
+planes deliver survivors and horizons at their own times, so when a buffer is found full, later words
+may already have raised horizons or delivered partners, and under link backpressure survivors that
+wait in the cuts hold their planes' horizons down. A plane whose four places hold kept entries that
+wait for the link or for their counts takes no survivor until one leaves and is not forced meanwhile.
+The kept set can therefore differ from the interface in either direction. Five v survivors closed by
+one timestamp and followed by a partner on x are kept at the full input rate and forced with a
+readback after each word. Random streams of single hits on all planes (N of 2, W of 158, the link
+held and then released) lose 28 to 99 of about 1,300 records to forced decisions that the interface
+does not make.
+
+We keep this design for now because an exact one changes the interface. It needs two things:
+
+* A decision horizon that only rises, so that a decision taken late equals one taken at its stream
+  point. The interface horizon falls by up to 127 when a hit reaches a quiet plane, and a ring that
+  sees each entry once in 12 cycles can miss the short peak before the fall.
+* One order of survivors that the stream fixes, with every plane reporting how far it has delivered
+  in it. The close key serves: the newest hit time plus G plus 1 for a cluster closed as due, and the
+  time of the hit that forced the close for a truncated cluster. Each plane delivers in key order,
+  because the closer takes roots in the order of their newest ticks and a truncation takes the oldest
+  one. A plane would report the least key it can still deliver (the least of its plane time, the
+  newest tick of its oldest open root plus G plus 1 and the keys of its records on their way), and a
+  survivor would be taken only once no plane can deliver a smaller key. A survivor at T is then
+  decided once the least key still to come exceeds T + W + G + 128, because every survivor within W
+  of T has a key at or below that. A plane is forced when it takes a fifth undecided survivor, on the
+  survivors taken before it.
+
+This rule decides up to 128 + G ticks later than the interface horizon when the other planes are
+quiet, so sparse streams that fit the buffers today would force, and writes of N and W would fall
+after a different set of decisions. The planes would need a new 62-bit output and a key field in the
+closer for truncated records. Even then a forced entry is released early under place pressure.
+Partner flags keep the window in use when they were set, so after a W write a survivor decided later
+may count a partner outside the new window, and an entry released before a write that widens the
+window is not seen at all.
 
 A kept survivor's count goes to the burst counter only when T is below ``count_limit``. Until then
 the survivor stays in the ring. ``pending_time`` is the least T of a survivor that is undecided, or
