@@ -277,7 +277,10 @@ domain. A reset of one domain alone does the following.
   buffers and burst bins. The output FIFO is emptied, and the records in it are lost without a
   count. ``tp_ready`` is low while the reset is asserted and for at least 64 cycles
   after its release, while the channel tables are cleared. The link side finishes the record it is
-  sending and then sends nothing until new records arrive.
+  sending and then sends nothing until new records arrive. A record is being sent once its header
+  is on ``link_data`` with ``link_valid`` high. A header can still appear there at any of the first
+  four rising edges of ``link_clk`` after ``core_rst_n`` falls, and that record is sent whole. From
+  the fifth edge on, no record from before the reset starts.
 
 ``link_rst_n``
   ``link_valid`` is low while the reset is asserted and ``link_ready`` is ignored. The output FIFO

@@ -409,6 +409,15 @@ header has returned from the macro.
 The read side returns its 9-bit word read pointer in Gray code, from which the write side computes
 its free space. The read side issues up to four words ahead of the link into a three-word skid buffer
 behind the macro's data flop, so ``link_ready`` can drive the output register's load enable directly.
+The output register counts the words of the record it is sending from each header's length.
+
+The macro's write port (``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN``) is driven by flops that the
+core reset clears at a ``core_clk`` edge, never between edges, since a reset inside the macro's
+setup and hold window could write any address. These are ``write_valid`` and ``write_data`` in the
+arbiter and ``write_ready``, ``write_open`` and ``write_pointer`` in the FIFO. A reset that arrives
+inside one of their setup windows can only lower ``write_ready`` and ``write_open``. The write pointer
+has no reset term of its own and is cleared one edge after ``write_open``, so a write that the
+reset does not stop lands at a free address with its pointer intact. The data register has no reset.
 
 The two resets are handed over with a flag in each direction:
 
@@ -416,11 +425,24 @@ The two resets are handed over with a flag in each direction:
   writing is dropped (``drop_record``). The write side reports that it has closed with a clean flag
   that only a link reset clears.
 * A core reset, seen on the link side through its own synchronizer, and a link reset both make the
-  read side drain. It finishes the record it is sending, if any, and starts no other. Once the core
-  is out of reset and the write side's clean flag is seen, it clears its pointer and count and raises
-  its drained flag. A core reset clears the drained flag at once.
+  read side drain. Header issue stops at the edge after the synchronized ``core_active`` falls. The
+  record whose header the output register holds or has sent is finished, and every word behind its
+  last word is dropped from the skid buffer and the read pipeline. Once the core is out
+  of reset, the link has taken that last word and the write side's clean flag is seen, the read side
+  clears its pointer, count and pipeline and raises its drained flag. A core reset clears the drained
+  flag at once.
 * The write side reopens once the link is out of reset, the drained flag is seen and the returned
   read pointer is zero. Neither side ever acts on a report from before the other side's reset.
+
+A core reset clears the record count at once, which is not a Gray step, so the link side may capture
+any value for one edge. The count therefore passes two more link flops after its synchronizer and
+reaches the issue logic in five edges, while ``core_active`` falls in two, or three when its first
+stage resolves late. The two paths start at the same reset net and each reaches its synchronizer
+within one link period, so even when they fall on either side of a link edge the disturbed count
+arrives at least one edge after header issue has stopped. The count stages read zero while the read
+side drains, so no count from before the reset is left when the drain ends. The same timing bounds
+how late a record can still start: ``core_active`` falls by the fourth link edge after the reset pin,
+so a header can enter the output register at one of the first four edges and at none later.
 
 Unit connections
 ----------------

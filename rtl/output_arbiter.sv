@@ -155,19 +155,22 @@ module output_arbiter
   end
 
   // OUTPUT REGISTER
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  // write_valid and write_data reach the FIFO macro's write port, so the core reset clears
+  // write_valid at an edge and never between edges, and the data register has no reset.
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       write_valid <= 1'b0;
-      write_data <= '0;
-      write_last <= 1'b0;
     end else if (drop_record) begin
       write_valid <= 1'b0;
     end else if (output_free) begin
       write_valid <= selected_valid;
-      if (selected_valid) begin
-        write_data <= selected_word;
-        write_last <= selected_last;
-      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!drop_record && output_free && selected_valid) begin
+      write_data <= selected_word;
+      write_last <= selected_last;
     end
   end
 

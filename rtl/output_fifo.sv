@@ -126,7 +126,6 @@ module output_fifo (
   logic       open_write;
   logic       record_open_next;
   logic       write_open_next;
-  logic [8:0] write_pointer_next;
   logic [7:0] records_written_next;
   logic [8:0] used_next;
 
@@ -139,11 +138,9 @@ module output_fifo (
 
   always_comb begin
     write_open_next = write_open;
-    write_pointer_next = write_pointer;
     records_written_next = records_written;
     record_open_next = record_open;
     if (ram_write) begin
-      write_pointer_next = write_pointer + 9'd1;
       record_open_next = !write_last;
     end
     if (ram_write && write_last) begin
@@ -151,7 +148,6 @@ module output_fifo (
     end
     if (close_write) begin
       write_open_next = 1'b0;
-      write_pointer_next = '0;
       records_written_next = '0;
       record_open_next = 1'b0;
     end else if (open_write) begin
@@ -159,27 +155,44 @@ module output_fifo (
     end
   end
 
-  assign used_next = write_pointer_next - read_pointer_core;
+  assign used_next = write_pointer + {8'd0, ram_write} - read_pointer_core;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  // Macro port A control
+  // These flops drive A_MEN, A_WEN and A_ADDR, so the core reset clears them at an edge and never
+  // between edges. A reset inside an edge's setup window can only lower write_ready and write_open,
+  // and write_pointer has no reset term and clears an edge after write_open, so a write at that
+  // edge still lands whole at a free address.
+  always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       write_open <= 1'b0;
-      write_pointer <= '0;
-      records_written <= '0;
-      record_count_gray <= '0;
-      record_open <= 1'b0;
       write_ready <= 1'b0;
-      drop_record <= 1'b0;
       read_pointer_core <= '0;
     end else begin
       write_open <= write_open_next;
-      write_pointer <= write_pointer_next;
+      write_ready <= write_open_next && (used_next < 9'(DEPTH));
+      read_pointer_core <= pointer_from_gray(read_pointer_gray_core);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_open) begin
+      write_pointer <= write_pointer + {8'd0, ram_write};
+    end else begin
+      write_pointer <= '0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      records_written <= '0;
+      record_count_gray <= '0;
+      record_open <= 1'b0;
+      drop_record <= 1'b0;
+    end else begin
       records_written <= records_written_next;
       record_count_gray <= count_to_gray(records_written_next);
       record_open <= record_open_next;
-      write_ready <= write_open_next && (used_next < 9'(DEPTH));
       drop_record <= close_write && (ram_write ? !write_last : record_open);
-      read_pointer_core <= pointer_from_gray(read_pointer_gray_core);
     end
   end
 
@@ -225,9 +238,11 @@ module output_fifo (
   );
 
   // Record tracking
-  logic [7:0] records_published;       // one stage behind the synchronizer, see below
+  logic [7:0] record_count_gray_delay_1;
+  logic [7:0] record_count_gray_delay_2;
+  logic [7:0] records_published;
   logic [7:0] records_started;
-  logic       draining;                // no new records, finish the current one
+  logic       draining;                // no new records, finish the one on the link
   logic       in_record;               // header issued, body not yet all issued
   logic       length_known;
   logic       early_body;              // first body word issued before the header returned
@@ -247,6 +262,7 @@ module output_fifo (
   logic [1:0] skid_head;
   logic [1:0] skid_tail;
   logic [1:0] skid_count;
+  logic [3:0] link_left;               // words of the link's record not yet in the output register
 
   logic       header_now;
   logic [3:0] header_length;
@@ -255,6 +271,8 @@ module output_fifo (
   logic       body_possible;
   logic       record_done;
   logic       records_available;
+  logic       drain_now;
+  logic       discarding;
   logic       header_possible;
   logic       credit;
   logic       issue;
@@ -262,33 +280,53 @@ module output_fifo (
   logic       finish_drain;
   logic       transfer;
   logic       output_load;
+  logic       output_word_valid;
+  logic [31:0] output_word;
   logic       skid_pop;
   logic       skid_push;
 
-  // The record count takes one more flop than core_active to reach the issue logic, so
-  // a count disturbed by a core reset is never used before the drain has begun.
   assign header_now = fetched && fetched_header;
   assign header_length = fetched_data[27:24];
   assign length_now = length_known || header_now;
   assign words_left = length_known ? body_left : (header_length - {3'd0, early_body});
 
+  // Drain
+  // Once the record on the link has all its words in the output register, the words behind it
+  // are dropped and never loaded.
+  assign drain_now = draining || !core_active;
+  assign discarding = drain_now && (link_left == 4'd0);
+
   assign body_possible = in_record && (length_now ? (words_left != 4'd0) : !early_body);
   assign record_done = !in_record || (length_now && (words_left == 4'd0));
   assign records_available = (records_published != records_started);
-  assign header_possible = record_done && !draining && records_available;
+  assign header_possible = core_active && record_done && !draining && records_available;
   assign credit = (words_held < 3'(CREDITS));
 
   assign issue = credit && (body_possible || header_possible);
   assign issue_header = issue && !body_possible;
   assign ram_read = issue;
 
-  assign finish_drain = draining && record_done && core_active && write_clean_link;
+  assign finish_drain = draining && discarding && !link_valid && core_active && write_clean_link;
 
+  // Record count pipeline
+  // A core reset clears record_count_gray at once, so the link side may capture any count. The
+  // count takes five link edges to the issue logic and core_active two, or three when its first
+  // stage resolves late, so even with the two paths on either side of a link edge the disturbed
+  // count arrives an edge after header issue has stopped. The stages read zero while draining, so
+  // no count from before the reset outlives the drain.
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
+      record_count_gray_delay_1 <= '0;
+      record_count_gray_delay_2 <= '0;
+      records_published <= '0;
+    end else if (draining) begin
+      record_count_gray_delay_1 <= '0;
+      record_count_gray_delay_2 <= '0;
       records_published <= '0;
     end else begin
-      records_published <= count_from_gray(record_count_gray_link);
+      record_count_gray_delay_1 <= record_count_gray_link;
+      record_count_gray_delay_2 <= record_count_gray_delay_1;
+      records_published <= count_from_gray(record_count_gray_delay_2);
     end
   end
 
@@ -362,6 +400,9 @@ module output_fifo (
       fetched <= 1'b0;
       fetched_header <= 1'b0;
       fetched_data <= '0;
+    end else if (finish_drain) begin
+      issued <= 1'b0;
+      fetched <= 1'b0;
     end else begin
       issued <= issue;
       issued_header <= issue_header;
@@ -376,22 +417,21 @@ module output_fifo (
   // link_ready drives the output load enable directly, so the link moves a word a cycle.
   assign transfer = link_valid && link_ready;
   assign output_load = link_ready || !link_valid;
-  assign skid_pop = output_load && (skid_count != 2'd0);
-  assign skid_push = fetched && !(output_load && (skid_count == 2'd0));
+  assign output_word_valid = !discarding && ((skid_count != 2'd0) || fetched);
+  assign output_word = (skid_count != 2'd0) ? skid_data[skid_head] : fetched_data;
+  assign skid_pop = output_load && !discarding && (skid_count != 2'd0);
+  assign skid_push = fetched && !discarding && !(output_load && (skid_count == 2'd0));
 
   always_ff @(posedge link_clk or negedge link_reset_n) begin
     if (!link_reset_n) begin
       link_valid <= 1'b0;
       link_data <= '0;
+      link_left <= '0;
     end else if (output_load) begin
-      if (skid_count != 2'd0) begin
-        link_valid <= 1'b1;
-        link_data <= skid_data[skid_head];
-      end else if (fetched) begin
-        link_valid <= 1'b1;
-        link_data <= fetched_data;
-      end else begin
-        link_valid <= 1'b0;
+      link_valid <= output_word_valid;
+      if (output_word_valid) begin
+        link_data <= output_word;
+        link_left <= (link_left == 4'd0) ? output_word[27:24] : link_left - 4'd1;
       end
     end
   end
@@ -405,6 +445,11 @@ module output_fifo (
       for (int entry = 0; entry < SKID_DEPTH; entry++) begin
         skid_data[entry] <= '0;
       end
+    end else if (finish_drain) begin
+      skid_head <= '0;
+      skid_tail <= '0;
+      skid_count <= '0;
+      words_held <= '0;
     end else begin
       if (skid_push) begin
         skid_data[skid_tail] <= fetched_data;
@@ -447,6 +492,9 @@ module output_fifo (
 
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     ram_write |-> write_open);
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    open_write |-> write_pointer == 9'd0);
 `endif
 
 endmodule

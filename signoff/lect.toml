@@ -37,7 +37,7 @@ reason = "the RTL declares the scan ports with the outputs tied low, and the cha
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_output_fifo.read_clean_reg", "u_output_fifo.read_pointer[8]_reg", "u_output_fifo.read_pointer_gray[*]_reg", "u_output_fifo.record_count_gray[*]_reg", "u_output_fifo.write_clean_reg"]
-reason = "Gray-coded FIFO pointers and record count, and the drained flags, each through a two-flop synchronizer in the other domain"
+reason = "Gray-coded FIFO pointers and record count, and the two clean flags, each through a two-flop synchronizer in the other domain. A core reset clears the record count at once, which is not a Gray step, and the count then passes three more link flops than core_active on its way to the read side's issue logic, so header issue stops at least one link edge before the disturbed count arrives, even when the two paths fall on either side of an edge and the core_active synchronizer resolves late"
 
 [[crossing]]
 scheme = "reset"
