@@ -271,7 +271,6 @@ class Model:
         self.decided_times = [[] for _ in range(PLANES)]
         self.pending = []
         self.steps = 0
-        self.forced_step = None    # word that filled a survivor buffer
 
         self.leading = True
         self.time_started = False
@@ -297,13 +296,6 @@ class Model:
     def step(self, word):
         kind = (word >> 62) & 0x3
         self.steps += 1
-
-        # A register word waits until a full buffer has been settled. Any other word could release
-        # the waiting survivors before the forced decision is taken.
-        if self.forced_step is not None and kind not in (KIND_WRITE, KIND_READ):
-            raise AmbiguousStream("word %d follows a full survivor buffer without a register access"
-                                  % self.steps)
-        self.forced_step = None
 
         # Configuration writes that lead the stream fall outside the throughput rule
         if kind == KIND_WRITE and self.leading:
@@ -551,7 +543,9 @@ class Model:
     def _force(self, plane, waiting, window, required):
         # A buffer holds SURVIVOR_BUFFER undecided survivors of its plane, taken in the order that
         # their clusters closed. While more wait, the oldest survivor in the buffer is decided on
-        # the survivors already known, flagged and counted.
+        # the survivors already known, flagged and counted. The decision belongs to the word that
+        # filled the buffer, whatever word follows, because the kept set and the bins may not
+        # depend on pacing.
         while True:
             queue = [survivor for survivor in waiting if survivor.plane == plane]
             if self.buffer is None or len(queue) <= self.buffer:
@@ -575,7 +569,6 @@ class Model:
                 if near:
                     planes += 1
             self.forced = min(self.forced + 1, COUNTER_MAX)
-            self.forced_step = self.steps
             waiting = [survivor for survivor in waiting if survivor is not probe]
             if planes >= required:
                 self._keep(probe, forced=True)

@@ -83,12 +83,13 @@ class Stream:
 
 class Case:
 
-    def __init__(self, name, title, stream, expect=True, cycles=False):
+    def __init__(self, name, title, stream, expect=True, cycles=False, full_buffers=False):
         self.name = name
         self.title = title
         self.stream = stream
         self.expect = expect
         self.cycles = cycles
+        self.full_buffers = full_buffers   # survivor buffers may fill and force decisions
         self.result = Model(LABELS).run(stream.words)
         self.exp_lines = self.result.output_lines() if expect else None
 
@@ -1613,6 +1614,256 @@ def case_queued_hit():
     return [case]
 
 
+# STREAMS AT THE PORTS
+# Each stream below is the smallest legal stream that was seen to break a rule of the interface.
+# Hits are single hits of charge 10 unless a charge is given.
+
+ALL_REGISTERS = ((REG_ID,) + RW_REGISTERS + COUNTERS
+                 + (REG_STREAM_TIME_LOW, REG_STREAM_TIME_HIGH, REG_BURST_SUM, REG_BIN_START))
+
+
+def flush_and_read(stream):
+    stream.note("time on by 4096 ticks, then every register")
+    stream.timestamp(stream.time + 4096)
+    for address in ALL_REGISTERS:
+        stream.read(address)
+
+
+def window_word(planes, window):
+    return (window << 8) | planes
+
+
+def kept_corners(case):
+    return {(plane, record[1]) for plane in range(3) for record in case.records(plane)}
+
+
+def counter_replies(case, address):
+    return [reply[1] for reply in case.result.replies if reply[0] & 0x3F == address]
+
+
+def partner_kept_stream(survivors, readback):
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(2, 100))
+    words = [(0, 5, 1900)] + [(1, 1 + 3 * index, 2000 + 3 * index) for index in range(survivors)] + [(2, 7, 2500)]
+    stream.note("u at 1900, %d single hits on v from 2000 three ticks apart, x at 2500" % survivors)
+    for plane, wire, time in words:
+        stream.hit(plane, wire, time, 10)
+        if readback:
+            stream.read(REG_FORCED)
+    stream.timestamp(3000)
+    if readback:
+        stream.read(REG_FORCED)
+    flush_and_read(stream)
+    return stream
+
+
+def case_partner_kept():
+    # The v survivors fill v's buffer, and v 2000 is forced and kept on its partner u 1900. The u
+    # survivor is decided later without force and must still find v 2000, 100 ticks away.
+    cases = []
+    for name, survivors, readback in (("partner_kept", 16, False), ("partner_kept_readback", 5, True)):
+        case = Case(name, "u survivor whose only partner was forced on v earlier", partner_kept_stream(survivors, readback),
+                    full_buffers=True)
+        require((0, 1900) in kept_corners(case) and (1, 2000) in kept_corners(case),
+                "%s: u 1900 and v 2000 must both be kept" % name)
+        cases.append(case)
+    return cases
+
+
+def admission_stream(seed, length):
+    # Single hits on random planes, each followed by a timestamp at the stream time, time on by up
+    # to 200 ticks a hit and a readback now and then.
+    rng = random.Random(seed)
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(2, 158))
+    stream.note("single hits on every plane, each followed by a timestamp at S, seed %d" % seed)
+    time = 0
+    while len(stream.words) < length:
+        time += rng.randint(0, 200)
+        stream.hit(rng.randrange(3), rng.randrange(WIRES), time, rng.randint(20, 2000))
+        stream.timestamp(time)
+        if rng.random() < 0.03:
+            stream.read(rng.choice(ALL_REGISTERS))
+    flush_and_read(stream)
+    return stream
+
+
+ADMISSION_SEED = 79
+ADMISSION_WORDS = 2686
+
+
+def case_ring_admission():
+    stream = admission_stream(ADMISSION_SEED, ADMISSION_WORDS)
+    return [Case("ring_admission", "single hits on all planes against a stalling link, two planes required",
+                 stream, full_buffers=True)]
+
+
+def case_forced_pacing():
+    # The fifth survivor on v fills its buffer at the timestamp, so v 2000 is decided there on the
+    # survivors known then. x 2050 comes one word later and may not save it at any pacing.
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(2, 100))
+    stream.note("five survivors on v closed by one timestamp, then x 2050")
+    for index in range(5):
+        stream.hit(1, 1 + 3 * index, 2000 + index, 10)
+    stream.timestamp(2020)
+    stream.hit(2, 7, 2050, 10)
+    stream.timestamp(4000)
+    flush_and_read(stream)
+    case = Case("forced_pacing", "forced decision at the word that filled the buffer", stream, full_buffers=True)
+    require((1, 2000) not in kept_corners(case) and counter_replies(case, REG_FORCED) == [1],
+            "forced_pacing: v 2000 must be forced and dropped")
+    return [case]
+
+
+def case_horizon_lag():
+    # v 7013 has closed at x 7194, so v's horizon passes x 6915 + W there and x 6915 and x 6959 are
+    # decided on the stream. No buffer holds more than three survivors, so nothing is forced.
+    stream = Stream()
+    stream.write(REG_TICK_GAP, 8)
+    stream.write(REG_COINCIDENCE, window_word(2, 161))
+    stream.note("x survivors decided on v's horizon while v 7514 waits")
+    for plane, wire, time, charge in ((1, 6, 6476, 607), (2, 261, 6915, 1212), (2, 65, 6959, 294),
+                                      (1, 379, 7013, 1), (2, 69, 7194, 1598), (2, 386, 7292, 1681),
+                                      (2, 329, 7436, 1169), (1, 299, 7514, 989)):
+        stream.hit(plane, wire, time, charge)
+    flush_and_read(stream)
+    case = Case("horizon_lag", "survivors decided on a horizon of the stream, never forced", stream)
+    forced = [record for record in case.records() if record[0] & (1 << 20)]
+    require((2, 6915) in kept_corners(case) and not forced and counter_replies(case, REG_FORCED) == [0],
+            "horizon_lag: x 6915 must be kept without force")
+    return [case]
+
+
+def case_read_order_jump():
+    # The records of plane v are still queued when v 119 moves time on by 20,722 ticks, past the
+    # 16,384 ticks within which 15-bit ticks compare by the sign of their difference.
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(2, 8))
+    stream.note("single hits on every plane to 83")
+    for plane, wire, time in ((1, 464, 8), (0, 476, 8), (0, 308, 9), (0, 400, 44), (1, 171, 47), (2, 155, 49),
+                              (2, 338, 52), (1, 260, 54), (1, 305, 55), (0, 35, 55), (2, 485, 57), (2, 139, 58)):
+        stream.hit(plane, wire, time, 10)
+    stream.read(REG_DROPPED_RECORDS)
+    for plane, wire, time in ((1, 229, 72), (1, 462, 78), (0, 313, 81), (2, 391, 83)):
+        stream.hit(plane, wire, time, 10)
+    stream.note("v 119 at 20800")
+    stream.hit(1, 119, 20800, 10)
+    flush_and_read(stream)
+    return [Case("read_order_jump", "a step of 20,722 ticks with records of plane v queued", stream, full_buffers=True)]
+
+
+def sweep_coverage_stream(last):
+    stream = Stream()
+    stream.timestamp(182656)
+    stream.note("six single hits on u, u 23 more than 512 ticks older than the last")
+    for wire, time, charge in ((23, 183308, 1527), (100, 183499, 1409), (82, 183566, 1246), (13, 183666, 155),
+                               (63, 183726, 92), (24, last, 500)):
+        stream.hit(0, wire, time, charge)
+    flush_and_read(stream)
+    return stream
+
+
+def case_sweep_coverage():
+    cases = []
+    for name, last in (("sweep_coverage", 183828), ("sweep_coverage_826", 183826), ("sweep_coverage_827", 183827)):
+        case = Case(name, "channel-table entry older than 512 ticks beside a new hit on u", sweep_coverage_stream(last))
+        require(len(case.records(0)) == 6 and all((record[0] >> 15) & 0x1F == 1 for record in case.records(0)),
+                "%s: expected six single-hit clusters" % name)
+        cases.append(case)
+    return cases
+
+
+def case_top_of_time():
+    stream = Stream()
+    stream.timestamp((1 << 61) + 12345)
+    stream.read(REG_STREAM_TIME_LOW)
+    stream.note("timestamp 2^20 ticks below the top of the stream time")
+    stream.timestamp((1 << 62) - (1 << 20))
+    stream.read(REG_STREAM_TIME_LOW)
+    case = Case("top_of_time", "empty bins skipped up to the top of the stream time", stream)
+    require(counter_replies(case, REG_STREAM_TIME_LOW) == [12345, 0xFFF00000], "top_of_time: replies differ")
+    return [case]
+
+
+def case_reset_drain():
+    # The bench holds the link, lets the first reply and the second header out, and resets the core.
+    # The second reply is finished and the six after it are lost with the output FIFO.
+    stream = Stream()
+    stream.note("eight readbacks of ID behind a held link")
+    for _ in range(8):
+        stream.read(REG_ID)
+    case = Case("reset_drain", "replies in the output FIFO at a core reset", stream)
+    case.exp_lines = case.exp_lines[:2]
+    post = Stream()
+    post.read(REG_TICK_GAP)
+    return [case, Case("reset_drain_post", "first readback after the core reset", post)]
+
+
+def bin_close_point_stream(start):
+    stream = Stream()
+    end = start + BIN_WIDTH_MIN
+    stream.timestamp(start)
+    stream.note("bin 0 from %d to %d, no point of the stream has every horizon past its end plus W" % (start, end))
+    stream.hit(2, 7, end + 101, 5)
+    stream.write(REG_COINCIDENCE, window_word(1, 75))
+    stream.timestamp(end + 101)
+    stream.hit(1, 9, end + 151, 5)
+    stream.read(REG_BIN_START)
+    return stream
+
+
+def case_bin_close_point():
+    cases = []
+    for name, start in (("bin_close_point", 1000), ("bin_close_point_far", (1 << 40) - 244221)):
+        case = Case(name, "bin close on the horizons of one stream point", bin_close_point_stream(start))
+        require(counter_replies(case, REG_BIN_START) == [start & 0xFFFFFFFF], "%s: bin 0 must stay open" % name)
+        cases.append(case)
+    return cases
+
+
+RATE_HITS = 9000
+
+
+def rate_stream(wire_step, ticks_per_hit, gap=None):
+    stream = Stream()
+    stream.note("charge minimum above every cluster, so no record leaves")
+    if gap is not None:
+        stream.write(REG_TICK_GAP, gap)
+    stream.write(REG_CHARGE_MIN, 131071)
+    stream.note("%d single hits, hit i on plane i mod 3, wire %d i mod 512, tick 100 + %s i"
+                % (RATE_HITS, wire_step, ticks_per_hit))
+    for index in range(RATE_HITS):
+        stream.hit(index % 3, wire_step * index % WIRES, 100 + int(index * ticks_per_hit), 10)
+    return stream
+
+
+def rate_case(name, title, stream):
+    case = Case(name, title, stream, cycles=True)
+    # The first hit sets time to 100, and the rate is taken from there
+    times = stream.times[case.result.leading_writes:]
+    require(case.result.cycles == RATE_HITS and not case.exp_lines, "%s: the rule must allow one cycle a hit" % name)
+    require((times[-1] - times[0]) / (len(times) - 1) <= 1.0 and max(b - a for a, b in zip(times, times[1:])) <= 256,
+            "%s: the stream leaves the rule's domain" % name)
+    return case
+
+
+def case_rate_one_tick():
+    # Time runs at one tick a word and at 0.75, the most that the rule's domain allows and a share of it
+    return [rate_case("rate_one_tick", "isolated hits on all planes at one tick a word", rate_stream(37, 1)),
+            rate_case("rate_three_quarter_tick", "isolated hits on all planes at 0.75 tick a word",
+                      rate_stream(37, 0.75))]
+
+
+def case_rate_label_pressure():
+    # A gap of 255 keeps about 85 clusters of each plane open against 48 labels, so nearly every hit
+    # closes one early
+    case = rate_case("rate_label_pressure", "isolated hits on all planes at gap 255, one tick a word",
+                     rate_stream(7, 1, gap=255))
+    require(case.result.counters["TRUNCATED"] > 8000, "rate_label_pressure: the hits must truncate")
+    return [case]
+
+
 # OUTPUT
 
 def write_case(case, folder):
@@ -1707,11 +1958,14 @@ def main():
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
                     case_time_steps, case_double_step, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor,
-                    case_carry_pair, case_carry_pair_early, case_full_buffer, case_bin_hold, case_queued_hit):
+                    case_carry_pair, case_carry_pair_early, case_full_buffer, case_bin_hold, case_queued_hit,
+                    case_partner_kept, case_ring_admission, case_forced_pacing, case_horizon_lag,
+                    case_read_order_jump, case_sweep_coverage, case_top_of_time, case_reset_drain,
+                    case_bin_close_point, case_rate_one_tick, case_rate_label_pressure):
         cases += builder()
 
     for case in cases:
-        if case.expect and case.name not in ("full_buffer", "bin_hold"):
+        if case.expect and not case.full_buffers and case.name not in ("full_buffer", "bin_hold"):
             require(max(case.result.most_pending) <= PENDING_LIMIT,
                     "%s: survivor buffer would hold %s" % (case.name, case.result.most_pending))
         if case.cycles:

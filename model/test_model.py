@@ -209,9 +209,12 @@ class FullBuffer(unittest.TestCase):
         self.assertEqual(sorted(record[1] for record in result.records[0]), [1002, 1003, 1004, 1005])
         self.assertEqual(result.replies, [(0x31000013, 2), (0x31000013, 2)])
 
-    def test_hit_after_full_buffer_is_refused(self):
-        with self.assertRaises(AmbiguousStream):
-            run_stream(held_survivors(999, time_word(1014)))
+    def test_word_after_full_buffer_sees_the_forced_decision(self):
+        # A timestamp after the filling word gives the same records and count as a readback there
+        after_read = run_stream(held_survivors(999, read_word(REG_FORCED)))
+        after_time = run_stream(held_survivors(999, time_word(1014)))
+        self.assertEqual(after_time.records, after_read.records)
+        self.assertEqual(after_time.replies, [(0x31000013, 2)])
 
     def test_partner_closed_by_the_same_word_is_refused(self):
         with self.assertRaises(AmbiguousStream):

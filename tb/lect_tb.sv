@@ -55,6 +55,7 @@ module lect_tb;
   localparam int REQUIRED_TENTHS = 990;     // isolated hits at the rule's rate, 99.0%
   localparam int LEADING_WAIT_CYCLES = 32;  // a pause per leading write before a measured stream
   localparam int GAP_WAIT_CYCLES = 160;     // more for a leading TICK_GAP write, two sweep passes
+  localparam int REPLY_WAIT_CYCLES = 200000;
 
   // The interface asks for at least 64 cycles. The bench holds this revision to the 68 cycles it
   // shows in simulation, so a release that moves by one cycle is seen.
@@ -179,6 +180,9 @@ module lect_tb;
       longest_stall = stall_run;
     if (stall_run > STALL_LIMIT && !link_stalled) begin
       $display("ERROR: tp_ready low for %0d cycles with a word offered, %0d words accepted", stall_run, accepted);
+`ifdef RTL_PROBES
+      show_ring();
+`endif
       $display("BENCH FAIL");
       $finish;
     end
@@ -198,19 +202,56 @@ module lect_tb;
     end
   end
 
+`ifdef RTL_PROBES
+  // Coincidence ring, horizons and the burst counter's limits at a hang
+  task automatic show_ring();
+    for (int index = 0; index < $size(dut.u_coincidence.ring); index++)
+      if (dut.u_coincidence.ring[index].valid)
+        $display("NOTE: ring %0d: plane %0d, T %0d, decided %0d, keep %0d, forced %0d, sent %0d, counted %0d",
+                 index, dut.u_coincidence.ring[index].plane, dut.u_coincidence.ring[index].corner_tick,
+                 dut.u_coincidence.ring[index].decided, dut.u_coincidence.ring[index].keep,
+                 dut.u_coincidence.ring[index].forced, dut.u_coincidence.ring[index].sent,
+                 dut.u_coincidence.ring[index].counted);
+    $display("NOTE: survivors offered %b, horizons %0d %0d %0d, count limit %0d, open bin from %0d",
+             dut.u_coincidence.survivor_valid, dut.horizon[0], dut.horizon[1], dut.horizon[2],
+             dut.u_burst.count_limit, dut.u_burst.open_start);
+  endtask
+`endif
+
   // LINK READY PATTERN
   localparam int READY_ALWAYS = 0;
   localparam int READY_TWO_IN_THREE = 1;
   localparam int READY_HELD_LOW = 2;
+  localparam int READY_STALLS = 3;     // runs of ready and stalls of random length
+  localparam int READY_SCRIPTED = 4;   // driven by the test itself
+  localparam int STALL_MOST = 3000;     // link cycles
+  localparam int READY_RUN_MOST = 4000;
 
   int ready_mode = READY_ALWAYS;
   longint link_cycle = 0;
+  longint stall_state = 64'd20240611;
+  int     ready_left = 0;
+  bit     scripted_ready = 1'b0;
+
+  // The stalls come from a linear congruential generator, so every simulator gives the same pattern
+  function automatic int stall_draw(input int most);
+    stall_state = stall_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+    return 1 + int'((stall_state >> 33) % longint'(most));
+  endfunction
 
   always @(posedge link_clk) begin
     link_cycle++;
     case (ready_mode)
       READY_TWO_IN_THREE: link_ready <= (link_cycle % 3) != 0;
       READY_HELD_LOW:     link_ready <= 1'b0;
+      READY_SCRIPTED:     link_ready <= scripted_ready;
+      READY_STALLS: begin
+        if (ready_left == 0) begin
+          link_ready <= !link_ready;
+          ready_left = stall_draw(link_ready ? STALL_MOST : READY_RUN_MOST);
+        end
+        ready_left--;
+      end
       default:            link_ready <= 1'b1;
     endcase
   end
@@ -652,6 +693,40 @@ module lect_tb;
     core_reset_release(words, gap, 0);
   endtask
 
+  // A readback that the block has taken must be answered, because its wait at ingress needs no
+  // further input. The bench waits a bounded time for every expected reply.
+  task automatic await_replies(input string label, input string expected[$], input int wanted_phase);
+    int wanted;
+    int seen;
+    longint waited;
+    logic [31:0] header;
+    wanted = 0;
+    foreach (expected[i]) begin
+      header = header_of(expected[i]);
+      if (header[31:28] == 4'h3)
+        wanted++;
+    end
+    if (watchdog_cycles < core_cycle + REPLY_WAIT_CYCLES + 10000)
+      watchdog_cycles = core_cycle + REPLY_WAIT_CYCLES + 10000;
+    waited = 0;
+    forever begin
+      seen = 0;
+      foreach (received_text[i]) begin
+        header = header_of(received_text[i]);
+        if (received_phase[i] == wanted_phase && header[31:28] == 4'h3)
+          seen++;
+      end
+      if (seen >= wanted)
+        break;
+      if (waited >= REPLY_WAIT_CYCLES) begin
+        fail($sformatf("%s: %0d of %0d readback replies, none more in %0d cycles", label, seen, wanted, waited));
+        break;
+      end
+      repeat (1000) @(posedge core_clk);
+      waited += 1000;
+    end
+  endtask
+
   task automatic start_measure();
     first_accept = -1;
     first_hit_accept = -1;
@@ -712,9 +787,28 @@ module lect_tb;
       initial_reset(words, 0);
     end
     drain();
+    await_replies(name, expected, 0);
     if (measure)
       throughput(cycles, figure, required);
     compare(name, expected, 0, 1'b0);
+  endtask
+
+  // A case against a link that stalls at random, with the stall check on tp_ready kept armed
+  task automatic run_stalled(input string name);
+    logic [63:0] words[$];
+    string expected[$];
+    longint cycles;
+    read_words(name, words);
+    read_records(name, expected, cycles);
+    if (selftest_bad)
+      corrupt(expected);
+    watchdog_cycles = 200000 + 40 * words.size();
+    ready_mode = READY_STALLS;
+    initial_reset(words, 0);
+    drain();
+    await_replies(name, expected, 0);
+    ready_mode = READY_ALWAYS;
+    compare({name, " with link stalls"}, expected, 0, 1'b0);
   endtask
 
   // The rule counts neither the leading configuration writes nor their wait at ingress, which
@@ -782,6 +876,7 @@ module lect_tb;
     end
 
     drain();
+    await_replies(name, expected, new_phase);
     if (figure != "")
       throughput(cycles, figure, 1'b1);
     compare(name, expected, new_phase, 1'b0);
@@ -914,6 +1009,60 @@ module lect_tb;
     core_rst_n = 1'b0;
     #0.7;
     core_rst_n = 1'b1;
+  endtask
+
+  // Replies wait behind a held link. The link takes the first reply and the header of the second,
+  // and the core resets while it waits for the second reply's body. After the reset the link must
+  // finish that reply and then send only the reply to the first request after the reset.
+  task automatic run_reset_drain();
+    logic [63:0] words[$];
+    logic [63:0] post_words[$];
+    string expected[$];
+    string post_expected[$];
+    longint cycles;
+    int taken_before;
+    read_words("reset_drain", words);
+    read_records("reset_drain", expected, cycles);
+    read_words("reset_drain_post", post_words);
+    read_records("reset_drain_post", post_expected, cycles);
+    if (selftest_bad)
+      corrupt(post_expected);
+    watchdog_cycles = 200000;
+    scripted_ready = 1'b0;
+    ready_mode = READY_SCRIPTED;
+    initial_reset(words, 0);
+    wait_sent();
+    repeat (300) @(posedge core_clk);
+
+    // ready from the second of these edges to the fourth, three edges in all
+    @(posedge link_clk);
+    #1;
+    taken_before = link_transfers;
+    scripted_ready = 1'b1;
+    repeat (3) @(posedge link_clk);
+    #1;
+    scripted_ready = 1'b0;
+    @(posedge link_clk);
+    #1;
+    if (link_transfers - taken_before != 3 || words_taken != 1)
+      fail($sformatf("reset_drain: %0d words in three ready edges, %0d of an open record, expected a reply and one header",
+                     link_transfers - taken_before, words_taken));
+
+    $display("NOTE: core reset at %0t with the second reply's header taken", $time);
+    core_rst_n = 1'b0;
+    driver_on = 1'b0;
+    repeat (3) @(posedge core_clk);
+    #(period_ns * 0.25);
+    core_rst_n = 1'b1;
+    phase = 1;
+    repeat (10) @(posedge core_clk);
+    ready_mode = READY_ALWAYS;
+    repeat (300) @(posedge core_clk);
+    start_words(post_words, 0);
+    drain();
+    await_replies("reset_drain_post", post_expected, 1);
+    compare("reset_drain before the reset", expected, 0, 1'b0);
+    compare("reset_drain_post", post_expected, 1, 1'b0);
   endtask
 
   task automatic run_link_reset();
@@ -1260,6 +1409,30 @@ module lect_tb;
       "one_bank":     run_case("one_bank", "one_bank_throughput_pct", 1'b1);
       "double_step":  run_case("double_step", "double_step_throughput_pct", 1'b1);
       "carry_pair_early": run_case("carry_pair_early", "", 1'b0);
+      "partner_kept": begin
+        run_case("partner_kept", "", 1'b0);
+        run_more("partner_kept_readback", 3, "");
+      end
+      "ring_admission": run_stalled("ring_admission");
+      "forced_pacing": run_twice("forced_pacing");
+      "horizon_lag":  run_case("horizon_lag", "", 1'b0);
+      "read_order_jump": run_case("read_order_jump", "", 1'b0);
+      "sweep_coverage": begin
+        run_case("sweep_coverage", "", 1'b0);
+        run_more("sweep_coverage_826", 3, "");
+        run_more("sweep_coverage_827", 4, "");
+      end
+      "top_of_time":  run_case("top_of_time", "", 1'b0);
+      "reset_drain":  run_reset_drain();
+      "bin_close_point": begin
+        run_case("bin_close_point", "", 1'b0);
+        run_more("bin_close_point_far", 3, "");
+      end
+      "rate_one_tick": begin
+        run_case("rate_one_tick", "rate_one_tick_throughput_pct", 1'b1);
+        run_more("rate_three_quarter_tick", 3, "rate_three_quarter_tick_throughput_pct");
+      end
+      "rate_label_pressure": run_case("rate_label_pressure", "rate_label_pressure_throughput_pct", 1'b1);
       "config":       run_twice("config");
       "burst": begin
         run_twice("burst");
