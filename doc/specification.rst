@@ -437,12 +437,16 @@ The two resets are handed over with a flag in each direction:
 A core reset clears the record count at once, which is not a Gray step, so the link side may capture
 any value for one edge. The count therefore passes two more link flops after its synchronizer and
 reaches the issue logic in five edges, while ``core_active`` falls in two, or three when its first
-stage resolves late. The two paths start at the same reset net and each reaches its synchronizer
-within one link period, so even when they fall on either side of a link edge the disturbed count
-arrives at least one edge after header issue has stopped. The count stages read zero while the read
-side drains, so no count from before the reset is left when the drain ends. The same timing bounds
-how late a record can still start: ``core_active`` falls by the fourth link edge after the reset pin,
-so a header can enter the output register at one of the first four edges and at none later.
+stage resolves late. Both paths start at the same reset net. Static timing does not follow a reset
+through a flop's asynchronous clear, so the margin rests on the two paths differing by less than one
+link period. Then even when they fall on either side of a link edge, the disturbed count arrives at
+least one edge after header issue has stopped. The count stages read zero while the read side
+drains, so no count from before the reset is left when the drain ends.
+
+The same timing bounds how late a record can still start. When the reset reaches ``core_active``'s
+synchronizer within one link period of ``core_rst_n``, ``core_active`` falls at or before the fourth
+link edge, so a header can enter the output register at one of the first four edges and at none
+later.
 
 Unit connections
 ----------------
