@@ -544,7 +544,8 @@ class Model:
         # A buffer holds SURVIVOR_BUFFER undecided survivors of its plane, taken in the order that
         # their clusters closed. While more wait after the decisions that the word allows, the
         # oldest survivor in the buffer is decided on the survivors of this word and every earlier
-        # word, flagged and counted.
+        # word, flagged and counted. The decision belongs to the word that filled the buffer,
+        # whatever word follows, because the kept set and the bins may not depend on pacing.
         while True:
             queue = [survivor for survivor in waiting if survivor.plane == plane]
             if self.buffer is None or len(queue) <= self.buffer:

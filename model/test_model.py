@@ -217,6 +217,13 @@ class FullBuffer(unittest.TestCase):
         self.assertEqual(len(result.records[0]), 6)
         self.assertEqual(result.replies, [(0x31000013, 2)])
 
+    def test_word_after_full_buffer_sees_the_forced_decision(self):
+        # A timestamp after the filling word gives the same records and count as a readback there
+        after_read = run_stream(held_survivors(999, read_word(REG_FORCED)))
+        after_time = run_stream(held_survivors(999, time_word(1014)))
+        self.assertEqual(after_time.records, after_read.records)
+        self.assertEqual(after_time.replies, [(0x31000013, 2)])
+
     def test_partner_closed_by_the_same_word_counts(self):
         # The x survivor at 1004 closes with the six and is within W of both forced survivors
         result = run_stream(held_survivors(1004, read_word(REG_FORCED)))
