@@ -279,7 +279,9 @@ The horizon is the least of:
 The root bound is the oldest of the pass's oldest root, P at the pass start if a root was started
 during the pass, and the newest tick of the first record in the spares, the flight places or the
 reserve, taken one step before the bound is published. Records are read in the order of their newest
-ticks, so the first one is the oldest. A record that has left the table is no longer
+ticks, so the first one is the oldest. The ``read_order`` assertion checks this on full times, placed
+by L as a corner is, because the last root read before a jump can lie more than 16,384 ticks
+before the first one read after it. A record that has left the table is no longer
 seen by the pass, and its corner lies at most 127 ticks below its newest tick, so these terms cover it
 until it reaches the head, where its own corner tick takes over, and then the cuts. The horizon lags
 by up to a pass and a few registers, but never leads, since new roots are never older than existing

@@ -935,28 +935,29 @@ module closer
   );
 
   // Records are read in the order of their newest ticks, which the bound
-  // over the records on their way relies on
+  // over the records on their way relies on. The check compares full times,
+  // placed by the last issued time as for a corner, because a jump can put
+  // more than 16,384 ticks between a queued record and the next read.
   logic last_read_valid;
-  logic [TICK_BITS-1:0] last_read_newest;
-  logic [TICK_BITS-1:0] read_newest;
+  logic [TIME_BITS-1:0] last_read_time;
+  logic [TIME_BITS-1:0] read_time;
 
-  assign read_newest = reserve_valid ? reserve_newest : pick_newest;
+  assign read_time = place(reserve_valid ? reserve_newest : pick_newest, 7'd0, last_time, upper_next, upper_previous,
+                           upper_second);
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       last_read_valid <= 1'b0;
-      last_read_newest <= '0;
+      last_read_time <= '0;
     end else if (read_phase && read_valid) begin
       last_read_valid <= 1'b1;
-      last_read_newest <= read_newest;
-    end else if (empty && (root_vector == '0)) begin
-      last_read_valid <= 1'b0;
+      last_read_time <= read_time;
     end
   end
 
   read_order : assert property (
     @(posedge clock) disable iff (!checking)
-    (read_phase && read_valid && last_read_valid) |-> !older(read_newest, last_read_newest)
+    (read_phase && read_valid && last_read_valid) |-> (read_time >= last_read_time)
   );
 
   // No root lies below the due tick, but for a handed-over root until its
