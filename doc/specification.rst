@@ -394,6 +394,14 @@ the unit test a stream quiet up to 2^40 with a kept survivor at 2^40 + 50 reache
 after 256 closes and 37 jumps, in 1,576 cycles, and in 1,176 cycles when the skip is already under
 way as the survivor arrives.
 
+Bin ends, boundaries and reaches are kept with the carry out of bit 61, because a stream time near
+2^62 puts them past the top of the 62-bit time. One that lies past the top never passes a check,
+since no horizon or ``pending_time`` can reach it. A probe there fails and its step is halved, and
+a bin that ends there stays open for good. ``count_limit`` is all ones while its sum lies past the
+top, so every count is still taken and a count at or past the open end still goes to the next-bin
+counter. The unit test runs the skip from 2^61 + 12,345 up to 2^62 - 2^20 and up to 2^62 - 1, and
+starts a bin 100 ticks below the top, which never closes.
+
 Under long link backpressure survivors past the count limit wait in the coincidence ring and then
 in the cuts, so the backpressure reaches ``tp_ready`` and no count is lost.
 

@@ -35,8 +35,8 @@ module burst_counter
 
   // PREFIX ARITHMETIC
   // The 62-bit sums and compares are written as prefix trees, because synthesis maps the plain
-  // operators to ripple chains that miss the cycle.
-  function automatic logic [TIME_BITS-1:0] time_add(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+  // operators to ripple chains that miss the cycle. A sum keeps its carry out as bit 62.
+  function automatic logic [TIME_BITS:0] time_add(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
     logic [63:0] generate_bits;
     logic [63:0] propagate_bits;
     logic [63:0] half_sum;
@@ -51,7 +51,7 @@ module burst_counter
         end
       end
     end
-    return half_sum[TIME_BITS-1:0] ^ {generate_bits[TIME_BITS-2:0], 1'b0};
+    return {generate_bits[TIME_BITS-1], half_sum[TIME_BITS-1:0] ^ {generate_bits[TIME_BITS-2:0], 1'b0}};
   endfunction
 
   function automatic logic time_later(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
@@ -84,8 +84,8 @@ module burst_counter
 
   state_t               state;
   logic [TIME_BITS-1:0] open_start;
-  logic [TIME_BITS-1:0] open_end;
-  logic [TIME_BITS-1:0] boundary;
+  logic [TIME_BITS:0]   open_end;         // bit 62 marks an end past the top of the stream time
+  logic [TIME_BITS:0]   boundary;
   logic [17:0]          open_width;
   logic [15:0]          open_count;
   logic [PLANES-1:0]    passed;
@@ -106,12 +106,14 @@ module burst_counter
   // next end are right three cycles after the open end moves, which keeps one close every four
   // cycles. The settle flags cover the stale cycles: no horizon is checked and no bin closes, and
   // the count limit keeps the open end. The third adder serves the set, probe and jump steps.
-  localparam int REACH_SPLIT = 35;          // reach carry split, bits 34:8 and 61:35
-  localparam int END_SPLIT = 40;            // next end carry split, bits 39:18 and 61:40
+  // Ends, boundaries and reaches keep their carry out of bit 61. One that lies past the top of the
+  // stream time never passes a check, so a probe there fails and a bin there stays open.
+  localparam int REACH_SPLIT = 35;          // reach carry split, bits 34:8 and 62:35
+  localparam int END_SPLIT = 40;            // next end carry split, bits 39:18 and 62:40
 
-  logic [TIME_BITS-1:0] reach;              // boundary + W
-  logic [TIME_BITS-1:0] close_end;          // end of the bin after the open one
-  logic [TIME_BITS-19:0] end_high_next;     // open end bits 61:18 plus one
+  logic [TIME_BITS:0]   reach;              // boundary + W
+  logic [TIME_BITS:0]   close_end;          // end of the bin after the open one
+  logic [TIME_BITS-18:0] end_high_next;     // open end bits 62:18 plus one
   logic [18:0]          close_low;
   logic [7:0]           window_seen;
   logic [7:0]           window_prior;
@@ -126,23 +128,23 @@ module burst_counter
   logic                 reach_settled;
   logic                 width_settled;
   logic                 end_settled;
-  logic [TIME_BITS-1:0] set_end;           // open start plus the width
-  logic [TIME_BITS-1:0] probe_end;         // open start plus the skip step
-  logic [TIME_BITS-1:0] jump_end;          // boundary plus the width
+  logic [TIME_BITS:0]   set_end;           // open start plus the width
+  logic [TIME_BITS:0]   probe_end;         // open start plus the skip step
+  logic [TIME_BITS:0]   jump_end;          // boundary plus the width
 
   // Reach stage
   logic [8:0]                     reach_low;
   logic [REACH_SPLIT-8:0]         reach_middle;     // bits 34:8 plus one, with carry
   logic [REACH_SPLIT-9:0]         reach_middle_kept;
-  logic [TIME_BITS-REACH_SPLIT-1:0] reach_top;
+  logic [TIME_BITS-REACH_SPLIT:0]   reach_top;
 
   // Next end stage
   logic [END_SPLIT-18:0]          end_middle;       // bits 39:18 plus one, with carry
   logic [END_SPLIT-18:0]          end_middle_two;   // bits 39:18 plus two, with carry
   logic [END_SPLIT-19:0]          end_middle_kept;
-  logic [TIME_BITS-END_SPLIT-1:0] end_top;
+  logic [TIME_BITS-END_SPLIT:0]   end_top;
   logic [19:0]                    next_reach_low;   // open end bits 17:0 plus the width and W
-  logic [TIME_BITS-1:0]           next_reach;       // reach of the bin after the open one
+  logic [TIME_BITS:0]             next_reach;       // reach of the bin after the open one
   logic                           close_seen;
 
   assign reach_settled = ~boundary_moved & ~boundary_moved_prior & (window == window_seen) & (window_seen == window_prior)
@@ -177,7 +179,7 @@ module burst_counter
       reach_low <= {1'b0, boundary[7:0]} + {1'b0, window};
       reach_middle <= {1'b0, boundary[REACH_SPLIT-1:8]} + 1'b1;
       reach_middle_kept <= boundary[REACH_SPLIT-1:8];
-      reach_top <= boundary[TIME_BITS-1:REACH_SPLIT];
+      reach_top <= boundary[TIME_BITS:REACH_SPLIT];
       // A close loads the reach of the next bin, and the cycle after holds it while the split
       // stage still carries the old boundary.
       close_seen <= close_go;
@@ -196,7 +198,7 @@ module burst_counter
       end_middle <= {1'b0, open_end[END_SPLIT-1:18]} + 1'b1;
       end_middle_two <= {1'b0, open_end[END_SPLIT-1:18]} + (END_SPLIT - 17)'(2);
       end_middle_kept <= open_end[END_SPLIT-1:18];
-      end_top <= open_end[TIME_BITS-1:END_SPLIT];
+      end_top <= open_end[TIME_BITS:END_SPLIT];
       next_reach_low <= {2'b00, open_end[17:0]} + {2'b00, bin_width} + {12'd0, window};
       case (next_reach_low[19:18])
         2'd0: next_reach <= {end_top, end_middle_kept, next_reach_low[17:0]};
@@ -207,7 +209,7 @@ module burst_counter
       endcase
       end_high_next <= end_middle[END_SPLIT-18] ? {end_top + 1'b1, end_middle[END_SPLIT-19:0]}
                                                 : {end_top, end_middle[END_SPLIT-19:0]};
-      close_end <= {close_low[18] ? end_high_next : open_end[TIME_BITS-1:18], close_low[17:0]};
+      close_end <= {close_low[18] ? end_high_next : open_end[TIME_BITS:18], close_low[17:0]};
       window_seen <= window;
       window_prior <= window_seen;
       window_oldest <= window_prior;
@@ -219,7 +221,7 @@ module burst_counter
   // One adder per step, so that no state decode sits in front of a carry tree
   assign set_end = time_add(open_start, TIME_BITS'(open_width));
   assign probe_end = time_add(open_start, step);
-  assign jump_end = time_add(boundary, TIME_BITS'(open_width));
+  assign jump_end = time_add(boundary[TIME_BITS-1:0], TIME_BITS'(open_width));
 
   // Boundary checks
   logic [TIME_BITS-1:0] check_horizon;
@@ -229,9 +231,9 @@ module burst_counter
   logic                 round_done;
 
   assign check_horizon = horizon[check_plane];
-  assign horizon_passes = reach_settled & ~time_later(reach, check_horizon);
+  assign horizon_passes = reach_settled & ~reach[TIME_BITS] & ~time_later(reach[TIME_BITS-1:0], check_horizon);
   assign all_passed = &passed;
-  assign pending_passes = ~time_later(boundary, pending_time);
+  assign pending_passes = ~boundary[TIME_BITS] & ~time_later(boundary[TIME_BITS-1:0], pending_time);
   assign round_done = checks_done == 2'(PLANES);
 
   // CLOSE SEQUENCE
@@ -276,7 +278,7 @@ module burst_counter
   logic        count_ahead;
   logic [15:0] next_with_count;     // next count plus an arriving next-bin count, saturated
 
-  assign count_ahead = count_take & ~time_later(open_end, count_time);
+  assign count_ahead = count_take & ~open_end[TIME_BITS] & ~time_later(open_end[TIME_BITS-1:0], count_time);
   assign next_with_count = (count_ahead && next_count != 16'hFFFF) ? next_count + 16'd1 : next_count;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -292,12 +294,12 @@ module burst_counter
   // COUNT LIMIT
   // Counts are handed over up to 2^10 ticks past the open end. The sum is registered in two steps
   // and lags the open end, which only lowers it.
-  localparam int LIMIT_SPLIT = 36;          // carry split, bits 35:10 and 61:36
+  localparam int LIMIT_SPLIT = 36;          // carry split, bits 35:10 and 62:36
 
   logic [LIMIT_SPLIT-LIMIT_SPAN_BITS:0] limit_middle; // open end bits 35:10 plus one, with carry
-  logic [TIME_BITS-LIMIT_SPLIT-1:0] limit_top;
+  logic [TIME_BITS-LIMIT_SPLIT:0]   limit_top;
   logic [LIMIT_SPAN_BITS-1:0]     limit_low;
-  logic [TIME_BITS-1:0]           limit_far;          // open end plus 2^10, two cycles late
+  logic [TIME_BITS:0]             limit_far;          // open end plus 2^10, two cycles late
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -307,7 +309,7 @@ module burst_counter
       limit_far <= '0;
     end else begin
       limit_middle <= {1'b0, open_end[LIMIT_SPLIT-1:LIMIT_SPAN_BITS]} + 1'b1;
-      limit_top <= open_end[TIME_BITS-1:LIMIT_SPLIT];
+      limit_top <= open_end[TIME_BITS:LIMIT_SPLIT];
       limit_low <= open_end[LIMIT_SPAN_BITS-1:0];
       limit_far <= {limit_middle[LIMIT_SPLIT-LIMIT_SPAN_BITS] ? limit_top + 1'b1 : limit_top,
                     limit_middle[LIMIT_SPLIT-LIMIT_SPAN_BITS-1:0], limit_low};
@@ -315,14 +317,14 @@ module burst_counter
   end
 
   // While empty bins are skipped the limit stays at the open end, so no count can arrive in the
-  // bin that a jump passes over.
+  // bin that a jump passes over. A limit past the top of the stream time takes every count.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       count_limit <= '0;
     end else if ((state == STATE_CHECK) && !probing && end_settled) begin
-      count_limit <= limit_far;
+      count_limit <= {TIME_BITS{limit_far[TIME_BITS]}} | limit_far[TIME_BITS-1:0];
     end else begin
-      count_limit <= open_end;
+      count_limit <= {TIME_BITS{open_end[TIME_BITS]}} | open_end[TIME_BITS-1:0];
     end
   end
 
@@ -409,7 +411,7 @@ module burst_counter
             checks_done <= checks_done + 2'd1;
           end
           if (close_go) begin
-            open_start <= open_end;
+            open_start <= open_end[TIME_BITS-1:0];
             open_end <= close_end;
             boundary <= close_end;
             open_width <= bin_width;
@@ -418,7 +420,7 @@ module burst_counter
             checks_done <= '0;
             probing <= 1'b0;
           end else if (jump_go) begin
-            open_start <= boundary;
+            open_start <= boundary[TIME_BITS-1:0];
             open_end <= jump_end;
             boundary <= jump_end;
             boundary_moved <= 1'b1;
@@ -549,7 +551,8 @@ module burst_counter
   // Every kept survivor counts in the open bin or waits for a later one, never in one that has closed
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     count_valid |-> state != STATE_IDLE && count_time >= open_start
-                    && (count_time < open_end || count_time - open_end < TIME_BITS'(1 << LIMIT_SPAN_BITS)));
+                    && (open_end[TIME_BITS] || count_time < open_end[TIME_BITS-1:0]
+                        || count_time - open_end[TIME_BITS-1:0] < TIME_BITS'(1 << LIMIT_SPAN_BITS)));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !(count_ahead && jump_go));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !(count_valid && jump_go));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) jump_go |-> running_sum == 24'd0 && ring_full);

@@ -552,6 +552,35 @@ module burst_tb;
     set_horizons(front, front, front);
     drain("falling horizon", 20000);
 
+    // Top of the stream time: the counter settles on the last bin that the horizons allow, and an
+    // end, probe or reach past 2^62 - 1 never passes. The third round's first bin ends past the top.
+    for (int round = 0; round < 3; round++) begin
+      automatic longint unsigned first = (round == 2) ? FAR - 64'd100 : (64'd1 << 61) + 64'd12345;
+      automatic longint unsigned highest = (round == 0) ? (64'd1 << 62) - (64'd1 << 20) : FAR;
+      automatic longint unsigned expected_open = first;
+      automatic int settle_cycles = 0;
+      if (highest - 64'd16 >= first + NARROWEST) begin
+        expected_open = first + ((highest - 64'd16 - first) / NARROWEST) * NARROWEST;
+      end
+      start(first, 8'd16, 18'(NARROWEST), 24'd1);
+      front = highest;
+      set_horizons(highest, highest, highest);
+      while (!(idle && 64'(u_burst.open_start) == expected_open) && settle_cycles < 20000) begin
+        @(posedge core_clk);
+        settle_cycles++;
+      end
+      wait_cycles(500);
+      $display("INFO top of time round %0d: open start %0d after %0d cycles, %0d closes, %0d jumps, idle %b", round,
+               u_burst.open_start, settle_cycles, closes, jumps, idle);
+      if (64'(u_burst.open_start) != expected_open || !idle) begin
+        fail($sformatf("top of time round %0d: open start %0d and idle %b, expected %0d and idle", round,
+                       u_burst.open_start, idle, expected_open));
+      end
+      if (burst_sum != 24'd0 || candidate_valid) begin
+        fail($sformatf("top of time round %0d: burst sum %0d without survivors", round, burst_sum));
+      end
+    end
+
     if (errors != 0) begin
       $display("FAIL burst_tb: %0d mismatches (mutant %s)", errors, mutant);
     end else begin

@@ -16,7 +16,7 @@ done
 
 # BUILD
 rm -rf "$build/burst_tb"
-verilator --binary --timing --assert -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j "${TB_JOBS:-4}" --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL --top-module burst_tb -Mdir "$build/burst_tb" -o burst_tb \
   "$root/rtl/lect_pkg.sv" "$root/rtl/burst_counter.sv" "$root/rtl/ring_ram.sv" \
   "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
