@@ -111,7 +111,9 @@ module burst_counter
   localparam int REACH_SPLIT = 35;          // reach carry split, bits 34:8 and 62:35
   localparam int END_SPLIT = 40;            // next end carry split, bits 39:18 and 62:40
 
-  logic [TIME_BITS:0]   reach;              // boundary + W
+  logic [TIME_BITS:0]   reach_sum;          // boundary + W
+  logic [TIME_BITS-1:0] reach;
+  logic                 reach_beyond;
   logic [TIME_BITS:0]   close_end;          // end of the bin after the open one
   logic [TIME_BITS-18:0] end_high_next;     // open end bits 62:18 plus one
   logic [18:0]          close_low;
@@ -156,7 +158,7 @@ module burst_counter
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      reach <= '0;
+      reach_sum <= '0;
       reach_low <= '0;
       reach_middle <= '0;
       reach_middle_kept <= '0;
@@ -184,15 +186,15 @@ module burst_counter
       // stage still carries the old boundary.
       close_seen <= close_go;
       if (close_go) begin
-        reach <= next_reach;
+        reach_sum <= next_reach;
       end else if (close_seen) begin
-        reach <= reach;
+        reach_sum <= reach_sum;
       end else if (!reach_low[8]) begin
-        reach <= {reach_top, reach_middle_kept, reach_low[7:0]};
+        reach_sum <= {reach_top, reach_middle_kept, reach_low[7:0]};
       end else if (!reach_middle[REACH_SPLIT-8]) begin
-        reach <= {reach_top, reach_middle[REACH_SPLIT-9:0], reach_low[7:0]};
+        reach_sum <= {reach_top, reach_middle[REACH_SPLIT-9:0], reach_low[7:0]};
       end else begin
-        reach <= {reach_top + 1'b1, reach_middle[REACH_SPLIT-9:0], reach_low[7:0]};
+        reach_sum <= {reach_top + 1'b1, reach_middle[REACH_SPLIT-9:0], reach_low[7:0]};
       end
 
       end_middle <= {1'b0, open_end[END_SPLIT-1:18]} + 1'b1;
@@ -231,7 +233,9 @@ module burst_counter
   logic                 round_done;
 
   assign check_horizon = horizon[check_plane];
-  assign horizon_passes = reach_settled & ~reach[TIME_BITS] & ~time_later(reach[TIME_BITS-1:0], check_horizon);
+  assign reach = reach_sum[TIME_BITS-1:0];
+  assign reach_beyond = reach_sum[TIME_BITS];
+  assign horizon_passes = reach_settled & ~reach_beyond & ~time_later(reach, check_horizon);
   assign all_passed = &passed;
   assign pending_passes = ~boundary[TIME_BITS] & ~time_later(boundary[TIME_BITS-1:0], pending_time);
   assign round_done = checks_done == 2'(PLANES);
@@ -559,7 +563,7 @@ module burst_counter
   assert property (@(posedge core_clk) disable iff (!core_reset_n) stage_update |-> !next_sum[24]);
   assert property (@(posedge core_clk) disable iff (!core_reset_n) stage_update |-> threshold_crossed == (next_sum[23:0] >= burst_threshold));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) close_go |-> end_settled && close_end == open_end + TIME_BITS'(bin_width));
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) reach_settled |-> reach == boundary + TIME_BITS'(window));
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) reach_settled |-> reach_sum == boundary + TIME_BITS'(window));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) jump_go |-> next_count == 16'd0);
   assert property (@(posedge core_clk) disable iff (!core_reset_n) bin_width >= 18'd7812 && bin_width <= 18'd195312);
 `endif
