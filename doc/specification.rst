@@ -344,6 +344,22 @@ The horizons are checked one plane a cycle, and each check replaces that plane's
 fall back: when a hit reaches its plane's queue, the decision term pulls that plane's horizon down to
 at most the hit's tick minus 127. A pass kept until the close would then
 hold ``idle`` low while survivors below the end wait for the words behind a register word.
+
+The interface closes a bin at the first word after which every plane's horizon is at least its end
+plus W. The three horizons that the counter compares need not describe the same word, because each
+plane's horizon follows the words that the plane has applied, and the planes apply them at their own
+pace. The close then differs from the interface in two ways, and neither is mended:
+
+* A bin closes late when one word lets it close and a hit of a fast plane follows before a slow
+  plane's horizon has risen. The hit pulls the fast plane's horizon below the reach before the slow
+  one gets there, so no cycle shows all three at or above it (``carry_pair_early``, review row CL-20).
+* A bin closes early when a plane's hit waits in its FIFO behind a timestamp. The decision term only
+  covers a hit that is the oldest word not yet applied, so that plane's horizon stays at the
+  timestamp's time while another plane's horizon already follows the hit's S.
+
+A bin that closes early or late moves ``BIN_START`` and ``BURST_SUM`` at a readback, and a
+``BIN_WIDTH`` write then takes effect one bin early or late.
+
 The first bin starts at the stream time set by the first hit or timestamp after reset, and a new bin
 width takes effect at the next bin start. A close reads the oldest bin from the ring, writes the
 closed bin and then updates the running sum, since the ring output goes straight to flops. A 9-bit
