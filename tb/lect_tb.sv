@@ -45,6 +45,7 @@ module lect_tb;
   bit    selftest_throughput = 1'b0;  // allowed cycles of the measured further cases cut by 5%
   bit    selftest_stall = 1'b0;       // core held in reset while the open_bin words are offered
   bit    selftest_watchdog = 1'b0;    // link held low for good during far_survivor
+  bit    selftest_reply = 1'b0;       // one more reply expected than the case gives
   longint watchdog_cycles = 200000;
 
   localparam int DRAIN_IDLE_CYCLES = 2000;   // link cycles without a word before the output counts as complete
@@ -772,6 +773,8 @@ module lect_tb;
     read_records(name, expected, cycles);
     if (selftest_bad)
       corrupt(expected);
+    if (selftest_reply)
+      expected.push_back("31000000 4c454354");
     measure = figure != "";
     if (selftest_throughput && measure)
       cycles = cycles * 95 / 100;
@@ -1377,6 +1380,7 @@ module lect_tb;
     selftest_throughput = $test$plusargs("selftest_throughput");
     selftest_stall = $test$plusargs("selftest_stall");
     selftest_watchdog = $test$plusargs("selftest_watchdog");
+    selftest_reply = $test$plusargs("selftest_reply");
     $display("NOTE: test %s, core period %0.3f ns, cases from %s", test_name, period_ns, case_folder);
 
     case (test_name)

@@ -140,6 +140,9 @@ case $1 in
       "coincidence|+selftest_case=full_buffer|^ERROR: full_buffer: "
       "jump|+selftest_case=far_survivor|^ERROR: far_survivor: "
       "jump|+selftest_watchdog|^ERROR: watchdog after"
+      "top_of_time|+selftest_reply|^ERROR: top_of_time: .* readback replies, none more in"
+      "reset_drain|+selftest_bad|^ERROR: reset_drain_post: "
+      "rate_one_tick|+selftest_throughput|^ERROR: throughput of rate_one_tick_throughput_pct: .* below 99.0%"
     )
     missed=0
     declare -A outcome
