@@ -280,7 +280,9 @@ The horizon is the least of:
 The root bound is the oldest of the pass's oldest root, P at the pass start if a root was started
 during the pass, and the newest tick of the first record in the spares, the flight places or the
 reserve, taken one step before the bound is published. Records are read in the order of their newest
-ticks, so the first one is the oldest. A record that has left the table is no longer
+ticks, so the first one is the oldest. The ``read_order`` assertion checks this on full times, placed
+by L as a corner is, because the last root read before a jump can lie more than 16,384 ticks
+before the first one read after it. A record that has left the table is no longer
 seen by the pass, and its corner lies at most 127 ticks below its newest tick, so these terms cover it
 until it reaches the head, where its own corner tick takes over, and then the cuts. The horizon lags
 by up to a pass and a few registers, but never leads, since new roots are never older than existing
@@ -414,6 +416,22 @@ The horizons are checked one plane a cycle, and each check replaces that plane's
 fall back: when a hit reaches its plane's queue, the decision term pulls that plane's horizon down to
 at most the hit's tick minus 127. A pass kept until the close would then
 hold ``idle`` low while survivors below the end wait for the words behind a register word.
+
+The interface closes a bin at the first word after which every plane's horizon is at least its end
+plus W. The three horizons that the counter compares need not describe the same word, because each
+plane's horizon follows the words that the plane has applied, and the planes apply them at their own
+pace. The close then differs from the interface in two ways, and neither is mended:
+
+* A bin closes late when one word lets it close and a hit of a fast plane follows before a slow
+  plane's horizon has risen. The hit pulls the fast plane's horizon below the reach before the slow
+  one gets there, so no cycle shows all three at or above it (``carry_pair_early``, review row CL-20).
+* A bin closes early when a plane's hit waits in its FIFO behind a timestamp. The decision term only
+  covers a hit that is the oldest word not yet applied, so that plane's horizon stays at the
+  timestamp's time while another plane's horizon already follows the hit's S.
+
+A bin that closes early or late moves ``BIN_START`` and ``BURST_SUM`` at a readback, and a
+``BIN_WIDTH`` write then takes effect one bin early or late.
+
 The first bin starts at the stream time set by the first hit or timestamp after reset, and a new bin
 width takes effect at the next bin start. A close reads the oldest bin from the ring, writes the
 closed bin and then updates the running sum, since the ring output goes straight to flops. A 9-bit
@@ -463,6 +481,14 @@ lies far past the count limit, so it waits in coincidence and ``pending_time`` b
 the unit test a stream quiet up to 2^40 with a kept survivor at 2^40 + 50 reaches the survivor's bin
 after 256 closes and 37 jumps, in 1,576 cycles, and in 1,176 cycles when the skip is already under
 way as the survivor arrives.
+
+Bin ends, boundaries and reaches are kept with the carry out of bit 61, because a stream time near
+2^62 puts them past the top of the 62-bit time. One that lies past the top never passes a check,
+since no horizon or ``pending_time`` can reach it. A probe there fails and its step is halved, and
+a bin that ends there stays open for good. ``count_limit`` is all ones while its sum lies past the
+top, so every count is still taken and a count at or past the open end still goes to the next-bin
+counter. The unit test runs the skip from 2^61 + 12,345 up to 2^62 - 2^20 and up to 2^62 - 1, and
+starts a bin 100 ticks below the top, which never closes.
 
 Under long link backpressure survivors past the count limit wait in the coincidence ring and then
 in the cuts, so the backpressure reaches ``tp_ready`` and no count is lost.
