@@ -1753,6 +1753,22 @@ def case_read_order_jump():
     return [Case("read_order_jump", "a step of 20,722 ticks with records of plane v queued", stream, full_buffers=True)]
 
 
+def case_read_order_backlog():
+    # The bench takes one link word in 17, so the records of plane v back up into its closer while
+    # time steps by 24,483 ticks
+    stream = Stream()
+    count = 120
+    stream.note("%d single hits on plane v, one a tick" % count)
+    for index in range(count):
+        stream.hit(1, 4 * index % WIRES, 100 + index, 10)
+    stream.note("v 300 a step of 24,483 ticks later")
+    stream.hit(1, 300, 100 + count - 1 + 24483, 10)
+    flush_and_read(stream)
+    case = Case("read_order_backlog", "a step of 24,483 ticks behind records that a slow link holds", stream)
+    require(len(case.records(1)) == count + 1, "read_order_backlog: expected %d records of plane v" % (count + 1))
+    return [case]
+
+
 def sweep_coverage_stream(last):
     stream = Stream()
     stream.timestamp(182656)
@@ -1960,7 +1976,7 @@ def main():
                     case_time_steps, case_double_step, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor,
                     case_carry_pair, case_carry_pair_early, case_full_buffer, case_bin_hold, case_queued_hit,
                     case_partner_kept, case_ring_admission, case_forced_pacing, case_horizon_lag,
-                    case_read_order_jump, case_sweep_coverage, case_top_of_time, case_reset_drain,
+                    case_read_order_jump, case_read_order_backlog, case_sweep_coverage, case_top_of_time, case_reset_drain,
                     case_bin_close_point, case_rate_one_tick, case_rate_label_pressure):
         cases += builder()
 

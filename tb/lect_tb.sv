@@ -225,6 +225,7 @@ module lect_tb;
   localparam int READY_HELD_LOW = 2;
   localparam int READY_STALLS = 3;     // runs of ready and stalls of random length
   localparam int READY_SCRIPTED = 4;   // driven by the test itself
+  localparam int READY_ONE_IN_17 = 5;
   localparam int STALL_MOST = 3000;     // link cycles
   localparam int READY_RUN_MOST = 4000;
 
@@ -244,6 +245,7 @@ module lect_tb;
     link_cycle++;
     case (ready_mode)
       READY_TWO_IN_THREE: link_ready <= (link_cycle % 3) != 0;
+      READY_ONE_IN_17:    link_ready <= (link_cycle % 17) == 0;
       READY_HELD_LOW:     link_ready <= 1'b0;
       READY_SCRIPTED:     link_ready <= scripted_ready;
       READY_STALLS: begin
@@ -1420,7 +1422,11 @@ module lect_tb;
       "ring_admission": run_stalled("ring_admission");
       "forced_pacing": run_twice("forced_pacing");
       "horizon_lag":  run_case("horizon_lag", "", 1'b0);
-      "read_order_jump": run_case("read_order_jump", "", 1'b0);
+      "read_order_jump": begin
+        run_case("read_order_jump", "", 1'b0);
+        ready_mode = READY_ONE_IN_17;
+        run_more("read_order_backlog", 3, "");
+      end
       "sweep_coverage": begin
         run_case("sweep_coverage", "", 1'b0);
         run_more("sweep_coverage_826", 3, "");
