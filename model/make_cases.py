@@ -1614,9 +1614,9 @@ def case_queued_hit():
     return [case]
 
 
-# STREAMS AT THE PORTS
-# Each stream below is the smallest legal stream that was seen to break a rule of the interface.
-# Hits are single hits of charge 10 unless a charge is given.
+# CORNER STREAMS
+# Short streams at the corners of coincidence, the closer, the channel-table sweep, the burst
+# counter and the output FIFO, and two rate streams at the edge of the throughput rule
 
 ALL_REGISTERS = ((REG_ID,) + RW_REGISTERS + COUNTERS
                  + (REG_STREAM_TIME_LOW, REG_STREAM_TIME_HIGH, REG_BURST_SUM, REG_BIN_START))
