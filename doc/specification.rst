@@ -135,14 +135,19 @@ bank, and every edge without hit work. The sweep works as follows:
   pass steps over the group in one cycle.
 
 A pass ends when both banks have stepped over every word and their write-backs have landed. It keeps
-its reference R, the value of L at its start, and the largest G seen during the pass. Every entry that
-the pass leaves is at most that gap older than R, and later entries are newer. The coverage limit is
-therefore R + 511 minus the largest gap of the last completed pass. The engine issues no hit and
-applies no timestamp whose time exceeds the coverage limit, so no entry's age reaches 512 when it is
-read.
+its reference R and the largest G seen during the pass. R is the time of the oldest hit that has been
+read but has not yet written its entry when the pass begins, or L when there is none. A hit writes
+its entry five edges after its read, and later while it waits in lookup, so its write can land behind
+the pointer of a pass that began after the read. With L as the reference such an entry could be up
+to 256 ticks older than R and stay unvisited. Every entry that the pass leaves is at most the gap
+older than R, and every entry written after the pass begins is at least as new as R. The coverage
+limit is therefore R + 511 minus the largest gap of the last completed pass. The engine issues no hit
+and applies no timestamp whose time exceeds the coverage limit, so no entry's age reaches 512 when it
+is read. The assertion ``entry_age_covered`` of the plane engine checks this on every entry that a
+hit takes into lookup, against the full time of the write that stored it.
 
-A pass that began with L equal to the reference of the pass before it cannot raise the coverage.
-Such a pass starts again from the present L as soon as L moves, so a step after a held time waits
+A pass that began with the same reference as the pass before it cannot raise the coverage. Such a
+pass starts again from the present reference as soon as it moves, so a step after a held time waits
 for one pass instead of the rest of that pass and another. The pass that follows a clear is never
 started again, because its reference is the plane time, which lies ahead of L until the held word
 is applied.

@@ -30,6 +30,7 @@ module channel_table
   // MAINTENANCE
   input  logic [TIME_BITS-1:0]      plane_time,
   input  logic [TIME_BITS-1:0]      applied_time,     // time of the last issued word
+  input  logic [TIME_BITS-1:0]      written_time,     // no hit older than this is still to write
   input  logic [7:0]                tick_gap,
   input  logic [LABELS-1:0]         live_vector,
   input  logic                      clear_start,
@@ -448,9 +449,12 @@ module channel_table
   end
 
   // A pass ends when both banks have stepped over every word and their last
-  // writes have landed. Its reference is the time of the last issued word at
-  // its start, which no entry is newer than. An entry that a pass leaves is
-  // at most the pass's greatest gap older than that reference.
+  // writes have landed. Its reference is the time of the oldest hit that has
+  // yet to write its entry at the start, else of the last issued word. Hits
+  // issued before the start can still write after it, behind the pointer, so
+  // the last issued time would be too new. No entry written after the start
+  // is older than the reference, and an entry that the pass leaves is at most
+  // the pass's greatest gap older than it.
   logic [7:0] pass_gap;
 
   // A pass that started while time held cannot raise the coverage, so it
@@ -480,7 +484,7 @@ module channel_table
     end else begin
       pass_done <= 1'b0;
       pass_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
-      time_moved <= (applied_time != pass_reference);
+      time_moved <= (written_time != pass_reference);
       if (clearing) begin
         sweep_address <= '0;
         bank_done <= '0;
@@ -496,13 +500,13 @@ module channel_table
         pass_done <= 1'b1;
         coverage_time <= pass_reference;
         coverage_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
-        pass_reference <= applied_time;
+        pass_reference <= written_time;
         pass_gap <= tick_gap;
-        pass_useless <= (applied_time == pass_reference);
+        pass_useless <= (written_time == pass_reference);
       end else if (pass_restart) begin
         sweep_address <= '0;
         bank_done <= '0;
-        pass_reference <= applied_time;
+        pass_reference <= written_time;
         pass_gap <= tick_gap;
         pass_useless <= 1'b0;
       end else begin

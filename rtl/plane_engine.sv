@@ -866,6 +866,20 @@ module plane_engine
     .free_label     (free_label)
   );
 
+  // Oldest hit whose channel entry is still to be written. A decided hit
+  // writes at the next edge and an issued one holds the last issued time.
+  logic [TIME_BITS-1:0] written_time;
+
+  always_comb begin
+    if (lookup_valid) begin
+      written_time = lookup_time;
+    end else if (fetch_valid) begin
+      written_time = fetch_time;
+    end else begin
+      written_time = last_time;
+    end
+  end
+
   channel_table #(
     .LABELS (LABELS)
   ) u_channel_table (
@@ -885,6 +899,7 @@ module plane_engine
     .hit_write_entry ({decision_label, decision_time[ENTRY_TICK_BITS-1:0]}),
     .plane_time      (plane_time),
     .applied_time    (last_time),
+    .written_time    (written_time),
     .tick_gap        (tick_gap),
     .live_vector     (live_vector),
     .clear_start     (clear_start),
@@ -1181,9 +1196,19 @@ module plane_engine
     end
   end
 
+  // Full time of each wire's last hit write, for the coverage check
+  logic [TIME_BITS-1:0] written_full [1 << WIRE_BITS];
+
+  always_ff @(posedge clock) begin
+    if (decided && !clearing) begin
+      written_full[decision_wire] <= decision_time;
+    end
+  end
+
   logic [2:0] entry_stale;
   logic [2:0] match_wrong;
   logic [2:0] root_wrong;
+  logic [2:0] entry_aliased;            // a stored entry 512 ticks or more old
   logic [127:0] live_all;                // live flags indexed by any 7-bit label
 
   assign live_all = 128'(u_label_table.live);
@@ -1206,6 +1231,8 @@ module plane_engine
                     && !((promoted_entry[j].label == EMPTY) && !stored_live);
       match_wrong[j] = (lookup_match[j] != (present && held_live && (held_age <= {1'b0, tick_gap})));
       root_wrong[j] = lookup_match[j] && (lookup_root[j] != u_label_table.root[promoted_entry[j].label]);
+      entry_aliased[j] = present && (promoted_entry[j].label != EMPTY)
+                      && ((lookup_time - written_full[wire_index]) >= TIME_BITS'(512));
     end
   end
 
@@ -1270,6 +1297,13 @@ module plane_engine
   fetch_match_current : assert property (
     @(posedge clock) disable iff (!checking)
     promoted |-> (match_wrong == 3'b000)
+  );
+
+  // The sweep's coverage limit keeps every stored entry younger than 512
+  // ticks when a hit reads it
+  entry_age_covered : assert property (
+    @(posedge clock) disable iff (!checking)
+    promoted |-> (entry_aliased == 3'b000)
   );
 
   fetch_root_current : assert property (
