@@ -2,7 +2,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold queued_hit one_bank double_step)
+tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold queued_hit one_bank double_step
+       partner_kept ring_admission forced_pacing horizon_lag read_order_jump sweep_coverage top_of_time reset_drain
+       bin_close_point rate_one_tick rate_label_pressure)
 # Runs that fail on this RTL and stay in, each with its row in the design review or the run records
 misses=(carry_pair_early)
 period_ns=${PERIOD_NS:-7.518}
@@ -138,6 +140,9 @@ case $1 in
       "coincidence|+selftest_case=full_buffer|^ERROR: full_buffer: "
       "jump|+selftest_case=far_survivor|^ERROR: far_survivor: "
       "jump|+selftest_watchdog|^ERROR: watchdog after"
+      "top_of_time|+selftest_reply|^ERROR: top_of_time: .* readback replies, none more in"
+      "reset_drain|+selftest_bad|^ERROR: reset_drain_post: "
+      "rate_one_tick|+selftest_throughput|^ERROR: throughput of rate_one_tick_throughput_pct: .* below 99.0%"
     )
     missed=0
     declare -A outcome
