@@ -1118,9 +1118,34 @@ that all read and write one bank leave it no free slot, and its pass then rests 
 visits. A hit serves as a visit only while at most one earlier visit of its bank is on its way. In
 the ``one_bank`` case 955 of the 2,000 hits serve as visits, and plane ``u`` completes 17 passes. The coverage limit lets L run up to
 511 - G ticks past the reference of the last completed pass, which is at most two passes old, so in
-that worst case at G = 8 the engine stalls only when time advances by more than about 0.7 ticks a
-cycle. The interface's throughput rule does not count this stall. The testbench workload, at 0.75
-ticks a word, runs at 99.0% of the rule.
+that worst case at G = 8 the engine would stall once time advances by more than about 0.7 ticks a
+cycle. That worst case lies inside the interface's throughput rule and has not been shown to meet
+it. In the measured streams at one tick a word the coverage holds no word. In ``rate_one_tick`` the
+passes of every plane take about 40 cycles. A stream of the same kind on the even bank alone (12,000
+hits on wires 8j + 1 and 8j + 2 below 256) held no word either, and with the trial closer described
+below, which lets the planes run at the full rate, it held plane ``u`` for 42 of about 12,000 cycles
+and still reached 100.0%.
+
+Two other limits keep this revision below the rule at one tick a word, and both stand as misses:
+
+* Label handover. A plane that takes one hit in three words, with its roots three ticks apart, opens
+  a cluster every three cycles. The closer's due tick steps one tick an edge, and its registered
+  search offers a root one edge after the tick reaches it, so each close takes four cycles. The
+  labels fill, every new cluster waits for its handover and the plane runs at three quarters of the
+  rule (``rate_one_tick`` 76.4%, 76.3% at 0.75 ticks a word, and 91.5% for merging triples). A due
+  tick that steps over up to three empty ticks at an edge, with two more compare banks of the newest
+  ticks against the due tick plus one and plus two, reached 100.0% on these streams and passed the
+  whole bench in a trial build that is not part of this revision.
+* Forced closes. Under label pressure (``rate_label_pressure``, G of 255 and about 85 open clusters
+  wanted against 48 labels) nearly every new cluster forces a close, and each takes about 32 cycles:
+  19 waiting for a clean scan pass, 5 for the kill and the record, 7 for the clear of the wire span
+  and 1 to free the labels. The run reaches 8.8%. Without the record and the clear it would reach
+  about 12%, so the rule needs a forced close at the cost of a handover. The closer would have to
+  offer its oldest root at once, the new cluster's slot would read the truncated record, and the
+  labels would be given out again before the sweep has cleared their entries. That last step needs a
+  way to tell those entries from the new cluster's, for example the tick at which each label was
+  last given out (9 flops a label) and one more compare in every neighbour test, on the lookup path
+  that already limits the clock.
 
 ECO margin
 ~~~~~~~~~~
