@@ -29,7 +29,7 @@ module channel_table
 
   // MAINTENANCE
   input  logic [TIME_BITS-1:0]      plane_time,
-  input  logic [TIME_BITS-1:0]      applied_time,     // time of the last issued word
+  input  logic [ENTRY_TICK_BITS-1:0] applied_tick,     // tick of the last issued word
   input  logic [TIME_BITS-1:0]      written_time,     // no hit older than this is still to write
   input  logic [7:0]                tick_gap,
   input  logic [LABELS-1:0]         live_vector,
@@ -385,7 +385,7 @@ module channel_table
         sent_valid[b] <= (visit_read[b] || hit_visit[b]) && !bank_clearing[b];
         if (visit_read[b] || hit_visit[b]) begin
           sent_address[b] <= hit_visit[b] ? hit_own_address : visit_next[b];
-          sent_tick[b] <= applied_time[ENTRY_TICK_BITS-1:0];
+          sent_tick[b] <= applied_tick;
         end
 
         landed_valid[b] <= sent_valid[b] && !bank_clearing[b];
@@ -674,7 +674,7 @@ module channel_table
       for (int e = 0; e < 4; e++) begin
         if ((visit_write[b] || (visit_merge[b] && (hit_write_wire[1:0] != 2'(e)))) && queue_mask[b][0][e]
             && live_wide[shadow[b][queue_address[b][0]][e].label]
-            && ((applied_time[ENTRY_TICK_BITS-1:0] - shadow[b][queue_address[b][0]][e].tick) <= {1'b0, tick_gap})) begin
+            && ((applied_tick - shadow[b][queue_address[b][0]][e].tick) <= {1'b0, tick_gap})) begin
           clears_live[b] = 1'b1;
         end
       end

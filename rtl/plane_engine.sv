@@ -898,7 +898,7 @@ module plane_engine
     .hit_write_wire  (decision_wire),
     .hit_write_entry ({decision_label, decision_time[ENTRY_TICK_BITS-1:0]}),
     .plane_time      (plane_time),
-    .applied_time    (last_time),
+    .applied_tick    (last_time[ENTRY_TICK_BITS-1:0]),
     .written_time    (written_time),
     .tick_gap        (tick_gap),
     .live_vector     (live_vector),
