@@ -135,14 +135,19 @@ bank, and every edge without hit work. The sweep works as follows:
   pass steps over the group in one cycle.
 
 A pass ends when both banks have stepped over every word and their write-backs have landed. It keeps
-its reference R, the value of L at its start, and the largest G seen during the pass. Every entry that
-the pass leaves is at most that gap older than R, and later entries are newer. The coverage limit is
-therefore R + 511 minus the largest gap of the last completed pass. The engine issues no hit and
-applies no timestamp whose time exceeds the coverage limit, so no entry's age reaches 512 when it is
-read.
+its reference R and the largest G seen during the pass. R is the time of the oldest hit that has been
+read but has not yet written its entry when the pass begins, or L when there is none. A hit writes
+its entry five edges after its read, and later while it waits in lookup, so its write can land behind
+the pointer of a pass that began after the read. With L as the reference such an entry could be up
+to 256 ticks older than R and stay unvisited. Every entry that the pass leaves is at most the gap
+older than R, and every entry written after the pass begins is at least as new as R. The coverage
+limit is therefore R + 511 minus the largest gap of the last completed pass. The engine issues no hit
+and applies no timestamp whose time exceeds the coverage limit, so no entry's age reaches 512 when it
+is read. The assertion ``entry_age_covered`` of the plane engine checks this on every entry that a
+hit takes into lookup, against the full time of the write that stored it.
 
-A pass that began with L equal to the reference of the pass before it cannot raise the coverage.
-Such a pass starts again from the present L as soon as L moves, so a step after a held time waits
+A pass that began with the same reference as the pass before it cannot raise the coverage. Such a
+pass starts again from the present reference as soon as it moves, so a step after a held time waits
 for one pass instead of the rest of that pass and another. The pass that follows a clear is never
 started again, because its reference is the plane time, which lies ahead of L until the held word
 is applied.
@@ -1237,9 +1242,34 @@ that all read and write one bank leave it no free slot, and its pass then rests 
 visits. A hit serves as a visit only while at most one earlier visit of its bank is on its way. In
 the ``one_bank`` case 955 of the 2,000 hits serve as visits, and plane ``u`` completes 17 passes. The coverage limit lets L run up to
 511 - G ticks past the reference of the last completed pass, which is at most two passes old, so in
-that worst case at G = 8 the engine stalls only when time advances by more than about 0.7 ticks a
-cycle. The interface's throughput rule does not count this stall. The testbench workload, at 0.75
-ticks a word, runs at 99.0% of the rule.
+that worst case at G = 8 the engine would stall once time advances by more than about 0.7 ticks a
+cycle. That worst case lies inside the interface's throughput rule and has not been shown to meet
+it. In the measured streams at one tick a word the coverage holds no word. In ``rate_one_tick`` the
+passes of every plane take about 40 cycles. A stream of the same kind on the even bank alone (12,000
+hits on wires 8j + 1 and 8j + 2 below 256) held no word either, and with the trial closer described
+below, which lets the planes run at the full rate, it held plane ``u`` for 42 of about 12,000 cycles
+and still reached 100.0%.
+
+Two other limits keep this revision below the rule at one tick a word, and both stand as misses:
+
+* Label handover. A plane that takes one hit in three words, with its roots three ticks apart, opens
+  a cluster every three cycles. The closer's due tick steps one tick an edge, and its registered
+  search offers a root one edge after the tick reaches it, so each close takes four cycles. The
+  labels fill, every new cluster waits for its handover and the plane runs at three quarters of the
+  rule (``rate_one_tick`` 76.4%, 76.3% at 0.75 ticks a word, and 91.5% for merging triples). A due
+  tick that steps over up to three empty ticks at an edge, with two more compare banks of the newest
+  ticks against the due tick plus one and plus two, reached 100.0% on these streams and passed the
+  whole bench in a trial build that is not part of this revision.
+* Forced closes. Under label pressure (``rate_label_pressure``, G of 255 and about 85 open clusters
+  wanted against 48 labels) nearly every new cluster forces a close, and each takes about 32 cycles:
+  19 waiting for a clean scan pass, 5 for the kill and the record, 7 for the clear of the wire span
+  and 1 to free the labels. The run reaches 8.8%. Without the record and the clear it would reach
+  about 12%, so the rule needs a forced close at the cost of a handover. The closer would have to
+  offer its oldest root at once, the new cluster's slot would read the truncated record, and the
+  labels would be given out again before the sweep has cleared their entries. That last step needs a
+  way to tell those entries from the new cluster's, for example the tick at which each label was
+  last given out (9 flops a label) and one more compare in every neighbour test, on the lookup path
+  that already limits the clock.
 
 ECO margin
 ~~~~~~~~~~
