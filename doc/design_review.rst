@@ -238,7 +238,8 @@ Closure findings
 
 The routed base of runs 12 to 22 was read against the sign-off, and each finding below is a failing
 case with its fix and the test or run that shows it. Rows CL-01 to CL-05 changed the RTL before the
-second freeze, and CL-16 to CL-18, CL-21 and CL-22 after it. The others change the flow.
+second freeze, and CL-16 to CL-18, CL-21, CL-22 and CL-24 to CL-32 after it. The others change the
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -622,4 +623,133 @@ second freeze, and CL-16 to CL-18, CL-21 and CL-22 after it. The others change t
        endpoints read a median 0.03 ns worse on the global route, 5 routed failing endpoints pass.
        Run 42 is the first build with the estimate; its detailed route checks the factor on a
        second layout
+     - open
+   * - CL-24
+     - high
+     - ``partner_kept``: N 2, W 100; u 5 at 1900, then 16 hits on plane ``v`` at ticks 2000 to 2045
+       at the full input rate, x 7 at 2500. The 16 ``v`` survivors fill the 12 ring places, and once
+       no survivor had entered for 12 cycles a stale entry was overwritten although an undecided
+       ``u`` survivor still needed it. ``v`` 2000 was overwritten while ``u`` 1900 waited for the
+       ``x`` horizon, and ``u`` 1900 was then dropped without a partner.
+     - Every entry within W of a survivor in its decision turn records that survivor's plane, and
+       a survivor starts its own turn with the planes it already holds. A survivor decided with
+       every other horizon past T + W is released at once, one decided by force after its own
+       marking turn. Only released entries are overwritten, and the overwrite after 12 idle
+       cycles is gone (specification, "Coincidence").
+     - ``tb/run.sh partner_kept``: ``u`` 1900 is kept. The run still fails, because ``v`` 2000 is
+       decided before the full buffer is seen at the full input rate (CL-26)
+     - open
+   * - CL-25
+     - high
+     - ``ring_admission``: N 2, W 158, single hits on all planes with a timestamp after each, link
+       stalls. About 1,650 words in the ring held 7 undecided ``u`` and ``v`` entries and 5 kept
+       entries waiting for their count, while an ``x`` survivor below the open bin's end waited
+       in the cuts for a place. Plane ``x``'s horizon could not rise, the bin could not close, the
+       counts could not be taken, and ``tp_ready`` stayed low for good.
+     - Each plane holds at most 4 places with undecided, unsent or uncounted entries, and a plane
+       is forced only when 4 of its survivors are undecided, so the plane with the least horizon
+       always has a place. The argument is in the specification; it is not model-checked.
+     - ``tests/unit/run_coincidence.sh``: the ring filled by ``u`` and ``v`` survivors with ``x``'s
+       horizon and the count limit held, nine fills; 8 of 9 hang on ``3a46531`` and all pass now.
+       ``tb/run.sh ring_admission`` no longer hangs but fails on forced flags and missing records
+       under link stalls (CL-26)
+     - open
+   * - CL-26
+     - high
+     - ``forced_pacing``: N 2, W 100; five ``v`` hits at 2000 to 2004 fill ``v``'s buffer, then
+       ``x`` at 2050. With a readback after each word ``v`` 2000 is forced and dropped, at the full
+       input rate it was kept, since ``x`` 2050 had arrived before the block decided.
+       ``horizon_lag``: a plane with a hit in its FIFO held its horizon at its previous hit minus
+       127 until the hit was decided, so ``x``'s buffer filled and ``x`` 6915 was forced where the
+       stream decides it normally.
+     - The decision term now follows the registered plane time, so a waiting hit no longer holds
+       the horizon back (``horizon_lag`` passes). The full-buffer check and the forced decision
+       still run on the block's own timing, not at the word that filled the buffer. A mend needs
+       coincidence to take survivors in order of a close key with each plane's least key still to
+       come, about 500 to 600 flops, and decisions up to 128 + G ticks later when other planes are
+       quiet (specification, "Coincidence limits"). It has not been built.
+     - ``tb/run.sh horizon_lag`` passes; ``forced_pacing``, ``partner_kept`` and
+       ``ring_admission`` fail and are listed misses. Three seeded streams with the link held and
+       released lose 28 to 99 of about 1,300 records to forced drops
+     - open
+   * - CL-27
+     - medium
+     - ``read_order_jump``: a step of 20,722 ticks with records still queued in plane ``v``'s
+       closer. The ``read_order`` assertion compared 15-bit ticks by the sign of their
+       difference, valid only within 16,384 ticks, and stopped a legal simulation. The records
+       were read in order.
+     - The assertion compares full times, placed by the last issued time as a corner is.
+     - ``tb/run.sh read_order_jump``, both streams (the second with a link taking one word in 17
+       and a step of 24,483 ticks)
+     - passes
+   * - CL-28
+     - high
+     - ``sweep_coverage``: G 8; ``u`` 23 at 183308 and five later hits. A pass that began at
+       183499 stepped over bank 1's first group of eight words in the edge in which ``u`` 23's
+       write, issued before the pass, landed there. The entry reached an age of 520, read as 8 by
+       its 9-bit tick, and ``u`` 24 joined the ``u`` 63 cluster.
+     - A pass's reference is the time of the oldest hit still to write its entry (in lookup, else
+       in fetch, else the last issued time), at its start, its restart and in the test of moved
+       time. No flops added.
+     - ``tb/run.sh sweep_coverage`` with the ticks 183826 and 183827 as well. The new assertion
+       ``entry_age_covered`` fired on 7 of 45 random streams on ``3a46531`` and on none after the
+       fix (streams not kept)
+     - passes
+   * - CL-29
+     - high
+     - ``top_of_time``: a timestamp of 2^62 - 2^20. The burst counter's skip of empty bins doubled
+       its step, the open start plus the step wrapped past 2^62, the open bin moved back to a
+       small time and the skip ran for ever, so the next readback was never answered.
+     - Bin ends, boundaries and reaches keep their carry out of bit 61, so a sum past the top of
+       stream time never passes a check (9 flops). The interface limits S to 2^62 - 32,768.
+     - ``tb/run.sh top_of_time``; a top-of-time section in ``tests/unit/run_burst.sh`` (3,418
+       mismatches on ``3a46531``)
+     - passes
+   * - CL-30
+     - medium
+     - ``reset_drain``: eight ID readbacks held behind a low ``link_ready``, a core reset while
+       the second reply was on the link. Words already issued past that record into the skid
+       buffer went out after it, and a header issued ahead was finished by the drain, so an old
+       reply answered the new request.
+     - A 4-bit count of the words still to come of the record on the link. During the drain the
+       output register takes only those words, and the rest of the read pipeline is cleared.
+     - ``tb/run.sh reset_drain``
+     - passes
+   * - CL-31
+     - high
+     - A core reset clears the record count asynchronously. The count reached the issue logic in
+       three link edges, the same as ``core_active`` and the drain, so with the reset path into
+       ``u_core_active_sync`` 1 ns later a header was issued on the disturbed count and a record of
+       unwritten words went out.
+     - The count passes two more link flops (five edges), header issue is blocked by
+       ``core_active`` directly (two edges, three if its first flop resolves late), and the delay
+       stages read zero while draining. The margin assumes both reset paths within one link
+       period, which static timing does not check through an asynchronous clear.
+     - ``tests/unit/run_output_reset.sh framing``: 54 resets 0.3 and 0.5 ns before link edges
+       with 0, 1 and 11 ns of skew; 214 errors on ``3a46531``, none now
+     - passes
+   * - CL-32
+     - high
+     - The FIFO macro's write enable, address and data came from flops with an asynchronous core
+       reset, so a reset within the macro's setup and hold window moved them between clock
+       edges.
+     - The flops behind the write port are cleared at a clock edge from the synchronized reset,
+       and the data register has no reset. The read port's pins can still move on an
+       asynchronous link reset; its read is discarded by that reset.
+     - ``tests/unit/run_output_reset.sh macro``: 18 moves between edges on ``3a46531``, none now
+     - passes
+   * - CL-33
+     - medium
+     - ``rate_one_tick``: 9,000 isolated hits over the three planes at one tick a word reach 76.4%
+       of the throughput rule (76.3% at 0.75 tick). ``rate_label_pressure``: with G 255 about 85
+       open clusters a plane against 48 labels, 8.8%. The closer's due tick moves one tick an edge
+       and its registered search offers a root an edge later, so a close costs 4 cycles where the
+       plane needs one every 3. A forced close waits about 19 cycles for a clean scan pass and 13
+       more for its kill, record and wire-span clear.
+     - None kept. A trial closer whose due tick steps over up to three empty ticks an edge reached
+       100.0% on ``rate_one_tick`` and its variants (about 1,900 cells and 120 flops a plane, one
+       or two levels on the due tick's path, which is among the failing paths), and left
+       ``rate_label_pressure`` at 8.8%. That one needs labels reused before their old entries are
+       cleared, about 1,300 flops.
+     - ``tb/run.sh rate_one_tick rate_label_pressure``, listed misses
      - open
