@@ -26,6 +26,8 @@ module burst_counter
 
   output logic [23:0]          burst_sum,
   output logic [31:0]          bin_start,
+  output logic [TIME_BITS:0]   bin_end,
+  output logic                 bin_open,
   output logic [TIME_BITS-1:0] count_limit,       // counts below this tick are taken
   output logic                 idle
 );
@@ -547,6 +549,8 @@ module burst_counter
   // STATUS
   assign burst_sum = running_sum;
   assign bin_start = open_start[31:0];
+  assign bin_end = open_end;
+  assign bin_open = (state != STATE_IDLE);
   // Not idle while a check round is under way or the horizons already allow the boundary to close
   assign idle = ~sequence_busy & ((state == STATE_IDLE) | ((state == STATE_CHECK) & round_done & ~all_passed & ~(probing & ~step_at_width)));
 

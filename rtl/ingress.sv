@@ -16,6 +16,7 @@ module ingress
   output logic [PLANES-1:0]    plane_valid,
   output plane_entry_t         plane_entry [PLANES],
   input  logic [PLANES-1:0]    plane_ready,
+  output logic [PLANES-1:0]    plane_stored_hit,
 
   output logic [TIME_BITS-1:0] stream_time,
   output logic                 time_started,
@@ -32,6 +33,8 @@ module ingress
 
   input  logic [23:0]          burst_sum,
   input  logic [31:0]          bin_start,
+  input  logic [TIME_BITS:0]   bin_end,           // bit 62 marks an end past the top of the stream time
+  input  logic                 bin_open,
 
   output logic                 reply_valid,
   output logic [5:0]           reply_address,
@@ -57,6 +60,26 @@ module ingress
       end
     end
     return greater[0];
+  endfunction
+
+  // Bit 62 is the carry out, set when a is at or above b
+  function automatic logic [TIME_BITS:0] time_difference(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [63:0] generate_bits;
+    logic [63:0] propagate_bits;
+    logic [63:0] half_sum;
+    generate_bits = {2'b00, a & ~b};
+    propagate_bits = {2'b00, ~(a ^ b)};
+    half_sum = propagate_bits;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0];
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int i = 0; i < 64; i++) begin
+        if ((i & span) != 0) begin
+          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[(i & ~(2 * span - 1)) + span - 1]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[(i & ~(2 * span - 1)) + span - 1];
+        end
+      end
+    end
+    return {generate_bits[TIME_BITS-1], half_sum[TIME_BITS-1:0] ^ {generate_bits[TIME_BITS-2:0], 1'b1}};
   endfunction
 
   function automatic logic tick_later(input logic [TICK_BITS-1:0] a, input logic [TICK_BITS-1:0] b);
@@ -182,6 +205,7 @@ module ingress
   logic [PLANES-1:0]                fifo_empty;
   logic [PLANES-1:0]                push;
   logic                             register_go;
+  logic                             hit_hold;
 
   assign head_kind = skid_filled ? skid_data[0][63:62] : port_data[63:62];
   assign head_plane = skid_filled ? skid_data[0][61:60] : port_data[61:60];
@@ -308,7 +332,7 @@ module ingress
   always_comb begin
     pop = 1'b0;
     if (is_hit) begin
-      pop = ~fifo_full[head_plane] & (&span_ok);
+      pop = ~fifo_full[head_plane] & (&span_ok) & ~hit_hold;
     end else if (is_dropped) begin
       pop = 1'b1;
     end else if (is_timestamp) begin
@@ -363,7 +387,8 @@ module ingress
       .empty            (fifo_empty[plane]),
       .entry_valid      (plane_valid[plane]),
       .entry            (plane_entry[plane]),
-      .entry_ready      (plane_ready[plane])
+      .entry_ready      (plane_ready[plane]),
+      .stored_hit       (plane_stored_hit[plane])
     );
   end
 
@@ -389,6 +414,63 @@ module ingress
       quiet_count <= '0;
     end
   end
+
+  // HIT HOLD
+  // The burst counter compares horizons that the planes reach at their own pace, so it may never
+  // see all three at a word after which they all reach the open bin's end plus W when the next hit
+  // pulls its plane's horizon back below that. A horizon below S needs an open cluster, and every
+  // open cluster lies within G of the newest hit. A hit that finds S at or past the reach and the
+  // newest hit more than G below S therefore waits, like a register word, until the block is idle.
+  // Both measures are registered and saturate at 256. The end distance is one word behind for the
+  // cycle after a hit, when the age of zero rules out a hold anyway.
+  logic [8:0]           hit_age;          // S minus the newest hit of any plane
+  logic                 end_passed;       // S is at or past the open end
+  logic                 end_far;          // by 256 or more
+  logic [7:0]           end_distance;
+  logic [TIME_BITS:0]   stream_distance;
+  logic [TIME_BITS:0]   timestamp_distance;
+  logic [TICK_BITS-1:0] time_step;
+  logic [9:0]           age_sum;
+  logic                 time_push;
+
+  assign stream_distance = time_difference(stream_time, bin_end[TIME_BITS-1:0]);
+  assign timestamp_distance = time_difference(head_data, bin_end[TIME_BITS-1:0]);
+  assign time_step = head_data[TICK_BITS-1:0] - stream_time[TICK_BITS-1:0];
+  assign age_sum = {1'b0, hit_age} + {2'b00, time_step[7:0]};
+  assign time_push = is_timestamp & (|push);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      hit_age <= 9'd256;
+    end else if (|push) begin
+      if (!is_timestamp) begin
+        hit_age <= '0;
+      end else if (step_large || time_step[TICK_BITS-1:8] != '0 || age_sum >= 10'd256) begin
+        hit_age <= 9'd256;
+      end else begin
+        hit_age <= age_sum[8:0];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      end_passed <= 1'b0;
+      end_far <= 1'b0;
+      end_distance <= '0;
+    end else if (time_push) begin
+      end_passed <= bin_open & ~bin_end[TIME_BITS] & timestamp_distance[TIME_BITS];
+      end_far <= (timestamp_distance[TIME_BITS-1:8] != '0);
+      end_distance <= timestamp_distance[7:0];
+    end else begin
+      end_passed <= bin_open & ~bin_end[TIME_BITS] & stream_distance[TIME_BITS];
+      end_far <= (stream_distance[TIME_BITS-1:8] != '0);
+      end_distance <= stream_distance[7:0];
+    end
+  end
+
+  assign hit_hold = (hit_age > {1'b0, configuration.tick_gap}) & end_passed
+                    & (end_far | (end_distance >= configuration.window)) & ~quiet;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin

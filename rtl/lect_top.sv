@@ -49,6 +49,7 @@ module lect_top
   logic [PLANES-1:0]    plane_valid;
   plane_entry_t         plane_entry [PLANES];
   logic [PLANES-1:0]    plane_ready;
+  logic [PLANES-1:0]    plane_stored_hit;
   logic [TIME_BITS-1:0] stream_time;
   logic                 time_started;
   config_t              configuration;
@@ -62,6 +63,8 @@ module lect_top
   logic                 dropped_record_event;
   logic [23:0]          burst_sum;
   logic [31:0]          bin_start;
+  logic [TIME_BITS:0]   bin_end;
+  logic                 bin_open;
   logic                 reply_valid;
   logic [5:0]           reply_address;
   logic [31:0]          reply_value;
@@ -77,6 +80,7 @@ module lect_top
     .plane_valid          (plane_valid),
     .plane_entry          (plane_entry),
     .plane_ready          (plane_ready),
+    .plane_stored_hit     (plane_stored_hit),
     .stream_time          (stream_time),
     .time_started         (time_started),
     .configuration        (configuration),
@@ -89,6 +93,8 @@ module lect_top
     .dropped_record_event (dropped_record_event),
     .burst_sum            (burst_sum),
     .bin_start            (bin_start),
+    .bin_end              (bin_end),
+    .bin_open             (bin_open),
     .reply_valid          (reply_valid),
     .reply_address        (reply_address),
     .reply_value          (reply_value),
@@ -108,6 +114,7 @@ module lect_top
     .entry_valid     (plane_valid[0]),
     .entry           (plane_entry[0]),
     .entry_ready     (plane_ready[0]),
+    .stored_hit      (plane_stored_hit[0]),
     .stream_time     (stream_time),
     .tick_gap        (configuration.tick_gap),
     .sweep_request   (sweep_request),
@@ -128,6 +135,7 @@ module lect_top
     .entry_valid     (plane_valid[1]),
     .entry           (plane_entry[1]),
     .entry_ready     (plane_ready[1]),
+    .stored_hit      (plane_stored_hit[1]),
     .stream_time     (stream_time),
     .tick_gap        (configuration.tick_gap),
     .sweep_request   (sweep_request),
@@ -148,6 +156,7 @@ module lect_top
     .entry_valid     (plane_valid[2]),
     .entry           (plane_entry[2]),
     .entry_ready     (plane_ready[2]),
+    .stored_hit      (plane_stored_hit[2]),
     .stream_time     (stream_time),
     .tick_gap        (configuration.tick_gap),
     .sweep_request   (sweep_request),
@@ -279,6 +288,8 @@ module lect_top
     .candidate_ready (candidate_ready),
     .burst_sum       (burst_sum),
     .bin_start       (bin_start),
+    .bin_end         (bin_end),
+    .bin_open        (bin_open),
     .count_limit     (count_limit),
     .idle            (burst_idle)
   );

@@ -14,6 +14,7 @@ module plane_engine
   input  logic                 entry_valid,
   input  plane_entry_t         entry,
   output logic                 entry_ready,
+  input  logic                 stored_hit,       // a hit waits in the FIFO behind its head
 
   input  logic [TIME_BITS-1:0] stream_time,
   input  logic [7:0]           tick_gap,
@@ -971,7 +972,7 @@ module plane_engine
   // until its root reaches the root term, which takes it from the edge at
   // which the hit entered lookup.
   logic decided_before;
-  logic hit_waiting;                    // the oldest word not yet applied is a hit
+  logic hit_waiting;                    // a word not yet applied is a hit
   logic [TIME_BITS-1:0] root_horizon;
   logic [TIME_BITS-1:0] decision_horizon;
   logic [TIME_BITS-1:0] root_horizon_next;
@@ -979,11 +980,12 @@ module plane_engine
 
   // A hit on its way would hold the plane term at its own tick, while its
   // cluster will hold the interface's horizon 127 below it. The decision term
-  // therefore stays on while such a hit waits. It is taken from the plane
-  // time of the edge before, which is the oldest word not yet applied or the
-  // hit just decided, so it follows the waiting hit and never leads it.
-  assign hit_waiting = lookup_valid || fetch_valid
-                    || (issue_valid ? !issue_entry.is_time : (entry_valid && !entry.is_time));
+  // therefore stays on while such a hit waits anywhere up to lookup, also
+  // behind a timestamp. It is taken from the plane time of the edge before,
+  // which is the oldest word not yet applied or the hit just decided, so it
+  // never leads a waiting hit.
+  assign hit_waiting = lookup_valid || fetch_valid || (issue_valid && !issue_entry.is_time)
+                    || (entry_valid && !entry.is_time) || stored_hit;
 
   always_comb begin
     if (root_bound == NEVER) begin

@@ -17,7 +17,8 @@ module plane_fifo
   output logic                           empty,
   output logic                           entry_valid,
   output plane_entry_t                   entry,
-  input  logic                           entry_ready
+  input  logic                           entry_ready,
+  output logic                           stored_hit         // a hit waits behind the output register
 );
 
   localparam int DEPTH = 8;
@@ -85,6 +86,24 @@ module plane_fifo
     end
   end
 
+  // HITS IN THE STORE
+  // The store holds at most seven entries, so three bits count its hits
+  logic [2:0] stored_hits;
+  logic       hit_stored;
+  logic       hit_refilled;
+
+  assign hit_stored = store_push & ~push_is_time;
+  assign hit_refilled = refill & ~head[ENTRY_BITS-1];
+  assign stored_hit = (stored_hits != 3'd0);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      stored_hits <= '0;
+    end else begin
+      stored_hits <= stored_hits + 3'(hit_stored) - 3'(hit_refilled);
+    end
+  end
+
   // HEAD TIME
   // The entry keeps bits 14:0 of its time. The full time is the largest value not above the stream
   // time with those bits, which is exact while ingress keeps every queued entry within 2^14 of it.
@@ -119,6 +138,20 @@ module plane_fifo
   assert property (@(posedge core_clk) disable iff (!core_reset_n) push |-> !full);
   assert property (@(posedge core_clk) disable iff (!core_reset_n) count == 4'(entry_valid) + 4'(write_pointer - read_pointer));
   assert property (@(posedge core_clk) disable iff (!core_reset_n) write_pointer - read_pointer < 4'(DEPTH));
+
+  // The hit count matches the store
+  int hits_seen;
+
+  always_comb begin
+    hits_seen = 0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (4'(slot) < write_pointer - read_pointer && !storage[read_pointer[2:0] + 3'(slot)][ENTRY_BITS-1]) begin
+        hits_seen++;
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) int'(stored_hits) == hits_seen);
 `endif
 
 endmodule
