@@ -536,26 +536,29 @@ second freeze, and CL-16 to CL-18, CL-21 and CL-22 after it. The others change t
      - ``carry_pair_early``: one timestamp at the third bin's end plus W plus 10 makes two 4 ms bins
        closable at once across 2^40, and a hit on plane ``u`` one tick later follows at once. The
        model closes both bins at the timestamp, where every plane's horizon is the timestamp.
-       Planes ``u`` and ``x`` reach it at once, but plane ``v``'s horizon rises only while its
-       closer sends forty records. By then the hit has lowered ``u``'s horizon to its tick minus
-       127, below the second bin's reach, so no cycle shows all three horizons at or above that
-       reach. The RTL closes the first bin only, and ``BIN_START`` reads 0xFFFFFC18 against
-       0x00001A9C. A ``BIN_WIDTH`` write there would take effect one bin early and move every later
-       bin start. The lead of CL-19 plays no part: after its fix the run reads 0 lead cycles and
-       fails the same way. Each plane's horizon is right for the point of the stream that the plane
-       has reached, but the burst counter compares horizons of different points, and a horizon
-       falls when its plane takes a hit.
-     - None. A correct close needs every plane's horizon at one common stream point, either by
-       holding a plane's hit until the other planes have passed the word before it, or by keeping
-       for each plane the horizon of every point that the slowest plane has not yet reached. Both
-       change ingress or the burst counter's check round, which the mutant test ``carry_pair``
-       rests on to the cycle. The fix of CL-19 lowers ``u``'s horizon from the hit's arrival at its
-       FIFO rather than from its decision, so ``carry_pair`` now needs 230 dropped words to pass
-       (224 before) and uses 231.
-     - ``tb/run.sh carry_pair_early``, a listed miss of ``tb/run.sh all`` outside ``design.json``.
-       The same stream with 0, 50, 100, 150, 200 and 220 to 229 dropped words fails, and with 230
-       to 250, 260, 300, 350 and 400 it passes
-     - open
+       Plane ``v``'s horizon rises only while its closer sends forty records, and by then the hit
+       has lowered ``u``'s horizon below the second bin's reach, so no cycle shows all three at or
+       above it. ``BIN_START`` reads 0xFFFFFC18 against 0x00001A9C (late close).
+       ``bin_close_point``: x 7 at e + 101, a ``COINCIDENCE`` write of N 1 and W 75, a timestamp at
+       e + 101 and v 9 at e + 151, with e the first bin's end. No word leaves every horizon at
+       e + 75, but ``v``'s hit waits in its FIFO behind the timestamp, whose time ``v``'s horizon
+       follows while ``x``'s already follows the hit's S. ``BIN_START`` reads e against the start
+       (early close). In both the burst counter compares horizons of different stream points.
+     - The decision term stays on while a hit waits anywhere in the plane FIFO, which counts the
+       hits in its store, so a horizon never leads its plane at any word up to the last one pushed.
+       Ingress holds a hit while S is at or past the open end plus W and the newest hit of every
+       plane lies more than G below S, until the block is idle, so the counter closes every bin
+       that the word before the hit allows. Both conditions come from flops (the newest hit's age
+       and the distance to the open end, saturating at 256), so ``pop`` gains two small compares
+       and no 62-bit path. 28 flops: 19 in ingress, 3 per plane FIFO. The check round stays one
+       plane a cycle. Its passes describe one word because a horizon rises across a reach only
+       when its plane's closer has closed a cluster, which takes longer than a round, and this is
+       not proven. ``carry_pair`` and ``carry_pair_early`` now pass at any delay, so mutant 5,
+       which delays a close by two cycles, no longer changes a readback in ``carry_pair``.
+     - ``tb/run.sh carry_pair_early`` and ``bin_close_point`` pass (both failed before).
+       ``tests/unit/run_bin_close.sh 200``: 400 random streams around a bin end pass against the
+       model, and 27 of the 200 runs fail on the RTL before the fix, every one a late close
+     - fixed
    * - CL-21
      - medium
      - ``one_bank``: 2,000 isolated hits on plane ``u`` at the rule's rate, each on wire 1 of an

@@ -270,9 +270,9 @@ handover took place names no force target.
 The horizon is the least of:
 
 * P,
-* the plane time of the cycle before minus 127 (the decision term), while the oldest word not yet
-  applied is a hit and for two cycles after a decision, until the decided hit's root reaches the
-  bound,
+* the plane time of the cycle before minus 127 (the decision term), while a hit waits anywhere in
+  the plane FIFO or ahead of lookup and for two cycles after a decision, until the decided hit's root
+  reaches the bound,
 * the root bound minus 127, where a new root on a plane without a bound takes P as the bound,
 * the corner tick of the record in the closer's head register, from the second cycle that the record
   spends there.
@@ -290,13 +290,16 @@ ones.
 
 A hit on its way to the decision register holds P at its own tick t, while the interface's horizon
 falls to t - 127 or below as soon as the hit is in the stream. The decision term therefore stays on
-while the oldest word not yet applied is a hit (in the plane FIFO's output register, the issue stage,
-fetch or lookup). The plane time of the cycle before is then the time of that hit or of an earlier
-word, so the term is at most t - 127 and follows the hit one cycle late. In the cycle of a decision
+while a hit waits in the plane FIFO (its output register or the store behind it), the issue stage,
+fetch or lookup, also when a timestamp lies ahead of it. The plane time of the cycle before is then
+the time of that hit or of an earlier word, so the term is at most t - 127. The FIFO counts the hits
+in its store in three bits (the store holds at most seven entries) and passes ``stored_hit``, so a
+hit pushed at one edge turns the term on at the same edge as the stream time that it sets reaches
+the plane time. In the cycle of a decision
 and the one after it, the plane time of the cycle before is the decided hit's own time. The term
 must not be taken from the decision register, because that register holds the previous hit until
 the waiting one reaches lookup, and the horizon would then stay 127 below the previous hit while the
-stream has moved on. The flag is formed from the stages' valid bits in a few gates, beside the
+stream has moved on. The flag is formed from the stages' valid bits and ``stored_hit`` in a few gates, beside the
 term's 62-bit subtraction, and only chooses between the term and NEVER (all ones). The ``horizon``
 register is still loaded through the choice alone.
 
@@ -418,19 +421,37 @@ at most the hit's tick minus 127. A pass kept until the close would then
 hold ``idle`` low while survivors below the end wait for the words behind a register word.
 
 The interface closes a bin at the first word after which every plane's horizon is at least its end
-plus W. The three horizons that the counter compares need not describe the same word, because each
-plane's horizon follows the words that the plane has applied, and the planes apply them at their own
-pace. The close then differs from the interface in two ways, and neither is mended:
+plus W. The planes apply words at their own pace, so the three horizons that the counter compares
+need not describe the same word. Two rules keep the close at the interface's word.
 
-* A bin closes late when one word lets it close and a hit of a fast plane follows before a slow
-  plane's horizon has risen. The hit pulls the fast plane's horizon below the reach before the slow
-  one gets there, so no cycle shows all three at or above it (``carry_pair_early``, review row CL-20).
-* A bin closes early when a plane's hit waits in its FIFO behind a timestamp. The decision term only
-  covers a hit that is the oldest word not yet applied, so that plane's horizon stays at the
-  timestamp's time while another plane's horizon already follows the hit's S.
+* No early close. Each plane's horizon is at most the interface's horizon of that plane at every
+  word from the one it has applied up to the last one pushed into its FIFO, because a hit anywhere
+  in the FIFO turns on the decision term. A plane's horizon falls only at its own hits. It rises
+  across a reach that S has passed only when one of its clusters closes, and that takes the closer
+  a pick and the record's way through its head register and the cuts, longer than the three
+  cycles of a check round. So the passes of one round describe one common word. This rests on
+  those latencies and is not proven. ``bin_close_point`` and the random streams of
+  ``tests/unit/run_bin_close.sh`` check it.
+* No late close. A hit can pull its plane's horizon below a reach that every horizon reaches at the
+  word before it, and a faster plane may then show the hit before a slower plane has risen. That is
+  only possible when S at that word is at or past the reach and below it plus 127. Then every plane
+  has no open cluster, since an open cluster's newest hit minus 127 would lie below the reach. Ingress
+  therefore holds a hit while S is at or past the open end plus W and the newest hit of every plane
+  lies more than G below S, until the block has been idle for 8 cycles, as for a register word. The
+  horizons are then those of the word before the hit, and the counter closes every bin that they
+  allow. After the hold S lies below the new open end plus W, so a bin costs at most one hold.
 
-A bin that closes early or late moves ``BIN_START`` and ``BURST_SUM`` at a readback, and a
-``BIN_WIDTH`` write then takes effect one bin early or late.
+The hold is taken from flops, so ``pop`` gains only two small compares beside the span check.
+Ingress keeps the age of the newest hit (S minus its tick, 9 bits, saturating at 256) and the
+distance from the open end to S (a flag for S at or past the end, a flag for 256 ticks or more, and
+the low 8 bits). The age is loaded at the edge that moves S. The distance comes from one 62-bit prefix
+subtraction, whose operand is the timestamp at the head or else S, and it stands still while a
+timestamp waits. After a hit the distance is one cycle late, but the hit's own age of zero rules out
+a hold in that cycle. An open end moved by a close is also seen one cycle late, which can only hold
+a hit that did not need it. The burst counter passes its open end (``bin_end``, with bit 62) and
+``bin_open``. This adds 28 flops: 19 in ingress and three per plane FIFO for the hit count. One age serves all planes, because every plane lies more than G
+behind S exactly when the newest hit of any plane does. The full time of each plane's last hit
+would cost 186 flops and put 62-bit compares into ``pop``.
 
 The first bin starts at the stream time set by the first hit or timestamp after reset, and a new bin
 width takes effect at the next bin start. A close reads the oldest bin from the ring, writes the
@@ -576,6 +597,9 @@ Signal                               Dir     Function
 ``forced_event``,
 ``dropped_record_event``
 ``burst_sum``, ``bin_start``         in      values for readback
+``bin_end``, ``bin_open``            in      open bin's end for the hit hold (see "Coincidence and burst
+                                             counter")
+``plane_stored_hit[2:0]``            out     a hit waits in the plane FIFO's store
 ``reply_valid``,                     out     readback reply: address and 32-bit value
 ``reply_address``,
 ``reply_value``, ``reply_ready``
@@ -593,6 +617,7 @@ Signal                               Dir     Function
 ==================================== ======= ================================================================
 ``entry_valid``, ``entry``,          in      its plane FIFO; the head entry is visible while valid
 ``entry_ready``
+``stored_hit``                       in      a hit waits in the FIFO behind its head
 ``stream_time``                      in      S, the plane time when no word waits in the FIFO or the engine
 ``tick_gap``                         in      G
 ``sweep_request``, ``sweep_done``    in/out  full sweep before a new gap
@@ -671,6 +696,7 @@ Signal                               Dir     Function
 ``candidate_sum``,
 ``candidate_ready``
 ``burst_sum``, ``bin_start``         out     for readback
+``bin_end``, ``bin_open``            out     open end with its carry bit, and a bin is open (to ingress)
 ``count_limit``                      out     open end plus 1,024, or the open end while empty bins are
                                              skipped
 ``idle``                             out     no bin that may close remains open
@@ -1342,8 +1368,9 @@ The cases for Revision 2 are these:
   takes its reach across the 2^40 carry. Forty clusters on plane ``v`` hold its horizon while their
   records leave, and a hit on plane ``u`` 231 words later lowers ``u``'s horizon below the second end
   plus W. A ``BIN_START`` readback must show both bins closed.
-* carry_pair_early is the same stream with the hit at once. It fails on the RTL and is run by
-  ``tb/run.sh all`` after the sign-off runs, outside ``design.json``.
+* carry_pair_early is the same stream with the hit at once. Ingress holds the hit until the block is
+  idle, so both bins close before it. ``tb/run.sh all`` runs it after the sign-off runs, outside
+  ``design.json``.
 * one_bank has 2,000 isolated hits on plane ``u`` at the rule's rate that all read and write the
   even channel-table bank (wire 1 of every even-bank word in turn, 0.96 ticks a word), and
   double_step is time_steps with two steps of 256 ticks, the second landing 512 ticks past the held

@@ -421,23 +421,20 @@ module ingress
   // pulls its plane's horizon back below that. A horizon below S needs an open cluster, and every
   // open cluster lies within G of the newest hit. A hit that finds S at or past the reach and the
   // newest hit more than G below S therefore waits, like a register word, until the block is idle.
-  // Both measures are registered and saturate at 256. The end distance is one word behind for the
-  // cycle after a hit, when the age of zero rules out a hold anyway.
+  // Both measures are registered and saturate at 256. The distance is taken from the timestamp at
+  // the head, else from S. It is one word behind for the cycle after a hit, when the age of zero
+  // rules out a hold anyway, and it stands still while a timestamp waits, when no hit can pop.
   logic [8:0]           hit_age;          // S minus the newest hit of any plane
   logic                 end_passed;       // S is at or past the open end
   logic                 end_far;          // by 256 or more
   logic [7:0]           end_distance;
-  logic [TIME_BITS:0]   stream_distance;
-  logic [TIME_BITS:0]   timestamp_distance;
+  logic [TIME_BITS:0]   distance;
   logic [TICK_BITS-1:0] time_step;
   logic [9:0]           age_sum;
-  logic                 time_push;
 
-  assign stream_distance = time_difference(stream_time, bin_end[TIME_BITS-1:0]);
-  assign timestamp_distance = time_difference(head_data, bin_end[TIME_BITS-1:0]);
+  assign distance = time_difference(is_timestamp ? head_data : stream_time, bin_end[TIME_BITS-1:0]);
   assign time_step = head_data[TICK_BITS-1:0] - stream_time[TICK_BITS-1:0];
   assign age_sum = {1'b0, hit_age} + {2'b00, time_step[7:0]};
-  assign time_push = is_timestamp & (|push);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -458,14 +455,10 @@ module ingress
       end_passed <= 1'b0;
       end_far <= 1'b0;
       end_distance <= '0;
-    end else if (time_push) begin
-      end_passed <= bin_open & ~bin_end[TIME_BITS] & timestamp_distance[TIME_BITS];
-      end_far <= (timestamp_distance[TIME_BITS-1:8] != '0);
-      end_distance <= timestamp_distance[7:0];
-    end else begin
-      end_passed <= bin_open & ~bin_end[TIME_BITS] & stream_distance[TIME_BITS];
-      end_far <= (stream_distance[TIME_BITS-1:8] != '0);
-      end_distance <= stream_distance[7:0];
+    end else if (!is_timestamp || (|push)) begin
+      end_passed <= bin_open & ~bin_end[TIME_BITS] & distance[TIME_BITS];
+      end_far <= (distance[TIME_BITS-1:8] != '0);
+      end_distance <= distance[7:0];
     end
   end
 
