@@ -556,8 +556,11 @@ second freeze, and CL-16 to CL-18, CL-21 and CL-22 after it. The others change t
        not proven. ``carry_pair`` and ``carry_pair_early`` now pass at any delay, so mutant 5,
        which delays a close by two cycles, no longer changes a readback in ``carry_pair``.
      - ``tb/run.sh carry_pair_early`` and ``bin_close_point`` pass (both failed before).
-       ``tests/unit/run_bin_close.sh 200``: 400 random streams around a bin end pass against the
-       model, and 27 of the 200 runs fail on the RTL before the fix, every one a late close
+       ``tests/unit/run_bin_close.sh 200`` passes: the ``bin_close_point`` stream with one to four
+       timestamps ahead of the hit on ``v``, then 400 random streams around a bin end, against the
+       model. Before the fix all four fixed runs fail and 27 of the 200 random ones, every one a
+       late close. Without the hold ``carry_pair_early`` and 30 of the 204 runs fail, and without
+       the FIFO's hit count the runs with two to four timestamps fail
      - fixed
    * - CL-21
      - medium

@@ -430,8 +430,8 @@ need not describe the same word. Two rules keep the close at the interface's wor
   across a reach that S has passed only when one of its clusters closes, and that takes the closer
   a pick and the record's way through its head register and the cuts, longer than the three
   cycles of a check round. So the passes of one round describe one common word. This rests on
-  those latencies and is not proven. ``bin_close_point`` and the random streams of
-  ``tests/unit/run_bin_close.sh`` check it.
+  those latencies and is not proven. ``bin_close_point``, its variants with up to four timestamps
+  ahead of the hit and the random streams of ``tests/unit/run_bin_close.sh`` check it.
 * No late close. A hit can pull its plane's horizon below a reach that every horizon reaches at the
   word before it, and a faster plane may then show the hit before a slower plane has risen. That is
   only possible when S at that word is at or past the reach and below it plus 127. Then every plane

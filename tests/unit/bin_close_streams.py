@@ -43,14 +43,37 @@ def random_stream(generator, far):
     return stream
 
 
+def queued_stream(start, timestamps):
+    # A hit on v waits in its FIFO behind timestamps that repeat S, while x's cluster closes at its S
+    stream = Stream()
+    end = start + BIN_WIDTH_MIN
+    stream.timestamp(start)
+    stream.note("bin 0 from %d to %d, %d timestamps ahead of the hit on v" % (start, end, timestamps))
+    stream.hit(2, 7, end + 101, 5)
+    stream.write(REG_COINCIDENCE, window_word(1, 75))
+    for _ in range(timestamps):
+        stream.timestamp(end + 101)
+    stream.hit(1, 9, end + 151, 5)
+    stream.read(REG_BIN_START)
+    return stream
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--seed", type=int, required=True)
+    parser.add_argument("--seed", type=int)
+    parser.add_argument("--timestamps", type=int, help="the fixed stream with this many timestamps ahead of a hit")
     parser.add_argument("--out", required=True, help="cases folder for the bench's bin_close_point run")
     options = parser.parse_args()
 
-    generator = random.Random(options.seed)
     os.makedirs(options.out, exist_ok=True)
+    if options.timestamps is not None:
+        for name, start in (("bin_close_point", 1000), ("bin_close_point_far", (1 << 40) - 244221)):
+            case = Case(name, "hit queued behind timestamps", queued_stream(start, options.timestamps))
+            write_case(case, options.out)
+        return 0
+    if options.seed is None:
+        parser.error("--seed or --timestamps is needed")
+    generator = random.Random(options.seed)
     for name, far in (("bin_close_point", False), ("bin_close_point_far", True)):
         case = Case(name, "random stream around a bin end, seed %d" % options.seed, random_stream(generator, far))
         write_case(case, options.out)
