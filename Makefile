@@ -392,7 +392,7 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	SCAN_BUILD=$(BUILD_DIR)/scan tests/scan/run.sh --selftest $(SCAN_NETLIST)
 
 # FUNCTION
-.PHONY: ci proofs proof-horizon docs-check model-test cases-check unit-tests bench bench-selftest parasitics-selftest function xcheck xcheck-selftest
+.PHONY: ci proofs proof-horizon docs-check model-test cases-check unit-tests bench bench-selftest bench-runs bin-close parasitics-selftest function xcheck xcheck-selftest
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -431,6 +431,13 @@ xcheck-selftest:
 bench-selftest:
 	tb/run.sh selftest
 
+# Every bench run outside the sign-off's twelve that must pass, and the bin-close streams against the model
+bench-runs:
+	tb/run.sh tests
+
+bin-close:
+	tests/unit/run_bin_close.sh 40
+
 # The routed parasitics check of flow/parasitics.tcl must stop a netlist without parasitics.
 parasitics-selftest:
 	SELFTEST_DIR=build/selftest/parasitics $(OPENROAD) tests/parasitics/selftest.tcl
@@ -455,5 +462,5 @@ proof-horizon:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow share no files, so they run side by side, each logged as a whole.
-ci: docs-check model-test cases-check unit-tests bench-selftest parasitics-selftest xcheck xcheck-selftest proofs
+ci: docs-check model-test cases-check unit-tests bench-selftest bench-runs bin-close parasitics-selftest xcheck xcheck-selftest proofs
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse function ci-flow
