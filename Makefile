@@ -198,6 +198,12 @@ eco-macros-database-selftest: $(ECO_DIR)/eco_0.odb
 	    echo "macro check passed a database with $(ECO_SPOIL_MACRO) moved"; exit 1; fi
 	echo "macro check rejects the moved database: $$(grep -m1 '^FAIL' $(ECO_DIR)/selftest/layout_database_moved.log)"
 
+# A global route of the placed database with ideal clocks and no repair, timed with the global-route
+# estimate. It shows the detours round macro rows that the placement estimate reads as straight wires.
+.PHONY: place-route-check
+place-route-check: $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) flow/place_route_check.tcl 2>&1 | tee $(LOGS)/place_route_check.log | grep -e '^worst slack' -e '^tns'
+
 # GLOBAL-ROUTE ESTIMATE AGAINST THE DETAILED ROUTE
 # Times the global route at each Metal5 factor and the extracted detailed route of the same build, and
 # compares them endpoint by endpoint (flow/route_estimates.tcl holds the factor that the flow uses).
