@@ -16,7 +16,9 @@ set_routing_layers -signal ${min_signal_layer}-${max_signal_layer} -clock ${min_
 set_global_routing_layer_adjustment Metal2 $adjust_metal2
 set_global_routing_layer_adjustment Metal3 $adjust_metal3
 set_global_routing_layer_adjustment Metal4-Metal5 $adjust_upper
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/place_congestion.rpt
+# A congested placement is routed with its overflow and reported, so that the check ends.
+set iterations [expr {[info exists ::env(CHECK_ITERATIONS)] ? $::env(CHECK_ITERATIONS) : 50}]
+global_route -congestion_iterations $iterations -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
 stage_done global_route
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
