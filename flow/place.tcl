@@ -28,7 +28,44 @@ foreach tie [list $tie_low $tie_high] {
 # The scan enable's net is kept from it too and gets a tree of its own after stitching. Placement's repair had
 # strung its 22,516 pins on chains of sg13g2_buf_1, each driving seven pins and the next buffer, 87 deep in run 15.
 [port_net scan_en] setDoNotTouch 1
+# FENCES
+# Units named in the settings' fences are held to their boxes during global placement only, and the
+# core's keep-outs are lifted meanwhile, since the placer counts each of them against every fence.
+# The flow sets none; runs 45 to 47 tried them (runs/44_placement_fences.rst).
+set fence_groups {}
+foreach {fence_name fence_units fence_box} $fences {
+    set fence [odb::dbRegion_create $block $fence_name]
+    lassign $fence_box fence_x0 fence_y0 fence_x1 fence_y1
+    odb::dbBox_create $fence [dbu $fence_x0] [dbu $fence_y0] [dbu $fence_x1] [dbu $fence_y1]
+    set fence_group [odb::dbGroup_create $fence $fence_name]
+    set fenced 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[lindex [split [$inst getName] .] 0] in $fence_units} {
+            $fence_group addInst $inst
+            incr fenced
+        }
+    }
+    lappend fence_groups $fence_group $fence
+    puts "fence $fence_name: $fenced cells"
+}
+set keep_outs {}
+if {[llength $fence_groups]} {
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+foreach {fence_group fence} $fence_groups {
+    foreach inst [$fence_group getInsts] { $fence_group removeInst $inst }
+    odb::dbGroup_destroy $fence_group
+    odb::dbRegion_destroy $fence
+}
+foreach box $keep_outs { odb::dbBlockage_create $block {*}$box }
 stage_done global_placement
 
 # REPAIR SLEW

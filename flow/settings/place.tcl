@@ -7,3 +7,4 @@ set tie_span 100.0                     ;# half perimeter of one tie cell's loads
 set repair_passes 10                   ;# bounds the stage while thousands of endpoints fail
 set scan_chains 8
 set link_chain 7
+set fences {}                          ;# name, units and box in um of each fence, none in the flow
