@@ -398,7 +398,7 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	SCAN_BUILD=$(BUILD_DIR)/scan tests/scan/run.sh --selftest $(SCAN_NETLIST)
 
 # FUNCTION
-.PHONY: ci proofs proof-horizon docs-check model-test cases-check unit-tests bench bench-selftest parasitics-selftest function xcheck xcheck-selftest
+.PHONY: ci proofs proof-horizon docs-check docs-check-selftest model-test cases-check unit-tests bench bench-selftest parasitics-selftest function xcheck xcheck-selftest
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -440,7 +440,12 @@ function:
 	signoff run signoff/lect.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 docs-check:
-	for file in doc/*.rst runs/*.rst; do $(PYTHON) -m docutils --halt=5 $$file /dev/null || exit 1; done
+	for file in doc/*.rst runs/*.rst; do $(PYTHON) -m docutils --halt=2 $$file /dev/null || exit 1; done
+
+# A document with an unknown directive must fail the check.
+docs-check-selftest:
+	mkdir -p build/selftest && printf 'Title\n=====\n\n.. unknown-directive::\n' > build/selftest/bad.rst
+	if $(PYTHON) -m docutils --halt=2 build/selftest/bad.rst /dev/null 2> /dev/null; then echo "document check passed a bad document"; exit 1; fi
 
 # The due tick's copies in the closer, proven by induction, and the proof's self-test on a spoiled copy.
 proofs:
@@ -456,5 +461,5 @@ proof-horizon:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow share no files, so they run side by side, each logged as a whole.
-ci: docs-check model-test cases-check unit-tests bench-selftest parasitics-selftest xcheck xcheck-selftest proofs
+ci: docs-check docs-check-selftest model-test cases-check unit-tests bench-selftest parasitics-selftest xcheck xcheck-selftest proofs
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse function ci-flow
