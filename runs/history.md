@@ -1,4 +1,4 @@
-# Status history before the second RTL freeze
+# Status history
 
 This is the README's status section as it stood at commit `63bbc25`, before runs 23 and 24. Its figures are those of the runs it names.
 
@@ -190,4 +190,30 @@ Open (each stands in `signoff/pending` or below with its figure):
   such as `scan_flops`, which it does not use today.
 - `LABELS` stays at the planned 64: the design is far above 32,000 cells at every value from 48 to
   128 (counts in `runs/`).
+
+
+## RTL changes after the second freeze, up to `770ea3e`
+
+The README's list as it stood at commit `94517a9`.
+
+- the closer compares both candidate due ticks with the floor before the step (`e717542`);
+- the plane's idle test leaves out the events that already mark the plane busy (`e4c4950`);
+- the closer's room test is a register (`8717586`);
+- a handover may take a root due against the hit in lookup (`250c79e`, which brings `labels_full`
+  from 53.6% to 101.6%);
+- the closer's search reads four kept copies of the due tick (`8e68c8f`, `36c534f`);
+- the accumulator's stage 1 selects its source last (`7fc5112`);
+- the horizon compares are registered one edge ahead (`99e45f8`);
+- the closer registers the ages for its due-tick step (`147dfbe`);
+- each horizon check of the burst counter replaces its plane's pass (`9873e9e`, `c8af561`), which
+  ends the `bin_hold` deadlock (CL-18);
+- a hit waiting on its plane keeps the plane's decision term on, so that the plane's horizon never
+  leads the interface's (`3178228`), which stops bins closing early behind a queued hit (CL-19);
+- in the channel table a hit that reads its own dirty word serves as that word's sweep visit, clean
+  groups of eight words pass in one step and a pass begun while time held starts again when time
+  moves, and the burst counter's probe step sets the bin again on a count (`b601bd3`, `e99e465`).
+  This brings `one_bank` from 87.7% to 100.4% and `double_step` from 93.2% to 99.1% of the
+  throughput rule (CL-21, CL-22). It adds 390 flops and about 5,300 cells, and deepens the
+  channel-table macros' data and enable inputs (6 to 13 and 12 to 16 logic levels in the unit
+  alone).
 
