@@ -87,20 +87,23 @@ module plane_fifo
   end
 
   // HITS IN THE STORE
-  // The store holds at most seven entries, so three bits count its hits
+  // The store holds at most seven entries, so three bits count its hits. A push reaches the count one
+  // edge late through hit_pushed, which keeps the adder off ingress's pop path; the sum of the two is
+  // the store's hit count at every edge, and neither term goes below zero.
   logic [2:0] stored_hits;
-  logic       hit_stored;
+  logic       hit_pushed;
   logic       hit_refilled;
 
-  assign hit_stored = store_push & ~push_is_time;
   assign hit_refilled = refill & ~head[ENTRY_BITS-1];
-  assign stored_hit = (stored_hits != 3'd0);
+  assign stored_hit = (stored_hits != 3'd0) | hit_pushed;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      hit_pushed <= 1'b0;
       stored_hits <= '0;
     end else begin
-      stored_hits <= stored_hits + 3'(hit_stored) - 3'(hit_refilled);
+      hit_pushed <= store_push & ~push_is_time;
+      stored_hits <= stored_hits + 3'(hit_pushed) - 3'(hit_refilled);
     end
   end
 
@@ -151,7 +154,7 @@ module plane_fifo
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) int'(stored_hits) == hits_seen);
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) int'(stored_hits) + int'(hit_pushed) == hits_seen);
 `endif
 
 endmodule
