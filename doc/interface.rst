@@ -139,9 +139,10 @@ buffer of 4 undecided survivors. When a word leaves more undecided survivors on 
 buffer holds, survivors of that plane are decided by force until it holds 4, each counted in
 ``FORCED`` and flagged in its record. Decisions that a word allows come before the check of a full
 buffer. A forced decision counts the survivors of that word and every earlier word, and takes the
-survivor with the least corner tick among the 4 that reached the buffer first. Clusters of one plane reach coincidence in the order of their
-newest hit times, and among equal newest times in any order. A configuration write or readback
-request that follows the word that filled a buffer is taken after those forced decisions.
+survivor with the least corner tick among the 4 that reached the buffer first. Clusters of one plane
+reach coincidence in the order of their newest hit times, and among equal newest times in any order.
+A configuration write or readback request that follows the word that filled a buffer is taken after
+those forced decisions.
 
 Burst counter
 ~~~~~~~~~~~~~
