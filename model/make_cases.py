@@ -1540,6 +1540,72 @@ def case_full_buffer():
     return [case]
 
 
+
+def case_straddle_pairs():
+    # Each pair lies 5 ticks apart across a multiple of 256 whose upper bits (above bit 8) are odd,
+    # so the one-above test of the window compare sees a carry into every upper bit. Each pair is
+    # decided once a jump has passed both, with either survivor as the probe.
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(2, 16))
+    stream.timestamp(0)
+    pairs = [(plane, other) for plane in range(3) for other in range(3) if other != plane]
+    upper = 2001
+    corners = set()
+    for number, (plane, other) in enumerate(pairs):
+        low = upper * 256 - 3
+        stream.note("%s at %d and %s at %d" % ("uvx"[plane], low, "uvx"[other], low + 5))
+        stream.timestamp(low - 100)
+        stream.hit(plane, 100 + number, low, 240)
+        stream.hit(other, 200 + number, low + 5, 241)
+        stream.timestamp(low + 2000)
+        corners |= {(plane, low), (other, low + 5)}
+        upper += 2 * (number + 5)
+    stream.note("a lone survivor across the next multiple is dropped")
+    low = upper * 256 - 3
+    stream.timestamp(low - 100)
+    stream.hit(0, 300, low, 242)
+    stream.hit(1, 300, low + 17, 243)
+    stream.timestamp(low + 2000)
+    flush_and_read(stream)
+    case = Case("straddle_pairs", "coincidence pairs across a multiple of 256 with odd upper bits", stream)
+    require(kept_corners(case) == corners, "straddle_pairs: kept set differs")
+    return [case]
+
+
+def case_pending_publish():
+    # A survivor at a bin end with bit 6 set waits undecided, while the stream stops one tick short
+    # of the end plus W and a readback lets the coincidence ring publish its least pending tick
+    # from a whole turn. The next timestamp then closes the bin on that published value alone.
+    stream = Stream()
+    window = 20
+    stream.write(REG_COINCIDENCE, window_word(2, window))
+    stream.write(REG_BIN_WIDTH, BIN_WIDTH_MIN)
+    stream.timestamp(0)
+    ends = []
+    for number in range(6):
+        end = (stream.time // BIN_WIDTH_MIN + 3) * BIN_WIDTH_MIN
+        while not end & 64:
+            end += BIN_WIDTH_MIN
+        ends.append(end)
+        stream.note("survivor at %d, %d ticks past the bin end %d" % (end + number, number, end))
+        stream.timestamp(end - 50)
+        for index in range(number):
+            stream.timestamp(end - 49 + index)
+        stream.hit(number % 3, 100 + number, end + number, 280)
+        stream.timestamp(end + window - 1)
+        stream.read(REG_BIN_START)
+        stream.timestamp(end + window)
+        stream.read(REG_BIN_START)
+    stream.flush(3000)
+    stream.read(REG_BIN_START)
+    case = Case("pending_publish", "bin close on the published least pending tick", stream)
+    starts = counter_replies(case, REG_BIN_START)
+    require(starts[1:-1:2] == [end & 0xFFFFFFFF for end in ends],
+            "pending_publish: bins read back as %s" % starts)
+    require(all(first != second for first, second in zip(starts[0::2], starts[1::2])),
+            "pending_publish: a bin closed before its end plus W")
+    return [case]
+
 def case_bin_hold():
     # The same with the end of the open bin 72 ticks above the multiple. The holder's horizon in the
     # block stands above the bin end plus W while its hit is on its way and drops to the multiple once
@@ -1974,7 +2040,7 @@ def main():
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
                     case_time_steps, case_double_step, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor,
-                    case_carry_pair, case_carry_pair_early, case_full_buffer, case_bin_hold, case_queued_hit,
+                    case_carry_pair, case_carry_pair_early, case_full_buffer, case_straddle_pairs, case_pending_publish, case_bin_hold, case_queued_hit,
                     case_partner_kept, case_ring_admission, case_forced_pacing, case_horizon_lag,
                     case_read_order_jump, case_read_order_backlog, case_sweep_coverage, case_top_of_time, case_reset_drain,
                     case_bin_close_point, case_rate_one_tick, case_rate_label_pressure):
