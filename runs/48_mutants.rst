@@ -47,27 +47,29 @@ reads up to 64 ticks low until the next publish, at most 12 cycles later. This i
 run 39 calls 28, drawn again at a new line.
 
 On the RTL of run 39 a bin whose end lay in those 64 ticks closed at the next publish, later by
-up to 12 cycles, and a later hit could then lower a horizon before the close. We swept a stream of twelve rounds
-(``BIN_START`` after each), each with a survivor at a bin end with bit 6 set on plane ``u``, a
+up to 12 cycles, and a later hit could then lower a horizon before the close. We swept a stream
+of twelve rounds (``BIN_START`` after each), each with a survivor at a bin end with bit 6 set on plane ``u``, a
 timestamp at the end plus W, 0 to 62 words of a dropped channel and then a hit on plane ``v`` one
 tick later, which lowers ``v``'s horizon 127 ticks below its time. Before each survivor, 0 to 11
-timestamps move its place in the ring's turn. The RTL and the mutant give the model's replies at every delay,
-so the mutant moves only the cycle of a close. Timing only, no test.
+timestamps move its place in the ring's turn. The RTL and the mutant give the model's replies at
+every delay, so the mutant moves only the cycle of a close. Timing only, no test.
 
 While we built this copy, a first draft cleared bit 6 at the publish instead, which the report's
 wording does not describe. The case ``pending_publish`` (coincidence run, after ``straddle_pairs``)
 came from it and stays in: a survivor at a bin end with bit 6 set waits undecided over a readback,
 and the timestamp after it can close the bin only on the published least pending tick. The draft
-stops the coincidence run at its first such readback::
+already stops the coincidence run in its existing section with survivors at bin ends. Run alone in
+the ``bin_hold`` slot of the bench (``TB_CASES`` pointing at a copy), ``pending_publish`` stops it
+too, at its first round, and passes on the RTL::
 
-    ERROR: tp_ready low for 50001 cycles with a word offered, 232 words accepted
+    ERROR: tp_ready low for 50001 cycles with a word offered, 10 words accepted
 
 Mutant 20
 ---------
 
 The report says that ``u_coincidence.ring`` is never reset. The sign-off's mutated netlist takes
-the reset off one flop only, a single bit of one ring place (``_24175_``, which feeds the next place's
-``_24189_``), and the coincidence run passes on it, the reset inside the coincidence case included.
+the reset off one flop only, a single bit of one ring place (``_24175_``, which feeds the next
+place's ``_24189_``), and the coincidence run passes on it, the reset inside the coincidence case included.
 Our scratch copy took the reset off the whole ring, which is a larger change. It fails the existing
 coincidence run after the reset inside it::
 
@@ -120,7 +122,8 @@ Results
    * - ``tb/run.sh selftest``
      - all 27 planted faults fail with their messages
    * - Scratch copies of 3 (all four compares), 20 (whole ring), 30 (publish draft)
-     - coincidence run fails
+     - coincidence run fails (3 on ``straddle_pairs``, 20 after the reset inside ``coincidence``,
+       30 in ``coincidence`` and, run alone, in ``pending_publish``)
    * - Scratch copies of 6 and 30 (as drawn)
      - pass at every swept delay, as does the RTL
 
