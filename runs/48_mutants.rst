@@ -46,13 +46,13 @@ Bit 6 of ``pending_time`` is cleared in every cycle without a publish, so the le
 reads up to 64 ticks low until the next publish, at most 12 cycles later. This is the mutant that
 run 39 calls 28, drawn again at a new line.
 
-On the RTL of run 39 a bin whose end lay in those 64 ticks closed at the next publish, later by
-up to 12 cycles, and a later hit could then lower a horizon before the close. We swept a stream
-of twelve rounds (``BIN_START`` after each), each with a survivor at a bin end with bit 6 set on plane ``u``, a
-timestamp at the end plus W, 0 to 62 words of a dropped channel and then a hit on plane ``v`` one
-tick later, which lowers ``v``'s horizon 127 ticks below its time. Before each survivor, 0 to 11
-timestamps move its place in the ring's turn. The RTL and the mutant give the model's replies at
-every delay, so the mutant moves only the cycle of a close. Timing only, no test.
+On the RTL of run 39 a bin whose end lay in those 64 ticks closed at the next publish, later by up
+to 12 cycles, and a later hit could then lower a horizon before the close. We swept a stream of
+twelve rounds (``BIN_START`` after each), each with a survivor at a bin end with bit 6 set on plane
+``u``, a timestamp at the end plus W, 0 to 62 words of a dropped channel and then a hit on plane
+``v`` one tick later, which lowers ``v``'s horizon 127 ticks below its time. Before each survivor, 0
+to 11 timestamps move its place in the ring's turn. The RTL and the mutant give the model's replies
+at every delay, so the mutant moves only the cycle of a close. Timing only, no test.
 
 While we built this copy, a first draft cleared bit 6 at the publish instead, which the report's
 wording does not describe. The case ``pending_publish`` (coincidence run, after ``straddle_pairs``)
@@ -67,9 +67,9 @@ too, at its first round, and passes on the RTL::
 Mutant 20
 ---------
 
-The report says that ``u_coincidence.ring`` is never reset. The sign-off's mutated netlist takes
-the reset off one flop only, a single bit of one ring place (``_24175_``, which feeds the next
-place's ``_24189_``), and the coincidence run passes on it, the reset inside the coincidence case included.
+The report says that ``u_coincidence.ring`` is never reset. The sign-off's mutated netlist takes the
+reset off one flop only, a single bit of one ring place (``_24175_``, which feeds the next place's
+``_24189_``), and the coincidence run passes on it, the reset inside the coincidence case included.
 Our scratch copy took the reset off the whole ring, which is a larger change. It fails the existing
 coincidence run after the reset inside it::
 
