@@ -99,5 +99,5 @@ Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_modu
 ``16_coincidence_slice.rst``, ``17_scan_enable_tree.rst``, ``18_coincidence_compares.rst``,
 ``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``, ``23_second_freeze.rst`` (runs 23 and 24),
 ``25_global_route.rst`` (runs 25 to 28), ``25_long_nets.rst`` (trials on run 25's databases),
-``29_mutants.rst`` (mutants, no flow), ``30_closer.rst`` (runs 30 to 32 and run 28's detailed route), ``34_macro_clocks.rst`` (runs 34 to 36 and run 28's routed repair), ``37_enable_clock.rst`` (runs 37 and 38, ECO round 1 on run 28) ``39_mutants.rst`` (mutants, no flow), ``40_routed.rst`` (runs 40 and 41), ``43_mutants.rst`` (mutants, no flow) and ``44_placement_fences.rst`` (runs 44 to 47). Run 06 has no
+``29_mutants.rst`` (mutants, no flow), ``30_closer.rst`` (runs 30 to 32 and run 28's detailed route), ``34_macro_clocks.rst`` (runs 34 to 36 and run 28's routed repair), ``37_enable_clock.rst`` (runs 37 and 38, ECO round 1 on run 28) ``39_mutants.rst`` (mutants, no flow), ``40_routed.rst`` (runs 40 and 41), ``43_mutants.rst`` (mutants, no flow), ``44_placement_fences.rst`` (runs 44 to 47) and ``48_mutants.rst`` (mutants, no flow). Run 06 has no
 record file.

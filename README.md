@@ -42,13 +42,14 @@ last round fixed port-level defects:
   term on, and a hit that could lower a horizon below a reachable bin end waits for the block to
   drain (CL-20, `carry_pair_early` and `bin_close_point` now pass).
 
-No routed layout has been built from the RTL after `c16ce2c` (run 42). Run 48 is a clean build of
-the current RTL toward its global route; its figures are in the table. Runs 44 to 47 placed the RTL
+No routed layout has been built from the RTL after `c16ce2c` (run 42). Run 49 is a clean build of
+this RTL as it stood at `a7199cc`, before the plane FIFO's hit count took a flop off ingress's pop
+path; its figures are in the table. Runs 44 to 47 placed the RTL
 before the last round with fences for global placement, and showed why plane `v` splits: its band
 between its two macro rows is too small for it, and nets that cross those rows are routed round
 their ends (`runs/44_placement_fences.rst`, CL-06).
 
-This README is at the commit that carries it. Its figures name their run: run 48 (this RTL), runs 44
+This README is at the commit that carries it. Its figures name their run: run 49 (`a7199cc`), runs 44
 to 47 (`3a46531`), run 42 (`c16ce2c`), run 40 (`ce9bdbd`) with ECO round 1 on its detailed route, the
 function checks of this RTL (`make function`, 12 of 12 sign-off runs, coverage, mutants) and run 28
 with its ECO round 1 (`115fb1a`).
@@ -64,10 +65,10 @@ RUN48ROWS| Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns afte
 | Clock insertion (own target) | 3.0 ns | 3.246 ns on run 28's detailed route | run 28 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 53.66% starting utilization in run 35, a listed miss of `check_floorplan.py` | run 35 |
 | Global routing | no overflow | 0 overflow in runs 28, 40 and 42, routed in detail with 0 router violations | runs 42, 40, 28 |
-| Size | about 32,000 cells (requirements) | **fails**: 170,998 logic cells at synthesis (run 48); 155,314 cells counted in run 28's sign-off | runs 48, 28 |
+| Size | about 32,000 cells (requirements) | **fails**: 170,998 logic cells at synthesis (run 49, `a7199cc`); 155,314 cells counted in run 28's sign-off | runs 49, 28 |
 | Throughput | 99% of the rule | **fails**: `rate_one_tick` 76.4% (one tick a word), `rate_label_pressure` 8.8% (CL-33); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0% | `tb/run.sh all`, this RTL |
 | Testbench | all runs pass | **fails**: the 12 sign-off runs and 11 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `ring_admission`, `forced_pacing`, `rate_one_tick` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, this RTL |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: MUTANTS_FIGURE; control 18 of 20 passes; coverage 98.91% of lines, 97.67% of branches | `make function`, this RTL |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 22 of 30 (survivors 3, 6, 8, 13, 19, 20, 25 and 30, reasons in `runs/48_mutants.rst`); control 18 of 20 passes; coverage 98.91% of lines, 97.67% of branches | `make function`, this RTL |
 | Sign-off, base at 133 MHz | SIGNOFF PASS | not run on this RTL. Run 28's full sign-off (RTL `e4c4950`) passed 21 checks (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks open; the last finished one is run 12's (`SIGNOFF OPEN`). CI runs lock, design, bench, coverage and mutants on this RTL, and `signoff run --early` on the placed database | runs 28, 12; CI |
 | Sign-off, ECO at 138 MHz | SIGNOFF PASS | never run: no ECO database of a routed base has been signed off. `make signoff` now runs `signoff run signoff/lect_eco.toml` and the ECO cell, macro and self-test checks after the base | -- |
 
