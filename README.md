@@ -56,7 +56,8 @@ with its ECO round 1 (`115fb1a`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-RUN48ROWS| Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints; no overflow | run 42 (`c16ce2c`, flow `0c88083`) |
+| Core clock, base, this RTL (`a7199cc`) | 7.518 ns | **fails**: -0.768 ns after placement, -0.831 ns after the tree (worst the plane FIFO's new hit count, fixed since without a layout); global route with no overflow after 47 congestion iterations, -42.844 ns and hold -5.434 ns before its repair, worst plane `v`'s fetch and channel-table address paths; the repair had not ended | run 49 |
+| Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints; no overflow | run 42 (`c16ce2c`, flow `0c88083`) |
 | Core clock, base, routed | 7.518 ns | **fails**: -3.611 ns on the flow's extraction after the antenna round, -2.462 ns after the routed repair stage (hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 28 -1.091 ns after its routed repair | runs 42, 28 |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -0.906 ns at the slow corner, 261 of 42,487 endpoints, TNS -116 ns (RTL `e4c4950`); hold and recovery pass at every corner | run 28, `115fb1a` |
 | Core clock, after ECO | 7.246 ns | **fails**: round 1 on run 28's routed repair -1.355 to -2.055 ns, 0.171% of the standard cells touched; round 1 on run 40's detailed route -1.513 ns on its own timing, 888 cells touched, reroute unfinished | runs 28, 40 |
