@@ -98,7 +98,9 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 - Setup. Plane `v` does not fit its band between its two macro rows, so it spills across them and
   its nets are routed round the rows' ends; plane `u`'s nets across plane `v`'s channel-table row
   read 0.39 to 0.45 pF on run 44's global route against 44 fF placed. Fences place every unit in
-  its region but leave plane `v` congested (runs 44 to 47, CL-06). The worst paths of run 42 were
+  its region but leave plane `v` congested (runs 44 to 47, CL-06). Run 49, the first global route
+  of the fixed RTL, cleared its overflow only after 47 congestion iterations and reads -42.8 ns
+  before repair on plane `v`'s paths. The worst paths of run 42 were
   plane `v`'s channel table, plane `u`'s idle logic and `decision_time` (CL-05, CL-17).
 - Forced decisions are taken on the block's own timing, not at the word that filled a buffer, so at
   the full input rate and under link stalls forced flags differ from the interface's rule and
