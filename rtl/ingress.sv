@@ -428,11 +428,15 @@ module ingress
   logic                 end_passed;       // S is at or past the open end
   logic                 end_far;          // by 256 or more
   logic [7:0]           end_distance;
-  logic [TIME_BITS:0]   distance;
+  logic [TIME_BITS:0]   head_distance;
+  logic [TIME_BITS:0]   time_distance;
   logic [TICK_BITS-1:0] time_step;
   logic [9:0]           age_sum;
 
-  assign distance = time_difference(is_timestamp ? head_data : stream_time, bin_end[TIME_BITS-1:0]);
+  // Both distances are formed and the result is picked late, so that the word's kind does not
+  // steer all 62 bits ahead of the subtractor.
+  assign head_distance = time_difference(head_data, bin_end[TIME_BITS-1:0]);
+  assign time_distance = time_difference(stream_time, bin_end[TIME_BITS-1:0]);
   assign time_step = head_data[TICK_BITS-1:0] - stream_time[TICK_BITS-1:0];
   assign age_sum = {1'b0, hit_age} + {2'b00, time_step[7:0]};
 
@@ -456,9 +460,9 @@ module ingress
       end_far <= 1'b0;
       end_distance <= '0;
     end else if (!is_timestamp || (|push)) begin
-      end_passed <= bin_open & ~bin_end[TIME_BITS] & distance[TIME_BITS];
-      end_far <= (distance[TIME_BITS-1:8] != '0);
-      end_distance <= distance[7:0];
+      end_passed <= bin_open & ~bin_end[TIME_BITS] & (is_timestamp ? head_distance[TIME_BITS] : time_distance[TIME_BITS]);
+      end_far <= is_timestamp ? (head_distance[TIME_BITS-1:8] != '0) : (time_distance[TIME_BITS-1:8] != '0);
+      end_distance <= is_timestamp ? head_distance[7:0] : time_distance[7:0];
     end
   end
 
