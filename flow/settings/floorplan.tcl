@@ -1,7 +1,8 @@
 # FLOORPLAN
 # The outline, the regions and the macro places are fixed numbers, so that a new synthesis moves nothing.
 # flow/outline.tcl derives them from a synthesis and prints the lines below; these come from run 23's
-# (3,340,709 um2 of instances, 52.02% of the core).
+# (3,340,709 um2 of instances, 52.02% of the core), except plane v's macros, which stand apart by
+# the routing channels that flow/outline.tcl now leaves in its two rows (runs 50 and 52).
 set utilization 0.52
 set aspect_ratio 1.6
 set site CoreSite
@@ -27,9 +28,9 @@ set macro_places {
     u_plane_2.u_accumulator.u_bank_low.u_macro {1801.92 18.90 MX}
     u_plane_2.u_accumulator.u_bank_high.u_macro {2418.72 18.90 MX}
     u_plane_1.u_channel_table.u_bank_even.u_macro {623.04 1359.12 R0}
-    u_plane_1.u_channel_table.u_bank_odd.u_macro {1427.52 1359.12 R0}
+    u_plane_1.u_channel_table.u_bank_odd.u_macro {1667.52 1359.12 R0}
     u_plane_1.u_accumulator.u_bank_high.u_macro {1920.00 609.42 MX}
-    u_plane_1.u_accumulator.u_bank_low.u_macro {1303.20 609.42 MX}
+    u_plane_1.u_accumulator.u_bank_low.u_macro {1111.20 609.42 MX}
     u_burst.u_ring.u_macro {3000.48 1737.12 R0}
     u_output_fifo.u_ram.u_macro {3100.32 18.90 R270}
 }
