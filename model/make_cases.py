@@ -1606,6 +1606,63 @@ def case_pending_publish():
             "pending_publish: a bin closed before its end plus W")
     return [case]
 
+def late_partner_round(stream, held, partner, holder, fillers, base):
+    # As held_survivors, with the six corners just above the multiple of 256 and the partner's corner
+    # 3 ticks below it. The partner's track and the fillers on its plane end at base + 95 to base +
+    # 100, so the timestamp at base + 133 closes them together with the six. The fillers fail the
+    # charge cut and leave the closer ahead of the partner, which therefore reaches coincidence
+    # while the held plane is being forced. It still belongs to the word that forces, so both forced
+    # survivors are kept.
+    stream.note("six survivors on %s above %d held by %s, partner on %s behind %d dropped clusters"
+                % ("uvx"[held], base, "uvx"[holder], "uvx"[partner], fillers))
+    stream.timestamp(base - 300)
+    hits = [(holder, 300, base + 127, 200)]
+    hits += [(partner, 200, tick, 30) for tick in (base - 3, base + 27, base + 57, base + 87, base + 100)]
+    hits += [(partner, 2 * index, base + 95 + index % 5, 20) for index in range(fillers)]
+    for index in range(6):
+        corner = base + 1 + index
+        ticks = (corner, corner + 30, corner + 60, corner + 90, base + 95 + index)
+        hits += [(held, 40 + 60 * index, tick, 20) for tick in ticks]
+    emit(stream, hits)
+    for _ in range(20):
+        stream.timestamp(base + 127)
+    stream.timestamp(base + 133)
+    stream.read(REG_FORCED)
+    stream.timestamp(base + 400)
+    stream.timestamp(base + 600)
+    stream.read(REG_FORCED)
+
+
+def case_late_partner():
+    # The partner's upper bits (above bit 8) are even, so the one-below test of the window compare
+    # against a partner entering during the forced turn has no carry past bit 1.
+    stream = Stream()
+    stream.write(REG_TICK_GAP, 32)
+    stream.write(REG_COINCIDENCE, window_word(2, 32))
+    stream.write(REG_CHARGE_MIN, 100)
+    stream.timestamp(0)
+    base = 100096
+    forced = 0
+    for held in range(3):
+        for partner in range(3):
+            holder = 3 - held - partner
+            if partner == held:
+                continue
+            for fillers in (12, 15, 18, 20):
+                while (base - 400) // BIN_WIDTH_MIN != (base + 700) // BIN_WIDTH_MIN or base // 256 % 2 == 0:
+                    base += 256
+                late_partner_round(stream, held, partner, holder, fillers, base)
+                forced += 2
+                base += 20224
+    case = Case("late_partner", "forced survivors whose partner closes with them behind dropped clusters", stream,
+                full_buffers=True)
+    kept = [record for record in case.records() if record[0] & (1 << 20)]
+    require(len(kept) == forced and case.result.counters["FORCED"] == forced,
+            "late_partner: expected two forced and kept survivors in each round")
+    require(len(case.records()) == forced // 2 * 7, "late_partner: every held survivor and partner must be kept")
+    return [case]
+
+
 def case_bin_hold():
     # The same with the end of the open bin 72 ticks above the multiple. The holder's horizon in the
     # block stands above the bin end plus W while its hit is on its way and drops to the multiple once
@@ -2040,7 +2097,7 @@ def main():
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
                     case_time_steps, case_double_step, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor,
-                    case_carry_pair, case_carry_pair_early, case_full_buffer, case_straddle_pairs, case_pending_publish, case_bin_hold, case_queued_hit,
+                    case_carry_pair, case_carry_pair_early, case_full_buffer, case_straddle_pairs, case_pending_publish, case_late_partner, case_bin_hold, case_queued_hit,
                     case_partner_kept, case_ring_admission, case_forced_pacing, case_horizon_lag,
                     case_read_order_jump, case_read_order_backlog, case_sweep_coverage, case_top_of_time, case_reset_drain,
                     case_bin_close_point, case_rate_one_tick, case_rate_label_pressure):
