@@ -125,6 +125,33 @@ module coincidence_full_tb;
     errors++;
   endtask
 
+  // PENDING TIME
+  // pending_time falls only to the tick of a survivor taken at that edge. A publish never lowers it,
+  // because each entry that the publish covers was pending at the one before or lowered it on entry.
+  logic [TIME_BITS-1:0] pending_before;
+  logic [TIME_BITS-1:0] taken_ticks [$];
+  int                   pending_falls = 0;
+
+  always @(posedge core_clk) begin
+    pending_before = pending_time;
+    taken_ticks.delete();
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (survivor_valid[plane] && survivor_ready[plane]) begin
+        taken_ticks.push_back(survivor[plane].corner_tick);
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (core_reset_n && pending_time < pending_before) begin
+      pending_falls++;
+      if (!(pending_time inside {taken_ticks})) begin
+        fail($sformatf("pending_time fell from %0d to %0d with no survivor at that tick taken", pending_before,
+                       pending_time));
+      end
+    end
+  end
+
   // SCENARIO
   // u and v survivors enter until neither has been taken for STALL_CYCLES, then the x survivor at
   // x's horizon is offered and must enter within TAKE_CYCLES. The x horizon and the count limit
@@ -301,6 +328,10 @@ module coincidence_full_tb;
       scenario($sformatf("draw %0d", draw), widths[draw % 3], u_ticks, v_ticks);
     end
 
+    $display("INFO pending_time fell %0d times", pending_falls);
+    if (pending_falls == 0) begin
+      fail("pending_time never fell, so its check saw nothing");
+    end
     if (errors == 0) begin
       $display("PASS coincidence_full_tb");
       $finish;
