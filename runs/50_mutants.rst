@@ -43,7 +43,7 @@ number of dropped clusters on the sign-off's netlist without a mutant and with m
 =================== ============================================= ===========================================
 Dropped clusters    Netlist without a mutant                      Mutant 3
 =================== ============================================= ===========================================
-10 to 16            pass in every order                           pass (the partner is in the ring first)
+10 to 16            pass in every order                           pass (the partner enters before the turn)
 18, 20, 22          pass in every order                           **fail** where the partner is on ``x``
 24 to 30            forced survivor dropped in every order        not run
 =================== ============================================= ===========================================
@@ -69,7 +69,7 @@ synchronized core reset stays low for at least one ``core_clk`` edge, so the fla
 zero at that edge. In addition ``safe`` is read only together with ``valid``, and an insertion writes
 the whole entry, so the flag of an empty place is never used. A difference needs ``test_mode`` high,
 where the raw reset can pulse between two edges, and the functional bench keeps it low. We take this
-mutant as equivalent in functional use. The sign-off's proof of it stops at its CPU limit.
+mutant as equivalent in functional use. The sign-off's proof of it does not finish within its CPU limit.
 
 Mutant 30
 ---------
@@ -77,9 +77,9 @@ Mutant 30
 The netlist clears bit 6 of ``pending_time`` in every cycle without a publish, as run 48 read it.
 The value is right in the publish cycle, once a turn. The burst counter is not idle while its
 horizon checks pass and the ``pending_time`` check fails, so a readback waits for the publish and
-sees the bin closed. A falling horizon cannot cut in either. With no open cluster anywhere ingress
-holds the hit until the block is idle, and with one open on some plane its horizon already lies
-below any reach a hit can pull below. A stream with a survivor 2 to 60 ticks past a bin end with bit 6
+sees the bin closed. A falling horizon cannot cut in either, because a hit can pull a horizon below
+a reach that every plane has passed only while no plane has an open cluster, and ingress then holds
+the hit until the block is idle. A stream with a survivor 2 to 60 ticks past a bin end with bit 6
 set, held undecided by an open cluster on another plane whose horizon passes the end plus W, and
 readbacks of ``BIN_START`` and ``BURST_SUM`` after it, gives the model's replies on the mutant.
 The top-level bench therefore cannot tell it from the RTL.
@@ -134,6 +134,18 @@ Results
 
    * - Run
      - Result
+   * - ``python3 model/make_cases.py --check``
+     - the cases folder matches the generator
+   * - ``make model-test``
+     - pass, and the planted wrong expectation fails
+   * - ``tb/run.sh tests``
+     - 23 of 23 runs pass, ``late_partner`` in the coincidence run included
+   * - ``tb/run.sh coincidence +selftest_case=late_partner``
+     - fails on the corrupted expected record, as it must
+   * - ``tb/run.sh selftest``
+     - all 27 planted faults fail with their messages
+   * - Coincidence run on a copy with mutant 3 in all three survivor compares
+     - fails, 12 forced survivors missing from ``late_partner``
    * - Sign-off netlist, ``late_partner`` in the ``bin_hold`` slot
      - passes without a mutant, fails with mutant 3
    * - Sign-off netlist, the stream for mutant 30 in the ``bin_hold`` slot
@@ -142,3 +154,23 @@ Results
      - passes on the RTL, fails on the copy with mutant 30
    * - Plane unit test, copy with ``GATE`` tied high
      - fails on the idle gate check
+
+The sign-off's mutants check on the new cases (``signoff run signoff/lect.toml --only mutants --out
+build/signoff_mut``, 580 s)::
+
+    OPEN  mutants      1 of 2 items passed, 580 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+
+Mutant 3 is now caught by the coincidence run. The main draw stays three below its bar, and the
+control draw keeps its survivors 98 and 100.
+
+Not done
+--------
+
+* Mutants 6, 8, 13, 19, 20, 25 and 30 still survive the top-level bench. 13 and 20 are equivalent in
+  functional use by the reasoning above, 19 and 30 are caught by unit tests that the sign-off does
+  not run, and 6, 8 and 25 only move cycles that the documents leave open.
+* Mutants 6, 8, 13 and 25 were not simulated. The equivalence of 13 and 20 was not proved.
+* ``late_partner`` was run on this RTL only. Its margin to the forced-decision limit rests on the
+  present closer rate.
+* The gate-level bench was not run apart from the sign-off's mutants check.
