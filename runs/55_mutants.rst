@@ -1,4 +1,4 @@
-Run 50: second pass on the survivors of the mutant draw
+Run 55: second pass on the survivors of the mutant draw
 =======================================================
 
 The sign-off's mutant draw on ``main`` at ``cb1f7cb`` catches 22 of 30, with 26 needed, and leaves
