@@ -146,6 +146,7 @@ case $1 in
       "burst|+selftest_stall|^ERROR: tp_ready low for"
       "burst|+selftest_case=carry_pair|^ERROR: carry_pair: "
       "coincidence|+selftest_case=full_buffer|^ERROR: full_buffer: "
+      "coincidence|+selftest_case=late_partner|^ERROR: late_partner: "
       "jump|+selftest_case=far_survivor|^ERROR: far_survivor: "
       "jump|+selftest_watchdog|^ERROR: watchdog after"
       "top_of_time|+selftest_reply|^ERROR: top_of_time: .* readback replies, none more in"
