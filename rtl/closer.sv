@@ -295,6 +295,17 @@ module closer
   // the cycle before the table is read, which is never later than any word
   // not yet in the table. After a jump the plane time is far ahead, so the
   // tick moves only at pass ends, as the whole table is due.
+  //
+  // A step may skip the empty ticks up to the next root of the due tick's
+  // block of eight, or up to the next block. The block's eight occupancy
+  // bits share the upper bits of the compare with the due tick, and a root
+  // just taken still counts in them. They are registered together with the
+  // test that the plane time before the table was read lies at least eight
+  // ticks past the due tick, so the skip only selects between values known
+  // from registers. A root that enters the table after that read is never
+  // older than that plane time, so it cannot take a skipped tick, and a
+  // root that has left the table since only makes the skip stop short. A
+  // skip is taken only while the due tick is still in the registered block.
   logic started;
   logic reference_jump;
   logic [TICK_BITS-1:0] due_tick;
@@ -334,6 +345,19 @@ module closer
   logic [TICK_BITS-1:0] lookup_age_next;
   logic handover_offer;                 // the offered root, due against the plane time or the hit in lookup
   logic [TICK_BITS-1:0] due_newest;
+  localparam int BLOCK_BITS = 3;
+  localparam int BLOCK = 2 ** BLOCK_BITS;
+  logic [LABELS-1:0] in_block;          // root whose newest tick lies in the due tick's block
+  logic [BLOCK-1:0][LABELS-1:0] block_roots;
+  logic [BLOCK-1:0] block_now;
+  logic [BLOCK-1:0] block_taken;        // a root of the block had this low tick at the last edge
+  logic block_kept;                     // the due tick is still in that block
+  logic skip_room;                      // and the plane time before that lay a block past the due tick
+  logic [BLOCK-1:0] block_ahead;        // taken, above the due tick
+  logic [BLOCK_BITS-1:0] ahead_offset;
+  logic [TICK_BITS-BLOCK_BITS-1:0] next_block;
+  logic [TICK_BITS-1:0] skip_tick;
+  logic skip_ready;                     // a step at this edge skips one or more empty ticks
 
   // The root taken at a read edge is left out of the search from the next
   // edge on, which is in time for the next read edge. A handover's label is
@@ -373,7 +397,12 @@ module closer
     for (int i = 0; i < LABELS; i++) begin
       at_tick[i] = root_vector[i] && (newest_vector[i] == due_copy[i / COPY_LABELS])
                 && !(consumed_valid && (consumed_label == LABEL_BITS'(i)));
+      in_block[i] = root_vector[i]
+                 && (newest_vector[i][TICK_BITS-1:BLOCK_BITS] == due_copy[i / COPY_LABELS][TICK_BITS-1:BLOCK_BITS]);
       others_at_tick[i] = at_tick[i] && (due_label != LABEL_BITS'(i));
+      for (int k = 0; k < BLOCK; k++) begin
+        block_roots[k][i] = in_block[i] && (newest_vector[i][BLOCK_BITS-1:0] == BLOCK_BITS'(k));
+      end
     end
     only_offered = handover_offer && (others_at_tick == '0) && (due_newest == due_tick);
     tick_due = reference_jump || ($signed(reference_age) > $signed({7'b0, tick_gap}));
@@ -385,6 +414,27 @@ module closer
     // The next tick is formed from a copy, so that synthesis cannot fold the
     // step's choice into the carry chain of the increment
     next_tick = due_copy[0] + 1'b1;
+
+    // Skip target
+    for (int k = 0; k < BLOCK; k++) begin
+      block_now[k] = (block_roots[k] != '0);
+      block_ahead[k] = block_taken[k] && (BLOCK_BITS'(k) > due_tick[BLOCK_BITS-1:0]);
+    end
+    ahead_offset = '0;
+    for (int k = BLOCK - 1; k >= 0; k--) begin
+      if (block_ahead[k]) begin
+        ahead_offset = BLOCK_BITS'(k);
+      end
+    end
+    next_block = due_copy[1][TICK_BITS-1:BLOCK_BITS] + 1'b1;
+    skip_tick = (block_ahead != '0) ? {due_tick[TICK_BITS-1:BLOCK_BITS], ahead_offset} : {next_block, BLOCK_BITS'(0)};
+
+    // The compares with the floor are registered for a step of one, so no
+    // skip is taken at the edge before the publish step. The ages after a
+    // skip are those of the block's end, up to seven ticks low, which can
+    // delay a due root by one edge.
+    skip_ready = block_kept && skip_room && (step != STEP_BITS'(PASS - 2))
+              && (due_tick[BLOCK_BITS-1:0] != '1) && !block_taken[due_tick[BLOCK_BITS-1:0] + 1'b1];
     floor_running = running_valid && !(started && older(start_tick, running_newest));
     floor_tick = floor_running ? running_newest : start_tick;
 
@@ -406,15 +456,21 @@ module closer
     reference_age_next = choose_tick(due_restart,
                                      choose_tick(floor_running, plane_time[TICK_BITS-1:0] - running_newest,
                                                  plane_time[TICK_BITS-1:0] - start_tick),
-                                     choose_tick(tick_step, plane_time[TICK_BITS-1:0] - next_tick,
+                                     choose_tick(tick_step,
+                                                 choose_tick(skip_ready,
+                                                             plane_time[TICK_BITS-1:0] - due_tick - TICK_BITS'(BLOCK),
+                                                             plane_time[TICK_BITS-1:0] - next_tick),
                                                  plane_time[TICK_BITS-1:0] - due_tick));
     lookup_age_next = choose_tick(due_restart,
                                   choose_tick(floor_running, lookup_tick - running_newest, lookup_tick - start_tick),
-                                  choose_tick(tick_step, lookup_tick - next_tick, lookup_tick - due_tick));
+                                  choose_tick(tick_step,
+                                              choose_tick(skip_ready, lookup_tick - due_tick - TICK_BITS'(BLOCK),
+                                                          lookup_tick - next_tick),
+                                              lookup_tick - due_tick));
     if (due_restart) begin
       due_next = floor_tick;
     end else if (tick_step) begin
-      due_next = next_tick;
+      due_next = skip_ready ? skip_tick : next_tick;
     end else begin
       due_next = due_tick;
     end
@@ -432,6 +488,9 @@ module closer
       due_tick <= '0;
       due_copy <= '0;
       due_tick_valid <= 1'b0;
+      block_taken <= '0;
+      block_kept <= 1'b0;
+      skip_room <= 1'b0;
     end else begin
       reference_jump <= !block_difference[TIME_BITS-13] && (block_difference[TIME_BITS-14:1] != '0);
       reference_age <= reference_age_next;
@@ -446,6 +505,10 @@ module closer
                                      due_from_start[TICK_BITS-1] ^ (&due_from_start[TICK_BITS-2:0]));
       due_tick <= due_next;
       due_copy <= {DUE_COPIES{due_next}};
+      block_taken <= block_now;
+      block_kept <= !due_restart
+                 && !(tick_step && ((skip_ready && (block_ahead == '0)) || (due_tick[BLOCK_BITS-1:0] == '1)));
+      skip_room <= !reference_age[TICK_BITS-1] && (reference_age[TICK_BITS-2:BLOCK_BITS] != '0);
       if (due_restart) begin
         due_tick_valid <= 1'b1;
       end
@@ -883,14 +946,46 @@ module closer
     end
   end
 
+  logic skip;
+  logic skipped;
+
+  assign skip = tick_step && skip_ready;
+
+  always_ff @(posedge clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      skipped <= 1'b0;
+    end else begin
+      skipped <= skip && !due_restart;
+    end
+  end
+
   reference_age_exact : assert property (
     @(posedge clock) disable iff (!checking)
-    reference_age == reference_tick - due_tick
+    skipped ? (TICK_BITS'(reference_tick - due_tick - reference_age) < TICK_BITS'(BLOCK))
+            : (reference_age == reference_tick - due_tick)
   );
 
   handover_age : assert property (
     @(posedge clock) disable iff (!checking)
-    handover |-> (lookup_age == lookup_tick - due_tick)
+    handover |-> (skipped ? (TICK_BITS'(lookup_tick - due_tick - lookup_age) < TICK_BITS'(BLOCK))
+                          : (lookup_age == lookup_tick - due_tick))
+  );
+
+  // A skip lands at most a block ahead, never past the plane time of the
+  // cycle before, and passes no root of the present table
+  logic [LABELS-1:0] skipped_roots;
+
+  always_comb begin
+    for (int i = 0; i < LABELS; i++) begin
+      skipped_roots[i] = root_vector[i] && older(due_tick, newest_vector[i]) && older(newest_vector[i], skip_tick)
+                      && !(consumed_valid && (consumed_label == LABEL_BITS'(i)));
+    end
+  end
+
+  skip_reach : assert property (
+    @(posedge clock) disable iff (!checking)
+    skip |-> ((TICK_BITS'(skip_tick - due_tick) <= TICK_BITS'(BLOCK)) && !older(reference_tick, skip_tick)
+              && (skipped_roots == '0))
   );
 
   // The compares with the floor registered for the publish step
