@@ -758,10 +758,14 @@ flow.
        and its registered search offers a root an edge later, so a close costs 4 cycles where the
        plane needs one every 3. A forced close waits about 19 cycles for a clean scan pass and 13
        more for its kill, record and wire-span clear.
-     - None kept. A trial closer whose due tick steps over up to three empty ticks an edge reached
-       100.0% on ``rate_one_tick`` and its variants (about 1,900 cells and 120 flops a plane, one
-       or two levels on the due tick's path, which is among the failing paths), and left
-       ``rate_label_pressure`` at 8.8%. That one needs labels reused before their old entries are
-       cleared, about 1,300 flops.
-     - ``tb/run.sh rate_one_tick rate_label_pressure``, listed misses
+     - A step of the due tick skips the empty ticks of its block of eight, from occupancy bits
+       registered an edge earlier with the test that the plane time lay a block past it. The skip
+       selects between register values beside the step of one, so the step decision keeps its
+       depth. Cost: 10 flops and about 620 cells a plane (plane engine 43,061 to 43,680 cells in a
+       synthesis with the flow's steps). ``rate_one_tick`` reaches 100.0%, and 100.0% at 0.75 tick.
+       Forced closes are unchanged, so ``rate_label_pressure`` stays at 8.8%. A close at the cost of
+       a handover needs the truncated labels given out again before the sweep has cleared their
+       entries, which adds logic to the neighbour lookup, a failing path (specification,
+       "Channel-table update").
+     - ``tb/run.sh rate_one_tick`` passes; ``tb/run.sh rate_label_pressure``, listed miss
      - open

@@ -256,6 +256,22 @@ full rate, D holds the two roots of a tick, which leave at two read slots, so on
 cycles. Records leave each plane in the
 order of their newest ticks, and roots of equal newest tick in the order of their labels.
 
+A step of D may skip empty ticks. For the block of eight ticks that holds D (the ticks that share
+bits 14:3 with it) the closer forms one occupancy bit per tick, set when a root's newest tick is that
+tick, from the upper half of the compare with D. The bits are registered together with the test that
+the plane time of the cycle before lay at least eight ticks past D. At the next edge a step from D
+goes straight to the first occupied tick above D in the block, or to the start of the next block if
+there is none, provided D is still in the registered block and the next edge is not the publish step
+of the scan pass. A root that enters the table after the registered read is never older than that
+plane time, so none can take a skipped tick, and a root that has left the table since only makes D
+stop on an empty tick. The skip selects between register values beside the step of one, so the step
+decision keeps its depth. After a skip the registered ages of the plane time and of the hit in lookup
+are taken against the end of the block, up to seven ticks low, so an offer can come an edge late but
+never early. With one root every three ticks, the next root is offered at the edge after the one
+before it is taken whenever both lie in one block, so most closes take two cycles, and one that
+enters a new block takes four. The ``skip_reach`` assertion checks at every skip that D moves at most
+eight ticks, not past the plane time of the cycle before, and over no root of the present table.
+
 A pick frees every label whose root is the picked root at the pick edge, and the accumulator reads
 the record in the same slot. Picks, handovers and forced closes all pass the same places: a reserve
 (handover only, until its read), two flight places from the read edge to the record's arrival, the
@@ -1272,30 +1288,36 @@ that worst case at G = 8 the engine would stall once time advances by more than 
 cycle. That worst case lies inside the interface's throughput rule and has not been shown to meet
 it. In the measured streams at one tick a word the coverage holds no word. In ``rate_one_tick`` the
 passes of every plane take about 40 cycles. A stream of the same kind on the even bank alone (12,000
-hits on wires 8j + 1 and 8j + 2 below 256) held no word either, and with the trial closer described
-below, which lets the planes run at the full rate, it held plane ``u`` for 42 of about 12,000 cycles
-and still reached 100.0%.
+hits on wires 8j + 1 and 8j + 2 below 256) held no word either.
 
-Two other limits keep this revision below the rule at one tick a word, and both stand as misses:
+A plane that takes one hit in three words, with its roots three ticks apart, opens a cluster every
+three cycles, so its closer must close one every three cycles. The skip of the due tick (see "Closer
+and horizon") lets it do so. ``rate_one_tick`` reaches 100.0% of the rule at one tick a word and
+100.0% at 0.75 ticks a word. Two streams of the same kind outside the bench also reach 100.0%:
+merging triples (w, w + 2, w + 1) on all planes at one tick a word, and 12,000 isolated hits on
+wires 8j + 1 and 8j + 2 below 256 at one tick a word.
 
-* Label handover. A plane that takes one hit in three words, with its roots three ticks apart, opens
-  a cluster every three cycles. The closer's due tick steps one tick an edge, and its registered
-  search offers a root one edge after the tick reaches it, so each close takes four cycles. The
-  labels fill, every new cluster waits for its handover and the plane runs at three quarters of the
-  rule (``rate_one_tick`` 76.4%, 76.3% at 0.75 ticks a word, and 91.5% for merging triples). A due
-  tick that steps over up to three empty ticks at an edge, with two more compare banks of the newest
-  ticks against the due tick plus one and plus two, reached 100.0% on these streams and passed the
-  whole bench in a trial build that is not part of this revision.
-* Forced closes. Under label pressure (``rate_label_pressure``, G of 255 and about 85 open clusters
-  wanted against 48 labels) nearly every new cluster forces a close, and each takes about 32 cycles:
-  19 waiting for a clean scan pass, 5 for the kill and the record, 7 for the clear of the wire span
-  and 1 to free the labels. The run reaches 8.8%. Without the record and the clear it would reach
-  about 12%, so the rule needs a forced close at the cost of a handover. The closer would have to
-  offer its oldest root at once, the new cluster's slot would read the truncated record, and the
-  labels would be given out again before the sweep has cleared their entries. That last step needs a
-  way to tell those entries from the new cluster's, for example the tick at which each label was
-  last given out (9 flops a label) and one more compare in every neighbour test, on the lookup path
-  that already limits the clock.
+Forced closes keep this revision below the rule and stand as a miss. Under label pressure
+(``rate_label_pressure``, G of 255 and about 85 open clusters wanted against 48 labels) nearly every
+new cluster forces a close, and each takes about 32 cycles: 19 waiting for a clean scan pass, 5 for
+the kill and the record, 7 for the clear of the wire span and 1 to free the labels. The run reaches
+8.8%. The rule needs a forced close at the cost of a handover, which takes three changes.
+
+* The closer offers the oldest root at once. D would step over empty ticks that are not yet due, so
+  that it always rests on the oldest root, and the force would take the offered root when it is not
+  due against the hit in lookup, instead of waiting for a clean scan pass.
+* The new cluster's slot reads the truncated record, as for a handover, with the truncated flag on
+  its way to the head.
+* The truncated root's labels are given out again before the sweep has cleared their entries. This
+  needs a way to tell those entries from the new cluster's. One way is the tick at which each label
+  was last given out (9 flops a label, 432 a plane) with a 9-bit multiplexer and compare for each of
+  the three neighbours. A cheaper one is a generation bit per label, carried in the top bit of the
+  entry's label, which is unused while ``LABELS`` is below 64. It takes 48 flops, 48 more to hold a
+  label until the sweep has cleared its old entries, and a compare behind the live-flag multiplexer
+  of every neighbour and of the sweep's stale test.
+
+Both ways add logic to the neighbour lookup, which is among the paths that fail timing on the layout,
+so neither is built in this revision.
 
 ECO margin
 ~~~~~~~~~~
