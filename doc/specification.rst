@@ -1286,16 +1286,15 @@ the ``one_bank`` case 955 of the 2,000 hits serve as visits, and plane ``u`` com
 511 - G ticks past the reference of the last completed pass, which is at most two passes old, so in
 that worst case at G = 8 the engine would stall once time advances by more than about 0.7 ticks a
 cycle. That worst case lies inside the interface's throughput rule and has not been shown to meet
-it. In the measured streams at one tick a word the coverage holds no word. In ``rate_one_tick`` the
-passes of every plane take about 40 cycles. A stream of the same kind on the even bank alone (12,000
-hits on wires 8j + 1 and 8j + 2 below 256) held no word either.
+it. In the measured streams at one tick a word the coverage holds no word.
 
 A plane that takes one hit in three words, with its roots three ticks apart, opens a cluster every
 three cycles, so its closer must close one every three cycles. The skip of the due tick (see "Closer
 and horizon") lets it do so. ``rate_one_tick`` reaches 100.0% of the rule at one tick a word and
-100.0% at 0.75 ticks a word. Two streams of the same kind outside the bench also reach 100.0%:
-merging triples (w, w + 2, w + 1) on all planes at one tick a word, and 12,000 isolated hits on
-wires 8j + 1 and 8j + 2 below 256 at one tick a word.
+100.0% at 0.75 ticks a word. Two streams of the same kind outside the bench also reach 100.0%, and
+in neither does the coverage limit hold a word: merging triples (w, w + 2, w + 1) on all planes at
+one tick a word, and 12,000 isolated hits on wires 8j + 1 and 8j + 2 below 256 (the even bank
+alone) at one tick a word.
 
 Forced closes keep this revision below the rule and stand as a miss. Under label pressure
 (``rate_label_pressure``, G of 255 and about 85 open clusters wanted against 48 labels) nearly every
