@@ -347,8 +347,11 @@ module closer
   logic [TICK_BITS-1:0] due_newest;
   localparam int BLOCK_BITS = 3;
   localparam int BLOCK = 2 ** BLOCK_BITS;
+  logic [TICK_BITS-1:0] label_newest;
+  logic [TICK_BITS-1:0] label_due;
   logic [LABELS-1:0] in_block;          // root whose newest tick lies in the due tick's block
-  logic [BLOCK-1:0][LABELS-1:0] block_roots;
+  logic [LABELS-1:0][BLOCK_BITS-1:0] label_offset;
+  logic [LABELS-1:0] offset_roots;
   logic [BLOCK-1:0] block_now;
   logic [BLOCK-1:0] block_taken;        // a root of the block had this low tick at the last edge
   logic block_kept;                     // the due tick is still in that block
@@ -395,14 +398,13 @@ module closer
 
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
-      at_tick[i] = root_vector[i] && (newest_vector[i] == due_copy[i / COPY_LABELS])
+      label_newest = newest_vector[i];
+      label_due = due_copy[i / COPY_LABELS];
+      at_tick[i] = root_vector[i] && (label_newest == label_due)
                 && !(consumed_valid && (consumed_label == LABEL_BITS'(i)));
-      in_block[i] = root_vector[i]
-                 && (newest_vector[i][TICK_BITS-1:BLOCK_BITS] == due_copy[i / COPY_LABELS][TICK_BITS-1:BLOCK_BITS]);
+      in_block[i] = root_vector[i] && (label_newest[TICK_BITS-1:BLOCK_BITS] == label_due[TICK_BITS-1:BLOCK_BITS]);
+      label_offset[i] = label_newest[BLOCK_BITS-1:0];
       others_at_tick[i] = at_tick[i] && (due_label != LABEL_BITS'(i));
-      for (int k = 0; k < BLOCK; k++) begin
-        block_roots[k][i] = in_block[i] && (newest_vector[i][BLOCK_BITS-1:0] == BLOCK_BITS'(k));
-      end
     end
     only_offered = handover_offer && (others_at_tick == '0) && (due_newest == due_tick);
     tick_due = reference_jump || ($signed(reference_age) > $signed({7'b0, tick_gap}));
@@ -417,7 +419,10 @@ module closer
 
     // Skip target
     for (int k = 0; k < BLOCK; k++) begin
-      block_now[k] = (block_roots[k] != '0);
+      for (int i = 0; i < LABELS; i++) begin
+        offset_roots[i] = in_block[i] && (label_offset[i] == BLOCK_BITS'(k));
+      end
+      block_now[k] = (offset_roots != '0);
       block_ahead[k] = block_taken[k] && (BLOCK_BITS'(k) > due_tick[BLOCK_BITS-1:0]);
     end
     ahead_offset = '0;
