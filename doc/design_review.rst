@@ -761,7 +761,7 @@ flow.
      - A step of the due tick skips the empty ticks of its block of eight, from occupancy bits
        registered an edge earlier with the test that the plane time lay a block past it. The skip
        selects between register values beside the step of one, so the step decision keeps its
-       depth. Cost: 10 flops and about 570 cells a plane (plane engine 43,061 to 43,626 cells in a
+       depth. Cost: 10 flops and about 560 cells a plane (plane engine 43,061 to 43,625 cells in a
        synthesis with the flow's steps). ``rate_one_tick`` reaches 100.0%, and 100.0% at 0.75 tick.
        Forced closes are unchanged, so ``rate_label_pressure`` stays at 8.8%. A close at the cost of
        a handover needs the truncated labels given out again before the sweep has cleared their

@@ -258,11 +258,11 @@ order of their newest ticks, and roots of equal newest tick in the order of thei
 
 A step of D may skip empty ticks. For the block of eight ticks that holds D (the ticks that share
 bits 14:3 with it) the closer forms one occupancy bit per tick, set when a root's newest tick is that
-tick, from the upper half of the compare with D. The bits are registered together with the test that
+tick, from the upper 12 bits of the compare with D. The bits are registered together with the test that
 the plane time of the cycle before lay at least eight ticks past D. At the next edge a step from D
 goes straight to the first occupied tick above D in the block, or to the start of the next block if
-there is none, provided D is still in the registered block and the next edge is not the publish step
-of the scan pass. A root that enters the table after the registered read is never older than that
+there is none, provided D is still in the registered block and the edge does not enter the publish
+step of the scan pass. A root that enters the table after the registered read is never older than that
 plane time, so none can take a skipped tick, and a root that has left the table since only makes D
 stop on an empty tick. The skip selects between register values beside the step of one, so the step
 decision keeps its depth. After a skip the registered ages of the plane time and of the hit in lookup
