@@ -1315,8 +1315,8 @@ the kill and the record, 7 for the clear of the wire span and 1 to free the labe
   label until the sweep has cleared its old entries, and a compare behind the live-flag multiplexer
   of every neighbour and of the sweep's stale test.
 
-Both ways add logic to the neighbour lookup, which is among the paths that fail timing on the layout,
-so neither is built in this revision.
+Both ways add logic to the neighbour lookup, which feeds the plane's decision logic, one of the paths
+that fail timing on the layout, so neither is built in this revision.
 
 ECO margin
 ~~~~~~~~~~
