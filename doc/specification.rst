@@ -1298,9 +1298,10 @@ alone) at one tick a word.
 
 Forced closes keep this revision below the rule and stand as a miss. Under label pressure
 (``rate_label_pressure``, G of 255 and about 85 open clusters wanted against 48 labels) nearly every
-new cluster forces a close, and each takes about 32 cycles: 19 waiting for a clean scan pass, 5 for
-the kill and the record, 7 for the clear of the wire span and 1 to free the labels. The run reaches
-8.8%. The rule needs a forced close at the cost of a handover, which takes three changes.
+new cluster forces a close. A probe build counted 2,952 forced closes on each plane, which take about
+32 cycles each: 10.8 waiting for the next scan pass to begin, 8.0 for that pass, 4.9 for the kill and
+the record, 7.0 for the clear of the wire span and 1.0 to free the labels. The run reaches 8.8%.
+The rule needs a forced close at the cost of a handover, which takes three changes.
 
 * The closer offers the oldest root at once. D would step over empty ticks that are not yet due, so
   that it always rests on the oldest root, and the force would take the offered root when it is not
