@@ -765,7 +765,7 @@ flow.
        synthesis with the flow's steps). ``rate_one_tick`` reaches 100.0%, and 100.0% at 0.75 tick.
        Forced closes are unchanged, so ``rate_label_pressure`` stays at 8.8%. A close at the cost of
        a handover needs the truncated labels given out again before the sweep has cleared their
-       entries, which adds logic to the neighbour lookup, a failing path (specification,
-       "Channel-table update").
+       entries, which adds logic to the neighbour lookup in front of the failing decision logic
+       (specification, "Channel-table update").
      - ``tb/run.sh rate_one_tick`` passes; ``tb/run.sh rate_label_pressure``, listed miss
      - open
