@@ -9,9 +9,10 @@ handover change after it the labels run also streams ``labels_full``, and all tw
 CL-18 the further run ``bin_hold`` passes as well, since the fix of CL-19 the further run ``queued_hit``,
 since CL-21 and CL-22 the further runs ``one_bank`` and ``double_step``, and since CL-20 and CL-26 to CL-30
 the further runs ``horizon_lag``, ``read_order_jump``, ``sweep_coverage``, ``top_of_time``, ``reset_drain``,
-``bin_close_point`` and ``carry_pair_early``. ``tb/run.sh tests`` runs all of these in ``make ci``. The runs
-``partner_kept``, ``ring_admission``, ``forced_pacing``, ``rate_one_tick`` and ``rate_label_pressure`` fail
-and are listed misses (CL-24 to CL-26, CL-33). The unit tests are run_plane.sh (the
+``bin_close_point`` and ``carry_pair_early``, and since the closer's skip over empty ticks (CL-33)
+``rate_one_tick``. ``tb/run.sh tests`` runs all of these in ``make ci``. The runs ``partner_kept``,
+``ring_admission``, ``forced_pacing`` and ``rate_label_pressure`` fail and are listed misses (CL-24 to
+CL-26, CL-33). The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held record
 whose corner is the least horizon term and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
