@@ -354,19 +354,81 @@ already found. A decided entry is therefore needed only by survivors that enter 
 A survivor may overwrite the entry at the wrap point when that entry is stale (not kept, or sent and
 counted) and released. With N of 1 or less every stale entry is released.
 
-A plane is forced when four of its survivors are undecided, none of them is clear and a fifth has
-waited in its cuts for a whole turn. The survivor with the least T among the four is then decided
-on the survivors in the ring, flagged and counted. No plane is forced while a survivor of any plane
-waits behind kept entries of its own plane, because its corner then holds that plane's horizon below
-the stream's and the force would follow the link's pacing.
+A forced decision belongs to the word that leaves a fifth undecided survivor on a plane. The planes
+deliver survivors and horizons at their own pace, so the unit cannot tell from its inputs which word
+a survivor or a horizon belongs to. Ingress therefore lets the block settle after every word at which
+a force is possible, and coincidence forces only while the block has settled.
+
+* An undecided survivor at T has some other horizon at or below T + W, and every horizon is at least
+  S - G - 127, because every open cluster has its newest hit within G of S. So T is at least S - R
+  with R = G + 127 + W, and since every cluster has a hit at its corner, a plane holds no more
+  undecided survivors than it has hits in [S - R, S]. Ingress keeps S minus the time of each of the
+  five newest hits of every plane, in 10 bits that saturate at 1,023 (R is at most 637). With N of 2
+  or more, a word after which the fifth newest hit of some plane lies within R of S is a force point.
+* After a force point the next hit or timestamp waits, as a register word does, until
+  ``units_idle`` and empty plane FIFOs have held for 8 cycles. By then every survivor of the words
+  taken has been closed and cut, every horizon has reached its interface value at the force point
+  and every decision that it allows has been taken. A fifth survivor that waits in its cuts keeps
+  the cuts busy, so the next word also waits for the forced decisions.
+* Ingress raises ``force_allowed`` while the last word taken is a force point, the plane FIFOs are
+  empty and every engine is idle or holds a record that its cuts do not take. Coincidence forces
+  only while ``force_allowed`` is high, after a whole quiet turn of the ring, and when four entries
+  of the plane are undecided, none of them is clear and a fifth survivor has waited in its cuts for a
+  whole turn. The survivor with the least T among the four is then decided on the survivors in the
+  ring, flagged and counted. No plane is forced while a survivor of any plane waits behind kept
+  entries of its own plane, because its corner then holds that plane's horizon below the stream's.
+* A horizon falls only when a hit reaches a plane that has no open cluster, from S to the hit's tick
+  minus 127. A hit on a plane with an open cluster cannot lower the least newest tick of its open
+  clusters. A survivor that the interface decides in the peak before such a fall would stay
+  undecided in a ring that sees each entry once in 12 cycles, and would then count in a later
+  forced decision. With N of 2 or more, a hit on a plane whose newest hit lies more than G below S
+  therefore waits until the block is idle while another plane has a hit within 127 + W of S, as
+  every survivor that the fall can affect has.
+* The reaches follow G and W a cycle late, so a hit or timestamp after a configuration write also
+  waits until the block is idle.
+
+At a force point the ring has therefore decided exactly the survivors that the interface has. It
+decides none earlier, because its horizons never lead, and a survivor that the interface decides at
+an earlier word is decided at that word's settled point or before the next fall of a horizon. A
+plane delivers its survivors in the order of their newest ticks, which is the interface's order of
+arrival, so the four entries of the plane in the ring are the four that reached the buffer first.
+Between force points no plane holds five undecided survivors by the interface, so a fifth survivor
+in the cuts only waits for horizons that lag behind and is not forced.
+
+Forces are also allowed while a word waits for the block to settle, because a fifth survivor that
+the ring cannot take keeps the cuts busy and the word would wait for good. Outside a force point
+this happens only when the survivor in the cuts is clear and its four entries in the ring are not,
+which needs a cluster with an older corner that closed after four clusters of its plane with newer
+corners. The interface decides that survivor without a place and forces nothing, while the ring
+forces the least of the four. The kept set then differs from the interface.
+
+Other limits of the exact decision:
+
+* When two planes pass four undecided survivors at one word, the survivor that waits in the cuts of
+  one plane is not a partner of the forced decision on the other, while the interface counts it.
+* A forced entry is released early under place pressure (see above).
+* Partner flags keep the window in use when they were set, so after a W write a survivor decided
+  later may count a partner outside the new window, and an entry released before a write that
+  widens the window is not seen at all.
+* Settling costs throughput wherever the bound is reached, also when the cuts drop every cluster,
+  because ingress counts hits and not survivors. A settled word takes about 60 cycles. The first
+  1,500 words of the testbench workload with N of 2 (40 forced decisions, every record and flag as
+  the model) reach 1.7% of the interface's throughput rule, against 99.6% with N of 1. Streams with
+  N of 2 or more and five hits of a plane within R ticks therefore do not meet the rule. The
+  throughput cases of the testbench use N of 1.
+
+The watch adds 150 flops of hit ages, 22 flops for the two reaches, N and the write flag, and one
+flop for ``force_allowed``. The holds reach ``pop`` through one 10-bit compare of registered ages
+against a registered reach and a plane select, beside the existing hit hold.
 
 The ring cannot deadlock while ingress holds the stream. Since no plane holds more than four
 places, a plane with room always finds a place that is empty or stale within a turn, and a stale
 entry that is not yet released gets its marking turn. A survivor in the cuts of plane p therefore
 waits only for p's own held entries, and each of them leaves without further input:
 
-* Undecided entries are decided once the other horizons pass T + W, or by force when there are four
-  and no survivor waits behind kept entries. Such a wait ends by the next two points alone.
+* Undecided entries are decided once the other horizons pass T + W, or by force when there are four,
+  no survivor waits behind kept entries and ``force_allowed`` is high, which it is whenever ingress
+  holds a word for the block to settle. A wait behind kept entries ends by the next two points alone.
 * A kept entry that is not yet sent waits only for the arbiter.
 * A kept entry that waits for its count has T at or above ``count_limit``, which is the open end
   plus 1,024 whenever the burst counter checks a boundary outside a skip of empty bins. The
@@ -379,40 +441,6 @@ The plane with the least horizon can therefore always deliver, so the bins and t
 move on. This argument is written for the RTL and is not model-checked. It leans on the burst
 counter reaching a boundary check with the far limit between skips.
 
-Forced decisions are not taken by stream point, and this is the main limit of the unit. The
-planes deliver survivors and horizons at their own times, so when a buffer is found full, later words
-may already have raised horizons or delivered partners, and under link backpressure survivors that
-wait in the cuts hold their planes' horizons down. A plane whose four places hold kept entries that
-wait for the link or for their counts takes no survivor until one leaves and is not forced meanwhile.
-The kept set can therefore differ from the interface in either direction. Five v survivors closed by
-one timestamp and followed by a partner on x are kept at the full input rate and forced with a
-readback after each word. Random streams of single hits on all planes (N of 2, W of 158, the link
-held and then released) lose 28 to 99 of about 1,300 records to forced decisions that the interface
-does not make.
-
-We keep this design for now because an exact one changes the interface. It needs two things:
-
-* A decision horizon that only rises, so that a decision taken late equals one taken at its stream
-  point. The interface horizon falls by up to 127 when a hit reaches a quiet plane, and a ring that
-  sees each entry once in 12 cycles can miss the short peak before the fall.
-* One order of survivors that the stream fixes, with every plane reporting how far it has delivered
-  in it. The close key serves: the newest hit time plus G plus 1 for a cluster closed as due, and the
-  time of the hit that forced the close for a truncated cluster. Each plane delivers in key order,
-  because the closer takes roots in the order of their newest ticks and a truncation takes the oldest
-  one. A plane would report the least key it can still deliver (the least of its plane time, the
-  newest tick of its oldest open root plus G plus 1 and the keys of its records on their way), and a
-  survivor would be taken only once no plane can deliver a smaller key. A survivor at T is then
-  decided once the least key still to come exceeds T + W + G + 128, because every survivor within W
-  of T has a key at or below that. A plane is forced when it takes a fifth undecided survivor, on the
-  survivors taken before it.
-
-This rule decides up to 128 + G ticks later than the interface horizon when the other planes are
-quiet, so sparse streams that fit the buffers today would force, and writes of N and W would fall
-after a different set of decisions. The planes would need a new 62-bit output and a key field in the
-closer for truncated records. Even then a forced entry is released early under place pressure.
-Partner flags keep the window in use when they were set, so after a W write a survivor decided later
-may count a partner outside the new window, and an entry released before a write that widens the
-window is not seen at all.
 
 A kept survivor's count goes to the burst counter only when T is below ``count_limit``. Until then
 the survivor stays in the ring. ``pending_time`` is the least T of a survivor that is undecided, or

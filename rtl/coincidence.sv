@@ -27,6 +27,7 @@ module coincidence
   input  logic [TIME_BITS-1:0] count_limit,
   output logic [TIME_BITS-1:0] pending_time,
 
+  input  logic                 force_allowed,     // the block has settled after a word that may fill a buffer
   output logic                 forced_event,
   output logic                 idle
 );
@@ -482,7 +483,9 @@ module coincidence
 
   // No plane is forced while a survivor waits behind kept entries for the link or for its count.
   // Its corner holds its plane's horizon below the stream's, so a force then would depend on the
-  // output's pacing.
+  // output's pacing. A force also waits for ingress to report that the block has settled after a
+  // word that may fill a buffer, and for a whole quiet turn, so that every entry has been seen
+  // against the horizons of that word.
   always_comb begin
     output_blocked = 1'b0;
     for (int plane = 0; plane < PLANES; plane++) begin
@@ -494,7 +497,7 @@ module coincidence
     force_plane = '0;
     for (int plane = PLANES - 1; plane >= 0; plane--) begin
       if (stall[plane] == 4'(FORCE_DELAY) && undecided_count[plane] == 3'(SLOTS) && ready_count[plane] == 3'd0
-          && !output_blocked) begin
+          && !output_blocked && force_allowed && idle) begin
         force_request[plane] = 1'b1;
         force_plane = 2'(plane);
       end

@@ -23,6 +23,8 @@ module ingress
   output config_t              configuration,
 
   input  logic                 units_idle,
+  input  logic                 planes_settled,    // every engine idle or held at its output
+  output logic                 force_allowed,
   output logic                 sweep_request,
   input  logic [PLANES-1:0]    sweep_done,
 
@@ -206,6 +208,9 @@ module ingress
   logic [PLANES-1:0]                push;
   logic                             register_go;
   logic                             hit_hold;
+  logic                             settle_hold;
+  logic                             peak_hold;
+  logic                             write_go;
 
   assign head_kind = skid_filled ? skid_data[0][63:62] : port_data[63:62];
   assign head_plane = skid_filled ? skid_data[0][61:60] : port_data[61:60];
@@ -332,11 +337,11 @@ module ingress
   always_comb begin
     pop = 1'b0;
     if (is_hit) begin
-      pop = ~fifo_full[head_plane] & (&span_ok) & ~hit_hold;
+      pop = ~fifo_full[head_plane] & (&span_ok) & ~hit_hold & ~settle_hold & ~peak_hold;
     end else if (is_dropped) begin
       pop = 1'b1;
     end else if (is_timestamp) begin
-      pop = ~timestamp_ahead | (~|fifo_full & (&span_ok));
+      pop = ~timestamp_ahead | (~|fifo_full & (&span_ok) & ~settle_hold);
     end else if (is_register) begin
       pop = register_go;
     end
@@ -465,6 +470,129 @@ module ingress
   assign hit_hold = (hit_age > {1'b0, configuration.tick_gap}) & end_passed
                     & (end_far | (end_distance >= configuration.window)) & ~quiet;
 
+  // SURVIVOR BUFFER WATCH
+  // An undecided survivor has its corner above S - G - 127 - W, because every horizon lies at or
+  // above S - G - 127, and each cluster has a hit at its corner. A plane whose fifth newest hit
+  // lies more than that reach below S therefore holds at most four undecided survivors, and no
+  // word can force it. After a word that leaves a plane with five hits inside the reach, the next
+  // hit or timestamp waits until the block is idle, so a forced decision sees exactly the words up
+  // to the one that filled the buffer. The ages saturate at 1,023, above the largest reach of 637.
+  localparam int WATCH_HITS = 5;
+  localparam int AGE_BITS = 10;
+  localparam logic [AGE_BITS-1:0] AGE_FULL = '1;
+
+  logic [AGE_BITS-1:0]  hit_ages [PLANES][WATCH_HITS];   // S minus the newest hits of each plane
+  logic [AGE_BITS-1:0]  watch_reach;                     // G + 127 + W
+  logic [AGE_BITS-1:0]  partner_reach;                   // 127 + W
+  logic [TICK_BITS-1:0] hit_step;
+  logic [AGE_BITS-1:0]  age_step;
+  logic                 multiple;                        // N of 2 or more
+  logic                 risky;
+  logic                 wrote;                           // a configuration write since the last push
+  logic [PLANES-1:0]    plane_quiet;                     // no open cluster can remain
+  logic [PLANES-1:0]    plane_recent;                    // newest hit within 127 + W of S
+  logic                 other_recent;
+
+  function automatic logic [AGE_BITS-1:0] age_add(input logic [AGE_BITS-1:0] age, input logic [AGE_BITS-1:0] step);
+    logic [AGE_BITS:0] sum;
+    sum = {1'b0, age} + {1'b0, step};
+    return sum[AGE_BITS] ? AGE_FULL : sum[AGE_BITS-1:0];
+  endfunction
+
+  assign hit_step = head_data[50:36] - stream_time[TICK_BITS-1:0];
+
+  always_comb begin
+    if (is_timestamp) begin
+      age_step = (step_large || time_step[TICK_BITS-1:AGE_BITS] != '0) ? AGE_FULL : time_step[AGE_BITS-1:0];
+    end else begin
+      age_step = (hit_step[TICK_BITS-1:AGE_BITS] != '0) ? AGE_FULL : hit_step[AGE_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        for (int index = 0; index < WATCH_HITS; index++) begin
+          hit_ages[plane][index] <= AGE_FULL;
+        end
+      end
+    end else begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (push[plane] && !is_timestamp) begin
+          hit_ages[plane][0] <= '0;
+          for (int index = 1; index < WATCH_HITS; index++) begin
+            hit_ages[plane][index] <= age_add(hit_ages[plane][index-1], age_step);
+          end
+        end else if (|push) begin
+          for (int index = 0; index < WATCH_HITS; index++) begin
+            hit_ages[plane][index] <= age_add(hit_ages[plane][index], age_step);
+          end
+        end
+      end
+    end
+  end
+
+  // The reaches follow the configuration a cycle late, and the wait after a write covers that cycle
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      watch_reach <= 10'(8 + 127 + 16);
+      partner_reach <= 10'(127 + 16);
+      multiple <= 1'b0;
+      wrote <= 1'b0;
+    end else begin
+      watch_reach <= 10'(configuration.tick_gap) + 10'(configuration.window) + 10'd127;
+      partner_reach <= 10'(configuration.window) + 10'd127;
+      multiple <= (configuration.planes_required >= 2'd2);
+      if (write_go) begin
+        wrote <= 1'b1;
+      end else if (|push) begin
+        wrote <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    risky = 1'b0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (hit_ages[plane][WATCH_HITS-1] <= watch_reach) begin
+        risky = multiple;
+      end
+      plane_quiet[plane] = (hit_ages[plane][0] > 10'(configuration.tick_gap));
+      plane_recent[plane] = (hit_ages[plane][0] <= partner_reach);
+    end
+    other_recent = 1'b0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (head_plane != 2'(plane) && plane_recent[plane]) begin
+        other_recent = 1'b1;
+      end
+    end
+  end
+
+  assign settle_hold = (risky | wrote) & ~quiet;
+
+  // HORIZON PEAK HOLD
+  // A hit on a plane without an open cluster pulls that plane's horizon from S down to its tick
+  // minus 127. A survivor of another plane that the interface decides at the word before may then
+  // look undecided to a ring that missed the short peak, which would change a later buffer count.
+  // Such a hit waits until the block is idle while another plane has a hit recent enough to hold
+  // a survivor within 127 + W of S.
+  assign peak_hold = multiple & plane_quiet[head_plane] & other_recent & ~quiet;
+
+  // Forced decisions are allowed only once the block has settled after a word that may fill a
+  // buffer. They are also allowed while a word waits for the block to be idle, because a fifth
+  // survivor that the ring cannot take would otherwise keep the block busy for good.
+  logic word_waits;
+
+  assign word_waits = is_register | (is_hit & (hit_hold | peak_hold)) | ((is_hit | is_timestamp) & settle_hold);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      force_allowed <= 1'b0;
+    end else begin
+      force_allowed <= (risky | word_waits) & (&fifo_empty) & planes_settled;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sweep_request <= 1'b0;
@@ -474,8 +602,6 @@ module ingress
   end
 
   // CONFIGURATION REGISTERS
-  logic write_go;
-
   assign write_go = pop & is_register & is_write;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin

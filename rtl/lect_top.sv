@@ -54,6 +54,8 @@ module lect_top
   logic                 time_started;
   config_t              configuration;
   logic                 units_idle;
+  logic                 planes_settled;
+  logic                 force_allowed;
   logic                 sweep_request;
   logic [PLANES-1:0]    sweep_done;
   logic [PLANES-1:0]    tables_ready;
@@ -85,6 +87,8 @@ module lect_top
     .time_started         (time_started),
     .configuration        (configuration),
     .units_idle           (units_idle),
+    .planes_settled       (planes_settled),
+    .force_allowed        (force_allowed),
     .sweep_request        (sweep_request),
     .sweep_done           (sweep_done),
     .truncated_event      (truncated_event),
@@ -258,6 +262,7 @@ module lect_top
     .count_ready     (count_ready),
     .count_limit     (count_limit),
     .pending_time    (pending_time),
+    .force_allowed   (force_allowed),
     .forced_event    (forced_event),
     .idle            (coincidence_idle)
   );
@@ -295,6 +300,9 @@ module lect_top
   );
 
   assign units_idle = (&plane_idle) && (&cuts_idle) && coincidence_idle && burst_idle;
+
+  // An engine whose record waits for its cuts can move no horizon until coincidence takes one
+  assign planes_settled = &(plane_idle | (cluster_valid & ~cluster_ready));
 
   // OUTPUT PATH
   logic        write_valid;

@@ -65,6 +65,7 @@ module coincidence_burst_tb;
     .count_ready     (count_ready),
     .count_limit     (count_limit),
     .pending_time    (pending_time),
+    .force_allowed   (1'b1),
     .forced_event    (forced_event),
     .idle            (coincidence_idle)
   );

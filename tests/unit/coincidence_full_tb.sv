@@ -29,6 +29,7 @@ module coincidence_full_tb;
   logic                 count_ready = 1'b1;
   logic [TIME_BITS-1:0] count_limit = HELD_LIMIT;
   logic [TIME_BITS-1:0] pending_time;
+  logic                 force_allowed = 1'b1;
   logic                 forced_event;
   logic                 idle;
 

@@ -282,10 +282,15 @@ module ingress_tb;
     end
     check("planes required after write", 64'(configuration.planes_required), 64'd2);
     wait_drained();
-    check("words behind the write arrive", 64'(waiting(0)), 64'd6);
+    // With N of 2, five hits of one plane within G + 127 + W hold the next word until the block is idle
+    check("five words behind the write arrive", 64'(waiting(0)), 64'd5);
+    wait_cycles(16);
+    check("the sixth word follows once idle", 64'(waiting(0)), 64'd6);
     for (int index = 0; index < 6; index++) begin
       check_entry(0, 0, 62'd1032808 + 62'(index), 20 + index, 1);
     end
+    source_queue.push_back(write_word(REG_COINCIDENCE, 32'h0000_0801));
+    wait_drained();
 
     // A hit just before a write restarts the idle count
     wait_cycles(20);
