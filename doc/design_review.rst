@@ -648,9 +648,9 @@ flow.
        every other horizon past T + W is released at once, one decided by force after its own
        marking turn. Only released entries are overwritten, and the overwrite after 12 idle
        cycles is gone (specification, "Coincidence").
-     - ``tb/run.sh partner_kept``: ``u`` 1900 is kept. The run still fails, because ``v`` 2000 is
-       decided before the full buffer is seen at the full input rate (CL-26)
-     - open
+     - ``tb/run.sh partner_kept``: ``u`` 1900 and ``v`` 2000 are kept in both streams, and the
+       run passes since the forced decisions of CL-26 are taken at their word
+     - passes
    * - CL-25
      - high
      - ``ring_admission``: N 2, W 158, single hits on all planes with a timestamp after each, link
@@ -663,9 +663,8 @@ flow.
        always has a place. The argument is in the specification; it is not model-checked.
      - ``tests/unit/run_coincidence.sh``: the ring filled by ``u`` and ``v`` survivors with ``x``'s
        horizon and the count limit held, nine fills; 8 of 9 hang on ``3a46531`` and all pass now.
-       ``tb/run.sh ring_admission`` no longer hangs but fails on forced flags and missing records
-       under link stalls (CL-26)
-     - open
+       ``tb/run.sh ring_admission`` passes with the link stalling at random, after the fix of CL-26
+     - passes
    * - CL-26
      - high
      - ``forced_pacing``: N 2, W 100; five ``v`` hits at 2000 to 2004 fill ``v``'s buffer, then
@@ -675,15 +674,24 @@ flow.
        127 until the hit was decided, so ``x``'s buffer filled and ``x`` 6915 was forced where the
        stream decides it normally.
      - The decision term now follows the registered plane time, so a waiting hit no longer holds
-       the horizon back (``horizon_lag`` passes). The full-buffer check and the forced decision
-       still run on the block's own timing, not at the word that filled the buffer. A mend needs
-       coincidence to take survivors in order of a close key with each plane's least key still to
-       come, about 500 to 600 flops, and decisions up to 128 + G ticks later when other planes are
-       quiet (specification, "Coincidence limits"). It has not been built.
-     - ``tb/run.sh horizon_lag`` passes; ``forced_pacing``, ``partner_kept`` and
-       ``ring_admission`` fail and are listed misses. Three seeded streams with the link held and
-       released lose 28 to 99 of about 1,300 records to forced drops
-     - open
+       the horizon back (``horizon_lag`` passes). A forced decision is now taken at the word that
+       filled the buffer. An undecided survivor has its corner within R = G + 127 + W below S, so a
+       plane can hold five only when five of its hits lie in that reach. Ingress keeps the ages of
+       the five newest hits of each plane, and with N of 2 or more the word after such a force
+       point waits until the block is idle. Coincidence forces only while ingress reports the
+       block settled (``force_allowed``). A hit on a plane without an open cluster also waits
+       while another plane has a hit within 127 + W of S, so the ring sees every horizon peak that
+       the interface decides on (specification, "Coincidence and burst counter"). 173 flops in
+       ingress, none in coincidence. The cost is throughput: a settled word takes about 60 cycles,
+       and the first 1,500 words of the workload with N of 2 reach 1.7% of the interface's rule.
+       Two rare cases still differ from the interface: a clear survivor that waits behind four
+       undecided ones while a word waits for the block, and two planes over their buffers at one
+       word.
+     - ``tb/run.sh forced_pacing``, ``partner_kept`` and ``ring_admission`` pass and have left the
+       listed misses. The first 1,500 and 3,000 words of the workload with N of 2 (40 and 77 forced
+       decisions) give every record and forced flag of the model. On ``cb1f7cb`` the three runs
+       fail
+     - fixed
    * - CL-27
      - medium
      - ``read_order_jump``: a step of 20,722 ticks with records still queued in plane ``v``'s

@@ -417,9 +417,12 @@ Other limits of the exact decision:
   N of 2 or more and five hits of a plane within R ticks therefore do not meet the rule. The
   throughput cases of the testbench use N of 1.
 
-The watch adds 150 flops of hit ages, 22 flops for the two reaches, N and the write flag, and one
-flop for ``force_allowed``. The holds reach ``pop`` through one 10-bit compare of registered ages
-against a registered reach and a plane select, beside the existing hit hold.
+The watch adds 173 flops to ingress: 150 of hit ages, 22 for the two reaches, N and the write flag,
+and one for ``force_allowed`` (172 flops and about 2,500 cells in the unit's own synthesis, 15,277
+cells against 12,794). Coincidence gains two gates on its force request. The holds reach ``pop``
+through one 10-bit compare of registered ages against a registered reach and a plane select,
+beside the existing hit hold. Each age is loaded through a 15-bit subtraction of the head word's
+tick and a 10-bit add, as the newest hit's age is.
 
 The ring cannot deadlock while ingress holds the stream. Since no plane holds more than four
 places, a plane with room always finds a place that is empty or stale within a turn, and a stale
@@ -633,6 +636,10 @@ Signal                               Dir     Function
 ``bin_end``, ``bin_open``            in      open bin's end for the hit hold (see "Coincidence and burst
                                              counter")
 ``plane_stored_hit[2:0]``            out     a hit waits in the plane FIFO's store
+``planes_settled``                   in      every plane engine is idle or holds a record that its cuts
+                                             do not take
+``force_allowed``                    out     the block has settled after a force point, or a word waits
+                                             for it to settle (see "Coincidence and burst counter")
 ``reply_valid``,                     out     readback reply: address and 32-bit value
 ``reply_address``,
 ``reply_value``, ``reply_ready``
@@ -640,7 +647,9 @@ Signal                               Dir     Function
 
 A configuration write or readback request is applied once ``units_idle`` and the plane FIFOs'
 emptiness have held for 8 consecutive cycles, for a ``TICK_GAP`` write once every ``sweep_done`` is
-high as well, and for a readback request once the previous reply has left. This covers a status that
+high as well, and for a readback request once the previous reply has left. With N of 2 or more a
+hit or timestamp waits the same way after a force point, a hit on a plane without an open cluster
+while another plane has a recent hit, and any hit or timestamp after a configuration write. This covers a status that
 is one cycle late on its way between units.
 
 ``plane_engine`` (parameter ``PLANE``)
@@ -703,6 +712,7 @@ Signal                               Dir     Function
 ``count_limit``                      in      counts are handed over only for corner ticks below this
 ``pending_time``                     out     least corner tick of a survivor not yet decided or not yet
                                              counted, all ones if none
+``force_allowed``                    in      forced decisions may be taken
 ``forced_event``                     out     pulse per forced decision
 ``idle``                             out     a whole turn of the ring has passed with nothing that the
                                              horizons, ``count_limit``, N and W allow to move
