@@ -393,7 +393,10 @@ an earlier word is decided at that word's settled point or before the next fall 
 plane delivers its survivors in the order of their newest ticks, which is the interface's order of
 arrival, so the four entries of the plane in the ring are the four that reached the buffer first.
 Between force points no plane holds five undecided survivors by the interface, so a fifth survivor
-in the cuts only waits for horizons that lag behind and is not forced.
+in the cuts only waits for horizons that lag behind and is not forced. This argument is not
+model-checked. The testbench runs ``forced_pacing``, ``partner_kept`` and ``ring_admission`` check it,
+and the first 3,000 words of the workload with N of 2 give every record and forced flag of the
+model, 77 forced decisions among them.
 
 Forces are also allowed while a word waits for the block to settle, because a fifth survivor that
 the ring cannot take keeps the cuts busy and the word would wait for good. Outside a force point
@@ -443,7 +446,6 @@ waits only for p's own held entries, and each of them leaves without further inp
 The plane with the least horizon can therefore always deliver, so the bins and the waiting counts
 move on. This argument is written for the RTL and is not model-checked. It leans on the burst
 counter reaching a boundary check with the far limit between skips.
-
 
 A kept survivor's count goes to the burst counter only when T is below ``count_limit``. Until then
 the survivor stays in the ring. ``pending_time`` is the least T of a survivor that is undecided, or
