@@ -689,8 +689,9 @@ flow.
        word.
      - ``tb/run.sh forced_pacing``, ``partner_kept`` and ``ring_admission`` pass and have left the
        listed misses. The first 1,500 and 3,000 words of the workload with N of 2 (40 and 77 forced
-       decisions) give every record and forced flag of the model. On ``cb1f7cb`` the three runs
-       fail
+       decisions), and 2,000 of them against the stalling link, give every record and forced flag
+       of the model. On ``cb1f7cb`` the three runs fail. No run needs the peak hold; the stream in
+       the specification that does is not yet a testbench run
      - fixed
    * - CL-27
      - medium

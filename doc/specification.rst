@@ -396,7 +396,10 @@ Between force points no plane holds five undecided survivors by the interface, s
 in the cuts only waits for horizons that lag behind and is not forced. This argument is not
 model-checked. The testbench runs ``forced_pacing``, ``partner_kept`` and ``ring_admission`` check it,
 and the first 3,000 words of the workload with N of 2 give every record and forced flag of the
-model, 77 forced decisions among them.
+model, 77 forced decisions among them. None of these needs the peak hold. It is needed by N 2, W 16
+with u 5 at 1000, a timestamp at 1050, x 7 at 1051, u at 1052 to 1055 on wires 20, 23, 26 and 29,
+x 7 at 1058 and 1065 and a timestamp at 1070: without the hold ``FORCED`` reads 1 against 0 at the
+full input rate and at low duty. That stream is not yet a testbench run.
 
 Forces are also allowed while a word waits for the block to settle, because a fifth survivor that
 the ring cannot take keeps the cuts busy and the word would wait for good. Outside a force point

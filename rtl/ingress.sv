@@ -471,9 +471,9 @@ module ingress
                     & (end_far | (end_distance >= configuration.window)) & ~quiet;
 
   // SURVIVOR BUFFER WATCH
-  // An undecided survivor has its corner above S - G - 127 - W, because every horizon lies at or
-  // above S - G - 127, and each cluster has a hit at its corner. A plane whose fifth newest hit
-  // lies more than that reach below S therefore holds at most four undecided survivors, and no
+  // An undecided survivor has its corner at or above S - G - 127 - W, because every horizon lies
+  // at or above S - G - 127, and each cluster has a hit at its corner. A plane whose fifth newest
+  // hit lies more than that reach below S therefore holds at most four undecided survivors, and no
   // word can force it. After a word that leaves a plane with five hits inside the reach, the next
   // hit or timestamp waits until the block is idle, so a forced decision sees exactly the words up
   // to the one that filled the buffer. The ages saturate at 1,023, above the largest reach of 637.
