@@ -682,17 +682,18 @@ flow.
        block settled (``force_allowed``). A hit on a plane without an open cluster also waits
        while another plane has a hit within 127 + W of S, so the ring sees every horizon peak that
        the interface decides on (specification, "Coincidence and burst counter"). 173 flops in
-       ingress, none in coincidence. The cost is throughput: a settled word takes about 60 cycles,
+       ingress, 3 in coincidence. The cost is throughput: a settled word takes about 60 cycles,
        and the first 1,500 words of the workload with N of 2 reach 1.7% of the interface's rule.
-       Two rare cases still differ from the interface: a clear survivor that waits behind four
-       undecided ones while a word waits for the block, and two planes over their buffers at one
-       word.
+       A clear survivor that waits behind four undecided entries takes a fifth place below the
+       count limit instead of making the ring force. Two planes that reach their buffers at one
+       word still differ from the interface: 7 forced flags among 282 records in words 6,000 to
+       9,000 of the workload with N of 2.
      - ``tb/run.sh forced_pacing``, ``partner_kept`` and ``ring_admission`` pass and have left the
-       listed misses. The first 1,500 and 3,000 words of the workload with N of 2 (40 and 77 forced
-       decisions), and 2,000 of them against the stalling link, give every record and forced flag
-       of the model. On ``cb1f7cb`` the three runs fail. No run needs the peak hold; the stream in
-       the specification that does is not yet a testbench run
-     - fixed
+       listed misses. Words 0 to 3,000 and 3,000 to 6,000 of the workload with N of 2 (77 and 234
+       forced decisions), and 2,000 of them against the stalling link, give every record and
+       forced flag of the model. On ``cb1f7cb`` the three runs fail. No run needs the peak hold or
+       the fifth place; the two streams in the specification that do are not yet testbench runs
+     - open
    * - CL-27
      - medium
      - ``read_order_jump``: a step of 20,722 ticks with records still queued in plane ``v``'s

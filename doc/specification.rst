@@ -330,7 +330,8 @@ therefore seen once every 12 cycles. The horizon test of the head is made one pl
 registered, from the horizons and W at the unit's inputs, which are the values registered with the
 head. W is used one cycle after the configuration register, and a W write lands only while the
 block is idle. A plane may hold at most 4 places with an entry that is undecided, or kept and not
-yet sent or counted. We call these entries held.
+yet sent or counted. We call these entries held. The one exception is a clear survivor described
+below, which may take a fifth place.
 
 With N of 1 or less a survivor enters only when the arbiter can take it, is kept at once and leaves
 for the arbiter in the same cycle. With N of 2 or more a survivor at T on one plane becomes the probe
@@ -394,24 +395,35 @@ plane delivers its survivors in the order of their newest ticks, which is the in
 arrival, so the four entries of the plane in the ring are the four that reached the buffer first.
 Between force points no plane holds five undecided survivors by the interface, so a fifth survivor
 in the cuts only waits for horizons that lag behind and is not forced. This argument is not
-model-checked. The testbench runs ``forced_pacing``, ``partner_kept`` and ``ring_admission`` check it,
-and the first 3,000 words of the workload with N of 2 give every record and forced flag of the
-model, 77 forced decisions among them. None of these needs the peak hold. It is needed by N 2, W 16
+model-checked. The testbench runs ``forced_pacing``, ``partner_kept`` and ``ring_admission`` check it.
+Words 0 to 3,000 and 3,000 to 6,000 of the workload with N of 2 give every record and forced flag
+of the model, with 77 and 234 forced decisions, and so do the first 2,000 words against a stalling
+link. None of these needs the peak hold. It is needed by N 2, W 16
 with u 5 at 1000, a timestamp at 1050, x 7 at 1051, u at 1052 to 1055 on wires 20, 23, 26 and 29,
 x 7 at 1058 and 1065 and a timestamp at 1070: without the hold ``FORCED`` reads 1 against 0 at the
-full input rate and at low duty. That stream is not yet a testbench run.
+full input rate and at low duty. A clear survivor behind four undecided ones (below) is needed by
+N 2, W 16 with u 100 at 1030 to 1150 every 8 ticks, u at 1140 to 1143 on wires 20, 23, 26 and 29,
+v 7 at 1175, x 7 at 1176 and a timestamp at 1300: the ring forced u 1140 (``FORCED`` 1 against 0)
+until the fifth place below. Neither stream is yet a testbench run.
 
-Forces are also allowed while a word waits for the block to settle, because a fifth survivor that
-the ring cannot take keeps the cuts busy and the word would wait for good. Outside a force point
-this happens only when the survivor in the cuts is clear and its four entries in the ring are not,
-which needs a cluster with an older corner that closed after four clusters of its plane with newer
-corners. The interface decides that survivor without a place and forces nothing, while the ring
-forces the least of the four. The kept set then differs from the interface.
+A survivor that waits in its cuts while it is clear never counts toward a force, because the
+interface decides it without a place. This happens when a cluster with an older corner closes after
+four clusters of its plane with newer corners. When the plane's four held entries are all undecided
+and T is below ``count_limit``, the survivor takes a fifth place, is decided in its next turn and,
+if kept, is counted at once and waits only for the arbiter. The plane's undecided count then stands
+at five, so no force starts until the survivor is decided. Forces are also allowed while a word
+waits for the block to settle, because a fifth survivor that the ring cannot take keeps the cuts busy
+and the word would wait for good. Outside a force point the ring then finds no fifth survivor that is
+not clear, since the interface holds at most four undecided survivors there.
 
 Other limits of the exact decision:
 
-* When two planes pass four undecided survivors at one word, the survivor that waits in the cuts of
-  one plane is not a partner of the forced decision on the other, while the interface counts it.
+* When two planes reach their buffers at one word, the survivor that waits in the cuts of one plane
+  is neither a partner of the forced decision on the other nor seen by it, while the interface
+  counts it, and its corner holds its plane's horizon below the interface's. The ring can then force
+  a survivor that the interface decides without force. Words 6,000 to 9,000 of the workload with N
+  of 2 give 7 such forced flags among 282 records and 98 forced decisions, next to words where two
+  planes hold four or five undecided survivors. The kept set of that stream is the model's.
 * A forced entry is released early under place pressure (see above).
 * Partner flags keep the window in use when they were set, so after a W write a survivor decided
   later may count a partner outside the new window, and an entry released before a write that
@@ -425,14 +437,16 @@ Other limits of the exact decision:
 
 The watch adds 173 flops to ingress: 150 of hit ages, 22 for the two reaches, N and the write flag,
 and one for ``force_allowed`` (172 flops and about 2,500 cells in the unit's own synthesis, 15,277
-cells against 12,794). Coincidence gains two gates on its force request. The holds reach ``pop``
+cells against 12,794). Coincidence gains three flops for the fifth place and the gates of its
+force request and stall counts (16,420 cells against 16,266). The holds reach ``pop``
 through one 10-bit compare of registered ages against a registered reach and a plane select,
 beside the existing hit hold. Each age is loaded through a 15-bit subtraction of the head word's
 tick and a 10-bit add, as the newest hit's age is.
 
-The ring cannot deadlock while ingress holds the stream. Since no plane holds more than four
-places, a plane with room always finds a place that is empty or stale within a turn, and a stale
-entry that is not yet released gets its marking turn. A survivor in the cuts of plane p therefore
+The ring cannot deadlock while ingress holds the stream. A fifth place is taken only by a clear
+survivor below ``count_limit``, which leaves without further input. Apart from it no plane holds more
+than four places, so a plane with room finds a place that is empty or stale once such an entry has
+left, and a stale entry that is not yet released gets its marking turn. A survivor in the cuts of plane p therefore
 waits only for p's own held entries, and each of them leaves without further input:
 
 * Undecided entries are decided once the other horizons pass T + W, or by force when there are four,

@@ -191,11 +191,13 @@ module coincidence
 
   // OCCUPANCY
   // Each plane holds at most SLOTS places with entries that are undecided, or kept and not yet
-  // sent or counted, so no plane can take the places that another needs to deliver.
+  // sent or counted, so no plane can take the places that another needs to deliver. The one
+  // exception is a clear survivor below the count limit (see PLACE PAST THE QUOTA).
   logic [2:0]       held_count [PLANES];
   logic [2:0]       undecided_count [PLANES];
   logic [2:0]       ready_count [PLANES];       // undecided and already safe
   logic [PLANES-1:0] room;                      // held count below SLOTS, registered with it
+  logic [PLANES-1:0] over;                      // a clear survivor may take a place past the quota
 
   // INSERTION
   // A survivor takes the wrapping place when it is empty or holds a released entry. With N of 1
@@ -219,7 +221,7 @@ module coincidence
 
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
-      offered[plane] = survivor_valid[plane] & room[plane];
+      offered[plane] = survivor_valid[plane] & (room[plane] | over[plane]);
       eligible[plane] = offered[plane] & (~single | kept_free);
     end
     place_open = ~head.valid | (stale(head) & (single | head.released));
@@ -489,7 +491,7 @@ module coincidence
   always_comb begin
     output_blocked = 1'b0;
     for (int plane = 0; plane < PLANES; plane++) begin
-      if (survivor_valid[plane] && !room[plane] && undecided_count[plane] != 3'(SLOTS)) begin
+      if (survivor_valid[plane] && !room[plane] && undecided_count[plane] < 3'(SLOTS)) begin
         output_blocked = 1'b1;
       end
     end
@@ -585,7 +587,8 @@ module coincidence
   end
 
   // Stall of a plane whose quota is taken while a survivor waits. A forced decision needs a whole
-  // turn of stall, so that every entry has been seen against the present horizons first.
+  // turn of stall, so that every entry has been seen against the present horizons first. A clear
+  // survivor never counts, because the interface decides it without a place.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -593,13 +596,30 @@ module coincidence
       end
     end else begin
       for (int plane = 0; plane < PLANES; plane++) begin
-        if (survivor_valid[plane] && !room[plane]) begin
+        if (survivor_valid[plane] && !room[plane] && !over[plane] && !survivor_clear[plane]) begin
           if (stall[plane] != 4'(FORCE_DELAY)) begin
             stall[plane] <= stall[plane] + 4'd1;
           end
         end else begin
           stall[plane] <= '0;
         end
+      end
+    end
+  end
+
+  // PLACE PAST THE QUOTA
+  // A clear survivor that waits behind four undecided entries of its plane is decided by the
+  // interface without a place, so it must not make the ring force one of the four. It takes a
+  // fifth place, and only below the count limit, so that it leaves without further input once it
+  // is decided. The flag is registered, and a survivor not taken in its cycle is still offered in
+  // the next one.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      over <= '0;
+    end else begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        over[plane] <= survivor_valid[plane] & ~grant[plane] & ~room[plane] & survivor_clear[plane]
+                       & below_limit_of[plane] & (undecided_count[plane] == 3'(SLOTS));
       end
     end
   end
@@ -755,7 +775,7 @@ module coincidence
     end else begin
       for (int plane = 0; plane < PLANES; plane++) begin
         held_count[plane] <= held_next[plane];
-        room[plane] <= (held_next[plane] != 3'(SLOTS));
+        room[plane] <= (held_next[plane] < 3'(SLOTS));
         undecided_count[plane] <= undecided_in[plane] ? undecided_left[plane] + 3'd1 : undecided_left[plane];
         ready_count[plane] <= ready_in[plane] ? ready_left[plane] + 3'd1 : ready_left[plane];
       end
@@ -874,7 +894,7 @@ module coincidence
     !insert_held |-> (insert_offered ? corner_of(survivor[insert_plane]) : head.corner_tick) == fresh.corner_tick);
   assert property (@(posedge core_clk) disable iff (!core_reset_n) insert_held |-> single);
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    room == {held_count[2] != 3'(SLOTS), held_count[1] != 3'(SLOTS), held_count[0] != 3'(SLOTS)});
+    room == {held_count[2] < 3'(SLOTS), held_count[1] < 3'(SLOTS), held_count[0] < 3'(SLOTS)});
 `endif
 
 endmodule
