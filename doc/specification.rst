@@ -390,21 +390,20 @@ a force is possible, and coincidence forces only while the block has settled.
 
 At a force point the ring has therefore decided exactly the survivors that the interface has. It
 decides none earlier, because its horizons never lead, and a survivor that the interface decides at
-an earlier word is decided at that word's settled point or before the next fall of a horizon. A
-plane delivers its survivors in the order of their newest ticks, which is the interface's order of
-arrival, so the four entries of the plane in the ring are the four that reached the buffer first.
-Between force points no plane holds five undecided survivors by the interface, so a fifth survivor
-in the cuts only waits for horizons that lag behind and is not forced. This argument is not
-model-checked. The testbench runs ``forced_pacing``, ``partner_kept`` and ``ring_admission`` check it.
-Words 0 to 3,000 and 3,000 to 6,000 of the workload with N of 2 give every record and forced flag
-of the model, with 77 and 234 forced decisions, and so do the first 2,000 words against a stalling
-link. None of these needs the peak hold. It is needed by N 2, W 16
-with u 5 at 1000, a timestamp at 1050, x 7 at 1051, u at 1052 to 1055 on wires 20, 23, 26 and 29,
-x 7 at 1058 and 1065 and a timestamp at 1070: without the hold ``FORCED`` reads 1 against 0 at the
-full input rate and at low duty. A clear survivor behind four undecided ones (below) is needed by
-N 2, W 16 with u 100 at 1030 to 1150 every 8 ticks, u at 1140 to 1143 on wires 20, 23, 26 and 29,
-v 7 at 1175, x 7 at 1176 and a timestamp at 1300: the ring forced u 1140 (``FORCED`` 1 against 0)
-until the fifth place below. Neither stream is yet a testbench run.
+an earlier word is decided at that word's settled point or before the next fall of a horizon. A plane
+delivers its survivors in the order of their newest ticks, which is the interface's order of arrival,
+so the four entries of the plane in the ring are the four that reached the buffer first. Between
+force points no plane holds five undecided survivors by the interface, so a fifth survivor in the
+cuts only waits for horizons that lag behind and is not forced. This argument is not model-checked.
+The testbench runs ``forced_pacing``, ``partner_kept`` and ``ring_admission`` check it. Words 0 to
+3,000 and 3,000 to 6,000 of the workload with N of 2 give every record and forced flag of the model,
+with 77 and 234 forced decisions, and so do the first 2,000 words against a stalling link. None of
+these needs the peak hold. It is needed by N 2, W 16 with u 5 at 1000, a timestamp at 1050, x 7 at
+1051, u at 1052 to 1055 on wires 20, 23, 26 and 29, x 7 at 1058 and 1065 and a timestamp at 1070:
+without the hold ``FORCED`` reads 1 against 0 at the full input rate and at low duty. The fifth place
+described below is needed by N 2, W 16 with u 100 at 1030 to 1150 every 8 ticks, u at 1140 to 1143 on
+wires 20, 23, 26 and 29, v 7 at 1175, x 7 at 1176 and a timestamp at 1300: without it the ring forces
+u 1140 (``FORCED`` 1 against 0). Neither stream is yet a testbench run.
 
 A survivor that waits in its cuts while it is clear never counts toward a force, because the
 interface decides it without a place. This happens when a cluster with an older corner closes after
@@ -446,8 +445,8 @@ tick and a 10-bit add, as the newest hit's age is.
 The ring cannot deadlock while ingress holds the stream. A fifth place is taken only by a clear
 survivor below ``count_limit``, which leaves without further input. Apart from it no plane holds more
 than four places, so a plane with room finds a place that is empty or stale once such an entry has
-left, and a stale entry that is not yet released gets its marking turn. A survivor in the cuts of plane p therefore
-waits only for p's own held entries, and each of them leaves without further input:
+left, and a stale entry that is not yet released gets its marking turn. A survivor in the cuts of
+plane p therefore waits only for p's own held entries, and each of them leaves without further input:
 
 * Undecided entries are decided once the other horizons pass T + W, or by force when there are four,
   no survivor waits behind kept entries and ``force_allowed`` is high, which it is whenever ingress
