@@ -680,10 +680,18 @@ flow.
        still run on the block's own timing, not at the word that filled the buffer. A mend needs
        coincidence to take survivors in order of a close key with each plane's least key still to
        come, about 500 to 600 flops, and decisions up to 128 + G ticks later when other planes are
-       quiet (specification, "Coincidence limits"). It has not been built.
+       quiet (specification, "Coincidence limits"). It has not been built. A second mend, which
+       keeps the interface's rule, was built at ``013d751`` and not kept: ingress holds the word
+       after any word that could force a plane until the block is idle, and coincidence forces
+       only then. The three runs pass on it, but a held word takes about 60 cycles, so the first
+       1,500 words of the workload with N of 2 reach 1.7% of the throughput rule, and 7 forced
+       flags among 282 records still differ where two planes reach their buffers at one word.
      - ``tb/run.sh horizon_lag`` passes; ``forced_pacing``, ``partner_kept`` and
        ``ring_admission`` fail and are listed misses. Three seeded streams with the link held and
-       released lose 28 to 99 of about 1,300 records to forced drops
+       released lose 28 to 99 of about 1,300 records to forced drops. The coincidence run's
+       ``late_partner`` case passes with 12 to 20 dropped clusters ahead of the partner; with 24 or
+       more, the partner reaches coincidence after the forced turn and the forced survivor is
+       dropped where the interface keeps it (run 55, not a testbench run)
      - open
    * - CL-27
      - medium

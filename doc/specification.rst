@@ -406,6 +406,13 @@ readback after each word. Random streams of single hits on all planes (N of 2, W
 held and then released) lose 28 to 99 of about 1,300 records to forced decisions that the interface
 does not make.
 
+A mend that keeps the interface's rule was tried at ``013d751``: ingress holds the word after any
+word that could force a plane (five hits of that plane within G + 127 + W of S) until the block is
+idle, and coincidence forces only then. It gives the model's forced flags in the three testbench
+runs that test them, but a held word takes about 60 cycles, so dense streams with N of 2 fall to
+1.7% of the throughput rule, and two planes that reach their buffers at one word can still differ
+(7 forced flags among 282 records). It is not part of the design.
+
 We keep this design for now because an exact one changes the interface. It needs two things:
 
 * A decision horizon that only rises, so that a decision taken late equals one taken at its stream
