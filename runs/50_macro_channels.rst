@@ -89,3 +89,54 @@ iterations overflows on 2,547 edges (757 horizontal, 1,790 vertical) and reads -
 -1,223 ns, worst plane ``u``'s ``plane_time`` to ``root_before_decision``. Run 54 was stopped in its
 clock-tree stage when the closer's skip over empty ticks (CL-33) was merged, and run 56 builds that
 RTL (``f0c824b``) from synthesis with the same flow.
+
+Run 56
+------
+
+Run 56 is a clean build of ``f0c824b`` (RTL and flow) on eight threads, with ten route threads.
+Synthesis gives 174,229 logic cells and 2,687,334 um2; the closer's skip over empty ticks and the
+ingress change add 3,231 cells to run 49. The floorplan check passes, with the starting utilization
+of 55.3% as its listed miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 49 (no channels)
+     - Run 56
+   * - Placement's repair ends at
+     - -0.768 ns
+     - -0.803 ns (ingress ``end_distance``)
+   * - Tree stage, setup and hold
+     - -0.831 ns, +0.006 ns
+     - -1.005 ns, +0.018 ns
+   * - Clock insertion delay
+     - 1.665 to 2.814 ns
+     - 1.572 to 3.131 ns
+   * - Global route
+     - 47 extra iterations, 39.3 min, 20.99 m
+     - 22 extra iterations, 11.6 min, 19.60 m, no overflow
+   * - Before the stage's repair
+     - -42.844 ns, hold -5.434 ns
+     - -10.110 ns, hold -0.288 ns
+   * - After the stage's repair
+     - not finished
+     - -2.078 ns, TNS -909 ns, hold +0.008 ns
+
+Usage of the global route by layer::
+
+    Metal2   65.78%   Metal3   73.50%   Metal4   30.92%   Metal5   46.41%
+
+The worst path before the repair is plane ``u``'s closer (``spare_valid[0]`` to ``cluster[148]``),
+whose cells lie on both sides of plane ``v``'s west channel table (y = 1,451 and 1,315 um at x =
+1,064 um), far from either channel. Its nets carry 0.31 to 0.67 pF behind single gates, and the
+repair buffers them. After the repair, with hold repaired as well, the worst paths are
+coincidence's ``probe_time`` (-2.08 ns), ingress's plane FIFO pointers and the core reset's removal
+paths into the output FIFO (``runs/56_units.png``, ``runs/56_congestion.png``). Before the hold
+repair the stage read -1.542 ns with 2,152 failing endpoints.
+
+Plane ``u`` now spills south of plane ``v``'s west channel table instead of round its end, and
+plane ``v`` still lies on both sides of its rows, but the crossings find the channels: the global
+route clears its overflow in half the iterations. The detailed route, its antenna rounds and the
+routed repair were started on the global-route database and had not ended when this record was
+written. No extraction, sign-off or ECO round has run on this RTL.

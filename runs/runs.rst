@@ -61,6 +61,12 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 49  a7199cc, a7199cc         placement    -0.768    -47.5      --         --          --         --    170,998        2,659,237
 49  a7199cc, a7199cc         clock tree   -0.831    -57.7      --         +0.006      --         --    170,998        2,659,237
 49  a7199cc, a7199cc         global route -42.844   --         --         -5.434      0          --    170,998        2,659,237
+50  cb1f7cb, trial           placement    -3.303    -150.6     --         --          --         --    171,001        --
+52  cb1f7cb, trial           placement    -2.665    -109.0     --         --          --         --    171,001        --
+54  88ff592, 88ff592         placement    -0.263    -14.7      --         --          --         --    171,557        --
+56  f0c824b, f0c824b         placement    -0.803    -56.9      --         --          --         --    174,229        2,687,334
+56  f0c824b, f0c824b         clock tree   -1.005    -91.4      --         +0.018      --         --    174,229        2,687,334
+56  f0c824b, f0c824b         global route -2.078    -909       --         +0.008      0          --    174,229        2,687,334
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -68,7 +74,11 @@ synthesized netlist's, without the buffers that placement adds. Run 05 is synthe
 the sizing of ``LABELS``. Hold of run 04 is the worst over both corners as reported then; the others
 give the fast corner. Runs 44 to 47 place one power database, runs 45 to 47 with fences set
 for the trial (their record gives the settings), and their global routes of the placement are in
-their record. Run 49's global-route row is before the stage's repair. Run 10's row is the routed database timed with the sign-off's SPEF for both
+their record. Run 49's global-route row is before the stage's repair. Runs 50 and 52 place RTL ``cb1f7cb`` with
+routing channels in plane ``v``'s macro rows set for the trial, run 54 adds the ingress change and
+was stopped in its tree stage, and run 56 is the clean build of the closer change with the channels;
+its global-route row is after the stage's repairs (``50_macro_channels.rst``). The TNS of the
+placement rows is the repair's start-point total. Run 10's row is the routed database timed with the sign-off's SPEF for both
 corners (router violations 0 after the antenna rounds); hold there is the worst of both corners.
 The first routed figures of run 10 (+0.610, +0.346 and -0.272 ns) were timed without wire
 parasitics and are void (see its record). Its tree database read -0.184, -0.448 and +0.050 ns with
@@ -102,5 +112,6 @@ Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_modu
 ``16_coincidence_slice.rst``, ``17_scan_enable_tree.rst``, ``18_coincidence_compares.rst``,
 ``19_burst_ingress_trial.rst``, ``20_closer_compares.rst``, ``21_ingress_closer.rst``, ``22_store_free_slots.rst``, ``23_second_freeze.rst`` (runs 23 and 24),
 ``25_global_route.rst`` (runs 25 to 28), ``25_long_nets.rst`` (trials on run 25's databases),
-``29_mutants.rst`` (mutants, no flow), ``30_closer.rst`` (runs 30 to 32 and run 28's detailed route), ``34_macro_clocks.rst`` (runs 34 to 36 and run 28's routed repair), ``37_enable_clock.rst`` (runs 37 and 38, ECO round 1 on run 28) ``39_mutants.rst`` (mutants, no flow), ``40_routed.rst`` (runs 40 and 41), ``43_mutants.rst`` (mutants, no flow), ``44_placement_fences.rst`` (runs 44 to 47), ``48_mutants.rst`` (mutants, no flow) and ``49_port_fixes.rst``. Run 06 has no
+``29_mutants.rst`` (mutants, no flow), ``30_closer.rst`` (runs 30 to 32 and run 28's detailed route), ``34_macro_clocks.rst`` (runs 34 to 36 and run 28's routed repair), ``37_enable_clock.rst`` (runs 37 and 38, ECO round 1 on run 28) ``39_mutants.rst`` (mutants, no flow), ``40_routed.rst`` (runs 40 and 41), ``43_mutants.rst`` (mutants, no flow), ``44_placement_fences.rst`` (runs 44 to 47), ``48_mutants.rst`` (mutants, no flow), ``49_port_fixes.rst``, ``50_macro_channels.rst`` (runs 50 to
+54 and 56) and ``55_mutants.rst`` (mutants, no flow). Run 06 has no
 record file.
