@@ -9,6 +9,7 @@ module horizon_formal
   input  logic                 core_reset_n,
   input  logic                 entry_valid,
   input  plane_entry_t         entry,
+  input  logic                 stored_hit,
   input  logic [TIME_BITS-1:0] stream_time,
   input  logic                 cluster_ready
 );
@@ -31,6 +32,7 @@ module horizon_formal
     .entry_valid     (entry_valid),
     .entry           (entry),
     .entry_ready     (entry_ready),
+    .stored_hit      (stored_hit),
     .stream_time     (stream_time),
     .tick_gap        (8'(GAP)),
     .sweep_request   (1'b0),
@@ -104,6 +106,36 @@ module horizon_formal
     assume ((stream_time >> TIME_SPAN) == '0);
   end
 
+  // HITS IN THE STORE
+  logic hit_stored_before;
+  logic taken;                          // the head was taken at the last edge
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      hit_stored_before <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      hit_stored_before <= stored_hit;
+      taken <= entry_valid && entry_ready;
+    end
+  end
+
+  always_comb begin
+    if (core_reset_n) begin
+      // The store refills the head before it empties
+      assume (!stored_hit || entry_valid);
+      // A hit is stored only by a push behind a valid head
+      assume (!stored_hit || hit_stored_before || offered);
+      // The last stored hit leaves only into the head
+      assume (stored_hit || !hit_stored_before || (taken && entry_valid && !entry.is_time));
+      // A hit that reaches the head with no hit stored came past an empty
+      // store in the push that set the stream time to its own time
+      assume (!entry_valid || entry.is_time || held || hit_stored_before || (entry.time_value == stream_time));
+    end else begin
+      assume (!stored_hit);
+    end
+  end
+
   // PROPERTY
   logic checking;
   logic [TIME_BITS-1:0] least_term;
@@ -139,6 +171,8 @@ module horizon_formal
   always_comb begin
     if (core_reset_n) begin
       head_first_cycle : cover (cluster_valid && !head_before);
+      hit_stored : cover (stored_hit);
+      hit_moved_up : cover (hit_stored_before && !stored_hit);
       corner_chosen : cover (u_engine.take_corner);
     end
   end

@@ -87,6 +87,10 @@ opt_clean
 write_rtlil $build/flat.il
 EOF
 yosys -q -l "$build/flat.log" "$build/flat.ys" > /dev/null 2>&1 || fail "yosys could not read the design, see $build/flat.log"
+# An input that the harness leaves open is a free signal with no rule, so the run stops on it
+if grep -q 'Wunconnected-input-port' "$build/flat.log"; then
+  fail "$(grep -o "input port '[a-z_]*' has no connection" "$build/flat.log" | head -1) in the harness"
+fi
 python3 tests/formal/gate_enables.py "$build/flat.il" "$build/gated.il" || fail "clock gate not resolved"
 
 run_sby() {
@@ -137,7 +141,8 @@ fi
 python3 - "$build/quiet.yw" <<'WITNESS'
 import json
 import sys
-inputs = [('core_reset_n', 1), ('entry_valid', 1), ('entry', 88), ('stream_time', 62), ('cluster_ready', 1)]
+inputs = [('core_reset_n', 1), ('entry_valid', 1), ('entry', 88), ('stored_hit', 1), ('stream_time', 62),
+          ('cluster_ready', 1)]
 signals = [{'path': ['\\' + name], 'width': width, 'offset': 0, 'init_only': False} for name, width in inputs]
 steps = []
 for step in range(68):
@@ -210,7 +215,9 @@ $build/start.il
 EOF
 status=0
 run_sby bounded || status=$?
-failed_step=$(sed -n 's/.*failed assertion horizon_formal.horizon_exact .* step \([0-9]*\)$/\1/p' "$build/bounded.out" | head -1)
+# The step is the one whose check was in progress when the engine reported the failure
+failed_step=$(awk '/Checking assertions in step/ { step = $NF; sub(/\.+$/, "", step) }
+  /Assert failed in horizon_formal: horizon_exact$/ { print step; exit }' "$build/bounded.out")
 if [ $selftest -eq 1 ]; then
   if [ -n "$failed_step" ]; then
     echo "horizon: selftest PASS, the plane engine that never chooses the root term fails at step $failed_step"
