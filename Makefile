@@ -468,6 +468,8 @@ proofs:
 # copy that never chooses the root term, which must fail. The bounded run takes tens of minutes on
 # one thread, so this stays outside CI.
 proof-horizon:
+	FORMAL_BUILD=build/formal tests/formal/prove_fifo_rules.sh
+	FORMAL_BUILD=build/formal tests/formal/prove_fifo_rules.sh --selftest
 	FORMAL_BUILD=build/formal tests/formal/prove_horizon.sh
 	FORMAL_BUILD=build/formal tests/formal/prove_horizon.sh --selftest
 
