@@ -464,9 +464,9 @@ proofs:
 	EQUIV_BUILD=build/equiv tests/equiv/prove_due_copies.sh
 	EQUIV_BUILD=build/equiv tests/equiv/prove_due_copies.sh --selftest
 
-# The horizon choice of one plane engine, bounded from the channel-table clear, and the same run on a
-# copy that never chooses the root term, which must fail. The bounded run takes tens of minutes on
-# one thread, so this stays outside CI.
+# The plane FIFO rules that the horizon run assumes, proven by induction, then the horizon choice of
+# one plane engine, bounded from the channel-table clear. Each has a spoiled copy that must fail. The
+# bounded run takes tens of minutes on one thread, so this stays outside CI.
 proof-horizon:
 	FORMAL_BUILD=build/formal tests/formal/prove_fifo_rules.sh
 	FORMAL_BUILD=build/formal tests/formal/prove_fifo_rules.sh --selftest

@@ -456,29 +456,37 @@ flow.
        benches require that the horizon never passes the stream time or the corner of a record still
        to leave (78 case replays pass). A plane engine that chooses the corner without a record fails
        run_plane.sh 48 (in ``make unit-tests``) and 6 of the 12 runs. ``make proof-horizon`` checks
-       ``horizon_exact`` on one plane engine from the state after the channel-table clear, with
-       G = 8 and no sweep, the rules of the plane FIFO and of ingress assumed and the accumulator's
-       record cut free. It finds no failure in the first 25 cycles (yices, 12 minutes on one
-       thread), and a copy that never chooses the root term fails at cycle 9. A record first reaches the head at
-       cycle 15 and its corner is first chosen at cycle 24, so the bound holds only the first few
-       heads. The copy that chooses the corner without a record fails at cycle 24 (15 minutes with
-       ``HORIZON_DEPTH=27``). An earlier run of the same copy was still undecided at that cycle
-       after 40 minutes, so the self-test uses the copy without the root term. Still open:
+       ``horizon_exact`` on one plane engine from the state after the channel-table clear, with G = 8
+       and no sweep, the rules of the plane FIFO and of ingress assumed and the accumulator's record cut
+       free. Among the FIFO's rules, ``stored_hit`` is high only behind a valid head, rises only with a
+       push behind a valid head and falls only when the last stored hit moves into the head, and a hit
+       that reaches the head with no hit stored carries the stream time. The target first proves every
+       FIFO rule of the harness on ``plane_fifo`` by induction, with the rules of ingress assumed (depth
+       6, 39 seconds). A FIFO whose flag leaves out the pushed hit fails that proof at step 4. On
+       ``9b20bf4`` the bounded run finds no failure in the first 25 cycles (yices, 12 minutes on one
+       thread, 13 minutes for the whole target), and a copy that never chooses the root term fails at
+       cycle 9. A hit is first stored at cycle 1, a record first reaches the head at cycle 15 and its
+       corner is first chosen at cycle 24 (``--cover`` on ``6b87413``, 7 minutes), so the bound holds
+       only the first few heads. A run with ``HORIZON_DEPTH=30`` was still undecided at cycle 25 when it
+       timed out after one hour, so 25 cycles is the deepest bound reached. The copy that chooses the
+       corner without a record fails at cycle 24 (32 minutes with ``HORIZON_DEPTH=27``), which is too
+       slow for the self-test, so the self-test uses the copy without the root term. Still open:
 
-       * The first cycle at the head is not proven. Induction fails at depths 4 and 12 from states
-         that reset cannot reach (at depth 12 a root bound above the plane time). Two helper
-         invariants, that neither the root bound nor the head's corner lies above the plane time,
-         are not inductive at depth 12 either.
-       * A copy that compares the corner with the plane time of the edge before passes run_plane.sh
-         48, the 12 runs and the bounded run of 25 cycles. We find no input that tells it apart,
-         because the two differ only when the head's corner equals the plane time and no root is
-         open. A record closes only after the plane time has passed its newest tick or, when
-         forced, while other roots at that tick stay open.
-       * The bounded run assumes that a word reaching an empty plane FIFO is not older than the
-         stream time before it. Without that rule it found the head's first cycle failing at cycle
-         21 (on a spoiled copy, in a cycle where the spoil plays no part), with the plane time
-         falling from 16,512 to 1 and a root bound of 16,385 above it. Ingress and the plane FIFO
-         are not checked for that rule here.
+       * The first cycle at the head is not proven. Induction failed at depths 4 and 12 from states that
+         reset cannot reach (at depth 12 a root bound above the plane time). Two helper invariants, that
+         neither the root bound nor the head's corner lies above the plane time, were not inductive at
+         depth 12 either. These induction runs were made before the plane engine took ``stored_hit`` and
+         have not been repeated.
+       * A copy that compares the corner with the plane time of the edge before passes run_plane.sh 48,
+         the 12 runs and the bounded run of 25 cycles (on ``6b87413`` as well, 21 minutes). We find no
+         input that tells it apart, because the two differ only when the head's corner equals the plane
+         time and no root is open. A record closes only after the plane time has passed its newest tick
+         or, when forced, while other roots at that tick stay open.
+       * The bounded run needs the rule that a word reaching an empty plane FIFO is not older than the
+         stream time before it. Without that rule it found the head's first cycle failing at cycle 21
+         (on a spoiled copy, in a cycle where the spoil plays no part), with the plane time falling from
+         16,512 to 1 and a root bound of 16,385 above it. The FIFO proof covers this rule, but the rules
+         of ingress that it rests on are checked only by the assertions of the simulations.
 
        Run 35's global route has no horizon path among its failing groups
      - open

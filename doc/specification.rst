@@ -333,8 +333,9 @@ The choice is therefore the least of all four terms in every cycle. This rests o
 and is not proven. The ``horizon_exact`` assertion checks it in every simulation, and the plane unit
 test holds a record at the head with no root open, so that its corner is the least term. A bounded
 formal run (``make proof-horizon``) checks the assertion on one plane engine for a fixed number of
-cycles from the state after the channel-table clear. Its harness and its limits are described in the
-design review (row CL-17).
+cycles from the state after the channel-table clear. The run assumes the plane FIFO's rules for its
+head and for ``stored_hit``, and the same target proves those rules on the FIFO by induction. Its
+harness and its limits are described in the design review (row CL-17).
 
 Coincidence and burst counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1903,10 +1904,14 @@ Queued hit probe of ``tb/run.sh``                0 lead cycles in every run, aga
 ``tests/unit/run_plane_case.sh``, every case     93 of 93 pass
 with expected records, on every plane
 ``tests/unit/lint_plane.sh`` 48 and 64           clean
-``make proof-horizon``                           ``horizon_exact`` holds for 25 cycles after the
-                                                 channel-table clear (12 minutes), and the copy
-                                                 without the root term fails at cycle 9. It checks
-                                                 the choice of the least term, not the new bound
+``make proof-horizon``                           on ``9b20bf4``, with ``stored_hit`` driven under
+                                                 the plane FIFO's rules, ``horizon_exact`` holds
+                                                 for 25 cycles after the channel-table clear (12
+                                                 minutes, the same bound as before), and the copy
+                                                 without the root term fails at cycle 9. The same
+                                                 target proves the FIFO rules by induction. It
+                                                 checks the choice of the least term, not the new
+                                                 bound
 Sign-off function checks                         bench 16 of 16 items; coverage 98.87% of lines
                                                  (2,629 of 2,659) and 97.58% of branches (887 of
                                                  909), as before; mutants 23 of 30 (bar 26) and
