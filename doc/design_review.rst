@@ -472,11 +472,12 @@ flow.
        corner without a record fails at cycle 24 (32 minutes with ``HORIZON_DEPTH=27``), which is too
        slow for the self-test, so the self-test uses the copy without the root term. Still open:
 
-       * The first cycle at the head is not proven. Induction failed at depths 4 and 12 from states that
-         reset cannot reach (at depth 12 a root bound above the plane time). Two helper invariants, that
-         neither the root bound nor the head's corner lies above the plane time, were not inductive at
-         depth 12 either. These induction runs were made before the plane engine took ``stored_hit`` and
-         have not been repeated.
+       * The first cycle at the head is not proven. Induction (``--induction``) fails at depths 4 and 12
+         on ``4880056`` within 15 seconds, from states that reset cannot reach (at depth 4 a plane time
+         that falls by far more than 2^15 ticks, at depth 12 a root bound above the plane time). Two
+         helper invariants, that neither the root bound nor the head's corner lies above the plane time,
+         were not inductive at depth 12 either, in a run made before the plane engine took
+         ``stored_hit`` and not repeated since.
        * A copy that compares the corner with the plane time of the edge before passes run_plane.sh 48,
          the 12 runs and the bounded run of 25 cycles (on ``6b87413`` as well, 21 minutes). We find no
          input that tells it apart, because the two differ only when the head's corner equals the plane
