@@ -11,14 +11,14 @@ and register readback leave through an asynchronous FIFO to the DAQ link.
 It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision targets 133 MHz
 (7.518 ns); a second revision is to reach 138 MHz (7.246 ns) by timing ECO on the routed base.
 
-![Units on the detailed route](runs/42_routed_units.png)
+![Units on the global route](runs/56_units.png)
 
-The picture is run 42's detailed route before its antenna round (RTL `c16ce2c`, flow `0c88083`),
-drawn by `flow/layout_map.tcl` and coloured by unit: plane `u`'s macros along the north edge, plane
-`x`'s along the south, plane `v`'s channel tables atop and accumulators at the foot of the middle
-band, ingress mid-west and the cuts, coincidence, burst counter and output path in the east region.
-Plane `v`'s logic lies in three parts: north-east of its channel-table row in plane `u`'s band,
-round coincidence in its own band, and south of its accumulator row (CL-06).
+The picture is run 56's global route (RTL and flow `f0c824b`), drawn by `flow/layout_map.tcl` and
+coloured by unit: plane `u`'s macros along the north edge, plane `x`'s along the south, plane `v`'s
+channel tables atop and accumulators at the foot of the middle band, each of those two rows split by
+a routing channel, ingress mid-west and the cuts, coincidence, burst counter and output path in the
+east region. Plane `v`'s logic still lies on both sides of its rows, and plane `u`'s spills south of
+plane `v`'s west channel table (CL-06, `runs/50_macro_channels.rst`).
 
 ## Status
 
@@ -42,21 +42,25 @@ last round fixed port-level defects:
   term on, and a hit that could lower a horizon below a reachable bin end waits for the block to
   drain (CL-20, `carry_pair_early` and `bin_close_point` now pass).
 
-No routed layout has been built from the RTL after `c16ce2c` (run 42). Run 49 is a clean build of
-this RTL as it stood at `a7199cc`, before the plane FIFO's hit count took a flop off ingress's pop
-path; its figures are in the table. Runs 44 to 47 placed the RTL
-before the last round with fences for global placement, and showed why plane `v` splits: its band
-between its two macro rows is too small for it, and nets that cross those rows are routed round
-their ends (`runs/44_placement_fences.rst`, CL-06).
+Since then the closer steps its due tick over the empty ticks of its block of eight, so
+`rate_one_tick` reaches 100.0% of the throughput rule (CL-33); ingress forms its two distances to
+the open bin's end side by side (proven equal to the module before); and plane `v`'s channel-table
+and accumulator rows are each split by a routing channel (240 and 192 um). A mend of the forced
+decisions that keeps the interface's rule was built and not kept, for its cost in throughput (CL-26).
 
-This README is at the commit that carries it. Its figures name their run: run 49 (`a7199cc`), runs 44
-to 47 (`3a46531`), run 42 (`c16ce2c`), run 40 (`ce9bdbd`) with ECO round 1 on its detailed route, the
-function checks of this RTL (`make function`, 12 of 12 sign-off runs, coverage, mutants) and run 28
-with its ECO round 1 (`115fb1a`).
+No routed layout has been built from the RTL after `c16ce2c` (run 42). Run 56 is a clean build of
+`f0c824b`, the current RTL and flow; its global route clears its overflow in 11.6 minutes (run 49,
+before the channels: 39.3) and reads -2.078 ns after the stage's repairs. Its detailed route was
+running when this README was written.
+
+This README is at the commit that carries it. Its figures name their run: run 56 (`f0c824b`), runs 50
+to 54 (`cb1f7cb`, `88ff592`), run 49 (`a7199cc`), run 42 (`c16ce2c`), run 40 (`ce9bdbd`) with ECO round
+1 on its detailed route, the function checks of `f0c824b` (`tb/run.sh`, coverage of `cb1f7cb`,
+mutants of `cb1f7cb` in run 55) and run 28 with its ECO round 1 (`115fb1a`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base, this RTL (`a7199cc`) | 7.518 ns | **fails**: -0.768 ns after placement, -0.831 ns after the tree (worst the plane FIFO's new hit count, fixed since without a layout); global route with no overflow after 47 congestion iterations, -42.844 ns and hold -5.434 ns before its repair, worst plane `v`'s fetch and channel-table address paths; the repair had not ended | run 49 |
+| Core clock, base, this RTL (`f0c824b`) | 7.518 ns | **fails**: -0.803 ns after placement, -1.005 ns after the tree (worst ingress's `end_distance`); global route with no overflow after 22 congestion iterations, -10.110 ns and hold -0.288 ns before its repair, -2.078 ns, TNS -909 ns and hold +0.008 ns after it, worst coincidence's `probe_time`; detailed route not finished | run 56 |
 | Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints; no overflow | run 42 (`c16ce2c`, flow `0c88083`) |
 | Core clock, base, routed | 7.518 ns | **fails**: -3.611 ns on the flow's extraction after the antenna round, -2.462 ns after the routed repair stage (hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 28 -1.091 ns after its routed repair | runs 42, 28 |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -0.906 ns at the slow corner, 261 of 42,487 endpoints, TNS -116 ns (RTL `e4c4950`); hold and recovery pass at every corner | run 28, `115fb1a` |
@@ -64,12 +68,12 @@ with its ECO round 1 (`115fb1a`).
 | Failing cells at 7.246 ns | 6% of standard cells | 3.59% on run 28's repaired detailed route (7,055 of 196,690 cells); 3.32% at run 42's global route at 7.518 ns (6,854 of 206,754) | runs 28, 42 |
 | Hold | 0 ns, slow and fast | +0.035 ns after run 42's routed repair stage (flow extraction); +0.046 ns fast on run 28's | runs 42, 28 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns on run 28's detailed route | run 28 |
-| Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 53.66% starting utilization in run 35, a listed miss of `check_floorplan.py` | run 35 |
-| Global routing | no overflow | 0 overflow in runs 28, 40 and 42, routed in detail with 0 router violations | runs 42, 40, 28 |
-| Size | about 32,000 cells (requirements) | **fails**: 170,998 logic cells at synthesis (run 49, `a7199cc`); 155,314 cells counted in run 28's sign-off | runs 49, 28 |
-| Throughput | 99% of the rule | **fails**: `rate_one_tick` 76.4% (one tick a word), `rate_label_pressure` 8.8% (CL-33); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0% | `tb/run.sh all`, this RTL |
-| Testbench | all runs pass | **fails**: the 12 sign-off runs and 11 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `ring_admission`, `forced_pacing`, `rate_one_tick` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, this RTL |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 22 of 30 (survivors 3, 6, 8, 13, 19, 20, 25 and 30, reasons in `runs/48_mutants.rst`); control 18 of 20 passes; coverage 98.91% of lines, 97.67% of branches | `make function`, this RTL |
+| Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 55.26% starting utilization in run 56, a listed miss of `check_floorplan.py` | run 56 |
+| Global routing | no overflow | 0 overflow in run 56 (not yet routed in detail); runs 28, 40 and 42 routed in detail with 0 router violations | runs 56, 42, 40, 28 |
+| Size | about 32,000 cells (requirements) | **fails**: 174,229 logic cells at synthesis (run 56, `f0c824b`); 155,314 cells counted in run 28's sign-off | runs 56, 28 |
+| Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0% | `tb/run.sh all`, `f0c824b` |
+| Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `ring_admission`, `forced_pacing` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `f0c824b` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 (survivors 6, 8, 13, 19, 20, 25 and 30, reasons in `runs/55_mutants.rst`); control 18 of 20 passes; coverage 98.91% of lines, 97.67% of branches | run 55 (`cb1f7cb`); coverage `make function` on `cb1f7cb` |
 | Sign-off, base at 133 MHz | SIGNOFF PASS | not run on this RTL. Run 28's full sign-off (RTL `e4c4950`) passed 21 checks (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks open; the last finished one is run 12's (`SIGNOFF OPEN`). CI runs lock, design, bench, coverage and mutants on this RTL, and `signoff run --early` on the placed database | runs 28, 12; CI |
 | Sign-off, ECO at 138 MHz | SIGNOFF PASS | never run: no ECO database of a routed base has been signed off. `make signoff` now runs `signoff run signoff/lect_eco.toml` and the ECO cell, macro and self-test checks after the base | -- |
 
@@ -84,6 +88,9 @@ Closed:
   timing changes up to the second freeze (`tests/equiv/`, `make proofs`).
 - The port-level defects CL-20 and CL-27 to CL-32, each with a run or unit test that fails on the RTL
   before its fix.
+- Throughput at one tick a word (`rate_one_tick`, 100.0%, CL-33 in part).
+- `make proof-horizon` runs again on the current plane engine (25 cycles), after a proof by
+  induction that the plane FIFO keeps every rule the horizon harness assumes.
 - The flow from synthesis to GDS with settings split by stage, unit and congestion pictures, the ECO
   stage and hand-off views of both revisions, `make place-route-check` for judging placements, and
   optional placement fences (none in the flow).
@@ -94,28 +101,37 @@ Closed:
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
 - Layout and sign-off of the current RTL at both revisions. The flow from a clean checkout to the
-  routed repair takes about five hours, and neither level has been signed off on it.
-- Setup. Plane `v` does not fit its band between its two macro rows, so it spills across them and
-  its nets are routed round the rows' ends; plane `u`'s nets across plane `v`'s channel-table row
-  read 0.39 to 0.45 pF on run 44's global route against 44 fF placed. Fences place every unit in
-  its region but leave plane `v` congested (runs 44 to 47, CL-06). Run 49, the first global route
-  of the fixed RTL, cleared its overflow only after 47 congestion iterations and reads -42.8 ns
-  before repair on plane `v`'s paths. The worst paths of run 42 were
-  plane `v`'s channel table, plane `u`'s idle logic and `decision_time` (CL-05, CL-17).
+  routed repair takes about five hours, and neither level has been signed off on it. Run 56 reached
+  its global route; its detailed route, extraction and routed repair had not ended.
+- Setup. Run 56 reads -2.078 ns after the global route's repairs, worst coincidence's
+  `probe_time`, ingress's plane FIFO pointers and the core reset's removal paths into the output
+  FIFO. Plane `v` still lies on both sides of its macro rows, and plane `u`'s closer spills south of
+  plane `v`'s west channel table, where no channel is near (CL-06). Ingress's hit hold
+  (`end_distance`) leads the placement and tree stages at -0.8 to -1.0 ns through its word-pop
+  enable.
 - Forced decisions are taken on the block's own timing, not at the word that filled a buffer, so at
   the full input rate and under link stalls forced flags differ from the interface's rule and
-  records are lost (28 to 99 of about 1,300 in seeded stall streams). A mend that orders
-  coincidence by a close key is described in the specification, "Coincidence limits", and not built
-  (CL-24 to CL-26).
-- Throughput at one tick a word and under label pressure (CL-33). A trial closer that steps its due
-  tick over up to three empty ticks reached 100.0% at one tick a word and was not kept, for its cost
-  on a failing path.
-- Mutants below the bar; the control-logic bar passes.
-- Size: 170,998 logic cells against about 32,000.
+  records are lost (28 to 99 of about 1,300 in seeded stall streams). Three mends were tried: the
+  horizon change (kept), the close-key order (described in the specification, "Coincidence limits",
+  not built, since it changes the interface's horizon), and holding the word after a possible
+  forcing word until the block is idle (`013d751`, not kept: dense streams with N of 2 fall to 1.7%
+  of the throughput rule, and 7 of 282 forced flags still differ) (CL-24 to CL-26). The coincidence
+  run's `late_partner` case passes only while 20 or fewer dropped clusters stand ahead of the
+  partner; at 24 it meets the same limit.
+- Throughput under label pressure (`rate_label_pressure`, 8.8%, CL-33): a forced close waits for a
+  scan pass and the sweep over its wires before its labels are free.
+- Mutants below the bar (23 of 30); the control-logic bar passes.
+- Size: 174,229 logic cells against about 32,000.
 - Hold, electrical and clock-slew items of run 28's sign-off (CL-08, CL-09), and the horizon's
-  first-edge corner, checked by a bounded run only (CL-17).
+  first-edge corner, checked by a bounded run only (CL-17): `make proof-horizon` (outside CI) holds
+  `horizon_exact` for 25 cycles, deeper runs time out, and one spoiled copy
+  (`corner_present_time`) is not caught. The plane FIFO's comment gives its rebuilt time as exact
+  within 2^14 ticks, the specification and the FIFO proof 2^15.
 - The bin-close fix's one-plane-a-cycle check rests on a timing argument, not a proof (CL-20), and
   the output FIFO's reset margins assume both reset paths within one link period (CL-31).
+- The global router reported an edge usage of 65,535 (GRT-0228, a counter that wraps) on run 56's
+  placement with ideal clocks, so `make place-route-check` stopped there; the flow's own global
+  route after the tree did not meet it.
 
 The status before the second freeze, with every earlier finding, is kept in `runs/history.md`.
 
