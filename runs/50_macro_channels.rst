@@ -137,6 +137,13 @@ repair the stage read -1.542 ns with 2,152 failing endpoints.
 
 Plane ``u`` now spills south of plane ``v``'s west channel table instead of round its end, and
 plane ``v`` still lies on both sides of its rows, but the crossings find the channels: the global
-route clears its overflow in half the iterations. The detailed route, its antenna rounds and the
-routed repair were started on the global-route database and had not ended when this record was
-written. No extraction, sign-off or ECO round has run on this RTL.
+route clears its overflow in half the iterations. The detailed route ends with no router violation
+after 7 iterations in 48.9 minutes on ten threads (run 40: about 92 minutes)::
+
+    [INFO DRT-0199]   Number of violations = 15755.     (iteration 2)
+    [INFO DRT-0199]   Number of violations = 0.         (iteration 7)
+    Total wire length = 14948480 um.
+
+Its check finds 14 antenna violations, and the first antenna round was running when this record was
+written. Its timing, the extraction and the routed repair had not been reported, and no sign-off or
+ECO round has run on this RTL.

@@ -50,7 +50,8 @@ decisions that keeps the interface's rule was built and not kept, for its cost i
 
 No routed layout has been built from the RTL after `c16ce2c` (run 42). Run 56 is a clean build of
 `f0c824b`, the current RTL and flow; its global route clears its overflow in 11.6 minutes (run 49,
-before the channels: 39.3) and reads -2.078 ns after the stage's repairs. Its detailed route was
+before the channels: 39.3) and reads -2.078 ns after the stage's repairs. Its detailed route ends
+with no router violation in 48.9 minutes; its antenna round, extraction and routed repair were
 running when this README was written.
 
 This README is at the commit that carries it. Its figures name their run: run 56 (`f0c824b`), runs 50
@@ -69,7 +70,7 @@ mutants of `cb1f7cb` in run 55) and run 28 with its ECO round 1 (`115fb1a`).
 | Hold | 0 ns, slow and fast | +0.035 ns after run 42's routed repair stage (flow extraction); +0.046 ns fast on run 28's | runs 42, 28 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns on run 28's detailed route | run 28 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 55.26% starting utilization in run 56, a listed miss of `check_floorplan.py` | run 56 |
-| Global routing | no overflow | 0 overflow in run 56 (not yet routed in detail); runs 28, 40 and 42 routed in detail with 0 router violations | runs 56, 42, 40, 28 |
+| Global routing | no overflow | 0 overflow in run 56, routed in detail with 0 router violations before its antenna round (14 antenna violations); runs 28, 40 and 42 likewise after theirs | runs 56, 42, 40, 28 |
 | Size | about 32,000 cells (requirements) | **fails**: 174,229 logic cells at synthesis (run 56, `f0c824b`); 155,314 cells counted in run 28's sign-off | runs 56, 28 |
 | Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0% | `tb/run.sh all`, `f0c824b` |
 | Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `ring_admission`, `forced_pacing` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `f0c824b` |
@@ -101,8 +102,9 @@ Closed:
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
 - Layout and sign-off of the current RTL at both revisions. The flow from a clean checkout to the
-  routed repair takes about five hours, and neither level has been signed off on it. Run 56 reached
-  its global route; its detailed route, extraction and routed repair had not ended.
+  routed repair takes about five hours, and neither level has been signed off on it. Run 56 is
+  routed in detail with no router violation; its antenna round, extraction and routed repair had
+  not ended, and its routed timing has not been read.
 - Setup. Run 56 reads -2.078 ns after the global route's repairs, worst coincidence's
   `probe_time`, ingress's plane FIFO pointers and the core reset's removal paths into the output
   FIFO. Plane `v` still lies on both sides of its macro rows, and plane `u`'s closer spills south of
