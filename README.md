@@ -56,8 +56,8 @@ running when this README was written.
 
 This README is at the commit that carries it. Its figures name their run: run 56 (`f0c824b`), runs 50
 to 54 (`cb1f7cb`, `88ff592`), run 49 (`a7199cc`), run 42 (`c16ce2c`), run 40 (`ce9bdbd`) with ECO round
-1 on its detailed route, the function checks of `f0c824b` (`tb/run.sh`, coverage of `cb1f7cb`,
-mutants of `cb1f7cb` in run 55) and run 28 with its ECO round 1 (`115fb1a`).
+1 on its detailed route, the function checks of `f0c824b` (`tb/run.sh`, and coverage and mutants in
+CI) and run 28 with its ECO round 1 (`115fb1a`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -74,7 +74,7 @@ mutants of `cb1f7cb` in run 55) and run 28 with its ECO round 1 (`115fb1a`).
 | Size | about 32,000 cells (requirements) | **fails**: 174,229 logic cells at synthesis (run 56, `f0c824b`); 155,314 cells counted in run 28's sign-off | runs 56, 28 |
 | Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0% | `tb/run.sh all`, `f0c824b` |
 | Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `ring_admission`, `forced_pacing` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `f0c824b` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 (survivors 6, 8, 13, 19, 20, 25 and 30, reasons in `runs/55_mutants.rst`); control 18 of 20 passes; coverage 98.91% of lines, 97.67% of branches | run 55 (`cb1f7cb`); coverage `make function` on `cb1f7cb` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 on `f0c824b` (survivors 6, 8, 13, 19, 21, 26 and 27; the first six studied in `runs/55_mutants.rst`, 27 in the closer's new skip not yet); control 18 of 20 passes; coverage 98.93% of lines, 97.70% of branches | `make function` in CI on `f0c824b` |
 | Sign-off, base at 133 MHz | SIGNOFF PASS | not run on this RTL. Run 28's full sign-off (RTL `e4c4950`) passed 21 checks (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks open; the last finished one is run 12's (`SIGNOFF OPEN`). CI runs lock, design, bench, coverage and mutants on this RTL, and `signoff run --early` on the placed database | runs 28, 12; CI |
 | Sign-off, ECO at 138 MHz | SIGNOFF PASS | never run: no ECO database of a routed base has been signed off. `make signoff` now runs `signoff run signoff/lect_eco.toml` and the ECO cell, macro and self-test checks after the base | -- |
 
@@ -122,7 +122,8 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
   partner; at 24 it meets the same limit.
 - Throughput under label pressure (`rate_label_pressure`, 8.8%, CL-33): a forced close waits for a
   scan pass and the sweep over its wires before its labels are free.
-- Mutants below the bar (23 of 30); the control-logic bar passes.
+- Mutants below the bar (23 of 30); the control-logic bar passes. Survivor 27, in the closer's skip
+  over empty ticks, has no study yet.
 - Size: 174,229 logic cells against about 32,000.
 - Hold, electrical and clock-slew items of run 28's sign-off (CL-08, CL-09), and the horizon's
   first-edge corner, checked by a bounded run only (CL-17): `make proof-horizon` (outside CI) holds
