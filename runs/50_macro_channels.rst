@@ -144,6 +144,13 @@ after 7 iterations in 48.9 minutes on ten threads (run 40: about 92 minutes)::
     [INFO DRT-0199]   Number of violations = 0.         (iteration 7)
     Total wire length = 14948480 um.
 
-Its check finds 14 antenna violations, and the first antenna round was running when this record was
-written. Its timing, the extraction and the routed repair had not been reported, and no sign-off or
-ECO round has run on this RTL.
+Its check finds 14 antenna violations. The first antenna round leaves 1, and the second round
+reroutes to no router violation (44.4 minutes for both); the antenna check after the second round
+is not printed by the stage and was not run. Timed with the flow's own extraction, the routed
+database reads::
+
+    worst slack max -2.305
+    worst slack min -0.099
+
+(run 42 on the same extraction: -3.611 ns, hold -0.278 ns). The routed repair stage was running when
+this record was written, and no sign-off or ECO round has run on this RTL.

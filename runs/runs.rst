@@ -67,6 +67,7 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 56  f0c824b, f0c824b         placement    -0.803    -56.9      --         --          --         --    174,229        2,687,334
 56  f0c824b, f0c824b         clock tree   -1.005    -91.4      --         +0.018      --         --    174,229        2,687,334
 56  f0c824b, f0c824b         global route -2.078    -909       --         +0.008      0          --    174,229        2,687,334
+56  f0c824b, f0c824b         routed       -2.305    --         --         -0.099      0          0 drt 174,229        2,687,334
 === ======================== ============ ========= ========== ========== =========== ========== ===== ============== ==============
 
 "Tree" means uncommitted working-tree files of that time, as the run records say. Cell area is the
@@ -77,7 +78,8 @@ for the trial (their record gives the settings), and their global routes of the 
 their record. Run 49's global-route row is before the stage's repair. Runs 50 and 52 place RTL ``cb1f7cb`` with
 routing channels in plane ``v``'s macro rows set for the trial, run 54 adds the ingress change and
 was stopped in its tree stage, and run 56 is the clean build of the closer change with the channels;
-its global-route row is after the stage's repairs (``50_macro_channels.rst``). The TNS of the
+its global-route row is after the stage's repairs, and its routed row is the detailed route after
+two antenna rounds on the flow's extraction, TNS not taken (``50_macro_channels.rst``). The TNS of the
 placement rows is the repair's start-point total. Run 10's row is the routed database timed with the sign-off's SPEF for both
 corners (router violations 0 after the antenna rounds); hold there is the worst of both corners.
 The first routed figures of run 10 (+0.610, +0.346 and -0.272 ns) were timed without wire

@@ -51,8 +51,9 @@ decisions that keeps the interface's rule was built and not kept, for its cost i
 No routed layout has been built from the RTL after `c16ce2c` (run 42). Run 56 is a clean build of
 `f0c824b`, the current RTL and flow; its global route clears its overflow in 11.6 minutes (run 49,
 before the channels: 39.3) and reads -2.078 ns after the stage's repairs. Its detailed route ends
-with no router violation in 48.9 minutes; its antenna round, extraction and routed repair were
-running when this README was written.
+with no router violation in 48.9 minutes, and after two antenna rounds it reads -2.305 ns and hold
+-0.099 ns on the flow's extraction (run 42: -3.611 ns). Its routed repair was running when this
+README was written.
 
 This README is at the commit that carries it. Its figures name their run: run 56 (`f0c824b`), runs 50
 to 54 (`cb1f7cb`, `88ff592`), run 49 (`a7199cc`), run 42 (`c16ce2c`), run 40 (`ce9bdbd`) with ECO round
@@ -63,14 +64,14 @@ CI) and run 28 with its ECO round 1 (`115fb1a`).
 |---|---|---|---|
 | Core clock, base, this RTL (`f0c824b`) | 7.518 ns | **fails**: -0.803 ns after placement, -1.005 ns after the tree (worst ingress's `end_distance`); global route with no overflow after 22 congestion iterations, -10.110 ns and hold -0.288 ns before its repair, -2.078 ns, TNS -909 ns and hold +0.008 ns after it, worst coincidence's `probe_time`; detailed route not finished | run 56 |
 | Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints; no overflow | run 42 (`c16ce2c`, flow `0c88083`) |
-| Core clock, base, routed | 7.518 ns | **fails**: -3.611 ns on the flow's extraction after the antenna round, -2.462 ns after the routed repair stage (hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 28 -1.091 ns after its routed repair | runs 42, 28 |
+| Core clock, base, routed | 7.518 ns | **fails**: run 56 (`f0c824b`) -2.305 ns and hold -0.099 ns on the flow's extraction after two antenna rounds, routed repair not finished; run 42 -3.611 ns on the flow's extraction after the antenna round, -2.462 ns after the routed repair stage (hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 28 -1.091 ns after its routed repair | runs 56, 42, 28 |
 | Core clock, base, sign-off | 7.518 ns | **fails**: -0.906 ns at the slow corner, 261 of 42,487 endpoints, TNS -116 ns (RTL `e4c4950`); hold and recovery pass at every corner | run 28, `115fb1a` |
 | Core clock, after ECO | 7.246 ns | **fails**: round 1 on run 28's routed repair -1.355 to -2.055 ns, 0.171% of the standard cells touched; round 1 on run 40's detailed route -1.513 ns on its own timing, 888 cells touched, reroute unfinished | runs 28, 40 |
 | Failing cells at 7.246 ns | 6% of standard cells | 3.59% on run 28's repaired detailed route (7,055 of 196,690 cells); 3.32% at run 42's global route at 7.518 ns (6,854 of 206,754) | runs 28, 42 |
-| Hold | 0 ns, slow and fast | +0.035 ns after run 42's routed repair stage (flow extraction); +0.046 ns fast on run 28's | runs 42, 28 |
+| Hold | 0 ns, slow and fast | -0.099 ns on run 56's detailed route before its routed repair (flow extraction); +0.035 ns after run 42's routed repair stage (flow extraction); +0.046 ns fast on run 28's | runs 56, 42, 28 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns on run 28's detailed route | run 28 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 55.26% starting utilization in run 56, a listed miss of `check_floorplan.py` | run 56 |
-| Global routing | no overflow | 0 overflow in run 56, routed in detail with 0 router violations before its antenna round (14 antenna violations); runs 28, 40 and 42 likewise after theirs | runs 56, 42, 40, 28 |
+| Global routing | no overflow | 0 overflow in run 56, routed in detail with 0 router violations after two antenna rounds; runs 28, 40 and 42 likewise | runs 56, 42, 40, 28 |
 | Size | about 32,000 cells (requirements) | **fails**: 174,229 logic cells at synthesis (run 56, `f0c824b`); 155,314 cells counted in run 28's sign-off | runs 56, 28 |
 | Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0% | `tb/run.sh all`, `f0c824b` |
 | Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `ring_admission`, `forced_pacing` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `f0c824b` |
@@ -103,8 +104,8 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
 - Layout and sign-off of the current RTL at both revisions. The flow from a clean checkout to the
   routed repair takes about five hours, and neither level has been signed off on it. Run 56 is
-  routed in detail with no router violation; its antenna round, extraction and routed repair had
-  not ended, and its routed timing has not been read.
+  routed in detail with no router violation after two antenna rounds (the antenna check after the
+  second was not run), and its routed repair had not ended.
 - Setup. Run 56 reads -2.078 ns after the global route's repairs, worst coincidence's
   `probe_time`, ingress's plane FIFO pointers and the core reset's removal paths into the output
   FIFO. Plane `v` still lies on both sides of its macro rows, and plane `u`'s closer spills south of
