@@ -73,7 +73,7 @@ CI) and run 28 with its ECO round 1 (`115fb1a`).
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 55.26% starting utilization in run 56, a listed miss of `check_floorplan.py` | run 56 |
 | Global routing | no overflow | 0 overflow in run 56, routed in detail with 0 router violations after two antenna rounds; runs 28, 40 and 42 likewise | runs 56, 42, 40, 28 |
 | Size | about 32,000 cells (requirements) | **fails**: 174,229 logic cells at synthesis (run 56, `f0c824b`); 155,314 cells counted in run 28's sign-off | runs 56, 28 |
-| Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0% | `tb/run.sh all`, `f0c824b` |
+| Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0%; 58 probe streams within the interface's burst limit of 16 cycles 99.5% to 100.0% (run 57) | `tb/run.sh all`, `f0c824b`; run 57 on `2bb8aed` |
 | Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `ring_admission`, `forced_pacing` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `f0c824b` |
 | Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 on `f0c824b` (survivors 6, 8, 13, 19, 21, 26 and 27; the first six studied in `runs/55_mutants.rst`, 27 in the closer's new skip not yet); control 18 of 20 passes; coverage 98.93% of lines, 97.70% of branches | `make function` in CI on `f0c824b` |
 | Sign-off, base at 133 MHz | SIGNOFF PASS | not run on this RTL. Run 28's full sign-off (RTL `e4c4950`) passed 21 checks (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks open; the last finished one is run 12's (`SIGNOFF OPEN`). CI runs lock, design, bench, coverage and mutants on this RTL, and `signoff run --early` on the placed database | runs 28, 12; CI |
