@@ -1839,6 +1839,102 @@ def case_forced_pacing():
     return [case]
 
 
+def forced_partner_stream(base, readback):
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(2, 20))
+    stream.timestamp(base - 210)
+    stream.note("x 300 every 4 ticks from %d to %d, one track that ends oversized" % (base - 200, base + 400))
+    stream.note("v 10 + 3i at %d + 5i for i from 0 to 39" % base)
+    stream.note("x 100 every 8 ticks from %d to %d, cluster A" % (base, base + 120))
+    hits = [(2, 300, time) for time in range(base - 200, base + 401, 4)]
+    hits += [(1, 10 + 3 * index, base + 5 * index) for index in range(40)]
+    hits += [(2, 100, time) for time in range(base, base + 121, 8)]
+    for plane, wire, time in sorted(hits, key=lambda hit: hit[2]):
+        stream.hit(plane, wire, time, 10)
+        if readback:
+            stream.read(REG_FORCED)
+    stream.timestamp(base + 3000)
+    if readback:
+        stream.read(REG_FORCED)
+    flush_and_read(stream)
+    return stream
+
+
+FORCED_PARTNER_BASES = (5295, 5298, 6400, 11000)
+
+
+def case_partner_forced():
+    # The open track holds x's horizon about 127 ticks behind S, so 36 of the 40 v survivors are
+    # forced and dropped, among them the five within W of A. A closes later and is decided without
+    # force, so those five still count as its partners.
+    cases = []
+    for base in FORCED_PARTNER_BASES:
+        for readback in (False, True):
+            name = "partner_forced_%d%s" % (base, "_readback" if readback else "")
+            case = Case(name, "x cluster at %d whose only partners on v were forced and dropped" % base,
+                        forced_partner_stream(base, readback), full_buffers=True)
+            require(kept_corners(case) == {(2, base)} and case.result.counters["FORCED"] == 36,
+                    "%s: A alone must be kept, with 36 survivors of v forced" % name)
+            cases.append(case)
+    return cases
+
+
+def backpressure_stream(seed, planes, window, readback):
+    rng = random.Random(seed)
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(planes, window))
+    stream.note("%d hits 4 to 128 ticks apart on random channels, each followed by a timestamp at S, seed %d"
+                % (BACKPRESSURE_HITS, seed))
+    stream.note("%d further timestamps 4 to 128 ticks ahead, %d hits on channels 1536 and up"
+                % (BACKPRESSURE_JUMPS, BACKPRESSURE_DROPPED))
+    jumps = set(rng.sample(range(BACKPRESSURE_HITS), BACKPRESSURE_JUMPS))
+    dropped = set(rng.sample(range(BACKPRESSURE_HITS), BACKPRESSURE_DROPPED))
+    for index in range(BACKPRESSURE_HITS):
+        time = stream.time + rng.randint(4, 128)
+        charge = rng.randint(20, 2000)
+        if index in dropped:
+            stream.channel_hit(rng.randrange(3 * WIRES, 4 * WIRES), time, charge)
+        else:
+            stream.hit(rng.randrange(3), rng.randrange(WIRES), time, charge)
+        if readback:
+            stream.read(REG_FORCED)
+        stream.timestamp(stream.time)
+        if readback:
+            stream.read(REG_FORCED)
+        if index in jumps:
+            stream.timestamp(stream.time + rng.randint(4, 128))
+            if readback:
+                stream.read(REG_FORCED)
+    flush_and_read(stream)
+    return stream
+
+
+BACKPRESSURE_HITS = 2330
+BACKPRESSURE_JUMPS = 20
+BACKPRESSURE_DROPPED = 6
+BACKPRESSURE_SETTINGS = ((2, 65, 3), (3, 53, 9))   # planes required, window, seed
+
+
+def case_forced_backpressure():
+    # No plane ever holds more than four undecided survivors, so the interface forces nothing. The
+    # bench sends these streams against a stalling link and with a readback after each word.
+    cases = []
+    for planes, window, seed in BACKPRESSURE_SETTINGS:
+        for readback in (False, True):
+            name = "forced_backpressure_n%d%s" % (planes, "_readback" if readback else "")
+            case = Case(name, "single hits on all planes, N %d, W %d, nothing forced" % (planes, window),
+                        backpressure_stream(seed, planes, window, readback), full_buffers=True)
+            counters = case.result.counters
+            require(counters["FORCED"] == 0 and max(case.result.most_pending) <= SURVIVOR_BUFFER
+                    and counters["DROPPED_CHANNELS"] == BACKPRESSURE_DROPPED,
+                    "%s: the stream must force nothing, FORCED %d, pending %s"
+                    % (name, counters["FORCED"], case.result.most_pending))
+            require(not readback or set(counter_replies(case, REG_FORCED)) == {0},
+                    "%s: every FORCED reply must be 0" % name)
+            cases.append(case)
+    return cases
+
+
 def case_horizon_lag():
     # v 7013 has closed at x 7194, so v's horizon passes x 6915 + W there and x 6915 and x 6959 are
     # decided on the stream. No buffer holds more than three survivors, so nothing is forced.
@@ -2098,7 +2194,8 @@ def main():
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
                     case_time_steps, case_double_step, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor,
                     case_carry_pair, case_carry_pair_early, case_full_buffer, case_straddle_pairs, case_pending_publish, case_late_partner, case_bin_hold, case_queued_hit,
-                    case_partner_kept, case_ring_admission, case_forced_pacing, case_horizon_lag,
+                    case_partner_kept, case_ring_admission, case_forced_pacing, case_partner_forced,
+                    case_forced_backpressure, case_horizon_lag,
                     case_read_order_jump, case_read_order_backlog, case_sweep_coverage, case_top_of_time, case_reset_drain,
                     case_bin_close_point, case_rate_one_tick, case_rate_label_pressure):
         cases += builder()
