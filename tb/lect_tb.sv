@@ -226,14 +226,22 @@ module lect_tb;
   localparam int READY_STALLS = 3;     // runs of ready and stalls of random length
   localparam int READY_SCRIPTED = 4;   // driven by the test itself
   localparam int READY_ONE_IN_17 = 5;
+  localparam int READY_RARE_STALLS = 6;   // ready, with a stall starting in one cycle of RARE_STALL_ODDS
   localparam int STALL_MOST = 3000;     // link cycles
   localparam int READY_RUN_MOST = 4000;
+  localparam int RARE_STALL_ODDS = 2000;
+  localparam int RARE_STALL_MOST = 2652;
 
   int ready_mode = READY_ALWAYS;
+  int stall_most = STALL_MOST;
+  int ready_run_most = READY_RUN_MOST;
+  bit selftest_calm_link = 1'b0;   // stall modes leave the link ready
   longint link_cycle = 0;
   longint stall_state = 64'd20240611;
   int     ready_left = 0;
   bit     scripted_ready = 1'b0;
+  longint held_words = 0;          // link cycles with a word offered and not taken
+  longint held_input_words = 0;    // of those, cycles while input still waits
 
   // The stalls come from a linear congruential generator, so every simulator gives the same pattern
   function automatic int stall_draw(input int most);
@@ -243,7 +251,12 @@ module lect_tb;
 
   always @(posedge link_clk) begin
     link_cycle++;
-    case (ready_mode)
+    if (link_rst_n && link_valid === 1'b1 && !link_ready) begin
+      held_words++;
+      if (send_queue.size() > 0 || tp_valid)
+        held_input_words++;
+    end
+    case (selftest_calm_link && ready_mode inside {READY_STALLS, READY_RARE_STALLS} ? READY_ALWAYS : ready_mode)
       READY_TWO_IN_THREE: link_ready <= (link_cycle % 3) != 0;
       READY_ONE_IN_17:    link_ready <= (link_cycle % 17) == 0;
       READY_HELD_LOW:     link_ready <= 1'b0;
@@ -251,9 +264,20 @@ module lect_tb;
       READY_STALLS: begin
         if (ready_left == 0) begin
           link_ready <= !link_ready;
-          ready_left = stall_draw(link_ready ? STALL_MOST : READY_RUN_MOST);
+          ready_left = stall_draw(link_ready ? stall_most : ready_run_most);
         end
         ready_left--;
+      end
+      READY_RARE_STALLS: begin
+        if (ready_left > 0) begin
+          link_ready <= 1'b0;
+          ready_left--;
+        end else if (stall_draw(RARE_STALL_ODDS) == 1) begin
+          link_ready <= 1'b0;
+          ready_left = stall_draw(RARE_STALL_MOST) - 1;
+        end else begin
+          link_ready <= 1'b1;
+        end
       end
       default:            link_ready <= 1'b1;
     endcase
@@ -496,6 +520,8 @@ module lect_tb;
     string unexpected[$];
     string missing[$];
     int    clusters;
+    int    flagged;
+    int    expected_flagged;
     int    paired;
     int    errors_before;
     string verdict;
@@ -504,9 +530,12 @@ module lect_tb;
 
     errors_before = errors;
     clusters = 0;
+    flagged = 0;
+    expected_flagged = 0;
     foreach (expected[i]) begin
       header = header_of(expected[i]);
       if (header[31:28] == 4'h1) begin
+        expected_flagged += int'(header[20]);
         if (expected_count.exists(expected[i]))
           expected_count[expected[i]]++;
         else
@@ -521,6 +550,7 @@ module lect_tb;
       header = header_of(received_text[i]);
       if (header[31:28] == 4'h1) begin
         clusters++;
+        flagged += int'(header[20]);
         if (received_count.exists(received_text[i]))
           received_count[received_text[i]]++;
         else
@@ -611,6 +641,9 @@ module lect_tb;
         end
       end
     end
+
+    if (flagged + expected_flagged > 0)
+      $display("NOTE: %s: %0d received cluster records flagged forced, %0d expected", label, flagged, expected_flagged);
 
     verdict = errors == errors_before ? "match" : "MISMATCH";
     if (subset)
@@ -885,6 +918,72 @@ module lect_tb;
     if (figure != "")
       throughput(cycles, figure, 1'b1);
     compare(name, expected, new_phase, 1'b0);
+  endtask
+
+  // A further case against a stalling link. A stall that never meets a waiting word tests nothing,
+  // so the run fails then.
+  task automatic run_more_stalled(input string name, input int new_phase, input int mode);
+    longint held_before;
+    longint held_input_before;
+    held_before = held_words;
+    held_input_before = held_input_words;
+    ready_mode = mode;
+    run_more(name, new_phase, "");
+    ready_mode = READY_ALWAYS;
+    $display("NOTE: %s with link stalls: %0d link cycles held a word, %0d of them while input waited", name,
+             held_words - held_before, held_input_words - held_input_before);
+    if (held_words == held_before)
+      fail($sformatf("%s with link stalls: the link never held a word", name));
+  endtask
+
+  // Each case at the full rate and again against a stalling link, every pass but the first after a
+  // core reset
+  task automatic run_paced_set(input string names[$], input int mode);
+    int next_phase;
+    string label;
+    logic [32:0] forced;
+    next_phase = 0;
+    foreach (names[i]) begin
+      for (int stalled = 0; stalled < 2; stalled++) begin
+        label = stalled ? {names[i], " with link stalls"} : {names[i], " at full rate"};
+        $display("NOTE: phase %0d: %s", next_phase, label);
+        if (next_phase == 0)
+          run_case(names[i], "", 1'b0);
+        else if (stalled)
+          run_more_stalled(names[i], next_phase, mode);
+        else
+          run_more(names[i], next_phase, "");
+        $display("NOTE: %s: input taken in %0d cycles", label, last_accept - first_accept + 1);
+        forced = reply_value(6'h13, next_phase);
+        if (forced[32])
+          $display("NOTE: %s: FORCED reads %0d", label, forced[31:0]);
+        next_phase++;
+      end
+    end
+  endtask
+
+  task automatic run_partner_forced();
+    int bases[4] = '{5295, 5298, 6400, 11000};
+    string names[$];
+    foreach (bases[i]) begin
+      names.push_back($sformatf("partner_forced_%0d", bases[i]));
+      names.push_back($sformatf("partner_forced_%0d_readback", bases[i]));
+    end
+    // Ready runs of at most 100 link cycles between stalls of up to 3,000 keep the link low most of
+    // the time, so every pass meets stalls while its output waits. At one reply in about 60 cycles
+    // the output FIFO still has room through such stalls, so they do not hold ingress.
+    stall_most = STALL_MOST;
+    ready_run_most = 100;
+    run_paced_set(names, READY_STALLS);
+  endtask
+
+  task automatic run_forced_backpressure();
+    string names[$];
+    names.push_back("forced_backpressure_n2");
+    names.push_back("forced_backpressure_n2_readback");
+    names.push_back("forced_backpressure_n3");
+    names.push_back("forced_backpressure_n3_readback");
+    run_paced_set(names, READY_RARE_STALLS);
   endtask
 
   // A plain case, then the same case again with a core reset halfway through it, then once more in
@@ -1383,6 +1482,7 @@ module lect_tb;
     selftest_stall = $test$plusargs("selftest_stall");
     selftest_watchdog = $test$plusargs("selftest_watchdog");
     selftest_reply = $test$plusargs("selftest_reply");
+    selftest_calm_link = $test$plusargs("selftest_calm_link");
     $display("NOTE: test %s, core period %0.3f ns, cases from %s", test_name, period_ns, case_folder);
 
     case (test_name)
@@ -1424,6 +1524,8 @@ module lect_tb;
       end
       "ring_admission": run_stalled("ring_admission");
       "forced_pacing": run_twice("forced_pacing");
+      "partner_forced": run_partner_forced();
+      "forced_backpressure": run_forced_backpressure();
       "horizon_lag":  run_case("horizon_lag", "", 1'b0);
       "read_order_jump": begin
         run_case("read_order_jump", "", 1'b0);

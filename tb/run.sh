@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold queued_hit one_bank double_step
        horizon_lag read_order_jump sweep_coverage top_of_time reset_drain bin_close_point carry_pair_early rate_one_tick)
 # Runs that fail on this RTL and stay in, each with its row in the design review or the run records
-misses=(partner_kept ring_admission forced_pacing rate_label_pressure)
+misses=(partner_kept ring_admission forced_pacing rate_label_pressure partner_forced forced_backpressure)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
 cases=${TB_CASES:-}
@@ -152,6 +152,7 @@ case $1 in
       "top_of_time|+selftest_reply|^ERROR: top_of_time: .* readback replies, none more in"
       "reset_drain|+selftest_bad|^ERROR: reset_drain_post: "
       "rate_one_tick|+selftest_throughput|^ERROR: throughput of rate_one_tick_throughput_pct: .* below 99.0%"
+      "partner_forced|+selftest_calm_link|^ERROR: partner_forced_5295 with link stalls: the link never held a word"
     )
     missed=0
     declare -A outcome
