@@ -156,6 +156,36 @@ A ``TICK_GAP`` write waits at ingress for ``sweep_done`` from every engine, whic
 passes have completed since ``sweep_request`` rose. One of those passes began after the request, so
 every entry of a closed cluster has been cleared with the old gap before a larger gap could revive it.
 
+Because the one register drove a buffer tree across the die, each engine tests the gap against its
+own copy of ``TICK_GAP`` (``tick_gap_local``), which it loads at every edge of the ungated core clock.
+Only ingress uses the register itself. The copy follows a write one edge late, and this is not seen
+at the ports:
+
+* Let the write land at edge E. The next word is popped at E + 1 at the earliest, the edge that also
+  loads the new stream time and the plane FIFO's output register. The engine takes
+  the word into its issue register at E + 2 and applies it at E + 3 at the earliest. The copy holds
+  the new gap from E + 1, so every word after the write, and every plane time that such a word sets,
+  meets the new gap.
+* From E to E + 1 no input of the engine changes except ``sweep_request``, which only clears
+  ``sweep_done``. The block has drained with the old gap, and no word is in the engine. The closer's
+  step of D and its pass test for a due oldest root, the sweep's stale test and the idle test see the
+  old gap for one more cycle, at the same P and L. That cycle behaves like one more cycle before the
+  write. It can close or clear only what the old gap allows at that P, and the interface already
+  counts every cluster more than the old G below S as closed. With a smaller new gap, the closer and
+  the sweep start on the newly due roots and stale entries one cycle later at the same plane time.
+* The sweep takes its stale test and the largest gap of the pass from the same copy, so the coverage
+  limit matches the gap that each visit used.
+* The tests on a hit in fetch or lookup (the neighbour age tests and the closer's due tests against
+  the hit's own tick) concern only words after the write.
+* The idle test compares the copy with the gap of the last pass start, so a write that changes G
+  lowers ``idle`` at E + 2 instead of E + 1. Ingress waits for eight quiet cycles after the write
+  before it applies another register word, so the later fall is covered.
+* The hit hold at ingress must see the new gap in the cycle after the write, since a hit can pop in
+  that cycle, so it reads the register.
+
+The ``gap_copy_current`` assertion of the plane engine checks that the copy equals the register at
+every edge at which the engine applies a word.
+
 After a core reset, and after a jump, each engine writes every word of both banks empty in 64 cycles
 before it takes a hit, and the coverage restarts from the time of the clear with a gap of zero. After
 a reset ``tables_ready`` stays low until the three engines are done.
@@ -648,7 +678,7 @@ Signal                               Dir     Function
 ``entry_ready``
 ``stored_hit``                       in      a hit waits in the FIFO behind its head
 ``stream_time``                      in      S, the plane time when no word waits in the FIFO or the engine
-``tick_gap``                         in      G
+``tick_gap``                         in      G, copied into the engine at the next edge
 ``sweep_request``, ``sweep_done``    in/out  full sweep before a new gap
 ``tables_ready``                     out     channel table cleared after reset
 ``cluster_valid``, ``cluster``,      out     closed clusters, ``cluster_t``
@@ -2024,6 +2054,53 @@ Over the three planes and the burst counter the change adds 390 flops and about 
 the channel-table macros now pass the write-back merge, a compare of the queued word address with
 the hit's word. No placement or timing run of the change has been made, and the gate-level bench has
 not been run with it.
+
+A twelfth change is for run 56's routed layout, where 1,370 endpoints fail 7.518 ns. About 400 of
+them start at ingress's ``TICK_GAP`` register (``configuration[119]``, bit 1 of G, and its
+neighbours). The one register fed the gap tests of ingress and of all three plane engines (the
+closer, the channel table and the fetch and fold age tests), so placement built a buffer tree across
+the die and the local loads sat at its leaves. Two of those paths at the slow corner:
+
+::
+
+   configuration[119]_reg/Q -> 6 buf_16/buf_8 stages -> fanout95109/X (buf_1, 0.24 pF, 1.5 ns slew)
+     at 6.09 ns -> ingress logic -> u_ingress.stream_high_less[34]_reg/D   slack -1.738 ns
+   configuration[119]_reg/Q -> same tree -> u_plane_0.u_closer ... -> due_copy[32]_reg/D  -1.426 ns
+
+Each plane engine now loads its own copy of the gap at every core clock edge and uses only that copy,
+and ingress keeps the register for its hit hold. The register then drives ingress's own logic and
+three flops. The copy lags a write by one edge, which is not seen at the ports (see "Channel table
+and sweep"). Cycle timing changes in the cycle after a gap write, so no equivalence is claimed.
+
+==================================================== ==================================================
+Check                                                Result
+==================================================== ==================================================
+Synthesis (``flow/synth.tcl``)                       174,190 logic cells and 21,416 flops, against
+                                                     174,229 and 21,392, with three copies of 8 flops
+                                                     (``u_plane_0`` to ``u_plane_2``). The eight gap
+                                                     bits of the register drive 5 to 7 pins each,
+                                                     against 51 to 78.
+The flow's steps up to ``coarse``, then ``flatten``  three copies with ``kept_registers``, one without
+and ``opt_merge``
+``tb/run.sh tests``                                  24 of 24 pass, figures as before
+``tb/run.sh selftest``                               28 planted faults, each fails its run
+``gap_copy_current`` assertion                       holds in every simulation of this table, and
+                                                     fails in ``run_plane.sh 48`` and in the
+                                                     ``gap_change`` run when the copy loads only while
+                                                     ``sweep_request`` is high
+``make unit-tests`` plane runs (``run_plane.sh``     pass, and the bad, gate and spoiled runs fail as
+48 and 64, ``bad``, ``badgate``, ``spoil``)          they must
+``tests/unit/run_plane_case.sh``, every case with    156 of 156 pass
+expected records, on every plane
+``make proofs``, ``tests/xcheck/run.sh`` and         pass, and the planted faults of the self-tests
+``--selftest``                                       fail as they must
+``tests/formal/prove_horizon.sh``, bounded over      passes with G held at 8, the copy's reset
+25 cycles after the clear                            value (its self-test was not run)
+==================================================== ==================================================
+
+The flow as it stands runs no ``opt_merge`` after ``flatten``, so the copies also survive without
+``kept_registers``, which guards them against a later change of the script. No placement or timing
+run of the change has been made.
 
 ECO to 138 MHz
 --------------

@@ -19,8 +19,9 @@ hierarchy -check -top $top
 synth -top $top -run :coarse
 
 # REGISTER COPIES
-# The closer compares each quarter of its labels with its own copy of the due tick. Equal registers
-# are merged by opt_merge unless their cells carry keep, and the RTL's attribute stays on the wire.
+# The closer compares each quarter of its labels with its own copy of the due tick, and each plane
+# engine tests the tick gap against its own copy. Equal registers are merged by opt_merge unless their
+# cells carry keep, and the RTL's attribute stays on the wire.
 foreach name $kept_registers { setattr -set keep 1 "c:\$driver\$$name*" }
 synth -top $top -run coarse:fine
 opt -fast -full

@@ -76,6 +76,23 @@ module plane_engine
     .gated_clock (clock)
   );
 
+  // TICK GAP COPY
+  // Every gap test in the engine reads this copy, because the register at
+  // ingress drove a buffer tree across the die. The synthesis settings keep
+  // the three engines' copies apart. A write lands only while the block is
+  // drained, and the copy follows at the next edge, before any later word
+  // arrives. It is on the ungated clock so that it follows a write whether
+  // or not the gate is open.
+  logic [7:0] tick_gap_local;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      tick_gap_local <= 8'd8;
+    end else begin
+      tick_gap_local <= tick_gap;
+    end
+  end
+
   // Reads fall on even edges and writes on odd edges. The closer has its own
   // copy of the phase, because its pick reaches every root table entry
   // through the release port. The copy toggles on its own state, so
@@ -414,7 +431,7 @@ module plane_engine
       fetch_root[j] = fold[j] ? decision_label : table_root[j];
       fetch_live[j] = fold[j] || table_live[j];
       entry_age = fetch_time[ENTRY_TICK_BITS-1:0] - fetch_entry[j].tick;
-      fetch_age_ok[j] = (entry_age <= {1'b0, tick_gap});
+      fetch_age_ok[j] = (entry_age <= {1'b0, tick_gap_local});
       if (fold[j]) begin
         fetch_match[j] = fold_age_ok;
       end else begin
@@ -462,7 +479,7 @@ module plane_engine
           fold_wire[j] <= fetch_valid && neighbour_present[j]
                        && (lookup_wire == fetch_wire + WIRE_BITS'(j) - WIRE_BITS'(1));
         end
-        fold_age_ok <= ((fetch_time[ENTRY_TICK_BITS-1:0] - lookup_time[ENTRY_TICK_BITS-1:0]) <= {1'b0, tick_gap});
+        fold_age_ok <= ((fetch_time[ENTRY_TICK_BITS-1:0] - lookup_time[ENTRY_TICK_BITS-1:0]) <= {1'b0, tick_gap_local});
       end
     end
   end
@@ -901,7 +918,7 @@ module plane_engine
     .plane_time      (plane_time),
     .applied_tick    (last_time[ENTRY_TICK_BITS-1:0]),
     .written_time    (written_time),
-    .tick_gap        (tick_gap),
+    .tick_gap        (tick_gap_local),
     .live_vector     (live_vector),
     .clear_start     (clear_start),
     .clearing        (clearing),
@@ -948,7 +965,7 @@ module plane_engine
     .mark_label          (mark_label),
     .plane_time          (plane_time),
     .last_time           (last_time),
-    .tick_gap            (tick_gap),
+    .tick_gap            (tick_gap_local),
     .lookup_tick         (lookup_tick),
     .slot_free           (slot_free),
     .handover            (handover),
@@ -1088,7 +1105,7 @@ module plane_engine
   logic time_changed;
 
   // A pick, a release or a mark also changes what the scan publishes
-  assign time_changed = decided || (plane_time_now != plane_time) || (tick_gap != quiet_gap)
+  assign time_changed = decided || (plane_time_now != plane_time) || (tick_gap_local != quiet_gap)
                      || commit || promote || pick || handover || release_valid || mark_valid;
   logic structural_idle;
 
@@ -1096,7 +1113,7 @@ module plane_engine
   // sets candidate_valid in the same cycle, so the idle test leaves them out.
   // Through the closer's room test they made the plane's slowest path.
   assign quiet_steady = (quiet_passes == 2'd3) && !decided && (plane_time_now == plane_time)
-                    && (tick_gap == quiet_gap) && !commit;
+                    && (tick_gap_local == quiet_gap) && !commit;
 
   assign structural_idle = !issue_valid && !fetch_valid && !lookup_valid && !decided && (sequence_count == 2'd0)
                         && !accumulator_busy && closer_empty && !cluster_valid
@@ -1141,7 +1158,7 @@ module plane_engine
       end
       if (pass_start) begin
         quiet_pass <= !time_changed && (stable_cycles >= 3'd4);
-        quiet_gap <= tick_gap;
+        quiet_gap <= tick_gap_local;
       end else if (time_changed) begin
         quiet_pass <= 1'b0;
       end
@@ -1232,7 +1249,7 @@ module plane_engine
       held_age = lookup_time[ENTRY_TICK_BITS-1:0] - promoted_entry[j].tick;
       entry_stale[j] = present && (stored.label != EMPTY) && (stored != promoted_entry[j])
                     && !((promoted_entry[j].label == EMPTY) && !stored_live);
-      match_wrong[j] = (lookup_match[j] != (present && held_live && (held_age <= {1'b0, tick_gap})));
+      match_wrong[j] = (lookup_match[j] != (present && held_live && (held_age <= {1'b0, tick_gap_local})));
       root_wrong[j] = lookup_match[j] && (lookup_root[j] != u_label_table.root[promoted_entry[j].label]);
       entry_aliased[j] = present && (promoted_entry[j].label != EMPTY)
                       && ((lookup_time - written_full[wire_index]) >= TIME_BITS'(512));
@@ -1290,6 +1307,12 @@ module plane_engine
   phase_copy_agrees : assert property (
     @(posedge clock) disable iff (!checking)
     closer_read_phase == read_phase
+  );
+
+  // A word is applied with the gap that ingress holds
+  gap_copy_current : assert property (
+    @(posedge clock) disable iff (!checking)
+    applied |-> (tick_gap_local == tick_gap)
   );
 
   fetch_entry_current : assert property (
