@@ -37,8 +37,9 @@ stage_done read_routed
 
 # REPAIR ROUND ON THE ROUTED DATABASE
 # Only new and resized cells may move, and every net whose pins changed is routed again. Setup repair
-# is bounded like the global route's, since a full repair of thousands of endpoints does not end a pass
-# in reasonable time.
+# takes half of the failing endpoints in four passes. A full repair of thousands of endpoints does not
+# end a pass in reasonable time, and 5% in two passes left weak fanout buffers on paths that it never
+# reached (runs/56_signoff.rst).
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 report_check_types -max_slew -max_capacitance -violators -format end > $report_dir/route_repair_electrical_before.txt
@@ -46,7 +47,7 @@ repair_design
 stage_done repair_design_routed
 report_worst_slack -max -digits 3
 set route_setup_margin 0.05
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 5 -max_passes 2
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 50 -max_passes 4
 stage_done repair_timing_routed
 repair_timing -hold -hold_margin $hold_margin
 stage_done repair_hold_routed
