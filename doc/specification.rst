@@ -435,7 +435,9 @@ The kept set can therefore differ from the interface in either direction. Five v
 one timestamp and followed by a partner on x are kept at the full input rate and forced with a
 readback after each word. Random streams of single hits on all planes (N of 2, W of 158, the link
 held and then released) lose 28 to 99 of about 1,300 records to forced decisions that the interface
-does not make.
+does not make. The testbench run ``forced_backpressure`` (single hits 4 to 128 ticks apart, a
+timestamp after each, N of 2 and W of 65, or N of 3 and W of 53), which the interface never forces,
+loses 470 of 1,306 and 60 of 138 records at the full input rate, with 694 and 578 forced decisions.
 
 A mend that keeps the interface's rule was tried at ``013d751``: ingress holds the word after any
 word that could force a plane (five hits of that plane within G + 127 + W of S) until the block is
@@ -444,29 +446,26 @@ runs that test them, but a held word takes about 60 cycles, so dense streams wit
 1.7% of the throughput rule, and two planes that reach their buffers at one word can still differ
 (7 forced flags among 282 records). It is not part of the design.
 
-We keep this design for now because an exact one changes the interface. It needs two things:
+We keep this design for now. An exact one needs the block to rebuild, at the word that fills a
+buffer, the state that the stream has there, whatever the pacing. The block has none of the three
+things that takes:
 
-* A decision horizon that only rises, so that a decision taken late equals one taken at its stream
-  point. The interface horizon falls by up to 127 when a hit reaches a quiet plane, and a ring that
-  sees each entry once in 12 cycles can miss the short peak before the fall.
-* One order of survivors that the stream fixes, with every plane reporting how far it has delivered
-  in it. The close key serves: the newest hit time plus G plus 1 for a cluster closed as due, and the
-  time of the hit that forced the close for a truncated cluster. Each plane delivers in key order,
-  because the closer takes roots in the order of their newest ticks and a truncation takes the oldest
-  one. A plane would report the least key it can still deliver (the least of its plane time, the
-  newest tick of its oldest open root plus G plus 1 and the keys of its records on their way), and a
-  survivor would be taken only once no plane can deliver a smaller key. A survivor at T is then
-  decided once the least key still to come exceeds T + W + G + 128, because every survivor within W
-  of T has a key at or below that. A plane is forced when it takes a fifth undecided survivor, on the
-  survivors taken before it.
+* A stream position for every survivor. A cluster closed as due is closed by the first word whose
+  time passes its newest tick plus G, and that is often a word of another plane, which its own plane
+  never sees. Each plane would need the positions and times of all words, not the latest stream time.
+* Each plane's horizon at every position, including positions of words that do not reach it. A quiet
+  plane's horizon is S, and it falls by up to 127 when the plane takes a hit, so a decision that the
+  stream takes at the peak before the fall is lost to a block that looks later. A ring that sees each
+  entry once in 12 cycles cannot follow such peaks.
+* Coincidence taking survivors and horizons in stream order, merged across the three planes by
+  position, deciding at each position what the stream decides there, and forcing only at the position
+  that filled a buffer, on the survivors of that position and earlier ones.
 
-This rule decides up to 128 + G ticks later than the interface horizon when the other planes are
-quiet, so sparse streams that fit the buffers today would force, and writes of N and W would fall
-after a different set of decisions. The planes would need a new 62-bit output and a key field in the
-closer for truncated records. Even then a forced entry is released early under place pressure.
-Partner flags keep the window in use when they were set, so after a W write a survivor decided later
-may count a partner outside the new window, and an entry released before a write that widens the
-window is not seen at all.
+Holding ingress instead, until the block has caught up with every word that could force, was tried at
+``013d751`` (above). The hold has to cover every word after which a plane could hold five undecided
+survivors, and with clusters open on a plane nearly every word qualifies. A sharper test needs the
+number of clusters that the next word's time closes on each plane, which only the closers know, and
+still misses the peaks of the second point.
 
 A kept survivor's count goes to the burst counter only when T is below ``count_limit``. Until then
 the survivor stays in the ring. ``pending_time`` is the least T of a survivor that is undecided, or
