@@ -11,8 +11,8 @@ since CL-21 and CL-22 the further runs ``one_bank`` and ``double_step``, and sin
 the further runs ``horizon_lag``, ``read_order_jump``, ``sweep_coverage``, ``top_of_time``, ``reset_drain``,
 ``bin_close_point`` and ``carry_pair_early``, and since the closer's skip over empty ticks (CL-33)
 ``rate_one_tick``. ``tb/run.sh tests`` runs all of these in ``make ci``. The runs ``partner_kept``,
-``ring_admission``, ``forced_pacing`` and ``rate_label_pressure`` fail and are listed misses (CL-24 to
-CL-26, CL-33). The unit tests are run_plane.sh (the
+``partner_forced``, ``ring_admission``, ``forced_pacing``, ``forced_backpressure`` and
+``rate_label_pressure`` fail and are listed misses (CL-24 to CL-26, CL-33). The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held record
 whose corner is the least horizon term and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
 and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
@@ -659,7 +659,16 @@ flow.
        marking turn. Only released entries are overwritten, and the overwrite after 12 idle
        cycles is gone (specification, "Coincidence").
      - ``tb/run.sh partner_kept``: ``u`` 1900 is kept. The run still fails, because ``v`` 2000 is
-       decided before the full buffer is seen at the full input rate (CL-26)
+       decided before the full buffer is seen at the full input rate (CL-26).
+       ``tb/run.sh partner_forced`` (N 2, W 20, G 8; an oversized ``x`` track holds ``x``'s horizon
+       127 ticks behind S, 40 ``v`` hits 5 ticks apart, then cluster A on ``x`` with its corner at
+       the first ``v`` hit, for four values of the start): with a readback after each word 36
+       ``v`` survivors are forced as the interface says, the entries that A needs are released by
+       the marking turn that starts after a plane waited 12 cycles for a place, and A is lost. The
+       interface keeps about 30 forced ``v`` corners in use at once here, more than the ring holds,
+       so a mend needs a map of forced corners by tick. One with 2,048 ticks a plane (6,144 flops)
+       makes A leave but adds about 670,000 um2, a quarter of the logic area, and is not part of
+       the design; a map of 1,024 ticks a plane with only forced corners in it is not finished
      - open
    * - CL-25
      - high
@@ -696,7 +705,13 @@ flow.
        1,500 words of the workload with N of 2 reach 1.7% of the throughput rule, and 7 forced
        flags among 282 records still differ where two planes reach their buffers at one word.
      - ``tb/run.sh horizon_lag`` passes; ``forced_pacing``, ``partner_kept`` and
-       ``ring_admission`` fail and are listed misses. Three seeded streams with the link held and
+       ``ring_admission`` fail and are listed misses. ``tb/run.sh forced_backpressure`` (about 2,300
+       single hits 4 to 128 ticks apart with a timestamp after each, N 2 and W 65 or N 3 and W 53,
+       which the interface never forces) loses 470 of 1,306 and 60 of 138 records at the full
+       input rate, 694 and 578 forced, and passes with a readback after each word; it is a listed
+       miss. Its passes against a stalling link give the same figures, because at this record rate
+       the output FIFO absorbs every stall and ingress is never held, so the run does not yet test
+       backpressure itself. The specification ("Coincidence and burst counter") states what an exact mend needs. Three seeded streams with the link held and
        released lose 28 to 99 of about 1,300 records to forced drops. The coincidence run's
        ``late_partner`` case passes with 12 to 20 dropped clusters ahead of the partner; with 24 or
        more, the partner reaches coincidence after the forced turn and the forced survivor is
