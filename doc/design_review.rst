@@ -668,7 +668,9 @@ flow.
        interface keeps about 30 forced ``v`` corners in use at once here, more than the ring holds,
        so a mend needs a map of forced corners by tick. One with 2,048 ticks a plane (6,144 flops)
        makes A leave but adds about 670,000 um2, a quarter of the logic area, and is not part of
-       the design; a map of 1,024 ticks a plane with only forced corners in it is not finished
+       the design; a map of 1,024 ticks a plane adds about 359,000 um2, fails a unit case whose
+       horizons stand 1,000 ticks behind and leaves 3 forced flags wrong in ``ring_admission``
+       (``runs/59_partner_map.rst``)
      - open
    * - CL-25
      - high

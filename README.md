@@ -48,34 +48,45 @@ the open bin's end side by side (proven equal to the module before); and plane `
 and accumulator rows are each split by a routing channel (240 and 192 um). A mend of the forced
 decisions that keeps the interface's rule was built and not kept, for its cost in throughput (CL-26).
 
-No routed layout has been built from the RTL after `c16ce2c` (run 42). Run 56 is a clean build of
-`f0c824b`, the current RTL and flow; its global route clears its overflow in 11.6 minutes (run 49,
-before the channels: 39.3) and reads -2.078 ns after the stage's repairs. Its detailed route ends
-with no router violation in 48.9 minutes, and after two antenna rounds it reads -2.305 ns and hold
--0.099 ns on the flow's extraction (run 42: -3.611 ns). Its routed repair was running when this
-README was written.
+Run 56 is a clean build of `f0c824b` to GDS, with the first full sign-off of that RTL
+(`runs/56_signoff.rst`). The sign-off passes lvs, routing, gatesim, equiv, crossings, power, ir,
+coverage, bench and the other checks listed there, and leaves setup (-1.990 ns at the slow
+corner, 957 of 44,029 endpoints), recovery (-0.096 ns, 16 endpoints), electrical and clock-slew items
+open. Its worst path runs through one coincidence net routed round plane `v`'s accumulator macro.
 
-This README is at the commit that carries it. Its figures name their run: run 56 (`f0c824b`), runs 50
+Since `f0c824b` the RTL has changed once: each plane engine keeps its own registered copy of TICK_GAP
+(`7e6667f`), because the one register in ingress drove a buffer tree across the die that led about
+400 failing endpoints of run 56. The routed repair now takes half of the failing endpoints (run 56b:
+TNS -919 to -677 ns on the same route). The interface states the burst limit of its throughput rule
+(run 57). Two new testbench runs, `partner_forced` and `forced_backpressure`, reproduce the forced
+decisions' defects at the ports and are listed misses. Run 58, a clean build of this RTL and flow
+(`512cf24`), had reached its global route when this README was written: -6.142 ns before the stage's
+repair, against run 56's -10.110 ns.
+
+This README is at the commit that carries it. Its figures name their run: run 58 (`512cf24`), run 57
+(`2bb8aed`), run 56 (`f0c824b`) with its sign-off and run 56b (flow `95e3158` on run 56's route), runs 50
 to 54 (`cb1f7cb`, `88ff592`), run 49 (`a7199cc`), run 42 (`c16ce2c`), run 40 (`ce9bdbd`) with ECO round
 1 on its detailed route, the function checks of `f0c824b` (`tb/run.sh`, and coverage and mutants in
 CI) and run 28 with its ECO round 1 (`115fb1a`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, base, this RTL (`f0c824b`) | 7.518 ns | **fails**: -0.803 ns after placement, -1.005 ns after the tree (worst ingress's `end_distance`); global route with no overflow after 22 congestion iterations, -10.110 ns and hold -0.288 ns before its repair, -2.078 ns, TNS -909 ns and hold +0.008 ns after it, worst coincidence's `probe_time`; detailed route not finished | run 56 |
+| Core clock, base, this RTL (`f0c824b`) | 7.518 ns | **fails**: -0.803 ns after placement, -1.005 ns after the tree (worst ingress's `end_distance`); global route with no overflow after 22 congestion iterations, -10.110 ns and hold -0.288 ns before its repair, -2.078 ns, TNS -909 ns and hold +0.008 ns after it, worst coincidence's `probe_time`; routed and signed off below | run 56 |
+| Core clock, base, RTL `7e6667f` | 7.518 ns | **fails**: -1.152 ns after placement (worst a path into ingress's configuration registers), global route -6.142 ns and hold -1.418 ns before its repair; later stages not reached | run 58 (`512cf24`) |
 | Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints; no overflow | run 42 (`c16ce2c`, flow `0c88083`) |
-| Core clock, base, routed | 7.518 ns | **fails**: run 56 (`f0c824b`) -2.305 ns and hold -0.099 ns on the flow's extraction after two antenna rounds, routed repair not finished; run 42 -3.611 ns on the flow's extraction after the antenna round, -2.462 ns after the routed repair stage (hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 28 -1.091 ns after its routed repair | runs 56, 42, 28 |
-| Core clock, base, sign-off | 7.518 ns | **fails**: -0.906 ns at the slow corner, 261 of 42,487 endpoints, TNS -116 ns (RTL `e4c4950`); hold and recovery pass at every corner | run 28, `115fb1a` |
+| Core clock, base, routed | 7.518 ns | **fails**: run 56 (`f0c824b`) -2.305 ns and hold -0.099 ns on the flow's extraction after two antenna rounds; -2.146 ns, TNS -919 ns, 1,370 endpoints, hold +0.041 ns after the routed repair; run 56b, the same route with the repair over half of the endpoints, -2.132 ns, TNS -677 ns, 1,139 endpoints; run 42 -3.611 ns on the flow's extraction after the antenna round, -2.462 ns after the routed repair stage (hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 28 -1.091 ns after its routed repair | runs 56, 56b, 42, 28 |
+| Core clock, base, sign-off | 7.518 ns | **fails**: run 56 -1.990 ns at the slow corner, 957 of 44,029 endpoints, TNS -741 ns, worst `probe_time` through a 0.52 pF net routed round plane `v`'s accumulator macro; recovery -0.096 ns (16 endpoints, core reset into plane `v`'s label table); hold passes at every corner. Run 28 (RTL `e4c4950`): -0.906 ns | runs 56, 28 |
 | Core clock, after ECO | 7.246 ns | **fails**: round 1 on run 28's routed repair -1.355 to -2.055 ns, 0.171% of the standard cells touched; round 1 on run 40's detailed route -1.513 ns on its own timing, 888 cells touched, reroute unfinished | runs 28, 40 |
-| Failing cells at 7.246 ns | 6% of standard cells | 3.59% on run 28's repaired detailed route (7,055 of 196,690 cells); 3.32% at run 42's global route at 7.518 ns (6,854 of 206,754) | runs 28, 42 |
-| Hold | 0 ns, slow and fast | -0.099 ns on run 56's detailed route before its routed repair (flow extraction); +0.035 ns after run 42's routed repair stage (flow extraction); +0.046 ns fast on run 28's | runs 56, 42, 28 |
+| Failing cells at 7.246 ns | 6% of standard cells | 4.96% on run 56's routed repair (10,868 of 219,308 cells, 2,234 endpoints); 3.59% on run 28's repaired detailed route (7,055 of 196,690 cells); 3.32% at run 42's global route at 7.518 ns (6,854 of 206,754) | runs 56, 28, 42 |
+| Hold | 0 ns, slow and fast | passes at every corner in run 56's sign-off; +0.041 ns (fast) after run 56's routed repair (flow extraction); +0.035 ns after run 42's routed repair stage (flow extraction); +0.046 ns fast on run 28's | runs 56, 42, 28 |
+| Slew, capacitance | sign-off limits | **fails**: run 56's sign-off, 10 pins over the slew limit and 11 over the capacitance limit at the slow corner, worst the coincidence net above (522 fF against 300 fF); one clock pin at 156.69 ps against 150 ps at the typical corner | run 56 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns on run 28's detailed route | run 28 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 55.26% starting utilization in run 56, a listed miss of `check_floorplan.py` | run 56 |
 | Global routing | no overflow | 0 overflow in run 56, routed in detail with 0 router violations after two antenna rounds; runs 28, 40 and 42 likewise | runs 56, 42, 40, 28 |
-| Size | about 32,000 cells (requirements) | **fails**: 174,229 logic cells at synthesis (run 56, `f0c824b`); 155,314 cells counted in run 28's sign-off | runs 56, 28 |
+| Size | about 32,000 cells (requirements) | **fails**: 174,190 logic cells at synthesis (run 58, `7e6667f`), 174,229 in run 56; 174,230 cells counted in run 56's sign-off against its bar of 48,000 | runs 58, 56 |
 | Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0%; 58 probe streams within the interface's burst limit of 16 cycles 99.5% to 100.0% (run 57) | `tb/run.sh all`, `f0c824b`; run 57 on `2bb8aed` |
-| Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `ring_admission`, `forced_pacing` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `f0c824b` |
-| Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 on `f0c824b` (survivors 6, 8, 13, 19, 21, 26 and 27; the first six studied in `runs/55_mutants.rst`, 27 in the closer's new skip not yet); control 18 of 20 passes; coverage 98.93% of lines, 97.70% of branches | `make function` in CI on `f0c824b` |
+| Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `partner_forced`, `ring_admission`, `forced_pacing`, `forced_backpressure` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `7e6667f` |
+| Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 on `7e6667f`, the same draw and survivors as on `f0c824b` (6, 8, 13, 19, 21, 26 and 27; the first six studied in `runs/55_mutants.rst`, 27 in the closer's skip not yet); control 18 of 20 passes; coverage passes | CI's function run on `16225ba` |
 | Sign-off, base at 133 MHz | SIGNOFF PASS | not run on this RTL. Run 28's full sign-off (RTL `e4c4950`) passed 21 checks (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks open; the last finished one is run 12's (`SIGNOFF OPEN`). CI runs lock, design, bench, coverage and mutants on this RTL, and `signoff run --early` on the placed database | runs 28, 12; CI |
 | Sign-off, ECO at 138 MHz | SIGNOFF PASS | never run: no ECO database of a routed base has been signed off. `make signoff` now runs `signoff run signoff/lect_eco.toml` and the ECO cell, macro and self-test checks after the base | -- |
 
@@ -90,7 +101,11 @@ Closed:
   timing changes up to the second freeze (`tests/equiv/`, `make proofs`).
 - The port-level defects CL-20 and CL-27 to CL-32, each with a run or unit test that fails on the RTL
   before its fix.
-- Throughput at one tick a word (`rate_one_tick`, 100.0%, CL-33 in part).
+- Throughput at one tick a word (`rate_one_tick`, 100.0%, CL-33 in part), and the interface's burst
+  limit of 16 cycles on one plane, within which 58 probe streams reach 99.5% to 100.0% of the rule
+  (run 57).
+- A full sign-off of run 56 (`f0c824b`): every check other than slack, electrical, clocks, size and
+  mutants passes (`runs/56_signoff.rst`).
 - `make proof-horizon` runs again on the current plane engine (25 cycles), after a proof by
   induction that the plane FIFO keeps every rule the horizon harness assumes.
 - The flow from synthesis to GDS with settings split by stage, unit and congestion pictures, the ECO
@@ -102,31 +117,40 @@ Closed:
 
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
-- Layout and sign-off of the current RTL at both revisions. The flow from a clean checkout to the
-  routed repair takes about five hours, and neither level has been signed off on it. Run 56 is
-  routed in detail with no router violation after two antenna rounds (the antenna check after the
-  second was not run), and its routed repair had not ended.
-- Setup. Run 56 reads -2.078 ns after the global route's repairs, worst coincidence's
-  `probe_time`, ingress's plane FIFO pointers and the core reset's removal paths into the output
-  FIFO. Plane `v` still lies on both sides of its macro rows, and plane `u`'s closer spills south of
-  plane `v`'s west channel table, where no channel is near (CL-06). Ingress's hit hold
-  (`end_distance`) leads the placement and tree stages at -0.8 to -1.0 ns through its word-pop
-  enable.
-- Forced decisions are taken on the block's own timing, not at the word that filled a buffer, so at
-  the full input rate and under link stalls forced flags differ from the interface's rule and
-  records are lost (28 to 99 of about 1,300 in seeded stall streams). Three mends were tried: the
-  horizon change (kept), the close-key order (described in the specification, "Coincidence limits",
-  not built, since it changes the interface's horizon), and holding the word after a possible
-  forcing word until the block is idle (`013d751`, not kept: dense streams with N of 2 fall to 1.7%
-  of the throughput rule, and 7 of 282 forced flags still differ) (CL-24 to CL-26). The coincidence
+- Layout and sign-off of the current RTL (`7e6667f`) at both revisions. The flow from a clean
+  checkout to the routed repair takes about five hours; run 58 had reached its global route when this
+  README was written. The ECO level has not been run on run 56.
+- Setup. Run 56's sign-off misses 7.518 ns by 1.990 ns at 957 endpoints, and recovery by 0.096 ns.
+  The worst path goes through a coincidence net that the router takes round plane `v`'s upper
+  accumulator macro (0.52 pF for pins 220 um apart), which neither repair buffers, because
+  coincidence spills into the middle band (runs 44 to 47). About 400 endpoints started at ingress's
+  TICK_GAP register, now copied in each plane engine (not yet measured past placement). Plane `v`
+  still lies on both sides of its macro rows, and plane `u`'s closer spills south of plane `v`'s
+  west channel table (CL-06).
+- Forced survivors as partners (CL-24, `partner_forced`): a survivor decided by force is released
+  once a plane has waited 12 cycles for a place, and a survivor decided later within W misses it.
+  The interface can need about 30 forced corners of one plane at once, more than the ring holds. A
+  map of forced corners by tick mends it, but the one built (2,048 ticks a plane, 6,144 flops) adds
+  about 670,000 um2 and is not part of the design (`runs/59_partner_map.rst`); one of 1,024 ticks
+  adds about 359,000 um2 and still fails a unit case.
+- Forced decisions are taken on the block's own timing, not at the word that filled a buffer, so
+  forced flags differ from the interface's rule and records are lost: `forced_backpressure`, which
+  the interface never forces, loses 470 of 1,306 records at the full input rate (N 2), and seeded
+  stall streams lose 28 to 99 of about 1,300. Three mends were tried: the horizon change (kept), the
+  close-key order (not built) and holding the word after a possible forcing word until the block is
+  idle (`013d751`, not kept: dense streams with N of 2 fall to 1.7% of the throughput rule). An
+  exact mend needs stream positions on survivors, each plane's horizon at every position and a merge
+  in stream order in coincidence (specification, "Coincidence and burst counter"; CL-24 to CL-26).
+  `forced_backpressure`'s stalled passes do not yet hold ingress back, so the run does not test
+  backpressure itself. The coincidence
   run's `late_partner` case passes only while 20 or fewer dropped clusters stand ahead of the
   partner; at 24 it meets the same limit.
 - Throughput under label pressure (`rate_label_pressure`, 8.8%, CL-33): a forced close waits for a
   scan pass and the sweep over its wires before its labels are free.
 - Mutants below the bar (23 of 30); the control-logic bar passes. Survivor 27, in the closer's skip
   over empty ticks, has no study yet.
-- Size: 174,229 logic cells against about 32,000.
-- Hold, electrical and clock-slew items of run 28's sign-off (CL-08, CL-09), and the horizon's
+- Size: 174,190 logic cells at synthesis (run 58) against about 32,000.
+- Electrical and clock-slew items of run 56's sign-off (CL-08, CL-09), and the horizon's
   first-edge corner, checked by a bounded run only (CL-17): `make proof-horizon` (outside CI) holds
   `horizon_exact` for 25 cycles, deeper runs time out, and one spoiled copy
   (`corner_present_time`) is not caught. The plane FIFO's comment gives its rebuilt time as exact
