@@ -7,6 +7,8 @@ no router violation after two antenna rounds at -2.305 ns and hold -0.099 ns on 
 extraction. This record covers the routed repair stage, the finish, the GDS and the first full
 ``signoff run signoff/lect.toml`` on the current RTL.
 
+``runs/56_routed.png`` is the finished layout (``make routed-reports``, ``flow/layout_image.py``).
+
 Routed repair
 -------------
 
@@ -63,8 +65,8 @@ Sign-off
 
 ``signoff run signoff/lect.toml -j 2`` on run 56's final database (``6_final.odb``, GDS streamed by
 ``flow/stream_gds.py``) passed lock, design, structure, placement, crossings, antenna, equiv, grid,
-lvs, power, bench, parasitics, corners, coverage, ir, constrained, exceptions, sdc and macros. It
-left these open:
+lvs, power, bench, parasitics, corners, coverage, ir, constrained, exceptions, sdc, macros, routing,
+gatesim and rtl. It left these open:
 
 * slack: setup at the slow corner -1.990 ns, 957 of 44,029 endpoints, TNS -741 ns, worst
   ``probe_time[16]`` to ``probe_time[53]``; recovery -0.096 ns, 16 of 14,396 endpoints, from the core
@@ -74,5 +76,8 @@ left these open:
 * clocks: one clock pin at 156.69 ps of slew against 150 ps at the typical corner
   (``u_plane_0.u_accumulator.close_record[7]``).
 * size: 174,230 cells against 48,000.
+* mutants: 23 of 30 caught against a bar of 26, the same draw and survivors as CI's function run.
 
-CHECKS_STILL_RUNNING
+The drc check runs the kit's maximal deck on the whole GDS. It had run for more than three hours,
+with 20 GB of memory, when this record was written, and the sign-off had not printed its verdict.
+So this run has no DRC result and no verdict, and the checks above are all that it showed.
