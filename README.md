@@ -27,9 +27,10 @@ changed for each failing test or report. The changes up to `770ea3e` are listed 
 `runs/history.md`, and every change has its row in `doc/design_review.rst` (CL-16 to CL-33). The
 last round fixed port-level defects:
 
-- coincidence keeps a survivor's partner until every survivor that needs it is decided, and holds
-  at most 4 places a plane with undecided, unsent or uncounted entries, which ends a deadlock with
-  the ring full (CL-24, CL-25);
+- coincidence keeps a survivor's partner until every survivor that needs it is decided, except a
+  survivor decided by force once a plane has waited 12 cycles for a place (`partner_forced`), and
+  holds at most 4 places a plane with undecided, unsent or uncounted entries, which ends a deadlock
+  with the ring full (CL-24, CL-25);
 - a plane's decision term follows its registered plane time, so a waiting hit no longer holds its
   horizon back (CL-26, `horizon_lag`);
 - the closer's read-order assertion compares full times (CL-27);
@@ -66,8 +67,8 @@ repair, against run 56's -10.110 ns.
 This README is at the commit that carries it. Its figures name their run: run 58 (`512cf24`), run 57
 (`2bb8aed`), run 56 (`f0c824b`) with its sign-off and run 56b (flow `95e3158` on run 56's route), runs 50
 to 54 (`cb1f7cb`, `88ff592`), run 49 (`a7199cc`), run 42 (`c16ce2c`), run 40 (`ce9bdbd`) with ECO round
-1 on its detailed route, the function checks of `f0c824b` (`tb/run.sh`, and coverage and mutants in
-CI) and run 28 with its ECO round 1 (`115fb1a`).
+1 on its detailed route, the function checks of `7e6667f` (`tb/run.sh all`, and coverage and mutants
+in CI's run of `16225ba`) and run 28 with its ECO round 1 (`115fb1a`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -87,7 +88,7 @@ CI) and run 28 with its ECO round 1 (`115fb1a`).
 | Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0%; 58 probe streams within the interface's burst limit of 16 cycles 99.5% to 100.0% (run 57) | `tb/run.sh all`, `f0c824b`; run 57 on `2bb8aed` |
 | Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `partner_forced`, `ring_admission`, `forced_pacing`, `forced_backpressure` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `7e6667f` |
 | Mutants | 26 of 30, 14 of 20 in control | **fails**: 23 of 30 on `7e6667f`, the same draw and survivors as on `f0c824b` (6, 8, 13, 19, 21, 26 and 27; the first six studied in `runs/55_mutants.rst`, 27 in the closer's skip not yet); control 18 of 20 passes; coverage passes | CI's function run on `16225ba` |
-| Sign-off, base at 133 MHz | SIGNOFF PASS | not run on this RTL. Run 28's full sign-off (RTL `e4c4950`) passed 21 checks (drc, lvs, routing, gatesim, power, equiv, bench among them); slack, electrical and clocks open; the last finished one is run 12's (`SIGNOFF OPEN`). CI runs lock, design, bench, coverage and mutants on this RTL, and `signoff run --early` on the placed database | runs 28, 12; CI |
+| Sign-off, base at 133 MHz | SIGNOFF PASS | **not signed off**: run 56 (`f0c824b`) passed 22 checks (lvs, routing, gatesim, equiv, crossings, power, ir, coverage, bench among them) and left slack, electrical, clocks, size and mutants open; its drc check had not ended after three hours, so the run gave no verdict (`runs/56_signoff.rst`). Not run on `7e6667f`, where CI runs lock, design, bench, coverage and mutants, and `signoff run --early` on the placed database | run 56; CI |
 | Sign-off, ECO at 138 MHz | SIGNOFF PASS | never run: no ECO database of a routed base has been signed off. `make signoff` now runs `signoff run signoff/lect_eco.toml` and the ECO cell, macro and self-test checks after the base | -- |
 
 ## Closed and open
