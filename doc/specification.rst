@@ -1111,7 +1111,15 @@ Routing
 ~~~~~~~
 
 Signals route on Metal2 to Metal5, and Metal1 carries only the rails and cell pins. Global routing
-reserves 65% of Metal2, 50% of Metal3 and 15% above, because Metal2 carries most pin access.
+reserves 65% of Metal2, 45% of Metal3 and 10% above, because Metal2 carries most pin access.
+
+The congestion iterations of the global route rip up only nets that cross an overflowed edge, so a
+clock net pushed round a crowded region in an early iteration keeps its detour once the region has
+cleared. On run 61 the tree's nets were routed with 832,277 um against 459,442 um of pin span, and
+the clock arrived up to 1.75 ns later than the tree stage had built it for. After the congestion
+iterations, every clock net routed longer than 1.5 times its pin span plus 100 um is therefore
+routed again on the settled usage. On run 61's tree this cut the hold misses of the first global
+route from 2,065 to 130 endpoints (run 63).
 
 Before the global route, slew and capacitance are repaired against 70% of Liberty's limits and every
 net longer than 1,500 um is buffered (``repair_design -slew_margin 30 -cap_margin 30
