@@ -47,6 +47,56 @@ set_global_routing_layer_adjustment Metal4-Metal5 $adjust_upper
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 stage_done global_route
 
+# CLOCK NET DETOURS
+# The congestion iterations rip up only nets that cross an overflowed edge, so a clock net pushed around a
+# crowded region in an early iteration keeps its detour after the region has cleared. On run 61 this gave
+# delaynet_3_core_clk 3,262 um of route for a 295 um span, up to 1.75 ns more clock latency than the tree
+# was built for, and 2,365 hold misses from the skew. Such clock nets are routed again on the settled usage.
+# The incremental router reroutes only nets whose pins have moved, so one load pin of each net is taken off
+# and put back, in two incremental rounds.
+proc global_route_length {net} {
+    set lengths [grt::route_layer_lengths $net]
+    set length 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} { incr length [lindex $lengths [$layer getNumber]] }
+    }
+    return [microns $length]
+}
+
+proc detoured_clock_nets {} {
+    set detoured {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set pins [$net getTermBBox]
+        set span [microns [expr {[$pins dx] + [$pins dy]}]]
+        if {[global_route_length $net] > $::clock_detour_ratio * $span + $::clock_detour_margin} { lappend detoured $net }
+    }
+    return $detoured
+}
+
+set detoured_nets [detoured_clock_nets]
+set lifted_loads {}
+foreach net $detoured_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend lifted_loads [list $net $iterm]
+            break
+        }
+    }
+}
+global_route -start_incremental
+foreach load $lifted_loads { [lindex $load 1] disconnect }
+global_route -end_incremental
+global_route -start_incremental
+foreach load $lifted_loads { [lindex $load 1] connect [lindex $load 0] }
+global_route -end_incremental -verbose
+puts "clock net detours: [llength $detoured_nets] routed again, [llength [detoured_clock_nets]] still over the limit"
+
+# The pins taken off and put back stay marked in the parasitics estimator, and the repair below then stops
+# with EST-0104 (inconsistent parasitics state). A placement estimate clears the marks.
+estimate_parasitics -placement
+stage_done clock_net_detours
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

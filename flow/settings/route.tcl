@@ -5,6 +5,8 @@ set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREA
 set adjust_metal2 0.65
 set adjust_metal3 0.45                ;# run 60's tree overflowed 133 gcells at 0.5 and 0.15; trial 60b routed it
 set adjust_upper 0.1                  ;# without overflow at 0.45 and 0.1 (runs/60_timing_changes.rst)
+set clock_detour_ratio 1.5            ;# a clock net routed longer than this times its pin span
+set clock_detour_margin 100           ;# um, plus this, is routed again after the congestion iterations
 set antenna_margin 20
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
