@@ -29,8 +29,8 @@ set macro_places {
     u_plane_2.u_accumulator.u_bank_high.u_macro {2418.72 18.90 MX}
     u_plane_1.u_channel_table.u_bank_even.u_macro {623.04 1359.12 MX}
     u_plane_1.u_channel_table.u_bank_odd.u_macro {1667.52 1359.12 MX}
-    u_plane_1.u_accumulator.u_bank_high.u_macro {1920.00 609.42 MX}
-    u_plane_1.u_accumulator.u_bank_low.u_macro {1111.20 609.42 MX}
+    u_plane_1.u_accumulator.u_bank_high.u_macro {1920.00 609.42 R0}
+    u_plane_1.u_accumulator.u_bank_low.u_macro {1111.20 609.42 R0}
     u_burst.u_ring.u_macro {3000.48 1737.12 R0}
     u_output_fifo.u_ram.u_macro {3100.32 18.90 R270}
 }
