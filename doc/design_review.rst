@@ -336,7 +336,13 @@ flow.
        row. The stage's worst path after repair (-3.52 ns, ingress ``configuration[122]`` to plane
        ``v``'s ``coverage_gap[5]``) leaves a channel-table gate north of the row and loops 1.8 mm round
        the row's west end to a gate 280 um away, where the global route's repair put twelve
-       ``buf_2`` in series (``42_metal5_estimate.rst``)
+       ``buf_2`` in series (``42_metal5_estimate.rst``). Run 61's routed worst path (-3.382 ns at
+       sign-off) crossed plane ``v``'s channel-table row three times for the same reason. Since
+       run 67 plane ``v``'s channel tables face north and its accumulators face south, toward their
+       own units, and ``make check-floorplan`` checks each macro against the side where its unit's
+       cells are placed (seen to fail on a layout with the channel-table cells mirrored). The
+       global-route stage then ends at -1.701 ns, TNS -448.0 ns, against run 63's -3.880 ns and
+       -623.5 ns on the same synthesis (``runs/64_macro_facing.rst``)
      - open
    * - CL-07
      - medium

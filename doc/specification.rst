@@ -991,10 +991,10 @@ figure is drawn to the numbers from run 23's synthesis, in um from the die's low
      y (um)  +------------+--------------+------+-----------+-----------------+-----+
       2015   | u 64x64 R0 | u 64x64 R0   |      | u 256x48 R0 | u 256x48 R0   |     |
              |                   plane u logic                               | ring|
-      1424   +-------+   | v 64x64 R0   | v 64x64 R0 |        east region         |
+      1424   +-------+   | v 64x64 MX   | v 64x64 MX |        east region         |
              | in-   |                   plane v logic          cuts u, v, x      |
              | gress |                                          coincidence link_*|
-             | block |          | v 256x48 MX | v 256x48 MX |   burst counter     |
+             | block |          | v 256x48 R0 | v 256x48 R0 |   burst counter     |
        609   +-------+                                          output path +-----+
              |                   plane x logic                              |FIFO |
         19   | x 64x64 MX | x 64x64 MX   | pins | x 256x48 MX | x 256x48 MX   |R270 |
@@ -1007,9 +1007,13 @@ figure is drawn to the numbers from run 23's synthesis, in um from the die's low
 * Plane ``u``'s four macros stand along the north edge in R0 with their pins facing south, and plane
   ``x``'s along the south edge mirrored (MX) with their pins facing north. The channel tables are
   west of the accumulators, and the gap between them holds the south pins.
-* Plane ``v``'s channel tables stand at the top of its band in R0, facing south, and its
-  accumulators at the bottom, mirrored and facing north, ending at the east region. So every macro's
-  pins face its own band's logic, and each DOUT bus faces its data flops.
+* Plane ``v``'s channel tables stand at the top of its band, mirrored (MX) with their pins facing
+  north, and its accumulators at the bottom in R0 with their pins facing south, ending at the east
+  region. The placer puts plane ``v``'s channel-table and label-table logic north of the upper row
+  and its accumulator logic south of the lower row, while coincidence takes the middle of the band
+  (runs 44 to 67). Each row therefore faces its own unit's cells, and each DOUT bus faces its data
+  flops. Facing the band instead, as in the runs up to 64, put the pins on the far side of the
+  logic, and nets from that logic to the macros went round the row (run 61's worst path).
 * No two bands' macros stand back to back. The boundary between ``u`` and ``v`` is open over the
   ingress block and east of ``v``'s channel tables, and the boundary between ``v`` and ``x`` is open
   west of ``v``'s accumulators, so nets between bands cross there and in the east region. A net can

@@ -50,8 +50,8 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
 # Plane u's macros stand along the north edge facing south and plane x's along the south edge facing
-# north. Plane v's channel tables face south from the top of its band and its accumulators face north
-# from the bottom, so every DOUT bus faces its own band and no two bands stand back to back.
+# north. Plane v's channel tables face north from the top of its band and its accumulators face south
+# from the bottom, toward the cells of their own units, and no two bands stand back to back.
 set placed {}
 foreach {name place} $macro_places {
     lassign $place x y orientation

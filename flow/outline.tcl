@@ -127,10 +127,11 @@ set south_edge [site_y [expr {$y0 + ($core_height - $middle_height) / 2.0}]]
 # MACROS
 # Plane u's four macros stand along the north edge with their pins facing south, and plane x's along
 # the south edge, mirrored, with pins facing north. Plane v's channel tables stand at the top of its
-# band facing south and its accumulators at the bottom facing north, with the accumulators' east end
-# at the east region. So no two bands' macros stand back to back. Plane v's logic spreads to both
-# sides of each of its rows, and the macros block Metal2 and half of Metal4, so each row is split by a
-# channel for the nets that cross it (runs 50 and 52).
+# band, mirrored with pins facing north, and its accumulators at the bottom facing south, with the
+# accumulators' east end at the east region. The placer puts those units' logic outside the rows and
+# coincidence between them, so each row faces its own unit. No two bands' macros stand back to back.
+# The macros block Metal2 and half of Metal4, so each row is split by a channel for the nets that
+# cross it (runs 50 and 52).
 set places {}
 proc place_row {plane orient y_of x} {
     global places table_width record_width gap pin_gap
@@ -143,13 +144,13 @@ place_row 0 R0 [dict create u_channel_table [expr {$y1 - $table_height}] u_accum
 place_row 2 MX [dict create u_channel_table $y0 u_accumulator $y0] $x0
 set table_y [expr {$north_edge - $table_height}]
 set table_x [site_up [expr {$ingress_east + $halo}]]
-lappend places u_plane_1.u_channel_table.u_bank_even.u_macro $table_x [site_y $table_y] R0
+lappend places u_plane_1.u_channel_table.u_bank_even.u_macro $table_x [site_y $table_y] MX
 set table_channel 240.0
 set record_channel 192.0
-lappend places u_plane_1.u_channel_table.u_bank_odd.u_macro [site_up [expr {$table_x + $table_width + $table_channel}]] [site_y $table_y] R0
+lappend places u_plane_1.u_channel_table.u_bank_odd.u_macro [site_up [expr {$table_x + $table_width + $table_channel}]] [site_y $table_y] MX
 set high_x [site_x [expr {$east_x - $halo - $record_width}]]
-lappend places u_plane_1.u_accumulator.u_bank_high.u_macro $high_x $south_edge MX
-lappend places u_plane_1.u_accumulator.u_bank_low.u_macro [site_x [expr {$high_x - $record_channel - $record_width}]] $south_edge MX
+lappend places u_plane_1.u_accumulator.u_bank_high.u_macro $high_x $south_edge R0
+lappend places u_plane_1.u_accumulator.u_bank_low.u_macro [site_x [expr {$high_x - $record_channel - $record_width}]] $south_edge R0
 
 # The burst ring stands against the east edge just below plane u's accumulators with its pins facing
 # south, and the output FIFO upright in the south-east corner with its pins facing west. Beside the

@@ -173,8 +173,9 @@ def check_macros(placed, settings):
                 fail(f"macros {first['name']} and {second['name']} overlap")
 
     # Each macro stands where the fixed table puts it. Whatever the table says, a plane's macros must lie
-    # in its band with their pins facing the band's logic, channel tables west of accumulators, and no
-    # two bands' macros may stand back to back.
+    # in its band with their pins facing their own unit's cells, channel tables west of accumulators, and
+    # no two bands' macros may stand back to back. The placer puts plane v's units on the far side of its
+    # rows from the band's middle, so the side is taken from the placement, not from the band.
     for macro in macros:
         place = settings["macro_places"].get(macro["name"])
         if place is None:
@@ -198,9 +199,14 @@ def check_macros(placed, settings):
             if not band[1] <= centre <= band[3]:
                 fail(f"{macro['name']} lies outside the {name} band")
             facing = PIN_SIDES.get(macro["orient"])
-            middle = (band[1] + band[3]) / 2.0
-            if facing == "south" and centre < middle or facing == "north" and centre > middle or facing not in ("south", "north"):
-                fail(f"{macro['name']} ({macro['orient']}) has its pins facing away from the {name} band's logic")
+            unit = f"u_plane_{plane}.{pattern.split('.')[0]}."
+            above = sum(1 for cell in placed["cells"] if cell["name"].startswith(unit) and cell["box"][1] >= macro["box"][3])
+            below = sum(1 for cell in placed["cells"] if cell["name"].startswith(unit) and cell["box"][3] <= macro["box"][1])
+            if above + below == 0:
+                fail(f"no cell of {unit[:-1]} is placed beside {macro['name']}")
+            elif facing not in ("south", "north") or (facing == "north") != (above > below):
+                fail(f"{macro['name']} ({macro['orient']}) has its pins facing away from its own logic "
+                     f"({above} cells of {unit[:-1]} above, {below} below)")
         if len(rows) == 4 and max(rows["even"]["box"][2], rows["odd"]["box"][2]) > max(rows["low"]["box"][2], rows["high"]["box"][2]):
             fail(f"plane {name}: the channel table is not west of the accumulator")
         bands[plane] = rows

@@ -21,8 +21,17 @@ write("fifo_pins_east", spoiled)
 
 spoiled = copy.deepcopy(layout)
 record = next(macro for macro in spoiled["macros"] if "u_plane_1" in macro["name"] and "u_bank_high" in macro["name"])
-record["orient"] = "R0"
-write("accumulator_pins_south", spoiled)
+record["orient"] = "MX" if record["orient"] == "R0" else "R0"
+write("accumulator_flipped", spoiled)
+
+spoiled = copy.deepcopy(layout)
+table = next(macro for macro in spoiled["macros"] if "u_plane_1" in macro["name"] and "u_bank_even" in macro["name"])
+middle = (table["box"][1] + table["box"][3]) / 2.0
+for cell in spoiled["cells"]:
+    if cell["name"].startswith("u_plane_1.u_channel_table."):
+        box = cell["box"]
+        cell["box"] = [box[0], 2.0 * middle - box[3], box[2], 2.0 * middle - box[1]]
+write("table_logic_mirrored", spoiled)
 
 spoiled = copy.deepcopy(layout)
 table = next(macro for macro in spoiled["macros"] if "u_plane_1" in macro["name"] and "u_bank_even" in macro["name"])
