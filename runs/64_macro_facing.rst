@@ -29,6 +29,32 @@ finished, 7.246 ns: setup, endpoints,     -3.789, 2,176,       -3.526, 1,833,
 cells on failing paths                    4.99%                4.25%
 ========================================= ==================== ====================
 
+The sign-off's timing, placement, grid, macro and antenna checks were run on the finished database
+(``signoff run signoff/lect.toml --only parasitics,corners,slack,clocks,electrical,sdc,constrained,
+exceptions,placement,antenna,macros,grid``):
+
+====================================== ==================== ====================
+Sign-off item                          Run 61               Run 64
+====================================== ==================== ====================
+setup, slow corner                     -3.382 ns, 924 of    -3.124 ns, 817 of
+                                       44,107 endpoints,    44,107 endpoints,
+                                       TNS -408.5 ns        TNS -505 ns
+recovery                               -0.268 ns            +0.535 ns
+hold, every corner                     -0.24 ns (scan_in)   met
+clock slew, typical corner             3 pins, 544.53 ps    4 pins, 224.54 ps
+port registers' spread                 0.800 ns (fails)     passes
+slew / capacitance, slow corner        9 / 11 pins          10 / 10 pins
+antenna, placement, grid, macros,      pass                 pass
+parasitics, corners, sdc, constrained,
+exceptions
+====================================== ==================== ====================
+
+The setup misses after the worst path are ``u_plane_1.time_from_lookup`` into ``corner_least``
+(-2.030 ns) and the cuts of plane ``u`` into coincidence's ``pending_time`` (-1.972 ns). The slew
+misses are a coincidence net with an antenna diode (2.825 ns against 2.507 ns) and the capacitance
+misses plane ``v``'s channel-table ``A_DOUT`` pins (80.63 fF against 64 fF). The reroute mends
+recovery, hold and the port registers' spread, which all came from the detoured clock nets.
+
 The routed repair resized 552 cells, swapped pins on 331, inserted 271 hold buffers and still no
 setup buffer (1,001 RSZ-0075 warnings, ``runs/58_routed.rst``). The worst path is again
 ``u_plane_1.decided`` into ``A_DIN[3]`` of plane ``v``'s odd channel-table macro (-3.26 ns), whose
@@ -90,6 +116,6 @@ the channel-table cells mirrored through their row, which it rejects.
 Not run
 -------
 
-Run 65's detailed route was stopped in its third pass when run 67 was chosen. The sign-off's timing
-checks on run 64 and the detailed route of run 67 are reported in the rows of ``runs.rst`` as they
-end. Neither run 64 nor run 67 has been through drc, lvs, gatesim or the function checks.
+Run 65's detailed route was stopped in its third pass when run 67 was chosen. The detailed route of
+run 67 is reported in the rows of ``runs.rst`` as it ends. Neither run 64 nor run 67 has been through
+drc, lvs, gatesim, power, ir or the function checks of the sign-off.

@@ -11,14 +11,16 @@ and register readback leave through an asynchronous FIFO to the DAQ link.
 It is one flat block in IHP SG13G2 with 14 SRAM macros. The base revision targets 133 MHz
 (7.518 ns); a second revision is to reach 138 MHz (7.246 ns) by timing ECO on the routed base.
 
-![Units on the global route](runs/56_units.png)
+![Units after placement](runs/67_units.png)
 
-The picture is run 56's global route (RTL and flow `f0c824b`), drawn by `flow/layout_map.tcl` and
-coloured by unit: plane `u`'s macros along the north edge, plane `x`'s along the south, plane `v`'s
-channel tables atop and accumulators at the foot of the middle band, each of those two rows split by
-a routing channel, ingress mid-west and the cuts, coincidence, burst counter and output path in the
-east region. Plane `v`'s logic still lies on both sides of its rows, and plane `u`'s spills south of
-plane `v`'s west channel table (CL-06, `runs/50_macro_channels.rst`).
+The picture is run 67's placement (RTL `2698058`, flow `d0d9a16`), drawn by `flow/layout_map.tcl`
+and coloured by unit: plane `u`'s macros along the north edge, plane `x`'s along the south, plane
+`v`'s channel tables atop and accumulators at the foot of the middle band, each of those two rows
+split by a routing channel, ingress mid-west and the cuts, coincidence, burst counter and output path
+in the east region. The placer puts coincidence in the middle of plane `v`'s band, plane `v`'s
+channel-table logic north of its upper row and its accumulator logic south of its lower row, so
+since run 67 those rows face north and south, toward their own units (CL-06,
+`runs/64_macro_facing.rst`).
 
 ## Status
 
@@ -91,16 +93,31 @@ tree: the global route detours the tree's nets to several times their span (a 29
 routed with 3,262 um), clock arrival grows 1.3 to 1.75 ns from the tree stage's estimate, and the hold
 repair against the skew that follows puts delay cells on 890 of the 2,093 failing setup paths, 589 of
 which would pass without them. The same detours cause run 58's clock-slew and port-register misses.
-Routing the detoured clock nets again on the settled usage (run 63, `runs/63_clock_reroute.patch`, not
-yet in the flow) cuts the hold misses at the first global route from 2,065 to 130 endpoints and
-halves the stage's TNS (-623.5 ns), though its worst path ends 0.86 ns worse (-3.880 ns).
+Routing the detoured clock nets again on the settled usage (run 63) cuts the hold misses at the
+first global route from 2,065 to 130 endpoints and halves the stage's TNS (-623.5 ns), though its
+worst path ends 0.86 ns worse (-3.880 ns); the flow does this since `50d890e`. Run 64 routed run 63
+in detail (0 violations) and finished it at -3.262 ns, TNS -655.5 ns, 1,135 endpoints and hold
++0.027 ns (run 61: -3.525 ns, 1,307 endpoints, +0.020 ns), and at 7.246 ns 4.25% of the cells lie on
+failing paths (`runs/64_macro_facing.rst`).
+
+Its worst path, like run 61's, runs from a gate north of plane `v`'s channel-table row round the
+row's end to the macro's data input, because plane `v`'s rows faced the middle of the band while the
+placer puts their units' cells on the other side (6,820 of 7,343 channel-table cells north of the
+upper row, 5,621 of 6,338 accumulator cells south of the lower row). Since run 67 the flow turns both
+rows toward their units. On the same synthesis the global-route stage then ends at -1.701 ns, TNS
+-448.0 ns and hold +0.051 ns (run 63: -3.880 ns, -623.5 ns, -0.496 ns), with 5.3% less wire and no
+pin over the slew or capacitance limit; the worst paths are now ingress's `stream_time` into its
+`end_distance` and plane `v`'s FIFO counters. Run 67's detailed route had not ended at this
+commit.
 Routability-driven placement (run 62, `runs/62_routability.patch` on
 `248bc51`, not in the flow) gives the best placement and tree so far (-0.332 and -0.507 ns), but ends the global-route stage at -3.803 ns for the same reason
 (`runs/61_global_route.rst`). The routed repair now clears decap beside a gate that breaks the antenna
 rule before its diode goes in, and stops if a net is left over the limit; run 61's finished database
 passes the antenna check.
 
-This README is at the commit that carries it. Its figures name their run: run 61 (`2698058`, `123bcc1`, routed repair `1921a6f`),
+This README is at the commit that carries it. Its figures name their run: run 67 (`d0d9a16`), run 65
+(`3b215aa`), run 66 (`b7ed930`), run 64 (`c660ad2` with `runs/63_clock_reroute.patch`), run 61
+(`2698058`, `123bcc1`, routed repair `1921a6f`),
 run 62 (`runs/62_routability.patch`), run 63 (`runs/63_clock_reroute.patch`), run 60 (`2698058`, `dc81923`)
 with trial 60b (`a470497`), run 58 (`512cf24`) with trial 58c (`ce29ba8`), run 57
 (`2bb8aed`), run 56 (`f0c824b`) with its sign-off and run 56b (flow `95e3158` on run 56's route), runs 50
@@ -112,23 +129,24 @@ function run: `tb/run.sh tests`, coverage and mutants), and run 28 with its ECO 
 |---|---|---|---|
 | Core clock, base, this RTL (`f0c824b`) | 7.518 ns | **fails**: -0.803 ns after placement, -1.005 ns after the tree (worst ingress's `end_distance`); global route with no overflow after 22 congestion iterations, -10.110 ns and hold -0.288 ns before its repair, -2.078 ns, TNS -909 ns and hold +0.008 ns after it, worst coincidence's `probe_time`; routed and signed off below | run 56 |
 | Core clock, base, RTL `7e6667f` | 7.518 ns | **fails**: -1.152 ns after placement, -1.402 ns after the tree, -3.176 ns, TNS -2,167 ns and hold -0.769 ns after the global route's repair (worst plane `v`'s `lookup_valid` fanout), -3.431 ns on the detailed route; -2.388 ns, TNS -1,580 ns, 2,112 endpoints and hold +0.033 ns after the routed repair, worst the cuts' held survivor into coincidence's `pending_time` | run 58 (`512cf24`) |
-| Core clock, base, RTL `2698058` | 7.518 ns | **fails**: -0.791 ns, TNS -47.5 ns, 292 endpoints after placement; -0.926 ns, TNS -64.7 ns after the tree (worst ingress's `end_distance`); global route stopped with 133 overflows after 50 iterations; with less derating of the horizontal layers it routes without overflow, -11.259 ns and hold -1.450 ns before the stage's repair, -5.206 ns, TNS -1,661 ns and hold -0.717 ns after it (trial 60b), and -3.017 ns, TNS -1,278 ns and hold -0.717 ns with the stage's last `repair_design` (run 61, worst plane `v`'s FIFO into its reach registers); detailed route with 0 violations, -3.505 ns, TNS -1,389 ns, 2,088 endpoints and hold -0.596 ns on the flow's extraction (worst `u_plane_1.decided` into its channel-table macro); -3.525 ns, TNS -598 ns, 1,307 endpoints and hold +0.020 ns after the routed repair, -3.789 ns at 7.246 ns with 4.99% of the cells on failing paths; routability-driven placement -0.332 ns, tree -0.507 ns, global-route stage -3.803 ns (run 62) | runs 60 (`2698058`, `dc81923`), 61 (`123bcc1`), 62 (`runs/62_routability.patch`), trial 60b (`a470497`) |
+| Core clock, base, RTL `2698058` | 7.518 ns | **fails**: -0.791 ns, TNS -47.5 ns, 292 endpoints after placement; -0.926 ns, TNS -64.7 ns after the tree (worst ingress's `end_distance`); global route stopped with 133 overflows after 50 iterations; with less derating of the horizontal layers it routes without overflow, -11.259 ns and hold -1.450 ns before the stage's repair, -5.206 ns, TNS -1,661 ns and hold -0.717 ns after it (trial 60b), and -3.017 ns, TNS -1,278 ns and hold -0.717 ns with the stage's last `repair_design` (run 61, worst plane `v`'s FIFO into its reach registers); detailed route with 0 violations, -3.505 ns, TNS -1,389 ns, 2,088 endpoints and hold -0.596 ns on the flow's extraction (worst `u_plane_1.decided` into its channel-table macro); -3.525 ns, TNS -598 ns, 1,307 endpoints and hold +0.020 ns after the routed repair, -3.789 ns at 7.246 ns with 4.99% of the cells on failing paths; routability-driven placement -0.332 ns, tree -0.507 ns, global-route stage -3.803 ns (run 62); with the detoured clock nets routed again, -3.880 ns, TNS -624 ns and hold -0.496 ns at the end of the global-route stage (run 63), -3.262 ns, TNS -655.5 ns, 1,135 endpoints and hold +0.027 ns after the routed repair (run 64) | runs 60 (`2698058`, `dc81923`), 61 (`123bcc1`), 62 (`runs/62_routability.patch`), 63, 64, trial 60b (`a470497`) |
+| Core clock, base, RTL `2698058`, this floorplan | 7.518 ns | **fails**: -0.903 ns, TNS -58.8 ns, 297 endpoints after placement; -1.099 ns after the tree; global route with no overflow, -5.734 ns and hold -0.071 ns before the stage's repair, -1.701 ns, TNS -448.0 ns and hold +0.051 ns after it, worst ingress's `stream_time` into `end_distance`; plane `v`'s channel tables alone turned: -1.610 ns, TNS -570.5 ns (run 65) | run 67 (`d0d9a16`), run 65 (`3b215aa`) |
 | Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints; no overflow | run 42 (`c16ce2c`, flow `0c88083`) |
 | Core clock, base, routed | 7.518 ns | **fails**: run 56 (`f0c824b`) -2.305 ns and hold -0.099 ns on the flow's extraction after two antenna rounds; -2.146 ns, TNS -919 ns, 1,370 endpoints, hold +0.041 ns after the routed repair; run 56b, the same route with the repair over half of the endpoints, -2.132 ns, TNS -677 ns, 1,139 endpoints; run 42 -3.611 ns on the flow's extraction after the antenna round, -2.462 ns after the routed repair stage (hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 28 -1.091 ns after its routed repair | runs 56, 56b, 42, 28 |
-| Core clock, base, sign-off, this RTL | 7.518 ns | **fails**: run 61 -3.382 ns at the slow corner, 924 of 44,107 endpoints, TNS -408.5 ns, worst `u_plane_1.decided` into plane `v`'s channel-table macro (next -2.2 ns); recovery -0.268 ns (17 endpoints); hold -0.24 ns at one scan input (`scan_in[4]`); timing, placement, grid, macro and antenna checks only | run 61 (`2698058`, flow `1921a6f`) |
+| Core clock, base, sign-off, this RTL | 7.518 ns | **fails**: run 64 (clock nets rerouted) -3.124 ns at the slow corner, 817 of 44,107 endpoints, TNS -505 ns, worst `u_plane_1.decided` into plane `v`'s channel-table macro (next -2.030 ns); recovery +0.535 ns and hold met; timing, placement, grid, macro and antenna checks only. Run 61 -3.382 ns at the slow corner, 924 of 44,107 endpoints, TNS -408.5 ns, worst `u_plane_1.decided` into plane `v`'s channel-table macro (next -2.2 ns); recovery -0.268 ns (17 endpoints); hold -0.24 ns at one scan input (`scan_in[4]`); timing, placement, grid, macro and antenna checks only | runs 64 (`2698058`, `c660ad2` with `runs/63_clock_reroute.patch`), 61 (flow `1921a6f`) |
 | Core clock, base, sign-off, earlier RTL | 7.518 ns | **fails**: run 56 -1.990 ns at the slow corner, 957 of 44,029 endpoints, TNS -741 ns, worst `probe_time` through a 0.52 pF net routed round plane `v`'s accumulator macro; recovery -0.096 ns (16 endpoints, core reset into plane `v`'s label table); hold passes at every corner. Run 28 (RTL `e4c4950`): -0.906 ns | runs 56, 28 |
 | Core clock, after ECO | 7.246 ns | **fails**: round 1 on run 56's finished base stopped in its setup repair (RSZ-0074, `runs/58_routed.rst`), the base at -2.410 ns; round 1 on run 28's routed repair -1.355 to -2.055 ns, 0.171% of the standard cells touched; round 1 on run 40's detailed route -1.513 ns on its own timing, 888 cells touched, reroute unfinished | runs 56, 28, 40 |
-| Failing cells at 7.246 ns | 6% of standard cells | 6.52% on run 58's routed repair (14,475 of 221,885 cells, 3,061 endpoints, over the cap); 4.96% on run 56's routed repair (10,868 of 219,308 cells, 2,234 endpoints); 3.59% on run 28's repaired detailed route (7,055 of 196,690 cells); 3.32% at run 42's global route at 7.518 ns (6,854 of 206,754) | runs 58, 56, 28, 42 |
-| Hold | 0 ns, slow and fast | passes at every corner in run 56's sign-off; +0.041 ns (fast) after run 56's routed repair (flow extraction); +0.035 ns after run 42's routed repair stage (flow extraction); +0.046 ns fast on run 28's | runs 56, 42, 28 |
-| Slew, capacitance | sign-off limits | **fails**: run 56's sign-off, 10 pins over the slew limit and 11 over the capacitance limit at the slow corner, worst the coincidence net above (522 fF against 300 fF); one clock pin at 156.69 ps against 150 ps at the typical corner | run 56 |
+| Failing cells at 7.246 ns | 6% of standard cells | 4.25% on run 64's routed repair (9,456 of 222,474 cells, 1,833 endpoints); 6.52% on run 58's routed repair (14,475 of 221,885 cells, 3,061 endpoints, over the cap); 4.96% on run 56's routed repair (10,868 of 219,308 cells, 2,234 endpoints); 3.59% on run 28's repaired detailed route (7,055 of 196,690 cells); 3.32% at run 42's global route at 7.518 ns (6,854 of 206,754) | runs 58, 56, 28, 42 |
+| Hold | 0 ns, slow and fast | +0.027 ns (fast) after run 64's routed repair (flow extraction); passes at every corner in run 56's sign-off; +0.041 ns (fast) after run 56's routed repair (flow extraction); +0.035 ns after run 42's routed repair stage (flow extraction); +0.046 ns fast on run 28's | runs 56, 42, 28 |
+| Slew, capacitance | sign-off limits | **fails**: run 64's timing checks, 10 slew and 10 capacitance pins over at the slow corner, worst a coincidence net with an antenna diode (2.825 ns) and plane `v`'s channel-table `A_DOUT` pins (80.63 fF against 64 fF); clock slew 224.54 ps at four pins; run 56's sign-off, 10 pins over the slew limit and 11 over the capacitance limit at the slow corner, worst the coincidence net above (522 fF against 300 fF); one clock pin at 156.69 ps against 150 ps at the typical corner | run 56 |
 | Clock insertion (own target) | 3.0 ns | 3.246 ns on run 28's detailed route | run 28 |
 | Outline | 1.6:1, 52%, 6,773,100 um2 or less | 1.602:1, 6,624,093 um2; 55.26% starting utilization in run 56, a listed miss of `check_floorplan.py` | run 56 |
-| Global routing | no overflow | 0 overflow in run 61 (33 congestion iterations), routed in detail with 0 router violations; 0 overflow in run 56, routed in detail with 0 router violations after two antenna rounds; runs 28, 40 and 42 likewise | runs 61, 56, 42, 40, 28 |
+| Global routing | no overflow | 0 overflow in runs 64 and 67; 0 overflow in run 61 (33 congestion iterations), routed in detail with 0 router violations; 0 overflow in run 56, routed in detail with 0 router violations after two antenna rounds; runs 28, 40 and 42 likewise | runs 61, 56, 42, 40, 28 |
 | Size | about 32,000 cells (requirements) | **fails**: 177,422 cells at synthesis (run 60, `2698058`), 174,190 in run 58 (`7e6667f`), 174,229 in run 56; 174,230 cells counted in run 56's sign-off against its bar of 48,000 | runs 60, 58, 56 |
 | Throughput | 99% of the rule | **fails**: `rate_label_pressure` 8.8% (CL-33); `rate_one_tick` 100.0% (one tick a word); workload 99.6%, `one_bank` 100.4%, `double_step` 99.1%, isolated hits 100.0% to 101.6%, `labels_full` 101.6%, `time_steps` 101.0%; 58 probe streams within the interface's burst limit of 16 cycles 99.5% to 100.0% (run 57) | `tb/run.sh all`, `f0c824b`; run 57 on `2bb8aed` |
 | Testbench | all runs pass | **fails**: the 12 sign-off runs and 12 further runs pass (`tb/run.sh tests`, in CI); `partner_kept`, `partner_forced`, `ring_admission`, `forced_pacing`, `forced_backpressure` and `rate_label_pressure` fail as listed misses (CL-24 to CL-26, CL-33); self-test: every planted fault fails | `tb/run.sh all`, `2698058`; CI, `c9ac8b3` |
 | Mutants | 26 of 30, 14 of 20 in control | **fails**: 24 of 30 on `c9ac8b3` (survivors 6, 8, 13, 19, 21 and 26, studied in `runs/55_mutants.rst`; 27 is now caught by the `labels` run); control 18 of 20 passes (survivors 99 and 101; 96 and 108, new draws in coincidence's restructured compares, are caught by the `jump` run's new `far_bin_end` case, `runs/60_mutants.rst`); coverage passes | CI's function run on `c9ac8b3` |
-| Sign-off, base at 133 MHz | SIGNOFF PASS | **not signed off**: run 56 (`f0c824b`) passed 22 checks (lvs, routing, gatesim, equiv, crossings, power, ir, coverage, bench among them) and left slack, electrical, clocks, size and mutants open; its drc check had not ended after three hours, so the run gave no verdict (`runs/56_signoff.rst`). Run 58 (`7e6667f`) was judged by the timing, placement, grid, macro and antenna checks only: setup misses by 2.237 ns at 1,715 endpoints, hold and recovery pass, and antenna (one net), electrical and clocks fail (`runs/58_routed.rst`). Run 61 (current RTL) was judged by the same checks: slack, electrical and clocks open, antenna clean apart from its stale pending row, the others pass (`runs/61_global_route.rst`); the other checks were not run on it, where CI runs lock, design, bench, coverage and mutants, and `signoff run --early` on the placed database | runs 56, 58, 61; CI |
+| Sign-off, base at 133 MHz | SIGNOFF PASS | **not signed off**: run 56 (`f0c824b`) passed 22 checks (lvs, routing, gatesim, equiv, crossings, power, ir, coverage, bench among them) and left slack, electrical, clocks, size and mutants open; its drc check had not ended after three hours, so the run gave no verdict (`runs/56_signoff.rst`). Run 58 (`7e6667f`) was judged by the timing, placement, grid, macro and antenna checks only: setup misses by 2.237 ns at 1,715 endpoints, hold and recovery pass, and antenna (one net), electrical and clocks fail (`runs/58_routed.rst`). Runs 61 and 64 (current RTL) were judged by the same checks: slack, electrical and clocks open, the others pass; on run 64 clocks fail only on four pins' slew (`runs/61_global_route.rst`, `runs/64_macro_facing.rst`); the other checks were not run on it, where CI runs lock, design, bench, coverage and mutants, and `signoff run --early` on the placed database | runs 56, 58, 61, 64; CI |
 | Sign-off, ECO at 138 MHz | SIGNOFF PASS | never run: no ECO database of a routed base has been signed off; round 1 on run 56 stopped in its setup repair (RSZ-0074). `make signoff` now runs `signoff run signoff/lect_eco.toml` and the ECO cell, macro and self-test checks after the base | -- |
 
 ## Closed and open
@@ -158,19 +176,21 @@ Closed:
 - The flow from synthesis to GDS with settings split by stage, unit and congestion pictures, the ECO
   stage and hand-off views of both revisions, `make place-route-check` for judging placements, and
   optional placement fences (none in the flow).
+- The clock-net reroute of the global-route stage (`50d890e`): on run 64 the sign-off's recovery,
+  hold and port-register spread items pass, which the detoured clock nets had failed in run 61.
+- Plane `v`'s macro rows facing their own units (run 67's floorplan), checked by
+  `make check-floorplan` against the placed cells of each unit.
 - Own checks, each seen to fail on a bad input: floorplan and region density, clock insertion and
   port-register spread, scan shift through all 8 chains, four-state check, document check, flow logs,
   ECO cells touched, frozen macros and the 7.246 ns margin count.
 
 Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
-- Layout and sign-off of the current RTL at both revisions. Run 61 (`2698058`, flow `1921a6f`) is
-  routed, repaired and finished; the sign-off's timing checks miss setup by 3.382 ns at 924
-  endpoints, and its full sign-off has not run. The global
-  route detours the clock tree's nets, and the hold repair against the skew they add puts delay cells
-  on 890 of its 2,093 failing setup paths; a reroute of those nets (run 63) is still to be taken
-  into the flow and routed in detail (`runs/61_global_route.rst`). The flow from a clean checkout to the routed repair takes about five
-  hours. ECO round 1 on run 56's finished base stopped
+- Layout and sign-off of the current RTL at both revisions. Run 64 (`2698058`, the clock-net
+  reroute) is routed, repaired and finished at -3.262 ns; run 67 (the flow's floorplan, plane `v`'s
+  rows turned toward their units) ends its global-route stage at -1.701 ns and was being routed in
+  detail at this commit. No full sign-off of the current RTL has run. The flow from a clean checkout
+  to the routed repair takes about five hours. ECO round 1 on run 56's finished base stopped
   in its setup repair with RSZ-0074, so the ECO level has no database.
 - Setup. Run 56's sign-off misses 7.518 ns by 1.990 ns at 957 endpoints, and recovery by 0.096 ns;
   run 58's routed repair reads -2.388 ns on the flow's extraction. The routed repair inserts no setup
@@ -180,9 +200,9 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
   The worst path goes through a coincidence net that the router takes round plane `v`'s upper
   accumulator macro (0.52 pF for pins 220 um apart), which neither repair buffers, because
   coincidence spills into the middle band (runs 44 to 47). About 400 endpoints started at ingress's
-  TICK_GAP register, now copied in each plane engine (not yet measured past placement). Plane `v`
-  still lies on both sides of its macro rows, and plane `u`'s closer spills south of plane `v`'s
-  west channel table (CL-06).
+  TICK_GAP register, now copied in each plane engine (not yet measured past placement). Plane `v`'s
+  rows face their units since run 67, but 734 nets still cross them, and plane `u`'s closer spills
+  south of plane `v`'s west channel table (CL-06).
 - Forced survivors as partners (CL-24, `partner_forced`): a survivor decided by force is released
   once a plane has waited 12 cycles for a place, and a survivor decided later within W misses it.
   The interface can need about 30 forced corners of one plane at once, more than the ring holds. A
@@ -207,9 +227,10 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
   `far_bin_end` case catches mutant 96 only in rounds where the lower survivor lands at the ring's
   first place (4 of 24 rounds), so a timing change can lose it (`runs/60_mutants.rst`).
 - Size: 177,422 cells at synthesis (run 60) against about 32,000.
-- Electrical and clock-slew items of run 56's sign-off (CL-08, CL-09); on run 61, 9 slew and 11
-  capacitance pins at plane `v`'s macros, clock slew up to 544.53 ps and the port registers' spread
-  (0.800 ns), both from detoured clock nets; and the horizon's
+- Electrical and clock-slew items of run 56's sign-off (CL-08, CL-09); on run 64, 10 slew and 10
+  capacitance pins (a coincidence net, plane `v`'s channel-table outputs) and clock slew up to
+  224.54 ps at four pins, while the port registers' spread passes since the clock nets are routed
+  again; and the horizon's
   first-edge corner, checked by a bounded run only (CL-17): `make proof-horizon` (outside CI) holds
   `horizon_exact` for 25 cycles, deeper runs time out, and one spoiled copy
   (`corner_present_time`) is not caught. The plane FIFO's comment gives its rebuilt time as exact
