@@ -113,6 +113,37 @@ own unit's cells are placed, instead of against the middle of the band. On run 6
 fails all four of plane ``v``'s macros, and on run 67's it passes; the self-test adds a layout with
 the channel-table cells mirrored through their row, which it rejects.
 
+Setup buffering in the routed repair (trial on run 61)
+------------------------------------------------------
+
+The routed repair has never inserted a setup buffer (``runs/58_routed.rst``). Two causes were found
+on a copy of run 61's detailed route. ``read_spef`` sets no parasitics source for the resizer, so
+every buffering try fails (RSZ-0075). With a global-route source instead, the router takes the guides
+stored in the database as the routes of the routed nets, and 24,315 of 756,442 pins of run 61's
+routed database lie outside their own net's guides, which gives GRT-0304 and EST-0026 and, in the
+ECO round, RSZ-0074. ``runs/64_routed_buffering.patch`` (not in the flow) takes a placement estimate
+as the source before the SPEFs are read, keeps it while ``repair_timing`` runs (the tool otherwise
+switches to the guide-based source once every net has wires), takes the wires off every net on a
+changed cell and routes those nets with a full global route against the wires of the others. The
+same change is made to the ECO round.
+
+===================================== ==================== ====================
+Routed repair on run 61's route       Run 61 (flow)        Trial
+===================================== ==================== ====================
+setup WNS / TNS (ns), own estimate    -3.071 / -580.9      -2.546 / -458.2
+failing endpoints                     1,012                691
+setup buffers inserted / removed      0 / 0                227 / 155
+hold buffers, cells resized           428, 878             45, 635
+RSZ-0075 warnings                     1,001                0
+nets routed again                     1,978                4,457
+===================================== ==================== ====================
+
+The global route of the changed nets took 1.6 minutes without overflow and the detailed route ended
+with no violation, but at two threads it took 116 minutes, and the trial was stopped in its second
+antenna round (2 nets left of 33), so it has no finished database and no extracted timing. Its own
+figures time changed nets on length estimates, which are optimistic for detoured nets. The worst
+endpoint is unchanged.
+
 Not run
 -------
 
