@@ -196,7 +196,10 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
   run 58's routed repair reads -2.388 ns on the flow's extraction. The routed repair inserts no setup
   buffer, because it reads SPEFs without a parasitics source for the resizer (RSZ-0075 on every
   buffering try, EST-0027), and a mend tried on a copy makes its closing global route stop with
-  GRT-0116 (`runs/58_routed.rst`).
+  GRT-0116 (`runs/58_routed.rst`). A second mend (`runs/64_routed_buffering.patch`, not in the
+  flow) buffers on a placement estimate and routes the changed nets with a full global route; on run
+  61's route its own figures go from -3.071 to -2.546 ns and from 1,012 to 691 endpoints, but it was
+  stopped before the stage ended and has no extracted result (`runs/64_macro_facing.rst`).
   The worst path goes through a coincidence net that the router takes round plane `v`'s upper
   accumulator macro (0.52 pF for pins 220 um apart), which neither repair buffers, because
   coincidence spills into the middle band (runs 44 to 47). About 400 endpoints started at ingress's
