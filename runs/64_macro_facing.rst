@@ -108,6 +108,14 @@ capacitance limit at the end of the stage. Run 65 has the better worst path (-1.
 ``pending_time``), run 67 the better total, fewer failing endpoints and 2.2% less wire, and only run
 67 has every macro facing its own unit, so the flow takes run 67's floorplan.
 
+Run 67 was then routed in detail (11 threads, 60 minutes, no violation; one antenna round, 18 nets,
+none left). On the flow's extraction it reads -1.693 ns with 774 failing endpoints and hold
+-0.023 ns, against -4.151 ns and -0.285 ns for run 64 and -3.505 ns (2,088 endpoints) for run 61.
+The detailed route lost nothing against the global-route stage. The routed repair's own figures
+after its setup and hold repair are -1.086 ns, TNS -110.3 ns, 456 endpoints and hold +0.050 ns; the
+stage was still routing its changes when this record was written, so run 67 has no finished
+database yet.
+
 ``make check-floorplan`` now checks each of a plane's macros against the side of its row where its
 own unit's cells are placed, instead of against the middle of the band. On run 61's placement it
 fails all four of plane ``v``'s macros, and on run 67's it passes; the self-test adds a layout with
@@ -147,6 +155,6 @@ endpoint is unchanged.
 Not run
 -------
 
-Run 65's detailed route was stopped in its third pass when run 67 was chosen. The detailed route of
-run 67 is reported in the rows of ``runs.rst`` as it ends. Neither run 64 nor run 67 has been through
-drc, lvs, gatesim, power, ir or the function checks of the sign-off.
+Run 65's detailed route was stopped in its third pass when run 67 was chosen. Run 67's routed
+repair, finish and sign-off had not ended. Neither run 64 nor run 67 has been through drc, lvs,
+gatesim, power, ir or the function checks of the sign-off.

@@ -107,8 +107,10 @@ upper row, 5,621 of 6,338 accumulator cells south of the lower row). Since run 6
 rows toward their units. On the same synthesis the global-route stage then ends at -1.701 ns, TNS
 -448.0 ns and hold +0.051 ns (run 63: -3.880 ns, -623.5 ns, -0.496 ns), with 5.3% less wire and no
 pin over the slew or capacitance limit; the worst paths are now ingress's `stream_time` into its
-`end_distance` and plane `v`'s FIFO counters. Run 67's detailed route had not ended at this
-commit.
+`end_distance` and plane `v`'s FIFO counters. Run 67 routes in detail with no violation and reads
+-1.693 ns, 774 endpoints and hold -0.023 ns on the flow's extraction (run 64: -4.151 ns), and its
+routed repair's own figures are -1.086 ns, TNS -110.3 ns and 456 endpoints; that stage, finish and
+sign-off had not ended at this commit.
 Routability-driven placement (run 62, `runs/62_routability.patch` on
 `248bc51`, not in the flow) gives the best placement and tree so far (-0.332 and -0.507 ns), but ends the global-route stage at -3.803 ns for the same reason
 (`runs/61_global_route.rst`). The routed repair now clears decap beside a gate that breaks the antenna
@@ -130,7 +132,7 @@ function run: `tb/run.sh tests`, coverage and mutants), and run 28 with its ECO 
 | Core clock, base, this RTL (`f0c824b`) | 7.518 ns | **fails**: -0.803 ns after placement, -1.005 ns after the tree (worst ingress's `end_distance`); global route with no overflow after 22 congestion iterations, -10.110 ns and hold -0.288 ns before its repair, -2.078 ns, TNS -909 ns and hold +0.008 ns after it, worst coincidence's `probe_time`; routed and signed off below | run 56 |
 | Core clock, base, RTL `7e6667f` | 7.518 ns | **fails**: -1.152 ns after placement, -1.402 ns after the tree, -3.176 ns, TNS -2,167 ns and hold -0.769 ns after the global route's repair (worst plane `v`'s `lookup_valid` fanout), -3.431 ns on the detailed route; -2.388 ns, TNS -1,580 ns, 2,112 endpoints and hold +0.033 ns after the routed repair, worst the cuts' held survivor into coincidence's `pending_time` | run 58 (`512cf24`) |
 | Core clock, base, RTL `2698058` | 7.518 ns | **fails**: -0.791 ns, TNS -47.5 ns, 292 endpoints after placement; -0.926 ns, TNS -64.7 ns after the tree (worst ingress's `end_distance`); global route stopped with 133 overflows after 50 iterations; with less derating of the horizontal layers it routes without overflow, -11.259 ns and hold -1.450 ns before the stage's repair, -5.206 ns, TNS -1,661 ns and hold -0.717 ns after it (trial 60b), and -3.017 ns, TNS -1,278 ns and hold -0.717 ns with the stage's last `repair_design` (run 61, worst plane `v`'s FIFO into its reach registers); detailed route with 0 violations, -3.505 ns, TNS -1,389 ns, 2,088 endpoints and hold -0.596 ns on the flow's extraction (worst `u_plane_1.decided` into its channel-table macro); -3.525 ns, TNS -598 ns, 1,307 endpoints and hold +0.020 ns after the routed repair, -3.789 ns at 7.246 ns with 4.99% of the cells on failing paths; routability-driven placement -0.332 ns, tree -0.507 ns, global-route stage -3.803 ns (run 62); with the detoured clock nets routed again, -3.880 ns, TNS -624 ns and hold -0.496 ns at the end of the global-route stage (run 63), -3.262 ns, TNS -655.5 ns, 1,135 endpoints and hold +0.027 ns after the routed repair (run 64) | runs 60 (`2698058`, `dc81923`), 61 (`123bcc1`), 62 (`runs/62_routability.patch`), 63, 64, trial 60b (`a470497`) |
-| Core clock, base, RTL `2698058`, this floorplan | 7.518 ns | **fails**: -0.903 ns, TNS -58.8 ns, 297 endpoints after placement; -1.099 ns after the tree; global route with no overflow, -5.734 ns and hold -0.071 ns before the stage's repair, -1.701 ns, TNS -448.0 ns and hold +0.051 ns after it, worst ingress's `stream_time` into `end_distance`; plane `v`'s channel tables alone turned: -1.610 ns, TNS -570.5 ns (run 65) | run 67 (`d0d9a16`), run 65 (`3b215aa`) |
+| Core clock, base, RTL `2698058`, this floorplan | 7.518 ns | **fails**: -0.903 ns, TNS -58.8 ns, 297 endpoints after placement; -1.099 ns after the tree; global route with no overflow, -5.734 ns and hold -0.071 ns before the stage's repair, -1.701 ns, TNS -448.0 ns and hold +0.051 ns after it, worst ingress's `stream_time` into `end_distance`; detailed route with 0 violations, -1.693 ns, 774 endpoints and hold -0.023 ns on the flow's extraction; routed repair unfinished (own figures -1.086 ns, 456 endpoints); plane `v`'s channel tables alone turned: -1.610 ns, TNS -570.5 ns (run 65) | run 67 (`d0d9a16`), run 65 (`3b215aa`) |
 | Core clock, base, global route | 7.518 ns | **fails**: -3.515 ns after the stage's repair with the Metal5 estimate, TNS -560 ns, 1,224 endpoints; no overflow | run 42 (`c16ce2c`, flow `0c88083`) |
 | Core clock, base, routed | 7.518 ns | **fails**: run 56 (`f0c824b`) -2.305 ns and hold -0.099 ns on the flow's extraction after two antenna rounds; -2.146 ns, TNS -919 ns, 1,370 endpoints, hold +0.041 ns after the routed repair; run 56b, the same route with the repair over half of the endpoints, -2.132 ns, TNS -677 ns, 1,139 endpoints; run 42 -3.611 ns on the flow's extraction after the antenna round, -2.462 ns after the routed repair stage (hold +0.035 ns, 0 router violations), worst plane `v`'s channel table across its macro row; run 28 -1.091 ns after its routed repair | runs 56, 56b, 42, 28 |
 | Core clock, base, sign-off, this RTL | 7.518 ns | **fails**: run 64 (clock nets rerouted) -3.124 ns at the slow corner, 817 of 44,107 endpoints, TNS -505 ns, worst `u_plane_1.decided` into plane `v`'s channel-table macro (next -2.030 ns); recovery +0.535 ns and hold met; timing, placement, grid, macro and antenna checks only. Run 61 -3.382 ns at the slow corner, 924 of 44,107 endpoints, TNS -408.5 ns, worst `u_plane_1.decided` into plane `v`'s channel-table macro (next -2.2 ns); recovery -0.268 ns (17 endpoints); hold -0.24 ns at one scan input (`scan_in[4]`); timing, placement, grid, macro and antenna checks only | runs 64 (`2698058`, `c660ad2` with `runs/63_clock_reroute.patch`), 61 (flow `1921a6f`) |
@@ -188,8 +190,8 @@ Open, each with its row in `signoff/pending` or `doc/design_review.rst`:
 
 - Layout and sign-off of the current RTL at both revisions. Run 64 (`2698058`, the clock-net
   reroute) is routed, repaired and finished at -3.262 ns; run 67 (the flow's floorplan, plane `v`'s
-  rows turned toward their units) ends its global-route stage at -1.701 ns and was being routed in
-  detail at this commit. No full sign-off of the current RTL has run. The flow from a clean checkout
+  rows turned toward their units) is routed in detail at -1.693 ns on the flow's extraction, and its
+  routed repair, finish and sign-off had not ended at this commit. No full sign-off of the current RTL has run. The flow from a clean checkout
   to the routed repair takes about five hours. ECO round 1 on run 56's finished base stopped
   in its setup repair with RSZ-0074, so the ECO level has no database.
 - Setup. Run 56's sign-off misses 7.518 ns by 1.990 ns at 957 endpoints, and recovery by 0.096 ns;
