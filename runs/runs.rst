@@ -95,8 +95,8 @@ Run RTL, flow                Stage        WNS (ns)  TNS (ns)   WNS 7.246  Hold (
 65  2698058, 3b215aa         placement    -0.474    -29.3      --         --          --         --    177,422        2,718,680
 65  2698058, 3b215aa         clock tree   -0.771    -65.9      --         --          --         --    177,422        2,718,680
 65  2698058, 3b215aa         global route -1.610    -570       --         +0.031      0          --    177,422        2,718,680
-66  2698058, b7ed930         placement    -0.344    -16.8      --         --          --         --    177,422        2,718,680
-66  2698058, b7ed930         clock tree   -0.428    -27.5      --         --          --         --    177,422        2,718,680
+66  2698058, trial           placement    -0.344    -16.8      --         --          --         --    177,422        2,718,680
+66  2698058, trial           clock tree   -0.428    -27.5      --         --          --         --    177,422        2,718,680
 67  2698058, d0d9a16         placement    -0.903    -58.8      --         --          --         --    177,422        2,718,680
 67  2698058, d0d9a16         clock tree   -1.099    -83.5      --         --          --         --    177,422        2,718,680
 67  2698058, d0d9a16         global route -1.701    -448       --         +0.051      0          --    177,422        2,718,680
@@ -138,7 +138,7 @@ placement repair's last line. Run 28's second row is its detailed route after th
 round, timed by ``flow/report.tcl`` with its own extraction (0 router violations; the sign-off's DRC
 has not read it). Run 32's row is its global-route stage's last report, after hold repair (-1.732 ns after the
 setup repair alone). Runs 30, 31 and 33 give the placed database timed by ``flow/report.tcl``;
-runs 30 and 31 were stopped in their clock tree step, and run 33 was built to placement only. Run 34 is run 32's placement with the macro clock buffers and the tree's hold margin, and runs 34 and 35 give the global-route stage's report after its repair, as run 32 does. Run 36 is run 35's RTL with ABC sizing without wire-load models, built to placement and not kept. Run 28's third row is its routed repair stage, finished and timed with its own extraction (``34_macro_clocks.rst``). Runs 37 and 38 are run 35's placement with a delay cell in front of each clock-gate enable register's clock, by two rules; run 38's is kept (``37_enable_clock.rst``). ECO round 1 on run 28's routed repair is in ``eco_rounds.rst``. Run 40 is a clean build of the current RTL, routed in detail and timed with the flow's extraction (0 router violations after two antenna rounds). Run 41's row is the clock delay trial on run 40's global route (``make capture-trial``, no database written); run 41 itself, with the step inside the global-route stage, crashed (``40_routed.rst``). Run 42 is a clean build of the RTL with the burst counter's pass change, whose global route is timed with Metal5 at 2.5 times the platform's capacitance (``42_metal5_estimate.rst``); its row is not comparable with the global-route rows before it, which took the platform's value. Run 42's second row is its detailed route after one antenna round on the flow's extraction; its TNS is that of the database before the antenna round (``make estimate-check``). Its third row is the routed repair stage's database on the flow's extraction, whose TNS was not taken. Run 56's fifth row is its routed repair stage finished and timed by ``flow/report.tcl`` at both periods, its sixth the sign-off's slow-corner setup with hold at every corner (``56_signoff.rst``). Run 56b repairs run 56's detailed route again with the wider setup repair. Run 58 is a clean build of the RTL with each plane's TICK_GAP copy; its rows are the placement and tree repairs' last lines, the global-route stage after its repair, the detailed route on the flow's extraction and the routed repair timed by ``flow/report.tcl`` at both periods. Run 58c is run 58's tree database with setup repair buffering in the global-route stage. Run 60 is a clean build of the restructured RTL through the tree; its global route stopped with overflow. Run 60b routes run 60's tree with less derating of the horizontal layers; its row is the global-route stage after its repair (``60_timing_changes.rst``). Run 61 is run 60's tree through the global-route stage with that derating and a last ``repair_design`` after the stage's incremental route, then routed in detail, repaired by the routed repair of ``1921a6f``, finished and judged by the sign-off's timing, placement, grid, macro and antenna checks; run 62 is run 60's synthesis placed again with routability-driven global placement, built to its global route; run 63 is run 61's tree through the global-route stage with the detoured clock nets routed again (``61_global_route.rst``). Run 64 is run 63's global-route database routed in detail, repaired by the routed repair of ``1921a6f`` and finished; its routed row is the flow's extraction before that repair, its second row the finished database timed by ``flow/report.tcl``, its third the sign-off's timing, placement, grid, macro and antenna checks (hold the worst over the corners). Runs 65 to 67 are run 60's synthesis built again from the floorplan with plane ``v``'s channel tables mirrored (65), that and routability-driven placement (66, stopped after its first global route) and both of plane ``v``'s rows turned (67, the flow's floorplan since), each with the clock-net reroute (``64_macro_facing.rst``). Run 67's routed row is its detailed route on the flow's extraction, before the routed repair.
+runs 30 and 31 were stopped in their clock tree step, and run 33 was built to placement only. Run 34 is run 32's placement with the macro clock buffers and the tree's hold margin, and runs 34 and 35 give the global-route stage's report after its repair, as run 32 does. Run 36 is run 35's RTL with ABC sizing without wire-load models, built to placement and not kept. Run 28's third row is its routed repair stage, finished and timed with its own extraction (``34_macro_clocks.rst``). Runs 37 and 38 are run 35's placement with a delay cell in front of each clock-gate enable register's clock, by two rules; run 38's is kept (``37_enable_clock.rst``). ECO round 1 on run 28's routed repair is in ``eco_rounds.rst``. Run 40 is a clean build of the current RTL, routed in detail and timed with the flow's extraction (0 router violations after two antenna rounds). Run 41's row is the clock delay trial on run 40's global route (``make capture-trial``, no database written); run 41 itself, with the step inside the global-route stage, crashed (``40_routed.rst``). Run 42 is a clean build of the RTL with the burst counter's pass change, whose global route is timed with Metal5 at 2.5 times the platform's capacitance (``42_metal5_estimate.rst``); its row is not comparable with the global-route rows before it, which took the platform's value. Run 42's second row is its detailed route after one antenna round on the flow's extraction; its TNS is that of the database before the antenna round (``make estimate-check``). Its third row is the routed repair stage's database on the flow's extraction, whose TNS was not taken. Run 56's fifth row is its routed repair stage finished and timed by ``flow/report.tcl`` at both periods, its sixth the sign-off's slow-corner setup with hold at every corner (``56_signoff.rst``). Run 56b repairs run 56's detailed route again with the wider setup repair. Run 58 is a clean build of the RTL with each plane's TICK_GAP copy; its rows are the placement and tree repairs' last lines, the global-route stage after its repair, the detailed route on the flow's extraction and the routed repair timed by ``flow/report.tcl`` at both periods. Run 58c is run 58's tree database with setup repair buffering in the global-route stage. Run 60 is a clean build of the restructured RTL through the tree; its global route stopped with overflow. Run 60b routes run 60's tree with less derating of the horizontal layers; its row is the global-route stage after its repair (``60_timing_changes.rst``). Run 61 is run 60's tree through the global-route stage with that derating and a last ``repair_design`` after the stage's incremental route, then routed in detail, repaired by the routed repair of ``1921a6f``, finished and judged by the sign-off's timing, placement, grid, macro and antenna checks; run 62 is run 60's synthesis placed again with routability-driven global placement, built to its global route; run 63 is run 61's tree through the global-route stage with the detoured clock nets routed again (``61_global_route.rst``). Run 64 is run 63's global-route database routed in detail, repaired by the routed repair of ``1921a6f`` and finished; its routed row is the flow's extraction before that repair, its second row the finished database timed by ``flow/report.tcl``, its third the sign-off's timing, placement, grid, macro and antenna checks (hold the worst over the corners). Runs 65 to 67 are run 60's synthesis built again from the floorplan with plane ``v``'s channel tables mirrored (65), that and routability-driven placement (66, ``3b215aa`` with ``62_routability.patch``, stopped after its first global route) and both of plane ``v``'s rows turned (67, the flow's floorplan since), each with the clock-net reroute (``64_macro_facing.rst``). Run 67's routed row is its detailed route on the flow's extraction, before the routed repair.
 
 Records: ``01_first_full_size.rst``, ``02_after_area_rework.rst``, ``03_per_module_mapping.rst``,
 ``04_old_mapping_5750b1c.rst``, ``05_labels_sizing.rst``, ``07_mutants.rst`` (mutants, no flow),

@@ -118,7 +118,7 @@ rule before its diode goes in, and stops if a net is left over the limit; run 61
 passes the antenna check.
 
 This README is at the commit that carries it. Its figures name their run: run 67 (`d0d9a16`), run 65
-(`3b215aa`), run 66 (`b7ed930`), run 64 (`c660ad2` with `runs/63_clock_reroute.patch`), run 61
+(`3b215aa`), run 66 (`3b215aa` with `runs/62_routability.patch`), run 64 (`c660ad2` with `runs/63_clock_reroute.patch`), run 61
 (`2698058`, `123bcc1`, routed repair `1921a6f`),
 run 62 (`runs/62_routability.patch`), run 63 (`runs/63_clock_reroute.patch`), run 60 (`2698058`, `dc81923`)
 with trial 60b (`a470497`), run 58 (`512cf24`) with trial 58c (`ce29ba8`), run 57
