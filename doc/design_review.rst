@@ -657,27 +657,25 @@ flow.
      - ``partner_kept``: N 2, W 100; u 5 at 1900, then 16 hits on plane ``v`` at ticks 2000 to 2045
        at the full input rate, x 7 at 2500. The 16 ``v`` survivors fill the 12 ring places, and once
        no survivor had entered for 12 cycles a stale entry was overwritten although an undecided
-       ``u`` survivor still needed it. ``v`` 2000 was overwritten while ``u`` 1900 waited for the
-       ``x`` horizon, and ``u`` 1900 was then dropped without a partner.
+       ``u`` survivor still needed it. ``partner_forced`` (N 2, W 20, G 8; an oversized ``x`` track
+       holds ``x``'s horizon 127 ticks behind S, 40 ``v`` hits 5 ticks apart, then cluster A on
+       ``x`` with its corner at the first ``v`` hit): with a readback after each word 36 ``v``
+       survivors are forced, the marking turn that started after a plane waited 12 cycles for a
+       place released the entries that A needs, and A was lost. About 30 forced corners are in use
+       at once there, more than the ring holds.
      - Every entry within W of a survivor in its decision turn records that survivor's plane, and
-       a survivor starts its own turn with the planes it already holds. A survivor decided with
-       every other horizon past T + W is released at once, one decided by force after its own
-       marking turn. Only released entries are overwritten, and the overwrite after 12 idle
-       cycles is gone (specification, "Coincidence").
-     - ``tb/run.sh partner_kept``: ``u`` 1900 is kept. The run still fails, because ``v`` 2000 is
-       decided before the full buffer is seen at the full input rate (CL-26).
-       ``tb/run.sh partner_forced`` (N 2, W 20, G 8; an oversized ``x`` track holds ``x``'s horizon
-       127 ticks behind S, 40 ``v`` hits 5 ticks apart, then cluster A on ``x`` with its corner at
-       the first ``v`` hit, for four values of the start): with a readback after each word 36
-       ``v`` survivors are forced as the interface says, the entries that A needs are released by
-       the marking turn that starts after a plane waited 12 cycles for a place, and A is lost. The
-       interface keeps about 30 forced ``v`` corners in use at once here, more than the ring holds,
-       so a mend needs a map of forced corners by tick. One with 2,048 ticks a plane (6,144 flops)
-       makes A leave but adds about 670,000 um2, a quarter of the logic area, and is not part of
-       the design; a map of 1,024 ticks a plane adds about 359,000 um2, fails a unit case whose
-       horizons stand 1,000 ticks behind and leaves 3 forced flags wrong in ``ring_admission``
-       (``runs/59_partner_map.rst``)
-     - open
+       every decided entry is released at its decision. A corner decided by force goes into one of
+       three forced spans of its plane, which a later decision turn reads as partners, and a span is
+       freed once every other horizon and the least undecided tick lie beyond it plus W. The
+       marking turn and the overwrite after 12 idle cycles are gone (specification, "Coincidence and
+       burst counter"). Coincidence grows from 16,219 to 23,787 cells and from 2,703 to 3,926 flops
+       (287,000 to 418,000 um2, ``tests/unit/unit_area.sh coincidence``). A fourth group of forced
+       corners more than W apart on one plane widens the nearest span, which can report a partner
+       that is not there; no test reaches that case.
+     - ``tb/run.sh partner_forced`` and ``partner_kept``; ``tests/unit/run_coincidence.sh``, whose
+       draw 7 (W 255) dropped ``v`` 137419 on ``712a203`` although the forced ``u`` 137474 lay
+       within W
+     - open (CL-26)
    * - CL-25
      - high
      - ``ring_admission``: N 2, W 158, single hits on all planes with a timestamp after each, link

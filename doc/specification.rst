@@ -390,17 +390,26 @@ again.
 Survivors that were already decided, kept or not, still count as partners for survivors of other
 planes decided later. During a probe's turn every entry of another plane within W of T records the
 probe's plane in its partner flags, and a probe starts its own turn with its flags as the planes
-already found. A decided entry is therefore needed only by survivors that enter after its turn:
+already found. Every entry is released at its decision, and a survivor may overwrite the entry at
+the wrap point when that entry is stale (not kept, or sent and counted) and released.
 
-* A survivor decided with every other horizon past T + W is released at its decision, because no
-  survivor within W of it can still arrive.
-* A survivor decided by force is released by a marking turn, which is a probe's turn that decides
-  nothing. It starts once the entry is clear, or once some plane with room has waited 12 cycles
-  for a place. Only in that second case can a survivor that arrives later within W miss it as a
-  partner.
+* A survivor decided with every other horizon past T + W is needed by no survivor that enters later,
+  because none within W of it can still arrive.
+* A survivor decided by force can be needed by a survivor of another plane that arrives later within
+  W, so its corner goes into a forced span. Nine spans, three for each plane, circulate as the ring
+  does, and each holds a least and a greatest corner. A forced corner widens the first span of its
+  plane that it lies within W of, or else takes a free span of its plane, so the ticks within W of a
+  span are exactly the ticks within W of the corners in it. During a probe's turn every span of
+  another plane within W of T adds that plane to the probe's partners. A span is freed once every
+  other horizon and ``undecided_time``, the least T of an undecided entry, lie beyond its greatest
+  corner plus W, since no survivor that could still count it is then left or to come. A decision
+  does not start while a corner waits for its span, which takes at most 18 cycles.
 
-A survivor may overwrite the entry at the wrap point when that entry is stale (not kept, or sent and
-counted) and released. With N of 1 or less every stale entry is released.
+``undecided_time`` is found over each turn as ``pending_time`` is, and an entering survivor lowers it
+at once. A forced corner that finds neither a span to widen nor a free one of its plane within a
+round widens the nearest span of its plane, which then also covers the ticks between its corners, so
+a later survivor there can be kept without a partner. This happens only when the live forced corners
+of one plane fall into more than three groups more than W apart.
 
 A plane is forced when four of its survivors are undecided, none of them is clear and a fifth has
 waited in its cuts for a whole turn. The survivor with the least T among the four is then decided
@@ -409,8 +418,8 @@ waits behind kept entries of its own plane, because its corner then holds that p
 the stream's and the force would follow the link's pacing.
 
 The ring cannot deadlock while ingress holds the stream. Since no plane holds more than four
-places, a plane with room always finds a place that is empty or stale within a turn, and a stale
-entry that is not yet released gets its marking turn. A survivor in the cuts of plane p therefore
+places, a plane with room always finds a place that is empty or stale within a turn, and every stale
+entry is released. A survivor in the cuts of plane p therefore
 waits only for p's own held entries, and each of them leaves without further input:
 
 * Undecided entries are decided once the other horizons pass T + W, or by force when there are four
@@ -447,26 +456,32 @@ runs that test them, but a held word takes about 60 cycles, so dense streams wit
 1.7% of the throughput rule, and two planes that reach their buffers at one word can still differ
 (7 forced flags among 282 records). It is not part of the design.
 
-We keep this design for now. An exact one needs the block to rebuild, at the word that fills a
-buffer, the state that the stream has there, whatever the pacing. The block has none of the three
-things that takes:
+We keep this design for now. An exact one must decide, at the word that fills a buffer, on the
+state that the stream has there, whatever the pacing. What that takes:
 
-* A stream position for every survivor. A cluster closed as due is closed by the first word whose
-  time passes its newest tick plus G, and that is often a word of another plane, which its own plane
-  never sees. Each plane would need the positions and times of all words, not the latest stream time.
-* Each plane's horizon at every position, including positions of words that do not reach it. A quiet
-  plane's horizon is S, and it falls by up to 127 when the plane takes a hit, so a decision that the
-  stream takes at the peak before the fall is lost to a block that looks later. A ring that sees each
-  entry once in 12 cycles cannot follow such peaks.
-* Coincidence taking survivors and horizons in stream order, merged across the three planes by
-  position, deciding at each position what the stream decides there, and forcing only at the position
-  that filled a buffer, on the survivors of that position and earlier ones.
+* A stream position for every survivor. A cluster closed as due arrives at the first word whose time
+  passes its newest tick plus G, which is often a word of another plane. The close key (newest tick
+  plus G) orders it against the words, so a log of the stream times of the words, kept by ingress
+  for coincidence, places every due survivor. A truncated cluster arrives at the hit that truncated
+  it, so its record must carry that hit's position.
+* Each plane's horizon at every word. A horizon falls only when a plane without an open cluster
+  takes a hit. The least horizon of the other planes of p can only fall there when the third plane
+  has no open cluster either, and the value before the fall is then S before the hit, which ingress
+  knows. Between falls every horizon only rises, so a forced check needs the horizons at its own word
+  and the last such peak. A plane with open clusters has the least newest tick of those clusters at
+  that word, minus 127, as its horizon. Its engine has moved on by the time coincidence looks, so
+  coincidence would keep a copy of each plane's root newest ticks, updated from the engine's hits in
+  stream order (48 entries a plane and a filtered least of them).
+* Storage for every survivor of one word. A forced decision counts the survivors of its own word on
+  the other planes, and a decision at that word counts every survivor within W, so all survivors
+  that one word closes must be held before any of them is decided. One timestamp can close every open
+  cluster of every plane.
 
 Holding ingress instead, until the block has caught up with every word that could force, was tried at
 ``013d751`` (above). The hold has to cover every word after which a plane could hold five undecided
-survivors, and with clusters open on a plane nearly every word qualifies. A sharper test needs the
-number of clusters that the next word's time closes on each plane, which only the closers know, and
-still misses the peaks of the second point.
+survivors. By the model, the testbench workload with N of 2 leaves four undecided survivors on a
+plane after about half of its 10,616 words and forces 469 times, so such a hold stops nearly every
+word, whatever test decides it.
 
 A kept survivor's count goes to the burst counter only when T is below ``count_limit``. Until then
 the survivor stays in the ring. ``pending_time`` is the least T of a survivor that is undecided, or

@@ -35,7 +35,6 @@ module coincidence
   localparam int ENTRIES = PLANES * SLOTS;      // ring length
   localparam int PAYLOAD_BITS = $bits(cluster_t) - TIME_BITS - 1;
   localparam int FORCE_DELAY = ENTRIES + 1;     // stall cycles before a forced decision
-  localparam int STARVE_MARK = ENTRIES;         // wait for a place before a forced entry is given up
 
   typedef logic [PAYLOAD_BITS-1:0] payload_t;
 
@@ -203,13 +202,11 @@ module coincidence
   // idle.
   logic [1:0]        turn;
   logic              kept_free;
-  logic [PLANES-1:0] eligible;
   logic [PLANES-1:0] grant;
   logic [PLANES-1:0] offer_grant;   // the round-robin choice before the place and arbiter checks
   logic [1:0]        insert_plane;
   logic              place_open;
   logic              insert;
-  logic [3:0]        starve;
 
   // The round-robin choice is made among the offered survivors, and the arbiter check of N of 1
   // gates only its result, because kept_ready arrives late in the cycle.
@@ -220,7 +217,6 @@ module coincidence
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       offered[plane] = survivor_valid[plane] & room[plane];
-      eligible[plane] = offered[plane] & (~single | kept_free);
     end
     place_open = ~head.valid | (stale(head) & (single | head.released));
     offer_grant = '0;
@@ -256,16 +252,8 @@ module coincidence
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       turn <= '0;
-      starve <= '0;
-    end else begin
-      if (insert) begin
-        turn <= (insert_plane == 2'd2) ? 2'd0 : insert_plane + 2'd1;
-      end
-      if (insert || eligible == '0) begin
-        starve <= '0;
-      end else if (starve != 4'(STARVE_MARK)) begin
-        starve <= starve + 4'd1;
-      end
+    end else if (insert) begin
+      turn <= (insert_plane == 2'd2) ? 2'd0 : insert_plane + 2'd1;
     end
   end
 
@@ -452,11 +440,15 @@ module coincidence
   // horizon compares from the cuts stay out of the probe start.
   //
   // Every entry within W of a probe records the probe's plane as a partner, so a decided survivor
-  // is no longer needed by the entries that were in the ring during its turn. A survivor decided
-  // with every other horizon past T + W is released at once, because no survivor within W can
-  // arrive after it. A survivor decided by force is released by a marking turn of its own, taken
-  // once it is clear, or after a plane has waited STARVE_MARK cycles for a place. Only in that
-  // last case can a survivor that arrives later miss it as a partner.
+  // is no longer needed by the entries that were in the ring during its turn. Every decided entry
+  // is released at once. With every other horizon past T + W no survivor within W can arrive after
+  // it, and a survivor decided by force leaves its corner in the forced spans below.
+  // Forced spans, see below
+  localparam int SPANS = 3 * PLANES;             // spans, three of each plane
+  logic [TIME_BITS-1:0] undecided_time;          // least tick of an undecided entry
+  logic [PLANES-1:0]    span_near;               // a forced corner of another plane within W of the probe
+  logic                 span_waiting;            // a forced corner not yet placed in a span
+
   typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_DECIDE,
@@ -467,7 +459,6 @@ module coincidence
   phase_t            phase;
   logic [4:0]        round;
   logic              probe_forced;
-  logic              probe_mark;      // a marking turn, which decides nothing
   logic [PLANES-1:0] near_planes;
   logic [PLANES-1:0] force_request;
   logic [1:0]        force_plane;
@@ -475,13 +466,10 @@ module coincidence
   logic [3:0]        stall [PLANES];
   logic              head_decidable;
   logic              force_wanted;
-  logic              head_markable;
   logic              decide_start;
   logic              force_start;
   logic              match_start;
-  logic              mark_start;
   logic              decide_end;
-  logic              mark_end;
   logic              mark_near;
   logic [1:0]        partners;
 
@@ -504,18 +492,14 @@ module coincidence
         force_plane = 2'(plane);
       end
     end
-    // The insertion offer arrives late, so it is applied after the start conditions are formed. A
-    // decide start and a mark start never meet, because only one of them takes an undecided head.
+    // The insertion offer arrives late, so it is applied after the start conditions are formed
     head_decidable = (phase == PHASE_IDLE) & ~single & head.valid & ~head.decided & head_clear;
     force_wanted = (phase == PHASE_IDLE) & ~single & (force_request != '0);
-    head_markable = (phase == PHASE_IDLE) & ~single & head.valid & head.decided & ~head.released
-                    & ((head.safe & (resafe_left == 4'd0)) | head_clear | (starve == 4'(STARVE_MARK)));
-    decide_start = head_decidable & ~insert_offered;
-    force_start = force_wanted & (~head_decidable | insert_offered);
-    mark_start = head_markable & ~force_wanted & ~insert_offered;
+    // A decision waits for a forced corner to be placed, so that its turn sees every span
+    decide_start = head_decidable & ~insert_offered & ~span_waiting;
+    force_start = force_wanted & (~head_decidable | insert_offered) & ~span_waiting;
     match_start = (phase == PHASE_MATCH) & undecided & (fresh.plane == probe_plane) & at_probe;
     decide_end = (phase == PHASE_DECIDE) & (round == 5'(ENTRIES));
-    mark_end = decide_end & probe_mark;
     mark_near = (phase == PHASE_DECIDE) & near;
     partners = '0;
     for (int plane = 0; plane < PLANES; plane++) begin
@@ -532,7 +516,6 @@ module coincidence
       probe_time <= '0;
       probe_plane <= '0;
       probe_forced <= 1'b0;
-      probe_mark <= 1'b0;
       near_planes <= '0;
     end else begin
       round <= round + 5'd1;
@@ -545,26 +528,16 @@ module coincidence
             probe_time <= head.corner_tick;
             probe_plane <= head.plane;
             probe_forced <= 1'b0;
-            probe_mark <= 1'b0;
             near_planes <= head.partners;
           end else if (force_start) begin
             phase <= PHASE_LEAST;
             probe_time <= '1;
             probe_plane <= force_plane;
             probe_forced <= 1'b1;
-            probe_mark <= 1'b0;
-          end else if (mark_start) begin
-            phase <= PHASE_DECIDE;
-            probe_time <= head.corner_tick;
-            probe_plane <= head.plane;
-            probe_forced <= 1'b0;
-            probe_mark <= 1'b1;
           end
         end
         PHASE_DECIDE: begin
-          if (near) begin
-            near_planes[fresh.plane] <= 1'b1;
-          end
+          near_planes <= near_planes | span_near | (near ? PLANES'(1) << fresh.plane : '0);
           if (decide_end) begin
             phase <= PHASE_IDLE;
           end
@@ -639,7 +612,7 @@ module coincidence
       result.entry.decided = 1'b1;
       result.entry.keep = keep_rule;
       result.entry.forced = result.forced;
-      result.entry.released = ~result.forced;
+      result.entry.released = 1'b1;
     end
     result.send = result.entry.valid & result.entry.keep & ~result.entry.sent & send_free;
     result.count = result.entry.valid & result.entry.keep & ~result.entry.counted & limit_below & count_open;
@@ -688,7 +661,7 @@ module coincidence
   assign count_free = ~count_valid | count_ready;
 
   always_comb begin
-    decide_ready = single | (decide_end & ~probe_mark);
+    decide_ready = single | decide_end;
     keep_rule = single | (3'(partners) + 3'd1 >= 3'(planes_needed));
     force_rule = decide_end & probe_forced & ~single;
     head_outcome = settle(head, ~insert_offered & head_clear, below_limit_of[PLANES], run_below_of[PLANES],
@@ -721,9 +694,6 @@ module coincidence
     updated = outcome.entry;
     if (mark_near) begin
       updated.partners = updated.partners | (PLANES'(1) << probe_plane);
-    end
-    if (mark_end) begin
-      updated.released = 1'b1;
     end
     decide_now = outcome.decide;
     forced_now = outcome.forced;
@@ -759,6 +729,140 @@ module coincidence
       end
     end
   end
+
+  // FORCED SPANS
+  // A survivor decided by force is released at its decision, but a survivor of another plane that
+  // arrives later within W still counts it as a partner. Its corner is therefore kept in a span
+  // until every other horizon and every undecided entry lie beyond it plus W. A corner within W of a
+  // span of its plane widens that span, so the ticks within W of a span are exactly the ticks
+  // within W of its corners. The spans circulate like the ring, each keeps the plane it was given at
+  // reset, and the one that wraps is compared with the probe, with the corner that waits to be
+  // placed and with the horizons. A corner that finds no span to widen and no free one of its plane
+  // in a whole round widens the nearest span of its plane, which can then report a partner that is
+  // not there.
+  logic                 span_valid [SPANS];
+  logic [1:0]           span_plane [SPANS];
+  logic [TIME_BITS-1:0] span_low [SPANS];
+  logic [TIME_BITS-1:0] span_high [SPANS];
+  logic [1:0]           waiting_plane;
+  logic [TIME_BITS-1:0] waiting_corner;
+  logic [4:0]           searched;              // spans seen since the corner was loaded
+  logic [15:0]          best_gap;
+  logic [3:0]           best_step;
+  logic                 own;
+  logic                 span_load;
+  logic                 wrap_valid;
+  logic [1:0]           wrap_plane;
+  logic [TIME_BITS-1:0] wrap_low;
+  logic [TIME_BITS-1:0] wrap_high;
+  logic                 expire;
+  logic                 live;
+  logic                 fits;
+  logic                 nearest;
+  logic                 place;
+  logic                 above;
+  logic [15:0]          gap;
+  logic                 next_valid;
+  logic [TIME_BITS-1:0] next_low;
+  logic [TIME_BITS-1:0] next_high;
+
+  assign span_load = decide_now & forced_now & ~single;
+  assign wrap_valid = span_valid[SPANS-1];
+  assign wrap_plane = span_plane[SPANS-1];
+  assign wrap_low = span_low[SPANS-1];
+  assign wrap_high = span_high[SPANS-1];
+
+  always_comb begin
+    // Expiry, once no survivor within W can still arrive and none in the ring is undecided
+    expire = beyond(upper_relation(undecided_time, wrap_high), undecided_time[7:0], wrap_high[7:0], window_used);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (wrap_plane != 2'(plane) && !beyond(upper_relation(horizon_seen[plane], wrap_high), horizon_seen[plane][7:0],
+                                             wrap_high[7:0], window_used)) begin
+        expire = 1'b0;
+      end
+    end
+    live = wrap_valid & ~expire;
+
+    // Partner of the probe
+    span_near = '0;
+    if (wrap_valid && wrap_plane != probe_plane
+        && !beyond(upper_relation(wrap_low, probe_time), wrap_low[7:0], probe_time[7:0], window_used)
+        && !beyond(upper_relation(probe_time, wrap_high), probe_time[7:0], wrap_high[7:0], window_used)) begin
+      span_near = PLANES'(1) << wrap_plane;
+    end
+
+    // Placing the waiting corner
+    own = (wrap_plane == waiting_plane);
+    fits = live & own
+           & ~beyond(upper_relation(waiting_corner, wrap_high), waiting_corner[7:0], wrap_high[7:0], window_used)
+           & ~beyond(upper_relation(wrap_low, waiting_corner), wrap_low[7:0], waiting_corner[7:0], window_used);
+    above = time_later(waiting_corner, wrap_high);
+    gap = above ? waiting_corner[15:0] - wrap_high[15:0] : wrap_low[15:0] - waiting_corner[15:0];
+    nearest = (searched >= 5'(SPANS)) & (searched - 5'(SPANS) == 5'(best_step));
+    place = span_waiting & own & (fits | ~live | nearest);
+    next_valid = live | place;
+    next_low = wrap_low;
+    next_high = wrap_high;
+    if (place && (!live || time_later(wrap_low, waiting_corner))) begin
+      next_low = waiting_corner;
+    end
+    if (place && (!live || above)) begin
+      next_high = waiting_corner;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      for (int slot = 0; slot < SPANS; slot++) begin
+        span_valid[slot] <= 1'b0;
+        span_plane[slot] <= 2'(slot % PLANES);
+        span_low[slot] <= '0;
+        span_high[slot] <= '0;
+      end
+      span_waiting <= 1'b0;
+      waiting_plane <= '0;
+      waiting_corner <= '0;
+      searched <= '0;
+      best_gap <= '1;
+      best_step <= '0;
+    end else begin
+      span_valid[0] <= next_valid;
+      span_plane[0] <= wrap_plane;
+      span_low[0] <= next_low;
+      span_high[0] <= next_high;
+      for (int slot = 1; slot < SPANS; slot++) begin
+        span_valid[slot] <= span_valid[slot-1];
+        span_plane[slot] <= span_plane[slot-1];
+        span_low[slot] <= span_low[slot-1];
+        span_high[slot] <= span_high[slot-1];
+      end
+      if (span_load) begin
+        span_waiting <= 1'b1;
+        waiting_plane <= updated.plane;
+        waiting_corner <= updated.corner_tick;
+        searched <= '0;
+        best_gap <= '1;
+      end else if (place) begin
+        span_waiting <= 1'b0;
+      end else if (span_waiting) begin
+        searched <= searched + 5'd1;
+        if (searched < 5'(SPANS) && live && own && gap < best_gap) begin
+          best_gap <= gap;
+          best_step <= searched[3:0];
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The nearest span is widened only past the spans' reach, which the run logs should show
+  always @(posedge core_clk) begin
+    if (core_reset_n && place && nearest && !fits && live) begin
+      $display("NOTE: coincidence: forced corner %0d of plane %0d widened the nearest span", waiting_corner,
+               waiting_plane);
+    end
+  end
+`endif
 
   // Occupancy counts follow the change of the wrapping entry. Each count without the head is formed
   // early, and the settled entry, which arrives late, only chooses it or the value one above. The
@@ -868,13 +972,49 @@ module coincidence
     end
   end
 
+  // LEAST UNDECIDED TICK
+  // Found over each turn as pending_time is, and lowered at once by an entering survivor, since a
+  // span must outlive every undecided entry within W of it. An entry decided as it wraps still
+  // counts for that turn, which keeps the decision logic out of this path.
+  logic [TIME_BITS-1:0] undecided_run;
+  logic [PLANES:0]      undecided_below_of;      // head on top
+  logic                 undecided_lower;
+  logic                 insert_lowers_undecided;
+
+  always_comb begin
+    for (int candidate = 0; candidate < PLANES; candidate++) begin
+      undecided_below_of[candidate] = time_later(undecided_run, survivor_tick[candidate]);
+    end
+    undecided_below_of[PLANES] = time_later(undecided_run, head.corner_tick);
+    undecided_lower = undecided
+                      & (insert ? |(offer_grant & undecided_below_of[PLANES-1:0]) : undecided_below_of[PLANES]);
+    insert_lowers_undecided = insert & ~single & time_later(undecided_time, corner_of(survivor[insert_plane]));
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      undecided_run <= '1;
+      undecided_time <= '1;
+    end else if (turn_place == 4'(ENTRIES - 1)) begin
+      undecided_run <= '1;
+      undecided_time <= undecided_lower ? fresh.corner_tick : undecided_run;
+    end else begin
+      if (undecided_lower) begin
+        undecided_run <= fresh.corner_tick;
+      end
+      if (insert_lowers_undecided) begin
+        undecided_time <= fresh.corner_tick;
+      end
+    end
+  end
+
   // STATUS
   // Idle needs one whole turn with nothing to do and no input change, so that every entry has been
   // seen against the present horizons, bin end, N and W.
   logic [3:0] quiet;
   logic       busy;
 
-  assign busy = inputs_changed | insert | (phase != PHASE_IDLE) | mark_start | kept_valid | count_valid
+  assign busy = inputs_changed | insert | (phase != PHASE_IDLE) | span_waiting | kept_valid | count_valid
                 | (undecided & (single | (~insert_offered & head_clear)))
                 | (fresh.valid & fresh.keep & ~fresh.sent)
                 | (fresh.valid & fresh.keep & ~fresh.counted & below_limit);
@@ -899,7 +1039,7 @@ module coincidence
   // CHECKS
   // The probe entry is the one that wraps at the end of its turn
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
-    decide_end |-> (undecided || probe_mark) && fresh.plane == probe_plane && at_probe);
+    decide_end |-> undecided && fresh.plane == probe_plane && at_probe);
   // An undecided entry, a record not yet sent or a count not yet given is never overwritten, nor
   // with N of 2 or more a survivor that may still be needed as a partner
   assert property (@(posedge core_clk) disable iff (!core_reset_n) insert |-> !pending(head) && !held(head));
