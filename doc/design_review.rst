@@ -665,11 +665,11 @@ flow.
        at once there, more than the ring holds.
      - Every entry within W of a survivor in its decision turn records that survivor's plane, and
        every decided entry is released at its decision. A corner decided by force goes into one of
-       three forced spans of its plane, which a later decision turn reads as partners, and a span is
+       four forced spans of its plane, which a later decision turn reads as partners, and a span is
        freed once every other horizon and the least undecided tick lie beyond it plus W. The
        marking turn and the overwrite after 12 idle cycles are gone (specification, "Coincidence and
-       burst counter"). Coincidence grows from 16,219 to 23,787 cells and from 2,703 to 3,926 flops
-       (287,000 to 418,000 um2, ``tests/unit/unit_area.sh coincidence``). A fourth group of forced
+       burst counter"). Coincidence grows from 16,219 to 25,400 cells and from 2,703 to 4,444 flops
+       (287,000 to 458,000 um2, ``tests/unit/unit_area.sh coincidence``). A fifth group of forced
        corners more than W apart on one plane widens the nearest span, which can report a partner
        that is not there; no test reaches that case.
      - ``tb/run.sh partner_forced`` and ``partner_kept``; ``tests/unit/run_coincidence.sh``, whose

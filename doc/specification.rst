@@ -396,20 +396,22 @@ the wrap point when that entry is stale (not kept, or sent and counted) and rele
 * A survivor decided with every other horizon past T + W is needed by no survivor that enters later,
   because none within W of it can still arrive.
 * A survivor decided by force can be needed by a survivor of another plane that arrives later within
-  W, so its corner goes into a forced span. Nine spans, three for each plane, circulate as the ring
+  W, so its corner goes into a forced span. Twelve spans, four for each plane, circulate as the ring
   does, and each holds a least and a greatest corner. A forced corner widens the first span of its
-  plane that it lies within W of, or else takes a free span of its plane, so the ticks within W of a
-  span are exactly the ticks within W of the corners in it. During a probe's turn every span of
-  another plane within W of T adds that plane to the probe's partners. A span is freed once every
+  plane that it lies within 2W + 1 of (255 at most), or else takes a free span of its plane. Corners
+  that close leave no gap between their reaches, so the ticks within W of a span are exactly the
+  ticks within W of the corners in it. A probe's turn reads the spans at two places, and every span
+  of another plane within W of T adds that plane to the probe's partners. A span is freed once every
   other horizon and ``undecided_time``, the least T of an undecided entry, lie beyond its greatest
   corner plus W, since no survivor that could still count it is then left or to come. A decision
-  does not start while a corner waits for its span, which takes at most 18 cycles.
+  does not start while a corner waits for its span, which takes at most 24 cycles.
 
 ``undecided_time`` is found over each turn as ``pending_time`` is, and an entering survivor lowers it
 at once. A forced corner that finds neither a span to widen nor a free one of its plane within a
 round widens the nearest span of its plane, which then also covers the ticks between its corners, so
 a later survivor there can be kept without a partner. This happens only when the live forced corners
-of one plane fall into more than three groups more than W apart.
+of one plane fall into more than four groups more than 2W + 1 apart. By the model, the testbench
+workload with N of 2 and W of 8 needs four groups a plane at its peak, and two with W of 16 or 64.
 
 A plane is forced when four of its survivors are undecided, none of them is clear and a fifth has
 waited in its cuts for a whole turn. The survivor with the least T among the four is then decided

@@ -444,7 +444,8 @@ module coincidence
   // is released at once. With every other horizon past T + W no survivor within W can arrive after
   // it, and a survivor decided by force leaves its corner in the forced spans below.
   // Forced spans, see below
-  localparam int SPANS = 3 * PLANES;             // spans, three of each plane
+  localparam int SPANS = 4 * PLANES;             // spans, four of each plane
+  localparam int SPAN_HALF = SPANS / 2;          // second place read by a decision turn
   logic [TIME_BITS-1:0] undecided_time;          // least tick of an undecided entry
   logic [PLANES-1:0]    span_near;               // a forced corner of another plane within W of the probe
   logic                 span_waiting;            // a forced corner not yet placed in a span
@@ -733,8 +734,8 @@ module coincidence
   // FORCED SPANS
   // A survivor decided by force is released at its decision, but a survivor of another plane that
   // arrives later within W still counts it as a partner. Its corner is therefore kept in a span
-  // until every other horizon and every undecided entry lie beyond it plus W. A corner within W of a
-  // span of its plane widens that span, so the ticks within W of a span are exactly the ticks
+  // until every other horizon and every undecided entry lie beyond it plus W. A corner within 2W + 1
+  // of a span of its plane widens that span, so the ticks within W of a span are exactly the ticks
   // within W of its corners. The spans circulate like the ring, each keeps the plane it was given at
   // reset, and the one that wraps is compared with the probe, with the corner that waits to be
   // placed and with the horizons. A corner that finds no span to widen and no free one of its plane
@@ -748,7 +749,7 @@ module coincidence
   logic [TIME_BITS-1:0] waiting_corner;
   logic [4:0]           searched;              // spans seen since the corner was loaded
   logic [15:0]          best_gap;
-  logic [3:0]           best_step;
+  logic [4:0]           best_step;
   logic                 own;
   logic                 span_load;
   logic                 wrap_valid;
@@ -767,6 +768,18 @@ module coincidence
   logic [TIME_BITS-1:0] next_high;
 
   assign span_load = decide_now & forced_now & ~single;
+
+  // Corners up to 2W + 1 apart leave no gap between their reaches, so they may share a span. The
+  // width is capped at the 8 bits that the compares take.
+  logic [7:0] merge_width;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      merge_width <= 8'd33;
+    end else begin
+      merge_width <= window_used[7] ? 8'd255 : {window_used[6:0], 1'b1};
+    end
+  end
   assign wrap_valid = span_valid[SPANS-1];
   assign wrap_plane = span_plane[SPANS-1];
   assign wrap_low = span_low[SPANS-1];
@@ -783,22 +796,29 @@ module coincidence
     end
     live = wrap_valid & ~expire;
 
-    // Partner of the probe
+    // Partners of the probe, read at two places so that a decision turn sees every span
     span_near = '0;
     if (wrap_valid && wrap_plane != probe_plane
         && !beyond(upper_relation(wrap_low, probe_time), wrap_low[7:0], probe_time[7:0], window_used)
         && !beyond(upper_relation(probe_time, wrap_high), probe_time[7:0], wrap_high[7:0], window_used)) begin
-      span_near = PLANES'(1) << wrap_plane;
+      span_near = span_near | (PLANES'(1) << wrap_plane);
+    end
+    if (span_valid[SPAN_HALF-1] && span_plane[SPAN_HALF-1] != probe_plane
+        && !beyond(upper_relation(span_low[SPAN_HALF-1], probe_time), span_low[SPAN_HALF-1][7:0], probe_time[7:0],
+                   window_used)
+        && !beyond(upper_relation(probe_time, span_high[SPAN_HALF-1]), probe_time[7:0], span_high[SPAN_HALF-1][7:0],
+                   window_used)) begin
+      span_near = span_near | (PLANES'(1) << span_plane[SPAN_HALF-1]);
     end
 
     // Placing the waiting corner
     own = (wrap_plane == waiting_plane);
     fits = live & own
-           & ~beyond(upper_relation(waiting_corner, wrap_high), waiting_corner[7:0], wrap_high[7:0], window_used)
-           & ~beyond(upper_relation(wrap_low, waiting_corner), wrap_low[7:0], waiting_corner[7:0], window_used);
+           & ~beyond(upper_relation(waiting_corner, wrap_high), waiting_corner[7:0], wrap_high[7:0], merge_width)
+           & ~beyond(upper_relation(wrap_low, waiting_corner), wrap_low[7:0], waiting_corner[7:0], merge_width);
     above = time_later(waiting_corner, wrap_high);
     gap = above ? waiting_corner[15:0] - wrap_high[15:0] : wrap_low[15:0] - waiting_corner[15:0];
-    nearest = (searched >= 5'(SPANS)) & (searched - 5'(SPANS) == 5'(best_step));
+    nearest = (searched >= 5'(SPANS)) & (searched - 5'(SPANS) == best_step);
     place = span_waiting & own & (fits | ~live | nearest);
     next_valid = live | place;
     next_low = wrap_low;
@@ -848,7 +868,7 @@ module coincidence
         searched <= searched + 5'd1;
         if (searched < 5'(SPANS) && live && own && gap < best_gap) begin
           best_gap <= gap;
-          best_step <= searched[3:0];
+          best_step <= searched;
         end
       end
     end
