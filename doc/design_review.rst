@@ -672,9 +672,11 @@ flow.
        (287,000 to 458,000 um2, ``tests/unit/unit_area.sh coincidence``). A fifth group of forced
        corners more than W apart on one plane widens the nearest span, which can report a partner
        that is not there; no test reaches that case.
-     - ``tb/run.sh partner_forced`` and ``partner_kept``; ``tests/unit/run_coincidence.sh``, whose
-       draw 7 (W 255) dropped ``v`` 137419 on ``712a203`` although the forced ``u`` 137474 lay
-       within W
+     - ``tb/run.sh partner_forced`` and ``partner_kept``; the ``coincidence`` sign-off run's
+       ``forced_spans`` case (two groups of forced ``v`` corners, a cluster whose only partners
+       are forced, a lone survivor between the groups, six rounds); ``tests/unit/run_coincidence.sh``,
+       whose draw 7 (W 255) dropped ``v`` 137419 on ``712a203`` although the forced ``u`` 137474
+       lay within W
      - open (CL-26)
    * - CL-25
      - high

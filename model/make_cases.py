@@ -1901,6 +1901,41 @@ def forced_partner_stream(base, readback):
 FORCED_PARTNER_BASES = (5295, 5298, 6400, 11000)
 
 
+def case_forced_spans():
+    # Forced v corners in two groups more than 2W + 1 apart, with a readback after every word so
+    # that the block forces at the words that fill v's buffer. The open x track holds x's horizon
+    # back, and x cluster A, whose only partners are forced corners of the first group, closes after
+    # they were forced. The x survivor in the gap has no partner. Six rounds far apart, so that each
+    # round's corners must have left before the next.
+    stream = Stream()
+    stream.write(REG_TICK_GAP, 4)
+    stream.write(REG_COINCIDENCE, window_word(2, 20))
+    stream.timestamp(100000)
+    kept = set()
+    for round_index in range(6):
+        base = (stream.time + 5000) // 1000 * 1000
+        stream.note("forced corners of v at %d + 5i and %d + 5i, A on x from %d, a lone x survivor at %d"
+                    % (base, base + 200, base + 30, base + 150))
+        stream.timestamp(base - 210)
+        hits = [(2, 300, time) for time in range(base - 200, base + 401, 4)]
+        hits += [(1, 10 + 3 * index, base + 5 * index) for index in range(20)]
+        hits += [(1, 200 + 3 * index, base + 200 + 5 * index) for index in range(6)]
+        hits += [(2, 100, time) for time in range(base + 30, base + 151, 4)]
+        hits += [(2, 200, base + 150)]
+        for plane, wire, time in sorted(hits, key=lambda hit: hit[2]):
+            stream.hit(plane, wire, time, 10)
+            stream.read(REG_FORCED)
+        stream.timestamp(base + 3000)
+        stream.read(REG_FORCED)
+        kept.add((2, (base + 30) & 0xFFFFFFFF))
+    flush_and_read(stream)
+    case = Case("forced_spans", "forced corners in spans, partners of a later cluster and of no lone one", stream,
+                full_buffers=True)
+    require(kept_corners(case) == kept and case.result.counters["FORCED"] == 132,
+            "forced_spans: each A alone must be kept, with 22 survivors of v forced a round")
+    return [case]
+
+
 def case_partner_forced():
     # The open track holds x's horizon about 127 ticks behind S, so 36 of the 40 v survivors are
     # forced and dropped, among them the five within W of A. A closes later and is decided without
@@ -2232,7 +2267,7 @@ def main():
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
                     case_time_steps, case_double_step, case_one_bank, case_forced_sweep, case_open_bin, case_far_survivor, case_far_bin_end,
                     case_carry_pair, case_carry_pair_early, case_full_buffer, case_straddle_pairs, case_pending_publish, case_late_partner, case_bin_hold, case_queued_hit,
-                    case_partner_kept, case_ring_admission, case_forced_pacing, case_partner_forced,
+                    case_partner_kept, case_ring_admission, case_forced_pacing, case_forced_spans, case_partner_forced,
                     case_forced_backpressure, case_horizon_lag,
                     case_read_order_jump, case_read_order_backlog, case_sweep_coverage, case_top_of_time, case_reset_drain,
                     case_bin_close_point, case_rate_one_tick, case_rate_label_pressure):

@@ -874,16 +874,6 @@ module coincidence
     end
   end
 
-`ifndef SYNTHESIS
-  // The nearest span is widened only past the spans' reach, which the run logs should show
-  always @(posedge core_clk) begin
-    if (core_reset_n && place && nearest && !fits && live) begin
-      $display("NOTE: coincidence: forced corner %0d of plane %0d widened the nearest span", waiting_corner,
-               waiting_plane);
-    end
-  end
-`endif
-
   // Occupancy counts follow the change of the wrapping entry. Each count without the head is formed
   // early, and the settled entry, which arrives late, only chooses it or the value one above. The
   // room flags are registered with the held counts, to keep the count compare out of the insertion

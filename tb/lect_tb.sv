@@ -1513,6 +1513,7 @@ module lect_tb;
         run_more("straddle_pairs", 4, "");
         run_more("pending_publish", 5, "");
         run_more("late_partner", 6, "");
+        run_more("forced_spans", 7, "");
       end
       "gap_change":   run_case_reset_inside("gap_change");
       "bin_hold":     run_case("bin_hold", "", 1'b0);
