@@ -6,7 +6,7 @@ import random
 import sys
 import tempfile
 
-from lect_model import (BIN_WIDTH_MAX, BIN_WIDTH_MIN, LABELS, Model, REG_BIN_START, REG_BIN_WIDTH, REG_BURST_SUM, REG_BURST_THRESHOLD,
+from lect_model import (BIN_WIDTH_MAX, BIN_WIDTH_MIN, LABELS, AmbiguousStream, Model, REG_BIN_START, REG_BIN_WIDTH, REG_BURST_SUM, REG_BURST_THRESHOLD,
                         REG_CHARGE_MAX, REG_CHARGE_MIN, REG_COINCIDENCE, REG_DROPPED_CHANNELS,
                         REG_DROPPED_RECORDS, REG_FORCED, REG_HIT_WINDOW, REG_ID, REG_OVERSIZED,
                         REG_STREAM_TIME_HIGH, REG_STREAM_TIME_LOW, REG_TICK_GAP,
@@ -2211,6 +2211,21 @@ def corrupted_check(cases):
         return compare_cases(cases, copy)
 
 
+def relabel(cases, labels):
+    # Expectations of another label count, for the cases whose records come from their own stream alone
+    kept = []
+    for case in cases:
+        if not case.expect or case.exp_lines != case.result.output_lines():
+            continue
+        try:
+            case.result = Model(labels).run(case.stream.words)
+        except AmbiguousStream:
+            continue
+        case.exp_lines = case.result.output_lines()
+        kept.append(case)
+    return kept
+
+
 def summary(case):
     lines = case.exp_lines if case.expect else case.result.output_lines()
     kinds = [line[0] for line in lines]
@@ -2225,6 +2240,8 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare the cases folder, write nothing")
     parser.add_argument("--selftest-bad", action="store_true", help="run the check on a changed copy")
     parser.add_argument("--cases", default=CASES, help="cases folder")
+    parser.add_argument("--labels", type=int, default=LABELS,
+                        help="labels per plane of the expected records, written to --cases")
     options = parser.parse_args()
 
     cases = []
@@ -2244,6 +2261,11 @@ def main():
                     "%s: survivor buffer would hold %s" % (case.name, case.result.most_pending))
         if case.cycles:
             require(case.result.control_words == 0, "%s: throughput rule needs a plain stream" % case.name)
+
+    if options.labels != LABELS:
+        if options.check or options.selftest_bad or os.path.abspath(options.cases) == CASES:
+            parser.error("--labels writes to a folder of its own")
+        cases = relabel(cases, options.labels)
 
     if options.selftest_bad:
         return corrupted_check(cases)

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module lect_tb;
+module lect_tb #(
+  parameter int LABELS = 48
+);
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -18,7 +20,9 @@ module lect_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  lect_top dut (
+  lect_top #(
+    .LABELS (LABELS)
+  ) dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .tp_valid   (tp_valid),

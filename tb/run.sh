@@ -8,6 +8,7 @@ tests=(workload merges labels core_reset link_reset backpressure config burst ju
 misses=(partner_kept ring_admission forced_pacing rate_label_pressure partner_forced forced_backpressure)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
+labels=${TB_LABELS:-48}
 cases=${TB_CASES:-}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -54,7 +55,7 @@ bench=(tb/link_monitor.sv tb/lect_tb.sv)
 # BUILD
 binary=$build/obj/Vlect_tb
 stale=0
-if [ ! -x "$binary" ]; then
+if [ ! -x "$binary" ] || [ "$(cat "$build/labels" 2>/dev/null)" != "$labels" ]; then
   stale=1
 else
   for file in "${rtl[@]}" "${bench[@]}" tb/run.sh; do
@@ -66,13 +67,21 @@ fi
 if [ $stale -eq 1 ]; then
   echo "building $binary"
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES \
-    --timescale 1ns/1ps --top-module lect_tb --threads 1 -j "${TB_JOBS:-4}" \
+    --timescale 1ns/1ps --top-module lect_tb -GLABELS="$labels" --threads 1 -j "${TB_JOBS:-4}" \
     -Mdir "$build/obj" "${libraries[@]}" "${models[@]}" "${rtl[@]}" \
     "${bench[@]}" > "$build/verilator.log" 2>&1 || {
       tail -30 "$build/verilator.log"
       echo "build failed, see $build/verilator.log" >&2
       exit 1
     }
+  echo "$labels" > "$build/labels"
+fi
+
+# Another label count takes its expected records from the model at that count. Cases whose records
+# are put together from several streams are not written there, so their runs fail for lack of them.
+if [ "$labels" != 48 ] && [ -z "$cases" ]; then
+  cases=$build/cases_$labels
+  python3 model/make_cases.py --labels "$labels" --cases "$cases" > /dev/null
 fi
 
 # RUN
