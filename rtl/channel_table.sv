@@ -247,7 +247,11 @@ module channel_table
   // Pass and forced-range pointers
   logic [1:0][5:0] sweep_address;
   logic [1:0]      bank_done;
+  logic [1:0]      bank_half;           // the pointer waits at the middle of its bank
+  logic            second_half;         // the pass has passed its middle
   logic [TIME_BITS-1:0] pass_reference;
+  logic [TIME_BITS-1:0] middle_reference;
+  logic            pass_middle;
   logic            pass_end;
   logic            pass_restart;
   logic            pass_start;
@@ -308,7 +312,7 @@ module channel_table
         visit_want[b] = !force_bank_done[b];
         visit_next[b] = force_next[b];
       end else begin
-        visit_want[b] = !bank_done[b];
+        visit_want[b] = !bank_done[b] && !bank_half[b];
         visit_next[b] = sweep_address[b];
       end
       visit_dirty[b] = dirty[b][visit_next[b]] && (bank_force_busy[b] || !visited[b][visit_next[b]]);
@@ -319,8 +323,11 @@ module channel_table
 
       // A hit that reads its own word in a pass also serves as that word's
       // visit, and its write carries the write-back. A bank that the hits
-      // keep busy in every slot is swept this way alone.
+      // keep busy in every slot is swept this way alone. Before the middle of
+      // the pass a word of the second half is left to the pointer, so that
+      // every second-half visit comes after the middle reference.
       hit_visit[b] = read_phase && hit_read && (hit_own_odd == 1'(b)) && visit_want[b] && !bank_force_busy[b]
+                  && (second_half || !hit_own_address[5])
                   && !bank_clearing[b] && dirty[b][hit_own_address] && !visited[b][hit_own_address]
                   && (in_flight <= 3'd1);
       visit_merge[b] = hit_write_now && (hit_write_wire[2] == 1'(b)) && queue_valid[b][0]
@@ -455,6 +462,14 @@ module channel_table
   // the last issued time would be too new. No entry written after the start
   // is older than the reference, and an entry that the pass leaves is at most
   // the pass's greatest gap older than it.
+  //
+  // Each pass also stops both pointers at the middle of their banks until
+  // the first-half writes have landed, and takes a middle reference there in
+  // the same way. The first halves have then been visited since the pass
+  // began, and the second halves since the middle of the pass before, so
+  // the coverage moves up to that earlier middle reference. It then lags
+  // about a pass and a half instead of two, which a gap of 255 at one tick
+  // a cycle needs.
   logic [7:0] pass_gap;
 
   // A pass that started while time held cannot raise the coverage, so it
@@ -462,15 +477,19 @@ module channel_table
   // the rest of that pass and then a whole pass. A pass after a clear is
   // never started again, because its reference is the plane time and lies
   // ahead of the last issued word until the held word is applied.
+  assign pass_middle = !clearing && !second_half && (bank_half == 2'b11) && (bank_quiet == 2'b11);
   assign pass_end = !clearing && (bank_done == 2'b11) && (bank_quiet == 2'b11);
-  assign pass_restart = !clearing && !pass_end && pass_useless && time_moved;
+  assign pass_restart = !clearing && !pass_end && !pass_middle && pass_useless && time_moved;
   assign pass_start = pass_end || pass_restart;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sweep_address <= '0;
       bank_done <= '0;
+      bank_half <= '0;
+      second_half <= 1'b0;
       pass_reference <= '0;
+      middle_reference <= '0;
       coverage_time <= '0;
       coverage_gap <= '0;
       pass_gap <= '0;
@@ -488,7 +507,10 @@ module channel_table
       if (clearing) begin
         sweep_address <= '0;
         bank_done <= '0;
+        bank_half <= '0;
+        second_half <= 1'b0;
         pass_reference <= clear_reference;
+        middle_reference <= clear_reference;
         pass_gap <= tick_gap;
         pass_useless <= 1'b0;
         if (clear_address == 6'd63) begin
@@ -497,16 +519,35 @@ module channel_table
         end
       end else if (pass_end) begin
         bank_done <= '0;
+        second_half <= 1'b0;
         pass_done <= 1'b1;
         coverage_time <= pass_reference;
         coverage_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
         pass_reference <= written_time;
         pass_gap <= tick_gap;
         pass_useless <= (written_time == pass_reference);
+      end else if (pass_middle) begin
+        // The earlier middle reference rests on visits of this pass and the
+        // one before, so its gap is the greater of the two passes' gaps
+        bank_half <= '0;
+        second_half <= 1'b1;
+        coverage_time <= middle_reference;
+        middle_reference <= written_time;
+        if ((pass_gap > coverage_gap) || (tick_gap > coverage_gap)) begin
+          coverage_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
+        end
       end else if (pass_restart) begin
+        // A pass given up after its middle leaves second halves unvisited
+        // since the new middle reference, so that reference falls back to
+        // the coverage
         sweep_address <= '0;
         bank_done <= '0;
+        bank_half <= '0;
+        second_half <= 1'b0;
         pass_reference <= written_time;
+        if (second_half) begin
+          middle_reference <= coverage_time;
+        end
         pass_gap <= tick_gap;
         pass_useless <= 1'b0;
       end else begin
@@ -517,10 +558,16 @@ module channel_table
               if (group_last[b]) begin
                 bank_done[b] <= 1'b1;
               end
+              if (!second_half && group_next[b][5]) begin
+                bank_half[b] <= 1'b1;
+              end
             end else begin
               sweep_address[b] <= sweep_address[b] + 6'd1;
               if (sweep_address[b] == 6'd63) begin
                 bank_done[b] <= 1'b1;
+              end
+              if (!second_half && (sweep_address[b] == 6'd31)) begin
+                bank_half[b] <= 1'b1;
               end
             end
           end
