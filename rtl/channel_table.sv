@@ -285,9 +285,12 @@ module channel_table
   logic [1:0]      visit_merge;
   logic [1:0]      visit_pop;
   logic [1:0]      hit_visit;
-  logic [1:0]      group_clean;
+  logic [1:0][7:0] group_pending;       // words of the pointer's group above it, dirty and not visited
+  logic [1:0]      pending_found;
+  logic [1:0][2:0] pending_first;
   logic [1:0][5:0] group_next;
   logic [1:0]      group_last;
+  logic [1:0][5:0] step_next;
   logic [1:0]      visit_step;
   logic [1:0]      bank_quiet;
   logic [1:0][3:0] hit_entry_bit;
@@ -334,11 +337,19 @@ module channel_table
                     && (queue_address[b][0] == hit_write_wire[8:3]);
       visit_pop[b] = visit_write[b] || visit_merge[b];
 
-      // Rest of the pointer's group of eight words needs no read
-      group_clean[b] = ((dirty[b][{visit_next[b][5:3], 3'd0} +: 8] & ~visited[b][{visit_next[b][5:3], 3'd0} +: 8]
-                       & ~((8'd1 << visit_next[b][2:0]) - 8'd1)) == 8'd0);
+      // Next word of the pointer's group that needs a read, else the next group
+      group_pending[b] = dirty[b][{visit_next[b][5:3], 3'd0} +: 8] & ~visited[b][{visit_next[b][5:3], 3'd0} +: 8]
+                       & ~((8'd2 << visit_next[b][2:0]) - 8'd1);
+      pending_found[b] = (group_pending[b] != 8'd0);
+      pending_first[b] = '0;
+      for (int k = 7; k >= 0; k--) begin
+        if (group_pending[b][k]) begin
+          pending_first[b] = 3'(k);
+        end
+      end
       group_next[b] = {visit_next[b][5:3] + 3'd1, 3'd0};
       group_last[b] = (visit_next[b][5:3] == 3'd7);
+      step_next[b] = pending_found[b] ? {visit_next[b][5:3], pending_first[b]} : group_next[b];
       visit_skip[b] = visit_want[b] && !visit_dirty[b] && !bank_clearing[b];
       visit_step[b] = visit_read[b] || visit_skip[b];
       bank_quiet[b] = (in_flight == 3'd0);
@@ -553,22 +564,12 @@ module channel_table
       end else begin
         for (int b = 0; b < 2; b++) begin
           if (visit_step[b] && !bank_force_busy[b]) begin
-            if (visit_skip[b] && group_clean[b]) begin
-              sweep_address[b] <= group_next[b];
-              if (group_last[b]) begin
-                bank_done[b] <= 1'b1;
-              end
-              if (!second_half && group_next[b][5]) begin
-                bank_half[b] <= 1'b1;
-              end
-            end else begin
-              sweep_address[b] <= sweep_address[b] + 6'd1;
-              if (sweep_address[b] == 6'd63) begin
-                bank_done[b] <= 1'b1;
-              end
-              if (!second_half && (sweep_address[b] == 6'd31)) begin
-                bank_half[b] <= 1'b1;
-              end
+            sweep_address[b] <= step_next[b];
+            if (!pending_found[b] && group_last[b]) begin
+              bank_done[b] <= 1'b1;
+            end
+            if (!second_half && !pending_found[b] && group_next[b][5]) begin
+              bank_half[b] <= 1'b1;
             end
           end
         end
