@@ -271,10 +271,11 @@ module channel_table
   logic [1:0][5:0] landed_address;
   logic [1:0][ENTRY_TICK_BITS-1:0] landed_tick;
   logic [1:0][3:0] landed_touch;
-  logic [1:0][1:0] queue_valid;
-  logic [1:0][1:0][5:0] queue_address;
-  logic [1:0][1:0][ENTRY_TICK_BITS-1:0] queue_tick;
-  logic [1:0][1:0][3:0] queue_mask;
+  localparam int QUEUE = 4;
+  logic [1:0][QUEUE-1:0] queue_valid;
+  logic [1:0][QUEUE-1:0][5:0] queue_address;
+  logic [1:0][QUEUE-1:0][ENTRY_TICK_BITS-1:0] queue_tick;
+  logic [1:0][QUEUE-1:0][3:0] queue_mask;
 
   logic [1:0]      visit_want;
   logic [1:0][5:0] visit_next;
@@ -319,10 +320,10 @@ module channel_table
         visit_next[b] = sweep_address[b];
       end
       visit_dirty[b] = dirty[b][visit_next[b]] && (bank_force_busy[b] || !visited[b][visit_next[b]]);
-      in_flight = 3'(sent_valid[b]) + 3'(landed_valid[b]) + 3'(queue_valid[b][0]) + 3'(queue_valid[b][1]);
+      in_flight = 3'(sent_valid[b]) + 3'(landed_valid[b]) + 3'($countones(queue_valid[b]));
       visit_write[b] = queue_valid[b][0] && bank_free[b];
       visit_read[b] = visit_want[b] && visit_dirty[b] && bank_free[b] && !queue_valid[b][0]
-                   && (in_flight <= 3'd1);
+                   && (in_flight < 3'(QUEUE));
 
       // A hit that reads its own word in a pass also serves as that word's
       // visit, and its write carries the write-back. A bank that the hits
@@ -332,7 +333,7 @@ module channel_table
       hit_visit[b] = read_phase && hit_read && (hit_own_odd == 1'(b)) && visit_want[b] && !bank_force_busy[b]
                   && (second_half || !hit_own_address[5])
                   && !bank_clearing[b] && dirty[b][hit_own_address] && !visited[b][hit_own_address]
-                  && (in_flight <= 3'd1);
+                  && (in_flight < 3'(QUEUE));
       visit_merge[b] = hit_write_now && (hit_write_wire[2] == 1'(b)) && queue_valid[b][0]
                     && (queue_address[b][0] == hit_write_wire[8:3]);
       visit_pop[b] = visit_write[b] || visit_merge[b];
@@ -394,10 +395,11 @@ module channel_table
         visited[b] <= '0;
       end else begin
         logic hit_bank_write;
-        logic [1:0] queue_next_valid;
-        logic [1:0][5:0] queue_next_address;
-        logic [1:0][ENTRY_TICK_BITS-1:0] queue_next_tick;
-        logic [1:0][3:0] queue_next_mask;
+        logic [QUEUE-1:0] queue_next_valid;
+        logic [QUEUE-1:0][5:0] queue_next_address;
+        logic [QUEUE-1:0][ENTRY_TICK_BITS-1:0] queue_next_tick;
+        logic [QUEUE-1:0][3:0] queue_next_mask;
+        logic queue_placed;
         hit_bank_write = hit_write_now && (hit_write_wire[2] == 1'(b));
 
         sent_valid[b] <= (visit_read[b] || hit_visit[b]) && !bank_clearing[b];
@@ -412,30 +414,30 @@ module channel_table
         landed_touch[b] <= touch(hit_bank_write, hit_write_wire[8:3], hit_write_wire[1:0], sent_address[b]);
 
         // Write queue, head first
-        for (int q = 0; q < 2; q++) begin
+        for (int q = 0; q < QUEUE; q++) begin
           queue_next_valid[q] = queue_valid[b][q];
           queue_next_address[q] = queue_address[b][q];
           queue_next_tick[q] = queue_tick[b][q];
           queue_next_mask[q] = queue_mask[b][q] & ~touch(hit_bank_write, hit_write_wire[8:3], hit_write_wire[1:0], queue_address[b][q]);
         end
         if (visit_pop[b]) begin
-          queue_next_valid[0] = queue_next_valid[1];
-          queue_next_address[0] = queue_next_address[1];
-          queue_next_tick[0] = queue_next_tick[1];
-          queue_next_mask[0] = queue_next_mask[1];
-          queue_next_valid[1] = 1'b0;
+          for (int q = 0; q < QUEUE - 1; q++) begin
+            queue_next_valid[q] = queue_next_valid[q + 1];
+            queue_next_address[q] = queue_next_address[q + 1];
+            queue_next_tick[q] = queue_next_tick[q + 1];
+            queue_next_mask[q] = queue_next_mask[q + 1];
+          end
+          queue_next_valid[QUEUE-1] = 1'b0;
         end
-        if (landed_valid[b] && (landed_mask[b] != 4'b0000)) begin
-          if (!queue_next_valid[0]) begin
-            queue_next_valid[0] = 1'b1;
-            queue_next_address[0] = landed_address[b];
-            queue_next_tick[0] = landed_tick[b];
-            queue_next_mask[0] = landed_mask[b];
-          end else begin
-            queue_next_valid[1] = 1'b1;
-            queue_next_address[1] = landed_address[b];
-            queue_next_tick[1] = landed_tick[b];
-            queue_next_mask[1] = landed_mask[b];
+        // A landed visit with stale entries joins the first free place
+        queue_placed = 1'b0;
+        for (int q = 0; q < QUEUE; q++) begin
+          if (landed_valid[b] && (landed_mask[b] != 4'b0000) && !queue_placed && !queue_next_valid[q]) begin
+            queue_next_valid[q] = 1'b1;
+            queue_next_address[q] = landed_address[b];
+            queue_next_tick[q] = landed_tick[b];
+            queue_next_mask[q] = landed_mask[b];
+            queue_placed = 1'b1;
           end
         end
         if (bank_clearing[b]) begin
