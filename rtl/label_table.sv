@@ -12,6 +12,7 @@ module label_table
   input  logic [2:0][LABEL_BITS-1:0]           lookup_label,
   output logic [2:0][LABEL_BITS-1:0]           lookup_root,
   output logic [2:0]                           lookup_live,
+  input  logic [2:0][LABEL_BITS-1:0]           floor_label,     // a copy of lookup_label
   output logic [2:0][FLOOR_BITS-1:0]           lookup_floor,
   output logic [2:0]                           lookup_fresh,
 
@@ -173,8 +174,8 @@ module label_table
     for (int n = 0; n < 3; n++) begin
       lookup_root[n] = root_wide[lookup_label[n]];
       lookup_live[n] = live_wide[lookup_label[n]];
-      lookup_floor[n] = floor_wide[lookup_label[n]];
-      lookup_fresh[n] = fresh_wide[lookup_label[n]];
+      lookup_floor[n] = floor_wide[floor_label[n]];
+      lookup_fresh[n] = fresh_wide[floor_label[n]];
     end
   end
 

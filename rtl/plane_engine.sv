@@ -429,7 +429,10 @@ module plane_engine
   // the update of a handover decided at the last edge, so an entry whose root
   // was the one handed over belongs to a closed cluster as well. Both tests
   // run beside the lookup into their own register, and a hit that matched
-  // such an entry waits one read slot without it instead of deciding.
+  // such an entry waits one read slot without it instead of deciding. The
+  // floors are selected by their own copy of the labels, kept inverted so
+  // that synthesis does not merge it, which keeps their load off the
+  // selects of the root and live multiplexers.
   logic [2:0] fold_wire;                // the decided hit's wire is neighbour j
   logic fold_age_ok;                    // the decided hit's tick is within the gap
   logic [2:0] fold;
@@ -441,14 +444,33 @@ module plane_engine
   logic [2:0] fetch_match;
   logic [2:0] fetch_old;
   logic handed_over;                    // the decision of the last edge took a root's label
+  logic [2:0][LABEL_BITS-1:0] floor_label_n;  // inverted copy of the entries' labels
 
   assign handed_over = decided && decision_new && decision_handover;
+
+  // The entry lies before the floor when their difference is negative, and
+  // the two lie less than 1,024 ticks apart. The sign is the top bits' parity
+  // with the borrow of a 10-bit compare, written as a prefix tree so that it
+  // follows the floor multiplexer in a few levels.
+  function automatic logic below(input logic [FLOOR_BITS-2:0] a, input logic [FLOOR_BITS-2:0] b);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less = {6'b0, ~a & b};
+    equal = {6'h3F, ~(a ^ b)};
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i += 2 * span) begin
+        less[i] = less[i + span] || (equal[i + span] && less[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    end
+    return less[0];
+  endfunction
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       logic [ENTRY_TICK_BITS-1:0] entry_age;
       logic [FLOOR_BITS-1:0] entry_time;  // entry tick placed below the hit's time
-      logic [FLOOR_BITS-1:0] above_floor;
+      logic before_floor;
       fold[j] = decided && fold_wire[j];
       if (fold[j]) begin
         fetch_current[j] = {decision_label, decision_time[ENTRY_TICK_BITS-1:0]};
@@ -469,9 +491,10 @@ module plane_engine
       entry_time = {fetch_time[FLOOR_BITS-1:ENTRY_TICK_BITS]
                       - (FLOOR_BITS-ENTRY_TICK_BITS)'(fetch_entry[j].tick > fetch_time[ENTRY_TICK_BITS-1:0]),
                     fetch_entry[j].tick};
-      above_floor = entry_time - table_floor[j];
-      fetch_old[j] = !fold[j] && ((table_fresh[j] && above_floor[FLOOR_BITS-1])
-                                  || (handed_over && (table_root[j] == decision_label)));
+      before_floor = entry_time[FLOOR_BITS-1] ^ table_floor[j][FLOOR_BITS-1]
+                   ^ below(entry_time[FLOOR_BITS-2:0], table_floor[j][FLOOR_BITS-2:0]);
+      fetch_old[j] = !fold[j] && fetch_present[j] && fetch_age_ok[j] && table_live[j]
+                  && ((table_fresh[j] && before_floor) || (handed_over && (table_root[j] == decision_label)));
     end
   end
 
@@ -484,6 +507,7 @@ module plane_engine
       fetch_charge <= '0;
       fetch_present <= '0;
       fetch_entry <= '0;
+      floor_label_n <= '1;
       fold_wire <= '0;
       fold_age_ok <= 1'b0;
     end else begin
@@ -503,8 +527,14 @@ module plane_engine
       if (read_phase && fetch_valid && !fetch_loaded) begin
         fetch_present <= neighbour_present;
         fetch_entry <= neighbour_entry;
+        for (int j = 0; j < 3; j++) begin
+          floor_label_n[j] <= ~neighbour_entry[j].label;
+        end
       end else if (fetch_loaded) begin
         fetch_entry <= fetch_kept;
+        for (int j = 0; j < 3; j++) begin
+          floor_label_n[j] <= ~fetch_kept[j].label;
+        end
       end
 
       // Loaded with the decision fields
@@ -596,7 +626,7 @@ module plane_engine
         lookup_root <= fetch_root;
         lookup_match <= fetch_match;
         lookup_old <= fetch_old;
-        lookup_stale <= ((fetch_match & fetch_old) != 3'b000);
+        lookup_stale <= (fetch_old != 3'b000);
       end else if (decide) begin
         lookup_valid <= 1'b0;
         lookup_stalled <= 1'b0;
@@ -915,6 +945,7 @@ module plane_engine
     .lookup_label   (lookup_label),
     .lookup_root    (table_root),
     .lookup_live    (table_live),
+    .floor_label    (~floor_label_n),
     .lookup_floor   (table_floor),
     .lookup_fresh   (table_fresh),
     .allocate_valid (allocate_valid),

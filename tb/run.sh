@@ -3,9 +3,10 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold queued_hit one_bank double_step
-       horizon_lag read_order_jump sweep_coverage top_of_time reset_drain bin_close_point carry_pair_early rate_one_tick)
+       horizon_lag read_order_jump sweep_coverage top_of_time reset_drain bin_close_point carry_pair_early rate_one_tick
+       rate_label_pressure)
 # Runs that fail on this RTL and stay in, each with its row in the design review or the run records
-misses=(partner_kept ring_admission forced_pacing rate_label_pressure partner_forced forced_backpressure)
+misses=(partner_kept ring_admission forced_pacing partner_forced forced_backpressure)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
 labels=${TB_LABELS:-48}

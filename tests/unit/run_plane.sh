@@ -29,7 +29,7 @@ spoils = {
     # The corner is compared with the plane time of the edge before instead of its next value
     'corner_present_time': ('(cluster.corner_tick < plane_time_now)', '(cluster.corner_tick < plane_time)'),
     # An entry written before its label was last given out is joined
-    'floor_ignored': ('(table_fresh[j] && above_floor[FLOOR_BITS-1])', "(1'b0 && above_floor[FLOOR_BITS-1])"),
+    'floor_ignored': ('(table_fresh[j] && before_floor)', "(1'b0 && before_floor)"),
     # The roots read before a handover's update are taken as they were
     'handover_race_ignored': ("|| (handed_over && (table_root[j] == decision_label)))", "|| 1'b0)"),
 }
