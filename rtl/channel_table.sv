@@ -292,6 +292,7 @@ module channel_table
   logic [1:0][5:0] group_next;
   logic [1:0]      group_last;
   logic [1:0][5:0] step_next;
+  logic [1:0]      next_second;         // the next group lies in the second half
   logic [1:0]      visit_step;
   logic [1:0]      bank_quiet;
   logic [1:0][3:0] hit_entry_bit;
@@ -351,6 +352,7 @@ module channel_table
       group_next[b] = {visit_next[b][5:3] + 3'd1, 3'd0};
       group_last[b] = (visit_next[b][5:3] == 3'd7);
       step_next[b] = pending_found[b] ? {visit_next[b][5:3], pending_first[b]} : group_next[b];
+      next_second[b] = group_next[b][5];
       visit_skip[b] = visit_want[b] && !visit_dirty[b] && !bank_clearing[b];
       visit_step[b] = visit_read[b] || visit_skip[b];
       bank_quiet[b] = (in_flight == 3'd0);
@@ -570,7 +572,7 @@ module channel_table
             if (!pending_found[b] && group_last[b]) begin
               bank_done[b] <= 1'b1;
             end
-            if (!second_half && !pending_found[b] && group_next[b][5]) begin
+            if (!second_half && !pending_found[b] && next_second[b]) begin
               bank_half[b] <= 1'b1;
             end
           end

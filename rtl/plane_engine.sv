@@ -470,6 +470,7 @@ module plane_engine
     for (int j = 0; j < 3; j++) begin
       logic [ENTRY_TICK_BITS-1:0] entry_age;
       logic [FLOOR_BITS-1:0] entry_time;  // entry tick placed below the hit's time
+      logic [FLOOR_BITS-1:0] floor_time;
       logic before_floor;
       fold[j] = decided && fold_wire[j];
       if (fold[j]) begin
@@ -491,8 +492,9 @@ module plane_engine
       entry_time = {fetch_time[FLOOR_BITS-1:ENTRY_TICK_BITS]
                       - (FLOOR_BITS-ENTRY_TICK_BITS)'(fetch_entry[j].tick > fetch_time[ENTRY_TICK_BITS-1:0]),
                     fetch_entry[j].tick};
-      before_floor = entry_time[FLOOR_BITS-1] ^ table_floor[j][FLOOR_BITS-1]
-                   ^ below(entry_time[FLOOR_BITS-2:0], table_floor[j][FLOOR_BITS-2:0]);
+      floor_time = table_floor[j];
+      before_floor = entry_time[FLOOR_BITS-1] ^ floor_time[FLOOR_BITS-1]
+                   ^ below(entry_time[FLOOR_BITS-2:0], floor_time[FLOOR_BITS-2:0]);
       fetch_old[j] = !fold[j] && fetch_present[j] && fetch_age_ok[j] && table_live[j]
                   && ((table_fresh[j] && before_floor) || (handed_over && (table_root[j] == decision_label)));
     end

@@ -164,6 +164,7 @@ case $1 in
       "top_of_time|+selftest_reply|^ERROR: top_of_time: .* readback replies, none more in"
       "reset_drain|+selftest_bad|^ERROR: reset_drain_post: "
       "rate_one_tick|+selftest_throughput|^ERROR: throughput of rate_one_tick_throughput_pct: .* below 99.0%"
+      "rate_label_pressure|+selftest_throughput|^ERROR: throughput of rate_label_pressure_throughput_pct: .* below 99.0%"
       "partner_forced|+selftest_calm_link|^ERROR: partner_forced_5295 with link stalls: the link never held a word"
     )
     missed=0
