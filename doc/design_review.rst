@@ -673,10 +673,10 @@ flow.
        four forced spans of its plane, which a later decision turn reads as partners, and a span is
        freed once every other horizon and the least undecided tick lie beyond it plus W. The
        marking turn and the overwrite after 12 idle cycles are gone (specification, "Coincidence and
-       burst counter"). Coincidence grows from 16,219 to 25,400 cells and from 2,703 to 4,444 flops
-       (287,000 to 458,000 um2, ``tests/unit/unit_area.sh coincidence``). A fifth group of forced
-       corners more than W apart on one plane widens the nearest span, which can report a partner
-       that is not there; no test reaches that case.
+       burst counter"). Coincidence grows from 16,219 to 24,961 cells and from 2,703 to 4,423 flops
+       (287,000 to 454,000 um2, ``tests/unit/unit_area.sh coincidence``). A forced corner that finds no
+       span of its plane, which needs five groups more than 2W + 1 apart, is given up and can be
+       missed as a partner.
      - ``tb/run.sh partner_forced`` and ``partner_kept``; the ``coincidence`` sign-off run's
        ``forced_spans`` case (two groups of forced ``v`` corners, a cluster whose only partners
        are forced, a lone survivor between the groups, six rounds); ``tests/unit/run_coincidence.sh``,

@@ -436,13 +436,13 @@ the wrap point when that entry is stale (not kept, or sent and counted) and rele
   of another plane within W of T adds that plane to the probe's partners. A span is freed once every
   other horizon and ``undecided_time``, the least T of an undecided entry, lie beyond its greatest
   corner plus W, since no survivor that could still count it is then left or to come. A decision
-  does not start while a corner waits for its span, which takes at most 24 cycles.
+  does not start while a corner waits for its span, which takes at most 12 cycles.
 
 ``undecided_time`` is found over each turn as ``pending_time`` is, and an entering survivor lowers it
 at once. A forced corner that finds neither a span to widen nor a free one of its plane within a
-round widens the nearest span of its plane, which then also covers the ticks between its corners, so
-a later survivor there can be kept without a partner. This happens only when the live forced corners
-of one plane fall into more than four groups more than 2W + 1 apart. By the model, the testbench
+round is given up, so a survivor that arrives later within W of it and of no other partner is
+dropped. This happens only when the live forced corners of one plane fall into more than four groups
+more than 2W + 1 apart. By the model, the testbench
 workload with N of 2 and W of 8 needs four groups a plane at its peak, and two with W of 16 or 64.
 
 A plane is forced when four of its survivors are undecided, none of them is clear and a fifth has

@@ -739,8 +739,7 @@ module coincidence
   // within W of its corners. The spans circulate like the ring, each keeps the plane it was given at
   // reset, and the one that wraps is compared with the probe, with the corner that waits to be
   // placed and with the horizons. A corner that finds no span to widen and no free one of its plane
-  // in a whole round widens the nearest span of its plane, which can then report a partner that is
-  // not there.
+  // in a whole round is given up, so a later survivor within W of it alone misses that partner.
   logic                 span_valid [SPANS];
   logic [1:0]           span_plane [SPANS];
   logic [TIME_BITS-1:0] span_low [SPANS];
@@ -748,8 +747,6 @@ module coincidence
   logic [1:0]           waiting_plane;
   logic [TIME_BITS-1:0] waiting_corner;
   logic [4:0]           searched;              // spans seen since the corner was loaded
-  logic [15:0]          best_gap;
-  logic [4:0]           best_step;
   logic                 own;
   logic                 span_load;
   logic                 wrap_valid;
@@ -759,10 +756,9 @@ module coincidence
   logic                 expire;
   logic                 live;
   logic                 fits;
-  logic                 nearest;
+  logic                 give_up;
   logic                 place;
   logic                 above;
-  logic [15:0]          gap;
   logic                 next_valid;
   logic [TIME_BITS-1:0] next_low;
   logic [TIME_BITS-1:0] next_high;
@@ -817,9 +813,8 @@ module coincidence
            & ~beyond(upper_relation(waiting_corner, wrap_high), waiting_corner[7:0], wrap_high[7:0], merge_width)
            & ~beyond(upper_relation(wrap_low, waiting_corner), wrap_low[7:0], waiting_corner[7:0], merge_width);
     above = time_later(waiting_corner, wrap_high);
-    gap = above ? waiting_corner[15:0] - wrap_high[15:0] : wrap_low[15:0] - waiting_corner[15:0];
-    nearest = (searched >= 5'(SPANS)) & (searched - 5'(SPANS) == best_step);
-    place = span_waiting & own & (fits | ~live | nearest);
+    place = span_waiting & own & (fits | ~live);
+    give_up = span_waiting & ~place & (searched == 5'(SPANS - 1));
     next_valid = live | place;
     next_low = wrap_low;
     next_high = wrap_high;
@@ -843,8 +838,6 @@ module coincidence
       waiting_plane <= '0;
       waiting_corner <= '0;
       searched <= '0;
-      best_gap <= '1;
-      best_step <= '0;
     end else begin
       span_valid[0] <= next_valid;
       span_plane[0] <= wrap_plane;
@@ -861,15 +854,10 @@ module coincidence
         waiting_plane <= updated.plane;
         waiting_corner <= updated.corner_tick;
         searched <= '0;
-        best_gap <= '1;
-      end else if (place) begin
+      end else if (place || give_up) begin
         span_waiting <= 1'b0;
       end else if (span_waiting) begin
         searched <= searched + 5'd1;
-        if (searched < 5'(SPANS) && live && own && gap < best_gap) begin
-          best_gap <= gap;
-          best_step <= searched;
-        end
       end
     end
   end
