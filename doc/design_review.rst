@@ -720,11 +720,15 @@ flow.
      - ``tb/run.sh horizon_lag`` passes; ``forced_pacing``, ``partner_kept`` and
        ``ring_admission`` fail and are listed misses. ``tb/run.sh forced_backpressure`` (about 2,300
        single hits 4 to 128 ticks apart with a timestamp after each, N 2 and W 65 or N 3 and W 53,
-       which the interface never forces) loses 470 of 1,306 and 60 of 138 records at the full
-       input rate, 694 and 578 forced, and passes with a readback after each word; it is a listed
-       miss. Its passes against a stalling link give the same figures, because at this record rate
+       which the interface never forces) loses 260 of 1,306 and 68 of 138 records at the full
+       input rate, 460 and 591 forced (470 and 60 lost before the forced spans of CL-24), and
+       passes with a readback after each word; it is a listed miss. ``partner_forced`` keeps every
+       record at every pacing but reads ``FORCED`` 5 against 36 at the full input rate. Its passes against a stalling link give the same figures, because at this record rate
        the output FIFO absorbs every stall and ingress is never held, so the run does not yet test
-       backpressure itself. The specification ("Coincidence and burst counter") states what an exact mend needs. Three seeded streams with the link held and
+       backpressure itself. By the model the workload with N of 2 leaves four undecided survivors on
+       a plane after about half of its words, so a hold before every possible forcing word cannot
+       meet the throughput rule. The specification ("Coincidence and burst counter") states what an
+       exact mend needs. Three seeded streams with the link held and
        released lose 28 to 99 of about 1,300 records to forced drops. The coincidence run's
        ``late_partner`` case passes with 12 to 20 dropped clusters ahead of the partner; with 24 or
        more, the partner reaches coincidence after the forced turn and the forced survivor is

@@ -481,7 +481,8 @@ readback after each word. Random streams of single hits on all planes (N of 2, W
 held and then released) lose 28 to 99 of about 1,300 records to forced decisions that the interface
 does not make. The testbench run ``forced_backpressure`` (single hits 4 to 128 ticks apart, a
 timestamp after each, N of 2 and W of 65, or N of 3 and W of 53), which the interface never forces,
-loses 470 of 1,306 and 60 of 138 records at the full input rate, with 694 and 578 forced decisions.
+loses 260 of 1,306 and 68 of 138 records at the full input rate, with 460 and 591 forced decisions,
+and 81 of the N of 2 records that leave carry a forced flag.
 
 A mend that keeps the interface's rule was tried at ``013d751``: ingress holds the word after any
 word that could force a plane (five hits of that plane within G + 127 + W of S) until the block is
