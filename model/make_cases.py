@@ -27,6 +27,9 @@ BURST_LEVEL = 330
 # Keep two of the four survivor-buffer entries free for the pipeline's lag
 PENDING_LIMIT = SURVIVOR_BUFFER - 2
 
+# Label count of the model, set by --labels
+model_labels = LABELS
+
 RW_REGISTERS = (REG_TICK_GAP, REG_CHARGE_MIN, REG_CHARGE_MAX, REG_HIT_WINDOW, REG_WIRE_SPAN_WINDOW,
                 REG_TICK_SPAN_WINDOW, REG_COINCIDENCE, REG_BIN_WIDTH, REG_BURST_THRESHOLD)
 COUNTERS = (REG_DROPPED_CHANNELS, REG_TRUNCATED, REG_OVERSIZED, REG_FORCED, REG_DROPPED_RECORDS)
@@ -90,7 +93,7 @@ class Case:
         self.expect = expect
         self.cycles = cycles
         self.full_buffers = full_buffers   # survivor buffers may fill and force decisions
-        self.result = Model(LABELS).run(stream.words)
+        self.result = Model(model_labels).run(stream.words)
         self.exp_lines = self.result.output_lines() if expect else None
 
     def records(self, plane=None):
@@ -1859,22 +1862,87 @@ def case_ring_admission():
                  stream, full_buffers=True)]
 
 
-def case_forced_pacing():
-    # The fifth survivor on v fills its buffer at the timestamp, so v 2000 is decided there on the
-    # survivors known then. x 2050 comes one word later and may not save it at any pacing.
+def forced_pacing_round(stream, start, readback):
+    for index in range(5):
+        stream.hit(1, 1 + 3 * index, start + index, 10)
+        if readback:
+            stream.read(REG_FORCED)
+    stream.timestamp(start + 20)
+    if readback:
+        stream.read(REG_FORCED)
+    stream.hit(2, 7, start + 50, 10)
+    if readback:
+        stream.read(REG_FORCED)
+
+
+def forced_pacing_stream(readback):
     stream = Stream()
     stream.write(REG_COINCIDENCE, window_word(2, 100))
     stream.note("five survivors on v closed by one timestamp, then x 2050")
-    for index in range(5):
-        stream.hit(1, 1 + 3 * index, 2000 + index, 10)
-    stream.timestamp(2020)
-    stream.hit(2, 7, 2050, 10)
+    forced_pacing_round(stream, 2000, readback)
     stream.timestamp(4000)
+    if readback:
+        stream.read(REG_FORCED)
     flush_and_read(stream)
-    case = Case("forced_pacing", "forced decision at the word that filled the buffer", stream, full_buffers=True)
-    require((1, 2000) not in kept_corners(case) and counter_replies(case, REG_FORCED) == [1],
-            "forced_pacing: v 2000 must be forced and dropped")
-    return [case]
+    return stream
+
+
+PACING_ROUNDS = 600
+PACING_PERIOD = 300
+
+
+def forced_pacing_train():
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(2, 100))
+    stream.note("%d rounds %d ticks apart from 2000, each five survivors on v, a timestamp 20 ticks on, x 50 ticks on"
+                % (PACING_ROUNDS, PACING_PERIOD))
+    for index in range(PACING_ROUNDS):
+        start = 2000 + PACING_PERIOD * index
+        forced_pacing_round(stream, start, False)
+        stream.timestamp(start + 200)
+    flush_and_read(stream)
+    return stream
+
+
+def case_forced_pacing():
+    # The fifth survivor on v fills its buffer at the timestamp, so v 2000 is decided there on the
+    # survivors known then. x 2050 comes one word later and may not save it at any pacing. The
+    # train repeats the round until its records can fill the output FIFO behind a stalled link.
+    cases = []
+    for readback in (False, True):
+        name = "forced_pacing" + ("_readback" if readback else "")
+        case = Case(name, "forced decision at the word that filled the buffer", forced_pacing_stream(readback),
+                    full_buffers=True)
+        require((1, 2000) not in kept_corners(case) and counter_replies(case, REG_FORCED)[-1] == 1,
+                "%s: v 2000 must be forced and dropped" % name)
+        require(not readback or counter_replies(case, REG_FORCED) == [0] * 5 + [1] * 4,
+                "%s: FORCED must read 1 from the timestamp at 2020 on" % name)
+        cases.append(case)
+    case = Case("forced_pacing_train", "forced decision at the word that filled the buffer, %d rounds" % PACING_ROUNDS,
+                forced_pacing_train(), full_buffers=True)
+    wanted = set()
+    for index in range(PACING_ROUNDS):
+        start = 2000 + PACING_PERIOD * index
+        wanted |= {(1, start + 1), (1, start + 2), (1, start + 3), (1, start + 4), (2, start + 50)}
+    require(kept_corners(case) == wanted and case.result.counters["FORCED"] == PACING_ROUNDS,
+            "forced_pacing_train: the first survivor of every round must be forced and dropped")
+    cases.append(case)
+    return cases
+
+
+def forced_partner_round(stream, base, readback, pairs):
+    hits = [(2, 300, time) for time in range(base - 200, base + 401, 4)]
+    hits += [(1, 10 + 3 * index, base + 5 * index) for index in range(40)]
+    hits += [(2, 100, time) for time in range(base, base + 121, 8)]
+    hits += [(plane, wire + 5 * index, base + 600 + 50 * index + 5 * (plane // 2))
+             for index in range(pairs) for plane, wire in ((0, 200), (2, 250))]
+    for plane, wire, time in sorted(hits, key=lambda hit: hit[2]):
+        stream.hit(plane, wire, time, 10)
+        if readback:
+            stream.read(REG_FORCED)
+    stream.timestamp(base + 3000)
+    if readback:
+        stream.read(REG_FORCED)
 
 
 def forced_partner_stream(base, readback):
@@ -1884,27 +1952,36 @@ def forced_partner_stream(base, readback):
     stream.note("x 300 every 4 ticks from %d to %d, one track that ends oversized" % (base - 200, base + 400))
     stream.note("v 10 + 3i at %d + 5i for i from 0 to 39" % base)
     stream.note("x 100 every 8 ticks from %d to %d, cluster A" % (base, base + 120))
-    hits = [(2, 300, time) for time in range(base - 200, base + 401, 4)]
-    hits += [(1, 10 + 3 * index, base + 5 * index) for index in range(40)]
-    hits += [(2, 100, time) for time in range(base, base + 121, 8)]
-    for plane, wire, time in sorted(hits, key=lambda hit: hit[2]):
-        stream.hit(plane, wire, time, 10)
-        if readback:
-            stream.read(REG_FORCED)
-    stream.timestamp(base + 3000)
-    if readback:
-        stream.read(REG_FORCED)
+    forced_partner_round(stream, base, readback, 0)
     flush_and_read(stream)
     return stream
 
 
 FORCED_PARTNER_BASES = (5295, 5298, 6400, 11000)
+PARTNER_ROUNDS = 20
+PARTNER_PERIOD = 3601
+PARTNER_PAIRS = 40
+
+
+def forced_partner_train():
+    stream = Stream()
+    stream.write(REG_COINCIDENCE, window_word(2, 20))
+    stream.note("%d rounds of partner_forced from base 5295, %d ticks apart" % (PARTNER_ROUNDS, PARTNER_PERIOD))
+    stream.note("each round ends with %d pairs u 200 + 5i at base + 600 + 50i and x 250 + 5i five ticks later"
+                % PARTNER_PAIRS)
+    for index in range(PARTNER_ROUNDS):
+        base = 5295 + PARTNER_PERIOD * index
+        stream.timestamp(base - 210)
+        forced_partner_round(stream, base, False, PARTNER_PAIRS)
+    flush_and_read(stream)
+    return stream
 
 
 def case_partner_forced():
     # The open track holds x's horizon about 127 ticks behind S, so 36 of the 40 v survivors are
     # forced and dropped, among them the five within W of A. A closes later and is decided without
-    # force, so those five still count as its partners.
+    # force, so those five still count as its partners. The pairs of the train fill the output FIFO
+    # behind a stalled link, and are kept long after each round's forced decisions.
     cases = []
     for base in FORCED_PARTNER_BASES:
         for readback in (False, True):
@@ -1914,21 +1991,31 @@ def case_partner_forced():
             require(kept_corners(case) == {(2, base)} and case.result.counters["FORCED"] == 36,
                     "%s: A alone must be kept, with 36 survivors of v forced" % name)
             cases.append(case)
+    case = Case("partner_forced_train", "%d x clusters whose only partners on v were forced and dropped" % PARTNER_ROUNDS,
+                forced_partner_train(), full_buffers=True)
+    wanted = set()
+    for index in range(PARTNER_ROUNDS):
+        base = 5295 + PARTNER_PERIOD * index
+        wanted.add((2, base))
+        wanted |= {(plane, base + 600 + 50 * pair + 5 * (plane // 2)) for pair in range(PARTNER_PAIRS) for plane in (0, 2)}
+    require(kept_corners(case) == wanted and case.result.counters["FORCED"] == 36 * PARTNER_ROUNDS,
+            "partner_forced_train: A and the pairs alone must be kept, with 36 survivors of v forced in each round")
+    cases.append(case)
     return cases
 
 
-def backpressure_stream(seed, planes, window, readback):
+def backpressure_stream(seed, planes, window, hits, step_most, readback):
     rng = random.Random(seed)
     stream = Stream()
     stream.write(REG_COINCIDENCE, window_word(planes, window))
-    stream.note("%d hits 4 to 128 ticks apart on random channels, each followed by a timestamp at S, seed %d"
-                % (BACKPRESSURE_HITS, seed))
+    stream.note("%d hits 4 to %d ticks apart on random channels, each followed by a timestamp at S, seed %d"
+                % (hits, step_most, seed))
     stream.note("%d further timestamps 4 to 128 ticks ahead, %d hits on channels 1536 and up"
                 % (BACKPRESSURE_JUMPS, BACKPRESSURE_DROPPED))
-    jumps = set(rng.sample(range(BACKPRESSURE_HITS), BACKPRESSURE_JUMPS))
-    dropped = set(rng.sample(range(BACKPRESSURE_HITS), BACKPRESSURE_DROPPED))
-    for index in range(BACKPRESSURE_HITS):
-        time = stream.time + rng.randint(4, 128)
+    jumps = set(rng.sample(range(hits), BACKPRESSURE_JUMPS))
+    dropped = set(rng.sample(range(hits), BACKPRESSURE_DROPPED))
+    for index in range(hits):
+        time = stream.time + rng.randint(4, step_most)
         charge = rng.randint(20, 2000)
         if index in dropped:
             stream.channel_hit(rng.randrange(3 * WIRES, 4 * WIRES), time, charge)
@@ -1947,21 +2034,29 @@ def backpressure_stream(seed, planes, window, readback):
     return stream
 
 
-BACKPRESSURE_HITS = 2330
 BACKPRESSURE_JUMPS = 20
 BACKPRESSURE_DROPPED = 6
-BACKPRESSURE_SETTINGS = ((2, 65, 3), (3, 53, 9))   # planes required, window, seed
+BACKPRESSURE_STREAMS = (
+    # name, planes required, window, hits, largest step, seed
+    ("forced_backpressure_n2", 2, 65, 2330, 128, 3),
+    ("forced_backpressure_n3", 3, 53, 2330, 128, 9),
+    ("forced_backpressure_n3_w70", 3, 70, 2000, 64, 5),
+    ("forced_backpressure_n2_w20", 2, 20, 2800, 32, 2),
+    ("forced_backpressure_n3_w40", 3, 40, 2000, 32, 10),
+    ("forced_backpressure_n2_w80", 2, 80, 2500, 96, 2),
+)
 
 
 def case_forced_backpressure():
     # No plane ever holds more than four undecided survivors, so the interface forces nothing. The
-    # bench sends these streams against a stalling link and with a readback after each word.
+    # bench sends these streams at the full rate, with a readback after each word and against a
+    # stalling link.
     cases = []
-    for planes, window, seed in BACKPRESSURE_SETTINGS:
+    for base_name, planes, window, hits, step_most, seed in BACKPRESSURE_STREAMS:
         for readback in (False, True):
-            name = "forced_backpressure_n%d%s" % (planes, "_readback" if readback else "")
+            name = base_name + ("_readback" if readback else "")
             case = Case(name, "single hits on all planes, N %d, W %d, nothing forced" % (planes, window),
-                        backpressure_stream(seed, planes, window, readback), full_buffers=True)
+                        backpressure_stream(seed, planes, window, hits, step_most, readback), full_buffers=True)
             counters = case.result.counters
             require(counters["FORCED"] == 0 and max(case.result.most_pending) <= SURVIVOR_BUFFER
                     and counters["DROPPED_CHANNELS"] == BACKPRESSURE_DROPPED,
@@ -2221,12 +2316,17 @@ def summary(case):
 
 
 def main():
+    global model_labels
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="compare the cases folder, write nothing")
     parser.add_argument("--selftest-bad", action="store_true", help="run the check on a changed copy")
     parser.add_argument("--cases", default=CASES, help="cases folder")
+    parser.add_argument("--labels", type=int, default=LABELS, help="labels of each plane in the model")
     options = parser.parse_args()
+    model_labels = options.labels
 
+    # Streams are shaped for LABELS. With another label count, a case whose generator finds its
+    # shape lost is left out of the folder.
     cases = []
     for builder in (case_workload, case_merges, case_labels, case_reset, case_link, case_stall, case_config,
                     case_burst, case_jump, case_channels, case_coincidence, case_gap_change, case_isolated,
@@ -2236,7 +2336,12 @@ def main():
                     case_forced_backpressure, case_horizon_lag,
                     case_read_order_jump, case_read_order_backlog, case_sweep_coverage, case_top_of_time, case_reset_drain,
                     case_bin_close_point, case_rate_one_tick, case_rate_label_pressure):
-        cases += builder()
+        try:
+            cases += builder()
+        except SystemExit as error:
+            if model_labels == LABELS:
+                raise
+            print("%s, left out at %d labels" % (error, model_labels), file=sys.stderr)
 
     for case in cases:
         if case.expect and not case.full_buffers and case.name not in ("full_buffer", "bin_hold"):
