@@ -18,7 +18,13 @@ module lect_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
+  // tb/run.sh builds a bench for another label count with TB_LABELS. The sign-off's bench overrides
+  // no parameter, so the plain build keeps the design's own.
+`ifdef TB_LABELS
+  lect_top #(.LABELS(`TB_LABELS)) dut (
+`else
   lect_top dut (
+`endif
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .tp_valid   (tp_valid),
@@ -47,6 +53,7 @@ module lect_tb;
   bit    selftest_watchdog = 1'b0;    // link held low for good during far_survivor
   bit    selftest_reply = 1'b0;       // one more reply expected than the case gives
   longint watchdog_cycles = 200000;
+  int     watchdog_word_cycles = 8;    // further cycles a word that run_more allows
 
   localparam int DRAIN_IDLE_CYCLES = 2000;   // link cycles without a word before the output counts as complete
   localparam int RESET_CYCLES = 8;           // core cycles, longer than the link-side synchronizer
@@ -87,6 +94,12 @@ module lect_tb;
     errors++;
     if (errors <= 40)
       $display("ERROR: %s", message);
+  endtask
+
+  // A run's check of its own stimulus is printed even after 40 errors of the design
+  task automatic fail_shown(input string message);
+    errors++;
+    $display("ERROR: %s", message);
   endtask
 
   // LINK MONITOR
@@ -226,7 +239,7 @@ module lect_tb;
   localparam int READY_STALLS = 3;     // runs of ready and stalls of random length
   localparam int READY_SCRIPTED = 4;   // driven by the test itself
   localparam int READY_ONE_IN_17 = 5;
-  localparam int READY_RARE_STALLS = 6;   // ready, with a stall starting in one cycle of RARE_STALL_ODDS
+  localparam int READY_RARE_STALLS = 6;   // ready, with a stall starting in one cycle of stall_odds
   localparam int STALL_MOST = 3000;     // link cycles
   localparam int READY_RUN_MOST = 4000;
   localparam int RARE_STALL_ODDS = 2000;
@@ -234,14 +247,14 @@ module lect_tb;
 
   int ready_mode = READY_ALWAYS;
   int stall_most = STALL_MOST;
+  int stall_odds = RARE_STALL_ODDS;
+  int rare_stall_most = RARE_STALL_MOST;
   int ready_run_most = READY_RUN_MOST;
   bit selftest_calm_link = 1'b0;   // stall modes leave the link ready
   longint link_cycle = 0;
   longint stall_state = 64'd20240611;
   int     ready_left = 0;
   bit     scripted_ready = 1'b0;
-  longint held_words = 0;          // link cycles with a word offered and not taken
-  longint held_input_words = 0;    // of those, cycles while input still waits
 
   // The stalls come from a linear congruential generator, so every simulator gives the same pattern
   function automatic int stall_draw(input int most);
@@ -251,11 +264,6 @@ module lect_tb;
 
   always @(posedge link_clk) begin
     link_cycle++;
-    if (link_rst_n && link_valid === 1'b1 && !link_ready) begin
-      held_words++;
-      if (send_queue.size() > 0 || tp_valid)
-        held_input_words++;
-    end
     case (selftest_calm_link && ready_mode inside {READY_STALLS, READY_RARE_STALLS} ? READY_ALWAYS : ready_mode)
       READY_TWO_IN_THREE: link_ready <= (link_cycle % 3) != 0;
       READY_ONE_IN_17:    link_ready <= (link_cycle % 17) == 0;
@@ -272,15 +280,42 @@ module lect_tb;
         if (ready_left > 0) begin
           link_ready <= 1'b0;
           ready_left--;
-        end else if (stall_draw(RARE_STALL_ODDS) == 1) begin
+        end else if (stall_draw(stall_odds) == 1) begin
           link_ready <= 1'b0;
-          ready_left = stall_draw(RARE_STALL_MOST) - 1;
+          ready_left = stall_draw(rare_stall_most) - 1;
         end else begin
           link_ready <= 1'b1;
         end
       end
       default:            link_ready <= 1'b1;
     endcase
+  end
+
+  // INGRESS HELD BY THE LINK
+  // The block's own waits also leave tp_ready low while the link stalls, and a hold that they hide
+  // need not delay the input, so the ports alone cannot tell a stall that reached ingress. A cycle
+  // counts as held when a word is offered and tp_ready is low while the output FIFO turns a word
+  // away, which the RTL probes read. The count judges the stall pattern, never the design.
+  longint waited_on_link = 0;   // cycles with a word offered and tp_ready low while the link holds a word
+  longint held_ingress = 0;     // cycles with a word offered and tp_ready low while the output FIFO is full
+  longint held_run = 0;
+  longint longest_held = 0;
+
+  always @(posedge core_clk) begin
+    bit waiting;
+    waiting = core_rst_n && tp_valid && tp_ready === 1'b0;
+    if (waiting && link_valid === 1'b1 && !link_ready)
+      waited_on_link++;
+`ifdef RTL_PROBES
+    if (waiting && dut.u_output_fifo.write_valid && !dut.u_output_fifo.write_ready) begin
+      held_ingress++;
+      held_run++;
+      if (held_run > longest_held)
+        longest_held = held_run;
+    end else begin
+      held_run = 0;
+    end
+`endif
   end
 
   // LINK USE WHILE DATA WAITS
@@ -509,6 +544,10 @@ module lect_tb;
   endtask
 
   // COMPARISON
+  int compared_missing;      // expected cluster records not received, header-only differences aside
+  int compared_unexpected;   // received cluster records not expected, header-only differences aside
+  int compared_flagged;      // received cluster records flagged forced
+
   // Cluster records match as a multiset, which also compares them per plane since the plane is in
   // the header. Candidates and readback replies match in order. With subset set, every received
   // record must be an expected one, and candidates and replies must keep the expected order.
@@ -644,6 +683,9 @@ module lect_tb;
 
     if (flagged + expected_flagged > 0)
       $display("NOTE: %s: %0d received cluster records flagged forced, %0d expected", label, flagged, expected_flagged);
+    compared_missing = missing.size() - paired;
+    compared_unexpected = unexpected.size() - paired;
+    compared_flagged = flagged;
 
     verdict = errors == errors_before ? "match" : "MISMATCH";
     if (subset)
@@ -799,7 +841,7 @@ module lect_tb;
 
   // A plain case at full rate with the link always ready. With a figure name the throughput is
   // measured, and with required set the run fails below 99% of the rule.
-  task automatic run_case(input string name, input string figure, input bit required);
+  task automatic run_case(input string name, input string figure, input bit required, input string label = "");
     bit measure;
     logic [63:0] words[$];
     string expected[$];
@@ -828,7 +870,7 @@ module lect_tb;
     await_replies(name, expected, 0);
     if (measure)
       throughput(cycles, figure, required);
-    compare(name, expected, 0, 1'b0);
+    compare(label == "" ? name : label, expected, 0, 1'b0);
   endtask
 
   // A case against a link that stalls at random, with the stall check on tp_ready kept armed
@@ -877,7 +919,8 @@ module lect_tb;
 
   // A further case after a core reset, at full rate with the link always ready. With a figure
   // name the throughput is measured and must reach 99% of the rule.
-  task automatic run_more(input string name, input int new_phase, input string figure);
+  task automatic run_more(input string name, input int new_phase, input string figure, input string label = "",
+                          input int gap = 0);
     logic [63:0] words[$];
     string expected[$];
     longint cycles;
@@ -887,7 +930,7 @@ module lect_tb;
       corrupt(expected);
     if (selftest_throughput && figure != "")
       cycles = cycles * 95 / 100;
-    watchdog_cycles = core_cycle + 200000 + 8 * words.size();
+    watchdog_cycles = core_cycle + 200000 + watchdog_word_cycles * words.size();
     core_reset_assert();
     start_measure();
     if (figure != "") begin
@@ -897,7 +940,7 @@ module lect_tb;
       core_reset_release(leading, 0, new_phase);
       send_after_leading(leading, rest);
     end else begin
-      core_reset_release(words, 0, new_phase);
+      core_reset_release(words, gap, new_phase);
     end
 
     if (selftest_stall && name == "open_bin") begin
@@ -917,73 +960,123 @@ module lect_tb;
     await_replies(name, expected, new_phase);
     if (figure != "")
       throughput(cycles, figure, 1'b1);
-    compare(name, expected, new_phase, 1'b0);
+    compare(label == "" ? name : label, expected, new_phase, 1'b0);
   endtask
 
-  // A further case against a stalling link. A stall that never meets a waiting word tests nothing,
-  // so the run fails then.
-  task automatic run_more_stalled(input string name, input int new_phase, input int mode);
-    longint held_before;
-    longint held_input_before;
-    held_before = held_words;
-    held_input_before = held_input_words;
-    ready_mode = mode;
-    run_more(name, new_phase, "");
-    ready_mode = READY_ALWAYS;
-    $display("NOTE: %s with link stalls: %0d link cycles held a word, %0d of them while input waited", name,
-             held_words - held_before, held_input_words - held_input_before);
-    if (held_words == held_before)
-      fail($sformatf("%s with link stalls: the link never held a word", name));
-  endtask
+  // FORCED DECISION PASSES
+  // Each pass but the first of a run follows a core reset. The output FIFO fills only when the
+  // stalls outlast the records that it holds, so a stalled pass fails unless ingress was held for
+  // at least HELD_MINIMUM cycles (see "INGRESS HELD BY THE LINK").
+  localparam int HELD_MINIMUM = 1000;
 
-  // Each case at the full rate and again against a stalling link, every pass but the first after a
-  // core reset
-  task automatic run_paced_set(input string names[$], input int mode);
-    int next_phase;
+  int     next_phase = 0;
+  longint full_rate_cycles[string];   // input time of each case at the full rate
+
+  task automatic forced_pass(input string name, input int odds = 0, input int most = 0, input int gap = 0);
     string label;
+    longint held_before;
+    longint waited_before;
+    longint taken;
+    longint held;
     logic [32:0] forced;
-    next_phase = 0;
-    foreach (names[i]) begin
-      for (int stalled = 0; stalled < 2; stalled++) begin
-        label = stalled ? {names[i], " with link stalls"} : {names[i], " at full rate"};
-        $display("NOTE: phase %0d: %s", next_phase, label);
-        if (next_phase == 0)
-          run_case(names[i], "", 1'b0);
-        else if (stalled)
-          run_more_stalled(names[i], next_phase, mode);
-        else
-          run_more(names[i], next_phase, "");
-        $display("NOTE: %s: input taken in %0d cycles", label, last_accept - first_accept + 1);
-        forced = reply_value(6'h13, next_phase);
-        if (forced[32])
-          $display("NOTE: %s: FORCED reads %0d", label, forced[31:0]);
-        next_phase++;
-      end
+    if (most > 0)
+      label = $sformatf("%s with stalls of up to %0d link cycles", name, most);
+    else if (gap > 0)
+      label = {name, " at low duty"};
+    else
+      label = {name, " at full rate"};
+    $display("NOTE: phase %0d: %s", next_phase, label);
+    held_before = held_ingress;
+    waited_before = waited_on_link;
+    longest_held = 0;
+    if (most > 0) begin
+      stall_odds = odds;
+      rare_stall_most = most;
+      ready_mode = READY_RARE_STALLS;
+      watchdog_word_cycles = 200;
     end
+    if (next_phase == 0)
+      run_case(name, "", 1'b0, label);
+    else
+      run_more(name, next_phase, "", label, gap);
+    ready_mode = READY_ALWAYS;
+    watchdog_word_cycles = 8;
+
+    // pass figures
+    taken = last_accept - first_accept + 1;
+    held = held_ingress - held_before;
+    forced = reply_value(6'h13, next_phase);
+    $display("NOTE: %s: %0d cluster records missing, %0d unexpected, %0d received flagged forced, FORCED reads %s, input taken in %0d cycles",
+             label, compared_missing, compared_unexpected, compared_flagged,
+             forced[32] ? $sformatf("%0d", forced[31:0]) : "nothing", taken);
+    if (most == 0 && gap == 0)
+      full_rate_cycles[name] = taken;
+    if (most > 0) begin
+      $display("NOTE: %s: ingress held by the link for %0d cycles, longest %0d, and waited %0d cycles while the link held a word",
+               label, held, longest_held, waited_on_link - waited_before);
+      if (full_rate_cycles.exists(name))
+        $display("NOTE: %s: input time %0d cycles against %0d at the full rate", label, taken, full_rate_cycles[name]);
+`ifdef RTL_PROBES
+      if (held < HELD_MINIMUM)
+        fail_shown($sformatf("%s: ingress held by the link for %0d cycles, fewer than %0d", label, held, HELD_MINIMUM));
+`else
+      fail_shown($sformatf("%s: the count of held cycles needs the RTL probes of tb/run.sh", label));
+`endif
+    end
+    next_phase++;
   endtask
 
+  // In the trains a stall of up to 6,000 link cycles starts in about one cycle of 1,000, and those
+  // over about 2,000 fill the output FIFO with the pairs' records or the pacing rounds' own.
   task automatic run_partner_forced();
     int bases[4] = '{5295, 5298, 6400, 11000};
-    string names[$];
-    foreach (bases[i]) begin
-      names.push_back($sformatf("partner_forced_%0d", bases[i]));
-      names.push_back($sformatf("partner_forced_%0d_readback", bases[i]));
-    end
-    // Ready runs of at most 100 link cycles between stalls of up to 3,000 keep the link low most of
-    // the time, so every pass meets stalls while its output waits. At one reply in about 60 cycles
-    // the output FIFO still has room through such stalls, so they do not hold ingress.
-    stall_most = STALL_MOST;
-    ready_run_most = 100;
-    run_paced_set(names, READY_STALLS);
+    foreach (bases[i])
+      forced_pass($sformatf("partner_forced_%0d", bases[i]));
+    foreach (bases[i])
+      forced_pass($sformatf("partner_forced_%0d_readback", bases[i]));
+    forced_pass("partner_forced_train");
+    forced_pass("partner_forced_train", 1000, 6000);
   endtask
 
+  task automatic run_forced_pacing();
+    forced_pass("forced_pacing");
+    forced_pass("forced_pacing", 0, 0, LOW_DUTY_GAP);
+    forced_pass("forced_pacing_readback");
+    forced_pass("forced_pacing_train");
+    forced_pass("forced_pacing_train", 1000, 6000);
+  endtask
+
+  // Each stream at the full rate, with a readback after each word and against its stall patterns
+  task automatic forced_streams(input string names[$], input int odds[$], input int most[$]);
+    foreach (names[i]) begin
+      if (i == 0 || names[i] != names[i - 1]) begin
+        forced_pass(names[i]);
+        forced_pass({names[i], "_readback"});
+      end
+      if (most[i] > 0)
+        forced_pass(names[i], odds[i], most[i]);
+    end
+  endtask
+
+  // The first stream meets stalls of up to 2,652 and then 6,000 link cycles, one in about 2,000
+  // cycles. Its records bring about one word in seven to ten link cycles, so only stalls over
+  // about 2,000 cycles fill the output FIFO. The other two meet stalls of up to 500 and 1,500
+  // cycles with ready runs of about 10 and 30 cycles, which leave the link ready for about 4% of
+  // the time, below their record rate, so the output fills over several stalls and then holds
+  // ingress for most of the stream.
   task automatic run_forced_backpressure();
-    string names[$];
-    names.push_back("forced_backpressure_n2");
-    names.push_back("forced_backpressure_n2_readback");
-    names.push_back("forced_backpressure_n3");
-    names.push_back("forced_backpressure_n3_readback");
-    run_paced_set(names, READY_RARE_STALLS);
+    forced_streams('{"forced_backpressure_n2", "forced_backpressure_n2", "forced_backpressure_n2_w20",
+                     "forced_backpressure_n2_w80"},
+                   '{RARE_STALL_ODDS, 2000, 10, 30}, '{RARE_STALL_MOST, 6000, 500, 1500});
+  endtask
+
+  // The N 3, W 53 stream keeps one record in about 34 words, too few to fill the output FIFO unless
+  // the link is nearly stopped, so it runs at the full rate and with readbacks only. The other two
+  // meet stalls of up to 6,000 and 3,000 cycles with ready runs of about 60 and 30 cycles, which
+  // leave the link ready for about 2% of the time.
+  task automatic run_forced_backpressure_n3();
+    forced_streams('{"forced_backpressure_n3", "forced_backpressure_n3_w70", "forced_backpressure_n3_w40"},
+                   '{0, 60, 30}, '{0, 6000, 3000});
   endtask
 
   // A plain case, then the same case again with a core reset halfway through it, then once more in
@@ -1525,9 +1618,10 @@ module lect_tb;
         run_more("partner_kept_readback", 3, "");
       end
       "ring_admission": run_stalled("ring_admission");
-      "forced_pacing": run_twice("forced_pacing");
+      "forced_pacing": run_forced_pacing();
       "partner_forced": run_partner_forced();
       "forced_backpressure": run_forced_backpressure();
+      "forced_backpressure_n3": run_forced_backpressure_n3();
       "horizon_lag":  run_case("horizon_lag", "", 1'b0);
       "read_order_jump": begin
         run_case("read_order_jump", "", 1'b0);

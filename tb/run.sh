@@ -5,10 +5,11 @@ cd "$(dirname "$0")/.."
 tests=(workload merges labels core_reset link_reset backpressure config burst jump channels coincidence gap_change bin_hold queued_hit one_bank double_step
        horizon_lag read_order_jump sweep_coverage top_of_time reset_drain bin_close_point carry_pair_early rate_one_tick)
 # Runs that fail on this RTL and stay in, each with its row in the design review or the run records
-misses=(partner_kept ring_admission forced_pacing rate_label_pressure partner_forced forced_backpressure)
+misses=(partner_kept ring_admission forced_pacing rate_label_pressure partner_forced forced_backpressure forced_backpressure_n3)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
 cases=${TB_CASES:-}
+labels=${TB_LABELS:-}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -51,6 +52,24 @@ if [ -n "$kit_cells" ]; then
 fi
 bench=(tb/link_monitor.sv tb/lect_tb.sv)
 
+# LABEL COUNT
+# TB_LABELS builds the design with that label count and writes the model's cases for it into the
+# build folder, since the committed cases are made for the design's own count.
+defines=()
+if [ -n "$labels" ]; then
+  defines=(-DTB_LABELS="$labels")
+  if [ -z "$cases" ]; then
+    cases=$build/cases
+  fi
+  stamp=$cases/labels
+  if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$labels" ] \
+     || [ model/make_cases.py -nt "$stamp" ] || [ model/lect_model.py -nt "$stamp" ]; then
+    mkdir -p "$build"
+    python3 model/make_cases.py --labels "$labels" --cases "$cases" > "$build/make_cases.log"
+    echo "$labels" > "$stamp"
+  fi
+fi
+
 # BUILD
 binary=$build/obj/Vlect_tb
 stale=0
@@ -62,10 +81,13 @@ else
       stale=1
     fi
   done
+  if [ "$(cat "$build/labels" 2>/dev/null)" != "$labels" ]; then
+    stale=1
+  fi
 fi
 if [ $stale -eq 1 ]; then
   echo "building $binary"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES "${defines[@]}" \
     --timescale 1ns/1ps --top-module lect_tb --threads 1 -j "${TB_JOBS:-4}" \
     -Mdir "$build/obj" "${libraries[@]}" "${models[@]}" "${rtl[@]}" \
     "${bench[@]}" > "$build/verilator.log" 2>&1 || {
@@ -73,6 +95,7 @@ if [ $stale -eq 1 ]; then
       echo "build failed, see $build/verilator.log" >&2
       exit 1
     }
+  echo "$labels" > "$build/labels"
 fi
 
 # RUN
@@ -154,7 +177,8 @@ case $1 in
       "top_of_time|+selftest_reply|^ERROR: top_of_time: .* readback replies, none more in"
       "reset_drain|+selftest_bad|^ERROR: reset_drain_post: "
       "rate_one_tick|+selftest_throughput|^ERROR: throughput of rate_one_tick_throughput_pct: .* below 99.0%"
-      "partner_forced|+selftest_calm_link|^ERROR: partner_forced_5295 with link stalls: the link never held a word"
+      "partner_forced|+selftest_calm_link|^ERROR: partner_forced_train with stalls of up to 6000 link cycles: ingress held by the link for 0 cycles"
+      "forced_pacing|+selftest_calm_link|^ERROR: forced_pacing_train with stalls of up to 6000 link cycles: ingress held by the link for 0 cycles"
     )
     missed=0
     declare -A outcome
