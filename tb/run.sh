@@ -6,11 +6,11 @@ tests=(workload merges labels core_reset link_reset backpressure config burst ju
        horizon_lag read_order_jump sweep_coverage top_of_time reset_drain bin_close_point carry_pair_early rate_one_tick
        rate_label_pressure)
 # Runs that fail on this RTL and stay in, each with its row in the design review or the run records
-misses=(partner_kept ring_admission forced_pacing partner_forced forced_backpressure)
+misses=(partner_kept ring_admission forced_pacing partner_forced forced_backpressure forced_backpressure_n3)
 period_ns=${PERIOD_NS:-7.518}
 build=${TB_BUILD:-build/tb}
-labels=${TB_LABELS:-48}
 cases=${TB_CASES:-}
+labels=${TB_LABELS:-}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -53,6 +53,24 @@ if [ -n "$kit_cells" ]; then
 fi
 bench=(tb/link_monitor.sv tb/lect_tb.sv)
 
+# LABEL COUNT
+# TB_LABELS builds the design with that label count and writes the model's cases for it into the
+# build folder, since the committed cases are made for the design's own count.
+defines=()
+if [ -n "$labels" ]; then
+  defines=(-DTB_LABELS="$labels")
+  if [ -z "$cases" ]; then
+    cases=$build/cases
+  fi
+  stamp=$cases/labels
+  if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$labels" ] \
+     || [ model/make_cases.py -nt "$stamp" ] || [ model/lect_model.py -nt "$stamp" ]; then
+    mkdir -p "$build"
+    python3 model/make_cases.py --labels "$labels" --cases "$cases" > "$build/make_cases.log"
+    echo "$labels" > "$stamp"
+  fi
+fi
+
 # BUILD
 binary=$build/obj/Vlect_tb
 stale=0
@@ -67,8 +85,8 @@ else
 fi
 if [ $stale -eq 1 ]; then
   echo "building $binary"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES \
-    --timescale 1ns/1ps --top-module lect_tb -GLABELS="$labels" --threads 1 -j "${TB_JOBS:-4}" \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRTL_PROBES "${defines[@]}" \
+    --timescale 1ns/1ps --top-module lect_tb --threads 1 -j "${TB_JOBS:-4}" \
     -Mdir "$build/obj" "${libraries[@]}" "${models[@]}" "${rtl[@]}" \
     "${bench[@]}" > "$build/verilator.log" 2>&1 || {
       tail -30 "$build/verilator.log"
@@ -76,13 +94,6 @@ if [ $stale -eq 1 ]; then
       exit 1
     }
   echo "$labels" > "$build/labels"
-fi
-
-# Another label count takes its expected records from the model at that count. Cases whose records
-# are put together from several streams are not written there, so their runs fail for lack of them.
-if [ "$labels" != 48 ] && [ -z "$cases" ]; then
-  cases=$build/cases_$labels
-  python3 model/make_cases.py --labels "$labels" --cases "$cases" > /dev/null
 fi
 
 # RUN
@@ -165,7 +176,8 @@ case $1 in
       "reset_drain|+selftest_bad|^ERROR: reset_drain_post: "
       "rate_one_tick|+selftest_throughput|^ERROR: throughput of rate_one_tick_throughput_pct: .* below 99.0%"
       "rate_label_pressure|+selftest_throughput|^ERROR: throughput of rate_label_pressure_throughput_pct: .* below 99.0%"
-      "partner_forced|+selftest_calm_link|^ERROR: partner_forced_5295 with link stalls: the link never held a word"
+      "partner_forced|+selftest_calm_link|^ERROR: partner_forced_train with stalls of up to 6000 link cycles: ingress held by the link for 0 cycles"
+      "forced_pacing|+selftest_calm_link|^ERROR: forced_pacing_train with stalls of up to 6000 link cycles: ingress held by the link for 0 cycles"
     )
     missed=0
     declare -A outcome
