@@ -413,8 +413,6 @@ unit-tests:
 	tests/unit/run_plane.sh 48 bad
 	tests/unit/run_plane.sh 48 badgate
 	tests/unit/run_plane.sh 48 spoil corner_without_record
-	tests/unit/run_plane.sh 48 spoil floor_ignored
-	tests/unit/run_plane.sh 48 spoil handover_race_ignored
 	tests/unit/run_plane.sh 64
 	tests/unit/run_ingress.sh
 	tests/unit/run_ingress.sh --selftest

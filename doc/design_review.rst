@@ -3,25 +3,22 @@ Design review
 
 The plan was reviewed against the requirements before design work, and the fixed plan was reviewed
 again. Each row is a failing case that the review showed, with its fix and the test or run that
-covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time
-pass at commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes.
-Since the handover change after it the labels run also streams ``labels_full``, and all twelve runs
-pass. Since the fix of CL-18 the further run ``bin_hold`` passes as well, since the fix of CL-19 the
-further run ``queued_hit``, since CL-21 and CL-22 the further runs ``one_bank`` and ``double_step``,
-and since CL-20 and CL-26 to CL-30 the further runs ``horizon_lag``, ``read_order_jump``,
-``sweep_coverage``, ``top_of_time``, ``reset_drain``, ``bin_close_point`` and ``carry_pair_early``,
-and since the closer's skip over empty ticks and the early close at the cost of a handover (CL-33)
-``rate_one_tick`` and ``rate_label_pressure``. ``tb/run.sh tests`` runs all of these in ``make ci``.
-The runs ``partner_kept``, ``partner_forced``, ``ring_admission``, ``forced_pacing`` and
-``forced_backpressure`` fail and are listed misses (CL-24 to CL-26). The unit tests are run_plane.sh
-(the plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held
-record whose corner is the least horizon term, early closes with labels given out again before the
-sweep, a tie at one tick and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per
-plane), run_ingress.sh (ingress, coincidence and the burst counter, with the W = 20 bin-end case)
-and run_output.sh (the output path with resets at record boundaries, a duty-cycled ``link_ready``
-and the Gray count assertions), run_coincidence.sh (the full ring of CL-25), run_output_reset.sh
-(the core reset against the link side and the FIFO macro's write port, CL-31 and CL-32) and
-run_bin_close.sh (bin-close streams against the model, CL-20).
+covers it. Testbench runs are named as selected with ``+test=NAME``. The twelve runs of that time pass at
+commit ``ab4a545`` (the second RTL freeze), and every unit test under tests/unit passes. Since the
+handover change after it the labels run also streams ``labels_full``, and all twelve runs pass. Since the fix of
+CL-18 the further run ``bin_hold`` passes as well, since the fix of CL-19 the further run ``queued_hit``,
+since CL-21 and CL-22 the further runs ``one_bank`` and ``double_step``, and since CL-20 and CL-26 to CL-30
+the further runs ``horizon_lag``, ``read_order_jump``, ``sweep_coverage``, ``top_of_time``, ``reset_drain``,
+``bin_close_point`` and ``carry_pair_early``, and since the closer's skip over empty ticks (CL-33)
+``rate_one_tick``. ``tb/run.sh tests`` runs all of these in ``make ci``. The runs ``partner_kept``,
+``partner_forced``, ``ring_admission``, ``forced_pacing``, ``forced_backpressure`` and
+``rate_label_pressure`` fail and are listed misses (CL-24 to CL-26, CL-33). The unit tests are run_plane.sh (the
+plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held record
+whose corner is the least horizon term and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
+and the burst counter, with the W = 20 bin-end case) and run_output.sh (the output path with resets
+at record boundaries, a duty-cycled ``link_ready`` and the Gray count assertions), run_coincidence.sh
+(the full ring of CL-25), run_output_reset.sh (the core reset against the link side and the FIFO
+macro's write port, CL-31 and CL-32) and run_bin_close.sh (bin-close streams against the model, CL-20).
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +58,9 @@ run_bin_close.sh (bin-close streams against the model, CL-20).
      - high
      - A force-closed root's label is reused while its channel entries still carry it, so a later
        hit joins an unrelated cluster.
-     - A hit never joins an entry older than its label's allocation floor, nor, in the cycle after a
-       handover, an entry of the root handed over. Only a root whose newest tick is the new hit's own
-       has its entries cleared over its wire span before its labels are reused, and the hit waits.
-     - labels run (a forced close on every plane), run_plane.sh (LABELS + 1 hits, early close, tie;
-       spoils ``floor_ignored`` and ``handover_race_ignored`` fail it)
+     - Entries over the closed root's wire span are cleared before its labels are reused, and the
+       hit waits.
+     - labels run (a forced close on every plane), run_plane.sh (LABELS + 1 hits)
      - passes
    * - DR-05
      - medium
@@ -809,15 +804,13 @@ flow.
        plane needs one every 3. A forced close waits about 19 cycles for a clean scan pass and 13
        more for its kill, record and wire-span clear.
      - A step of the due tick skips the empty ticks of its block of eight, from occupancy bits
-       registered an edge earlier (10 flops and about 560 cells a plane). The due tick also steps
-       over empty ticks below the plane time, so it rests on the oldest root, which the closer
-       offers for a handover when no join is on its way. A new cluster takes its label at once, the
-       record is read in its slot with the truncated flag, and the label is given out again behind
-       an 11-bit allocation floor per label, tested beside the lookup. The sweep's coverage moves
-       up at the middle of each pass, its write-back queue has four places and its pointer goes
-       straight to the next word that needs a read. Plane engine 44,638 to 50,398 cells at 48 labels
-       (specification, "Channel-table update"). A tie of the oldest root with the hit's tick keeps
-       the slow forced close.
-     - ``tb/run.sh rate_one_tick`` 100.0% (100.0% at 0.75 tick); ``tb/run.sh rate_label_pressure``
-       99.5%, and 100.0% with ``TB_LABELS=64``; run_plane.sh (early close, tie)
-     - passes
+       registered an edge earlier with the test that the plane time lay a block past it. The skip
+       selects between register values beside the step of one, so the step decision keeps its
+       depth. Cost: 10 flops and about 560 cells a plane (plane engine 43,061 to 43,625 cells in a
+       synthesis with the flow's steps). ``rate_one_tick`` reaches 100.0%, and 100.0% at 0.75 tick.
+       Forced closes are unchanged, so ``rate_label_pressure`` stays at 8.8%. A close at the cost of
+       a handover needs the truncated labels given out again before the sweep has cleared their
+       entries, which adds logic to the neighbour lookup in front of the failing decision logic
+       (specification, "Channel-table update").
+     - ``tb/run.sh rate_one_tick`` passes; ``tb/run.sh rate_label_pressure``, listed miss
+     - open

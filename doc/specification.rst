@@ -50,9 +50,8 @@ readback replies into the output FIFO, which crosses to ``link_clk``.
   cycle. Writes use the bit mask to change one 16-bit entry. An empty entry carries label 127, which
   is never given out, so ``LABELS`` of 128 gives 127 usable labels.
 * ``label_table`` is the flop root table. For each label it holds the root, a used, a live and a root
-  flag, the 15-bit start tick of the root's newest hit and the allocation floor (see "Labels"). A
-  merge relabels every entry whose root is the loser, and a registered search finds the lowest free
-  label.
+  flag and the 15-bit start tick of the root's newest hit. A merge relabels every entry whose root is
+  the loser, and a registered search finds the lowest free label.
 * ``accumulator`` keeps a 96-bit record per root in two ``RM_IHPSG13_1P_256x48`` macros side by side,
   addressed by the root label. Addresses at and above ``LABELS`` are unused, since 256x48 is the
   smallest macro of that width in the kit.
@@ -123,7 +122,7 @@ bank, and every edge without hit work. The sweep works as follows:
   is stepped over without a read.
 * A dirty word is read with L as the reference. In the next cycle every entry whose age (L - tick) mod
   512 exceeds G, or whose label is no longer live, is marked stale.
-* If any entry is stale, the word is queued (four places per bank) and written back with those entries
+* If any entry is stale, the word is queued (two places per bank) and written back with those entries
   empty in a later free slot of its bank. A hit write to a queued word takes its own entry out of the
   write mask, so the write-back never clears a new entry and the word needs no second visit.
 * The dirty bit is cleared when a visit leaves the word with only empty entries.
@@ -131,10 +130,9 @@ bank, and every edge without hit work. The sweep works as follows:
   is also the word's visit. Its data is checked as above, and the write-back goes out with the
   hit's own write to the same word three cycles later, with the hit's entry taken from the hit.
   Each bank keeps a visited bit per word for the pass, and the pass steps over visited words. A
-  bank that hits read and write in every slot is swept by these visits alone. Before the middle of
-  the pass (see below) a hit visits only words of the first half.
-* From each word the pointer moves straight to the next word of its group of eight that is dirty and
-  not yet visited, or to the next group if there is none.
+  bank that hits read and write in every slot is swept by these visits alone.
+* When no word from the pointer to the end of its group of eight is dirty and not yet visited, the
+  pass steps over the group in one cycle.
 
 A pass ends when both banks have stepped over every word and their write-backs have landed. It keeps
 its reference R and the largest G seen during the pass. R is the time of the oldest hit that has been
@@ -147,16 +145,6 @@ limit is therefore R + 511 minus the largest gap of the last completed pass. The
 and applies no timestamp whose time exceeds the coverage limit, so no entry's age reaches 512 when it
 is read. The assertion ``entry_age_covered`` of the plane engine checks this on every entry that a
 hit takes into lookup, against the full time of the write that stored it.
-
-Each pass also stops both pointers at the middle of their banks (word 32) until the write-backs of
-the first halves have landed, and takes a middle reference M there in the way it takes R. The first
-halves have then been visited since the pass began and the second halves since the middle of the
-pass before, so the coverage moves up to the previous pass's M, with the larger gap of the two
-passes. The coverage then lags L by about a pass and a half instead of two. This matters at G of
-255 and one tick a cycle, where ``rate_label_pressure`` keeps about 50 words of each bank dirty and
-a pass takes about 160 cycles, so two passes would exceed the 256 ticks that the limit leaves. A
-pass given up after its middle takes its coverage for M, because the second-half words that it had
-not reached were visited last before the middle of the pass before.
 
 A pass that began with the same reference as the pass before it cannot raise the coverage. Such a
 pass starts again from the present reference as soon as it moves, so a step after a held time waits
@@ -213,35 +201,14 @@ still carry them, so the number of open clusters that ``LABELS`` allows is lower
 merged.
 
 A new cluster takes the lowest free label, which a registered search finds in groups of eight labels
-and then over the groups. Label 127 is never given out. The search counts a release of the edge at
-which it runs when that release comes from registers alone (a handover's release and the last step
-of a slow forced close below), so a label freed by the decision before is seen by the next one. With
-no free label the new cluster takes the label of the root that the closer offers, the oldest root
-(see "Label handover" below). When that root is due against the new cluster's hit this is an
-ordinary close. Otherwise every label is held by an open cluster, and the root is closed early and
-marked truncated, as the interface requires. With no offer the hit waits in lookup.
-
-The label of a cluster closed early is live again at once, for the new cluster, and its other labels
-are free again at the next search, while its channel entries may still lie within the gap of later
-hits. Each label therefore keeps an allocation floor, the tick of the hit that was last given it, in
-11 bits with a valid flag. A hit does not join an entry that lies before its label's floor. The test
-places the entry's 9-bit tick below the hit's time, compares it with the floor and is made beside
-the lookup into a register of its own. The floors are selected by a registered copy of the neighbour
-labels, kept inverted so that synthesis does not merge it with the original, so their load stays off
-the selects of the root and live multiplexers. A hit that matched such an entry does not decide in
-that read slot, drops the match and decides in the next one, because the roots of its other matches
-cannot change meanwhile. The floor is needed only while an earlier entry can lie within the gap of a
-hit, and is dropped once bits 10:8 of the plane time have moved two past its own, at least 257 ticks
-after it. While a hit can still reach lookup the plane time moves at most 256 ticks an edge (a
-larger step is a jump), so no hit lies 1,024 ticks or more past a valid floor and 11 bits stay
-exact. Before a jump is applied every label is free and the table is cleared.
-
-A root whose newest tick is the new cluster's own tick cannot be told apart by the floor. In that
-case, in which every open cluster ends at the hit's tick, the closer offers the root as tied and the
-engine takes the slow forced close: a pick kills the root's labels (they stop being live but stay in
-use), its record is read in a free slot and marked truncated, the sweep clears its channel entries
-over its wire span (the word addresses from its corner wire to its end wire in both banks, or the
-whole table if it is oversized), and then the labels are freed and the hit takes one.
+and then over the groups. Label 127 is never given out. With no free label it takes the label of the
+oldest due root, which the closer offers (see "Label handover" below). With neither, the hit waits in
+lookup. Only when a whole scan pass that began after the hit stopped finds no due root, and no pick
+or handover took place during that pass, does the engine force-close the oldest root and mark it
+truncated. That root's labels stop being live at once, but stay in use until the sweep has cleared its
+channel entries over its wire span (the word addresses from its corner wire to its end wire in both
+banks, or the whole table if it is oversized). The labels are then freed and the hit goes on. No
+handover is made from the forced pick until the freed labels are back.
 
 Label handover
 ~~~~~~~~~~~~~~
@@ -251,44 +218,46 @@ root for every new cluster. A new cluster needs no accumulator read, so its read
 record read of the root whose label it takes. The handover of hit A, decided at edge 4 of the pipeline
 table below, runs as follows:
 
-* Edge 4. A is in lookup with no matching neighbour and no free label, and the closer offers a root R
-  at its due tick with room in its output queue. A's decision takes label R, and the closer marks R
-  as taken, so that neither a pick nor a second handover can use it.
-* Edge 5. The root table allocates R to A's new cluster (root, used and live set, newest and floor =
-  A's tick) and, at the same edge, releases every other label whose root is R. The allocation takes
-  precedence for R itself. A's channel entry is written with label R.
+* Edge 4. A is in lookup with no matching neighbour and no free label, and the closer offers a due
+  root R at its due tick with room in its output queue. A's decision takes label R, and the closer marks R as
+  taken, so that neither a pick nor a second handover can use it.
+* Edge 5. The root table allocates R to A's new cluster (root, used and live set, newest = A's tick)
+  and, at the same edge, releases every other label whose root is R. The allocation takes precedence
+  for R itself. A's channel entry is written with label R.
 * Edge 6. A's accumulator slot is a new-cluster operation without a read. The closer reads R's old
   record at address R in this slot, forwarded from the working or written record if its last write is
   still pending, exactly as for a pick.
 * Edge 11. A's new record is written at address R, after the read.
 
-The closer offers R for a handover when it is due against the plane time, as for a pick, or when no
-join or merge was still on its way to the root table when the offer was read. No root lies below the
-due tick, so R is then the oldest root, and no earlier hit can still add to it. R is closed early
-when its newest tick lies no more than G below A's own tick. The closer compares this exactly when
-it registers the offer, from the tick of the hit in lookup and R's newest tick, and the flag goes
-with the record. With two clusters a tick and a gap G of ``LABELS`` / 2 - 1, the root that A takes is
-made due only by A's own tick, and the same offer serves it without waiting for the plane time.
+R may be handed over when it is due against the plane time, as for a pick, or when its newest tick
+lies more than G below A's own tick and no join or merge was still on its way to the root table when
+the offer was read. The second test matters once every label is held. With two clusters a tick and a
+gap G of ``LABELS`` / 2 - 1, the root that A takes is made due by A's own tick. The plane time reaches
+A's tick only once A's predecessor is decided, and the offer three edges later, so against the plane
+time alone A would wait two read slots at every tick. No earlier hit can still add to R, since every
+join has reached the table that the offer was read from, and A and every later word lie more than G
+after R's newest tick.
 
 The record of R then takes the same way as a picked one: it reaches the closer's output queue at edge
 9, gets its corner tick from its newest tick as for any close, and leaves with the same fields and
-its truncated flag. Only its timing differs: it is closed five edges after the decision instead of in
-a slot left free by the hits, and the cluster that took its label exists before R's record has left.
+flags (truncated is clear). Only its timing differs: it is closed five edges after the decision instead
+of in a slot left free by the hits, and the cluster that took its label exists before R's record has
+left.
 
 R's old channel entries still carry label R, which is live again for A's cluster, and its released
 labels can be given out at the next free-label search. None of these entries can join a new cluster.
-When R was due, its newest time, and every entry tick of R, lies more than G before A and every later
-hit, and the coverage limit of the sweep keeps every entry's age below 512 when it is read, so the
-9-bit age test sees the true age and the entry does not match. When R was closed early its entries
-lie before the floors that its labels get at their next allocation. The sweep clears such entries by
-age, not by the live flag, which stays set for R. A ``TICK_GAP`` write waits for two full sweeps and
-for an idle plane, so no entry of a closed root survives to meet a larger gap.
+R was due against a plane time P0 that is never later than A or any later hit, so R's newest time, and
+every entry tick of R, lies more than G before each of them. The coverage limit of the sweep keeps
+every entry's age below 512 when it is read, so the 9-bit age test sees the true age, which exceeds G,
+and the entry does not match. The sweep clears such entries by age, not by the live flag, which stays
+set for R. A forced close has no such margin, which is why it clears its wire span first and allows no
+handover until then. A ``TICK_GAP`` write waits for two full sweeps and for an idle plane, so no entry
+of a closed root survives to meet a larger gap.
 
 The release at edge 5 is the one root table update other than A's own allocation that lands at an odd
 edge, where the next hit B enters lookup. B read the roots and live flags of its entries before the
-edge, so an entry of R or of R's released labels still shows as live with root R in B's lookup.
-Beside the lookup each root of B is compared with the label that A's decision took, and a match on
-such an entry is dropped as for an entry before its floor.
+edge. An entry of R's released labels may therefore still show as live with root R in B's lookup, but
+its age test fails as above, so B's match and root are unaffected.
 
 Closer and horizon
 ~~~~~~~~~~~~~~~~~~
@@ -296,28 +265,26 @@ Closer and horizon
 The closer closes roots in the order of their newest ticks, one a read slot, through a due tick D.
 No open root has a newest tick below D. Every cycle all roots are compared with D for equality, and a
 registered search offers the lowest label whose newest tick equals D. D steps on by one once it holds
-no root and lies below the plane time of the cycle before the table was read, so that it rests on the
-oldest root. At the end
+no root and lies more than G below the plane time of the cycle before the table was read. At the end
 of each scan pass D moves up to the pass's oldest root (or to P at the pass start if a root was started
 during the pass and is older), and a pass that saw no root and started none sets D to P at its start.
 A new root's newest tick is at least P, which lies above D whenever D steps, so no root falls below D.
-The offered root is due when D lies more than G below the same plane time, or when that plane time
-has jumped (see "Plane time and long gaps"). A handover may also take it as the oldest root (see
+The offered root is due when D is, against the same plane time, or when that plane time has jumped
+(see "Plane time and long gaps"). A handover may also take it against the tick of its own hit (see
 "Label handover"). After a jump D moves only at pass ends. Ages are 15-bit differences,
 and the newest ticks of open roots, D and P lie within 16,384 of each other outside a jump, so the sign
 of the difference orders them.
 
 The closer closes the offered due root in the next read slot that no join or merge uses (a pick), or
-hands the offered root's label to a new cluster (a handover). A due root can neither gain a hit nor
-merge, so the offer stays exact while it waits, and a root that is not due is offered for a handover
-only from a table that no join or merge was still to change. The root taken at a read edge is left
-out of the search over the next two edges (a handover's label is reallocated one edge later), which
-is in time for the next read edge, so the pick and the handover stay off the search path. D steps on
-at the edge that takes the last root at it. At a handover that step may also pass D once it lies
-below the tick of the handover's own hit, so that with one cluster a tick the next tick's root is
-offered in time. With two clusters a tick at the full rate, D holds the two roots of a tick, which
-leave at two read slots, so one root closes every two cycles. Records leave each plane in the order
-of their newest ticks, and roots of equal newest tick in the order of their labels.
+hands its label to a new cluster (a handover). A due root can neither gain a hit nor merge, so the offer
+stays exact while it waits. The root taken at a read edge is left out of the search over the next two
+edges (a handover's label is reallocated one edge later), which is in time for the next read edge, so
+the pick and the handover stay off the search path. D steps on at the edge that takes the last root
+at it. At a handover that step may also take D as due against the tick of the handover's own hit, so
+that with one cluster a tick the next tick's root is offered in time. With two clusters a tick at the
+full rate, D holds the two roots of a tick, which leave at two read slots, so one root closes every two
+cycles. Records leave each plane in the
+order of their newest ticks, and roots of equal newest tick in the order of their labels.
 
 A step of D may skip empty ticks. For the block of eight ticks that holds D (the ticks that share
 bits 14:3 with it) the closer forms one occupancy bit per tick, set when a root's newest tick is that
@@ -336,19 +303,20 @@ enters a new block takes four. The ``skip_reach`` assertion checks at every skip
 eight ticks, not past the plane time of the cycle before, and over no root of the present table.
 
 A pick frees every label whose root is the picked root at the pick edge, and the accumulator reads
-the record in the same slot. Picks, handovers and slow forced closes all pass the same places: a
-reserve (handover only, until its read), two flight places from the read edge to the record's
-arrival, the head register that the cuts read, and three spares. A new pick or handover is allowed
-only while fewer than four records are committed in these places, counting the head as full until
-the cuts have taken it, so an arriving record always finds a place and the ready of the cuts reaches
-no data select. A handover's record reaches the head five edges after its decision and leaves at the
-next edge when the cuts take it, so four places sustain a close every two cycles.
+the record in the same slot. Picks, handovers and forced closes all pass the same places: a reserve
+(handover only, until its read), two flight places from the read edge to the record's arrival, the
+head register that the cuts read, and three spares. A new pick or handover is allowed only while fewer
+than four records are committed in these places, counting the head as full until the cuts have taken
+it, so an arriving record always finds a place and the ready of the cuts reaches no data select. A
+handover's record reaches the head five edges after its decision and leaves at the next edge when the
+cuts take it, so four places sustain a close every two cycles.
 
-The scan pass reads 8 labels a cycle: a tree of pairs finds the oldest newest tick of each group of
-eight, and a running compare keeps the oldest of the pass. A pass takes LABELS / 8 + 3 cycles, 9 at
-the 48 labels of this revision (11 at 64), samples P as it reads its first group and is not restarted
-by a pick. Its oldest root bounds the open roots and moves D up, and whether that root is due feeds
-the idle detection.
+The scan pass reads 8 labels a cycle: a tree of pairs finds the oldest root of each group of eight
+(the lower label wins a tie), and a running compare keeps the oldest root of the pass. A pass takes
+LABELS / 8 + 3 cycles, 9 at the 48 labels of this revision (11 at 64), samples P as it reads its
+first group and is not restarted by a pick. Its oldest root bounds the open roots, moves D up and names
+the force target, and whether that root is due feeds the idle detection. A pass in which a pick or
+handover took place names no force target.
 
 The horizon is the least of:
 
@@ -900,17 +868,12 @@ B reads both tables before the writes of A and of the hit before A (Z) have land
      - A's label and tick replace B's registered entry in B's lookup cycle, and in every later cycle
        that B waits
    * - A's root table update at edge 5
-     - after a handover, each of B's roots against the label that A took, compared beside the
-       lookup and registered at edge 5
+     - none
      - B reads the roots before edge 5. No merge, relabel or pick release lands at an edge where a
        hit enters lookup, so the update changes only A's own label, whose entry is replaced as above.
-       A handover also gives R's label to A and releases R's other labels there, and a match of B on
-       an entry of R is dropped in B's next read slot (see "Label handover")
-   * - an entry of a label given out again since it was written
-     - the entry's tick against the label's allocation floor, beside the lookup, registered at the
-       edge at which B enters lookup
-     - the match is dropped and B decides one read slot later
-   * - A's handover, the old record of the root taken at A's address
+       A handover also releases the other labels of the due root there, whose entries fail B's age
+       test (see "Label handover")
+   * - A's handover, the due root's old record at A's address
      - the closer's reserve, set with A's decision at edge 4
      - the closer reads the old record in A's slot at edge 6, forwarded if its last write is
        pending, and no pick uses that slot. A's new record is written at edge 11
@@ -1386,13 +1349,12 @@ slots in eight cycles. A dirty word needs a read slot and, if anything in it is 
 while clean groups are stepped over a cycle each. With every word dirty and stale a pass would take
 about 340 cycles, and in practice far fewer, because only the words near recent hits are dirty. Hits
 that all read and write one bank leave it no free slot, and its pass then rests on the hits' own
-visits. A hit serves as a visit only while at most three earlier visits of its bank are on their
-way. In a replay of the ``one_bank`` case through plane ``u``'s engine 971 of the 2,000 hits serve as
-visits, and the plane completes 17 passes. The coverage limit lets L run up to 511 - G ticks past
-the middle or start reference in use, which is at most a pass and a half old, so in that worst case
-at G = 8 the engine would stall once time advances by more than about 0.9 ticks a cycle. That worst
-case lies inside the interface's throughput rule and has not been shown to meet it. In the measured
-streams at one tick a word the coverage holds no word.
+visits. A hit serves as a visit only while at most one earlier visit of its bank is on its way. In
+the ``one_bank`` case 955 of the 2,000 hits serve as visits, and plane ``u`` completes 17 passes. The coverage limit lets L run up to
+511 - G ticks past the reference of the last completed pass, which is at most two passes old, so in
+that worst case at G = 8 the engine would stall once time advances by more than about 0.7 ticks a
+cycle. That worst case lies inside the interface's throughput rule and has not been shown to meet
+it. In the measured streams at one tick a word the coverage holds no word.
 
 A plane that takes one hit in three words, with its roots three ticks apart, opens a cluster every
 three cycles, so its closer must close one every three cycles. The skip of the due tick (see "Closer
@@ -1402,74 +1364,28 @@ in neither does the coverage limit hold a word: merging triples (w, w + 2, w + 1
 one tick a word, and 12,000 isolated hits on wires 8j + 1 and 8j + 2 below 256 (the even bank
 alone) at one tick a word.
 
-Under label pressure (``rate_label_pressure``, G of 255 and about 85 open clusters wanted against 48
-labels) nearly every new cluster closes the oldest root early, 2,952 times on each plane. Such a close
-used to wait for a clean scan pass and then for its kill, record and wire-span clear, about 32 cycles,
-and the run reached 8.8% of the rule. It now costs what a handover costs, through three changes:
+Forced closes keep this revision below the rule and stand as a miss. Under label pressure
+(``rate_label_pressure``, G of 255 and about 85 open clusters wanted against 48 labels) nearly every
+new cluster forces a close. A probe build counted 2,952 forced closes on each plane, which take about
+32 cycles each: 10.8 waiting for the next scan pass to begin, 8.0 for that pass, 4.9 for the kill and
+the record, 7.0 for the clear of the wire span and 1.0 to free the labels. The run reaches 8.8%.
+The rule needs a forced close at the cost of a handover, which takes three changes.
 
-* D steps over empty ticks that lie below the plane time, so it rests on the oldest root, and the
-  closer offers that root for a handover whenever no join or merge is on its way. Whether the root
-  is due against the hit in lookup, and whether it ends at that hit's tick, are registered with the
-  offer.
-* The new cluster's slot reads the truncated record as for any handover, and the flag goes with the
-  record to the head.
-* The truncated root's labels are given out again before the sweep has cleared their entries. The
-  allocation floor of each label (see "Labels") separates those entries from the new cluster's. The
-  floor was chosen over a generation bit carried in the top bit of the entry's label, which costs far
-  less but leaves no code for the empty entry at 64 labels, and would also have to hold a label
-  until the sweep had cleared its entries of two generations before.
+* The closer offers the oldest root at once. D would step over empty ticks that are not yet due, so
+  that it always rests on the oldest root, and the force would take the offered root when it is not
+  due against the hit in lookup, instead of waiting for a clean scan pass.
+* The new cluster's slot reads the truncated record, as for a handover, with the truncated flag on
+  its way to the head.
+* The truncated root's labels are given out again before the sweep has cleared their entries. This
+  needs a way to tell those entries from the new cluster's. One way is the tick at which each label
+  was last given out (9 flops a label, 432 a plane) with a 9-bit multiplexer and compare for each of
+  the three neighbours. A cheaper one is a generation bit per label, carried in the top bit of the
+  entry's label, which is unused while ``LABELS`` is below 64. It takes 48 flops, 48 more to hold a
+  label until the sweep has cleared its old entries, and a compare behind the live-flag multiplexer
+  of every neighbour and of the sweep's stale test.
 
-The run then stalled on the sweep's coverage instead. At one tick a cycle and G of 255 a pass took
-about 145 cycles, and two passes exceed the 256 ticks that the limit leaves, so the coverage held
-the plane for about 620 of 10,300 cycles in a replay of the case through plane ``u``'s engine. Three
-changes to the sweep mend this: the middle reference (see "Channel table and sweep"), a write-back
-queue of four places instead of two, so that a visit read is no longer held by two visits on their
-way, and a pointer that moves straight to the next word of its group that needs a read.
-``rate_label_pressure`` reaches 99.5% of the rule at 48 labels and 100.0% at 64 (``TB_LABELS=64``),
-and the other runs of ``tb/run.sh tests`` keep their figures.
-
-A close that enters a new block of eight ticks still costs four cycles, so with one root every three
-ticks the closer averages about 2.75 cycles a close, against the three that the plane's input
-allows. The plane FIFO takes up the difference.
-
-The new logic is kept beside the lookup and the decision. The floor test (an 11-bit floor and its
-valid flag multiplexed by the label copy, the entry's tick placed below the hit's time from
-registers, a 10-bit prefix compare) and the compare of each root with a handed-over label feed a
-register of their own, and the decision gains only an input from that register. The lookup's match
-register gains the second load source that drops a match in the held slot. The closer's tests
-against the hit in lookup are registered with the offer, and the free search compares each root with
-the release's root, from registers, beside the existing compare. In the unit's own synthesis
-(``tests/unit/unit_area.sh``) the plane engine grows as follows:
-
-=================== ========================== ==========================
-LABELS              Before                     After
-=================== ========================== ==========================
-48                  44,638 cells, 4,888 flops  50,398 cells, 5,599 flops
-64                  48,793 cells, 5,288 flops  56,151 cells, 6,191 flops
-=================== ========================== ==========================
-
-At 48 labels the label table grows from 9,350 to 14,069 cells (576 floor and flag flops, most of
-them enabled, and three multiplexers of floor and flag), the channel table from 7,315 to 8,148, and
-the closer shrinks from 10,840 to 10,769.
-
-The plane engine was also synthesized alone with those steps, with ABC buffering its logic to a
-fan-out of 16 (flop outputs are left unbuffered), and timed at the slow corner at 7.246 ns with an
-ideal clock and no wires. These figures only compare the two revisions:
-
-=================================== ============ ============
-Endpoint                            Before (ns)  After (ns)
-=================================== ============ ============
-lookup match register               -0.28        -0.65
-lookup root register                -0.15        -0.27
-fetch entry register                -0.66        -0.63
-decision registers (worst)          +3.93        +3.99
-floor test register (new)                        -3.41
-closer's offer tests (new)                       +1.52
-=================================== ============ ============
-
-The match register loses about 0.4 ns, in the second load source and the larger load on the live
-flags. The floor test ends about 2.7 ns behind it, most of it in the unbuffered load of the label
-copy. Neither has been through placement and routing.
+Both ways add logic to the neighbour lookup, which feeds the plane's decision logic, one of the paths
+that fail timing on the layout, so neither is built in this revision.
 
 ECO margin
 ~~~~~~~~~~
@@ -1498,9 +1414,7 @@ compares what the link delivers with the files that the reference model writes t
 ``model/make_cases.py``. Cluster records are compared as a multiset, and candidates and readback
 replies in order. A link monitor checks the framing of every record. The cases are generated with
 ``LABELS`` of 48, and every bin width that they write lies in 7,812 to 195,312 ticks.
-``make cases-check`` regenerates them and fails on any difference. ``TB_LABELS=64 tb/run.sh NAME``
-builds the design with 64 labels and takes its expected records from ``model/make_cases.py --labels
-64``, which writes the cases whose records come from their own stream alone.
+``make cases-check`` regenerates them and fails on any difference.
 
 The model gives the records, candidates and replies of a stream and the cycles that the throughput
 rule allows it. It closes a cluster early only where the interface requires it, when every label is
@@ -1589,9 +1503,6 @@ The cases for Revision 2 are these:
   next-block step that loses its carry leaves the skip inside its block of eight, and the stream
   then reaches 67.6% of the rule. ``tb/run.sh rate_one_tick`` runs the same case from the first
   reset and adds rate_three_quarter_tick at 0.75 ticks a word.
-* rate_label_pressure is the same kind of stream on wires 7i with G of 255, so about 85 clusters a
-  plane are wanted against 48 labels and nearly every new cluster closes the oldest root early. No
-  record passes the charge cut. It must reach 99% of the rule at 48 and at 64 labels.
 
 The throughput figure is 100 times the allowed cycles over the cycles from the first word after the
 leading configuration writes to the last accepted word. The rule counts neither those writes nor

@@ -247,11 +247,7 @@ module channel_table
   // Pass and forced-range pointers
   logic [1:0][5:0] sweep_address;
   logic [1:0]      bank_done;
-  logic [1:0]      bank_half;           // the pointer waits at the middle of its bank
-  logic            second_half;         // the pass has passed its middle
   logic [TIME_BITS-1:0] pass_reference;
-  logic [TIME_BITS-1:0] middle_reference;
-  logic            pass_middle;
   logic            pass_end;
   logic            pass_restart;
   logic            pass_start;
@@ -271,11 +267,10 @@ module channel_table
   logic [1:0][5:0] landed_address;
   logic [1:0][ENTRY_TICK_BITS-1:0] landed_tick;
   logic [1:0][3:0] landed_touch;
-  localparam int QUEUE = 4;
-  logic [1:0][QUEUE-1:0] queue_valid;
-  logic [1:0][QUEUE-1:0][5:0] queue_address;
-  logic [1:0][QUEUE-1:0][ENTRY_TICK_BITS-1:0] queue_tick;
-  logic [1:0][QUEUE-1:0][3:0] queue_mask;
+  logic [1:0][1:0] queue_valid;
+  logic [1:0][1:0][5:0] queue_address;
+  logic [1:0][1:0][ENTRY_TICK_BITS-1:0] queue_tick;
+  logic [1:0][1:0][3:0] queue_mask;
 
   logic [1:0]      visit_want;
   logic [1:0][5:0] visit_next;
@@ -286,13 +281,9 @@ module channel_table
   logic [1:0]      visit_merge;
   logic [1:0]      visit_pop;
   logic [1:0]      hit_visit;
-  logic [1:0][7:0] group_pending;       // words of the pointer's group above it, dirty and not visited
-  logic [1:0]      pending_found;
-  logic [1:0][2:0] pending_first;
+  logic [1:0]      group_clean;
   logic [1:0][5:0] group_next;
   logic [1:0]      group_last;
-  logic [1:0][5:0] step_next;
-  logic [1:0]      next_second;         // the next group lies in the second half
   logic [1:0]      visit_step;
   logic [1:0]      bank_quiet;
   logic [1:0][3:0] hit_entry_bit;
@@ -317,42 +308,30 @@ module channel_table
         visit_want[b] = !force_bank_done[b];
         visit_next[b] = force_next[b];
       end else begin
-        visit_want[b] = !bank_done[b] && !bank_half[b];
+        visit_want[b] = !bank_done[b];
         visit_next[b] = sweep_address[b];
       end
       visit_dirty[b] = dirty[b][visit_next[b]] && (bank_force_busy[b] || !visited[b][visit_next[b]]);
-      in_flight = 3'(sent_valid[b]) + 3'(landed_valid[b]) + 3'($countones(queue_valid[b]));
+      in_flight = 3'(sent_valid[b]) + 3'(landed_valid[b]) + 3'(queue_valid[b][0]) + 3'(queue_valid[b][1]);
       visit_write[b] = queue_valid[b][0] && bank_free[b];
       visit_read[b] = visit_want[b] && visit_dirty[b] && bank_free[b] && !queue_valid[b][0]
-                   && (in_flight < 3'(QUEUE));
+                   && (in_flight <= 3'd1);
 
       // A hit that reads its own word in a pass also serves as that word's
       // visit, and its write carries the write-back. A bank that the hits
-      // keep busy in every slot is swept this way alone. Before the middle of
-      // the pass a word of the second half is left to the pointer, so that
-      // every second-half visit comes after the middle reference.
+      // keep busy in every slot is swept this way alone.
       hit_visit[b] = read_phase && hit_read && (hit_own_odd == 1'(b)) && visit_want[b] && !bank_force_busy[b]
-                  && (second_half || !hit_own_address[5])
                   && !bank_clearing[b] && dirty[b][hit_own_address] && !visited[b][hit_own_address]
-                  && (in_flight < 3'(QUEUE));
+                  && (in_flight <= 3'd1);
       visit_merge[b] = hit_write_now && (hit_write_wire[2] == 1'(b)) && queue_valid[b][0]
                     && (queue_address[b][0] == hit_write_wire[8:3]);
       visit_pop[b] = visit_write[b] || visit_merge[b];
 
-      // Next word of the pointer's group that needs a read, else the next group
-      group_pending[b] = dirty[b][{visit_next[b][5:3], 3'd0} +: 8] & ~visited[b][{visit_next[b][5:3], 3'd0} +: 8]
-                       & ~((8'd2 << visit_next[b][2:0]) - 8'd1);
-      pending_found[b] = (group_pending[b] != 8'd0);
-      pending_first[b] = '0;
-      for (int k = 7; k >= 0; k--) begin
-        if (group_pending[b][k]) begin
-          pending_first[b] = 3'(k);
-        end
-      end
+      // Rest of the pointer's group of eight words needs no read
+      group_clean[b] = ((dirty[b][{visit_next[b][5:3], 3'd0} +: 8] & ~visited[b][{visit_next[b][5:3], 3'd0} +: 8]
+                       & ~((8'd1 << visit_next[b][2:0]) - 8'd1)) == 8'd0);
       group_next[b] = {visit_next[b][5:3] + 3'd1, 3'd0};
       group_last[b] = (visit_next[b][5:3] == 3'd7);
-      step_next[b] = pending_found[b] ? {visit_next[b][5:3], pending_first[b]} : group_next[b];
-      next_second[b] = group_next[b][5];
       visit_skip[b] = visit_want[b] && !visit_dirty[b] && !bank_clearing[b];
       visit_step[b] = visit_read[b] || visit_skip[b];
       bank_quiet[b] = (in_flight == 3'd0);
@@ -397,11 +376,10 @@ module channel_table
         visited[b] <= '0;
       end else begin
         logic hit_bank_write;
-        logic [QUEUE-1:0] queue_next_valid;
-        logic [QUEUE-1:0][5:0] queue_next_address;
-        logic [QUEUE-1:0][ENTRY_TICK_BITS-1:0] queue_next_tick;
-        logic [QUEUE-1:0][3:0] queue_next_mask;
-        logic queue_placed;
+        logic [1:0] queue_next_valid;
+        logic [1:0][5:0] queue_next_address;
+        logic [1:0][ENTRY_TICK_BITS-1:0] queue_next_tick;
+        logic [1:0][3:0] queue_next_mask;
         hit_bank_write = hit_write_now && (hit_write_wire[2] == 1'(b));
 
         sent_valid[b] <= (visit_read[b] || hit_visit[b]) && !bank_clearing[b];
@@ -416,30 +394,30 @@ module channel_table
         landed_touch[b] <= touch(hit_bank_write, hit_write_wire[8:3], hit_write_wire[1:0], sent_address[b]);
 
         // Write queue, head first
-        for (int q = 0; q < QUEUE; q++) begin
+        for (int q = 0; q < 2; q++) begin
           queue_next_valid[q] = queue_valid[b][q];
           queue_next_address[q] = queue_address[b][q];
           queue_next_tick[q] = queue_tick[b][q];
           queue_next_mask[q] = queue_mask[b][q] & ~touch(hit_bank_write, hit_write_wire[8:3], hit_write_wire[1:0], queue_address[b][q]);
         end
         if (visit_pop[b]) begin
-          for (int q = 0; q < QUEUE - 1; q++) begin
-            queue_next_valid[q] = queue_next_valid[q + 1];
-            queue_next_address[q] = queue_next_address[q + 1];
-            queue_next_tick[q] = queue_next_tick[q + 1];
-            queue_next_mask[q] = queue_next_mask[q + 1];
-          end
-          queue_next_valid[QUEUE-1] = 1'b0;
+          queue_next_valid[0] = queue_next_valid[1];
+          queue_next_address[0] = queue_next_address[1];
+          queue_next_tick[0] = queue_next_tick[1];
+          queue_next_mask[0] = queue_next_mask[1];
+          queue_next_valid[1] = 1'b0;
         end
-        // A landed visit with stale entries joins the first free place
-        queue_placed = 1'b0;
-        for (int q = 0; q < QUEUE; q++) begin
-          if (landed_valid[b] && (landed_mask[b] != 4'b0000) && !queue_placed && !queue_next_valid[q]) begin
-            queue_next_valid[q] = 1'b1;
-            queue_next_address[q] = landed_address[b];
-            queue_next_tick[q] = landed_tick[b];
-            queue_next_mask[q] = landed_mask[b];
-            queue_placed = 1'b1;
+        if (landed_valid[b] && (landed_mask[b] != 4'b0000)) begin
+          if (!queue_next_valid[0]) begin
+            queue_next_valid[0] = 1'b1;
+            queue_next_address[0] = landed_address[b];
+            queue_next_tick[0] = landed_tick[b];
+            queue_next_mask[0] = landed_mask[b];
+          end else begin
+            queue_next_valid[1] = 1'b1;
+            queue_next_address[1] = landed_address[b];
+            queue_next_tick[1] = landed_tick[b];
+            queue_next_mask[1] = landed_mask[b];
           end
         end
         if (bank_clearing[b]) begin
@@ -477,14 +455,6 @@ module channel_table
   // the last issued time would be too new. No entry written after the start
   // is older than the reference, and an entry that the pass leaves is at most
   // the pass's greatest gap older than it.
-  //
-  // Each pass also stops both pointers at the middle of their banks until
-  // the first-half writes have landed, and takes a middle reference there in
-  // the same way. The first halves have then been visited since the pass
-  // began, and the second halves since the middle of the pass before, so
-  // the coverage moves up to that earlier middle reference. It then lags
-  // about a pass and a half instead of two, which a gap of 255 at one tick
-  // a cycle needs.
   logic [7:0] pass_gap;
 
   // A pass that started while time held cannot raise the coverage, so it
@@ -492,19 +462,15 @@ module channel_table
   // the rest of that pass and then a whole pass. A pass after a clear is
   // never started again, because its reference is the plane time and lies
   // ahead of the last issued word until the held word is applied.
-  assign pass_middle = !clearing && !second_half && (bank_half == 2'b11) && (bank_quiet == 2'b11);
   assign pass_end = !clearing && (bank_done == 2'b11) && (bank_quiet == 2'b11);
-  assign pass_restart = !clearing && !pass_end && !pass_middle && pass_useless && time_moved;
+  assign pass_restart = !clearing && !pass_end && pass_useless && time_moved;
   assign pass_start = pass_end || pass_restart;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       sweep_address <= '0;
       bank_done <= '0;
-      bank_half <= '0;
-      second_half <= 1'b0;
       pass_reference <= '0;
-      middle_reference <= '0;
       coverage_time <= '0;
       coverage_gap <= '0;
       pass_gap <= '0;
@@ -522,10 +488,7 @@ module channel_table
       if (clearing) begin
         sweep_address <= '0;
         bank_done <= '0;
-        bank_half <= '0;
-        second_half <= 1'b0;
         pass_reference <= clear_reference;
-        middle_reference <= clear_reference;
         pass_gap <= tick_gap;
         pass_useless <= 1'b0;
         if (clear_address == 6'd63) begin
@@ -534,46 +497,31 @@ module channel_table
         end
       end else if (pass_end) begin
         bank_done <= '0;
-        second_half <= 1'b0;
         pass_done <= 1'b1;
         coverage_time <= pass_reference;
         coverage_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
         pass_reference <= written_time;
         pass_gap <= tick_gap;
         pass_useless <= (written_time == pass_reference);
-      end else if (pass_middle) begin
-        // The earlier middle reference rests on visits of this pass and the
-        // one before, so its gap is the greater of the two passes' gaps
-        bank_half <= '0;
-        second_half <= 1'b1;
-        coverage_time <= middle_reference;
-        middle_reference <= written_time;
-        if ((pass_gap > coverage_gap) || (tick_gap > coverage_gap)) begin
-          coverage_gap <= (tick_gap > pass_gap) ? tick_gap : pass_gap;
-        end
       end else if (pass_restart) begin
-        // A pass given up after its middle leaves second halves unvisited
-        // since the new middle reference, so that reference falls back to
-        // the coverage
         sweep_address <= '0;
         bank_done <= '0;
-        bank_half <= '0;
-        second_half <= 1'b0;
         pass_reference <= written_time;
-        if (second_half) begin
-          middle_reference <= coverage_time;
-        end
         pass_gap <= tick_gap;
         pass_useless <= 1'b0;
       end else begin
         for (int b = 0; b < 2; b++) begin
           if (visit_step[b] && !bank_force_busy[b]) begin
-            sweep_address[b] <= step_next[b];
-            if (!pending_found[b] && group_last[b]) begin
-              bank_done[b] <= 1'b1;
-            end
-            if (!second_half && !pending_found[b] && next_second[b]) begin
-              bank_half[b] <= 1'b1;
+            if (visit_skip[b] && group_clean[b]) begin
+              sweep_address[b] <= group_next[b];
+              if (group_last[b]) begin
+                bank_done[b] <= 1'b1;
+              end
+            end else begin
+              sweep_address[b] <= sweep_address[b] + 6'd1;
+              if (sweep_address[b] == 6'd63) begin
+                bank_done[b] <= 1'b1;
+              end
             end
           end
         end

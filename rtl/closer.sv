@@ -34,7 +34,6 @@ module closer
   input  logic [TICK_BITS-1:0]                force_newest,
   output logic [LABEL_BITS-1:0]               due_label,
   output logic                                handover_ready,
-  output logic                                tie_ready,      // the offered root's newest tick is the hit's own
   output logic                                pick,
   output logic                                pick_forced,
   output logic [LABEL_BITS-1:0]               pick_root,
@@ -48,7 +47,6 @@ module closer
   input  accumulator_record_t                 record,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                                forced_record_valid,
-  output logic                                truncation,     // a cluster is closed early at this edge
 
   // CLUSTERS
   output logic                                cluster_valid,
@@ -62,6 +60,10 @@ module closer
   output logic                                pass_start,
   output logic                                pass_end,
   output logic                                pass_due,
+  output logic                                pass_clean,     // no pick or handover during the pass
+  output logic                                pass_oldest_valid,
+  output logic [LABEL_BITS-1:0]               pass_oldest_label,
+  output logic [TICK_BITS-1:0]                pass_oldest_newest,
   output logic                                settled,        // every record on its way has its corner tick
   output logic                                empty
 );
@@ -85,8 +87,9 @@ module closer
 
   // PASS STEPS
   // Steps 0 to GROUPS-1 read one group each, and the last step publishes.
-  // Picks and handovers do not restart the pass, whose oldest root only
-  // bounds the open roots.
+  // Picks and handovers no longer restart the pass. Its oldest root only
+  // bounds the open roots, and it names a force target only after a pass
+  // without either.
   logic [STEP_BITS-1:0] step;
   logic publish_step;
   logic publish;
@@ -129,7 +132,7 @@ module closer
     end
   end
 
-  // Tree of pairs over the newest ticks. Each upper slot of a quad is
+  // Tree of pairs, the lower label wins a tie. Each upper slot of a quad is
   // compared with each lower slot while the pairs are decided, so the pair
   // choices only select one of four compare results. The select is written
   // as gates because synthesis merges compares that feed a multiplexer back
@@ -137,11 +140,13 @@ module closer
   // register.
   logic [3:0] pair_valid;
   logic [3:0] pair_upper;
+  logic [3:0][2:0] pair_index;
   logic [3:0][TICK_BITS-1:0] pair_newest;
   logic [7:0] cross_older;              // slot 4q+2+u older than slot 4q+l, at bit 4q+2u+l
   logic [1:0] cross_pick;
   logic [1:0] quad_valid;
   logic [1:0] quad_upper;
+  logic [1:0][2:0] quad_index;
   logic [1:0][TICK_BITS-1:0] quad_newest;
 
   always_comb begin
@@ -149,6 +154,7 @@ module closer
       pair_upper[p] = group_root[2 * p + 1]
                    && (!group_root[2 * p] || older(group_newest[2 * p + 1], group_newest[2 * p]));
       pair_valid[p] = group_root[2 * p] || group_root[2 * p + 1];
+      pair_index[p] = pair_upper[p] ? 3'(2 * p + 1) : 3'(2 * p);
       pair_newest[p] = pair_upper[p] ? group_newest[2 * p + 1] : group_newest[2 * p];
     end
     for (int q = 0; q < 2; q++) begin
@@ -163,6 +169,7 @@ module closer
                    || (cross_older[4 * q] && !pair_upper[2 * q + 1] && !pair_upper[2 * q]);
       quad_upper[q] = pair_valid[2 * q + 1] && (!pair_valid[2 * q] || cross_pick[q]);
       quad_valid[q] = pair_valid[2 * q] || pair_valid[2 * q + 1];
+      quad_index[q] = quad_upper[q] ? pair_index[2 * q + 1] : pair_index[2 * q];
       quad_newest[q] = quad_upper[q] ? pair_newest[2 * q + 1] : pair_newest[2 * q];
     end
   end
@@ -170,34 +177,44 @@ module closer
   // GROUP RESULT
   logic stage_valid;
   logic stage_first;
+  logic [GROUP_BITS-1:0] stage_group;
   logic [1:0] stage_quad_valid;
+  logic [1:0][2:0] stage_quad_index;
   logic [1:0][TICK_BITS-1:0] stage_quad_newest;
 
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       stage_valid <= 1'b0;
       stage_first <= 1'b0;
+      stage_group <= '0;
       stage_quad_valid <= '0;
+      stage_quad_index <= '0;
       stage_quad_newest <= '0;
     end else begin
       stage_valid <= (step < STEP_BITS'(GROUPS));
       stage_first <= (step == '0);
+      stage_group <= group;
       stage_quad_valid <= quad_valid;
+      stage_quad_index <= quad_index;
       stage_quad_newest <= quad_newest;
     end
   end
 
   // OLDEST ROOT OF THE PASS
   logic stage_root;
+  logic [LABEL_BITS-1:0] stage_label;
   logic [TICK_BITS-1:0] stage_newest;
   logic running_valid;
+  logic [LABEL_BITS-1:0] running_label;
   logic [TICK_BITS-1:0] running_newest;
   logic take_stage;
 
   always_comb begin
     if (stage_quad_valid[1] && (!stage_quad_valid[0] || older(stage_quad_newest[1], stage_quad_newest[0]))) begin
+      stage_label = LABEL_BITS'({stage_group, stage_quad_index[1]});
       stage_newest = stage_quad_newest[1];
     end else begin
+      stage_label = LABEL_BITS'({stage_group, stage_quad_index[0]});
       stage_newest = stage_quad_newest[0];
     end
     stage_root = (stage_quad_valid != 2'b00);
@@ -207,10 +224,12 @@ module closer
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       running_valid <= 1'b0;
+      running_label <= '0;
       running_newest <= '0;
     end else if (stage_valid) begin
       if (take_stage) begin
         running_valid <= 1'b1;
+        running_label <= stage_label;
         running_newest <= stage_newest;
       end else if (stage_first) begin
         running_valid <= 1'b0;
@@ -267,16 +286,15 @@ module closer
   // Roots are closed in the order of their newest ticks. The closer keeps a
   // due tick, below which no root remains, and offers the lowest label whose
   // newest tick equals it, found by a registered search in groups of eight.
-  // The due tick steps on once it holds no root and lies below the plane
-  // time, so that it rests on the oldest root, and at each pass end it moves
-  // up to the oldest root of the pass, or to the pass's plane time if the
-  // pass saw no root and none was started. A new root's newest tick is at
-  // least the plane time, so it never falls below the due tick. The plane
-  // time is that of the cycle before the table is read, which is never later
-  // than any word not yet in the table. A root at the due tick is due when
-  // the due tick lies more than G below that plane time, and a due root can
-  // neither gain a hit nor merge. After a jump the plane time is far ahead,
-  // so the tick moves only at pass ends, as the whole table is due.
+  // The due tick steps on once it holds no root and lies more than G below
+  // the plane time, and at each pass end it moves up to the oldest root of
+  // the pass, or to the pass's plane time if the pass saw no root and none
+  // was started. A new root's newest tick is at least the plane time, so it
+  // never falls below the due tick. Roots at the due tick are due, so they
+  // can neither gain a hit nor merge. Due is judged against the plane time of
+  // the cycle before the table is read, which is never later than any word
+  // not yet in the table. After a jump the plane time is far ahead, so the
+  // tick moves only at pass ends, as the whole table is due.
   //
   // A step may skip the empty ticks up to the next root of the due tick's
   // block of eight, or up to the next block. The block's eight occupancy
@@ -318,15 +336,14 @@ module closer
   logic due_below_start;                // the same against start_tick
   logic next_below_start;
   logic due_valid;                      // the offered root, and it is due
-  logic tick_ahead;                     // the due tick lies below the plane time
-  logic handover_ahead;                 // and below the hit in lookup at this edge, from its age
-  logic offer_young;                    // the offered root is not due against the hit in lookup
-  logic offer_tie;                      // its newest tick is the tick of that hit
+  logic lookup_due;                     // the due tick lies more than G below the hit in lookup
+  logic handover_due;                   // the same for the hit in lookup at this edge, from its age
+  logic step_due;                       // the due tick is due against the plane time or a handover's hit
   logic [TICK_BITS-1:0] reference_age;  // plane time of the cycle before minus the due tick
   logic [TICK_BITS-1:0] lookup_age;     // tick of the hit now in lookup minus the due tick
   logic [TICK_BITS-1:0] reference_age_next;
   logic [TICK_BITS-1:0] lookup_age_next;
-  logic handover_offer;                 // the offered root, due or the oldest of all
+  logic handover_offer;                 // the offered root, due against the plane time or the hit in lookup
   logic [TICK_BITS-1:0] due_newest;
   localparam int BLOCK_BITS = 3;
   localparam int BLOCK = 2 ** BLOCK_BITS;
@@ -352,17 +369,17 @@ module closer
   // last root at it, which keeps the next tick's first root in time for the
   // next read edge. The pick itself only enables that step, so that it stays
   // off the search. With one cluster a tick the step at a handover must not
-  // wait for the plane time either, so it may pass the due tick once it lies
-  // below the handover's own hit. The stale tick of an empty lookup stage can
-  // lie across a time jump, so it never enables a step.
+  // wait for the plane time either, so it may take the due tick as due
+  // against the handover's own hit. The stale tick of an empty lookup stage
+  // can lie across a time jump, so it never enables a step.
   //
   // The ages of the plane time and of the hit in lookup against the due tick
   // are registers. Each is formed one edge ahead for every value that the
   // due tick can load, and the step and the restart choose one beside the
   // due tick's own value, so the step at a handover waits only for the
-  // sign of a register. A hit that decides at an edge was either in lookup
-  // or promoted into it at the edge before, so lookup_tick of that cycle was
-  // its tick.
+  // compare of a register with G. A hit that decides at an edge was either
+  // in lookup or promoted into it at the edge before, so lookup_tick of that
+  // cycle was its tick.
   logic only_offered;                   // the offered root is the last one at the due tick
 
   // The choices are written as gates because synthesis merges compares or
@@ -391,11 +408,11 @@ module closer
     end
     only_offered = handover_offer && (others_at_tick == '0) && (due_newest == due_tick);
     tick_due = reference_jump || ($signed(reference_age) > $signed({7'b0, tick_gap}));
-    tick_ahead = $signed(reference_age) > $signed(TICK_BITS'(0));
-    handover_ahead = !join_valid && ($signed(lookup_age) > $signed(TICK_BITS'(0)));
-    tick_step = due_tick_valid && !reference_jump
-             && (((at_tick == '0) && tick_ahead)
-                 || (only_offered && consume && !pick_forced && (tick_ahead || (handover_ahead && handover))));
+    lookup_due = !join_valid && ($signed(lookup_tick - due_tick) > $signed({7'b0, tick_gap}));
+    handover_due = !join_valid && ($signed(lookup_age) > $signed({7'b0, tick_gap}));
+    step_due = tick_due || (handover_due && handover);
+    tick_step = due_tick_valid && !reference_jump && step_due
+             && ((at_tick == '0) || (only_offered && consume && !pick_forced));
     // The next tick is formed from a copy, so that synthesis cannot fold the
     // step's choice into the carry chain of the increment
     next_tick = due_copy[0] + 1'b1;
@@ -535,30 +552,24 @@ module closer
     end
   end
 
-  // A handover takes the offered root when it is due, or when the table that
-  // the offer was read from had no join or merge still to land. No root lies
-  // below the due tick, and no earlier hit can then still add to the root, so
-  // it is the oldest root. A new cluster that takes it then closes it early
-  // unless it is due against that cluster's own hit. Whether it is due is
-  // compared exactly against the hit in lookup, beside the offer, because
-  // the registered ages can be up to seven ticks low after a skip. A root
-  // whose newest tick is the hit's own is left to the slow forced close, as
-  // the allocation floor cannot tell its entries from the new cluster's.
+  // The plane time passes the hit in lookup only once its predecessor is
+  // decided, and then takes three edges to reach due_valid, so a root made due
+  // by that hit would reach its handover two read slots late. A handover may
+  // therefore also take the offered root when it is due against the hit in
+  // lookup itself and the table that the offer was read from had no join or
+  // merge still to land. No earlier hit can then still add to that root, and
+  // no later word is older than the hit in lookup.
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       due_valid <= 1'b0;
       handover_offer <= 1'b0;
-      offer_young <= 1'b0;
-      offer_tie <= 1'b0;
       due_label <= '0;
       due_newest <= '0;
       consumed_valid <= 1'b0;
       consumed_label <= '0;
     end else begin
       due_valid <= due_tick_valid && next_due_found && tick_due;
-      handover_offer <= due_tick_valid && next_due_found && (tick_due || !join_valid);
-      offer_young <= !($signed(lookup_tick - due_tick) > $signed({7'b0, tick_gap}));
-      offer_tie <= (lookup_tick == due_tick);
+      handover_offer <= due_tick_valid && next_due_found && (tick_due || lookup_due);
       due_label <= next_due_label;
       due_newest <= due_tick;
       if (read_phase) begin
@@ -574,7 +585,6 @@ module closer
   // A record is committed by a pick or a handover and then passes the reserve
   // (handover only, read at the next read edge), two flight places (read
   // edge to arrival) and the output queue (three spares behind the head).
-  // A record closed early carries its truncated flag along.
   // The count of committed records is kept below the four places of the
   // queue, so an arriving record always finds one. The count takes the head
   // as full until it has gone, so that the ready of the cuts stays off this
@@ -586,11 +596,9 @@ module closer
   logic reserve_valid;
   logic [LABEL_BITS-1:0] reserve_label;
   logic [TICK_BITS-1:0] reserve_newest;
-  logic reserve_forced;
   logic [1:0] flight_valid;
   logic [1:0][TICK_BITS-1:0] flight_newest;
   logic [1:0] flight_forced;
-  logic [1:0] flight_killed;            // read by the slow forced close
   logic [SPARES-1:0] spare_valid;
   accumulator_record_t [SPARES-1:0] spare_record;
   logic [SPARES-1:0][TICK_BITS-1:0] spare_newest;
@@ -623,9 +631,8 @@ module closer
   // PICKS AND HANDOVERS
   // A handover is decided by the plane engine at a read edge and reads its
   // record in the hit's own slot at the next read edge, where no pick may
-  // use the slot. A slow forced close waits for a free slot like a pick.
-  assign handover_ready = handover_offer && room && !offer_tie;
-  assign tie_ready = handover_offer && offer_tie;
+  // use the slot. A forced close waits for a free slot like a pick.
+  assign handover_ready = handover_offer && room;
   assign pick = read_phase && slot_free && !reserve_valid && !handover && room && (force_valid || due_valid);
   assign pick_forced = force_valid;
   assign pick_root = force_valid ? force_root : due_label;
@@ -648,30 +655,24 @@ module closer
       reserve_valid <= 1'b0;
       reserve_label <= '0;
       reserve_newest <= '0;
-      reserve_forced <= 1'b0;
       flight_valid <= '0;
       flight_newest <= '0;
       flight_forced <= '0;
-      flight_killed <= '0;
     end else begin
       reserve_valid <= reserve_next;
       flight_valid <= flight_next;
       if (read_phase) begin
         reserve_label <= due_label;
         reserve_newest <= due_newest;
-        reserve_forced <= offer_young;
         flight_newest[1] <= flight_newest[0];
         flight_forced[1] <= flight_forced[0];
-        flight_killed[1] <= flight_killed[0];
         flight_newest[0] <= reserve_valid ? reserve_newest : pick_newest;
-        flight_forced[0] <= reserve_valid ? reserve_forced : (pick && pick_forced);
-        flight_killed[0] <= !reserve_valid && pick && pick_forced;
+        flight_forced[0] <= !reserve_valid && pick && pick_forced;
       end
     end
   end
 
-  assign forced_record_valid = record_valid && flight_killed[1];
-  assign truncation = read_phase && ((reserve_valid && reserve_forced) || (pick && pick_forced));
+  assign forced_record_valid = record_valid && flight_forced[1];
 
   // PUBLISH
   // The pass result is prepared one step before it is published. Records on
@@ -822,14 +823,26 @@ module closer
   end
 
   // PASS RESULT
+  logic pass_commit;                    // a pick or handover since the pass began
+
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       pass_end <= 1'b0;
       pass_due <= 1'b0;
+      pass_clean <= 1'b0;
+      pass_commit <= 1'b0;
+      pass_oldest_valid <= 1'b0;
+      pass_oldest_label <= '0;
+      pass_oldest_newest <= '0;
     end else begin
       pass_end <= publish;
+      pass_commit <= (!publish && pass_commit) || pick || handover;
       if (publish) begin
         pass_due <= prepare_due;
+        pass_clean <= !(pass_commit || pick || handover);
+        pass_oldest_valid <= running_valid;
+        pass_oldest_label <= running_label;
+        pass_oldest_newest <= running_newest;
       end
     end
   end

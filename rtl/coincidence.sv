@@ -444,7 +444,7 @@ module coincidence
   // is released at once. With every other horizon past T + W no survivor within W can arrive after
   // it, and a survivor decided by force leaves its corner in the forced spans below.
   // Forced spans, see below
-  localparam int SPANS = 4 * PLANES;             // spans, four of each plane
+  localparam int SPANS = 2 * PLANES;             // spans, two of each plane
   localparam int SPAN_HALF = SPANS / 2;          // second place read by a decision turn
   logic [TIME_BITS-1:0] undecided_time;          // least tick of an undecided entry
   logic [PLANES-1:0]    span_near;               // a forced corner of another plane within W of the probe

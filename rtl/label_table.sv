@@ -2,8 +2,7 @@
 module label_table
   import lect_pkg::*;
 #(
-  parameter int LABELS = 64,
-  localparam int FLOOR_BITS = 11       // allocation tick of each label
+  parameter int LABELS = 64
 ) (
   input  logic                                 clock,
   input  logic                                 core_reset_n,
@@ -12,9 +11,6 @@ module label_table
   input  logic [2:0][LABEL_BITS-1:0]           lookup_label,
   output logic [2:0][LABEL_BITS-1:0]           lookup_root,
   output logic [2:0]                           lookup_live,
-  input  logic [2:0][LABEL_BITS-1:0]           floor_label,     // a copy of lookup_label
-  output logic [2:0][FLOOR_BITS-1:0]           lookup_floor,
-  output logic [2:0]                           lookup_fresh,
 
   // NEW CLUSTER
   input  logic                                 allocate_valid,
@@ -36,11 +32,7 @@ module label_table
   input  logic [LABEL_BITS-1:0]                mark_label,
   input  logic                                 release_valid,
   input  logic                                 release_free,    // 1 frees the labels, 0 only kills them
-  input  logic                                 release_early,   // a freeing release whose valid comes from registers
   input  logic [LABEL_BITS-1:0]                release_root,
-
-  // TIME
-  input  logic [FLOOR_BITS-1:8]                plane_block,     // plane time bits 10:8
 
   // STATE
   output logic [LABELS-1:0]                    used_vector,
@@ -58,9 +50,6 @@ module label_table
   logic [LABELS-1:0] is_root;
   logic [LABELS-1:0] closing;
   logic [LABELS-1:0][TICK_BITS-1:0] newest;
-  logic [LABELS-1:0][FLOOR_BITS-1:0] floor_tick;
-  logic [LABELS-1:0] fresh;
-  logic [LABELS-1:0] freed;
 
   // PER-LABEL STATE
   for (genvar i = 0; i < LABELS; i++) begin : g_label
@@ -68,7 +57,6 @@ module label_table
     logic join_here;
     logic unroot_here;
     logic relabel_here;
-    logic release_match;
     logic release_here;
     logic mark_here;
 
@@ -77,10 +65,8 @@ module label_table
     assign unroot_here = (unroot_valid[0] && (unroot_label[0] == LABEL_BITS'(i)))
                       || (unroot_valid[1] && (unroot_label[1] == LABEL_BITS'(i)));
     assign relabel_here = relabel_valid && used[i] && (root[i] == relabel_from);
-    assign release_match = used[i] && (root[i] == release_root);
-    assign release_here = release_valid && release_match;
+    assign release_here = release_valid && used[i] && (root[i] == release_root);
     assign mark_here = mark_valid && (mark_label == LABEL_BITS'(i));
-    assign freed[i] = release_early && release_match && !allocate_here;
 
     always_ff @(posedge clock or negedge core_reset_n) begin
       if (!core_reset_n) begin
@@ -120,30 +106,6 @@ module label_table
       end else if (join_here) begin
         newest[i] <= join_tick;
       end
-      if (allocate_here) begin
-        floor_tick[i] <= allocate_tick[FLOOR_BITS-1:0];
-      end
-    end
-
-    // ALLOCATION FLOOR
-    // Entries older than the label's allocation belong to an earlier cluster
-    // that may have been closed early, so the engine does not join them. The
-    // floor is needed only while such an entry can lie within the gap of a
-    // hit, and is dropped once the plane time has moved two blocks of 256
-    // ticks past it, at least 257 ticks. Until then no hit lies 1,024 ticks
-    // or more past the floor, so its 11 bits stay exact.
-    logic [FLOOR_BITS-9:0] block_age;
-
-    assign block_age = plane_block - floor_tick[i][FLOOR_BITS-1:8];
-
-    always_ff @(posedge clock or negedge core_reset_n) begin
-      if (!core_reset_n) begin
-        fresh[i] <= 1'b0;
-      end else if (allocate_here) begin
-        fresh[i] <= 1'b1;
-      end else if (block_age > (FLOOR_BITS-8)'(1)) begin
-        fresh[i] <= 1'b0;
-      end
     end
   end
 
@@ -157,36 +119,24 @@ module label_table
   // Labels at and above LABELS read as dead
   logic [127:0][LABEL_BITS-1:0] root_wide;
   logic [127:0] live_wide;
-  logic [127:0][FLOOR_BITS-1:0] floor_wide;
-  logic [127:0] fresh_wide;
 
   always_comb begin
     root_wide = '0;
     live_wide = '0;
-    floor_wide = '0;
-    fresh_wide = '0;
     for (int i = 0; i < LABELS; i++) begin
       root_wide[i] = root[i];
       live_wide[i] = live[i];
-      floor_wide[i] = floor_tick[i];
-      fresh_wide[i] = fresh[i];
     end
     for (int n = 0; n < 3; n++) begin
       lookup_root[n] = root_wide[lookup_label[n]];
       lookup_live[n] = live_wide[lookup_label[n]];
-      lookup_floor[n] = floor_wide[floor_label[n]];
-      lookup_fresh[n] = fresh_wide[floor_label[n]];
     end
   end
 
   // FREE LABEL SEARCH
   // The search is registered, so the allocation applied at this edge is
-  // excluded here to avoid handing out one label twice. A release at this
-  // edge whose label and enable come from registers is counted as done, so
-  // that a label freed by a handover is seen by the next decision, which an
-  // early close must not pass by. A pick is left out, because it depends on
-  // the decision. The lowest free label is found in groups of eight and then
-  // over the groups.
+  // excluded here to avoid handing out one label twice. The lowest free label
+  // is found in groups of eight and then over the groups.
   localparam int FREE_GROUPS = (LABELS + 7) / 8;
 
   logic [FREE_GROUPS*8-1:0] available;
@@ -199,7 +149,7 @@ module label_table
     // Label 127 marks an empty channel entry, so it is never given out
     available = '0;
     for (int i = 0; i < LABELS; i++) begin
-      available[i] = (!used[i] || freed[i]) && !(allocate_valid && (allocate_label == LABEL_BITS'(i))) && (i != 127);
+      available[i] = !used[i] && !(allocate_valid && (allocate_label == LABEL_BITS'(i))) && (i != 127);
     end
     for (int g = 0; g < FREE_GROUPS; g++) begin
       group_available[g] = (available[8*g +: 8] != 8'h00);

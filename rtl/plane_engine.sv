@@ -37,7 +37,6 @@ module plane_engine
   localparam logic [1:0] OP_JOIN = 2'd1;
   localparam logic [1:0] OP_MERGE = 2'd2;
   localparam logic [LABEL_BITS-1:0] EMPTY = '1;   // label of an empty channel entry
-  localparam int FLOOR_BITS = 11;                  // allocation floors of the root table
 
   if ((LABELS < 48) || (LABELS > 128)) begin : g_labels_range
     $error("plane_engine: LABELS must lie between 48 and 128");
@@ -117,8 +116,6 @@ module plane_engine
   logic [2:0][LABEL_BITS-1:0] lookup_label;
   logic [2:0][LABEL_BITS-1:0] table_root;
   logic [2:0] table_live;
-  logic [2:0][FLOOR_BITS-1:0] table_floor;
-  logic [2:0] table_fresh;
   logic allocate_valid;
   logic join_valid;
   logic [1:0] unroot_valid;
@@ -130,7 +127,6 @@ module plane_engine
   logic [LABEL_BITS-1:0] mark_label;
   logic release_valid;
   logic release_free;
-  logic release_early;
   logic [LABEL_BITS-1:0] release_root;
   logic [LABELS-1:0] used_vector;
   logic [LABELS-1:0] live_vector;
@@ -173,18 +169,20 @@ module plane_engine
   logic [LABEL_BITS-1:0] close_root;
   logic [LABEL_BITS-1:0] due_label;
   logic handover_ready;
-  logic tie_ready;
-  logic handover_open;                  // no slow forced close under way
+  logic handover_open;                  // the force sequence leaves due labels to handovers
   logic handover;
   logic [TICK_BITS-1:0] lookup_tick;    // tick of the hit in lookup after this edge
   logic forced_record_valid;
-  logic truncation;
   logic [TIME_BITS-1:0] root_bound;
   logic [TIME_BITS-1:0] closer_bound;
   logic candidate_valid;
   logic pass_start;
   logic pass_end;
   logic pass_due;
+  logic pass_clean;
+  logic pass_oldest_valid;
+  logic [LABEL_BITS-1:0] pass_oldest_label;
+  logic [TICK_BITS-1:0] pass_oldest_newest;
   logic closer_empty;
   logic closer_settled;
 
@@ -203,8 +201,6 @@ module plane_engine
   logic promote;                        // the fetch hit enters lookup at this edge
   logic lookup_valid;
   logic lookup_stalled;
-  logic [2:0] lookup_old;               // the match is an entry of an earlier cluster
-  logic lookup_stale;                   // some match is, so the decision waits a slot
   logic [WIRE_BITS-1:0] lookup_wire;
   logic [TIME_BITS-1:0] lookup_time;
   logic [CHARGE_BITS-1:0] lookup_charge;
@@ -225,10 +221,12 @@ module plane_engine
   logic [1:0] flush_state;
 
   localparam logic [2:0] FORCE_IDLE = 3'd0;
-  localparam logic [2:0] FORCE_KILL = 3'd1;
-  localparam logic [2:0] FORCE_RECORD = 3'd2;
-  localparam logic [2:0] FORCE_CLEAR = 3'd3;
-  localparam logic [2:0] FORCE_FREE = 3'd4;
+  localparam logic [2:0] FORCE_ARM = 3'd1;
+  localparam logic [2:0] FORCE_WAIT = 3'd2;
+  localparam logic [2:0] FORCE_KILL = 3'd3;
+  localparam logic [2:0] FORCE_RECORD = 3'd4;
+  localparam logic [2:0] FORCE_CLEAR = 3'd5;
+  localparam logic [2:0] FORCE_FREE = 3'd6;
 
   localparam logic [1:0] FLUSH_IDLE = 2'd0;
   localparam logic [1:0] FLUSH_DRAIN = 2'd1;
@@ -422,17 +420,6 @@ module plane_engine
   // While the hit waits, an entry whose label has died is emptied, because a
   // dead label is given out again only to a new cluster and the stored entry
   // may since have been cleared.
-  //
-  // A label can be given out again while entries of its earlier cluster are
-  // still within the gap, when that cluster was closed early. Such an entry
-  // lies before the label's allocation floor. The roots were also read before
-  // the update of a handover decided at the last edge, so an entry whose root
-  // was the one handed over belongs to a closed cluster as well. Both tests
-  // run beside the lookup into their own register, and a hit that matched
-  // such an entry waits one read slot without it instead of deciding. The
-  // floors are selected by their own copy of the labels, kept inverted so
-  // that synthesis does not merge it, which keeps their load off the
-  // selects of the root and live multiplexers.
   logic [2:0] fold_wire;                // the decided hit's wire is neighbour j
   logic fold_age_ok;                    // the decided hit's tick is within the gap
   logic [2:0] fold;
@@ -442,36 +429,10 @@ module plane_engine
   logic [2:0] fetch_live;
   logic [2:0] fetch_age_ok;
   logic [2:0] fetch_match;
-  logic [2:0] fetch_old;
-  logic handed_over;                    // the decision of the last edge took a root's label
-  logic [2:0][LABEL_BITS-1:0] floor_label_n;  // inverted copy of the entries' labels
-
-  assign handed_over = decided && decision_new && decision_handover;
-
-  // The entry lies before the floor when their difference is negative, and
-  // the two lie less than 1,024 ticks apart. The sign is the top bits' parity
-  // with the borrow of a 10-bit compare, written as a prefix tree so that it
-  // follows the floor multiplexer in a few levels.
-  function automatic logic below(input logic [FLOOR_BITS-2:0] a, input logic [FLOOR_BITS-2:0] b);
-    logic [15:0] less;
-    logic [15:0] equal;
-    less = {6'b0, ~a & b};
-    equal = {6'h3F, ~(a ^ b)};
-    for (int span = 1; span < 16; span = span * 2) begin
-      for (int i = 0; i < 16; i += 2 * span) begin
-        less[i] = less[i + span] || (equal[i + span] && less[i]);
-        equal[i] = equal[i + span] && equal[i];
-      end
-    end
-    return less[0];
-  endfunction
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       logic [ENTRY_TICK_BITS-1:0] entry_age;
-      logic [FLOOR_BITS-1:0] entry_time;  // entry tick placed below the hit's time
-      logic [FLOOR_BITS-1:0] floor_time;
-      logic before_floor;
       fold[j] = decided && fold_wire[j];
       if (fold[j]) begin
         fetch_current[j] = {decision_label, decision_time[ENTRY_TICK_BITS-1:0]};
@@ -489,14 +450,6 @@ module plane_engine
         fetch_match[j] = fetch_present[j] && table_live[j] && fetch_age_ok[j];
       end
       fetch_kept[j] = {fetch_live[j] ? fetch_current[j].label : EMPTY, fetch_current[j].tick};
-      entry_time = {fetch_time[FLOOR_BITS-1:ENTRY_TICK_BITS]
-                      - (FLOOR_BITS-ENTRY_TICK_BITS)'(fetch_entry[j].tick > fetch_time[ENTRY_TICK_BITS-1:0]),
-                    fetch_entry[j].tick};
-      floor_time = table_floor[j];
-      before_floor = entry_time[FLOOR_BITS-1] ^ floor_time[FLOOR_BITS-1]
-                   ^ below(entry_time[FLOOR_BITS-2:0], floor_time[FLOOR_BITS-2:0]);
-      fetch_old[j] = !fold[j] && fetch_present[j] && fetch_age_ok[j] && table_live[j]
-                  && ((table_fresh[j] && before_floor) || (handed_over && (table_root[j] == decision_label)));
     end
   end
 
@@ -509,7 +462,6 @@ module plane_engine
       fetch_charge <= '0;
       fetch_present <= '0;
       fetch_entry <= '0;
-      floor_label_n <= '1;
       fold_wire <= '0;
       fold_age_ok <= 1'b0;
     end else begin
@@ -529,14 +481,8 @@ module plane_engine
       if (read_phase && fetch_valid && !fetch_loaded) begin
         fetch_present <= neighbour_present;
         fetch_entry <= neighbour_entry;
-        for (int j = 0; j < 3; j++) begin
-          floor_label_n[j] <= ~neighbour_entry[j].label;
-        end
       end else if (fetch_loaded) begin
         fetch_entry <= fetch_kept;
-        for (int j = 0; j < 3; j++) begin
-          floor_label_n[j] <= ~fetch_kept[j].label;
-        end
       end
 
       // Loaded with the decision fields
@@ -592,15 +538,14 @@ module plane_engine
     end
 
     // A held hit found no neighbour and waits for a free label. With none
-    // free it takes the label of the root that the closer offers, a due root
-    // or else the oldest, which is then closed early. The closer reads that
-    // root's record in this hit's own accumulator slot.
+    // free it takes the label of a due root, whose record the closer reads
+    // in this hit's own accumulator slot.
     cluster_new = lookup_stalled || (lookup_match == 3'b000);
     if (lookup_stalled) begin
       loser_valid = 2'b00;
     end
     can_decide = !cluster_new || free_valid || (handover_ready && handover_open);
-    decide = read_phase && lookup_valid && can_decide && !lookup_stale;
+    decide = read_phase && lookup_valid && can_decide;
     handover = decide && cluster_new && !free_valid;
   end
 
@@ -616,8 +561,6 @@ module plane_engine
       lookup_charge <= '0;
       lookup_root <= '0;
       lookup_match <= '0;
-      lookup_old <= '0;
-      lookup_stale <= 1'b0;
     end else begin
       if (promote) begin
         lookup_valid <= 1'b1;
@@ -627,20 +570,11 @@ module plane_engine
         lookup_charge <= fetch_charge;
         lookup_root <= fetch_root;
         lookup_match <= fetch_match;
-        lookup_old <= fetch_old;
-        lookup_stale <= (fetch_old != 3'b000);
       end else if (decide) begin
         lookup_valid <= 1'b0;
         lookup_stalled <= 1'b0;
       end else if (read_phase && lookup_valid) begin
-        // The roots of the other matches hold while the hit waits, since no
-        // other hit decides and a due root is never matched
-        if (lookup_stale) begin
-          lookup_match <= lookup_match & ~lookup_old;
-          lookup_stale <= 1'b0;
-        end else begin
-          lookup_stalled <= 1'b1;
-        end
+        lookup_stalled <= 1'b1;
       end
     end
   end
@@ -748,18 +682,15 @@ module plane_engine
     end
   end
 
-  // SLOW FORCED CLOSE
-  // A new cluster whose hit shares its tick with the oldest root cannot tell
-  // that root's entries from its own by the allocation floor. The root is
-  // then closed early by a pick that only kills its labels, its entries are
-  // cleared over its wire span, and its labels are freed before the hit
-  // takes one.
+  // FORCED CLOSE
+  // Only when no label is free and a full pass found no due root does the
+  // oldest root close early. Its entries are cleared before its labels return.
   logic [LABEL_BITS-1:0] force_target;
   logic [TICK_BITS-1:0] force_target_newest;
   logic force_clear_seen;
 
   assign force_valid = (force_state == FORCE_KILL);
-  assign handover_open = (force_state == FORCE_IDLE);
+  assign handover_open = (force_state == FORCE_IDLE) || (force_state == FORCE_ARM) || (force_state == FORCE_WAIT);
   assign force_root = force_target;
   assign force_newest = force_target_newest;
   assign slot_free = !(op_valid && (op_kind != OP_NEW)) && (force_state != FORCE_FREE);
@@ -780,10 +711,28 @@ module plane_engine
       force_start <= 1'b0;
       case (force_state)
         FORCE_IDLE: begin
-          if (lookup_stalled && !free_valid && tie_ready) begin
-            force_state <= FORCE_KILL;
-            force_target <= due_label;
-            force_target_newest <= lookup_time[TICK_BITS-1:0];
+          if (lookup_stalled) begin
+            force_state <= FORCE_ARM;
+          end
+        end
+        FORCE_ARM: begin
+          if (!lookup_stalled) begin
+            force_state <= FORCE_IDLE;
+          end else if (pass_start) begin
+            force_state <= FORCE_WAIT;
+          end
+        end
+        FORCE_WAIT: begin
+          if (!lookup_stalled) begin
+            force_state <= FORCE_IDLE;
+          end else if (pass_end) begin
+            if (pass_due || candidate_valid || !pass_clean || !pass_oldest_valid) begin
+              force_state <= FORCE_ARM;
+            end else begin
+              force_state <= FORCE_KILL;
+              force_target <= pass_oldest_label;
+              force_target_newest <= pass_oldest_newest;
+            end
           end
         end
         FORCE_KILL: begin
@@ -822,20 +771,16 @@ module plane_engine
     end
   end
 
-  // Release port: a normal pick frees the root's labels, a slow forced pick
-  // only kills them until the clear is done. A handover frees the other
-  // labels of the root at the edge that gives its own label to the new
-  // cluster, where the allocation takes precedence. Those releases and the
-  // last one of a slow forced close come from registers alone, so the free
-  // search counts them at once.
-  assign release_early = (force_state == FORCE_FREE) || handed_over;
-
+  // Release port: a normal pick frees the root's labels, a forced pick only
+  // kills them until the clear is done. A handover frees the other labels of
+  // the root at the edge that gives its own label to the new cluster, where
+  // the allocation takes precedence.
   always_comb begin
     if (force_state == FORCE_FREE) begin
       release_valid = 1'b1;
       release_free = 1'b1;
       release_root = force_target;
-    end else if (handed_over) begin
+    end else if (decided && decision_new && decision_handover) begin
       release_valid = 1'b1;
       release_free = 1'b1;
       release_root = decision_label;
@@ -850,7 +795,7 @@ module plane_engine
     if (!core_reset_n) begin
       truncated_event <= 1'b0;
     end else begin
-      truncated_event <= truncation;
+      truncated_event <= pick && pick_forced;
     end
   end
 
@@ -947,9 +892,6 @@ module plane_engine
     .lookup_label   (lookup_label),
     .lookup_root    (table_root),
     .lookup_live    (table_live),
-    .floor_label    (~floor_label_n),
-    .lookup_floor   (table_floor),
-    .lookup_fresh   (table_fresh),
     .allocate_valid (allocate_valid),
     .allocate_label (decision_label),
     .allocate_tick  (decision_time[TICK_BITS-1:0]),
@@ -965,9 +907,7 @@ module plane_engine
     .mark_label     (mark_label),
     .release_valid  (release_valid),
     .release_free   (release_free),
-    .release_early  (release_early),
     .release_root   (release_root),
-    .plane_block    (plane_time[FLOOR_BITS-1:8]),
     .used_vector    (used_vector),
     .live_vector    (live_vector),
     .root_vector    (root_vector),
@@ -1067,7 +1007,6 @@ module plane_engine
     .force_newest        (force_newest),
     .due_label           (due_label),
     .handover_ready      (handover_ready),
-    .tie_ready           (tie_ready),
     .pick                (pick),
     .pick_forced         (pick_forced),
     .pick_root           (pick_root),
@@ -1076,7 +1015,6 @@ module plane_engine
     .record_valid        (close_record_valid),
     .record              (close_record),
     .forced_record_valid (forced_record_valid),
-    .truncation          (truncation),
     .cluster_valid       (cluster_valid),
     .cluster             (cluster),
     .cluster_ready       (cluster_ready),
@@ -1086,6 +1024,10 @@ module plane_engine
     .pass_start          (pass_start),
     .pass_end            (pass_end),
     .pass_due            (pass_due),
+    .pass_clean          (pass_clean),
+    .pass_oldest_valid   (pass_oldest_valid),
+    .pass_oldest_label   (pass_oldest_label),
+    .pass_oldest_newest  (pass_oldest_newest),
     .settled             (closer_settled),
     .empty               (closer_empty)
   );
@@ -1305,9 +1247,7 @@ module plane_engine
   // A hit that enters lookup must see the channel table and the root table as
   // they stand after that edge. A stored entry that the hit holds otherwise
   // is allowed only where a sweep has emptied it or the hit has emptied a
-  // dead label, since neither can match. A match on an entry written before
-  // its label was last given out is dropped, which is checked against full
-  // times here.
+  // dead label, since neither can match.
   logic checking;
   logic promoted;
   channel_entry_t [2:0] promoted_entry;
@@ -1326,21 +1266,12 @@ module plane_engine
     end
   end
 
-  // Full time of each wire's last hit write, for the coverage check, and of
-  // each label's last allocation
+  // Full time of each wire's last hit write, for the coverage check
   logic [TIME_BITS-1:0] written_full [1 << WIRE_BITS];
-  logic [TIME_BITS-1:0] allocated_full [128];
-
-  initial begin
-    allocated_full = '{default: '0};
-  end
 
   always_ff @(posedge clock) begin
     if (decided && !clearing) begin
       written_full[decision_wire] <= decision_time;
-    end
-    if (allocate_valid) begin
-      allocated_full[decision_label] <= decision_time;
     end
   end
 
@@ -1348,7 +1279,6 @@ module plane_engine
   logic [2:0] match_wrong;
   logic [2:0] root_wrong;
   logic [2:0] entry_aliased;            // a stored entry 512 ticks or more old
-  logic [2:0] match_kept;
   logic [127:0] live_all;                // live flags indexed by any 7-bit label
 
   assign live_all = 128'(u_label_table.live);
@@ -1360,7 +1290,6 @@ module plane_engine
       channel_entry_t stored;
       logic stored_live;
       logic held_live;
-      logic held_before;
       logic [ENTRY_TICK_BITS-1:0] held_age;
       wire_index = lookup_wire + WIRE_BITS'(j) - WIRE_BITS'(1);
       present = (j == 1) || ((j == 0) && (lookup_wire != '0)) || ((j == 2) && (lookup_wire != '1));
@@ -1368,13 +1297,10 @@ module plane_engine
       stored_live = live_all[stored.label];
       held_live = live_all[promoted_entry[j].label];
       held_age = lookup_time[ENTRY_TICK_BITS-1:0] - promoted_entry[j].tick;
-      held_before = (written_full[wire_index] < allocated_full[promoted_entry[j].label]);
       entry_stale[j] = present && (stored.label != EMPTY) && (stored != promoted_entry[j])
                     && !((promoted_entry[j].label == EMPTY) && !stored_live);
-      match_kept[j] = lookup_match[j] && !(lookup_stale && lookup_old[j]);
-      match_wrong[j] = (match_kept[j] != (present && held_live && !held_before
-                                          && (held_age <= {1'b0, tick_gap_local})));
-      root_wrong[j] = match_kept[j] && (lookup_root[j] != u_label_table.root[promoted_entry[j].label]);
+      match_wrong[j] = (lookup_match[j] != (present && held_live && (held_age <= {1'b0, tick_gap_local})));
+      root_wrong[j] = lookup_match[j] && (lookup_root[j] != u_label_table.root[promoted_entry[j].label]);
       entry_aliased[j] = present && (promoted_entry[j].label != EMPTY)
                       && ((lookup_time - written_full[wire_index]) >= TIME_BITS'(512));
     end

@@ -272,18 +272,6 @@ module plane_tb
   end
 
   int handovers;
-  int start_truncations;
-  int slow_cycles;
-  int slow_kills;
-
-  always @(posedge u_plane_engine.clock) begin
-    if (core_reset_n && (u_plane_engine.force_state != 3'd0)) begin
-      slow_cycles++;
-    end
-    if (core_reset_n && u_plane_engine.pick && u_plane_engine.pick_forced) begin
-      slow_kills++;
-    end
-  end
   // Two clusters a tick stay open for G + 1 ticks, so this gap holds every label, and each new
   // cluster must take the label of a root that only its own tick makes due
   logic [7:0] sustain_gap = 8'((USABLE - 2) / 2);
@@ -608,72 +596,6 @@ module plane_tb
                plane_horizon);
       errors++;
     end
-
-    // Early close at the cost of a handover, with gap 255 and every label held by a single hit on
-    // wire 4i. The hit on wire 510 closes the wire-0 cluster and takes its label at once, and the
-    // next hit, beside the old wire-0 entry, must neither join it nor wait for a clear. The hit on
-    // wire 5 comes after a join and meets the old entry of a label that was given out again through
-    // its allocation floor, and the hits on wires 511 and 2 join the new clusters of those labels.
-    #1;
-    tick_gap = 8'd255;
-    start_truncations = truncations;
-    slow_cycles = 0;
-    send_time(190_000);
-    for (int i = 0; i < USABLE; i++) begin
-      send_hit(4 * i, 190_000 + i, 100 + i);
-    end
-    start_cycle = cycles;
-    send_hit(510, 190_000 + USABLE, 700);
-    send_hit(1, 190_000 + USABLE + 1, 701);
-    send_hit(511, 190_000 + USABLE + 2, 702);
-    send_hit(5, 190_000 + USABLE + 3, 703);
-    send_hit(2, 190_000 + USABLE + 4, 704);
-    $display("early close: 5 hits took %0d cycles", cycles - start_cycle);
-    if (cycles - start_cycle > 12) begin
-      $display("FAIL early close: 5 hits took %0d cycles", cycles - start_cycle);
-      errors++;
-    end
-    send_time(190_600);
-    for (int i = 0; i < USABLE; i++) begin
-      expect_single(190_000 + i, 4 * i, 100 + i, i < 3);
-    end
-    expect_cluster(190_000 + USABLE, 510, 1402, 702, 1404, 1, 2, 2, 1'b0);
-    expect_cluster(190_000 + USABLE + 1, 1, 1405, 704, 2112, 1, 3, 2, 1'b0);
-    expect_single(190_000 + USABLE + 3, 5, 703, 1'b0);
-    drain("early close");
-    if ((truncations - start_truncations != 3) || (slow_cycles != 0)) begin
-      $display("FAIL early close: %0d truncations, expected 3, and %0d cycles of the slow forced close",
-               truncations - start_truncations, slow_cycles);
-      errors++;
-    end
-
-    // Every label held by a hit at one tick, and a new cluster at that tick. The allocation floor
-    // cannot tell the oldest root's entries from the new cluster's, so the slow forced close clears
-    // them first. The next hit beside the old wire-0 entry then closes another cluster of that tick
-    // early (the closer offers label 1, on wire 4), and the hit on wire 2 joins the new cluster.
-    start_truncations = truncations;
-    slow_kills = 0;
-    send_time(200_000);
-    for (int i = 0; i < USABLE; i++) begin
-      send_hit(4 * i, 200_000, 100 + i);
-    end
-    send_hit(510, 200_000, 700);
-    send_hit(1, 200_001, 701);
-    send_hit(2, 200_002, 702);
-    send_time(200_600);
-    for (int i = 0; i < USABLE; i++) begin
-      expect_single(200_000, 4 * i, 100 + i, i < 2);
-    end
-    expect_single(200_000, 510, 700, 1'b0);
-    expect_cluster(200_001, 1, 1403, 702, 702, 1, 1, 2, 1'b0);
-    drain("tie");
-    if ((truncations - start_truncations != 2) || (slow_kills != 1)) begin
-      $display("FAIL tie: %0d truncations, expected 2, and %0d slow forced closes, expected 1",
-               truncations - start_truncations, slow_kills);
-      errors++;
-    end
-    #1;
-    tick_gap = 8'd8;
 
     // Full sweep on request, and the clock gate closes once the engine is idle
     #1;

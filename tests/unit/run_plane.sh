@@ -11,12 +11,11 @@ for file in "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x48
     exit 1
   fi
 done
-# With "spoil NAME" as second argument the plane engine is built from a copy with a known fault, in
-# its horizon choice or in its test of entries left by a closed cluster, and this script passes only
-# if a check of the unit test for that fault fails on it.
+# With "spoil NAME" as second argument the plane engine is built from a copy with a known fault in
+# its horizon choice, and this script passes only if a horizon check of the unit test fails on it.
 engine=rtl/plane_engine.sv
 if [ "${2:-}" = spoil ]; then
-  spoil=${3:?usage: run_plane.sh LABELS spoil corner_without_record|corner_present_time|floor_ignored|handover_race_ignored}
+  spoil=${3:?usage: run_plane.sh LABELS spoil corner_without_record|corner_present_time}
   out=$out/spoil_$spoil
   mkdir -p "$out"
   engine=$out/plane_engine.sv
@@ -28,10 +27,6 @@ spoils = {
                               '    take_corner = corner_least;\n'),
     # The corner is compared with the plane time of the edge before instead of its next value
     'corner_present_time': ('(cluster.corner_tick < plane_time_now)', '(cluster.corner_tick < plane_time)'),
-    # An entry written before its label was last given out is joined
-    'floor_ignored': ('(table_fresh[j] && before_floor)', "(1'b0 && before_floor)"),
-    # The roots read before a handover's update are taken as they were
-    'handover_race_ignored': ("|| (handed_over && (table_root[j] == decision_label)))", "|| 1'b0)"),
 }
 text = open(sys.argv[1]).read()
 if sys.argv[3] not in spoils:
@@ -79,20 +74,16 @@ if [ "${2:-}" = badgate ]; then
   exit 0
 fi
 if [ "${2:-}" = spoil ]; then
-  case $spoil in
-    floor_ignored|handover_race_ignored) check='fetch_match_current|FAIL (early close|tie|pressure)' ;;
-    *) check='horizon_exact|FAIL (plane horizon|record with corner|corner alone)' ;;
-  esac
   "$out/plane_tb" > "$out/run.log" 2>&1 || true
   if grep -v '^-' "$out/run.log" | tail -1 | grep -q '^PASS'; then
     echo "FAIL: the unit test passed the plane engine spoiled by $spoil"
     exit 1
   fi
-  if ! grep -q -E "$check" "$out/run.log"; then
-    echo "FAIL: the spoiled run ($spoil) failed without its check"
+  if ! grep -q -E 'horizon_exact|FAIL (plane horizon|record with corner|corner alone)' "$out/run.log"; then
+    echo "FAIL: the spoiled run ($spoil) failed without a horizon check"
     exit 1
   fi
-  grep -E "$check" "$out/run.log" | head -2
+  grep -E 'horizon_exact|FAIL (plane horizon|record with corner|corner alone)' "$out/run.log" | head -2
   echo "spoiled run ($spoil) failed as it must"
   exit 0
 fi
