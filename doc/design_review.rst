@@ -11,7 +11,7 @@ since CL-21 and CL-22 the further runs ``one_bank`` and ``double_step``, and sin
 the further runs ``horizon_lag``, ``read_order_jump``, ``sweep_coverage``, ``top_of_time``, ``reset_drain``,
 ``bin_close_point`` and ``carry_pair_early``, and since the closer's skip over empty ticks (CL-33)
 ``rate_one_tick``. ``tb/run.sh tests`` runs all of these in ``make ci``. The runs ``partner_kept``,
-``partner_forced``, ``ring_admission``, ``forced_pacing``, ``forced_backpressure`` and
+``partner_forced``, ``ring_admission``, ``forced_pacing``, ``forced_backpressure``, ``forced_backpressure_n3`` and
 ``rate_label_pressure`` fail and are listed misses (CL-24 to CL-26, CL-33). The unit tests are run_plane.sh (the
 plane engine with isolated hits, a 16-hit track, merges, LABELS + 1 hits, time jumps, a held record
 whose corner is the least horizon term and the DR-02 and DR-06 assertions), run_plane_case.sh (case replays per plane), run_ingress.sh (ingress, coincidence
@@ -665,12 +665,12 @@ flow.
        at once there, more than the ring holds.
      - Every entry within W of a survivor in its decision turn records that survivor's plane, and
        every decided entry is released at its decision. A corner decided by force goes into one of
-       four forced spans of its plane, which a later decision turn reads as partners, and a span is
+       two forced spans of its plane, which a later decision turn reads as partners, and a span is
        freed once every other horizon and the least undecided tick lie beyond it plus W. The
        marking turn and the overwrite after 12 idle cycles are gone (specification, "Coincidence and
-       burst counter"). Coincidence grows from 16,219 to 24,961 cells and from 2,703 to 4,423 flops
-       (287,000 to 454,000 um2, ``tests/unit/unit_area.sh coincidence``). A forced corner that finds no
-       span of its plane, which needs five groups more than 2W + 1 apart, is given up and can be
+       burst counter"). Coincidence grows from 16,219 to 24,236 cells and from 2,703 to 3,661 flops
+       (287,000 to 406,000 um2, ``tests/unit/unit_area.sh coincidence``). A forced corner that finds no
+       span of its plane, which needs three groups more than 2W + 1 apart, is given up and can be
        missed as a partner.
      - ``tb/run.sh partner_forced`` and ``partner_kept``; the ``coincidence`` sign-off run's
        ``forced_spans`` case (two groups of forced ``v`` corners, a cluster whose only partners
@@ -715,12 +715,12 @@ flow.
      - ``tb/run.sh horizon_lag`` passes; ``forced_pacing``, ``partner_kept`` and
        ``ring_admission`` fail and are listed misses. ``tb/run.sh forced_backpressure`` (about 2,300
        single hits 4 to 128 ticks apart with a timestamp after each, N 2 and W 65 or N 3 and W 53,
-       which the interface never forces) loses 260 of 1,306 and 68 of 138 records at the full
-       input rate, 460 and 591 forced (470 and 60 lost before the forced spans of CL-24), and
+       which the interface never forces) lost 260 of 1,306 and 68 of 138 records at the full
+       input rate with twelve forced spans, 460 and 591 forced (470 and 60 before the spans), and
        passes with a readback after each word; it is a listed miss. ``partner_forced`` keeps every
-       record at every pacing but reads ``FORCED`` 5 against 36 at the full input rate. Its passes against a stalling link give the same figures, because at this record rate
-       the output FIFO absorbs every stall and ingress is never held, so the run does not yet test
-       backpressure itself. By the model the workload with N of 2 leaves four undecided survivors on
+       record at every pacing but reads ``FORCED`` 5 against 36 at the full input rate. Its stalled passes now hold ingress (at least 1,000 cycles
+       with the output FIFO turning a word away), except the brief stalls of the first stream at
+       48 labels, which fail that check. By the model the workload with N of 2 leaves four undecided survivors on
        a plane after about half of its words, so a hold before every possible forcing word cannot
        meet the throughput rule. The specification ("Coincidence and burst counter") states what an
        exact mend needs. Three seeded streams with the link held and
@@ -811,6 +811,10 @@ flow.
        Forced closes are unchanged, so ``rate_label_pressure`` stays at 8.8%. A close at the cost of
        a handover needs the truncated labels given out again before the sweep has cleared their
        entries, which adds logic to the neighbour lookup in front of the failing decision logic
-       (specification, "Channel-table update").
+       (specification, "Channel-table update"). Such an early close was built behind an
+       allocation floor per label, with a faster sweep (``runs/69_early_close.patch``, not in the
+       design): ``rate_label_pressure`` reaches 99.5% at 48 labels and 100.0% at 64, but the
+       plane engine grows by 13%, and with it the flow check puts the frozen outline's ingress
+       column and x band over their 65% cell area (``runs/69_early_close.rst``).
      - ``tb/run.sh rate_one_tick`` passes; ``tb/run.sh rate_label_pressure``, listed miss
      - open

@@ -396,7 +396,7 @@ the wrap point when that entry is stale (not kept, or sent and counted) and rele
 * A survivor decided with every other horizon past T + W is needed by no survivor that enters later,
   because none within W of it can still arrive.
 * A survivor decided by force can be needed by a survivor of another plane that arrives later within
-  W, so its corner goes into a forced span. Twelve spans, four for each plane, circulate as the ring
+  W, so its corner goes into a forced span. Six spans, two for each plane, circulate as the ring
   does, and each holds a least and a greatest corner. A forced corner widens the first span of its
   plane that it lies within 2W + 1 of (255 at most), or else takes a free span of its plane. Corners
   that close leave no gap between their reaches, so the ticks within W of a span are exactly the
@@ -404,12 +404,12 @@ the wrap point when that entry is stale (not kept, or sent and counted) and rele
   of another plane within W of T adds that plane to the probe's partners. A span is freed once every
   other horizon and ``undecided_time``, the least T of an undecided entry, lie beyond its greatest
   corner plus W, since no survivor that could still count it is then left or to come. A decision
-  does not start while a corner waits for its span, which takes at most 12 cycles.
+  does not start while a corner waits for its span, which takes at most 6 cycles.
 
 ``undecided_time`` is found over each turn as ``pending_time`` is, and an entering survivor lowers it
 at once. A forced corner that finds neither a span to widen nor a free one of its plane within a
 round is given up, so a survivor that arrives later within W of it and of no other partner is
-dropped. This happens only when the live forced corners of one plane fall into more than four groups
+dropped. This happens only when the live forced corners of one plane fall into more than two groups
 more than 2W + 1 apart. By the model, the testbench
 workload with N of 2 and W of 8 needs four groups a plane at its peak, and two with W of 16 or 64.
 
@@ -449,8 +449,8 @@ readback after each word. Random streams of single hits on all planes (N of 2, W
 held and then released) lose 28 to 99 of about 1,300 records to forced decisions that the interface
 does not make. The testbench run ``forced_backpressure`` (single hits 4 to 128 ticks apart, a
 timestamp after each, N of 2 and W of 65, or N of 3 and W of 53), which the interface never forces,
-loses 260 of 1,306 and 68 of 138 records at the full input rate, with 460 and 591 forced decisions,
-and 81 of the N of 2 records that leave carry a forced flag.
+lost 260 of 1,306 and 68 of 138 records at the full input rate with twelve forced spans, with 460
+and 591 forced decisions, and 81 of the N of 2 records that left carried a forced flag.
 
 A mend that keeps the interface's rule was tried at ``013d751``: ingress holds the word after any
 word that could force a plane (five hits of that plane within G + 127 + W of S) until the block is
